@@ -1,0 +1,129 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by reading concrete
+cases through it and recomputing its budgets. A second review added cases C1 to C5. Each row
+gives the failing case, its severity, the change to the design (or why none was made), and the
+test or run that covers it. Test names are the bench runs of ``design.json`` and the model
+tests in ``model/test_model.py``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The root is truncated to 1/16, so a static scene loses half a root LSB a frame through
+       the recursive loop and settles about one raw sigma dark.
+     - serious
+     - The inverse stabilizer adds half a root LSB back before squaring.
+     - model test ``drift``
+   * - R2
+     - A pixel below the offset gives a negative root argument, which an unsigned root turns
+       into 65,535.
+     - serious
+     - The argument is clamped at 0, so such a pixel returns as the dark level.
+     - bench ``extremes``, model test ``below_offset``
+   * - R3
+     - Under long back-pressure three tiles' constants were live against one shadow set.
+     - serious
+     - At most two tiles in flight, header fields travel in two tagged sets, configuration waits
+       for an empty pipeline, noise levels are double-buffered.
+     - bench ``backpressure``
+   * - R4
+     - An all-zero or saturated tile has HH1 = 0 and divides by zero.
+     - serious
+     - The mean is floored at NOISE_MIN and the quotient saturates.
+     - bench ``extremes``, model test ``flat_tiles``
+   * - R5
+     - After a mid-tile reset the progress counters could read as not drained and hang the
+       next reference pass.
+     - serious
+     - Counters reset to drained, every register has a reset value, the curve resets to 4095.
+     - bench ``reset``
+   * - R6
+     - A window of 6,399 beats never completes and stops the block.
+     - serious
+     - Framing by count with padding and dropping; every tile gives 4,096 pixels and a trailer.
+     - bench ``framing``
+   * - R7
+     - The channel between the coefficient macros was too small for its logic.
+     - serious
+     - The channel is sized from its contents in the floorplan script.
+     - first placement record in ``runs/``
+   * - R8
+     - One shared read path carried every read.
+     - minor
+     - A dedicated one-cycle reference path and a separate inverse path; no ring is needed
+       because the blend takes one word a cycle.
+     - ``model/schedule.py`` load table
+   * - R9
+     - Utilization was counted two ways.
+     - minor
+     - Starting utilization counts flops at scan-cell area; placed and routed figures are
+       reported beside it.
+     - utilization check at floorplan and after routing
+   * - R10
+     - The tile budget arithmetic was off by eight cycles and a configuration packet fell inside
+       the measured interval.
+     - minor
+     - 400 cycles for a two-beat header and stalls; the workload configures only before its
+       first tile.
+     - bench ``workload`` (FIGURE tile_cycles)
+   * - R11
+     - The input register's large slack hid the stage balance, and one name pattern mixed the
+       two pipelines.
+     - minor
+     - Stages without arithmetic are not counted; registers are named by unit and stage.
+     - stage-slack script
+   * - R12
+     - A gain below 1 clips z at 8,191 and flattens the top of the range.
+     - minor
+     - GAIN_LOW is flagged in every trailer while GAIN is below 1.0.
+     - bench ``extremes``
+   * - R13
+     - An undershoot beside an edge squares to a bright value.
+     - minor
+     - z' is clamped at 0 before squaring.
+     - model test ``dark_edge``
+   * - R14
+     - A 40 ns shift clock would fail an 8.695 ns period limit.
+     - none
+     - No change: the limits give each mode its own clock.
+     - sign-off timing in mode ``shift``
+   * - C1
+     - Dropping the fraction of z = root * scale drifts the loop dark when 2/a is not a simple
+       fraction (gain 2.02 settles about 70 counts dark).
+     - serious
+     - z is rounded to nearest before saturation.
+     - model test ``drift`` at gains 1.0, 2.02 and 3.7
+   * - C2
+     - A flat tile floors the mean at 1 LSB and switches off denoising in the next tile.
+     - serious
+     - The floor is the register NOISE_MIN (reset 10), and a tile with a padded window does not
+       update the kept mean.
+     - bench ``noise``, model test ``flat_tiles``
+   * - C3
+     - A missing TLAST makes the block drop the next header and lose a tile.
+     - serious
+     - A TUSER beat ends the dropping and starts a packet; an empty window is padded with 0;
+       stray beats are dropped and flagged.
+     - bench ``framing``
+   * - C4
+     - After a reset in mid-packet the parser takes payload for a packet's first word.
+     - serious
+     - The interface specification requires both DMA engines to abandon the cut packet or tile
+       after reset, and the first input beat to start a packet.
+     - bench ``reset``
+   * - C5
+     - New noise factors miss the first tile after a configuration packet, and the first tile
+       after reset has no estimate.
+     - minor
+     - The kept mean has a reset value and a register; the divider reruns after reset and after
+       each configuration packet, so new factors apply from the next tile.
+     - bench ``noise``

@@ -1,0 +1,283 @@
+===========================
+Chilcotin-XDN specification
+===========================
+
+Chilcotin-XDN denoises cardiac X-ray cine in the wavelet domain. The block `xdn` takes the
+detector's frame as 64 x 64 tiles. Each tile arrives as an 80 x 80 window of the previous
+denoised frame (the motion-compensated reference) followed by the 80 x 80 window of the
+current frame. Both windows are stabilized with a generalized Anscombe transform and taken
+through a three-level reversible 5/3 wavelet transform. Every current coefficient is then
+moved toward its reference coefficient by a gain read from a curve, the result is transformed
+back, and the central 64 x 64 pixels leave the block with a status trailer.
+
+The block runs on one clock, `clk`, at 115 MHz (8.695 ns). The ports, packets and registers
+are given in :doc:`interface`. This document gives the arithmetic to the bit, the tile
+schedule, the memories and the pipelines. The Python model in ``model/`` implements exactly
+this text and is the reference for every test.
+
+Notation
+========
+
+All values are two's-complement integers. ``a >> k`` is an arithmetic shift right, which is a
+division rounded toward minus infinity. ``sat16(v)`` clamps ``v`` to [-32768, 32767].
+``clamp(v, lo, hi)`` clamps to [lo, hi]. Fixed-point formats are written Qm.n (m integer bits,
+n fraction bits, unsigned unless stated).
+
+Stabilizer
+==========
+
+The stabilizer maps a 16-bit count ``x`` to a 13-bit value ``z`` in units of 1/16 of the
+transformed domain. The generalized Anscombe transform is z = (2/a) sqrt(a x + c), where a is
+the detector gain and c = 3/8 a^2 + s^2 - a g collects the dark offset g and read noise s.
+Software loads a, c and 2/a into the registers GAIN, OFFSET and SCALE.
+
+=====  ===================================================================  ===========
+step   operation                                                            width
+=====  ===================================================================  ===========
+1      p = x * GAIN (GAIN is Q4.12)                                         32 bits
+2      t = clamp(p + OFFSET, 0, 2^32 - 1) (OFFSET is signed Q20.12)         32 bits
+3      r = floor(sqrt(t >> 4)), the root in 1/16 units, truncated           14 bits
+4      z = min(8191, (r * SCALE + 2^13) >> 14) (SCALE is Q2.14)             13 bits
+=====  ===================================================================  ===========
+
+Step 2 clamps a negative argument at 0, so a count at or below -OFFSET/GAIN returns as the
+dark level rather than wrapping. Step 4 rounds to nearest. Truncating there would make the
+recursive loop drift dark by up to one LSB a frame whenever 2/a is not a simple fraction.
+
+A GAIN below 1.0 (0x1000) makes z exceed 13 bits at full scale and saturate. The block still
+processes such tiles but sets GAIN_LOW in every trailer while GAIN is below 0x1000.
+
+Forward transform
+=================
+
+The transform has three levels. Level 1 takes the 80 x 80 stabilized window, level 2 the
+40 x 40 LL1 band and level 3 the 20 x 20 LL2 band.
+
+One-dimensional step
+--------------------
+
+For a sequence x[0 .. 2N-1] the forward step gives N low-pass values s and N high-pass
+values d, with whole-sample symmetric extension at both ends:
+
+.. code-block:: text
+
+   d[k] = sat16(x[2k+1] - ((x[2k] + x[2k+2]) >> 1))      k = 0 .. N-1, x[2N] = x[2N-2]
+   s[k] = sat16(x[2k] + ((d[k-1] + d[k] + 2) >> 2))       k = 0 .. N-1, d[-1] = d[0]
+
+This is the JPEG 2000 reversible 5/3 lifting. Every lifting result is saturated to 16 bits
+before any later step uses it. With 13-bit input nothing saturates at any level, so the
+saturation only guards against configuration errors.
+
+Two-dimensional level
+---------------------
+
+A level on an M x M array (M = 2N) first runs the step down every column, which gives the
+low rows L[n][c] = s and high rows H[n][c] = d (n = 0 .. N-1). It then runs the step along
+every row of L and of H:
+
+======  ======================  ====================================
+band    from                    meaning
+======  ======================  ====================================
+LL      s of a row of L         input of the next level
+HL      d of a row of L         horizontal detail
+LH      s of a row of H         vertical detail
+HH      d of a row of H         diagonal detail
+======  ======================  ====================================
+
+The position (n, k) of a band is row n, column k. Level 3's LL3 is kept as a band.
+
+Band index
+----------
+
+The blend and the noise registers index the ten bands as follows.
+
+=====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+0      1      2      3      4      5      6      7      8      9
+HL1    LH1    HH1    HL2    LH2    HH2    LL3    HL3    LH3    HH3
+=====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+
+Blend
+=====
+
+Every coefficient of the current window is combined with the reference coefficient at the same
+band and position. For band b:
+
+.. code-block:: text
+
+   d     = cur - ref                                   17 bits signed
+   a     = |d|                                         17 bits
+   index = min(N - 1, (a * INV_NOISE[b]) >> 12)        N = CURVE_ENTRIES
+   g     = CURVE[index]                                Q0.12
+   out   = sat16(ref + ((g * d + 2048) >> 12))         rounded half up
+
+In the reference pass, and in the current pass of a tile whose header sets NO_REF, the blend
+passes the current coefficient unchanged (out = cur). A Q0.12 gain cannot reach 1, so a
+curve entry cannot do this.
+
+Noise estimator
+===============
+
+During the current pass the estimator adds up |HH1| over all 1,600 HH1 coefficients of the
+current window. At the end of the window it computes
+
+.. code-block:: text
+
+   mean = floor(sum / 1600)                   reported in the tile's trailer
+   m    = max(NOISE_MIN, mean)
+
+and, unless either window of the tile was short (padded), replaces the kept mean by m. It then
+computes the inverse noise levels of the next tile from the kept mean m:
+
+.. code-block:: text
+
+   INV_NOISE_NEXT[b] = min(65535, floor(NOISE_FACTOR[b] * 4096 / m))     b = 0 .. 9
+
+A divisor of 0 (possible only with NOISE_MIN = 0) gives 65535. The division is sequential.
+The levels are double-buffered: INV_NOISE takes INV_NOISE_NEXT when the first pixel of a
+current window enters the block, so each tile blends with one set throughout.
+
+The kept mean resets to the reset value of NOISE_MEAN and takes any value written to that
+register. After reset and after every configuration packet the divider runs again on the kept
+mean with the factors then in force, so new factors and a new NOISE_MIN apply from the next
+tile. The floor NOISE_MIN keeps a flat tile (a saturated or all-dark window has HH1 = 0)
+from driving the next tile's levels up and switching off the denoising there.
+
+Inverse transform
+=================
+
+The inverse undoes the levels from 3 to 1. At each level the rows of L are rebuilt from LL and
+HL, the rows of H from LH and HH, and the columns from L and H. The one-dimensional inverse
+step on s[0 .. N-1] and d[0 .. N-1] is
+
+.. code-block:: text
+
+   x[2k]   = sat16(s[k] - ((d[k-1] + d[k] + 2) >> 2))     d[-1] = d[0]
+   x[2k+1] = sat16(d[k] + ((x[2k] + x[2k+2]) >> 1))       x[2N] = x[2N-2]
+
+Every lifting result is saturated to 16 bits before later use, as in the forward transform.
+The rebuilt LL of one level feeds the next finer level. Level 1 gives the 80 x 80 stabilized
+window z'. Rows 8 to 71 and columns 8 to 71 of it go to the inverse stabilizer in raster
+order. The rest is discarded.
+
+Inverse stabilizer
+==================
+
+The inverse stabilizer uses INV_SCALE, which is 2^14/SCALE in Q4.28 (32 bits, two registers),
+and INV_GAIN, which is 2^12/GAIN in Q1.15. Software computes both from the values written to
+SCALE and GAIN, as round(2^42/SCALE) and round(2^27/GAIN), so that the two directions use
+one gain.
+
+=====  =====================================================================  ===========
+step   operation                                                              width
+=====  =====================================================================  ===========
+1      zc = clamp(z', 0, 16383)                                               14 bits
+2      p = zc * INV_SCALE, h = INV_SCALE >> 1                                 46 bits
+3      lo = max(0, ceil((p - h) / 2^28)), hi = ceil((p + h) / 2^28)           15 bits each
+4      rf = (lo + hi) * 8, the root in 1/256 units                            19 bits
+5      tq = min(2^24 - 1, (rf * rf) >> 12), t in 1/16 count units             24 bits
+6      y  = tq - (OFFSET >> 8)                                                26 bits
+7      x  = clamp((y * INV_GAIN + 2^18) >> 19, 0, 65535)                      16 bits
+=====  =====================================================================  ===========
+
+Step 1 clamps an undershoot beside an edge at 0, which would otherwise square to a bright
+value. Steps 2 to 4 place the root at the centre of the range of truncated forward roots
+that step 4 of the stabilizer rounds to zc. The forward root is truncated, so its mean lies
+half a root LSB above the truncated value, and the centre adds that half back. Without it a
+static scene loses about one root LSB a frame through the recursive loop. With the centre
+taken at 28 fraction bits, the inverse of any z that the stabilizer can produce returns a
+count that the stabilizer maps to the same z, so the loop has a fixed point at every level.
+Step 7 rounds to nearest.
+
+The model's drift test runs a flat, noise-free scene through 200 frames at gains 1.0, 2.02
+and 3.7, at every level from 0 to 65,535, and holds the change from frame 2 to frame 200
+within 0.5 count.
+
+Tile schedule
+=============
+
+A tile is a two-beat header, a 6,400-beat reference window and a 6,400-beat current window.
+With the source always valid and the sink always ready, the first header beats of two
+consecutive tiles are at most 13,200 cycles apart, which leaves 400 cycles for the header and
+for stalls. The block meets it with 12,802 input beats a tile and no stall in steady state.
+
+At most two tiles are in flight. A tile is in flight from the acceptance of its header's first
+beat until its trailer's last beat has been sent. A header waits while two tiles are in
+flight, and a configuration packet waits while any tile is in flight. Configuration is
+expected to change once a frame or less often, so the drain costs under 0.1% of a frame.
+
+Window framing
+--------------
+
+Framing is by count. A window ends after its 6,400th beat. If TLAST or a TUSER beat arrives
+earlier, the window is short. It is padded to 6,400 pixels with its last pixel, or with 0 if
+it had none, and a TUSER beat that ended it is then taken as the first beat of a packet. If
+the 6,400th beat lacks TLAST, the window is long and later TUSER-low beats are dropped up to
+and including TLAST, or up to a TUSER beat, which starts a packet. Every tile gives 4,096
+pixels and a trailer whatever its framing, and the trailer flags the error.
+
+Coefficient memory
+==================
+
+Four 512 x 64 single-port SRAMs form one memory of 2,048 words, with bank = address[1:0] and
+the bank's row = address[10:2]. A word holds four coefficients, lane i in bits 16i+15 to 16i.
+
+=========  ===========  ===========================================================================
+level      addresses    word at (row n, group g, band b) holds lanes i = 0..3
+=========  ===========  ===========================================================================
+1          0 - 1199     address (n*10 + g)*3 + b, b = 0 HL1, 1 LH1, 2 HH1; lane i is column 4g+i
+2          1200 - 1499  address 1200 + (n*5 + g)*3 + b, b = 0 HL2, 1 LH2, 2 HH2; lane i column 4g+i
+3          1500 - 1599  address 1500 + n*10 + k; lanes LL3, HL3, LH3, HH3 of position (n, k)
+spare      1600 - 2047  not used
+=========  ===========  ===========================================================================
+
+All 6,400 coefficients of a window fit four to a word in 1,600 home words. In the reference
+pass the forward engine writes each word to its home address. In the current pass each
+current word reads its reference word at the same address, passes through the blend and is
+written back there. The inverse engine reads the blended words. Words of one level are always
+written and read in increasing address order, so one counter a level tracks each stream.
+
+Ordering rules
+--------------
+
+1. The blend reads a reference word only in the current pass of the tile whose reference pass
+   wrote it, and the reference pass wrote it before (it leads by at least 16 rows).
+2. The inverse engine reads a blended word only after the blend has written it.
+3. The reference pass of the next tile writes a home word only after the inverse engine has
+   read it for the previous tile. The input is held off per input row to keep this.
+4. Every stream waits a bounded number of cycles for its bank. Reference reads never wait,
+   write-backs wait at most 4 cycles, and inverse reads at most 16.
+
+After reset the progress counters read as fully drained. Each rule is an assertion in the RTL.
+
+Line buffers
+============
+
+The forward engine's 256 x 32 two-port SRAM holds level-1 column state, one word a column (80
+words). Each input pixel reads its column's word on one port and writes it back on the other.
+The inverse engine's macro holds its level-1 column state the same way and serves, in the
+second half of each row pair, as the buffer of the second output row. Levels 2 and 3 keep
+their column state in registers.
+
+Pipelines and latencies
+=======================
+
+==================================  =========  ===========================================
+measure                             limit      as built
+==================================  =========  ===========================================
+stabilizer, input register to       10 cycles  see :doc:`microarchitecture`
+transform
+blend, coefficient in to            8 cycles   see :doc:`microarchitecture`
+coefficient out
+==================================  =========  ===========================================
+
+Reset
+=====
+
+``rst_n`` is asserted low asynchronously and released through a two-flop synchronizer, so
+the logic leaves reset on the second rising edge of ``clk`` after release. The minimum reset
+length is 3 cycles of ``clk``: two to clear the synchronizer and one for the asynchronous
+clear of every register to settle. Reset clears every pipeline, handshake and counter, so a
+reset in mid-traffic abandons any packet or tile in progress on both ports. After reset
+``s_axis_tready`` and ``m_axis_tvalid`` are low until the synchronizer releases, the input's
+first beat must be the first beat of a packet, and the first output beat belongs to the next
+tile that is sent in. In ``test_mode`` the synchronizer is bypassed.
