@@ -1,0 +1,131 @@
+#!/usr/bin/env python3
+# Control unit testbench runner
+
+import argparse
+import os
+import pathlib
+import subprocess
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+KIT = pathlib.Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
+SRAM_MODELS = [KIT / "RM_IHPSG13_1P_512x64_c2_bm_bist.v", KIT / "RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
+
+# Sources of each bench besides its own testbench
+UNITS = {
+    "axis_in": ["rtl/axis_in.sv", "rtl/tile_ctrl.sv", "rtl/config_regs.sv", "rtl/clock_gate.sv",
+                "tb/models/sg13g2_slgcp_1.sv"],
+    "coef_mem": ["rtl/coef_mem.sv", "rtl/sram_sp_512x64.sv"] + SRAM_MODELS,
+    "axis_out": ["rtl/axis_out.sv"],
+}
+
+# Units whose vectors come from the model
+VECTORS = {"axis_in"}
+
+# Deliberately bad stimuli and the assertion each must trip
+BAD_RUNS = {
+    "coef_mem": [
+        (["+bad=rule1"], "rule 1: reference read"),
+        (["+bad=rule3", "+inverse_share=1", "+tiles=3"], "rule 3: reference write"),
+        (["+bad=rule4", "+tiles=3"], "rule 4: write-back queue overflow"),
+        (["+bad=rule4wait", "+tiles=3"], "rule 4: write-back waited"),
+    ],
+}
+
+
+def run(command, log=None):
+    print("+", " ".join(str(part) for part in command), flush=True)
+    result = subprocess.run(command, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    if log is not None:
+        log.write_text(result.stdout)
+    return result
+
+
+def build_bench(unit, build, jobs, defines):
+    top = f"{unit}_tb"
+    command = ["verilator", "--binary", "--timing", "--assert", "-DFUNCTIONAL", "-Wno-fatal", "-Wno-lint",
+               "-Wno-style", "--x-assign", "unique", "--x-initial", "unique", "-j", str(jobs),
+               "--top-module", top, "-Mdir", build / "obj", "-o", top]
+    command += defines + [f"tests/unit/{top}.sv"] + UNITS[unit]
+    return run(command, build / "build.log")
+
+
+def run_unit(unit, build_root, seeds, jobs, defines):
+    build = build_root / unit
+    build.mkdir(parents=True, exist_ok=True)
+    print(f"{unit}: building", flush=True)
+    result = build_bench(unit, build, jobs, defines)
+    if result.returncode != 0:
+        print(result.stdout[-4000:])
+        print(f"{unit}: build failed")
+        return 1
+
+    failures = 0
+    for seed in seeds:
+        # Write the vectors from the model
+        if unit in VECTORS:
+            print(f"{unit}: writing vectors for seed {seed}", flush=True)
+            result = run([sys.executable, f"tests/unit/{unit}_vectors.py", "--out", build, "--seed", str(seed)])
+            print(result.stdout, end="")
+            if result.returncode != 0:
+                print(f"{unit}: vector generation failed")
+                failures += 1
+                continue
+
+        # Run the bench
+        print(f"{unit}: running seed {seed}", flush=True)
+        log = build / f"{unit}_seed{seed}.log"
+        result = run([build / "obj" / f"{unit}_tb", f"+seed={seed}", "+verilator+rand+reset+2",
+                      f"+verilator+seed+{seed}"], log)
+        print(result.stdout[-2500:], end="")
+        if result.returncode != 0 or "PASS" not in result.stdout or "ERROR" in result.stdout:
+            print(f"{unit}: seed {seed} FAIL (log {log})")
+            failures += 1
+        else:
+            print(f"{unit}: seed {seed} PASS")
+
+    # Check that each bad stimulus trips its assertion
+    for options, message in BAD_RUNS.get(unit, []):
+        name = options[0].split("=", 1)[1]
+        print(f"{unit}: running bad stimulus {name}", flush=True)
+        log = build / f"{unit}_bad_{name}.log"
+        result = run([build / "obj" / f"{unit}_tb", "+seed=1"] + options, log)
+        fired = "Assertion failed" in result.stdout and message in result.stdout
+        print(next((line for line in result.stdout.splitlines() if "Assertion failed" in line), "no assertion"))
+        if fired:
+            print(f"{unit}: bad stimulus {name} tripped its assertion as intended PASS")
+        else:
+            print(f"{unit}: bad stimulus {name} did not trip '{message}' FAIL (log {log})")
+            failures += 1
+    return failures
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Run the control unit testbenches")
+    parser.add_argument("units", nargs="*", default=list(UNITS), help="units to run")
+    parser.add_argument("--build-dir", default="build/control", help="output folder")
+    parser.add_argument("--seeds", type=int, nargs="+", default=[1, 2])
+    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--define", action="append", default=[], help="extra +define+ for the bench")
+    args = parser.parse_args()
+
+    build_root = pathlib.Path(args.build_dir)
+    if not build_root.is_absolute():
+        build_root = ROOT / build_root
+    defines = [f"+define+{define}" for define in args.define]
+
+    runs = 0
+    failures = 0
+    for unit in args.units:
+        if unit not in UNITS:
+            print(f"unknown unit {unit}")
+            return 2
+        failures += run_unit(unit, build_root, args.seeds, args.jobs, defines)
+        runs += len(args.seeds) + len(BAD_RUNS.get(unit, []))
+    print(f"{runs - failures} passed, {failures} failed")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    os.environ.setdefault("OMP_NUM_THREADS", "1")
+    sys.exit(main())
