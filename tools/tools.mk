@@ -1,0 +1,55 @@
+# Tool calls of the flow
+
+GATESYN := gatesyn
+LAYPNR := laypnr
+EQCHECK := eqcheck
+PICTURER := openroad
+
+SYNTH_VERSION := $(shell $(GATESYN) --version 2>/dev/null)
+LAYOUT_VERSION := $(shell $(LAYPNR) --version 2>/dev/null)
+PICTURE_VERSION := $(shell $(PICTURER) -version 2>/dev/null | tail -1)
+
+# Cell views of the flow platform and memory views of the kit, as flow/views.tcl takes them
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+MEMORIES := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+SLOW_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(MACROS:%=$(MEMORIES)/lib/%_slow_1p08V_125C.lib)
+LAYOUT_LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(MACROS:%=$(MEMORIES)/lef/%.lef)
+
+# Progress lines that the flow's own scripts print, and the tools' errors
+PROGRESS := /^(Floorplan|Scan|Power|Placement):|capacity|ERROR|^Error/p
+
+# Synthesize the netlist, its reports and the stages for the equivalence check
+define synthesize
+	rm -rf $(SYNTH_DIR)/stages
+	mkdir -p $(SYNTH_DIR)
+	SYNTH_DIR=$(SYNTH_DIR) SYNTH_TOP=$(TOP) SYNTH_SOURCES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) THREADS=$(THREADS) \
+	    $(GATESYN) tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log | sed -nE '/FLOW-040|ERROR|^Error/p'
+endef
+
+# Run one layout stage script in the router's session
+# A constraint that names nothing only warns there, so the log is searched for it afterwards.
+define layout_step
+	mkdir -p $(FLOW_DIR) $(REPORT_DIR)
+	FLOW_DIR=$(FLOW_DIR) REPORT_DIR=$(REPORT_DIR) SYNTH_NETLIST=$(NETLIST) \
+	    $(LAYPNR) -exit -no_splash -threads $(THREADS) $(1) 2>&1 | tee $(2) | sed -nE '$(PROGRESS)'
+	if grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(2); then \
+	    echo "$(1): a constraint names nothing"; exit 1; fi
+endef
+
+# Draw a DEF with the open tools, the third argument 1 to show the supply wiring
+define picture
+	mkdir -p $(dir $(2))
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_SUPPLY=$(3) \
+	    $(PICTURER) -no_init -no_splash -exit flow/pictures.tcl > $(basename $(2)).log 2>&1
+endef
+
+# Prove a netlist equal to the RTL with the scan ports set aside
+# Registers whose reset value is 1 are held inverted in flops with a clear, since the kit has no
+# plain flop with a set, and the checker's pulse rule cannot pair them: the job turns that rule off.
+define equivalence
+	python3 tools/eqcheck_job.py --top $(TOP) --netlist $(1) --stages $(SYNTH_DIR)/stages --work $(2) \
+	    $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --clock clk --remove-port scan_out --constant scan_en=0 \
+	    --no-control-rule --budget $(EQUIVALENCE_BUDGET) --threads $(THREADS) $(RTL_FILES)
+	cd $$(realpath $(2)); status=0; $(EQCHECK) --config job.yaml > run.log 2>&1 || status=$$?; tail -2 run.log; exit $$status
+endef
