@@ -1,0 +1,122 @@
+# Chilcotin-XDN build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+TOP := xdn
+THREADS := 4
+BUILD ?= build
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+LIMITS := signoff/xdn.limits.toml
+
+SYNTH_DIR := $(BUILD)/synth
+FLOW_DIR := $(BUILD)/flow
+REPORT_DIR := $(FLOW_DIR)/reports
+PICTURE_DIR := $(BUILD)/pictures
+STAMP_DIR := $(BUILD)/stamps
+NETLIST := $(SYNTH_DIR)/$(TOP).v
+EQUIVALENCE_BUDGET := 3600
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan scan pdn place pictures check-floorplan check-floorplan-bad equivalence clean FORCE
+all: place pictures check-floorplan
+
+# Content stamps
+# Each stage depends on a stamp that is rewritten only when the content of its inputs changes, so a
+# touched file or a rebuilt but equal netlist does not rerun the stages after it.
+define content_hash
+	mkdir -p $(STAMP_DIR)
+	{ sha256sum $(2); echo '$(3)'; } | sha256sum > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(1): inputs changed"; fi
+endef
+
+# Synthesis
+synth: $(NETLIST)
+
+$(STAMP_DIR)/synth.hash: FORCE
+	@$(call content_hash,synthesis,$(RTL_FILES) tools/synth.tcl flow/settings.tcl flow/views.tcl $(FUNC_SDC),$(SYNTH_VERSION) $(PDK_ROOT))
+
+$(NETLIST): $(STAMP_DIR)/synth.hash
+	$(synthesize)
+
+# Floorplan
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+
+$(STAMP_DIR)/floorplan.hash: FORCE | $(NETLIST)
+	@$(call content_hash,floorplan,flow/floorplan.tcl flow/settings.tcl flow/views.tcl $(NETLIST),$(LAYOUT_VERSION) $(PDK_ROOT))
+
+$(FLOW_DIR)/1_floorplan.odb: $(STAMP_DIR)/floorplan.hash
+	$(call layout_step,flow/floorplan.tcl,$(FLOW_DIR)/1_floorplan.log)
+
+# Scan swap
+scan: $(FLOW_DIR)/2_scan.odb
+
+$(STAMP_DIR)/scan.hash: FORCE | $(FLOW_DIR)/1_floorplan.odb
+	@$(call content_hash,scan,flow/scan.tcl flow/settings.tcl $(FLOW_DIR)/1_floorplan.odb,$(LAYOUT_VERSION))
+
+$(FLOW_DIR)/2_scan.odb: $(STAMP_DIR)/scan.hash
+	$(call layout_step,flow/scan.tcl,$(FLOW_DIR)/2_scan.log)
+
+# Power grid
+pdn: $(FLOW_DIR)/3_pdn.odb
+
+$(STAMP_DIR)/pdn.hash: FORCE | $(FLOW_DIR)/2_scan.odb
+	@$(call content_hash,power grid,flow/pdn.tcl flow/settings.tcl $(FLOW_DIR)/2_scan.odb,$(LAYOUT_VERSION))
+
+$(FLOW_DIR)/3_pdn.odb: $(STAMP_DIR)/pdn.hash
+	$(call layout_step,flow/pdn.tcl,$(FLOW_DIR)/3_pdn.log)
+
+# Placement with scan stitching
+place: $(FLOW_DIR)/4_place.odb
+
+$(STAMP_DIR)/place.hash: FORCE | $(FLOW_DIR)/3_pdn.odb
+	@$(call content_hash,placement,flow/place.tcl flow/scan_stitch.tcl flow/libraries.tcl flow/modes.tcl \
+	    flow/settings.tcl flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_DIR)/3_pdn.odb,$(LAYOUT_VERSION) $(PDK_ROOT))
+
+$(FLOW_DIR)/4_place.odb: $(STAMP_DIR)/place.hash
+	$(call layout_step,flow/place.tcl,$(FLOW_DIR)/4_place.log)
+
+# Pictures
+pictures: $(PICTURE_DIR)/floorplan.png $(PICTURE_DIR)/placement.png
+
+$(STAMP_DIR)/pictures.hash: FORCE | $(FLOW_DIR)/3_pdn.odb $(FLOW_DIR)/4_place.odb
+	@$(call content_hash,pictures,flow/pictures.tcl flow/settings.tcl flow/views.tcl $(FLOW_DIR)/3_pdn.def $(FLOW_DIR)/4_place.def,$(PICTURE_VERSION))
+
+$(PICTURE_DIR)/floorplan.png: $(STAMP_DIR)/pictures.hash
+	$(call picture,$(FLOW_DIR)/3_pdn.def,$@,1)
+
+$(PICTURE_DIR)/placement.png: $(STAMP_DIR)/pictures.hash
+	$(call picture,$(FLOW_DIR)/4_place.def,$@,0)
+
+# Floorplan and scan check
+FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --settings flow/settings.tcl --limits $(LIMITS) --lef $(LAYOUT_LEFS)
+
+check-floorplan: $(FLOW_DIR)/4_place.odb
+	$(FLOORPLAN_CHECK) --floorplan $(FLOW_DIR)/2_scan.def --placed $(FLOW_DIR)/4_place.def
+
+# Show that the check catches a bank turned away from the channel and a pin on the wrong side
+check-floorplan-bad:
+	mkdir -p $(BUILD)/checks
+	if $(FLOORPLAN_CHECK) --floorplan tests/cases/floorplan_bad/placed.def \
+	    --placed tests/cases/floorplan_bad/placed.def > $(BUILD)/checks/floorplan_bad.log; then \
+	    echo "check-floorplan-bad: the bad floorplan passed"; exit 1; fi
+	grep -E 'FAIL (bank u_coef_mem/u_bank0/u_macro faces the channel|pin sides)' $(BUILD)/checks/floorplan_bad.log
+	echo "check-floorplan-bad: the check failed as it should"
+
+# Equivalence of the placed netlist with the RTL
+equivalence: $(FLOW_DIR)/4_place.odb
+	$(call equivalence,$(FLOW_DIR)/4_place.v,$(BUILD)/equivalence)
+
+# Testbench (bench)
+
+# Reference model (model)
+
+# Sign-off (signoff)
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(PICTURE_DIR) $(STAMP_DIR) $(BUILD)/checks $(BUILD)/equivalence

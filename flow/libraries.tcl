@@ -1,0 +1,7 @@
+# Timing libraries
+
+dict for {corner files} $corner_libraries {
+    foreach file $files {
+        read_liberty $file
+    }
+}

@@ -1,0 +1,55 @@
+# Layout settings of xdn
+
+# Floorplan
+set coef_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set line_buffer_master RM_IHPSG13_2P_256x32_c2_bm_bist
+set core_utilization 0.56
+set core_aspect 1.5
+set core_margin_x 9.6
+set core_margin_y 7.56
+set spine_width 100.0
+set macro_halo 10.0
+set curve_entries 32
+set channel_base_area 98000
+set channel_area_per_entry 921.875
+set channel_density 0.32
+set channel_density_margin 1.3
+
+# Pins
+set west_pins {s_axis_tdata[*] s_axis_tuser s_axis_tlast s_axis_tvalid s_axis_tready}
+set east_pins {m_axis_tdata[*] m_axis_tuser m_axis_tlast m_axis_tvalid m_axis_tready}
+set south_pins {clk rst_n scan_en test_mode scan_in[*] scan_out[*]}
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+
+# Power grid
+set rail_width 0.44
+set top_strap_width 2.2
+set top_strap_pitch 75.6
+set top_strap_offset 13.6
+set macro_strap_width 1.6
+set macro_strap_pitch 40.0
+
+# Routing
+set signal_layers Metal2-Metal5
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# Scan
+set scan_chains 8
+set scan_excluded {u_reset_sync/stage1_q* u_reset_sync/stage2_q*}
+set scan_cells {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+
+# Placement
+set place_density 0.60
+set dont_use_cells {
+    sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sdfbbp_1 sg13g2_sighold sg13g2_dfrbp_2
+    sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
+    sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
+}
