@@ -1,0 +1,291 @@
+// Anscombe stabilizer
+
+module stabilizer (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        in_valid,
+  input  logic [15:0] in_data,
+  input  logic        in_start,
+  input  logic        in_pass,
+  input  logic        in_bypass,
+
+  input  logic [15:0] gain,
+  input  logic [31:0] offset,
+  input  logic [15:0] scale,
+
+  output logic        out_valid,
+  output logic [12:0] out_z,
+  output logic        out_start,
+  output logic        out_pass,
+  output logic        out_bypass
+);
+
+  // Root bits resolved by the end of each root stage
+  localparam int S2_LAST = 6;
+  localparam int S3_LAST = 9;
+  localparam int S4_LAST = 11;
+  localparam int S5_LAST = 14;
+
+  // Local copies of the configuration, one for each half of a multiplier
+  logic [15:0] stab_s0_gain [2];
+  logic [31:0] stab_s0_offset;
+  logic [15:0] stab_s5_scale [2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stab_s0_gain   <= '{default: '0};
+      stab_s0_offset <= '0;
+      stab_s5_scale  <= '{default: '0};
+    end else begin
+      stab_s0_gain   <= '{gain, gain};
+      stab_s0_offset <= offset;
+      stab_s5_scale  <= '{scale, scale};
+    end
+  end
+
+  // Stage 1: product, offset and clamp
+  logic [23:0]        product_low;
+  logic [23:0]        product_high;
+  logic signed [29:0] biased;
+  logic [27:0]        clamped;
+
+  assign product_low  = in_data[7:0] * stab_s0_gain[0];
+  assign product_high = in_data[15:8] * stab_s0_gain[1];
+  assign biased       = 30'(($signed({2'b00, product_high, 8'h00})
+                             + $signed({10'h000, product_low})
+                             + $signed({{2{stab_s0_offset[31]}}, stab_s0_offset})) >>> 4);
+
+  always_comb begin
+    if (biased[29]) begin
+      clamped = '0;
+    end else if (biased[28]) begin
+      clamped = '1;
+    end else begin
+      clamped = biased[27:0];
+    end
+  end
+
+  logic        stab_s1_valid;
+  logic        stab_s1_start;
+  logic        stab_s1_pass;
+  logic        stab_s1_bypass;
+  logic [27:0] stab_s1_radicand;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stab_s1_valid    <= 1'b0;
+      stab_s1_start    <= 1'b0;
+      stab_s1_pass     <= 1'b0;
+      stab_s1_bypass   <= 1'b0;
+      stab_s1_radicand <= '0;
+    end else begin
+      stab_s1_valid    <= in_valid;
+      stab_s1_start    <= in_start;
+      stab_s1_pass     <= in_pass;
+      stab_s1_bypass   <= in_bypass;
+      stab_s1_radicand <= clamped;
+    end
+  end
+
+  // Root stage registers
+  logic                stab_s2_valid;
+  logic                stab_s2_start;
+  logic                stab_s2_pass;
+  logic                stab_s2_bypass;
+  logic [S2_LAST:0]    stab_s2_remainder;
+  logic [S2_LAST-1:0]  stab_s2_root;
+  logic [27-2*S2_LAST:0] stab_s2_radicand;
+
+  logic                stab_s3_valid;
+  logic                stab_s3_start;
+  logic                stab_s3_pass;
+  logic                stab_s3_bypass;
+  logic [S3_LAST:0]    stab_s3_remainder;
+  logic [S3_LAST-1:0]  stab_s3_root;
+  logic [27-2*S3_LAST:0] stab_s3_radicand;
+
+  logic                stab_s4_valid;
+  logic                stab_s4_start;
+  logic                stab_s4_pass;
+  logic                stab_s4_bypass;
+  logic [S4_LAST:0]    stab_s4_remainder;
+  logic [S4_LAST-1:0]  stab_s4_root;
+  logic [27-2*S4_LAST:0] stab_s4_radicand;
+
+  logic                stab_s5_valid;
+  logic                stab_s5_start;
+  logic                stab_s5_pass;
+  logic                stab_s5_bypass;
+  logic [13:0]         stab_s5_root;
+
+  // Resolve one root bit an iteration
+  // Iteration k takes radicand bits 29-2k and 28-2k. Its remainder comes in with k bits and
+  // leaves with k+1, and the root grows from k-1 to k bits. The trial difference lies above
+  // -2^(k+1) and, when it is kept, below 2^(k+1), so k+2 bits carry it with its sign.
+  for (genvar k = 1; k <= 14; k++) begin : g_step
+    logic [1:0]   pair;
+    logic [k+1:0] shifted;
+    logic [k:0]   trial;
+    logic         keep;
+    logic [k-1:0] root;
+
+    // Select the iteration inputs
+    if (k == 1) begin : g_first
+      assign pair    = stab_s1_radicand[27:26];
+      assign shifted = {1'b0, pair};
+      assign trial   = 2'b01;
+    end else begin : g_next
+      logic [k-1:0] remainder_in;
+      logic [k-2:0] root_in;
+
+      if (k == S2_LAST + 1) begin : g_from_s2
+        assign remainder_in = stab_s2_remainder[k-1:0];
+        assign root_in      = stab_s2_root;
+        assign pair         = stab_s2_radicand[29-2*k:28-2*k];
+      end else if (k == S3_LAST + 1) begin : g_from_s3
+        assign remainder_in = stab_s3_remainder[k-1:0];
+        assign root_in      = stab_s3_root;
+        assign pair         = stab_s3_radicand[29-2*k:28-2*k];
+      end else if (k == S4_LAST + 1) begin : g_from_s4
+        assign remainder_in = stab_s4_remainder[k-1:0];
+        assign root_in      = stab_s4_root;
+        assign pair         = stab_s4_radicand[29-2*k:28-2*k];
+      end else if (k <= S2_LAST) begin : g_in_s2
+        assign remainder_in = g_step[k-1].g_remainder.remainder;
+        assign root_in      = g_step[k-1].root;
+        assign pair         = stab_s1_radicand[29-2*k:28-2*k];
+      end else if (k <= S3_LAST) begin : g_in_s3
+        assign remainder_in = g_step[k-1].g_remainder.remainder;
+        assign root_in      = g_step[k-1].root;
+        assign pair         = stab_s2_radicand[29-2*k:28-2*k];
+      end else if (k <= S4_LAST) begin : g_in_s4
+        assign remainder_in = g_step[k-1].g_remainder.remainder;
+        assign root_in      = g_step[k-1].root;
+        assign pair         = stab_s3_radicand[29-2*k:28-2*k];
+      end else begin : g_in_s5
+        assign remainder_in = g_step[k-1].g_remainder.remainder;
+        assign root_in      = g_step[k-1].root;
+        assign pair         = stab_s4_radicand[29-2*k:28-2*k];
+      end
+
+      assign shifted = {remainder_in, pair};
+      assign trial   = {root_in, 2'b01};
+    end
+
+    // Keep the trial subtraction when it does not go negative
+    if (k < 14) begin : g_remainder
+      logic [k+1:0] difference;
+      logic [k:0]   remainder;
+
+      assign difference = shifted - {1'b0, trial};
+      assign keep       = ~difference[k+1];
+      assign remainder  = keep ? difference[k:0] : shifted[k:0];
+    end else begin : g_last
+      assign keep = shifted >= {1'b0, trial};
+    end
+
+    if (k == 1) begin : g_root_first
+      assign root = keep;
+    end else begin : g_root_next
+      assign root = {g_next.root_in, keep};
+    end
+  end
+
+  // Stages 2 to 5: square root
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stab_s2_valid     <= 1'b0;
+      stab_s2_start     <= 1'b0;
+      stab_s2_pass      <= 1'b0;
+      stab_s2_bypass    <= 1'b0;
+      stab_s2_remainder <= '0;
+      stab_s2_root      <= '0;
+      stab_s2_radicand  <= '0;
+      stab_s3_valid     <= 1'b0;
+      stab_s3_start     <= 1'b0;
+      stab_s3_pass      <= 1'b0;
+      stab_s3_bypass    <= 1'b0;
+      stab_s3_remainder <= '0;
+      stab_s3_root      <= '0;
+      stab_s3_radicand  <= '0;
+      stab_s4_valid     <= 1'b0;
+      stab_s4_start     <= 1'b0;
+      stab_s4_pass      <= 1'b0;
+      stab_s4_bypass    <= 1'b0;
+      stab_s4_remainder <= '0;
+      stab_s4_root      <= '0;
+      stab_s4_radicand  <= '0;
+      stab_s5_valid     <= 1'b0;
+      stab_s5_start     <= 1'b0;
+      stab_s5_pass      <= 1'b0;
+      stab_s5_bypass    <= 1'b0;
+      stab_s5_root      <= '0;
+    end else begin
+      stab_s2_valid     <= stab_s1_valid;
+      stab_s2_start     <= stab_s1_start;
+      stab_s2_pass      <= stab_s1_pass;
+      stab_s2_bypass    <= stab_s1_bypass;
+      stab_s2_remainder <= g_step[S2_LAST].g_remainder.remainder;
+      stab_s2_root      <= g_step[S2_LAST].root;
+      stab_s2_radicand  <= stab_s1_radicand[27-2*S2_LAST:0];
+      stab_s3_valid     <= stab_s2_valid;
+      stab_s3_start     <= stab_s2_start;
+      stab_s3_pass      <= stab_s2_pass;
+      stab_s3_bypass    <= stab_s2_bypass;
+      stab_s3_remainder <= g_step[S3_LAST].g_remainder.remainder;
+      stab_s3_root      <= g_step[S3_LAST].root;
+      stab_s3_radicand  <= stab_s2_radicand[27-2*S3_LAST:0];
+      stab_s4_valid     <= stab_s3_valid;
+      stab_s4_start     <= stab_s3_start;
+      stab_s4_pass      <= stab_s3_pass;
+      stab_s4_bypass    <= stab_s3_bypass;
+      stab_s4_remainder <= g_step[S4_LAST].g_remainder.remainder;
+      stab_s4_root      <= g_step[S4_LAST].root;
+      stab_s4_radicand  <= stab_s3_radicand[27-2*S4_LAST:0];
+      stab_s5_valid     <= stab_s4_valid;
+      stab_s5_start     <= stab_s4_start;
+      stab_s5_pass      <= stab_s4_pass;
+      stab_s5_bypass    <= stab_s4_bypass;
+      stab_s5_root      <= g_step[S5_LAST].root;
+    end
+  end
+
+  // Stage 6: scale, round and saturate
+  logic [22:0] scaled_low;
+  logic [22:0] scaled_high;
+  logic [15:0] rounded;
+
+  assign scaled_low  = stab_s5_root[6:0] * stab_s5_scale[0];
+  assign scaled_high = stab_s5_root[13:7] * stab_s5_scale[1];
+  assign rounded     = 16'(({scaled_high, 7'h00} + {7'h00, scaled_low} + 30'd8192) >> 14);
+
+  logic        stab_s6_valid;
+  logic        stab_s6_start;
+  logic        stab_s6_pass;
+  logic        stab_s6_bypass;
+  logic [12:0] stab_s6_z;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stab_s6_valid  <= 1'b0;
+      stab_s6_start  <= 1'b0;
+      stab_s6_pass   <= 1'b0;
+      stab_s6_bypass <= 1'b0;
+      stab_s6_z      <= '0;
+    end else begin
+      stab_s6_valid  <= stab_s5_valid;
+      stab_s6_start  <= stab_s5_start;
+      stab_s6_pass   <= stab_s5_pass;
+      stab_s6_bypass <= stab_s5_bypass;
+      stab_s6_z      <= (rounded[15:13] != 3'b000) ? 13'h1FFF : rounded[12:0];
+    end
+  end
+
+  assign out_valid  = stab_s6_valid;
+  assign out_z      = stab_s6_z;
+  assign out_start  = stab_s6_start;
+  assign out_pass   = stab_s6_pass;
+  assign out_bypass = stab_s6_bypass;
+
+endmodule
