@@ -104,7 +104,7 @@ Registers
 =========
 
 Every register is 16 bits, written only by configuration packets and never read back. A write
-to an address that is not listed is ignored. The gain curve has CURVE_ENTRIES entries (64 in
+to an address that is not listed is ignored. The gain curve has CURVE_ENTRIES entries (32 in
 this build).
 
 ==========  ===================  ========  ==========================================
@@ -119,8 +119,8 @@ address     name                 reset     meaning
 0x006       NOISE_MIN            0x000A    floor of the noise mean, in LSB
 0x007       NOISE_MEAN           0x0010    the kept noise mean; a write replaces it
 0x008       INV_SCALE_HI         0x0800    2^14/SCALE, bits 31..16
-0x010-019   NOISE_FACTOR[0..9]   0x0010    per-band factor of the inverse noise level
-0x100-13F   CURVE[0..63]         0x0FFF    gain curve, Q0.12 in bits 11..0
+0x010-019   NOISE_FACTOR[0..9]   0x0008    per-band factor of the inverse noise level
+0x100-11F   CURVE[0..31]         0x0FFF    gain curve, Q0.12 in bits 11..0
 ==========  ===================  ========  ==========================================
 
 The reset values describe a = 1, c = 3/8, so the block denoises unit-gain Poisson data as it

@@ -34,7 +34,7 @@ def anscombe_offset(a, dark, read_noise):
 
 
 def smooth_curve(first, last=4095):
-    return [round(first + (last - first) * (1 - math.cos(math.pi * i / 63)) / 2)
+    return [round(first + (last - first) * (1 - math.cos(math.pi * i / (model.CURVE_ENTRIES - 1))) / 2)
             for i in range(model.CURVE_ENTRIES)]
 
 
@@ -51,7 +51,7 @@ def setup_beats(a=1.0, dark=0.0, read_noise=2.0, noise_min=10, factors=None, cur
     values = detector(a, anscombe_offset(a, dark, read_noise))
     beats = config_beats(0x000, [values[address] for address in range(6)] + [noise_min])
     beats += config_beats(0x008, [values[0x008]])
-    beats += config_beats(0x010, factors or [16] * 10)
+    beats += config_beats(0x010, factors or [8] * 10)
     beats += config_beats(0x100, curve or smooth_curve(300))
     return beats
 
@@ -151,7 +151,7 @@ def case_backpressure():
     beats = setup_beats()
     beats += scene_tile(rng, 0x0A01, 0, no_ref=True, left=100, top=40, level=1200)
     beats += scene_tile(rng, 0x0A02, 3, left=400, top=300, level=9000)
-    beats += config_beats(0x010, [32] * 10) + config_beats(0x100, smooth_curve(800, 3900))
+    beats += config_beats(0x010, [16] * 10) + config_beats(0x100, smooth_curve(800, 3900))
     beats += scene_tile(rng, 0x0A03, 5, left=700, top=100, level=20000)
     beats += scene_tile(rng, 0x0A04, 2, no_ref=True, left=40, top=900, level=400)
     return beats
@@ -234,7 +234,7 @@ def case_first_frame():
 
 def case_reset():
     rng = random.Random(8)
-    beats = setup_beats(a=2.0, dark=50.0, read_noise=4.0, factors=[40] * 10,
+    beats = setup_beats(a=2.0, dark=50.0, read_noise=4.0, factors=[20] * 10,
                         curve=smooth_curve(1000))
     clean = clean_scene(1, 300, 500, 6000)
     beats += header_beats(0x0B01) + window_beats(noisy(clean, rng, scale=0.25))
@@ -253,7 +253,7 @@ def case_noise():
     beats = setup_beats()
     beats += tile_beats(0x0901, flat(65535), flat(65535))
     beats += scene_tile(rng, 0x0902, 1, left=600, top=600)
-    beats += config_beats(0x007, [24]) + config_beats(0x010, [32] * 10)
+    beats += config_beats(0x007, [24]) + config_beats(0x010, [16] * 10)
     beats += scene_tile(rng, 0x0903, 2, left=600, top=600)
     beats += scene_tile(rng, 0x0904, 3, left=600, top=600)
     return beats

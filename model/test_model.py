@@ -67,7 +67,7 @@ def test_reconstruction():
 
 def flat_loop(regs, level, frames, curve):
     xdn = model.Xdn()
-    xdn.regs = dict(regs, CURVE=list(curve), NOISE_FACTOR=[16] * 10)
+    xdn.regs = dict(regs, CURVE=list(curve), NOISE_FACTOR=[8] * 10)
     xdn.run_divider()
     means = []
     previous = None
@@ -104,7 +104,7 @@ def scalar_loop(regs, level, frames, curve, inv_noise):
 
 def test_drift():
     curve = cases.smooth_curve(300)
-    inv_noise = model.inv_noise_levels(10, 10, [16] * 10)
+    inv_noise = model.inv_noise_levels(10, 10, [8] * 10)
     failures = []
     for a, dark, read_noise in DRIFT_GAINS:
         regs = regs_for(a, dark, read_noise)
@@ -206,7 +206,7 @@ def test_edge_undershoot():
     say('dark region beside a bright edge, details from a shifted reference')
     regs = model.reset_regs()
     regs['NOISE_FACTOR'] = [0xFFFF] * 6 + [0] + [0xFFFF] * 3
-    regs['CURVE'] = [4095] + [0] * 63
+    regs['CURVE'] = [4095] + [0] * (model.CURVE_ENTRIES - 1)
     inv_noise = model.inv_noise_levels(16, 10, regs['NOISE_FACTOR'])
     cur = model.stabilize_window(cases.edge_scene(0, 50000, 40), regs)
     ref = model.stabilize_window(cases.edge_scene(0, 50000, 44), regs)
@@ -293,14 +293,14 @@ def test_short_window_keeps_mean():
 def test_configuration():
     say('a configuration packet reruns the divider and NOISE_MEAN replaces the kept mean')
     xdn = model.Xdn()
-    assert xdn.inv_noise_next == [4096] * 10
-    xdn.run(cases.config_beats(0x007, [32]) + cases.config_beats(0x010, [8] * 10))
-    assert xdn.kept_mean == 32 and xdn.inv_noise_next == [1024] * 10
+    assert xdn.inv_noise_next == [2048] * 10
+    xdn.run(cases.config_beats(0x007, [32]) + cases.config_beats(0x010, [4] * 10))
+    assert xdn.kept_mean == 32 and xdn.inv_noise_next == [512] * 10
     say('the levels swap at the first pixel of a current window')
     xdn.run(cases.header_beats(1) + cases.window_beats(cases.flat(500)))
-    assert xdn.inv_noise == [4096] * 10
+    assert xdn.inv_noise == [2048] * 10
     xdn.run(cases.window_beats(cases.flat(500), 1, last=False))
-    assert xdn.inv_noise == [1024] * 10
+    assert xdn.inv_noise == [512] * 10
     say('reset restores every register')
     xdn.run(cases.config_beats(0x000, [0x2000, 0x1234]))
     xdn.reset()

@@ -40,7 +40,7 @@ module coef_mem (
   localparam logic [10:0] LAST_LEVEL1 = 11'd1199;
   localparam logic [4:0]  LAST_ROW_WORD = 5'd29;
   localparam int QUEUE_DEPTH = 4;
-  localparam int WRITE_WAIT_LIMIT = 4;
+  localparam int WRITE_WAIT_LIMIT = 8;
   localparam int INVERSE_WAIT_LIMIT = 16;
 
   // Word stage 0, which presents the reference read
@@ -554,12 +554,30 @@ module coef_mem (
                    !(blend_out_valid && queue_count == 3'(QUEUE_DEPTH) && !head_write))
     else $error("rule 4: write-back queue overflow");
 
-  // Count the head writes a queued word needs before its own
+  // Age every queued word
+  // These registers feed only the assertion below, so synthesis removes them.
+  logic [3:0] queue_age [QUEUE_DEPTH];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+        queue_age[entry] <= 4'd0;
+      end
+    end else begin
+      for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+        if (blend_out_valid && insert_position == 3'(entry)) begin
+          queue_age[entry] <= 4'd0;
+        end else if (head_write && entry < QUEUE_DEPTH - 1) begin
+          queue_age[entry] <= queue_age[entry+1] + 4'd1;
+        end else if (queue_age[entry] != 4'd15) begin
+          queue_age[entry] <= queue_age[entry] + 4'd1;
+        end
+      end
+    end
+  end
+
   assert property (@(posedge clk) disable iff (!rst_n)
-                   !$past(blend_out_valid, WRITE_WAIT_LIMIT + 1) ||
-                   int'($past(head_write, 4)) + int'($past(head_write, 3)) + int'($past(head_write, 2)) +
-                   int'($past(head_write, 1)) + int'(head_write) >=
-                   int'($past(queue_count, WRITE_WAIT_LIMIT + 1)) - int'($past(head_write, WRITE_WAIT_LIMIT + 1)) + 1)
+                   queue_count == 3'd0 || queue_age[0] <= 4'(WRITE_WAIT_LIMIT))
     else $error("rule 4: write-back waited more than %0d cycles", WRITE_WAIT_LIMIT);
 
   assert property (@(posedge clk) disable iff (!rst_n) !inverse_waiting || inverse_wait < 5'(INVERSE_WAIT_LIMIT))

@@ -59,7 +59,7 @@ module config_regs #(
       inv_scale <= 32'h0800_0000;
       inv_gain <= 16'h8000;
       noise_min <= 16'h000A;
-      noise_factor <= {10{16'h0010}};
+      noise_factor <= {10{16'h0008}};
       noise_mean_value <= 16'h0010;
       curve_index <= 7'd0;
       curve_data <= 12'd0;
