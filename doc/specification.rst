@@ -245,7 +245,7 @@ Ordering rules
 3. The reference pass of the next tile writes a home word only after the inverse engine has
    read it for the previous tile. The input is held off per input row to keep this.
 4. Every stream waits a bounded number of cycles for its bank. Reference reads never wait,
-   write-backs wait at most 4 cycles, and inverse reads at most 16.
+   write-backs wait at most 8 cycles, and inverse reads at most 16 once rule 2 allows them.
 
 After reset the progress counters read as fully drained. Each rule is an assertion in the RTL.
 

@@ -135,7 +135,8 @@ module coef_mem (
   assign cm_s0_reference = |cm_s0_reference_bank;
 
   // Carry the word while its bank reads
-  // One select copy a lane keeps the fanout of each select flop at 16 mux gates.
+  // One select copy a lane keeps the fanout of each select flop at 16 mux gates. A bypassed word
+  // reads no bank, so its select is empty and its reference is 0 rather than the stale output.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cm_s1_valid <= 1'b0;
@@ -158,7 +159,7 @@ module coef_mem (
         cm_s1_pass <= cm_s0_pass;
         cm_s1_bypass <= cm_s0_bypass;
         for (int lane = 0; lane < 4; lane++) begin
-          cm_s1_select[lane] <= 4'b0001 << cm_s0_addr[1:0];
+          cm_s1_select[lane] <= cm_s0_bypass ? 4'd0 : 4'b0001 << cm_s0_addr[1:0];
         end
       end
     end
