@@ -1,0 +1,64 @@
+#!/usr/bin/env python3
+# Four-state reset check with Poppy
+
+import argparse
+import json
+import os
+import subprocess
+import sys
+
+KIT_MODELS = [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist.v",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist.v",
+    "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+    "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
+]
+RUNS = ["+case=reset +src=random +seed=5", "+case=first_frame"]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Run the bench in four states; no control output may be unknown after reset")
+    parser.add_argument("--design", nargs="*", help="design files in place of design.json's")
+    parser.add_argument("--build", default="build/four_state")
+    arguments = parser.parse_args()
+
+    # List the bench, the design and the cell models
+    design = json.load(open("design.json"))
+    sources = design["bench"]["files"] + (arguments.design or design["files"])
+    sources.append("tb/models/sg13g2_slgcp_1.sv")
+    kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2/libs.ref/sg13g2_sram/verilog")
+    sources += [os.path.join(kit, name) for name in KIT_MODELS]
+    os.makedirs(arguments.build, exist_ok=True)
+    file_list = os.path.join(arguments.build, "files.f")
+    with open(file_list, "w") as listing:
+        listing.write("\n".join(sources) + "\n")
+
+    # Run each case in four states
+    failed = 0
+    for number, run in enumerate(RUNS):
+        log = os.path.join(arguments.build, f"run{number}.log")
+        command = ["poppy", "sim", "-DFUNCTIONAL", "-f", file_list, "--top", design["bench"]["top"],
+                   "--threads", "4", "--cache", os.path.join(arguments.build, "cache"),
+                   *run.split(), "+period_ns=8.695"]
+        print(f"four-state: {run}", flush=True)
+        try:
+            result = subprocess.run(command, capture_output=True, text=True, timeout=900)
+            output = result.stdout + result.stderr
+            code = result.returncode
+        except subprocess.TimeoutExpired:
+            output, code = "time-out after 900 s\n", -1
+        with open(log, "w") as record:
+            record.write(output)
+        lines = [line for line in output.splitlines() if line.strip()]
+        passed = code == 0 and lines and lines[-1].strip() == "BENCH PASS" and "BENCH FAIL" not in output
+        print(f"  {'PASS' if passed else 'FAIL'} ({log})")
+        if not passed:
+            failed += 1
+            for line in [line for line in lines if "FAIL" in line or "ERROR" in line or "unknown" in line][:5]:
+                print(f"    {line}")
+    print(f"{len(RUNS) - failed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
