@@ -224,8 +224,10 @@ module noise_est (
       if (mean_done) begin
         mean_value <= divider_quotient;
       end
-      if (level_done) begin
-        levels_next[16*band +: 16] <= divider_quotient;
+      for (int index = 0; index < 10; index++) begin
+        if (level_done && band == 4'(index)) begin
+          levels_next[16*index +: 16] <= divider_quotient;
+        end
       end
     end
   end
