@@ -17,7 +17,7 @@ SLOW_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(MACROS:%=$(MEM
 LAYOUT_LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(MACROS:%=$(MEMORIES)/lef/%.lef)
 
 # Progress lines that the flow's own scripts print, and the tools' errors
-PROGRESS := /^(Floorplan|Scan|Power|Placement):|capacity|ERROR|^Error/p
+PROGRESS := /^(Floorplan|Scan: [0-9]|Scan: chain|Power|Placement):|GRT-90(10|11)|ERROR|^Error/p
 
 # Synthesize the netlist, its reports and the stages for the equivalence check
 define synthesize
@@ -37,10 +37,10 @@ define layout_step
 	    echo "$(1): a constraint names nothing"; exit 1; fi
 endef
 
-# Draw a DEF with the open tools, the third argument 1 to show the supply wiring
+# Draw a DEF with the open tools in the view that the third argument names
 define picture
 	mkdir -p $(dir $(2))
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_SUPPLY=$(3) \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_VIEW=$(3) \
 	    $(PICTURER) -no_init -no_splash -exit flow/pictures.tcl > $(basename $(2)).log 2>&1
 endef
 
