@@ -23,7 +23,8 @@ EQUIVALENCE_BUDGET := 3600
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan scan pdn place pictures check-floorplan check-floorplan-bad equivalence clean FORCE
+.PHONY: all synth floorplan scan pdn place pictures check-floorplan check-floorplan-bad equivalence early clean FORCE
+.PHONY: ci ci-flow ci-equivalence ci-early check-fanout
 all: place pictures check-floorplan
 
 # Content stamps
@@ -43,6 +44,7 @@ $(STAMP_DIR)/synth.hash: FORCE
 
 $(NETLIST): $(STAMP_DIR)/synth.hash
 	$(synthesize)
+	python3 scripts/unit_cells.py $(NETLIST) --lef $(LAYOUT_LEFS) --split u_dwt_fwd u_dwt_inv > $(SYNTH_DIR)/units.rpt
 
 # Floorplan
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -82,22 +84,33 @@ $(FLOW_DIR)/4_place.odb: $(STAMP_DIR)/place.hash
 	$(call layout_step,flow/place.tcl,$(FLOW_DIR)/4_place.log)
 
 # Pictures
-pictures: $(PICTURE_DIR)/floorplan.png $(PICTURE_DIR)/placement.png
+PICTURES := $(addprefix $(PICTURE_DIR)/,floorplan.png placement.png density.png congestion.png)
+pictures: $(PICTURES)
 
 $(STAMP_DIR)/pictures.hash: FORCE | $(FLOW_DIR)/3_pdn.odb $(FLOW_DIR)/4_place.odb
 	@$(call content_hash,pictures,flow/pictures.tcl flow/settings.tcl flow/views.tcl $(FLOW_DIR)/3_pdn.def $(FLOW_DIR)/4_place.def,$(PICTURE_VERSION))
 
 $(PICTURE_DIR)/floorplan.png: $(STAMP_DIR)/pictures.hash
-	$(call picture,$(FLOW_DIR)/3_pdn.def,$@,1)
+	$(call picture,$(FLOW_DIR)/3_pdn.def,$@,supply)
 
 $(PICTURE_DIR)/placement.png: $(STAMP_DIR)/pictures.hash
-	$(call picture,$(FLOW_DIR)/4_place.def,$@,0)
+	$(call picture,$(FLOW_DIR)/4_place.def,$@,cells)
+
+$(PICTURE_DIR)/density.png: $(STAMP_DIR)/pictures.hash
+	$(call picture,$(FLOW_DIR)/4_place.def,$@,density)
+
+$(PICTURE_DIR)/congestion.png: $(STAMP_DIR)/pictures.hash
+	$(call picture,$(FLOW_DIR)/4_place.def,$@,congestion)
 
 # Floorplan and scan check
 FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --settings flow/settings.tcl --limits $(LIMITS) --lef $(LAYOUT_LEFS)
 
 check-floorplan: $(FLOW_DIR)/4_place.odb
 	$(FLOORPLAN_CHECK) --floorplan $(FLOW_DIR)/2_scan.def --placed $(FLOW_DIR)/4_place.def
+
+# Pipeline register fanout of the placed netlist
+check-fanout: $(FLOW_DIR)/4_place.odb
+	python3 scripts/pipeline_fanout.py $(FLOW_DIR)/4_place.v
 
 # Show that the check catches a bank turned away from the channel and a pin on the wrong side
 check-floorplan-bad:
@@ -112,6 +125,25 @@ check-floorplan-bad:
 equivalence: $(FLOW_DIR)/4_place.odb
 	$(call equivalence,$(FLOW_DIR)/4_place.v,$(BUILD)/equivalence)
 
+# Early sign-off of the placed layout
+EARLY_DIR := $(BUILD)/so_early
+
+early: $(FLOW_DIR)/4_place.odb
+	signoff run signoff/xdn.toml --early $(FLOW_DIR)/4_place.def --out $(EARLY_DIR) -j $(THREADS)
+
+# Continuous integration
+# The flow runs through detailed placement and its trial global route. The placement stage stops on an
+# untimed endpoint and on a supply pin off the grid, the stage rule on a constraint that names
+# nothing, the floorplan check on a misplaced macro, and the fanout check on a pipeline register
+# with more than 24 loads.
+ci-flow: place check-floorplan check-fanout
+
+ci-equivalence: equivalence
+
+ci-early: early
+
+ci: ci-flow ci-equivalence ci-early
+
 # Testbench (bench)
 
 # Reference model (model)
@@ -119,4 +151,4 @@ equivalence: $(FLOW_DIR)/4_place.odb
 # Sign-off (signoff)
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(PICTURE_DIR) $(STAMP_DIR) $(BUILD)/checks $(BUILD)/equivalence
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(PICTURE_DIR) $(STAMP_DIR) $(BUILD)/checks $(BUILD)/equivalence $(EARLY_DIR)

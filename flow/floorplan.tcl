@@ -28,10 +28,12 @@ proc snap {value step {how round}} {
     return [expr {[tcl::mathfunc::$how [expr {$value / $step}]] * $step}]
 }
 
-# Count every flop at its scan twin's area
+# Count every flop at its scan twin's area, and the channel's share
 # The scan swap comes after this step, so the core is sized for the netlist that reaches placement.
 set cell_area 0.0
 set scan_area 0.0
+set channel_area 0.0
+set curve_bits 0
 set macros {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -39,18 +41,31 @@ foreach inst [$block getInsts] {
         lappend macros $inst
         continue
     }
+    set name [$inst getName]
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
     set cell_area [expr {$cell_area + $area}]
     set twin [dict get [dict merge [list [$master getName] ""] $scan_cells] [$master getName]]
     set excluded 0
     foreach pattern $scan_excluded {
-        if {[string match $pattern [$inst getName]]} { set excluded 1 }
+        if {[string match $pattern $name]} { set excluded 1 }
     }
     if {$twin ne "" && !$excluded} {
         set twin_master [$db findMaster $twin]
         set area [expr {[microns [$twin_master getWidth]] * [microns [$twin_master getHeight]]}]
     }
     set scan_area [expr {$scan_area + $area}]
+    foreach pattern $channel_units {
+        if {[string match $pattern $name]} {
+            set channel_area [expr {$channel_area + $area}]
+            break
+        }
+    }
+    if {$twin ne "" && [string match {u_gain_curve/curve_entry*} $name]} { incr curve_bits }
+}
+
+# Check that the netlist's curve has the entry count of the settings
+if {$curve_bits != 12 * $curve_entries} {
+    error "the netlist's curve holds $curve_bits bits, not $curve_entries entries of 12"
 }
 
 # Sort the macros by role
@@ -118,21 +133,28 @@ proc place {inst x y orientation} {
     puts [format "Floorplan: %s %s at %.2f %.2f" [$inst getName] $orientation $x $y]
 }
 
+# Find the density of the free core outside the macro halos
+set free_area [expr {$core_width * $core_height}]
+foreach inst $macros {
+    set master [$inst getMaster]
+    set free_area [expr {$free_area - ([microns [$master getWidth]] + 2 * $macro_halo) * ([microns [$master getHeight]] + 2 * $macro_halo)}]
+}
+set free_density [expr {$scan_area / $free_area}]
+
 # Size the channel from its contents
-# The channel holds the curve, noise estimator, blend, read paths, write gather, level-2/3 lifting
-# and the hold buffers on the macros' inputs. Its area grows with the curve's entry count, and the
-# channel is made tall enough to hold it at the planned density across the full core width.
+# The channel gets no density limit of its own. The placer counts a partial blockage as lost area,
+# so a limit there pushed the channel's logic into the spine, whose Metal2 then overflowed.
 set coef [[lindex $coef_banks 0] getMaster]
 set coef_width [microns [$coef getWidth]]
 set coef_height [microns [$coef getHeight]]
-set channel_content [expr {$channel_base_area + $channel_area_per_entry * $curve_entries}]
-set channel_height [snap [expr {$channel_content / ($core_width * $channel_density)}] $row_height]
+set channel_height [snap [expr {$channel_area / ($core_width * $free_density) + 2 * $macro_halo}] $row_height ceil]
 set band_height [snap [expr {($core_height - 2 * $coef_height - $channel_height) / 2}] $row_height floor]
 set needed_width [expr {2 * $coef_width + $spine_width + 4 * $macro_halo}]
 if {$core_width < $needed_width || $band_height < 0} {
     error [format "core %.1f x %.1f um cannot hold the banks, spine and channel" $core_width $core_height]
 }
-puts [format "Floorplan: channel %.2f um for %.0f um2, bands %.2f um" $channel_height $channel_content $band_height]
+puts [format "Floorplan: channel %.2f um for %.0f um2 at %.1f%%, bands %.2f um" $channel_height $channel_area \
+    [expr {100 * $free_density}] $band_height]
 
 # Place the coefficient banks around the channel and the spine
 set middle [expr {$core_x + $core_width / 2}]
@@ -161,19 +183,6 @@ place $inverse $right_x [expr {$core_y + $core_height - $buffer_height}] [facing
 
 # Keep cells off the macro halos
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
-
-# Cap the channel's cell density near the bands'
-set free_area [expr {$core_width * $core_height}]
-foreach inst $macros {
-    set master [$inst getMaster]
-    set free_area [expr {$free_area - ([microns [$master getWidth]] + 2 * $macro_halo) * ([microns [$master getHeight]] + 2 * $macro_halo)}]
-}
-set free_density [expr {$scan_area / $free_area}]
-set channel_limit [expr {round(100 * $free_density * $channel_density_margin)}]
-set channel_bottom [expr {$lower_y + $coef_height + $macro_halo}]
-set channel_top [expr {$upper_y - $macro_halo}]
-create_blockage -region [list $core_x $channel_bottom [expr {$core_x + $core_width}] $channel_top] -max_density $channel_limit
-puts [format "Floorplan: density outside the halos %.1f%%, channel limited to %d%%" [expr {100 * $free_density}] $channel_limit]
 
 # Place the ports by side
 # The input stream enters beside the bottom band, the output stream leaves beside the top band, and

@@ -4,6 +4,9 @@ source [file dirname [info script]]/settings.tcl
 set out $::env(FLOW_DIR)
 
 read_db $out/2_scan.odb
+set block [ord::get_db_block]
+set row_site [[lindex [$block getRows] 0] getSite]
+set row_height [expr {double([$row_site getHeight]) / [$block getDbUnitsPerMicron]}]
 
 # Join every supply pin to its net
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -15,14 +18,15 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid with its straps as the block's supply pins
-# The rails run straight up to TopMetal1. Metal5 straps in the core would run parallel to the rails,
-# could join them only through TopMetal1, and fail the grid builder's channel check between the
-# macros, so Metal5 carries supply only over the memories. Nothing is drawn on TopMetal2, which
-# belongs to the chip.
+# The Metal5 straps run parallel to the rails, so they join the rails only through the TopMetal1
+# straps. Each Metal5 strap lies midway between two rails, half a row up, to leave room for the
+# via stacks from the rails to TopMetal1. Nothing is drawn on TopMetal2, which belongs to the chip.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer Metal5 -width $core_strap_width -pitch $core_strap_pitch -offset [expr {$row_height / 2}]
 add_pdn_stripe -grid core -layer TopMetal1 -width $top_strap_width -pitch $top_strap_pitch -offset $top_strap_offset
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # Macro grid over the memories' Metal4 supply pins
 define_pdn_grid -name memories -macro -cells {RM_IHPSG13_.*} -voltage_domains CORE
@@ -31,7 +35,7 @@ add_pdn_connect -grid memories -layers {Metal4 Metal5}
 add_pdn_connect -grid memories -layers {Metal5 TopMetal1}
 
 pdngen
-puts "Power: rails joined to TopMetal1 straps, Metal5 straps over the memories"
+puts "Power: rails and Metal5 straps joined to TopMetal1 straps, Metal5 straps over the memories"
 
 # Check that every supply pin reaches the grid
 check_power_grid -net VDD

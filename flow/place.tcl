@@ -18,15 +18,7 @@ source [file dirname [info script]]/scan_stitch.tcl
 # Place for timing with the chains in
 global_placement -timing_driven -density $place_density
 
-# Free the channel for legalization
-# The detailed placer takes a partial blockage for a hard one and would empty the channel, so the
-# blockage is removed once global placement has spread the cells under its density limit. A soft
-# blockage with a density limit would serve too, but makes a DEF that other readers refuse.
-foreach blockage [[ord::get_db_block] getBlockages] {
-    odb::dbBlockage_destroy $blockage
-}
-
-# Repair slew, load and fanout
+# Repair slew, load and fanout, then setup on the placement
 # Repair leaves the nets of ports under case analysis unbuffered, so the scan controls are freed for
 # it and held again afterwards from the same constraints.
 foreach mode {func shift} {
@@ -38,35 +30,67 @@ repair_design
 foreach mode {func shift} {
     read_sdc -mode $mode $constraints/$mode.sdc
 }
+repair_timing -setup
+
+# Join the supply pins of the new cells
+global_connect
 
 # Legalize
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
-# Stop on an unconstrained endpoint or an unclocked register
-check_setup -verbose > $reports/place_check_setup.rpt
+# Stop on an unconstrained endpoint or an unclocked register in either mode
+file delete $reports/place_check_setup.rpt
+foreach mode {func shift} {
+    set_mode $mode
+    check_setup -verbose >> $reports/place_check_setup.rpt
+}
 if {[file size $reports/place_check_setup.rpt] > 0} {
     error "constraints leave paths untimed, see $reports/place_check_setup.rpt"
 }
 
-# Report setup at the slow corner with derates and uncertainty
+# Stop on a supply pin without a net
+set loose {}
+foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+if {[llength $loose]} {
+    error "[llength $loose] supply pins have no net, first [lindex $loose 0]"
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# Report setup at the slow corner with derates and uncertainty, and hold on ideal clocks
 report_worst_slack -max -digits 3 > $reports/place_timing.rpt
 report_tns -max -digits 3 >> $reports/place_timing.rpt
+report_worst_slack -min -digits 3 >> $reports/place_timing.rpt
+report_tns -min -digits 3 >> $reports/place_timing.rpt
 foreach scene {func_slow shift_slow} {
     report_checks -path_delay max -scenes $scene -group_path_count 1 -format end -digits 3 >> $reports/place_timing.rpt
     report_checks -path_delay max -scenes $scene -group_path_count 10 -format full \
         -fields {slew cap fanout} -digits 3 > $reports/place_setup_$scene.rpt
 }
+foreach scene {func_slow func_fast} {
+    report_checks -path_delay min -scenes $scene -group_path_count 10 -format full \
+        -fields {slew cap fanout} -digits 3 > $reports/place_hold_$scene.rpt
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_limits.rpt
 
 # Report area
 report_design_area > $reports/place_area.rpt
-foreach report {place_timing place_area} {
-    set handle [open $reports/$report.rpt]
-    puts "Placement: [gets $handle]"
-    close $handle
+set handle [open $reports/place_timing.rpt]
+foreach line [split [read $handle] "\n"] {
+    if {[regexp {^(worst slack|tns)} $line]} { puts "Placement: $line" }
 }
+close $handle
+set handle [open $reports/place_area.rpt]
+puts "Placement: [gets $handle]"
+close $handle
 
 # Save the placement
 write_db $out/4_place.odb
@@ -78,5 +102,4 @@ write_verilog $out/4_place.v
 dict for {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -allow_congestion -congestion_report_file $reports/place_congestion.rpt
-puts "Placement: congestion of a trial global route in $reports/place_congestion.rpt"
+global_route -allow_congestion -verbose -congestion_report_file $reports/place_congestion.rpt

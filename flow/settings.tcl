@@ -10,10 +10,17 @@ set core_margin_y 7.56
 set spine_width 100.0
 set macro_halo 10.0
 set curve_entries 32
-set channel_base_area 98000
-set channel_area_per_entry 921.875
-set channel_density 0.32
-set channel_density_margin 1.3
+
+# Channel contents
+# These instances hold the curve, noise estimator, blend, bank muxes, read paths, write gather and
+# the level-2 and level-3 lifting of both engines. The channel between the two bank rows is made
+# tall enough to hold their cells, flops at scan area, at the density of the whole free core:
+#   channel height = channel cell area / (core width x free density) + 2 x macro halo
+set channel_units {
+    u_blend/* u_gain_curve/* u_noise_est/* u_coef_mem/*
+    u_dwt_fwd/u_level2* u_dwt_fwd/u_level3*
+    u_dwt_inv/u_*_l2/* u_dwt_inv/u_*_l3/*
+}
 
 # Pins
 set west_pins {s_axis_tdata[*] s_axis_tuser s_axis_tlast s_axis_tvalid s_axis_tready}
@@ -24,6 +31,8 @@ set pin_layer_vertical Metal2
 
 # Power grid
 set rail_width 0.44
+set core_strap_width 1.6
+set core_strap_pitch 75.6
 set top_strap_width 2.2
 set top_strap_pitch 75.6
 set top_strap_offset 13.6
@@ -47,7 +56,8 @@ set scan_cells {
 }
 
 # Placement
-set place_density 0.60
+# Cells are spread evenly, so the channel, sized at the free core's density, keeps the bands' density.
+set place_density uniform
 set dont_use_cells {
     sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sdfbbp_1 sg13g2_sighold sg13g2_dfrbp_2
     sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1

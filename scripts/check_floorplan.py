@@ -39,6 +39,10 @@ def number(settings, name):
     return float(settings[name])
 
 
+# Densities of the channel and the rest of the core may differ by this much
+channel_density_spread = 0.10
+
+
 def glob_to_regex(pattern):
     """Match names as the timer does: brackets are literal, * and ? are wildcards."""
     parts = [".*" if c == "*" else "." if c == "?" else re.escape(c) for c in pattern]
@@ -52,6 +56,7 @@ class Lef:
         self.size = {}
         self.pins = defaultdict(dict)
         self.signal_pin_y = defaultdict(list)
+        self.grid = None
         for path in paths:
             self.read(path)
 
@@ -62,7 +67,9 @@ class Lef:
             words = line.split()
             if not words:
                 continue
-            if words[0] == "MACRO":
+            if words[0] == "MANUFACTURINGGRID":
+                self.grid = float(words[1])
+            elif words[0] == "MACRO":
                 macro = words[1]
             elif macro and words[0] == "SIZE":
                 self.size[macro] = (float(words[1]), float(words[3]))
@@ -216,6 +223,9 @@ def check_floorplan(report, settings, lef, floorplan, placed, row_height):
             inside = (boxes[name][0] >= core_box[0] - 1e-6 and boxes[name][1] >= core_box[1] - 1e-6 and
                       boxes[name][2] <= core_box[2] + 1e-6 and boxes[name][3] <= core_box[3] + 1e-6)
             report.check(f"macro {name} inside the core", inside, "")
+            steps = [v / lef.grid for v in place]
+            report.check(f"macro {name} on the grid", all(abs(v - round(v)) < 1e-6 for v in steps) and orient in ("N", "S", "FN", "FS"),
+                         f"({place[0]:.3f}, {place[1]:.3f}), orientation {orient}, grid {lef.grid} um")
     names = sorted(boxes)
     for i, a in enumerate(names):
         for b in names[i + 1:]:
@@ -247,9 +257,13 @@ def check_floorplan(report, settings, lef, floorplan, placed, row_height):
         report.check("spine", spine >= max(spine_least, number(settings, "spine_width") - 1.0),
                      f"{spine:.2f} um between {pair[0]} and {pair[1]}")
 
+    # Channel height from the cells of its units at the free core's density
+    halo = number(settings, "macro_halo")
     channel = min(boxes[n][1] for n in upper) - max(boxes[n][3] for n in lower)
-    content = number(settings, "channel_base_area") + number(settings, "channel_area_per_entry") * number(settings, "curve_entries")
-    needed = content / (core_width * number(settings, "channel_density"))
+    units = [glob_to_regex(p) for p in settings["channel_units"]]
+    content = sum(lef.area(c[0]) for n, c in cells.items() if any(r.match(n) for r in units))
+    free = core_width * core_height - sum((b[2] - b[0] + 2 * halo) * (b[3] - b[1] + 2 * halo) for b in boxes.values())
+    needed = content / (core_width * cell_area / free) + 2 * halo
     report.check("channel height", channel >= needed - row_height,
                  f"{channel:.2f} um for {content:.0f} um2 of contents ({needed:.2f} um needed)")
 
@@ -265,7 +279,6 @@ def check_floorplan(report, settings, lef, floorplan, placed, row_height):
             report.check(f"line buffer {name}", False, "neither forward nor inverse")
 
     # Halos
-    halo = number(settings, "macro_halo")
     grown = {n: (b[0] - halo, b[1] - halo, b[2] + halo, b[3] + halo) for n, b in boxes.items()}
     intruders = []
     for name, (master, status, place, orient) in placed.components.items():
@@ -283,16 +296,12 @@ def check_floorplan(report, settings, lef, floorplan, placed, row_height):
 
     # Channel density against the bands
     channel_box = (core_box[0], max(grown[n][3] for n in lower), core_box[2], min(grown[n][1] for n in upper))
-    blockages = [b for b in floorplan.blockages if abs(b[1][1] - channel_box[1]) < 0.01 and abs(b[1][3] - channel_box[3]) < 0.01]
-    report.check("channel density limit in the floorplan", len(blockages) == 1,
-                 f"{blockages[0][0]:.0f}%" if blockages else "no partial blockage over the channel")
     channel_area = cell_area_in(placed, lef, channel_box)
-    channel_density = channel_area / ((channel_box[2] - channel_box[0]) * (channel_box[3] - channel_box[1]))
-    free = core_width * core_height - sum((b[2] - b[0]) * (b[3] - b[1]) for b in grown.values())
-    band_density = (placed_cells - channel_area) / (free - (channel_box[2] - channel_box[0]) * (channel_box[3] - channel_box[1]))
-    limit = blockages[0][0] / 100 if blockages else 0.0
-    report.check("channel density", channel_density <= limit + 0.02,
-                 f"{100 * channel_density:.1f}% in the channel, {100 * band_density:.1f}% in the bands, limit {100 * limit:.0f}%")
+    channel_size = (channel_box[2] - channel_box[0]) * (channel_box[3] - channel_box[1])
+    channel_density = channel_area / channel_size
+    band_density = (placed_cells - channel_area) / (free - channel_size)
+    report.check("channel density", abs(channel_density - band_density) <= channel_density_spread,
+                 f"{100 * channel_density:.1f}% in the channel, {100 * band_density:.1f}% elsewhere")
 
 
 def cell_area_in(design, lef, box):
@@ -378,7 +387,7 @@ def check_scan(report, settings, lef, placed):
     def repeater_output(inst):
         """The output pin and inversion of a buffer, delay cell or inverter, else None."""
         master = placed.components[inst][0]
-        if re.match(r"sg13g2_(buf|dlygate|inv)_", master) is None:
+        if re.match(r"sg13g2_(buf_|dlygate|inv_)", master) is None:
             return None
         output = [p for p, d in lef.pins[master].items() if d == "OUTPUT"][0]
         return output, master.startswith("sg13g2_inv_")
