@@ -17,9 +17,10 @@ RUNS = ["+case=reset +src=random +seed=5", "+case=first_frame"]
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Run the bench in four states; no control output may be unknown after reset")
+    parser = argparse.ArgumentParser(description="Run the bench in four states with assertions on; no control output may be unknown after reset")
     parser.add_argument("--design", nargs="*", help="design files in place of design.json's")
     parser.add_argument("--build", default="build/four_state")
+    parser.add_argument("--all", action="store_true", help="run every run of tb/bench_runs.txt")
     arguments = parser.parse_args()
 
     # List the bench, the design and the cell models
@@ -33,9 +34,12 @@ def main():
     with open(file_list, "w") as listing:
         listing.write("\n".join(sources) + "\n")
 
-    # Run each case in four states
+    # Run each case in four states, with the design's assertions on
+    runs = RUNS
+    if arguments.all:
+        runs = [line.strip() for line in open("tb/bench_runs.txt") if line.strip()]
     failed = 0
-    for number, run in enumerate(RUNS):
+    for number, run in enumerate(runs):
         log = os.path.join(arguments.build, f"run{number}.log")
         command = ["poppy", "sim", "-DFUNCTIONAL", "-f", file_list, "--top", design["bench"]["top"],
                    "--threads", "4", "--cache", os.path.join(arguments.build, "cache"),
@@ -56,7 +60,7 @@ def main():
             failed += 1
             for line in [line for line in lines if "FAIL" in line or "ERROR" in line or "unknown" in line][:5]:
                 print(f"    {line}")
-    print(f"{len(RUNS) - failed} passed, {failed} failed")
+    print(f"{len(runs) - failed} passed, {failed} failed")
     return 1 if failed else 0
 
 
