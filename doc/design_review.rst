@@ -49,38 +49,40 @@ tests in ``model/test_model.py``.
    * - R6
      - A window of 6,399 beats never completes and stops the block.
      - serious
-     - Framing by count with padding and dropping; every tile gives 4,096 pixels and a trailer.
-     - bench ``framing``
+     - Framing by count with padding and dropping. Every tile gives 4,096 pixels and a trailer.
+     - benches ``framing`` and ``framing_cut``
    * - R7
      - The channel between the coefficient macros was too small for its logic.
      - serious
      - The channel is sized from its contents in the floorplan script.
-     - first placement record in ``runs/``
+     - floorplan check (channel height and density),
+       ``runs/2026-12-25-channel-density.rst``
    * - R8
      - One shared read path carried every read.
      - minor
-     - A dedicated one-cycle reference path and a separate inverse path; no ring is needed
-       because the blend takes one word a cycle.
-     - ``model/schedule.py`` load table
+     - A dedicated one-cycle reference path, a separate inverse path, and a four-entry
+       write-back queue in which a word waits at most 8 cycles. No ring is needed, because the
+       blend takes one word a cycle.
+     - ``model/schedule.py`` load table, rule-4 assertions in ``coef_mem`` and its unit bench
    * - R9
      - Utilization was counted two ways.
      - minor
-     - Starting utilization counts flops at scan-cell area; placed and routed figures are
-       reported beside it.
-     - utilization check at floorplan and after routing
+     - Starting utilization counts flops at scan-cell area, and the placed and routed figures
+       are reported beside it.
+     - floorplan check (starting utilization), ``runs/2026-12-25-first-placement.rst``
    * - R10
      - The tile budget arithmetic was off by eight cycles and a configuration packet fell inside
        the measured interval.
      - minor
-     - 400 cycles for a two-beat header and stalls; the workload configures only before its
-       first tile.
+     - 400 cycles for a two-beat header and stalls, and the workload configures only before
+       its first tile. A tile takes 12,803 cycles.
      - bench ``workload`` (FIGURE tile_cycles)
    * - R11
      - The input register's large slack hid the stage balance, and one name pattern mixed the
        two pipelines.
      - minor
-     - Stages without arithmetic are not counted; registers are named by unit and stage.
-     - stage-slack script
+     - Stages without arithmetic are not counted, and registers are named by unit and stage.
+     - stage-slack script, bad case ``stage_slack_bad``
    * - R12
      - A gain below 1 clips z at 8,191 and flattens the top of the range.
      - minor
@@ -90,11 +92,11 @@ tests in ``model/test_model.py``.
      - An undershoot beside an edge squares to a bright value.
      - minor
      - z' is clamped at 0 before squaring.
-     - model test ``dark_edge``
+     - model test ``edge_undershoot``
    * - R14
      - A 40 ns shift clock would fail an 8.695 ns period limit.
      - none
-     - No change: the limits give each mode its own clock.
+     - No change. The limits give each mode its own clock.
      - sign-off timing in mode ``shift``
    * - C1
      - Dropping the fraction of z = root * scale drifts the loop dark when 2/a is not a simple
@@ -107,13 +109,13 @@ tests in ``model/test_model.py``.
      - serious
      - The floor is the register NOISE_MIN (reset 10), and a tile with a padded window does not
        update the kept mean.
-     - bench ``noise``, model test ``flat_tiles``
+     - bench ``noise``, model tests ``flat_tiles`` and ``short_window_keeps_mean``
    * - C3
      - A missing TLAST makes the block drop the next header and lose a tile.
      - serious
-     - A TUSER beat ends the dropping and starts a packet; an empty window is padded with 0;
-       stray beats are dropped and flagged.
-     - bench ``framing``
+     - A TUSER beat ends the dropping and starts a packet, an empty window is padded with 0,
+       and stray beats are dropped and flagged.
+     - benches ``framing``, ``framing_cut`` and ``framing_header``
    * - C4
      - After a reset in mid-packet the parser takes payload for a packet's first word.
      - serious
@@ -124,6 +126,6 @@ tests in ``model/test_model.py``.
      - New noise factors miss the first tile after a configuration packet, and the first tile
        after reset has no estimate.
      - minor
-     - The kept mean has a reset value and a register; the divider reruns after reset and after
-       each configuration packet, so new factors apply from the next tile.
-     - bench ``noise``
+     - The kept mean has a reset value (16) and a register. The divider reruns after reset and
+       after each configuration packet, so new factors apply from the next tile.
+     - bench ``noise``, model test ``configuration``

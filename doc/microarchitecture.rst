@@ -2,8 +2,9 @@
 Microarchitecture
 ==================
 
-This page describes how `xdn` is built: its units, the signals between them and the timing of
-each stream. It is written for you if you change the RTL or its testbenches.
+``xdn`` is one flat block of twelve units around a four-bank coefficient memory. This page
+gives the units, the signals between them and the timing of each stream, for you if you change
+the RTL or its testbenches.
 
 Data flow
 =========
@@ -19,11 +20,13 @@ Data flow
 Conventions
 ===========
 
-* One clock ``clk``. Every register has the asynchronous active-low reset ``rst_n`` from
-  ``u_reset_sync`` unless it is a pure data register inside a memory array.
+* One clock ``clk``. Every register, data arrays included, has the asynchronous active-low
+  reset ``rst_n`` from ``u_reset_sync``.
 * A "stream" below is a set of signals qualified by a ``*_valid`` bit and has no ready unless
   one is listed. Its consumer must take one beat every cycle.
-* Pipeline registers are named by unit and stage: ``stab_s3_*``, ``blend_s2_*``.
+* Pipeline registers are named by unit and stage: ``stab_s3_*``, ``blend_s2_*``. No flop in
+  the stabilizer or blend drives more than 24 leaf loads, so configuration constants and
+  selects are registered once per multiplier or lane.
 * Scan ports stand in the top. ``scan_out`` is driven low in the RTL and the chains are
   stitched in the layout.
 
@@ -44,19 +47,40 @@ signal              width  meaning
                            current pass of a NO_REF tile)
 ==================  =====  ==========================================================
 
-Exactly 6,400 pixels leave ``axis_in`` per window. ``stabilizer`` delays the stream by a
-fixed number of cycles (stage 0 is the input register, the transform takes the output of the
-last stage; at most 10 cycles from stage 0 to the transform) and replaces ``pix_data`` by
-``z`` (13 bits).
+Exactly 6,400 pixels leave ``axis_in`` per window. ``s_axis_tready`` is registered. The next
+value is worked out from the parser registers for every kind of beat, and the port bits only
+pick one, so the path from the input pins stays short. A beat that cannot be parsed at once is
+kept in a one-beat hold register.
+
+``stabilizer`` takes 6 cycles from stage 0 to its output, which ``dwt_fwd`` takes, and replaces
+``pix_data`` by ``z`` (13 bits):
+
+=====  ==============================================================
+stage  work
+=====  ==============================================================
+0      input register in ``axis_in``
+1      x * GAIN + OFFSET, clamp at 0, shift by 4
+2      root bits 1 to 6
+3      root bits 7 to 9
+4      root bits 10 and 11
+5      root bits 12 to 14
+6      r * SCALE, round and saturate to 13 bits
+=====  ==============================================================
 
 Word stream: dwt_fwd to coef_mem
 ================================
 
-``dwt_fwd`` holds the three forward levels. Level 1's column state is in its two-port macro,
-levels 2 and 3 keep theirs in registers. A level's horizontal step emits one position (LL, HL,
-LH, HH) for every two samples of its row. LL goes to the next level. The detail bands are
-gathered four positions a word (levels 1 and 2, one word per band) or one position a word
-(level 3, all four bands). A fixed-priority merge emits at most one word a cycle:
+``dwt_fwd`` holds the three forward levels. Each lifting step is split into a predict stage and
+an update stage, so a level has four stages. Level 1's column state is in its two-port macro,
+one 32-bit word a column (the 17-bit update term and the 15-bit predict term). Levels 2 and 3
+keep theirs in two shift-register arrays (predict and update terms, 37 bits a column in all),
+which need no address because the columns are visited in a fixed cycle. Level 1 has no
+saturation logic, since it cannot saturate on 13-bit input.
+
+A level's horizontal step emits one position (LL, HL, LH, HH) for every two samples of its
+row. LL goes to the next level. The detail bands are gathered four positions a word (levels 1
+and 2, one word per band) or one position a word (level 3, all four bands). A fixed-priority
+merge, finest level first, emits at most one word a cycle:
 
 ==================  =====  ==========================================================
 signal              width  meaning
@@ -65,14 +89,16 @@ signal              width  meaning
 ``word_addr``       11     home address
 ``word_data``       64     four coefficients, lane i in bits 16i+15..16i
 ``word_level``      2      1, 2 or 3
-``word_band``       4      band index of all lanes (levels 1, 2); 6 for level 3, whose
-                           lane i has band 6+i
+``word_band``       4      band index of all lanes at levels 1 and 2, and 6 at level 3,
+                           where lane i has band 6+i
 ``word_pass``       1      from ``pix_pass``
 ``word_bypass``     1      from ``pix_bypass``
 ``window_done``     1      one cycle after the last word of a window, with ``word_pass``
                            of that window on ``done_pass``
 ==================  =====  ==========================================================
 
+Counting pixels of a window from 0 at the engine's input, the first word leaves 7 cycles after
+pixel 168, the last word 16 cycles after pixel 6,399, and ``window_done`` 17 cycles after it.
 Word rate is at most 0.69 a cycle when all levels emit together. ``noise_est`` taps this
 stream for HH1 words of the current pass.
 
@@ -83,15 +109,18 @@ Coefficient memory and blend
 
 * A word that arrives at cycle t is in register ``cm_s0``. If it is a current-pass word
   without bypass, its reference read is presented to its bank in that cycle. The bank mux and
-  capture register take the data at the end of cycle t+1. The word and its reference leave
-  for the blend from registers at cycle t+2 (``blend_in_*``).
-* ``blend`` returns the word after a fixed latency of at most 8 cycles (``blend_out_*``).
-  ``coef_mem`` puts it in a four-entry write queue that drains into its bank in any cycle the
-  bank has no reference read. Words of one level leave the queue in order.
-* The inverse port takes one request a cycle: ``inv_req``, ``inv_addr`` (11), ``inv_tag`` (2).
-  ``inv_gnt`` is high in the same cycle when the bank is free of reference reads and queued
-  writes, and rule 2 allows the read. The data return two cycles after the grant on
-  ``inv_rvalid``, ``inv_rdata`` (64), ``inv_rtag``.
+  capture register take the data at the end of cycle t+1, with one select copy a lane. The
+  word and its reference leave for the blend from registers at cycle t+2 (``blend_in_*``). A
+  bypassed word reads no bank and carries a reference of 0.
+* ``blend`` returns the word 4 cycles later (``blend_out_*``). ``coef_mem`` puts it in a
+  four-entry shift-register queue that drains into its bank in any cycle the bank has no
+  reference read. Words leave the queue in order. A write-back waits at most 8 cycles, and an
+  assertion checks the age of every entry.
+* The inverse port takes one request a cycle: ``inv_req``, ``inv_addr`` (11), ``inv_tag`` (2,
+  the level). ``inv_gnt`` is high in the same cycle when the bank is free of reference reads
+  and queued writes, and rule 2 allows the read. The data return two cycles after the grant on
+  ``inv_rvalid``, ``inv_rdata`` (64), ``inv_rtag``. An allowed read is granted within 16
+  cycles.
 * Rule 2: a read of level L, word index i = addr - base(L), is allowed when the inverse's
   tile is the tile of the latest current pass and that pass has written more than i words of
   level L. ``cur_count`` counts current passes started (at ``pix_start`` with pass 1 at the
@@ -100,8 +129,9 @@ Coefficient memory and blend
   ``cur_count == inv_count + 1``.
 * Rule 3: ``inv_drained`` is ``cur_count == inv_count``. ``inv_l1_rows`` counts level-1 rows
   (30 words each) that the inverse has read in its tile. ``axis_in`` admits a reference pixel
-  of row r when ``inv_drained`` or ``inv_l1_rows >= need(r)``, need(r) = floor(r/2) for r < 79
-  and 40 for r = 79. Both counts reset to 0, so the block is drained out of reset.
+  of row r, real or padding, when ``inv_drained`` or ``inv_l1_rows >= need(r)``, need(r) =
+  floor(r/2) for r < 79 and 40 for r = 79. Both counts reset to 0, so the block is drained out
+  of reset.
 
 ``blend`` has four lanes and processes one word a cycle. Its signals are
 
@@ -110,7 +140,7 @@ signal              width  meaning
 ==================  =====  ==========================================================
 ``in_valid``        1      a word
 ``in_cur``          64     current coefficients
-``in_ref``          64     reference coefficients (ignored with bypass)
+``in_ref``          64     reference coefficients (0 with bypass)
 ``in_band``         4      as ``word_band``
 ``in_bypass``       1      pass the current coefficients
 ``in_addr``         11     carried to the output
@@ -123,22 +153,45 @@ signal              width  meaning
 ``out_pass``        1
 ==================  =====  ==========================================================
 
-It reads ``INV_NOISE[0..9]`` from ``noise_est`` and the curve through four read ports of
-``gain_curve`` (index in one cycle, entry out the next).
+=====  ==============================================================
+stage  work
+=====  ==============================================================
+0      ``blend_in_*`` registers in ``coef_mem``
+1      difference, magnitude and inverse noise level of the band
+2      magnitude times level, curve index saturated at the last entry
+3      wait for the curve entry, which ``gain_curve`` registers
+4      (g * d + ref * 4096 + 2048) >> 12
+=====  ==============================================================
+
+A bypassed word is blended with a gain of exactly 4096 and a reference of 0, which returns
+``cur``. The result always lies between ``ref`` and ``cur``, so no saturation is built, and an
+assertion checks the range. ``blend`` reads ``INV_NOISE[0..9]`` from ``noise_est`` and the
+curve through four read ports of ``gain_curve`` (index in one cycle, entry out the next).
 
 Inverse engine
 ==============
 
 ``dwt_inv`` rebuilds level 3, then 2, then 1, each level as a column pipeline:
 
-* a horizontal inverse turns one position (LL, HL, LH, HH) into two columns of L and H;
-* a vertical inverse keeps two values a column (H of the previous row and the last even
+* A horizontal inverse turns one position (LL, HL, LH, HH) into two columns of L and H.
+* A vertical inverse keeps two values a column (H of the previous row and the last even
   output row) and, per row pair n, emits row 2n-1 while it updates the state (phase A), then
-  emits row 2n from the state (phase B); the last row 2N-1 comes from a final state pass.
+  emits row 2n from the state (phase B). At levels 2 and 3 the last row 2N-1 comes from a
+  final state pass.
 
-Level 1's state is in the inverse macro, levels 2 and 3 keep theirs in registers. Level 3
-reads its LL3 from memory. Levels 2 and 1 read LL from a small FIFO filled by the coarser
-level, which stalls when the FIFO has no room. Detail words are fetched one group ahead.
+Level 1 computes only what the crop keeps. It runs phase B only for output rows 8 to 70 and
+only over columns 8 to 71, emits in phase A only rows 9 to 71 and columns 8 to 71, and skips
+the final pass for row 79. The inverse engine then takes 5,329 cycles a tile when all its data
+are there.
+
+Level 1's state is in the inverse macro, where a column's word is written at least 69 cycles
+before it is read again. Levels 2 and 3 keep their state in registers. Level 3 reads its LL3
+from memory. Levels 2 and 1 read LL from FIFOs filled by the coarser level (4 entries for LL2,
+6 for LL1), and a producer reserves its entry when it issues, so a push is never refused.
+Detail words wait in buffers of two groups (level 1), one group (level 2) and two words
+(level 3). ``inv_tag`` is the level, and each level reads in address order. Every level
+restarts its counts at the grant of the last level-1 word, because only then do the memory's
+counters name the next tile.
 
 The pixel output to ``inv_stabilizer`` carries only rows and columns 8 to 71:
 
@@ -157,9 +210,21 @@ still come out after it falls.
 Output
 ======
 
-``inv_stabilizer`` is a fixed pipeline. ``axis_out`` holds a 32-entry FIFO, raises
-``pix_allow`` while more than 8 + the inverse stabilizer's depth entries are free, and sends
-the trailer after a tile's last pixel.
+``inv_stabilizer`` is a fixed pipeline of 6 cycles:
+
+=====  ==============================================================
+stage  work
+=====  ==============================================================
+1      clamp z' and multiply by INV_SCALE, in two halves
+2      ends of the root window
+3      root at the window centre, squared in two halves
+4      offset removed
+5      multiply by INV_GAIN, in two halves
+6      round to nearest and clamp to 16 bits
+=====  ==============================================================
+
+``axis_out`` holds a 32-entry FIFO, raises ``pix_allow`` while more than 14 entries (8 plus
+the inverse stabilizer's 6) are free, and sends the trailer after a tile's last pixel.
 
 Control
 =======
@@ -167,17 +232,23 @@ Control
 ``tile_ctrl`` counts tiles in flight (header accepted to trailer sent) and keeps two sets of
 per-tile fields, selected by the tile's parity: index, flags and mean. ``axis_in`` writes
 index and header flags at the header and ORs framing flags into the set of the tile it is
-framing. ``noise_est`` writes the mean into the set of the tile whose current pass started
-last. ``axis_out`` reads the set of the tile it is sending.
+framing. A stray beat sets a pending bit that goes into the set of the next tile opened.
+``noise_est`` writes the mean into the set of the tile whose current pass started last.
+``axis_out`` reads the set of the tile it is sending.
 
-``config_regs`` holds the registers of :doc:`interface` and writes the curve entries into
-``gain_curve``. ``axis_in`` gives ``cfg_we``, ``cfg_addr`` (12), ``cfg_wdata`` (16) and a
-``cfg_done`` pulse after a configuration packet's last beat.
+``config_regs`` holds the registers of the interface document and writes the curve entries
+into ``gain_curve``. ``axis_in`` gives ``cfg_we``, ``cfg_addr`` (12), ``cfg_wdata`` (16) and a
+``cfg_done`` pulse one cycle after a configuration packet's last register write, so the
+registers already hold the new values when it rises. ``cfg_done`` starts the divider in
+``noise_est``, which also runs once after reset.
 
 Clock gating
 ============
 
 Clock gates are ``clock_gate`` instances (``sg13g2_slgcp_1``) with their test enable on
-``scan_en``. The configuration registers, the gain curve, the noise estimator's divider and
-result registers, and each register array of column state have their own gate, enabled by
-their write enable.
+``scan_en``, each enabled by the write enable of what it clocks. These have their own gate:
+the configuration registers, the gain curve, the noise estimator's sums, result registers and
+active levels, the divider's working registers, the forward engine's row registers of every
+level, level-2/3 column-state arrays, gather lanes and level-3 word, and the inverse engine's
+column-state registers, LL FIFO entries and detail-word slots. The stabilizer, blend, coefficient memory
+and the stream units are not gated.

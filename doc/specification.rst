@@ -2,7 +2,7 @@
 Chilcotin-XDN specification
 ===========================
 
-Chilcotin-XDN denoises cardiac X-ray cine in the wavelet domain. The block `xdn` takes the
+Chilcotin-XDN denoises cardiac X-ray cine in the wavelet domain. The block ``xdn`` takes the
 detector's frame as 64 x 64 tiles. Each tile arrives as an 80 x 80 window of the previous
 denoised frame (the motion-compensated reference) followed by the 80 x 80 window of the
 current frame. Both windows are stabilized with a generalized Anscombe transform and taken
@@ -10,10 +10,10 @@ through a three-level reversible 5/3 wavelet transform. Every current coefficien
 moved toward its reference coefficient by a gain read from a curve, the result is transformed
 back, and the central 64 x 64 pixels leave the block with a status trailer.
 
-The block runs on one clock, `clk`, at 115 MHz (8.695 ns). The ports, packets and registers
-are given in :doc:`interface`. This document gives the arithmetic to the bit, the tile
-schedule, the memories and the pipelines. The Python model in ``model/`` implements exactly
-this text and is the reference for every test.
+The block runs on one clock, ``clk``, at 115 MHz (8.695 ns). The ports, packets and registers
+are given in the interface document (``interface.rst``), and the units and their pipelines in
+the microarchitecture document (``microarchitecture.rst``). The Python model in
+``model/xdn_model.py`` implements this text bit for bit and is the reference for every test.
 
 Notation
 ========
@@ -45,7 +45,8 @@ dark level rather than wrapping. Step 4 rounds to nearest. Truncating there woul
 recursive loop drift dark by up to one LSB a frame whenever 2/a is not a simple fraction.
 
 A GAIN below 1.0 (0x1000) makes z exceed 13 bits at full scale and saturate. The block still
-processes such tiles but sets GAIN_LOW in every trailer while GAIN is below 0x1000.
+processes such tiles but sets GAIN_LOW in the trailer of every tile whose header is taken
+while GAIN is below 0x1000.
 
 Forward transform
 =================
@@ -65,8 +66,8 @@ values d, with whole-sample symmetric extension at both ends:
    s[k] = sat16(x[2k] + ((d[k-1] + d[k] + 2) >> 2))       k = 0 .. N-1, d[-1] = d[0]
 
 This is the JPEG 2000 reversible 5/3 lifting. Every lifting result is saturated to 16 bits
-before any later step uses it. With 13-bit input nothing saturates at any level, so the
-saturation only guards against configuration errors.
+before any later step uses it. Level 1 cannot saturate on 13-bit input, so the RTL leaves its
+saturation out. Levels 2 and 3 saturate as written.
 
 Two-dimensional level
 ---------------------
@@ -106,41 +107,52 @@ band and position. For band b:
 
    d     = cur - ref                                   17 bits signed
    a     = |d|                                         17 bits
-   index = min(N - 1, (a * INV_NOISE[b]) >> 12)        N = CURVE_ENTRIES
-   g     = CURVE[index]                                Q0.12
-   out   = sat16(ref + ((g * d + 2048) >> 12))         rounded half up
+   index = min(N - 1, (a * INV_NOISE[b]) >> 12)        N = CURVE_ENTRIES = 32
+   g     = CURVE[index]                                Q0.12, below 4096
+   out   = ref + ((g * d + 2048) >> 12)                rounded half up
+
+Because g is below 4096, ``out`` always lies between ``ref`` and ``cur`` and fits 16 bits, so
+it needs no saturation.
+
+INV_NOISE[b] is 4096 NOISE_FACTOR[b] / m for the noise mean m, so the index is about
+NOISE_FACTOR[b] x ``|d|`` / m. The curve has 32 entries, a size set after trial synthesis at
+32, 64 and 128 entries (``runs/2026-12-25-first-synthesis.rst``). With the reset factor of 8
+the curve spans ``|d|`` up to 4 m, the same range that 64 entries with a factor of 16 gave in
+the plan.
 
 In the reference pass, and in the current pass of a tile whose header sets NO_REF, the blend
-passes the current coefficient unchanged (out = cur). A Q0.12 gain cannot reach 1, so a
-curve entry cannot do this.
+passes the current coefficient unchanged (out = cur).
 
 Noise estimator
 ===============
 
-During the current pass the estimator adds up |HH1| over all 1,600 HH1 coefficients of the
+During the current pass the estimator adds up ``|HH1|`` over all 1,600 HH1 coefficients of the
 current window. At the end of the window it computes
 
 .. code-block:: text
 
-   mean = floor(sum / 1600)                   reported in the tile's trailer
-   m    = max(NOISE_MIN, mean)
+   mean = floor(sum / 1600)                   reported in the tile's trailer, at most 32,768
 
-and, unless either window of the tile was short (padded), replaces the kept mean by m. It then
-computes the inverse noise levels of the next tile from the kept mean m:
+The trailer reports this mean without a floor. Unless either window of the tile was short
+(padded), the kept mean then becomes max(NOISE_MIN, mean). Tiles with NO_REF update it too.
+The divider then computes the inverse noise levels of the next tile:
 
 .. code-block:: text
 
+   m                 = max(NOISE_MIN, kept mean)
    INV_NOISE_NEXT[b] = min(65535, floor(NOISE_FACTOR[b] * 4096 / m))     b = 0 .. 9
 
 A divisor of 0 (possible only with NOISE_MIN = 0) gives 65535. The division is sequential.
 The levels are double-buffered: INV_NOISE takes INV_NOISE_NEXT when the first pixel of a
 current window enters the block, so each tile blends with one set throughout.
 
-The kept mean resets to the reset value of NOISE_MEAN and takes any value written to that
-register. After reset and after every configuration packet the divider runs again on the kept
-mean with the factors then in force, so new factors and a new NOISE_MIN apply from the next
-tile. The floor NOISE_MIN keeps a flat tile (a saturated or all-dark window has HH1 = 0)
-from driving the next tile's levels up and switching off the denoising there.
+The kept mean resets to the reset value of NOISE_MEAN (16), and a write to NOISE_MEAN replaces
+it with the value written, even a value below NOISE_MIN. After reset and after every
+configuration packet, including one cut short or without a register write, the divider runs
+again on the kept mean with the factors then in force, so new factors and a new NOISE_MIN
+apply from the next tile. The floor NOISE_MIN (reset 10) keeps a flat tile (a saturated or
+all-dark window has HH1 = 0) from driving the next tile's levels up and switching off the
+denoising there.
 
 Inverse transform
 =================
@@ -157,15 +169,20 @@ step on s[0 .. N-1] and d[0 .. N-1] is
 Every lifting result is saturated to 16 bits before later use, as in the forward transform.
 The rebuilt LL of one level feeds the next finer level. Level 1 gives the 80 x 80 stabilized
 window z'. Rows 8 to 71 and columns 8 to 71 of it go to the inverse stabilizer in raster
-order. The rest is discarded.
+order. The rest is discarded, and the RTL does not compute the level-1 output rows that fall
+outside the crop.
 
 Inverse stabilizer
 ==================
 
-The inverse stabilizer uses INV_SCALE, which is 2^14/SCALE in Q4.28 (32 bits, two registers),
-and INV_GAIN, which is 2^12/GAIN in Q1.15. Software computes both from the values written to
-SCALE and GAIN, as round(2^42/SCALE) and round(2^27/GAIN), so that the two directions use
-one gain.
+The inverse stabilizer uses INV_SCALE, which is 2^14/SCALE (a/2) in Q4.28 (32 bits, two
+registers), and INV_GAIN, which is 2^12/GAIN (1/a) in Q1.15. You compute both from the values
+written to SCALE and GAIN, so that the two directions use one gain:
+
+.. code-block:: text
+
+   INV_SCALE = round(2^42 / SCALE)
+   INV_GAIN  = round(2^27 / GAIN)
 
 =====  =====================================================================  ===========
 step   operation                                                              width
@@ -188,17 +205,26 @@ taken at 28 fraction bits, the inverse of any z that the stabilizer can produce 
 count that the stabilizer maps to the same z, so the loop has a fixed point at every level.
 Step 7 rounds to nearest.
 
-The model's drift test runs a flat, noise-free scene through 200 frames at gains 1.0, 2.02
-and 3.7, at every level from 0 to 65,535, and holds the change from frame 2 to frame 200
-within 0.5 count.
+INV_SCALE has 28 fraction bits because a/2 with 12 fraction bits (Q4.12) moved the root by up
+to one LSB for z up to 8,191, and the drift test then failed at gain 2.02 by up to 69 counts.
+
+Because the stabilizer quantizes and the inverse returns the centre of the quantization step,
+a flat scene need not come back at its exact level. For example a noise-free flat 1000 comes
+out as 1002 at a = 1 and c = 4.375. It then stays there.
+
+The model's drift test computes INV_SCALE and INV_GAIN as above and runs a flat, noise-free
+scene through 200 frames at gains 1.0, 2.02 and 3.7, at every level from 0 to 65,535. The
+change from frame 2 to frame 200 must stay within 0.5 count.
 
 Tile schedule
 =============
 
 A tile is a two-beat header, a 6,400-beat reference window and a 6,400-beat current window.
 With the source always valid and the sink always ready, the first header beats of two
-consecutive tiles are at most 13,200 cycles apart, which leaves 400 cycles for the header and
-for stalls. The block meets it with 12,802 input beats a tile and no stall in steady state.
+consecutive tiles must be at most 13,200 cycles apart. The block takes 12,803 cycles a tile
+in steady state, which is the 12,802 beats and one cycle in which ``s_axis_tready`` is low
+while the block decides whether the next header may start (see the interface document,
+section Acceptance).
 
 At most two tiles are in flight. A tile is in flight from the acceptance of its header's first
 beat until its trailer's last beat has been sent. A header waits while two tiles are in
@@ -208,12 +234,11 @@ expected to change once a frame or less often, so the drain costs under 0.1% of 
 Window framing
 --------------
 
-Framing is by count. A window ends after its 6,400th beat. If TLAST or a TUSER beat arrives
-earlier, the window is short. It is padded to 6,400 pixels with its last pixel, or with 0 if
-it had none, and a TUSER beat that ended it is then taken as the first beat of a packet. If
-the 6,400th beat lacks TLAST, the window is long and later TUSER-low beats are dropped up to
-and including TLAST, or up to a TUSER beat, which starts a packet. Every tile gives 4,096
-pixels and a trailer whatever its framing, and the trailer flags the error.
+Framing is by count. A window ends after its 6,400th beat. A window that ends early (TLAST,
+or a TUSER beat that starts a packet) is padded to 6,400 pixels with its last pixel, or with 0
+if it had none. Beats after the 6,400th are dropped up to TLAST. Every tile gives 4,096 pixels
+and a trailer whatever its framing, and the trailer flags the error. The interface document
+gives the outcome of every framing and packet fault.
 
 Coefficient memory
 ==================
@@ -224,17 +249,18 @@ the bank's row = address[10:2]. A word holds four coefficients, lane i in bits 1
 =========  ===========  ===========================================================================
 level      addresses    word at (row n, group g, band b) holds lanes i = 0..3
 =========  ===========  ===========================================================================
-1          0 - 1199     address (n*10 + g)*3 + b, b = 0 HL1, 1 LH1, 2 HH1; lane i is column 4g+i
-2          1200 - 1499  address 1200 + (n*5 + g)*3 + b, b = 0 HL2, 1 LH2, 2 HH2; lane i column 4g+i
-3          1500 - 1599  address 1500 + n*10 + k; lanes LL3, HL3, LH3, HH3 of position (n, k)
+1          0 - 1199     address (n*10 + g)*3 + b with b = 0 HL1, 1 LH1, 2 HH1, lane i column 4g+i
+2          1200 - 1499  address 1200 + (n*5 + g)*3 + b with b = 0 HL2, 1 LH2, 2 HH2, lane i column 4g+i
+3          1500 - 1599  address 1500 + n*10 + k, lanes LL3, HL3, LH3, HH3 of position (n, k)
 spare      1600 - 2047  not used
 =========  ===========  ===========================================================================
 
 All 6,400 coefficients of a window fit four to a word in 1,600 home words. In the reference
-pass the forward engine writes each word to its home address. In the current pass each
-current word reads its reference word at the same address, passes through the blend and is
-written back there. The inverse engine reads the blended words. Words of one level are always
-written and read in increasing address order, so one counter a level tracks each stream.
+pass the forward engine's words pass the blend unchanged and are written to their home
+addresses. In the current pass each current word reads its reference word at the same address,
+passes through the blend and is written back there. The inverse engine reads the blended
+words. Words of one level are always written and read in increasing address order, so one
+counter a level tracks each stream.
 
 Ordering rules
 --------------
@@ -243,32 +269,42 @@ Ordering rules
    wrote it, and the reference pass wrote it before (it leads by at least 16 rows).
 2. The inverse engine reads a blended word only after the blend has written it.
 3. The reference pass of the next tile writes a home word only after the inverse engine has
-   read it for the previous tile. The input is held off per input row to keep this.
-4. Every stream waits a bounded number of cycles for its bank. Reference reads never wait,
-   write-backs wait at most 8 cycles, and inverse reads at most 16 once rule 2 allows them.
+   read it for the previous tile. The input is held off per input row to keep this, and the
+   padding pixels of a short reference window are held off like real ones.
+4. Every stream waits a bounded number of cycles for its bank. Reference reads never wait.
+   A write-back waits at most 8 cycles in a four-entry queue, and an inverse read is granted
+   within 16 cycles once rule 2 allows it.
 
-After reset the progress counters read as fully drained. Each rule is an assertion in the RTL.
+After reset the progress counters read as fully drained. Each rule is an assertion in the RTL,
+and rule 4 keeps an age for every queued write-back.
 
-Line buffers
-============
+Line buffers and column state
+=============================
 
 The forward engine's 256 x 32 two-port SRAM holds level-1 column state, one word a column (80
 words). Each input pixel reads its column's word on one port and writes it back on the other.
-The inverse engine's macro holds its level-1 column state the same way and serves, in the
-second half of each row pair, as the buffer of the second output row. Levels 2 and 3 keep
-their column state in registers.
+The inverse engine's macro holds its level-1 column state the same way, and that state
+includes the even output row that the second half of each row pair sends out.
+
+The column state of levels 2 and 3 is kept in registers in both engines, where the plan had
+put it in the spare words of the coefficient memory. This keeps the timing of every memory
+stream fixed, at a cost of about 113,000 um2 of cells in the forward engine and 97,000 um2 in
+the inverse engine.
 
 Pipelines and latencies
 =======================
 
-==================================  =========  ===========================================
-measure                             limit      as built
-==================================  =========  ===========================================
-stabilizer, input register to       10 cycles  see :doc:`microarchitecture`
+====================================  =========  =========
+measure                               limit      as built
+====================================  =========  =========
+stabilizer, input register to         10 cycles  6 cycles
 transform
-blend, coefficient in to            8 cycles   see :doc:`microarchitecture`
+blend, coefficient in to              8 cycles   4 cycles
 coefficient out
-==================================  =========  ===========================================
+inverse stabilizer                    none       6 cycles
+====================================  =========  =========
+
+The stage plans are in the microarchitecture document.
 
 Reset
 =====
@@ -276,8 +312,10 @@ Reset
 ``rst_n`` is asserted low asynchronously and released through a two-flop synchronizer, so
 the logic leaves reset on the second rising edge of ``clk`` after release. The minimum reset
 length is 3 cycles of ``clk``: two to clear the synchronizer and one for the asynchronous
-clear of every register to settle. Reset clears every pipeline, handshake and counter, so a
-reset in mid-traffic abandons any packet or tile in progress on both ports. After reset
-``s_axis_tready`` and ``m_axis_tvalid`` are low until the synchronizer releases, the input's
-first beat must be the first beat of a packet, and the first output beat belongs to the next
-tile that is sent in. In ``test_mode`` the synchronizer is bypassed.
+clear of every register to settle. Reset clears every register, pipeline, handshake and
+counter, so a reset in mid-traffic abandons any packet or tile in progress on both ports.
+``s_axis_tready`` and ``m_axis_tvalid`` are low during reset and until the synchronizer
+releases. ``s_axis_tready`` first rises after the third rising edge of ``clk`` after release,
+and a beat that waits there transfers at the next edge. The input's first beat must be the
+first beat of a packet, and the first output beat belongs to the next tile that is sent in.
+In ``test_mode`` the synchronizer is bypassed.

@@ -1,0 +1,221 @@
+=======================
+Floorplan and clocking
+=======================
+
+``xdn`` is one flat block in IHP SG13G2 with six SRAM macros. The four coefficient banks sit
+in two rows around a horizontal channel that holds the logic between them, and the two line
+buffers sit on the bottom and top edges beside a vertical spine. The input stream enters on
+the west side of the bottom band and the output stream leaves on the east side of the top
+band. The layout scripts in ``flow/`` build it from the synthesized netlist and find every
+macro, port and flop by query. Their settings are in ``flow/settings.tcl``.
+
+.. code-block:: text
+
+   +----------------------------------------------------------------------+
+   | top band: inverse level 1, inverse stabilizer, axis_out              |
+   |                                   [inverse 2P, R0, pins down]        |  east: m_axis_*
+   |    +----------------------+ spine +----------------------+           |
+   |    | bank 2 (R0, down)    |       | bank 3 (R0, down)    |           |
+   |    +----------------------+       +----------------------+           |
+   |    channel: bank muxes, write-back queue, blend, curve,              |
+   |    noise estimator, level-2/3 lifting of both engines                |
+   |    +----------------------+       +----------------------+           |
+   |    | bank 0 (MX, up)      |       | bank 1 (MX, up)      |           |
+   |    +----------------------+       +----------------------+           |
+   | bottom band: axis_in, stabilizer, forward level 1                    |
+   |          [forward 2P, MX, pins up]                                   |
+   +----------------------------------------------------------------------+
+   west edge (low): s_axis_*       south edge (spine to right): clk, rst_n, scan_*
+
+Outline
+=======
+
+Starting utilization is the area of the netlist that enters the floorplan, with every flop
+counted at the area of its scan cell, plus the macros, over the core area. It is 56%, and the
+core is 1.5 times as wide as it is tall. ``flow/floorplan.tcl`` derives the outline as follows:
+
+.. code-block:: text
+
+   A_core = (A_cells + A_macros) / 0.56
+   W      = sqrt(1.5 x A_core), rounded to the site width (0.48 um)
+   H      = A_core / W, rounded to the row height (3.78 um)
+   die    = core + 9.6 um on the left and right, 7.56 um on the bottom and top
+
+A_macros is 792,943 um2 (four 512x64 banks of 784.48 x 191.34 um and two 256x32 line buffers
+of 702.83 x 136.97 um). A_cells is the cell area of the synthesized netlist with every flop
+but the two reset-synchronizer flops taken at its scan twin's area, because the scan swap
+comes after the floorplan. The floorplan step prints these figures in its log. For the 32-entry
+netlist of the first placement (``runs/2026-12-25-first-placement.rst``) they are:
+
+===============================  ==========================================
+figure                           value
+===============================  ==========================================
+A_cells with scan flops          1,154,804 um2
+core                             2,284.32 x 1,523.34 um
+die                              2,303.52 x 1,538.46 um
+starting utilization             55.97%
+placed utilization               57.52%
+channel                          752.22 um, for 749,603 um2 of cells
+bands                            192.78 um
+===============================  ==========================================
+
+The routed utilization will come from the routing stage, which is not built yet. The outline is
+derived again on every synthesis until RTL freeze, when it is frozen.
+
+The floorplan step stops if the netlist's gain curve does not hold 12 x 32 flops, so that the
+outline always matches ``curve_entries`` in the settings.
+
+Macros
+======
+
+=====================================  ==========  ==============  ===========================
+instance                               macro       orientation     place
+=====================================  ==========  ==============  ===========================
+``u_coef_mem/u_bank0/u_macro``         1P 512x64   MX, pins up     lower row, left of spine
+``u_coef_mem/u_bank1/u_macro``         1P 512x64   MX, pins up     lower row, right of spine
+``u_coef_mem/u_bank2/u_macro``         1P 512x64   R0, pins down   upper row, left of spine
+``u_coef_mem/u_bank3/u_macro``         1P 512x64   R0, pins down   upper row, right of spine
+``u_dwt_fwd/u_line_buffer/u_macro``    2P 256x32   MX, pins up     bottom edge, right edge in
+                                                                   line with bank 0's
+``u_dwt_inv/u_line_buffer/u_macro``    2P 256x32   R0, pins down   top edge, left edge in
+                                                                   line with bank 3's
+=====================================  ==========  ==============  ===========================
+
+The script reads each macro's signal pins from its LEF and picks R0 or MX so that the pins
+face the channel. All four banks then face one horizontal channel, and every bank's read data
+reaches the bank mux without crossing a macro. The banks stand on either side of a 100 um
+spine at the centre of the core. The macros block Metal1 to Metal4, so vertical signals cross
+the bank rows only through the spine and the side slivers, and Metal5 crosses the macros
+horizontally. The forward engine sends its words up the spine and the inverse engine takes
+them down it, so each line buffer sits beside the spine at its own edge. Every macro has a
+10 um halo, and the rows under the halos are cut.
+
+Channel
+=======
+
+The channel holds the instances under ``u_blend``, ``u_gain_curve``, ``u_noise_est``,
+``u_coef_mem``, and the level-2 and level-3 units of ``u_dwt_fwd`` and ``u_dwt_inv``. It is
+made tall enough to hold their cells at the density of the whole free core:
+
+.. code-block:: text
+
+   d_free    = A_cells / (W x H - sum over macros of (w + 20 um) x (h + 20 um))
+   h_channel = A_channel / (W x d_free) + 2 x 10 um, rounded up to a row
+   h_band    = (H - 2 x 191.34 um - h_channel) / 2, rounded down to a row
+
+A_channel counts flops at scan-cell area as A_cells does. The script stops if W is less than
+two bank widths, the spine and four halos, or if the bands come out negative. The level-2/3
+column state of both engines is in registers and lies in the channel, so the channel is far
+taller than the 260 um of the plan.
+
+Cells are spread at uniform density, and the channel has no partial placement blockage. The
+placer counts a partially blocked share as lost area, so a density limit in the channel pushed
+its logic into the spine, whose Metal2 then overflowed. The floorplan check holds the placed
+density of the channel within 10 points of the rest of the core.
+
+The reference read is the one path that crosses the channel. A bank's read data appear about
+6.45 ns after the clock at the slow corner. Of the 8.435 ns that remain after the setup
+uncertainty, the 5% derate on that access takes another 0.32 ns, which leaves about 1.6 ns for
+the pin buffer, the wire, the 4:1 mux and the capture register's setup. The mux of bit i serves
+four pins that are 884 um apart across the spine and h_channel apart across the channel, so its
+longest wire is at least (884 um + h_channel) / 2, or about 820 um at the channel above. The
+first placement met this path with 0.645 ns of slack on estimated wires.
+
+Pins
+====
+
+=====  =================================  =======  =============================================
+side   ports                              layer    span
+=====  =================================  =======  =============================================
+west   ``s_axis_*``                       Metal3   core bottom to the top of the bottom band
+east   ``m_axis_*``                       Metal3   bottom of the top band to the core top
+south  ``clk``, ``rst_n``, ``scan_en``,   Metal2   left edge of the spine to the right edge of
+       ``test_mode``, ``scan_in``,                 banks 1 and 3, clear of the forward line
+       ``scan_out``                                buffer
+=====  =================================  =======  =============================================
+
+Signals are routed on Metal2 to Metal5. Metal1 carries only the cells' own wiring and the
+rails. Nothing is drawn on TopMetal2, which stays with the chip.
+
+Power grid
+==========
+
+``flow/pdn.tcl`` builds one grid for VDD and VSS:
+
+==============  =================  =========  ========================================================
+layer           use                width      pitch
+==============  =================  =========  ========================================================
+Metal1          rails on the rows  0.44 um    every row
+Metal5          core straps        1.6 um     75.6 um, midway between two rails, joined to TopMetal1
+TopMetal1       vertical straps    2.2 um     75.6 um, offset 13.6 um, joined to the rails and Metal5
+Metal5          macro straps       1.6 um     40 um over each SRAM, joined to its Metal4 supply pins
+                                              and to TopMetal1
+==============  =================  =========  ========================================================
+
+The TopMetal1 straps are the block's supply pins. The grid departs from the plan in how the
+core Metal5 straps connect. Metal5 runs parallel to the Metal1 rails, so the straps cannot join
+the rails directly and reach them only through the TopMetal1 straps. The rails are joined to
+TopMetal1 by via stacks where the straps cross them, and each Metal5 strap lies half a row
+above a row edge, midway between a VDD and a VSS rail, clear of those stacks. The core straps
+stop short of the macros, where the macro grid takes over. The run record
+``runs/2026-12-25-metal5-straps.rst`` gives the details. The strap pitch follows the TopMetal1
+pitch and is not yet sized by an IR-drop analysis. The grid and the placement both run
+``check_power_grid`` on VDD and VSS, and placement stops on any supply pin without a net.
+Static IR drop must stay within 3% per rail. It is analysed by sign-off on the routed layout
+and has not been run yet.
+
+Clock
+=====
+
+There is one clock, ``clk``, with a period of 8.695 ns (115.01 MHz) in mode ``func`` and 40 ns
+in mode ``shift``. Clock gates are the ``sg13g2_slgcp_1`` cells that the RTL instantiates
+through ``clock_gate``, with ``scan_en`` on their test enable, so every gate is open in shift.
+Synthesis and placement may not add gates of their own. The flow has no clock-tree stage yet,
+so placement is timed with an ideal clock.
+
+Reset
+=====
+
+``rst_n`` is asserted asynchronously and released through the two flops of ``u_reset_sync``.
+Its path from the pin is bounded to one clock period (``set_max_delay 8.695`` without clock
+latency) and has no hold check, because the synchronizer resolves a release that lands in the
+hold window. In ``test_mode`` the synchronizer is bypassed and ``rst_n`` drives every reset pin.
+The tester changes it only while the clock is stopped, so in mode ``shift`` the same bound
+applies.
+
+Scan
+====
+
+Every flop except the two synchronizer flops is scanned, in eight chains from ``scan_in[i]``
+to ``scan_out[i]``. ``flow/scan.tcl`` swaps each flop for its scan twin after the floorplan and
+ties its scan enable to ``scan_en``. The swap runs before the power grid, because the stock
+scan commands fail on this kit once the grid is built. ``flow/scan_stitch.tcl`` then orders
+the chains after a first placement for wire length. It sorts the flops from west to east,
+cuts them into eight strips of equal count, and runs each chain up one half of its strip and
+down the other, so that both ends lie near the south edge. The chains are paired with the scan
+ports from west to east and differ in length by one flop at most. Placement then runs again
+for timing with the chains in. Repair sees ``scan_en`` free of case analysis, so it gets a
+buffer tree.
+
+Timing budgets
+==============
+
+=======  ========  ===========  ============  ===========  ==========  ==========
+mode     period    input delay  output delay  uncertainty  derate      corners
+=======  ========  ===========  ============  ===========  ==========  ==========
+func     8.695 ns  3.5 ns       4.3 ns        0.26 ns      5% early    setup slow,
+                                              setup,       and late    hold slow
+                                              0.05 ns                  and fast
+                                              hold
+shift    40 ns     10 ns        10 ns         as func      as func     as func
+=======  ========  ===========  ============  ===========  ==========  ==========
+
+Port delays are counted from the mean clock arrival at the block's registers, so they stay
+valid once a clock tree has latency. Minimum delays are 0. Inputs are driven by
+``sg13g2_buf_4`` and outputs carry 20 fF. The 3.5 ns input delay assumes the tile DMA beside
+the block, and the 4.3 ns output delay the write-back DMA across the die. The slow corner is
+1.08 V and 125 C, and the fast corner 1.32 V and -40 C (-55 C for the SRAMs). In ``func``,
+``scan_en`` and ``test_mode`` are held at 0, and in ``shift`` at 1.
+
+The block is flat, with no hardened partition inside it, so flat timing across a hierarchy
+does not apply.

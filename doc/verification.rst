@@ -1,0 +1,202 @@
+============
+Verification
+============
+
+``xdn`` is verified against a bit-exact Python model of the specification. The model writes
+the expected output of the top-level testbench and of most unit benches, so a test passes only
+when the RTL matches it beat for beat. Assertions in the RTL check the ordering rules of the
+coefficient memory, and short scripts of the project check the floorplan, the pipeline
+targets and the state after reset. Each of these checks is shown to fail on a deliberately bad
+case.
+
+Model
+=====
+
+``model/xdn_model.py`` implements the specification: the stabilizers, the transforms, the
+blend, the noise estimator, framing, packets and trailers. ``python3 model/test_model.py``
+runs its tests in about half a minute:
+
+=========================  ================================================================  =========
+test                       checks                                                            rows
+=========================  ================================================================  =========
+reconstruction             the transforms invert exactly, and the word map covers the        
+                           1,600 home words once
+drift                      a flat scene through 200 frames at gains 1.0, 2.02 and 3.7, and   R1, C1
+                           every level 0 to 65,535 through the one-pixel loop, changes by
+                           0.5 count at most
+below_offset               counts below the offset (a = 2, g = 200, s = 8) stay dark         R2
+flat_tiles                 flat, zero and saturated tiles floor the mean and the next tile   R4, C2
+                           still denoises, and a divisor of 0 gives 65535
+edge_undershoot            a negative z' beside a bright edge returns 0                      R13
+framing                    the framing cases give 4,096 pixels and a trailer a tile, with    R6, C3
+                           the flags of each fault
+short_window_keeps_mean    a short window leaves the kept mean alone, a long one updates it  C2
+configuration              a packet reruns the divider, NOISE_MEAN replaces the kept mean,   C5
+                           the levels swap at a current window, reset restores registers
+reset_case                 segments cut by a reset give no tile                              R5
+schedule                   five back-to-back tiles in the schedule model                     R8, R10
+=========================  ================================================================  =========
+
+``model/schedule.py`` models the tile schedule cycle by cycle with the planned latency limits
+(stabilizer 10, blend 8). It reports the tile interval, the load of each bank and read path
+over a tile and over its busiest 160 cycles, the waits of each stream, and any broken ordering
+rule. It gives 12,802 cycles a tile, one fewer than the RTL, because it does not model the
+registered ``s_axis_tready``. Every bank and read path of the coefficient memory stays below
+90% even in its busiest 160 cycles, a write-back waits at most 2 cycles and an inverse read at
+most 3.
+
+``model/gen_cases.py`` writes the stimulus and expected output of each top-level case into
+``tests/cases/NAME/``.
+
+Unit benches
+============
+
+The unit benches in ``tests/unit/`` run in Verilator with assertions on. Where vectors are
+needed, a ``NAME_vectors.py`` script writes them from the model into the build folder at run
+time.
+
+==================  ===================  ==================================================================
+unit                runner               what the bench covers
+==================  ===================  ==================================================================
+``stabilizer``      ``run_unit.py``      every count at three settings, corner and random settings, fixed
+                                         latency
+``inv_stabilizer``  ``run_unit.py``      every input at three settings, corner and random settings, fixed
+                                         latency
+``blend``           ``run_unit.py``      reset curve, curve and level changes, extreme coefficients,
+                                         writes past the last entry, bypass, back-to-back words, fixed
+                                         latency
+``gain_curve``      ``run_unit.py``      reset values on every port, every entry written and read back,
+                                         writes past the last entry ignored
+``noise_est``       ``run_unit.py``      tile means, level runs after reset and configuration, NOISE_MEAN
+                                         writes, short windows, stray words, the level swap
+``axis_in``         ``run_control.py``   the parser with ``tile_ctrl`` and ``config_regs`` against the
+                                         model's parser: every framing and packet fault, rule-3 holds,
+                                         header and configuration waits, a reset in mid-window
+``coef_mem``        ``run_control.py``   the forward word order, random inverse reads, rules 1 to 4, and
+                                         four bad stimuli that must trip rule 1, rule 3 and both parts of
+                                         rule 4
+``axis_out``        ``run_control.py``   FIFO, trailer and ``pix_allow`` under random, long and no stalls
+``dwt_fwd``         ``run_dwt_fwd.sh``   flat, full, zero, checker, ramp, random and extreme windows with
+                                         random gaps, a reset in mid-window, and a saturating level on
+                                         16-bit extremes
+``dwt_inv``         ``run_dwt_inv.py``   model bands, full-range and saturating bands, read order, at most
+                                         8 pixels after ``pix_allow`` falls, sink pauses up to 3,000
+                                         cycles, a 3-cycle reset in mid-traffic
+==================  ===================  ==================================================================
+
+``scripts/measure_latency.py`` runs the stabilizer and blend benches and holds the latency that
+each reports to its limit (10 and 8 cycles). The benches measure 6 cycles for the stabilizer, 4
+for the blend and 6 for the inverse stabilizer, and each fails if the latency is not fixed.
+With ``--logs tests/cases/latency_bad`` the script reads a stabilizer log of 11 cycles and a
+blend log whose latency changes, and must fail on both.
+
+Top-level testbench
+===================
+
+``tb/xdn_tb.sv`` drives one case of ``tests/cases/`` into ``xdn`` and compares every output
+beat with the expected file. It fails on a missing, wrong or extra beat, on an unknown
+handshake output, on unknown data with ``m_axis_tvalid`` high, on ``s_axis_tready`` or
+``m_axis_tvalid`` high during reset or the two edges after it, and on a stalled run. The
+source and sink are set by ``+src`` (always or random) and ``+sink`` (always, random or long).
+
+The bench pulses ``rst_n`` briefly before the first clock edge and then applies the 3-cycle
+reset. A register behind a closed clock gate with an asynchronous clear is cleared in
+simulation only on a reset edge, and the early pulse gives the real reset that edge. Every
+reset in a case is 3 cycles long, the specified minimum, and the next beat is offered during
+reset so that it transfers in the first ready cycle.
+
+With ``+figure`` the bench prints ``FIGURE tile_cycles``, the largest interval between two
+tile headers. It ignores the first interval and any interval that contains a configuration
+packet or a reset. The workload run measures 12,803 cycles against the limit of 13,200.
+
+The runs are listed in ``tb/bench_runs.txt`` and ``design.json``:
+
+==================================================  ================================================  =============
+run                                                 covers                                            rows
+==================================================  ================================================  =============
+``workload``, source and sink always, ``+figure``   six tiles of a moving scene, the first without a  R10
+                                                    reference, configured before the first tile
+``workload``, random source and sink                the same tiles under random stalls                R8
+``backpressure``, long sink stalls                  four tiles at different levels and factors, a     R3
+                                                    configuration packet right after a current
+                                                    window, sink off for up to 13,000 cycles
+``extremes``, random sink                           flat 1000, a full-scale ramp at gain 1, all       R2, R4, R12
+                                                    zero, a dark scene below the offset, saturated
+                                                    flat, a tile at gain 0.5
+``framing``, random source                          references of 6,399 and 6,401 beats and of 6,400  R6, C3
+                                                    beats without TLAST, each before a good tile
+``framing_cut``, random sink                        a current window cut by a header, a header        R6, C3
+                                                    where a current window is due, stray beats
+``framing_header``, random source and sink          one-beat and three-beat headers, a packet of      C3
+                                                    unknown type before a header
+``first_frame``                                     two tiles with NO_REF, then one with a reference
+``reset``, random source                            resets in mid-window and in mid-packet, each      R5, C4
+                                                    followed by a beat in the first ready cycle
+``noise``                                           a saturated tile then a normal one, a NOISE_MEAN  R4, C2, C5
+                                                    write and new factors between tiles
+==================================================  ================================================  =============
+
+Sign-off runs them with its bench check, whose build leaves the RTL's assertions off. The
+four-state check below therefore runs every one of these runs again with assertions on, so the
+ordering rules are checked in every run.
+
+Ordering assertions
+===================
+
+``coef_mem`` asserts the four ordering rules of the specification: a reference read finds the
+word of the latest reference pass, an inverse read finds a word blended in its own tile, a
+reference write replaces only a word that the previous tile's inverse has read, the write-back
+queue never overflows, a write-back waits at most 8 cycles (an age is kept for each entry), and
+an inverse read waits at most 16 cycles once allowed. The ``coef_mem`` bench trips each of
+them with a bad stimulus. Other assertions check the rule-3 input hold in ``axis_in``, the
+in-flight bound in ``tile_ctrl``, the blend's result range, the divider's handshake and the
+inverse engine's buffer accounting.
+
+Four-state check
+================
+
+``tools/four_state.py --all`` (``make four-state``) runs every run of ``tb/bench_runs.txt`` in
+the four-state simulator, with the kit's SRAM models and the RTL's assertions on. The bench
+then fails on any unknown handshake output after reset, or unknown data with valid high, and
+the simulator fails on any broken assertion. A copy of ``coef_mem`` with a write-back bound of
+one cycle was seen to fail the ``reset`` run on rule 4. ``tests/cases/four_state_bad/xdn.sv``
+is a top whose ``m_axis_tvalid`` is undefined, and the ``reset`` and ``first_frame`` runs must
+fail on it in the first cycle (``make checks-bad``).
+
+Layout checks
+=============
+
+==================================  ==================================================  ====================================
+check                               what it holds                                       bad case
+==================================  ==================================================  ====================================
+``scripts/check_floorplan.py``      starting utilization, aspect ratio, macro places    ``floorplan_bad/placed.def``, a bank
+(``make check-floorplan``)          and orientations, spine, channel height and         turned away from the channel and a
+                                    density, halos, pin sides and layers, supply        pin on the wrong side
+                                    layers, nothing on TopMetal2, scan chains and       (``make check-floorplan-bad``)
+                                    scan enable
+``scripts/stage_slack.py``          the worst setup slacks of the arithmetic stages of  ``stage_slack_bad/stages.tsv``, one
+                                    the stabilizer and blend within 1.0 ns of each      stage 1.6 ns off the others
+                                    other
+``scripts/pipeline_fanout.py``      at most 24 leaf loads, through buffers and          ``fanout_bad/netlist.v``, 30 loads
+                                    inverters, on any stabilizer or blend register      behind two buffers
+==================================  ==================================================  ====================================
+
+``scripts/stage_slack.tcl`` writes the endpoint slacks for ``stage_slack.py`` from a DEF, with
+extracted parasitics when it is given a SPEF and with placement estimates otherwise. The
+stabilizer's input register (stage 0) and blend stage 3, which only waits for the curve entry,
+are not counted.
+
+On the first placement (``runs/2026-12-25-first-placement.rst``) the floorplan and scan check
+passed, the fanout check found at most 21 leaf loads, and the placed netlist was proved equal
+to the RTL. No stage-slack spread has been recorded yet.
+
+Not built yet
+=============
+
+These are planned but not built:
+
+* the scan shift simulation through every chain of the stitched netlist
+* the stage-slack spread on the routed layout, since the flow ends at placement and the
+  spread can only be taken on placement estimates
+* make targets for the model, the unit benches, the latency script, the four-state check and
+  the stage-slack and fanout scripts, which are run by their own commands for now
