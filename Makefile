@@ -24,7 +24,7 @@ EQUIVALENCE_BUDGET := 3600
 include tools/tools.mk
 
 .PHONY: all synth floorplan scan pdn place pictures check-floorplan check-floorplan-bad equivalence early clean FORCE
-.PHONY: ci ci-flow ci-equivalence ci-early check-fanout
+.PHONY: ci ci-flow ci-equivalence ci-early check-fanout model cases units bench four-state checks-bad test
 all: place pictures check-floorplan
 
 # Content stamps
@@ -144,11 +144,45 @@ ci-early: early
 
 ci: ci-flow ci-equivalence ci-early
 
-# Testbench (bench)
+# Reference model and its cases
+# The cases are committed; regenerating them must change nothing.
+model:
+	python3 model/test_model.py
+	python3 model/schedule.py
 
-# Reference model (model)
+cases:
+	python3 model/gen_cases.py
+	git diff --exit-code --stat -- tests/cases
 
-# Sign-off (signoff)
+# Unit benches and the two pipeline latencies
+units:
+	python3 tests/unit/run_unit.py --build-dir $(BUILD)/units
+	python3 tests/unit/run_control.py --seeds 1 2
+	sh tests/unit/run_dwt_fwd.sh
+	python3 tests/unit/run_dwt_inv.py
+	python3 scripts/measure_latency.py --build-dir $(BUILD)/units
+
+# Top-level bench, mutants and the four-state reset check
+FUNCTION_DIR := $(BUILD)/so_function
+
+bench:
+	signoff run signoff/xdn.toml --only lock,design,bench,mutants --out $(FUNCTION_DIR) -j $(THREADS)
+
+four-state:
+	python3 tools/four_state.py --all --build $(BUILD)/four_state
+
+# Own checks against their deliberately bad inputs
+checks-bad: check-floorplan-bad
+	mkdir -p $(BUILD)/checks
+	! python3 scripts/stage_slack.py tests/cases/stage_slack_bad/stages.tsv > $(BUILD)/checks/stage_slack_bad.log
+	! python3 scripts/pipeline_fanout.py tests/cases/fanout_bad/netlist.v > $(BUILD)/checks/fanout_bad.log
+	! python3 scripts/measure_latency.py --logs tests/cases/latency_bad > $(BUILD)/checks/latency_bad.log
+	! python3 tools/four_state.py --design tests/cases/four_state_bad/xdn.sv --build $(BUILD)/checks/four_state_bad \
+	    > $(BUILD)/checks/four_state_bad.log
+	echo "checks-bad: every own check rejected its bad input"
+
+# Everything that CI runs
+test: model cases units four-state checks-bad bench ci
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(PICTURE_DIR) $(STAMP_DIR) $(BUILD)/checks $(BUILD)/equivalence $(EARLY_DIR)
