@@ -62,7 +62,8 @@
       "+case=framing_header +src=random +sink=random +seed=7",
       "+case=first_frame",
       "+case=reset +src=random +seed=5",
-      "+case=noise"
+      "+case=noise",
+      "+case=curve_step +sink=random +seed=8"
     ]
   },
   "spec": "doc/specification.rst",

@@ -259,6 +259,21 @@ def case_noise():
     return beats
 
 
+def case_curve_step():
+    # A step in the curve turns a one-step change of any blend index into a full swap between
+    # the reference and the current coefficient, so errors in the index arithmetic show.
+    rng = random.Random(10)
+    half = model.CURVE_ENTRIES // 2
+    step = [0] * half + [4095] * half
+    beats = setup_beats(curve=step, factors=[7] * 10)
+    beats += config_beats(0x007, [13])
+    beats += scene_tile(rng, 0x0A01, 1, left=200, top=300)
+    beats += config_beats(0x010, [5, 6, 7, 9, 10, 11, 12, 13, 14, 15])
+    beats += scene_tile(rng, 0x0A02, 2, left=200, top=300, level=9000)
+    beats += scene_tile(rng, 0x0A03, 3, left=900, top=100, level=20000)
+    return beats
+
+
 CASES = {
     'workload': case_workload,
     'backpressure': case_backpressure,
@@ -269,6 +284,7 @@ CASES = {
     'first_frame': case_first_frame,
     'reset': case_reset,
     'noise': case_noise,
+    'curve_step': case_curve_step,
 }
 
 
