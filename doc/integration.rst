@@ -86,13 +86,16 @@ it:
    OFFSET = round(4096 c) as a 32-bit two's-complement value, for the detector gain a and c =
    3/8 a^2 + s^2 - a g (dark offset g, read noise s). A gain below 1.0 sets GAIN_LOW in every
    trailer.
-#. Compute INV_SCALE = round(2^42 / SCALE) and INV_GAIN = round(2^27 / GAIN), limited to
-   0xFFFF, from the SCALE and GAIN that you write. The block does not derive them, and the drift
+#. Compute INV_SCALE = floor(2^42 / SCALE) (32 bits) and INV_GAIN = round(2^27 / GAIN),
+   limited to 0xFFFF, from the SCALE and GAIN that you write. The block does not derive them, and the drift
    bound of the specification holds only for these values.
 #. Choose the noise factors for the curve size. The curve index is about NOISE_FACTOR x
    ``|d|`` / m, with m the tile noise mean, so a factor of CURVE_ENTRIES / k makes the curve span
    ``|d|`` up to k m. This build has 32 entries, and the reset factor of 8 spans 4 m.
 #. Write the registers, the factors and the 32 curve entries (Q0.12) in one or more packets.
+   One packet from 0x000 to 0x007 sets the detector and NOISE_MIN without touching
+   NOISE_MEAN. Send every packet of a change before the next tile header, because a tile
+   uses whatever the registers hold when its pixels pass.
    You can also write NOISE_MEAN to set the noise mean that the next tiles start from.
 
 Configure only between tiles. A configuration packet waits at the input until no tile is in

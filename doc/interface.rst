@@ -148,11 +148,11 @@ address     name                 reset     meaning
 0x001       OFFSET_LO            0x0600    offset c, bits 15..0 (signed Q20.12)
 0x002       OFFSET_HI            0x0000    offset c, bits 31..16
 0x003       SCALE                0x8000    2/a, Q2.14
-0x004       INV_SCALE_LO         0x0000    round(2^42/SCALE), bits 15..0 (a/2, Q4.28)
-0x005       INV_GAIN             0x8000    round(2^27/GAIN) (1/a, Q1.15)
-0x006       NOISE_MIN            0x000A    floor of the noise mean, in LSB
-0x007       NOISE_MEAN           0x0010    the kept noise mean, replaced by a write
-0x008       INV_SCALE_HI         0x0800    round(2^42/SCALE), bits 31..16
+0x004       INV_SCALE_LO         0x0000    floor(2^42/SCALE), bits 15..0 (a/2, Q4.28)
+0x005       INV_SCALE_HI         0x0800    floor(2^42/SCALE), bits 31..16
+0x006       INV_GAIN             0x8000    round(2^27/GAIN) (1/a, Q1.15)
+0x007       NOISE_MIN            0x000A    floor of the noise mean, in LSB
+0x008       NOISE_MEAN           0x0010    the kept noise mean, replaced by a write
 0x010-019   NOISE_FACTOR[0..9]   0x0008    per-band factor of the inverse noise level
 0x100-11F   CURVE[0..31]         0x0FFF    gain curve, Q0.12, bits 11..0 stored
 ==========  ===================  ========  ==========================================

@@ -181,7 +181,7 @@ written to SCALE and GAIN, so that the two directions use one gain:
 
 .. code-block:: text
 
-   INV_SCALE = round(2^42 / SCALE)
+   INV_SCALE = floor(2^42 / SCALE)
    INV_GAIN  = round(2^27 / GAIN)
 
 =====  =====================================================================  ===========
@@ -201,9 +201,12 @@ value. Steps 2 to 4 place the root at the centre of the range of truncated forwa
 that step 4 of the stabilizer rounds to zc. The forward root is truncated, so its mean lies
 half a root LSB above the truncated value, and the centre adds that half back. Without it a
 static scene loses about one root LSB a frame through the recursive loop. With the centre
-taken at 28 fraction bits, the inverse of any z that the stabilizer can produce returns a
-count that the stabilizer maps to the same z, so the loop has a fixed point at every level.
-Step 7 rounds to nearest.
+taken at 28 fraction bits, the inverse of any z above 0 that the stabilizer can produce
+returns a count that the stabilizer maps to the same z, so the loop has a fixed point at that
+level. INV_SCALE is rounded down because rounding it to nearest moved the lower end of the
+range up by one at an exact tie (at a = 1.854, z = 4418 returned as 4419). z = 0 is the
+exception: it stands for every count at or below the dark level, and its inverse returns the
+centre of that range, a few counts above the dark level. Step 7 rounds to nearest.
 
 INV_SCALE has 28 fraction bits because a/2 with 12 fraction bits (Q4.12) moved the root by up
 to one LSB for z up to 8,191, and the drift test then failed at gain 2.02 by up to 69 counts.
@@ -214,7 +217,15 @@ out as 1002 at a = 1 and c = 4.375. It then stays there.
 
 The model's drift test computes INV_SCALE and INV_GAIN as above and runs a flat, noise-free
 scene through 200 frames at gains 1.0, 2.02 and 3.7, at every level from 0 to 65,535. The
-change from frame 2 to frame 200 must stay within 0.5 count.
+change from frame 2 to frame 200 must stay within 0.5 count. At high gain near the dark level,
+where one count moves z by about one step, the loop can settle one count away instead (a =
+15.49 takes a flat 449 to 452). The round-trip test holds the underlying property over 20
+random detectors, at every z above 0.
+
+With noise the loop keeps a small bias, because the blend is non-linear in the stabilized
+domain. A static 10,000 counts at a = 1 with Poisson noise (sigma 100) and a blend gain of
+1/16 settles 9 counts low over frames 50 to 99 of the model's noisy-bias test, which holds the
+bias within 0.2 sigma.
 
 Tile schedule
 =============

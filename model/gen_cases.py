@@ -23,10 +23,10 @@ def detector(a, c):
     gain = min(0xFFFF, round(a * 4096))
     scale = min(0xFFFF, round(2 / a * 16384))
     offset = round(c * 4096) & 0xFFFFFFFF
-    inv_scale = round((1 << 42) / scale)
+    inv_scale = (1 << 42) // scale
     inv_gain = min(0xFFFF, round((1 << 27) / gain))
     return {0x000: gain, 0x001: offset & 0xFFFF, 0x002: offset >> 16, 0x003: scale,
-            0x004: inv_scale & 0xFFFF, 0x005: inv_gain, 0x008: inv_scale >> 16}
+            0x004: inv_scale & 0xFFFF, 0x005: inv_scale >> 16, 0x006: inv_gain}
 
 
 def anscombe_offset(a, dark, read_noise):
@@ -49,8 +49,7 @@ def config_beats(start, values):
 
 def setup_beats(a=1.0, dark=0.0, read_noise=2.0, noise_min=10, factors=None, curve=None):
     values = detector(a, anscombe_offset(a, dark, read_noise))
-    beats = config_beats(0x000, [values[address] for address in range(6)] + [noise_min])
-    beats += config_beats(0x008, [values[0x008]])
+    beats = config_beats(0x000, [values[address] for address in range(7)] + [noise_min])
     beats += config_beats(0x010, factors or [8] * 10)
     beats += config_beats(0x100, curve or smooth_curve(300))
     return beats
@@ -253,7 +252,7 @@ def case_noise():
     beats = setup_beats()
     beats += tile_beats(0x0901, flat(65535), flat(65535))
     beats += scene_tile(rng, 0x0902, 1, left=600, top=600)
-    beats += config_beats(0x007, [24]) + config_beats(0x010, [16] * 10)
+    beats += config_beats(0x008, [24]) + config_beats(0x010, [16] * 10)
     beats += scene_tile(rng, 0x0903, 2, left=600, top=600)
     beats += scene_tile(rng, 0x0904, 3, left=600, top=600)
     return beats
@@ -266,7 +265,7 @@ def case_curve_step():
     half = model.CURVE_ENTRIES // 2
     step = [0] * half + [4095] * half
     beats = setup_beats(curve=step, factors=[7] * 10)
-    beats += config_beats(0x007, [13])
+    beats += config_beats(0x008, [13])
     beats += scene_tile(rng, 0x0A01, 1, left=200, top=300)
     beats += config_beats(0x010, [5, 6, 7, 9, 10, 11, 12, 13, 14, 15])
     beats += scene_tile(rng, 0x0A02, 2, left=200, top=300, level=9000)

@@ -133,6 +133,49 @@ def test_drift():
     assert not failures, 'drift above 0.5 count (gain, level, change): %s' % failures
 
 
+def software_regs(rng):
+    # Draw a detector and write its registers as the integration notes say
+    a = rng.uniform(1.0, 15.9)
+    regs = model.reset_regs()
+    c = cases.anscombe_offset(a, rng.uniform(0.0, 300.0), rng.uniform(0.0, 10.0))
+    for address, value in cases.detector(a, c).items():
+        model.write_register(regs, address, value)
+    return a, regs
+
+
+def test_round_trip():
+    rng = random.Random(21)
+    say('every z the stabilizer gives above 0 returns to itself, over 20 random detectors')
+    failures = []
+    for trial in range(20):
+        a, regs = software_regs(rng)
+        reachable = sorted({model.stabilize(x, regs) for x in range(65536)})
+        for z in reachable:
+            if z > 0 and model.stabilize(model.inv_stabilize(z, regs), regs) != z:
+                failures.append((round(a, 3), z))
+    say('  %d failures' % len(failures))
+    assert not failures, 'round trip fails at (gain, z): %s' % failures[:10]
+
+
+def test_noisy_bias():
+    say('static 10,000 counts with noise at gain 1 and a blend gain of 1/16 through 100 frames')
+    rng = random.Random(22)
+    regs = regs_for(1.0)
+    xdn = model.Xdn()
+    xdn.regs = dict(regs, CURVE=[256] * model.CURVE_ENTRIES, NOISE_FACTOR=[8] * 10)
+    xdn.run_divider()
+    previous = None
+    means = []
+    for frame in range(100):
+        current = cases.noisy(cases.flat(10000), rng, read_noise=0.0)
+        ref = current if previous is None else pad(previous)
+        previous = tile_pixels(xdn.run(cases.tile_beats(frame, ref, current, no_ref=frame == 0)))
+        means.append(sum(previous) / 4096)
+    settled = sum(means[50:]) / 50
+    say('  mean over frames 50 to 99: %.1f counts (sigma 100)' % settled)
+    assert abs(settled - 10000) <= 20, 'bias above 0.2 sigma'
+
+
 # R2 dark levels
 
 def test_below_offset():
@@ -194,7 +237,7 @@ def test_flat_tiles():
         assert after < 0.8 * before
     say('NOISE_MIN = 0 and a zero tile: divisor 0 gives 65535')
     xdn = model.Xdn()
-    xdn.run(cases.config_beats(0x006, [0]))
+    xdn.run(cases.config_beats(0x007, [0]))
     xdn.run(cases.tile_beats(3, cases.flat(0), cases.flat(0)))
     assert xdn.inv_noise_next == [65535] * 10
     assert model.inv_noise_levels(0, 0, [16] * 10) == [65535] * 10
@@ -294,7 +337,7 @@ def test_configuration():
     say('a configuration packet reruns the divider and NOISE_MEAN replaces the kept mean')
     xdn = model.Xdn()
     assert xdn.inv_noise_next == [2048] * 10
-    xdn.run(cases.config_beats(0x007, [32]) + cases.config_beats(0x010, [4] * 10))
+    xdn.run(cases.config_beats(0x008, [32]) + cases.config_beats(0x010, [4] * 10))
     assert xdn.kept_mean == 32 and xdn.inv_noise_next == [512] * 10
     say('the levels swap at the first pixel of a current window')
     xdn.run(cases.header_beats(1) + cases.window_beats(cases.flat(500)))

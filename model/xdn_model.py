@@ -17,10 +17,10 @@ REGISTER_NAMES = {
     0x002: 'OFFSET_HI',
     0x003: 'SCALE',
     0x004: 'INV_SCALE_LO',
-    0x005: 'INV_GAIN',
-    0x006: 'NOISE_MIN',
-    0x007: 'NOISE_MEAN',
-    0x008: 'INV_SCALE_HI',
+    0x005: 'INV_SCALE_HI',
+    0x006: 'INV_GAIN',
+    0x007: 'NOISE_MIN',
+    0x008: 'NOISE_MEAN',
 }
 REGISTER_RESET = {
     'GAIN': 0x1000,
@@ -367,7 +367,7 @@ class Xdn:
         # Write registers from the start address on
         if self.mode == 'config':
             write_register(self.regs, self.address, data)
-            if self.address == 0x007:
+            if self.address == 0x008:
                 self.kept_mean = data
             self.address = (self.address + 1) & 0xFFF
             if tlast:

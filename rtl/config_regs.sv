@@ -1,7 +1,7 @@
 // Configuration registers
 
 module config_regs #(
-  parameter int CURVE_ENTRIES = 64
+  parameter int CURVE_ENTRIES = 32
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -29,10 +29,10 @@ module config_regs #(
   localparam logic [11:0] ADDRESS_OFFSET_HIGH = 12'h002;
   localparam logic [11:0] ADDRESS_SCALE = 12'h003;
   localparam logic [11:0] ADDRESS_INV_SCALE_LOW = 12'h004;
-  localparam logic [11:0] ADDRESS_INV_GAIN = 12'h005;
-  localparam logic [11:0] ADDRESS_NOISE_MIN = 12'h006;
-  localparam logic [11:0] ADDRESS_NOISE_MEAN = 12'h007;
-  localparam logic [11:0] ADDRESS_INV_SCALE_HIGH = 12'h008;
+  localparam logic [11:0] ADDRESS_INV_SCALE_HIGH = 12'h005;
+  localparam logic [11:0] ADDRESS_INV_GAIN = 12'h006;
+  localparam logic [11:0] ADDRESS_NOISE_MIN = 12'h007;
+  localparam logic [11:0] ADDRESS_NOISE_MEAN = 12'h008;
   localparam logic [11:0] ADDRESS_NOISE_FACTOR = 12'h010;
   localparam logic [4:0] CURVE_PAGE = 5'b00010;
 

@@ -1,7 +1,7 @@
 // Blend gain curve
 
 module gain_curve #(
-  parameter int CURVE_ENTRIES = 64
+  parameter int CURVE_ENTRIES = 32
 ) (
   input  logic             clk,
   input  logic             rst_n,

@@ -595,10 +595,10 @@ module axis_in_tb;
     register_values[2] = offset[31:16];
     register_values[3] = scale;
     register_values[4] = inv_scale[15:0];
-    register_values[5] = inv_gain;
-    register_values[6] = noise_min;
-    register_values[7] = noise_mean_value;
-    register_values[8] = inv_scale[31:16];
+    register_values[5] = inv_scale[31:16];
+    register_values[6] = inv_gain;
+    register_values[7] = noise_min;
+    register_values[8] = noise_mean_value;
     for (int band = 0; band < 10; band++) begin
       register_values[9 + band] = noise_factor[16*band +: 16];
     end

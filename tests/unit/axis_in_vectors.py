@@ -111,7 +111,7 @@ class Recorder:
     def registers(self):
         regs = self.model.regs
         values = [regs["GAIN"], regs["OFFSET_LO"], regs["OFFSET_HI"], regs["SCALE"], regs["INV_SCALE_LO"],
-                  regs["INV_GAIN"], regs["NOISE_MIN"], regs["NOISE_MEAN"], regs["INV_SCALE_HI"]]
+                  regs["INV_SCALE_HI"], regs["INV_GAIN"], regs["NOISE_MIN"], regs["NOISE_MEAN"]]
         return values + list(regs["NOISE_FACTOR"])
 
 

@@ -12,7 +12,7 @@ import xdn_model  # noqa: E402
 
 def detector(gain, offset, scale):
     return {
-        "INV_SCALE": min(0xFFFFFFFF, round((1 << 42) / scale)),
+        "INV_SCALE": min(0xFFFFFFFF, (1 << 42) // scale),
         "INV_GAIN": min(0xFFFF, round((1 << 27) / gain)),
         "OFFSET": offset,
     }
