@@ -3,7 +3,10 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work began, by reading concrete
-cases through it and recomputing its budgets. A second review added cases C1 to C5. Each row
+cases through it and recomputing its budgets. A second review added cases C1 to C5. The
+changes that the build made to the plan (level-2/3 column state in registers, 32 curve
+entries, the 32-bit INV_SCALE, the registered input ready, the channel sized from its units,
+the four-lane blend without a ring) were reviewed the same way, which gave D1 to D8. Each row
 gives the failing case, its severity, the change to the design (or why none was made), and the
 test or run that covers it. Test names are the bench runs of ``design.json`` and the model
 tests in ``model/test_model.py``.
@@ -129,3 +132,52 @@ tests in ``model/test_model.py``.
      - The kept mean has a reset value (16) and a register. The divider reruns after reset and
        after each configuration packet, so new factors apply from the next tile.
      - bench ``noise``, model test ``configuration``
+   * - D1
+     - INV_SCALE = round(2^42/SCALE) moves the lower end of a root range up by one at an exact
+       tie, so at a = 1.854 a flat 35,834 settles 18 counts high.
+     - minor
+     - INV_SCALE = floor(2^42/SCALE).
+     - model test ``round_trip`` over 20 random detectors
+   * - D2
+     - At high gain near the dark level one count moves z by about a step, and a flat 449 at
+       a = 15.49 settles at 452.
+     - minor
+     - No change. The specification states the exception beside the drift bound.
+     - model test ``round_trip``
+   * - D3
+     - The drift test has no noise, so the remaining bias of R1's noisy case went unmeasured.
+     - minor
+     - The specification states the bias with noise and its bound of 0.2 sigma.
+     - model test ``noisy_bias`` (9 counts at 10,000)
+   * - D4
+     - INV_SCALE_HI sat at 0x008, so one packet over the detector registers also overwrote
+       NOISE_MEAN.
+     - minor
+     - INV_SCALE_HI moved to 0x005, beside INV_SCALE_LO.
+     - unit bench ``axis_in`` register checks, every bench case's setup packet
+   * - D5
+     - Nothing keeps the channel's units inside the channel, and part of them places in the
+       bands, so the height is only an area share.
+     - minor
+     - Open. The floorplan document calls the height an area share, and regions for the
+       channel units are to be tried with the routed run.
+     - placement record in ``runs/``
+   * - D6
+     - The fanout check did not match the stage-0 registers (``pix_*``, ``blend_in_*``), one
+       of which drove 25 leaf loads in one placement.
+     - minor
+     - The check takes the stage-0 registers too.
+     - ``scripts/pipeline_fanout.py`` in ``make ci-flow``
+   * - D7
+     - The curve lookup, the work of blend stage 3, lies outside the stage-slack measure.
+     - minor
+     - The lookup register is reported with stage 3 and not counted, because it holds a table
+       read and no arithmetic.
+     - ``scripts/stage_slack.py``
+   * - D8
+     - ``model/schedule.py`` used the planned latencies and an out-of-order write queue, and
+       gave 12,802 cycles where the bench measures 12,803.
+     - minor
+     - No change to the design. With the built figures the bounds hold (write-back wait 2,
+       inverse wait 5).
+     - ``test_schedule``

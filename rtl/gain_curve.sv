@@ -69,14 +69,19 @@ module gain_curve #(
     end
   end
 
+  // Register the entries as blend stage 3
+  logic [3:0][11:0] blend_s3_entry;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_entry <= '0;
+      blend_s3_entry <= '0;
     end else begin
       for (int port = 0; port < 4; port++) begin
-        read_entry[port] <= selected[port];
+        blend_s3_entry[port] <= selected[port];
       end
     end
   end
+
+  assign read_entry = blend_s3_entry;
 
 endmodule

@@ -57,7 +57,7 @@ def count_leaves(net, loads, driven_by_buffer, seen, ports):
 def main():
     parser = argparse.ArgumentParser(description="Leaf loads of pipeline registers through buffers and inverters")
     parser.add_argument("netlist")
-    parser.add_argument("--pattern", default=r"(^|/)(stab|blend)_s\d+_")
+    parser.add_argument("--pattern", default=r"(^|/)(stab|blend)_s\d+_|u_axis_in/pix_|u_coef_mem/blend_in_")
     parser.add_argument("--limit", type=int, default=24)
     parser.add_argument("--top", type=int, default=10)
     arguments = parser.parse_args()
