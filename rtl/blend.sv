@@ -61,14 +61,15 @@ module blend #(
     end
   end
 
-  // Stage 1: difference, magnitude and inverse noise level
+  // Stage 1: difference, inverse noise level and their triples
   // Words of levels 1 and 2 give every lane the same band, so one multiplexer serves all four
   // lanes, and a level-3 word only swaps in the level of band 6 + lane.
   logic [9:0]         band_select;
   logic [15:0]        shared_level;
   logic signed [16:0] difference [4];
-  logic [16:0]        magnitude [4];
+  logic signed [18:0] triple_difference [4];
   logic [15:0]        level [4];
+  logic [17:0]        triple_level [4];
 
   always_comb begin
     for (int index = 0; index < 10; index++) begin
@@ -80,143 +81,184 @@ module blend #(
     end
 
     for (int lane = 0; lane < 4; lane++) begin
-      logic signed [16:0] forward;
-      logic signed [16:0] backward;
+      difference[lane]        = $signed({in_cur[16*lane+15], in_cur[16*lane +: 16]})
+                              - $signed({in_ref[16*lane+15], in_ref[16*lane +: 16]});
+      triple_difference[lane] = 19'(difference[lane]) + (19'(difference[lane]) <<< 1);
 
-      forward  = $signed({in_cur[16*lane+15], in_cur[16*lane +: 16]})
-               - $signed({in_ref[16*lane+15], in_ref[16*lane +: 16]});
-      backward = $signed({in_ref[16*lane+15], in_ref[16*lane +: 16]})
-               - $signed({in_cur[16*lane+15], in_cur[16*lane +: 16]});
-      difference[lane] = forward;
-      magnitude[lane]  = forward[16] ? backward : forward;
-      level[lane]      = (in_level == 2'd3) ? inv_noise[6+lane] : shared_level;
+      level[lane]        = (in_level == 2'd3) ? inv_noise[6+lane] : shared_level;
+      triple_level[lane] = {2'b00, level[lane]} + {1'b0, level[lane], 1'b0};
     end
   end
 
   logic signed [16:0] blend_s1_difference [4];
-  logic [16:0]        blend_s1_magnitude [4][2];
-  logic [15:0]        blend_s1_level [4];
+  logic signed [18:0] blend_s1_triple [4];
+  logic [15:0]        blend_s1_level [4][2];
+  logic [17:0]        blend_s1_triple_level [4];
   logic [15:0]        blend_s1_reference [4];
-  logic               blend_s1_bypass;
+  logic [3:0]         blend_s1_bypass [4];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      blend_s1_difference <= '{default: '0};
-      blend_s1_magnitude  <= '{default: '{default: '0}};
-      blend_s1_level      <= '{default: '0};
-      blend_s1_reference  <= '{default: '0};
-      blend_s1_bypass     <= 1'b0;
+      blend_s1_difference   <= '{default: '0};
+      blend_s1_triple       <= '{default: '0};
+      blend_s1_level        <= '{default: '{default: '0}};
+      blend_s1_triple_level <= '{default: '0};
+      blend_s1_reference    <= '{default: '0};
+      blend_s1_bypass       <= '{default: '0};
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
-        blend_s1_difference[lane] <= difference[lane];
-        blend_s1_magnitude[lane]  <= '{magnitude[lane], magnitude[lane]};
-        blend_s1_level[lane]      <= level[lane];
-        blend_s1_reference[lane]  <= in_ref[16*lane +: 16];
+        blend_s1_difference[lane]   <= difference[lane];
+        blend_s1_triple[lane]       <= triple_difference[lane];
+        blend_s1_level[lane]        <= '{level[lane], level[lane]};
+        blend_s1_triple_level[lane] <= triple_level[lane];
+        blend_s1_reference[lane]    <= in_ref[16*lane +: 16];
+        blend_s1_bypass[lane]       <= {4{in_bypass}};
       end
-      blend_s1_bypass <= in_bypass;
     end
   end
 
-  // Stage 2: scaled magnitude
-  // The index saturates once the product reaches (N - 1) * 2^12, which lies below 2^LIMIT. A
-  // partial product of weight 2^LIMIT or more therefore only flags saturation, and the sum is
-  // formed from the partial products below that weight. Each half of the level multiplies its
-  // own copy of the magnitude, to keep the fanout of the magnitude registers down.
-  localparam int LIMIT = 12 + INDEX_WIDTH;
+  // Stage 2: magnitude, scaled in one row for each of its base-4 digits
+  // The index saturates once the product reaches (N - 1) * 2^12, which lies below 2^LIMIT. A row
+  // bit of weight 2^LIMIT or more therefore only flags saturation, and the sum is formed from the
+  // row bits below that weight. The low and high rows read their own copies of the level.
+  localparam int LIMIT  = 12 + INDEX_WIDTH;
+  localparam int DIGITS = 9;
 
-  logic [LIMIT+4:0] scaled [4];
+  logic [17:0]      magnitude [4];
+  logic [LIMIT+3:0] scaled [4];
   logic             saturated [4];
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
+      magnitude[lane] = {1'b0, blend_s1_difference[lane][16] ? 17'(-blend_s1_difference[lane])
+                                                             : 17'(blend_s1_difference[lane])};
       scaled[lane]    = '0;
       saturated[lane] = 1'b0;
-      for (int row = 0; row < 17; row++) begin
-        for (int column = 0; column < 16; column++) begin
-          logic bit_product;
+      for (int digit = 0; digit < DIGITS; digit++) begin
+        logic [17:0] single;
+        logic [17:0] double;
+        logic [17:0] multiple;
 
-          bit_product = blend_s1_magnitude[lane][column / 8][row] & blend_s1_level[lane][column];
-          if (row + column >= LIMIT) begin
-            saturated[lane] = saturated[lane] | bit_product;
-          end else begin
-            scaled[lane] = scaled[lane] + ((LIMIT + 5)'(bit_product) << (row + column));
-          end
+        single = {2'b00, blend_s1_level[lane][digit / 5]};
+        double = {1'b0, blend_s1_level[lane][digit / 5], 1'b0};
+        for (int position = 0; position < 18; position++) begin
+          case (magnitude[lane][2*digit +: 2])
+            2'd0:    multiple[position] = 1'b0;
+            2'd1:    multiple[position] = single[position];
+            2'd2:    multiple[position] = double[position];
+            default: multiple[position] = blend_s1_triple_level[lane][position];
+          endcase
+        end
+
+        if (2 * digit < LIMIT) begin
+          scaled[lane]    = scaled[lane] + (LIMIT + 4)'(LIMIT'(multiple << (2 * digit)));
+          saturated[lane] = saturated[lane] | (|(multiple >> (LIMIT - 2 * digit)));
+        end else begin
+          saturated[lane] = saturated[lane] | (|multiple);
         end
       end
     end
   end
 
-  logic signed [16:0] blend_s2_difference [4];
-  logic [15:0]        blend_s2_reference [4];
-  logic [LIMIT+4:0]   blend_s2_scaled [4];
-  logic [3:0]         blend_s2_saturated;
-  logic [3:0]         blend_s2_bypass;
+  // Curve index, saturated at the last entry
+  localparam logic [LIMIT+3:0] LAST_ENTRY = (LIMIT + 4)'((CURVE_ENTRIES - 1) * 4096);
+
+  logic [INDEX_WIDTH-1:0] index [4];
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      if (saturated[lane] || scaled[lane] >= LAST_ENTRY) begin
+        index[lane] = INDEX_WIDTH'(CURVE_ENTRIES - 1);
+      end else begin
+        index[lane] = scaled[lane][12 +: INDEX_WIDTH];
+      end
+    end
+  end
+
+  // Pass a bypassed word on as its own reference with no difference
+  // Any gain then returns the current coefficient exactly. The registered copies of the bypass
+  // flag drive the difference, its triple and the two halves of the reference.
+  logic signed [16:0] passed_difference [4];
+  logic signed [18:0] passed_triple [4];
+  logic [15:0]        passed_reference [4];
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      logic [15:0] addend;
+
+      passed_difference[lane] = blend_s1_bypass[lane][0] ? 17'sd0 : blend_s1_difference[lane];
+      passed_triple[lane]     = blend_s1_bypass[lane][1] ? 19'sd0 : blend_s1_triple[lane];
+      addend                  = 16'(blend_s1_difference[lane])
+                              & {{8{blend_s1_bypass[lane][3]}}, {8{blend_s1_bypass[lane][2]}}};
+      passed_reference[lane]  = blend_s1_reference[lane] + addend;
+    end
+  end
+
+  logic signed [16:0]     blend_s2_difference [4];
+  logic signed [18:0]     blend_s2_triple [4];
+  logic [15:0]            blend_s2_reference [4];
+  logic [INDEX_WIDTH-1:0] blend_s2_index [4];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       blend_s2_difference <= '{default: '0};
+      blend_s2_triple     <= '{default: '0};
       blend_s2_reference  <= '{default: '0};
-      blend_s2_scaled     <= '{default: '0};
-      blend_s2_saturated  <= '0;
-      blend_s2_bypass     <= '0;
+      blend_s2_index      <= '{default: '0};
     end else begin
-      blend_s2_difference <= blend_s1_difference;
-      blend_s2_reference  <= blend_s1_reference;
-      blend_s2_scaled     <= scaled;
-      for (int lane = 0; lane < 4; lane++) begin
-        blend_s2_saturated[lane] <= saturated[lane];
-      end
-      blend_s2_bypass     <= {4{blend_s1_bypass}};
+      blend_s2_difference <= passed_difference;
+      blend_s2_triple     <= passed_triple;
+      blend_s2_reference  <= passed_reference;
+      blend_s2_index      <= index;
     end
   end
 
-  // Curve index, saturated at the last entry
-  // The curve registers the entry, so the index leaves without a register of its own.
-  localparam logic [LIMIT+4:0] LAST_ENTRY = (LIMIT + 5)'((CURVE_ENTRIES - 1) * 4096);
-
+  // Read the curve, which registers the entry
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      if (blend_s2_saturated[lane] || blend_s2_scaled[lane] >= LAST_ENTRY) begin
-        curve_index[lane] = 7'(CURVE_ENTRIES - 1);
-      end else begin
-        curve_index[lane] = 7'(blend_s2_scaled[lane][12 +: INDEX_WIDTH]);
-      end
+      curve_index[lane] = 7'(blend_s2_index[lane]);
     end
   end
 
   // Stage 3: wait for the curve entry
   logic signed [16:0] blend_s3_difference [4];
+  logic signed [18:0] blend_s3_triple [4];
   logic [15:0]        blend_s3_reference [4];
-  logic [3:0]         blend_s3_bypass;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       blend_s3_difference <= '{default: '0};
+      blend_s3_triple     <= '{default: '0};
       blend_s3_reference  <= '{default: '0};
-      blend_s3_bypass     <= '0;
     end else begin
       blend_s3_difference <= blend_s2_difference;
+      blend_s3_triple     <= blend_s2_triple;
       blend_s3_reference  <= blend_s2_reference;
-      blend_s3_bypass     <= blend_s2_bypass;
     end
   end
 
   // Stage 4: weight the difference, add the reference and round half up
-  // A bypassed word takes a gain of exactly 4096 and so returns ref + (cur - ref) = cur without
-  // a path of its own. Any other gain stays below 4096, so the rounded result lies between ref
-  // and cur and always fits 16 bits: the saturation of the formula never acts, and the assertion
-  // below holds that.
+  // Each base-4 digit of the gain selects a multiple of the difference. The gain stays below
+  // 4096, so the rounded result lies between ref and cur and always fits 16 bits: the saturation
+  // of the formula never acts, and the assertion below holds that.
   logic signed [18:0] blended [4];
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      logic [12:0]        weight;
       logic signed [30:0] total;
 
-      weight = blend_s3_bypass[lane] ? 13'h1000 : {1'b0, curve_entry[lane]};
-      total  = $signed({18'h00000, weight}) * 31'(blend_s3_difference[lane])
-             + ($signed(31'($signed(blend_s3_reference[lane]))) <<< 12)
-             + 31'sd2048;
+      total = $signed({{3{blend_s3_reference[lane][15]}}, blend_s3_reference[lane], 12'h800});
+      for (int digit = 0; digit < 6; digit++) begin
+        logic signed [18:0] multiple;
+
+        case (curve_entry[lane][2*digit +: 2])
+          2'd0:    multiple = '0;
+          2'd1:    multiple = 19'(blend_s3_difference[lane]);
+          2'd2:    multiple = 19'(blend_s3_difference[lane]) <<< 1;
+          default: multiple = blend_s3_triple[lane];
+        endcase
+        total = total + (31'(multiple) <<< (2 * digit));
+      end
       blended[lane] = 19'(total >>> 12);
     end
   end

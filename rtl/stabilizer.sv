@@ -22,25 +22,28 @@ module stabilizer (
 );
 
   // Root bits resolved by the end of each root stage
-  localparam int S2_LAST = 6;
-  localparam int S3_LAST = 9;
-  localparam int S4_LAST = 11;
-  localparam int S5_LAST = 14;
+  // Stage 5 scales the upper root bits, and stage 6 resolves the last bit and scales the lower ones.
+  localparam int S2_LAST = 7;
+  localparam int S3_LAST = 10;
+  localparam int S4_LAST = 13;
 
-  // Local copies of the configuration, one for each half of a multiplier
+  // Local copies of the configuration, one for each part of a multiplier
   logic [15:0] stab_s0_gain [2];
   logic [31:0] stab_s0_offset;
-  logic [15:0] stab_s5_scale [2];
+  logic [15:0] stab_s4_scale [2];
+  logic [15:0] stab_s5_scale;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stab_s0_gain   <= '{default: '0};
       stab_s0_offset <= '0;
-      stab_s5_scale  <= '{default: '0};
+      stab_s4_scale  <= '{default: '0};
+      stab_s5_scale  <= '0;
     end else begin
       stab_s0_gain   <= '{gain, gain};
       stab_s0_offset <= offset;
-      stab_s5_scale  <= '{scale, scale};
+      stab_s4_scale  <= '{scale, scale};
+      stab_s5_scale  <= scale;
     end
   end
 
@@ -117,7 +120,10 @@ module stabilizer (
   logic                stab_s5_start;
   logic                stab_s5_pass;
   logic                stab_s5_bypass;
-  logic [13:0]         stab_s5_root;
+  logic [S4_LAST:0]    stab_s5_remainder;
+  logic [S4_LAST-1:0]  stab_s5_root;
+  logic [1:0]          stab_s5_radicand;
+  logic [25:0]         stab_s5_partial;
 
   // Resolve one root bit an iteration
   // Iteration k takes radicand bits 29-2k and 28-2k. Its remainder comes in with k bits and
@@ -128,7 +134,10 @@ module stabilizer (
     logic [k+1:0] shifted;
     logic [k:0]   trial;
     logic         keep;
+    // The last iteration's root is not read, only its keep bit
+    /* verilator lint_off UNUSEDSIGNAL */
     logic [k-1:0] root;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     // Select the iteration inputs
     if (k == 1) begin : g_first
@@ -147,10 +156,10 @@ module stabilizer (
         assign remainder_in = stab_s3_remainder[k-1:0];
         assign root_in      = stab_s3_root;
         assign pair         = stab_s3_radicand[29-2*k:28-2*k];
-      end else if (k == S4_LAST + 1) begin : g_from_s4
-        assign remainder_in = stab_s4_remainder[k-1:0];
-        assign root_in      = stab_s4_root;
-        assign pair         = stab_s4_radicand[29-2*k:28-2*k];
+      end else if (k == S4_LAST + 1) begin : g_from_s5
+        assign remainder_in = stab_s5_remainder[k-1:0];
+        assign root_in      = stab_s5_root;
+        assign pair         = stab_s5_radicand;
       end else if (k <= S2_LAST) begin : g_in_s2
         assign remainder_in = g_step[k-1].g_remainder.remainder;
         assign root_in      = g_step[k-1].root;
@@ -159,14 +168,10 @@ module stabilizer (
         assign remainder_in = g_step[k-1].g_remainder.remainder;
         assign root_in      = g_step[k-1].root;
         assign pair         = stab_s2_radicand[29-2*k:28-2*k];
-      end else if (k <= S4_LAST) begin : g_in_s4
+      end else begin : g_in_s4
         assign remainder_in = g_step[k-1].g_remainder.remainder;
         assign root_in      = g_step[k-1].root;
         assign pair         = stab_s3_radicand[29-2*k:28-2*k];
-      end else begin : g_in_s5
-        assign remainder_in = g_step[k-1].g_remainder.remainder;
-        assign root_in      = g_step[k-1].root;
-        assign pair         = stab_s4_radicand[29-2*k:28-2*k];
       end
 
       assign shifted = {remainder_in, pair};
@@ -192,7 +197,16 @@ module stabilizer (
     end
   end
 
-  // Stages 2 to 5: square root
+  // Stage 5: scale the ten upper root bits, in two halves
+  logic [20:0] partial_high;
+  logic [20:0] partial_low;
+  logic [25:0] partial;
+
+  assign partial_high = stab_s4_root[12:8] * stab_s4_scale[1];
+  assign partial_low  = stab_s4_root[7:3] * stab_s4_scale[0];
+  assign partial      = {partial_high, 5'h00} + {5'h00, partial_low};
+
+  // Stages 2 to 5: square root and its scaling
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stab_s2_valid     <= 1'b0;
@@ -220,7 +234,10 @@ module stabilizer (
       stab_s5_start     <= 1'b0;
       stab_s5_pass      <= 1'b0;
       stab_s5_bypass    <= 1'b0;
+      stab_s5_remainder <= '0;
       stab_s5_root      <= '0;
+      stab_s5_radicand  <= '0;
+      stab_s5_partial   <= '0;
     end else begin
       stab_s2_valid     <= stab_s1_valid;
       stab_s2_start     <= stab_s1_start;
@@ -247,18 +264,21 @@ module stabilizer (
       stab_s5_start     <= stab_s4_start;
       stab_s5_pass      <= stab_s4_pass;
       stab_s5_bypass    <= stab_s4_bypass;
-      stab_s5_root      <= g_step[S5_LAST].root;
+      stab_s5_remainder <= stab_s4_remainder;
+      stab_s5_root      <= stab_s4_root;
+      stab_s5_radicand  <= stab_s4_radicand;
+      stab_s5_partial   <= partial;
     end
   end
 
-  // Stage 6: scale, round and saturate
-  logic [22:0] scaled_low;
-  logic [22:0] scaled_high;
+  // Stage 6: last root bit, scaling of the four lower bits, round and saturate
+  logic [19:0] scaled_low;
+  logic [29:0] scaled;
   logic [15:0] rounded;
 
-  assign scaled_low  = stab_s5_root[6:0] * stab_s5_scale[0];
-  assign scaled_high = stab_s5_root[13:7] * stab_s5_scale[1];
-  assign rounded     = 16'(({scaled_high, 7'h00} + {7'h00, scaled_low} + 30'd8192) >> 14);
+  assign scaled_low = {stab_s5_root[2:0], g_step[S4_LAST+1].keep} * stab_s5_scale;
+  assign scaled     = {stab_s5_partial, 4'h0} + {10'h000, scaled_low} + 30'd8192;
+  assign rounded    = 16'(scaled >> 14);
 
   logic        stab_s6_valid;
   logic        stab_s6_start;

@@ -20,7 +20,7 @@ module xdn (
 );
 
   localparam int CURVE_ENTRIES = 32;
-  localparam int ISTAB_LATENCY = 6;
+  localparam int ISTAB_LATENCY = 8;
 
   logic core_rst_n;
 
