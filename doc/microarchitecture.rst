@@ -60,11 +60,11 @@ stage  work
 =====  ==============================================================
 0      input register in ``axis_in``
 1      x * GAIN + OFFSET, clamp at 0, shift by 4
-2      root bits 1 to 6
-3      root bits 7 to 9
-4      root bits 10 and 11
-5      root bits 12 to 14
-6      r * SCALE, round and saturate to 13 bits
+2      root bits 1 to 7
+3      root bits 8 to 10
+4      root bits 11 to 13
+5      root bits 13 to 4 times SCALE, in two halves
+6      last root bit, the low root bits times SCALE, sum, round and saturate to 13 bits
 =====  ==============================================================
 
 Word stream: dwt_fwd to coef_mem
@@ -157,14 +157,15 @@ signal              width  meaning
 stage  work
 =====  ==============================================================
 0      ``blend_in_*`` registers in ``coef_mem``
-1      difference, magnitude and inverse noise level of the band
-2      magnitude times level, curve index saturated at the last entry
-3      wait for the curve entry, which ``gain_curve`` registers
-4      (g * d + ref * 4096 + 2048) >> 12
+1      difference d and 3d, inverse noise level of the band and 3 * level
+2      magnitude, magnitude times level in base-4 rows, curve index saturated at the last
+       entry
+3      curve entry, registered in ``gain_curve`` as ``blend_s3_entry``
+4      g * d in base-4 rows, plus ref * 4096 + 2048, shifted by 12
 =====  ==============================================================
 
-A bypassed word is blended with a gain of exactly 4096 and a reference of 0, which returns
-``cur``. The result always lies between ``ref`` and ``cur``, so no saturation is built, and an
+A bypassed word enters stage 2 with its own value as the reference and a difference of 0, so
+any gain returns ``cur``. Stage 1 keeps a bypass copy for each lane to hold the fanout. The result always lies between ``ref`` and ``cur``, so no saturation is built, and an
 assertion checks the range. ``blend`` reads ``INV_NOISE[0..9]`` from ``noise_est`` and the
 curve through four read ports of ``gain_curve`` (index in one cycle, entry out the next).
 
@@ -210,21 +211,23 @@ still come out after it falls.
 Output
 ======
 
-``inv_stabilizer`` is a fixed pipeline of 6 cycles:
+``inv_stabilizer`` is a fixed pipeline of 8 cycles:
 
 =====  ==============================================================
 stage  work
 =====  ==============================================================
-1      clamp z' and multiply by INV_SCALE, in two halves
+0      clamp z' into two local copies
+1      multiply by INV_SCALE, in two halves of base-4 rows
 2      ends of the root window
-3      root at the window centre, squared in two halves
-4      offset removed
-5      multiply by INV_GAIN, in two halves
-6      round to nearest and clamp to 16 bits
+3      root at the window centre
+4      square, in two halves
+5      offset removed
+6      multiply by INV_GAIN, in four quarters
+7      sum, round to nearest and clamp to 16 bits
 =====  ==============================================================
 
-``axis_out`` holds a 32-entry FIFO, raises ``pix_allow`` while more than 14 entries (8 plus
-the inverse stabilizer's 6) are free, and sends the trailer after a tile's last pixel.
+``axis_out`` holds a 32-entry FIFO, raises ``pix_allow`` while more than 16 entries (8 plus
+the inverse stabilizer's 8) are free, and sends the trailer after a tile's last pixel.
 
 Control
 =======

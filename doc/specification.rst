@@ -312,7 +312,7 @@ stabilizer, input register to         10 cycles  6 cycles
 transform
 blend, coefficient in to              8 cycles   4 cycles
 coefficient out
-inverse stabilizer                    none       6 cycles
+inverse stabilizer                    none       8 cycles
 ====================================  =========  =========
 
 The stage plans are in the microarchitecture document.
