@@ -5,8 +5,8 @@ import argparse
 import re
 import sys
 
-# Stages that hold arithmetic; stage 0 is an input register and blend stage 3 only waits for the
-# curve entry, so neither is counted.
+# Stages that hold arithmetic; stage 0 is an input register and blend stage 3 is the curve lookup,
+# a table read with no arithmetic, so neither is counted. Both are still reported.
 ARITHMETIC = {
     "stab": {1, 2, 3, 4, 5, 6},
     "blend": {1, 2, 4},
