@@ -147,7 +147,7 @@ def case_workload():
 
 def case_backpressure():
     rng = random.Random(2)
-    beats = setup_beats()
+    beats = setup_beats(a=1.37, read_noise=3.0)
     beats += scene_tile(rng, 0x0A01, 0, no_ref=True, left=100, top=40, level=1200)
     beats += scene_tile(rng, 0x0A02, 3, left=400, top=300, level=9000)
     beats += config_beats(0x010, [16] * 10) + config_beats(0x100, smooth_curve(800, 3900))
@@ -259,16 +259,20 @@ def case_noise():
 
 
 def case_curve_step():
-    # A step in the curve turns a one-step change of any blend index into a full swap between
-    # the reference and the current coefficient, so errors in the index arithmetic show.
+    # A comb curve turns a one-step change of any blend index into a swap between the reference
+    # and the current coefficient, and a step curve does the same at its middle entry, so errors
+    # in the index arithmetic show. The detector gain is no power of two, so every bit of
+    # INV_SCALE and INV_GAIN takes part.
     rng = random.Random(10)
     half = model.CURVE_ENTRIES // 2
+    comb = [0, 4095] * half
     step = [0] * half + [4095] * half
-    beats = setup_beats(curve=step, factors=[7] * 10)
+    beats = setup_beats(a=1.854, dark=20.0, read_noise=4.0, curve=comb, factors=[7] * 10)
     beats += config_beats(0x008, [13])
     beats += scene_tile(rng, 0x0A01, 1, left=200, top=300)
     beats += config_beats(0x010, [5, 6, 7, 9, 10, 11, 12, 13, 14, 15])
     beats += scene_tile(rng, 0x0A02, 2, left=200, top=300, level=9000)
+    beats += config_beats(0x100, step)
     beats += scene_tile(rng, 0x0A03, 3, left=900, top=100, level=20000)
     return beats
 
