@@ -267,7 +267,7 @@ def case_curve_step():
     half = model.CURVE_ENTRIES // 2
     comb = [0, 4095] * half
     step = [0] * half + [4095] * half
-    beats = setup_beats(a=1.854, dark=20.0, read_noise=4.0, curve=comb, factors=[7] * 10)
+    beats = setup_beats(a=2.02, dark=20.0, read_noise=4.0, curve=comb, factors=[7] * 10)
     beats += config_beats(0x008, [13])
     beats += scene_tile(rng, 0x0A01, 1, left=200, top=300)
     beats += config_beats(0x010, [5, 6, 7, 9, 10, 11, 12, 13, 14, 15])
