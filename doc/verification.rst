@@ -134,6 +134,8 @@ run                                                 covers                      
                                                     followed by a beat in the first ready cycle
 ``noise``                                           a saturated tile then a normal one, a NOISE_MEAN  R4, C2, C5
                                                     write and new factors between tiles
+``curve_step``, random sink                         a comb and a step curve at gain 2.02, so any      D1, D7
+                                                    one-step index error swaps ref and cur
 ==================================================  ================================================  =============
 
 Sign-off runs them with its bench check, whose build leaves the RTL's assertions off. The
@@ -151,6 +153,36 @@ an inverse read waits at most 16 cycles once allowed. The ``coef_mem`` bench tri
 them with a bad stimulus. Other assertions check the rule-3 input hold in ``axis_in``, the
 in-flight bound in ``tile_ctrl``, the blend's result range, the divider's handshake and the
 inverse engine's buffer accounting.
+
+Coverage and mutants
+====================
+
+``make bench`` runs sign-off's coverage and mutant checks on the bench. At commit ``b1f4027``
+the runs covered 99.4% of the RTL's lines (1,687 of 1,697) and 98.0% of its branches (592 of
+604). The mutant check caught 26 of 30 mutants drawn over all modules (the bar is 85%) and
+passed its control-logic draw. Two earlier draws had caught 25. The survivors were a stuck bit
+in the low half of the inverse stabilizer's INV_SCALE product, which every case left untested
+because the detector gains were 1 and 2 (the ``curve_step`` case now runs at gain 2.02), and a
+bit of the blend's index product, which the comb curve of ``curve_step`` was added for.
+
+These mutants still survive, and each is listed as a weakness of the bench:
+
+================================================  ==============================================
+mutant                                            why no run catches it
+================================================  ==============================================
+inverse level-2 word buffer slot without reset    the slot is always written before it is read
+``flag_ref_short`` without reset                  a pulse register that the next clock rewrites
+                                                  while reset holds the rest of the block
+blend index product, one bit of 2L inverted in    the change reaches the index only at rare
+one base-4 row                                    products, and no case has hit one yet
+level-3 final pass stuck off                      it rebuilds LL2 row 19, which reaches only
+                                                  output rows 73 to 79, outside the crop; the
+                                                  proof did not finish, so it is not set aside
+write-back queue shift of ``queue_level`` stuck   not analysed yet
+ready lookahead for a TLAST packet beat           not analysed yet
+inverse level-1 first-step flag stuck off         not analysed yet
+ready of a dropped long window inverted           not analysed yet
+================================================  ==============================================
 
 Four-state check
 ================
