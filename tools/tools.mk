@@ -17,7 +17,7 @@ SLOW_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(MACROS:%=$(MEM
 LAYOUT_LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(MACROS:%=$(MEMORIES)/lef/%.lef)
 
 # Progress lines that the flow's own scripts print, and the tools' errors
-PROGRESS := /^(Floorplan|Scan: [0-9]|Scan: chain|Power|Placement):|GRT-90(10|11)|ERROR|^Error/p
+PROGRESS := /^(Floorplan|Scan: [0-9]|Scan: chain|Power|Placement|Clock tree|Routing|ECO|Final):|GRT-90(10|11)|ERROR|^Error/p
 
 # Synthesize the netlist, its reports and the stages for the equivalence check
 define synthesize
@@ -27,15 +27,24 @@ define synthesize
 	    $(GATESYN) tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log | sed -nE '/FLOW-040|ERROR|^Error/p'
 endef
 
-# Run one layout stage script in the router's session
+# Run one layout stage script in the router's session, on the threads of the third argument if given
 # A constraint that names nothing only warns there, so the log is searched for it afterwards.
 define layout_step
 	mkdir -p $(FLOW_DIR) $(REPORT_DIR)
 	FLOW_DIR=$(FLOW_DIR) REPORT_DIR=$(REPORT_DIR) SYNTH_NETLIST=$(NETLIST) \
-	    $(LAYPNR) -exit -no_splash -threads $(THREADS) $(1) 2>&1 | tee $(2) | sed -nE '$(PROGRESS)'
+	    $(LAYPNR) -exit -no_splash -threads $(or $(3),$(THREADS)) $(1) 2>&1 | tee $(2) | sed -nE '$(PROGRESS)'
 	if grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(2); then \
 	    echo "$(1): a constraint names nothing"; exit 1; fi
 endef
+
+# Run a project script in the router's session; the first argument is the script, the second its
+# environment, the third the log
+define layout_script
+	$(2) $(LAYPNR) -exit -no_splash -threads $(THREADS) $(1) > $(3) 2>&1 || { tail -5 $(3); exit 1; }
+endef
+
+# Shift random bits through every scan chain of a netlist in the simulator
+scan_shift := python3 tools/scan_shift.py
 
 # Draw a DEF with the open tools in the view that the third argument names
 define picture
