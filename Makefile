@@ -23,7 +23,9 @@ EQUIVALENCE_BUDGET := 3600
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan scan pdn place pictures check-floorplan check-floorplan-bad equivalence early clean FORCE
+.PHONY: all synth floorplan scan pdn place cts route eco final gds pictures check-floorplan check-floorplan-bad
+.PHONY: equivalence early clean FORCE clock-report signoff
+.PHONY: check-final check-final-floorplan check-topmetal2 check-final-fanout check-scan check-stage-slack check-final-clock
 .PHONY: ci ci-flow ci-equivalence ci-early check-fanout model cases units bench four-state checks-bad test
 all: place pictures check-floorplan
 
@@ -82,6 +84,103 @@ $(STAMP_DIR)/place.hash: FORCE | $(FLOW_DIR)/3_pdn.odb
 
 $(FLOW_DIR)/4_place.odb: $(STAMP_DIR)/place.hash
 	$(call layout_step,flow/place.tcl,$(FLOW_DIR)/4_place.log)
+
+# Clock tree with timing repair
+cts: $(FLOW_DIR)/5_cts.odb
+
+$(STAMP_DIR)/cts.hash: FORCE | $(FLOW_DIR)/4_place.odb
+	@$(call content_hash,clock tree,flow/cts.tcl flow/libraries.tcl flow/modes.tcl flow/settings.tcl flow/views.tcl \
+	    $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_DIR)/4_place.odb,$(LAYOUT_VERSION) $(PDK_ROOT))
+
+$(FLOW_DIR)/5_cts.odb: $(STAMP_DIR)/cts.hash
+	$(call layout_step,flow/cts.tcl,$(FLOW_DIR)/5_cts.log)
+
+# Global and detailed routing
+ROUTE_THREADS := 8
+
+route: $(FLOW_DIR)/6_route.odb
+
+$(STAMP_DIR)/route.hash: FORCE | $(FLOW_DIR)/5_cts.odb
+	@$(call content_hash,routing,flow/route.tcl flow/libraries.tcl flow/modes.tcl flow/settings.tcl flow/views.tcl \
+	    $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_DIR)/5_cts.odb,$(LAYOUT_VERSION) $(PDK_ROOT))
+
+$(FLOW_DIR)/6_route.odb: $(STAMP_DIR)/route.hash
+	$(call layout_step,flow/route.tcl,$(FLOW_DIR)/6_route.log,$(ROUTE_THREADS))
+
+# ECO on the routed layout
+eco: $(FLOW_DIR)/7_eco.odb
+
+$(STAMP_DIR)/eco.hash: FORCE | $(FLOW_DIR)/6_route.odb
+	@$(call content_hash,routed repair,flow/eco.tcl flow/libraries.tcl flow/modes.tcl flow/settings.tcl flow/views.tcl \
+	    $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_DIR)/6_route.odb,$(LAYOUT_VERSION) $(PDK_ROOT))
+
+$(FLOW_DIR)/7_eco.odb: $(STAMP_DIR)/eco.hash
+	$(call layout_step,flow/eco.tcl,$(FLOW_DIR)/7_eco.log,$(ROUTE_THREADS))
+
+# Final database, DEF, netlist, constraints and parasitics
+final: $(FLOW_DIR)/final.odb
+
+$(STAMP_DIR)/final.hash: FORCE | $(FLOW_DIR)/7_eco.odb
+	@$(call content_hash,final views,flow/final.tcl flow/libraries.tcl flow/modes.tcl flow/settings.tcl flow/views.tcl \
+	    $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_DIR)/7_eco.odb,$(LAYOUT_VERSION) $(PDK_ROOT))
+
+$(FLOW_DIR)/final.odb: $(STAMP_DIR)/final.hash
+	$(call layout_step,flow/final.tcl,$(FLOW_DIR)/final.log)
+
+# GDS merged from the final DEF and the kit's cell and memory layouts
+KLAYOUT_PYTHON := $(or $(PYTHON_EXE),python3)
+CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+    $(MACROS:%=$(MEMORIES)/gds/%.gds)
+
+gds: $(FLOW_DIR)/final.gds
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb scripts/merge_gds.py
+	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(FLOW_DIR)/final.def --tech $(PLATFORM)/sg13g2.lyt \
+	    --lef $(LAYOUT_LEFS) --gds $(CELL_GDS) --out $@ | tee $(FLOW_DIR)/final_gds.log
+
+# Clock skew, insertion delay and slew of the tree at both corners
+CLOCK_REPORT = python3 scripts/clock_report.py --sdc $(FUNC_SDC) $(SHIFT_SDC)
+
+clock-report: $(FLOW_DIR)/5_cts.odb
+	$(call layout_script,scripts/clock_pins.tcl,CLOCK_DB=$(FLOW_DIR)/5_cts.odb CLOCK_TSV=$(REPORT_DIR)/cts_clock_pins.tsv,$(REPORT_DIR)/cts_clock_pins.log)
+	$(CLOCK_REPORT) --pins $(REPORT_DIR)/cts_clock_pins.tsv | tee $(REPORT_DIR)/cts_clock.rpt
+
+# Own checks of the final layout
+# The stage slack takes sign-off's extracted parasitics when STAGE_SPEF names them, else the flow's own.
+STAGE_SPEF ?= $(FLOW_DIR)/final.spef
+SCAN_LIBERTY := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+check-final: check-final-floorplan check-topmetal2 check-final-fanout check-scan check-stage-slack check-final-clock
+
+check-final-floorplan: $(FLOW_DIR)/final.odb
+	$(FLOORPLAN_CHECK) --floorplan $(FLOW_DIR)/2_scan.def --placed $(FLOW_DIR)/final.def | tee $(REPORT_DIR)/final_floorplan.rpt
+
+check-topmetal2: $(FLOW_DIR)/final.gds
+	$(KLAYOUT_PYTHON) scripts/check_topmetal2.py $(FLOW_DIR)/final.gds
+
+check-final-fanout: $(FLOW_DIR)/final.odb
+	python3 scripts/pipeline_fanout.py $(FLOW_DIR)/final.v | tee $(REPORT_DIR)/final_fanout.rpt
+
+check-scan: $(FLOW_DIR)/final.odb
+	$(scan_shift) --netlist $(FLOW_DIR)/final.v --liberty $(SCAN_LIBERTY) --build $(BUILD)/scan_shift
+
+check-stage-slack: $(FLOW_DIR)/final.odb
+	$(call layout_script,scripts/stage_slack.tcl,STAGE_DEF=$(FLOW_DIR)/final.def STAGE_SPEF=$(STAGE_SPEF) \
+	    STAGE_TSV=$(REPORT_DIR)/final_stages.tsv,$(REPORT_DIR)/final_stages.log)
+	python3 scripts/stage_slack.py $(REPORT_DIR)/final_stages.tsv | tee $(REPORT_DIR)/final_stage_slack.rpt
+
+check-final-clock: $(FLOW_DIR)/final.odb
+	$(call layout_script,scripts/clock_pins.tcl,CLOCK_DB=$(FLOW_DIR)/final.odb CLOCK_SPEF=$(FLOW_DIR)/final.spef \
+	    CLOCK_TSV=$(REPORT_DIR)/final_clock_pins.tsv,$(REPORT_DIR)/final_clock_pins.log)
+	$(CLOCK_REPORT) --pins $(REPORT_DIR)/final_clock_pins.tsv | tee $(REPORT_DIR)/final_clock.rpt
+
+# Whole sign-off of the final layout, then the own checks on its extracted parasitics
+SIGNOFF_DIR := $(BUILD)/so_full
+SIGNOFF_JOBS := 6
+
+signoff: gds
+	status=0; signoff run signoff/xdn.toml --out $(SIGNOFF_DIR) -j $(SIGNOFF_JOBS) || status=$$?; \
+	$(MAKE) check-final STAGE_SPEF=$(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef || status=1; exit $$status
 
 # Pictures
 PICTURES := $(addprefix $(PICTURE_DIR)/,floorplan.png placement.png density.png congestion.png)
@@ -166,7 +265,7 @@ units:
 FUNCTION_DIR := $(BUILD)/so_function
 
 bench:
-	signoff run signoff/xdn.toml --only lock,design,bench,mutants --out $(FUNCTION_DIR) -j $(THREADS)
+	signoff run signoff/xdn.toml --only lock,design,bench,coverage,mutants --out $(FUNCTION_DIR) -j $(THREADS)
 
 four-state:
 	python3 tools/four_state.py --all --build $(BUILD)/four_state
@@ -179,10 +278,19 @@ checks-bad: check-floorplan-bad
 	! python3 scripts/measure_latency.py --logs tests/cases/latency_bad > $(BUILD)/checks/latency_bad.log
 	! python3 tools/four_state.py --design tests/cases/four_state_bad/xdn.sv --build $(BUILD)/checks/four_state_bad \
 	    > $(BUILD)/checks/four_state_bad.log
+	! $(FLOORPLAN_CHECK) --floorplan tests/cases/aspect_bad/placed.def --placed tests/cases/aspect_bad/placed.def \
+	    > $(BUILD)/checks/aspect_bad.log
+	grep -q 'FAIL aspect ratio' $(BUILD)/checks/aspect_bad.log
+	! $(KLAYOUT_PYTHON) scripts/check_topmetal2.py tests/cases/topmetal2_bad/layout.txt > $(BUILD)/checks/topmetal2_bad.log
+	grep -q 'FAIL 1 shapes on TopMetal2' $(BUILD)/checks/topmetal2_bad.log
+	! $(scan_shift) --netlist tests/cases/scan_bad/netlist.v --liberty $(SCAN_LIBERTY) --build $(BUILD)/checks/scan_bad \
+	    > $(BUILD)/checks/scan_bad.log
+	grep -q 'SCAN MISMATCH chain 5 is shorter' $(BUILD)/checks/scan_bad.log
 	echo "checks-bad: every own check rejected its bad input"
 
 # Everything that CI runs
 test: model cases units four-state checks-bad bench ci
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(PICTURE_DIR) $(STAMP_DIR) $(BUILD)/checks $(BUILD)/equivalence $(EARLY_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(PICTURE_DIR) $(STAMP_DIR) $(BUILD)/checks $(BUILD)/equivalence $(EARLY_DIR) \
+	    $(BUILD)/scan_shift

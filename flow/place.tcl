@@ -15,6 +15,12 @@ set_dont_use $dont_use_cells
 global_placement -density $place_density
 source [file dirname [info script]]/scan_stitch.tcl
 
+# Give every tied input its own tie cell
+# One tie cell served the memories' test inputs and other constant pins across the die. Their nets
+# are constant, so no repair looks at their slew, and once buffered in timed placement their wires
+# broke the memories' slew limit. Each load now gets a tie cell beside it before that.
+repair_tie_fanout -separation 1
+
 # Place for timing with the chains in
 global_placement -timing_driven -density $place_density
 
@@ -26,6 +32,20 @@ foreach mode {func shift} {
     unset_case_analysis [get_ports {scan_en test_mode}]
 }
 estimate_parasitics -placement
+
+# Buffer the ports
+# Every port that switches needs a buffer of its own at sign-off. The repairs remove buffers that
+# gain no time, so the port buffers are marked to stay.
+buffer_ports -inputs -outputs
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+        if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+            [$iterm getInst] setDoNotTouch 1
+        }
+    }
+}
 repair_design
 foreach mode {func shift} {
     read_sdc -mode $mode $constraints/$mode.sdc

@@ -39,11 +39,41 @@ set top_strap_offset 13.6
 set macro_strap_width 1.6
 set macro_strap_pitch 40.0
 
+# Clock tree
+# The kit's fanout limit of 8 holds on clock nets too, so leaf clusters stop at 8 sinks. Weak cells
+# and buffers every 151 um made the tree 36 to 44 levels deep, with 3.4 ns of insertion delay.
+set cts_cluster_size 8
+set cts_buffer_distance 250
+set cts_max_skew 0.15
+set cts_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
+set memory_clock_pins {A_CLK B_CLK}
+set memory_clock_buffer sg13g2_buf_4
+# The memories are clocked this much ahead of the mean register arrival at the slow corner. Their
+# inputs ask up to 0.97 ns of hold and have about 5 ns of setup to spare, and their read paths to
+# the capture registers are the tightest in the block, so an early memory clock helps both.
+set memory_clock_lead 0.5
+
+# Timing repair
+set setup_margin 0.05
+set hold_margin 0.1
+
+# Routed repair
+# Sign-off extracts the fast corner with minimum RC, a little faster than the flow's single
+# extraction, so the routed layout is repaired where hold has less than this left.
+set routed_hold_floor 0.05
+
 # Routing
+# Metal2 and Metal3 are cut hardest because they carry the pin access and the crowded spine.
 set signal_layers Metal2-Metal5
 set track_pitch_x 0.48
 set track_pitch_y 0.42
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# Detailed routing starts only from a global route without overflow and with setup and hold
+# within this much of closure.
+set route_start_slack -0.1
 
 # Scan
 set scan_chains 8

@@ -42,6 +42,9 @@ def number(settings, name):
 # Densities of the channel and the rest of the core may differ by this much
 channel_density_spread = 0.10
 
+# Fill cells hold no logic and count toward no utilization or density
+FILLER = re.compile(r"^sg13g2_(fill|decap)_")
+
 
 def glob_to_regex(pattern):
     """Match names as the timer does: brackets are literal, * and ? are wildcards."""
@@ -207,12 +210,17 @@ def check_floorplan(report, settings, lef, floorplan, placed, row_height):
                  f"{100 * utilization:.2f}% against {100 * target:.0f}% (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2)")
 
     placed_cells = sum(lef.area(c[0]) for n, c in placed.components.items()
-                       if not c[0].startswith("RM_IHPSG13"))
-    print(f"Placed utilization {100 * (placed_cells + macro_area) / (core_width * core_height):.2f}% (reported, not judged)")
+                       if not c[0].startswith("RM_IHPSG13") and not FILLER.match(c[0]))
+    fillers = sum(1 for c in placed.components.values() if FILLER.match(c[0]))
+    print(f"Placed utilization {100 * (placed_cells + macro_area) / (core_width * core_height):.2f}% "
+          f"(cells {placed_cells:.0f} um2 without {fillers} fill cells; reported, not judged)")
+    print(f"FIGURE utilization_start_pct {100 * utilization:.2f}")
+    print(f"FIGURE utilization_placed_pct {100 * (placed_cells + macro_area) / (core_width * core_height):.2f}")
 
     aspect = core_width / core_height
     report.check("aspect ratio", abs(aspect - number(settings, "core_aspect")) <= 0.01,
                  f"{aspect:.3f} against {number(settings, 'core_aspect')}")
+    print(f"FIGURE aspect_ratio {aspect:.3f}")
 
     # Macros by role
     boxes = {}
@@ -307,7 +315,7 @@ def check_floorplan(report, settings, lef, floorplan, placed, row_height):
 def cell_area_in(design, lef, box):
     area = 0.0
     for master, status, place, orient in design.components.values():
-        if master.startswith("RM_IHPSG13") or place is None:
+        if master.startswith("RM_IHPSG13") or FILLER.match(master) or place is None:
             continue
         cell = box_of(place, lef.size[master], orient)
         if box[0] <= (cell[0] + cell[2]) / 2 < box[2] and box[1] <= (cell[1] + cell[3]) / 2 < box[3]:
