@@ -3,9 +3,11 @@ Runs
 
 Each run of the flow that decided something has a record here. The table lists every run, the
 synthesis runs with their estimate before repair and the placement runs at the slow corner with
-ideal clocks, 5% derates and 0.26 ns of setup uncertainty. Times are in ns, areas in um2 with the
-macros. Hold is estimated on ideal clocks. Overflow is that of a trial global route, in tracks. No run
-has been routed yet, so there is no DRC count.
+ideal clocks, 5% derates and 0.26 ns of setup uncertainty. Later stages have propagated clocks and
+count hold over both corners, the clock tree on estimated wires and the routed stages on the flow's
+own extraction. Sign-off rows give sign-off's own figures. Times are in ns, areas in um2 with the
+macros and without fill cells. Overflow is that of a trial or real global route, in tracks over the
+reduced layer capacity. DRC counts the router's violations, or sign-off's DRC markers.
 
 ==================================  ======  ==========  ======  ========  ======  ========  ===  =========
 run                                 cells   stage       WNS     TNS       hold    overflow  DRC  area
@@ -22,10 +24,28 @@ no channel limit, density 0.50      54,689  placement   +0.472  0         -0.675
 no channel limit, density 0.70      54,689  placement   +0.540  0         -0.562  0               2,019,064
 no channel limit, density uniform   54,689  placement   +0.580  0         -0.665  0               2,028,157
 first placement, final run          52,719  placement   +0.594  0         -0.670  0               2,001,464
+tree of all cells, 151 um           52,719  clock tree  +0.494  0         +0.100                    2,065,868
+tree of sizes 4 to 16, 151 um       52,719  clock tree  +0.851  0         +0.100                    2,066,731
+tree of inverters 4 to 16, 151 um   52,719  clock tree  +0.701  0         +0.100                    2,057,776
+tree of sizes 4 to 16, 250 um       52,719  clock tree  +0.937  0         +0.100                    2,054,891
+tree of sizes 4 to 16, 350 um       52,719  clock tree  +0.715  0         +0.100                    2,048,539
+tree of sizes 4 to 16, 500 um       52,719  clock tree  +0.722  0         +0.100                    2,048,587
+first route                         52,719  routed      +1.061  0         +0.043            0       2,059,378
+first route, hold repaired          52,719  ECO         +1.061  0         +0.122            0       2,070,827
+second sign-off, port buffers       52,844  placement   +0.570  0         -0.673  0               2,025,530
+second sign-off, port buffers       52,844  clock tree  +0.325  0         +0.100                    2,083,244
+second sign-off, port buffers       52,844  routed      +0.959  0         +0.066  1         0       2,087,359
+second sign-off                     52,844  sign-off    +0.763  0         +0.058            0       2,087,359
+fourth sign-off, tie cells          52,698  placement   +0.631  0         -0.661  0               2,034,002
+fourth sign-off, tie cells          52,698  clock tree  +0.774  0         +0.100                    2,084,533
+fourth sign-off, tie cells          52,698  routed      +0.896  0         +0.069  1         0       2,091,400
+fourth sign-off                     52,698  sign-off    +0.784  0         +0.048            0       2,091,400
 ==================================  ======  ==========  ======  ========  ======  ========  ===  =========
 
 The cell counts differ between runs because the RTL changed between them. The six runs on 54,689 cells
-used one netlist.
+used one netlist, and so did the six clock tree trials. The first route's overflow was not kept, and
+its database was overwritten by a later run. The placement rows give the trial route's overflow.
+The first and third sign-off runs were stopped early (see the sign-off record).
 
 Records
 -------
@@ -37,4 +57,7 @@ record                                 decision
 ``2026-12-25-first-placement.rst``     setup repair at placement, and the figures of the first placement
 ``2026-12-25-channel-density.rst``     no density limit in the channel, cells spread evenly
 ``2026-12-25-metal5-straps.rst``       Metal5 straps in the core grid, joined through TopMetal1
+``2026-12-25-clock-tree.rst``          strong tree cells 250 um apart, memories clocked 0.5 ns early
+``2026-12-25-first-route.rst``         routing and the routed hold repair below 0.05 ns
+``2026-12-25-first-signoff.rst``       a buffer at every port, a tie cell at every tied pin, sign-off figures
 =====================================  ==================================================================
