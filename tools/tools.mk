@@ -17,7 +17,7 @@ SLOW_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(MACROS:%=$(MEM
 LAYOUT_LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(MACROS:%=$(MEMORIES)/lef/%.lef)
 
 # Progress lines that the flow's own scripts print, and the tools' errors
-PROGRESS := /^(Floorplan|Scan: [0-9]|Scan: chain|Power|Placement|Clock tree|Routing|ECO|Final):|GRT-90(10|11)|ERROR|^Error/p
+PROGRESS := /^(Floorplan|Scan: [0-9]|Scan: chain|Power|Placement|Clock tree|Routing|ECO|Final|Views):|GRT-90(10|11)|ERROR|^Error/p
 
 # Synthesize the netlist, its reports and the stages for the equivalence check
 define synthesize
