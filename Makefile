@@ -23,8 +23,8 @@ EQUIVALENCE_BUDGET := 3600
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan scan pdn place cts route eco final gds pictures check-floorplan check-floorplan-bad
-.PHONY: equivalence early clean FORCE clock-report signoff
+.PHONY: all synth floorplan scan pdn place cts route eco final gds pictures picture-routed check-floorplan check-floorplan-bad
+.PHONY: equivalence early clean FORCE clock-report signoff views
 .PHONY: check-final check-final-floorplan check-topmetal2 check-final-fanout check-scan check-stage-slack check-final-clock
 .PHONY: ci ci-flow ci-equivalence ci-early check-fanout model cases units bench four-state checks-bad test
 all: place pictures check-floorplan
@@ -138,6 +138,49 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb scripts/merge_gds.py
 	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(FLOW_DIR)/final.def --tech $(PLATFORM)/sg13g2.lyt \
 	    --lef $(LAYOUT_LEFS) --gds $(CELL_GDS) --out $@ | tee $(FLOW_DIR)/final_gds.log
 
+# Hand-off views
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_WORK := $(HANDOFF_DIR)/work
+HANDOFF_COPIES := $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).spef
+HANDOFF_SDCS := $(HANDOFF_DIR)/$(TOP)_func.sdc $(HANDOFF_DIR)/$(TOP)_shift.sdc
+HANDOFF_MODELS := $(HANDOFF_DIR)/$(TOP)_slow.lib $(HANDOFF_DIR)/$(TOP)_fast.lib
+MODEL_SDC := $(HANDOFF_WORK)/model_func.sdc
+
+views: $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_MODELS) $(HANDOFF_COPIES) $(HANDOFF_SDCS)
+
+$(HANDOFF_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_COPIES): $(HANDOFF_DIR)/$(TOP)%: $(FLOW_DIR)/final.odb
+	mkdir -p $(HANDOFF_DIR)
+	cp $(FLOW_DIR)/final$* $@
+
+# Leave the driving cell's library unnamed, so that the constraints read at either corner
+$(HANDOFF_SDCS): $(HANDOFF_DIR)/$(TOP)_%.sdc: $(FLOW_DIR)/final.odb
+	mkdir -p $(HANDOFF_DIR)
+	sed -E 's/ -library [^ ]+//' $(FLOW_DIR)/final_$*.sdc > $@
+
+$(HANDOFF_DIR)/$(TOP).lef: export HANDOFF_DIR := $(HANDOFF_DIR)
+$(HANDOFF_DIR)/$(TOP).lef: $(FLOW_DIR)/final.odb flow/abstract.tcl
+	mkdir -p $(HANDOFF_WORK)
+	$(call layout_step,flow/abstract.tcl,$(HANDOFF_WORK)/abstract.log)
+
+# Take the driving cells out of the models' constraints
+# The model counts the clock port's driving cell into every arc, so the top would read the block's
+# hold as better than it is.
+$(MODEL_SDC): $(FLOW_DIR)/final.odb
+	mkdir -p $(HANDOFF_WORK)
+	grep -v '^set_driving_cell ' $(FLOW_DIR)/final_func.sdc > $@
+
+$(HANDOFF_MODELS): export HANDOFF_DIR := $(HANDOFF_DIR)
+$(HANDOFF_MODELS): export MODEL_SDC := $(MODEL_SDC)
+$(HANDOFF_DIR)/$(TOP)_slow.lib: export HANDOFF_CORNER := slow
+$(HANDOFF_DIR)/$(TOP)_fast.lib: export HANDOFF_CORNER := fast
+$(HANDOFF_MODELS): $(HANDOFF_DIR)/$(TOP)_%.lib: $(MODEL_SDC) $(FLOW_DIR)/final.odb flow/timing_model.tcl flow/views.tcl \
+    flow/settings.tcl
+	$(call layout_step,flow/timing_model.tcl,$(HANDOFF_WORK)/model_$*.log)
+
 # Clock skew, insertion delay and slew of the tree at both corners
 CLOCK_REPORT = python3 scripts/clock_report.py --sdc $(FUNC_SDC) $(SHIFT_SDC)
 
@@ -180,7 +223,9 @@ SIGNOFF_JOBS := 6
 
 signoff: gds
 	status=0; signoff run signoff/xdn.toml --out $(SIGNOFF_DIR) -j $(SIGNOFF_JOBS) || status=$$?; \
-	$(MAKE) check-final STAGE_SPEF=$(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef || status=1; exit $$status
+	$(MAKE) check-final STAGE_SPEF=$(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef || status=1; \
+	$(MAKE) four-state || status=1; \
+	python3 scripts/measure_latency.py --build-dir $(BUILD)/units || status=1; exit $$status
 
 # Pictures
 PICTURES := $(addprefix $(PICTURE_DIR)/,floorplan.png placement.png density.png congestion.png)
@@ -200,6 +245,12 @@ $(PICTURE_DIR)/density.png: $(STAMP_DIR)/pictures.hash
 
 $(PICTURE_DIR)/congestion.png: $(STAMP_DIR)/pictures.hash
 	$(call picture,$(FLOW_DIR)/4_place.def,$@,congestion)
+
+# Picture of the routed layout
+picture-routed: $(PICTURE_DIR)/routed.png
+
+$(PICTURE_DIR)/routed.png: $(FLOW_DIR)/final.odb flow/pictures.tcl
+	$(call picture,$(FLOW_DIR)/final.def,$@,cells)
 
 # Floorplan and scan check
 FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --settings flow/settings.tcl --limits $(LIMITS) --lef $(LAYOUT_LEFS)
@@ -293,4 +344,4 @@ test: model cases units four-state checks-bad bench ci
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(PICTURE_DIR) $(STAMP_DIR) $(BUILD)/checks $(BUILD)/equivalence $(EARLY_DIR) \
-	    $(BUILD)/scan_shift
+	    $(BUILD)/scan_shift $(HANDOFF_DIR)
