@@ -222,13 +222,14 @@ On the first placement (``runs/2026-12-25-first-placement.rst``) the floorplan a
 passed, the fanout check found at most 21 leaf loads, and the placed netlist was proved equal
 to the RTL. No stage-slack spread has been recorded yet.
 
-Not built yet
+Routed checks
 =============
 
-These are planned but not built:
-
-* the scan shift simulation through every chain of the stitched netlist
-* the stage-slack spread on the routed layout, since the flow ends at placement and the
-  spread can only be taken on placement estimates
-* make targets for the model, the unit benches, the latency script, the four-state check and
-  the stage-slack and fanout scripts, which are run by their own commands for now
+``make check-final`` runs these on the routed layout: the floorplan check on the final DEF,
+``scripts/check_topmetal2.py`` on the GDS (bad case ``topmetal2_bad``), the pipeline fanout on
+the final netlist, the scan shift through all eight chains in the simulator
+(``tools/scan_shift.py``, bad case ``scan_bad``), the stage-slack spread with sign-off's
+slow-corner parasitics, and the clock report of ``scripts/clock_report.py``. The stage-slack
+script times the routed layout with ideal clocks, so its spread leaves out the clock skew
+between stages. ``make signoff`` runs them after the whole sign-off, with the four-state check
+and the latency script.

@@ -60,4 +60,5 @@ record                                 decision
 ``2026-12-25-clock-tree.rst``          strong tree cells 250 um apart, memories clocked 0.5 ns early
 ``2026-12-25-first-route.rst``         routing and the routed hold repair below 0.05 ns
 ``2026-12-25-first-signoff.rst``       a buffer at every port, a tie cell at every tied pin, sign-off figures
+``2026-12-25-stage-balance.rst``       stabilizer and blend stages rebalanced, spread 1.327 to 0.343 ns
 =====================================  ==================================================================

@@ -407,9 +407,9 @@ module coef_mem_tb;
     end
     blend_pipe[0].valid = blend_in_valid;
 
-    // Lose every other burst word in the blend, so the queue fills slowly behind a busy bank
+    // Keep one burst word in twelve in the blend, so a few write-backs wait behind a busy bank
     if (bad == "rule4wait" && current_tile == 1 && blend_in_valid && blend_in_pass && blend_in_level == 2'd3 &&
-        blend_in_addr < 11'd1600 && blend_in_addr % 8 == 4) begin
+        blend_in_addr < 11'd1600 && (blend_in_addr - 11'd1500) % 48 != 0) begin
       blend_pipe[0].valid = 1'b0;
     end
     blend_pipe[0].data = blend_in_bypass ? blend_in_cur : blend_word(blend_in_cur, blend_in_ref);
