@@ -225,7 +225,7 @@ signoff: gds
 	status=0; signoff run signoff/xdn.toml --out $(SIGNOFF_DIR) -j $(SIGNOFF_JOBS) || status=$$?; \
 	$(MAKE) check-final STAGE_SPEF=$(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef || status=1; \
 	$(MAKE) four-state || status=1; \
-	python3 scripts/measure_latency.py --build-dir $(BUILD)/units || status=1; exit $$status
+	$(MAKE) units || status=1; exit $$status
 
 # Pictures
 PICTURES := $(addprefix $(PICTURE_DIR)/,floorplan.png placement.png density.png congestion.png)
