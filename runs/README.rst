@@ -40,6 +40,7 @@ fourth sign-off, tie cells          52,698  placement   +0.631  0         -0.661
 fourth sign-off, tie cells          52,698  clock tree  +0.774  0         +0.100                    2,084,533
 fourth sign-off, tie cells          52,698  routed      +0.896  0         +0.069  1         0       2,091,400
 fourth sign-off                     52,698  sign-off    +0.784  0         +0.048            0       2,091,400
+make signoff, commit 89608a2        52,692  sign-off    +0.784  0         +0.048            0       2,091,400
 ==================================  ======  ==========  ======  ========  ======  ========  ===  =========
 
 The cell counts differ between runs because the RTL changed between them. The six runs on 54,689 cells

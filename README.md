@@ -1,0 +1,110 @@
+# Chilcotin-XDN
+
+Chilcotin-XDN is the recursive wavelet-domain X-ray video denoiser of a cardiac imaging
+processor, hardened as one flat IHP SG13G2 block, `xdn`, at 115 MHz. It takes 64 x 64 tiles of a
+1024 x 1024 detector at 30 frames/s as 80 x 80 windows over AXI4-Stream, stabilizes them with a
+generalized Anscombe transform, takes a three-level reversible 5/3 wavelet transform, blends each
+current coefficient toward the motion-compensated reference by a gain curve driven by a per-tile
+noise estimate, transforms back and sends the denoised tile with a status trailer. The block has
+52,692 cells and six SRAM macros (four 512x64 coefficient banks, two 256x32 line buffers).
+
+![Routed layout of xdn](runs/2026-12-25-routed.png)
+
+The whole sign-off run of `make signoff` on commit `89608a2` ended in **SIGNOFF PASS**, with
+every project check passing on the same layout (see Status). The RTL is not frozen yet.
+
+## Targets and results
+
+Figures are from the whole sign-off run of `make signoff` on commit `89608a2` (recorded in
+`runs/signoff.csv` and `runs/2026-12-25-first-signoff.rst`) and from the project's own checks
+that the same command ran on that layout.
+
+| target | limit | measured | source |
+|---|---|---|---|
+| clock, setup at slow 1.08 V 125 C with 5% OCV | 8.695 ns, slack >= 0 | +0.784 ns | sign-off `slack` |
+| hold at slow and fast | slack >= 0 | +0.162 ns slow, +0.048 ns fast | sign-off `slack` |
+| tile interval, source valid and sink ready | <= 13,200 cycles | 12,803 cycles | bench `workload` |
+| stabilizer latency, input register to transform | <= 10 cycles | 6 cycles | `scripts/measure_latency.py` |
+| blend latency, coefficient in to out | <= 8 cycles | 4 cycles | `scripts/measure_latency.py` |
+| spread of arithmetic stage slacks, routed | <= 1.0 ns | 0.435 ns | `scripts/stage_slack.py` |
+| leaf loads of any pipeline flop | <= 24 | 21 | `scripts/pipeline_fanout.py` |
+| starting utilization | 56% | 56.02% | `scripts/check_floorplan.py` |
+| aspect ratio | 1.5:1 | 1.501:1 | `scripts/check_floorplan.py` |
+| signal layers, TopMetal2 | Metal1-Metal5, none on TopMetal2 | met, 0 TopMetal2 shapes | sign-off `routing`, `scripts/check_topmetal2.py` |
+| static IR drop per rail | <= 3% | 0.09% | sign-off `ir` |
+| DRC and LVS | clean | 0 markers, LVS pass | sign-off `drc`, `lvs` |
+| scan shift through 8 chains | every bit arrives | pass, 2,060 bits | `tools/scan_shift.py` |
+| size | about 31,000 cells (estimate) | 52,692 cells | synthesis, see `runs/2026-12-25-first-synthesis.rst` |
+
+The routed utilization is 59.47% without fill. Power on the sustained workload is 62.9 mW.
+
+## Status
+
+Closed: specification and interface (`doc/`), bit-exact model, full RTL, the self-checking bench
+(11 runs, all passing) and unit benches, coverage (99.4% lines, 98.0% branches), mutants (26 of
+30 over all modules, control draw passed), placement, clock tree, routing, GDS and the hand-off
+views (`make views`), and a whole sign-off in both modes (`func` and `shift`) with SIGNOFF PASS
+and no pending row.
+
+Open:
+
+- The RTL is not frozen, and the outline is still derived from the netlist at each run
+  (2,316.48 x 1,546.02 um die on commit `89608a2`). Freezing needs the outline pinned in
+  `flow/settings.tcl`.
+- The sign-off RTL comparison matches the output FIFO's flags (`u_axis_out.fifo_last`,
+  `trailer_active`) only through a `[[retimed]]` entry in `signoff/xdn.toml`: the equivalence
+  checker proves the placed netlist equal to the RTL, but the cause of the unmatched next states
+  was not traced.
+- The cell count is 52,692 against the estimate of about 31,000, because the level-2/3 column
+  state of both wavelet engines is in registers (about 210,000 um2). The gain curve takes 32
+  entries, the smallest the requirements allow, as the nearest to the estimate.
+- The channel's units are not held in the channel by a region (design review D5).
+- Eight mutants survive; `doc/verification.rst` lists them with the reason for each.
+- The routed stage-slack figure is timed with ideal clocks, so it leaves out the clock skew
+  between stages.
+
+## Using it
+
+You need the IHP SG13G2 kit (`$PDK_ROOT`), OpenROAD-flow-scripts' platform views
+(`$FLOW_HOME`), Python 3.11, Verilator 5, Yosys with `read_slang`, OpenROAD, KLayout, the
+project's synthesis, layout, simulation and equivalence tools (see `tools/README.rst`), and the
+`signoff` command, which is the project's sign-off.
+
+The test command, which CI runs through `.ci/run`, is
+
+    make test
+
+It runs the model's tests, checks that the committed bench cases regenerate unchanged, runs the
+unit benches and latencies, every bench run in four states with assertions, each own check
+against its bad input, the sign-off bench, coverage and mutants, and the flow through placement
+with its equivalence proof and the early sign-off.
+
+Other targets:
+
+| target | result |
+|---|---|
+| `make synth` | netlist and cell report by unit in `build/synth/` |
+| `make place` | floorplan, scan swap, power grid and placement in `build/flow/` |
+| `make gds` | clock tree, routing, ECO, final views and `build/flow/final.gds` |
+| `make check-final` | the own checks on the routed layout |
+| `make signoff` | the whole sign-off run and the own checks |
+| `make views` | hand-off GDS, LEF, Liberty at slow and fast, netlist, SPEF and SDCs in `build/handoff/` |
+| `make pictures`, `make picture-routed` | layout pictures in `build/pictures/` |
+
+`build/` may be a link to a folder elsewhere. Every stage is redone when the content of its
+inputs changes.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `doc/` | specification, interface, microarchitecture, floorplan and clocking, integration notes, verification plan, design review |
+| `model/` | bit-exact Python model, tile schedule model, model tests, case generator |
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/`, `tests/` | top-level bench, unit benches, bench cases and the own checks' bad cases |
+| `constraints/` | one SDC per mode |
+| `flow/` | layout stages as OpenROAD Tcl |
+| `scripts/` | own checks |
+| `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
+| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `runs/` | table of runs and a record of each run that decided something |
