@@ -262,12 +262,14 @@ check-floorplan: $(FLOW_DIR)/4_place.odb
 check-fanout: $(FLOW_DIR)/4_place.odb
 	python3 scripts/pipeline_fanout.py $(FLOW_DIR)/4_place.v
 
-# Show that the check catches a bank turned away from the channel and a pin on the wrong side
+# Show that the check catches a die off the frozen outline, a bank turned away from the channel and a
+# pin on the wrong side
 check-floorplan-bad:
 	mkdir -p $(BUILD)/checks
 	if $(FLOORPLAN_CHECK) --floorplan tests/cases/floorplan_bad/placed.def \
 	    --placed tests/cases/floorplan_bad/placed.def > $(BUILD)/checks/floorplan_bad.log; then \
 	    echo "check-floorplan-bad: the bad floorplan passed"; exit 1; fi
+	grep -E 'FAIL outline of ' $(BUILD)/checks/floorplan_bad.log
 	grep -E 'FAIL (bank u_coef_mem/u_bank0/u_macro faces the channel|pin sides)' $(BUILD)/checks/floorplan_bad.log
 	echo "check-floorplan-bad: the check failed as it should"
 

@@ -30,9 +30,21 @@ macro, port and flop by query. Their settings are in ``flow/settings.tcl``.
 Outline
 =======
 
+The outline is frozen. It was sized at RTL freeze for a starting utilization of 56% with a core
+1.5 times as wide as it is tall, at 32 curve entries, and ``flow/settings.tcl`` holds it as
+``die_width`` and ``die_height``:
+
+===============================  ==========================================
+figure                           value
+===============================  ==========================================
+die                              2,316.48 x 1,546.02 um (3.581 mm2)
+core                             2,297.28 x 1,530.90 um (3.517 mm2)
+core margins                     9.6 um left and right, 7.56 um bottom and top
+===============================  ==========================================
+
 Starting utilization is the area of the netlist that enters the floorplan, with every flop
-counted at the area of its scan cell, plus the macros, over the core area. It is 56%, and the
-core is 1.5 times as wide as it is tall. ``flow/floorplan.tcl`` derives the outline as follows:
+counted at the area of its scan cell, plus the macros, over the core area. The outline came from
+that figure as follows:
 
 .. code-block:: text
 
@@ -44,26 +56,24 @@ core is 1.5 times as wide as it is tall. ``flow/floorplan.tcl`` derives the outl
 A_macros is 792,943 um2 (four 512x64 banks of 784.48 x 191.34 um and two 256x32 line buffers
 of 702.83 x 136.97 um). A_cells is the cell area of the synthesized netlist with every flop
 but the two reset-synchronizer flops taken at its scan twin's area, because the scan swap
-comes after the floorplan. The floorplan step prints these figures in its log. For the 32-entry
-netlist of the first placement (``runs/2026-12-25-first-placement.rst``) they are:
+comes after the floorplan. For the frozen RTL the floorplan step prints:
 
 ===============================  ==========================================
 figure                           value
 ===============================  ==========================================
-A_cells with scan flops          1,154,804 um2
-core                             2,284.32 x 1,523.34 um
-die                              2,303.52 x 1,538.46 um
-starting utilization             55.97%
-placed utilization               57.52%
-channel                          752.22 um, for 749,603 um2 of cells
+A_cells                          995,073 um2
+A_cells with scan flops          1,177,326 um2
+starting utilization             56.02%
+placed utilization               57.83%
+channel                          756.00 um, for 759,281 um2 of cells
 bands                            192.78 um
 ===============================  ==========================================
 
-The routed utilization will come from the routing stage, which is not built yet. The outline is
-derived again on every synthesis until RTL freeze, when it is frozen.
-
-The floorplan step stops if the netlist's gain curve does not hold 12 x 32 flops, so that the
-outline always matches ``curve_entries`` in the settings.
+The floorplan step now lays the core inside the frozen die and prints the netlist's starting
+utilization. ``scripts/check_floorplan.py`` fails if the die of the floorplan or of the placed
+design differs from the frozen outline, or if the starting utilization lies more than half a
+point from 56%. The step also stops if the netlist's gain curve does not hold 12 x 32 flops, or
+if the core falls off the site grid.
 
 Macros
 ======

@@ -10,9 +10,11 @@ through a three-level reversible 5/3 wavelet transform. Every current coefficien
 moved toward its reference coefficient by a gain read from a curve, the result is transformed
 back, and the central 64 x 64 pixels leave the block with a status trailer.
 
-The block runs on one clock, ``clk``, at 115 MHz (8.695 ns). The ports, packets and registers
-are given in the interface document (``interface.rst``), and the units and their pipelines in
-the microarchitecture document (``microarchitecture.rst``). The Python model in
+The block runs on one clock, ``clk``, at 115 MHz (8.695 ns). It is hardened in IHP SG13G2
+inside a frozen outline of 2,316.48 x 1,546.02 um (3.581 mm2), which gives a starting
+utilization of 56% at 1.5:1 with 32 curve entries (``floorplan.rst``). The ports, packets and
+registers are given in the interface document (``interface.rst``), and the units and their
+pipelines in the microarchitecture document (``microarchitecture.rst``). The Python model in
 ``model/xdn_model.py`` implements this text bit for bit and is the reference for every test.
 
 Notation

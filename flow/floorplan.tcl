@@ -88,21 +88,22 @@ foreach inst $macros {
 }
 puts [format "Floorplan: cells %.0f um2, %.0f um2 with scan flops, macros %.0f um2" $cell_area $scan_area $macro_area]
 
-# Size the core at the starting utilization
+# Lay the core inside the frozen outline
 foreach lib [$db getLibs] {
     if {[$lib findSite CoreSite] ne "NULL"} { set site [$lib findSite CoreSite] }
 }
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
-set core_area [expr {($scan_area + $macro_area) / $core_utilization}]
-set core_width [snap [expr {sqrt($core_area * $core_aspect)}] $site_width]
-set core_height [snap [expr {$core_area / $core_width}] $row_height]
+set core_width [expr {$die_width - 2 * $core_margin_x}]
+set core_height [expr {$die_height - 2 * $core_margin_y}]
+if {abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6
+    || abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6} {
+    error [format "core %.2f x %.2f um is off the site grid" $core_width $core_height]
+}
 set core_x $core_margin_x
 set core_y $core_margin_y
-set die_width [expr {$core_width + 2 * $core_margin_x}]
-set die_height [expr {$core_height + 2 * $core_margin_y}]
-puts [format "Floorplan: core %.2f x %.2f um, utilization %.2f%%" $core_width $core_height \
-    [expr {100 * ($scan_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "Floorplan: die %.2f x %.2f um, core %.2f x %.2f um, utilization %.2f%%" $die_width $die_height \
+    $core_width $core_height [expr {100 * ($scan_area + $macro_area) / ($core_width * $core_height)}]]
 initialize_floorplan -site CoreSite -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
 

@@ -7,6 +7,12 @@ set core_utilization 0.56
 set core_aspect 1.5
 set core_margin_x 9.6
 set core_margin_y 7.56
+
+# Frozen outline
+# The die was sized at RTL freeze for 56% starting utilization at 1.5:1 with 32 curve entries, and
+# it stays fixed. The floorplan reports the netlist's utilization inside it.
+set die_width 2316.48
+set die_height 1546.02
 set spine_width 100.0
 set macro_halo 10.0
 set curve_entries 32

@@ -105,6 +105,7 @@ class Lef:
 class Def:
     def __init__(self, path):
         text = open(path).read()
+        self.label = path
         self.units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
         die = [int(v) for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
         self.die = [v / self.units for v in die]
@@ -198,6 +199,13 @@ def check_floorplan(report, settings, lef, floorplan, placed, row_height):
     core_width, core_height = core[2] - core[0], core[3] + row_height - core[1]
     core_box = (core[0], core[1], core[2], core[1] + core_height)
     print(f"Core {core_width:.2f} x {core_height:.2f} um from the rows of the floorplan")
+
+    # Frozen outline
+    for def_file in (floorplan, placed):
+        width, height = def_file.die[2] - def_file.die[0], def_file.die[3] - def_file.die[1]
+        frozen = (number(settings, "die_width"), number(settings, "die_height"))
+        report.check(f"outline of {def_file.label}", abs(width - frozen[0]) < 0.005 and abs(height - frozen[1]) < 0.005,
+                     f"die {width:.2f} x {height:.2f} um against the frozen {frozen[0]:.2f} x {frozen[1]:.2f} um")
 
     # Utilization with scan flops, before any buffer of placement
     macros = {n: c for n, c in floorplan.components.items() if c[0].startswith("RM_IHPSG13")}
