@@ -230,6 +230,6 @@ Routed checks
 the final netlist, the scan shift through all eight chains in the simulator
 (``tools/scan_shift.py``, bad case ``scan_bad``), the stage-slack spread with sign-off's
 slow-corner parasitics, and the clock report of ``scripts/clock_report.py``. The stage-slack
-script times the routed layout with ideal clocks, so its spread leaves out the clock skew
-between stages. ``make signoff`` runs them after the whole sign-off, with the four-state check
+script times the routed layout with the built clock tree propagated, so the skew between
+stages counts in each stage's slack. ``make signoff`` runs them after the whole sign-off, with the four-state check
 and the latency script.

@@ -13,10 +13,18 @@ foreach file [dict get $corner_libraries slow] {
     read_liberty $file
 }
 read_def $::env(STAGE_DEF)
+
+# Propagate the built clock tree on a routed layout
+# The skew between stages then counts in each stage's slack, as it does at sign-off.
+set routed [expr {[info exists ::env(STAGE_SPEF)] && $::env(STAGE_SPEF) ne ""}]
+set ::clock_tree_built $routed
 read_sdc [file dirname [info script]]/../constraints/func.sdc
+if {$routed} {
+    set_propagated_clock [all_clocks]
+}
 
 # Take extracted parasitics where they exist, else estimate them from placement
-if {[info exists ::env(STAGE_SPEF)] && $::env(STAGE_SPEF) ne ""} {
+if {$routed} {
     read_spef $::env(STAGE_SPEF)
 } else {
     source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
@@ -35,4 +43,4 @@ foreach pin [get_pins -hierarchical */D] {
     }
 }
 close $out
-puts "stage slack: $count pipeline register pins written to $::env(STAGE_TSV)"
+puts "stage slack: $count pipeline register pins written to $::env(STAGE_TSV), clocks [expr {$routed ? {propagated} : {ideal}}]"
