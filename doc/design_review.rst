@@ -178,6 +178,6 @@ tests in ``model/test_model.py``.
      - ``model/schedule.py`` used the planned latencies and an out-of-order write queue, and
        gave 12,802 cycles where the bench measures 12,803.
      - minor
-     - No change to the design. With the built figures the bounds hold (write-back wait 2,
-       inverse wait 5).
+     - No change to the design. The model now takes the built latencies, and the bounds hold
+       (12,802 cycles a tile, write-back wait 2, inverse wait 4).
      - ``test_schedule``

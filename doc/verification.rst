@@ -37,13 +37,13 @@ reset_case                 segments cut by a reset give no tile                 
 schedule                   five back-to-back tiles in the schedule model                     R8, R10
 =========================  ================================================================  =========
 
-``model/schedule.py`` models the tile schedule cycle by cycle with the planned latency limits
-(stabilizer 10, blend 8). It reports the tile interval, the load of each bank and read path
-over a tile and over its busiest 160 cycles, the waits of each stream, and any broken ordering
-rule. It gives 12,802 cycles a tile, one fewer than the RTL, because it does not model the
-registered ``s_axis_tready``. Every bank and read path of the coefficient memory stays below
-90% even in its busiest 160 cycles, a write-back waits at most 2 cycles and an inverse read at
-most 3.
+``model/schedule.py`` models the tile schedule cycle by cycle with the built pipeline latencies
+(stabilizer 6, blend 4, inverse stabilizer 8). It reports the tile interval, the load of each
+bank and read path over a tile and over its busiest 160 cycles, the waits of each stream, and
+any broken ordering rule. It gives 12,802 cycles a tile, one fewer than the RTL, because it does
+not model the registered ``s_axis_tready``. Every bank and read path of the coefficient memory
+stays below 90% even in its busiest 160 cycles, a write-back waits at most 2 cycles and an
+inverse read at most 4.
 
 ``model/gen_cases.py`` writes the stimulus and expected output of each top-level case into
 ``tests/cases/NAME/``.

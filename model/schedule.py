@@ -3,13 +3,13 @@
 from collections import deque
 
 # Latencies and sizes in cycles and entries
-STAB_LATENCY = 10
+STAB_LATENCY = 6
 FWD_LATENCY = 3
 GATHER_LATENCY = 1
-BLEND_LATENCY = 8
+BLEND_LATENCY = 4
 READ_LATENCY = 2
 INV_LATENCY = 3
-INV_STAB_LATENCY = 6
+INV_STAB_LATENCY = 8
 OUTPUT_FIFO = 32
 LL_FIFO = 16
 WRITE_QUEUE = 4
