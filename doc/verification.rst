@@ -86,7 +86,7 @@ unit                runner               what the bench covers
 
 ``scripts/measure_latency.py`` runs the stabilizer and blend benches and holds the latency that
 each reports to its limit (10 and 8 cycles). The benches measure 6 cycles for the stabilizer, 4
-for the blend and 6 for the inverse stabilizer, and each fails if the latency is not fixed.
+for the blend and 8 for the inverse stabilizer, and each fails if the latency is not fixed.
 With ``--logs tests/cases/latency_bad`` the script reads a stabilizer log of 11 cycles and a
 blend log whose latency changes, and must fail on both.
 
