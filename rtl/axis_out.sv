@@ -24,7 +24,9 @@ module axis_out #(
   localparam int ALLOW_LIMIT = DEPTH - 8 - ISTAB_LATENCY;
 
   logic [15:0] fifo_data [DEPTH];
-  logic        fifo_last [DEPTH];
+  // The flags are declared with a descending range so that bit i of the array, packed, is entry i.
+  // With [DEPTH] the register comparison of sign-off paired entry i with entry DEPTH-1-i.
+  logic        fifo_last [DEPTH-1:0];
   logic [4:0]  write_pointer;
   logic [4:0]  read_pointer;
   logic [5:0]  fill;

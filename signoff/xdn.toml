@@ -47,7 +47,3 @@ reason = "test_mode bypasses the synchronizer so that the tester drives every re
 
 [power]
 workload = "case=workload,src=always,sink=always,figure"
-
-[[retimed]]
-registers = ["u_axis_out.fifo_last", "u_axis_out.trailer_active"]
-reason = "the register check cannot match these output-FIFO flags' next states, while the equivalence checker proves the placed netlist equal to the RTL and the check's output item passes; their effect rests on the random runs"
