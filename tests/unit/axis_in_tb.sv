@@ -4,6 +4,8 @@
 
 module axis_in_tb;
 
+  import unit_bench_pkg::*;
+
   localparam int MAX_BEATS = 300000;
   localparam int MAX_PIXELS = 300000;
   localparam int MAX_ITEMS = 4096;
@@ -16,7 +18,7 @@ module axis_in_tb;
   localparam int RESET_CYCLES = 3;
   localparam longint STALL_LIMIT = 200000;
 
-  logic        clk;
+  logic        clk = 1'b0;
   logic        rst_n;
   logic [15:0] s_axis_tdata;
   logic        s_axis_tuser;
@@ -68,88 +70,18 @@ module axis_in_tb;
   logic [6:0]  curve_index;
   logic [11:0] curve_data;
 
-  axis_in u_axis_in (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .s_axis_tdata   (s_axis_tdata),
-    .s_axis_tuser   (s_axis_tuser),
-    .s_axis_tlast   (s_axis_tlast),
-    .s_axis_tvalid  (s_axis_tvalid),
-    .s_axis_tready  (s_axis_tready),
-    .hdr_allow      (hdr_allow),
-    .cfg_allow      (cfg_allow),
-    .inv_drained    (inv_drained),
-    .inv_l1_rows    (inv_l1_rows),
-    .pix_valid      (pix_valid),
-    .pix_data       (pix_data),
-    .pix_start      (pix_start),
-    .pix_pass       (pix_pass),
-    .pix_bypass     (pix_bypass),
-    .cfg_we         (cfg_we),
-    .cfg_addr       (cfg_addr),
-    .cfg_wdata      (cfg_wdata),
-    .cfg_done       (cfg_done),
-    .tile_open      (tile_open),
-    .header_done    (header_done),
-    .hdr_index      (hdr_index),
-    .hdr_no_ref     (hdr_no_ref),
-    .hdr_len_error  (hdr_len_error),
-    .flag_ref_short (flag_ref_short),
-    .flag_ref_long  (flag_ref_long),
-    .flag_cur_short (flag_cur_short),
-    .flag_cur_long  (flag_cur_long),
-    .flag_stray     (flag_stray)
-  );
+  axis_in u_axis_in (.*);
 
-  tile_ctrl u_tile_ctrl (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .tile_open      (tile_open),
-    .header_done    (header_done),
-    .hdr_index      (hdr_index),
-    .hdr_no_ref     (hdr_no_ref),
-    .hdr_len_error  (hdr_len_error),
-    .flag_ref_short (flag_ref_short),
-    .flag_ref_long  (flag_ref_long),
-    .flag_cur_short (flag_cur_short),
-    .flag_cur_long  (flag_cur_long),
-    .flag_stray     (flag_stray),
-    .gain_low       (gain_low),
-    .cur_start      (cur_start),
-    .mean_valid     (mean_valid),
-    .mean_value     (mean_value),
-    .trailer_sent   (trailer_sent),
-    .hdr_allow      (hdr_allow),
-    .cfg_allow      (cfg_allow),
-    .short_error    (short_error),
-    .out_index      (out_index),
-    .out_flags      (out_flags),
-    .out_mean       (out_mean)
-  );
+  tile_ctrl u_tile_ctrl (.*);
 
   config_regs u_config_regs (
-    .clk              (clk),
-    .rst_n            (rst_n),
-    .scan_en          (1'b0),
-    .cfg_we           (cfg_we),
-    .cfg_addr         (cfg_addr),
-    .cfg_wdata        (cfg_wdata),
-    .gain             (gain),
-    .offset           (offset),
-    .scale            (scale),
-    .inv_scale        (inv_scale),
-    .inv_gain         (inv_gain),
-    .noise_min        (noise_min),
-    .noise_factor     (noise_factor),
-    .noise_mean_we    (noise_mean_we),
-    .noise_mean_value (noise_mean_value),
-    .gain_low         (gain_low),
-    .curve_we         (curve_we),
-    .curve_index      (curve_index),
-    .curve_data       (curve_data)
+    .scan_en (1'b0),
+    .*
   );
 
   assign cur_start = pix_valid && pix_start && pix_pass;
+
+  always #5 clk = ~clk;
 
   // Case data
   logic [23:0] stimulus [MAX_BEATS];
@@ -168,15 +100,12 @@ module axis_in_tb;
   int  curve_index_expected;
   int  segment;
   int  done_seen;
-  longint cycle;
   longint last_progress;
-  int  errors;
 
   // Source state
   bit  source_holding;
   int  source_idle;
   int  reset_left;
-  logic [31:0] random_state;
 
   // Inverse and trailer stand-in
   bit  inverse_busy;
@@ -204,34 +133,6 @@ module axis_in_tb;
   int  abandoned_pixels;
   int  trailers_checked;
   int  pixels_checked;
-
-  function automatic logic [31:0] next_random();
-    logic [31:0] value;
-    value = random_state;
-    value = value ^ (value << 13);
-    value = value ^ (value >> 17);
-    value = value ^ (value << 5);
-    random_state = value;
-    return value;
-  endfunction
-
-  function automatic int random_range(int low, int high);
-    return low + int'(next_random() % 32'(high - low + 1));
-  endfunction
-
-  task automatic error(string message);
-    errors++;
-    $display("ERROR: %s (cycle %0d, segment %0d)", message, cycle, segment);
-    if (errors > 10) begin
-      $finish;
-    end
-  endtask
-
-  function automatic bit row_allowed(int row, logic drained, logic [5:0] rows);
-    int need;
-    need = row == 79 ? 40 : row / 2;
-    return drained || int'(rows) >= need;
-  endfunction
 
   // Move every expected stream past the end of a segment
   task automatic skip_segment();
@@ -278,12 +179,8 @@ module axis_in_tb;
     $readmemh("build/control/axis_in/curve.hex", curve_writes);
     $readmemh("build/control/axis_in/done.hex", done_counts);
     $readmemh("build/control/axis_in/registers.hex", registers);
-    random_state = 32'h1234_5677;
-    if ($value$plusargs("seed=%d", random_state)) begin
-      random_state = random_state * 32'h9E37_79B9 + 32'h1;
-    end
+    void'(seed_random(32'h1234_5677));
 
-    clk = 1'b0;
     rst_n = 1'b0;
     s_axis_tvalid = 1'b0;
     s_axis_tdata = 16'd0;
@@ -296,6 +193,7 @@ module axis_in_tb;
     config_index = 0;
     curve_index_expected = 0;
     segment = 0;
+    error_note = ", segment 0";
     done_seen = 0;
     cycle = 0;
     last_progress = 0;
@@ -314,13 +212,6 @@ module axis_in_tb;
     prior_drained = 1'b1;
     prior_rows = 6'd0;
     $display("axis_in_tb: running");
-
-    fork
-      forever begin
-        #5;
-        clk = ~clk;
-      end
-    join_none
 
     forever begin
       @(negedge clk);
@@ -353,6 +244,7 @@ module axis_in_tb;
       stimulus_index++;
       skip_segment();
       segment++;
+      error_note = $sformatf(", segment %0d", segment);
       done_seen = 0;
       reset_stand_in();
     end
@@ -618,12 +510,7 @@ module axis_in_tb;
              cycle, stimulus_index, pixels_checked, trailers_checked, abandoned_pixels);
     $display("axis_in_tb: stalls %0d cycles (rule 3 pending %0d, header wait %0d, configuration wait %0d)",
              stall_cycles, rule3_stalls, header_waits, config_waits);
-    if (errors == 0) begin
-      $display("axis_in_tb: PASS");
-    end else begin
-      $display("axis_in_tb: FAIL with %0d errors", errors);
-    end
-    $finish;
+    report_verdict("axis_in_tb");
   endtask
 
 endmodule

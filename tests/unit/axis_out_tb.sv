@@ -4,12 +4,14 @@
 
 module axis_out_tb;
 
+  import unit_bench_pkg::*;
+
   localparam int ISTAB_LATENCY = 8;
   localparam int TILE_PIXELS = 4096;
   localparam int LATE_PIXELS = 8;
   localparam longint STALL_LIMIT = 100000;
 
-  logic        clk;
+  logic        clk = 1'b0;
   logic        rst_n;
   logic        pix_valid;
   logic [15:0] pix_data;
@@ -27,29 +29,12 @@ module axis_out_tb;
 
   axis_out #(
     .ISTAB_LATENCY (ISTAB_LATENCY)
-  ) dut (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .pix_valid     (pix_valid),
-    .pix_data      (pix_data),
-    .pix_last      (pix_last),
-    .out_index     (out_index),
-    .out_flags     (out_flags),
-    .out_mean      (out_mean),
-    .m_axis_tdata  (m_axis_tdata),
-    .m_axis_tuser  (m_axis_tuser),
-    .m_axis_tlast  (m_axis_tlast),
-    .m_axis_tvalid (m_axis_tvalid),
-    .m_axis_tready (m_axis_tready),
-    .pix_allow     (pix_allow),
-    .trailer_sent  (trailer_sent)
-  );
+  ) dut (.*);
+
+  always #5 clk = ~clk;
 
   int          tiles;
-  logic [31:0] random_state;
-  longint      cycle;
   longint      last_progress;
-  int          errors;
 
   // Pixel source and inverse stabilizer delay
   int          source_tile;
@@ -70,38 +55,16 @@ module axis_out_tb;
   int          most_filled;
   int          stalled_cycles;
 
-  function automatic logic [31:0] next_random();
-    logic [31:0] value;
-    value = random_state;
-    value = value ^ (value << 13);
-    value = value ^ (value >> 17);
-    value = value ^ (value << 5);
-    random_state = value;
-    return value;
-  endfunction
-
   function automatic logic [15:0] pixel_value(int tile, int pixel);
     return 16'(tile * 7919 + pixel * 31 + (pixel >> 5));
   endfunction
 
-  task automatic error(string message);
-    errors++;
-    $display("ERROR: %s (cycle %0d)", message, cycle);
-    if (errors > 10) begin
-      $finish;
-    end
-  endtask
-
   initial begin
     tiles = 6;
-    random_state = 32'h7F4A_7C15;
+    void'(seed_random(32'h7F4A_7C15));
     void'($value$plusargs("tiles=%d", tiles));
-    if ($value$plusargs("seed=%d", random_state)) begin
-      random_state = random_state * 32'h9E37_79B9 + 32'h1;
-    end
     $display("axis_out_tb: %0d tiles, inverse stabilizer latency %0d", tiles, ISTAB_LATENCY);
 
-    clk = 1'b0;
     rst_n = 1'b0;
     pix_valid = 1'b0;
     pix_data = '0;
@@ -128,13 +91,6 @@ module axis_out_tb;
     most_filled = 0;
     stalled_cycles = 0;
     set_trailer_fields();
-
-    fork
-      forever begin
-        #5;
-        clk = ~clk;
-      end
-    join_none
 
     repeat (3) begin
       @(negedge clk);
@@ -268,12 +224,7 @@ module axis_out_tb;
     if (sink_tile == tiles && !expect_sent) begin
       $display("axis_out_tb: %0d cycles, %0d tiles, %0d stalled output cycles, FIFO filled to %0d of 32",
                cycle, sink_tile, stalled_cycles, most_filled);
-      if (errors == 0) begin
-        $display("axis_out_tb: PASS");
-      end else begin
-        $display("axis_out_tb: FAIL with %0d errors", errors);
-      end
-      $finish;
+      report_verdict("axis_out_tb");
     end
     if (cycle - last_progress > STALL_LIMIT) begin
       error("no progress");

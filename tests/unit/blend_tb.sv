@@ -4,6 +4,8 @@ module blend_tb #(
   parameter int CURVE_ENTRIES = 64
 );
 
+  import unit_bench_pkg::*;
+
   logic             clk = 1'b0;
   logic             rst_n = 1'b1;
   logic             scan_en = 1'b0;
@@ -32,46 +34,22 @@ module blend_tb #(
 
   blend #(
     .CURVE_ENTRIES (CURVE_ENTRIES)
-  ) dut (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .in_valid    (in_valid),
-    .in_cur      (in_cur),
-    .in_ref      (in_ref),
-    .in_band     (in_band),
-    .in_bypass   (in_bypass),
-    .in_addr     (in_addr),
-    .in_level    (in_level),
-    .in_pass     (in_pass),
-    .inv_noise   (inv_noise),
-    .curve_index (curve_index),
-    .curve_entry (curve_entry),
-    .out_valid   (out_valid),
-    .out_data    (out_data),
-    .out_addr    (out_addr),
-    .out_level   (out_level),
-    .out_pass    (out_pass)
-  );
+  ) dut (.*);
 
   gain_curve #(
     .CURVE_ENTRIES (CURVE_ENTRIES)
   ) u_curve (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .scan_en      (scan_en),
     .write_enable (curve_write),
     .write_index  (curve_write_index),
     .write_data   (curve_write_data),
     .read_index   (curve_index),
-    .read_entry   (curve_entry)
+    .read_entry   (curve_entry),
+    .*
   );
 
   always #5 clk = ~clk;
 
   // Expected words in order
-  // The bench drives on the falling edge, so a word driven after rising edge E-1 stands for the
-  // input register loaded at E-1. An output seen at edge F was loaded at F-1, so the latency is
-  // F - E cycles.
   typedef struct {
     longint      stamp;
     logic [63:0] cur;
@@ -85,38 +63,24 @@ module blend_tb #(
   } expect_t;
 
   expect_t expected[$];
-  longint  edges = 0;
-  longint  latency = -1;
-  int      passed = 0;
-  int      failed = 0;
-  int      latency_errors = 0;
 
   // Check every output against the oldest expected word
   always @(posedge clk) begin
     edges = edges + 1;
     if (rst_n && out_valid) begin
       if (expected.size() == 0) begin
-        failed++;
-        $display("ERROR edge %0d: output with nothing expected", edges);
+        unexpected_output();
       end else begin
         expect_t item;
         item = expected.pop_front();
-        if (latency < 0) begin
-          latency = edges - item.stamp;
-        end else if (edges - item.stamp != latency) begin
-          latency_errors++;
-          $display("ERROR edge %0d: latency %0d, earlier %0d", edges, edges - item.stamp, latency);
-        end
+        check_latency(item.stamp);
         if (out_data == item.data && out_addr == item.addr && out_level == item.level
             && out_pass == item.pass) begin
           passed++;
         end else begin
-          failed++;
-          if (failed <= 20) begin
-            $display("ERROR cur=%016h ref=%016h band=%0d level=%0d bypass=%0b: out %016h addr %03h level %0d pass %0b, expected %016h %03h %0d %0b",
-                     item.cur, item.ref_data, item.band, item.level, item.bypass, out_data,
-                     out_addr, out_level, out_pass, item.data, item.addr, item.level, item.pass);
-          end
+          mismatch($sformatf("cur=%016h ref=%016h band=%0d level=%0d bypass=%0b: out %016h addr %03h level %0d pass %0b, expected %016h %03h %0d %0b",
+                             item.cur, item.ref_data, item.band, item.level, item.bypass, out_data,
+                             out_addr, out_level, out_pass, item.data, item.addr, item.level, item.pass));
         end
       end
     end
@@ -124,7 +88,6 @@ module blend_tb #(
 
   // Drive the vectors
   initial begin
-    string       path;
     int          file;
     int          kind;
     int          count;
@@ -142,13 +105,7 @@ module blend_tb #(
     logic [63:0] data;
     int          index;
 
-    if (!$value$plusargs("vectors=%s", path)) begin
-      $fatal(1, "no +vectors= file");
-    end
-    file = $fopen(path, "r");
-    if (file == 0) begin
-      $fatal(1, "cannot open %s", path);
-    end
+    file = open_vectors();
     $display("blend: %0d curve entries", CURVE_ENTRIES);
 
     // Reset for four cycles, from a falling edge of rst_n so that gated registers clear too
@@ -216,22 +173,10 @@ module blend_tb #(
     in_valid <= 1'b0;
     repeat (20) @(negedge clk);
 
-    if (expected.size() != 0) begin
-      failed += expected.size();
-      $display("ERROR %0d words never came out", expected.size());
-    end
+    check_drained(expected.size(), "words");
     $display("blend: %0d curve writes, %0d level sets", writes, noise_sets);
-    if (latency_errors == 0 && latency >= 0) begin
-      $display("latency blend %0d cycles", latency);
-    end else begin
-      failed++;
-      $display("ERROR latency not fixed");
-    end
-    $display("%0d passed, %0d failed", passed, failed);
-    if (failed != 0) begin
-      $fatal(1, "blend bench failed");
-    end
-    $finish;
+    report_latency("blend");
+    finish_bench("blend");
   end
 
 endmodule

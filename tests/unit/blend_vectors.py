@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 # Blend unit vectors
 
-import argparse
 import pathlib
 import random
 import sys
+
+from vector_file import idle_gap, vector_arguments, write_lines
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2] / "model"))
 import xdn_model  # noqa: E402
@@ -49,7 +50,7 @@ class Writer:
                 out.append(xdn_model.blend_coef(cur[lane], ref[lane], lane_band, self.noise,
                                                 self.curve))
         pack = lambda values: sum((value & 0xFFFF) << (16 * lane) for lane, value in enumerate(values))
-        gap = rng.choice([1, 2, 3]) if rng.random() < idle_share else 0
+        gap = idle_gap(rng, idle_share)
         address = rng.getrandbits(11)
         passes = rng.getrandbits(1)
         self.lines.append(f"1 {gap:x} {pack(cur):016x} {pack(ref):016x} {band:x} {level:x} "
@@ -70,11 +71,7 @@ class Writer:
 
 
 def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--out", required=True)
-    parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--curve-entries", type=int, default=64)
-    args = parser.parse_args()
+    args = vector_arguments(64)
     rng = random.Random(args.seed)
     entries = args.curve_entries
     writer = Writer(rng, entries)
@@ -127,9 +124,7 @@ def main():
         writer.random_word(rng.choice([16, None]), bypass_share=0.5)
         writer.lines[-1] = "1 0" + writer.lines[-1][3:]
 
-    path = pathlib.Path(args.out)
-    path.parent.mkdir(parents=True, exist_ok=True)
-    path.write_text("\n".join(writer.lines) + "\n")
+    path = write_lines(args.out, writer.lines)
     print(f"blend vectors: {writer.words} words, {entries} curve entries, {path}")
 
 

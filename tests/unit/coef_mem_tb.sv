@@ -4,12 +4,14 @@
 
 module coef_mem_tb;
 
+  import unit_bench_pkg::*;
+
   localparam int WINDOW_PIXELS = 6400;
   localparam int WORDS = 1600;
   localparam int FORWARD_LATENCY = 20;
   localparam longint STALL_LIMIT = 100000;
 
-  logic        clk;
+  logic        clk = 1'b0;
   logic        rst_n;
   logic        word_valid;
   logic [10:0] word_addr;
@@ -42,40 +44,9 @@ module coef_mem_tb;
   logic        inv_drained;
   logic [5:0]  inv_l1_rows;
 
-  coef_mem dut (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .word_valid      (word_valid),
-    .word_addr       (word_addr),
-    .word_data       (word_data),
-    .word_level      (word_level),
-    .word_band       (word_band),
-    .word_pass       (word_pass),
-    .word_bypass     (word_bypass),
-    .cur_start       (cur_start),
-    .blend_in_valid  (blend_in_valid),
-    .blend_in_cur    (blend_in_cur),
-    .blend_in_ref    (blend_in_ref),
-    .blend_in_band   (blend_in_band),
-    .blend_in_bypass (blend_in_bypass),
-    .blend_in_addr   (blend_in_addr),
-    .blend_in_level  (blend_in_level),
-    .blend_in_pass   (blend_in_pass),
-    .blend_out_valid (blend_out_valid),
-    .blend_out_data  (blend_out_data),
-    .blend_out_addr  (blend_out_addr),
-    .blend_out_level (blend_out_level),
-    .blend_out_pass  (blend_out_pass),
-    .inv_req         (inv_req),
-    .inv_addr        (inv_addr),
-    .inv_tag         (inv_tag),
-    .inv_gnt         (inv_gnt),
-    .inv_rvalid      (inv_rvalid),
-    .inv_rdata       (inv_rdata),
-    .inv_rtag        (inv_rtag),
-    .inv_drained     (inv_drained),
-    .inv_l1_rows     (inv_l1_rows)
-  );
+  coef_mem dut (.*);
+
+  always #5 clk = ~clk;
 
   // A word of the forward schedule
   typedef struct {
@@ -114,10 +85,7 @@ module coef_mem_tb;
   logic [63:0] reference_words [2][WORDS];
   logic [63:0] blended_words [2][WORDS];
   bit          no_ref [64];
-  logic [31:0] random_state;
-  longint      cycle;
   longint      last_progress;
-  int          errors;
 
   // Input side
   int  window;
@@ -146,16 +114,6 @@ module coef_mem_tb;
   int  rule3_stalls;
   int  rule2_waits;
 
-  function automatic logic [31:0] next_random();
-    logic [31:0] value;
-    value = random_state;
-    value = value ^ (value << 13);
-    value = value ^ (value >> 17);
-    value = value ^ (value << 5);
-    random_state = value;
-    return value;
-  endfunction
-
   function automatic logic [63:0] random_word();
     return {next_random(), next_random()};
   endfunction
@@ -163,14 +121,6 @@ module coef_mem_tb;
   function automatic logic [63:0] blend_word(logic [63:0] current, logic [63:0] reference);
     return current ^ {reference[31:0], reference[63:32]} ^ 64'h5A5A_0F0F_3C3C_9696;
   endfunction
-
-  task automatic error(string message);
-    errors++;
-    $display("ERROR: %s (cycle %0d)", message, cycle);
-    if (errors > 10) begin
-      $finish;
-    end
-  endtask
 
   // Build the word order of one window from the forward engine's row dependencies
   task automatic build_schedule();
@@ -237,24 +187,16 @@ module coef_mem_tb;
     end
   endtask
 
-  function automatic bit row_allowed(int row);
-    int need;
-    need = row == 79 ? 40 : row / 2;
-    return inv_drained || int'(inv_l1_rows) >= need;
-  endfunction
-
   initial begin
     tiles = 6;
     blend_latency = 6;
     inverse_share = 6;
     bad = "";
-    random_state = 32'h2545_F491;
     void'($value$plusargs("tiles=%d", tiles));
     void'($value$plusargs("blend_latency=%d", blend_latency));
     void'($value$plusargs("inverse_share=%d", inverse_share));
     void'($value$plusargs("bad=%s", bad));
-    if ($value$plusargs("seed=%d", random_state)) begin
-      random_state = random_state * 32'h9E37_79B9 + 32'h1;
+    if (seed_random(32'h2545_F491)) begin
       blend_latency = 3 + int'(random_state[7:4]) % 6;
     end
     for (int tile = 0; tile < 64; tile++) begin
@@ -264,7 +206,6 @@ module coef_mem_tb;
              inverse_share, bad == "" ? "" : {", bad stimulus ", bad});
     build_schedule();
 
-    clk = 1'b0;
     rst_n = 1'b0;
     word_valid = 1'b0;
     word_addr = '0;
@@ -305,13 +246,6 @@ module coef_mem_tb;
     rule3_stalls = 0;
     rule2_waits = 0;
 
-    fork
-      forever begin
-        #5;
-        clk = ~clk;
-      end
-    join_none
-
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
 
@@ -335,7 +269,7 @@ module coef_mem_tb;
       if (position == 0 && schedule_index != 0 && schedule_index < WORDS) begin
         error("schedule pointer out of step");
       end
-      if (window % 2 == 0 && !row_allowed(position / 80) && bad != "rule3") begin
+      if (window % 2 == 0 && !row_allowed(position / 80, inv_drained, inv_l1_rows) && bad != "rule3") begin
         rule3_stalls++;
       end else if (next_random() % 16 != 0) begin
         if (position == 0 && window % 2 == 1) begin
@@ -454,9 +388,9 @@ module coef_mem_tb;
       if ((bad == "rule4" || bad == "rule4wait") && current_tile == 1) begin
         hog_left = 25;
       end
-      next_address[1] = 0;
-      next_address[2] = 1200;
-      next_address[3] = 1500;
+      for (int level = 1; level <= 3; level++) begin
+        next_address[level] = level_base(level);
+      end
     end
 
     // Check the reference handed to the blend
@@ -530,12 +464,7 @@ module coef_mem_tb;
                reference_reads, reference_writes, queued_writes, inverse_grants);
       $display("coef_mem_tb: %0d input cycles held by rule 3, %0d request cycles held by rule 2", rule3_stalls,
                rule2_waits);
-      if (errors == 0) begin
-        $display("coef_mem_tb: PASS");
-      end else begin
-        $display("coef_mem_tb: FAIL with %0d errors", errors);
-      end
-      $finish;
+      report_verdict("coef_mem_tb");
     end
     if (cycle - last_progress > STALL_LIMIT) begin
       error("no progress");

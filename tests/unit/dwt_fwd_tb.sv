@@ -2,6 +2,9 @@
 
 module dwt_fwd_tb;
 
+  import unit_bench_pkg::level_base;
+  import unit_bench_pkg::level_of;
+
   localparam int PIXELS = 6400;
   localparam int WORDS = 1600;
   localparam int MAX_WINDOWS = 1024;
@@ -86,25 +89,7 @@ module dwt_fwd_tb;
   int level2_least_slack = 1 << 30;
   int level_checked = 0;
 
-  dwt_fwd u_dut (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .z_valid     (z_valid),
-    .z_data      (z_data),
-    .z_start     (z_start),
-    .z_pass      (z_pass),
-    .z_bypass    (z_bypass),
-    .word_valid  (word_valid),
-    .word_addr   (word_addr),
-    .word_data   (word_data),
-    .word_level  (word_level),
-    .word_band   (word_band),
-    .word_pass   (word_pass),
-    .word_bypass (word_bypass),
-    .window_done (window_done),
-    .done_pass   (done_pass)
-  );
+  dwt_fwd u_dut (.*);
 
   // Saturating level on its own, in the level-2 configuration
   fwd_column_state #(
@@ -166,16 +151,6 @@ module dwt_fwd_tb;
   always @(posedge clk) begin
     cycle <= cycle + 1;
   end
-
-  function automatic int level_of(logic [10:0] address);
-    if (address < 11'd1200) begin
-      return 1;
-    end
-    if (address < 11'd1500) begin
-      return 2;
-    end
-    return 3;
-  endfunction
 
   function automatic int band_of(logic [10:0] address);
     if (address < 11'd1200) begin
@@ -331,9 +306,9 @@ module dwt_fwd_tb;
       end
       out_window = resume_window;
       out_count = 0;
-      next_address[1] = 0;
-      next_address[2] = 1200;
-      next_address[3] = 1500;
+      for (level = 1; level <= 3; level++) begin
+        next_address[level] = level_base(level);
+      end
       done_pending = 1'b0;
     end else begin
       if (window_done !== done_pending) begin
@@ -406,9 +381,9 @@ module dwt_fwd_tb;
           windows_done++;
           out_window++;
           out_count = 0;
-          next_address[1] = 0;
-          next_address[2] = 1200;
-          next_address[3] = 1500;
+          for (level = 1; level <= 3; level++) begin
+            next_address[level] = level_base(level);
+          end
         end
       end
     end

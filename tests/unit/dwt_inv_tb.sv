@@ -2,6 +2,9 @@
 
 module dwt_inv_tb;
 
+  import unit_bench_pkg::level_base;
+  import unit_bench_pkg::level_of;
+
   localparam int MAX_TILES = 16;
   localparam int TILE_WORDS = 1600;
   localparam int TILE_PIXELS = 4096;
@@ -23,22 +26,7 @@ module dwt_inv_tb;
   logic        pix_last;
   logic        pix_allow;
 
-  dwt_inv u_dut (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .inv_req    (inv_req),
-    .inv_addr   (inv_addr),
-    .inv_tag    (inv_tag),
-    .inv_gnt    (inv_gnt),
-    .inv_rvalid (inv_rvalid),
-    .inv_rdata  (inv_rdata),
-    .inv_rtag   (inv_rtag),
-    .pix_valid  (pix_valid),
-    .pix_data   (pix_data),
-    .pix_last   (pix_last),
-    .pix_allow  (pix_allow)
-  );
+  dwt_inv u_dut (.*);
 
   // Run options
   string       vector_dir;
@@ -114,19 +102,6 @@ module dwt_inv_tb;
   int next_address [4];
   bit bank_busy;
 
-  function automatic int level_of(logic [10:0] address);
-    if (address < 11'd1200) begin
-      return 1;
-    end else if (address < 11'd1500) begin
-      return 2;
-    end
-    return 3;
-  endfunction
-
-  function automatic int base_of(int level);
-    return (level == 1) ? 0 : (level == 2) ? 1200 : 1500;
-  endfunction
-
   function automatic int written_words(int level, int done);
     int total;
     int offset;
@@ -144,7 +119,7 @@ module dwt_inv_tb;
     int level;
     level = level_of(inv_addr);
     inv_gnt = inv_req && !bank_busy && pass_tile == inverse_tile && inverse_tile < tiles
-              && (32'(inv_addr) - base_of(level)) < written[level];
+              && (32'(inv_addr) - level_base(level)) < written[level];
   end
 
   logic        return_valid [2];
@@ -163,7 +138,7 @@ module dwt_inv_tb;
       progress <= 0;
       for (int level = 1; level <= 3; level++) begin
         written[level] <= 0;
-        next_address[level] <= base_of(level);
+        next_address[level] <= level_base(level);
       end
       bank_busy <= 1'b0;
       return_valid[0] <= 1'b0;
@@ -216,11 +191,11 @@ module dwt_inv_tb;
           inverse_tile <= inverse_tile + 1;
           pass_delay <= open_mode ? 0 : $urandom % 300;
           for (int l = 2; l <= 3; l++) begin
-            if (next_address[l] != base_of(l) + ((l == 2) ? 300 : 100)) begin
+            if (next_address[l] != level_base(l) + ((l == 2) ? 300 : 100)) begin
               $display("ERROR cycle %0d: tile ended before level %0d was read", cycle, l);
               errors++;
             end
-            next_address[l] <= base_of(l);
+            next_address[l] <= level_base(l);
           end
           next_address[1] <= 0;
         end

@@ -4,6 +4,8 @@ module gain_curve_tb #(
   parameter int CURVE_ENTRIES = 64
 );
 
+  import unit_bench_pkg::*;
+
   logic             clk = 1'b0;
   logic             rst_n = 1'b1;
   logic             scan_en = 1'b0;
@@ -15,27 +17,14 @@ module gain_curve_tb #(
 
   gain_curve #(
     .CURVE_ENTRIES (CURVE_ENTRIES)
-  ) dut (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .scan_en      (scan_en),
-    .write_enable (write_enable),
-    .write_index  (write_index),
-    .write_data   (write_data),
-    .read_index   (read_index),
-    .read_entry   (read_entry)
-  );
+  ) dut (.*);
 
   always #5 clk = ~clk;
-
-  int passed = 0;
-  int failed = 0;
 
   // Drive the vectors
   // A read index is driven after a falling edge, and its entry must stand after the next rising
   // edge, so it is checked at the falling edge that follows.
   initial begin
-    string            path;
     int               file;
     int               kind;
     int               count;
@@ -45,13 +34,7 @@ module gain_curve_tb #(
     int               reads = 0;
     logic [3:0][11:0] wanted;
 
-    if (!$value$plusargs("vectors=%s", path)) begin
-      $fatal(1, "no +vectors= file");
-    end
-    file = $fopen(path, "r");
-    if (file == 0) begin
-      $fatal(1, "cannot open %s", path);
-    end
+    file = open_vectors();
     $display("gain_curve: %0d entries", CURVE_ENTRIES);
 
     // Reset for four cycles
@@ -85,10 +68,7 @@ module gain_curve_tb #(
         if (read_entry == wanted) begin
           passed++;
         end else begin
-          failed++;
-          if (failed <= 20) begin
-            $display("ERROR index %h: entries %h, expected %h", read_index, read_entry, wanted);
-          end
+          mismatch($sformatf("index %h: entries %h, expected %h", read_index, read_entry, wanted));
         end
         reads++;
       end
@@ -96,11 +76,7 @@ module gain_curve_tb #(
     $fclose(file);
 
     $display("gain_curve: %0d writes, %0d reads", writes, reads);
-    $display("%0d passed, %0d failed", passed, failed);
-    if (failed != 0) begin
-      $fatal(1, "gain_curve bench failed");
-    end
-    $finish;
+    finish_bench("gain_curve");
   end
 
 endmodule

@@ -1,21 +1,18 @@
 #!/usr/bin/env python3
 # Gain curve unit vectors
 
-import argparse
 import pathlib
 import random
 import sys
+
+from vector_file import vector_arguments, write_lines
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2] / "model"))
 import xdn_model  # noqa: E402
 
 
 def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--out", required=True)
-    parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--curve-entries", type=int, default=xdn_model.CURVE_ENTRIES)
-    args = parser.parse_args()
+    args = vector_arguments(xdn_model.CURVE_ENTRIES)
     rng = random.Random(args.seed)
     entries = args.curve_entries
     curve = [xdn_model.CURVE_RESET] * entries
@@ -53,9 +50,7 @@ def main():
         else:
             read([rng.randrange(entries) for _ in range(4)])
 
-    path = pathlib.Path(args.out)
-    path.parent.mkdir(parents=True, exist_ok=True)
-    path.write_text("\n".join(lines) + "\n")
+    path = write_lines(args.out, lines)
     print(f"gain_curve vectors: {len(lines)} operations, {entries} entries, {path}")
 
 

@@ -2,6 +2,8 @@
 
 module inv_stabilizer_tb;
 
+  import unit_bench_pkg::*;
+
   logic        clk = 1'b0;
   logic        rst_n = 1'b1;
 
@@ -16,26 +18,11 @@ module inv_stabilizer_tb;
   logic [15:0] out_data;
   logic        out_last;
 
-  inv_stabilizer dut (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .in_valid  (in_valid),
-    .in_z      (in_z),
-    .in_last   (in_last),
-    .inv_scale (inv_scale),
-    .inv_gain  (inv_gain),
-    .offset    (offset),
-    .out_valid (out_valid),
-    .out_data  (out_data),
-    .out_last  (out_last)
-  );
+  inv_stabilizer dut (.*);
 
   always #5 clk = ~clk;
 
   // Expected outputs in order
-  // The bench drives on the falling edge, so a value driven after rising edge E-1 stands for the
-  // input register loaded at E-1. An output seen at edge F was loaded at F-1, so the latency is
-  // F - E cycles.
   typedef struct {
     longint      stamp;
     logic [15:0] z;
@@ -44,36 +31,22 @@ module inv_stabilizer_tb;
   } expect_t;
 
   expect_t expected[$];
-  longint  edges = 0;
-  longint  latency = -1;
-  int      passed = 0;
-  int      failed = 0;
-  int      latency_errors = 0;
 
   // Check every output against the oldest expected value
   always @(posedge clk) begin
     edges = edges + 1;
     if (rst_n && out_valid) begin
       if (expected.size() == 0) begin
-        failed++;
-        $display("ERROR edge %0d: output with nothing expected", edges);
+        unexpected_output();
       end else begin
         expect_t item;
         item = expected.pop_front();
-        if (latency < 0) begin
-          latency = edges - item.stamp;
-        end else if (edges - item.stamp != latency) begin
-          latency_errors++;
-          $display("ERROR edge %0d: latency %0d, earlier %0d", edges, edges - item.stamp, latency);
-        end
+        check_latency(item.stamp);
         if (out_data == item.x && out_last == item.last) begin
           passed++;
         end else begin
-          failed++;
-          if (failed <= 20) begin
-            $display("ERROR z=%04h inv_scale=%08h inv_gain=%04h offset=%08h: x %0d last %0b, expected %0d %0b",
-                     item.z, inv_scale, inv_gain, offset, out_data, out_last, item.x, item.last);
-          end
+          mismatch($sformatf("z=%04h inv_scale=%08h inv_gain=%04h offset=%08h: x %0d last %0b, expected %0d %0b",
+                             item.z, inv_scale, inv_gain, offset, out_data, out_last, item.x, item.last));
         end
       end
     end
@@ -81,7 +54,6 @@ module inv_stabilizer_tb;
 
   // Drive the vectors
   initial begin
-    string path;
     int    file;
     int    kind;
     int    count;
@@ -94,13 +66,7 @@ module inv_stabilizer_tb;
     int    value_gain;
     int    value_offset;
 
-    if (!$value$plusargs("vectors=%s", path)) begin
-      $fatal(1, "no +vectors= file");
-    end
-    file = $fopen(path, "r");
-    if (file == 0) begin
-      $fatal(1, "cannot open %s", path);
-    end
+    file = open_vectors();
 
     // Reset for four cycles
     #1 rst_n = 1'b0;
@@ -143,22 +109,10 @@ module inv_stabilizer_tb;
     in_valid <= 1'b0;
     repeat (20) @(negedge clk);
 
-    if (expected.size() != 0) begin
-      failed += expected.size();
-      $display("ERROR %0d values never came out", expected.size());
-    end
+    check_drained(expected.size(), "values");
     $display("inv_stabilizer: %0d register settings", settings);
-    if (latency_errors == 0 && latency >= 0) begin
-      $display("latency inv_stabilizer %0d cycles", latency);
-    end else begin
-      failed++;
-      $display("ERROR latency not fixed");
-    end
-    $display("%0d passed, %0d failed", passed, failed);
-    if (failed != 0) begin
-      $fatal(1, "inv_stabilizer bench failed");
-    end
-    $finish;
+    report_latency("inv_stabilizer");
+    finish_bench("inv_stabilizer");
   end
 
 endmodule

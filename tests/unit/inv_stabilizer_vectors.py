@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 # Inverse stabilizer unit vectors
 
-import argparse
 import pathlib
 import random
 import sys
+
+from vector_file import idle_gap, vector_arguments, write_lines
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2] / "model"))
 import xdn_model  # noqa: E402
@@ -44,17 +45,14 @@ def config_line(regs):
 
 
 def value_line(rng, regs, z, idle_share):
-    gap = rng.choice([1, 2, 3]) if rng.random() < idle_share else 0
+    gap = idle_gap(rng, idle_share)
     last = int(rng.random() < 0.01)
     x = xdn_model.inv_stabilize(z, regs)
     return f"1 {gap:x} {z & 0xFFFF:04x} {last:x} {x:04x}"
 
 
 def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--out", required=True)
-    parser.add_argument("--seed", type=int, default=1)
-    args = parser.parse_args()
+    args = vector_arguments()
     rng = random.Random(args.seed)
     lines = []
 
@@ -82,9 +80,7 @@ def main():
             lines.append(value_line(rng, regs, rng.choice([rng.randint(-32768, 32767),
                                                            rng.randint(-64, 16447)]), 0.3))
 
-    path = pathlib.Path(args.out)
-    path.parent.mkdir(parents=True, exist_ok=True)
-    path.write_text("\n".join(lines) + "\n")
+    path = write_lines(args.out, lines)
     values = sum(1 for line in lines if line.startswith("1 "))
     print(f"inv_stabilizer vectors: {values} values, {len(lines) - values} settings, {path}")
 

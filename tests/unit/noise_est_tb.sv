@@ -2,6 +2,8 @@
 
 module noise_est_tb;
 
+  import unit_bench_pkg::*;
+
   logic         clk = 1'b0;
   logic         rst_n = 1'b1;
   logic         scan_en = 1'b0;
@@ -25,33 +27,10 @@ module noise_est_tb;
   logic         mean_valid;
   logic [15:0]  mean_value;
 
-  noise_est dut (
-    .clk              (clk),
-    .rst_n            (rst_n),
-    .scan_en          (scan_en),
-    .word_valid       (word_valid),
-    .word_level       (word_level),
-    .word_band        (word_band),
-    .word_pass        (word_pass),
-    .word_data        (word_data),
-    .window_done      (window_done),
-    .done_pass        (done_pass),
-    .cur_start        (cur_start),
-    .short_error      (short_error),
-    .cfg_done         (cfg_done),
-    .noise_min        (noise_min),
-    .noise_factor     (noise_factor),
-    .noise_mean_we    (noise_mean_we),
-    .noise_mean_value (noise_mean_value),
-    .inv_noise        (inv_noise),
-    .mean_valid       (mean_valid),
-    .mean_value       (mean_value)
-  );
+  noise_est dut (.*);
 
   always #5 clk = ~clk;
 
-  int passed = 0;
-  int failed = 0;
   int mean_pulses = 0;
 
   always @(posedge clk) begin
@@ -117,7 +96,6 @@ module noise_est_tb;
 
   // Drive the vectors
   initial begin
-    string        path;
     int           file;
     int           kind;
     int           count;
@@ -133,13 +111,7 @@ module noise_est_tb;
     logic [159:0] next;
     logic [159:0] after;
 
-    if (!$value$plusargs("vectors=%s", path)) begin
-      $fatal(1, "no +vectors= file");
-    end
-    file = $fopen(path, "r");
-    if (file == 0) begin
-      $fatal(1, "cannot open %s", path);
-    end
+    file = open_vectors();
 
     // Take the factors that stand at reset and the levels that the first run gives
     count = $fscanf(file, "%h %h", kind, value);
@@ -268,11 +240,7 @@ module noise_est_tb;
     check("final levels", inv_noise, next);
 
     $display("noise_est: %0d tiles, %0d configurations", tiles, configurations);
-    $display("%0d passed, %0d failed", passed, failed);
-    if (failed != 0) begin
-      $fatal(1, "noise_est bench failed");
-    end
-    $finish;
+    finish_bench("noise_est");
   end
 
 endmodule

@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 # Noise estimator unit vectors
 
-import argparse
 import pathlib
 import random
 import sys
+
+from vector_file import vector_arguments, write_lines
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2] / "model"))
 import xdn_model  # noqa: E402
@@ -57,10 +58,7 @@ class Writer:
 
 
 def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--out", required=True)
-    parser.add_argument("--seed", type=int, default=1)
-    args = parser.parse_args()
+    args = vector_arguments()
     rng = random.Random(args.seed)
     writer = Writer(rng)
 
@@ -100,9 +98,7 @@ def main():
                              mean=rng.choice([None, rng.getrandbits(16)]))
         writer.tile(writer.noisy(rng.choice([1, 5, 30, 300, 3000])), short=rng.random() < 0.2)
 
-    path = pathlib.Path(args.out)
-    path.parent.mkdir(parents=True, exist_ok=True)
-    path.write_text("\n".join(writer.lines) + "\n")
+    path = write_lines(args.out, writer.lines)
     print(f"noise_est vectors: {writer.tiles} tiles, {path}")
 
 

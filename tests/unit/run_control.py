@@ -4,18 +4,18 @@
 import argparse
 import os
 import pathlib
-import subprocess
 import sys
 
-ROOT = pathlib.Path(__file__).resolve().parents[2]
-KIT = pathlib.Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
-SRAM_MODELS = [KIT / "RM_IHPSG13_1P_512x64_c2_bm_bist.v", KIT / "RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
+from bench_build import ROOT, SRAM_MODELS, build_bench, run
+
+SINGLE_PORT_MODELS = [SRAM_MODELS / "RM_IHPSG13_1P_512x64_c2_bm_bist.v",
+                      SRAM_MODELS / "RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 
 # Sources of each bench besides its own testbench
 UNITS = {
     "axis_in": ["rtl/axis_in.sv", "rtl/tile_ctrl.sv", "rtl/config_regs.sv", "rtl/clock_gate.sv",
                 "tb/models/sg13g2_slgcp_1.sv"],
-    "coef_mem": ["rtl/coef_mem.sv", "rtl/sram_sp_512x64.sv"] + SRAM_MODELS,
+    "coef_mem": ["rtl/coef_mem.sv", "rtl/sram_sp_512x64.sv"] + SINGLE_PORT_MODELS,
     "axis_out": ["rtl/axis_out.sv"],
 }
 
@@ -33,31 +33,14 @@ BAD_RUNS = {
 }
 
 
-def run(command, log=None):
-    print("+", " ".join(str(part) for part in command), flush=True)
-    result = subprocess.run(command, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-    if log is not None:
-        log.write_text(result.stdout)
-    return result
-
-
-def build_bench(unit, build, jobs, defines):
-    top = f"{unit}_tb"
-    command = ["verilator", "--binary", "--timing", "--assert", "-DFUNCTIONAL", "-Wno-fatal", "-Wno-lint",
-               "-Wno-style", "--x-assign", "unique", "--x-initial", "unique", "-j", str(jobs),
-               "--top-module", top, "-Mdir", build / "obj", "-o", top]
-    command += defines + [f"tests/unit/{top}.sv"] + UNITS[unit]
-    return run(command, build / "build.log")
-
-
 def run_unit(unit, build_root, seeds, jobs, defines):
     build = build_root / unit
     build.mkdir(parents=True, exist_ok=True)
-    print(f"{unit}: building", flush=True)
-    result = build_bench(unit, build, jobs, defines)
-    if result.returncode != 0:
-        print(result.stdout[-4000:])
-        print(f"{unit}: build failed")
+    top = f"{unit}_tb"
+    # Give the common package, which comes first, the time unit that these benches set
+    sources = [f"tests/unit/{top}.sv"] + UNITS[unit]
+    options = ["-DFUNCTIONAL", "--timescale", "1ns/1ps"] + defines
+    if not build_bench(unit, top, build, sources, jobs, options):
         return 1
 
     failures = 0

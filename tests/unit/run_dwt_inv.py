@@ -2,14 +2,9 @@
 # Inverse engine unit run
 
 import argparse
-import os
-import pathlib
-import subprocess
 import sys
 
-ROOT = pathlib.Path(__file__).resolve().parents[2]
-PDK = pathlib.Path(os.environ.get("PDK_ROOT", "/opt/pdk"))
-KIT = PDK / "ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
+from bench_build import ROOT, SRAM_MODELS, build_bench, run
 
 SOURCES = [
     "tests/unit/dwt_inv_tb.sv",
@@ -22,18 +17,9 @@ SOURCES = [
     "rtl/clock_gate.sv",
     "rtl/sram_tp_256x32.sv",
     "tb/models/sg13g2_slgcp_1.sv",
-    KIT / "RM_IHPSG13_2P_256x32_c2_bm_bist.v",
-    KIT / "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
+    SRAM_MODELS / "RM_IHPSG13_2P_256x32_c2_bm_bist.v",
+    SRAM_MODELS / "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
 ]
-
-
-def run(command, log=None):
-    print("+", " ".join(str(part) for part in command), flush=True)
-    result = subprocess.run(command, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
-                            text=True)
-    if log is not None:
-        log.write_text(result.stdout)
-    return result
 
 
 def main():
@@ -48,15 +34,8 @@ def main():
     build.mkdir(parents=True, exist_ok=True)
 
     # Build the bench
-    print("dwt_inv: building", flush=True)
     top = "dwt_inv_tb"
-    command = ["verilator", "--binary", "--timing", "--assert", "-DFUNCTIONAL", "-Wno-fatal",
-               "-Wno-lint", "-Wno-style", "--x-assign", "unique", "--x-initial", "unique",
-               "-j", str(args.jobs), "--top-module", top, "-Mdir", build / "obj", "-o", top]
-    result = run(command + SOURCES, build / "build.log")
-    if result.returncode != 0:
-        print(result.stdout[-4000:])
-        print("dwt_inv: build failed")
+    if not build_bench("dwt_inv", top, build, SOURCES, args.jobs, ["-DFUNCTIONAL"]):
         return 1
 
     # Run each seed in the random mode, then the first with every word written and with a reset

@@ -4,10 +4,10 @@
 import argparse
 import os
 import pathlib
-import subprocess
 import sys
 
-ROOT = pathlib.Path(__file__).resolve().parents[2]
+from bench_build import ROOT, build_bench, run
+
 sys.path.insert(0, str(ROOT / "model"))
 import xdn_model  # noqa: E402
 
@@ -31,15 +31,6 @@ UNITS = {
 }
 
 
-def run(command, log=None):
-    print("+", " ".join(str(part) for part in command), flush=True)
-    result = subprocess.run(command, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
-                            text=True)
-    if log is not None:
-        log.write_text(result.stdout)
-    return result
-
-
 def run_unit(unit, build_root, seed, jobs, parameters):
     build = build_root / unit
     build.mkdir(parents=True, exist_ok=True)
@@ -56,20 +47,12 @@ def run_unit(unit, build_root, seed, jobs, parameters):
         return 1
 
     # Build the bench
-    print(f"{unit}: building", flush=True)
     top = f"{unit}_tb"
     defines = []
     for parameter in parameters:
         if parameter.startswith("--curve-entries="):
             defines.append(f"-G{'CURVE_ENTRIES'}={parameter.split('=', 1)[1]}")
-    command = ["verilator", "--binary", "--timing", "--assert", "-Wno-fatal", "-Wno-lint",
-               "-Wno-style", "--x-assign", "unique", "--x-initial", "unique",
-               "-j", str(jobs), "--top-module", top, "-Mdir", build / "obj", "-o", top]
-    command += defines + [f"tests/unit/{top}.sv"] + UNITS[unit]
-    result = run(command, build / "build.log")
-    if result.returncode != 0:
-        print(result.stdout[-4000:])
-        print(f"{unit}: build failed")
+    if not build_bench(unit, top, build, [f"tests/unit/{top}.sv"] + UNITS[unit], jobs, defines):
         return 1
 
     # Run it

@@ -2,6 +2,8 @@
 
 module stabilizer_tb;
 
+  import unit_bench_pkg::*;
+
   logic        clk = 1'b0;
   logic        rst_n = 1'b1;
 
@@ -20,29 +22,13 @@ module stabilizer_tb;
   logic        out_pass;
   logic        out_bypass;
 
-  stabilizer dut (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .in_valid   (in_valid),
-    .in_data    (in_data),
-    .in_start   (in_start),
-    .in_pass    (in_pass),
-    .in_bypass  (in_bypass),
-    .gain       (gain),
-    .offset     (offset),
-    .scale      (scale),
-    .out_valid  (out_valid),
-    .out_z      (out_z),
-    .out_start  (out_start),
-    .out_pass   (out_pass),
-    .out_bypass (out_bypass)
-  );
+  stabilizer dut (.*);
 
   always #5 clk = ~clk;
 
   // Expected outputs in order, with the edge that takes their input
   typedef struct {
-    longint     stamp;
+    longint      stamp;
     logic [15:0] data;
     logic [12:0] z;
     logic        start;
@@ -50,42 +36,25 @@ module stabilizer_tb;
     logic        bypass;
   } expect_t;
 
-  // The bench drives on the falling edge, so a pixel driven after rising edge E-1 is taken by the
-  // first stage at edge E, as if the stage-0 register had taken it at E-1. An output seen at
-  // edge F was taken by the last stage at F-1, so the latency in cycles is F - E.
   expect_t expected[$];
-  longint  edges = 0;
-  longint  latency = -1;
-  int      passed = 0;
-  int      failed = 0;
-  int      latency_errors = 0;
 
   // Check every output against the oldest expected pixel
   always @(posedge clk) begin
     edges = edges + 1;
     if (rst_n && out_valid) begin
       if (expected.size() == 0) begin
-        failed++;
-        $display("ERROR edge %0d: output with nothing expected", edges);
+        unexpected_output();
       end else begin
         expect_t item;
         item = expected.pop_front();
-        if (latency < 0) begin
-          latency = edges - item.stamp;
-        end else if (edges - item.stamp != latency) begin
-          latency_errors++;
-          $display("ERROR edge %0d: latency %0d, earlier %0d", edges, edges - item.stamp, latency);
-        end
+        check_latency(item.stamp);
         if (out_z == item.z && out_start == item.start && out_pass == item.pass
             && out_bypass == item.bypass) begin
           passed++;
         end else begin
-          failed++;
-          if (failed <= 20) begin
-            $display("ERROR x=%04h gain=%04h offset=%08h scale=%04h: z %0d start %0b pass %0b bypass %0b, expected %0d %0b %0b %0b",
-                     item.data, gain, offset, scale, out_z, out_start, out_pass, out_bypass,
-                     item.z, item.start, item.pass, item.bypass);
-          end
+          mismatch($sformatf("x=%04h gain=%04h offset=%08h scale=%04h: z %0d start %0b pass %0b bypass %0b, expected %0d %0b %0b %0b",
+                             item.data, gain, offset, scale, out_z, out_start, out_pass, out_bypass,
+                             item.z, item.start, item.pass, item.bypass));
         end
       end
     end
@@ -93,7 +62,6 @@ module stabilizer_tb;
 
   // Drive the vectors
   initial begin
-    string path;
     int    file;
     int    kind;
     int    count;
@@ -108,13 +76,7 @@ module stabilizer_tb;
     int    value_offset;
     int    value_scale;
 
-    if (!$value$plusargs("vectors=%s", path)) begin
-      $fatal(1, "no +vectors= file");
-    end
-    file = $fopen(path, "r");
-    if (file == 0) begin
-      $fatal(1, "cannot open %s", path);
-    end
+    file = open_vectors();
 
     // Reset for four cycles, from a falling edge of rst_n so that gated registers clear too
     #1 rst_n = 1'b0;
@@ -161,22 +123,10 @@ module stabilizer_tb;
     in_valid <= 1'b0;
     repeat (20) @(negedge clk);
 
-    if (expected.size() != 0) begin
-      failed += expected.size();
-      $display("ERROR %0d pixels never came out", expected.size());
-    end
+    check_drained(expected.size(), "pixels");
     $display("stabilizer: %0d register settings", settings);
-    if (latency_errors == 0 && latency >= 0) begin
-      $display("latency stabilizer %0d cycles", latency);
-    end else begin
-      failed++;
-      $display("ERROR latency not fixed");
-    end
-    $display("%0d passed, %0d failed", passed, failed);
-    if (failed != 0) begin
-      $fatal(1, "stabilizer bench failed");
-    end
-    $finish;
+    report_latency("stabilizer");
+    finish_bench("stabilizer");
   end
 
 endmodule

@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 # Stabilizer unit vectors
 
-import argparse
 import pathlib
 import random
 import sys
+
+from vector_file import idle_gap, vector_arguments, write_lines
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2] / "model"))
 import xdn_model  # noqa: E402
@@ -35,7 +36,7 @@ def config_line(regs):
 
 
 def pixel_line(rng, regs, x, start, idle_share):
-    gap = rng.choice([1, 2, 3]) if rng.random() < idle_share else 0
+    gap = idle_gap(rng, idle_share)
     passes = rng.getrandbits(1)
     bypass = rng.getrandbits(1)
     z = xdn_model.stabilize(x, regs)
@@ -43,10 +44,7 @@ def pixel_line(rng, regs, x, start, idle_share):
 
 
 def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--out", required=True)
-    parser.add_argument("--seed", type=int, default=1)
-    args = parser.parse_args()
+    args = vector_arguments()
     rng = random.Random(args.seed)
     lines = []
 
@@ -74,9 +72,7 @@ def main():
         for _ in range(200):
             lines.append(pixel_line(rng, regs, rng.getrandbits(16), rng.getrandbits(1), 0.3))
 
-    path = pathlib.Path(args.out)
-    path.parent.mkdir(parents=True, exist_ok=True)
-    path.write_text("\n".join(lines) + "\n")
+    path = write_lines(args.out, lines)
     pixels = sum(1 for line in lines if line.startswith("1 "))
     print(f"stabilizer vectors: {pixels} pixels, {len(lines) - pixels} settings, {path}")
 
