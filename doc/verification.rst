@@ -99,6 +99,20 @@ handshake output, on unknown data with ``m_axis_tvalid`` high, on ``s_axis_tread
 ``m_axis_tvalid`` high during reset or the two edges after it, and on a stalled run. The
 source and sink are set by ``+src`` (always or random) and ``+sink`` (always, random or long).
 
+The bench also holds ``s_axis_tready`` to the acceptance rules of the interface where the
+stimulus alone decides them. It frames the stimulus by count when it loads a case, and then
+checks two things in every cycle outside reset:
+
+* ``s_axis_tready`` is high while the next beat belongs to a current window that follows a
+  reference window of exactly 6,400 beats, whether or not the source offers it.
+* ``s_axis_tready`` is low in the cycle after a beat that leaves the input between packets
+  (the last beat of a current window or of a dropped packet, a stray beat, a dropped beat of a
+  long current window) while a tile is in flight. A tile counts as in flight from its first
+  header beat until its last trailer beat is taken, which is never longer than the block counts
+  it.
+
+The run's last lines give the number of cycles checked each way.
+
 The bench pulses ``rst_n`` briefly before the first clock edge and then applies the 3-cycle
 reset. A register behind a closed clock gate with an asynchronous clear is cleared in
 simulation only on a reset edge, and the early pulse gives the real reset that edge. Every
@@ -135,7 +149,10 @@ run                                                 covers                      
 ``noise``                                           a saturated tile then a normal one, a NOISE_MEAN  R4, C2, C5
                                                     write and new factors between tiles
 ``curve_step``, random sink                         a comb and a step curve at gain 2.02, so any      D1, D7
-                                                    one-step index error swaps ref and cur
+                                                    one-step index error swaps ref and cur, then a
+                                                    full-scale random window against its inverse
+                                                    at an inverse noise level of 8, with a curve
+                                                    that changes every second entry
 ==================================================  ================================================  =============
 
 Sign-off runs them with its bench check, whose build leaves the RTL's assertions off. The
@@ -165,24 +182,69 @@ in the low half of the inverse stabilizer's INV_SCALE product, which every case 
 because the detector gains were 1 and 2 (the ``curve_step`` case now runs at gain 2.02), and a
 bit of the blend's index product, which the comb curve of ``curve_step`` was added for.
 
-These mutants still survive, and each is listed as a weakness of the bench:
+The draw of the last whole sign-off left eight survivors. Each was compared with the real RTL
+in every output and every cycle, valid or not, over every bench run, with both designs side by
+side in a copy of the testbench. Three change the outputs and are now caught, and four
+cannot change them, as the proofs and arguments below show. The write-back queue mutant is
+not caught.
 
-================================================  ==============================================
-mutant                                            why no run catches it
-================================================  ==============================================
-inverse level-2 word buffer slot without reset    the slot is always written before it is read
-``flag_ref_short`` without reset                  a pulse register that the next clock rewrites
-                                                  while reset holds the rest of the block
-blend index product, one bit of 2L inverted in    the change reaches the index only at rare
-one base-4 row                                    products, and no case has hit one yet
-level-3 final pass stuck off                      it rebuilds LL2 row 19, which reaches only
-                                                  output rows 73 to 79, outside the crop; the
-                                                  proof did not finish, so it is not set aside
-write-back queue shift of ``queue_level`` stuck   not analysed yet
-ready lookahead for a TLAST packet beat           not analysed yet
-inverse level-1 first-step flag stuck off         not analysed yet
-ready of a dropped long window inverted           not analysed yet
-================================================  ==============================================
+=============================================  =========================================================
+mutant                                         result
+=============================================  =========================================================
+``s_axis_tready`` of a dropped long window     caught in every run. The inverted value also reaches the
+inverted (``axis_in.sv:299``)                  ready after the last beat of a full reference window,
+                                               so the ready falls for one cycle before the current
+                                               window. The bench check of the current window's ready
+                                               fails.
+ready lookahead for a header-type beat with    caught by ``framing_header``. The dropped packet before
+TLAST stuck at 1 (``axis_in.sv:356``)          tile 0x0D05 ends on 0x2001 with TLAST while tile 0x0D04
+                                               is in flight, and the ready stays high where the block
+                                               must look at the next beat first.
+blend index product, bit 0 of the lane-1       caught by the last tile of ``curve_step``. The bit
+level copy inverted in one base-4 row          belongs to the row of magnitude bits 13 and 12, so it
+(``blend.sv:148``)                             moves the index by two entries for a difference of 8,192
+                                               to 12,287 in lane 1. The comb curve of period two could
+                                               not show that, and the earlier cases had no unsaturated
+                                               index at such a difference.
+level-2 word buffer slot without reset         cannot change an output. A group is used only when it
+(``inv_word_buffer.sv:72``)                    is ready, and a ready group holds only words written
+                                               since reset. ``tests/unit/word_buffer_fill.sby`` proves
+                                               that by induction for the level-2 buffer.
+``flag_ref_short`` without reset               cannot change an output. While reset is asserted the
+(``axis_in.sv:423``)                           flag's next value is 0, which
+                                               ``tests/unit/ref_short_reset.sby`` proves, and the reset
+                                               synchronizer holds the block in reset for at least two
+                                               clock edges. The flag is therefore 0 from the first
+                                               edge in reset, and its only reader, ``tile_ctrl``, is in
+                                               reset until then. Only a reset pulse in ``test_mode``
+                                               that covers no clock edge could show it, and such a
+                                               pulse is shorter than the specified minimum.
+level-3 right-edge flush stuck off             cannot change an output. The flush only forms the odd
+(``inv_level.sv:249``)                         sample of the last column of a row, so the mutant
+                                               changes LL2 column 19 alone. The level-2 and level-1
+                                               synthesis spread that to LL1 columns 37 to 39 and then
+                                               to window columns 73 to 79, which the crop removes.
+                                               No bench run showed a different output in any cycle.
+                                               This is an argument, not a proof.
+level-1 first-step flag stuck off              cannot change an output. In step 0 the even row uses
+(``inv_level.sv:175``)                         the stored H of the line buffer in place of its own H,
+                                               and the line buffer is read once more. That corrupts
+                                               window row 0 and, through the stored even row, row 1.
+                                               Step 1 overwrites the stored state, and level 1 emits
+                                               rows 8 to 71 only. No bench run showed a different
+                                               output in any cycle. This is an argument, not a proof.
+write-back queue level not shifted             not caught. When the queue pops with two or more
+(``coef_mem.sv:314``)                          entries of different levels, the next head keeps the
+                                               old level, so ``written_limit`` of the wrong level
+                                               takes that word's address for a few cycles. The
+                                               workload run has 75 such pops, but the inverse engine
+                                               is never waiting at that word then. Another 25 runs of
+                                               five cases with other seeds, sources and sinks gave
+                                               outputs equal to the real RTL's in every cycle.
+=============================================  =========================================================
+
+You run the two proofs with ``sby -f -d build/NAME tests/unit/NAME.sby`` from the repository's
+root. Each takes about a second.
 
 Four-state check
 ================

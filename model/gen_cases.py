@@ -274,6 +274,14 @@ def case_curve_step():
     beats += scene_tile(rng, 0x0A02, 2, left=200, top=300, level=9000)
     beats += config_beats(0x100, step)
     beats += scene_tile(rng, 0x0A03, 3, left=900, top=100, level=20000)
+
+    # A window and its inverse give differences up to the full coefficient range, and a kept mean
+    # of 1000 with factor 2 gives an inverse noise level of 8, so most indexes stay below the last
+    # entry. This curve changes every second entry, so an index off by one or two steps shows.
+    beats += config_beats(0x008, [1000]) + config_beats(0x010, [2] * 10)
+    beats += config_beats(0x100, [0, 0, 4095, 4095] * (model.CURVE_ENTRIES // 4))
+    ref = [rng.randrange(0, 65536) for _ in range(model.WINDOW_PIXELS)]
+    beats += tile_beats(0x0A04, ref, [65535 - value for value in ref])
     return beats
 
 

@@ -18,6 +18,10 @@ module xdn_tb;
   localparam longint STALL_LIMIT = 40000;
   localparam int LINGER_CYCLES = 2000;
   localparam longint TILE_LIMIT = 13200;
+  localparam int WINDOW_BEATS = 6400;
+  localparam logic [1:0] READY_FREE = 2'b00;
+  localparam logic [1:0] READY_HIGH = 2'b01;
+  localparam logic [1:0] READY_LOOK = 2'b10;
 
   // Design ports
   logic        clk;
@@ -75,6 +79,7 @@ module xdn_tb;
   int expected_beats;
   int stimulus_resets;
   int expected_resets;
+  logic [1:0] ready_rule [MAX_BEATS];
 
   // Source state
   int stimulus_index;
@@ -83,6 +88,12 @@ module xdn_tb;
   int source_level;
   int source_idle;
   int beats_in;
+
+  // Acceptance state
+  int tiles_open;
+  bit look_due;
+  int ready_checks;
+  int look_checks;
 
   // Sink state
   int sink_level;
@@ -205,6 +216,125 @@ module xdn_tb;
     return previous == RESET_MARK || !previous[17] || previous[16];
   endfunction
 
+  // Mark the beats whose ready the interface fixes
+  // A beat of a current window after a reference window of exactly 6,400 beats must find the
+  // ready high. A beat that leaves the input between packets must be followed by one cycle of
+  // ready low while a tile is in flight, because the block then looks at the next beat first.
+  task automatic mark_ready_rules();
+    typedef enum int {FRAME_IDLE, FRAME_HEADER, FRAME_PACKET, FRAME_REFERENCE, FRAME_REFERENCE_DROP,
+                      FRAME_CURRENT, FRAME_CURRENT_DROP} frame_t;
+    frame_t frame;
+    int count;
+    bit full_reference;
+    bit again;
+    logic [19:0] entry;
+
+    frame = FRAME_IDLE;
+    count = 0;
+    full_reference = 1'b0;
+    for (int index = 0; index < MAX_BEATS; index++) begin
+      ready_rule[index] = READY_FREE;
+    end
+    for (int index = 0; index < MAX_BEATS; index++) begin
+      entry = stimulus[index];
+      if (entry == END_MARK) begin
+        break;
+      end
+      if (entry == RESET_MARK) begin
+        frame = FRAME_IDLE;
+        continue;
+      end
+
+      // Parse the beat, again from idle when a packet beat ends the tile
+      again = 1'b1;
+      while (again) begin
+        again = 1'b0;
+        case (frame)
+          FRAME_IDLE: begin
+            if (!entry[17]) begin
+              ready_rule[index] = READY_LOOK;
+            end else if (entry[15:12] == 4'h2) begin
+              frame = entry[16] ? FRAME_REFERENCE : FRAME_HEADER;
+              count = 0;
+            end else if (entry[16]) begin
+              ready_rule[index] = READY_LOOK;
+            end else begin
+              frame = FRAME_PACKET;
+            end
+          end
+          FRAME_HEADER: begin
+            if (!entry[17]) begin
+              frame = FRAME_REFERENCE;
+              count = 0;
+              again = 1'b1;
+            end else if (entry[16]) begin
+              frame = FRAME_REFERENCE;
+              count = 0;
+            end
+          end
+          FRAME_PACKET: begin
+            if (!entry[17]) begin
+              frame = FRAME_IDLE;
+              again = 1'b1;
+            end else if (entry[16]) begin
+              frame = FRAME_IDLE;
+              ready_rule[index] = READY_LOOK;
+            end
+          end
+          FRAME_REFERENCE, FRAME_REFERENCE_DROP: begin
+            if (entry[17]) begin
+              frame = FRAME_IDLE;
+              again = 1'b1;
+            end else if (frame == FRAME_REFERENCE_DROP) begin
+              if (entry[16]) begin
+                frame = FRAME_CURRENT;
+                full_reference = 1'b0;
+                count = 0;
+              end
+            end else begin
+              count++;
+              if (count == WINDOW_BEATS && !entry[16]) begin
+                frame = FRAME_REFERENCE_DROP;
+              end else if (entry[16]) begin
+                frame = FRAME_CURRENT;
+                full_reference = count == WINDOW_BEATS;
+                count = 0;
+              end
+            end
+          end
+          FRAME_CURRENT, FRAME_CURRENT_DROP: begin
+            if (entry[17]) begin
+              frame = FRAME_IDLE;
+              again = 1'b1;
+            end else if (frame == FRAME_CURRENT_DROP) begin
+              ready_rule[index] = READY_LOOK;
+              if (entry[16]) begin
+                frame = FRAME_IDLE;
+              end
+            end else begin
+              if (full_reference) begin
+                ready_rule[index] = READY_HIGH;
+              end
+              count++;
+              if (count == WINDOW_BEATS && !entry[16]) begin
+                frame = FRAME_CURRENT_DROP;
+                ready_rule[index] = ready_rule[index] | READY_LOOK;
+              end else if (entry[16]) begin
+                frame = FRAME_IDLE;
+                if (count == WINDOW_BEATS) begin
+                  ready_rule[index] = ready_rule[index] | READY_LOOK;
+                end
+              end
+            end
+          end
+          default: begin
+            frame = FRAME_IDLE;
+          end
+        endcase
+      end
+    end
+  endtask
+
   // Apply the run options
   initial begin
     cycle = 0;
@@ -255,6 +385,7 @@ module xdn_tb;
     // Read stimulus and expected output
     load_file($sformatf("tests/cases/%s/stimulus.hex", case_name), 1'b0, stimulus_beats, stimulus_resets);
     load_file($sformatf("tests/cases/%s/expected.hex", case_name), 1'b1, expected_beats, expected_resets);
+    mark_ready_rules();
     if (stimulus_resets != expected_resets) begin
       fail($sformatf("stimulus has %0d resets but expected output has %0d segments", stimulus_resets,
                      expected_resets + 1));
@@ -269,6 +400,10 @@ module xdn_tb;
     source_level = 8;
     source_idle = 0;
     beats_in = 0;
+    tiles_open = 0;
+    look_due = 1'b0;
+    ready_checks = 0;
+    look_checks = 0;
     sink_level = 8;
     sink_phase_left = 0;
     sink_phase_high = 1'b0;
@@ -350,6 +485,8 @@ module xdn_tb;
       stimulus_index++;
       header_count = 0;
       held_valid = 1'b0;
+      tiles_open = 0;
+      look_due = 1'b0;
       if (expected[expected_index] == END_MARK) begin
         fail("expected output has fewer segments than the stimulus");
       end
@@ -445,13 +582,34 @@ module xdn_tb;
       return;
     end
 
+    // Check the ready that the interface fixes
+    if (look_due) begin
+      look_checks++;
+      if (s_axis_tready) begin
+        fail($sformatf("s_axis_tready is high in the cycle after input beat %0d, which left the input between packets while a tile was in flight",
+                       beats_in - 1));
+      end
+      look_due = 1'b0;
+    end
+    if (stimulus[stimulus_index][19:18] == 2'b00 && ready_rule[stimulus_index][0]) begin
+      ready_checks++;
+      if (!s_axis_tready) begin
+        fail($sformatf("s_axis_tready is low before input beat %0d, a current-window beat after a full reference window",
+                       beats_in));
+      end
+    end
+
     // Take an accepted input beat
     if (source_holding && s_axis_tready) begin
       entry = stimulus[stimulus_index];
+      if (ready_rule[stimulus_index][1] && tiles_open > 0) begin
+        look_due = 1'b1;
+      end
 
       // Time the tile headers
       if (packet_start(stimulus_index)) begin
         if (entry[15:12] == 4'h2) begin
+          tiles_open++;
           if (header_count >= 2) begin
             intervals_measured++;
             if (cycle - last_header_cycle > largest_interval) begin
@@ -512,6 +670,7 @@ module xdn_tb;
       last_progress = cycle;
       if (beat[16]) begin
         tiles_checked++;
+        tiles_open--;
         $display("tile %0d checked at cycle %0d: %0d output beats, %0d of %0d input beats sent", tiles_checked,
                  cycle, beats_out, beats_in, stimulus_beats);
       end
@@ -543,6 +702,8 @@ module xdn_tb;
   task automatic finish_run();
     $display("%0d tiles checked, %0d output beats, %0d input beats, %0d resets, %0d cycles", tiles_checked, beats_out,
              beats_in, resets_applied, cycle);
+    $display("s_axis_tready held high in %0d cycles of current windows and low in %0d cycles after a beat between packets",
+             ready_checks, look_checks);
     if (measure_figure) begin
       if (intervals_measured == 0) begin
         fail("no steady-state tile interval to measure");
