@@ -26,7 +26,7 @@ include tools/tools.mk
 .PHONY: all synth floorplan scan pdn place cts route eco final gds pictures picture-routed check-floorplan check-floorplan-bad
 .PHONY: equivalence early clean FORCE clock-report signoff views
 .PHONY: check-final check-final-floorplan check-topmetal2 check-final-fanout check-scan check-stage-slack check-final-clock
-.PHONY: ci ci-flow ci-equivalence ci-early check-fanout model cases units bench four-state checks-bad test
+.PHONY: ci ci-flow ci-equivalence ci-early check-fanout model cases units bench proofs four-state checks-bad test
 all: place pictures check-floorplan
 
 # Content stamps
@@ -314,6 +314,17 @@ units:
 	python3 tests/unit/run_dwt_inv.py
 	python3 scripts/measure_latency.py --build-dir $(BUILD)/units
 
+# Proofs that two surviving mutants change no output
+PROOFS := ref_short_reset word_buffer_fill
+
+proofs:
+	mkdir -p $(BUILD)/proofs
+	for proof in $(PROOFS); do \
+	    sby -f -d $(BUILD)/proofs/$$proof tests/unit/$$proof.sby > $(BUILD)/proofs/$$proof.log 2>&1; \
+	    tail -n 1 $(BUILD)/proofs/$$proof.log; \
+	    grep -q 'DONE (PASS, rc=0)' $(BUILD)/proofs/$$proof.log || exit 1; \
+	done
+
 # Top-level bench, mutants and the four-state reset check
 FUNCTION_DIR := $(BUILD)/so_function
 
@@ -339,10 +350,14 @@ checks-bad: check-floorplan-bad
 	! $(scan_shift) --netlist tests/cases/scan_bad/netlist.v --liberty $(SCAN_LIBERTY) --build $(BUILD)/checks/scan_bad \
 	    > $(BUILD)/checks/scan_bad.log
 	grep -q 'SCAN MISMATCH chain 5 is shorter' $(BUILD)/checks/scan_bad.log
+	for proof in $(PROOFS); do \
+	    ! sby -f -d $(BUILD)/checks/proof_bad_$$proof tests/cases/proof_bad/$$proof.sby > $(BUILD)/checks/proof_bad_$$proof.log 2>&1 || exit 1; \
+	    grep -q 'DONE (FAIL, rc=2)' $(BUILD)/checks/proof_bad_$$proof.log || exit 1; \
+	done
 	echo "checks-bad: every own check rejected its bad input"
 
 # Everything that CI runs
-test: model cases units four-state checks-bad bench ci
+test: model cases units proofs four-state checks-bad bench ci
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(PICTURE_DIR) $(STAMP_DIR) $(BUILD)/checks $(BUILD)/equivalence $(EARLY_DIR) \

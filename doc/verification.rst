@@ -209,7 +209,9 @@ level copy inverted in one base-4 row          belongs to the row of magnitude b
 level-2 word buffer slot without reset         cannot change an output. A group is used only when it
 (``inv_word_buffer.sv:72``)                    is ready, and a ready group holds only words written
                                                since reset. ``tests/unit/word_buffer_fill.sby`` proves
-                                               that by induction for the level-2 buffer.
+                                               that by induction for the level-2 buffer, assuming as
+                                               ``dwt_inv`` does that only a ready group is released
+                                               and no word is returned into a full buffer.
 ``flag_ref_short`` without reset               cannot change an output. While reset is asserted the
 (``axis_in.sv:423``)                           flag's next value is 0, which
                                                ``tests/unit/ref_short_reset.sby`` proves, and the reset
@@ -243,8 +245,9 @@ write-back queue level not shifted             not caught. When the queue pops w
                                                outputs equal to the real RTL's in every cycle.
 =============================================  =========================================================
 
-You run the two proofs with ``sby -f -d build/NAME tests/unit/NAME.sby`` from the repository's
-root. Each takes about a second.
+``make proofs`` runs the two proofs, each in about a second, and ``make test`` includes it.
+``make checks-bad`` runs them on ``tests/cases/proof_bad``, where the flag is checked with reset
+released and the buffer proof loses its assumptions, and both must fail.
 
 Four-state check
 ================

@@ -1,6 +1,8 @@
 // Reference-short flag reset proof
 
-module ref_short_reset (
+module ref_short_reset #(
+  parameter logic CHECKED_LEVEL = 1'b0
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic [15:0] s_axis_tdata,
@@ -49,7 +51,7 @@ module ref_short_reset (
 
   // Check the flag's next value while reset is asserted
   always_comb begin
-    if (!rst_n) begin
+    if (rst_n == CHECKED_LEVEL) begin
       assert (!(u_axis_in.outcome.window_short && !u_axis_in.parser.pass));
     end
   end
