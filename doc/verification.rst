@@ -184,9 +184,8 @@ bit of the blend's index product, which the comb curve of ``curve_step`` was add
 
 The draw of the last whole sign-off left eight survivors. Each was compared with the real RTL
 in every output and every cycle, valid or not, over every bench run, with both designs side by
-side in a copy of the testbench. Three change the outputs and are now caught, and four
-cannot change them, as the proofs and arguments below show. The write-back queue mutant is
-not caught.
+side in a copy of the testbench. Three change the outputs and are now caught, and five
+cannot change them, as the proofs and arguments below show.
 
 =============================================  =========================================================
 mutant                                         result
@@ -235,14 +234,31 @@ level-1 first-step flag stuck off              cannot change an output. In step 
                                                Step 1 overwrites the stored state, and level 1 emits
                                                rows 8 to 71 only. No bench run showed a different
                                                output in any cycle. This is an argument, not a proof.
-write-back queue level not shifted             not caught. When the queue pops with two or more
-(``coef_mem.sv:314``)                          entries of different levels, the next head keeps the
-                                               old level, so ``written_limit`` of the wrong level
-                                               takes that word's address for a few cycles. The
-                                               workload run has 75 such pops, but the inverse engine
-                                               is never waiting at that word then. Another 25 runs of
-                                               five cases with other seeds, sources and sinks gave
-                                               outputs equal to the real RTL's in every cycle.
+write-back queue level not shifted             cannot change an output. The mutated condition feeds
+(``coef_mem.sv:314``)                          entry 2 alone, which then keeps its level when entry 3
+                                               moves down. A word gets a wrong level only if the
+                                               queue pops while it holds four words. The queue grows
+                                               only when its head loses its bank to a reference read
+                                               while a word arrives, and it never held more than
+                                               three words in the bench runs, in 1,000 runs of
+                                               ``workload`` with a random source (5,000 reference
+                                               tiles) or under 1,000 fixed stall patterns in the last
+                                               input row. A wrong level would only move the grant of
+                                               an inverse read. A finer level lets that level through
+                                               early. The first two groups of a level are written
+                                               before any coarser word, and the inverse asks for a
+                                               later word only after it has read coarser words that
+                                               the forward engine sends after it. The queue writes in
+                                               arrival order, so the word is already written (in
+                                               ``workload`` the inverse trails by 29 words or more at
+                                               level 2 and 203 at level 1). A coarser level delays a
+                                               read until the next word of its level is written, so
+                                               it stalls the tile only at the last word of a level.
+                                               Words 1199, 1499 and 1599 follow a word of their own
+                                               level by one cycle, and a model of the queue gave them
+                                               no wrong level from any queue state 12 cycles before
+                                               the end of the pass, for each of the 83 end patterns
+                                               seen. This is an argument, not a proof.
 =============================================  =========================================================
 
 ``make proofs`` runs the two proofs, each in about a second, and ``make test`` includes it.
