@@ -174,18 +174,20 @@ inverse engine's buffer accounting.
 Coverage and mutants
 ====================
 
-``make bench`` runs sign-off's coverage and mutant checks on the bench. At commit ``b1f4027``
-the runs covered 99.4% of the RTL's lines (1,687 of 1,697) and 98.0% of its branches (592 of
-604). The mutant check caught 26 of 30 mutants drawn over all modules (the bar is 85%) and
-passed its control-logic draw. Two earlier draws had caught 25. The survivors were a stuck bit
-in the low half of the inverse stabilizer's INV_SCALE product, which every case left untested
-because the detector gains were 1 and 2 (the ``curve_step`` case now runs at gain 2.02), and a
-bit of the blend's index product, which the comb curve of ``curve_step`` was added for.
+``make bench`` runs sign-off's coverage and mutant checks on the bench, and CI runs it on every
+change. In the whole sign-off on commit ``63de96f`` the runs covered 99.4% of the RTL's lines
+(1,687 of 1,697) and 98.0% of its branches (592 of 604). The mutant check caught 27 of 30
+mutants drawn over all modules (the bar is 85%) and 18 of 20 in control logic (the bar is 70%).
+Earlier draws had left a stuck bit in the low half of the inverse stabilizer's INV_SCALE
+product, which every case left untested because the detector gains were 1 and 2 (the
+``curve_step`` case now runs at gain 2.02), and a bit of the blend's index product, which the
+comb curve of ``curve_step`` was added for.
 
-The draw of the last whole sign-off left eight survivors. Each was compared with the real RTL
-in every output and every cycle, valid or not, over every bench run, with both designs side by
-side in a copy of the testbench. Three change the outputs and are now caught, and five
-cannot change them, as the proofs and arguments below show.
+The draw of the whole sign-off on commit ``89608a2`` left eight survivors. Each was compared
+with the real RTL in every output and every cycle, valid or not, over every bench run, with
+both designs side by side in a copy of the testbench. Three change the outputs and are now
+caught, and five cannot change them, as the proofs and arguments below show. The same draw on
+commit ``63de96f`` left those five.
 
 =============================================  =========================================================
 mutant                                         result

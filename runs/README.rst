@@ -41,6 +41,8 @@ fourth sign-off, tie cells          52,698  clock tree  +0.774  0         +0.100
 fourth sign-off, tie cells          52,698  routed      +0.896  0         +0.069  1         0       2,091,400
 fourth sign-off                     52,698  sign-off    +0.784  0         +0.048            0       2,091,400
 make signoff, commit 89608a2        52,692  sign-off    +0.784  0         +0.048            0       2,091,400
+make signoff, frozen outline        52,692  sign-off    +0.784  0         +0.048            0       2,091,400
+make signoff, RTL freeze            52,692  sign-off    +0.784  0         +0.048            0       2,091,400
 ==================================  ======  ==========  ======  ========  ======  ========  ===  =========
 
 The cell counts differ between runs because the RTL changed between them. The six runs on 54,689 cells
@@ -62,4 +64,5 @@ record                                 decision
 ``2026-12-25-first-route.rst``         routing and the routed hold repair below 0.05 ns
 ``2026-12-25-first-signoff.rst``       a buffer at every port, a tie cell at every tied pin, sign-off figures
 ``2026-12-25-stage-balance.rst``       stabilizer and blend stages rebalanced, spread 1.327 to 0.343 ns
+``2026-12-25-rtl-freeze.rst``          outline frozen, output FIFO flags declared descending, RTL frozen
 =====================================  ==================================================================

@@ -10,14 +10,17 @@ noise estimate, transforms back and sends the denoised tile with a status traile
 
 ![Routed layout of xdn](runs/2026-12-25-routed.png)
 
-The whole sign-off run of `make signoff` on commit `89608a2` ended in **SIGNOFF PASS**, with
-every project check passing on the same layout (see Status). The RTL is not frozen yet.
+The whole sign-off run of `make signoff` on commit `63de96f` ended in **SIGNOFF PASS**, with
+every project check passing on the same layout (see Status). The RTL is frozen at commit
+`754dc22`, inside a frozen outline of 2,316.48 x 1,546.02 um (3.581 mm2). A later RTL change
+needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures are from the whole sign-off run of `make signoff` on commit `89608a2` (recorded in
-`runs/signoff.csv` and `runs/2026-12-25-first-signoff.rst`) and from the project's own checks
-that the same command ran on that layout.
+Figures are from the whole sign-off run of `make signoff` on commit `63de96f` (recorded in
+`runs/2026-12-25-rtl-freeze.rst`, with the sign-off figures in `runs/signoff.csv`) and from the
+project's own checks that the same command ran on that layout. Later commits change only
+documents.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -26,8 +29,9 @@ that the same command ran on that layout.
 | tile interval, source valid and sink ready | <= 13,200 cycles | 12,803 cycles | bench `workload` |
 | stabilizer latency, input register to transform | <= 10 cycles | 6 cycles | `scripts/measure_latency.py` |
 | blend latency, coefficient in to out | <= 8 cycles | 4 cycles | `scripts/measure_latency.py` |
-| spread of arithmetic stage slacks, routed | <= 1.0 ns | 0.435 ns | `scripts/stage_slack.py` |
+| spread of arithmetic stage slacks, routed, clock tree propagated | <= 1.0 ns | 0.321 ns | `scripts/stage_slack.py` |
 | leaf loads of any pipeline flop | <= 24 | 21 | `scripts/pipeline_fanout.py` |
+| outline | frozen at RTL freeze | 2,316.48 x 1,546.02 um die | `scripts/check_floorplan.py` |
 | starting utilization | 56% | 56.02% | `scripts/check_floorplan.py` |
 | aspect ratio | 1.5:1 | 1.501:1 | `scripts/check_floorplan.py` |
 | signal layers, TopMetal2 | Metal1-Metal5, none on TopMetal2 | met, 0 TopMetal2 shapes | sign-off `routing`, `scripts/check_topmetal2.py` |
@@ -41,27 +45,23 @@ The routed utilization is 59.47% without fill. Power on the sustained workload i
 ## Status
 
 Closed: specification and interface (`doc/`), bit-exact model, full RTL, the self-checking bench
-(11 runs, all passing) and unit benches, coverage (99.4% lines, 98.0% branches), mutants (26 of
-30 over all modules, control draw passed), placement, clock tree, routing, GDS and the hand-off
-views (`make views`), and a whole sign-off in both modes (`func` and `shift`) with SIGNOFF PASS
-and no pending row.
+(11 runs, all passing) and unit benches, coverage (99.4% lines, 98.0% branches), mutants (27 of
+30 over all modules, 18 of 20 in control logic), placement, clock tree, routing, GDS and the
+hand-off views (`make views`), the RTL freeze with its outline, and a whole sign-off in both
+modes (`func` and `shift`) with SIGNOFF PASS and no pending row. The block is flat, so there is
+no hierarchy to time across.
 
 Open:
 
-- The RTL is not frozen, and the outline is still derived from the netlist at each run
-  (2,316.48 x 1,546.02 um die on commit `89608a2`). Freezing needs the outline pinned in
-  `flow/settings.tcl`.
-- The sign-off RTL comparison matches the output FIFO's flags (`u_axis_out.fifo_last`,
-  `trailer_active`) only through a `[[retimed]]` entry in `signoff/xdn.toml`: the equivalence
-  checker proves the placed netlist equal to the RTL, but the cause of the unmatched next states
-  was not traced.
 - The cell count is 52,692 against the estimate of about 31,000, because the level-2/3 column
   state of both wavelet engines is in registers (about 210,000 um2). The gain curve takes 32
   entries, the smallest the requirements allow, as the nearest to the estimate.
 - The channel's units are not held in the channel by a region (design review D5).
-- Eight mutants survive; `doc/verification.rst` lists them with the reason for each.
-- The routed stage-slack figure is timed with ideal clocks, so it leaves out the clock skew
-  between stages.
+- Five mutants survive. Two are proved unable to change an output (`make proofs`), and three
+  are argued so without a proof. `doc/verification.rst` gives the reason for each.
+- The `rtl` check leaves 253 of 40,013 compare points to 20,000 random cycles, because their
+  proofs do not finish. All lie behind multiplies and squares of the blend and both
+  stabilizers.
 
 ## Using it
 
@@ -75,8 +75,8 @@ The test command, which CI runs through `.ci/run`, is
     make test
 
 It runs the model's tests, checks that the committed bench cases regenerate unchanged, runs the
-unit benches and latencies, every bench run in four states with assertions, each own check
-against its bad input, the sign-off bench, coverage and mutants, and the flow through placement
+unit benches and latencies, the two mutant proofs, every bench run in four states with
+assertions, each own check against its bad input, the sign-off bench, coverage and mutants, and the flow through placement
 with its equivalence proof and the early sign-off.
 
 Other targets:
