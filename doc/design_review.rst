@@ -159,9 +159,10 @@ tests in ``model/test_model.py``.
      - Nothing keeps the channel's units inside the channel, and part of them places in the
        bands, so the height is only an area share.
      - minor
-     - Open. The floorplan document calls the height an area share, and regions for the
-       channel units are to be tried with the routed run.
-     - placement record in ``runs/``
+     - No region. An inclusive region for the channel units packed the bands' logic at full
+       density around the spine and missed setup by 13.98 ns at placement. The floorplan
+       document calls the height an area share.
+     - ``runs/2026-12-25-channel-region.rst``
    * - D6
      - The fanout check did not match the stage-0 registers (``pix_*``, ``blend_in_*``), one
        of which drove 25 leaf loads in one placement.

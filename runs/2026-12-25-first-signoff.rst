@@ -123,7 +123,7 @@ extracted parasitics of the slow corner):
 check                                      fourth run
 =========================================  ==================
 starting utilization, %                    56.02
-routed utilization without fill, %        59.47
+routed utilization without fill, %         59.47
 aspect ratio                               1.501
 TopMetal2 and TopVia2 shapes               0
 scan shift, 8 chains of 1,569 and 1,570    pass, 2,060 bits

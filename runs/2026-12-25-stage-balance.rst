@@ -1,6 +1,6 @@
-=================================
+==================================
 Stage balance of the two pipelines
-=================================
+==================================
 
 The first placement met setup with +0.594 ns, but the arithmetic stages of the stabilizer and
 the blend were uneven. ``scripts/stage_slack.py`` on that placement read a spread of 1.327 ns

@@ -43,12 +43,14 @@ fourth sign-off                     52,698  sign-off    +0.784  0         +0.048
 make signoff, commit 89608a2        52,692  sign-off    +0.784  0         +0.048            0       2,091,400
 make signoff, frozen outline        52,692  sign-off    +0.784  0         +0.048            0       2,091,400
 make signoff, RTL freeze            52,692  sign-off    +0.784  0         +0.048            0       2,091,400
+channel region, inclusive           52,698  placement   -13.98  -2,057.7  -0.674                    2,098,248
 ==================================  ======  ==========  ======  ========  ======  ========  ===  =========
 
 The cell counts differ between runs because the RTL changed between them. The six runs on 54,689 cells
 used one netlist, and so did the six clock tree trials. The first route's overflow was not kept, and
 its database was overwritten by a later run. The placement rows give the trial route's overflow.
-The first and third sign-off runs were stopped early (see the sign-off record).
+The first and third sign-off runs were stopped early (see the sign-off record). The channel-region
+trial's global route was over capacity on 13.8% of the die, which its record gives instead of tracks.
 
 Records
 -------
@@ -65,4 +67,5 @@ record                                 decision
 ``2026-12-25-first-signoff.rst``       a buffer at every port, a tie cell at every tied pin, sign-off figures
 ``2026-12-25-stage-balance.rst``       stabilizer and blend stages rebalanced, spread 1.327 to 0.343 ns
 ``2026-12-25-rtl-freeze.rst``          outline frozen, output FIFO flags declared descending, RTL frozen
+``2026-12-25-channel-region.rst``      no region for the channel units
 =====================================  ==================================================================

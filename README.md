@@ -56,7 +56,8 @@ Open:
 - The cell count is 52,692 against the estimate of about 31,000, because the level-2/3 column
   state of both wavelet engines is in registers (about 210,000 um2). The gain curve takes 32
   entries, the smallest the requirements allow, as the nearest to the estimate.
-- The channel's units are not held in the channel by a region (design review D5).
+- The channel's units are not held in the channel by a region (design review D5). A region
+  was tried and missed setup by 13.98 ns at placement (`runs/2026-12-25-channel-region.rst`).
 - Five mutants survive. Two are proved unable to change an output (`make proofs`), and three
   are argued so without a proof. `doc/verification.rst` gives the reason for each.
 - The `rtl` check leaves 253 of 40,013 compare points to 20,000 random cycles, because their
