@@ -49,3 +49,8 @@ top_supply_layer = "TopMetal1"
 [[goal]]
 figure = "bench_tile_cycles"
 max = 13200
+
+# Outline frozen at RTL freeze: die 2,316.48 x 1,546.02 um
+[[goal]]
+figure = "die_area_um2"
+max = 3581325
