@@ -322,6 +322,12 @@ module coef_mem (
     end
   end
 
+  // Check that entry 3 is never filled
+  // No bench run reaches the shift out of entry 3, so a run that fills it must stop here rather
+  // than pass on an untested path.
+  assert property (@(posedge clk) disable iff (!rst_n) queue_count < 3'(QUEUE_DEPTH))
+    else $error("write-back queue holds four words");
+
   // Return inverse reads two cycles after the grant
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
