@@ -11,6 +11,9 @@ module coef_mem_tb;
   localparam int FORWARD_LATENCY = 20;
   localparam longint STALL_LIMIT = 100000;
 
+  // Hold bank 0 long enough that four write-backs wait, one cycle short of an overflow
+  localparam int QUEUE_HOG = 14;
+
   logic        clk = 1'b0;
   logic        rst_n;
   logic        word_valid;
@@ -94,6 +97,7 @@ module coef_mem_tb;
   int  words_sent;
   int  current_tile;
   int  hog_left;
+  int  hog_length;
 
   // Inverse side
   int  inverse_tile;
@@ -298,7 +302,7 @@ module coef_mem_tb;
     end
     if (hog_left > 0) begin
       word_valid = 1'b1;
-      word_addr = 11'(1500 + 4 * (25 - hog_left));
+      word_addr = 11'(1500 + 4 * (hog_length - hog_left));
       word_level = 2'd3;
       word_band = 4'd6;
       word_pass = 1'b1;
@@ -386,7 +390,11 @@ module coef_mem_tb;
       inverse_active = 1'b1;
       current_tile++;
       if ((bad == "rule4" || bad == "rule4wait") && current_tile == 1) begin
+        hog_length = 25;
         hog_left = 25;
+      end else if (bad == "queue4" && current_tile == 1) begin
+        hog_length = QUEUE_HOG;
+        hog_left = QUEUE_HOG;
       end
       for (int level = 1; level <= 3; level++) begin
         next_address[level] = level_base(level);

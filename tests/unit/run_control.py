@@ -29,11 +29,12 @@ BAD_RUNS = {
         (["+bad=rule3", "+inverse_share=1", "+tiles=3"], "rule 3: reference write"),
         (["+bad=rule4", "+tiles=3"], "rule 4: write-back queue overflow"),
         (["+bad=rule4wait", "+tiles=3"], "rule 4: write-back waited"),
+        (["+bad=queue4", "+tiles=3"], "write-back queue holds four words"),
     ],
 }
 
 
-def run_unit(unit, build_root, seeds, jobs, defines):
+def run_unit(unit, build_root, seeds, jobs, defines, bad_only):
     build = build_root / unit
     build.mkdir(parents=True, exist_ok=True)
     top = f"{unit}_tb"
@@ -44,7 +45,7 @@ def run_unit(unit, build_root, seeds, jobs, defines):
         return 1
 
     failures = 0
-    for seed in seeds:
+    for seed in [] if bad_only else seeds:
         # Write the vectors from the model
         if unit in VECTORS:
             print(f"{unit}: writing vectors for seed {seed}", flush=True)
@@ -90,6 +91,7 @@ def main():
     parser.add_argument("--seeds", type=int, nargs="+", default=[1, 2])
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--define", action="append", default=[], help="extra +define+ for the bench")
+    parser.add_argument("--bad-only", action="store_true", help="run only the bad stimuli")
     args = parser.parse_args()
 
     build_root = pathlib.Path(args.build_dir)
@@ -103,8 +105,8 @@ def main():
         if unit not in UNITS:
             print(f"unknown unit {unit}")
             return 2
-        failures += run_unit(unit, build_root, args.seeds, args.jobs, defines)
-        runs += len(args.seeds) + len(BAD_RUNS.get(unit, []))
+        failures += run_unit(unit, build_root, args.seeds, args.jobs, defines, args.bad_only)
+        runs += (0 if args.bad_only else len(args.seeds)) + len(BAD_RUNS.get(unit, []))
     print(f"{runs - failures} passed, {failures} failed")
     return 1 if failures else 0
 
