@@ -314,8 +314,8 @@ units:
 	python3 tests/unit/run_dwt_inv.py
 	python3 scripts/measure_latency.py --build-dir $(BUILD)/units
 
-# Proofs that two surviving mutants change no output
-PROOFS := ref_short_reset word_buffer_fill
+# Proofs that surviving mutants change no output
+PROOFS := ref_short_reset word_buffer_fill queue_level_shift
 
 proofs:
 	mkdir -p $(BUILD)/proofs
@@ -350,6 +350,8 @@ checks-bad: check-floorplan-bad
 	! $(scan_shift) --netlist tests/cases/scan_bad/netlist.v --liberty $(SCAN_LIBERTY) --build $(BUILD)/checks/scan_bad \
 	    > $(BUILD)/checks/scan_bad.log
 	grep -q 'SCAN MISMATCH chain 5 is shorter' $(BUILD)/checks/scan_bad.log
+	python3 tests/unit/run_control.py coef_mem --bad-only --build-dir $(BUILD)/checks/control > $(BUILD)/checks/coef_mem_bad.log
+	grep -q 'bad stimulus queue4 tripped its assertion' $(BUILD)/checks/coef_mem_bad.log
 	for proof in $(PROOFS); do \
 	    ! sby -f -d $(BUILD)/checks/proof_bad_$$proof tests/cases/proof_bad/$$proof.sby > $(BUILD)/checks/proof_bad_$$proof.log 2>&1 || exit 1; \
 	    grep -q 'DONE (FAIL, rc=2)' $(BUILD)/checks/proof_bad_$$proof.log || exit 1; \
