@@ -315,7 +315,7 @@ units:
 	python3 scripts/measure_latency.py --build-dir $(BUILD)/units
 
 # Proofs that surviving mutants change no output
-PROOFS := ref_short_reset word_buffer_fill queue_level_shift
+PROOFS := ref_short_reset word_buffer_fill queue_level_shift level3_flush
 
 proofs:
 	mkdir -p $(BUILD)/proofs
