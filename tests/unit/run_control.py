@@ -23,11 +23,12 @@ UNITS = {
 VECTORS = {"axis_in"}
 
 # Deliberately bad stimuli and the assertion each must trip
+# The overflow comes in the same cycle as the fourth queued word, so rule4 lets two errors report.
 BAD_RUNS = {
     "coef_mem": [
         (["+bad=rule1"], "rule 1: reference read"),
         (["+bad=rule3", "+inverse_share=1", "+tiles=3"], "rule 3: reference write"),
-        (["+bad=rule4", "+tiles=3"], "rule 4: write-back queue overflow"),
+        (["+bad=rule4", "+tiles=3", "+verilator+error+limit+2"], "rule 4: write-back queue overflow"),
         (["+bad=rule4wait", "+tiles=3"], "rule 4: write-back waited"),
         (["+bad=queue4", "+tiles=3"], "write-back queue holds four words"),
     ],
