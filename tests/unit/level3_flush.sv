@@ -136,6 +136,50 @@ module level3_flush (
     end
   end
 
+  // Count the pixels reserved since reset, and carry each reservation to its pixel
+  logic [4:0] reserved;
+  logic       reserve_delay [1:5];
+  logic [6:0] reserve_column [1:5];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reserved <= '0;
+      reserve_delay <= '{default: '0};
+      reserve_column <= '{default: '0};
+    end else begin
+      if (u_real.out_reserve) begin
+        reserved <= reserved == 5'(LAST_COLUMN) ? '0 : reserved + 5'd1;
+      end
+      reserve_delay[1] <= u_real.out_reserve;
+      reserve_column[1] <= u_real.inv_s0_column;
+      for (int stage = 2; stage <= 5; stage++) begin
+        reserve_delay[stage] <= reserve_delay[stage-1];
+        reserve_column[stage] <= reserve_column[stage-1];
+      end
+    end
+  end
+
+  // Check that pixels are reserved in column order and come out five cycles later
+  always_comb begin
+    if (started && rst_n) begin
+      if (u_real.inv_s0_phase_b || u_real.inv_s0_step != '0) begin
+        assert (7'(reserved) == u_real.inv_s0_column);
+      end else begin
+        assert (reserved == '0);
+      end
+      assert (reserve_delay[1] == (u_real.inv_s1_valid && u_real.inv_s1_emit));
+      assert (reserve_delay[2] == (u_real.inv_s2_valid && u_real.inv_s2_emit));
+      assert (reserve_delay[3] == (u_real.inv_s3_valid && u_real.inv_s3_emit));
+      assert (reserve_delay[4] == (u_real.inv_s4_valid && u_real.inv_s4_emit));
+      assert (reserve_column[1] == u_real.inv_s1_column && reserve_column[2] == u_real.inv_s2_column);
+      assert (reserve_column[3] == u_real.inv_s3_column && reserve_column[4] == u_real.inv_s4_column);
+      assert (u_real.out_valid == reserve_delay[5]);
+      if (u_real.out_valid) begin
+        assert (out_column == reserve_column[5]);
+      end
+    end
+  end
+
   // Check that each stage's flags belong to its slot
   logic       stage_valid [1:4];
   logic       stage_phase_b [1:4];
