@@ -315,14 +315,17 @@ units:
 	python3 scripts/measure_latency.py --build-dir $(BUILD)/units
 
 # Proofs that surviving mutants change no output
-PROOFS := ref_short_reset word_buffer_fill queue_level_shift level3_flush
+# Each proof runs on one thread, so they run side by side on the job's threads, longest first.
+PROOFS := level1_first_step level1_columns level2_columns level3_flush queue_level_shift ref_short_reset \
+    word_buffer_fill
 
 proofs:
 	mkdir -p $(BUILD)/proofs
+	rm -f $(PROOFS:%=$(BUILD)/proofs/%.log)
+	printf '%s\n' $(PROOFS) | xargs -P $(THREADS) -I {} sh -c \
+	    'sby -f -d $(BUILD)/proofs/{} tests/unit/{}.sby > $(BUILD)/proofs/{}.log 2>&1; tail -n 1 $(BUILD)/proofs/{}.log'
 	for proof in $(PROOFS); do \
-	    sby -f -d $(BUILD)/proofs/$$proof tests/unit/$$proof.sby > $(BUILD)/proofs/$$proof.log 2>&1; \
-	    tail -n 1 $(BUILD)/proofs/$$proof.log; \
-	    grep -q 'DONE (PASS, rc=0)' $(BUILD)/proofs/$$proof.log || exit 1; \
+	    grep -q 'DONE (PASS, rc=0)' $(BUILD)/proofs/$$proof.log || { echo "proofs: $$proof did not pass"; exit 1; }; \
 	done
 
 # Top-level bench, mutants and the four-state reset check
