@@ -73,8 +73,8 @@ unit                runner               what the bench covers
                                          model's parser: every framing and packet fault, rule-3 holds,
                                          header and configuration waits, a reset in mid-window
 ``coef_mem``        ``run_control.py``   the forward word order, random inverse reads, rules 1 to 4, and
-                                         four bad stimuli that must trip rule 1, rule 3 and both parts of
-                                         rule 4
+                                         five bad stimuli that must trip rule 1, rule 3, both parts of
+                                         rule 4 and the queue's three-word bound
 ``axis_out``        ``run_control.py``   FIFO, trailer and ``pix_allow`` under random, long and no stalls
 ``dwt_fwd``         ``run_dwt_fwd.sh``   flat, full, zero, checker, ramp, random and extreme windows with
                                          random gaps, a reset in mid-window, and a saturating level on
@@ -166,8 +166,12 @@ Ordering assertions
 word of the latest reference pass, an inverse read finds a word blended in its own tile, a
 reference write replaces only a word that the previous tile's inverse has read, the write-back
 queue never overflows, a write-back waits at most 8 cycles (an age is kept for each entry), and
-an inverse read waits at most 16 cycles once allowed. The ``coef_mem`` bench trips each of
-them with a bad stimulus. Other assertions check the rule-3 input hold in ``axis_in``, the
+an inverse read waits at most 16 cycles once allowed. A further assertion holds the write-back
+queue to three words, so entry 3 is never filled. The depth of four allows a fourth word, but
+no bench run has filled it, and the proof of the queue's surviving mutant rests on that. The
+``coef_mem`` bench trips each of these assertions with a bad stimulus (``queue4`` holds bank 0
+with reference reads for 14 cycles, so four write-backs wait without an overflow), and
+``make checks-bad`` runs the bad stimuli again. Other assertions check the rule-3 input hold in ``axis_in``, the
 in-flight bound in ``tile_ctrl``, the blend's result range, the divider's handshake and the
 inverse engine's buffer accounting.
 
@@ -186,8 +190,10 @@ comb curve of ``curve_step`` was added for.
 The draw of the whole sign-off on commit ``89608a2`` left eight survivors. Each was compared
 with the real RTL in every output and every cycle, valid or not, over every bench run, with
 both designs side by side in a copy of the testbench. Three change the outputs and are now
-caught, and five cannot change them, as the proofs and arguments below show. The same draw on
-commit ``63de96f`` left those five.
+caught. The other five cannot change an output, and a proof in ``make proofs`` shows it for
+each. The same draw on commit ``63de96f`` left those five. Two steps still rest on an argument
+rather than a proof, the premise of the write-back queue proof and the order of the LL FIFOs
+in the level-3 chain, and both are given below.
 
 =============================================  =========================================================
 mutant                                         result
@@ -209,63 +215,106 @@ level copy inverted in one base-4 row          belongs to the row of magnitude b
                                                index at such a difference.
 level-2 word buffer slot without reset         cannot change an output. A group is used only when it
 (``inv_word_buffer.sv:72``)                    is ready, and a ready group holds only words written
-                                               since reset. ``tests/unit/word_buffer_fill.sby`` proves
-                                               that by induction for the level-2 buffer, assuming as
+                                               since reset. ``word_buffer_fill`` proves that by
+                                               induction for the level-2 buffer, assuming as
                                                ``dwt_inv`` does that only a ready group is released
                                                and no word is returned into a full buffer.
 ``flag_ref_short`` without reset               cannot change an output. While reset is asserted the
-(``axis_in.sv:423``)                           flag's next value is 0, which
-                                               ``tests/unit/ref_short_reset.sby`` proves, and the reset
-                                               synchronizer holds the block in reset for at least two
-                                               clock edges. The flag is therefore 0 from the first
-                                               edge in reset, and its only reader, ``tile_ctrl``, is in
-                                               reset until then. Only a reset pulse in ``test_mode``
-                                               that covers no clock edge could show it, and such a
-                                               pulse is shorter than the specified minimum.
-level-3 right-edge flush stuck off             cannot change an output. The flush only forms the odd
-(``inv_level.sv:249``)                         sample of the last column of a row, so the mutant
-                                               changes LL2 column 19 alone. The level-2 and level-1
-                                               synthesis spread that to LL1 columns 37 to 39 and then
-                                               to window columns 73 to 79, which the crop removes.
-                                               No bench run showed a different output in any cycle.
-                                               This is an argument, not a proof.
-level-1 first-step flag stuck off              cannot change an output. In step 0 the even row uses
-(``inv_level.sv:175``)                         the stored H of the line buffer in place of its own H,
-                                               and the line buffer is read once more. That corrupts
-                                               window row 0 and, through the stored even row, row 1.
-                                               Step 1 overwrites the stored state, and level 1 emits
-                                               rows 8 to 71 only. No bench run showed a different
-                                               output in any cycle. This is an argument, not a proof.
-write-back queue level not shifted             cannot change an output. The mutated condition feeds
-(``coef_mem.sv:314``)                          entry 2 alone, which then keeps its level when entry 3
-                                               moves down. A word gets a wrong level only if the
-                                               queue pops while it holds four words. The queue grows
-                                               only when its head loses its bank to a reference read
-                                               while a word arrives, and it never held more than
-                                               three words in the bench runs, in 1,000 runs of
+(``axis_in.sv:423``)                           flag's next value is 0, which ``ref_short_reset``
+                                               proves, and the reset synchronizer holds the block in
+                                               reset for at least two clock edges. The flag is
+                                               therefore 0 from the first edge in reset, and its only
+                                               reader, ``tile_ctrl``, is in reset until then. Only a
+                                               reset pulse in ``test_mode`` that covers no clock edge
+                                               could show it, and such a pulse is shorter than the
+                                               specified minimum.
+level-3 right-edge flush stuck off             cannot change an output. ``level3_flush`` proves that
+(``inv_level.sv:249``)                         the mutant changes level 3's pixels and column state in
+                                               LL2 column 19 alone, with every handshake unchanged,
+                                               and that level 3 emits LL2 in column order.
+                                               ``level2_columns`` proves that LL that differs only at
+                                               position 19 changes level 2's output in LL1 columns 37
+                                               to 39 alone, and ``level1_columns`` that LL that
+                                               differs from position 37 on changes no pixel that
+                                               level 1 emits, because columns 73 to 79 are cropped.
+                                               Both also prove that their level pops LL in position
+                                               order. The link between the proofs is an argument:
+                                               each LL FIFO passes values in order, and all three
+                                               levels leave reset together, so the n-th value that a
+                                               level emits is the n-th that the next level pops.
+level-1 first-step flag stuck off              cannot change an output. ``level1_first_step`` proves
+(``inv_level.sv:175``)                         that level 1 with the mutant, beside its own line
+                                               buffer, gives the same handshakes and the same data in
+                                               every pixel it emits. The step-0 values that the
+                                               mutant changes reach only window rows 0 and 1 and the
+                                               even halves of the line buffer, which step 1
+                                               rewrites before any read of a later step.
+write-back queue level not shifted             cannot change an output while the write-back queue
+(``coef_mem.sv:314``)                          holds at most three words. The mutated condition feeds
+                                               entry 2 alone, which then keeps its level when entry 3
+                                               moves down. ``queue_level_shift`` proves that every
+                                               output and every bank port of ``coef_mem`` agree with
+                                               the mutant under that premise. The premise is an
+                                               assertion in ``coef_mem``, so every run of the
+                                               four-state check tests it. It is not proved, because
+                                               it depends on the order of the forward engine's words
+                                               and on the blend's latency. The queue never held more
+                                               than three words in the bench runs, in 1,000 runs of
                                                ``workload`` with a random source (5,000 reference
                                                tiles) or under 1,000 fixed stall patterns in the last
-                                               input row. A wrong level would only move the grant of
-                                               an inverse read. A finer level lets that level through
-                                               early. The first two groups of a level are written
-                                               before any coarser word, and the inverse asks for a
-                                               later word only after it has read coarser words that
-                                               the forward engine sends after it. The queue writes in
-                                               arrival order, so the word is already written (in
-                                               ``workload`` the inverse trails by 29 words or more at
-                                               level 2 and 203 at level 1). A coarser level delays a
-                                               read until the next word of its level is written, so
-                                               it stalls the tile only at the last word of a level.
-                                               Words 1199, 1499 and 1599 follow a word of their own
-                                               level by one cycle, and a model of the queue gave them
-                                               no wrong level from any queue state 12 cycles before
-                                               the end of the pass, for each of the 83 end patterns
-                                               seen. This is an argument, not a proof.
+                                               input row. With four words allowed the proof fails,
+                                               and a bounded search on the outputs alone found
+                                               ``inv_gnt`` changed after 9 cycles of free inputs.
 =============================================  =========================================================
 
-``make proofs`` runs the two proofs, each in about a second, and ``make test`` includes it.
-``make checks-bad`` runs them on ``tests/cases/proof_bad``, where the flag is checked with reset
-released and the buffer proof loses its assumptions, and both must fail.
+Mutant proofs
+-------------
+
+Each proof runs SymbiYosys with the SMT solver Z3 on one unit and proves its assertions by
+k-induction. ``ref_short_reset`` and ``word_buffer_fill`` check a property of the real unit.
+The other five run two copies of a unit side by side and check that every output agrees.
+``queue_level_shift``, ``level3_flush`` and ``level1_first_step`` run the real unit beside its
+mutant, and ``level2_columns`` and ``level1_columns`` run two real copies of a level whose LL
+input may differ from a given position on. The mutation is applied as the mutant report gives
+it. The scripts of ``level3_flush`` and ``level1_first_step`` tie the named register's output
+to 0, and that of ``queue_level_shift`` makes the mutated copy of ``coef_mem`` from the RTL
+with ``sed`` and stops unless the changed line is found exactly once. Where the copies may
+differ, harness registers mark where, and the proof shows that no mark reaches a checked
+output.
+
+Memories are replaced by models of their behaviour. In ``coef_mem`` each bank returns free
+data, and the mutant's banks return the same data as the real copy's, which is sound because
+the proof also shows that both copies drive their banks alike. The line buffer is a register
+file of its 80 columns that registers the read data and holds them until the next read, as
+the kit's model does. The level-2 and level-3 column state is a register file that behaves as
+``inv_column_state``, with its clock gates turned into enables.
+
+=====================  ====================================================  =============================  ==========
+proof                  what it shows                                         bad setup, which must fail     time
+=====================  ====================================================  =============================  ==========
+``ref_short_reset``    the next value of ``flag_ref_short`` is 0 while       the same check with reset      1 s
+                       reset is asserted                                     released
+``word_buffer_fill``   a ready level-2 group holds only words written        the assumptions removed        1 s
+                       since reset
+``queue_level_shift``  ``coef_mem`` and its mutant agree while the queue     four words allowed             2 s
+                       holds at most three words
+``level3_flush``       level 3 and its mutant differ only in column 19,      the flush stuck at 1, which    28 s
+                       and level 3 reserves and emits pixels in column       changes every odd column
+                       order
+``level2_columns``     LL that differs at position 19 changes level 2's      LL that differs at every       92 s
+                       output only in columns 37 to 39, and level 2 pops     position
+                       LL in position order and emits in column order
+``level1_columns``     LL that differs from position 37 on changes no        LL that differs at every       265 s
+                       emitted pixel of level 1, and level 1 pops LL in      position
+                       position order
+``level1_first_step``  level 1 and its mutant emit the same pixels with      the mutant's step-0            315 s
+                       the same handshakes                                   differences left unmarked
+=====================  ====================================================  =============================  ==========
+
+The proofs and their bad setups are in ``tests/unit/`` and ``tests/cases/proof_bad/``.
+``make proofs`` runs the proofs four at a time, each on one thread, and ``make test`` includes
+it. The times above are from one such run, which took 315 s in all. ``make checks-bad`` runs
+every bad setup, and each ends in a failed assertion within 3 s.
 
 Four-state check
 ================
@@ -274,7 +323,8 @@ Four-state check
 the four-state simulator, with the kit's SRAM models and the RTL's assertions on. The bench
 then fails on any unknown handshake output after reset, or unknown data with valid high, and
 the simulator fails on any broken assertion. A copy of ``coef_mem`` with a write-back bound of
-one cycle was seen to fail the ``reset`` run on rule 4. ``tests/cases/four_state_bad/xdn.sv``
+one cycle was seen to fail the ``reset`` run on rule 4, and a copy that allowed one queued word
+failed the ``reset`` and ``first_frame`` runs on the queue bound. ``tests/cases/four_state_bad/xdn.sv``
 is a top whose ``m_axis_tvalid`` is undefined, and the ``reset`` and ``first_frame`` runs must
 fail on it in the first cycle (``make checks-bad``).
 
