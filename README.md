@@ -58,8 +58,10 @@ Open:
   entries, the smallest the requirements allow, as the nearest to the estimate.
 - The channel's units are not held in the channel by a region (design review D5). A region
   was tried and missed setup by 13.98 ns at placement (`runs/2026-12-25-channel-region.rst`).
-- Five mutants survive. Two are proved unable to change an output (`make proofs`), and three
-  are argued so without a proof. `doc/verification.rst` gives the reason for each.
+- Five mutants survive, and `make proofs` proves each unable to change an output. The proof
+  for the write-back queue rests on the queue never holding four words, which an assertion
+  checks in every four-state bench run but no proof covers, and the level-3 chain rests on the LL FIFOs
+  keeping order. `doc/verification.rst` gives the reason for each.
 - The `rtl` check leaves 253 of 40,013 compare points to 20,000 random cycles, because their
   proofs do not finish. All lie behind multiplies and squares of the blend and both
   stabilizers.
@@ -76,7 +78,7 @@ The test command, which CI runs through `.ci/run`, is
     make test
 
 It runs the model's tests, checks that the committed bench cases regenerate unchanged, runs the
-unit benches and latencies, the two mutant proofs, every bench run in four states with
+unit benches and latencies, the mutant proofs, every bench run in four states with
 assertions, each own check against its bad input, the sign-off bench, coverage and mutants, and the flow through placement
 with its equivalence proof and the early sign-off.
 
