@@ -191,9 +191,9 @@ The draw of the whole sign-off on commit ``89608a2`` left eight survivors. Each 
 with the real RTL in every output and every cycle, valid or not, over every bench run, with
 both designs side by side in a copy of the testbench. Three change the outputs and are now
 caught. The other five cannot change an output, and a proof in ``make proofs`` shows it for
-each. The same draw on commit ``63de96f`` left those five. Two steps still rest on an argument
-rather than a proof, the premise of the write-back queue proof and the order of the LL FIFOs
-in the level-3 chain, and both are given below.
+each. The same draw on commit ``63de96f`` left those five. One step still rests on an argument
+rather than a proof, the premise of the write-back queue proof, which an assertion checks in
+every four-state run.
 
 =============================================  =========================================================
 mutant                                         result
@@ -238,10 +238,14 @@ level-3 right-edge flush stuck off             cannot change an output. ``level3
                                                differs from position 37 on changes no pixel that
                                                level 1 emits, because columns 73 to 79 are cropped.
                                                Both also prove that their level pops LL in position
-                                               order. The link between the proofs is an argument:
-                                               each LL FIFO passes values in order, and all three
-                                               levels leave reset together, so the n-th value that a
-                                               level emits is the n-th that the next level pops.
+                                               order, and ``fifo_order`` that each LL FIFO pops its
+                                               values in push order. All three levels and both FIFOs
+                                               leave reset together, so the n-th value that a level
+                                               emits is the n-th that the next level pops, and the
+                                               proofs join into one chain. The FIFO proof assumes
+                                               that the producer pushes only on a reservation, which
+                                               the FIFO's own assertions check in every four-state
+                                               run.
 level-1 first-step flag stuck off              cannot change an output. ``level1_first_step`` proves
 (``inv_level.sv:175``)                         that level 1 with the mutant, beside its own line
                                                buffer, gives the same handshakes and the same data in
@@ -271,7 +275,8 @@ Mutant proofs
 -------------
 
 Each proof runs SymbiYosys with the SMT solver Z3 on one unit and proves its assertions by
-k-induction. ``ref_short_reset`` and ``word_buffer_fill`` check a property of the real unit.
+k-induction. ``ref_short_reset``, ``word_buffer_fill`` and ``fifo_order`` check a property of the real
+unit.
 The other five run two copies of a unit side by side and check that every output agrees.
 ``queue_level_shift``, ``level3_flush`` and ``level1_first_step`` run the real unit beside its
 mutant, and ``level2_columns`` and ``level1_columns`` run two real copies of a level whose LL
@@ -287,7 +292,9 @@ data, and the mutant's banks return the same data as the real copy's, which is s
 the proof also shows that both copies drive their banks alike. The line buffer is a register
 file of its 80 columns that registers the read data and holds them until the next read, as
 the kit's model does. The level-2 and level-3 column state is a register file that behaves as
-``inv_column_state``, with its clock gates turned into enables.
+``inv_column_state``, with its clock gates turned into enables. ``fifo_order`` keeps the
+FIFO's clock gates and runs them with the project's model of the gate cell
+(``tb/models/sg13g2_slgcp_1.sv``) on a clock that toggles at every solver step.
 
 =====================  ====================================================  =============================  ==========
 proof                  what it shows                                         bad setup, which must fail     time
@@ -301,6 +308,8 @@ proof                  what it shows                                         bad
 ``level3_flush``       level 3 and its mutant differ only in column 19,      the flush stuck at 1, which    28 s
                        and level 3 reserves and emits pixels in column       changes every odd column
                        order
+``fifo_order``         both LL FIFOs pop values in push order, with their    pushes without a reservation   10 s
+                       clock gates run as latches on a toggling clock
 ``level2_columns``     LL that differs at position 19 changes level 2's      LL that differs at every       92 s
                        output only in columns 37 to 39, and level 2 pops     position
                        LL in position order and emits in column order

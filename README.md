@@ -60,8 +60,8 @@ Open:
   was tried and missed setup by 13.98 ns at placement (`runs/2026-12-25-channel-region.rst`).
 - Five mutants survive, and `make proofs` proves each unable to change an output. The proof
   for the write-back queue rests on the queue never holding four words, which an assertion
-  checks in every four-state bench run but no proof covers, and the level-3 chain rests on the LL FIFOs
-  keeping order. `doc/verification.rst` gives the reason for each.
+  checks in every four-state bench run but no proof covers. `doc/verification.rst` gives the
+  reason for each.
 - The `rtl` check leaves 253 of 40,013 compare points to 20,000 random cycles, because their
   proofs do not finish. All lie behind multiplies and squares of the blend and both
   stabilizers.
