@@ -305,25 +305,25 @@ proof                  what it shows                                         bad
                        since reset
 ``queue_level_shift``  ``coef_mem`` and its mutant agree while the queue     four words allowed             2 s
                        holds at most three words
-``level3_flush``       level 3 and its mutant differ only in column 19,      the flush stuck at 1, which    28 s
+``level3_flush``       level 3 and its mutant differ only in column 19,      the flush stuck at 1, which    25 s
                        and level 3 reserves and emits pixels in column       changes every odd column
                        order
-``fifo_order``         both LL FIFOs pop values in push order, with their    pushes without a reservation   10 s
+``fifo_order``         both LL FIFOs pop values in push order, with their    pushes without a reservation   11 s
                        clock gates run as latches on a toggling clock
-``level2_columns``     LL that differs at position 19 changes level 2's      LL that differs at every       92 s
+``level2_columns``     LL that differs at position 19 changes level 2's      LL that differs at every       90 s
                        output only in columns 37 to 39, and level 2 pops     position
                        LL in position order and emits in column order
-``level1_columns``     LL that differs from position 37 on changes no        LL that differs at every       265 s
+``level1_columns``     LL that differs from position 37 on changes no        LL that differs at every       257 s
                        emitted pixel of level 1, and level 1 pops LL in      position
                        position order
-``level1_first_step``  level 1 and its mutant emit the same pixels with      the mutant's step-0            315 s
+``level1_first_step``  level 1 and its mutant emit the same pixels with      the mutant's step-0            253 s
                        the same handshakes                                   differences left unmarked
 =====================  ====================================================  =============================  ==========
 
 The proofs and their bad setups are in ``tests/unit/`` and ``tests/cases/proof_bad/``.
 ``make proofs`` runs the proofs four at a time, each on one thread, and ``make test`` includes
-it. The times above are from one such run, which took 315 s in all. ``make checks-bad`` runs
-every bad setup, and each ends in a failed assertion within 3 s.
+it. The times above are from one such run, which took 258 s in all. ``make checks-bad`` runs
+every bad setup, and each ends in a failed assertion within 18 s.
 
 Four-state check
 ================
