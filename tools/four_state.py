@@ -13,6 +13,7 @@ KIT_MODELS = [
     "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
     "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
 ]
+CHECK_FILES = ["tb/xdn_checks.sv", "tb/xdn_binds.sv"]
 RUNS = ["+case=reset +src=random +seed=5", "+case=first_frame"]
 
 
@@ -26,6 +27,10 @@ def main():
     # List the bench, the design and the cell models
     design = json.load(open("design.json"))
     sources = design["bench"]["files"] + (arguments.design or design["files"])
+
+    # Bind the interface checks into the RTL, which a replacement top lacks
+    if not arguments.design:
+        sources += CHECK_FILES
     sources.append("tb/models/sg13g2_slgcp_1.sv")
     kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2/libs.ref/sg13g2_sram/verilog")
     sources += [os.path.join(kit, name) for name in KIT_MODELS]

@@ -46,6 +46,12 @@ endef
 # Shift random bits through every scan chain of a netlist in the simulator
 scan_shift := python3 tools/scan_shift.py
 
+# Drive the interface checks with bad stimuli in the simulator, which must fail; the argument is the log
+define interface_checks_bad
+	! poppy sim --top xdn_checks_bad_tb --threads $(THREADS) tb/xdn_checks.sv \
+	    tests/cases/checks_bad/xdn_checks_bad_tb.sv > $(1) 2>&1
+endef
+
 # Draw a DEF with the open tools in the view that the third argument names
 define picture
 	mkdir -p $(dir $(2))
