@@ -335,6 +335,9 @@ four-state:
 	python3 tools/four_state.py --all --build $(BUILD)/four_state
 
 # Own checks against their deliberately bad inputs
+INTERFACE_CHECKS := lb_write_back_first lb_write_gap bank_reference_first bank_write_before_inverse blend_pass_closed \
+    blend_pass_open noise_swap_settled config_idle in_held_ready_low in_padding_ready_low in_reference_row_ready
+
 checks-bad: check-floorplan-bad
 	mkdir -p $(BUILD)/checks
 	! python3 scripts/stage_slack.py tests/cases/stage_slack_bad/stages.tsv > $(BUILD)/checks/stage_slack_bad.log
@@ -350,6 +353,10 @@ checks-bad: check-floorplan-bad
 	! $(scan_shift) --netlist tests/cases/scan_bad/netlist.v --liberty $(SCAN_LIBERTY) --build $(BUILD)/checks/scan_bad \
 	    > $(BUILD)/checks/scan_bad.log
 	grep -q 'SCAN MISMATCH chain 5 is shorter' $(BUILD)/checks/scan_bad.log
+	$(call interface_checks_bad,$(BUILD)/checks/interface_checks_bad.log)
+	for check in $(INTERFACE_CHECKS); do \
+	    grep -q "[.]$$check$$" $(BUILD)/checks/interface_checks_bad.log || { echo "checks-bad: $$check did not fail"; exit 1; }; \
+	done
 	for proof in $(PROOFS); do \
 	    ! sby -f -d $(BUILD)/checks/proof_bad_$$proof tests/cases/proof_bad/$$proof.sby > $(BUILD)/checks/proof_bad_$$proof.log 2>&1 || exit 1; \
 	    grep -q 'DONE (FAIL, rc=2)' $(BUILD)/checks/proof_bad_$$proof.log || exit 1; \

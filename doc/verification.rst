@@ -171,6 +171,42 @@ them with a bad stimulus. Other assertions check the rule-3 input hold in ``axis
 in-flight bound in ``tile_ctrl``, the blend's result range, the divider's handshake and the
 inverse engine's buffer accounting.
 
+Interface checks
+================
+
+``tb/xdn_checks.sv`` holds assertions on the outcomes that the interface document gives where
+requests meet on one resource, and ``tb/xdn_binds.sv`` binds them into the RTL. They run in the
+four-state check below, in every bench run. The sign-off bench also runs on netlists, which have
+none of the bound modules, so ``design.json`` does not list these files.
+
+==============================  =================================================================
+assertion                       what it holds
+==============================  =================================================================
+``lb_write_back_first``         no line-buffer column is read again before the write-back of its
+                                previous read, in both engines and at every inverse level
+``lb_write_gap``                a column is read at least 77 cycles (forward) or 69 cycles
+                                (inverse level 1) after its write
+``bank_reference_first``        a bank with a reference read makes no write and no inverse read
+``bank_write_before_inverse``   no inverse read is granted on the bank of the write-back queue's
+                                head
+``blend_pass_closed``           a current pass starts only after the last word of the previous
+                                one has reached the blend
+``blend_pass_open``             every current-pass word reaches the blend between its own pass's
+                                start and its last word
+``noise_swap_settled``          the divider is idle with nothing pending when the noise levels
+                                swap
+``config_idle``                 no configuration register is written while a tile is in flight
+                                or opens
+``in_held_ready_low``           ``s_axis_tready`` is low while a beat is held
+``in_padding_ready_low``        ``s_axis_tready`` is low while a window is padded
+``in_reference_row_ready``      ``s_axis_tready`` is high for a reference pixel only when rule 3
+                                admits its row
+==============================  =================================================================
+
+The gaps of 77 and 69 cycles are the smallest that the runs show, and the workload run with the
+source always valid reaches both. ``tests/cases/checks_bad/xdn_checks_bad_tb.sv`` drives each
+assertion with a bad stimulus, and ``make checks-bad`` requires each of them to fail.
+
 Coverage and mutants
 ====================
 
@@ -274,9 +310,11 @@ Four-state check
 the four-state simulator, with the kit's SRAM models and the RTL's assertions on. The bench
 then fails on any unknown handshake output after reset, or unknown data with valid high, and
 the simulator fails on any broken assertion. A copy of ``coef_mem`` with a write-back bound of
-one cycle was seen to fail the ``reset`` run on rule 4. ``tests/cases/four_state_bad/xdn.sv``
-is a top whose ``m_axis_tvalid`` is undefined, and the ``reset`` and ``first_frame`` runs must
-fail on it in the first cycle (``make checks-bad``).
+one cycle was seen to fail the ``reset`` run on rule 4. The interface checks are bound in
+whenever the RTL of ``design.json`` runs. ``tests/cases/four_state_bad/xdn.sv`` is a top whose
+``m_axis_tvalid`` is undefined, and the ``reset`` and ``first_frame`` runs must fail on it in
+the first cycle (``make checks-bad``). That top has none of the bound modules, so it runs
+without the interface checks.
 
 Layout checks
 =============
