@@ -110,21 +110,47 @@ header arrives, and the trailer shows REF_LONG and CUR_SHORT with a noise mean o
 Acceptance
 ----------
 
-``s_axis_tready`` is a register. It is low while the block is in reset, and whenever one of
-these holds:
+``s_axis_tready`` is a register. It is low while the block is in reset, and in every cycle in
+which one of these holds:
 
-* the beat would start a header while two tiles are in flight
-* the beat would start a configuration packet while a tile is in flight
-* the beat is a reference-window pixel of row r and the inverse engine has not yet read level-1
-  rows 0 to floor(r/2) - 1 of the previous tile, or all 40 rows for r = 79 (ordering rule 3)
-* the block is padding a short window, one internal beat a cycle.
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
 
-Where a beat may start a packet while a tile is in flight (after a current window's last beat,
-and while the tail of a long current window is dropped), ``s_axis_tready`` is low for one cycle
-before each beat. The block looks at the waiting beat in that cycle and raises
-``s_axis_tready`` in the next cycle if the beat's packet is allowed, or keeps it low until it
-is. With the source always valid and the sink always ready this happens once a tile, before
-the next header, so a tile takes 12,803 input cycles against the limit of 13,200.
+   * - condition
+     - checked by
+   * - the beat would start a header while two tiles are in flight
+     - ``tile_ctrl`` assertion "tile opened while two tiles are in flight", ``axis_in`` unit
+       bench, bench ``backpressure``
+   * - the beat would start a configuration packet while a tile is in flight
+     - ``config_idle``, ``axis_in`` unit bench, bench ``backpressure``
+   * - the beat is a reference-window pixel of row r and the inverse engine has not yet read
+       level-1 rows 0 to floor(r/2) - 1 of the previous tile, or all 40 rows for r = 79
+       (ordering rule 3)
+     - ``in_reference_row_ready``, ``axis_in`` assertion "reference pixel emitted before the
+       inverse read its rows", ``axis_in`` unit bench
+   * - the block is padding a short window, one internal pixel a cycle
+     - ``in_padding_ready_low``, ``axis_in`` unit bench
+   * - the block holds a beat that it has taken but not yet parsed
+     - ``in_held_ready_low``, ``axis_in`` assertion "beat accepted while another beat is held"
+
+The block holds a beat that ends something early and then parses it again: a TUSER beat inside
+a window, a TUSER-low beat inside a configuration packet, a dropped packet or a header, and a
+TUSER beat that ends the dropped tail of a long window. ``s_axis_tready`` is low in the cycle
+after such a beat and stays low until the beat has been parsed, which takes one cycle, or as
+long as the padding of the windows that it cuts short, or as long as the packet that it starts
+must wait.
+
+Where a beat may start a packet while a tile is in flight, ``s_axis_tready`` is low for one
+cycle before each beat. This is the cycle after the last beat of a current window, a stray
+beat, the last beat of a dropped packet or a dropped beat of a long current window. The block
+looks at the waiting beat in that cycle and raises ``s_axis_tready`` in the next cycle if the
+beat's packet is allowed, or keeps it low until it is. With no tile in flight the ready stays
+high there. With the source always valid and the sink always ready this happens once a tile,
+before the next header, so a tile takes 12,803 input cycles against the limit of 13,200. The
+top-level testbench checks both sides of this rule in every run: the ready is high throughout a
+current window that follows a full reference window, and low in the cycle after a beat that
+leaves the input between packets while a tile is in flight.
 
 Reset in mid-traffic
 --------------------
@@ -168,6 +194,36 @@ floored at NOISE_MIN. With 32 entries a factor of 8 makes the curve span ``|d|``
 general a factor of CURVE_ENTRIES / k spans k m. A value written to NOISE_MEAN is kept as
 written, and the divider applies the NOISE_MIN floor.
 
+Configuration timing
+--------------------
+
+A configuration packet is taken only while no tile is in flight, so a register never changes
+under a tile. The block writes each register one cycle after it takes the register's beat, and
+a header can be taken in the cycle after the packet's last beat. Every register then applies to
+the whole of the next tile:
+
+===================  ==================================================================
+register             takes effect
+===================  ==================================================================
+GAIN, OFFSET, SCALE  in the stabilizer from the next tile's first pixel. GAIN_LOW is taken
+                     from GAIN when the next header has been taken.
+INV_SCALE, INV_GAIN  in the inverse stabilizer for every pixel of the next tile
+CURVE                in the blend from the next tile's current window. The entry is stored
+                     one cycle after the register write, which can be the cycle in which
+                     the next tile opens.
+NOISE_FACTOR,        through the divider, which runs again after every configuration
+NOISE_MIN            packet. The new levels apply from the next tile's current window.
+                     NOISE_MIN also floors the mean that the next tile leaves behind.
+NOISE_MEAN           replaces the kept mean one cycle after the register write. The
+                     divider's run after the packet turns it into the levels of the next
+                     tile.
+===================  ==================================================================
+
+The assertion ``config_idle`` checks that no register is written while a tile is in flight or
+opens. The bench runs ``backpressure`` (a packet right after a current window, under long sink
+stalls) and ``noise`` (new factors and a NOISE_MEAN write between tiles) compare every output
+beat with the model, which applies a packet between two tiles.
+
 Output stream
 =============
 
@@ -202,27 +258,161 @@ bit     name       set when
 Shared resources
 ================
 
-Requests can meet on one resource inside the block. Each case has a fixed outcome.
+Requests can meet on one resource inside the block. This section gives the outcome of every
+such meeting. The checks named here are the RTL's assertions, the interface checks of
+``tb/xdn_checks.sv`` (bound into the RTL in the four-state runs of every bench run), the bench
+runs of ``tb/bench_runs.txt`` and the unit benches in ``tests/unit/``.
 
-================================  ==============================================================
-resource and requests             outcome
-================================  ==============================================================
-a coefficient bank: reference     the reference read wins, a write-back waits in a four-entry
-read, write-back, inverse read    queue (at most 8 cycles) and goes before an inverse read, and
-                                  an inverse read waits (at most 16 cycles once rule 2 allows it)
-a reference word and the write    the same address is never both read and written in one pass,
-that replaces it                  and the read comes first because the write follows the blend
-a home word: next tile's          the reference pass waits at the input (rule 3)
-reference pass, previous tile's
-inverse read
-a blended word: write-back and    the inverse waits (rule 2)
-inverse read
-a line-buffer word: read and      a column's word is read and rewritten once a row, and the
-write of one column               next read comes at least 78 cycles (forward) or 69 cycles
-                                  (inverse) after the write, so the order is fixed
-a configuration packet and a      the packet waits at the input until no tile is in flight
-tile in flight
-a header and two tiles in flight  the header waits at the input
-the noise levels: divider and     the divider writes INV_NOISE_NEXT only, and the blend reads
-blend                             INV_NOISE, which changes at a current window's first pixel
-================================  ==============================================================
+Coefficient banks
+-----------------
+
+The coefficient memory has four single-port banks (bank = address bits 1 to 0). Each bank
+makes one access a cycle, and its wrapper reads only in a cycle in which it does not write.
+Three streams ask for the banks:
+
+* the reference read of a current-pass word, presented in the cycle after the word leaves the
+  forward engine. Words of a reference pass, and of the current pass of a NO_REF tile, read no
+  bank.
+* the head of the write-back queue. Every word that leaves the blend enters this queue, so it
+  writes the home words of a reference pass and the blended words of a current pass, in the
+  order in which they left the blend.
+* the inverse engine's read, granted (``inv_gnt``) in the cycle of the request, with the data
+  two cycles later.
+
+Accesses to different banks all go ahead in the same cycle. On one bank in one cycle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - requests
+     - outcome
+     - checked by
+   * - reference read and the queue head
+     - The reference read is made. The write waits in the queue, at most 8 cycles from its
+       entry, and the queue never overflows.
+     - ``bank_reference_first``, ``coef_mem`` rule-4 assertions on the queue's overflow and
+       age, ``coef_mem`` unit bench
+   * - reference read and an inverse read
+     - The reference read is made. ``inv_gnt`` stays low and the inverse engine asks again.
+     - ``bank_reference_first``, ``coef_mem`` rule-4 assertion on the inverse wait
+   * - queue head and an inverse read
+     - The write is made, and ``inv_gnt`` stays low. The head claims its bank even in a cycle
+       in which a reference read keeps it from writing.
+     - ``bank_write_before_inverse``
+   * - an inverse read alone
+     - It is granted if rule 2 allows it. An allowed read is granted within 16 cycles.
+     - ``coef_mem`` rule-2 and rule-4 assertions, ``coef_mem`` unit bench
+
+On one address, across cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - requests
+     - outcome
+     - checked by
+   * - reference read of a word and the write-back of its blended word
+     - The read comes first. The blended word is written 7 cycles after the read at the
+       earliest, because the write follows the blend.
+     - ``coef_mem`` rule-1 assertion
+   * - reference read of a word and that word's home write in the same tile's reference pass
+     - The home write comes first. The reference pass has written all its words before the
+       current pass's first word leaves the forward engine, after pixel 168 of the current
+       window.
+     - ``coef_mem`` rule-1 assertion
+   * - inverse read of a word and the write-back of its blended word
+     - The write comes first. The read is granted in the cycle after the write at the
+       earliest, and it returns the blended word.
+     - ``coef_mem`` rule-2 assertion
+   * - home write of the next tile's reference pass and the previous tile's inverse read of
+       that word
+     - The read comes first. The input holds back reference pixels by row (rule 3), and the
+       padding pixels of a short reference window are held back like real ones.
+     - ``coef_mem`` rule-3 assertion, ``in_reference_row_ready``, ``axis_in`` rule-3
+       assertion
+
+The bench runs compare every output beat with the model, so a read that found the wrong word
+would also show there.
+
+Line buffers
+------------
+
+Each engine keeps its level-1 column state in a 256 x 32 two-port macro, one word a column,
+read on port A and written on port B. A read returns the word in the next cycle. The forward
+engine reads a column's word when a pixel of that column arrives and writes the new word 3
+cycles later. The inverse engine reads a column's word in phase A of a row pair and writes it 3
+cycles later, and reads it again in phase B for the rows and columns that the crop keeps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - requests
+     - outcome
+     - checked by
+   * - read and write of one column in one cycle
+     - Never happen. The block does not depend on what the macro returns in that case.
+     - ``dwt_fwd`` assertion ``a_line_buffer_ports``, ``inv_level`` assertion "column state
+       read and written in one cycle"
+   * - read of a column and the write-back of its previous read
+     - The write comes first. No column is read again before its write-back, and the next
+       read comes at least 77 cycles (forward) or 69 cycles (inverse) after the write, so the
+       order holds at any input rate.
+     - ``lb_write_back_first``, ``lb_write_gap``
+   * - read and write of two columns in one cycle
+     - Both go ahead.
+     - output comparison of every bench run
+
+The inverse engine's levels 2 and 3 keep their column state in registers with the same read
+timing, and ``lb_write_back_first`` runs on them too.
+
+Tiles and configuration
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - requests
+     - outcome
+     - checked by
+   * - a configuration packet and a tile in flight
+     - The packet waits at the input until no tile is in flight (section Configuration
+       timing).
+     - ``config_idle``, ``axis_in`` unit bench, bench ``backpressure``
+   * - a header and two tiles in flight
+     - The header waits at the input.
+     - ``tile_ctrl`` assertion "tile opened while two tiles are in flight", ``axis_in`` unit
+       bench, bench ``backpressure``
+   * - a curve write and the blend's curve reads
+     - Never meet, because the curve is written only by configuration packets.
+     - ``config_idle``
+
+Noise levels
+------------
+
+The noise levels are double-buffered. The divider writes INV_NOISE_NEXT only, and the blend
+reads INV_NOISE, which takes INV_NOISE_NEXT at the edge that takes a current window's first
+pixel (real or padding) into the stabilizer. The divider runs after reset, after every
+configuration packet and after every current window, and it has finished by then. The last
+word of the previous current pass has also passed the blend by then, so each tile blends with
+one set of levels throughout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - requests
+     - outcome
+     - checked by
+   * - the divider's writes and the swap
+     - Never meet. The divider is idle and has no request pending at the swap.
+     - ``noise_swap_settled``, ``noise_est`` assertion "division started while the divider is
+       busy"
+   * - the swap and the blend's reads
+     - Every current-pass word reaches the blend after its own window's swap and before the
+       next one.
+     - ``blend_pass_closed``, ``blend_pass_open``, benches ``noise`` and ``backpressure``,
+       ``noise_est`` unit bench (level swap)

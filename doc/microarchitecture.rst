@@ -117,10 +117,10 @@ Coefficient memory and blend
   reference read. Words leave the queue in order. A write-back waits at most 8 cycles, and an
   assertion checks the age of every entry.
 * The inverse port takes one request a cycle: ``inv_req``, ``inv_addr`` (11), ``inv_tag`` (2,
-  the level). ``inv_gnt`` is high in the same cycle when the bank is free of reference reads
-  and queued writes, and rule 2 allows the read. The data return two cycles after the grant on
-  ``inv_rvalid``, ``inv_rdata`` (64), ``inv_rtag``. An allowed read is granted within 16
-  cycles.
+  the level). ``inv_gnt`` is high in the same cycle when the bank has no reference read and
+  is not the bank of the queue's head, and rule 2 allows the read. The data return two cycles
+  after the grant on ``inv_rvalid``, ``inv_rdata`` (64), ``inv_rtag``. An allowed read is
+  granted within 16 cycles.
 * Rule 2: a read of level L, word index i = addr - base(L), is allowed when the inverse's
   tile is the tile of the latest current pass and that pass has written more than i words of
   level L. ``cur_count`` counts current passes started (at ``pix_start`` with pass 1 at the
