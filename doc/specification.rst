@@ -12,7 +12,8 @@ back, and the central 64 x 64 pixels leave the block with a status trailer.
 
 The block runs on one clock, ``clk``, at 115 MHz (8.695 ns). It is hardened in IHP SG13G2
 inside a frozen outline of 2,316.48 x 1,546.02 um (3.581 mm2), which gives a starting
-utilization of 56% at 1.5:1 with 32 curve entries (``floorplan.rst``). The ports, packets and
+utilization of 56% at 1.5:1 with 32 curve entries (``floorplan.rst``). Its planned size is
+52,692 cells and six SRAM macros (section Size). The ports, packets and
 registers are given in the interface document (``interface.rst``), and the units and their
 pipelines in the microarchitecture document (``microarchitecture.rst``). The Python model in
 ``model/xdn_model.py`` implements this text bit for bit and is the reference for every test.
@@ -301,8 +302,8 @@ includes the even output row that the second half of each row pair sends out.
 
 The column state of levels 2 and 3 is kept in registers in both engines, where the plan had
 put it in the spare words of the coefficient memory. This keeps the timing of every memory
-stream fixed, at a cost of about 113,000 um2 of cells in the forward engine and 97,000 um2 in
-the inverse engine.
+stream fixed, at a cost of about 113,000 um2 of cells in the forward engine and 99,000 um2 in
+the inverse engine (section Size).
 
 Pipelines and latencies
 =======================
@@ -318,6 +319,53 @@ inverse stabilizer                    none       8 cycles
 ====================================  =========  =========
 
 The stage plans are in the microarchitecture document.
+
+Size
+====
+
+The planned size of ``xdn`` is 52,692 standard cells (12,558 of them registers, 995,073 um2)
+and six SRAM macros (792,943 um2), at 32 curve entries, the smallest curve that the
+requirements allow. These are the figures of the synthesis of the frozen RTL in ``make signoff``
+on commit ``63de96f`` (``runs/2026-12-25-rtl-freeze.rst``). They replace the estimate of about
+31,000 cells and 530,000 um2 that was made before the RTL. The design holds no cell that its
+function does not use, and nothing was left out of it to meet the estimate.
+
+The estimate differs from the built block for two reasons:
+
+* The column state of levels 2 and 3 of both wavelet engines is held in registers (section
+  Line buffers and column state). These arrays take 5,044 cells (4,151 registers) and
+  212,480 um2: 113,249 um2 in the forward engine and 99,231 um2 in the inverse engine.
+* The first synthesis of the full RTL and its trials at 32, 64 and 128 entries
+  (``runs/2026-12-25-first-synthesis.rst``) found the units larger than the estimate allowed,
+  58,700 cells at 64 entries and 52,796 at 32. The two engines, the blend and the inverse
+  stabilizer set the size, and the curve costs only about 90 cells an entry, so no entry count
+  within the requirements comes near 31,000 cells.
+
+The column state accounts for 46% of the 465,000 um2 by which the cell area exceeds the
+estimate, and the unit sizes for the rest. The units are:
+
+====================  ======================  ======  =========  =============  ======
+unit                  trial at 32, cells      cells   registers  cell area um2  macros
+====================  ======================  ======  =========  =============  ======
+``u_axis_in``         1,061                   1,055   160        15,508
+``u_config_regs``     1,101                   1,116   325        22,520
+``u_tile_ctrl``       331                     329     87         6,254
+``u_stabilizer``      3,204                   3,463   319        45,411
+``u_dwt_fwd``         8,828                   8,858   3,768      234,085        1
+``u_coef_mem``        3,358                   3,357   790        61,200         4
+``u_gain_curve``      2,893                   2,887   432        43,598
+``u_blend``           8,780                   8,409   984        119,808
+``u_noise_est``       2,064                   2,072   462        37,741
+``u_dwt_inv``         12,439                  12,379  4,100      281,726        1
+``u_inv_stabilizer``  5,810                   5,868   545        78,398
+``u_axis_out``        2,704                   2,706   584        47,134
+top level             223                     193     2          1,689
+total                 52,796                  52,692  12,558     995,073        6
+====================  ======================  ======  =========  =============  ======
+
+The top level holds the reset synchronizer and the glue between the units. ``make synth``
+writes this table for each run to ``build/synth/units.rpt``, with the level-2/3 column-state
+arrays of both engines on their own rows.
 
 Reset
 =====
