@@ -4,7 +4,9 @@ Xdn interface
 
 This page gives what you see at the ports of ``xdn``: the signals, the packets that the input
 takes, the registers that configuration packets write, and the pixels and trailer that the
-output sends. It is complete enough to build a testbench or a DMA model from.
+output sends. It is complete enough to build a testbench or a DMA model from, and to verify
+the block from, because it also gives the outcome wherever requests meet on one resource inside
+the block.
 
 Ports
 =====
@@ -276,8 +278,8 @@ Three streams ask for the banks:
 * the head of the write-back queue. Every word that leaves the blend enters this queue, so it
   writes the home words of a reference pass and the blended words of a current pass, in the
   order in which they left the blend.
-* the inverse engine's read, granted (``inv_gnt``) in the cycle of the request, with the data
-  two cycles later.
+* the inverse engine's read, which is granted (``inv_gnt``) or refused in the cycle of the
+  request. A granted read returns its data two cycles later.
 
 Accesses to different banks all go ahead in the same cycle. On one bank in one cycle:
 
@@ -394,11 +396,11 @@ Noise levels
 ------------
 
 The noise levels are double-buffered. The divider writes INV_NOISE_NEXT only, and the blend
-reads INV_NOISE, which takes INV_NOISE_NEXT at the edge that takes a current window's first
-pixel (real or padding) into the stabilizer. The divider runs after reset, after every
-configuration packet and after every current window, and it has finished by then. The last
-word of the previous current pass has also passed the blend by then, so each tile blends with
-one set of levels throughout.
+reads INV_NOISE, which takes INV_NOISE_NEXT at the end of the cycle in which a current
+window's first pixel (real or padding) stands in the stabilizer's input register. The divider
+runs after reset, after every configuration packet and after every current window, and it has
+finished by then. The last word of the previous current pass has also passed the blend by
+then, so each tile blends with one set of levels throughout.
 
 .. list-table::
    :header-rows: 1
