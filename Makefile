@@ -24,7 +24,7 @@ EQUIVALENCE_BUDGET := 3600
 include tools/tools.mk
 
 .PHONY: all synth floorplan scan pdn place cts route eco final gds pictures picture-routed check-floorplan check-floorplan-bad
-.PHONY: equivalence early clean FORCE clock-report signoff views
+.PHONY: equivalence early clean FORCE clock-report signoff views check-supply-feed supply-feed
 .PHONY: check-final check-final-floorplan check-topmetal2 check-final-fanout check-scan check-stage-slack check-final-clock
 .PHONY: ci ci-flow ci-equivalence ci-early check-fanout model cases units bench proofs four-state checks-bad test
 all: place pictures check-floorplan
@@ -217,11 +217,22 @@ check-final-clock: $(FLOW_DIR)/final.odb
 	    CLOCK_TSV=$(REPORT_DIR)/final_clock_pins.tsv,$(REPORT_DIR)/final_clock_pins.log)
 	$(CLOCK_REPORT) --pins $(REPORT_DIR)/final_clock_pins.tsv | tee $(REPORT_DIR)/final_clock.rpt
 
+# Feed points of the assumed chip grid
+# Sign-off feeds each rail only where the chip's TopMetal2 straps cross the block's TopMetal1 straps.
+# The points in the configuration must be those of the final layout's straps.
+SUPPLY_FEED = python3 scripts/supply_feed.py --def $(FLOW_DIR)/final.def --config signoff/xdn.toml
+
+check-supply-feed: $(FLOW_DIR)/final.odb
+	$(SUPPLY_FEED)
+
+supply-feed: $(FLOW_DIR)/final.odb
+	$(SUPPLY_FEED) --write
+
 # Whole sign-off of the final layout, then the own checks on its extracted parasitics
 SIGNOFF_DIR := $(BUILD)/so_full
 SIGNOFF_JOBS := 6
 
-signoff: gds
+signoff: gds check-supply-feed
 	status=0; signoff run signoff/xdn.toml --out $(SIGNOFF_DIR) -j $(SIGNOFF_JOBS) || status=$$?; \
 	$(MAKE) check-final STAGE_SPEF=$(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef || status=1; \
 	$(MAKE) four-state || status=1; \
@@ -353,6 +364,9 @@ checks-bad: check-floorplan-bad
 	! $(scan_shift) --netlist tests/cases/scan_bad/netlist.v --liberty $(SCAN_LIBERTY) --build $(BUILD)/checks/scan_bad \
 	    > $(BUILD)/checks/scan_bad.log
 	grep -q 'SCAN MISMATCH chain 5 is shorter' $(BUILD)/checks/scan_bad.log
+	! python3 scripts/supply_feed.py --def tests/cases/supply_feed_bad/layout.def \
+	    --config tests/cases/supply_feed_bad/config.toml > $(BUILD)/checks/supply_feed_bad.log
+	grep -q 'FAIL the feed points in .* differ' $(BUILD)/checks/supply_feed_bad.log
 	$(call interface_checks_bad,$(BUILD)/checks/interface_checks_bad.log)
 	for check in $(INTERFACE_CHECKS); do \
 	    grep -q "[.]$$check$$" $(BUILD)/checks/interface_checks_bad.log || { echo "checks-bad: $$check did not fail"; exit 1; }; \
