@@ -26,6 +26,7 @@ include tools/tools.mk
 .PHONY: all synth floorplan scan pdn place cts route eco final gds pictures picture-routed check-floorplan check-floorplan-bad
 .PHONY: equivalence early clean FORCE clock-report signoff views
 .PHONY: check-final check-final-floorplan check-topmetal2 check-final-fanout check-scan check-stage-slack check-final-clock
+.PHONY: check-current-density
 .PHONY: ci ci-flow ci-equivalence ci-early check-fanout model cases units bench proofs four-state checks-bad test
 all: place pictures check-floorplan
 
@@ -193,7 +194,8 @@ clock-report: $(FLOW_DIR)/5_cts.odb
 STAGE_SPEF ?= $(FLOW_DIR)/final.spef
 SCAN_LIBERTY := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
-check-final: check-final-floorplan check-topmetal2 check-final-fanout check-scan check-stage-slack check-final-clock
+check-final: check-final-floorplan check-topmetal2 check-final-fanout check-scan check-stage-slack check-final-clock \
+    check-current-density
 
 check-final-floorplan: $(FLOW_DIR)/final.odb
 	$(FLOORPLAN_CHECK) --floorplan $(FLOW_DIR)/2_scan.def --placed $(FLOW_DIR)/final.def | tee $(REPORT_DIR)/final_floorplan.rpt
@@ -216,6 +218,13 @@ check-final-clock: $(FLOW_DIR)/final.odb
 	$(call layout_script,scripts/clock_pins.tcl,CLOCK_DB=$(FLOW_DIR)/final.odb CLOCK_SPEF=$(FLOW_DIR)/final.spef \
 	    CLOCK_TSV=$(REPORT_DIR)/final_clock_pins.tsv,$(REPORT_DIR)/final_clock_pins.log)
 	$(CLOCK_REPORT) --pins $(REPORT_DIR)/final_clock_pins.tsv | tee $(REPORT_DIR)/final_clock.rpt
+
+# The currents are the ones that the last whole sign-off's IR-drop analysis wrote for each segment
+CURRENT_DENSITY = python3 scripts/check_current_density.py
+
+check-current-density: $(FLOW_DIR)/final.odb
+	$(CURRENT_DENSITY) $(SIGNOFF_DIR)/ir/VDD.current.csv $(SIGNOFF_DIR)/ir/VSS.current.csv \
+	    --def $(FLOW_DIR)/final.def --lef $(LAYOUT_LEFS) | tee $(REPORT_DIR)/final_current_density.rpt
 
 # Whole sign-off of the final layout, then the own checks on its extracted parasitics
 SIGNOFF_DIR := $(BUILD)/so_full
