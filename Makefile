@@ -359,6 +359,12 @@ checks-bad: check-floorplan-bad
 	! $(scan_shift) --netlist tests/cases/scan_bad/netlist.v --liberty $(SCAN_LIBERTY) --build $(BUILD)/checks/scan_bad \
 	    > $(BUILD)/checks/scan_bad.log
 	grep -q 'SCAN MISMATCH chain 5 is shorter' $(BUILD)/checks/scan_bad.log
+	! $(CURRENT_DENSITY) tests/cases/current_density_bad/over/VDD.current.csv \
+	    --def tests/cases/current_density_bad/design.def --lef $(LAYOUT_LEFS) > $(BUILD)/checks/current_density_bad.log
+	grep -q 'FAIL Metal1 of VDD over the limit: 1.36364 mA/um' $(BUILD)/checks/current_density_bad.log
+	! $(CURRENT_DENSITY) tests/cases/current_density_bad/unmatched/VDD.current.csv \
+	    --def tests/cases/current_density_bad/design.def --lef $(LAYOUT_LEFS) > $(BUILD)/checks/current_density_unmatched.log
+	grep -q 'FAIL unmatched segment VDD (1043.800, 185.220) Metal2' $(BUILD)/checks/current_density_unmatched.log
 	for proof in $(PROOFS); do \
 	    ! sby -f -d $(BUILD)/checks/proof_bad_$$proof tests/cases/proof_bad/$$proof.sby > $(BUILD)/checks/proof_bad_$$proof.log 2>&1 || exit 1; \
 	    grep -q 'DONE (FAIL, rc=2)' $(BUILD)/checks/proof_bad_$$proof.log || exit 1; \
