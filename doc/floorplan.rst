@@ -174,6 +174,41 @@ pitch and is not yet sized by an IR-drop analysis. The grid and the placement bo
 Static IR drop must stay within 3% per rail. It is analysed by sign-off on the routed layout
 and has not been run yet.
 
+Current density
+---------------
+
+Sign-off's IR-drop analysis writes the current of every grid segment of VDD and VSS, and
+``make check-current-density`` (part of ``make check-final``) holds each one to the kit's DC
+limit. A wire segment takes its width from the shapes that hold its two ends: the special
+wires and via metal of the final DEF, and the supply pins of the cells and memories placed
+from their LEF views, since the rails run through the cells' own Metal1 pins. A shape's width
+is its shorter side. The widest shape that holds both ends sets the segment's width, and where
+no one shape does, the narrower end does. A via takes the sum of the currents of its segments,
+shared equally over its cuts. The check fails on any segment or via over its limit and on any
+segment that no shape holds.
+
+The limit is the stricter of the SG13G2 Process Specification (section 2.15, Maximum Current
+Densities) and the DCCURRENTDENSITY values of the technology LEF:
+
+================  ======================================  ===============================================
+layer             limit                                   from
+================  ======================================  ===============================================
+Metal1            1.0 mA per um of width                  both, and the LEF alone below 0.36 um, where
+                                                          the specification allows 0.36 mA
+Metal2 to Metal5  2.0 mA per um of width                  both, and the LEF alone below 0.3 um, where
+                                                          the specification allows 0.6 mA
+TopMetal1         15 mA per um of width                   both
+Via1 to Via4      0.4 mA per um2 of cut (14.4 uA a cut)   LEF, where the specification allows 0.4 mA a cut
+TopVia1           1.4 mA per um2 of cut (0.247 mA a cut)  LEF, where the specification allows 1.4 mA a cut
+================  ======================================  ===============================================
+
+Note that the two documents disagree on the cut layers. The LEF repeats the specification's
+figures per cut, but LEF reads a cut layer's density per square micron of cut area, which is
+28 times stricter on the 0.19 um cuts of Via1 to Via4 and 5.7 times stricter on the 0.42 um
+cuts of TopVia1. The check takes the stricter reading. The specification's figures hold for
+11 years at 105 C, and the kit gives no rule for a hotter junction. A ratio below 1 therefore
+shows that the grid meets the limits at 105 C, not at the 125 C corner.
+
 Clock
 =====
 
