@@ -207,7 +207,9 @@ figures per cut, but LEF reads a cut layer's density per square micron of cut ar
 28 times stricter on the 0.19 um cuts of Via1 to Via4 and 5.7 times stricter on the 0.42 um
 cuts of TopVia1. The check takes the stricter reading. The specification's figures hold for
 11 years at 105 C, and the kit gives no rule for a hotter junction. A ratio below 1 therefore
-shows that the grid meets the limits at 105 C, not at the 125 C corner.
+shows that the grid meets the limits at 105 C, not at the 125 C corner. Note also that the
+currents come from sign-off's power analysis at its typical corner, so they leave out the
+extra leakage of a hot die.
 
 Clock
 =====
