@@ -26,6 +26,7 @@ include tools/tools.mk
 .PHONY: all synth floorplan scan pdn place cts route eco final gds pictures picture-routed check-floorplan check-floorplan-bad
 .PHONY: equivalence early clean FORCE clock-report signoff views check-supply-feed supply-feed
 .PHONY: check-final check-final-floorplan check-topmetal2 check-final-fanout check-scan check-stage-slack check-final-clock
+.PHONY: check-current-density
 .PHONY: ci ci-flow ci-equivalence ci-early check-fanout model cases units bench proofs four-state checks-bad test
 all: place pictures check-floorplan
 
@@ -193,7 +194,8 @@ clock-report: $(FLOW_DIR)/5_cts.odb
 STAGE_SPEF ?= $(FLOW_DIR)/final.spef
 SCAN_LIBERTY := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
-check-final: check-final-floorplan check-topmetal2 check-final-fanout check-scan check-stage-slack check-final-clock
+check-final: check-final-floorplan check-topmetal2 check-final-fanout check-scan check-stage-slack check-final-clock \
+    check-current-density
 
 check-final-floorplan: $(FLOW_DIR)/final.odb
 	$(FLOORPLAN_CHECK) --floorplan $(FLOW_DIR)/2_scan.def --placed $(FLOW_DIR)/final.def | tee $(REPORT_DIR)/final_floorplan.rpt
@@ -227,6 +229,14 @@ check-supply-feed: $(FLOW_DIR)/final.odb
 
 supply-feed: $(FLOW_DIR)/final.odb
 	$(SUPPLY_FEED) --write
+
+# Current density of the supply grid
+# The currents are the ones that the last whole sign-off's IR-drop analysis wrote for each segment
+CURRENT_DENSITY = python3 scripts/check_current_density.py
+
+check-current-density: $(FLOW_DIR)/final.odb
+	$(CURRENT_DENSITY) $(SIGNOFF_DIR)/ir/VDD.current.csv $(SIGNOFF_DIR)/ir/VSS.current.csv \
+	    --def $(FLOW_DIR)/final.def --lef $(LAYOUT_LEFS) | tee $(REPORT_DIR)/final_current_density.rpt
 
 # Whole sign-off of the final layout, then the own checks on its extracted parasitics
 SIGNOFF_DIR := $(BUILD)/so_full
@@ -371,6 +381,12 @@ checks-bad: check-floorplan-bad
 	for check in $(INTERFACE_CHECKS); do \
 	    grep -q "[.]$$check$$" $(BUILD)/checks/interface_checks_bad.log || { echo "checks-bad: $$check did not fail"; exit 1; }; \
 	done
+	! $(CURRENT_DENSITY) tests/cases/current_density_bad/over/VDD.current.csv \
+	    --def tests/cases/current_density_bad/design.def --lef $(LAYOUT_LEFS) > $(BUILD)/checks/current_density_bad.log
+	grep -q 'FAIL Metal1 of VDD over the limit: 1.36364 mA/um' $(BUILD)/checks/current_density_bad.log
+	! $(CURRENT_DENSITY) tests/cases/current_density_bad/unmatched/VDD.current.csv \
+	    --def tests/cases/current_density_bad/design.def --lef $(LAYOUT_LEFS) > $(BUILD)/checks/current_density_unmatched.log
+	grep -q 'FAIL unmatched segment VDD (1043.800, 185.220) Metal2' $(BUILD)/checks/current_density_unmatched.log
 	for proof in $(PROOFS); do \
 	    ! sby -f -d $(BUILD)/checks/proof_bad_$$proof tests/cases/proof_bad/$$proof.sby > $(BUILD)/checks/proof_bad_$$proof.log 2>&1 || exit 1; \
 	    grep -q 'DONE (FAIL, rc=2)' $(BUILD)/checks/proof_bad_$$proof.log || exit 1; \
