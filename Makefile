@@ -24,7 +24,7 @@ EQUIVALENCE_BUDGET := 3600
 include tools/tools.mk
 
 .PHONY: all synth floorplan scan pdn place cts route eco final gds pictures picture-routed check-floorplan check-floorplan-bad
-.PHONY: equivalence early clean FORCE clock-report signoff views
+.PHONY: equivalence early clean FORCE clock-report signoff views path-groups
 .PHONY: check-final check-final-floorplan check-topmetal2 check-final-fanout check-scan check-stage-slack check-final-clock
 .PHONY: ci ci-flow ci-equivalence ci-early check-fanout model cases units bench proofs four-state checks-bad test
 all: place pictures check-floorplan
@@ -221,6 +221,22 @@ check-final-clock: $(FLOW_DIR)/final.odb
 SIGNOFF_DIR := $(BUILD)/so_full
 SIGNOFF_JOBS := 6
 
+# Worst setup and hold path of each timing group, both modes at slow and fast, on sign-off's parasitics
+PATH_GROUP_CORNERS := slow:slow_1p08V_125C fast:fast_1p32V_m40C
+
+path-groups: $(FLOW_DIR)/final.odb
+	mkdir -p $(REPORT_DIR)
+	for mode in func shift; do \
+	    for pair in $(PATH_GROUP_CORNERS); do \
+	        corner=$${pair%%:*}; run=$(REPORT_DIR)/path_groups_$${mode}_$$corner; \
+	        $(call layout_script,scripts/path_groups.tcl,GROUP_MODE=$$mode GROUP_CORNER=$$corner \
+	            GROUP_DEF=$(FLOW_DIR)/final.def GROUP_SPEF=$(SIGNOFF_DIR)/parasitics/$${pair#*:}.spef \
+	            GROUP_TSV=$$run.tsv,$$run.log); \
+	    done; \
+	done
+	awk 'FNR > 1 || NR == 1' $(foreach mode,func shift,$(foreach corner,slow fast,$(REPORT_DIR)/path_groups_$(mode)_$(corner).tsv)) \
+	    | column -t -s $$'\t' | tee $(REPORT_DIR)/path_groups.rpt
+
 signoff: gds
 	status=0; signoff run signoff/xdn.toml --out $(SIGNOFF_DIR) -j $(SIGNOFF_JOBS) || status=$$?; \
 	$(MAKE) check-final STAGE_SPEF=$(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef || status=1; \
@@ -350,6 +366,11 @@ checks-bad: check-floorplan-bad
 	! $(scan_shift) --netlist tests/cases/scan_bad/netlist.v --liberty $(SCAN_LIBERTY) --build $(BUILD)/checks/scan_bad \
 	    > $(BUILD)/checks/scan_bad.log
 	grep -q 'SCAN MISMATCH chain 5 is shorter' $(BUILD)/checks/scan_bad.log
+	if ($(call layout_script,scripts/path_groups.tcl,GROUP_MODE=func GROUP_CORNER=slow \
+	    GROUP_DEF=tests/cases/path_groups_bad/xdn.def GROUP_SPEF=tests/cases/path_groups_bad/xdn.spef \
+	    GROUP_TSV=$(BUILD)/checks/path_groups_bad.tsv,$(BUILD)/checks/path_groups_bad.log)); then \
+	    echo "checks-bad: a layout without memories passed the path groups"; exit 1; fi
+	grep -q 'FAIL path groups: reg2mem has no start or end points' $(BUILD)/checks/path_groups_bad.log
 	for proof in $(PROOFS); do \
 	    ! sby -f -d $(BUILD)/checks/proof_bad_$$proof tests/cases/proof_bad/$$proof.sby > $(BUILD)/checks/proof_bad_$$proof.log 2>&1 || exit 1; \
 	    grep -q 'DONE (FAIL, rc=2)' $(BUILD)/checks/proof_bad_$$proof.log || exit 1; \
