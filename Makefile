@@ -24,7 +24,7 @@ EQUIVALENCE_BUDGET := 3600
 include tools/tools.mk
 
 .PHONY: all synth floorplan scan pdn place cts route eco final gds pictures picture-routed check-floorplan check-floorplan-bad
-.PHONY: equivalence early clean FORCE clock-report signoff views path-groups
+.PHONY: equivalence early clean FORCE clock-report signoff views path-groups signoff-classes
 .PHONY: check-final check-final-floorplan check-topmetal2 check-final-fanout check-scan check-stage-slack check-final-clock
 .PHONY: ci ci-flow ci-equivalence ci-early check-fanout model cases units bench proofs four-state checks-bad test
 all: place pictures check-floorplan
@@ -237,6 +237,11 @@ path-groups: $(FLOW_DIR)/final.odb
 	awk 'FNR > 1 || NR == 1' $(foreach mode,func shift,$(foreach corner,slow fast,$(REPORT_DIR)/path_groups_$(mode)_$(corner).tsv)) \
 	    | column -t -s $$'\t' | tee $(REPORT_DIR)/path_groups.rpt
 
+# Count and worst figure of each violation class of the whole sign-off run
+signoff-classes:
+	mkdir -p $(REPORT_DIR)
+	python3 scripts/signoff_classes.py $(SIGNOFF_DIR)/report.json | tee $(REPORT_DIR)/signoff_classes.rst
+
 signoff: gds
 	status=0; signoff run signoff/xdn.toml --out $(SIGNOFF_DIR) -j $(SIGNOFF_JOBS) || status=$$?; \
 	$(MAKE) check-final STAGE_SPEF=$(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef || status=1; \
@@ -371,6 +376,8 @@ checks-bad: check-floorplan-bad
 	    GROUP_TSV=$(BUILD)/checks/path_groups_bad.tsv,$(BUILD)/checks/path_groups_bad.log)); then \
 	    echo "checks-bad: a layout without memories passed the path groups"; exit 1; fi
 	grep -q 'FAIL path groups: reg2mem has no start or end points' $(BUILD)/checks/path_groups_bad.log
+	! python3 scripts/signoff_classes.py tests/cases/signoff_classes_bad/report.json > $(BUILD)/checks/signoff_classes_bad.log
+	grep -q 'FAIL no antenna section' $(BUILD)/checks/signoff_classes_bad.log
 	for proof in $(PROOFS); do \
 	    ! sby -f -d $(BUILD)/checks/proof_bad_$$proof tests/cases/proof_bad/$$proof.sby > $(BUILD)/checks/proof_bad_$$proof.log 2>&1 || exit 1; \
 	    grep -q 'DONE (FAIL, rc=2)' $(BUILD)/checks/proof_bad_$$proof.log || exit 1; \
