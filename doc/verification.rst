@@ -316,3 +316,50 @@ slow-corner parasitics, and the clock report of ``scripts/clock_report.py``. The
 script times the routed layout with the built clock tree propagated, so the skew between
 stages counts in each stage's slack. ``make signoff`` runs them after the whole sign-off, with the four-state check
 and the latency script.
+
+Timing groups
+=============
+
+``make path-groups`` times the final DEF in the router's session once for each mode at the slow
+and at the fast corner, each time with sign-off's extracted parasitics of that corner from
+``SIGNOFF_DIR``, and writes the worst setup and hold path of each group to ``path_groups.rpt``
+in the report folder. Register and memory pins are sorted by the checks of their Liberty cells,
+so a pin with a recovery check counts as a reset pin and a pin with a setup check as a data pin.
+
+=========  ===================================  ==========================================
+group      start points                         end points
+=========  ===================================  ==========================================
+in2reg     input ports but the clock            register data and scan pins
+reg2reg    register clock pins                  register data and scan pins
+reg2mem    register clock pins                  memory pins with a setup check
+mem2reg    memory clock pins                    register data and scan pins
+reg2out    register clock pins                  output ports
+reset      any                                  register reset pins (recovery and removal)
+=========  ===================================  ==========================================
+
+A group whose pins exist but share no timed path is written as ``no path``. The shift mode has
+no removal path, for example, because ``rst_n`` has no hold check and ``test_mode`` cuts the
+synchronizer off. A group without start or end points fails the run, which
+``tests/cases/path_groups_bad``, a layout without memories, shows in ``make checks-bad``. Clock
+gate enables, the ``rst_n`` bound that ends at the synchronizer's bypass multiplexer, and paths
+from inputs to outputs or memories are in no group.
+
+The router's timer and sign-off's differ slightly. On the whole sign-off run of commit
+``63de96f``, register paths agreed within 2 ps and memory read paths within 9 ps. For a path to an output, the router takes the early arrival at the
+budget's reference register for setup and the late one for hold, and credits the shared part of
+the tree, while sign-off does the opposite, so the reg2out slacks read 0.07 ns (fast) to
+0.17 ns (slow) lower than sign-off's.
+
+Violation classes
+=================
+
+``make signoff-classes`` reads ``report.json`` of the whole sign-off run and writes
+``signoff_classes.rst`` to the report folder: a table of the status, count and worst figure of
+each violation class, with the report's own notes below it, ready for a run record. A count or
+figure that the report does not give is written as ``not given``. The setup classes take the
+worst of setup, output setup and recovery, the hold classes that of hold, output hold and
+removal, and each must agree with the run's recorded slack figure within 1 ps. Slew,
+capacitance and fanout count the pins over the limit in the worst mode and corner, and give the
+pin nearest its limit. The script fails on a missing section, item or figure and on a line it
+cannot read, so a class is never shown as clean by default. ``tests/cases/signoff_classes_bad``
+is a report without its antenna section, and ``make checks-bad`` sees the script fail on it.

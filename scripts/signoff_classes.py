@@ -162,6 +162,9 @@ def main():
     except (OSError, json.JSONDecodeError, Unreadable) as error:
         print(f"FAIL {error}")
         return 1
+    except (AttributeError, KeyError, TypeError, ValueError, ZeroDivisionError) as error:
+        print(f"FAIL {arguments.report} is malformed: {type(error).__name__} {error}")
+        return 1
 
     # Write the table and the report's own notes
     print(f"Sign-off verdict {report.get('verdict', 'not given')}, report version {report.get('version', 'not given')}.")

@@ -88,6 +88,8 @@ Other targets:
 | `make place` | floorplan, scan swap, power grid and placement in `build/flow/` |
 | `make gds` | clock tree, routing, ECO, final views and `build/flow/final.gds` |
 | `make check-final` | the own checks on the routed layout |
+| `make path-groups` | worst setup and hold path of each timing group, both modes at slow and fast, on sign-off's parasitics |
+| `make signoff-classes` | count and worst figure of each violation class of the whole sign-off run |
 | `make signoff` | the whole sign-off run and the own checks |
 | `make views` | hand-off GDS, LEF, Liberty at slow and fast, netlist, SPEF and SDCs in `build/handoff/` |
 | `make pictures`, `make picture-routed` | layout pictures in `build/pictures/` |
