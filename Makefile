@@ -24,7 +24,7 @@ EQUIVALENCE_BUDGET := 3600
 include tools/tools.mk
 
 .PHONY: all synth floorplan scan pdn place cts route eco final gds pictures picture-routed check-floorplan check-floorplan-bad
-.PHONY: equivalence early clean FORCE clock-report signoff views check-supply-feed supply-feed
+.PHONY: equivalence early clean FORCE clock-report signoff views check-supply-feed supply-feed path-groups signoff-classes
 .PHONY: check-final check-final-floorplan check-topmetal2 check-final-fanout check-scan check-stage-slack check-final-clock
 .PHONY: check-current-density
 .PHONY: ci ci-flow ci-equivalence ci-early check-fanout model cases units bench proofs four-state checks-bad test
@@ -242,6 +242,27 @@ check-current-density: $(FLOW_DIR)/final.odb
 SIGNOFF_DIR := $(BUILD)/so_full
 SIGNOFF_JOBS := 6
 
+# Worst setup and hold path of each timing group, both modes at slow and fast, on sign-off's parasitics
+PATH_GROUP_CORNERS := slow:slow_1p08V_125C fast:fast_1p32V_m40C
+
+path-groups: $(FLOW_DIR)/final.odb
+	mkdir -p $(REPORT_DIR)
+	for mode in func shift; do \
+	    for pair in $(PATH_GROUP_CORNERS); do \
+	        corner=$${pair%%:*}; run=$(REPORT_DIR)/path_groups_$${mode}_$$corner; \
+	        $(call layout_script,scripts/path_groups.tcl,GROUP_MODE=$$mode GROUP_CORNER=$$corner \
+	            GROUP_DEF=$(FLOW_DIR)/final.def GROUP_SPEF=$(SIGNOFF_DIR)/parasitics/$${pair#*:}.spef \
+	            GROUP_TSV=$$run.tsv,$$run.log); \
+	    done; \
+	done
+	awk 'FNR > 1 || NR == 1' $(foreach mode,func shift,$(foreach corner,slow fast,$(REPORT_DIR)/path_groups_$(mode)_$(corner).tsv)) \
+	    | column -t -s $$'\t' | tee $(REPORT_DIR)/path_groups.rpt
+
+# Count and worst figure of each violation class of the whole sign-off run
+signoff-classes:
+	mkdir -p $(REPORT_DIR)
+	python3 scripts/signoff_classes.py $(SIGNOFF_DIR)/report.json | tee $(REPORT_DIR)/signoff_classes.rst
+
 signoff: gds check-supply-feed
 	status=0; signoff run signoff/xdn.toml --out $(SIGNOFF_DIR) -j $(SIGNOFF_JOBS) || status=$$?; \
 	$(MAKE) check-final STAGE_SPEF=$(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef || status=1; \
@@ -387,6 +408,13 @@ checks-bad: check-floorplan-bad
 	! $(CURRENT_DENSITY) tests/cases/current_density_bad/unmatched/VDD.current.csv \
 	    --def tests/cases/current_density_bad/design.def --lef $(LAYOUT_LEFS) > $(BUILD)/checks/current_density_unmatched.log
 	grep -q 'FAIL unmatched segment VDD (1043.800, 185.220) Metal2' $(BUILD)/checks/current_density_unmatched.log
+	if ($(call layout_script,scripts/path_groups.tcl,GROUP_MODE=func GROUP_CORNER=slow \
+	    GROUP_DEF=tests/cases/path_groups_bad/xdn.def GROUP_SPEF=tests/cases/path_groups_bad/xdn.spef \
+	    GROUP_TSV=$(BUILD)/checks/path_groups_bad.tsv,$(BUILD)/checks/path_groups_bad.log)); then \
+	    echo "checks-bad: a layout without memories passed the path groups"; exit 1; fi
+	grep -q 'FAIL path groups: reg2mem has no start or end points' $(BUILD)/checks/path_groups_bad.log
+	! python3 scripts/signoff_classes.py tests/cases/signoff_classes_bad/report.json > $(BUILD)/checks/signoff_classes_bad.log
+	grep -q 'FAIL no antenna section' $(BUILD)/checks/signoff_classes_bad.log
 	for proof in $(PROOFS); do \
 	    ! sby -f -d $(BUILD)/checks/proof_bad_$$proof tests/cases/proof_bad/$$proof.sby > $(BUILD)/checks/proof_bad_$$proof.log 2>&1 || exit 1; \
 	    grep -q 'DONE (FAIL, rc=2)' $(BUILD)/checks/proof_bad_$$proof.log || exit 1; \
