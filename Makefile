@@ -141,30 +141,42 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb scripts/merge_gds.py
 # Hand-off views
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
-HANDOFF_COPIES := $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).spef
 HANDOFF_SDCS := $(HANDOFF_DIR)/$(TOP)_func.sdc $(HANDOFF_DIR)/$(TOP)_shift.sdc
 HANDOFF_MODELS := $(HANDOFF_DIR)/$(TOP)_slow.lib $(HANDOFF_DIR)/$(TOP)_fast.lib
+HANDOFF_VIEWS := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_MODELS) $(HANDOFF_DIR)/$(TOP).v \
+    $(HANDOFF_DIR)/$(TOP).spef $(HANDOFF_SDCS) $(HANDOFF_DIR)/$(TOP)_scan.txt
 MODEL_SDC := $(HANDOFF_WORK)/model_func.sdc
+HARNESS_DIR := $(HANDOFF_WORK)/harness
+LAYER_MAP := $(PLATFORM)/sg13g2.map
 
-views: $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_MODELS) $(HANDOFF_COPIES) $(HANDOFF_SDCS)
+views: $(HANDOFF_VIEWS) check-views
 
-$(HANDOFF_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds
+# Name the generator in the library name of the GDS, which has no other place for it
+$(HANDOFF_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds scripts/name_gds.py
 	mkdir -p $(HANDOFF_DIR)
-	cp $< $@
+	python3 scripts/name_gds.py $< $@ --name "$(TOP) generated-by scripts/merge_gds.py"
 
-$(HANDOFF_COPIES): $(HANDOFF_DIR)/$(TOP)%: $(FLOW_DIR)/final.odb
+# Add a generator line to the netlist, which the router writes without one
+$(HANDOFF_DIR)/$(TOP).v: $(FLOW_DIR)/final.odb
 	mkdir -p $(HANDOFF_DIR)
-	cp $(FLOW_DIR)/final$* $@
+	{ echo "// generated-by: flow/final.tcl, $(LAYOUT_VERSION)"; cat $(FLOW_DIR)/final.v; } > $@
+
+$(HANDOFF_DIR)/$(TOP).spef: $(FLOW_DIR)/final.odb
+	mkdir -p $(HANDOFF_DIR)
+	cp $(FLOW_DIR)/final.spef $@
 
 # Leave the driving cell's library unnamed, so that the constraints read at either corner
 $(HANDOFF_SDCS): $(HANDOFF_DIR)/$(TOP)_%.sdc: $(FLOW_DIR)/final.odb
 	mkdir -p $(HANDOFF_DIR)
 	sed -E 's/ -library [^ ]+//' $(FLOW_DIR)/final_$*.sdc > $@
 
-$(HANDOFF_DIR)/$(TOP).lef: export HANDOFF_DIR := $(HANDOFF_DIR)
-$(HANDOFF_DIR)/$(TOP).lef: $(FLOW_DIR)/final.odb flow/abstract.tcl
+# Write the abstract with every used layer blocked, then open the obstructions at the pins
+$(HANDOFF_DIR)/$(TOP).lef: export ABSTRACT_LEF := $(HANDOFF_WORK)/$(TOP)_blocked.lef
+$(HANDOFF_DIR)/$(TOP).lef: $(FLOW_DIR)/final.odb flow/abstract.tcl scripts/cut_obstructions.py
 	mkdir -p $(HANDOFF_WORK)
 	$(call layout_step,flow/abstract.tcl,$(HANDOFF_WORK)/abstract.log)
+	python3 scripts/cut_obstructions.py --lef $(HANDOFF_WORK)/$(TOP)_blocked.lef --tech-lef $(PLATFORM)/lef/sg13g2_tech.lef \
+	    --out $@ | tee $(HANDOFF_WORK)/cut_obstructions.log
 
 # Take the driving cells out of the models' constraints
 # The model counts the clock port's driving cell into every arc, so the top would read the block's
@@ -180,6 +192,58 @@ $(HANDOFF_DIR)/$(TOP)_fast.lib: export HANDOFF_CORNER := fast
 $(HANDOFF_MODELS): $(HANDOFF_DIR)/$(TOP)_%.lib: $(MODEL_SDC) $(FLOW_DIR)/final.odb flow/timing_model.tcl flow/views.tcl \
     flow/settings.tcl
 	$(call layout_step,flow/timing_model.tcl,$(HANDOFF_WORK)/model_$*.log)
+
+# Scan chains and shift protocol
+$(HANDOFF_DIR)/$(TOP)_scan.txt: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_shift.sdc scripts/scan_chains.py scripts/scan_bench.py
+	python3 scripts/scan_chains.py --netlist $< --sdc $(HANDOFF_DIR)/$(TOP)_shift.sdc --out $@
+
+# Checks of the views
+# The netlist check reads the sign-off run that SIGNOFF_DIR names.
+.PHONY: check-views check-abstract check-handoff-netlist check-models check-model-slow check-model-fast check-headers views-bad
+check-views: check-abstract check-handoff-netlist check-models check-headers
+
+check-abstract: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).gds
+	$(KLAYOUT_PYTHON) scripts/check_abstract.py --lef $(HANDOFF_DIR)/$(TOP).lef --def $(FLOW_DIR)/final.def \
+	    --settings flow/settings.tcl --gds $(HANDOFF_DIR)/$(TOP).gds --layer-map $(LAYER_MAP) | tee $(HANDOFF_WORK)/abstract.rpt
+
+check-handoff-netlist: $(HANDOFF_DIR)/$(TOP).v
+	python3 scripts/check_netlist.py --netlist $< --layout $(FLOW_DIR)/final.def --config signoff/xdn.toml \
+	    --run $(SIGNOFF_DIR) | tee $(HANDOFF_WORK)/netlist.rpt
+
+check-headers: $(HANDOFF_VIEWS)
+	python3 scripts/check_headers.py $(HANDOFF_DIR) | tee $(HANDOFF_WORK)/headers.rpt
+
+# Time a harness around the block's ports with the model and with the flat block, one corner per session
+$(HARNESS_DIR)/harness.v: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_func.sdc $(HANDOFF_DIR)/$(TOP).spef scripts/model_harness.py
+	mkdir -p $(HARNESS_DIR)
+	python3 scripts/model_harness.py write --netlist $(HANDOFF_DIR)/$(TOP).v --sdc $(HANDOFF_DIR)/$(TOP)_func.sdc \
+	    --spef $(HANDOFF_DIR)/$(TOP).spef --out $(HARNESS_DIR)
+
+HARNESS_ENV = HARNESS_DIR=$(HARNESS_DIR) HARNESS_NETLIST=$(HANDOFF_DIR)/$(TOP).v HARNESS_SPEF=$(HANDOFF_DIR)/$(TOP).spef
+
+check-models: check-model-slow check-model-fast
+
+check-model-slow check-model-fast: check-model-%: $(HARNESS_DIR)/harness.v $(HANDOFF_DIR)/$(TOP)_%.lib scripts/model_harness.tcl
+	$(call layout_script,scripts/model_harness.tcl,$(HARNESS_ENV) HARNESS_CORNER=$* HARNESS_VIEW=flat \
+	    HARNESS_TSV=$(HARNESS_DIR)/flat_$*.tsv,$(HARNESS_DIR)/flat_$*.log)
+	$(call layout_script,scripts/model_harness.tcl,$(HARNESS_ENV) HARNESS_CORNER=$* HARNESS_VIEW=model \
+	    HARNESS_MODEL=$(HANDOFF_DIR)/$(TOP)_$*.lib HARNESS_REFERENCE=$(HARNESS_DIR)/flat_$*.tsv \
+	    HARNESS_TSV=$(HARNESS_DIR)/model_$*.tsv,$(HARNESS_DIR)/model_$*.log)
+	python3 scripts/model_harness.py compare --flat $(HARNESS_DIR)/flat_$*.tsv --model $(HARNESS_DIR)/model_$*.tsv \
+	    | tee $(HANDOFF_WORK)/model_$*.rpt
+
+# Show that the model check catches the fast model handed over as the slow one
+views-bad: $(HARNESS_DIR)/harness.v $(HANDOFF_MODELS)
+	mkdir -p $(BUILD)/checks
+	$(call layout_script,scripts/model_harness.tcl,$(HARNESS_ENV) HARNESS_CORNER=slow HARNESS_VIEW=flat \
+	    HARNESS_TSV=$(BUILD)/checks/model_swap_flat.tsv,$(BUILD)/checks/model_swap_flat.log)
+	$(call layout_script,scripts/model_harness.tcl,$(HARNESS_ENV) HARNESS_CORNER=slow HARNESS_VIEW=model \
+	    HARNESS_MODEL=$(HANDOFF_DIR)/$(TOP)_fast.lib HARNESS_REFERENCE=$(BUILD)/checks/model_swap_flat.tsv \
+	    HARNESS_TSV=$(BUILD)/checks/model_swap_model.tsv,$(BUILD)/checks/model_swap_model.log)
+	! python3 scripts/model_harness.py compare --flat $(BUILD)/checks/model_swap_flat.tsv \
+	    --model $(BUILD)/checks/model_swap_model.tsv > $(BUILD)/checks/model_swap.log
+	grep 'model harness: FAIL' $(BUILD)/checks/model_swap.log
+	echo "views-bad: the model check rejected the swapped model"
 
 # Clock skew, insertion delay and slew of the tree at both corners
 CLOCK_REPORT = python3 scripts/clock_report.py --sdc $(FUNC_SDC) $(SHIFT_SDC)
