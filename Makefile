@@ -418,6 +418,23 @@ checks-bad: check-floorplan-bad
 	    ! sby -f -d $(BUILD)/checks/proof_bad_$$proof tests/cases/proof_bad/$$proof.sby > $(BUILD)/checks/proof_bad_$$proof.log 2>&1 || exit 1; \
 	    grep -q 'DONE (FAIL, rc=2)' $(BUILD)/checks/proof_bad_$$proof.log || exit 1; \
 	done
+	! $(KLAYOUT_PYTHON) scripts/check_abstract.py --lef tests/cases/abstract_bad/abstract.lef \
+	    --def tests/cases/abstract_bad/placed.def --settings flow/settings.tcl --gds tests/cases/abstract_bad/layout.txt \
+	    --layer-map $(LAYER_MAP) > $(BUILD)/checks/abstract_bad.log
+	grep -q 'FAIL Metal3 obstruction covers pins' $(BUILD)/checks/abstract_bad.log
+	grep -q 'FAIL Metal4 is open outside the pins' $(BUILD)/checks/abstract_bad.log
+	grep -q 'FAIL supply pin VDD is not on TopMetal1' $(BUILD)/checks/abstract_bad.log
+	grep -q 'FAIL the LEF has shapes on TopMetal2' $(BUILD)/checks/abstract_bad.log
+	grep -q 'FAIL GDS extent' $(BUILD)/checks/abstract_bad.log
+	grep -q 'FAIL 1 pins have no label' $(BUILD)/checks/abstract_bad.log
+	! python3 scripts/check_netlist.py --netlist tests/cases/netlist_bad/handoff.v --layout tests/cases/netlist_bad/layout.def \
+	    --config tests/cases/netlist_bad/signoff.toml --run tests/cases/netlist_bad/run > $(BUILD)/checks/netlist_bad.log
+	grep -q 'FAIL module xdn: instance .u_chain/flop0 differs' $(BUILD)/checks/netlist_bad.log
+	! python3 scripts/model_harness.py compare --flat tests/cases/model_bad/flat.tsv --model tests/cases/model_bad/model.tsv \
+	    > $(BUILD)/checks/model_bad.log
+	grep -q 'FAIL s_axis_tvalid hold' $(BUILD)/checks/model_bad.log
+	! python3 scripts/check_headers.py tests/cases/headers_bad > $(BUILD)/checks/headers_bad.log
+	grep -q 'FAIL xdn.v names no generator' $(BUILD)/checks/headers_bad.log
 	echo "checks-bad: every own check rejected its bad input"
 
 # Everything that CI runs

@@ -1,0 +1,3 @@
+module xdn (clk);
+ input clk;
+endmodule
