@@ -15,6 +15,7 @@ import sys
 TOLERANCE = 0.100
 
 FLOP = "sg13g2_dfrbp_1"
+BUFFER = re.compile(r"sg13g2_buf_\d+$")
 HEADER = "generated-by: scripts/model_harness.py"
 
 
@@ -51,7 +52,7 @@ def bits(port):
 def read_constraints(sdc):
     """Clock, uncertainty, derates, held ports, port budgets and the asynchronous bounds of a written SDC."""
     text = open(sdc).read().replace("\\\n", " ")
-    found = {"budgets": {}, "held": {}, "bounded": {}, "derates": {}, "uncertainty": {}}
+    found = {"budgets": {}, "held": {}, "bounded": {}, "derates": {}, "uncertainty": {}, "drivers": {}}
     for line in text.splitlines():
         words = line.split()
         if not words or words[0].startswith("#"):
@@ -72,6 +73,10 @@ def read_constraints(sdc):
             for port in target[0].split():
                 for side in sides:
                     found["budgets"].setdefault(port, {})[side] = float(words[1])
+        elif command == "set_driving_cell":
+            cell = words[words.index("-lib_cell") + 1]
+            for port in target[0].split():
+                found["drivers"][port] = cell
         elif command == "set_max_delay" and "-from" in words:
             found["bounded"][target[0]] = max_delay_value(line)
     if "period" not in found:
@@ -100,10 +105,24 @@ def write_harness(ports, constraints, directory):
         if name == clock or name in held:
             continue
         for bit in bits(port):
-            instance = ("launch_" if direction == "input" else "capture_") + re.sub(r"\W", "_", bit).strip("_")
-            pin = "Q" if direction == "input" else "D"
-            lines.append(f"  {FLOP} {instance} (.CLK(harness_clk), .{pin}({bit}));")
-            timed.append((bit, direction, instance))
+            label = re.sub(r"\W", "_", bit).strip("_")
+            if direction == "output":
+                lines.append(f"  {FLOP} capture_{label} (.CLK(harness_clk), .D({bit}));")
+                timed.append((bit, direction, f"capture_{label}", f"capture_{label}:D"))
+                continue
+
+            # Drive each input through the constraints' driving cell
+            driver = constraints["drivers"].get(bit)
+            if driver is None:
+                lines.append(f"  {FLOP} launch_{label} (.CLK(harness_clk), .Q({bit}));")
+                timed.append((bit, direction, f"launch_{label}", f"launch_{label}:Q"))
+            elif BUFFER.match(driver):
+                lines.append(f"  wire launch_{label}_q;")
+                lines.append(f"  {FLOP} launch_{label} (.CLK(harness_clk), .Q(launch_{label}_q));")
+                lines.append(f"  {driver} drive_{label} (.A(launch_{label}_q), .X({bit}));")
+                timed.append((bit, direction, f"launch_{label}", f"drive_{label}:X"))
+            else:
+                raise ValueError(f"port {bit} is driven by {driver}, which is no buffer")
     connections = ", ".join(f".{name}({name})" for direction, name, width in ports)
     lines += [f"  xdn u_xdn ({connections});", "endmodule", ""]
     with open(f"{directory}/harness.v", "w") as handle:
@@ -122,7 +141,7 @@ def write_harness(ports, constraints, directory):
         sdc.append(f"set_timing_derate -{side} {value}")
     for name, value in held.items():
         sdc.append(f"set_case_analysis {value} [get_ports {name}]")
-    for bit, direction, instance in timed:
+    for bit, direction, instance, joint in timed:
         budget = constraints["budgets"].get(bit)
         if budget is None:
             raise ValueError(f"port {bit} has no budget in the constraints")
@@ -143,7 +162,7 @@ def write_harness(ports, constraints, directory):
         handle.write("\n".join(sdc) + "\n")
 
     with open(f"{directory}/ports.tsv", "w") as handle:
-        handle.write("".join(f"{bit}\t{direction}\t{instance}\n" for bit, direction, instance in timed))
+        handle.write("".join(f"{bit}\t{direction}\t{instance}\n" for bit, direction, instance, joint in timed))
     return timed
 
 
@@ -152,7 +171,7 @@ def write_port_parasitics(spef, timed, directory):
     # Read at the block's level, a port net's wires start at a port that the harness drives through its own
     # net, so the reader cannot join them to the driver and drops their delay. The harness reads these nets
     # again at its own level, with coupling to other nets taken to ground.
-    pins = {bit: f"{instance}:{'Q' if direction == 'input' else 'D'}" for bit, direction, instance in timed}
+    pins = {bit: joint for bit, direction, instance, joint in timed}
     names, header, nets = {}, [], []
     section, current = "header", None
     with open(spef) as handle:
@@ -245,7 +264,7 @@ def compare(flat_path, model_path, tolerance):
         print(f"FAIL the two sessions timed different ports: {sorted(set(flat) ^ set(model))[:5]}")
         return 1
 
-    failures, worst = 0, (0.0, "", "")
+    failures, worst = 0, {"setup": (0.0, ""), "hold": (0.0, "")}
     for port in sorted(flat):
         for check in ("setup", "hold"):
             a, b = flat[port][check], model[port][check]
@@ -256,16 +275,17 @@ def compare(flat_path, model_path, tolerance):
                 failures += 1
                 continue
             difference = b - a
-            if abs(difference) > abs(worst[0]):
-                worst = (difference, port, check)
+            if abs(difference) > abs(worst[check][0]):
+                worst[check] = (difference, port)
             if abs(difference) > tolerance:
                 print(f"FAIL {port} {check}: flat {a:.3f} ns, model {b:.3f} ns, difference {difference:+.3f} ns")
                 failures += 1
     untimed = [port for port in flat if flat[port]["setup"] is None and flat[port]["hold"] is None]
     if untimed:
         print(f"model harness: no path in either view through {len(untimed)} ports, first {untimed[0]}")
-    difference, port, check = worst
-    print(f"model harness: worst difference {difference:+.3f} ns ({port} {check}), tolerance {tolerance:.3f} ns")
+    for check, (difference, port) in worst.items():
+        print(f"model harness: worst {check} difference, model less flat, {difference:+.3f} ns at {port or 'no port'}, "
+              f"tolerance {tolerance:.3f} ns")
     if failures:
         print(f"model harness: FAIL {failures} differences at the {corner} corner")
         return 1
