@@ -10,28 +10,138 @@ what you need to place it in the chip, feed it and configure it.
 Views
 =====
 
-The block is handed over as these views:
+``make views`` writes the hand-off views into ``build/handoff/`` from the routed layout in
+``build/flow/``, and then checks them. Every file names its generator in its head, and for the
+GDS that is its library name.
 
-=====================  ===========================================================
-view                   contents
-=====================  ===========================================================
-GDS                    the routed layout with the SRAM macros merged in
-LEF abstract           outline, pins, supply straps and obstructions
-netlist                the routed Verilog netlist, with the scan chains stitched
-Liberty                timing models at the slow corner (1.08 V, 125 C) and the fast
-                       corner (1.32 V, -40 C)
-SPEF                   extracted parasitics of the routed block
-SDC                    one file per mode, ``func`` and ``shift``
-=====================  ===========================================================
+====================  ==================  ============================  ==================================
+view                  file                corner or mode                generator
+====================  ==================  ============================  ==================================
+GDS                   ``xdn.gds``                                       ``scripts/merge_gds.py``
+LEF abstract          ``xdn.lef``                                       ``flow/abstract.tcl``, obstructions
+                                                                        opened by
+                                                                        ``scripts/cut_obstructions.py``
+Liberty               ``xdn_slow.lib``    slow, 1.08 V, 125 C           ``flow/timing_model.tcl``
+Liberty               ``xdn_fast.lib``    fast, 1.32 V, -40 C (SRAMs    ``flow/timing_model.tcl``
+                                          -55 C)
+netlist               ``xdn.v``                                         ``flow/final.tcl``
+SPEF                  ``xdn.spef``        the router's one extraction   ``flow/final.tcl``
+SDC                   ``xdn_func.sdc``,   modes ``func`` and ``shift``  ``flow/final.tcl``, with the
+                      ``xdn_shift.sdc``                                 driving cell's library unnamed
+scan description      ``xdn_scan.txt``    mode ``shift``                ``scripts/scan_chains.py``
+====================  ==================  ============================  ==================================
 
-``make views`` writes them into ``build/handoff/`` from the routed layout. The outline is
-frozen at 2,316.48 x 1,546.02 um. Each Liberty model is written in a session that holds only
-its own corner's libraries, because with both loaded the fast model takes the slow
-clock-to-output delays and hides hold misses at the chip level. The models are written from
-the functional constraints without the input driving cell, which the model would otherwise
-count into every arc. The models include the block's clock insertion delay, 1.92 ns at the
-slow corner and 0.83 ns at the fast corner from ``clk`` to the registers, so balance the
-chip's clock tree against the models and not against an ideal clock.
+The outline is frozen at 2,316.48 x 1,546.02 um. The netlist is the routed netlist with the scan
+chains stitched, and the SPEF holds its extracted parasitics. Each Liberty model is written in a
+session that holds only its own corner's libraries, because with both loaded the fast model
+takes the slow clock-to-output delays and hides hold misses at the chip level. The models are
+written from the functional constraints without the input driving cell, which the model would
+otherwise count into every arc. The models include the block's clock insertion delay from
+``clk`` to the registers, whose mean was 1.85 ns at the slow corner and 0.80 ns at the fast
+corner in the run of the checks below, so balance the chip's clock tree against the models and
+not against an ideal clock.
+
+A Liberty model gives each input's wire as a lumped pin capacitance. Some west inputs have long
+wires, up to 0.35 pF on ``s_axis_tdata[9]`` in both models, so size the chip's drivers for the
+pin capacitances that the models give. The model can also express the bound on the release of
+``rst_n`` only as a setup check against ``clk``, which counts the block's clock insertion delay.
+The block's own constraint bounds that release to one period from the pin with the clock latency
+ignored, so your chip constraint for ``rst_n`` must keep that bound itself.
+
+The abstract blocks every layer from Metal1 to TopMetal1 over the whole block, except an opening
+around each pin that reaches one spacing of its layer beyond the pin (0.21 um on Metal2 and
+Metal3, 1.64 um on TopMetal1). The chip reaches the signal pins at the block's edge on their own
+layer, and the supply straps from TopMetal2. Nothing in the abstract or the GDS is on TopMetal2.
+
+Scan description
+----------------
+
+``xdn_scan.txt`` is traced from the routed netlist. It opens with the shift protocol: the clock
+and its highest shift frequency, which is the reciprocal of the period of mode ``shift``, the
+values of ``test_mode`` and ``scan_en`` that mode ``shift`` holds, and the shift, capture, load
+and unload steps. Each chain then follows with its ports, its length, whether it inverts its data
+and its flops by instance name, in order from ``scan_in[i]`` to ``scan_out[i]``. The script fails
+on a broken chain, on a flop in two chains and on a scan flop in no chain. On the layout of
+commit ``63de96f`` the eight chains hold 1,569 or 1,570 flops each, 12,556 in all, none
+inverted, and shift at up to 25 MHz.
+
+Checks of the views
+-------------------
+
+``make views`` runs four checks after it writes the views. Each fails on a mismatch and on an
+input that it cannot read. ``make checks-bad`` shows each of them failing on a hand-written bad
+input in ``tests/cases/`` (``abstract_bad``, ``netlist_bad``, ``model_bad`` and
+``headers_bad``), and ``make views-bad`` shows the model check failing when the fast model is
+timed as the slow one, which needs a routed layout.
+
+==========================  ===============================  ============================================
+check                       script                           fails when
+==========================  ===============================  ============================================
+abstract and GDS            ``scripts/check_abstract.py``    the LEF size, the DEF die or the GDS outline
+                                                             is not the frozen outline, a port of the
+                                                             final DEF is missing in the LEF or differs
+                                                             in direction, layer or place, a supply pin
+                                                             is off TopMetal1, Metal1 to Metal5 are open
+                                                             more than 1 um from a pin, an obstruction
+                                                             covers a pin, the LEF names TopMetal2 or
+                                                             TopVia2, or a pin has no label on its shape
+                                                             in the GDS
+netlist                     ``scripts/check_netlist.py``     the hand-off netlist differs in any port,
+                                                             wire, assign or pin connection from the
+                                                             netlist of the sign-off run, the views'
+                                                             DEF is not the one that the run read, or
+                                                             the run did not pass
+Liberty models              ``scripts/model_harness.py``,    a port's setup or hold slack in the harness
+                            ``scripts/model_harness.tcl``    differs by more than 0.1 ns between the
+                                                             model and the flat block, or has a path in
+                                                             one of them only
+generator lines             ``scripts/check_headers.py``     a hand-off file names no generator in its
+                                                             first ten lines
+==========================  ===============================  ============================================
+
+Sign-off reads the layout as the DEF that ``[files] def`` names in ``signoff/xdn.toml``
+(``build/flow/final.def``), and writes from it the netlist that its gate-level simulation reads,
+``layout/final.v`` in its run folder. The netlist check compares the hand-off netlist with that
+file statement by statement, because the two writers order pins and wires differently. It reads
+the run that ``SIGNOFF_DIR`` names (``build/so_full`` by default).
+
+The model check builds a harness with a register on the chip side of every port, clocked at the
+period of mode ``func``. Each input is driven through the driving cell of the functional
+constraints. The harness registers take the ports' budgets from ``xdn_func.sdc`` as clock
+latencies, counted from the mean clock arrival at the block's registers, and ``scan_en`` and
+``test_mode`` are held at 0. The harness is timed twice at each corner in a session of its own,
+once with the block's model and once with the routed netlist and its parasitics, and each port's
+worst setup and hold slack is compared. The port nets are read again at the harness level, so
+that their wires join the harness's drivers. The tolerance is 0.1 ns. A model carries each
+port's wire as a lumped pin capacitance, so the chip's driver charges the whole wire at once,
+while in the flat block the wire's resistance shields its far part. On a wire of a few hundred
+femtofarads this moves the driver's delay by up to about 0.1 ns, which makes the model
+pessimistic for setup and optimistic for hold by about as much. Table interpolation and the
+model's single clock insertion delay add only a few picoseconds.
+
+The checks were run with ``make views`` on the layout of commit ``63de96f``, in a build folder
+of its own, against the sign-off run of that layout:
+
+==========================  ================================================================
+check                       result
+==========================  ================================================================
+abstract and GDS            pass: outline 2,316.48 x 1,546.02 um in the LEF, the DEF and the
+                            GDS, 62 pins with equal shapes, VDD and VSS on TopMetal1 only,
+                            Metal1 to Metal5 blocked except 60 pin openings, no TopMetal2 or
+                            TopVia2, 62 of 62 pin labels in the GDS
+netlist                     pass: 64,199 instances equal to sign-off's ``layout/final.v``,
+                            DEF equal to the one that sign-off read, verdict PASS
+Liberty model, slow         pass: worst difference 0.081 ns in setup (model pessimistic) and
+                            0.075 ns in hold (model optimistic), both at ``s_axis_tdata[9]``
+Liberty model, fast         pass: worst difference 0.057 ns in setup (model pessimistic) and
+                            0.045 ns in hold (model optimistic), both at ``s_axis_tdata[9]``
+generator lines             pass: 9 files
+==========================  ================================================================
+
+Elsewhere the model and the flat block agree within a few picoseconds. The largest differences
+are at the west inputs with the longest wires. The harness loads each output with its register
+alone, not with the 20 fF of the constraints, and the models are compared with the router's
+extraction, not with sign-off's.
 
 Supply
 ======

@@ -89,7 +89,7 @@ Other targets:
 | `make gds` | clock tree, routing, ECO, final views and `build/flow/final.gds` |
 | `make check-final` | the own checks on the routed layout |
 | `make signoff` | the whole sign-off run and the own checks |
-| `make views` | hand-off GDS, LEF, Liberty at slow and fast, netlist, SPEF and SDCs in `build/handoff/` |
+| `make views` | hand-off GDS, LEF, Liberty at slow and fast, netlist, SPEF, SDCs and scan description in `build/handoff/`, and their checks |
 | `make pictures`, `make picture-routed` | layout pictures in `build/pictures/` |
 
 `build/` may be a link to a folder elsewhere. Every stage is redone when the content of its
