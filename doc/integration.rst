@@ -61,7 +61,8 @@ and its highest shift frequency, which is the reciprocal of the period of mode `
 values of ``test_mode`` and ``scan_en`` that mode ``shift`` holds, and the shift, capture, load
 and unload steps. Each chain then follows with its ports, its length, whether it inverts its data
 and its flops by instance name, in order from ``scan_in[i]`` to ``scan_out[i]``. The script fails
-on a broken chain, on a flop in two chains and on a scan flop in no chain. On the layout of
+on a broken chain, on a flop in two chains and on a scan flop in no chain, and ``make checks-bad``
+shows it failing on a flop left out of its chain (``tests/cases/scan_chains_bad``). On the layout of
 commit ``63de96f`` the eight chains hold 1,569 or 1,570 flops each, 12,556 in all, none
 inverted, and shift at up to 25 MHz.
 
