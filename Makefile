@@ -232,9 +232,14 @@ check-model-slow check-model-fast: check-model-%: $(HARNESS_DIR)/harness.v $(HAN
 	python3 scripts/model_harness.py compare --flat $(HARNESS_DIR)/flat_$*.tsv --model $(HARNESS_DIR)/model_$*.tsv \
 	    | tee $(HANDOFF_WORK)/model_$*.rpt
 
-# Show that the model check catches the fast model handed over as the slow one
+# Show that the model check catches the fast model handed over as the slow one, and stops on a block
+# timed without its parasitics
 views-bad: $(HARNESS_DIR)/harness.v $(HANDOFF_MODELS)
 	mkdir -p $(BUILD)/checks
+	! $(call layout_script,scripts/model_harness.tcl,HARNESS_DIR=$(HARNESS_DIR) HARNESS_NETLIST=$(HANDOFF_DIR)/$(TOP).v \
+	    HARNESS_SPEF=$(HARNESS_DIR)/ports.spef HARNESS_CORNER=slow HARNESS_VIEW=flat \
+	    HARNESS_TSV=$(BUILD)/checks/model_unannotated.tsv,$(BUILD)/checks/model_unannotated.log)
+	grep 'loaded wires of the block have no parasitics' $(BUILD)/checks/model_unannotated.log
 	$(call layout_script,scripts/model_harness.tcl,$(HARNESS_ENV) HARNESS_CORNER=slow HARNESS_VIEW=flat \
 	    HARNESS_TSV=$(BUILD)/checks/model_swap_flat.tsv,$(BUILD)/checks/model_swap_flat.log)
 	$(call layout_script,scripts/model_harness.tcl,$(HARNESS_ENV) HARNESS_CORNER=slow HARNESS_VIEW=model \
@@ -243,7 +248,7 @@ views-bad: $(HARNESS_DIR)/harness.v $(HANDOFF_MODELS)
 	! python3 scripts/model_harness.py compare --flat $(BUILD)/checks/model_swap_flat.tsv \
 	    --model $(BUILD)/checks/model_swap_model.tsv > $(BUILD)/checks/model_swap.log
 	grep 'model harness: FAIL' $(BUILD)/checks/model_swap.log
-	echo "views-bad: the model check rejected the swapped model"
+	echo "views-bad: the model check rejected the swapped model and the block without parasitics"
 
 # Clock skew, insertion delay and slew of the tree at both corners
 CLOCK_REPORT = python3 scripts/clock_report.py --sdc $(FUNC_SDC) $(SHIFT_SDC)

@@ -72,8 +72,9 @@ Checks of the views
 ``make views`` runs four checks after it writes the views. Each fails on a mismatch and on an
 input that it cannot read. ``make checks-bad`` shows each of them failing on a hand-written bad
 input in ``tests/cases/`` (``abstract_bad``, ``netlist_bad``, ``model_bad`` and
-``headers_bad``), and ``make views-bad`` shows the model check failing when the fast model is
-timed as the slow one, which needs a routed layout.
+``headers_bad``). ``make views-bad`` shows the model check failing when the fast model is timed
+as the slow one and when the flat block is read without its parasitics, which needs a routed
+layout.
 
 ==========================  ===============================  ============================================
 check                       script                           fails when
@@ -113,7 +114,8 @@ latencies, counted from the mean clock arrival at the block's registers, and ``s
 ``test_mode`` are held at 0. The harness is timed twice at each corner in a session of its own,
 once with the block's model and once with the routed netlist and its parasitics, and each port's
 worst setup and hold slack is compared. The port nets are read again at the harness level, so
-that their wires join the harness's drivers. The tolerance is 0.1 ns. A model carries each
+that their wires join the harness's drivers, and the flat session stops if any loaded wire of the
+block has no parasitics. The tolerance is 0.1 ns. A model carries each
 port's wire as a lumped pin capacitance, so the chip's driver charges the whole wire at once,
 while in the flat block the wire's resistance shields its far part. On a wire of a few hundred
 femtofarads this moves the driver's delay by up to about 0.1 ns, which makes the model

@@ -20,6 +20,21 @@ if {$view eq "model"} {
     link_design xdn_harness
     read_spef -path u_xdn $::env(HARNESS_SPEF)
     read_spef $harness/ports.spef
+
+    # Stop on a loaded wire of the block that the parasitics leave out
+    with_output_to_variable unannotated {report_parasitic_annotation -report_unannotated}
+    set missed {}
+    foreach line [split $unannotated "\n"] {
+        set driver [get_pins -quiet [string trim $line]]
+        if {![string match u_xdn/* [string trim $line]] || $driver eq ""} continue
+        set net [get_nets -quiet -of_objects $driver]
+        if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+            lappend missed [string trim $line]
+        }
+    }
+    if {[llength $missed]} {
+        error "[llength $missed] loaded wires of the block have no parasitics, first [lindex $missed 0]"
+    }
 }
 puts "Harness: $corner corner, block as $view, [llength [get_cells -hierarchical *]] cells"
 
