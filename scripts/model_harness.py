@@ -52,7 +52,7 @@ def bits(port):
 def read_constraints(sdc):
     """Clock, uncertainty, derates, held ports, port budgets and the asynchronous bounds of a written SDC."""
     text = open(sdc).read().replace("\\\n", " ")
-    found = {"budgets": {}, "held": {}, "bounded": {}, "derates": {}, "uncertainty": {}, "drivers": {}}
+    found = {"budgets": {}, "held": {}, "bounded": {}, "derates": [], "uncertainty": {}, "drivers": {}}
     for line in text.splitlines():
         words = line.split()
         if not words or words[0].startswith("#"):
@@ -64,8 +64,8 @@ def read_constraints(sdc):
             found["clock_port"] = target[0]
         elif command == "set_clock_uncertainty":
             found["uncertainty"][words[1].lstrip("-")] = float(words[2])
-        elif command == "set_timing_derate" and len(words) == 3:
-            found["derates"][words[1].lstrip("-")] = float(words[2])
+        elif command == "set_timing_derate" and "[" not in line:
+            found["derates"].append(" ".join(words))
         elif command == "set_case_analysis":
             found["held"][target[0]] = words[1]
         elif command in ("set_input_delay", "set_output_delay"):
@@ -137,8 +137,7 @@ def write_harness(ports, constraints, directory):
            "set_propagated_clock [get_clocks clk]"]
     for side, value in sorted(constraints["uncertainty"].items()):
         sdc.append(f"set_clock_uncertainty -{side} {value} [all_clocks]")
-    for side, value in sorted(constraints["derates"].items()):
-        sdc.append(f"set_timing_derate -{side} {value}")
+    sdc += constraints["derates"]
     for name, value in held.items():
         sdc.append(f"set_case_analysis {value} [get_ports {name}]")
     for bit, direction, instance, joint in timed:
