@@ -141,8 +141,8 @@ Liberty model, fast         pass: worst difference 0.057 ns in setup (model pess
 generator lines             pass: 9 files
 ==========================  ================================================================
 
-Elsewhere the model and the flat block agree within a few picoseconds. The largest differences
-are at the west inputs with the longest wires. The harness loads each output with its register
+Every difference above 10 ps, at either corner, is at an ``s_axis_tdata`` input, and the
+largest are at the bits with the longest wires. Every other port agrees within 10 ps. The harness loads each output with its register
 alone, not with the 20 fF of the constraints, and the models are compared with the router's
 extraction, not with sign-off's.
 
