@@ -169,10 +169,41 @@ TopMetal1 by via stacks where the straps cross them, and each Metal5 strap lies 
 above a row edge, midway between a VDD and a VSS rail, clear of those stacks. The core straps
 stop short of the macros, where the macro grid takes over. The run record
 ``runs/2026-12-25-metal5-straps.rst`` gives the details. The strap pitch follows the TopMetal1
-pitch and is not yet sized by an IR-drop analysis. The grid and the placement both run
-``check_power_grid`` on VDD and VSS, and placement stops on any supply pin without a net.
-Static IR drop must stay within 3% per rail. It is analysed by sign-off on the routed layout
-and has not been run yet.
+pitch. The grid and the placement both run ``check_power_grid`` on VDD and VSS, and placement
+stops on any supply pin without a net. Static IR drop must stay within 3% per rail.
+
+Supply feed
+-----------
+
+The chip feeds the block only where its own TopMetal2 straps cross the block's TopMetal1
+straps, so sign-off's IR analysis is fed at those crossings and nowhere else. The block assumes
+this chip grid over it:
+
+=========================  =====================================================================
+chip grid                  assumed value
+=========================  =====================================================================
+layer and direction        TopMetal2, horizontal, across the block's vertical TopMetal1 straps
+strap width                10 um
+pitch of each net          200 um, VDD and VSS alternating every 100 um
+first VDD strap            50 um above the die's lower edge, first VSS strap 150 um above it
+gap between straps         90 um, well beyond the 5 um that rule TM2.bR asks between straps
+                           wider than 5 um running side by side for over 50 um
+=========================  =====================================================================
+
+A 10 um strap carries 160 mA at TopMetal2's 16 mA per um, three times the block's whole
+supply current of about 52 mA, so one strap of each net could feed the block. A 200 um pitch keeps the chip's
+TopMetal2 nine-tenths free for its own routing and still crosses every TopMetal1 strap seven or
+eight times along the block's height. ``scripts/supply_feed.py`` computes the crossings from the
+final DEF's straps (240 points on VDD and 217 on VSS) and writes them into ``signoff/xdn.toml``
+as the ``[power]`` sources. ``make signoff`` first checks that the points there still match the
+layout (``make check-supply-feed``), and ``make supply-feed`` rewrites them after the grid
+changes.
+
+With this feed, sign-off gives a static drop of 0.067% (0.81 mV) on VDD and 0.100% (1.20 mV) on
+VSS at the workload's 62.9 mW (run ``so_ir`` of ``signoff run --only power,ir`` on the layout of
+commit ``63de96f``). Fed along the whole length of every strap, the same layout gave 0.090%.
+Almost all of the drop lies in the rails and via stacks below TopMetal1, so the feed points
+change it little.
 
 Current density
 ---------------
@@ -211,14 +242,33 @@ shows that the grid meets the limits at 105 C, not at the 125 C corner. Note als
 currents come from sign-off's power analysis at its typical corner, so they leave out the
 extra leakage of a hot die.
 
+With the feed points above, the worst segments of the layout of commit ``63de96f`` (run
+``so_ir``) are:
+
+================  ==========================================  =======
+layer             worst                                       ratio
+================  ==========================================  =======
+Metal1            0.141 mA/um in a 0.26 um cell supply pin    0.141
+Metal4            0.038 mA/um in a line buffer's supply pin   0.019
+Metal5            0.095 mA/um in a 1.6 um macro strap         0.048
+TopMetal1         0.277 mA/um in a 2.2 um strap               0.018
+Via1 to Via4      10.5 uA a cut in a 5-cut rail stack of VSS  0.728
+TopVia1           0.132 mA a cut beside a line buffer         0.534
+================  ==========================================  =======
+
 Clock
 =====
 
 There is one clock, ``clk``, with a period of 8.695 ns (115.01 MHz) in mode ``func`` and 40 ns
 in mode ``shift``. Clock gates are the ``sg13g2_slgcp_1`` cells that the RTL instantiates
 through ``clock_gate``, with ``scan_en`` on their test enable, so every gate is open in shift.
-Synthesis and placement may not add gates of their own. The flow has no clock-tree stage yet,
-so placement is timed with an ideal clock.
+Synthesis and placement may not add gates of their own. Placement is timed with an ideal clock.
+``flow/cts.tcl`` builds the tree from ``sg13g2_buf`` and ``sg13g2_inv`` cells of sizes 4 to 16,
+with leaf clusters of 8 sinks, buffers at most 250 um apart and a skew bound of 0.15 ns, and
+hangs the six memories' clock pins on tree nets that reach them 0.5 ns ahead of the registers at
+the slow corner (``runs/2026-12-25-clock-tree.rst``). The registers' arrivals spread over 0.135 ns
+on the built tree and 0.237 ns once routed at the slow corner, because the tree is balanced on
+estimated wire loads (``runs/2026-12-25-routed-clock-skew.rst``).
 
 Reset
 =====

@@ -151,12 +151,61 @@ Supply
 
 VDD and VSS come in on vertical TopMetal1 straps, 2.2 um wide, each net repeating every
 75.6 um with an offset of 13.6 um (``flow/settings.tcl``). The LEF abstract gives their exact
-places. The chip's horizontal TopMetal2 straps feed the block where they cross these straps.
-The block draws nothing on TopMetal2, so you can run the chip's TopMetal2 over it. Sign-off
-computed the block's static IR drop, 0.09% on each rail, with every TopMetal1 strap held at the
-ideal supply, so the chip's grid must reach every strap. The block's static IR drop must stay
-within 3% per rail. The chip's own drop adds to it, so the chip budget must allow for the
-block's share.
+places. The block draws nothing on TopMetal2, so the chip's TopMetal2 can run over it.
+
+The chip must feed the straps from horizontal TopMetal2 straps of its own grid, with TopVia2
+where they cross. The block was signed off with this chip grid assumed over it:
+
+=========================  =========================================================
+chip grid                  assumed value
+=========================  =========================================================
+strap width                10 um on TopMetal2
+pitch of each net          200 um, VDD and VSS alternating every 100 um
+first straps               VDD 50 um and VSS 150 um above the die's lower edge
+=========================  =========================================================
+
+Sign-off fed each rail only at the crossings of that grid with the block's straps, 240 points
+on VDD and 217 on VSS (``scripts/supply_feed.py``), and found a static drop of 0.067% on VDD and
+0.100% on VSS at the workload's 62.9 mW. ``doc/floorplan.rst`` gives the reasons for the
+assumption and the current density of every layer. A grid with the same or a finer pitch
+serves. A coarser one must be checked again with ``make supply-feed`` after its values change in
+the script.
+
+The limit of 3% per rail covers the whole supply path from the pads to the cells. The block
+takes 0.10% of it, so the chip's grid, bumps and package may take at most 2.9% on each rail,
+measured at the crossings above.
+
+Clock
+=====
+
+``clk`` enters on the south edge and drives one tree, balanced over all 12,558 registers. The
+Liberty models include its insertion delay, so you balance the chip's clock tree against the
+models and not against an ideal clock.
+
+=============================================  ==============  ==============
+figure                                         slow corner     fast corner
+=============================================  ==============  ==============
+mean arrival at the registers from ``clk``     1.922 ns        0.830 ns
+spread of the register arrivals                0.237 ns        0.091 ns
+memory clock pins, ahead of the mean           0.35-0.46 ns    0.15-0.19 ns
+=============================================  ==============  ==============
+
+These figures come from the own clock report (``make check-final-clock``) on the routed layout
+with the router's extraction and ``clk`` driven by the constraints' ``sg13g2_buf_4``. Sign-off's
+extraction at maximum and minimum RC gives a mean arrival of 2.039 ns and 0.862 ns, and the
+models, which leave the driver out, 1.85 ns and 0.80 ns.
+
+The six memories are clocked early on purpose. Their read paths to the capture registers are
+the tightest in the block, and their inputs ask for up to 0.97 ns of hold, so an early memory
+clock helps both. The memory clocks are branches of the same tree and need nothing from the
+chip.
+
+The port budgets count from the mean register arrival. On top of them, the chip's clock at its
+own stream registers may arrive up to 0.136 ns earlier and 0.146 ns later than the models give,
+because those are the smallest hold slacks at the block's stream inputs and outputs, both at the
+fast corner. The scan inputs leave 0.080 ns for an early clock. Setup leaves more room (1.215 ns
+at the inputs and 2.200 ns at the outputs, slow corner). These slacks come from the router's
+timing of the release-candidate layout with sign-off's parasitics (``make path-groups``).
 
 Pins and port timing
 ====================
@@ -240,3 +289,42 @@ by placement and is given by the routed netlist. Change ``rst_n`` in test mode o
 clock is stopped. Capture uses the functional paths, which mode ``func`` times. A shift of
 random bits through all eight chains of the routed netlist passes in the simulator
 (``make check-scan``).
+
+Shift at up to 25 MHz, as mode ``shift`` times it. Capture may run at up to 115 MHz, since its
+paths are the functional ones.
+
+Scan does not test everything:
+
+* The six memory arrays are not tested. Their built-in test ports are tied off inside the
+  block's memory wrappers, so the chip cannot reach them. A memory test needs either a block
+  revision that brings those ports out to a chip-level memory test controller, or functional
+  patterns sent through the input stream and read back on the output stream.
+* In capture the memories hold whatever the last functional cycles wrote, and their read data
+  cannot be set from the chains. The logic between the memory outputs and the next flops, and
+  the address, data and enable logic that ends only at memory inputs, is therefore not covered
+  by plain stuck-at patterns. An ATPG that models the memories (patterns that write and then read
+  through them) or the functional patterns above must cover it.
+
+Metal fill
+==========
+
+The block is not filled. Every metal layer must meet the kit's density rules after the chip's
+fill: 35% to 60% on Metal1 to Metal5 and 25% to 70% on TopMetal1 and TopMetal2. The chip's fill
+must cover the block as well, outside the memory macros, whose layouts are the kit's, and must
+keep the kit's spacing to the block's wires. The block was timed without fill. Its slack (setup
++0.784 ns at the slow corner, hold +0.048 ns at the fast corner) must absorb the coupling that
+the fill adds, so use floating fill and check the filled block's timing at the chip level.
+Sign-off's density item was not run, because it judges only a filled layout.
+
+Known limitations
+=================
+
+* The memory arrays and the logic next to them are not covered by scan, as given above.
+* The IR drop and the current density hold only for the assumed chip grid, at the workload's
+  power at the typical corner. The kit gives current-density limits for 105 C only, so the
+  current density is shown at 105 C and not at the 125 C corner.
+* 253 of the 40,013 compare points of sign-off's RTL comparison (the multiplies and squares of
+  the blend and both stabilizers) rest on random cycles. The project's own equivalence proof
+  covers them from the RTL as the synthesis front end reads it (``doc/verification.rst``).
+* The register arrivals spread over 0.237 ns routed at the slow corner, where the built tree
+  spread 0.135 ns.
