@@ -24,7 +24,7 @@ EQUIVALENCE_BUDGET := 3600
 include tools/tools.mk
 
 .PHONY: all synth floorplan scan pdn place cts route eco final gds pictures picture-routed check-floorplan check-floorplan-bad
-.PHONY: equivalence early clean FORCE clock-report signoff views check-supply-feed supply-feed path-groups signoff-classes
+.PHONY: equivalence early clean FORCE clock-report signoff views check-supply-feed supply-feed path-groups signoff-classes compare-point-cones
 .PHONY: check-final check-final-floorplan check-topmetal2 check-final-fanout check-scan check-stage-slack check-final-clock
 .PHONY: check-current-density
 .PHONY: ci ci-flow ci-equivalence ci-early check-fanout model cases units bench proofs four-state checks-bad test
@@ -327,6 +327,11 @@ path-groups: $(FLOW_DIR)/final.odb
 	awk 'FNR > 1 || NR == 1' $(foreach mode,func shift,$(foreach corner,slow fast,$(REPORT_DIR)/path_groups_$(mode)_$(corner).tsv)) \
 	    | column -t -s $$'\t' | tee $(REPORT_DIR)/path_groups.rpt
 
+# Output or memory input behind each register that sign-off's RTL comparison leaves to random cycles
+compare-point-cones: $(FLOW_DIR)/final.odb
+	python3 scripts/compare_point_cones.py --netlist $(FLOW_DIR)/final.v --points $(SIGNOFF_DIR)/rtl/points.txt \
+	    | tee $(REPORT_DIR)/compare_point_cones.rpt
+
 # Count and worst figure of each violation class of the whole sign-off run
 signoff-classes:
 	mkdir -p $(REPORT_DIR)
@@ -464,6 +469,9 @@ checks-bad: check-floorplan-bad
 	! $(scan_shift) --netlist tests/cases/scan_bad/netlist.v --liberty $(SCAN_LIBERTY) --build $(BUILD)/checks/scan_bad \
 	    > $(BUILD)/checks/scan_bad.log
 	grep -q 'SCAN MISMATCH chain 5 is shorter' $(BUILD)/checks/scan_bad.log
+	! python3 scripts/compare_point_cones.py --netlist tests/cases/cones_bad/netlist.v \
+	    --points tests/cases/cones_bad/points.txt > $(BUILD)/checks/cones_bad.log
+	grep -q 'FAIL register u_blend.dead reaches no output or memory input' $(BUILD)/checks/cones_bad.log
 	! python3 scripts/supply_feed.py --def tests/cases/supply_feed_bad/layout.def \
 	    --config tests/cases/supply_feed_bad/config.toml > $(BUILD)/checks/supply_feed_bad.log
 	grep -q 'FAIL the feed points in .* differ' $(BUILD)/checks/supply_feed_bad.log
