@@ -24,7 +24,7 @@ EQUIVALENCE_BUDGET := 3600
 include tools/tools.mk
 
 .PHONY: all synth floorplan scan pdn place cts route eco final gds pictures picture-routed check-floorplan check-floorplan-bad
-.PHONY: equivalence early clean FORCE clock-report signoff views check-supply-feed supply-feed path-groups signoff-classes compare-point-cones
+.PHONY: equivalence early clean FORCE clock-report signoff views check-supply-feed supply-feed path-groups signoff-classes compare-point-cones equivalence-final
 .PHONY: check-final check-final-floorplan check-topmetal2 check-final-fanout check-scan check-stage-slack check-final-clock
 .PHONY: check-current-density
 .PHONY: ci ci-flow ci-equivalence ci-early check-fanout model cases units bench proofs four-state checks-bad test
@@ -340,6 +340,7 @@ signoff-classes:
 signoff: gds check-supply-feed
 	status=0; signoff run signoff/xdn.toml --out $(SIGNOFF_DIR) -j $(SIGNOFF_JOBS) || status=$$?; \
 	$(MAKE) check-final STAGE_SPEF=$(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef || status=1; \
+	$(MAKE) equivalence-final compare-point-cones || status=1; \
 	$(MAKE) four-state || status=1; \
 	$(MAKE) units || status=1; exit $$status
 
@@ -392,6 +393,10 @@ check-floorplan-bad:
 # Equivalence of the placed netlist with the RTL
 equivalence: $(FLOW_DIR)/4_place.odb
 	$(call equivalence,$(FLOW_DIR)/4_place.v,$(BUILD)/equivalence)
+
+# Equivalence of the final netlist with the RTL
+equivalence-final: $(FLOW_DIR)/final.odb
+	$(call equivalence,$(FLOW_DIR)/final.v,$(BUILD)/equivalence_final)
 
 # Early sign-off of the placed layout
 EARLY_DIR := $(BUILD)/so_early
