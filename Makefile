@@ -340,7 +340,7 @@ signoff-classes:
 signoff: gds check-supply-feed
 	status=0; signoff run signoff/xdn.toml --out $(SIGNOFF_DIR) -j $(SIGNOFF_JOBS) || status=$$?; \
 	$(MAKE) check-final STAGE_SPEF=$(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef || status=1; \
-	$(MAKE) equivalence-final compare-point-cones || status=1; \
+	$(MAKE) equivalence-final compare-point-cones path-groups signoff-classes || status=1; \
 	$(MAKE) four-state || status=1; \
 	$(MAKE) units || status=1; exit $$status
 
