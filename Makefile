@@ -24,8 +24,9 @@ EQUIVALENCE_BUDGET := 3600
 include tools/tools.mk
 
 .PHONY: all synth floorplan scan pdn place cts route eco final gds pictures picture-routed check-floorplan check-floorplan-bad
-.PHONY: equivalence early clean FORCE clock-report signoff views
+.PHONY: equivalence early clean FORCE clock-report signoff views check-supply-feed supply-feed path-groups signoff-classes compare-point-cones equivalence-final
 .PHONY: check-final check-final-floorplan check-topmetal2 check-final-fanout check-scan check-stage-slack check-final-clock
+.PHONY: check-current-density
 .PHONY: ci ci-flow ci-equivalence ci-early check-fanout model cases units bench proofs four-state checks-bad test
 all: place pictures check-floorplan
 
@@ -141,30 +142,42 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb scripts/merge_gds.py
 # Hand-off views
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
-HANDOFF_COPIES := $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).spef
 HANDOFF_SDCS := $(HANDOFF_DIR)/$(TOP)_func.sdc $(HANDOFF_DIR)/$(TOP)_shift.sdc
 HANDOFF_MODELS := $(HANDOFF_DIR)/$(TOP)_slow.lib $(HANDOFF_DIR)/$(TOP)_fast.lib
+HANDOFF_VIEWS := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_MODELS) $(HANDOFF_DIR)/$(TOP).v \
+    $(HANDOFF_DIR)/$(TOP).spef $(HANDOFF_SDCS) $(HANDOFF_DIR)/$(TOP)_scan.txt
 MODEL_SDC := $(HANDOFF_WORK)/model_func.sdc
+HARNESS_DIR := $(HANDOFF_WORK)/harness
+LAYER_MAP := $(PLATFORM)/sg13g2.map
 
-views: $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_MODELS) $(HANDOFF_COPIES) $(HANDOFF_SDCS)
+views: $(HANDOFF_VIEWS) check-views
 
-$(HANDOFF_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds
+# Name the generator in the library name of the GDS, which has no other place for it
+$(HANDOFF_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds scripts/name_gds.py
 	mkdir -p $(HANDOFF_DIR)
-	cp $< $@
+	python3 scripts/name_gds.py $< $@ --name "$(TOP) generated-by scripts/merge_gds.py"
 
-$(HANDOFF_COPIES): $(HANDOFF_DIR)/$(TOP)%: $(FLOW_DIR)/final.odb
+# Add a generator line to the netlist, which the router writes without one
+$(HANDOFF_DIR)/$(TOP).v: $(FLOW_DIR)/final.odb
 	mkdir -p $(HANDOFF_DIR)
-	cp $(FLOW_DIR)/final$* $@
+	{ echo "// generated-by: flow/final.tcl, $(LAYOUT_VERSION)"; cat $(FLOW_DIR)/final.v; } > $@
+
+$(HANDOFF_DIR)/$(TOP).spef: $(FLOW_DIR)/final.odb
+	mkdir -p $(HANDOFF_DIR)
+	cp $(FLOW_DIR)/final.spef $@
 
 # Leave the driving cell's library unnamed, so that the constraints read at either corner
 $(HANDOFF_SDCS): $(HANDOFF_DIR)/$(TOP)_%.sdc: $(FLOW_DIR)/final.odb
 	mkdir -p $(HANDOFF_DIR)
 	sed -E 's/ -library [^ ]+//' $(FLOW_DIR)/final_$*.sdc > $@
 
-$(HANDOFF_DIR)/$(TOP).lef: export HANDOFF_DIR := $(HANDOFF_DIR)
-$(HANDOFF_DIR)/$(TOP).lef: $(FLOW_DIR)/final.odb flow/abstract.tcl
+# Write the abstract with every used layer blocked, then open the obstructions at the pins
+$(HANDOFF_DIR)/$(TOP).lef: export ABSTRACT_LEF := $(HANDOFF_WORK)/$(TOP)_blocked.lef
+$(HANDOFF_DIR)/$(TOP).lef: $(FLOW_DIR)/final.odb flow/abstract.tcl scripts/cut_obstructions.py
 	mkdir -p $(HANDOFF_WORK)
 	$(call layout_step,flow/abstract.tcl,$(HANDOFF_WORK)/abstract.log)
+	python3 scripts/cut_obstructions.py --lef $(HANDOFF_WORK)/$(TOP)_blocked.lef --tech-lef $(PLATFORM)/lef/sg13g2_tech.lef \
+	    --out $@ | tee $(HANDOFF_WORK)/cut_obstructions.log
 
 # Take the driving cells out of the models' constraints
 # The model counts the clock port's driving cell into every arc, so the top would read the block's
@@ -181,6 +194,63 @@ $(HANDOFF_MODELS): $(HANDOFF_DIR)/$(TOP)_%.lib: $(MODEL_SDC) $(FLOW_DIR)/final.o
     flow/settings.tcl
 	$(call layout_step,flow/timing_model.tcl,$(HANDOFF_WORK)/model_$*.log)
 
+# Scan chains and shift protocol
+$(HANDOFF_DIR)/$(TOP)_scan.txt: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_shift.sdc scripts/scan_chains.py scripts/scan_bench.py
+	python3 scripts/scan_chains.py --netlist $< --sdc $(HANDOFF_DIR)/$(TOP)_shift.sdc --out $@
+
+# Checks of the views
+# The netlist check reads the sign-off run that SIGNOFF_DIR names.
+.PHONY: check-views check-abstract check-handoff-netlist check-models check-model-slow check-model-fast check-headers views-bad
+check-views: check-abstract check-handoff-netlist check-models check-headers
+
+check-abstract: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).gds
+	$(KLAYOUT_PYTHON) scripts/check_abstract.py --lef $(HANDOFF_DIR)/$(TOP).lef --def $(FLOW_DIR)/final.def \
+	    --settings flow/settings.tcl --gds $(HANDOFF_DIR)/$(TOP).gds --layer-map $(LAYER_MAP) | tee $(HANDOFF_WORK)/abstract.rpt
+
+check-handoff-netlist: $(HANDOFF_DIR)/$(TOP).v
+	python3 scripts/check_netlist.py --netlist $< --layout $(FLOW_DIR)/final.def --config signoff/xdn.toml \
+	    --run $(SIGNOFF_DIR) | tee $(HANDOFF_WORK)/netlist.rpt
+
+check-headers: $(HANDOFF_VIEWS)
+	python3 scripts/check_headers.py $(HANDOFF_DIR) | tee $(HANDOFF_WORK)/headers.rpt
+
+# Time a harness around the block's ports with the model and with the flat block, one corner per session
+$(HARNESS_DIR)/harness.v: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_func.sdc $(HANDOFF_DIR)/$(TOP).spef scripts/model_harness.py
+	mkdir -p $(HARNESS_DIR)
+	python3 scripts/model_harness.py write --netlist $(HANDOFF_DIR)/$(TOP).v --sdc $(HANDOFF_DIR)/$(TOP)_func.sdc \
+	    --spef $(HANDOFF_DIR)/$(TOP).spef --out $(HARNESS_DIR)
+
+HARNESS_ENV = HARNESS_DIR=$(HARNESS_DIR) HARNESS_NETLIST=$(HANDOFF_DIR)/$(TOP).v HARNESS_SPEF=$(HANDOFF_DIR)/$(TOP).spef
+
+check-models: check-model-slow check-model-fast
+
+check-model-slow check-model-fast: check-model-%: $(HARNESS_DIR)/harness.v $(HANDOFF_DIR)/$(TOP)_%.lib scripts/model_harness.tcl
+	$(call layout_script,scripts/model_harness.tcl,$(HARNESS_ENV) HARNESS_CORNER=$* HARNESS_VIEW=flat \
+	    HARNESS_TSV=$(HARNESS_DIR)/flat_$*.tsv,$(HARNESS_DIR)/flat_$*.log)
+	$(call layout_script,scripts/model_harness.tcl,$(HARNESS_ENV) HARNESS_CORNER=$* HARNESS_VIEW=model \
+	    HARNESS_MODEL=$(HANDOFF_DIR)/$(TOP)_$*.lib HARNESS_REFERENCE=$(HARNESS_DIR)/flat_$*.tsv \
+	    HARNESS_TSV=$(HARNESS_DIR)/model_$*.tsv,$(HARNESS_DIR)/model_$*.log)
+	python3 scripts/model_harness.py compare --flat $(HARNESS_DIR)/flat_$*.tsv --model $(HARNESS_DIR)/model_$*.tsv \
+	    | tee $(HANDOFF_WORK)/model_$*.rpt
+
+# Show that the model check catches the fast model handed over as the slow one, and stops on a block
+# timed without its parasitics
+views-bad: $(HARNESS_DIR)/harness.v $(HANDOFF_MODELS)
+	mkdir -p $(BUILD)/checks
+	! $(call layout_script,scripts/model_harness.tcl,HARNESS_DIR=$(HARNESS_DIR) HARNESS_NETLIST=$(HANDOFF_DIR)/$(TOP).v \
+	    HARNESS_SPEF=$(HARNESS_DIR)/ports.spef HARNESS_CORNER=slow HARNESS_VIEW=flat \
+	    HARNESS_TSV=$(BUILD)/checks/model_unannotated.tsv,$(BUILD)/checks/model_unannotated.log)
+	grep 'loaded wires of the block have no parasitics' $(BUILD)/checks/model_unannotated.log
+	$(call layout_script,scripts/model_harness.tcl,$(HARNESS_ENV) HARNESS_CORNER=slow HARNESS_VIEW=flat \
+	    HARNESS_TSV=$(BUILD)/checks/model_swap_flat.tsv,$(BUILD)/checks/model_swap_flat.log)
+	$(call layout_script,scripts/model_harness.tcl,$(HARNESS_ENV) HARNESS_CORNER=slow HARNESS_VIEW=model \
+	    HARNESS_MODEL=$(HANDOFF_DIR)/$(TOP)_fast.lib HARNESS_REFERENCE=$(BUILD)/checks/model_swap_flat.tsv \
+	    HARNESS_TSV=$(BUILD)/checks/model_swap_model.tsv,$(BUILD)/checks/model_swap_model.log)
+	! python3 scripts/model_harness.py compare --flat $(BUILD)/checks/model_swap_flat.tsv \
+	    --model $(BUILD)/checks/model_swap_model.tsv > $(BUILD)/checks/model_swap.log
+	grep 'model harness: FAIL' $(BUILD)/checks/model_swap.log
+	echo "views-bad: the model check rejected the swapped model and the block without parasitics"
+
 # Clock skew, insertion delay and slew of the tree at both corners
 CLOCK_REPORT = python3 scripts/clock_report.py --sdc $(FUNC_SDC) $(SHIFT_SDC)
 
@@ -193,7 +263,8 @@ clock-report: $(FLOW_DIR)/5_cts.odb
 STAGE_SPEF ?= $(FLOW_DIR)/final.spef
 SCAN_LIBERTY := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
-check-final: check-final-floorplan check-topmetal2 check-final-fanout check-scan check-stage-slack check-final-clock
+check-final: check-final-floorplan check-topmetal2 check-final-fanout check-scan check-stage-slack check-final-clock \
+    check-current-density
 
 check-final-floorplan: $(FLOW_DIR)/final.odb
 	$(FLOORPLAN_CHECK) --floorplan $(FLOW_DIR)/2_scan.def --placed $(FLOW_DIR)/final.def | tee $(REPORT_DIR)/final_floorplan.rpt
@@ -217,13 +288,59 @@ check-final-clock: $(FLOW_DIR)/final.odb
 	    CLOCK_TSV=$(REPORT_DIR)/final_clock_pins.tsv,$(REPORT_DIR)/final_clock_pins.log)
 	$(CLOCK_REPORT) --pins $(REPORT_DIR)/final_clock_pins.tsv | tee $(REPORT_DIR)/final_clock.rpt
 
+# Feed points of the assumed chip grid
+# Sign-off feeds each rail only where the chip's TopMetal2 straps cross the block's TopMetal1 straps.
+# The points in the configuration must be those of the final layout's straps.
+SUPPLY_FEED = python3 scripts/supply_feed.py --def $(FLOW_DIR)/final.def --config signoff/xdn.toml
+
+check-supply-feed: $(FLOW_DIR)/final.odb
+	$(SUPPLY_FEED)
+
+supply-feed: $(FLOW_DIR)/final.odb
+	$(SUPPLY_FEED) --write
+
+# Current density of the supply grid
+# The currents are the ones that the last whole sign-off's IR-drop analysis wrote for each segment
+CURRENT_DENSITY = python3 scripts/check_current_density.py
+
+check-current-density: $(FLOW_DIR)/final.odb
+	$(CURRENT_DENSITY) $(SIGNOFF_DIR)/ir/VDD.current.csv $(SIGNOFF_DIR)/ir/VSS.current.csv \
+	    --def $(FLOW_DIR)/final.def --lef $(LAYOUT_LEFS) | tee $(REPORT_DIR)/final_current_density.rpt
+
 # Whole sign-off of the final layout, then the own checks on its extracted parasitics
 SIGNOFF_DIR := $(BUILD)/so_full
 SIGNOFF_JOBS := 6
 
-signoff: gds
+# Worst setup and hold path of each timing group, both modes at slow and fast, on sign-off's parasitics
+PATH_GROUP_CORNERS := slow:slow_1p08V_125C fast:fast_1p32V_m40C
+
+path-groups: $(FLOW_DIR)/final.odb
+	mkdir -p $(REPORT_DIR)
+	for mode in func shift; do \
+	    for pair in $(PATH_GROUP_CORNERS); do \
+	        corner=$${pair%%:*}; run=$(REPORT_DIR)/path_groups_$${mode}_$$corner; \
+	        $(call layout_script,scripts/path_groups.tcl,GROUP_MODE=$$mode GROUP_CORNER=$$corner \
+	            GROUP_DEF=$(FLOW_DIR)/final.def GROUP_SPEF=$(SIGNOFF_DIR)/parasitics/$${pair#*:}.spef \
+	            GROUP_TSV=$$run.tsv,$$run.log); \
+	    done; \
+	done
+	awk 'FNR > 1 || NR == 1' $(foreach mode,func shift,$(foreach corner,slow fast,$(REPORT_DIR)/path_groups_$(mode)_$(corner).tsv)) \
+	    | column -t -s $$'\t' | tee $(REPORT_DIR)/path_groups.rpt
+
+# Output or memory input behind each register that sign-off's RTL comparison leaves to random cycles
+compare-point-cones: $(FLOW_DIR)/final.odb
+	python3 scripts/compare_point_cones.py --netlist $(FLOW_DIR)/final.v --points $(SIGNOFF_DIR)/rtl/points.txt \
+	    | tee $(REPORT_DIR)/compare_point_cones.rpt
+
+# Count and worst figure of each violation class of the whole sign-off run
+signoff-classes:
+	mkdir -p $(REPORT_DIR)
+	python3 scripts/signoff_classes.py $(SIGNOFF_DIR)/report.json | tee $(REPORT_DIR)/signoff_classes.rst
+
+signoff: gds check-supply-feed
 	status=0; signoff run signoff/xdn.toml --out $(SIGNOFF_DIR) -j $(SIGNOFF_JOBS) || status=$$?; \
 	$(MAKE) check-final STAGE_SPEF=$(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef || status=1; \
+	$(MAKE) equivalence-final compare-point-cones path-groups signoff-classes || status=1; \
 	$(MAKE) four-state || status=1; \
 	$(MAKE) units || status=1; exit $$status
 
@@ -276,6 +393,10 @@ check-floorplan-bad:
 # Equivalence of the placed netlist with the RTL
 equivalence: $(FLOW_DIR)/4_place.odb
 	$(call equivalence,$(FLOW_DIR)/4_place.v,$(BUILD)/equivalence)
+
+# Equivalence of the final netlist with the RTL
+equivalence-final: $(FLOW_DIR)/final.odb
+	$(call equivalence,$(FLOW_DIR)/final.v,$(BUILD)/equivalence_final)
 
 # Early sign-off of the placed layout
 EARLY_DIR := $(BUILD)/so_early
@@ -338,6 +459,9 @@ four-state:
 	python3 tools/four_state.py --all --build $(BUILD)/four_state
 
 # Own checks against their deliberately bad inputs
+INTERFACE_CHECKS := lb_write_back_first lb_write_gap bank_reference_first bank_write_before_inverse blend_pass_closed \
+    blend_pass_open noise_swap_settled config_idle in_held_ready_low in_padding_ready_low in_reference_row_ready
+
 checks-bad: check-floorplan-bad
 	mkdir -p $(BUILD)/checks
 	! python3 scripts/stage_slack.py tests/cases/stage_slack_bad/stages.tsv > $(BUILD)/checks/stage_slack_bad.log
@@ -353,12 +477,55 @@ checks-bad: check-floorplan-bad
 	! $(scan_shift) --netlist tests/cases/scan_bad/netlist.v --liberty $(SCAN_LIBERTY) --build $(BUILD)/checks/scan_bad \
 	    > $(BUILD)/checks/scan_bad.log
 	grep -q 'SCAN MISMATCH chain 5 is shorter' $(BUILD)/checks/scan_bad.log
+	! python3 scripts/compare_point_cones.py --netlist tests/cases/cones_bad/netlist.v \
+	    --points tests/cases/cones_bad/points.txt > $(BUILD)/checks/cones_bad.log
+	grep -q 'FAIL register u_blend.dead reaches no output or memory input' $(BUILD)/checks/cones_bad.log
+	! python3 scripts/supply_feed.py --def tests/cases/supply_feed_bad/layout.def \
+	    --config tests/cases/supply_feed_bad/config.toml > $(BUILD)/checks/supply_feed_bad.log
+	grep -q 'FAIL the feed points in .* differ' $(BUILD)/checks/supply_feed_bad.log
+	$(call interface_checks_bad,$(BUILD)/checks/interface_checks_bad.log)
+	for check in $(INTERFACE_CHECKS); do \
+	    grep -q "[.]$$check$$" $(BUILD)/checks/interface_checks_bad.log || { echo "checks-bad: $$check did not fail"; exit 1; }; \
+	done
+	! $(CURRENT_DENSITY) tests/cases/current_density_bad/over/VDD.current.csv \
+	    --def tests/cases/current_density_bad/design.def --lef $(LAYOUT_LEFS) > $(BUILD)/checks/current_density_bad.log
+	grep -q 'FAIL Metal1 of VDD over the limit: 1.36364 mA/um' $(BUILD)/checks/current_density_bad.log
+	! $(CURRENT_DENSITY) tests/cases/current_density_bad/unmatched/VDD.current.csv \
+	    --def tests/cases/current_density_bad/design.def --lef $(LAYOUT_LEFS) > $(BUILD)/checks/current_density_unmatched.log
+	grep -q 'FAIL unmatched segment VDD (1043.800, 185.220) Metal2' $(BUILD)/checks/current_density_unmatched.log
+	if ($(call layout_script,scripts/path_groups.tcl,GROUP_MODE=func GROUP_CORNER=slow \
+	    GROUP_DEF=tests/cases/path_groups_bad/xdn.def GROUP_SPEF=tests/cases/path_groups_bad/xdn.spef \
+	    GROUP_TSV=$(BUILD)/checks/path_groups_bad.tsv,$(BUILD)/checks/path_groups_bad.log)); then \
+	    echo "checks-bad: a layout without memories passed the path groups"; exit 1; fi
+	grep -q 'FAIL path groups: reg2mem has no start or end points' $(BUILD)/checks/path_groups_bad.log
+	! python3 scripts/signoff_classes.py tests/cases/signoff_classes_bad/report.json > $(BUILD)/checks/signoff_classes_bad.log
+	grep -q 'FAIL no antenna section' $(BUILD)/checks/signoff_classes_bad.log
 	python3 tests/unit/run_control.py coef_mem --bad-only --build-dir $(BUILD)/checks/control > $(BUILD)/checks/coef_mem_bad.log
 	grep -q 'bad stimulus queue4 tripped its assertion' $(BUILD)/checks/coef_mem_bad.log
 	for proof in $(PROOFS); do \
 	    ! sby -f -d $(BUILD)/checks/proof_bad_$$proof tests/cases/proof_bad/$$proof.sby > $(BUILD)/checks/proof_bad_$$proof.log 2>&1 || exit 1; \
 	    grep -q 'DONE (FAIL, rc=2)' $(BUILD)/checks/proof_bad_$$proof.log || exit 1; \
 	done
+	! $(KLAYOUT_PYTHON) scripts/check_abstract.py --lef tests/cases/abstract_bad/abstract.lef \
+	    --def tests/cases/abstract_bad/placed.def --settings flow/settings.tcl --gds tests/cases/abstract_bad/layout.txt \
+	    --layer-map $(LAYER_MAP) > $(BUILD)/checks/abstract_bad.log
+	grep -q 'FAIL Metal3 obstruction covers pins' $(BUILD)/checks/abstract_bad.log
+	grep -q 'FAIL Metal4 is open outside the pins' $(BUILD)/checks/abstract_bad.log
+	grep -q 'FAIL supply pin VDD is not on TopMetal1' $(BUILD)/checks/abstract_bad.log
+	grep -q 'FAIL the LEF has shapes on TopMetal2' $(BUILD)/checks/abstract_bad.log
+	grep -q 'FAIL GDS extent' $(BUILD)/checks/abstract_bad.log
+	grep -q 'FAIL 1 pins have no label' $(BUILD)/checks/abstract_bad.log
+	! python3 scripts/check_netlist.py --netlist tests/cases/netlist_bad/handoff.v --layout tests/cases/netlist_bad/layout.def \
+	    --config tests/cases/netlist_bad/signoff.toml --run tests/cases/netlist_bad/run > $(BUILD)/checks/netlist_bad.log
+	grep -q 'FAIL module xdn: instance .u_chain/flop0 differs' $(BUILD)/checks/netlist_bad.log
+	! python3 scripts/model_harness.py compare --flat tests/cases/model_bad/flat.tsv --model tests/cases/model_bad/model.tsv \
+	    > $(BUILD)/checks/model_bad.log
+	grep -q 'FAIL s_axis_tvalid hold' $(BUILD)/checks/model_bad.log
+	! python3 scripts/scan_chains.py --netlist tests/cases/scan_chains_bad/netlist.v --sdc tests/cases/scan_chains_bad/shift.sdc \
+	    --chains 2 --out $(BUILD)/checks/scan_chains_bad.txt > $(BUILD)/checks/scan_chains_bad.log
+	grep -q 'FAIL 1 scan flops are in no chain' $(BUILD)/checks/scan_chains_bad.log
+	! python3 scripts/check_headers.py tests/cases/headers_bad > $(BUILD)/checks/headers_bad.log
+	grep -q 'FAIL xdn.v names no generator' $(BUILD)/checks/headers_bad.log
 	echo "checks-bad: every own check rejected its bad input"
 
 # Everything that CI runs

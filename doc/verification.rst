@@ -175,6 +175,42 @@ with reference reads for 14 cycles, so four write-backs wait without an overflow
 in-flight bound in ``tile_ctrl``, the blend's result range, the divider's handshake and the
 inverse engine's buffer accounting.
 
+Interface checks
+================
+
+``tb/xdn_checks.sv`` holds assertions on the outcomes that the interface document gives where
+requests meet on one resource, and ``tb/xdn_binds.sv`` binds them into the RTL. They run in the
+four-state check below, in every bench run. The sign-off bench also runs on netlists, which have
+none of the bound modules, so ``design.json`` does not list these files.
+
+==============================  =================================================================
+assertion                       what it holds
+==============================  =================================================================
+``lb_write_back_first``         no line-buffer column is read again before the write-back of its
+                                previous read, in both engines and at every inverse level
+``lb_write_gap``                a column is read at least 77 cycles (forward) or 69 cycles
+                                (inverse level 1) after its write
+``bank_reference_first``        a bank with a reference read makes no write and no inverse read
+``bank_write_before_inverse``   no inverse read is granted on the bank of the write-back queue's
+                                head
+``blend_pass_closed``           a current pass starts only after the last word of the previous
+                                one has reached the blend
+``blend_pass_open``             every current-pass word reaches the blend between its own pass's
+                                start and its last word
+``noise_swap_settled``          the divider is idle with nothing pending when the noise levels
+                                swap
+``config_idle``                 no configuration register is written while a tile is in flight
+                                or opens
+``in_held_ready_low``           ``s_axis_tready`` is low while a beat is held
+``in_padding_ready_low``        ``s_axis_tready`` is low while a window is padded
+``in_reference_row_ready``      ``s_axis_tready`` is high for a reference pixel only when rule 3
+                                admits its row
+==============================  =================================================================
+
+The gaps of 77 and 69 cycles are the smallest that the runs show, and the workload run with the
+source always valid reaches both. ``tests/cases/checks_bad/xdn_checks_bad_tb.sv`` drives each
+assertion with a bad stimulus, and ``make checks-bad`` requires each of them to fail.
+
 Coverage and mutants
 ====================
 
@@ -333,9 +369,11 @@ the four-state simulator, with the kit's SRAM models and the RTL's assertions on
 then fails on any unknown handshake output after reset, or unknown data with valid high, and
 the simulator fails on any broken assertion. A copy of ``coef_mem`` with a write-back bound of
 one cycle was seen to fail the ``reset`` run on rule 4, and a copy that allowed one queued word
-failed the ``reset`` and ``first_frame`` runs on the queue bound. ``tests/cases/four_state_bad/xdn.sv``
-is a top whose ``m_axis_tvalid`` is undefined, and the ``reset`` and ``first_frame`` runs must
-fail on it in the first cycle (``make checks-bad``).
+failed the ``reset`` and ``first_frame`` runs on the queue bound. The interface checks are
+bound in whenever the RTL of ``design.json`` runs. ``tests/cases/four_state_bad/xdn.sv`` is a
+top whose ``m_axis_tvalid`` is undefined, and the ``reset`` and ``first_frame`` runs must fail
+on it in the first cycle (``make checks-bad``). That top has none of the bound modules, so it
+runs without the interface checks.
 
 Layout checks
 =============
@@ -375,3 +413,50 @@ slow-corner parasitics, and the clock report of ``scripts/clock_report.py``. The
 script times the routed layout with the built clock tree propagated, so the skew between
 stages counts in each stage's slack. ``make signoff`` runs them after the whole sign-off, with the four-state check
 and the latency script.
+
+Timing groups
+=============
+
+``make path-groups`` times the final DEF in the router's session once for each mode at the slow
+and at the fast corner, each time with sign-off's extracted parasitics of that corner from
+``SIGNOFF_DIR``, and writes the worst setup and hold path of each group to ``path_groups.rpt``
+in the report folder. Register and memory pins are sorted by the checks of their Liberty cells,
+so a pin with a recovery check counts as a reset pin and a pin with a setup check as a data pin.
+
+=========  ===================================  ==========================================
+group      start points                         end points
+=========  ===================================  ==========================================
+in2reg     input ports but the clock            register data and scan pins
+reg2reg    register clock pins                  register data and scan pins
+reg2mem    register clock pins                  memory pins with a setup check
+mem2reg    memory clock pins                    register data and scan pins
+reg2out    register clock pins                  output ports
+reset      any                                  register reset pins (recovery and removal)
+=========  ===================================  ==========================================
+
+A group whose pins exist but share no timed path is written as ``no path``. The shift mode has
+no removal path, for example, because ``rst_n`` has no hold check and ``test_mode`` cuts the
+synchronizer off. A group without start or end points fails the run, which
+``tests/cases/path_groups_bad``, a layout without memories, shows in ``make checks-bad``. Clock
+gate enables, the ``rst_n`` bound that ends at the synchronizer's bypass multiplexer, and paths
+from inputs to outputs or memories are in no group.
+
+The router's timer and sign-off's differ slightly. On the whole sign-off run of commit
+``63de96f``, register paths agreed within 2 ps and memory read paths within 9 ps. For a path to an output, the router takes the early arrival at the
+budget's reference register for setup and the late one for hold, and credits the shared part of
+the tree, while sign-off does the opposite, so the reg2out slacks read 0.07 ns (fast) to
+0.17 ns (slow) lower than sign-off's.
+
+Violation classes
+=================
+
+``make signoff-classes`` reads ``report.json`` of the whole sign-off run and writes
+``signoff_classes.rst`` to the report folder: a table of the status, count and worst figure of
+each violation class, with the report's own notes below it, ready for a run record. A count or
+figure that the report does not give is written as ``not given``. The setup classes take the
+worst of setup, output setup and recovery, the hold classes that of hold, output hold and
+removal, and each must agree with the run's recorded slack figure within 1 ps. Slew,
+capacitance and fanout count the pins over the limit in the worst mode and corner, and give the
+pin nearest its limit. The script fails on a missing section, item or figure and on a line it
+cannot read, so a class is never shown as clean by default. ``tests/cases/signoff_classes_bad``
+is a report without its antenna section, and ``make checks-bad`` sees the script fail on it.
