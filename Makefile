@@ -435,15 +435,18 @@ units:
 	python3 tests/unit/run_dwt_inv.py
 	python3 scripts/measure_latency.py --build-dir $(BUILD)/units
 
-# Proofs that two surviving mutants change no output
-PROOFS := ref_short_reset word_buffer_fill
+# Proofs that surviving mutants change no output
+# Each proof runs on one thread, so they run side by side on the job's threads, longest first.
+PROOFS := level1_first_step level1_columns level2_columns level3_flush fifo_order queue_level_shift ref_short_reset \
+    word_buffer_fill
 
 proofs:
 	mkdir -p $(BUILD)/proofs
+	rm -f $(PROOFS:%=$(BUILD)/proofs/%.log)
+	printf '%s\n' $(PROOFS) | xargs -P $(THREADS) -I {} sh -c \
+	    'sby -f -d $(BUILD)/proofs/{} tests/unit/{}.sby > $(BUILD)/proofs/{}.log 2>&1; tail -n 1 $(BUILD)/proofs/{}.log'
 	for proof in $(PROOFS); do \
-	    sby -f -d $(BUILD)/proofs/$$proof tests/unit/$$proof.sby > $(BUILD)/proofs/$$proof.log 2>&1; \
-	    tail -n 1 $(BUILD)/proofs/$$proof.log; \
-	    grep -q 'DONE (PASS, rc=0)' $(BUILD)/proofs/$$proof.log || exit 1; \
+	    grep -q 'DONE (PASS, rc=0)' $(BUILD)/proofs/$$proof.log || { echo "proofs: $$proof did not pass"; exit 1; }; \
 	done
 
 # Top-level bench, mutants and the four-state reset check
@@ -497,6 +500,8 @@ checks-bad: check-floorplan-bad
 	grep -q 'FAIL path groups: reg2mem has no start or end points' $(BUILD)/checks/path_groups_bad.log
 	! python3 scripts/signoff_classes.py tests/cases/signoff_classes_bad/report.json > $(BUILD)/checks/signoff_classes_bad.log
 	grep -q 'FAIL no antenna section' $(BUILD)/checks/signoff_classes_bad.log
+	python3 tests/unit/run_control.py coef_mem --bad-only --build-dir $(BUILD)/checks/control > $(BUILD)/checks/coef_mem_bad.log
+	grep -q 'bad stimulus queue4 tripped its assertion' $(BUILD)/checks/coef_mem_bad.log
 	for proof in $(PROOFS); do \
 	    ! sby -f -d $(BUILD)/checks/proof_bad_$$proof tests/cases/proof_bad/$$proof.sby > $(BUILD)/checks/proof_bad_$$proof.log 2>&1 || exit 1; \
 	    grep -q 'DONE (FAIL, rc=2)' $(BUILD)/checks/proof_bad_$$proof.log || exit 1; \
