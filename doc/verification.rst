@@ -375,6 +375,37 @@ top whose ``m_axis_tvalid`` is undefined, and the ``reset`` and ``first_frame`` 
 on it in the first cycle (``make checks-bad``). That top has none of the bound modules, so it
 runs without the interface checks.
 
+Equivalence
+===========
+
+The project's equivalence job (``make equivalence`` on the placed netlist, which CI runs, and
+``make equivalence-final`` on the routed one, which ``make signoff`` runs) proves every output
+and every memory input of the netlist equal to the RTL, with ``scan_en`` held at 0 and the
+scan outputs left out. Registers are free in the proof, not paired one to one. The reference is
+written from the RTL by the synthesis tool's own front end. On the release candidate's layout
+the routed netlist was proved equivalent in 18 s.
+
+Sign-off's ``rtl`` check reads the RTL with a front end of its own and leaves 253 of its 40,013
+compare points to 64 random runs of 20,000 cycles, because their proofs do not finish. They are
+the registers behind the multiplies and squares of the blend and both stabilizers.
+``make compare-point-cones`` follows the data from each of them to the first output or memory
+input that it reaches:
+
+==========================================================  =========  =================================
+registers                                                   count      first compare point reached
+==========================================================  =========  =================================
+``u_blend.blend_s4_data``, ``blend_curve_index``            84         coefficient banks' ``A_DIN``
+``u_stabilizer.stab_s1_radicand``, ``stab_s5_partial``,      61         forward line buffer's ``B_DIN``
+``stab_s6_z``
+``u_inv_stabilizer.istab_s1_scaled_*``, ``istab_s4_*``,      108        ``m_axis_tdata``
+``istab_s6_*``
+==========================================================  =========  =================================
+
+Every one of the 253 cones therefore ends at a point that the equivalence job proves, and no
+cone is left without a proof. For these cones the RTL is read by the synthesis front end alone,
+since sign-off's own reading of them rests on random cycles. The script fails on a register that
+reaches no output or memory input (``tests/cases/cones_bad``).
+
 Layout checks
 =============
 
