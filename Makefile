@@ -18,6 +18,7 @@ FLOW_DIR := $(BUILD)/flow
 REPORT_DIR := $(FLOW_DIR)/reports
 PICTURE_DIR := $(BUILD)/pictures
 STAMP_DIR := $(BUILD)/stamps
+SIGNOFF_DIR := $(BUILD)/so_full
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 EQUIVALENCE_BUDGET := 3600
 
@@ -144,8 +145,9 @@ HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_SDCS := $(HANDOFF_DIR)/$(TOP)_func.sdc $(HANDOFF_DIR)/$(TOP)_shift.sdc
 HANDOFF_MODELS := $(HANDOFF_DIR)/$(TOP)_slow.lib $(HANDOFF_DIR)/$(TOP)_fast.lib
+HANDOFF_SIGNOFF_SPEFS := $(HANDOFF_DIR)/$(TOP)_slow.spef $(HANDOFF_DIR)/$(TOP)_fast.spef
 HANDOFF_VIEWS := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_MODELS) $(HANDOFF_DIR)/$(TOP).v \
-    $(HANDOFF_DIR)/$(TOP).spef $(HANDOFF_SDCS) $(HANDOFF_DIR)/$(TOP)_scan.txt
+    $(HANDOFF_DIR)/$(TOP).spef $(HANDOFF_SIGNOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_DIR)/$(TOP)_scan.txt
 MODEL_SDC := $(HANDOFF_WORK)/model_func.sdc
 HARNESS_DIR := $(HANDOFF_WORK)/harness
 LAYER_MAP := $(PLATFORM)/sg13g2.map
@@ -165,6 +167,14 @@ $(HANDOFF_DIR)/$(TOP).v: $(FLOW_DIR)/final.odb
 $(HANDOFF_DIR)/$(TOP).spef: $(FLOW_DIR)/final.odb
 	mkdir -p $(HANDOFF_DIR)
 	cp $(FLOW_DIR)/final.spef $@
+
+# Copy sign-off's own extraction of each corner, maximum RC at slow and minimum RC at fast
+$(HANDOFF_DIR)/$(TOP)_slow.spef: SIGNOFF_CORNER := slow_1p08V_125C
+$(HANDOFF_DIR)/$(TOP)_fast.spef: SIGNOFF_CORNER := fast_1p32V_m40C
+$(HANDOFF_SIGNOFF_SPEFS): $(HANDOFF_DIR)/$(TOP)_%.spef: $(SIGNOFF_DIR)/report.json
+	mkdir -p $(HANDOFF_DIR)
+	sed '1a // generated-by: signoff parasitics check, corner $(SIGNOFF_CORNER)' \
+	    $(SIGNOFF_DIR)/parasitics/$(SIGNOFF_CORNER).spef > $@
 
 # Leave the driving cell's library unnamed, so that the constraints read at either corner
 $(HANDOFF_SDCS): $(HANDOFF_DIR)/$(TOP)_%.sdc: $(FLOW_DIR)/final.odb
@@ -308,7 +318,6 @@ check-current-density: $(FLOW_DIR)/final.odb
 	    --def $(FLOW_DIR)/final.def --lef $(LAYOUT_LEFS) | tee $(REPORT_DIR)/final_current_density.rpt
 
 # Whole sign-off of the final layout, then the own checks on its extracted parasitics
-SIGNOFF_DIR := $(BUILD)/so_full
 SIGNOFF_JOBS := 6
 
 # Worst setup and hold path of each timing group, both modes at slow and fast, on sign-off's parasitics

@@ -26,13 +26,18 @@ Liberty               ``xdn_fast.lib``    fast, 1.32 V, -40 C (SRAMs    ``flow/t
                                           -55 C)
 netlist               ``xdn.v``                                         ``flow/final.tcl``
 SPEF                  ``xdn.spef``        the router's one extraction   ``flow/final.tcl``
+SPEF                  ``xdn_slow.spef``   slow, maximum RC              sign-off's ``parasitics`` check
+SPEF                  ``xdn_fast.spef``   fast, minimum RC              sign-off's ``parasitics`` check
 SDC                   ``xdn_func.sdc``,   modes ``func`` and ``shift``  ``flow/final.tcl``, with the
                       ``xdn_shift.sdc``                                 driving cell's library unnamed
 scan description      ``xdn_scan.txt``    mode ``shift``                ``scripts/scan_chains.py``
 ====================  ==================  ============================  ==================================
 
 The outline is frozen at 2,316.48 x 1,546.02 um. The netlist is the routed netlist with the scan
-chains stitched, and the SPEF holds its extracted parasitics. Each Liberty model is written in a
+chains stitched. ``xdn_slow.spef`` and ``xdn_fast.spef`` are the parasitics that sign-off
+extracted and timed the block with, so use them for flat timing of the chip. ``xdn.spef`` is the
+router's single extraction, from which the models were written and against which the model check
+times the flat block. Each Liberty model is written in a
 session that holds only its own corner's libraries, because with both loaded the fast model
 takes the slow clock-to-output delays and hides hold misses at the chip level. The models are
 written from the functional constraints without the input driving cell, which the model would
