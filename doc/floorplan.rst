@@ -200,8 +200,8 @@ layout (``make check-supply-feed``), and ``make supply-feed`` rewrites them afte
 changes.
 
 With this feed, sign-off gives a static drop of 0.067% (0.81 mV) on VDD and 0.100% (1.20 mV) on
-VSS at the workload's 62.9 mW (run ``so_ir`` of ``signoff run --only power,ir`` on the layout of
-commit ``63de96f``). Fed along the whole length of every strap, the same layout gave 0.090%.
+VSS at the workload's 62.9 mW (release 1.0 sign-off of commit ``b0e6715``). Fed along the
+whole length of every strap, the same layout gave 0.090% (sign-off of commit ``63de96f``).
 Almost all of the drop lies in the rails and via stacks below TopMetal1, so the feed points
 change it little.
 
@@ -242,8 +242,8 @@ shows that the grid meets the limits at 105 C, not at the 125 C corner. Note als
 currents come from sign-off's power analysis at its typical corner, so they leave out the
 extra leakage of a hot die.
 
-With the feed points above, the worst segments of the layout of commit ``63de96f`` (run
-``so_ir``) are:
+With the feed points above, the worst segments in the release 1.0 sign-off of commit
+``b0e6715`` are:
 
 ================  ==========================================  =======
 layer             worst                                       ratio

@@ -67,8 +67,8 @@ values of ``test_mode`` and ``scan_en`` that mode ``shift`` holds, and the shift
 and unload steps. Each chain then follows with its ports, its length, whether it inverts its data
 and its flops by instance name, in order from ``scan_in[i]`` to ``scan_out[i]``. The script fails
 on a broken chain, on a flop in two chains and on a scan flop in no chain, and ``make checks-bad``
-shows it failing on a flop left out of its chain (``tests/cases/scan_chains_bad``). On the layout of
-commit ``63de96f`` the eight chains hold 1,569 or 1,570 flops each, 12,556 in all, none
+shows it failing on a flop left out of its chain (``tests/cases/scan_chains_bad``). In the release 1.0
+run (commit ``b0e6715``) the eight chains hold 1,569 or 1,570 flops each, 12,556 in all, none
 inverted, and shift at up to 25 MHz.
 
 Checks of the views
@@ -127,8 +127,8 @@ femtofarads this moves the driver's delay by up to about 0.1 ns, which makes the
 pessimistic for setup and optimistic for hold by about as much. Table interpolation and the
 model's single clock insertion delay add only a few picoseconds.
 
-The checks were run with ``make views`` on the layout of commit ``63de96f``, in a build folder
-of its own, against the sign-off run of that layout:
+The figures below are from ``make views`` in the release 1.0 run (commit ``b0e6715``, from a
+clean checkout), against that run's sign-off:
 
 ==========================  ================================================================
 check                       result
@@ -171,7 +171,7 @@ first straps               VDD 50 um and VSS 150 um above the die's lower edge
 
 Sign-off fed each rail only at the crossings of that grid with the block's straps, 240 points
 on VDD and 217 on VSS (``scripts/supply_feed.py``), and found a static drop of 0.067% on VDD and
-0.100% on VSS at the workload's 62.9 mW. ``doc/floorplan.rst`` gives the reasons for the
+0.100% on VSS at the workload's 62.9 mW in the release 1.0 run. ``doc/floorplan.rst`` gives the reasons for the
 assumption and the current density of every layer. A grid with the same or a finer pitch
 serves. A coarser one must be checked again with ``make supply-feed`` after its values change in
 the script.
@@ -195,8 +195,8 @@ spread of the register arrivals                0.237 ns        0.091 ns
 memory clock pins, ahead of the mean           0.35-0.46 ns    0.15-0.19 ns
 =============================================  ==============  ==============
 
-These figures come from the own clock report (``make check-final-clock``) on the routed layout
-with the router's extraction and ``clk`` driven by the constraints' ``sg13g2_buf_4``. Sign-off's
+These figures come from the own clock report (``make check-final-clock``) of the release 1.0
+run, on the routed layout with the router's extraction and ``clk`` driven by the constraints' ``sg13g2_buf_4``. Sign-off's
 extraction at maximum and minimum RC gives a mean arrival of 2.039 ns and 0.862 ns, and the
 models, which leave the driver out, 1.85 ns and 0.80 ns.
 
@@ -210,7 +210,7 @@ own stream registers may arrive up to 0.136 ns earlier and 0.146 ns later than t
 because those are the smallest hold slacks at the block's stream inputs and outputs, both at the
 fast corner. The scan inputs leave 0.080 ns for an early clock. Setup leaves more room (1.215 ns
 at the inputs and 2.200 ns at the outputs, slow corner). These slacks come from the router's
-timing of the release-candidate layout with sign-off's parasitics (``make path-groups``).
+timing of the release 1.0 layout with sign-off's parasitics (``make path-groups``).
 
 Pins and port timing
 ====================

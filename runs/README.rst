@@ -46,6 +46,7 @@ make signoff, RTL freeze            52,692  sign-off    +0.784  0         +0.048
 channel region, inclusive           52,698  placement   -13.98  -2,057.7  -0.674                    2,098,248
 trunk nets on Metal4-5, spacing x2  52,692  routed      +0.925  0         +0.065  35        0    2,088,361
 release candidate, grid-fed IR      52,692  sign-off    +0.784  0         +0.048            0       2,091,400
+release 1.0, clean checkout         52,692  sign-off    +0.784  0         +0.048            0       2,091,400
 ==================================  ======  ==========  ======  ========  ======  ========  ===  =========
 
 The cell counts differ between runs because the RTL changed between them. The six runs on 54,689 cells
@@ -72,4 +73,5 @@ record                                 decision
 ``2026-12-25-channel-region.rst``      no region for the channel units
 ``2026-12-25-routed-clock-skew.rst``   routed skew traced to estimated tree loads, tree left as it is
 ``2026-12-25-release-candidate.rst``   chip grid feed, violation classes, timing groups, SIGNOFF PASS
+``2026-12-25-release-1.0.rst``         release 1.0 from a clean checkout, views and their sums
 =====================================  ==================================================================
