@@ -325,11 +325,18 @@ Known limitations
 =================
 
 * The memory arrays and the logic next to them are not covered by scan, as given above.
+* The block is not filled, and its timing does not include fill.
 * The IR drop and the current density hold only for the assumed chip grid, at the workload's
   power at the typical corner. The kit gives current-density limits for 105 C only, so the
-  current density is shown at 105 C and not at the 125 C corner.
+  current density is shown at 105 C and not at the 125 C corner. The via limits follow the
+  technology LEF's reading, which is stricter than the process specification's.
+* The Liberty models are written from the router's extraction. On the long west input wires
+  they read hold up to 0.075 ns better and setup up to 0.081 ns worse than the flat block.
+* The register arrivals spread over 0.237 ns routed at the slow corner, where the built tree
+  spread 0.135 ns, because the tree is balanced on estimated loads.
 * 253 of the 40,013 compare points of sign-off's RTL comparison (the multiplies and squares of
   the blend and both stabilizers) rest on random cycles. The project's own equivalence proof
   covers them from the RTL as the synthesis front end reads it (``doc/verification.rst``).
-* The register arrivals spread over 0.237 ns routed at the slow corner, where the built tree
-  spread 0.135 ns.
+* Sign-off's mutant draw leaves five survivors, each covered by a proof. The proof for the
+  write-back queue holds while the queue holds at most three words, which an assertion checks
+  in every four-state bench run and no proof covers (``doc/verification.rst``).
