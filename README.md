@@ -14,8 +14,9 @@ This is release 1.0 of the block, commit `b0e6715`, tagged `v1.0`. From a clean 
 an empty build folder, `make signoff` on that commit ended in **SIGNOFF PASS** against the
 locked limits, every project check passed on the same layout, and `make views` built the
 hand-off views and passed their checks (`runs/2026-12-25-release-1.0.rst`). The RTL is frozen at
-commit `754dc22`, inside a frozen outline of 2,316.48 x 1,546.02 um (3.581 mm2). Later commits
-change only documents.
+commit `754dc22`, inside a frozen outline of 2,316.48 x 1,546.02 um (3.581 mm2). Since the freeze
+it has gained one assertion, the write-back queue's bound in `rtl/coef_mem.sv`, which synthesis
+removes, so the netlist is unchanged. Commits after the release change only documents.
 
 ## Targets and results
 
