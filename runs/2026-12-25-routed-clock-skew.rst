@@ -41,6 +41,11 @@ run on ``5_cts.odb`` with the placement estimate that the tree was built on, and
   strongly as at the fast corner. The same load errors therefore spread the slow arrivals by
   0.10 ns more and the fast arrivals hardly at all. The standard deviation of the
   routed-minus-estimated difference is 0.037 ns slow and 0.016 ns fast.
+- **Detours.** The 799 trunk nets that span more than 20 um run 1.02 times the half perimeter
+  of their pins at the median and 1.39 times at the 95th percentile. The longest detours,
+  ``clknet_18_58__f_clk`` and ``clknet_18_15__f_clk``, run 2.9 times theirs (946 um and 967 um),
+  yet the four leaf buffers behind the first arrive 0.146 to 0.168 ns early against the estimate,
+  as the whole block does, so the detour moves its branch by 0.015 ns at most.
 - **Layers.** The routed clock nets lie 15% on Metal2, 16% on Metal3, 34% on Metal4 and 35% on
   Metal5. The change in a trunk stage's delay does not follow the share of its net on Metal2 and
   Metal3 (mean change under 1 ps in every band of that share).
