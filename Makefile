@@ -8,7 +8,8 @@ SHELL := /bin/bash
 TOP := xdn
 THREADS := 4
 BUILD ?= build
-RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+# The package comes first, since the simulator and the linters read the files in order
+RTL_FILES ?= rtl/mem_test_pkg.sv $(filter-out rtl/mem_test_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 LIMITS := signoff/xdn.limits.toml

@@ -1,8 +1,12 @@
 {
   "top": "xdn",
   "files": [
+    "rtl/mem_test_pkg.sv",
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
+    "rtl/bit_sync.sv",
+    "rtl/mem_test_sp.sv",
+    "rtl/mem_test_tp.sv",
     "rtl/sram_sp_512x64.sv",
     "rtl/sram_tp_256x32.sv",
     "rtl/axis_in.sv",
@@ -27,6 +31,7 @@
     "rtl/dwt_inv.sv",
     "rtl/inv_stabilizer.sv",
     "rtl/axis_out.sv",
+    "rtl/mem_test.sv",
     "rtl/xdn.sv"
   ],
   "inc": [],

@@ -32,7 +32,10 @@ module coef_mem (
   output logic [63:0] inv_rdata,
   output logic [1:0]  inv_rtag,
   output logic        inv_drained,
-  output logic [5:0]  inv_l1_rows
+  output logic [5:0]  inv_l1_rows,
+  input  logic        test_rst_n,
+  input  mem_test_pkg::test_bus_t test_bus,
+  output logic [3:0]  test_fail
 );
 
   localparam logic [10:0] LEVEL2_BASE = 11'd1200;
@@ -235,43 +238,55 @@ module coef_mem (
 
   // Instantiate the banks
   sram_sp_512x64 u_bank0 (
-    .clk    (clk),
-    .enable (bank_enable[0]),
-    .write  (bank_write[0]),
-    .addr   (bank_row[0]),
-    .wdata  (queue_data[0]),
-    .wmask  ({64{1'b1}}),
-    .rdata  (bank_rdata[0])
+    .clk        (clk),
+    .enable     (bank_enable[0]),
+    .write      (bank_write[0]),
+    .addr       (bank_row[0]),
+    .wdata      (queue_data[0]),
+    .wmask      ({64{1'b1}}),
+    .rdata      (bank_rdata[0]),
+    .test_rst_n (test_rst_n),
+    .test_bus   (test_bus),
+    .test_fail  (test_fail[0])
   );
 
   sram_sp_512x64 u_bank1 (
-    .clk    (clk),
-    .enable (bank_enable[1]),
-    .write  (bank_write[1]),
-    .addr   (bank_row[1]),
-    .wdata  (queue_data[0]),
-    .wmask  ({64{1'b1}}),
-    .rdata  (bank_rdata[1])
+    .clk        (clk),
+    .enable     (bank_enable[1]),
+    .write      (bank_write[1]),
+    .addr       (bank_row[1]),
+    .wdata      (queue_data[0]),
+    .wmask      ({64{1'b1}}),
+    .rdata      (bank_rdata[1]),
+    .test_rst_n (test_rst_n),
+    .test_bus   (test_bus),
+    .test_fail  (test_fail[1])
   );
 
   sram_sp_512x64 u_bank2 (
-    .clk    (clk),
-    .enable (bank_enable[2]),
-    .write  (bank_write[2]),
-    .addr   (bank_row[2]),
-    .wdata  (queue_data[0]),
-    .wmask  ({64{1'b1}}),
-    .rdata  (bank_rdata[2])
+    .clk        (clk),
+    .enable     (bank_enable[2]),
+    .write      (bank_write[2]),
+    .addr       (bank_row[2]),
+    .wdata      (queue_data[0]),
+    .wmask      ({64{1'b1}}),
+    .rdata      (bank_rdata[2]),
+    .test_rst_n (test_rst_n),
+    .test_bus   (test_bus),
+    .test_fail  (test_fail[2])
   );
 
   sram_sp_512x64 u_bank3 (
-    .clk    (clk),
-    .enable (bank_enable[3]),
-    .write  (bank_write[3]),
-    .addr   (bank_row[3]),
-    .wdata  (queue_data[0]),
-    .wmask  ({64{1'b1}}),
-    .rdata  (bank_rdata[3])
+    .clk        (clk),
+    .enable     (bank_enable[3]),
+    .write      (bank_write[3]),
+    .addr       (bank_row[3]),
+    .wdata      (queue_data[0]),
+    .wmask      ({64{1'b1}}),
+    .rdata      (bank_rdata[3]),
+    .test_rst_n (test_rst_n),
+    .test_bus   (test_bus),
+    .test_fail  (test_fail[3])
   );
 
   // Queue the blended words

@@ -17,7 +17,10 @@ module dwt_fwd (
   output logic        word_pass,
   output logic        word_bypass,
   output logic        window_done,
-  output logic        done_pass
+  output logic        done_pass,
+  input  logic        test_rst_n,
+  input  mem_test_pkg::test_bus_t test_bus,
+  output logic        test_fail
 );
 
   localparam logic [10:0] L1_LAST_ADDRESS = 11'd1199;
@@ -138,7 +141,10 @@ module dwt_fwd (
     .rdata      (line_rdata),
     .write      (l1_update_valid),
     .write_addr ({1'b0, fwd_l1_s2_column}),
-    .wdata      ({l1_update_next, fwd_l1_s2_predict})
+    .wdata      ({l1_update_next, fwd_l1_s2_predict}),
+    .test_rst_n (test_rst_n),
+    .test_bus   (test_bus),
+    .test_fail  (test_fail)
   );
 
   // Carry the pixel while the line buffer reads

@@ -14,7 +14,10 @@ module dwt_inv (
   output logic        pix_valid,
   output logic [15:0] pix_data,
   output logic        pix_last,
-  input  logic        pix_allow
+  input  logic        pix_allow,
+  input  logic        test_rst_n,
+  input  mem_test_pkg::test_bus_t test_bus,
+  output logic        test_fail
 );
 
   logic         release_l1;
@@ -288,7 +291,10 @@ module dwt_inv (
     .rdata      (l1_state_read_data),
     .write      (l1_state_write),
     .write_addr (l1_state_write_address),
-    .wdata      (l1_state_write_data)
+    .wdata      (l1_state_write_data),
+    .test_rst_n (test_rst_n),
+    .test_bus   (test_bus),
+    .test_fail  (test_fail)
   );
 
   // Check the level handshakes

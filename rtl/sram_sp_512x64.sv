@@ -1,16 +1,43 @@
 // Coefficient bank wrapper
 
 module sram_sp_512x64 (
-  input  logic        clk,
-  input  logic        enable,
-  input  logic        write,
-  input  logic [8:0]  addr,
-  input  logic [63:0] wdata,
-  input  logic [63:0] wmask,
-  output logic [63:0] rdata
+  input  logic                    clk,
+  input  logic                    enable,
+  input  logic                    write,
+  input  logic [8:0]              addr,
+  input  logic [63:0]             wdata,
+  input  logic [63:0]             wmask,
+  output logic [63:0]             rdata,
+  input  logic                    test_rst_n,
+  input  mem_test_pkg::test_bus_t test_bus,
+  output logic                    test_fail
 );
 
-  // Tie off the BIST port and select the slow read delay
+  logic        bist_enable;
+  logic        bist_memory_enable;
+  logic        bist_write;
+  logic        bist_read;
+  logic [8:0]  bist_address;
+  logic [63:0] bist_data;
+  logic [63:0] bist_mask;
+
+  mem_test_sp u_test_port (
+    .clk                (clk),
+    .rst_n              (test_rst_n),
+    .test_bus           (test_bus),
+    .rdata              (rdata),
+    .bist_enable        (bist_enable),
+    .bist_memory_enable (bist_memory_enable),
+    .bist_write         (bist_write),
+    .bist_read          (bist_read),
+    .bist_address       (bist_address),
+    .bist_data          (bist_data),
+    .bist_mask          (bist_mask),
+    .fail               (test_fail)
+  );
+
+  // Clock the test port from the functional clock net and select the slow read delay
+  // A gated test clock would be timed from the functional clock pin, which sits earlier on the tree.
   RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (enable),
@@ -21,14 +48,14 @@ module sram_sp_512x64 (
     .A_DLY       (1'b1),
     .A_DOUT      (rdata),
     .A_BM        (wmask),
-    .A_BIST_CLK  (1'b0),
-    .A_BIST_EN   (1'b0),
-    .A_BIST_MEN  (1'b0),
-    .A_BIST_WEN  (1'b0),
-    .A_BIST_REN  (1'b0),
-    .A_BIST_ADDR (9'd0),
-    .A_BIST_DIN  (64'd0),
-    .A_BIST_BM   (64'd0)
+    .A_BIST_CLK  (clk),
+    .A_BIST_EN   (bist_enable),
+    .A_BIST_MEN  (bist_memory_enable),
+    .A_BIST_WEN  (bist_write),
+    .A_BIST_REN  (bist_read),
+    .A_BIST_ADDR (bist_address),
+    .A_BIST_DIN  (bist_data),
+    .A_BIST_BM   (bist_mask)
   );
 
 endmodule

@@ -7,6 +7,9 @@ module xdn (
   input  logic        test_mode,
   input  logic [7:0]  scan_in,
   output logic [7:0]  scan_out,
+  input  logic        mbist_run,
+  output logic        mbist_done,
+  output logic [5:0]  mbist_fail,
   input  logic [15:0] s_axis_tdata,
   input  logic        s_axis_tuser,
   input  logic        s_axis_tlast,
@@ -23,14 +26,43 @@ module xdn (
   localparam int ISTAB_LATENCY = 8;
 
   logic core_rst_n;
+  logic test_rst_n;
+  logic functional_hold;
 
   // Reset release
+  // The memory test holds the functional logic in reset while it runs.
   reset_sync u_reset_sync (
     .clk       (clk),
     .rst_in_n  (rst_n),
     .test_mode (test_mode),
+    .hold      (functional_hold),
     .rst_out_n (core_rst_n)
   );
+
+  reset_sync u_test_reset_sync (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .test_mode (test_mode),
+    .hold      (1'b0),
+    .rst_out_n (test_rst_n)
+  );
+
+  // Memory test sequencer
+  mem_test_pkg::test_bus_t test_bus;
+  logic [3:0]              bank_fail;
+  logic                    fwd_line_fail;
+  logic                    inv_line_fail;
+
+  mem_test u_mem_test (
+    .clk       (clk),
+    .rst_n     (test_rst_n),
+    .mbist_run (mbist_run),
+    .hold      (functional_hold),
+    .done      (mbist_done),
+    .test_bus  (test_bus)
+  );
+
+  assign mbist_fail = {inv_line_fail, fwd_line_fail, bank_fail};
 
   // Scan outputs until the chains are stitched
   assign scan_out = 8'd0;
@@ -225,7 +257,10 @@ module xdn (
     .word_pass   (word_pass),
     .word_bypass (word_bypass),
     .window_done (window_done),
-    .done_pass   (done_pass)
+    .done_pass   (done_pass),
+    .test_rst_n  (test_rst_n),
+    .test_bus    (test_bus),
+    .test_fail   (fwd_line_fail)
   );
 
   // Coefficient memory
@@ -282,7 +317,10 @@ module xdn (
     .inv_rdata       (inv_rdata),
     .inv_rtag        (inv_rtag),
     .inv_drained     (inv_drained),
-    .inv_l1_rows     (inv_l1_rows)
+    .inv_l1_rows     (inv_l1_rows),
+    .test_rst_n      (test_rst_n),
+    .test_bus        (test_bus),
+    .test_fail       (bank_fail)
   );
 
   // Noise estimator
@@ -372,7 +410,10 @@ module xdn (
     .pix_valid  (inv_pix_valid),
     .pix_data   (inv_pix_data),
     .pix_last   (inv_pix_last),
-    .pix_allow  (pix_allow)
+    .pix_allow  (pix_allow),
+    .test_rst_n (test_rst_n),
+    .test_bus   (test_bus),
+    .test_fail  (inv_line_fail)
   );
 
   // Inverse stabilizer

@@ -1,0 +1,43 @@
+// Memory test interface of a single-port bank
+
+module mem_test_sp (
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  mem_test_pkg::test_bus_t test_bus,
+  input  logic [63:0]             rdata,
+  output logic                    bist_enable,
+  output logic                    bist_memory_enable,
+  output logic                    bist_write,
+  output logic                    bist_read,
+  output logic [8:0]              bist_address,
+  output logic [63:0]             bist_data,
+  output logic [63:0]             bist_mask,
+  output logic                    fail
+);
+
+  logic mismatch;
+
+  // Drive the memory's test port
+  assign bist_enable = test_bus.enable;
+  assign bist_memory_enable = test_bus.write || test_bus.read;
+  assign bist_write = test_bus.write;
+  assign bist_read = test_bus.read;
+  assign bist_address = test_bus.address;
+  assign bist_data = {32{test_bus.data_odd, test_bus.data_even}};
+  assign bist_mask = {64{test_bus.enable}};
+
+  // Compare the read data straight from the memory outputs
+  // The memory's clock-to-output takes most of the cycle, so nothing else sits in front of the flop.
+  assign mismatch = |(rdata ^ {32{test_bus.expect_odd, test_bus.expect_even}});
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fail <= 1'b0;
+    end else if (test_bus.clear) begin
+      fail <= 1'b0;
+    end else if (test_bus.check && mismatch) begin
+      fail <= 1'b1;
+    end
+  end
+
+endmodule

@@ -1,0 +1,44 @@
+// Memory test interface of a two-port line buffer
+
+module mem_test_tp (
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  mem_test_pkg::test_bus_t test_bus,
+  input  logic [31:0]             rdata,
+  output logic                    bist_enable,
+  output logic                    bist_read,
+  output logic                    bist_write,
+  output logic [7:0]              bist_address,
+  output logic [31:0]             bist_data,
+  output logic [31:0]             bist_mask,
+  output logic                    fail
+);
+
+  logic lower;
+  logic mismatch;
+
+  // Act on the lower 256 addresses of the broadcast and idle above them
+  assign lower = !test_bus.address[8];
+
+  // Write on port B and read on port A, as the design uses them
+  assign bist_enable = test_bus.enable;
+  assign bist_read = test_bus.read && lower;
+  assign bist_write = test_bus.write && lower;
+  assign bist_address = test_bus.address[7:0];
+  assign bist_data = {16{test_bus.data_odd, test_bus.data_even}};
+  assign bist_mask = {32{test_bus.enable}};
+
+  // Compare the read data straight from the memory outputs
+  assign mismatch = |(rdata ^ {16{test_bus.expect_odd, test_bus.expect_even}});
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fail <= 1'b0;
+    end else if (test_bus.clear) begin
+      fail <= 1'b0;
+    end else if (test_bus.check && !test_bus.check_upper && mismatch) begin
+      fail <= 1'b1;
+    end
+  end
+
+endmodule
