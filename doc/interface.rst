@@ -20,6 +20,10 @@ port               dir   width  side    meaning
 ``test_mode``      in    1      south   bypasses the reset synchronizer, 0 in functional mode
 ``scan_in``        in    8      south   scan chain inputs
 ``scan_out``       out   8      south   scan chain outputs
+``mbist_run``      in    1      south   runs the memory test while high, 0 in functional use
+``mbist_done``     out   1      south   memory test ended, until ``mbist_run`` is seen low
+``mbist_fail``     out   6      south   sticky fail bit of each memory (banks 0 to 3, line
+                                        buffers of the forward and inverse engines)
 ``s_axis_tdata``   in    16     west    pixel, configuration or header word
 ``s_axis_tuser``   in    1      west    high on every beat of a packet
 ``s_axis_tlast``   in    1      west    last beat of a packet or window

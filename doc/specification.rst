@@ -380,3 +380,87 @@ releases. ``s_axis_tready`` first rises after the third rising edge of ``clk`` a
 and a beat that waits there transfers at the next edge. The input's first beat must be the
 first beat of a packet, and the first output beat belongs to the next tile that is sent in.
 In ``test_mode`` the synchronizer is bypassed.
+
+Memory test
+===========
+
+The block tests its six SRAM arrays at speed with a built-in March C- test. You start it by
+raising ``mbist_run`` and holding it high, and read the result on ``mbist_done`` and
+``mbist_fail`` once ``mbist_done`` is high. The test runs on ``clk`` at 115 MHz with
+``test_mode`` and ``scan_en`` low.
+
+``mbist_run`` passes through a two-flop synchronizer, so it may change at any time. While its
+synchronized value is high, or a memory is still on its test port, the functional logic is
+held in reset through the reset synchronizer. Both streams then behave as in a reset
+(section Reset): ``s_axis_tready`` and ``m_axis_tvalid`` are low, any packet or tile in
+progress is abandoned, and a beat that ``m_axis_tready`` had not taken is lost. The functional
+logic leaves reset on the second rising edge of ``clk`` after the test has released it, as after
+``rst_n``. The test itself is reset by ``rst_n`` alone, so a test result survives the
+functional reset that the test applies.
+
+Algorithm
+---------
+
+Each array is written and read through its test port, one operation a cycle, with every bit
+of the write mask enabled. The test runs the six elements of March C- over every word, first
+with a solid background and then with a checkerboard:
+
+=======  =========  ==================
+element  order      operations a word
+=======  =========  ==================
+M0       up         w0
+M1       up         r0, w1
+M2       up         r1, w0
+M3       down       r0, w1
+M4       down       r1, w0
+M5       up         r0
+=======  =========  ==================
+
+``0`` is the background and ``1`` its complement. With the solid background the word is all
+zeros. With the checkerboard every even bit of the word at address a equals bit 0 of a and
+every odd bit is its complement, so neighbouring bits and neighbouring words differ.
+
+One 9-bit address sequence serves all six memories. The banks (512 words) act on every
+address. The line buffers (256 words) are written on port B and read on port A, as the
+design uses them, and they act on addresses 0 to 255 and idle above. A read is compared with
+the expected word in the next cycle, straight from the memory's outputs.
+
+Length and result
+-----------------
+
+The two backgrounds take 2 x 10 x 512 = 10,240 operations. ``mbist_done`` rises on the
+10,244th rising edge of ``clk`` after the edge that first samples ``mbist_run`` high: two edges
+for the synchronizer, one to start, 10,240 operations and one edge for the last read to reach
+its fail bit. That is 89.1 us at 115 MHz.
+
+=================  ==============================================================
+output             meaning
+=================  ==============================================================
+``mbist_done``     high from the end of the test until ``mbist_run`` is seen low
+``mbist_fail[0]``  a read of coefficient bank 0 differed from the expected word
+``mbist_fail[1]``  the same for bank 1
+``mbist_fail[2]``  the same for bank 2
+``mbist_fail[3]``  the same for bank 3
+``mbist_fail[4]``  the same for the forward engine's line buffer
+``mbist_fail[5]``  the same for the inverse engine's line buffer
+=================  ==============================================================
+
+A fail bit is sticky. ``rst_n`` clears it, and so does the start of the next test. It keeps its
+value after ``mbist_run`` falls. The bits are valid only while ``mbist_done`` is high, since a
+test that is stopped early leaves them as they were when it stopped.
+
+Stopping and repeating
+----------------------
+
+If ``mbist_run`` falls before ``mbist_done`` rises, the test stops, every memory returns to
+its functional port and ``mbist_done`` stays low. A test starts again from the first element,
+with the fail bits cleared, each time the synchronized ``mbist_run`` rises. You must hold
+``mbist_run`` low for at least 3 cycles between tests.
+
+What the test covers
+--------------------
+
+The test reaches each array through the test side of the macro's input multiplexer. It finds
+stuck-at, transition, coupling and address-decoder faults of the arrays as March C- does. It
+does not test the functional address, data and enable paths into the macros, which only the
+functional logic drives.
