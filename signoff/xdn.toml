@@ -17,14 +17,17 @@ sdc = ["constraints/shift.sdc"]
 
 # Memory views from the kit
 # The flow platform has no view of the two-port memory, and its copy of the 512x64 Liberty gives the
-# outputs a load limit in farads, so both memories take the kit's Liberty.
+# outputs a load limit in farads, so both memories take the kit's Liberty. The simulation models are
+# the project's, which behave as the kit's and can carry one injected fault each.
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib" }
+model = ["tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib" }
+model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -1,11 +1,11 @@
 # Unit bench build and run steps
 
-import os
 import pathlib
 import subprocess
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
-SRAM_MODELS = pathlib.Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
+SINGLE_PORT_MODEL = "tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"
+TWO_PORT_MODEL = "tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"
 PACKAGE = "tests/unit/unit_bench_pkg.sv"
 
 

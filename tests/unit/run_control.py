@@ -6,16 +6,13 @@ import os
 import pathlib
 import sys
 
-from bench_build import ROOT, SRAM_MODELS, build_bench, run
-
-SINGLE_PORT_MODELS = [SRAM_MODELS / "RM_IHPSG13_1P_512x64_c2_bm_bist.v",
-                      SRAM_MODELS / "RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
+from bench_build import ROOT, SINGLE_PORT_MODEL, build_bench, run
 
 # Sources of each bench besides its own testbench
 UNITS = {
     "axis_in": ["rtl/axis_in.sv", "rtl/tile_ctrl.sv", "rtl/config_regs.sv", "rtl/clock_gate.sv",
                 "tb/models/sg13g2_slgcp_1.sv"],
-    "coef_mem": ["rtl/coef_mem.sv", "rtl/sram_sp_512x64.sv"] + SINGLE_PORT_MODELS,
+    "coef_mem": ["rtl/coef_mem.sv", "rtl/sram_sp_512x64.sv", SINGLE_PORT_MODEL],
     "axis_out": ["rtl/axis_out.sv"],
 }
 

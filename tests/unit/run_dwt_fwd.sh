@@ -5,7 +5,6 @@ set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=$root/build/dwt_fwd
 seed=${SEED:-1}
-kit=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$out"
 
 # Write vectors from the model
@@ -20,7 +19,7 @@ verilator --binary --timing --assert -DFUNCTIONAL -j 4 -Wno-fatal -Wno-lint -Wno
   "$root/rtl/dwt_fwd.sv" "$root/rtl/fwd_level.sv" "$root/rtl/fwd_predict.sv" "$root/rtl/fwd_update.sv" \
   "$root/rtl/fwd_column_state.sv" "$root/rtl/clock_gate.sv" "$root/rtl/sram_tp_256x32.sv" \
   "$root/tb/models/sg13g2_slgcp_1.sv" \
-  "$kit/RM_IHPSG13_2P_256x32_c2_bm_bist.v" "$kit/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
+  "$root/tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv" \
   > "$out/build.log" 2>&1 || { cat "$out/build.log"; exit 1; }
 
 # Run it

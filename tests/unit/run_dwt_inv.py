@@ -4,7 +4,7 @@
 import argparse
 import sys
 
-from bench_build import ROOT, SRAM_MODELS, build_bench, run
+from bench_build import ROOT, TWO_PORT_MODEL, build_bench, run
 
 SOURCES = [
     "tests/unit/dwt_inv_tb.sv",
@@ -17,8 +17,7 @@ SOURCES = [
     "rtl/clock_gate.sv",
     "rtl/sram_tp_256x32.sv",
     "tb/models/sg13g2_slgcp_1.sv",
-    SRAM_MODELS / "RM_IHPSG13_2P_256x32_c2_bm_bist.v",
-    SRAM_MODELS / "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
+    TWO_PORT_MODEL,
 ]
 
 
