@@ -68,7 +68,8 @@
       "+case=first_frame",
       "+case=reset +src=random +seed=5",
       "+case=noise",
-      "+case=curve_step +sink=random +seed=8"
+      "+case=curve_step +sink=random +seed=8",
+      "+case=memory_test +mbist=idle,stall,abort +sink=random +seed=9"
     ]
   },
   "spec": "doc/specification.rst",

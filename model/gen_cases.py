@@ -285,6 +285,21 @@ def case_curve_step():
     return beats
 
 
+def case_memory_test():
+    # The bench runs a memory test at each reset mark. The block comes out of that test as out of a
+    # reset, with every register at its reset value, so the tiles carry no configuration. The stalled
+    # test is raised in the second tile of its segment, and the third tile keeps the input busy.
+    rng = random.Random(12)
+    beats = [RESET]
+    beats += scene_tile(rng, 0x0701, 1, left=100, top=700)
+    beats += scene_tile(rng, 0x0702, 2, left=100, top=700)
+    beats += scene_tile(rng, 0x0703, 3, left=100, top=700)
+    beats.append(RESET)
+    beats += scene_tile(rng, 0x0704, 4, left=100, top=700)
+    beats.append(RESET)
+    return beats
+
+
 CASES = {
     'workload': case_workload,
     'backpressure': case_backpressure,
@@ -296,6 +311,7 @@ CASES = {
     'reset': case_reset,
     'noise': case_noise,
     'curve_step': case_curve_step,
+    'memory_test': case_memory_test,
 }
 
 

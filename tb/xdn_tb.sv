@@ -23,6 +23,21 @@ module xdn_tb;
   localparam logic [1:0] READY_HIGH = 2'b01;
   localparam logic [1:0] READY_LOOK = 2'b10;
 
+  // Memory test timing, in clock edges
+  // The test ends exactly TEST_EDGES after the edge that samples mbist_run high. The specification
+  // gives no latency for the reset hold to take effect or to let go, so the streams must be in reset
+  // from HOLD_EDGES on and s_axis_tready must be back within RELEASE_EDGES of the edge that samples
+  // mbist_run low.
+  localparam int TEST_EDGES = 10244;
+  localparam int HOLD_EDGES = 4;
+  localparam int DONE_HELD_CYCLES = 8;
+  localparam int DONE_FALL_EDGES = 3;
+  localparam int RELEASE_EDGES = 8;
+  localparam int LOW_CYCLES = 3;
+  localparam int ABORT_EDGES = 3000;
+  localparam int STALL_AFTER_BEATS = TILE_BEATS + 1024;
+  localparam int STALL_CYCLES = 100;
+
   // Design ports
   logic        clk;
   logic        rst_n;
@@ -32,6 +47,9 @@ module xdn_tb;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [7:0]  scan_out;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic        mbist_run;
+  logic        mbist_done;
+  logic [5:0]  mbist_fail;
   logic [15:0] s_axis_tdata;
   logic        s_axis_tuser;
   logic        s_axis_tlast;
@@ -50,6 +68,9 @@ module xdn_tb;
     .test_mode     (test_mode),
     .scan_in       (scan_in),
     .scan_out      (scan_out),
+    .mbist_run     (mbist_run),
+    .mbist_done    (mbist_done),
+    .mbist_fail    (mbist_fail),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tuser  (s_axis_tuser),
     .s_axis_tlast  (s_axis_tlast),
@@ -121,6 +142,24 @@ module xdn_tb;
   longint largest_interval;
   int intervals_measured;
   int intervals_skipped;
+
+  // Memory test state
+  // With +mbist=KIND,KIND,... each reset mark of the case is a memory test instead of a reset. An
+  // idle test starts once the segment before the mark is sent and checked. A stall test starts in the
+  // second tile of that segment's output, with the sink held low and a beat waiting. An abort test is
+  // stopped early and then run again in full.
+  typedef enum int {TEST_IDLE, TEST_STALL, TEST_RUN, TEST_ABORT, TEST_DONE, TEST_LEAVE} test_phase_t;
+  string       test_plan[$];
+  string       test_kind;
+  test_phase_t test_phase;
+  int          tests_started;
+  int          tests_ended;
+  longint      test_start;
+  longint      test_stop;
+  int          test_hold_edge;
+  int          stall_left;
+  bit          stall_valid;
+  int          done_left;
 
   // Run control
   longint cycle;
@@ -335,6 +374,30 @@ module xdn_tb;
     end
   endtask
 
+  // Read the memory test plan
+  task automatic read_test_plan();
+    string plan;
+    string kind;
+    int start;
+
+    plan = "";
+    void'($value$plusargs("mbist=%s", plan));
+    if (plan == "") begin
+      return;
+    end
+    start = 0;
+    for (int index = 0; index <= plan.len(); index++) begin
+      if (index == plan.len() || plan[index] == ",") begin
+        kind = plan.substr(start, index - 1);
+        if (kind != "idle" && kind != "stall" && kind != "abort") begin
+          fail($sformatf("unknown memory test '%s' in +mbist=%s", kind, plan));
+        end
+        test_plan.push_back(kind);
+        start = index + 1;
+      end
+    end
+  endtask
+
   // Apply the run options
   initial begin
     cycle = 0;
@@ -349,6 +412,7 @@ module xdn_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     measure_figure = $test$plusargs("figure") != 0;
+    read_test_plan();
     half_period = period_ns / 2.0;
     sample_delay = period_ns / 4.0;
     random_state = 32'h9E37_79B9 ^ 32'(seed * 32'h0001_0DCD);
@@ -360,6 +424,7 @@ module xdn_tb;
     scan_en = 1'b0;
     test_mode = 1'b0;
     scan_in = 8'h00;
+    mbist_run = 1'b0;
     s_axis_tdata = 16'h0000;
     s_axis_tuser = 1'b0;
     s_axis_tlast = 1'b0;
@@ -389,6 +454,10 @@ module xdn_tb;
     if (stimulus_resets != expected_resets) begin
       fail($sformatf("stimulus has %0d resets but expected output has %0d segments", stimulus_resets,
                      expected_resets + 1));
+    end
+    if (test_plan.size() > 0 && test_plan.size() != stimulus_resets) begin
+      fail($sformatf("+mbist names %0d memory tests but the case has %0d reset marks", test_plan.size(),
+                     stimulus_resets));
     end
     $display("case %s: %0d input beats, %0d expected output beats, %0d resets, src=%s sink=%s seed=%0d period %0.3f ns",
              case_name, stimulus_beats, expected_beats, stimulus_resets, source_mode, sink_mode, seed, period_ns);
@@ -428,6 +497,16 @@ module xdn_tb;
     last_progress = 0;
     linger_left = LINGER_CYCLES;
     lingering = 1'b0;
+    test_kind = "";
+    test_phase = TEST_IDLE;
+    tests_started = 0;
+    tests_ended = 0;
+    test_start = 0;
+    test_stop = 0;
+    test_hold_edge = -1;
+    stall_left = 0;
+    stall_valid = 1'b0;
+    done_left = 0;
 
     // Start the clock and pulse the reset before its first edge
     fork
@@ -478,7 +557,8 @@ module xdn_tb;
     end
 
     // Start a reset between beats
-    if (checking && !source_holding && rst_n && !released_now && stimulus[stimulus_index] == RESET_MARK) begin
+    if (test_plan.size() == 0 && checking && !source_holding && rst_n && !released_now &&
+        stimulus[stimulus_index] == RESET_MARK) begin
       rst_n = 1'b0;
       reset_left = RESET_CYCLES - 1;
       resets_applied++;
@@ -501,6 +581,8 @@ module xdn_tb;
       source_forced = 1'b1;
     end
 
+    drive_memory_test();
+
     // Vary the random rates
     if (cycle % 2048 == 0) begin
       draw = next_random();
@@ -509,7 +591,8 @@ module xdn_tb;
     end
 
     // Offer the next input beat
-    if (power_up_left == 0 && !source_holding && stimulus[stimulus_index][19:18] == 2'b00) begin
+    if (power_up_left == 0 && !source_holding && stimulus[stimulus_index][19:18] == 2'b00 &&
+        (test_phase == TEST_IDLE || test_phase == TEST_STALL || test_phase == TEST_LEAVE)) begin
       if (source_forced || !rst_n || source_mode == "always") begin
         source_holding = 1'b1;
       end else begin
@@ -532,7 +615,9 @@ module xdn_tb;
 
     // Choose the output ready
     draw = next_random();
-    if (lingering || sink_mode == "always") begin
+    if (test_phase == TEST_STALL || (test_kind == "stall" && (test_phase == TEST_RUN || test_phase == TEST_DONE))) begin
+      m_axis_tready = 1'b0;
+    end else if (lingering || sink_mode == "always") begin
       m_axis_tready = 1'b1;
     end else if (sink_mode == "random") begin
       m_axis_tready = int'(draw[2:0]) < sink_level;
@@ -550,6 +635,180 @@ module xdn_tb;
     end
   endtask
 
+  // Raise mbist_run, abandoning the rest of the segment for a new test
+  task automatic raise_test(bit new_segment);
+    mbist_run = 1'b1;
+    test_start = cycle;
+    test_hold_edge = -1;
+    test_phase = TEST_RUN;
+    last_progress = cycle;
+    if (!new_segment) begin
+      $display("memory test %0d raised again at cycle %0d", tests_started, cycle);
+      return;
+    end
+    test_kind = test_plan[tests_started];
+    tests_started++;
+    $display("memory test %0d (%s) raised at cycle %0d after %0d input beats; segment %0d gave %0d output beats",
+             tests_started, test_kind, cycle, beats_in, segment, segment_beats);
+    source_holding = 1'b0;
+    while (stimulus[stimulus_index] != RESET_MARK && stimulus[stimulus_index] != END_MARK) begin
+      stimulus_index++;
+    end
+    while (expected[expected_index] != RESET_MARK && expected[expected_index] != END_MARK) begin
+      expected_index++;
+    end
+    if (stimulus[stimulus_index] != RESET_MARK || expected[expected_index] != RESET_MARK) begin
+      fail("memory test raised past the last reset mark");
+    end
+    stimulus_index++;
+    expected_index++;
+    segment++;
+    segment_beats = 0;
+    header_count = 0;
+    tiles_open = 0;
+    look_due = 1'b0;
+    held_valid = 1'b0;
+  endtask
+
+  // Step the memory test before the inputs are offered
+  task automatic drive_memory_test();
+    if (test_plan.size() == 0 || !checking || !rst_n || guard_left > 0) begin
+      return;
+    end
+    case (test_phase)
+      TEST_IDLE: begin
+        if (tests_started == test_plan.size()) begin
+          return;
+        end
+        if (test_plan[tests_started] == "stall") begin
+          if (segment_beats >= STALL_AFTER_BEATS) begin
+            test_phase = TEST_STALL;
+            stall_left = STALL_CYCLES;
+            stall_valid = 1'b0;
+            $display("sink held low at cycle %0d after %0d output beats of segment %0d", cycle, segment_beats,
+                     segment);
+          end
+        end else if (!source_holding && stimulus[stimulus_index] == RESET_MARK &&
+                     expected[expected_index] == RESET_MARK) begin
+          raise_test(1'b1);
+        end
+      end
+      TEST_STALL: begin
+        if (stall_left > 0) begin
+          stall_left--;
+        end else if (stall_valid) begin
+          raise_test(1'b1);
+        end
+      end
+      TEST_RUN: begin
+        if (test_kind == "abort" && cycle - test_start == ABORT_EDGES) begin
+          mbist_run = 1'b0;
+          test_stop = cycle;
+          test_phase = TEST_ABORT;
+          $display("memory test %0d stopped at cycle %0d, %0d edges in", tests_started, cycle, ABORT_EDGES);
+        end
+      end
+      TEST_ABORT: begin
+        if (cycle - test_stop == LOW_CYCLES + 1) begin
+          test_kind = "full";
+          raise_test(1'b0);
+        end
+      end
+      TEST_DONE: begin
+        if (done_left == 0) begin
+          mbist_run = 1'b0;
+          test_stop = cycle;
+          test_phase = TEST_LEAVE;
+          source_forced = 1'b1;
+          last_progress = cycle;
+        end
+      end
+      default: begin
+      end
+    endcase
+  endtask
+
+  // Check the memory test's outputs and the streams that it holds in reset
+  // Edges are counted from the one that sampled mbist_run high (or low, on the way out) as edge 0.
+  task automatic check_memory_test();
+    int edge_index;
+
+    case (test_phase)
+      TEST_RUN: begin
+        edge_index = int'(cycle - 1 - test_start);
+        if (test_hold_edge < 0 && !s_axis_tready && !m_axis_tvalid) begin
+          test_hold_edge = edge_index;
+        end
+        if (edge_index >= HOLD_EDGES && (s_axis_tready || m_axis_tvalid)) begin
+          fail($sformatf("s_axis_tready=%b m_axis_tvalid=%b %0d edges into memory test %0d", s_axis_tready,
+                         m_axis_tvalid, edge_index, tests_started));
+        end
+        if (mbist_done && edge_index < TEST_EDGES) begin
+          fail($sformatf("mbist_done rose %0d edges after the edge that sampled mbist_run high, not %0d",
+                         edge_index, TEST_EDGES));
+        end
+        if (edge_index == TEST_EDGES) begin
+          if (!mbist_done) begin
+            fail($sformatf("mbist_done is still low %0d edges after the edge that sampled mbist_run high",
+                           TEST_EDGES));
+          end
+          if (mbist_fail != 6'b000000) begin
+            fail($sformatf("mbist_fail=%06b on good memories", mbist_fail));
+          end
+          $display("memory test %0d: mbist_done rose %0d edges after the edge that sampled mbist_run high, mbist_fail=%06b, streams in reset from edge %0d",
+                   tests_started, edge_index, mbist_fail, test_hold_edge);
+          if (tests_ended == 0) begin
+            $display("FIGURE memory_test_cycles %0d", edge_index);
+          end
+          tests_ended++;
+          test_phase = TEST_DONE;
+          done_left = DONE_HELD_CYCLES;
+        end
+      end
+      TEST_ABORT: begin
+        if (mbist_done) begin
+          fail($sformatf("mbist_done rose in memory test %0d, which was stopped early", tests_started));
+        end
+      end
+      TEST_DONE: begin
+        if (!mbist_done || mbist_fail != 6'b000000) begin
+          fail($sformatf("memory test result changed while mbist_run was high: mbist_done=%b mbist_fail=%06b",
+                         mbist_done, mbist_fail));
+        end
+        if (s_axis_tready || m_axis_tvalid) begin
+          fail($sformatf("s_axis_tready=%b m_axis_tvalid=%b after memory test %0d ended with mbist_run high",
+                         s_axis_tready, m_axis_tvalid, tests_started));
+        end
+        done_left--;
+      end
+      TEST_LEAVE: begin
+        edge_index = int'(cycle - 1 - test_stop);
+        if (mbist_done && edge_index >= DONE_FALL_EDGES) begin
+          fail($sformatf("mbist_done still high %0d edges after the edge that sampled mbist_run low", edge_index));
+        end
+        if (mbist_fail != 6'b000000) begin
+          fail($sformatf("mbist_fail changed to %06b after mbist_run fell", mbist_fail));
+        end
+        if (s_axis_tready) begin
+          $display("memory test %0d left: s_axis_tready high after edge %0d from the edge that sampled mbist_run low",
+                   tests_started, edge_index);
+          test_phase = TEST_IDLE;
+          last_progress = cycle;
+        end else if (edge_index >= RELEASE_EDGES) begin
+          fail($sformatf("s_axis_tready still low %0d edges after the edge that sampled mbist_run low", edge_index));
+        end
+      end
+      default: begin
+        if (mbist_done) begin
+          fail("mbist_done is high with no memory test running");
+        end
+        if (test_phase == TEST_STALL) begin
+          stall_valid = m_axis_tvalid && !m_axis_tready;
+        end
+      end
+    endcase
+  endtask
+
   // Check the outputs before the rising edge
   task automatic check_cycle();
     logic [17:0] beat;
@@ -565,6 +824,9 @@ module xdn_tb;
       if ($isunknown(s_axis_tready) || $isunknown(m_axis_tvalid)) begin
         fail($sformatf("unknown handshake output: s_axis_tready=%b m_axis_tvalid=%b", s_axis_tready, m_axis_tvalid));
       end
+      if ($isunknown({mbist_done, mbist_fail})) begin
+        fail($sformatf("unknown memory test output: mbist_done=%b mbist_fail=%b", mbist_done, mbist_fail));
+      end
       if (m_axis_tvalid && $isunknown({m_axis_tuser, m_axis_tlast, m_axis_tdata})) begin
         fail($sformatf("unknown output beat while m_axis_tvalid is high: tuser=%b tlast=%b tdata=%b", m_axis_tuser,
                        m_axis_tlast, m_axis_tdata));
@@ -577,7 +839,14 @@ module xdn_tb;
     if (guard_left > 0) begin
       guard_left--;
     end
-    if (!checking || in_reset) begin
+
+    // Check the memory test, or that none has run
+    if (checking && test_plan.size() > 0) begin
+      check_memory_test();
+    end else if (checking && (mbist_done || mbist_fail != 6'b000000)) begin
+      fail($sformatf("mbist_done=%b mbist_fail=%06b with mbist_run low", mbist_done, mbist_fail));
+    end
+    if (!checking || in_reset || test_phase == TEST_RUN || test_phase == TEST_ABORT || test_phase == TEST_DONE) begin
       held_valid = 1'b0;
       return;
     end
@@ -677,7 +946,8 @@ module xdn_tb;
     end
 
     // Finish after a quiet tail
-    if (stimulus[stimulus_index] == END_MARK && expected[expected_index] == END_MARK) begin
+    if (stimulus[stimulus_index] == END_MARK && expected[expected_index] == END_MARK && test_phase == TEST_IDLE &&
+        tests_started == test_plan.size()) begin
       if (!lingering) begin
         lingering = 1'b1;
         $display("all %0d output beats checked at cycle %0d, watching for extra beats", beats_out, cycle);
@@ -700,8 +970,8 @@ module xdn_tb;
 
   // Report the run
   task automatic finish_run();
-    $display("%0d tiles checked, %0d output beats, %0d input beats, %0d resets, %0d cycles", tiles_checked, beats_out,
-             beats_in, resets_applied, cycle);
+    $display("%0d tiles checked, %0d output beats, %0d input beats, %0d resets, %0d memory tests, %0d cycles",
+             tiles_checked, beats_out, beats_in, resets_applied, tests_ended, cycle);
     $display("s_axis_tready held high in %0d cycles of current windows and low in %0d cycles after a beat between packets",
              ready_checks, look_checks);
     if (measure_figure) begin

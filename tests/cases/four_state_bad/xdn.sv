@@ -7,6 +7,9 @@ module xdn (
   input  logic        test_mode,
   input  logic [7:0]  scan_in,
   output logic [7:0]  scan_out,
+  input  logic        mbist_run,
+  output logic        mbist_done,
+  output logic [5:0]  mbist_fail,
   input  logic [15:0] s_axis_tdata,
   input  logic        s_axis_tuser,
   input  logic        s_axis_tlast,
@@ -27,6 +30,8 @@ module xdn (
   end
 
   assign scan_out = 8'd0;
+  assign mbist_done = 1'b0;
+  assign mbist_fail = 6'd0;
   assign s_axis_tready = 1'b0;
   assign m_axis_tdata = 16'd0;
   assign m_axis_tuser = 1'b0;
