@@ -7,11 +7,9 @@ import os
 import subprocess
 import sys
 
-KIT_MODELS = [
-    "RM_IHPSG13_1P_512x64_c2_bm_bist.v",
-    "RM_IHPSG13_2P_256x32_c2_bm_bist.v",
-    "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
-    "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
+MEMORY_MODELS = [
+    "tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv",
+    "tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv",
 ]
 CHECK_FILES = ["tb/xdn_checks.sv", "tb/xdn_binds.sv"]
 RUNS = ["+case=reset +src=random +seed=5", "+case=first_frame"]
@@ -32,8 +30,7 @@ def main():
     if not arguments.design:
         sources += CHECK_FILES
     sources.append("tb/models/sg13g2_slgcp_1.sv")
-    kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2/libs.ref/sg13g2_sram/verilog")
-    sources += [os.path.join(kit, name) for name in KIT_MODELS]
+    sources += MEMORY_MODELS
     os.makedirs(arguments.build, exist_ok=True)
     file_list = os.path.join(arguments.build, "files.f")
     with open(file_list, "w") as listing:

@@ -6,11 +6,9 @@ import os
 import subprocess
 import sys
 
-KIT_MODELS = [
-    "RM_IHPSG13_1P_512x64_c2_bm_bist.v",
-    "RM_IHPSG13_2P_256x32_c2_bm_bist.v",
-    "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
-    "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
+MEMORY_MODELS = [
+    "tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv",
+    "tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv",
 ]
 
 
@@ -30,9 +28,8 @@ def main():
         return 1
 
     # List the sources
-    kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2/libs.ref/sg13g2_sram/verilog")
     sources = [os.path.join(arguments.build, "scan_tb.sv"), arguments.netlist, os.path.join(arguments.build, "cells.v"),
-               "tb/models/sg13g2_slgcp_1.sv", *[os.path.join(kit, name) for name in KIT_MODELS]]
+               "tb/models/sg13g2_slgcp_1.sv", *MEMORY_MODELS]
     file_list = os.path.join(arguments.build, "files.f")
     with open(file_list, "w") as listing:
         listing.write("\n".join(sources) + "\n")
