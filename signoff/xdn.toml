@@ -29,6 +29,23 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib" }
 model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
 
+# Memory test on memories with one injected fault
+# Each run must set exactly the fail bit of the memory that carries the fault. Together the runs take
+# every fault kind into both memory types and set every fail bit.
+[[extra_bench]]
+top = "xdn_memory_test_tb"
+files = ["tb/xdn_memory_test_tb.sv"]
+plusargs = [
+  "+fault=stuck +fault_at=u_coef_mem.u_bank0.u_macro +expect_fail=000001",
+  "+fault=transition +fault_at=u_coef_mem.u_bank1.u_macro +expect_fail=000010",
+  "+fault=coupling +fault_at=u_coef_mem.u_bank2.u_macro +expect_fail=000100",
+  "+fault=address +fault_at=u_coef_mem.u_bank3.u_macro +expect_fail=001000",
+  "+fault=stuck +fault_at=u_dwt_fwd.u_line_buffer.u_macro +expect_fail=010000",
+  "+fault=transition +fault_at=u_dwt_inv.u_line_buffer.u_macro +expect_fail=100000",
+  "+fault=coupling +fault_at=u_dwt_fwd.u_line_buffer.u_macro +expect_fail=010000",
+  "+fault=address +fault_at=u_dwt_inv.u_line_buffer.u_macro +expect_fail=100000",
+]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
