@@ -29,7 +29,7 @@ include tools/tools.mk
 .PHONY: equivalence early clean FORCE clock-report signoff views check-supply-feed supply-feed path-groups signoff-classes compare-point-cones equivalence-final
 .PHONY: check-final check-final-floorplan check-topmetal2 check-final-fanout check-scan check-stage-slack check-final-clock
 .PHONY: check-current-density
-.PHONY: ci ci-flow ci-equivalence ci-early check-fanout model cases units bench proofs four-state checks-bad test
+.PHONY: ci ci-flow ci-equivalence ci-early check-fanout model cases units bench proofs four-state memory-faults checks-bad test
 all: place pictures check-floorplan
 
 # Content stamps
@@ -468,6 +468,12 @@ bench:
 four-state:
 	python3 tools/four_state.py --all --build $(BUILD)/four_state
 
+# Memory test on memories with one injected fault, every fault kind in every memory
+# Each fault runs once against its own fail bit, which must pass, and once against a clean result,
+# which must fail.
+memory-faults:
+	python3 tools/memory_faults.py --build $(BUILD)/memory_faults --threads $(THREADS)
+
 # Own checks against their deliberately bad inputs
 INTERFACE_CHECKS := lb_write_back_first lb_write_gap bank_reference_first bank_write_before_inverse blend_pass_closed \
     blend_pass_open noise_swap_settled config_idle in_held_ready_low in_padding_ready_low in_reference_row_ready
@@ -539,7 +545,7 @@ checks-bad: check-floorplan-bad
 	echo "checks-bad: every own check rejected its bad input"
 
 # Everything that CI runs
-test: model cases units proofs four-state checks-bad bench ci
+test: model cases units proofs four-state memory-faults checks-bad bench ci
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(PICTURE_DIR) $(STAMP_DIR) $(BUILD)/checks $(BUILD)/equivalence $(EARLY_DIR) \
