@@ -31,7 +31,8 @@ model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
 
 # Memory test on memories with one injected fault
 # Each run must set exactly the fail bit of the memory that carries the fault. Together the runs take
-# every fault kind into both memory types and set every fail bit.
+# every fault kind into both memory types and set every fail bit. The last run raises mbist_run with
+# the release of rst_n on good memories, so the test must wait for its own reset synchronizer.
 [[extra_bench]]
 top = "xdn_memory_test_tb"
 files = ["tb/xdn_memory_test_tb.sv"]
@@ -44,6 +45,7 @@ plusargs = [
   "+fault=transition +fault_at=u_dwt_inv.u_line_buffer.u_macro +expect_fail=100000",
   "+fault=coupling +fault_at=u_dwt_fwd.u_line_buffer.u_macro +expect_fail=010000",
   "+fault=address +fault_at=u_dwt_inv.u_line_buffer.u_macro +expect_fail=100000",
+  "+raise_at_release +expect_fail=000000",
 ]
 
 [[inserted]]

@@ -70,6 +70,7 @@ module xdn_memory_test_tb;
   );
 
   // Run options
+  bit         raise_at_release;
   real        period_ns;
   real        half_period;
   real        sample_delay;
@@ -104,32 +105,40 @@ module xdn_memory_test_tb;
   endtask
 
   // Run one test to its end and check its result
-  task automatic full_test(logic [5:0] fail_bits);
+  // Raised together with the release of rst_n, mbist_run is first sampled on the third edge, because
+  // every register stays in reset through the first two.
+  task automatic full_test(logic [5:0] fail_bits, bit with_release);
     longint start;
+    int first_sample;
     int edges;
     int hold_seen;
 
     next_cycle();
+    if (with_release) begin
+      rst_n = 1'b1;
+    end
     mbist_run = 1'b1;
     start = cycle;
+    first_sample = with_release ? SYNC_EDGES : 0;
     hold_seen = -1;
     sample();
-    $display("mbist_run raised at cycle %0d, expecting mbist_fail=%06b", start, fail_bits);
+    $display("mbist_run raised at cycle %0d%s, expecting mbist_fail=%06b", start,
+             with_release ? " as rst_n was released" : "", fail_bits);
 
-    // The edge that first samples mbist_run high is edge 0
-    for (edges = 0; edges <= TEST_EDGES; edges++) begin
+    // Count edges from the first after the rise of mbist_run
+    for (edges = 0; edges <= first_sample + TEST_EDGES; edges++) begin
       next_cycle();
       sample();
-      if (hold_seen < 0 && !s_axis_tready && !m_axis_tvalid) begin
-        hold_seen = edges;
+      if (hold_seen < 0 && edges >= first_sample && !s_axis_tready && !m_axis_tvalid) begin
+        hold_seen = edges - first_sample;
       end
-      if (edges >= HOLD_EDGES && (s_axis_tready || m_axis_tvalid)) begin
+      if (edges >= first_sample + HOLD_EDGES && (s_axis_tready || m_axis_tvalid)) begin
         fail($sformatf("s_axis_tready=%b m_axis_tvalid=%b %0d edges into the memory test", s_axis_tready,
-                       m_axis_tvalid, edges));
+                       m_axis_tvalid, edges - first_sample));
       end
-      if (mbist_done && edges < TEST_EDGES) begin
-        fail($sformatf("mbist_done rose %0d edges after the edge that sampled mbist_run high, not %0d", edges,
-                       TEST_EDGES));
+      if (mbist_done && edges < first_sample + TEST_EDGES) begin
+        fail($sformatf("mbist_done rose %0d edges after the edge that sampled mbist_run high, not %0d",
+                       edges - first_sample, TEST_EDGES));
       end
     end
     if (!mbist_done) begin
@@ -204,6 +213,7 @@ module xdn_memory_test_tb;
     expected_fail = 6'b000000;
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("expect_fail=%b", expected_fail));
+    raise_at_release = $test$plusargs("raise_at_release") != 0;
     half_period = period_ns / 2.0;
     sample_delay = period_ns / 4.0;
     clk = 1'b0;
@@ -232,24 +242,26 @@ module xdn_memory_test_tb;
       end
     join_none
 
-    // Reset, then let both synchronizers release
+    // Reset, and release it before the test or with it
     next_cycle();
     rst_n = 1'b0;
     repeat (RESET_CYCLES - 1) begin
       next_cycle();
     end
-    next_cycle();
-    rst_n = 1'b1;
-    repeat (SYNC_EDGES + SETTLE_CYCLES) begin
+    if (!raise_at_release) begin
       next_cycle();
-    end
-    sample();
-    if (mbist_done || mbist_fail != 6'b000000) begin
-      fail($sformatf("mbist_done=%b mbist_fail=%06b after reset", mbist_done, mbist_fail));
+      rst_n = 1'b1;
+      repeat (SYNC_EDGES + SETTLE_CYCLES) begin
+        next_cycle();
+      end
+      sample();
+      if (mbist_done || mbist_fail != 6'b000000) begin
+        fail($sformatf("mbist_done=%b mbist_fail=%06b after reset", mbist_done, mbist_fail));
+      end
     end
 
     // Test, then show that the next test clears the fail bits
-    full_test(expected_fail);
+    full_test(expected_fail, raise_at_release);
     repeat (LOW_CYCLES) begin
       next_cycle();
     end
