@@ -96,7 +96,9 @@ Top-level testbench
 ``tb/xdn_tb.sv`` drives one case of ``tests/cases/`` into ``xdn`` and compares every output
 beat with the expected file. It fails on a missing, wrong or extra beat, on an unknown
 handshake output, on unknown data with ``m_axis_tvalid`` high, on ``s_axis_tready`` or
-``m_axis_tvalid`` high during reset or the two edges after it, and on a stalled run. The
+``m_axis_tvalid`` high during reset or the two edges after it, on an unknown ``mbist_done`` or
+``mbist_fail``, and on a stalled run. Every run drives ``mbist_run`` low, and every run but
+``memory_test`` fails when ``mbist_done`` or a fail bit is high. The
 source and sink are set by ``+src`` (always or random) and ``+sink`` (always, random or long).
 
 The bench also holds ``s_axis_tready`` to the acceptance rules of the interface where the
@@ -153,11 +155,146 @@ run                                                 covers                      
                                                     full-scale random window against its inverse
                                                     at an inverse noise level of 8, with a curve
                                                     that changes every second entry
+``memory_test``, random sink,                       a memory test on the idle block, a tile at the    M3, M4
+``+mbist=idle,stall,abort``                         first cycle allowed, a test raised in the
+                                                    second output tile under a stalled sink, a tile
+                                                    at the first cycle allowed, a test stopped
+                                                    after 3,000 edges and then run in full
 ==================================================  ================================================  =============
 
 Sign-off runs them with its bench check, whose build leaves the RTL's assertions off. The
 four-state check below therefore runs every one of these runs again with assertions on, so the
 ordering rules are checked in every run.
+
+Memory test
+===========
+
+The memory test is verified from the specification by the ``memory_test`` run of the top-level
+testbench, by a second bench that injects memory faults, and by ``make memory-faults``.
+
+Good memories
+-------------
+
+With ``+mbist=KIND,...`` the top-level testbench runs a memory test at each reset mark of its
+case instead of a reset. The block comes out of a test as out of a reset, so the model's expected
+output after a mark holds. An ``idle`` test starts once the segment before the mark has been sent
+and checked. A ``stall`` test starts 1,024 beats into the second output tile of its segment: the
+sink is held low for 100 cycles and ``mbist_run`` rises while a beat waits with
+``m_axis_tvalid`` high. An ``abort`` test is stopped after 3,000 edges, and ``mbist_run`` is
+raised again 4 cycles later for a full test.
+
+Edges are counted from the edge that samples ``mbist_run`` high as edge 0. Every full test must
+raise ``mbist_done`` exactly at edge 10,244, with every fail bit low, and hold it until
+``mbist_run`` falls. ``s_axis_tready`` and ``m_axis_tvalid`` must be low from edge 4 until
+``mbist_run`` falls. After the edge that samples ``mbist_run`` low, ``mbist_done`` must be low
+from the third edge and ``s_axis_tready`` high by the eighth, and the fail bits must keep their
+value. The specification gives no latency for the hold to take effect or to let go, so edges 4
+and 8 are the testbench's own bounds. The next beat is offered from the cycle in which
+``mbist_run`` falls, so it transfers in the first ready cycle. A test stopped early must leave
+``mbist_done`` low.
+
+The run on commit ``3963d72`` gave:
+
+=====================================  ===========================================================
+event                                  result
+=====================================  ===========================================================
+full test on the idle block            ``mbist_done`` at edge 10,244 (``FIGURE memory_test_cycles
+                                       10244``), ``mbist_fail`` 000000, streams low from edge 3
+each exit from a test                  ``s_axis_tready`` high after edge 4, first beat taken then
+test under a stalled sink              raised with a beat waiting, after 5,123 output beats and
+                                       26,248 input beats (644 into the third tile), ended at edge
+                                       10,244 with ``mbist_fail`` 000000
+stopped test, then a full test         ``mbist_done`` low while stopped, then at edge 10,244
+tiles after the tests                  2 tiles checked beat for beat against the model
+=====================================  ===========================================================
+
+The run takes 83,354 cycles, 0.6 s in Verilator.
+
+Memory models
+-------------
+
+``tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv`` and ``tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv``
+model the two macros. Without a fault they behave as the kit's behavioural models: a test
+multiplexer on every input, the clock included, the bit mask, write-through when a write also
+reads, and a read of one port while the other writes the word at the same edge that returns the
+old word. Sign-off takes them through the ``model`` entries of ``signoff/xdn.toml`` for its bench,
+gate simulation and mutants, and the four-state check, the scan shift and the unit benches
+compile them. ``tests/unit/memory_models_tb.sv`` drives each model and the kit's behavioural
+core with the same inputs, with both clock pins and random test enables, and compares the
+outputs exactly in four states. It compared 24,097 steps without a difference.
+
+With ``+fault=KIND`` and ``+fault_at=PATH`` the model whose hierarchical name ends in ``PATH``
+(for example ``u_coef_mem.u_bank2.u_macro``) carries one fault and prints a line that names it.
+Each fault lies where the solid background of March C- must find it:
+
+==========  ===========================================  ===========================================
+fault       single-port 512x64, first seen               two-port 256x32, first seen
+==========  ===========================================  ===========================================
+stuck       bit 37 of word 301 reads 0, M2               bit 13 of word 200 reads 1, M1
+transition  bit 22 of word 150 cannot rise, M2           bit 30 of word 90 cannot fall, M3
+coupling    a rise of bit 5 of word 100 inverts bit 58   a rise of bit 3 of word 220 sets bit 17 of
+            of word 400, M1                              word 41, M3
+address     address 77 reaches word 300, M1              address 19 reaches word 230, M1
+==========  ===========================================  ===========================================
+
+Injected faults
+---------------
+
+``tb/xdn_memory_test_tb.sv`` runs one memory test. It checks that ``mbist_done`` rises at edge
+10,244, that ``mbist_fail`` equals ``+expect_fail`` then and after ``mbist_run`` falls, and that
+a new test stopped after 200 edges, in its first element, which reads nothing, leaves every fail
+bit cleared. Sign-off runs it as an ``[[extra_bench]]`` with nine runs: each fault kind in both
+memory types, which sets every fail bit once, and a run on good memories that raises
+``mbist_run`` together with the release of ``rst_n``. Every register is in reset through the
+first two edges after the release, so that test's edge 0 is the third edge. Each run takes under
+0.1 s in Verilator.
+
+``make memory-faults`` (``tools/memory_faults.py``) runs in the four-state simulator. It runs
+the model comparison, once clean and once with a stuck bit, which must fail, then the fault
+bench on good memories, then each of the four fault kinds in each of the six memories twice:
+against its own fail bit, which must pass with exactly one model reporting the fault, and
+against a clean result, which must fail on ``mbist_fail``. On commit ``d66f247`` all 24 faults
+were caught with exactly their own fail bit, in 11 s on 4 threads.
+
+Mutants of the memory test
+--------------------------
+
+Sign-off's mutant check with the ``memory_test`` run and the first eight runs of the second
+bench (``signoff run --only lock,design,bench,mutants``, commit ``d66f247``) caught 26 of 30
+mutants over all modules and 18 of 20 in control logic. Eight of the 50 lie in the memory test's
+units, its synchronizers or the memory wrappers:
+
+==============================================================  =========================================
+mutant                                                          result
+==============================================================  =========================================
+``mem_test.sv:58``, ``!two_steps`` stuck at 1                   proved to change no output
+``mem_test.sv:111``, ``state_q[0]`` inverted                    caught by ``memory_test``
+``mem_test_sp.sv:22``, ``bist_memory_enable`` inverted          caught by ``memory_test``
+``mem_test_tp.sv:38``, the fail bit set where it is cleared     caught by ``memory_test``
+``sram_sp_512x64.sv:41``, bank 1's ``A_BIST_ADDR[0]`` stuck     caught by ``memory_test``
+at 0
+``bit_sync.sv:13``, the synchronized ``mbist_run`` stuck at 1   caught by ``first_frame``
+``sram_tp_256x32.sv:39``, forward ``A_MEN`` stuck at 0          caught by ``first_frame``
+``reset_sync.sv:27``, the test's reset synchronizer bypassed    survived, now caught by the run that
+                                                                raises ``mbist_run`` with the release
+==============================================================  =========================================
+
+The survivor left the test logic to leave reset at the release of ``rst_n`` instead of two
+edges later, which no run could see while ``mbist_run`` rose after the release. The ninth run
+of the second bench was added for it. Rerun alone on that mutant it fails with ``mbist_done``
+at edge 10,242, and it passes on the RTL. The whole mutant check was not run again after the
+addition.
+
+What is not covered
+-------------------
+
+The test reaches each array through the test side of the macro's input multiplexer, so the
+functional address, data and enable paths into the macros stay untested, as the specification
+states. The fault models place one fault of each kind at a fixed site in each memory type. They
+show that each macro's compare reaches its own fail bit and that March C- reaches those sites,
+not that every cell, address or pair of cells is covered. The checkerboard background is not
+needed to find any of the injected faults. The latencies of the reset hold are held only to the
+testbench's bounds of 4 and 8 edges.
 
 Ordering assertions
 ===================
@@ -365,7 +502,7 @@ Four-state check
 ================
 
 ``tools/four_state.py --all`` (``make four-state``) runs every run of ``tb/bench_runs.txt`` in
-the four-state simulator, with the kit's SRAM models and the RTL's assertions on. The bench
+the four-state simulator, with the project's memory models and the RTL's assertions on. The bench
 then fails on any unknown handshake output after reset, or unknown data with valid high, and
 the simulator fails on any broken assertion. A copy of ``coef_mem`` with a write-back bound of
 one cycle was seen to fail the ``reset`` run on rule 4, and a copy that allowed one queued word
