@@ -21,11 +21,16 @@ foreach inst [$block getInsts] {
     foreach name $memory_clock_pins {
         set iterm [$inst findITerm $name]
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-        lappend memory_pins [list $iterm [$iterm getNet]]
+        set test_iterm [$inst findITerm [dict get $memory_test_clock_pins $name]]
+        if {$test_iterm eq "NULL" || [$test_iterm getNet] ne [$iterm getNet]} {
+            error "[$inst getName]/$name has no test clock pin on its net"
+        }
+        lappend memory_pins [list $iterm $test_iterm]
         $iterm disconnect
+        $test_iterm disconnect
     }
 }
-puts "Clock tree: [llength $memory_pins] memory clock pins set aside"
+puts "Clock tree: [llength $memory_pins] memory clock pin pairs set aside"
 
 # Build the register tree
 # Every branch behind a clock gate is balanced against the free branches, within the skew bound.
@@ -85,12 +90,13 @@ foreach net [$block getNets] {
 }
 
 # Hang each memory clock pin on the nearest tree net that reaches the target time
-# A buffer beside the pin drives it, so the memory's arrival is the net's plus one buffer.
+# A buffer beside the pins drives the functional and the test clock pin, so the memory's arrival is the
+# net's plus one buffer.
 set buffer_master [[ord::get_db] findMaster $memory_clock_buffer]
 set buffer_delay 0.12
 set count 0
 foreach entry $memory_pins {
-    lassign $entry iterm old_net
+    lassign $entry iterm test_iterm
     lassign [$iterm getAvgXY] found pin_x pin_y
     set best ""
     set best_distance 0
@@ -116,6 +122,7 @@ foreach entry $memory_pins {
     $leaf setSigType CLOCK
     [$buffer findITerm X] connect $leaf
     $iterm connect $leaf
+    $test_iterm connect $leaf
     puts [format "Clock tree: %s/%s on %s, %.0f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
         [$best getName] [expr {double($best_distance) / $dbu}]]
     incr count

@@ -31,7 +31,7 @@ set channel_units {
 # Pins
 set west_pins {s_axis_tdata[*] s_axis_tuser s_axis_tlast s_axis_tvalid s_axis_tready}
 set east_pins {m_axis_tdata[*] m_axis_tuser m_axis_tlast m_axis_tvalid m_axis_tready}
-set south_pins {clk rst_n scan_en test_mode scan_in[*] scan_out[*]}
+set south_pins {clk rst_n scan_en test_mode scan_in[*] scan_out[*] mbist_run mbist_done mbist_fail[*]}
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
 
@@ -53,6 +53,9 @@ set cts_buffer_distance 250
 set cts_max_skew 0.15
 set cts_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
 set memory_clock_pins {A_CLK B_CLK}
+# Each memory's test clock pin shares its functional pin's leaf net, since the Liberty times the read
+# data from the functional pin alone.
+set memory_test_clock_pins {A_CLK A_BIST_CLK B_CLK B_BIST_CLK}
 set memory_clock_buffer sg13g2_buf_4
 # The memories are clocked this much ahead of the mean register arrival at the slow corner. Their
 # inputs ask up to 0.97 ns of hold and have about 5 ns of setup to spare, and their read paths to
@@ -83,7 +86,7 @@ set route_start_slack -0.1
 
 # Scan
 set scan_chains 8
-set scan_excluded {u_reset_sync/stage1_q* u_reset_sync/stage2_q*}
+set scan_excluded {u_reset_sync/stage1_q* u_reset_sync/stage2_q* u_test_reset_sync/stage1_q* u_test_reset_sync/stage2_q*}
 set scan_cells {
     sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
     sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
