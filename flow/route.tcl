@@ -35,6 +35,11 @@ with_output_to_variable route_log {
 }
 puts $route_log
 set overflow [lrange [regexp -all -inline {Overflow[^:\n]*: (\d+) tracks on \d+ gcell edges, (\d+) edges short} $route_log] end-1 end]
+# An extra iteration that clears the overflow prints no overflow line of its own, so the final
+# congestion table decides when it shows none left.
+if {[regexp {\nTotal\s+\d+\s+\d+\s+[0-9.]+%\s+(\d+) / +(\d+) / +(\d+)} $route_log -> max_h max_v total] && $total == 0} {
+    set overflow {0 0}
+}
 puts "Routing: global route overflow [lindex $overflow 0] tracks over the reduced capacity, [lindex $overflow 1] edges short of tracks"
 if {[lindex $overflow 1] > 0} {
     error "global route leaves [lindex $overflow 1] gcell edges short of tracks, detailed routing not started"
