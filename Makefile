@@ -49,7 +49,8 @@ $(STAMP_DIR)/synth.hash: FORCE
 
 $(NETLIST): $(STAMP_DIR)/synth.hash
 	$(synthesize)
-	python3 scripts/unit_cells.py $(NETLIST) --lef $(LAYOUT_LEFS) --split u_dwt_fwd u_dwt_inv > $(SYNTH_DIR)/units.rpt
+	python3 scripts/unit_cells.py $(NETLIST) --lef $(LAYOUT_LEFS) --split u_dwt_fwd u_dwt_inv \
+	    --gather 'mem_test*' --gather-name "memory test" > $(SYNTH_DIR)/units.rpt
 
 # Floorplan
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -476,6 +477,9 @@ checks-bad: check-floorplan-bad
 	mkdir -p $(BUILD)/checks
 	! python3 scripts/stage_slack.py tests/cases/stage_slack_bad/stages.tsv > $(BUILD)/checks/stage_slack_bad.log
 	! python3 scripts/pipeline_fanout.py tests/cases/fanout_bad/netlist.v > $(BUILD)/checks/fanout_bad.log
+	! $(CLOCK_REPORT) --pins tests/cases/clock_pins_bad/pins.tsv > $(BUILD)/checks/clock_pins_bad.log
+	grep -q 'FAIL func_slow: u_bank0/u_macro/A_BIST_CLK is 15.0 ps from u_bank0/u_macro/A_CLK' $(BUILD)/checks/clock_pins_bad.log
+	grep -q 'FAIL func_slow: u_line/u_macro/B_BIST_CLK is not on the clock network' $(BUILD)/checks/clock_pins_bad.log
 	! python3 scripts/measure_latency.py --logs tests/cases/latency_bad > $(BUILD)/checks/latency_bad.log
 	! python3 tools/four_state.py --design tests/cases/four_state_bad/xdn.sv --build $(BUILD)/checks/four_state_bad \
 	    > $(BUILD)/checks/four_state_bad.log

@@ -23,6 +23,8 @@ def main():
     parser.add_argument("--pins", required=True, help="table of clock_pins.tcl")
     parser.add_argument("--sdc", nargs="+", required=True)
     parser.add_argument("--max-skew", type=float, default=None, help="fail where the registers' spread is over this, ns")
+    parser.add_argument("--pin-pair", type=float, default=0.010,
+                        help="largest difference between a memory's functional and test clock pin, ns")
     arguments = parser.parse_args()
 
     # Read the pin times
@@ -70,6 +72,29 @@ def main():
             for pin, slew in over[:10]:
                 print(f"FAIL {scene}: clock slew {1000 * slew:.0f} ps at {pin}, over the limit of {1000 * limit:.0f} ps")
             failures += len(over)
+
+    # Compare each memory's test clock pin with its functional clock pin
+    # The Liberty times the read data from the functional pin, so the test pin must see the same edge.
+    for scene, pins in sorted(rows.items()):
+        memory = {pin: (early, late) for kind, pin, early, late, slew in pins if kind == "memory"}
+        functional = [pin for pin in memory if re.search(r"/[A-Z]_CLK$", pin)]
+        if not functional:
+            print(f"FAIL {scene}: no memory clock pin on the clock network")
+            failures += 1
+        worst = 0.0
+        for pin in sorted(functional):
+            test_pin = re.sub(r"/([A-Z])_CLK$", r"/\1_BIST_CLK", pin)
+            if test_pin not in memory:
+                print(f"FAIL {scene}: {test_pin} is not on the clock network of {pin}")
+                failures += 1
+                continue
+            difference = max(abs(memory[pin][0] - memory[test_pin][0]), abs(memory[pin][1] - memory[test_pin][1]))
+            worst = max(worst, difference)
+            if difference > arguments.pin_pair:
+                print(f"FAIL {scene}: {test_pin} is {1000 * difference:.1f} ps from {pin}, over "
+                      f"{1000 * arguments.pin_pair:.0f} ps")
+                failures += 1
+        print(f"FIGURE memory_clock_pin_difference_ps {scene} {1000 * worst:.1f} over {len(functional)} pairs")
 
     if limit is None:
         print("The constraints set no clock-path slew limit (set_max_transition -clock_path), so slews are reported only.")
