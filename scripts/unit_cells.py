@@ -2,6 +2,7 @@
 """Cell count and area of each unit of a hierarchical netlist."""
 
 import argparse
+import fnmatch
 import re
 import sys
 from collections import Counter, defaultdict
@@ -61,6 +62,9 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--split", nargs="*", default=[], help="units whose own instances are listed too")
     parser.add_argument("--least", type=int, default=50, help="smaller instances of a split unit join its other cells")
+    parser.add_argument("--gather", nargs="*", default=[],
+                        help="modules counted on a row of their own wherever they are instantiated")
+    parser.add_argument("--gather-name", default="gathered modules", help="name of that row")
     parser.add_argument("--rst", action="store_true", help="print a reStructuredText table")
     args = parser.parse_args()
 
@@ -76,11 +80,19 @@ def main():
     memo = {}
     missing = Counter()
 
+    gathered = {name for name in modules if any(fnmatch.fnmatchcase(name, p) for p in args.gather)}
+    if args.gather and not gathered:
+        print(f"FAIL no module matches {' '.join(args.gather)}")
+        return 1
+    gathered_total = Tally()
+
     def tally(module):
         if module in memo:
             return memo[module]
         total = Tally()
         for master, _ in modules[module]:
+            if master in gathered:
+                continue
             if master in modules:
                 total.add(tally(master))
             elif master.startswith("RM_"):
@@ -95,10 +107,22 @@ def main():
         memo[module] = total
         return total
 
+    # Count the gathered modules once for each instance
+    def gather(module):
+        for master, _ in modules[module]:
+            if master in gathered:
+                gathered_total.add(tally(master))
+            if master in modules:
+                gather(master)
+
+    gather(args.top)
+
     # List the top's units, and the instances of the split units
     rows = []
     glue = Tally()
     for master, name in modules[args.top]:
+        if master in gathered:
+            continue
         if master not in modules:
             glue.cells += 1
             glue.registers += bool(REGISTER.match(master))
@@ -108,6 +132,8 @@ def main():
         if name in args.split:
             own = Tally()
             for sub_master, sub_name in modules[master]:
+                if sub_master in gathered:
+                    continue
                 if sub_master in modules and tally(sub_master).cells >= args.least:
                     rows.append((f"{name}/{sub_name}", tally(sub_master)))
                 elif sub_master in modules:
@@ -117,8 +143,12 @@ def main():
                     own.registers += bool(REGISTER.match(sub_master))
                     own.area += sizes.get(sub_master, 0.0)
             rows.append((f"{name} (other cells)", own))
+    if args.gather:
+        rows.append((args.gather_name, gathered_total))
     rows.append(("top-level cells", glue))
-    total = tally(args.top)
+    total = Tally()
+    total.add(tally(args.top))
+    total.add(gathered_total)
     rows.append(("total", total))
     if missing:
         print(f"FAIL no LEF size for {', '.join(sorted(missing))}")
