@@ -429,9 +429,9 @@ Length and result
 -----------------
 
 The two backgrounds take 2 x 10 x 512 = 10,240 operations. ``mbist_done`` rises on the
-10,244th rising edge of ``clk`` after the edge that first samples ``mbist_run`` high: two edges
-for the synchronizer, one to start, 10,240 operations and one edge for the last read to reach
-its fail bit. That is 89.1 us at 115 MHz.
+10,245th rising edge of ``clk`` after the edge that first samples ``mbist_run`` high: two edges
+for the synchronizer, one to start, 10,240 operations, and two edges for the last read's
+comparison to reach its fail bit. That is 89.1 us at 115 MHz.
 
 =================  ==============================================================
 output             meaning

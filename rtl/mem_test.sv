@@ -25,7 +25,7 @@ module mem_test (
   logic [2:0] element_q;
   logic       second_q;
   logic [8:0] address_q;
-  logic       drain_q;
+  logic [1:0] drain_q;
   logic       done_q;
 
   mem_test_pkg::test_bus_t bus_q;
@@ -68,7 +68,7 @@ module mem_test (
       element_q <= '0;
       second_q <= 1'b0;
       address_q <= '0;
-      drain_q <= 1'b0;
+      drain_q <= '0;
       done_q <= 1'b0;
     end else if (!run) begin
       state_q <= IDLE;
@@ -89,7 +89,7 @@ module mem_test (
             second_q <= 1'b0;
             if (march_end) begin
               state_q <= DRAIN;
-              drain_q <= 1'b0;
+              drain_q <= '0;
             end else if (element_end) begin
               if (element_q == LAST_ELEMENT) begin
                 background_q <= 1'b1;
@@ -107,8 +107,8 @@ module mem_test (
           end
         end
         DRAIN: begin
-          drain_q <= 1'b1;
-          if (drain_q) begin
+          drain_q <= drain_q + 1'b1;
+          if (drain_q == 2'd2) begin
             state_q <= FINISHED;
             done_q <= 1'b1;
           end

@@ -15,7 +15,11 @@ module mem_test_sp (
   output logic                    fail
 );
 
-  logic mismatch;
+  localparam int GROUPS = 4;
+
+  logic [63:0]       difference;
+  logic [GROUPS-1:0] group_mismatch;
+  logic [GROUPS-1:0] mismatch_q;
 
   // Drive the memory's test port
   assign bist_enable = test_bus.enable;
@@ -27,15 +31,33 @@ module mem_test_sp (
   assign bist_mask = {64{test_bus.enable}};
 
   // Compare the read data straight from the memory outputs
-  // The memory's clock-to-output takes most of the cycle, so nothing else sits in front of the flop.
-  assign mismatch = |(rdata ^ {32{test_bus.expect_odd, test_bus.expect_even}});
+  // The memory's clock-to-output takes most of the cycle, so the comparison is registered in groups of
+  // 16 bits and reaches the fail bit one cycle later.
+  assign difference = rdata ^ {32{test_bus.expect_odd, test_bus.expect_even}};
 
+  always_comb begin
+    for (int group = 0; group < GROUPS; group++) begin
+      group_mismatch[group] = |difference[16 * group +: 16];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mismatch_q <= '0;
+    end else if (test_bus.check) begin
+      mismatch_q <= group_mismatch;
+    end else begin
+      mismatch_q <= '0;
+    end
+  end
+
+  // Hold any mismatch until the next test starts
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fail <= 1'b0;
     end else if (test_bus.clear) begin
       fail <= 1'b0;
-    end else if (test_bus.check && mismatch) begin
+    end else if (|mismatch_q) begin
       fail <= 1'b1;
     end
   end

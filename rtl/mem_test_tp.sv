@@ -14,8 +14,12 @@ module mem_test_tp (
   output logic                    fail
 );
 
-  logic lower;
-  logic mismatch;
+  localparam int GROUPS = 2;
+
+  logic              lower;
+  logic [31:0]       difference;
+  logic [GROUPS-1:0] group_mismatch;
+  logic [GROUPS-1:0] mismatch_q;
 
   // Act on the lower 256 addresses of the broadcast and idle above them
   assign lower = !test_bus.address[8];
@@ -29,14 +33,33 @@ module mem_test_tp (
   assign bist_mask = {32{test_bus.enable}};
 
   // Compare the read data straight from the memory outputs
-  assign mismatch = |(rdata ^ {16{test_bus.expect_odd, test_bus.expect_even}});
+  // The memory's clock-to-output takes most of the cycle, so the comparison is registered in groups of
+  // 16 bits and reaches the fail bit one cycle later.
+  assign difference = rdata ^ {16{test_bus.expect_odd, test_bus.expect_even}};
 
+  always_comb begin
+    for (int group = 0; group < GROUPS; group++) begin
+      group_mismatch[group] = |difference[16 * group +: 16];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mismatch_q <= '0;
+    end else if (test_bus.check && !test_bus.check_upper) begin
+      mismatch_q <= group_mismatch;
+    end else begin
+      mismatch_q <= '0;
+    end
+  end
+
+  // Hold any mismatch until the next test starts
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fail <= 1'b0;
     end else if (test_bus.clear) begin
       fail <= 1'b0;
-    end else if (test_bus.check && !test_bus.check_upper && mismatch) begin
+    end else if (|mismatch_q) begin
       fail <= 1'b1;
     end
   end
