@@ -321,12 +321,15 @@ check-current-density: $(FLOW_DIR)/final.odb
 # Whole sign-off of the final layout, then the own checks on its extracted parasitics
 SIGNOFF_JOBS := 6
 
-# Worst setup and hold path of each timing group, both modes at slow and fast, on sign-off's parasitics
+# Worst setup and hold path of each timing group at slow and fast, on sign-off's parasitics
+# Capture (test_mode high, scan_en low) is timed at the functional period here only, since sign-off's modes
+# are func and shift.
 PATH_GROUP_CORNERS := slow:slow_1p08V_125C fast:fast_1p32V_m40C
+PATH_GROUP_MODES := func shift capture
 
 path-groups: $(FLOW_DIR)/final.odb
 	mkdir -p $(REPORT_DIR)
-	for mode in func shift; do \
+	for mode in $(PATH_GROUP_MODES); do \
 	    for pair in $(PATH_GROUP_CORNERS); do \
 	        corner=$${pair%%:*}; run=$(REPORT_DIR)/path_groups_$${mode}_$$corner; \
 	        $(call layout_script,scripts/path_groups.tcl,GROUP_MODE=$$mode GROUP_CORNER=$$corner \
@@ -334,7 +337,7 @@ path-groups: $(FLOW_DIR)/final.odb
 	            GROUP_TSV=$$run.tsv,$$run.log); \
 	    done; \
 	done
-	awk 'FNR > 1 || NR == 1' $(foreach mode,func shift,$(foreach corner,slow fast,$(REPORT_DIR)/path_groups_$(mode)_$(corner).tsv)) \
+	awk 'FNR > 1 || NR == 1' $(foreach mode,$(PATH_GROUP_MODES),$(foreach corner,slow fast,$(REPORT_DIR)/path_groups_$(mode)_$(corner).tsv)) \
 	    | column -t -s $$'\t' | tee $(REPORT_DIR)/path_groups.rpt
 
 # Output or memory input behind each register that sign-off's RTL comparison leaves to random cycles
@@ -503,11 +506,13 @@ checks-bad: check-floorplan-bad
 	! $(CURRENT_DENSITY) tests/cases/current_density_bad/unmatched/VDD.current.csv \
 	    --def tests/cases/current_density_bad/design.def --lef $(LAYOUT_LEFS) > $(BUILD)/checks/current_density_unmatched.log
 	grep -q 'FAIL unmatched segment VDD (1043.800, 185.220) Metal2' $(BUILD)/checks/current_density_unmatched.log
-	if ($(call layout_script,scripts/path_groups.tcl,GROUP_MODE=func GROUP_CORNER=slow \
-	    GROUP_DEF=tests/cases/path_groups_bad/xdn.def GROUP_SPEF=tests/cases/path_groups_bad/xdn.spef \
-	    GROUP_TSV=$(BUILD)/checks/path_groups_bad.tsv,$(BUILD)/checks/path_groups_bad.log)); then \
-	    echo "checks-bad: a layout without memories passed the path groups"; exit 1; fi
-	grep -q 'FAIL path groups: reg2mem has no start or end points' $(BUILD)/checks/path_groups_bad.log
+	for mode in func capture; do \
+	    if ($(call layout_script,scripts/path_groups.tcl,GROUP_MODE=$$mode GROUP_CORNER=slow \
+	        GROUP_DEF=tests/cases/path_groups_bad/xdn.def GROUP_SPEF=tests/cases/path_groups_bad/xdn.spef \
+	        GROUP_TSV=$(BUILD)/checks/path_groups_bad_$$mode.tsv,$(BUILD)/checks/path_groups_bad_$$mode.log)); then \
+	        echo "checks-bad: a layout without memories passed the $$mode path groups"; exit 1; fi; \
+	    grep -q 'FAIL path groups: reg2mem has no start or end points' $(BUILD)/checks/path_groups_bad_$$mode.log || exit 1; \
+	done
 	! python3 scripts/signoff_classes.py tests/cases/signoff_classes_bad/report.json > $(BUILD)/checks/signoff_classes_bad.log
 	grep -q 'FAIL no antenna section' $(BUILD)/checks/signoff_classes_bad.log
 	python3 tests/unit/run_control.py coef_mem --bad-only --build-dir $(BUILD)/checks/control > $(BUILD)/checks/coef_mem_bad.log

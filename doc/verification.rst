@@ -448,10 +448,12 @@ and the latency script.
 Timing groups
 =============
 
-``make path-groups`` times the final DEF in the router's session once for each mode at the slow
-and at the fast corner, each time with sign-off's extracted parasitics of that corner from
-``SIGNOFF_DIR``, and writes the worst setup and hold path of each group to ``path_groups.rpt``
-in the report folder. Register and memory pins are sorted by the checks of their Liberty cells,
+``make path-groups`` times the final DEF in the router's session at the slow and at the fast
+corner, each time with sign-off's extracted parasitics of that corner from ``SIGNOFF_DIR``, and
+writes the worst setup and hold path of each group to ``path_groups.rpt`` in the report folder.
+It times modes ``func`` and ``shift`` and the capture case of scan (``constraints/capture.sdc``),
+which sign-off does not time. Capture holds ``test_mode`` high and ``scan_en`` low at the
+functional period and port budgets, and bounds ``rst_n`` as mode ``shift`` does. Register and memory pins are sorted by the checks of their Liberty cells,
 so a pin with a recovery check counts as a reset pin and a pin with a setup check as a data pin.
 
 =========  ===================================  ==========================================
@@ -465,12 +467,12 @@ reg2out    register clock pins                  output ports
 reset      any                                  register reset pins (recovery and removal)
 =========  ===================================  ==========================================
 
-A group whose pins exist but share no timed path is written as ``no path``. The shift mode has
-no removal path, for example, because ``rst_n`` has no hold check and ``test_mode`` cuts the
+A group whose pins exist but share no timed path is written as ``no path``. Shift and capture
+have no removal path, for example, because ``rst_n`` has no hold check and ``test_mode`` cuts the
 synchronizer off. A group without start or end points fails the run, which
-``tests/cases/path_groups_bad``, a layout without memories, shows in ``make checks-bad``. Clock
-gate enables, the ``rst_n`` bound that ends at the synchronizer's bypass multiplexer, and paths
-from inputs to outputs or memories are in no group.
+``tests/cases/path_groups_bad``, a layout without memories, shows in ``make checks-bad`` with the
+functional and the capture constraints. Clock gate enables, the ``rst_n`` bound that ends at the
+synchronizer's bypass multiplexer, and paths from inputs to outputs or memories are in no group.
 
 The router's timer and sign-off's differ slightly. On the whole sign-off run of commit
 ``63de96f``, register paths agreed within 2 ps and memory read paths within 9 ps. For a path to an output, the router takes the early arrival at the

@@ -111,7 +111,7 @@ Other targets:
 | `make place` | floorplan, scan swap, power grid and placement in `build/flow/` |
 | `make gds` | clock tree, routing, ECO, final views and `build/flow/final.gds` |
 | `make check-final` | the own checks on the routed layout |
-| `make path-groups` | worst setup and hold path of each timing group, both modes at slow and fast, on sign-off's parasitics |
+| `make path-groups` | worst setup and hold path of each timing group, modes `func` and `shift` and the capture case, at slow and fast, on sign-off's parasitics |
 | `make signoff-classes` | count and worst figure of each violation class of the whole sign-off run |
 | `make signoff` | the whole sign-off run and the own checks, the final netlist's equivalence, the timing groups and the violation classes |
 | `make check-current-density` | current density of every supply segment of the last sign-off run |
@@ -133,7 +133,7 @@ inputs changes.
 | `model/` | bit-exact Python model, tile schedule model, model tests, case generator |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/`, `tests/` | top-level bench, unit benches, bench cases and the own checks' bad cases |
-| `constraints/` | one SDC per mode |
+| `constraints/` | one SDC per mode, and one for the capture case of scan |
 | `flow/` | layout stages as OpenROAD Tcl |
 | `scripts/` | own checks |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
