@@ -291,12 +291,33 @@ There are eight chains, from ``scan_in[i]`` to ``scan_out[i]``, whose lengths di
 flop at most. Every flop is in a chain except the two reset-synchronizer flops. The SRAM
 contents are not scanned, and their built-in test ports are tied off. The chain order is set
 by placement and is given by the routed netlist. Change ``rst_n`` in test mode only while the
-clock is stopped. Capture uses the functional paths, which mode ``func`` times. A shift of
-random bits through all eight chains of the routed netlist passes in the simulator
-(``make check-scan``).
+clock is stopped. A shift of random bits through all eight chains of the routed netlist passes
+in the simulator (``make check-scan``).
 
-Shift at up to 25 MHz, as mode ``shift`` times it. Capture may run at up to 115 MHz, since its
-paths are the functional ones.
+Shift at up to 25 MHz, as mode ``shift`` times it. Capture can run at up to 115 MHz. Sign-off
+does not time capture, so ``make path-groups`` times it on its own with
+``constraints/capture.sdc``, which holds ``test_mode`` high and ``scan_en`` low at the functional
+period and port budgets. Because the synchronizer is bypassed, ``rst_n`` is bounded to one
+period there as in mode ``shift``. On the release 1.0 layout, rebuilt from commit ``b0e6715``
+with sign-off's parasitics (``runs/2026-12-25-capture-timing.rst``), every group meets at both
+corners:
+
+=======  ===========================  ===========================
+group    setup slack, slow / fast     hold slack, slow / fast
+=======  ===========================  ===========================
+in2reg   1.215 / 3.535 ns             0.284 / 0.080 ns
+reg2reg  0.783 / 5.400 ns             0.288 / 0.092 ns
+reg2mem  2.146 / 6.070 ns             0.163 / 0.048 ns
+mem2reg  0.919 / 5.659 ns             4.372 / 1.536 ns
+reg2out  2.200 / 3.418 ns             0.445 / 0.146 ns
+reset    2.039 / 5.904 ns             no path
+=======  ===========================  ===========================
+
+The clocked groups read the same slacks as in mode ``func``, because ``test_mode`` reaches only
+the synchronizer's bypass multiplexer. The reset group starts at ``rst_n`` and reads the slack of
+mode ``shift``, whose bound it shares. These figures come from the project's own timing with the
+router's timer, not from sign-off, and ``scan_en`` is constant in every timed case, so its change
+between shift and capture is not timed.
 
 Scan does not test everything:
 
@@ -325,6 +346,8 @@ Known limitations
 =================
 
 * The memory arrays and the logic next to them are not covered by scan, as given above.
+* Capture at 115 MHz is timed by the project's own run, not by sign-off, and the change of
+  ``scan_en`` between shift and capture is not timed.
 * The block is not filled, and its timing does not include fill.
 * The IR drop and the current density hold only for the assumed chip grid, at the workload's
   power at the typical corner. The kit gives current-density limits for 105 C only, so the
