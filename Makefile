@@ -377,10 +377,12 @@ $(PICTURE_DIR)/congestion.png: $(STAMP_DIR)/pictures.hash
 	$(call picture,$(FLOW_DIR)/4_place.def,$@,congestion)
 
 # Picture of the routed layout
+# Rewrite it with a palette, which keeps the README's copy near a third of the drawn size.
 picture-routed: $(PICTURE_DIR)/routed.png
 
-$(PICTURE_DIR)/routed.png: $(FLOW_DIR)/final.odb flow/pictures.tcl
+$(PICTURE_DIR)/routed.png: $(FLOW_DIR)/final.odb flow/pictures.tcl scripts/png_palette.py
 	$(call picture,$(FLOW_DIR)/final.def,$@,cells)
+	python3 scripts/png_palette.py $@
 
 # Floorplan and scan check
 FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --settings flow/settings.tcl --limits $(LIMITS) --lef $(LAYOUT_LEFS)
