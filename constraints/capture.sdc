@@ -44,6 +44,13 @@ set_input_delay {*}$outside -min 0.0 $test_inputs
 set_output_delay {*}$outside -max 4.3 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 
+# Memory test ports
+set_input_delay {*}$outside -max 3.5 [get_ports mbist_run]
+set_input_delay {*}$outside -min 0.0 [get_ports mbist_run]
+set test_outputs [get_ports {mbist_done mbist_fail[*]}]
+set_output_delay {*}$outside -max 4.3 $test_outputs
+set_output_delay {*}$outside -min 0.0 $test_outputs
+
 # Asynchronous reset
 # rst_n takes a zero delay only so that it counts as constrained; the bound below runs from its pin.
 set_input_delay {*}$outside 0.0 [get_ports rst_n]
