@@ -197,12 +197,14 @@ $(MODEL_SDC): $(FLOW_DIR)/final.odb
 	mkdir -p $(HANDOFF_WORK)
 	grep -v '^set_driving_cell ' $(FLOW_DIR)/final_func.sdc > $@
 
+# Write each corner's model from sign-off's extraction of that corner
 $(HANDOFF_MODELS): export HANDOFF_DIR := $(HANDOFF_DIR)
 $(HANDOFF_MODELS): export MODEL_SDC := $(MODEL_SDC)
 $(HANDOFF_DIR)/$(TOP)_slow.lib: export HANDOFF_CORNER := slow
 $(HANDOFF_DIR)/$(TOP)_fast.lib: export HANDOFF_CORNER := fast
-$(HANDOFF_MODELS): $(HANDOFF_DIR)/$(TOP)_%.lib: $(MODEL_SDC) $(FLOW_DIR)/final.odb flow/timing_model.tcl flow/views.tcl \
-    flow/settings.tcl
+$(HANDOFF_MODELS): export MODEL_SPEF = $(HANDOFF_DIR)/$(TOP)_$(HANDOFF_CORNER).spef
+$(HANDOFF_MODELS): $(HANDOFF_DIR)/$(TOP)_%.lib: $(MODEL_SDC) $(HANDOFF_DIR)/$(TOP)_%.spef $(FLOW_DIR)/final.odb \
+    flow/timing_model.tcl flow/views.tcl flow/settings.tcl
 	$(call layout_step,flow/timing_model.tcl,$(HANDOFF_WORK)/model_$*.log)
 
 # Scan chains and shift protocol
@@ -226,21 +228,22 @@ check-headers: $(HANDOFF_VIEWS)
 	python3 scripts/check_headers.py $(HANDOFF_DIR) | tee $(HANDOFF_WORK)/headers.rpt
 
 # Time a harness around the block's ports with the model and with the flat block, one corner per session
-$(HARNESS_DIR)/harness.v: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_func.sdc $(HANDOFF_DIR)/$(TOP).spef scripts/model_harness.py
+# The flat block reads the same sign-off extraction of the corner as its model was written from.
+$(HARNESS_DIR)/harness.v: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_func.sdc $(HANDOFF_SIGNOFF_SPEFS) scripts/model_harness.py
 	mkdir -p $(HARNESS_DIR)
 	python3 scripts/model_harness.py write --netlist $(HANDOFF_DIR)/$(TOP).v --sdc $(HANDOFF_DIR)/$(TOP)_func.sdc \
-	    --spef $(HANDOFF_DIR)/$(TOP).spef --out $(HARNESS_DIR)
+	    --spef slow=$(HANDOFF_DIR)/$(TOP)_slow.spef --spef fast=$(HANDOFF_DIR)/$(TOP)_fast.spef --out $(HARNESS_DIR)
 
-HARNESS_ENV = HARNESS_DIR=$(HARNESS_DIR) HARNESS_NETLIST=$(HANDOFF_DIR)/$(TOP).v HARNESS_SPEF=$(HANDOFF_DIR)/$(TOP).spef
+HARNESS_ENV = HARNESS_DIR=$(HARNESS_DIR) HARNESS_NETLIST=$(HANDOFF_DIR)/$(TOP).v
 
 check-models: check-model-slow check-model-fast
 
 check-model-slow check-model-fast: check-model-%: $(HARNESS_DIR)/harness.v $(HANDOFF_DIR)/$(TOP)_%.lib scripts/model_harness.tcl
-	$(call layout_script,scripts/model_harness.tcl,$(HARNESS_ENV) HARNESS_CORNER=$* HARNESS_VIEW=flat \
-	    HARNESS_TSV=$(HARNESS_DIR)/flat_$*.tsv,$(HARNESS_DIR)/flat_$*.log)
-	$(call layout_script,scripts/model_harness.tcl,$(HARNESS_ENV) HARNESS_CORNER=$* HARNESS_VIEW=model \
-	    HARNESS_MODEL=$(HANDOFF_DIR)/$(TOP)_$*.lib HARNESS_REFERENCE=$(HARNESS_DIR)/flat_$*.tsv \
-	    HARNESS_TSV=$(HARNESS_DIR)/model_$*.tsv,$(HARNESS_DIR)/model_$*.log)
+	$(call layout_script,scripts/model_harness.tcl,$(HARNESS_ENV) HARNESS_SPEF=$(HANDOFF_DIR)/$(TOP)_$*.spef \
+	    HARNESS_CORNER=$* HARNESS_VIEW=flat HARNESS_TSV=$(HARNESS_DIR)/flat_$*.tsv,$(HARNESS_DIR)/flat_$*.log)
+	$(call layout_script,scripts/model_harness.tcl,$(HARNESS_ENV) HARNESS_SPEF=$(HANDOFF_DIR)/$(TOP)_$*.spef \
+	    HARNESS_CORNER=$* HARNESS_VIEW=model HARNESS_MODEL=$(HANDOFF_DIR)/$(TOP)_$*.lib \
+	    HARNESS_REFERENCE=$(HARNESS_DIR)/flat_$*.tsv HARNESS_TSV=$(HARNESS_DIR)/model_$*.tsv,$(HARNESS_DIR)/model_$*.log)
 	python3 scripts/model_harness.py compare --flat $(HARNESS_DIR)/flat_$*.tsv --model $(HARNESS_DIR)/model_$*.tsv \
 	    | tee $(HANDOFF_WORK)/model_$*.rpt
 
@@ -249,13 +252,14 @@ check-model-slow check-model-fast: check-model-%: $(HARNESS_DIR)/harness.v $(HAN
 views-bad: $(HARNESS_DIR)/harness.v $(HANDOFF_MODELS)
 	mkdir -p $(BUILD)/checks
 	! $(call layout_script,scripts/model_harness.tcl,HARNESS_DIR=$(HARNESS_DIR) HARNESS_NETLIST=$(HANDOFF_DIR)/$(TOP).v \
-	    HARNESS_SPEF=$(HARNESS_DIR)/ports.spef HARNESS_CORNER=slow HARNESS_VIEW=flat \
+	    HARNESS_SPEF=$(HARNESS_DIR)/ports_slow.spef HARNESS_CORNER=slow HARNESS_VIEW=flat \
 	    HARNESS_TSV=$(BUILD)/checks/model_unannotated.tsv,$(BUILD)/checks/model_unannotated.log)
 	grep 'loaded wires of the block have no parasitics' $(BUILD)/checks/model_unannotated.log
-	$(call layout_script,scripts/model_harness.tcl,$(HARNESS_ENV) HARNESS_CORNER=slow HARNESS_VIEW=flat \
-	    HARNESS_TSV=$(BUILD)/checks/model_swap_flat.tsv,$(BUILD)/checks/model_swap_flat.log)
-	$(call layout_script,scripts/model_harness.tcl,$(HARNESS_ENV) HARNESS_CORNER=slow HARNESS_VIEW=model \
-	    HARNESS_MODEL=$(HANDOFF_DIR)/$(TOP)_fast.lib HARNESS_REFERENCE=$(BUILD)/checks/model_swap_flat.tsv \
+	$(call layout_script,scripts/model_harness.tcl,$(HARNESS_ENV) HARNESS_SPEF=$(HANDOFF_DIR)/$(TOP)_slow.spef \
+	    HARNESS_CORNER=slow HARNESS_VIEW=flat HARNESS_TSV=$(BUILD)/checks/model_swap_flat.tsv,$(BUILD)/checks/model_swap_flat.log)
+	$(call layout_script,scripts/model_harness.tcl,$(HARNESS_ENV) HARNESS_SPEF=$(HANDOFF_DIR)/$(TOP)_slow.spef \
+	    HARNESS_CORNER=slow HARNESS_VIEW=model HARNESS_MODEL=$(HANDOFF_DIR)/$(TOP)_fast.lib \
+	    HARNESS_REFERENCE=$(BUILD)/checks/model_swap_flat.tsv \
 	    HARNESS_TSV=$(BUILD)/checks/model_swap_model.tsv,$(BUILD)/checks/model_swap_model.log)
 	! python3 scripts/model_harness.py compare --flat $(BUILD)/checks/model_swap_flat.tsv \
 	    --model $(BUILD)/checks/model_swap_model.tsv > $(BUILD)/checks/model_swap.log

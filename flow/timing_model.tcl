@@ -14,7 +14,7 @@ foreach file [dict get $corner_libraries $corner] {
 }
 read_db $flow/final.odb
 read_sdc $::env(MODEL_SDC)
-read_spef $flow/final.spef
+read_spef $::env(MODEL_SPEF)
 
 # Write the model
 write_timing_model -library_name xdn_$corner -cell_name xdn $handoff/xdn_$corner.lib

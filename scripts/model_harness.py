@@ -165,13 +165,14 @@ def write_harness(ports, constraints, directory):
     return timed
 
 
-def write_port_parasitics(spef, timed, directory):
+def write_port_parasitics(spef, timed, path):
     """The block's port nets as harness nets, joined to the harness flops instead of the block's ports."""
     # Read at the block's level, a port net's wires start at a port that the harness drives through its own
     # net, so the reader cannot join them to the driver and drops their delay. The harness reads these nets
     # again at its own level, with coupling to other nets taken to ground.
     pins = {bit: joint for bit, direction, instance, joint in timed}
     names, header, nets = {}, [], []
+    divider = None
     section, current = "header", None
     with open(spef) as handle:
         for line in handle:
@@ -180,6 +181,8 @@ def write_port_parasitics(spef, timed, directory):
                 section = "names"
                 continue
             if section == "header":
+                if line.startswith("*DIVIDER") and len(words) == 2:
+                    divider = words[1]
                 if not line.startswith(("*DESIGN ", "*NAME_MAP")):
                     header.append(line)
                 continue
@@ -197,6 +200,8 @@ def write_port_parasitics(spef, timed, directory):
                     current = None
     if not nets:
         raise ValueError(f"no port nets in {spef}")
+    if divider is None:
+        raise ValueError(f"no hierarchy divider in the header of {spef}")
 
     def node(name, net, port):
         base, _, suffix = name.partition(":")
@@ -205,13 +210,20 @@ def write_port_parasitics(spef, timed, directory):
         if base == net:
             return f"{port}:{suffix}"
         if base in names:
-            return f"u_xdn/{names[base]}:{suffix}" if suffix else f"u_xdn/{names[base]}"
+            return f"u_xdn{divider}{names[base]}:{suffix}" if suffix else f"u_xdn{divider}{names[base]}"
         raise ValueError(f"node {name} of port net {port} is not in the name map")
+
+    def own(first, second, net, port, connected):
+        for name in (first, second):
+            if name == port or name.partition(":")[0] == net or name in connected:
+                return name
+        raise ValueError(f"coupling {first} {second} of port net {port} has neither node on the net")
 
     lines = [*header, '*DESIGN "xdn_harness"\n', "\n"]
     for block in nets:
         net, total = block[0].split()[1:3]
         port = next(entry.split()[1] for entry in block if entry.startswith("*P "))
+        connected = {entry.split()[1] for entry in block if entry.startswith("*I ")}
         section = None
         for entry in block:
             words = entry.split()
@@ -225,14 +237,18 @@ def write_port_parasitics(spef, timed, directory):
                     lines.append(entry)
             elif section == "*CONN" and words[0] == "*I":
                 lines.append(f"*I {node(words[1], net, port)} {words[2]}\n")
-            elif section == "*CAP" and len(words) in (3, 4):
-                lines.append(f"{words[0]} {node(words[1], net, port)} {words[-1]}\n")
+            elif section == "*CAP" and len(words) == 3:
+                lines.append(f"{words[0]} {node(words[1], net, port)} {words[2]}\n")
+            elif section == "*CAP" and len(words) == 4:
+                # Take a coupling to ground at whichever of its two nodes lies on this net
+                ground = own(words[1], words[2], net, port, connected)
+                lines.append(f"{words[0]} {node(ground, net, port)} {words[3]}\n")
             elif section == "*RES" and len(words) == 4:
                 lines.append(f"{words[0]} {node(words[1], net, port)} {node(words[2], net, port)} {words[3]}\n")
             elif words:
                 raise ValueError(f"unread line in port net {port}: {entry.strip()}")
         lines.append("\n")
-    with open(f"{directory}/ports.spef", "w") as handle:
+    with open(path, "w") as handle:
         handle.write("".join(lines))
     return len(nets)
 
@@ -298,7 +314,8 @@ def main():
     write = commands.add_parser("write")
     write.add_argument("--netlist", required=True)
     write.add_argument("--sdc", required=True, help="written functional constraints of the block")
-    write.add_argument("--spef", required=True, help="parasitics of the block")
+    write.add_argument("--spef", required=True, action="append", metavar="CORNER=FILE",
+                       help="parasitics of the block at one corner, given once for each corner")
     write.add_argument("--out", required=True)
     check = commands.add_parser("compare")
     check.add_argument("--flat", required=True)
@@ -310,11 +327,17 @@ def main():
         try:
             ports = read_ports(arguments.netlist)
             timed = write_harness(ports, read_constraints(arguments.sdc), arguments.out)
-            nets = write_port_parasitics(arguments.spef, timed, arguments.out)
+            nets = {}
+            for entry in arguments.spef:
+                corner, _, spef = entry.partition("=")
+                if not corner or not spef:
+                    raise ValueError(f"--spef {entry} is not CORNER=FILE")
+                nets[corner] = write_port_parasitics(spef, timed, f"{arguments.out}/ports_{corner}.spef")
         except (ValueError, OSError) as error:
             print(f"model harness: FAIL {error}")
             return 1
-        print(f"model harness: {len(timed)} harness flops and {nets} port nets in {arguments.out}")
+        counts = ", ".join(f"{count} at {corner}" for corner, count in nets.items())
+        print(f"model harness: {len(timed)} harness flops and port nets {counts} in {arguments.out}")
         return 0
     return compare(arguments.flat, arguments.model, arguments.tolerance)
 

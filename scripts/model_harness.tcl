@@ -19,7 +19,7 @@ if {$view eq "model"} {
     read_verilog $::env(HARNESS_NETLIST)
     link_design xdn_harness
     read_spef -path u_xdn $::env(HARNESS_SPEF)
-    read_spef $harness/ports.spef
+    read_spef $harness/ports_$corner.spef
 
     # Stop on a loaded wire of the block that the parasitics leave out
     with_output_to_variable unannotated {report_parasitic_annotation -report_unannotated}
