@@ -197,15 +197,22 @@ $(MODEL_SDC): $(FLOW_DIR)/final.odb
 	mkdir -p $(HANDOFF_WORK)
 	grep -v '^set_driving_cell ' $(FLOW_DIR)/final_func.sdc > $@
 
-# Write each corner's model from sign-off's extraction of that corner
-$(HANDOFF_MODELS): export HANDOFF_DIR := $(HANDOFF_DIR)
+# Write each corner's model from sign-off's extraction of that corner, then fit the early load of
+# each input to the flat block's hold with the constraints' driving cell
 $(HANDOFF_MODELS): export MODEL_SDC := $(MODEL_SDC)
 $(HANDOFF_DIR)/$(TOP)_slow.lib: export HANDOFF_CORNER := slow
 $(HANDOFF_DIR)/$(TOP)_fast.lib: export HANDOFF_CORNER := fast
 $(HANDOFF_MODELS): export MODEL_SPEF = $(HANDOFF_DIR)/$(TOP)_$(HANDOFF_CORNER).spef
+$(HANDOFF_MODELS): export MODEL_RAW = $(HANDOFF_WORK)/$(TOP)_$(HANDOFF_CORNER)_raw.lib
+$(HANDOFF_MODELS): export MODEL_LOADS = $(HANDOFF_WORK)/loads_$(HANDOFF_CORNER).tsv
+$(HANDOFF_MODELS): export MODEL_LUMPED = $(HANDOFF_WORK)/lumped_$(HANDOFF_CORNER)
 $(HANDOFF_MODELS): $(HANDOFF_DIR)/$(TOP)_%.lib: $(MODEL_SDC) $(HANDOFF_DIR)/$(TOP)_%.spef $(FLOW_DIR)/final.odb \
-    flow/timing_model.tcl flow/views.tcl flow/settings.tcl
+    flow/timing_model.tcl flow/views.tcl flow/settings.tcl scripts/model_loads.py scripts/model_harness.py
+	rm -rf $(MODEL_LUMPED)
+	python3 scripts/model_loads.py lumped --spef $(MODEL_SPEF) --sdc $(MODEL_SDC) --out $(MODEL_LUMPED)
 	$(call layout_step,flow/timing_model.tcl,$(HANDOFF_WORK)/model_$*.log)
+	python3 scripts/model_loads.py fit --spef $(MODEL_SPEF) --table $(MODEL_LOADS) --lib $(MODEL_RAW) --out $@ \
+	    | tee $(HANDOFF_WORK)/loads_$*.rpt
 
 # Scan chains and shift protocol
 $(HANDOFF_DIR)/$(TOP)_scan.txt: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_shift.sdc scripts/scan_chains.py scripts/scan_bench.py
