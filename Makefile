@@ -542,6 +542,8 @@ checks-bad: check-floorplan-bad
 	! python3 scripts/model_harness.py compare --flat tests/cases/model_bad/flat.tsv --model tests/cases/model_bad/model.tsv \
 	    > $(BUILD)/checks/model_bad.log
 	grep -q 'FAIL s_axis_tvalid hold' $(BUILD)/checks/model_bad.log
+	grep -q 'FAIL s_axis_tdata\[9\] hold: .* optimistic by 0.0150 ns' $(BUILD)/checks/model_bad.log
+	grep -q 'FAIL s_axis_tdata\[8\] setup: .* pessimistic by 0.2500 ns' $(BUILD)/checks/model_bad.log
 	! python3 scripts/scan_chains.py --netlist tests/cases/scan_chains_bad/netlist.v --sdc tests/cases/scan_chains_bad/shift.sdc \
 	    --chains 2 --out $(BUILD)/checks/scan_chains_bad.txt > $(BUILD)/checks/scan_chains_bad.log
 	grep -q 'FAIL 1 scan flops are in no chain' $(BUILD)/checks/scan_chains_bad.log

@@ -6,13 +6,18 @@ import csv
 import re
 import sys
 
-# Largest difference of any harness slack between the model and the flat block, in ns
-# A Liberty model carries each port's wire as a lumped pin capacitance, so the chip's driver charges
-# the whole wire at once, where in the flat block the wire's resistance shields its far part. On a
-# port wire of a few hundred femtofarads this moves the driver's delay by up to about 0.1 ns, making
-# the model pessimistic for setup and optimistic for hold by as much. Table interpolation and the
-# model's one insertion delay per corner add only a few picoseconds.
-TOLERANCE = 0.100
+# Largest difference of a harness slack between the model and the flat block, in ns, by check and by
+# side. A model is optimistic where it reads more slack than the flat block.
+# The model's early input loads are fitted to the constraints' driving cell, so hold agrees closely.
+# Its late loads are whole wires, which the chip's driver charges at once while the wire's resistance
+# shields the far end in the flat block, so setup reads up to about 0.16 ns pessimistic on the
+# longest west input wires at the slow corner.
+TOLERANCES = {
+    ("setup", "optimistic"): 0.010,
+    ("setup", "pessimistic"): 0.200,
+    ("hold", "optimistic"): 0.010,
+    ("hold", "pessimistic"): 0.010,
+}
 
 FLOP = "sg13g2_dfrbp_1"
 BUFFER = re.compile(r"sg13g2_buf_\d+$")
@@ -270,7 +275,7 @@ def read_slacks(path):
     return slacks, header
 
 
-def compare(flat_path, model_path, tolerance):
+def compare(flat_path, model_path):
     flat, flat_header = read_slacks(flat_path)
     model, model_header = read_slacks(model_path)
     corner = flat_header.get("corner", "?")
@@ -279,7 +284,8 @@ def compare(flat_path, model_path, tolerance):
         print(f"FAIL the two sessions timed different ports: {sorted(set(flat) ^ set(model))[:5]}")
         return 1
 
-    failures, worst = 0, {"setup": (0.0, ""), "hold": (0.0, "")}
+    failures = 0
+    worst = {key: (0.0, "") for key in TOLERANCES}
     for port in sorted(flat):
         for check in ("setup", "hold"):
             a, b = flat[port][check], model[port][check]
@@ -290,17 +296,19 @@ def compare(flat_path, model_path, tolerance):
                 failures += 1
                 continue
             difference = b - a
-            if abs(difference) > abs(worst[check][0]):
-                worst[check] = (difference, port)
-            if abs(difference) > tolerance:
-                print(f"FAIL {port} {check}: flat {a:.3f} ns, model {b:.3f} ns, difference {difference:+.3f} ns")
+            side = "optimistic" if difference > 0 else "pessimistic"
+            if abs(difference) > abs(worst[check, side][0]):
+                worst[check, side] = (difference, port)
+            if abs(difference) > TOLERANCES[check, side]:
+                print(f"FAIL {port} {check}: flat {a:.4f} ns, model {b:.4f} ns, {side} by {abs(difference):.4f} ns, "
+                      f"tolerance {TOLERANCES[check, side]:.3f} ns")
                 failures += 1
     untimed = [port for port in flat if flat[port]["setup"] is None and flat[port]["hold"] is None]
     if untimed:
         print(f"model harness: no path in either view through {len(untimed)} ports, first {untimed[0]}")
-    for check, (difference, port) in worst.items():
-        print(f"model harness: worst {check} difference, model less flat, {difference:+.3f} ns at {port or 'no port'}, "
-              f"tolerance {tolerance:.3f} ns")
+    for (check, side), (difference, port) in worst.items():
+        print(f"model harness: worst {side} {check}, model less flat, {difference:+.4f} ns at {port or 'no port'}, "
+              f"tolerance {TOLERANCES[check, side]:.3f} ns")
     if failures:
         print(f"model harness: FAIL {failures} differences at the {corner} corner")
         return 1
@@ -320,7 +328,6 @@ def main():
     check = commands.add_parser("compare")
     check.add_argument("--flat", required=True)
     check.add_argument("--model", required=True)
-    check.add_argument("--tolerance", type=float, default=TOLERANCE)
     arguments = parser.parse_args()
 
     if arguments.command == "write":
@@ -339,7 +346,7 @@ def main():
         counts = ", ".join(f"{count} at {corner}" for corner, count in nets.items())
         print(f"model harness: {len(timed)} harness flops and port nets {counts} in {arguments.out}")
         return 0
-    return compare(arguments.flat, arguments.model, arguments.tolerance)
+    return compare(arguments.flat, arguments.model)
 
 
 if __name__ == "__main__":
