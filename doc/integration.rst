@@ -21,9 +21,12 @@ GDS                   ``xdn.gds``                                       ``script
 LEF abstract          ``xdn.lef``                                       ``flow/abstract.tcl``, obstructions
                                                                         opened by
                                                                         ``scripts/cut_obstructions.py``
-Liberty               ``xdn_slow.lib``    slow, 1.08 V, 125 C           ``flow/timing_model.tcl``
-Liberty               ``xdn_fast.lib``    fast, 1.32 V, -40 C (SRAMs    ``flow/timing_model.tcl``
-                                          -55 C)
+Liberty               ``xdn_slow.lib``    slow, 1.08 V, 125 C           ``flow/timing_model.tcl``, early
+                                                                        loads by
+                                                                        ``scripts/model_loads.py``
+Liberty               ``xdn_fast.lib``    fast, 1.32 V, -40 C (SRAMs    ``flow/timing_model.tcl``, early
+                                          -55 C)                        loads by
+                                                                        ``scripts/model_loads.py``
 netlist               ``xdn.v``                                         ``flow/final.tcl``
 SPEF                  ``xdn.spef``        the router's one extraction   ``flow/final.tcl``
 SPEF                  ``xdn_slow.spef``   slow, maximum RC              sign-off's ``parasitics`` check
@@ -35,20 +38,31 @@ scan description      ``xdn_scan.txt``    mode ``shift``                ``script
 
 The outline is frozen at 2,316.48 x 1,546.02 um. The netlist is the routed netlist with the scan
 chains stitched. ``xdn_slow.spef`` and ``xdn_fast.spef`` are the parasitics that sign-off
-extracted and timed the block with, so use them for flat timing of the chip. ``xdn.spef`` is the
-router's single extraction, from which the models were written and against which the model check
-times the flat block. Each Liberty model is written in a
-session that holds only its own corner's libraries, because with both loaded the fast model
-takes the slow clock-to-output delays and hides hold misses at the chip level. The models are
-written from the functional constraints without the input driving cell, which the model would
-otherwise count into every arc. The models include the block's clock insertion delay from
-``clk`` to the registers, whose mean was 1.85 ns at the slow corner and 0.80 ns at the fast
-corner in the run of the checks below, so balance the chip's clock tree against the models and
+extracted and timed the block with, so use them for flat timing of the chip. Each Liberty model
+is written from the one of these two files that belongs to its corner. ``xdn.spef`` is the
+router's own single extraction. Each Liberty model is written in a session that holds only its
+own corner's libraries, because with both loaded the fast model takes the slow clock-to-output
+delays and hides hold misses at the chip level. The models are written from the functional
+constraints without the input driving cell, which the model would otherwise count into every
+arc. The models include the block's clock insertion delay from ``clk`` to the registers, whose
+mean was 1.957 ns at the slow corner and 0.837 ns at the fast corner on sign-off's extraction
+(``runs/2026-12-25-timing-models.rst``), so balance the chip's clock tree against the models and
 not against an ideal clock.
 
-A Liberty model gives each input's wire as a lumped pin capacitance. Some west inputs have long
-wires, up to 0.35 pF on ``s_axis_tdata[9]`` in both models, so size the chip's drivers for the
-pin capacitances that the models give. The model can also express the bound on the release of
+A Liberty model gives each input's wire as a lumped pin capacitance, which your driver charges
+at once, while in the flat block the wire's resistance shields its far end. The first cells of
+``s_axis_tdata[0]`` to ``s_axis_tdata[11]`` stand 750 to 1,870 um inside the block, so these
+inputs have long wires, up to 0.382 pF at the slow corner and 0.301 pF at the fast corner on
+``s_axis_tdata[9]``. Size your drivers for these capacitances, which each pin gives as its
+``capacitance`` and as the maximum of its capacitance range. The minimum of each range is a
+smaller early load, 58% to 98% of the wire's capacitance, at which an ``sg13g2_buf_4``, the
+driver that the port limits assume, gives the flat block's hold slack. Your timer must read the
+capacitance ranges, because with the whole wire as the early load hold reads up to 0.127 ns
+optimistic at the slow corner. A stronger driver sees less of the wire than the fitted load, so
+hold reads optimistic again: up to 0.022 ns with an ``sg13g2_buf_8`` and 0.015 ns with an
+``sg13g2_buf_16`` in the harness. If you drive these inputs harder than with an
+``sg13g2_buf_4``, time them flat with ``xdn_slow.spef`` and ``xdn_fast.spef``. A weaker driver
+makes hold read pessimistic. The model can also express the bound on the release of
 ``rst_n`` only as a setup check against ``clk``, which counts the block's clock insertion delay.
 The block's own constraint bounds that release to one period from the pin with the clock latency
 ignored, so your chip constraint for ``rst_n`` must keep that bound itself.
@@ -99,9 +113,10 @@ netlist                     ``scripts/check_netlist.py``     the hand-off netlis
                                                              DEF is not the one that the run read, or
                                                              the run did not pass
 Liberty models              ``scripts/model_harness.py``,    a port's setup or hold slack in the harness
-                            ``scripts/model_harness.tcl``    differs by more than 0.1 ns between the
-                                                             model and the flat block, or has a path in
-                                                             one of them only
+                            ``scripts/model_harness.tcl``    is larger in the model than in the flat
+                                                             block by more than 0.010 ns, smaller by
+                                                             more than 0.010 ns in hold or 0.200 ns in
+                                                             setup, or has a path in one of them only
 generator lines             ``scripts/check_headers.py``     a hand-off file names no generator in its
                                                              first ten lines
 ==========================  ===============================  ============================================
@@ -118,17 +133,20 @@ constraints. The harness registers take the ports' budgets from ``xdn_func.sdc``
 latencies, counted from the mean clock arrival at the block's registers, and ``scan_en`` and
 ``test_mode`` are held at 0. The harness is timed twice at each corner in a session of its own,
 once with the block's model and once with the routed netlist and its parasitics, and each port's
-worst setup and hold slack is compared. The port nets are read again at the harness level, so
-that their wires join the harness's drivers, and the flat session stops if any loaded wire of the
-block has no parasitics. The tolerance is 0.1 ns. A model carries each
-port's wire as a lumped pin capacitance, so the chip's driver charges the whole wire at once,
-while in the flat block the wire's resistance shields its far part. On a wire of a few hundred
-femtofarads this moves the driver's delay by up to about 0.1 ns, which makes the model
-pessimistic for setup and optimistic for hold by about as much. Table interpolation and the
-model's single clock insertion delay add only a few picoseconds.
+worst setup and hold slack is compared. The flat session reads sign-off's extraction of the
+corner, the same file that the model was written from. The port nets are read again at the
+harness level, so that their wires join the harness's drivers, and the flat session stops if any
+loaded wire of the block has no parasitics.
+
+A model is optimistic where it reads more slack than the flat block. The check allows 0.010 ns
+on the optimistic side of setup and hold and on the pessimistic side of hold, and 0.200 ns on
+the pessimistic side of setup. Setup keeps the whole wire as the late load, so the model reads
+it pessimistic by the extra delay of the driver into the lumped wire.
 
 The figures below are from ``make views`` in the release 1.0 run (commit ``b0e6715``, from a
-clean checkout), against that run's sign-off:
+clean checkout), against that run's sign-off. The Liberty model rows come instead from
+``runs/2026-12-25-timing-models.rst``, where the models were written from sign-off's extraction
+of the release 1.0 layout, rebuilt from that commit's RTL:
 
 ==========================  ================================================================
 check                       result
@@ -139,17 +157,17 @@ abstract and GDS            pass: outline 2,316.48 x 1,546.02 um in the LEF, the
                             TopVia2, 62 of 62 pin labels in the GDS
 netlist                     pass: 64,199 instances equal to sign-off's ``layout/final.v``,
                             DEF equal to the one that sign-off read, verdict PASS
-Liberty model, slow         pass: worst difference 0.081 ns in setup (model pessimistic) and
-                            0.075 ns in hold (model optimistic), both at ``s_axis_tdata[9]``
-Liberty model, fast         pass: worst difference 0.057 ns in setup (model pessimistic) and
-                            0.045 ns in hold (model optimistic), both at ``s_axis_tdata[9]``
+Liberty model, slow         pass: hold within 0.0002 ns of the flat block on both sides, setup
+                            0.162 ns pessimistic at ``s_axis_tdata[9]``
+Liberty model, fast         pass: hold within 0.0002 ns of the flat block on both sides, setup
+                            0.059 ns pessimistic at ``s_axis_tdata[9]``
 generator lines             pass: 9 files
 ==========================  ================================================================
 
-Every difference above 10 ps, at either corner, is at an ``s_axis_tdata`` input, and the
-largest are at the bits with the longest wires. Every other port agrees within 10 ps. The harness loads each output with its register
-alone, not with the 20 fF of the constraints, and the models are compared with the router's
-extraction, not with sign-off's.
+Every setup difference above 10 ps, at either corner, is at one of ``s_axis_tdata[0]`` to
+``s_axis_tdata[11]``, and the largest are at the bits with the longest wires. Every other port
+agrees within 3.5 ps in setup. The harness loads each output with its register alone, not with
+the 20 fF of the constraints, and drives each input through an ``sg13g2_buf_4`` only.
 
 Supply
 ======
@@ -198,7 +216,7 @@ memory clock pins, ahead of the mean           0.35-0.46 ns    0.15-0.19 ns
 These figures come from the own clock report (``make check-final-clock``) of the release 1.0
 run, on the routed layout with the router's extraction and ``clk`` driven by the constraints' ``sg13g2_buf_4``. Sign-off's
 extraction at maximum and minimum RC gives a mean arrival of 2.039 ns and 0.862 ns, and the
-models, which leave the driver out, 1.85 ns and 0.80 ns.
+models, which leave the driver out, 1.957 ns and 0.837 ns.
 
 The six memories are clocked early on purpose. Their read paths to the capture registers are
 the tightest in the block, and their inputs ask for up to 0.97 ns of hold, so an early memory
@@ -330,8 +348,10 @@ Known limitations
   power at the typical corner. The kit gives current-density limits for 105 C only, so the
   current density is shown at 105 C and not at the 125 C corner. The via limits follow the
   technology LEF's reading, which is stricter than the process specification's.
-* The Liberty models are written from the router's extraction. On the long west input wires
-  they read hold up to 0.075 ns better and setup up to 0.081 ns worse than the flat block.
+* The Liberty models' early input loads are fitted to an ``sg13g2_buf_4`` driver. On the long
+  west input wires a stronger driver makes them read hold up to 0.022 ns better than the flat
+  block, and a timer that ignores capacitance ranges up to 0.127 ns better. They read setup up
+  to 0.162 ns worse.
 * The register arrivals spread over 0.237 ns routed at the slow corner, where the built tree
   spread 0.135 ns, because the tree is balanced on estimated loads.
 * 253 of the 40,013 compare points of sign-off's RTL comparison (the multiplies and squares of

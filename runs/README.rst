@@ -47,9 +47,11 @@ channel region, inclusive           52,698  placement   -13.98  -2,057.7  -0.674
 trunk nets on Metal4-5, spacing x2  52,692  routed      +0.925  0         +0.065  35        0    2,088,361
 release candidate, grid-fed IR      52,692  sign-off    +0.784  0         +0.048            0       2,091,400
 release 1.0, clean checkout         52,692  sign-off    +0.784  0         +0.048            0       2,091,400
+release 1.0 rebuilt for models      52,698  routed      +0.896  0         +0.069  1         0    2,091,400
 ==================================  ======  ==========  ======  ========  ======  ========  ===  =========
 
-The cell counts differ between runs because the RTL changed between them. The six runs on 54,689 cells
+The cell counts differ between runs because the RTL changed between them. The rebuild for the models
+gives the synthesis count of the release netlist, which sign-off counts as 52,692. The six runs on 54,689 cells
 used one netlist, and so did the six clock tree trials. The first route's overflow was not kept, and
 its database was overwritten by a later run. The placement rows give the trial route's overflow.
 The first and third sign-off runs were stopped early (see the sign-off record). The channel-region
@@ -74,4 +76,5 @@ record                                 decision
 ``2026-12-25-routed-clock-skew.rst``   routed skew traced to estimated tree loads, tree left as it is
 ``2026-12-25-release-candidate.rst``   chip grid feed, violation classes, timing groups, SIGNOFF PASS
 ``2026-12-25-release-1.0.rst``         release 1.0 from a clean checkout, views and their sums
+``2026-12-25-timing-models.rst``       models from sign-off's extraction, early input loads fitted to hold
 =====================================  ==================================================================

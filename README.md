@@ -84,8 +84,10 @@ Open, or shown only in part:
 - Scan does not test the memory arrays, whose built-in test ports are tied off, nor the logic
   that only the memories reach or feed in capture (`doc/integration.rst`).
 - The block is not filled, and sign-off's density item was not run.
-- The Liberty models are written from the router's extraction, and on the long west input wires
-  they read hold up to 0.075 ns better than the flat block (tolerance 0.1 ns).
+- The Liberty models are written from sign-off's extraction of each corner, with early input
+  loads fitted to the `sg13g2_buf_4` driver of the port limits, and agree with the flat block
+  in hold within 0.2 ps. With a stronger driver on the long west input wires they read hold up to
+  0.022 ns better, and they read setup up to 0.162 ns worse (`runs/2026-12-25-timing-models.rst`).
 
 ## Using it
 
