@@ -6,13 +6,18 @@ import csv
 import re
 import sys
 
-# Largest difference of any harness slack between the model and the flat block, in ns
-# A Liberty model carries each port's wire as a lumped pin capacitance, so the chip's driver charges
-# the whole wire at once, where in the flat block the wire's resistance shields its far part. On a
-# port wire of a few hundred femtofarads this moves the driver's delay by up to about 0.1 ns, making
-# the model pessimistic for setup and optimistic for hold by as much. Table interpolation and the
-# model's one insertion delay per corner add only a few picoseconds.
-TOLERANCE = 0.100
+# Largest difference of a harness slack between the model and the flat block, in ns, by check and by
+# side. A model is optimistic where it reads more slack than the flat block.
+# The model's early input loads are fitted to the constraints' driving cell, so hold agrees closely.
+# Its late loads are whole wires, which the chip's driver charges at once while the wire's resistance
+# shields the far end in the flat block, so setup reads up to about 0.16 ns pessimistic on the
+# longest west input wires at the slow corner.
+TOLERANCES = {
+    ("setup", "optimistic"): 0.010,
+    ("setup", "pessimistic"): 0.200,
+    ("hold", "optimistic"): 0.010,
+    ("hold", "pessimistic"): 0.010,
+}
 
 FLOP = "sg13g2_dfrbp_1"
 BUFFER = re.compile(r"sg13g2_buf_\d+$")
@@ -165,13 +170,14 @@ def write_harness(ports, constraints, directory):
     return timed
 
 
-def write_port_parasitics(spef, timed, directory):
+def write_port_parasitics(spef, timed, path):
     """The block's port nets as harness nets, joined to the harness flops instead of the block's ports."""
     # Read at the block's level, a port net's wires start at a port that the harness drives through its own
     # net, so the reader cannot join them to the driver and drops their delay. The harness reads these nets
     # again at its own level, with coupling to other nets taken to ground.
     pins = {bit: joint for bit, direction, instance, joint in timed}
     names, header, nets = {}, [], []
+    divider = None
     section, current = "header", None
     with open(spef) as handle:
         for line in handle:
@@ -180,6 +186,8 @@ def write_port_parasitics(spef, timed, directory):
                 section = "names"
                 continue
             if section == "header":
+                if line.startswith("*DIVIDER") and len(words) == 2:
+                    divider = words[1]
                 if not line.startswith(("*DESIGN ", "*NAME_MAP")):
                     header.append(line)
                 continue
@@ -197,6 +205,8 @@ def write_port_parasitics(spef, timed, directory):
                     current = None
     if not nets:
         raise ValueError(f"no port nets in {spef}")
+    if divider is None:
+        raise ValueError(f"no hierarchy divider in the header of {spef}")
 
     def node(name, net, port):
         base, _, suffix = name.partition(":")
@@ -205,13 +215,20 @@ def write_port_parasitics(spef, timed, directory):
         if base == net:
             return f"{port}:{suffix}"
         if base in names:
-            return f"u_xdn/{names[base]}:{suffix}" if suffix else f"u_xdn/{names[base]}"
+            return f"u_xdn{divider}{names[base]}:{suffix}" if suffix else f"u_xdn{divider}{names[base]}"
         raise ValueError(f"node {name} of port net {port} is not in the name map")
+
+    def own(first, second, net, port, connected):
+        for name in (first, second):
+            if name == port or name.partition(":")[0] == net or name in connected:
+                return name
+        raise ValueError(f"coupling {first} {second} of port net {port} has neither node on the net")
 
     lines = [*header, '*DESIGN "xdn_harness"\n', "\n"]
     for block in nets:
         net, total = block[0].split()[1:3]
         port = next(entry.split()[1] for entry in block if entry.startswith("*P "))
+        connected = {entry.split()[1] for entry in block if entry.startswith("*I ")}
         section = None
         for entry in block:
             words = entry.split()
@@ -225,14 +242,18 @@ def write_port_parasitics(spef, timed, directory):
                     lines.append(entry)
             elif section == "*CONN" and words[0] == "*I":
                 lines.append(f"*I {node(words[1], net, port)} {words[2]}\n")
-            elif section == "*CAP" and len(words) in (3, 4):
-                lines.append(f"{words[0]} {node(words[1], net, port)} {words[-1]}\n")
+            elif section == "*CAP" and len(words) == 3:
+                lines.append(f"{words[0]} {node(words[1], net, port)} {words[2]}\n")
+            elif section == "*CAP" and len(words) == 4:
+                # Take a coupling to ground at whichever of its two nodes lies on this net
+                ground = own(words[1], words[2], net, port, connected)
+                lines.append(f"{words[0]} {node(ground, net, port)} {words[3]}\n")
             elif section == "*RES" and len(words) == 4:
                 lines.append(f"{words[0]} {node(words[1], net, port)} {node(words[2], net, port)} {words[3]}\n")
             elif words:
                 raise ValueError(f"unread line in port net {port}: {entry.strip()}")
         lines.append("\n")
-    with open(f"{directory}/ports.spef", "w") as handle:
+    with open(path, "w") as handle:
         handle.write("".join(lines))
     return len(nets)
 
@@ -254,7 +275,7 @@ def read_slacks(path):
     return slacks, header
 
 
-def compare(flat_path, model_path, tolerance):
+def compare(flat_path, model_path):
     flat, flat_header = read_slacks(flat_path)
     model, model_header = read_slacks(model_path)
     corner = flat_header.get("corner", "?")
@@ -263,7 +284,8 @@ def compare(flat_path, model_path, tolerance):
         print(f"FAIL the two sessions timed different ports: {sorted(set(flat) ^ set(model))[:5]}")
         return 1
 
-    failures, worst = 0, {"setup": (0.0, ""), "hold": (0.0, "")}
+    failures = 0
+    worst = {key: (0.0, "") for key in TOLERANCES}
     for port in sorted(flat):
         for check in ("setup", "hold"):
             a, b = flat[port][check], model[port][check]
@@ -274,17 +296,19 @@ def compare(flat_path, model_path, tolerance):
                 failures += 1
                 continue
             difference = b - a
-            if abs(difference) > abs(worst[check][0]):
-                worst[check] = (difference, port)
-            if abs(difference) > tolerance:
-                print(f"FAIL {port} {check}: flat {a:.3f} ns, model {b:.3f} ns, difference {difference:+.3f} ns")
+            side = "optimistic" if difference > 0 else "pessimistic"
+            if abs(difference) > abs(worst[check, side][0]):
+                worst[check, side] = (difference, port)
+            if abs(difference) > TOLERANCES[check, side]:
+                print(f"FAIL {port} {check}: flat {a:.4f} ns, model {b:.4f} ns, {side} by {abs(difference):.4f} ns, "
+                      f"tolerance {TOLERANCES[check, side]:.3f} ns")
                 failures += 1
     untimed = [port for port in flat if flat[port]["setup"] is None and flat[port]["hold"] is None]
     if untimed:
         print(f"model harness: no path in either view through {len(untimed)} ports, first {untimed[0]}")
-    for check, (difference, port) in worst.items():
-        print(f"model harness: worst {check} difference, model less flat, {difference:+.3f} ns at {port or 'no port'}, "
-              f"tolerance {tolerance:.3f} ns")
+    for (check, side), (difference, port) in worst.items():
+        print(f"model harness: worst {side} {check}, model less flat, {difference:+.4f} ns at {port or 'no port'}, "
+              f"tolerance {TOLERANCES[check, side]:.3f} ns")
     if failures:
         print(f"model harness: FAIL {failures} differences at the {corner} corner")
         return 1
@@ -298,25 +322,31 @@ def main():
     write = commands.add_parser("write")
     write.add_argument("--netlist", required=True)
     write.add_argument("--sdc", required=True, help="written functional constraints of the block")
-    write.add_argument("--spef", required=True, help="parasitics of the block")
+    write.add_argument("--spef", required=True, action="append", metavar="CORNER=FILE",
+                       help="parasitics of the block at one corner, given once for each corner")
     write.add_argument("--out", required=True)
     check = commands.add_parser("compare")
     check.add_argument("--flat", required=True)
     check.add_argument("--model", required=True)
-    check.add_argument("--tolerance", type=float, default=TOLERANCE)
     arguments = parser.parse_args()
 
     if arguments.command == "write":
         try:
             ports = read_ports(arguments.netlist)
             timed = write_harness(ports, read_constraints(arguments.sdc), arguments.out)
-            nets = write_port_parasitics(arguments.spef, timed, arguments.out)
+            nets = {}
+            for entry in arguments.spef:
+                corner, _, spef = entry.partition("=")
+                if not corner or not spef:
+                    raise ValueError(f"--spef {entry} is not CORNER=FILE")
+                nets[corner] = write_port_parasitics(spef, timed, f"{arguments.out}/ports_{corner}.spef")
         except (ValueError, OSError) as error:
             print(f"model harness: FAIL {error}")
             return 1
-        print(f"model harness: {len(timed)} harness flops and {nets} port nets in {arguments.out}")
+        counts = ", ".join(f"{count} at {corner}" for corner, count in nets.items())
+        print(f"model harness: {len(timed)} harness flops and port nets {counts} in {arguments.out}")
         return 0
-    return compare(arguments.flat, arguments.model, arguments.tolerance)
+    return compare(arguments.flat, arguments.model)
 
 
 if __name__ == "__main__":
