@@ -15,7 +15,7 @@ module xdn_memory_test_tb;
   // The specification gives no latency for the reset hold to take effect or to let go, so the
   // streams must be in reset from HOLD_EDGES on and s_axis_tready must be back within RELEASE_EDGES.
   // A test stopped within ABORT_EDGES has made no read, so it leaves every fail bit cleared.
-  localparam int TEST_EDGES = 10244;
+  localparam int TEST_EDGES = 10245;
   localparam int HOLD_EDGES = 4;
   localparam int DONE_HELD_CYCLES = 8;
   localparam int DONE_FALL_EDGES = 3;

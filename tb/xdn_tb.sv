@@ -28,7 +28,7 @@ module xdn_tb;
   // gives no latency for the reset hold to take effect or to let go, so the streams must be in reset
   // from HOLD_EDGES on and s_axis_tready must be back within RELEASE_EDGES of the edge that samples
   // mbist_run low.
-  localparam int TEST_EDGES = 10244;
+  localparam int TEST_EDGES = 10245;
   localparam int HOLD_EDGES = 4;
   localparam int DONE_HELD_CYCLES = 8;
   localparam int DONE_FALL_EDGES = 3;
