@@ -184,7 +184,7 @@ sink is held low for 100 cycles and ``mbist_run`` rises while a beat waits with
 raised again 4 cycles later for a full test.
 
 Edges are counted from the edge that samples ``mbist_run`` high as edge 0. Every full test must
-raise ``mbist_done`` exactly at edge 10,244, with every fail bit low, and hold it until
+raise ``mbist_done`` exactly at edge 10,245, with every fail bit low, and hold it until
 ``mbist_run`` falls. ``s_axis_tready`` and ``m_axis_tvalid`` must be low from edge 4 until
 ``mbist_run`` falls. After the edge that samples ``mbist_run`` low, ``mbist_done`` must be low
 from the third edge and ``s_axis_tready`` high by the eighth, and the fail bits must keep their
@@ -193,22 +193,22 @@ and 8 are the testbench's own bounds. The next beat is offered from the cycle in
 ``mbist_run`` falls, so it transfers in the first ready cycle. A test stopped early must leave
 ``mbist_done`` low.
 
-The run on commit ``3963d72`` gave:
+The run on commit ``bd77821`` gave:
 
 =====================================  ===========================================================
 event                                  result
 =====================================  ===========================================================
-full test on the idle block            ``mbist_done`` at edge 10,244 (``FIGURE memory_test_cycles
-                                       10244``), ``mbist_fail`` 000000, streams low from edge 3
+full test on the idle block            ``mbist_done`` at edge 10,245 (``FIGURE memory_test_cycles
+                                       10245``), ``mbist_fail`` 000000, streams low from edge 3
 each exit from a test                  ``s_axis_tready`` high after edge 4, first beat taken then
 test under a stalled sink              raised with a beat waiting, after 5,123 output beats and
-                                       26,248 input beats (644 into the third tile), ended at edge
-                                       10,244 with ``mbist_fail`` 000000
-stopped test, then a full test         ``mbist_done`` low while stopped, then at edge 10,244
+                                       26,247 input beats (643 into the third tile), ended at edge
+                                       10,245 with ``mbist_fail`` 000000
+stopped test, then a full test         ``mbist_done`` low while stopped, then at edge 10,245
 tiles after the tests                  2 tiles checked beat for beat against the model
 =====================================  ===========================================================
 
-The run takes 83,354 cycles, 0.6 s in Verilator.
+The run takes 83,355 cycles, 0.6 s in Verilator.
 
 Memory models
 -------------
@@ -241,7 +241,7 @@ Injected faults
 ---------------
 
 ``tb/xdn_memory_test_tb.sv`` runs one memory test. It checks that ``mbist_done`` rises at edge
-10,244, that ``mbist_fail`` equals ``+expect_fail`` then and after ``mbist_run`` falls, and that
+10,245, that ``mbist_fail`` equals ``+expect_fail`` then and after ``mbist_run`` falls, and that
 a new test stopped after 200 edges, in its first element, which reads nothing, leaves every fail
 bit cleared. Sign-off runs it as an ``[[extra_bench]]`` with nine runs: each fault kind in both
 memory types, which sets every fail bit once, and a run on good memories that raises
@@ -253,37 +253,43 @@ first two edges after the release, so that test's edge 0 is the third edge. Each
 the model comparison, once clean and once with a stuck bit, which must fail, then the fault
 bench on good memories, then each of the four fault kinds in each of the six memories twice:
 against its own fail bit, which must pass with exactly one model reporting the fault, and
-against a clean result, which must fail on ``mbist_fail``. On commit ``d66f247`` all 24 faults
-were caught with exactly their own fail bit, in 11 s on 4 threads.
+against a clean result, which must fail on ``mbist_fail``. On commit ``bd77821`` all 24 faults
+were caught with exactly their own fail bit, in 10 s on 4 threads.
 
 Mutants of the memory test
 --------------------------
 
-Sign-off's mutant check with the ``memory_test`` run and the first eight runs of the second
-bench (``signoff run --only lock,design,bench,mutants``, commit ``d66f247``) caught 26 of 30
-mutants over all modules and 18 of 20 in control logic. Eight of the 50 lie in the memory test's
-units, its synchronizers or the memory wrappers:
+Sign-off's mutant check (``signoff run --only lock,design,bench,mutants``) ran with the
+``memory_test`` run and the second bench. On commit ``d66f247``, with its first eight runs, it
+caught 26 of 30 mutants over all modules and 18 of 20 in control logic. The draw left the test's
+reset synchronizer bypassed (``reset_sync.sv:27`` in ``u_test_reset_sync``) as a survivor: the
+test logic then leaves reset at the release of ``rst_n`` instead of two edges later, which no run
+could see while ``mbist_run`` rose after the release. The ninth run of the second bench was added
+for it. On commit ``bd77821``, after the comparison was registered on main, the check caught 27
+of 30 and 18 of 20. The draw's mutants in the memory test's units, its synchronizers and the
+memory wrappers were:
 
 ==============================================================  =========================================
 mutant                                                          result
 ==============================================================  =========================================
 ``mem_test.sv:58``, ``!two_steps`` stuck at 1                   proved to change no output
-``mem_test.sv:111``, ``state_q[0]`` inverted                    caught by ``memory_test``
-``mem_test_sp.sv:22``, ``bist_memory_enable`` inverted          caught by ``memory_test``
-``mem_test_tp.sv:38``, the fail bit set where it is cleared     caught by ``memory_test``
+``mem_test_sp.sv:26``, ``bist_memory_enable`` inverted          caught by ``memory_test``
+``mem_test_tp.sv:61``, the fail bit set where it is cleared     caught by ``memory_test``
 ``sram_sp_512x64.sv:41``, bank 1's ``A_BIST_ADDR[0]`` stuck     caught by ``memory_test``
 at 0
+``reset_sync.sv:27``, the test's reset synchronizer bypassed    caught by the run that raises
+                                                                ``mbist_run`` with the release
 ``bit_sync.sv:13``, the synchronized ``mbist_run`` stuck at 1   caught by ``first_frame``
 ``sram_tp_256x32.sv:39``, forward ``A_MEN`` stuck at 0          caught by ``first_frame``
-``reset_sync.sv:27``, the test's reset synchronizer bypassed    survived, now caught by the run that
-                                                                raises ``mbist_run`` with the release
 ==============================================================  =========================================
 
-The survivor left the test logic to leave reset at the release of ``rst_n`` instead of two
-edges later, which no run could see while ``mbist_run`` rose after the release. The ninth run
-of the second bench was added for it. Rerun alone on that mutant it fails with ``mbist_done``
-at edge 10,242, and it passes on the RTL. The whole mutant check was not run again after the
-addition.
+The draw on ``d66f247`` also held ``mem_test.sv:111`` (``state_q[0]`` inverted), which
+``memory_test`` caught. The five survivors of both draws lie outside the memory test. Three are
+survivors that the proofs above cover (``inv_word_buffer.sv:72``, ``axis_in.sv:423``,
+``inv_level.sv:175``). The write-back queue's survivor is now named at ``coef_mem.sv:329``, and
+it was not checked that it is the mutant that ``queue_level_shift`` proves at the earlier line
+314. The fifth inverts bit 5 of the banks' row address (``coef_mem.sv:230``). If it acts on every
+access, it permutes the words of each bank and changes no output, but no proof covers it.
 
 What is not covered
 -------------------
