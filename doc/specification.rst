@@ -393,10 +393,13 @@ raising ``mbist_run`` and holding it high, and read the result on ``mbist_done``
 synchronized value is high, or a memory is still on its test port, the functional logic is
 held in reset through the reset synchronizer. Both streams then behave as in a reset
 (section Reset): ``s_axis_tready`` and ``m_axis_tvalid`` are low, any packet or tile in
-progress is abandoned, and a beat that ``m_axis_tready`` had not taken is lost. The functional
-logic leaves reset on the second rising edge of ``clk`` after the test has released it, as after
-``rst_n``. The test itself is reset by ``rst_n`` alone, so a test result survives the
-functional reset that the test applies.
+progress is abandoned, and a beat that ``m_axis_tready`` had not taken is lost. Counted from
+the edge that first samples ``mbist_run`` high, the functional logic is in reset after the third
+rising edge of ``clk``. A beat that the input takes before then is lost with the rest of its
+packet. Counted from the edge that first samples ``mbist_run`` low, the functional logic leaves
+reset after the fourth edge, and ``s_axis_tready`` first rises after the fifth, so a beat that
+waits there transfers at the sixth edge. The test itself is reset by ``rst_n`` alone, so a test
+result survives the functional reset that the test applies.
 
 Algorithm
 ---------
