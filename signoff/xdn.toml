@@ -67,8 +67,13 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the synchronizer so that the tester drives every reset pin directly"
 
+# Run whose activity gives power and IR drop
+# The default is the sustained workload. make memory-test-power names the memory test's run instead.
+[vars]
+power_run = "case=workload,src=always,sink=always,figure"
+
 [power]
-workload = "case=workload,src=always,sink=always,figure"
+workload = "$power_run"
 
 # Supply feed points, written by scripts/supply_feed.py
 # TopMetal2 straps 10 um wide every 200 um for each net, crossing the TopMetal1 straps
