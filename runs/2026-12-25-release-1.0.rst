@@ -2,7 +2,8 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit ``b0e6715``, tagged ``v1.0``. It was built from a clean clone of that
+Release 1.0 is commit ``b0e6715``. The repository holds no tag for it, so whoever takes the
+release tags it in their clone with ``git tag -a v1.0 b0e6715 -m "xdn release 1.0"``. It was built from a clean clone of that
 commit with an empty build folder, by ``make signoff`` and then ``make views``, on 15 cores with
 6 sign-off jobs. The synthesized netlist and the final DEF are byte for byte those of the
 release candidate (``2026-12-25-release-candidate.rst``), since the flow repeats exactly.
@@ -98,8 +99,8 @@ file                bytes        SHA-256
 ``xdn_scan.txt``    650,734      6c35c463e892bfce2a22fb1c06d051b7159c1ad2500512cb67a07682ade67d5c
 ==================  ===========  ================================================================
 
-The GDS, SPEF and netlist are not committed. ``make signoff`` and ``make views`` on the tagged
-commit rebuild them.
+The GDS, SPEF and netlist are not committed. ``make signoff`` and ``make views`` on commit
+``b0e6715`` rebuild them.
 
 Continuous integration
 ======================
