@@ -241,7 +241,8 @@ west   ``s_axis_tdata``, ``tuser``, ``tlast``, ``tvalid``,  Metal3  input 3.5 ns
 east   ``m_axis_tdata``, ``tuser``, ``tlast``, ``tvalid``,  Metal3  output 4.3 ns,
        ``tready``                                                   input 3.5 ns
 south  ``clk``, ``rst_n``, ``scan_en``, ``test_mode``,      Metal2  as above, ``rst_n`` one
-       ``scan_in[7:0]``, ``scan_out[7:0]``                          period
+       ``scan_in[7:0]``, ``scan_out[7:0]``,                         period
+       ``mbist_run``, ``mbist_done``, ``mbist_fail[5:0]``
 =====  ===================================================  ======  ========================
 
 The west pins lie in the lower part of the west edge and the east pins in the upper part of the
@@ -306,8 +307,8 @@ capture       0            1                ``rst_n`` drives every reset pin dir
 ============  ===========  ===============  ================================================
 
 There are eight chains, from ``scan_in[i]`` to ``scan_out[i]``, whose lengths differ by one
-flop at most. Every flop is in a chain except the two reset-synchronizer flops. The SRAM
-contents are not scanned, and their built-in test ports are tied off. The chain order is set
+flop at most. Every flop is in a chain except the flops of the two reset synchronizers. The
+SRAM contents are not scanned, and the memory test (below) tests them. The chain order is set
 by placement and is given by the routed netlist. Change ``rst_n`` in test mode only while the
 clock is stopped. A shift of random bits through all eight chains of the routed netlist passes
 in the simulator (``make check-scan``).
@@ -339,15 +340,50 @@ between shift and capture is not timed.
 
 Scan does not test everything:
 
-* The six memory arrays are not tested. Their built-in test ports are tied off inside the
-  block's memory wrappers, so the chip cannot reach them. A memory test needs either a block
-  revision that brings those ports out to a chip-level memory test controller, or functional
-  patterns sent through the input stream and read back on the output stream.
+* The six memory arrays are not in the chains. The memory test below covers them.
 * In capture the memories hold whatever the last functional cycles wrote, and their read data
-  cannot be set from the chains. The logic between the memory outputs and the next flops, and
-  the address, data and enable logic that ends only at memory inputs, is therefore not covered
-  by plain stuck-at patterns. An ATPG that models the memories (patterns that write and then read
-  through them) or the functional patterns above must cover it.
+  cannot be set from the chains. The functional logic between the memory outputs and the next
+  flops, and the address, data and enable logic that ends only at memory inputs, is therefore
+  not covered by plain stuck-at patterns. The memory test does not cover it either, because it
+  reaches the arrays through the test side of each macro's input multiplexer. An ATPG that models
+  the memories (patterns that write and then read through them), or functional patterns sent
+  through the input stream and read back on the output stream, must cover it.
+
+Memory test
+===========
+
+The block tests its six SRAM arrays at speed with a built-in March C- test on ``clk`` at
+115 MHz. The specification's section Memory test gives the algorithm, the exact length and the
+meaning of each fail bit. The tester or the chip's test controller runs it from the south pins:
+
+#. Hold ``test_mode`` and ``scan_en`` low, run ``clk`` at up to 115 MHz, and release ``rst_n``.
+#. Raise ``mbist_run`` and hold it high. It is synchronized inside the block, so it may change
+   at any time. The functional logic goes into reset three edges later, as in any reset
+   (section Reset and the DMA engines), so both DMA engines must abandon the packet or tile that
+   the test cuts.
+#. Wait for ``mbist_done``, 10,245 rising edges of ``clk`` after the edge that first samples
+   ``mbist_run`` high (89.1 us at 115 MHz). Then read ``mbist_fail[5:0]``. A bit that is high
+   names a failing array: bits 0 to 3 are the coefficient banks, bit 4 the forward engine's line
+   buffer and bit 5 the inverse engine's.
+#. Lower ``mbist_run`` and hold it low for at least 3 cycles before the next test. The
+   functional logic leaves reset four edges after the edge that samples it low, with every
+   register at its reset value, so configure the block again before the next tile.
+
+The memories hold the test's last pattern afterwards. The block processes the next tile as it
+does after any reset, which the bench run ``memory_test`` checks bit for bit. Lowering ``mbist_run`` before ``mbist_done`` stops the test, and a new test
+clears the fail bits. ``rst_n`` resets the test as well, so keep it high while the test runs.
+The ports keep the budgets of the other south test pins in mode ``func`` (table above).
+
+Each memory's test clock pin is tied to the net of its functional clock pin, with no gate, so
+the test needs nothing from the chip's clock tree. On the routed layout the two clock pins of
+each memory differ by at most 10 ps, which the own clock report checks (``make
+check-final-clock``).
+
+The test finds stuck-at, transition, coupling and address-decoder faults of the arrays. It does
+not test the functional address, data and enable paths into the macros, because it drives each
+array through the test side of the macro's input multiplexer. Those paths, and the functional
+logic that reads the memory outputs, need functional patterns or an ATPG that models the
+memories (section Scan and test).
 
 Metal fill
 ==========
@@ -363,7 +399,8 @@ Sign-off's density item was not run, because it judges only a filled layout.
 Known limitations
 =================
 
-* The memory arrays and the logic next to them are not covered by scan, as given above.
+* The functional address, data and enable paths into the memories, and the functional logic
+  that reads their outputs, are covered neither by scan nor by the memory test, as given above.
 * Capture at 115 MHz is timed by the project's own run, not by sign-off, and the change of
   ``scan_en`` between shift and capture is not timed.
 * The block is not filled, and its timing does not include fill.
