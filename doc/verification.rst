@@ -73,8 +73,8 @@ unit                runner               what the bench covers
                                          model's parser: every framing and packet fault, rule-3 holds,
                                          header and configuration waits, a reset in mid-window
 ``coef_mem``        ``run_control.py``   the forward word order, random inverse reads, rules 1 to 4, and
-                                         five bad stimuli that must trip rule 1, rule 3, both parts of
-                                         rule 4 and the queue's three-word bound
+                                         six bad stimuli that must trip rule 1, rule 3, both parts of
+                                         rule 4, the queue's three-word bound and a memory test fail bit
 ``axis_out``        ``run_control.py``   FIFO, trailer and ``pix_allow`` under random, long and no stalls
 ``dwt_fwd``         ``run_dwt_fwd.sh``   flat, full, zero, checker, ramp, random and extreme windows with
                                          random gaps, a reset in mid-window, and a saturating level on
@@ -83,6 +83,11 @@ unit                runner               what the bench covers
                                          8 pixels after ``pix_allow`` falls, sink pauses up to 3,000
                                          cycles, a 3-cycle reset in mid-traffic
 ==================  ===================  ==================================================================
+
+The benches of ``coef_mem``, ``dwt_fwd`` and ``dwt_inv`` hold the memory test idle. They tie
+``test_bus`` to zero and ``test_rst_n`` to the unit's reset, and fail when a ``test_fail`` bit
+rises. The bad stimulus ``test_compare`` strobes the compare of the ``coef_mem`` banks without a
+test, so a fail bit must rise and trip the bench's assertion.
 
 ``scripts/measure_latency.py`` runs the stabilizer and blend benches and holds the latency that
 each reports to its limit (10 and 8 cycles). The benches measure 6 cycles for the stabilizer, 4

@@ -46,8 +46,14 @@ module coef_mem_tb;
   logic [1:0]  inv_rtag;
   logic        inv_drained;
   logic [5:0]  inv_l1_rows;
+  logic        test_rst_n;
+  logic [3:0]  test_fail;
+
+  mem_test_pkg::test_bus_t test_bus;
 
   coef_mem dut (.*);
+
+  assign test_rst_n = rst_n;
 
   always #5 clk = ~clk;
 
@@ -227,6 +233,7 @@ module coef_mem_tb;
     inv_req = 1'b0;
     inv_addr = '0;
     inv_tag = '0;
+    test_bus = '0;
     for (int stage = 0; stage < 8; stage++) begin
       blend_pipe[stage].valid = 1'b0;
     end
@@ -267,6 +274,10 @@ module coef_mem_tb;
     int best;
 
     cur_start = 1'b0;
+
+    // Leave the memory test idle
+    // The bad stimulus test_compare strobes the compare alone, which must raise a fail bit.
+    test_bus.check = bad == "test_compare";
 
     // Advance the input position, held per row in reference windows
     if (window < 2 * tiles) begin
@@ -412,6 +423,9 @@ module coef_mem_tb;
       blended_words[current_tile % 2][blend_in_addr] = blend_in_bypass ? blend_in_cur :
                                                        blend_word(blend_in_cur, blend_in_ref);
     end
+
+    // Check that no memory test fail bit rises
+    assert (test_fail == 4'd0) else $error("memory test fail bits %04b without a test", test_fail);
 
     // Count the events that the assertions check
     if (dut.cm_s0_reference) begin

@@ -37,6 +37,10 @@ module dwt_fwd_tb;
   logic        word_bypass;
   logic        window_done;
   logic        done_pass;
+  logic        test_rst_n;
+  logic        test_fail;
+
+  mem_test_pkg::test_bus_t test_bus;
 
   logic               level_rst_n = 1'b0;
   logic               level_valid = 1'b0;
@@ -90,6 +94,10 @@ module dwt_fwd_tb;
   int level_checked = 0;
 
   dwt_fwd u_dut (.*);
+
+  // Leave the memory test idle
+  assign test_rst_n = rst_n;
+  assign test_bus = '0;
 
   // Saturating level on its own, in the level-2 configuration
   fwd_column_state #(
@@ -320,6 +328,10 @@ module dwt_fwd_tb;
         $display("ERROR: done_pass %0b for window %0d", done_pass, done_window);
       end
       done_pending = 1'b0;
+      if (test_fail !== 1'b0) begin
+        errors++;
+        $display("ERROR: memory test fail bit set without a test at cycle %0d", cycle);
+      end
       if (u_dut.l3_full) begin
         level3_held_cycles++;
       end

@@ -25,8 +25,16 @@ module dwt_inv_tb;
   logic [15:0] pix_data;
   logic        pix_last;
   logic        pix_allow;
+  logic        test_rst_n;
+  logic        test_fail;
+
+  mem_test_pkg::test_bus_t test_bus;
 
   dwt_inv u_dut (.*);
+
+  // Leave the memory test idle
+  assign test_rst_n = rst_n;
+  assign test_bus = '0;
 
   // Run options
   string       vector_dir;
@@ -261,6 +269,12 @@ module dwt_inv_tb;
           $display("ERROR cycle %0d: more than 8 pixels after pix_allow fell", cycle);
           errors++;
         end
+      end
+
+      // Check that the memory test fail bit stays low
+      if (test_fail) begin
+        $display("ERROR cycle %0d: memory test fail bit set without a test", cycle);
+        errors++;
       end
 
       // Compare the pixels

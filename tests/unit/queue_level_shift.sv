@@ -10,7 +10,10 @@ module sram_sp_512x64 (
   input  logic [8:0]  addr,
   input  logic [63:0] wdata,
   input  logic [63:0] wmask,
-  output logic [63:0] rdata
+  output logic [63:0] rdata,
+  input  logic        test_rst_n,
+  input  mem_test_pkg::test_bus_t test_bus,
+  output logic        test_fail
 );
 
 endmodule
@@ -46,7 +49,8 @@ module queue_level_shift #(
     .cur_start, .blend_in_valid (), .blend_in_cur (), .blend_in_ref (), .blend_in_band (),
     .blend_in_bypass (), .blend_in_addr (), .blend_in_level (), .blend_in_pass (), .blend_out_valid,
     .blend_out_data, .blend_out_addr, .blend_out_level, .blend_out_pass, .inv_req, .inv_addr, .inv_tag,
-    .inv_gnt (), .inv_rvalid (), .inv_rdata (), .inv_rtag (), .inv_drained (), .inv_l1_rows ()
+    .inv_gnt (), .inv_rvalid (), .inv_rdata (), .inv_rtag (), .inv_drained (), .inv_l1_rows (),
+    .test_rst_n (rst_n), .test_bus ('0), .test_fail ()
   );
 
   coef_mem_mutant u_mutant (
@@ -54,7 +58,8 @@ module queue_level_shift #(
     .cur_start, .blend_in_valid (), .blend_in_cur (), .blend_in_ref (), .blend_in_band (),
     .blend_in_bypass (), .blend_in_addr (), .blend_in_level (), .blend_in_pass (), .blend_out_valid,
     .blend_out_data, .blend_out_addr, .blend_out_level, .blend_out_pass, .inv_req, .inv_addr, .inv_tag,
-    .inv_gnt (), .inv_rvalid (), .inv_rdata (), .inv_rtag (), .inv_drained (), .inv_l1_rows ()
+    .inv_gnt (), .inv_rvalid (), .inv_rdata (), .inv_rtag (), .inv_drained (), .inv_l1_rows (),
+    .test_rst_n (rst_n), .test_bus ('0), .test_fail ()
   );
 
   // Start in reset

@@ -15,9 +15,12 @@ SINGLE_PORT_MODELS = [SRAM_MODELS / "RM_IHPSG13_1P_512x64_c2_bm_bist.v",
 UNITS = {
     "axis_in": ["rtl/axis_in.sv", "rtl/tile_ctrl.sv", "rtl/config_regs.sv", "rtl/clock_gate.sv",
                 "tb/models/sg13g2_slgcp_1.sv"],
-    "coef_mem": ["rtl/coef_mem.sv", "rtl/sram_sp_512x64.sv"] + SINGLE_PORT_MODELS,
+    "coef_mem": ["rtl/coef_mem.sv", "rtl/sram_sp_512x64.sv", "rtl/mem_test_sp.sv"] + SINGLE_PORT_MODELS,
     "axis_out": ["rtl/axis_out.sv"],
 }
+
+# Packages that a bench reads before its own testbench
+PACKAGES = {"coef_mem": ["rtl/mem_test_pkg.sv"]}
 
 # Units whose vectors come from the model
 VECTORS = {"axis_in"}
@@ -31,6 +34,7 @@ BAD_RUNS = {
         (["+bad=rule4", "+tiles=3", "+verilator+error+limit+2"], "rule 4: write-back queue overflow"),
         (["+bad=rule4wait", "+tiles=3"], "rule 4: write-back waited"),
         (["+bad=queue4", "+tiles=3"], "write-back queue holds four words"),
+        (["+bad=test_compare"], "memory test fail bits"),
     ],
 }
 
@@ -40,7 +44,7 @@ def run_unit(unit, build_root, seeds, jobs, defines, bad_only):
     build.mkdir(parents=True, exist_ok=True)
     top = f"{unit}_tb"
     # Give the common package, which comes first, the time unit that these benches set
-    sources = [f"tests/unit/{top}.sv"] + UNITS[unit]
+    sources = PACKAGES.get(unit, []) + [f"tests/unit/{top}.sv"] + UNITS[unit]
     options = ["-DFUNCTIONAL", "--timescale", "1ns/1ps"] + defines
     if not build_bench(unit, top, build, sources, jobs, options):
         return 1

@@ -16,10 +16,10 @@ python3 "$root/tests/unit/dwt_fwd_vectors.py" --out "$out" --seed "$seed"
 echo "run_dwt_fwd: building"
 verilator --binary --timing --assert -DFUNCTIONAL -j 4 -Wno-fatal -Wno-lint -Wno-style \
   --top-module dwt_fwd_tb --Mdir "$out/obj" -o dwt_fwd_tb \
-  "$root/tests/unit/unit_bench_pkg.sv" "$root/tests/unit/dwt_fwd_tb.sv" \
+  "$root/tests/unit/unit_bench_pkg.sv" "$root/rtl/mem_test_pkg.sv" "$root/tests/unit/dwt_fwd_tb.sv" \
   "$root/rtl/dwt_fwd.sv" "$root/rtl/fwd_level.sv" "$root/rtl/fwd_predict.sv" "$root/rtl/fwd_update.sv" \
   "$root/rtl/fwd_column_state.sv" "$root/rtl/clock_gate.sv" "$root/rtl/sram_tp_256x32.sv" \
-  "$root/tb/models/sg13g2_slgcp_1.sv" \
+  "$root/rtl/mem_test_tp.sv" "$root/tb/models/sg13g2_slgcp_1.sv" \
   "$kit/RM_IHPSG13_2P_256x32_c2_bm_bist.v" "$kit/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
   > "$out/build.log" 2>&1 || { cat "$out/build.log"; exit 1; }
 

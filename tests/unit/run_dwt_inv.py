@@ -7,6 +7,7 @@ import sys
 from bench_build import ROOT, SRAM_MODELS, build_bench, run
 
 SOURCES = [
+    "rtl/mem_test_pkg.sv",
     "tests/unit/dwt_inv_tb.sv",
     "rtl/dwt_inv.sv",
     "rtl/inv_fetch.sv",
@@ -16,6 +17,7 @@ SOURCES = [
     "rtl/inv_column_state.sv",
     "rtl/clock_gate.sv",
     "rtl/sram_tp_256x32.sv",
+    "rtl/mem_test_tp.sv",
     "tb/models/sg13g2_slgcp_1.sv",
     SRAM_MODELS / "RM_IHPSG13_2P_256x32_c2_bm_bist.v",
     SRAM_MODELS / "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
