@@ -29,7 +29,7 @@ include tools/tools.mk
 .PHONY: equivalence early clean FORCE clock-report signoff views check-supply-feed supply-feed path-groups signoff-classes compare-point-cones equivalence-final
 .PHONY: check-final check-final-floorplan check-topmetal2 check-final-fanout check-scan check-stage-slack check-final-clock
 .PHONY: check-current-density
-.PHONY: ci ci-flow ci-equivalence ci-early check-fanout model cases units bench proofs four-state checks-bad test
+.PHONY: ci ci-flow ci-equivalence ci-early check-fanout model cases units bench proofs four-state memory-faults checks-bad test
 all: place pictures check-floorplan
 
 # Content stamps
@@ -49,7 +49,8 @@ $(STAMP_DIR)/synth.hash: FORCE
 
 $(NETLIST): $(STAMP_DIR)/synth.hash
 	$(synthesize)
-	python3 scripts/unit_cells.py $(NETLIST) --lef $(LAYOUT_LEFS) --split u_dwt_fwd u_dwt_inv > $(SYNTH_DIR)/units.rpt
+	python3 scripts/unit_cells.py $(NETLIST) --lef $(LAYOUT_LEFS) --split u_dwt_fwd u_dwt_inv \
+	    --gather 'mem_test*' --gather-name "memory test" > $(SYNTH_DIR)/units.rpt
 
 # Floorplan
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -197,13 +198,22 @@ $(MODEL_SDC): $(FLOW_DIR)/final.odb
 	mkdir -p $(HANDOFF_WORK)
 	grep -v '^set_driving_cell ' $(FLOW_DIR)/final_func.sdc > $@
 
-$(HANDOFF_MODELS): export HANDOFF_DIR := $(HANDOFF_DIR)
+# Write each corner's model from sign-off's extraction of that corner, then fit the early load of
+# each input to the flat block's hold with the constraints' driving cell
 $(HANDOFF_MODELS): export MODEL_SDC := $(MODEL_SDC)
 $(HANDOFF_DIR)/$(TOP)_slow.lib: export HANDOFF_CORNER := slow
 $(HANDOFF_DIR)/$(TOP)_fast.lib: export HANDOFF_CORNER := fast
-$(HANDOFF_MODELS): $(HANDOFF_DIR)/$(TOP)_%.lib: $(MODEL_SDC) $(FLOW_DIR)/final.odb flow/timing_model.tcl flow/views.tcl \
-    flow/settings.tcl
+$(HANDOFF_MODELS): export MODEL_SPEF = $(HANDOFF_DIR)/$(TOP)_$(HANDOFF_CORNER).spef
+$(HANDOFF_MODELS): export MODEL_RAW = $(HANDOFF_WORK)/$(TOP)_$(HANDOFF_CORNER)_raw.lib
+$(HANDOFF_MODELS): export MODEL_LOADS = $(HANDOFF_WORK)/loads_$(HANDOFF_CORNER).tsv
+$(HANDOFF_MODELS): export MODEL_LUMPED = $(HANDOFF_WORK)/lumped_$(HANDOFF_CORNER)
+$(HANDOFF_MODELS): $(HANDOFF_DIR)/$(TOP)_%.lib: $(MODEL_SDC) $(HANDOFF_DIR)/$(TOP)_%.spef $(FLOW_DIR)/final.odb \
+    flow/timing_model.tcl flow/views.tcl flow/settings.tcl scripts/model_loads.py scripts/model_harness.py
+	rm -rf $(MODEL_LUMPED)
+	python3 scripts/model_loads.py lumped --spef $(MODEL_SPEF) --sdc $(MODEL_SDC) --out $(MODEL_LUMPED)
 	$(call layout_step,flow/timing_model.tcl,$(HANDOFF_WORK)/model_$*.log)
+	python3 scripts/model_loads.py fit --spef $(MODEL_SPEF) --table $(MODEL_LOADS) --lib $(MODEL_RAW) --out $@ \
+	    | tee $(HANDOFF_WORK)/loads_$*.rpt
 
 # Scan chains and shift protocol
 $(HANDOFF_DIR)/$(TOP)_scan.txt: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_shift.sdc scripts/scan_chains.py scripts/scan_bench.py
@@ -226,21 +236,22 @@ check-headers: $(HANDOFF_VIEWS)
 	python3 scripts/check_headers.py $(HANDOFF_DIR) | tee $(HANDOFF_WORK)/headers.rpt
 
 # Time a harness around the block's ports with the model and with the flat block, one corner per session
-$(HARNESS_DIR)/harness.v: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_func.sdc $(HANDOFF_DIR)/$(TOP).spef scripts/model_harness.py
+# The flat block reads the same sign-off extraction of the corner as its model was written from.
+$(HARNESS_DIR)/harness.v: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_func.sdc $(HANDOFF_SIGNOFF_SPEFS) scripts/model_harness.py
 	mkdir -p $(HARNESS_DIR)
 	python3 scripts/model_harness.py write --netlist $(HANDOFF_DIR)/$(TOP).v --sdc $(HANDOFF_DIR)/$(TOP)_func.sdc \
-	    --spef $(HANDOFF_DIR)/$(TOP).spef --out $(HARNESS_DIR)
+	    --spef slow=$(HANDOFF_DIR)/$(TOP)_slow.spef --spef fast=$(HANDOFF_DIR)/$(TOP)_fast.spef --out $(HARNESS_DIR)
 
-HARNESS_ENV = HARNESS_DIR=$(HARNESS_DIR) HARNESS_NETLIST=$(HANDOFF_DIR)/$(TOP).v HARNESS_SPEF=$(HANDOFF_DIR)/$(TOP).spef
+HARNESS_ENV = HARNESS_DIR=$(HARNESS_DIR) HARNESS_NETLIST=$(HANDOFF_DIR)/$(TOP).v
 
 check-models: check-model-slow check-model-fast
 
 check-model-slow check-model-fast: check-model-%: $(HARNESS_DIR)/harness.v $(HANDOFF_DIR)/$(TOP)_%.lib scripts/model_harness.tcl
-	$(call layout_script,scripts/model_harness.tcl,$(HARNESS_ENV) HARNESS_CORNER=$* HARNESS_VIEW=flat \
-	    HARNESS_TSV=$(HARNESS_DIR)/flat_$*.tsv,$(HARNESS_DIR)/flat_$*.log)
-	$(call layout_script,scripts/model_harness.tcl,$(HARNESS_ENV) HARNESS_CORNER=$* HARNESS_VIEW=model \
-	    HARNESS_MODEL=$(HANDOFF_DIR)/$(TOP)_$*.lib HARNESS_REFERENCE=$(HARNESS_DIR)/flat_$*.tsv \
-	    HARNESS_TSV=$(HARNESS_DIR)/model_$*.tsv,$(HARNESS_DIR)/model_$*.log)
+	$(call layout_script,scripts/model_harness.tcl,$(HARNESS_ENV) HARNESS_SPEF=$(HANDOFF_DIR)/$(TOP)_$*.spef \
+	    HARNESS_CORNER=$* HARNESS_VIEW=flat HARNESS_TSV=$(HARNESS_DIR)/flat_$*.tsv,$(HARNESS_DIR)/flat_$*.log)
+	$(call layout_script,scripts/model_harness.tcl,$(HARNESS_ENV) HARNESS_SPEF=$(HANDOFF_DIR)/$(TOP)_$*.spef \
+	    HARNESS_CORNER=$* HARNESS_VIEW=model HARNESS_MODEL=$(HANDOFF_DIR)/$(TOP)_$*.lib \
+	    HARNESS_REFERENCE=$(HARNESS_DIR)/flat_$*.tsv HARNESS_TSV=$(HARNESS_DIR)/model_$*.tsv,$(HARNESS_DIR)/model_$*.log)
 	python3 scripts/model_harness.py compare --flat $(HARNESS_DIR)/flat_$*.tsv --model $(HARNESS_DIR)/model_$*.tsv \
 	    | tee $(HANDOFF_WORK)/model_$*.rpt
 
@@ -249,13 +260,14 @@ check-model-slow check-model-fast: check-model-%: $(HARNESS_DIR)/harness.v $(HAN
 views-bad: $(HARNESS_DIR)/harness.v $(HANDOFF_MODELS)
 	mkdir -p $(BUILD)/checks
 	! $(call layout_script,scripts/model_harness.tcl,HARNESS_DIR=$(HARNESS_DIR) HARNESS_NETLIST=$(HANDOFF_DIR)/$(TOP).v \
-	    HARNESS_SPEF=$(HARNESS_DIR)/ports.spef HARNESS_CORNER=slow HARNESS_VIEW=flat \
+	    HARNESS_SPEF=$(HARNESS_DIR)/ports_slow.spef HARNESS_CORNER=slow HARNESS_VIEW=flat \
 	    HARNESS_TSV=$(BUILD)/checks/model_unannotated.tsv,$(BUILD)/checks/model_unannotated.log)
 	grep 'loaded wires of the block have no parasitics' $(BUILD)/checks/model_unannotated.log
-	$(call layout_script,scripts/model_harness.tcl,$(HARNESS_ENV) HARNESS_CORNER=slow HARNESS_VIEW=flat \
-	    HARNESS_TSV=$(BUILD)/checks/model_swap_flat.tsv,$(BUILD)/checks/model_swap_flat.log)
-	$(call layout_script,scripts/model_harness.tcl,$(HARNESS_ENV) HARNESS_CORNER=slow HARNESS_VIEW=model \
-	    HARNESS_MODEL=$(HANDOFF_DIR)/$(TOP)_fast.lib HARNESS_REFERENCE=$(BUILD)/checks/model_swap_flat.tsv \
+	$(call layout_script,scripts/model_harness.tcl,$(HARNESS_ENV) HARNESS_SPEF=$(HANDOFF_DIR)/$(TOP)_slow.spef \
+	    HARNESS_CORNER=slow HARNESS_VIEW=flat HARNESS_TSV=$(BUILD)/checks/model_swap_flat.tsv,$(BUILD)/checks/model_swap_flat.log)
+	$(call layout_script,scripts/model_harness.tcl,$(HARNESS_ENV) HARNESS_SPEF=$(HANDOFF_DIR)/$(TOP)_slow.spef \
+	    HARNESS_CORNER=slow HARNESS_VIEW=model HARNESS_MODEL=$(HANDOFF_DIR)/$(TOP)_fast.lib \
+	    HARNESS_REFERENCE=$(BUILD)/checks/model_swap_flat.tsv \
 	    HARNESS_TSV=$(BUILD)/checks/model_swap_model.tsv,$(BUILD)/checks/model_swap_model.log)
 	! python3 scripts/model_harness.py compare --flat $(BUILD)/checks/model_swap_flat.tsv \
 	    --model $(BUILD)/checks/model_swap_model.tsv > $(BUILD)/checks/model_swap.log
@@ -321,12 +333,15 @@ check-current-density: $(FLOW_DIR)/final.odb
 # Whole sign-off of the final layout, then the own checks on its extracted parasitics
 SIGNOFF_JOBS := 6
 
-# Worst setup and hold path of each timing group, both modes at slow and fast, on sign-off's parasitics
+# Worst setup and hold path of each timing group at slow and fast, on sign-off's parasitics
+# Capture (test_mode high, scan_en low) is timed at the functional period here only, since sign-off's modes
+# are func and shift.
 PATH_GROUP_CORNERS := slow:slow_1p08V_125C fast:fast_1p32V_m40C
+PATH_GROUP_MODES := func shift capture
 
 path-groups: $(FLOW_DIR)/final.odb
 	mkdir -p $(REPORT_DIR)
-	for mode in func shift; do \
+	for mode in $(PATH_GROUP_MODES); do \
 	    for pair in $(PATH_GROUP_CORNERS); do \
 	        corner=$${pair%%:*}; run=$(REPORT_DIR)/path_groups_$${mode}_$$corner; \
 	        $(call layout_script,scripts/path_groups.tcl,GROUP_MODE=$$mode GROUP_CORNER=$$corner \
@@ -334,7 +349,7 @@ path-groups: $(FLOW_DIR)/final.odb
 	            GROUP_TSV=$$run.tsv,$$run.log); \
 	    done; \
 	done
-	awk 'FNR > 1 || NR == 1' $(foreach mode,func shift,$(foreach corner,slow fast,$(REPORT_DIR)/path_groups_$(mode)_$(corner).tsv)) \
+	awk 'FNR > 1 || NR == 1' $(foreach mode,$(PATH_GROUP_MODES),$(foreach corner,slow fast,$(REPORT_DIR)/path_groups_$(mode)_$(corner).tsv)) \
 	    | column -t -s $$'\t' | tee $(REPORT_DIR)/path_groups.rpt
 
 # Output or memory input behind each register that sign-off's RTL comparison leaves to random cycles
@@ -374,10 +389,12 @@ $(PICTURE_DIR)/congestion.png: $(STAMP_DIR)/pictures.hash
 	$(call picture,$(FLOW_DIR)/4_place.def,$@,congestion)
 
 # Picture of the routed layout
+# Rewrite it with a palette, which keeps the README's copy near a third of the drawn size.
 picture-routed: $(PICTURE_DIR)/routed.png
 
-$(PICTURE_DIR)/routed.png: $(FLOW_DIR)/final.odb flow/pictures.tcl
+$(PICTURE_DIR)/routed.png: $(FLOW_DIR)/final.odb flow/pictures.tcl scripts/png_palette.py
 	$(call picture,$(FLOW_DIR)/final.def,$@,cells)
+	python3 scripts/png_palette.py $@
 
 # Floorplan and scan check
 FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --settings flow/settings.tcl --limits $(LIMITS) --lef $(LAYOUT_LEFS)
@@ -468,6 +485,12 @@ bench:
 four-state:
 	python3 tools/four_state.py --all --build $(BUILD)/four_state
 
+# Memory test on memories with one injected fault, every fault kind in every memory
+# Each fault runs once against its own fail bit, which must pass, and once against a clean result,
+# which must fail.
+memory-faults:
+	python3 tools/memory_faults.py --build $(BUILD)/memory_faults --threads $(THREADS)
+
 # Own checks against their deliberately bad inputs
 INTERFACE_CHECKS := lb_write_back_first lb_write_gap bank_reference_first bank_write_before_inverse blend_pass_closed \
     blend_pass_open noise_swap_settled config_idle in_held_ready_low in_padding_ready_low in_reference_row_ready
@@ -476,6 +499,9 @@ checks-bad: check-floorplan-bad
 	mkdir -p $(BUILD)/checks
 	! python3 scripts/stage_slack.py tests/cases/stage_slack_bad/stages.tsv > $(BUILD)/checks/stage_slack_bad.log
 	! python3 scripts/pipeline_fanout.py tests/cases/fanout_bad/netlist.v > $(BUILD)/checks/fanout_bad.log
+	! $(CLOCK_REPORT) --pins tests/cases/clock_pins_bad/pins.tsv > $(BUILD)/checks/clock_pins_bad.log
+	grep -q 'FAIL func_slow: u_bank0/u_macro/A_BIST_CLK is 15.0 ps from u_bank0/u_macro/A_CLK' $(BUILD)/checks/clock_pins_bad.log
+	grep -q 'FAIL func_slow: u_line/u_macro/B_BIST_CLK is not on the clock network' $(BUILD)/checks/clock_pins_bad.log
 	! python3 scripts/measure_latency.py --logs tests/cases/latency_bad > $(BUILD)/checks/latency_bad.log
 	! python3 tools/four_state.py --design tests/cases/four_state_bad/xdn.sv --build $(BUILD)/checks/four_state_bad \
 	    > $(BUILD)/checks/four_state_bad.log
@@ -503,11 +529,13 @@ checks-bad: check-floorplan-bad
 	! $(CURRENT_DENSITY) tests/cases/current_density_bad/unmatched/VDD.current.csv \
 	    --def tests/cases/current_density_bad/design.def --lef $(LAYOUT_LEFS) > $(BUILD)/checks/current_density_unmatched.log
 	grep -q 'FAIL unmatched segment VDD (1043.800, 185.220) Metal2' $(BUILD)/checks/current_density_unmatched.log
-	if ($(call layout_script,scripts/path_groups.tcl,GROUP_MODE=func GROUP_CORNER=slow \
-	    GROUP_DEF=tests/cases/path_groups_bad/xdn.def GROUP_SPEF=tests/cases/path_groups_bad/xdn.spef \
-	    GROUP_TSV=$(BUILD)/checks/path_groups_bad.tsv,$(BUILD)/checks/path_groups_bad.log)); then \
-	    echo "checks-bad: a layout without memories passed the path groups"; exit 1; fi
-	grep -q 'FAIL path groups: reg2mem has no start or end points' $(BUILD)/checks/path_groups_bad.log
+	for mode in func capture; do \
+	    if ($(call layout_script,scripts/path_groups.tcl,GROUP_MODE=$$mode GROUP_CORNER=slow \
+	        GROUP_DEF=tests/cases/path_groups_bad/xdn.def GROUP_SPEF=tests/cases/path_groups_bad/xdn.spef \
+	        GROUP_TSV=$(BUILD)/checks/path_groups_bad_$$mode.tsv,$(BUILD)/checks/path_groups_bad_$$mode.log)); then \
+	        echo "checks-bad: a layout without memories passed the $$mode path groups"; exit 1; fi; \
+	    grep -q 'FAIL path groups: reg2mem has no start or end points' $(BUILD)/checks/path_groups_bad_$$mode.log || exit 1; \
+	done
 	! python3 scripts/signoff_classes.py tests/cases/signoff_classes_bad/report.json > $(BUILD)/checks/signoff_classes_bad.log
 	grep -q 'FAIL no antenna section' $(BUILD)/checks/signoff_classes_bad.log
 	python3 tests/unit/run_control.py coef_mem --bad-only --build-dir $(BUILD)/checks/control > $(BUILD)/checks/coef_mem_bad.log
@@ -531,6 +559,8 @@ checks-bad: check-floorplan-bad
 	! python3 scripts/model_harness.py compare --flat tests/cases/model_bad/flat.tsv --model tests/cases/model_bad/model.tsv \
 	    > $(BUILD)/checks/model_bad.log
 	grep -q 'FAIL s_axis_tvalid hold' $(BUILD)/checks/model_bad.log
+	grep -q 'FAIL s_axis_tdata\[9\] hold: .* optimistic by 0.0150 ns' $(BUILD)/checks/model_bad.log
+	grep -q 'FAIL s_axis_tdata\[8\] setup: .* pessimistic by 0.2500 ns' $(BUILD)/checks/model_bad.log
 	! python3 scripts/scan_chains.py --netlist tests/cases/scan_chains_bad/netlist.v --sdc tests/cases/scan_chains_bad/shift.sdc \
 	    --chains 2 --out $(BUILD)/checks/scan_chains_bad.txt > $(BUILD)/checks/scan_chains_bad.log
 	grep -q 'FAIL 1 scan flops are in no chain' $(BUILD)/checks/scan_chains_bad.log
@@ -539,7 +569,7 @@ checks-bad: check-floorplan-bad
 	echo "checks-bad: every own check rejected its bad input"
 
 # Everything that CI runs
-test: model cases units proofs four-state checks-bad bench ci
+test: model cases units proofs four-state memory-faults checks-bad bench ci
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(PICTURE_DIR) $(STAMP_DIR) $(BUILD)/checks $(BUILD)/equivalence $(EARLY_DIR) \

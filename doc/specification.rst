@@ -393,10 +393,13 @@ raising ``mbist_run`` and holding it high, and read the result on ``mbist_done``
 synchronized value is high, or a memory is still on its test port, the functional logic is
 held in reset through the reset synchronizer. Both streams then behave as in a reset
 (section Reset): ``s_axis_tready`` and ``m_axis_tvalid`` are low, any packet or tile in
-progress is abandoned, and a beat that ``m_axis_tready`` had not taken is lost. The functional
-logic leaves reset on the second rising edge of ``clk`` after the test has released it, as after
-``rst_n``. The test itself is reset by ``rst_n`` alone, so a test result survives the
-functional reset that the test applies.
+progress is abandoned, and a beat that ``m_axis_tready`` had not taken is lost. Counted from
+the edge that first samples ``mbist_run`` high, the functional logic is in reset after the third
+rising edge of ``clk``. A beat that the input takes before then is lost with the rest of its
+packet. Counted from the edge that first samples ``mbist_run`` low, the functional logic leaves
+reset after the fourth edge, and ``s_axis_tready`` first rises after the fifth, so a beat that
+waits there transfers at the sixth edge. The test itself is reset by ``rst_n`` alone, so a test
+result survives the functional reset that the test applies.
 
 Algorithm
 ---------
@@ -429,9 +432,9 @@ Length and result
 -----------------
 
 The two backgrounds take 2 x 10 x 512 = 10,240 operations. ``mbist_done`` rises on the
-10,244th rising edge of ``clk`` after the edge that first samples ``mbist_run`` high: two edges
-for the synchronizer, one to start, 10,240 operations and one edge for the last read to reach
-its fail bit. That is 89.1 us at 115 MHz.
+10,245th rising edge of ``clk`` after the edge that first samples ``mbist_run`` high: two edges
+for the synchronizer, one to start, 10,240 operations, and two edges for the last read's
+comparison to reach its fail bit. That is 89.1 us at 115 MHz.
 
 =================  ==============================================================
 output             meaning

@@ -17,14 +17,36 @@ sdc = ["constraints/shift.sdc"]
 
 # Memory views from the kit
 # The flow platform has no view of the two-port memory, and its copy of the 512x64 Liberty gives the
-# outputs a load limit in farads, so both memories take the kit's Liberty.
+# outputs a load limit in farads, so both memories take the kit's Liberty. The simulation models are
+# the project's, which behave as the kit's and can carry one injected fault each.
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib" }
+model = ["tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib" }
+model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
+
+# Memory test on memories with one injected fault
+# Each run must set exactly the fail bit of the memory that carries the fault. Together the runs take
+# every fault kind into both memory types and set every fail bit. The last run raises mbist_run with
+# the release of rst_n on good memories, so the test must wait for its own reset synchronizer.
+[[extra_bench]]
+top = "xdn_memory_test_tb"
+files = ["tb/xdn_memory_test_tb.sv"]
+plusargs = [
+  "+fault=stuck +fault_at=u_coef_mem.u_bank0.u_macro +expect_fail=000001",
+  "+fault=transition +fault_at=u_coef_mem.u_bank1.u_macro +expect_fail=000010",
+  "+fault=coupling +fault_at=u_coef_mem.u_bank2.u_macro +expect_fail=000100",
+  "+fault=address +fault_at=u_coef_mem.u_bank3.u_macro +expect_fail=001000",
+  "+fault=stuck +fault_at=u_dwt_fwd.u_line_buffer.u_macro +expect_fail=010000",
+  "+fault=transition +fault_at=u_dwt_inv.u_line_buffer.u_macro +expect_fail=100000",
+  "+fault=coupling +fault_at=u_dwt_fwd.u_line_buffer.u_macro +expect_fail=010000",
+  "+fault=address +fault_at=u_dwt_inv.u_line_buffer.u_macro +expect_fail=100000",
+  "+raise_at_release +expect_fail=000000",
+]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -45,8 +67,13 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the synchronizer so that the tester drives every reset pin directly"
 
+# Run whose activity gives power and IR drop
+# The default is the sustained workload. make memory-test-power names the memory test's run instead.
+[vars]
+power_run = "case=workload,src=always,sink=always,figure"
+
 [power]
-workload = "case=workload,src=always,sink=always,figure"
+workload = "$power_run"
 
 # Supply feed points, written by scripts/supply_feed.py
 # TopMetal2 straps 10 um wide every 200 um for each net, crossing the TopMetal1 straps

@@ -84,8 +84,10 @@ Open, or shown only in part:
 - Scan does not test the memory arrays, whose built-in test ports are tied off, nor the logic
   that only the memories reach or feed in capture (`doc/integration.rst`).
 - The block is not filled, and sign-off's density item was not run.
-- The Liberty models are written from the router's extraction, and on the long west input wires
-  they read hold up to 0.075 ns better than the flat block (tolerance 0.1 ns).
+- The Liberty models are written from sign-off's extraction of each corner, with early input
+  loads fitted to the `sg13g2_buf_4` driver of the port limits, and agree with the flat block
+  in hold within 0.2 ps. With a stronger driver on the long west input wires they read hold up to
+  0.022 ns better, and they read setup up to 0.162 ns worse (`runs/2026-12-25-timing-models.rst`).
 
 ## Using it
 
@@ -111,7 +113,7 @@ Other targets:
 | `make place` | floorplan, scan swap, power grid and placement in `build/flow/` |
 | `make gds` | clock tree, routing, ECO, final views and `build/flow/final.gds` |
 | `make check-final` | the own checks on the routed layout |
-| `make path-groups` | worst setup and hold path of each timing group, both modes at slow and fast, on sign-off's parasitics |
+| `make path-groups` | worst setup and hold path of each timing group, modes `func` and `shift` and the capture case, at slow and fast, on sign-off's parasitics |
 | `make signoff-classes` | count and worst figure of each violation class of the whole sign-off run |
 | `make signoff` | the whole sign-off run and the own checks, the final netlist's equivalence, the timing groups and the violation classes |
 | `make check-current-density` | current density of every supply segment of the last sign-off run |
@@ -133,7 +135,7 @@ inputs changes.
 | `model/` | bit-exact Python model, tile schedule model, model tests, case generator |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/`, `tests/` | top-level bench, unit benches, bench cases and the own checks' bad cases |
-| `constraints/` | one SDC per mode |
+| `constraints/` | one SDC per mode, and one for the capture case of scan |
 | `flow/` | layout stages as OpenROAD Tcl |
 | `scripts/` | own checks |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
