@@ -68,3 +68,12 @@ define equivalence
 	    --no-control-rule --budget $(EQUIVALENCE_BUDGET) --threads $(THREADS) $(RTL_FILES)
 	cd $$(realpath $(2)); status=0; $(EQCHECK) --config job.yaml > run.log 2>&1 || status=$$?; tail -2 run.log; exit $$status
 endef
+
+# Prove the current RTL with the memory test held off equal to the frozen release; the first
+# argument is the folder with frozen/rtl and current/rtl, the second the job folder
+define frozen_equivalence
+	python3 tools/frozen_equivalence.py --top $(TOP) --frozen $(1)/frozen/rtl --current $(1)/current/rtl --work $(2) \
+	    $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --clock clk --reset rst_n=0 --reset-cycles $(RESET_CYCLES) \
+	    --tie mbist_run=0 --leave-out mbist_done --leave-out mbist_fail --box-pins $(MEMORY_INPUT_PINS) \
+	    --budget $(FROZEN_BUDGET) --threads $(THREADS)
+endef
