@@ -30,6 +30,7 @@ include tools/tools.mk
 .PHONY: check-final check-final-floorplan check-topmetal2 check-final-fanout check-scan check-stage-slack check-final-clock
 .PHONY: check-current-density
 .PHONY: ci ci-flow ci-equivalence ci-early check-fanout model cases units bench proofs four-state memory-faults checks-bad test
+.PHONY: equivalence-frozen
 all: place pictures check-floorplan
 
 # Content stamps
@@ -425,6 +426,18 @@ equivalence: $(FLOW_DIR)/4_place.odb
 equivalence-final: $(FLOW_DIR)/final.odb
 	$(call equivalence,$(FLOW_DIR)/final.v,$(BUILD)/equivalence_final)
 
+# Equivalence of the current RTL, with the memory test held off, and release 1.0
+# Each bank has 284 input pins and each line buffer 308, so 4 x 284 + 2 x 308 pins are compared.
+FROZEN_COMMIT := b0e6715
+FROZEN_DIR := $(BUILD)/frozen
+RESET_CYCLES := 3
+MEMORY_INPUT_PINS := 1752
+FROZEN_BUDGET := 600
+
+equivalence-frozen:
+	python3 scripts/frozen_rtl.py --commit $(FROZEN_COMMIT) --work $(FROZEN_DIR)/sources
+	$(call frozen_equivalence,$(FROZEN_DIR)/sources,$(FROZEN_DIR)/job)
+
 # Early sign-off of the placed layout
 EARLY_DIR := $(BUILD)/so_early
 
@@ -566,10 +579,18 @@ checks-bad: check-floorplan-bad
 	grep -q 'FAIL 1 scan flops are in no chain' $(BUILD)/checks/scan_chains_bad.log
 	! python3 scripts/check_headers.py tests/cases/headers_bad > $(BUILD)/checks/headers_bad.log
 	grep -q 'FAIL xdn.v names no generator' $(BUILD)/checks/headers_bad.log
+	for change in bist_enable hold_polarity; do \
+	    python3 scripts/frozen_rtl.py --commit $(FROZEN_COMMIT) --work $(BUILD)/checks/frozen_$$change/sources \
+	        --change tests/cases/frozen_bad/$$change.patch > $(BUILD)/checks/frozen_$$change.log || exit 1; \
+	    if ($(call frozen_equivalence,$(BUILD)/checks/frozen_$$change/sources,$(BUILD)/checks/frozen_$$change/job)) \
+	        >> $(BUILD)/checks/frozen_$$change.log; then echo "checks-bad: $$change passed the frozen equivalence"; exit 1; fi; \
+	done
+	grep -q 'difference at u_dwt_.*B_BIST_EN, trace' $(BUILD)/checks/frozen_bist_enable.log
+	grep -q 'difference at s_axis_tready, trace' $(BUILD)/checks/frozen_hold_polarity.log
 	echo "checks-bad: every own check rejected its bad input"
 
 # Everything that CI runs
-test: model cases units proofs four-state memory-faults checks-bad bench ci
+test: model cases units proofs equivalence-frozen four-state memory-faults checks-bad bench ci
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(PICTURE_DIR) $(STAMP_DIR) $(BUILD)/checks $(BUILD)/equivalence $(EARLY_DIR) \
