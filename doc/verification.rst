@@ -554,6 +554,53 @@ cone is left without a proof. For these cones the RTL is read by the synthesis f
 since sign-off's own reading of them rests on random cycles. The script fails on a register that
 reaches no output or memory input (``tests/cases/cones_bad``).
 
+Equivalence with release 1.0
+----------------------------
+
+With ``mbist_run`` low the block must behave exactly as release 1.0. ``make equivalence-frozen``,
+which ``make test`` runs, proves the current RTL with ``mbist_run`` tied to 0 equal to the RTL of
+commit ``b0e6715``, which it takes from git into ``build/frozen`` at each run. The proof compares:
+
+==============================================  ===========  ===============================================
+compare points                                  bits         note
+==============================================  ===========  ===============================================
+outputs of release 1.0                          28           ``mbist_done`` and ``mbist_fail`` exist only in
+                                                             release 1.1 and are left out
+input pins of the four coefficient banks        4 x 284      functional and BIST pins, clock pins included
+input pins of the two line buffers              2 x 308      both ports, functional and BIST pins
+==============================================  ===========  ===============================================
+
+The macros are black boxes, so their input pins are compare points and their read data is a
+free input shared by both designs. The BIST enables, addresses, data and masks are therefore
+proved to hold release 1.0's tie-offs while ``mbist_run`` is low. Release 1.0 ties every BIST
+clock pin to 0, and release 1.1 ties it to ``clk``. The macro takes its clock from that pin only
+while its BIST enable is high, so the target changes the three ties in the frozen copy's
+wrappers to ``clk`` and prints the change before the proof.
+
+The proof starts from a reset with ``rst_n`` low for 3 cycles, the minimum length in the
+specification, and holds for every cycle after it, for any input sequence and any memory read
+data. It is not bounded to a depth. The memory input pins are compared in the reset cycles too.
+Registers are not paired one to one, so the sequencer's registers, which only release 1.1 has,
+need no partner, and from the reset they stay idle. Pulses on clocks and resets are not looked
+for, and the few bits that the RTL leaves undefined (a read past the end of ``noise_factor`` in
+``noise_est`` and a default in ``blend``) may take any value in release 1.0. ``scan_en`` and
+``test_mode`` are free inputs of both designs. A proof that ends without an answer, or that
+compares fewer points than the table gives, fails the target. ``tools/README.rst`` describes
+the job.
+
+On commit ``d98894b`` the target passed in 52 s on 4 threads, 35 s of it in the proof. ``make
+checks-bad`` applies each patch of ``tests/cases/frozen_bad`` to a copy of the current RTL and
+sees the proof fail:
+
+=======================  ==================================================  =======================================
+patch                    change                                              difference found
+=======================  ==================================================  =======================================
+``bist_enable.patch``    port B's BIST enable of the line buffers inverted   ``B_BIST_EN`` of the forward line
+                                                                             buffer, in the first cycle
+``hold_polarity.patch``  the hold into the functional reset synchronizer     ``s_axis_tready``, 10 cycles from
+                         inverted                                            the start of the reset
+=======================  ==================================================  =======================================
+
 Layout checks
 =============
 

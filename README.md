@@ -101,7 +101,8 @@ The test command, which CI runs through `.ci/run`, is
     make test
 
 It runs the model's tests, checks that the committed bench cases regenerate unchanged, runs the
-unit benches and latencies, the mutant proofs, every bench run in four states with
+unit benches and latencies, the mutant proofs, the proof that the RTL with the memory test held
+off equals release 1.0, every bench run in four states with
 assertions, each own check against its bad input, the sign-off bench, coverage and mutants, and the flow through placement
 with its equivalence proof and the early sign-off.
 
@@ -120,6 +121,7 @@ Other targets:
 | `make supply-feed` | rewrite the chip grid's feed points in `signoff/xdn.toml` after the grid changes |
 | `make compare-point-cones` | the output or memory input behind each compare point that sign-off leaves to random cycles |
 | `make equivalence-final` | equivalence of the routed netlist with the RTL |
+| `make equivalence-frozen` | equivalence of the RTL, `mbist_run` held low, with release 1.0's RTL at every output and macro input pin |
 | `make views-bad` | the model check against its bad inputs, on a routed layout |
 | `make views` | hand-off GDS, LEF, Liberty at slow and fast, netlist, SPEF (the router's, and sign-off's at slow and fast), SDCs and scan description in `build/handoff/`, and their checks |
 | `make pictures`, `make picture-routed` | layout pictures in `build/pictures/` |
