@@ -601,6 +601,11 @@ patch                    change                                              dif
                          inverted                                            the start of the reset
 =======================  ==================================================  =======================================
 
+A difference that appears only deep into a tile gives no trace within the budget. A trial on
+commit ``d5f1866`` that moved the inverse engine's last level-1 address in ``coef_mem`` from
+1199 to 1198 ended without an answer after the 600 s budget, and the target failed, as it
+must. That case is not kept in ``make checks-bad`` because of its run time.
+
 Layout checks
 =============
 
