@@ -21,7 +21,9 @@ BIST_CLOCK_TIES = 3
 
 def extract_frozen(commit, target):
     print(f"frozen rtl: extracting rtl/ of {commit} into {target}", flush=True)
-    archive = subprocess.run(["git", "-C", str(ROOT), "archive", commit, "rtl"], stdout=subprocess.PIPE, check=True)
+    archive = subprocess.run(["git", "-C", str(ROOT), "archive", commit, "rtl"], stdout=subprocess.PIPE)
+    if archive.returncode != 0:
+        sys.exit(f"frozen rtl: FAIL commit {commit} is not in this checkout; a shallow clone lacks it")
     subprocess.run(["tar", "-x", "-C", str(target)], input=archive.stdout, check=True)
 
 
