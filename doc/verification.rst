@@ -293,8 +293,9 @@ The draw on ``d66f247`` also held ``mem_test.sv:111`` (``state_q[0]`` inverted),
 survivors that the proofs above cover (``inv_word_buffer.sv:72``, ``axis_in.sv:423``,
 ``inv_level.sv:175``). The write-back queue's survivor is now named at ``coef_mem.sv:329``, and
 it was not checked that it is the mutant that ``queue_level_shift`` proves at the earlier line
-314. The fifth inverts bit 5 of the banks' row address (``coef_mem.sv:230``). If it acts on every
-access, it permutes the words of each bank and changes no output, but no proof covers it.
+314. The fifth inverts bit 5 of the banks' row address (``coef_mem.sv:230``). The draw of the
+whole sign-off on the release 1.1 RTL left it too, in bank 3, and ``bank_row_mask`` covers it
+(section Coverage and mutants).
 
 What is not covered
 -------------------
@@ -375,9 +376,17 @@ The draw of the whole sign-off on commit ``89608a2`` left eight survivors. Each 
 with the real RTL in every output and every cycle, valid or not, over every bench run, with
 both designs side by side in a copy of the testbench. Three change the outputs and are now
 caught. The other five cannot change an output, and a proof in ``make proofs`` shows it for
-each. The same draw on commit ``63de96f`` left those five. One step still rests on an argument
-rather than a proof, the premise of the write-back queue proof, which an assertion checks in
-every four-state run.
+each. The same draw on commit ``63de96f`` left those five.
+
+The whole sign-off run on the release 1.1 RTL, whose RTL files are unchanged since commit
+``84667be``, caught 27 of 30 mutants over all modules (one more was proved equivalent and one
+set aside) and 18 of 20 in control logic. Four of its five survivors are those above, with the
+write-back queue's survivor named at ``coef_mem.sv:329``. The fifth is new. It inverts bit 5
+of bank 3's row address, and ``bank_row_mask`` covers it.
+
+Two survivors still rest partly on an argument rather than a proof. The write-back queue
+proof has a premise that an assertion checks in every four-state run, and the step from the
+flipped-row proof to the block is argued below.
 
 =============================================  =========================================================
 mutant                                         result
@@ -453,7 +462,48 @@ write-back queue level not shifted             cannot change an output while the
                                                input row. With four words allowed the proof fails,
                                                and a bounded search on the outputs alone found
                                                ``inv_gnt`` changed after 9 cycles of free inputs.
+bank 3's row bit 5 inverted at the macro's     cannot change an output. Every functional access of
+``A_ADDR`` (``coef_mem.sv:230``)               bank 3 sees the row with bit 5 flipped, so the words
+                                               are stored at other rows but read back from the rows
+                                               they were written to. ``bank_row_mask`` proves this
+                                               for the bank on its own, and the step to the block is
+                                               argued below.
 =============================================  =========================================================
+
+Flipped row of bank 3
+---------------------
+
+In the mutated netlist the inversion sits between the row multiplexer of ``coef_mem.sv:226``
+to 236 and bank 3's macro, and its output drives the macro's ``A_ADDR`` and nothing else. The
+reference read, the write-back and the inverse read of bank 3 all take their row from that
+multiplexer, so every functional access sees the same flipped row. The enable, write, data
+and bit mask are unchanged, and the mask is tied to all ones.
+
+``bank_row_mask`` proves, by k-induction and for every sequence of inputs, that two banks
+built from ``sram_sp_512x64``, one with its row XORed by a constant mask on every access,
+return the same read data after every read of a row that they hold alike. A row is held alike
+once a write with every mask bit set has reached it, or from the start if the two copies start
+with the same word there. The mask and the probed row are free constants, so the proof covers
+every mask, bit 5 among them, and every row. Both copies start with any contents and hold the
+test bus idle.
+
+The step from the bank to the block is argued, not proved:
+
+* Every functional read of bank 3 finds a word written since the functional logic last left
+  reset. Rules 1 and 2 give this, and the assertions in ``coef_mem`` check them in every
+  four-state run. The memory test holds the functional logic in reset while any memory is on
+  its test port, so no test write falls between such a write and its read.
+* The bank's read data reach ``coef_mem``'s outputs only through the reference and inverse
+  selects. Reset points both at bank 0, and they point at bank 3 only after a cycle in which
+  bank 3 made a functional read. Only a current-pass word of a tile with a reference is not
+  bypassed, and such a word always reads its bank, while an inverse select is set only on a
+  grant. Between reads the bank holds its last read word, which the proof shows equal.
+* The memory test drives the macro through its own address pins, which the mutant does not
+  touch. It writes every word in its first element before it reads any, so its reads and fail
+  bits are the same with and without the mutant.
+
+The argument holds for functional operation only. The rules are not asserted in scan mode,
+where a read can find a word that the flipped row stored elsewhere.
 
 Mutant proofs
 -------------
@@ -461,7 +511,9 @@ Mutant proofs
 Each proof runs SymbiYosys with the SMT solver Z3 on one unit and proves its assertions by
 k-induction. ``ref_short_reset``, ``word_buffer_fill`` and ``fifo_order`` check a property of the real
 unit.
-The other five run two copies of a unit side by side and check that every output agrees.
+``bank_row_mask`` runs two copies of the bank wrapper, one with its row flipped, and compares
+their read data. The other five run two copies of a unit side by side and check that every
+output agrees.
 ``queue_level_shift``, ``level3_flush`` and ``level1_first_step`` run the real unit beside its
 mutant, and ``level2_columns`` and ``level1_columns`` run two real copies of a level whose LL
 input may differ from a given position on. The mutation is applied as the mutant report gives
@@ -479,35 +531,43 @@ the kit's model does. The level-2 and level-3 column state is a register file th
 ``inv_column_state``, with its clock gates turned into enables. ``fifo_order`` keeps the
 FIFO's clock gates and runs them with the project's model of the gate cell
 (``tb/models/sg13g2_slgcp_1.sv``) on a clock that toggles at every solver step.
+``bank_row_mask`` reads the bank wrapper ``sram_sp_512x64`` and its test port from the RTL. The
+macro below them is a full 512 x 64 array with the fault-free behaviour of the project's model
+(the test multiplexer, the bit mask, write-through and the read register), written into the
+proof because the prover cannot read that model's fault selection.
 
 =====================  ====================================================  =============================  ==========
 proof                  what it shows                                         bad setup, which must fail     time
 =====================  ====================================================  =============================  ==========
 ``ref_short_reset``    the next value of ``flag_ref_short`` is 0 while       the same check with reset      1 s
                        reset is asserted                                     released
-``word_buffer_fill``   a ready level-2 group holds only words written        the assumptions removed        1 s
+``word_buffer_fill``   a ready level-2 group holds only words written        the assumptions removed        under 1 s
                        since reset
-``queue_level_shift``  ``coef_mem`` and its mutant agree while the queue     four words allowed             2 s
+``queue_level_shift``  ``coef_mem`` and its mutant agree while the queue     four words allowed             3 s
                        holds at most three words
-``level3_flush``       level 3 and its mutant differ only in column 19,      the flush stuck at 1, which    25 s
+``bank_row_mask``      a bank with its row XORed by a constant mask on       the mask applied to writes     1 s
+                       every access returns the same read data after every   only
+                       read of a row that both copies hold alike
+``level3_flush``       level 3 and its mutant differ only in column 19,      the flush stuck at 1, which    30 s
                        and level 3 reserves and emits pixels in column       changes every odd column
                        order
-``fifo_order``         both LL FIFOs pop values in push order, with their    pushes without a reservation   11 s
+``fifo_order``         both LL FIFOs pop values in push order, with their    pushes without a reservation   15 s
                        clock gates run as latches on a toggling clock
-``level2_columns``     LL that differs at position 19 changes level 2's      LL that differs at every       90 s
+``level2_columns``     LL that differs at position 19 changes level 2's      LL that differs at every       117 s
                        output only in columns 37 to 39, and level 2 pops     position
                        LL in position order and emits in column order
-``level1_columns``     LL that differs from position 37 on changes no        LL that differs at every       257 s
+``level1_columns``     LL that differs from position 37 on changes no        LL that differs at every       308 s
                        emitted pixel of level 1, and level 1 pops LL in      position
                        position order
-``level1_first_step``  level 1 and its mutant emit the same pixels with      the mutant's step-0            253 s
+``level1_first_step``  level 1 and its mutant emit the same pixels with      the mutant's step-0            347 s
                        the same handshakes                                   differences left unmarked
 =====================  ====================================================  =============================  ==========
 
 The proofs and their bad setups are in ``tests/unit/`` and ``tests/cases/proof_bad/``.
 ``make proofs`` runs the proofs four at a time, each on one thread, and ``make test`` includes
-it. The times above are from one such run, which took 258 s in all. ``make checks-bad`` runs
-every bad setup, and each ends in a failed assertion within 18 s.
+it. The times above are from one such run on commit ``8ae16ae``, which took 348 s in all (an
+earlier run without ``bank_row_mask`` took 258 s). ``make checks-bad`` runs every bad setup. On
+the same commit each of them, run as that target runs it, ended in a failed assertion within 15 s.
 
 Four-state check
 ================
