@@ -505,8 +505,9 @@ memory-faults:
 	python3 tools/memory_faults.py --build $(BUILD)/memory_faults --threads $(THREADS)
 
 # Own checks against their deliberately bad inputs
-INTERFACE_CHECKS := lb_write_back_first lb_write_gap bank_reference_first bank_write_before_inverse blend_pass_closed \
-    blend_pass_open noise_swap_settled config_idle in_held_ready_low in_padding_ready_low in_reference_row_ready
+INTERFACE_CHECKS := lb_write_back_first lb_write_gap bank_reference_first bank_write_before_inverse bank_read_written \
+    blend_pass_closed blend_pass_open noise_swap_settled config_idle in_held_ready_low in_padding_ready_low \
+    in_reference_row_ready
 
 checks-bad: check-floorplan-bad
 	mkdir -p $(BUILD)/checks

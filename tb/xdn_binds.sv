@@ -37,6 +37,14 @@ bind coef_mem coef_bank_checks u_bank_checks (
   .blend_in_addr  (blend_in_addr)
 );
 
+bind coef_mem bank_read_checks u_bank_read_checks (
+  .clk         (clk),
+  .rst_n       (rst_n),
+  .bank_enable (bank_enable),
+  .bank_write  (bank_write),
+  .bank_rows   ({bank_row[3], bank_row[2], bank_row[1], bank_row[0]})
+);
+
 bind noise_est noise_swap_checks u_noise_swap_checks (
   .clk            (clk),
   .rst_n          (rst_n),

@@ -115,6 +115,41 @@ module coef_bank_checks (
 
 endmodule
 
+// Bank reads against the rows written since reset
+// The banks are written with every mask bit set, so one flag a row is enough.
+module bank_read_checks (
+  input logic            clk,
+  input logic            rst_n,
+  input logic [3:0]      bank_enable,
+  input logic [3:0]      bank_write,
+  input logic [3:0][8:0] bank_rows
+);
+
+  logic [511:0] written [4];
+
+  // Mark each row as it is written
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        written[bank] <= '0;
+      end
+    end else begin
+      for (int bank = 0; bank < 4; bank++) begin
+        if (bank_enable[bank] && bank_write[bank]) begin
+          written[bank][bank_rows[bank]] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+    bank_read_written: assert property (@(posedge clk) disable iff (!rst_n)
+      !(bank_enable[bank] && !bank_write[bank]) || written[bank][bank_rows[bank]])
+      else $error("bank %0d: read of row %0d, which is not written since reset", bank, bank_rows[bank]);
+  end
+
+endmodule
+
 // Noise levels at the swap
 module noise_swap_checks (
   input logic       clk,

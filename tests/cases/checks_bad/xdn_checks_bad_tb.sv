@@ -23,6 +23,8 @@ module xdn_checks_bad_tb;
   logic        blend_in_valid = 1'b0;
   logic        blend_in_pass = 1'b0;
   logic [10:0] blend_in_addr = '0;
+  logic [3:0]  bank_enable = '0;
+  logic [3:0][8:0] bank_rows = '0;
 
   // Noise estimator
   logic [1:0] noise_state = '0;
@@ -49,6 +51,8 @@ module xdn_checks_bad_tb;
   line_buffer_checks #(.COLUMNS(80), .MIN_GAP(10)) u_line_buffer_checks (.*);
 
   coef_bank_checks u_bank_checks (.*);
+
+  bank_read_checks u_bank_read_checks (.*);
 
   noise_swap_checks u_noise_swap_checks (
     .clk            (clk),
@@ -87,6 +91,7 @@ module xdn_checks_bad_tb;
     bank_reference = '0;
     bank_write = '0;
     bank_inverse = '0;
+    bank_enable = '0;
     head_target = '0;
     cur_start = 1'b0;
     blend_in_valid = 1'b0;
@@ -142,6 +147,12 @@ module xdn_checks_bad_tb;
     $display("bad: inverse read before a waiting write-back");
     head_target = 4'b0100;
     bank_inverse = 4'b0100;
+    step();
+
+    // Read a row of bank 3 that no write has reached since reset
+    $display("bad: bank read of an unwritten row");
+    bank_enable = 4'b1000;
+    bank_rows[3] = 9'd37;
     step();
 
     // Send a current word before its pass, then start a pass inside another
