@@ -342,6 +342,7 @@ assertion                       what it holds
 ``bank_reference_first``        a bank with a reference read makes no write and no inverse read
 ``bank_write_before_inverse``   no inverse read is granted on the bank of the write-back queue's
                                 head
+``bank_read_written``           every bank read finds a row that a write has reached since reset
 ``blend_pass_closed``           a current pass starts only after the last word of the previous
                                 one has reached the blend
 ``blend_pass_open``             every current-pass word reaches the blend between its own pass's
@@ -385,8 +386,8 @@ write-back queue's survivor named at ``coef_mem.sv:329``. The fifth is new. It i
 of bank 3's row address, and ``bank_row_mask`` covers it.
 
 Two survivors still rest partly on an argument rather than a proof. The write-back queue
-proof has a premise that an assertion checks in every four-state run, and the step from the
-flipped-row proof to the block is argued below.
+proof and the flipped-row proof each have a premise that an assertion checks in every
+four-state run, and the rest of the flipped row's step to the block is argued below.
 
 =============================================  =========================================================
 mutant                                         result
@@ -490,9 +491,10 @@ test bus idle.
 The step from the bank to the block is argued, not proved:
 
 * Every functional read of bank 3 finds a word written since the functional logic last left
-  reset. Rules 1 and 2 give this, and the assertions in ``coef_mem`` check them in every
-  four-state run. The memory test holds the functional logic in reset while any memory is on
-  its test port, so no test write falls between such a write and its read.
+  reset. Rules 1 and 2 give this, and the interface check ``bank_read_written`` asserts it for
+  every bank read in every four-state run. It is not proved. The memory test holds the
+  functional logic in reset while any memory is on its test port, so no test write falls
+  between such a write and its read.
 * The bank's read data reach ``coef_mem``'s outputs only through the reference and inverse
   selects. Reset points both at bank 0, and they point at bank 3 only after a cycle in which
   bank 3 made a functional read. Only a current-pass word of a tile with a reference is not
@@ -502,8 +504,12 @@ The step from the bank to the block is argued, not proved:
   touch. It writes every word in its first element before it reads any, so its reads and fail
   bits are the same with and without the mutant.
 
-The argument holds for functional operation only. The rules are not asserted in scan mode,
-where a read can find a word that the flipped row stored elsewhere.
+On commit ``f52749d`` the assertion held in all 12 four-state runs. A trial copy of the check
+that marked each written row with bit 5 inverted failed in every run, which shows that the
+check sees the bank reads of every run.
+
+The argument holds for functional operation only. In scan mode the rules and the check do not
+apply, and a read can find a word that the flipped row stored elsewhere.
 
 Mutant proofs
 -------------
