@@ -327,11 +327,11 @@ On one address, across cycles:
      - The home write comes first. The reference pass has written all its words before the
        current pass's first word leaves the forward engine, after pixel 168 of the current
        window.
-     - ``coef_mem`` rule-1 assertion
+     - ``coef_mem`` rule-1 assertion, ``bank_read_written``
    * - inverse read of a word and the write-back of its blended word
      - The write comes first. The read is granted in the cycle after the write at the
        earliest, and it returns the blended word.
-     - ``coef_mem`` rule-2 assertion
+     - ``coef_mem`` rule-2 assertion, ``bank_read_written``
    * - home write of the next tile's reference pass and the previous tile's inverse read of
        that word
      - The read comes first. The input holds back reference pixels by row (rule 3), and the
