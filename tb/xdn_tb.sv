@@ -38,6 +38,10 @@ module xdn_tb;
   localparam int STALL_AFTER_BEATS = TILE_BEATS + 1024;
   localparam int STALL_CYCLES = 100;
 
+  // Watch for stray output beats only briefly after a lone memory test, so that nearly all of a
+  // power run's activity is the test itself
+  localparam int TEST_ONLY_LINGER_CYCLES = 16;
+
   // Design ports
   logic        clk;
   logic        rst_n;
@@ -89,6 +93,7 @@ module xdn_tb;
   string sink_mode;
   int    seed;
   bit    measure_figure;
+  bit    memory_test_only;
   real   period_ns;
   real   half_period;
   real   sample_delay;
@@ -412,6 +417,7 @@ module xdn_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     measure_figure = $test$plusargs("figure") != 0;
+    memory_test_only = $test$plusargs("memory_test_only") != 0;
     read_test_plan();
     half_period = period_ns / 2.0;
     sample_delay = period_ns / 4.0;
@@ -431,7 +437,12 @@ module xdn_tb;
     s_axis_tvalid = 1'b0;
     m_axis_tready = 1'b0;
 
-    if (case_name == "") begin
+    if (memory_test_only) begin
+      if (case_name != "" || test_plan.size() > 0 || measure_figure) begin
+        fail("+memory_test_only takes no +case, +mbist or +figure");
+      end
+      case_name = "memory_test_only";
+    end else if (case_name == "") begin
       fail("no +case=NAME given");
     end
     if (source_mode != "always" && source_mode != "random") begin
@@ -448,8 +459,26 @@ module xdn_tb;
     end
 
     // Read stimulus and expected output
-    load_file($sformatf("tests/cases/%s/stimulus.hex", case_name), 1'b0, stimulus_beats, stimulus_resets);
-    load_file($sformatf("tests/cases/%s/expected.hex", case_name), 1'b1, expected_beats, expected_resets);
+    // A lone memory test takes an empty case with one reset mark, which an idle test replaces, so
+    // mbist_run rises as soon as the block leaves reset and no beat is ever offered.
+    if (memory_test_only) begin
+      for (int index = 0; index < MAX_BEATS; index++) begin
+        stimulus[index] = EMPTY_ENTRY;
+        expected[index] = EMPTY_ENTRY;
+      end
+      stimulus[0] = RESET_MARK;
+      stimulus[1] = END_MARK;
+      expected[0] = RESET_MARK;
+      expected[1] = END_MARK;
+      stimulus_beats = 0;
+      expected_beats = 0;
+      stimulus_resets = 1;
+      expected_resets = 1;
+      test_plan.push_back("idle");
+    end else begin
+      load_file($sformatf("tests/cases/%s/stimulus.hex", case_name), 1'b0, stimulus_beats, stimulus_resets);
+      load_file($sformatf("tests/cases/%s/expected.hex", case_name), 1'b1, expected_beats, expected_resets);
+    end
     mark_ready_rules();
     if (stimulus_resets != expected_resets) begin
       fail($sformatf("stimulus has %0d resets but expected output has %0d segments", stimulus_resets,
@@ -495,7 +524,7 @@ module xdn_tb;
     intervals_measured = 0;
     intervals_skipped = 0;
     last_progress = 0;
-    linger_left = LINGER_CYCLES;
+    linger_left = memory_test_only ? TEST_ONLY_LINGER_CYCLES : LINGER_CYCLES;
     lingering = 1'b0;
     test_kind = "";
     test_phase = TEST_IDLE;
