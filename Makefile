@@ -28,7 +28,7 @@ include tools/tools.mk
 .PHONY: all synth floorplan scan pdn place cts route eco final gds pictures picture-routed check-floorplan check-floorplan-bad
 .PHONY: equivalence early clean FORCE clock-report signoff views check-supply-feed supply-feed path-groups signoff-classes compare-point-cones equivalence-final
 .PHONY: check-final check-final-floorplan check-topmetal2 check-final-fanout check-scan check-stage-slack check-final-clock
-.PHONY: check-current-density
+.PHONY: check-current-density memory-test-power workload-power memory-test-power-bad
 .PHONY: ci ci-flow ci-equivalence ci-early check-fanout model cases units bench proofs four-state memory-faults checks-bad test
 all: place pictures check-floorplan
 
@@ -364,10 +364,44 @@ signoff-classes:
 
 signoff: gds check-supply-feed
 	status=0; signoff run signoff/xdn.toml --out $(SIGNOFF_DIR) -j $(SIGNOFF_JOBS) || status=$$?; \
+	$(MAKE) memory-test-power || status=1; \
 	$(MAKE) check-final STAGE_SPEF=$(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef || status=1; \
 	$(MAKE) equivalence-final compare-point-cones path-groups signoff-classes || status=1; \
 	$(MAKE) four-state || status=1; \
 	$(MAKE) units || status=1; exit $$status
+
+# Power and IR drop of the memory test beside the workload's
+# Sign-off times the memory test's power on the bench's +memory_test_only run. The workload's figures
+# come from the whole sign-off run, or from make workload-power with WORKLOAD_POWER_DIR set to its folder.
+MEMORY_TEST_RUN := +memory_test_only
+MEMORY_TEST_POWER_DIR := $(BUILD)/so_memory_test_power
+WORKLOAD_POWER_DIR ?= $(SIGNOFF_DIR)
+POWER_COMPARE = python3 scripts/memory_test_power.py --memory-test-run $(MEMORY_TEST_RUN)
+
+memory-test-power: gds
+	signoff run signoff/xdn.toml --only power,ir -D power_run=$(MEMORY_TEST_RUN) --out $(MEMORY_TEST_POWER_DIR) \
+	    -j $(THREADS)
+	mkdir -p $(REPORT_DIR)
+	$(POWER_COMPARE) --workload $(WORKLOAD_POWER_DIR)/report.json --memory-test $(MEMORY_TEST_POWER_DIR)/report.json \
+	    | tee $(REPORT_DIR)/memory_test_power.rpt
+
+workload-power: gds
+	signoff run signoff/xdn.toml --only power,ir --out $(BUILD)/so_workload_power -j $(THREADS)
+
+# Show that the comparison rejects a memory test run that gave the workload's figures, and a drop that
+# it cannot read
+memory-test-power-bad:
+	mkdir -p $(BUILD)/checks
+	for report in ignored unparsed; do \
+	    if $(POWER_COMPARE) --config tests/cases/memory_test_power_bad/config.toml \
+	        --workload tests/cases/memory_test_power_bad/workload/report.json \
+	        --memory-test tests/cases/memory_test_power_bad/$$report/report.json \
+	        > $(BUILD)/checks/memory_test_power_$$report.log; then \
+	        echo "memory-test-power-bad: the $$report report passed"; exit 1; fi; \
+	done
+	grep 'FAIL memory test: power comes from the run case=workload' $(BUILD)/checks/memory_test_power_ignored.log
+	grep 'FAIL memory test: cannot read the drop of VSS' $(BUILD)/checks/memory_test_power_unparsed.log
+	echo "memory-test-power-bad: the comparison failed as it should"
 
 # Pictures
 PICTURES := $(addprefix $(PICTURE_DIR)/,floorplan.png placement.png density.png congestion.png)
@@ -495,7 +529,7 @@ memory-faults:
 INTERFACE_CHECKS := lb_write_back_first lb_write_gap bank_reference_first bank_write_before_inverse blend_pass_closed \
     blend_pass_open noise_swap_settled config_idle in_held_ready_low in_padding_ready_low in_reference_row_ready
 
-checks-bad: check-floorplan-bad
+checks-bad: check-floorplan-bad memory-test-power-bad
 	mkdir -p $(BUILD)/checks
 	! python3 scripts/stage_slack.py tests/cases/stage_slack_bad/stages.tsv > $(BUILD)/checks/stage_slack_bad.log
 	! python3 scripts/pipeline_fanout.py tests/cases/fanout_bad/netlist.v > $(BUILD)/checks/fanout_bad.log
