@@ -373,6 +373,8 @@ signoff: gds check-supply-feed
 # Power and IR drop of the memory test beside the workload's
 # Sign-off times the memory test's power on the bench's +memory_test_only run. The workload's figures
 # come from the whole sign-off run, or from make workload-power with WORKLOAD_POWER_DIR set to its folder.
+# The grid's current density is checked again at the memory test's currents, which are the larger in
+# the memory macros' supply pins.
 MEMORY_TEST_RUN := +memory_test_only
 MEMORY_TEST_POWER_DIR := $(BUILD)/so_memory_test_power
 WORKLOAD_POWER_DIR ?= $(SIGNOFF_DIR)
@@ -384,6 +386,8 @@ memory-test-power: gds
 	mkdir -p $(REPORT_DIR)
 	$(POWER_COMPARE) --workload $(WORKLOAD_POWER_DIR)/report.json --memory-test $(MEMORY_TEST_POWER_DIR)/report.json \
 	    | tee $(REPORT_DIR)/memory_test_power.rpt
+	$(CURRENT_DENSITY) $(MEMORY_TEST_POWER_DIR)/ir/VDD.current.csv $(MEMORY_TEST_POWER_DIR)/ir/VSS.current.csv \
+	    --def $(FLOW_DIR)/final.def --lef $(LAYOUT_LEFS) | tee $(REPORT_DIR)/memory_test_current_density.rpt
 
 workload-power: gds
 	signoff run signoff/xdn.toml --only power,ir --out $(BUILD)/so_workload_power -j $(THREADS)
