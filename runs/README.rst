@@ -79,4 +79,5 @@ record                                 decision
 ``2026-12-25-release-1.0.rst``         release 1.0 from a clean checkout, views and their sums
 ``2026-12-25-capture-timing.rst``      capture timed at 115 MHz, meets at both corners
 ``2026-12-25-timing-models.rst``       models from sign-off's extraction, early input loads fitted to hold
+``2026-12-25-memory-test-power.rst``   memory test 76.0 mW against 62.2 mW, Via4 over at its power
 =====================================  ==================================================================
