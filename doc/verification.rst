@@ -73,8 +73,8 @@ unit                runner               what the bench covers
                                          model's parser: every framing and packet fault, rule-3 holds,
                                          header and configuration waits, a reset in mid-window
 ``coef_mem``        ``run_control.py``   the forward word order, random inverse reads, rules 1 to 4, and
-                                         five bad stimuli that must trip rule 1, rule 3, both parts of
-                                         rule 4 and the queue's three-word bound
+                                         six bad stimuli that must trip rule 1, rule 3, both parts of
+                                         rule 4, the queue's three-word bound and a memory test fail bit
 ``axis_out``        ``run_control.py``   FIFO, trailer and ``pix_allow`` under random, long and no stalls
 ``dwt_fwd``         ``run_dwt_fwd.sh``   flat, full, zero, checker, ramp, random and extreme windows with
                                          random gaps, a reset in mid-window, and a saturating level on
@@ -83,6 +83,11 @@ unit                runner               what the bench covers
                                          8 pixels after ``pix_allow`` falls, sink pauses up to 3,000
                                          cycles, a 3-cycle reset in mid-traffic
 ==================  ===================  ==================================================================
+
+The benches of ``coef_mem``, ``dwt_fwd`` and ``dwt_inv`` hold the memory test idle. They tie
+``test_bus`` to zero and ``test_rst_n`` to the unit's reset, and fail when a ``test_fail`` bit
+rises. The bad stimulus ``test_compare`` strobes the compare of the ``coef_mem`` banks without a
+test, so a fail bit must rise and trip the bench's assertion.
 
 ``scripts/measure_latency.py`` runs the stabilizer and blend benches and holds the latency that
 each reports to its limit (10 and 8 cycles). The benches measure 6 cycles for the stabilizer, 4
@@ -548,6 +553,58 @@ Every one of the 253 cones therefore ends at a point that the equivalence job pr
 cone is left without a proof. For these cones the RTL is read by the synthesis front end alone,
 since sign-off's own reading of them rests on random cycles. The script fails on a register that
 reaches no output or memory input (``tests/cases/cones_bad``).
+
+Equivalence with release 1.0
+----------------------------
+
+With ``mbist_run`` low the block must behave exactly as release 1.0. ``make equivalence-frozen``,
+which ``make test`` runs, proves the current RTL with ``mbist_run`` tied to 0 equal to the RTL of
+commit ``b0e6715``, which it takes from git into ``build/frozen`` at each run. The proof compares:
+
+==============================================  ===========  ===============================================
+compare points                                  bits         note
+==============================================  ===========  ===============================================
+outputs of release 1.0                          28           ``mbist_done`` and ``mbist_fail`` exist only in
+                                                             release 1.1 and are left out
+input pins of the four coefficient banks        4 x 284      functional and BIST pins, clock pins included
+input pins of the two line buffers              2 x 308      both ports, functional and BIST pins
+==============================================  ===========  ===============================================
+
+The macros are black boxes, so their input pins are compare points and their read data is a
+free input shared by both designs. The BIST enables, addresses, data and masks are therefore
+proved to hold release 1.0's tie-offs while ``mbist_run`` is low. Release 1.0 ties every BIST
+clock pin to 0, and release 1.1 ties it to ``clk``. The macro takes its clock from that pin only
+while its BIST enable is high, so the target changes the three ties in the frozen copy's
+wrappers to ``clk`` and prints the change before the proof.
+
+The proof starts from a reset with ``rst_n`` low for 3 cycles, the minimum length in the
+specification, and holds for every cycle after it, for any input sequence and any memory read
+data. It is not bounded to a depth. The memory input pins are compared in the reset cycles too.
+Registers are not paired one to one, so the sequencer's registers, which only release 1.1 has,
+need no partner, and from the reset they stay idle. Pulses on clocks and resets are not looked
+for, and the few bits that the RTL leaves undefined (a read past the end of ``noise_factor`` in
+``noise_est`` and a default in ``blend``) may take any value in release 1.0. ``scan_en`` and
+``test_mode`` are free inputs of both designs. A proof that ends without an answer, or that
+compares fewer points than the table gives, fails the target. ``tools/README.rst`` describes
+the job.
+
+On commit ``d98894b`` the target passed in 52 s on 4 threads, 35 s of it in the proof. ``make
+checks-bad`` applies each patch of ``tests/cases/frozen_bad`` to a copy of the current RTL and
+sees the proof fail:
+
+=======================  ==================================================  =======================================
+patch                    change                                              difference found
+=======================  ==================================================  =======================================
+``bist_enable.patch``    port B's BIST enable of the line buffers inverted   ``B_BIST_EN`` of the forward line
+                                                                             buffer, in the first cycle
+``hold_polarity.patch``  the hold into the functional reset synchronizer     ``s_axis_tready``, 10 cycles from
+                         inverted                                            the start of the reset
+=======================  ==================================================  =======================================
+
+A difference that appears only deep into a tile gives no trace within the budget. A trial on
+commit ``d5f1866`` that moved the inverse engine's last level-1 address in ``coef_mem`` from
+1199 to 1198 ended without an answer after the 600 s budget, and the target failed, as it
+must. That case is not kept in ``make checks-bad`` because of its run time.
 
 Layout checks
 =============
