@@ -158,7 +158,7 @@ layer           use                width      pitch
 Metal1          rails on the rows  0.44 um    every row
 Metal5          core straps        1.6 um     75.6 um, midway between two rails, joined to TopMetal1
 TopMetal1       vertical straps    2.2 um     75.6 um, offset 13.6 um, joined to the rails and Metal5
-Metal5          macro straps       1.6 um     40 um over each SRAM, joined to its Metal4 supply pins
+Metal5          macro straps       1.6 um     20 um over each SRAM, joined to its Metal4 supply pins
                                               and to TopMetal1
 ==============  =================  =========  ========================================================
 
@@ -171,6 +171,12 @@ stop short of the macros, where the macro grid takes over. The run record
 ``runs/2026-12-25-metal5-straps.rst`` gives the details. The strap pitch follows the TopMetal1
 pitch. The grid and the placement both run ``check_power_grid`` on VDD and VSS, and placement
 stops on any supply pin without a net. Static IR drop must stay within 3% per rail.
+
+The macro straps stand 20 um apart because the memory test draws about three times the
+workload's memory power. At a pitch of 40 um the Via4 stacks into the supply pins of banks 2 and
+3 carried 1.15 times the technology LEF's cut limit at the memory test's currents
+(``runs/2026-12-25-memory-test-power.rst``). Halving the pitch doubles the crossings of each
+supply pin.
 
 Supply feed
 -----------

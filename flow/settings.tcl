@@ -43,7 +43,8 @@ set top_strap_width 2.2
 set top_strap_pitch 75.6
 set top_strap_offset 13.6
 set macro_strap_width 1.6
-set macro_strap_pitch 40.0
+# Half the core pitch, so that the memory test's currents stay within the Via4 cut limit at the memories' supply pins
+set macro_strap_pitch 20.0
 
 # Clock tree
 # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters stop at 8 sinks. Weak cells
