@@ -131,11 +131,33 @@ y = 1,229 and 1,269 um. The worst carries 0.30 mA in 18 cuts. The check reads th
 technology LEF's cut limit per square micron of cut (14.4 uA a cut), which is 28 times stricter
 than the process specification's 0.4 mA a cut. By the specification's figure the ratio is
 0.04. The workload's currents on the same layout pass, with a worst ratio of 0.843 on the Via1
-to Via4 stack of a VSS rail at (1157.20, 234.36). ``make memory-test-power`` now runs the check
-on the memory test's currents too, and fails there until the macro straps get more cuts into
-those pins or the project settles which reading of the cut limit holds. The miss is listed in
-``signoff/pending``. At the estimated 85.2 mW, from the third run's currents, eight such vias
-on banks 2 and 3 are over the limit and the worst reaches 1.396.
+to Via4 stack of a VSS rail at (1157.20, 234.36). ``make memory-test-power`` now runs the check on the memory test's currents too. At the
+estimated 85.2 mW, from the third run's currents, eight such vias on banks 2 and 3 are over the
+limit and the worst reaches 1.396.
+
+Macro straps at 20 um
+=====================
+
+The macro straps were then moved from a pitch of 40 um to 20 um (``flow/settings.tcl``), which
+doubles the Via4 crossings of each memory supply pin. The layout was rebuilt from that change
+alone and both runs repeated on it (``make workload-power``, then ``make memory-test-power``):
+
+==================================  ============  ============
+figure, memory test                 pitch 40 um   pitch 20 um
+==================================  ============  ============
+total power, mW                     76.02         76.03
+IR drop VDD, %                      0.163         0.077
+IR drop VSS, %                      0.089         0.088
+worst current-density ratio         1.150 (Via4   0.712 (Via4
+                                    of VDD at     of VSS in a
+                                    bank 2)       rail stack)
+worst ratio of the workload         0.843         0.836
+==================================  ============  ============
+
+The macro vias are no longer the worst. Since the estimated 85.2 mW adds current only at the
+memories, whose vias read 1.396 at the old pitch, they stay near 0.7 at the new one. That
+figure is scaled from the old pitch and was not run. The release run gives the final figures
+on the release layout, which has the calibrated clock tree as well.
 
 Not run
 =======
