@@ -28,7 +28,7 @@ include tools/tools.mk
 .PHONY: all synth floorplan scan pdn place cts route eco final gds pictures picture-routed check-floorplan check-floorplan-bad
 .PHONY: equivalence early clean FORCE clock-report signoff views check-supply-feed supply-feed path-groups signoff-classes compare-point-cones equivalence-final
 .PHONY: check-final check-final-floorplan check-topmetal2 check-final-fanout check-scan check-stage-slack check-final-clock
-.PHONY: check-current-density
+.PHONY: check-current-density wire-fit
 .PHONY: ci ci-flow ci-equivalence ci-early check-fanout model cases units bench proofs four-state memory-faults checks-bad test
 all: place pictures check-floorplan
 
@@ -311,6 +311,18 @@ check-final-clock: $(FLOW_DIR)/final.odb
 	    CLOCK_TSV=$(REPORT_DIR)/final_clock_pins.tsv,$(REPORT_DIR)/final_clock_pins.log)
 	$(CLOCK_REPORT) --pins $(REPORT_DIR)/final_clock_pins.tsv | tee $(REPORT_DIR)/final_clock.rpt
 
+# Wire values of the estimate fitted to sign-off's extraction
+# WIRE_EXTRACTION is the parasitics folder of a sign-off slack run on the final layout. Add
+# WIRE_FIT_ARGS="--write flow/settings.tcl --run NAME" to replace the settings' values.
+WIRE_EXTRACTION ?= $(BUILD)/so_slack/parasitics
+WIRE_FIT_ARGS ?=
+
+wire-fit: $(FLOW_DIR)/final.odb
+	$(call layout_script,scripts/wire_estimate.tcl,ESTIMATE_DB=$(FLOW_DIR)/final.odb \
+	    ESTIMATE_PREFIX=$(REPORT_DIR)/wire_estimate,$(REPORT_DIR)/wire_estimate.log)
+	python3 scripts/wire_rc_fit.py --estimate $(REPORT_DIR)/wire_estimate --extracted $(WIRE_EXTRACTION) \
+	    $(WIRE_FIT_ARGS) | tee $(REPORT_DIR)/wire_fit.rpt
+
 # Feed points of the assumed chip grid
 # Sign-off feeds each rail only where the chip's TopMetal2 straps cross the block's TopMetal1 straps.
 # The points in the configuration must be those of the final layout's straps.
@@ -502,6 +514,10 @@ checks-bad: check-floorplan-bad
 	! $(CLOCK_REPORT) --pins tests/cases/clock_pins_bad/pins.tsv > $(BUILD)/checks/clock_pins_bad.log
 	grep -q 'FAIL func_slow: u_bank0/u_macro/A_BIST_CLK is 15.0 ps from u_bank0/u_macro/A_CLK' $(BUILD)/checks/clock_pins_bad.log
 	grep -q 'FAIL func_slow: u_line/u_macro/B_BIST_CLK is not on the clock network' $(BUILD)/checks/clock_pins_bad.log
+	python3 tests/cases/wire_rc_fit_bad/make_case.py $(BUILD)/checks/wire_rc_fit_bad
+	! python3 scripts/wire_rc_fit.py --estimate $(BUILD)/checks/wire_rc_fit_bad/estimate \
+	    --extracted $(BUILD)/checks/wire_rc_fit_bad/extracted > $(BUILD)/checks/wire_rc_fit_bad.log
+	grep -q 'FAIL slow: 1 estimated nets are not in the extraction, first clknet_1_0_clk' $(BUILD)/checks/wire_rc_fit_bad.log
 	! python3 scripts/measure_latency.py --logs tests/cases/latency_bad > $(BUILD)/checks/latency_bad.log
 	! python3 tools/four_state.py --design tests/cases/four_state_bad/xdn.sv --build $(BUILD)/checks/four_state_bad \
 	    > $(BUILD)/checks/four_state_bad.log

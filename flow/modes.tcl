@@ -11,3 +11,17 @@ foreach mode {func shift} {
 read_sdc -mode func $constraints/func.sdc
 read_sdc -mode shift $constraints/shift.sdc
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+# Apply the fitted wire values in each scene
+foreach mode {func shift} {
+    dict for {corner names} $wire_rc {
+        dict for {name pair} $names {
+            lassign $pair resistance capacitance
+            if {$name eq "signal"} {
+                set_wire_rc -signal -corner ${mode}_$corner -resistance $resistance -capacitance $capacitance
+            } else {
+                set_layer_rc -corner ${mode}_$corner -layer $name -resistance $resistance -capacitance $capacitance
+            }
+        }
+    }
+}

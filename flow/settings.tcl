@@ -45,6 +45,12 @@ set top_strap_offset 13.6
 set macro_strap_width 1.6
 set macro_strap_pitch 40.0
 
+# Wire estimates
+# Values per corner that replace the platform's in the placement estimate, in kohm and pF per um.
+# The signal value prices signal nets and the tree's nets at the registers. Metal2 to Metal5 price
+# the upper tree's nets, and the router's estimate of all nets.
+set wire_rc {}
+
 # Clock tree
 # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters stop at 8 sinks. Weak cells
 # and buffers every 151 um made the tree 36 to 44 levels deep, with 3.4 ns of insertion delay.
