@@ -104,6 +104,13 @@ def split(rows, key):
     return base, horizontal, vertical, base - horizontal - vertical
 
 
+def weights(rows, key, by_capacitance):
+    """Weight of each net in the fit: one, or its extracted capacitance for resistance if asked."""
+    if key == "r" and by_capacitance:
+        return numpy.array([row["extracted_c"] for row in rows])
+    return numpy.ones(len(rows))
+
+
 def spread(ratios):
     """Standard deviation of the log ratio, and its 5th, 50th and 95th percentiles."""
     logs = [math.log(value) for value in ratios if value > 0]
@@ -118,6 +125,8 @@ def main():
     parser.add_argument("--estimate", required=True, help="prefix of the estimate's files (wire_estimate.tcl)")
     parser.add_argument("--extracted", required=True, help="folder of the extraction's slow_*.spef and fast_*.spef")
     parser.add_argument("--mode", default="func", help="mode whose estimate is read")
+    parser.add_argument("--weight-resistance", action="store_true",
+                        help="weight each net's resistance by its extracted capacitance")
     parser.add_argument("--run", help="name of the run, for the settings' comment")
     parser.add_argument("--write", help="settings file whose wire_rc block is replaced by the fit")
     arguments = parser.parse_args()
@@ -173,16 +182,21 @@ def main():
 
         # Fit the signal value over the signal nets, one factor for both directions
         # The factor applies to the part of the estimate that follows the value, and the rest stays.
+        # Unweighted, the vias of the many short nets raise the resistance, which then reads long
+        # signal wires up to three times too high and the clock nets at the registers a quarter low.
+        # --weight-resistance weights each net by its extracted capacitance, which matches the long
+        # wires and reads those clock nets at half their extracted resistance.
         factors = {}
         for key in ("c", "r"):
             estimate, horizontal, vertical, fixed = split(rows["signal"], key)
             target = numpy.array([row[f"extracted_{key}"] for row in rows["signal"]])
-            moving = (horizontal + vertical).sum()
+            weight = weights(rows["signal"], key, arguments.weight_resistance)
+            moving = (weight * (horizontal + vertical)).sum()
             if moving <= 0:
                 print(f"FAIL {corner}: the signal estimate does not follow the signal {key} value")
                 failures += 1
                 continue
-            factors["signal", key] = (target.sum() - fixed.sum()) / moving
+            factors["signal", key] = (weight * (target - fixed)).sum() / moving
 
         # Fit the layer values over the trunk nets, one factor for each direction
         # The estimate prices a trunk's horizontal run by the horizontal layers and its vertical run by the
@@ -194,7 +208,9 @@ def main():
                 print(f"FAIL {corner}: the trunk estimate does not follow the layer {key} values")
                 failures += 1
                 continue
-            solution, *_ = numpy.linalg.lstsq(numpy.vstack([horizontal, vertical]).T, target - fixed, rcond=None)
+            scale = numpy.sqrt(weights(rows["trunk"], key, arguments.weight_resistance))
+            solution, *_ = numpy.linalg.lstsq(numpy.vstack([horizontal * scale, vertical * scale]).T,
+                                              (target - fixed) * scale, rcond=None)
             if min(solution) <= 0:
                 print(f"FAIL {corner}: trunk {key} fit gave a factor of {min(solution):.3f}")
                 failures += 1
@@ -206,6 +222,8 @@ def main():
         # Report each class against the extraction, as estimated and as the fit would estimate it
         print()
         print(f"{corner}: extracted over estimated, per net (log spread, p5, median, p95) and in total")
+        if arguments.weight_resistance:
+            print("  resistance weighted by extracted capacitance")
         print(f"  {'class':<7} {'':>3} {'nets':>6} {'estimate now':>31} {'total':>6}  {'fitted estimate':>31} {'total':>6}")
         for name in ("signal", "trunk", "leaf"):
             for key in ("c", "r"):
@@ -219,10 +237,12 @@ def main():
                 keep = (estimate > 0) & (predicted > 0) & (target > 0)
                 now = spread(list(target[keep] / estimate[keep]))
                 after = spread(list(target[keep] / predicted[keep]))
+                weight = weights(rows[name], key, arguments.weight_resistance)
                 print(f"  {name:<7} {key.upper():>3} {int(keep.sum()):6d} "
-                      f"{now[0]:7.3f} {now[1]:7.3f} {now[2]:7.3f} {now[3]:7.3f} {target.sum() / estimate.sum():6.3f}  "
+                      f"{now[0]:7.3f} {now[1]:7.3f} {now[2]:7.3f} {now[3]:7.3f} "
+                      f"{(weight * target).sum() / (weight * estimate).sum():6.3f}  "
                       f"{after[0]:7.3f} {after[1]:7.3f} {after[2]:7.3f} {after[3]:7.3f} "
-                      f"{target.sum() / predicted.sum():6.3f}")
+                      f"{(weight * target).sum() / (weight * predicted).sum():6.3f}")
 
         # Scale the values in force by the factors
         new = {}
