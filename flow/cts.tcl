@@ -90,8 +90,9 @@ foreach net [$block getNets] {
 }
 
 # Hang each memory clock pin on the nearest tree net that reaches the target time
-# A buffer beside the pins drives the functional and the test clock pin, so the memory's arrival is the
-# net's plus one buffer.
+# The buffer stands beside the tree net's pin nearest the memory and drives the long wire to the
+# functional and the test clock pin itself. Placed beside the memory, it hung that wire on the tree
+# net and made the registers behind that net late.
 set buffer_master [[ord::get_db] findMaster $memory_clock_buffer]
 set buffer_delay 0.12
 set count 0
@@ -113,9 +114,19 @@ foreach entry $memory_pins {
     if {$best eq ""} {
         error "no tree net near [format %.3f $target_arrival] ns for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
+    set near_x $pin_x
+    set near_y $pin_y
+    set near_distance ""
+    foreach tree_iterm [$best getITerms] {
+        lassign [$tree_iterm getAvgXY] found x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$near_distance eq "" || $distance < $near_distance} {
+            lassign [list $x $y $distance] near_x near_y near_distance
+        }
+    }
     set name "memory_clock_buffer_$count"
     set buffer [odb::dbInst_create $block $buffer_master $name]
-    $buffer setLocation [expr {$pin_x - [$buffer_master getWidth] / 2}] [expr {$pin_y - [$buffer_master getHeight]}]
+    $buffer setLocation [expr {$near_x - [$buffer_master getWidth] / 2}] [expr {$near_y - [$buffer_master getHeight]}]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $best
     set leaf [odb::dbNet_create $block "clknet_memory_$count"]

@@ -78,7 +78,9 @@ set memory_clock_pins {A_CLK B_CLK}
 # Each memory's test clock pin shares its functional pin's leaf net, since the Liberty times the read
 # data from the functional pin alone.
 set memory_test_clock_pins {A_CLK A_BIST_CLK B_CLK B_BIST_CLK}
-set memory_clock_buffer sg13g2_buf_4
+# The memory clock buffer drives up to 370 um of wire to its memory, which took a 4x cell to 370 ps
+# of slew at the slow corner.
+set memory_clock_buffer sg13g2_buf_8
 # The memories are clocked this much ahead of the mean register arrival at the slow corner. Their
 # inputs ask up to 0.97 ns of hold and have about 5 ns of setup to spare, and their read paths to
 # the capture registers are the tightest in the block, so an early memory clock helps both.
