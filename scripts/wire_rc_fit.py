@@ -183,7 +183,7 @@ def main():
         # Fit the signal value over the signal nets, one factor for both directions
         # The factor applies to the part of the estimate that follows the value, and the rest stays.
         # Unweighted, the vias of the many short nets raise the resistance, which then reads long
-        # signal wires up to three times too high and the clock nets at the registers a quarter low.
+        # signal wires up to three times too high and the clock nets at the registers a fifth low.
         # --weight-resistance weights each net by its extracted capacitance, which matches the long
         # wires and reads those clock nets at half their extracted resistance.
         factors = {}
