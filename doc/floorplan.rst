@@ -266,9 +266,12 @@ Synthesis and placement may not add gates of their own. Placement is timed with 
 ``flow/cts.tcl`` builds the tree from ``sg13g2_buf`` and ``sg13g2_inv`` cells of sizes 4 to 16,
 with leaf clusters of 8 sinks, buffers at most 250 um apart and a skew bound of 0.15 ns, and
 hangs the six memories' clock pins on tree nets that reach them 0.5 ns ahead of the registers at
-the slow corner (``runs/2026-12-25-clock-tree.rst``). The registers' arrivals spread over 0.135 ns
-on the built tree and 0.237 ns once routed at the slow corner, because the tree is balanced on
-estimated wire loads (``runs/2026-12-25-routed-clock-skew.rst``).
+the slow corner (``runs/2026-12-25-clock-tree.rst``). Each memory pin pair is driven by an
+``sg13g2_buf_8`` that stands beside the tree net's nearest pin, so the long wire to the memory does
+not load the tree net. The tree is balanced on estimated wires, whose values per length are fitted
+for each corner to sign-off's extraction (``flow/settings.tcl``). On the layout of the 1.1 RTL the
+registers' arrivals spread over 0.129 ns on the built tree and 0.168 ns once routed at the slow
+corner, and over 0.082 ns and 0.068 ns at the fast corner (``runs/2026-12-25-wire-calibration.rst``).
 
 Reset
 =====

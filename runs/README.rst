@@ -49,6 +49,12 @@ release candidate, grid-fed IR      52,692  sign-off    +0.784  0         +0.048
 release 1.0, clean checkout         52,692  sign-off    +0.784  0         +0.048            0       2,091,400
 release 1.0 rebuilt for capture     52,698  routed      +0.896  0         +0.069  1         0    2,091,400
 release 1.0 rebuilt for models      52,698  routed      +0.896  0         +0.069  1         0    2,091,400
+1.1 flow, platform wire values      53,307  sign-off    +0.599  0         +0.057                    2,098,405
+wire fit to the total               53,307  sign-off    +0.496  0         +0.073                    2,100,566
+fit, memory buffer at tree net      53,307  sign-off    +0.560  0         +0.081                    2,097,313
+fit, memory buffer 8x at tree net   53,307  sign-off    +0.643  0         +0.077                    2,096,439
+wire fit weighted by capacitance    53,307  sign-off    +0.709  0         +0.077                    2,103,185
+weighted fit, memory buffer 8x      53,307  sign-off    +0.651  0         +0.086                    2,091,482
 ==================================  ======  ==========  ======  ========  ======  ========  ===  =========
 
 The cell counts differ between runs because the RTL changed between them. The two rebuilds of release
@@ -57,6 +63,8 @@ used one netlist, and so did the six clock tree trials. The first route's overfl
 its database was overwritten by a later run. The placement rows give the trial route's overflow.
 The first and third sign-off runs were stopped early (see the sign-off record). The channel-region
 trial's global route was over capacity on 13.8% of the die, which its record gives instead of tracks.
+The six wire calibration rows give the synthesis count of the 1.1 netlist and the figures of
+sign-off's slack check alone, with the area of the flow's final layout.
 
 Records
 -------
@@ -79,4 +87,5 @@ record                                 decision
 ``2026-12-25-release-1.0.rst``         release 1.0 from a clean checkout, views and their sums
 ``2026-12-25-capture-timing.rst``      capture timed at 115 MHz, meets at both corners
 ``2026-12-25-timing-models.rst``       models from sign-off's extraction, early input loads fitted to hold
+``2026-12-25-wire-calibration.rst``    fitted wire values, memory clock buffers beside the tree nets
 =====================================  ==================================================================

@@ -78,9 +78,10 @@ Open, or shown only in part:
   the typical corner.
 - The IR drop holds for the assumed chip grid (TopMetal2 straps of 10 um every 200 um for each
   net, `doc/floorplan.rst`).
-- The register arrivals spread over 0.237 ns routed at the slow corner, against 0.135 ns on the
-  built tree, because the tree is balanced on estimated loads
-  (`runs/2026-12-25-routed-clock-skew.rst`). The tree was left as it is.
+- The register arrivals spread over 0.168 ns routed at the slow corner, against 0.129 ns on the
+  built tree, on the layout of the 1.1 RTL. The tree is balanced on estimated wires whose values
+  are fitted to sign-off's extraction, and the rest of the difference varies net by net
+  (`runs/2026-12-25-wire-calibration.rst`).
 - Scan does not test the memory arrays, whose built-in test ports are tied off, nor the logic
   that only the memories reach or feed in capture (`doc/integration.rst`).
 - The block is not filled, and sign-off's density item was not run.
