@@ -148,6 +148,17 @@ the slow corner and from 0.113 to 0.068 ns at the fast one, fast hold rises from
 and setup from 0.599 to 0.643 ns. Slow hold falls from 0.241 to 0.206 ns. The weighted fit stays
 in the fit script as an option and is not used.
 
+A rebuild from the committed flow gave a final DEF identical to that of C, so C's sign-off figures
+are those of the committed flow. ``make checks-bad`` passes, and in it the fit fails on a case whose
+extraction lacks one of the estimated nets.
+
+On C's layout, ``make wire-fit`` against C's own sign-off extraction gives factors of 0.981 to
+1.049 on the fitted values, so they hold after the rebuild::
+
+  FIT slow Metal2  resistance 3.07697e-03 capacitance 1.39797e-04  (x1.049, x1.014)
+  FIT slow Metal3  resistance 2.45498e-03 capacitance 2.23623e-04  (x1.006, x0.981)
+  FIT slow signal  resistance 2.99135e-03 capacitance 1.58154e-04  (x1.003, x0.985)
+
 The fitted values stand in ``flow/settings.tcl`` and must be fitted again when the layout changes
 much (``make wire-fit`` after a sign-off slack run whose folder ``WIRE_EXTRACTION`` names).
 
@@ -155,13 +166,10 @@ Not checked
 ===========
 
 - Every layout was built once. The spreads and slacks move between layouts by an amount that was
-  not measured, so the differences between A to E of a few 10 ps are not firm.
+  not measured, so differences of a few tens of ps between A and E are not firm.
 - The full sign-off was not run on any of these layouts. ``make check-final`` passed on C except
   for the current density, which reads the IR files of a full sign-off run.
 - The fit reads mode ``func`` only, and the fitted values are applied to both modes.
 - The router's estimate of signal nets also takes the fitted layer values, which were fitted on
   the trunk nets alone.
 - A tree without the 4x cells was not tried.
-- ``make checks-bad`` stops at the coefficient memory's bad-stimulus bench, whose build fails on
-  the 1.1 RTL, which these changes do not touch. The wire fit's bad case runs before it and fails
-  as it must.
