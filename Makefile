@@ -375,12 +375,15 @@ signoff-classes:
 	mkdir -p $(REPORT_DIR)
 	python3 scripts/signoff_classes.py $(SIGNOFF_DIR)/report.json | tee $(REPORT_DIR)/signoff_classes.rst
 
+# Give SIGNOFF_FLAGS=--record to renew runs/signoff.csv after a change that moves the figures
+SIGNOFF_FLAGS :=
+
 signoff: gds check-supply-feed
-	status=0; signoff run signoff/xdn.toml --out $(SIGNOFF_DIR) -j $(SIGNOFF_JOBS) || status=$$?; \
+	status=0; signoff run signoff/xdn.toml --out $(SIGNOFF_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) memory-test-power || status=1; \
 	$(MAKE) check-final STAGE_SPEF=$(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef || status=1; \
 	$(MAKE) equivalence-final compare-point-cones path-groups signoff-classes || status=1; \
-	$(MAKE) four-state || status=1; \
+	$(MAKE) four-state memory-faults equivalence-frozen || status=1; \
 	$(MAKE) units || status=1; exit $$status
 
 # Power and IR drop of the memory test beside the workload's
