@@ -6,7 +6,8 @@ The plan was reviewed against the requirements before design work began, by read
 cases through it and recomputing its budgets. A second review added cases C1 to C5. The
 changes that the build made to the plan (level-2/3 column state in registers, 32 curve
 entries, the 32-bit INV_SCALE, the registered input ready, the channel sized from its units,
-the four-lane blend without a ring) were reviewed the same way, which gave D1 to D8. Each row
+the four-lane blend without a ring) were reviewed the same way, which gave D1 to D8. The memory
+test of release 1.1 was reviewed the same way before its RTL was written, which gave M1 to M5. Each row
 gives the failing case, its severity, the change to the design (or why none was made), and the
 test or run that covers it. Test names are the bench runs of ``design.json`` and the model
 tests in ``model/test_model.py``.
@@ -182,3 +183,47 @@ tests in ``model/test_model.py``.
      - No change to the design. The model now takes the built latencies, and the bounds hold
        (12,802 cycles a tile, write-back wait 2, inverse wait 4).
      - ``test_schedule``
+   * - M1
+     - With a test enable high a memory clocks from its test clock pin, but the Liberty times
+       the read data from the functional clock pin. A gated test clock, balanced with the
+       registers, would reach the memory 0.35 ns or more after the functional pin, and sign-off
+       would give every compare path that time.
+     - serious
+     - Every test clock pin is tied to its memory's functional clock net, with no gate. The
+       clock tree hangs each pair of pins on one leaf net.
+     - clock report in ``make check-final-clock`` (fails over 10 ps, shown on
+       ``tests/cases/clock_pins_bad``), compare paths in sign-off's ``slack`` at slow
+   * - M2
+     - Release 1.0 starts at 56.02% and the floorplan check allows half a point, about
+       16,900 um2 at scan-flop area, while registering the 384 read bits alone takes about
+       24,400 um2.
+     - serious
+     - The interfaces compare straight from the memory outputs, register only 16-bit group
+       results, and fan each background out from two nets.
+     - ``make check-floorplan`` on the first synthesis of 1.1, the row ``memory test`` of
+       ``build/synth/units.rpt``
+   * - M3
+     - Forcing the output valid low when ``mbist_run`` rises under back-pressure drops a beat
+       that was never taken, and the engines keep issuing memory accesses.
+     - serious
+     - ``mbist_run`` holds the functional logic in reset through the reset synchronizer, and
+       the test resets from ``rst_n`` alone.
+     - bench ``memory_test`` (test raised mid-tile with a beat waiting, then a tile at the
+       first cycle allowed)
+   * - M4
+     - One address stream over 512- and 256-word memories makes a two-port memory read back
+       word 0 at address 256 in the first up-march, so good memories fail.
+     - serious
+     - The two-port interfaces act below address 256 and idle above, and each two-port memory
+       is written on port B and read on port A, as the design uses them. The test takes
+       10,245 cycles.
+     - bench ``memory_test`` (cycle count and fail bits on good memories), ``make memory-faults``
+   * - M5
+     - Smaller points: a mask pass with no reason, an unsynchronized ``mbist_run``, fail bits
+       that a new run must clear, a proof that would miss the test enables, untested functional
+       paths into the memories, and IR drop given only at the workload's activity.
+     - minor
+     - The mask pass is dropped, ``mbist_run`` is synchronized, a new run clears the fail
+       bits, the proof with ``mbist_run`` low covers every memory input, and the integration
+       notes list the functional paths and give the test's power and IR drop.
+     - ``make equivalence-frozen``, ``make memory-test-power``, bench ``memory_test``
