@@ -13,7 +13,7 @@ back, and the central 64 x 64 pixels leave the block with a status trailer.
 The block runs on one clock, ``clk``, at 115 MHz (8.695 ns). It is hardened in IHP SG13G2
 inside a frozen outline of 2,316.48 x 1,546.02 um (3.581 mm2), which gives a starting
 utilization of 56% at 1.5:1 with 32 curve entries (``floorplan.rst``). Its planned size is
-52,692 cells and six SRAM macros (section Size). The ports, packets and
+53,301 cells and six SRAM macros (section Size). The ports, packets and
 registers are given in the interface document (``interface.rst``), and the units and their
 pipelines in the microarchitecture document (``microarchitecture.rst``). The Python model in
 ``model/xdn_model.py`` implements this text bit for bit and is the reference for every test.
@@ -362,6 +362,11 @@ unit                  trial at 32, cells      cells   registers  cell area um2  
 top level             223                     193     2          1,689
 total                 52,796                  52,692  12,558     995,073        6
 ====================  ======================  ======  =========  =============  ======
+
+Release 1.1 adds the memory test (section Memory test): the sequencer ``mem_test``, the six
+memory interfaces and the synchronizers take 671 cells (66 registers) and 10,632 um2, and the
+functional units are unchanged. Its synthesis in ``make signoff`` gives 53,301 cells (12,626
+registers) and 1,005,063 um2, which is the planned size of release 1.1.
 
 The top level holds the reset synchronizer and the glue between the units. ``make synth``
 writes this table for each run to ``build/synth/units.rpt``, with the level-2/3 column-state
