@@ -22,7 +22,14 @@ proc worst_slack {side} {
 
 proc limit_violations {} {
     with_output_to_variable text { report_check_types -max_slew -max_capacitance -max_fanout -violators }
-    return [regexp -all -line {\(VIOLATED\)} $text]
+    set count [regexp -all -line {\(VIOLATED\)} $text]
+
+    # Count the worst load inside the capacitance margin as one more violation
+    set limit [sta::max_capacitance_check_limit]
+    if {$limit > 0 && [sta::max_capacitance_check_slack] < $limit * $::routed_cap_margin / 100.0} {
+        incr count
+    }
+    return $count
 }
 
 # Time the routed wires in a scratch parasitics file
@@ -64,7 +71,7 @@ if {$repair} {
     set before [cell_states]
     remove_fillers
     global_route -start_incremental
-    repair_design
+    repair_design -cap_margin $routed_cap_margin
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $hold_margin
     repair_antennas $antenna_cell -ratio_margin $antenna_margin

@@ -95,6 +95,9 @@ set hold_margin 0.1
 # Sign-off extracts the fast corner with minimum RC, a little faster than the flow's single
 # extraction, so the routed layout is repaired where hold has less than this left.
 set routed_hold_floor 0.05
+# Sign-off reads the slow corner's wires at 1.12 times the capacitance of the flow's extraction, so
+# the routed layout is repaired where a pin's load is within this many percent of its limit.
+set routed_cap_margin 15
 
 # Routing
 # Metal2 and Metal3 are cut hardest because they carry the pin access and the crowded spine.
