@@ -205,8 +205,9 @@ as the ``[power]`` sources. ``make signoff`` first checks that the points there 
 layout (``make check-supply-feed``), and ``make supply-feed`` rewrites them after the grid
 changes.
 
-With this feed, sign-off gives a static drop of 0.067% (0.81 mV) on VDD and 0.100% (1.20 mV) on
-VSS at the workload's 62.9 mW (release 1.0 sign-off of commit ``b0e6715``). Fed along the
+With this feed, sign-off gives a static drop of 0.069% (0.83 mV) on VDD and 0.104% (1.25 mV) on
+VSS at the workload's 62.2 mW, and 0.073% and 0.085% at the memory test's 75.9 mW (release 1.1
+run of ``make signoff``, ``runs/2026-12-25-release-1.1.rst``). Fed along the
 whole length of every strap, the same layout gave 0.090% (sign-off of commit ``63de96f``).
 Almost all of the drop lies in the rails and via stacks below TopMetal1, so the feed points
 change it little.
@@ -248,19 +249,22 @@ shows that the grid meets the limits at 105 C, not at the 125 C corner. Note als
 currents come from sign-off's power analysis at its typical corner, so they leave out the
 extra leakage of a hot die.
 
-With the feed points above, the worst segments in the release 1.0 sign-off of commit
-``b0e6715`` are:
+With the feed points above, the worst segments at the workload's currents in the release 1.1
+run are:
 
 ================  ==========================================  =======
 layer             worst                                       ratio
 ================  ==========================================  =======
-Metal1            0.141 mA/um in a 0.26 um cell supply pin    0.141
-Metal4            0.038 mA/um in a line buffer's supply pin   0.019
-Metal5            0.095 mA/um in a 1.6 um macro strap         0.048
-TopMetal1         0.277 mA/um in a 2.2 um strap               0.018
-Via1 to Via4      10.5 uA a cut in a 5-cut rail stack of VSS  0.728
-TopVia1           0.132 mA a cut beside a line buffer         0.534
+Metal1            0.137 mA/um in a 0.26 um cell supply pin    0.137
+Metal4            0.036 mA/um in a line buffer's supply pin   0.018
+Metal5            0.050 mA/um in a 1.6 um strap               0.025
+TopMetal1         0.278 mA/um in a 2.2 um strap               0.019
+Via1 to Via4      12.4 uA a cut in a 5-cut rail stack of VSS  0.859
+TopVia1           0.071 mA a cut in a 2-cut stack of VSS      0.287
 ================  ==========================================  =======
+
+At the memory test's currents the worst ratio is 0.701, on the same kind of rail stack, and the
+memories' own supply vias stay below it (``make memory-test-power``).
 
 Clock
 =====

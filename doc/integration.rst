@@ -45,8 +45,8 @@ own corner's libraries, because with both loaded the fast model takes the slow c
 delays and hides hold misses at the chip level. The models are written from the functional
 constraints without the input driving cell, which the model would otherwise count into every
 arc. The models include the block's clock insertion delay from ``clk`` to the registers, whose
-mean was 1.957 ns at the slow corner and 0.837 ns at the fast corner on sign-off's extraction
-(``runs/2026-12-25-timing-models.rst``), so balance the chip's clock tree against the models and
+mean is 2.091 ns at the slow corner and 0.897 ns at the fast corner in the models of the release
+1.1 run (``runs/2026-12-25-release-1.1.rst``), so balance the chip's clock tree against the models and
 not against an ideal clock.
 
 A Liberty model gives each input's wire as a lumped pin capacitance, which your driver charges
@@ -81,9 +81,9 @@ values of ``test_mode`` and ``scan_en`` that mode ``shift`` holds, and the shift
 and unload steps. Each chain then follows with its ports, its length, whether it inverts its data
 and its flops by instance name, in order from ``scan_in[i]`` to ``scan_out[i]``. The script fails
 on a broken chain, on a flop in two chains and on a scan flop in no chain, and ``make checks-bad``
-shows it failing on a flop left out of its chain (``tests/cases/scan_chains_bad``). In the release 1.0
-run (commit ``b0e6715``) the eight chains hold 1,569 or 1,570 flops each, 12,556 in all, none
-inverted, and shift at up to 25 MHz.
+shows it failing on a flop left out of its chain (``tests/cases/scan_chains_bad``). In the release 1.1
+run (commit ``fb709fe``) the eight chains hold 1,577 or 1,578 flops each, 12,622 in all with the
+memory test's 66 flops among them, none inverted, and shift at up to 25 MHz.
 
 Checks of the views
 -------------------
@@ -143,25 +143,22 @@ on the optimistic side of setup and hold and on the pessimistic side of hold, an
 the pessimistic side of setup. Setup keeps the whole wire as the late load, so the model reads
 it pessimistic by the extra delay of the driver into the lumped wire.
 
-The figures below are from ``make views`` in the release 1.0 run (commit ``b0e6715``, from a
-clean checkout), against that run's sign-off. The Liberty model rows come instead from
-``runs/2026-12-25-timing-models.rst``, where the models were written from sign-off's extraction
-of the release 1.0 layout, rebuilt from that commit's RTL:
+The figures below are from ``make views`` in the release 1.1 run (commit ``fb709fe``, from a
+clean checkout), against that run's sign-off:
 
 ==========================  ================================================================
 check                       result
 ==========================  ================================================================
 abstract and GDS            pass: outline 2,316.48 x 1,546.02 um in the LEF, the DEF and the
-                            GDS, 62 pins with equal shapes, VDD and VSS on TopMetal1 only,
-                            Metal1 to Metal5 blocked except 60 pin openings, no TopMetal2 or
-                            TopVia2, 62 of 62 pin labels in the GDS
-netlist                     pass: 64,199 instances equal to sign-off's ``layout/final.v``,
+                            GDS, 70 pins with equal shapes, VDD and VSS on TopMetal1 only, no
+                            TopMetal2 or TopVia2, 70 of 70 pin labels in the GDS
+netlist                     pass: 67,337 instances equal to sign-off's ``layout/final.v``,
                             DEF equal to the one that sign-off read, verdict PASS
 Liberty model, slow         pass: hold within 0.0002 ns of the flat block on both sides, setup
-                            0.162 ns pessimistic at ``s_axis_tdata[9]``
+                            0.128 ns pessimistic at ``s_axis_tdata[1]``
 Liberty model, fast         pass: hold within 0.0002 ns of the flat block on both sides, setup
-                            0.059 ns pessimistic at ``s_axis_tdata[9]``
-generator lines             pass: 9 files
+                            0.048 ns pessimistic at ``s_axis_tdata[1]``
+generator lines             pass: 11 files
 ==========================  ================================================================
 
 Every setup difference above 10 ps, at either corner, is at one of ``s_axis_tdata[0]`` to
@@ -188,8 +185,10 @@ first straps               VDD 50 um and VSS 150 um above the die's lower edge
 =========================  =========================================================
 
 Sign-off fed each rail only at the crossings of that grid with the block's straps, 240 points
-on VDD and 217 on VSS (``scripts/supply_feed.py``), and found a static drop of 0.067% on VDD and
-0.100% on VSS at the workload's 62.9 mW in the release 1.0 run. ``doc/floorplan.rst`` gives the reasons for the
+on VDD and 217 on VSS (``scripts/supply_feed.py``), and found a static drop of 0.069% on VDD and
+0.104% on VSS at the workload's 62.2 mW in the release 1.1 run. At the memory test's 75.9 mW
+the drop is 0.073% on VDD and 0.085% on VSS (section Memory test). ``doc/floorplan.rst`` gives
+the reasons for the
 assumption and the current density of every layer. A grid with the same or a finer pitch
 serves. A coarser one must be checked again with ``make supply-feed`` after its values change in
 the script.
@@ -208,15 +207,16 @@ models and not against an ideal clock.
 =============================================  ==============  ==============
 figure                                         slow corner     fast corner
 =============================================  ==============  ==============
-mean arrival at the registers from ``clk``     1.922 ns        0.830 ns
-spread of the register arrivals                0.237 ns        0.091 ns
-memory clock pins, ahead of the mean           0.35-0.46 ns    0.15-0.19 ns
+mean arrival at the registers from ``clk``     2.015 ns        0.873 ns
+spread of the register arrivals                0.189 ns        0.079 ns
+memory clock pins, ahead of the mean           0.27-0.52 ns    0.11-0.22 ns
 =============================================  ==============  ==============
 
-These figures come from the own clock report (``make check-final-clock``) of the release 1.0
-run, on the routed layout with the router's extraction and ``clk`` driven by the constraints' ``sg13g2_buf_4``. Sign-off's
-extraction at maximum and minimum RC gives a mean arrival of 2.039 ns and 0.862 ns, and the
-models, which leave the driver out, 1.957 ns and 0.837 ns.
+These figures come from the own clock report (``make check-final-clock``) of the release 1.1
+run, on the routed layout with the router's extraction and ``clk`` driven by the constraints'
+``sg13g2_buf_4``. Sign-off's extraction at maximum and minimum RC gives a mean arrival of
+2.133 ns and 0.910 ns, and the models, which leave the driver out, 2.091 ns and 0.897 ns. The
+two clock pins of each memory are driven from one net and arrive within 0.1 ps of each other.
 
 The six memories are clocked early on purpose. Their read paths to the capture registers are
 the tightest in the block, and their inputs ask for up to 0.97 ns of hold, so an early memory
@@ -224,11 +224,11 @@ clock helps both. The memory clocks are branches of the same tree and need nothi
 chip.
 
 The port budgets count from the mean register arrival. On top of them, the chip's clock at its
-own stream registers may arrive up to 0.136 ns earlier and 0.146 ns later than the models give,
-because those are the smallest hold slacks at the block's stream inputs and outputs, both at the
-fast corner. The scan inputs leave 0.080 ns for an early clock. Setup leaves more room (1.215 ns
-at the inputs and 2.200 ns at the outputs, slow corner). These slacks come from the router's
-timing of the release 1.0 layout with sign-off's parasitics (``make path-groups``).
+own port registers may arrive up to 0.141 ns earlier and 0.156 ns later than the models give,
+because those are the smallest hold slacks at the block's inputs (at ``scan_in[0]``) and
+outputs (at ``m_axis_tlast``), both at the fast corner. Setup leaves more room (0.926 ns at the
+inputs and 1.396 ns at the outputs, slow corner). These slacks come from the router's timing of
+the release 1.1 layout with sign-off's parasitics (``make path-groups``).
 
 Pins and port timing
 ====================
@@ -317,23 +317,22 @@ Shift at up to 25 MHz, as mode ``shift`` times it. Capture can run at up to 115 
 does not time capture, so ``make path-groups`` times it on its own with
 ``constraints/capture.sdc``, which holds ``test_mode`` high and ``scan_en`` low at the functional
 period and port budgets. Because the synchronizer is bypassed, ``rst_n`` is bounded to one
-period there as in mode ``shift``. On the release 1.0 layout, rebuilt from commit ``b0e6715``
-with sign-off's parasitics (``runs/2026-12-25-capture-timing.rst``), every group meets at both
-corners:
+period there as in mode ``shift``. On the release 1.1 layout, with sign-off's parasitics of
+the release run (``make path-groups`` in ``make signoff``), every group meets at both corners:
 
 =======  ===========================  ===========================
 group    setup slack, slow / fast     hold slack, slow / fast
 =======  ===========================  ===========================
-in2reg   1.215 / 3.535 ns             0.284 / 0.080 ns
-reg2reg  0.783 / 5.400 ns             0.288 / 0.092 ns
-reg2mem  2.146 / 6.070 ns             0.163 / 0.048 ns
-mem2reg  0.919 / 5.659 ns             4.372 / 1.536 ns
-reg2out  2.200 / 3.418 ns             0.445 / 0.146 ns
-reset    2.039 / 5.904 ns             no path
+in2reg   0.926 / 3.364 ns             0.523 / 0.141 ns
+reg2reg  1.088 / 5.511 ns             0.349 / 0.116 ns
+reg2mem  1.708 / 5.727 ns             0.350 / 0.122 ns
+mem2reg  0.578 / 5.545 ns             4.536 / 1.596 ns
+reg2out  1.396 / 3.173 ns             0.526 / 0.156 ns
+reset    1.541 / 5.697 ns             no path
 =======  ===========================  ===========================
 
 The clocked groups read the same slacks as in mode ``func``, because ``test_mode`` reaches only
-the synchronizer's bypass multiplexer. The reset group starts at ``rst_n`` and reads the slack of
+the bypass multiplexers of the two reset synchronizers. The reset group starts at ``rst_n`` and reads the slack of
 mode ``shift``, whose bound it shares. These figures come from the project's own timing with the
 router's timer, not from sign-off, and ``scan_en`` is constant in every timed case, so its change
 between shift and capture is not timed.
@@ -379,6 +378,26 @@ the test needs nothing from the chip's clock tree. On the routed layout the two 
 each memory differ by at most 10 ps, which the own clock report checks (``make
 check-final-clock``).
 
+The test draws more power than the workload, because every bank is read or written in nearly
+every cycle. In the release 1.1 run (``make memory-test-power``, typical corner):
+
+==========================  ==============  ==============
+figure                      workload        memory test
+==========================  ==============  ==============
+power                       62.2 mW         75.9 mW
+power in the memories       11.6 mW         32.4 mW
+static drop on VDD          0.069%          0.073%
+static drop on VSS          0.104%          0.085%
+==========================  ==============  ==============
+
+The drops are sign-off's, with the memory test's activity given to its power and IR items. The
+memory power rests on the macros' Liberty energies weighted by each enable's own activity, as
+if the enables were independent. In the memory test they are not, and an estimate from the same
+energies and the test's access pattern gives about 9 mW more, about 85 mW in all
+(``runs/2026-12-25-memory-test-power.rst``). The drop stays far inside the limit at that power.
+The line buffers are active in about a quarter of the cycles, because each acts on half the
+addresses and on one port at a time.
+
 The test finds stuck-at, transition, coupling and address-decoder faults of the arrays. It does
 not test the functional address, data and enable paths into the macros, because it drives each
 array through the test side of the macro's input multiplexer. Those paths, and the functional
@@ -392,7 +411,7 @@ The block is not filled. Every metal layer must meet the kit's density rules aft
 fill: 35% to 60% on Metal1 to Metal5 and 25% to 70% on TopMetal1 and TopMetal2. The chip's fill
 must cover the block as well, outside the memory macros, whose layouts are the kit's, and must
 keep the kit's spacing to the block's wires. The block was timed without fill. Its slack (setup
-+0.784 ns at the slow corner, hold +0.048 ns at the fast corner) must absorb the coupling that
++0.578 ns at the slow corner, hold +0.116 ns at the fast corner) must absorb the coupling that
 the fill adds, so use floating fill and check the filled block's timing at the chip level.
 Sign-off's density item was not run, because it judges only a filled layout.
 
@@ -405,18 +424,24 @@ Known limitations
   ``scan_en`` between shift and capture is not timed.
 * The block is not filled, and its timing does not include fill.
 * The IR drop and the current density hold only for the assumed chip grid, at the workload's
-  power at the typical corner. The kit gives current-density limits for 105 C only, so the
+  and the memory test's power at the typical corner. The kit gives current-density limits for 105 C only, so the
   current density is shown at 105 C and not at the 125 C corner. The via limits follow the
   technology LEF's reading, which is stricter than the process specification's.
 * The Liberty models' early input loads are fitted to an ``sg13g2_buf_4`` driver. On the long
   west input wires a stronger driver makes them read hold up to 0.022 ns better than the flat
-  block, and a timer that ignores capacitance ranges up to 0.127 ns better. They read setup up
-  to 0.162 ns worse.
-* The register arrivals spread over 0.237 ns routed at the slow corner, where the built tree
-  spread 0.135 ns, because the tree is balanced on estimated loads.
-* 253 of the 40,013 compare points of sign-off's RTL comparison (the multiplies and squares of
+  block, and a timer that ignores capacitance ranges up to 0.127 ns better, on the release 1.0
+  layout (``runs/2026-12-25-timing-models.rst``). They read setup up to 0.128 ns worse in the
+  release 1.1 run.
+* The register arrivals spread over 0.189 ns routed at the slow corner. The tree is balanced
+  on estimated wires whose values are fitted to sign-off's extraction, and the rest of the
+  difference varies from net to net (``runs/2026-12-25-wire-calibration.rst``).
+* The memory power, and with it the memory test's power, is read as if each macro's enables
+  were independent, which leaves out about 9 mW in the memory test (section Memory test).
+* 252 of the 40,224 compare points of sign-off's RTL comparison (the multiplies and squares of
   the blend and both stabilizers) rest on random cycles. The project's own equivalence proof
   covers them from the RTL as the synthesis front end reads it (``doc/verification.rst``).
 * Sign-off's mutant draw leaves five survivors, each covered by a proof. The proof for the
   write-back queue holds while the queue holds at most three words, which an assertion checks
-  in every four-state bench run and no proof covers (``doc/verification.rst``).
+  in every four-state bench run and no proof covers. The proof for the flipped row of bank 3
+  covers the bank, and the step to the block is argued from the RTL with its premise checked
+  in the four-state runs (``doc/verification.rst``).
