@@ -55,6 +55,8 @@ fit, memory buffer at tree net      53,307  sign-off    +0.560  0         +0.081
 fit, memory buffer 8x at tree net   53,307  sign-off    +0.643  0         +0.077                    2,096,439
 wire fit weighted by capacitance    53,307  sign-off    +0.709  0         +0.077                    2,103,185
 weighted fit, memory buffer 8x      53,307  sign-off    +0.651  0         +0.086                    2,091,482
+make signoff, 1.1 RTL, 1.0 flow     53,301  sign-off    +0.599  0         +0.057            0    2,098,405
+release 1.1, clean checkout         53,301  sign-off    +0.578  0         +0.116            0    2,109,582
 ==================================  ======  ==========  ======  ========  ======  ========  ===  =========
 
 The cell counts differ between runs because the RTL changed between them. The two rebuilds of release
@@ -89,4 +91,5 @@ record                                 decision
 ``2026-12-25-timing-models.rst``       models from sign-off's extraction, early input loads fitted to hold
 ``2026-12-25-memory-test-power.rst``   memory test 76.0 mW against 62.2 mW, macro straps halved to 20 um
 ``2026-12-25-wire-calibration.rst``    fitted wire values, memory clock buffers beside the tree nets
+``2026-12-25-release-1.1.rst``         release 1.1 from a clean checkout, routed loads repaired with a margin
 =====================================  ==================================================================
