@@ -255,3 +255,43 @@ active levels, the divider's working registers, the forward engine's row registe
 level, level-2/3 column-state arrays, gather lanes and level-3 word, and the inverse engine's
 column-state registers, LL FIFO entries and detail-word slots. The stabilizer, blend, coefficient memory
 and the stream units are not gated.
+
+Memory test
+===========
+
+``mem_test`` is the sequencer of the memory test. It synchronizes ``mbist_run`` in ``bit_sync``
+and steps through the six elements of March C-, twice, one operation a cycle, with a 9-bit
+address counter and a background bit. Its states are idle, march, a three-cycle drain that lets
+the last read reach its fail bit, and finished, which holds ``mbist_done`` until the
+synchronized ``mbist_run`` falls. While it marches or drains, or the request is still high, its
+``hold`` output keeps the functional logic in reset through ``u_reset_sync``. The sequencer and
+the memory interfaces take their reset from ``u_test_reset_sync``, which ``rst_n`` alone
+drives.
+
+The sequencer registers every broadcast signal once and sends it to the six interfaces as one
+``test_bus_t`` (``mem_test_pkg``):
+
+===============  =====  ====================================================================
+signal           width  meaning
+===============  =====  ====================================================================
+``enable``       1      the memories are on their test ports
+``clear``        1      clear the fail bits at the start of a test
+``write``        1      write the background or its complement
+``read``         1      read the current word
+``address``      9      word address, used below 256 by the line buffers
+``data_even``    1      value of every even data bit
+``data_odd``     1      value of every odd data bit
+``check``        1      compare the read data in this cycle
+``check_upper``  1      the compared address is 256 or above, where the line buffers idle
+``expect_even``  1      expected value of every even read bit
+``expect_odd``   1      expected value of every odd read bit
+===============  =====  ====================================================================
+
+Each memory wrapper holds its interface, ``mem_test_sp`` for a bank and ``mem_test_tp`` for a
+line buffer. The interface drives the macro's test pins from the bus, with every mask bit set
+and each data bit taken from one of the two background nets, so the bus fans out from two nets
+per memory instead of from a word. It compares the macro's read data with the expected word
+straight from the macro's outputs, registers one mismatch bit for each 16-bit group, and ORs
+those into its sticky fail bit in the next cycle. A two-port interface writes on port B and
+reads on port A, and ignores every operation at address 256 and above. Each memory's test clock
+pin is tied to its functional clock net.
