@@ -365,8 +365,10 @@ Coverage and mutants
 ====================
 
 ``make bench`` runs sign-off's coverage and mutant checks on the bench, and CI runs it on every
-change. In the whole sign-off on commit ``63de96f`` the runs covered 99.4% of the RTL's lines
-(1,687 of 1,697) and 98.0% of its branches (592 of 604). The mutant check caught 27 of 30
+change. In the whole sign-off of release 1.1 (commit ``fb709fe``) the runs covered 99.6% of the
+RTL's lines (1,792 of 1,800) and 98.8% of its branches (637 of 645), and the design's own bench
+alone 99.3% and 98.0%. In the whole sign-off on commit ``63de96f`` they covered 99.4% of the
+lines (1,687 of 1,697) and 98.0% of the branches (592 of 604). The mutant check caught 27 of 30
 mutants drawn over all modules (the bar is 85%) and 18 of 20 in control logic (the bar is 70%).
 Earlier draws had left a stuck bit in the low half of the inverse stabilizer's INV_SCALE
 product, which every case left untested because the detector gains were 1 and 2 (the
@@ -380,7 +382,7 @@ caught. The other five cannot change an output, and a proof in ``make proofs`` s
 each. The same draw on commit ``63de96f`` left those five.
 
 The whole sign-off run on the release 1.1 RTL, whose RTL files are unchanged since commit
-``84667be``, caught 27 of 30 mutants over all modules (one more was proved equivalent and one
+``84667be``, and the release run of commit ``fb709fe`` each caught 27 of 30 mutants over all modules (one more was proved equivalent and one
 set aside) and 18 of 20 in control logic. Four of its five survivors are those above, with the
 write-back queue's survivor named at ``coef_mem.sv:329``. The fifth is new. It inverts bit 5
 of bank 3's row address, and ``bank_row_mask`` covers it.
