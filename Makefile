@@ -7,12 +7,25 @@ SHELL := /bin/bash
 
 TOP := xdn
 THREADS := 4
+
+# Configuration
+# xdn is the released block. CONFIG=xdn_compact builds the compact derivative from the same RTL in a
+# folder of its own, with the layout settings of flow/xdn_compact.tcl read after flow/settings.tcl.
+CONFIG ?= xdn
+ifeq ($(CONFIG),xdn)
 BUILD ?= build
+FLOW_SETTINGS := flow/settings.tcl
+else
+BUILD ?= build/$(CONFIG)
+FLOW_SETTINGS := flow/settings.tcl flow/$(CONFIG).tcl
+endif
+export FLOW_CONFIG := $(CONFIG)
+SIGNOFF_CONFIG := signoff/$(CONFIG).toml
 # The package comes first, since the simulator and the linters read the files in order
 RTL_FILES ?= rtl/mem_test_pkg.sv $(filter-out rtl/mem_test_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
-LIMITS := signoff/xdn.limits.toml
+LIMITS := signoff/$(CONFIG).limits.toml
 
 SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR := $(BUILD)/flow
@@ -46,7 +59,7 @@ endef
 synth: $(NETLIST)
 
 $(STAMP_DIR)/synth.hash: FORCE
-	@$(call content_hash,synthesis,$(RTL_FILES) tools/synth.tcl flow/settings.tcl flow/views.tcl $(FUNC_SDC),$(SYNTH_VERSION) $(PDK_ROOT))
+	@$(call content_hash,synthesis,$(RTL_FILES) tools/synth.tcl $(FLOW_SETTINGS) flow/views.tcl $(FUNC_SDC),$(SYNTH_VERSION) $(PDK_ROOT))
 
 $(NETLIST): $(STAMP_DIR)/synth.hash
 	$(synthesize)
@@ -57,7 +70,7 @@ $(NETLIST): $(STAMP_DIR)/synth.hash
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 
 $(STAMP_DIR)/floorplan.hash: FORCE | $(NETLIST)
-	@$(call content_hash,floorplan,flow/floorplan.tcl flow/settings.tcl flow/views.tcl $(NETLIST),$(LAYOUT_VERSION) $(PDK_ROOT))
+	@$(call content_hash,floorplan,flow/floorplan.tcl $(FLOW_SETTINGS) flow/views.tcl $(NETLIST),$(LAYOUT_VERSION) $(PDK_ROOT))
 
 $(FLOW_DIR)/1_floorplan.odb: $(STAMP_DIR)/floorplan.hash
 	$(call layout_step,flow/floorplan.tcl,$(FLOW_DIR)/1_floorplan.log)
@@ -66,7 +79,7 @@ $(FLOW_DIR)/1_floorplan.odb: $(STAMP_DIR)/floorplan.hash
 scan: $(FLOW_DIR)/2_scan.odb
 
 $(STAMP_DIR)/scan.hash: FORCE | $(FLOW_DIR)/1_floorplan.odb
-	@$(call content_hash,scan,flow/scan.tcl flow/settings.tcl $(FLOW_DIR)/1_floorplan.odb,$(LAYOUT_VERSION))
+	@$(call content_hash,scan,flow/scan.tcl $(FLOW_SETTINGS) $(FLOW_DIR)/1_floorplan.odb,$(LAYOUT_VERSION))
 
 $(FLOW_DIR)/2_scan.odb: $(STAMP_DIR)/scan.hash
 	$(call layout_step,flow/scan.tcl,$(FLOW_DIR)/2_scan.log)
@@ -75,7 +88,7 @@ $(FLOW_DIR)/2_scan.odb: $(STAMP_DIR)/scan.hash
 pdn: $(FLOW_DIR)/3_pdn.odb
 
 $(STAMP_DIR)/pdn.hash: FORCE | $(FLOW_DIR)/2_scan.odb
-	@$(call content_hash,power grid,flow/pdn.tcl flow/settings.tcl $(FLOW_DIR)/2_scan.odb,$(LAYOUT_VERSION))
+	@$(call content_hash,power grid,flow/pdn.tcl $(FLOW_SETTINGS) $(FLOW_DIR)/2_scan.odb,$(LAYOUT_VERSION))
 
 $(FLOW_DIR)/3_pdn.odb: $(STAMP_DIR)/pdn.hash
 	$(call layout_step,flow/pdn.tcl,$(FLOW_DIR)/3_pdn.log)
@@ -85,7 +98,7 @@ place: $(FLOW_DIR)/4_place.odb
 
 $(STAMP_DIR)/place.hash: FORCE | $(FLOW_DIR)/3_pdn.odb
 	@$(call content_hash,placement,flow/place.tcl flow/scan_stitch.tcl flow/libraries.tcl flow/modes.tcl \
-	    flow/settings.tcl flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_DIR)/3_pdn.odb,$(LAYOUT_VERSION) $(PDK_ROOT))
+	    $(FLOW_SETTINGS) flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_DIR)/3_pdn.odb,$(LAYOUT_VERSION) $(PDK_ROOT))
 
 $(FLOW_DIR)/4_place.odb: $(STAMP_DIR)/place.hash
 	$(call layout_step,flow/place.tcl,$(FLOW_DIR)/4_place.log)
@@ -94,7 +107,7 @@ $(FLOW_DIR)/4_place.odb: $(STAMP_DIR)/place.hash
 cts: $(FLOW_DIR)/5_cts.odb
 
 $(STAMP_DIR)/cts.hash: FORCE | $(FLOW_DIR)/4_place.odb
-	@$(call content_hash,clock tree,flow/cts.tcl flow/libraries.tcl flow/modes.tcl flow/settings.tcl flow/views.tcl \
+	@$(call content_hash,clock tree,flow/cts.tcl flow/libraries.tcl flow/modes.tcl $(FLOW_SETTINGS) flow/views.tcl \
 	    $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_DIR)/4_place.odb,$(LAYOUT_VERSION) $(PDK_ROOT))
 
 $(FLOW_DIR)/5_cts.odb: $(STAMP_DIR)/cts.hash
@@ -106,7 +119,7 @@ ROUTE_THREADS := 8
 route: $(FLOW_DIR)/6_route.odb
 
 $(STAMP_DIR)/route.hash: FORCE | $(FLOW_DIR)/5_cts.odb
-	@$(call content_hash,routing,flow/route.tcl flow/libraries.tcl flow/modes.tcl flow/settings.tcl flow/views.tcl \
+	@$(call content_hash,routing,flow/route.tcl flow/libraries.tcl flow/modes.tcl $(FLOW_SETTINGS) flow/views.tcl \
 	    $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_DIR)/5_cts.odb,$(LAYOUT_VERSION) $(PDK_ROOT))
 
 $(FLOW_DIR)/6_route.odb: $(STAMP_DIR)/route.hash
@@ -116,7 +129,7 @@ $(FLOW_DIR)/6_route.odb: $(STAMP_DIR)/route.hash
 eco: $(FLOW_DIR)/7_eco.odb
 
 $(STAMP_DIR)/eco.hash: FORCE | $(FLOW_DIR)/6_route.odb
-	@$(call content_hash,routed repair,flow/eco.tcl flow/libraries.tcl flow/modes.tcl flow/settings.tcl flow/views.tcl \
+	@$(call content_hash,routed repair,flow/eco.tcl flow/libraries.tcl flow/modes.tcl $(FLOW_SETTINGS) flow/views.tcl \
 	    $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_DIR)/6_route.odb,$(LAYOUT_VERSION) $(PDK_ROOT))
 
 $(FLOW_DIR)/7_eco.odb: $(STAMP_DIR)/eco.hash
@@ -126,7 +139,7 @@ $(FLOW_DIR)/7_eco.odb: $(STAMP_DIR)/eco.hash
 final: $(FLOW_DIR)/final.odb
 
 $(STAMP_DIR)/final.hash: FORCE | $(FLOW_DIR)/7_eco.odb
-	@$(call content_hash,final views,flow/final.tcl flow/libraries.tcl flow/modes.tcl flow/settings.tcl flow/views.tcl \
+	@$(call content_hash,final views,flow/final.tcl flow/libraries.tcl flow/modes.tcl $(FLOW_SETTINGS) flow/views.tcl \
 	    $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_DIR)/7_eco.odb,$(LAYOUT_VERSION) $(PDK_ROOT))
 
 $(FLOW_DIR)/final.odb: $(STAMP_DIR)/final.hash
@@ -209,7 +222,7 @@ $(HANDOFF_MODELS): export MODEL_RAW = $(HANDOFF_WORK)/$(TOP)_$(HANDOFF_CORNER)_r
 $(HANDOFF_MODELS): export MODEL_LOADS = $(HANDOFF_WORK)/loads_$(HANDOFF_CORNER).tsv
 $(HANDOFF_MODELS): export MODEL_LUMPED = $(HANDOFF_WORK)/lumped_$(HANDOFF_CORNER)
 $(HANDOFF_MODELS): $(HANDOFF_DIR)/$(TOP)_%.lib: $(MODEL_SDC) $(HANDOFF_DIR)/$(TOP)_%.spef $(FLOW_DIR)/final.odb \
-    flow/timing_model.tcl flow/views.tcl flow/settings.tcl scripts/model_loads.py scripts/model_harness.py
+    flow/timing_model.tcl flow/views.tcl $(FLOW_SETTINGS) scripts/model_loads.py scripts/model_harness.py
 	rm -rf $(MODEL_LUMPED)
 	python3 scripts/model_loads.py lumped --spef $(MODEL_SPEF) --sdc $(MODEL_SDC) --out $(MODEL_LUMPED)
 	$(call layout_step,flow/timing_model.tcl,$(HANDOFF_WORK)/model_$*.log)
@@ -227,10 +240,10 @@ check-views: check-abstract check-handoff-netlist check-models check-headers
 
 check-abstract: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).gds
 	$(KLAYOUT_PYTHON) scripts/check_abstract.py --lef $(HANDOFF_DIR)/$(TOP).lef --def $(FLOW_DIR)/final.def \
-	    --settings flow/settings.tcl --gds $(HANDOFF_DIR)/$(TOP).gds --layer-map $(LAYER_MAP) | tee $(HANDOFF_WORK)/abstract.rpt
+	    --settings $(FLOW_SETTINGS) --gds $(HANDOFF_DIR)/$(TOP).gds --layer-map $(LAYER_MAP) | tee $(HANDOFF_WORK)/abstract.rpt
 
 check-handoff-netlist: $(HANDOFF_DIR)/$(TOP).v
-	python3 scripts/check_netlist.py --netlist $< --layout $(FLOW_DIR)/final.def --config signoff/xdn.toml \
+	python3 scripts/check_netlist.py --netlist $< --layout $(FLOW_DIR)/final.def --config $(SIGNOFF_CONFIG) \
 	    --run $(SIGNOFF_DIR) | tee $(HANDOFF_WORK)/netlist.rpt
 
 check-headers: $(HANDOFF_VIEWS)
@@ -327,7 +340,7 @@ wire-fit: $(FLOW_DIR)/final.odb
 # Feed points of the assumed chip grid
 # Sign-off feeds each rail only where the chip's TopMetal2 straps cross the block's TopMetal1 straps.
 # The points in the configuration must be those of the final layout's straps.
-SUPPLY_FEED = python3 scripts/supply_feed.py --def $(FLOW_DIR)/final.def --config signoff/xdn.toml
+SUPPLY_FEED = python3 scripts/supply_feed.py --def $(FLOW_DIR)/final.def --config $(SIGNOFF_CONFIG)
 
 check-supply-feed: $(FLOW_DIR)/final.odb
 	$(SUPPLY_FEED)
@@ -379,7 +392,7 @@ signoff-classes:
 SIGNOFF_FLAGS :=
 
 signoff: gds check-supply-feed
-	status=0; signoff run signoff/xdn.toml --out $(SIGNOFF_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=$$?; \
+	status=0; signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) memory-test-power || status=1; \
 	$(MAKE) check-final STAGE_SPEF=$(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef || status=1; \
 	$(MAKE) equivalence-final compare-point-cones path-groups signoff-classes || status=1; \
@@ -397,7 +410,7 @@ WORKLOAD_POWER_DIR ?= $(SIGNOFF_DIR)
 POWER_COMPARE = python3 scripts/memory_test_power.py --memory-test-run $(MEMORY_TEST_RUN)
 
 memory-test-power: gds
-	signoff run signoff/xdn.toml --only power,ir -D power_run=$(MEMORY_TEST_RUN) --out $(MEMORY_TEST_POWER_DIR) \
+	signoff run $(SIGNOFF_CONFIG) --only power,ir -D power_run=$(MEMORY_TEST_RUN) --out $(MEMORY_TEST_POWER_DIR) \
 	    -j $(THREADS)
 	mkdir -p $(REPORT_DIR)
 	$(POWER_COMPARE) --workload $(WORKLOAD_POWER_DIR)/report.json --memory-test $(MEMORY_TEST_POWER_DIR)/report.json \
@@ -406,7 +419,7 @@ memory-test-power: gds
 	    --def $(FLOW_DIR)/final.def --lef $(LAYOUT_LEFS) | tee $(REPORT_DIR)/memory_test_current_density.rpt
 
 workload-power: gds
-	signoff run signoff/xdn.toml --only power,ir --out $(BUILD)/so_workload_power -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only power,ir --out $(BUILD)/so_workload_power -j $(THREADS)
 
 # Show that the comparison rejects a memory test run that gave the workload's figures, and a drop that
 # it cannot read
@@ -428,7 +441,7 @@ PICTURES := $(addprefix $(PICTURE_DIR)/,floorplan.png placement.png density.png 
 pictures: $(PICTURES)
 
 $(STAMP_DIR)/pictures.hash: FORCE | $(FLOW_DIR)/3_pdn.odb $(FLOW_DIR)/4_place.odb
-	@$(call content_hash,pictures,flow/pictures.tcl flow/settings.tcl flow/views.tcl $(FLOW_DIR)/3_pdn.def $(FLOW_DIR)/4_place.def,$(PICTURE_VERSION))
+	@$(call content_hash,pictures,flow/pictures.tcl $(FLOW_SETTINGS) flow/views.tcl $(FLOW_DIR)/3_pdn.def $(FLOW_DIR)/4_place.def,$(PICTURE_VERSION))
 
 $(PICTURE_DIR)/floorplan.png: $(STAMP_DIR)/pictures.hash
 	$(call picture,$(FLOW_DIR)/3_pdn.def,$@,supply)
@@ -451,7 +464,7 @@ $(PICTURE_DIR)/routed.png: $(FLOW_DIR)/final.odb flow/pictures.tcl scripts/png_p
 	python3 scripts/png_palette.py $@
 
 # Floorplan and scan check
-FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --settings flow/settings.tcl --limits $(LIMITS) --lef $(LAYOUT_LEFS)
+FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --settings $(FLOW_SETTINGS) --limits $(LIMITS) --lef $(LAYOUT_LEFS)
 
 check-floorplan: $(FLOW_DIR)/4_place.odb
 	$(FLOORPLAN_CHECK) --floorplan $(FLOW_DIR)/2_scan.def --placed $(FLOW_DIR)/4_place.def
@@ -495,7 +508,7 @@ equivalence-frozen:
 EARLY_DIR := $(BUILD)/so_early
 
 early: $(FLOW_DIR)/4_place.odb
-	signoff run signoff/xdn.toml --early $(FLOW_DIR)/4_place.def --out $(EARLY_DIR) -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/4_place.def --out $(EARLY_DIR) -j $(THREADS)
 
 # Continuous integration
 # The flow runs through detailed placement and its trial global route. The placement stage stops on an
@@ -546,7 +559,7 @@ proofs:
 FUNCTION_DIR := $(BUILD)/so_function
 
 bench:
-	signoff run signoff/xdn.toml --only lock,design,bench,coverage,mutants --out $(FUNCTION_DIR) -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(FUNCTION_DIR) -j $(THREADS)
 
 four-state:
 	python3 tools/four_state.py --all --build $(BUILD)/four_state

@@ -130,3 +130,10 @@ set dont_use_cells {
     sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
     sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
 }
+
+# Configuration
+# A derivative's own settings, flow/NAME.tcl, are read after these when FLOW_CONFIG names it. The
+# released block, xdn, reads none.
+if {[info exists ::env(FLOW_CONFIG)] && $::env(FLOW_CONFIG) ni {"" xdn}} {
+    source [file join [file dirname [info script]] $::env(FLOW_CONFIG).tcl]
+}

@@ -20,14 +20,16 @@ ORIENTATIONS = {"N": (1, 0, 0, 1), "S": (-1, 0, 0, -1), "E": (0, -1, 1, 0), "W":
                 "FN": (-1, 0, 0, 1), "FS": (1, 0, 0, -1), "FE": (0, 1, 1, 0), "FW": (0, -1, -1, 0)}
 
 
-def read_settings(path):
+def read_settings(paths):
+    """Frozen die size of the settings files, a later file overriding an earlier one."""
     values = {}
-    for line in open(path):
-        match = re.match(r"\s*set\s+(die_width|die_height)\s+([0-9.]+)", line)
-        if match:
-            values[match.group(1)] = float(match.group(2))
+    for path in paths:
+        for line in open(path):
+            match = re.match(r"\s*set\s+(die_width|die_height)\s+([0-9.]+)", line)
+            if match:
+                values[match.group(1)] = float(match.group(2))
     if len(values) != 2:
-        raise ValueError(f"no die_width and die_height in {path}")
+        raise ValueError(f"no die_width and die_height in {' '.join(paths)}")
     return values["die_width"], values["die_height"]
 
 
@@ -167,7 +169,8 @@ def main():
     parser = argparse.ArgumentParser(description="Check the abstract LEF and the GDS against the routed DEF and the frozen outline")
     parser.add_argument("--lef", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--settings", required=True, help="layout settings with the frozen die size")
+    parser.add_argument("--settings", nargs="+", required=True,
+                        help="layout settings with the frozen die size, a configuration's own file last")
     parser.add_argument("--gds")
     parser.add_argument("--layer-map", help="LEF/DEF to GDS layer map of the kit")
     arguments = parser.parse_args()

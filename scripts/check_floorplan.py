@@ -10,8 +10,16 @@ from collections import defaultdict
 
 # Read settings
 
-def read_settings(path):
-    """Return the 'set NAME VALUE' lines of a Tcl settings file, with braced lists split."""
+def read_settings(paths):
+    """Return the 'set NAME VALUE' lines of Tcl settings files, a later file overriding an earlier one."""
+    settings = {}
+    for path in paths:
+        settings.update(read_settings_file(path))
+    return settings
+
+
+def read_settings_file(path):
+    """Return the 'set NAME VALUE' lines of one Tcl settings file, with braced lists split."""
     text = open(path).read()
     settings = {}
     position = 0
@@ -215,7 +223,7 @@ def check_floorplan(report, settings, lef, floorplan, placed, row_height):
     utilization = (cell_area + macro_area) / (core_width * core_height)
     target = number(settings, "core_utilization")
     report.check("starting utilization", abs(utilization - target) <= 0.005,
-                 f"{100 * utilization:.2f}% against {100 * target:.0f}% (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2)")
+                 f"{100 * utilization:.2f}% against {100 * target:.1f}% +- 0.5 (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2)")
 
     placed_cells = sum(lef.area(c[0]) for n, c in placed.components.items()
                        if not c[0].startswith("RM_IHPSG13") and not FILLER.match(c[0]))
@@ -478,7 +486,7 @@ def check_scan(report, settings, lef, placed):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", nargs="+", required=True, help="layout settings, a configuration's own file last")
     parser.add_argument("--limits", required=True)
     parser.add_argument("--floorplan", required=True, help="DEF after the scan swap, before placement")
     parser.add_argument("--placed", required=True, help="DEF after placement")

@@ -1,0 +1,17 @@
+# Layout settings of the compact derivative, xdn_compact
+# Read after flow/settings.tcl when FLOW_CONFIG is xdn_compact. Only what differs from xdn is set here.
+
+# Frozen outline
+# 12% below the outline of xdn, at the same margins and 1.5:1. The core is 4,492 sites by 379 rows,
+# 2,156.16 x 1,432.62 um, and holds the netlist at 64.1% starting utilization (scan-flop areas and
+# macros), which the floorplan check holds to half a point.
+set die_width 2175.36
+set die_height 1447.74
+set core_utilization 0.641
+
+# Power grid
+# The macros and halos keep their area, so the cut comes out of the cell area and the cells' local
+# density rises by about a fifth. The current through each rail's Via1 to Via4 stack under a
+# TopMetal1 strap rises with it, to an estimated 1.03 of its limit at 2.2 um. The straps are widened
+# to 2.8 um, so each stack holds more cuts along the strap, at the same pitch and track cost per strap.
+set top_strap_width 2.8
