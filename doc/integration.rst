@@ -415,33 +415,89 @@ keep the kit's spacing to the block's wires. The block was timed without fill. I
 the fill adds, so use floating fill and check the filled block's timing at the chip level.
 Sign-off's density item was not run, because it judges only a filled layout.
 
-Known limitations
-=================
+Known limitations and open items
+================================
 
-* The functional address, data and enable paths into the memories, and the functional logic
-  that reads their outputs, are covered neither by scan nor by the memory test, as given above.
-* Capture at 115 MHz is timed by the project's own run, not by sign-off, and the change of
-  ``scan_en`` between shift and capture is not timed.
-* The block is not filled, and its timing does not include fill.
-* The IR drop and the current density hold only for the assumed chip grid, at the workload's
-  and the memory test's power at the typical corner. The kit gives current-density limits for 105 C only, so the
-  current density is shown at 105 C and not at the 125 C corner. The via limits follow the
-  technology LEF's reading, which is stricter than the process specification's.
+The items below hold for ``xdn`` as released in 1.1 (commit ``fb709fe``,
+``runs/2026-12-25-release-1.1.rst``). ``xdn`` keeps every one of them as released, because its
+build must give the final DEF of release 1.1 byte for byte. Where the compact derivative
+``xdn_compact`` is laid out to answer an item, the item says so. That answer stays open until
+the derivative's layout is closed and signed off.
+
+The testbench is locked at release 1.1. A fault of the testbench that is found while it is
+locked is not fixed in it. It is listed as a miss, with its figure, in ``tb/pending`` and in
+this section. No such fault is known.
+
+Timing
+------
+
+* The memory read paths are the tightest in the block. Release 1.1 made the memory test's
+  compare logic a load on the coefficient banks' read data, and the block's worst setup slack at
+  the slow corner fell by 0.206 ns, from +0.784 ns in release 1.0 to +0.578 ns. The worst path
+  now runs from a bank's read data through the bank mux into the blend's reference register.
+  ``xdn`` keeps this path as released. ``xdn_compact`` answers it by buffering the compare
+  logic's load and placing it off the functional path.
+* The routed ECO repairs every load within 15% of its limit and raises every hold slack to
+  0.1 ns, both on the router's own extraction (``routed_cap_margin`` and ``hold_margin`` in
+  ``flow/settings.tcl``). Both are margins in place of a correlation with sign-off's extraction,
+  which reads the slow corner's wires 1.12 times heavier. Without the load margin, the memory
+  output ``u_dwt_fwd/u_line_buffer/u_macro/A_DOUT[22]`` read 58.0 fF in the flow and 64.67 fF in
+  sign-off, against a limit of 64 fF. ``xdn`` keeps both margins as released. ``xdn_compact``
+  replaces them with an ECO that repairs what sign-off's own parasitics of its layout find.
+* Capture at 115 MHz is timed by the project's own run with the router's timer, not by
+  sign-off, and the change of ``scan_en`` between shift and capture is not timed.
+* The register arrivals spread over 0.189 ns routed at the slow corner (own clock report). The
+  tree is balanced on estimated wires whose values are fitted to sign-off's extraction. The fit
+  cannot price the leaf clock nets apart from the signal nets, because the router ignores a
+  separate clock value, and the rest of the difference varies from net to net
+  (``runs/2026-12-25-wire-calibration.rst``).
 * The Liberty models' early input loads are fitted to an ``sg13g2_buf_4`` driver. On the long
   west input wires a stronger driver makes them read hold up to 0.022 ns better than the flat
   block, and a timer that ignores capacitance ranges up to 0.127 ns better, on the release 1.0
   layout (``runs/2026-12-25-timing-models.rst``). They read setup up to 0.128 ns worse in the
   release 1.1 run.
-* The register arrivals spread over 0.189 ns routed at the slow corner. The tree is balanced
-  on estimated wires whose values are fitted to sign-off's extraction, and the rest of the
-  difference varies from net to net (``runs/2026-12-25-wire-calibration.rst``).
+* The block is not filled, and its timing does not include fill. Sign-off's density item was
+  not run, because it judges only a filled layout.
+
+Supply
+------
+
+* The IR drop and the current density hold only for the assumed chip grid (TopMetal2 straps
+  10 um wide every 200 um for each net, section Supply), at the workload's and the memory test's
+  power at the typical corner.
+* The kit gives current-density limits for 105 C only, so the current density is shown at
+  105 C and not at the 125 C corner. The via limits follow the technology LEF's reading, which
+  is 28 times stricter than the process specification's on Via1 to Via4.
 * The memory power, and with it the memory test's power, is read as if each macro's enables
-  were independent, which leaves out about 9 mW in the memory test (section Memory test).
+  were independent. That leaves out about 9 mW of the memory test's power, about 85 mW in all
+  by an estimate from the macros' energies (section Memory test,
+  ``runs/2026-12-25-memory-test-power.rst``).
+
+Proofs and test coverage
+------------------------
+
+* Sign-off's mutant draw leaves five survivors, each covered by a proof
+  (``doc/verification.rst``). The proof for the write-back queue holds while the queue holds at
+  most three words, which an assertion checks in every four-state bench run and no proof
+  covers. For two other survivors the step from the units' proofs to the whole inverse engine
+  is argued, not proved. The survivor that flips a row bit of bank 3 is proved harmless for the
+  bank. The step to the block is argued from the RTL, and its premise (every bank read finds a
+  row written since reset) is an assertion checked in the four-state runs, not a proof.
 * 252 of the 40,224 compare points of sign-off's RTL comparison (the multiplies and squares of
-  the blend and both stabilizers) rest on random cycles. The project's own equivalence proof
-  covers them from the RTL as the synthesis front end reads it (``doc/verification.rst``).
-* Sign-off's mutant draw leaves five survivors, each covered by a proof. The proof for the
-  write-back queue holds while the queue holds at most three words, which an assertion checks
-  in every four-state bench run and no proof covers. The proof for the flipped row of bank 3
-  covers the bank, and the step to the block is argued from the RTL with its premise checked
-  in the four-state runs (``doc/verification.rst``).
+  the blend and both stabilizers) rest on random cycles. Every one lies in the cone of an output
+  or memory input that the project's own equivalence proof covers (``make
+  compare-point-cones``), but that proof reads the RTL through the synthesis front end alone.
+* The proof against release 1.0 reads both designs through the same front end. A difference
+  that shows only late after reset runs into its 600 s budget and fails without a trace.
+* The memory test's fault runs place each fault kind at one site of each memory type, in the
+  project's memory models.
+* The functional address, data and enable paths into the memories, and the functional logic
+  that reads their outputs, are covered neither by scan nor by the memory test (sections Scan
+  and test and Memory test).
+
+Size
+----
+
+* The locked size limit plans 62,000 cells, which is neither the requirements' estimate of about
+  31,000 cells nor the specification's planned size of 53,301 cells. The block passes it with
+  53,301 cells.
