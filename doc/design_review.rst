@@ -227,3 +227,75 @@ tests in ``model/test_model.py``.
        bits, the proof with ``mbist_run`` low covers every memory input, and the integration
        notes list the functional paths and give the test's power and IR drop.
      - ``make equivalence-frozen``, ``make memory-test-power``, bench ``memory_test``
+
+Compact derivative (release 1.2)
+================================
+
+The compact derivative ``xdn_compact`` was reviewed the same way against the built release 1.1
+(its floorplan, flow, configuration and run records) and the SRAM macros' LEF. The review gave
+D1 to D5 below, which are numbered apart from the D rows of the build changes above. A row
+stays open until the run that covers it is done on the derivative.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The macros and halos keep their area, so the 12% cut comes out of the cell area, and the
+       routed cells' local density rises from 50.4% to about 60.3%. The worst VSS stack of Via1
+       to Via4 goes from 12.4 to 14.8 uA a cut against 14.4 uA, a ratio of 1.03, and the
+       current-density check fails on the workload. A 0.44 um rail holds one column of Via1
+       cuts, so more cuts a crossing is no fix.
+     - serious
+     - The derivative's TopMetal1 straps are 2.8 um wide instead of 2.2 um, at the same pitch,
+       for an estimated ratio of 0.73. The Metal2 to Metal4 pads of the wider stacks count in
+       the spine's track budget.
+     - ``make CONFIG=xdn_compact check-current-density`` at the workload's currents and
+       ``make CONFIG=xdn_compact memory-test-power`` at the memory test's. Open.
+   * - D2
+     - The 512x64 macro obstructs Metal1 and Metal3 in full but leaves about 540 Metal4 tracks
+       over each bank. Sizing the spine from every bus on its own tracks gives about 180 um,
+       which lengthens the bank mux's longest wire to about 822 um against 820 um in ``xdn``. A
+       160 um spine lost 0.93 ns on the bank reads in the trials of ``xdn``.
+     - minor
+     - Metal4 over the banks is counted, and only the nets that cross a bank row. The spine
+       keeps its width unless the first trial route overflows vertically, and stays below
+       about 175 um.
+     - vertical track count, ``make vertical-tracks`` (planned), the derivative's first
+       global-route congestion map, and the bank read path in
+       ``make CONFIG=xdn_compact path-groups``. Open.
+   * - D3
+     - The floorplan check fails beyond half a point from 56% and on any die but the frozen
+       one, and a die area of at most 3,150,000 um2 is no outline.
+     - minor
+     - The outline is frozen from the start at a die of 2,175.36 x 1,447.74 um
+       (3,149,356 um2, core 4,492 sites by 379 rows), and the check holds the starting
+       utilization to 64.1% +- 0.5. The 56% stays the target of ``xdn``.
+     - ``make CONFIG=xdn_compact check-floorplan``, with a bad case in the derivative's
+       configuration. Open.
+   * - D4
+     - In release 1.1 ``A_DOUT[22]`` of the forward line buffer read 58.0 fF in the flow and
+       64.67 fF in sign-off against 64 fF. An ECO round that routes nets again has only the
+       router's extraction for them, so without the 15% margin a net between 57.1 and 64 fF
+       passes the ECO and fails sign-off.
+     - minor
+     - Sign-off's parasitics of the layout choose what the ECO repairs. Nets routed again take
+       the router's extraction scaled to sign-off's (1.12 at slow, 0.88 at fast, or as measured
+       on the derivative), and the ECO ends only on a round that a fresh sign-off extraction
+       finds clean.
+     - the derivative's ``electrical`` check in sign-off and the run record of its ECO. Open.
+   * - D5
+     - The GDS is written with the build time in its library and cell headers, so a rebuild of
+       an unchanged ``xdn`` need not give the GDS hash of the release.
+     - minor
+     - ``xdn`` is held to a final DEF equal byte for byte to a build of release 1.1's commit,
+       and GDS files are compared by a layout XOR. The derivative's GDS is written without
+       time stamps.
+     - byte-for-byte comparison of the final DEF of ``xdn`` with a build of commit
+       ``fb709fe``, and a layout XOR of the two GDS files, ``make release-compare``
+       (planned). Open.
