@@ -41,7 +41,7 @@ include tools/tools.mk
 .PHONY: all synth floorplan scan pdn place cts route eco final gds pictures picture-routed check-floorplan check-floorplan-bad
 .PHONY: equivalence early clean FORCE clock-report signoff views check-supply-feed supply-feed path-groups signoff-classes compare-point-cones equivalence-final
 .PHONY: check-final check-final-floorplan check-topmetal2 check-final-fanout check-scan check-stage-slack check-final-clock
-.PHONY: check-current-density memory-test-power workload-power memory-test-power-bad wire-fit
+.PHONY: check-current-density memory-test-power workload-power memory-test-power-bad wire-fit vertical-tracks
 .PHONY: ci ci-flow ci-equivalence ci-early check-fanout model cases units bench proofs four-state memory-faults checks-bad test
 .PHONY: equivalence-frozen
 all: place pictures check-floorplan
@@ -468,6 +468,14 @@ FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --settings $(FLOW_SETTINGS)
 
 check-floorplan: $(FLOW_DIR)/4_place.odb
 	$(FLOORPLAN_CHECK) --floorplan $(FLOW_DIR)/2_scan.def --placed $(FLOW_DIR)/4_place.def
+
+# Vertical tracks across the bank rows
+# Free Metal2 and Metal4 tracks over the banks, the spine and the slivers, against the nets with pins
+# on both sides of each row
+VERTICAL_TRACKS = python3 scripts/vertical_tracks.py --settings $(FLOW_SETTINGS) --lef $(LAYOUT_LEFS)
+
+vertical-tracks: $(FLOW_DIR)/4_place.odb
+	$(VERTICAL_TRACKS) --def $(FLOW_DIR)/4_place.def | tee $(REPORT_DIR)/vertical_tracks.rpt
 
 # Pipeline register fanout of the placed netlist
 check-fanout: $(FLOW_DIR)/4_place.odb
