@@ -611,6 +611,11 @@ checks-bad: check-floorplan-bad memory-test-power-bad
 	! python3 scripts/supply_feed.py --def tests/cases/supply_feed_bad/layout.def \
 	    --config tests/cases/supply_feed_bad/config.toml > $(BUILD)/checks/supply_feed_bad.log
 	grep -q 'FAIL the feed points in .* differ' $(BUILD)/checks/supply_feed_bad.log
+	! $(VERTICAL_TRACKS) --def tests/cases/vertical_tracks_bad/crossing.def > $(BUILD)/checks/vertical_tracks_bad.log
+	grep -q 'FAIL lower bank row: 7 crossing nets on 6 free vertical tracks' $(BUILD)/checks/vertical_tracks_bad.log
+	grep -v u_bank3 tests/cases/vertical_tracks_bad/crossing.def > $(BUILD)/checks/vertical_tracks_three_banks.def
+	! $(VERTICAL_TRACKS) --def $(BUILD)/checks/vertical_tracks_three_banks.def > $(BUILD)/checks/vertical_tracks_three_banks.log
+	grep -q 'holds 3 banks of .*, not four' $(BUILD)/checks/vertical_tracks_three_banks.log
 	$(call interface_checks_bad,$(BUILD)/checks/interface_checks_bad.log)
 	for check in $(INTERFACE_CHECKS); do \
 	    grep -q "[.]$$check$$" $(BUILD)/checks/interface_checks_bad.log || { echo "checks-bad: $$check did not fail"; exit 1; }; \
