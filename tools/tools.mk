@@ -77,3 +77,28 @@ define frozen_equivalence
 	    --tie mbist_run=0 --leave-out mbist_done --leave-out mbist_fail --box-pins $(MEMORY_INPUT_PINS) \
 	    --budget $(FROZEN_BUDGET) --threads $(THREADS)
 endef
+
+# Repair the routed layout in rounds on sign-off's extraction of each round's layout
+# A round that finds the layout clean ends the repair, and its layout becomes 7_eco.odb. The first
+# argument is the number of rounds.
+define signoff_eco
+	mkdir -p $(FLOW_DIR) $(REPORT_DIR) $(BUILD)/eco
+	input=$(FLOW_DIR)/6_route; \
+	for round in $$(seq 1 $(1)); do \
+	    work=$(BUILD)/eco/round$$round; rm -rf $$work; \
+	    signoff run $(SIGNOFF_CONFIG) --only parasitics -D layout_def=$$input.def --out $$work/extraction \
+	        -j $(THREADS) > $(BUILD)/eco/extraction$$round.log 2>&1 || { tail -5 $(BUILD)/eco/extraction$$round.log; exit 1; }; \
+	    FLOW_DIR=$(FLOW_DIR) REPORT_DIR=$(REPORT_DIR) ECO_ROUND=$$round ECO_INPUT=$$input.odb ECO_WORK=$$work \
+	        ECO_SPEF_SLOW=$$work/extraction/parasitics/slow_1p08V_125C.spef \
+	        ECO_SPEF_FAST=$$work/extraction/parasitics/fast_1p32V_m40C.spef \
+	        $(LAYPNR) -exit -no_splash -threads $(ROUTE_THREADS) flow/eco_signoff.tcl > $(FLOW_DIR)/7_eco_round$$round.log 2>&1 \
+	        || { tail -5 $(FLOW_DIR)/7_eco_round$$round.log; exit 1; }; \
+	    sed -nE '$(PROGRESS)' $(FLOW_DIR)/7_eco_round$$round.log; \
+	    if grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(FLOW_DIR)/7_eco_round$$round.log; then \
+	        echo "flow/eco_signoff.tcl: a constraint names nothing"; exit 1; fi; \
+	    if [ "$$(cat $$work/status)" = clean ]; then \
+	        cp $$input.odb $(FLOW_DIR)/7_eco.odb; cp $$input.def $(FLOW_DIR)/7_eco.def; exit 0; fi; \
+	    input=$(FLOW_DIR)/7_eco_round$$round; \
+	done; \
+	echo "ECO: sign-off's extraction still finds violations after $(1) rounds"; exit 1
+endef
