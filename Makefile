@@ -43,7 +43,7 @@ include tools/tools.mk
 .PHONY: check-final check-final-floorplan check-topmetal2 check-final-fanout check-scan check-stage-slack check-final-clock
 .PHONY: check-current-density memory-test-power workload-power memory-test-power-bad wire-fit vertical-tracks
 .PHONY: ci ci-flow ci-equivalence ci-early check-fanout model cases units bench proofs four-state memory-faults checks-bad test
-.PHONY: equivalence-frozen
+.PHONY: equivalence-frozen read-paths
 all: place pictures check-floorplan
 
 # Content stamps
@@ -97,7 +97,7 @@ $(FLOW_DIR)/3_pdn.odb: $(STAMP_DIR)/pdn.hash
 place: $(FLOW_DIR)/4_place.odb
 
 $(STAMP_DIR)/place.hash: FORCE | $(FLOW_DIR)/3_pdn.odb
-	@$(call content_hash,placement,flow/place.tcl flow/scan_stitch.tcl flow/libraries.tcl flow/modes.tcl \
+	@$(call content_hash,placement,flow/place.tcl flow/read_split.tcl flow/scan_stitch.tcl flow/libraries.tcl flow/modes.tcl \
 	    $(FLOW_SETTINGS) flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_DIR)/3_pdn.odb,$(LAYOUT_VERSION) $(PDK_ROOT))
 
 $(FLOW_DIR)/4_place.odb: $(STAMP_DIR)/place.hash
@@ -129,11 +129,19 @@ $(FLOW_DIR)/6_route.odb: $(STAMP_DIR)/route.hash
 eco: $(FLOW_DIR)/7_eco.odb
 
 $(STAMP_DIR)/eco.hash: FORCE | $(FLOW_DIR)/6_route.odb
-	@$(call content_hash,routed repair,flow/eco.tcl flow/libraries.tcl flow/modes.tcl $(FLOW_SETTINGS) flow/views.tcl \
+	@$(call content_hash,routed repair,flow/eco.tcl flow/eco_signoff.tcl scripts/spef_nets.py $(SIGNOFF_CONFIG) flow/libraries.tcl flow/modes.tcl $(FLOW_SETTINGS) flow/views.tcl \
 	    $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_DIR)/6_route.odb,$(LAYOUT_VERSION) $(PDK_ROOT))
 
+# xdn repairs on the router's extraction with margins. The derivative repairs in rounds on sign-off's
+# own extraction until a fresh one finds nothing.
+ECO_ROUNDS := 4
+
 $(FLOW_DIR)/7_eco.odb: $(STAMP_DIR)/eco.hash
+ifeq ($(CONFIG),xdn)
 	$(call layout_step,flow/eco.tcl,$(FLOW_DIR)/7_eco.log,$(ROUTE_THREADS))
+else
+	$(call signoff_eco,$(ECO_ROUNDS))
+endif
 
 # Final database, DEF, netlist, constraints and parasitics
 final: $(FLOW_DIR)/final.odb
@@ -378,6 +386,13 @@ path-groups: $(FLOW_DIR)/final.odb
 	awk 'FNR > 1 || NR == 1' $(foreach mode,$(PATH_GROUP_MODES),$(foreach corner,slow fast,$(REPORT_DIR)/path_groups_$(mode)_$(corner).tsv)) \
 	    | column -t -s $$'\t' | tee $(REPORT_DIR)/path_groups.rpt
 
+# Worst functional and memory test path from the bank read data, at slow on sign-off's parasitics
+read-paths: $(FLOW_DIR)/final.odb
+	mkdir -p $(REPORT_DIR)
+	$(call layout_script,scripts/read_paths.tcl,READ_DEF=$(FLOW_DIR)/final.def \
+	    READ_SPEF=$(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef READ_REPORT=$(REPORT_DIR)/read_path.rpt,$(REPORT_DIR)/read_paths.log)
+	grep -E '^(read paths|FIGURE)' $(REPORT_DIR)/read_paths.log | tee $(REPORT_DIR)/read_paths.rpt
+
 # Output or memory input behind each register that sign-off's RTL comparison leaves to random cycles
 compare-point-cones: $(FLOW_DIR)/final.odb
 	python3 scripts/compare_point_cones.py --netlist $(FLOW_DIR)/final.v --points $(SIGNOFF_DIR)/rtl/points.txt \
@@ -395,7 +410,7 @@ signoff: gds check-supply-feed
 	status=0; signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) memory-test-power || status=1; \
 	$(MAKE) check-final STAGE_SPEF=$(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef || status=1; \
-	$(MAKE) equivalence-final compare-point-cones path-groups signoff-classes || status=1; \
+	$(MAKE) equivalence-final compare-point-cones path-groups read-paths signoff-classes || status=1; \
 	$(MAKE) four-state memory-faults equivalence-frozen || status=1; \
 	$(MAKE) units || status=1; exit $$status
 
@@ -633,6 +648,16 @@ checks-bad: check-floorplan-bad memory-test-power-bad
 	        echo "checks-bad: a layout without memories passed the $$mode path groups"; exit 1; fi; \
 	    grep -q 'FAIL path groups: reg2mem has no start or end points' $(BUILD)/checks/path_groups_bad_$$mode.log || exit 1; \
 	done
+	! python3 scripts/spef_nets.py correlate --flow tests/cases/spef_nets_bad/flow.spef \
+	    --signoff tests/cases/spef_nets_bad/signoff.spef > $(BUILD)/checks/spef_correlate_bad.log
+	grep -q 'FAIL 1 nets of .* are not in' $(BUILD)/checks/spef_correlate_bad.log
+	! python3 scripts/spef_nets.py select --spef tests/cases/spef_nets_bad/flow.spef --nets tests/cases/spef_nets_bad/nets.txt \
+	    --cap-scale 1.12 --res-scale 1 --out $(BUILD)/checks/spef_select_bad.spef > $(BUILD)/checks/spef_select_bad.log
+	grep -q 'FAIL 1 nets are not in .*, first third' $(BUILD)/checks/spef_select_bad.log
+	if ($(call layout_script,scripts/read_paths.tcl,READ_DEF=tests/cases/path_groups_bad/xdn.def \
+	    READ_SPEF=tests/cases/path_groups_bad/xdn.spef READ_REPORT=$(BUILD)/checks/read_paths_bad.rpt,$(BUILD)/checks/read_paths_bad.log)); then \
+	    echo "checks-bad: a layout without memories passed the read paths"; exit 1; fi
+	grep -q 'read paths: found 0 bank read pins, not 256' $(BUILD)/checks/read_paths_bad.log
 	! python3 scripts/signoff_classes.py tests/cases/signoff_classes_bad/report.json > $(BUILD)/checks/signoff_classes_bad.log
 	grep -q 'FAIL no antenna section' $(BUILD)/checks/signoff_classes_bad.log
 	python3 tests/unit/run_control.py coef_mem --bad-only --build-dir $(BUILD)/checks/control > $(BUILD)/checks/coef_mem_bad.log

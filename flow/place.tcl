@@ -11,6 +11,11 @@ source [file dirname [info script]]/modes.tcl
 set_routing_layers -signal $signal_layers
 set_dont_use $dont_use_cells
 
+# Put the compare loads of the bank read data behind buffers where the configuration asks for it
+if {[info exists read_split_cell]} {
+    source [file dirname [info script]]/read_split.tcl
+}
+
 # Place once for wire length, to give the chains their order
 global_placement -density $place_density
 source [file dirname [info script]]/scan_stitch.tcl

@@ -15,3 +15,15 @@ set core_utilization 0.641
 # TopMetal1 strap rises with it, to an estimated 1.03 of its limit at 2.2 um. The straps are widened
 # to 2.8 um, so each stack holds more cuts along the strap, at the same pitch and track cost per strap.
 set top_strap_width 2.8
+
+# Placement
+# Each bank read bit's compare load is put behind this buffer beside the pin (flow/read_split.tcl).
+set read_split_cell sg13g2_buf_2
+
+# Timing repair
+# The routed layout is repaired on sign-off's own parasitics (flow/eco_signoff.tcl), so the hold margin
+# that stood in for the difference between the two extractions is halved before routing, and the
+# routed repair aims for this much hold on sign-off's figures.
+set hold_margin 0.05
+set eco_hold_target 0.02
+set eco_rounds 4

@@ -7,7 +7,7 @@ patience = 3
 
 [files]
 synth = "build/xdn_compact/synth/xdn.v"
-def = "build/xdn_compact/flow/final.def"
+def = "$layout_def"
 gds = "build/xdn_compact/flow/final.gds"
 
 [[mode]]
@@ -73,6 +73,8 @@ reason = "test_mode bypasses the synchronizer so that the tester drives every re
 # Run whose activity gives power and IR drop
 # The default is the sustained workload. make memory-test-power names the memory test's run instead.
 [vars]
+# The routed repair names each round's layout here, to have sign-off extract it
+layout_def = "build/xdn_compact/flow/final.def"
 power_run = "case=workload,src=always,sink=always,figure"
 
 [power]
