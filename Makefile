@@ -43,7 +43,7 @@ include tools/tools.mk
 .PHONY: check-final check-final-floorplan check-topmetal2 check-final-fanout check-scan check-stage-slack check-final-clock
 .PHONY: check-current-density memory-test-power workload-power memory-test-power-bad wire-fit vertical-tracks
 .PHONY: ci ci-flow ci-equivalence ci-early check-fanout model cases units bench proofs four-state memory-faults checks-bad test
-.PHONY: equivalence-frozen read-paths
+.PHONY: equivalence-frozen read-paths views-compact signoff-compact
 all: place pictures check-floorplan
 
 # Content stamps
@@ -177,6 +177,14 @@ HARNESS_DIR := $(HANDOFF_WORK)/harness
 LAYER_MAP := $(PLATFORM)/sg13g2.map
 
 views: $(HANDOFF_VIEWS) check-views
+
+# Build the derivative's views too from the released block's make views
+ifeq ($(CONFIG),xdn)
+views: views-compact
+endif
+
+views-compact:
+	$(MAKE) CONFIG=xdn_compact views
 
 # Name the generator in the library name of the GDS, which has no other place for it
 $(HANDOFF_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds scripts/name_gds.py
@@ -406,6 +414,10 @@ signoff-classes:
 # Give SIGNOFF_FLAGS=--record to renew runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS :=
 
+# Whole sign-off and own checks of the compact derivative, in build/xdn_compact
+signoff-compact:
+	$(MAKE) CONFIG=xdn_compact signoff
+
 signoff: gds check-supply-feed
 	status=0; signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) memory-test-power || status=1; \
@@ -505,6 +517,19 @@ check-floorplan-bad:
 	    echo "check-floorplan-bad: the bad floorplan passed"; exit 1; fi
 	grep -E 'FAIL outline of ' $(BUILD)/checks/floorplan_bad.log
 	grep -E 'FAIL (bank u_coef_mem/u_bank0/u_macro faces the channel|pin sides)' $(BUILD)/checks/floorplan_bad.log
+	for config in xdn xdn_compact; do \
+	    if python3 scripts/check_floorplan.py --settings flow/settings.tcl $$([ $$config = xdn ] || echo flow/$$config.tcl) \
+	        --limits signoff/$$config.limits.toml --lef $(LAYOUT_LEFS) --floorplan tests/cases/utilization_bad/$$config.def \
+	        --placed tests/cases/utilization_bad/$$config.def > $(BUILD)/checks/utilization_bad_$$config.log; then \
+	        echo "check-floorplan-bad: the bad utilization of $$config passed"; exit 1; fi; \
+	done
+	grep -q 'FAIL starting utilization: 22.55% against 56.0% +- 0.5' $(BUILD)/checks/utilization_bad_xdn.log
+	grep -q 'FAIL starting utilization: 25.67% against 64.1% +- 0.5' $(BUILD)/checks/utilization_bad_xdn_compact.log
+	if python3 scripts/check_floorplan.py --settings flow/settings.tcl flow/xdn_compact.tcl \
+	    --limits signoff/xdn_compact.limits.toml --lef $(LAYOUT_LEFS) --floorplan tests/cases/utilization_bad/xdn.def \
+	    --placed tests/cases/utilization_bad/xdn.def > $(BUILD)/checks/outline_bad_xdn_compact.log; then \
+	    echo "check-floorplan-bad: the outline of xdn passed as the derivative's"; exit 1; fi
+	grep -q 'FAIL outline of .*against the frozen 2175.36 x 1447.74 um' $(BUILD)/checks/outline_bad_xdn_compact.log
 	echo "check-floorplan-bad: the check failed as it should"
 
 # Equivalence of the placed netlist with the RTL

@@ -81,6 +81,8 @@ def main():
     try:
         config = tomllib.load(open(arguments.config, "rb"))
         layout_key = config["files"]["def"]
+        for name, value in config.get("vars", {}).items():
+            layout_key = layout_key.replace(f"${name}", str(value))
         report = json.load(open(os.path.join(arguments.run, "report.json")))
         signed_hash = report["inputs"][layout_key]
         verdict = report["verdict"]
