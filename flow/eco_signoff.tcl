@@ -28,6 +28,13 @@ proc limit_violations {} {
     return [regexp -all -line {\(VIOLATED\)} $text]
 }
 
+# Judge hold against zero, as sign-off does
+# ECO_HOLD_FLOOR raises it, so that a trial can make a round repair.
+set hold_floor 0.0
+if {[info exists ::env(ECO_HOLD_FLOOR)]} {
+    set hold_floor $::env(ECO_HOLD_FLOOR)
+}
+
 proc report_round {label} {
     set setup [worst_slack max]
     set hold [worst_slack min]
@@ -35,7 +42,7 @@ proc report_round {label} {
     set antennas [check_antennas]
     puts "ECO: round $::round, $label, setup [format %.3f $setup] ns, hold [format %.3f $hold] ns,\
         $limits limit violations, $antennas antenna violations"
-    return [expr {$setup < 0 || $hold < 0 || $limits > 0 || $antennas > 0}]
+    return [expr {$setup < 0 || $hold < $::hold_floor || $limits > 0 || $antennas > 0}]
 }
 
 # Read one extraction for each corner of both modes
@@ -84,7 +91,7 @@ remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $eco_hold_target
+repair_timing -hold -hold_margin [expr {max($eco_hold_target, $hold_floor)}]
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
 detailed_placement
 

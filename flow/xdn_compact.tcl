@@ -21,9 +21,12 @@ set top_strap_width 2.8
 set read_split_cell sg13g2_buf_2
 
 # Timing repair
+# After routing only the bank read paths, functional and memory test, lie below 0.7 ns of setup, and
+# the repair left them on 1x cells. Repairing setup to 0.6 ns after the tree and on the global routes
+# upsizes exactly those paths, to hold the functional read path at least at release 1.1's 0.578 ns.
+set setup_margin 0.6
 # The routed layout is repaired on sign-off's own parasitics (flow/eco_signoff.tcl), so the hold margin
 # that stood in for the difference between the two extractions is halved before routing, and the
 # routed repair aims for this much hold on sign-off's figures.
 set hold_margin 0.05
 set eco_hold_target 0.02
-set eco_rounds 4
