@@ -329,3 +329,103 @@ the block, and the 4.3 ns output delay the write-back DMA across the die. The sl
 
 The block is flat, with no hardened partition inside it, so flat timing across a hierarchy
 does not apply.
+
+Compact derivative
+==================
+
+``xdn_compact`` is the same netlist in an outline 12% smaller, built with ``make CONFIG=xdn_compact``
+into ``build/xdn_compact``. The layout scripts are those of ``xdn``. ``flow/xdn_compact.tcl`` is read
+after ``flow/settings.tcl`` and sets only what differs, so every flow change for the derivative is
+selected by the configuration and ``xdn`` builds the final DEF of release 1.1 unchanged.
+
+Outline
+-------
+
+The outline is frozen from the first floorplan. The macros and their halos keep their 907,000 um2,
+so the whole cut comes out of the cell area:
+
+===============================  ========================================  ========================================
+figure                           ``xdn``                                   ``xdn_compact``
+===============================  ========================================  ========================================
+die                              2,316.48 x 1,546.02 um (3,581,324 um2)    2,175.36 x 1,447.74 um (3,149,356 um2)
+core, same margins               2,297.28 x 1,530.90 um                    2,156.16 x 1,432.62 um, 4,492 sites by
+                                                                           379 rows
+starting utilization             56.33%, checked at 56% +- 0.5             64.14%, checked at 64.1% +- 0.5
+aspect ratio of the core         1.501                                     1.505
+free core outside macros, halos  2,609,905 um2                             2,181,957 um2
+free density at the start        45.5%                                     54.5%
+channel                          752.22 um                                 672.84 um
+bands                            196.56 um                                 185.22 um
+width beside two banks           728 um                                    587 um, of which 100.64 um spine
+===============================  ========================================  ========================================
+
+The die keeps the 1.5:1 core and the core margins of ``xdn``. Its width and height are whole
+numbers of sites and rows, 4,492 x 0.48 um and 379 x 3.78 um inside 9.6 um and 7.56 um margins,
+and its area lies 644 um2 below the goal of 3,150,000 um2. The floorplan step derives the
+channel and bands from the netlist as for ``xdn``, and the floorplan check holds the die and a
+starting utilization of 64.1% +- 0.5 (``make CONFIG=xdn_compact check-floorplan``). The bad
+cases in ``tests/cases/utilization_bad`` show it failing a utilization off the target of each
+configuration and the outline of ``xdn`` taken as the derivative's.
+
+Spine and vertical tracks
+-------------------------
+
+The banks' LEF obstructs Metal1 and Metal3 in full. On Metal4 the obstruction leaves 3.33 um gaps
+between its columns, but the banks' supply pins stand in those gaps, so no vertical track crosses a
+bank on Metal2 or Metal4. Vertical wires cross a bank row only in the spine and the two side slivers.
+``make vertical-tracks`` counts, from the LEF and the placed DEF, the tracks free over the full
+height of each bank row and the signal nets whose pins lie both above and below it:
+
+===========================  ==============  ==============
+bank row                     lower           upper
+===========================  ==============  ==============
+free tracks, Metal2 + Metal4 2 x 1,127       2 x 1,127
+of them in the spine         2 x 195         2 x 195
+crossing nets                191             112
+ratio                        0.085           0.050
+===========================  ==============  ==============
+
+The supply via stacks under the TopMetal1 straps take about 95 tracks a layer out of the 587 um.
+Crossing nets are few, so the spine keeps the 100 um of ``xdn``. The bank mux's longest wire,
+half of the bank width, the spine and the channel, is then about 779 um against 820 um in ``xdn``.
+The global route does leave a few gcell edges over the reduced capacity of Metal2 in the spine
+just above the lower bank row, where 113 crossing nets and 216 nets that end beside the banks
+share 234 tracks after the router's layer adjustment. Every such edge has free real tracks, and
+detailed routing ends without a violation, so the spine was not widened
+(``runs/2026-12-26-compact-layout.rst``).
+
+Bank read path
+--------------
+
+Each bank read bit drives the bank mux and, since release 1.1, one compare gate of the memory
+test. In the derivative that gate hangs on a buffer of its own (``sg13g2_buf_2``), which
+``flow/read_split.tcl`` inserts before placement on the first full row outside the bank's halo,
+under the read pin, and fixes there. The functional net then carries one short stub to that
+buffer, and the compare logic is placed behind it. After routing only the bank read paths,
+functional and memory test, lie below 0.7 ns of setup, so the derivative repairs setup to 0.6 ns
+after the clock tree and on the global routes, which upsizes exactly those paths.
+
+Power grid
+----------
+
+The grid is that of ``xdn`` with TopMetal1 straps 2.8 um wide instead of 2.2 um, at the same
+75.6 um pitch. The cut raises the cells' local density by about a fifth, and with it the current
+in each rail's Via1 to Via4 stack under a TopMetal1 strap, to an estimated 1.03 of the cut limit
+with 2.2 um straps. A 0.44 um rail holds one column of cuts, so the stack can only grow along the
+strap. At 2.8 um it holds 7 cuts instead of 5, at the cost of one or two more Metal2 and Metal4
+tracks per strap. The feed points of the assumed chip grid are written for the derivative's
+straps into ``signoff/xdn_compact.toml``.
+
+Routed repair
+-------------
+
+The routed repair of ``xdn`` works on the flow's extraction and keeps a 15% load margin and a
+0.1 ns hold margin for the difference to sign-off's. The derivative repairs on sign-off's own
+extraction instead (``flow/eco_signoff.tcl``). Each round has sign-off extract the current layout
+at both corners and judges setup, hold, slew, load, fanout and antennas on those parasitics, with
+no margin. A clean round ends the repair, and its layout becomes the final one. Otherwise the round
+repairs, with a hold target of 0.02 ns, and routes the touched nets again. Those nets then have only
+the flow's extraction, so the round times them on it scaled to sign-off's, by ratios that it
+measures on the same layout: the ninetieth percentile of the per-net capacitance ratio at the slow
+corner, the tenth at the fast corner, and the median resistance ratio. The next round extracts
+afresh. The hold margin before routing is halved to 0.05 ns.
