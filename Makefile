@@ -11,13 +11,17 @@ THREADS := 4
 # Configuration
 # xdn is the released block. CONFIG=xdn_compact builds the compact derivative from the same RTL in a
 # folder of its own, with the layout settings of flow/xdn_compact.tcl read after flow/settings.tcl.
+# A derivative's GDS is written without time stamps, so that a rebuild can be checked by its hash.
+# The merge of xdn stays as released.
 CONFIG ?= xdn
 ifeq ($(CONFIG),xdn)
 BUILD ?= build
 FLOW_SETTINGS := flow/settings.tcl
+GDS_MERGE_OPTIONS :=
 else
 BUILD ?= build/$(CONFIG)
 FLOW_SETTINGS := flow/settings.tcl flow/$(CONFIG).tcl
+GDS_MERGE_OPTIONS := --no-timestamps
 endif
 export FLOW_CONFIG := $(CONFIG)
 SIGNOFF_CONFIG := signoff/$(CONFIG).toml
@@ -162,7 +166,7 @@ gds: $(FLOW_DIR)/final.gds
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb scripts/merge_gds.py
 	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(FLOW_DIR)/final.def --tech $(PLATFORM)/sg13g2.lyt \
-	    --lef $(LAYOUT_LEFS) --gds $(CELL_GDS) --out $@ | tee $(FLOW_DIR)/final_gds.log
+	    --lef $(LAYOUT_LEFS) --gds $(CELL_GDS) $(GDS_MERGE_OPTIONS) --out $@ | tee $(FLOW_DIR)/final_gds.log
 
 # Hand-off views
 HANDOFF_DIR := $(BUILD)/handoff

@@ -15,6 +15,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first")
     parser.add_argument("--gds", nargs="+", required=True, help="layouts of the cells and macros")
     parser.add_argument("--pin-datatype", type=int, default=2, help="datatype of pin shapes on the metal layers")
+    parser.add_argument("--no-timestamps", dest="timestamps", action="store_false",
+                        help="write zero dates in the library and cell headers")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -77,8 +79,13 @@ def main():
             cell.prune_cell()
 
     # Write the merged layout
-    layout.write(arguments.out)
-    print(f"merge: wrote {arguments.out}")
+    # Without time stamps the same DEF and cell layouts always give the same bytes.
+    save_options = db.SaveLayoutOptions()
+    save_options.set_format_from_filename(arguments.out)
+    save_options.gds2_write_timestamps = arguments.timestamps
+    layout.write(arguments.out, save_options)
+    stamped = "with" if arguments.timestamps else "without"
+    print(f"merge: wrote {arguments.out} {stamped} time stamps")
     return 0
 
 
