@@ -47,7 +47,7 @@ include tools/tools.mk
 .PHONY: check-final check-final-floorplan check-topmetal2 check-final-fanout check-scan check-stage-slack check-final-clock
 .PHONY: check-current-density memory-test-power workload-power memory-test-power-bad wire-fit vertical-tracks
 .PHONY: ci ci-flow ci-equivalence ci-early check-fanout model cases units bench proofs four-state memory-faults checks-bad test
-.PHONY: equivalence-frozen read-paths views-compact signoff-compact
+.PHONY: equivalence-frozen read-paths views-compact signoff-compact release-compare
 all: place pictures check-floorplan
 
 # Content stamps
@@ -556,6 +556,23 @@ equivalence-frozen:
 	python3 scripts/frozen_rtl.py --commit $(FROZEN_COMMIT) --work $(FROZEN_DIR)/sources
 	$(call frozen_equivalence,$(FROZEN_DIR)/sources,$(FROZEN_DIR)/job)
 
+# Comparison with release 1.1
+# The release's commit is built from its own sources into an empty folder, and its final DEF must
+# equal that of the current build byte for byte. Give RELEASE_THREADS the thread count that the
+# current build ran with. The GDS writer puts the build time into the headers, so the two GDS files
+# are compared by a layout XOR instead of a hash.
+RELEASE_COMMIT := fb709fe
+RELEASE_DIR := $(BUILD)/release
+RELEASE_THREADS ?= 8
+RELEASE_COMPARE = $(KLAYOUT_PYTHON) scripts/release_compare.py
+
+release-compare:
+	if [ "$(CONFIG)" != xdn ]; then echo "release-compare: $(CONFIG) has no release to compare with"; exit 1; fi
+	$(RELEASE_COMPARE) build --commit $(RELEASE_COMMIT) --work $(RELEASE_DIR) --threads $(RELEASE_THREADS)
+	$(RELEASE_COMPARE) compare --release-name "release 1.1 ($(RELEASE_COMMIT))" --current-name "the current xdn" \
+	    --def $(RELEASE_DIR)/build/flow/final.def $(FLOW_DIR)/final.def \
+	    --gds $(RELEASE_DIR)/build/flow/final.gds $(FLOW_DIR)/final.gds --report $(RELEASE_DIR)/compare.rpt
+
 # Early sign-off of the placed layout
 EARLY_DIR := $(BUILD)/so_early
 
@@ -725,6 +742,21 @@ checks-bad: check-floorplan-bad memory-test-power-bad
 	done
 	grep -q 'difference at u_dwt_.*B_BIST_EN, trace' $(BUILD)/checks/frozen_bist_enable.log
 	grep -q 'difference at s_axis_tready, trace' $(BUILD)/checks/frozen_hold_polarity.log
+	! $(RELEASE_COMPARE) compare --def tests/cases/release_compare_bad/release.def tests/cases/release_compare_bad/current.def \
+	    --gds tests/cases/release_compare_bad/release.txt tests/cases/release_compare_bad/current.txt \
+	    > $(BUILD)/checks/release_compare_bad.log
+	grep -q 'FAIL DEF differs at line 9' $(BUILD)/checks/release_compare_bad.log
+	grep -q 'FAIL XOR on layer 8/0 has 2 shapes' $(BUILD)/checks/release_compare_bad.log
+	grep -q 'FAIL labels on layer 10/25 differ in 2 places' $(BUILD)/checks/release_compare_bad.log
+	printf 'not a layout\n' > $(BUILD)/checks/release_compare_unreadable.gds
+	! $(RELEASE_COMPARE) compare --def tests/cases/release_compare_bad/release.def tests/cases/release_compare_bad/release.def \
+	    --gds tests/cases/release_compare_bad/release.txt $(BUILD)/checks/release_compare_unreadable.gds \
+	    > $(BUILD)/checks/release_compare_unreadable.log
+	grep -q 'FAIL cannot read the current GDS' $(BUILD)/checks/release_compare_unreadable.log
+	! $(RELEASE_COMPARE) compare --def tests/cases/release_compare_bad/release.def $(BUILD)/checks/no_such.def \
+	    --gds tests/cases/release_compare_bad/release.txt tests/cases/release_compare_bad/release.txt \
+	    > $(BUILD)/checks/release_compare_missing.log
+	grep -q 'FAIL missing .*no_such.def' $(BUILD)/checks/release_compare_missing.log
 	echo "checks-bad: every own check rejected its bad input"
 
 # Everything that CI runs
