@@ -297,5 +297,6 @@ stays open until the run that covers it is done on the derivative.
        and GDS files are compared by a layout XOR. The derivative's GDS is written without
        time stamps.
      - byte-for-byte comparison of the final DEF of ``xdn`` with a build of commit
-       ``fb709fe``, and a layout XOR of the two GDS files, ``make release-compare``
-       (planned). Open.
+       ``fb709fe``, and a layout XOR of the two GDS files, ``make release-compare``. Passed
+       on commit ``c75f3f6`` (``runs/2026-12-25-release-compare.rst``). The merge without time
+       stamps gave the same bytes twice, shown on the final DEF of ``xdn`` only.

@@ -14,6 +14,12 @@ Views
 ``build/flow/``, and then checks them. Every file names its generator in its head, and for the
 GDS that is its library name.
 
+The GDS of ``xdn`` carries the time of its build in its library and cell headers, as release
+1.1's does, so two builds of the same layout differ in their hash. Compare them with ``make
+release-compare``, which holds the final DEF to release 1.1's byte for byte and the GDS to it by
+a layout XOR. The GDS of ``xdn_compact`` is written with zero dates, so a rebuild of the same
+layout gives the same bytes.
+
 ====================  ==================  ============================  ==================================
 view                  file                corner or mode                generator
 ====================  ==================  ============================  ==================================

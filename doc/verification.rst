@@ -713,6 +713,27 @@ script times the routed layout with the built clock tree propagated, so the skew
 stages counts in each stage's slack. ``make signoff`` runs them after the whole sign-off, with the four-state check
 and the latency script.
 
+Release comparison
+==================
+
+The released block must build exactly as release 1.1 did. ``make release-compare`` extracts
+commit ``fb709fe`` into ``build/release/source``, builds it there with ``make gds`` into the
+empty folder ``build/release/build`` on ``RELEASE_THREADS`` threads (8 unless given), and then
+runs ``scripts/release_compare.py`` against the current ``build/flow/``. It passes when:
+
+* the two final DEFs are equal byte for byte, and
+* the XOR of the two GDS files, flattened from the top cell in KLayout's deep mode, holds no
+  shape on any layer, and every cell holds the same labels.
+
+The report ``build/release/compare.rpt`` gives the size and SHA-256 of each DEF, the first line
+that differs, and the shape and label counts of each layer. A missing file or a GDS that KLayout
+cannot read fails it. The bad case ``release_compare_bad`` moves one cell in a small DEF and
+layout and renames a pin label, and ``make checks-bad`` also gives the script an unreadable GDS
+and a missing DEF. The comparison reads only ``xdn``, since ``xdn_compact`` has no release.
+
+On commit ``c75f3f6`` the DEFs were equal and the XOR was clean on all 34 layers
+(``runs/2026-12-25-release-compare.rst``).
+
 Timing groups
 =============
 

@@ -57,6 +57,7 @@ wire fit weighted by capacitance    53,307  sign-off    +0.709  0         +0.077
 weighted fit, memory buffer 8x      53,307  sign-off    +0.651  0         +0.086                    2,091,482
 make signoff, 1.1 RTL, 1.0 flow     53,301  sign-off    +0.599  0         +0.057            0    2,098,405
 release 1.1, clean checkout         53,301  sign-off    +0.578  0         +0.116            0    2,109,582
+release 1.1 rebuilt, compared       53,307  routed      +0.614  0         +0.117  0         0    2,109,582
 ==================================  ======  ==========  ======  ========  ======  ========  ===  =========
 
 The cell counts differ between runs because the RTL changed between them. The two rebuilds of release
@@ -66,7 +67,8 @@ its database was overwritten by a later run. The placement rows give the trial r
 The first and third sign-off runs were stopped early (see the sign-off record). The channel-region
 trial's global route was over capacity on 13.8% of the die, which its record gives instead of tracks.
 The six wire calibration rows give the synthesis count of the 1.1 netlist and the figures of
-sign-off's slack check alone, with the area of the flow's final layout.
+sign-off's slack check alone, with the area of the flow's final layout. The comparison row of release
+1.1 gives the synthesis count of its netlist and the figures of the flow's final layout.
 
 Records
 -------
@@ -92,4 +94,5 @@ record                                 decision
 ``2026-12-25-memory-test-power.rst``   memory test 76.0 mW against 62.2 mW, macro straps halved to 20 um
 ``2026-12-25-wire-calibration.rst``    fitted wire values, memory clock buffers beside the tree nets
 ``2026-12-25-release-1.1.rst``         release 1.1 from a clean checkout, routed loads repaired with a margin
+``2026-12-25-release-compare.rst``     release 1.1 rebuilt, final DEF equal byte for byte, GDS XOR clean
 =====================================  ==================================================================

@@ -68,7 +68,8 @@ You need the IHP SG13G2 kit (`$PDK_ROOT`), OpenROAD-flow-scripts' platform views
 (`$FLOW_HOME`), Python 3.11, Verilator 5, Yosys with `read_slang`, OpenROAD, KLayout,
 SymbiYosys, the synthesis, layout, simulation and equivalence tools in `tools/README.rst`, and
 the `signoff` command, which is the project's sign-off. Clone the whole history, because the
-proof against release 1.0 reads its RTL from commit `b0e6715`.
+proof against release 1.0 reads its RTL from commit `b0e6715` and `make release-compare` builds
+release 1.1 from commit `fb709fe`.
 
 The test command, which CI runs, is
 
@@ -81,6 +82,7 @@ The test command, which CI runs, is
 | `make views` | hand-off views in `build/handoff/`, and their checks |
 | `make memory-test-power`, `make memory-faults` | the memory test's power and IR drop, and its fault runs |
 | `make checks-bad` | every project check against its bad input |
+| `make release-compare` | release 1.1 rebuilt in `build/release/`, its final DEF compared byte for byte with that of `make gds` and its GDS by a layout XOR |
 
 `CONFIG=xdn_compact` builds the derivative into `build/xdn_compact/` and signs it off with
 `signoff/xdn_compact.toml`, for example `make CONFIG=xdn_compact gds`. The checks and their
