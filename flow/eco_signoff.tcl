@@ -53,11 +53,49 @@ proc read_corners {slow fast} {
     }
 }
 
+# Read the technology LEF's resistance per cut
+# The extraction takes no cut resistance from the LEF and prices a via near 2 ohm, where the LEF
+# gives 20 ohm for Via1 to Via4. Without them the re-routed nets' resistance reads 4 to 5 times low.
+set cut_resistance [dict create]
+set layer ""
+set cut 0
+set handle [open $tech_lef]
+foreach line [split [read $handle] "\n"] {
+    if {[regexp {^LAYER (\S+)} $line -> name]} {
+        set layer $name
+        set cut 0
+    } elseif {[regexp {^\s*TYPE\s+CUT} $line]} {
+        set cut 1
+    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+        dict set cut_resistance $layer $ohms
+    }
+}
+close $handle
+foreach layer {Via1 Via2 Via3 Via4} {
+    if {![dict exists $cut_resistance $layer]} {
+        error "no resistance for $layer in $tech_lef"
+    }
+}
+
+# Extract the routed wires with the LEF's cut resistance, and leave the database as it was
+proc extract_to {file} {
+    set tech [ord::get_db_tech]
+    set saved [dict create]
+    dict for {layer ohms} $::cut_resistance {
+        dict set saved $layer [[$tech findLayer $layer] getResistance]
+        [$tech findLayer $layer] setResistance $ohms
+    }
+    extract_parasitics -ext_model_file $::rules
+    write_spef $file
+    dict for {layer ohms} $saved {
+        [$tech findLayer $layer] setResistance $ohms
+    }
+}
+
 # Measure how sign-off's extraction of this layout relates to the router's
 # Extraction drops the router's patches, so the database is saved before its wires are extracted.
 write_db $work/input.odb
-extract_parasitics -ext_model_file $rules
-write_spef $work/router.spef
+extract_to $work/router.spef
 foreach corner {slow fast} {
     set text [exec python3 scripts/spef_nets.py correlate --flow $work/router.spef \
         --signoff $::env(ECO_SPEF_[string toupper $corner])]
@@ -121,8 +159,7 @@ write_def $out/7_eco_round$round.def
 # Time the routed nets on the router's extraction scaled to sign-off's
 # The rest keep sign-off's parasitics. Capacitance takes the heavy end of the measured spread at the
 # slow corner and the light end at the fast one, each the side that tightens its checks.
-extract_parasitics -ext_model_file $rules
-write_spef $work/rerouted.spef
+extract_to $work/rerouted.spef
 set handle [open $work/rerouted.txt w]
 puts $handle [join [lsort [dict keys $touched]] "\n"]
 close $handle

@@ -51,7 +51,8 @@ class Spef:
             raise ValueError(f"{path} has no units or no nets")
 
     def name(self, token):
-        return self.names.get(token, token)
+        """Net name of a token, without the escapes that the writers differ on."""
+        return self.names.get(token, token).replace("\\", "")
 
     def totals(self, net):
         """Total capacitance in pF and summed resistance in ohms of one net."""
@@ -115,7 +116,7 @@ def scale_line(line, section, cap_scale, res_scale):
 
 def select(arguments):
     spef = Spef(arguments.spef)
-    wanted = [line.strip() for line in open(arguments.nets) if line.strip()]
+    wanted = [line.strip().replace("\\", "") for line in open(arguments.nets) if line.strip()]
     missing = [net for net in wanted if net not in spef.nets]
     if missing:
         print(f"FAIL {len(missing)} nets are not in {arguments.spef}, first {missing[0]}")
