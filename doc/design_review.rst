@@ -233,8 +233,7 @@ Compact derivative (release 1.2)
 
 The compact derivative ``xdn_compact`` was reviewed the same way against the built release 1.1
 (its floorplan, flow, configuration and run records) and the SRAM macros' LEF. The review gave
-D1 to D5 below, which are numbered apart from the D rows of the build changes above. A row
-stays open until the run that covers it is done on the derivative.
+D1 to D5 below, which are numbered apart from the D rows of the build changes above.
 
 .. list-table::
    :header-rows: 1
@@ -256,7 +255,8 @@ stays open until the run that covers it is done on the derivative.
        for an estimated ratio of 0.73. The Metal2 to Metal4 pads of the wider stacks count in
        the spine's track budget.
      - ``make CONFIG=xdn_compact check-current-density`` at the workload's currents and
-       ``make CONFIG=xdn_compact memory-test-power`` at the memory test's. Open.
+       ``make CONFIG=xdn_compact memory-test-power`` at the memory test's. Passed, worst ratio
+       0.587 on the workload, 7 cuts a stack (``runs/2026-12-25-compact-layout.rst``).
    * - D2
      - The 512x64 macro obstructs Metal1 and Metal3 in full but leaves about 540 Metal4 tracks
        over each bank. Sizing the spine from every bus on its own tracks gives about 180 um,
@@ -266,9 +266,13 @@ stays open until the run that covers it is done on the derivative.
      - Metal4 over the banks is counted, and only the nets that cross a bank row. The spine
        keeps its width unless the first trial route overflows vertically, and stays below
        about 175 um.
-     - vertical track count, ``make vertical-tracks`` (planned), the derivative's first
-       global-route congestion map, and the bank read path in
-       ``make CONFIG=xdn_compact path-groups``. Open.
+     - vertical track count, ``make CONFIG=xdn_compact vertical-tracks``, the derivative's
+       global-route congestion and map, and the bank read paths, ``make CONFIG=xdn_compact
+       read-paths``. Passed, with a correction: no vertical track crosses a bank on Metal2 or
+       Metal4, since the banks' supply pins fill the Metal4 gaps. The spine and slivers hold
+       1,127 free tracks a layer for 191 crossing nets at most. A few edges at the spine's mouth
+       stay over the reduced capacity with free real tracks, detailed routing is clean, and the
+       spine stays 100 um (``runs/2026-12-25-compact-layout.rst``).
    * - D3
      - The floorplan check fails beyond half a point from 56% and on any die but the frozen
        one, and a die area of at most 3,150,000 um2 is no outline.
@@ -276,8 +280,9 @@ stays open until the run that covers it is done on the derivative.
      - The outline is frozen from the start at a die of 2,175.36 x 1,447.74 um
        (3,149,356 um2, core 4,492 sites by 379 rows), and the check holds the starting
        utilization to 64.1% +- 0.5. The 56% stays the target of ``xdn``.
-     - ``make CONFIG=xdn_compact check-floorplan``, with a bad case in the derivative's
-       configuration. Open.
+     - ``make CONFIG=xdn_compact check-floorplan``, with the bad cases of
+       ``tests/cases/utilization_bad`` for both configurations in ``make checks-bad``. Passed,
+       64.14%.
    * - D4
      - In release 1.1 ``A_DOUT[22]`` of the forward line buffer read 58.0 fF in the flow and
        64.67 fF in sign-off against 64 fF. An ECO round that routes nets again has only the
@@ -288,7 +293,10 @@ stays open until the run that covers it is done on the derivative.
        the router's extraction scaled to sign-off's (1.12 at slow, 0.88 at fast, or as measured
        on the derivative), and the ECO ends only on a round that a fresh sign-off extraction
        finds clean.
-     - the derivative's ``electrical`` check in sign-off and the run record of its ECO. Open.
+     - the derivative's ``electrical`` check in sign-off and the run record of its ECO. Passed.
+       The routed layout was clean on sign-off's first extraction. A trial with a raised hold
+       floor showed the scaled re-routed nets within 3 ps of a fresh extraction
+       (``runs/2026-12-25-compact-layout.rst``).
    * - D5
      - The GDS is written with the build time in its library and cell headers, so a rebuild of
        an unchanged ``xdn`` need not give the GDS hash of the release.
@@ -299,4 +307,5 @@ stays open until the run that covers it is done on the derivative.
      - byte-for-byte comparison of the final DEF of ``xdn`` with a build of commit
        ``fb709fe``, and a layout XOR of the two GDS files, ``make release-compare``. Passed
        on commit ``c75f3f6`` (``runs/2026-12-25-release-compare.rst``). The merge without time
-       stamps gave the same bytes twice, shown on the final DEF of ``xdn`` only.
+       stamps gave the same bytes twice, shown on the final DEF of ``xdn``, and the derivative's
+       GDS is written that way by ``make CONFIG=xdn_compact gds``.

@@ -392,7 +392,7 @@ The global route does leave a few gcell edges over the reduced capacity of Metal
 just above the lower bank row, where 113 crossing nets and 216 nets that end beside the banks
 share 234 tracks after the router's layer adjustment. Every such edge has free real tracks, and
 detailed routing ends without a violation, so the spine was not widened
-(``runs/2026-12-26-compact-layout.rst``).
+(``runs/2026-12-25-compact-layout.rst``).
 
 Bank read path
 --------------

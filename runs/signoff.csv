@@ -14,3 +14,18 @@ xdn,setup_slack_ns,0.578163
 xdn,synth_cells,53301
 xdn,timed_endpoints,78276
 xdn,wire_length_um,4.07982e+06
+xdn_compact,bench_memory_test_cycles,10245
+xdn_compact,bench_tile_cycles,12803
+xdn_compact,cell_area_um2,1.32036e+06
+xdn_compact,core_area_um2,3.08896e+06
+xdn_compact,die_area_um2,3.14936e+06
+xdn_compact,excepted_endpoints,25264
+xdn_compact,exceptions,8
+xdn_compact,hold_slack_ns,0.055186
+xdn_compact,max_delays_ns,8.695
+xdn_compact,period_ns,8.695
+xdn_compact,power_mw,62.2903
+xdn_compact,setup_slack_ns,0.529787
+xdn_compact,synth_cells,53301
+xdn_compact,timed_endpoints,78276
+xdn_compact,wire_length_um,3.89267e+06
