@@ -782,3 +782,37 @@ capacitance and fanout count the pins over the limit in the worst mode and corne
 pin nearest its limit. The script fails on a missing section, item or figure and on a line it
 cannot read, so a class is never shown as clean by default. ``tests/cases/signoff_classes_bad``
 is a report without its antenna section, and ``make checks-bad`` sees the script fail on it.
+
+Compact derivative
+==================
+
+``make signoff-compact`` runs the whole sign-off of ``xdn_compact`` (``signoff/xdn_compact.toml``)
+and every own check of ``make signoff`` on its layout in ``build/xdn_compact``. The bench, four-state
+runs, memory fault runs and proofs are those of the RTL, which both configurations share. Four
+checks were added for the derivative, each with a bad case in ``make checks-bad``:
+
+==========================  ===================================  ============================================
+check                       script                               bad case and the failure it shows
+==========================  ===================================  ============================================
+floorplan, each             ``scripts/check_floorplan.py``       ``utilization_bad``: the frozen outline of
+configuration                                                    each configuration with only its macros,
+                                                                 which misses 56% and 64.1% by more than half
+                                                                 a point, and ``xdn``'s outline checked as
+                                                                 the derivative's
+vertical tracks             ``scripts/vertical_tracks.py``       ``vertical_tracks_bad``: seven nets across
+                                                                 six free tracks, and a layout without four
+                                                                 banks
+bank read paths             ``scripts/read_paths.tcl``           ``path_groups_bad``: a layout without the
+                                                                 256 bank read pins
+extraction correlation      ``scripts/spef_nets.py``             ``spef_nets_bad``: a net missing from
+                                                                 sign-off's extraction, and a re-routed net
+                                                                 missing from the flow's
+==========================  ===================================  ============================================
+
+``make vertical-tracks`` counts, for each bank row, the vertical tracks on Metal2 and Metal4 that
+are free over the row's whole height, and the signal nets with pins above and below the row. It
+fails when the nets outnumber the tracks. ``make read-paths`` gives the worst setup slack at slow
+on sign-off's extraction from the banks' read data to a functional register and to a memory test
+compare register. ``scripts/spef_nets.py correlate`` gives the per-net ratios of sign-off's
+capacitance and resistance to the flow's on one layout, which the derivative's routed repair uses to
+scale the nets that it routes again.
