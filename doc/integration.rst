@@ -421,14 +421,48 @@ keep the kit's spacing to the block's wires. The block was timed without fill. I
 the fill adds, so use floating fill and check the filled block's timing at the chip level.
 Sign-off's density item was not run, because it judges only a filled layout.
 
+Compact derivative
+==================
+
+``xdn_compact`` is the same block in a die of 2,175.36 x 1,447.74 um. Its RTL, netlist before
+layout, ports, pin sides and layers, modes, constraints and configuration packets are those of
+``xdn``, so everything above holds for it except the figures of its own layout, which follow.
+``make CONFIG=xdn_compact views`` (part of ``make views``) writes its views into
+``build/xdn_compact/handoff/`` under the same file names, with the top module still ``xdn``. Its GDS
+is written without dates, so a rebuild of the same layout gives the same bytes.
+
+The pins keep their sides and layers but not their places, which the LEF abstract gives. The
+TopMetal1 supply straps are 2.8 um wide at the same 75.6 um pitch and 13.6 um offset. With the
+assumed chip grid of section Supply the block was fed at 196 VDD and 203 VSS points, and took
+0.112% of the 3% on VDD, so the chip's grid, bumps and package may take at most 2.88% on each
+rail. The figures below are from the derivative's sign-off and ``make views`` in the release 1.2
+run:
+
+==============================================  ================  ================
+figure                                          slow corner       fast corner
+==============================================  ================  ================
+mean arrival at the registers from ``clk``      2.282 ns          0.993 ns
+spread of the register arrivals                 0.238 ns          0.096 ns
+memory clock pins, ahead of the mean            0.31-0.46 ns      0.13-0.21 ns
+block latency in the model harness              2.322 ns          1.000 ns
+worst setup, model against flat block           0.113 ns          0.047 ns
+                                                pessimistic       pessimistic
+worst hold, model against flat block            within 0.2 ps     within 0.2 ps
+==============================================  ================  ================
+
+Clock figures are from the own clock report on the router's extraction. Power is 62.3 mW on the
+workload and 76.1 mW in the memory test (typical corner), with static drops of 0.112% and 0.090%
+on the workload and 0.100% and 0.087% in the memory test (VDD and VSS). The worst current-density
+ratio is 0.587 on the workload and 0.536 in the memory test.
+
 Known limitations and open items
 ================================
 
 The items below hold for ``xdn`` as released in 1.1 (commit ``fb709fe``,
 ``runs/2026-12-25-release-1.1.rst``). ``xdn`` keeps every one of them as released, because its
 build must give the final DEF of release 1.1 byte for byte. Where the compact derivative
-``xdn_compact`` is laid out to answer an item, the item says so. That answer stays open until
-the derivative's layout is closed and signed off.
+``xdn_compact`` answers an item, the item says so. Every other item holds for the derivative too,
+and its own items are listed last.
 
 The testbench is locked at release 1.1. A fault of the testbench that is found while it is
 locked is not fixed in it. It is listed as a miss, with its figure, in ``tb/pending`` and in
@@ -441,15 +475,18 @@ Timing
   compare logic a load on the coefficient banks' read data, and the block's worst setup slack at
   the slow corner fell by 0.206 ns, from +0.784 ns in release 1.0 to +0.578 ns. The worst path
   now runs from a bank's read data through the bank mux into the blend's reference register.
-  ``xdn`` keeps this path as released. ``xdn_compact`` answers it by buffering the compare
-  logic's load and placing it off the functional path.
+  ``xdn`` keeps this path as released. ``xdn_compact`` puts each compare gate behind a buffer
+  beside the read pin and repairs setup to 0.6 ns before routing, and its worst functional read
+  path has +0.669 ns (``runs/2026-12-25-compact-layout.rst``).
 * The routed ECO repairs every load within 15% of its limit and raises every hold slack to
   0.1 ns, both on the router's own extraction (``routed_cap_margin`` and ``hold_margin`` in
   ``flow/settings.tcl``). Both are margins in place of a correlation with sign-off's extraction,
   which reads the slow corner's wires 1.12 times heavier. Without the load margin, the memory
   output ``u_dwt_fwd/u_line_buffer/u_macro/A_DOUT[22]`` read 58.0 fF in the flow and 64.67 fF in
   sign-off, against a limit of 64 fF. ``xdn`` keeps both margins as released. ``xdn_compact``
-  replaces them with an ECO that repairs what sign-off's own parasitics of its layout find.
+  replaces them with a repair that works on sign-off's own extraction of each round's layout and
+  ends on a round that a fresh extraction finds clean. Its final layout holds 556 hold cells
+  against 1,999 in release 1.1.
 * Capture at 115 MHz is timed by the project's own run with the router's timer, not by
   sign-off, and the change of ``scan_en`` between shift and capture is not timed.
 * The register arrivals spread over 0.189 ns routed at the slow corner (own clock report). The
@@ -507,3 +544,22 @@ Size
 * The locked size limit plans 62,000 cells, which is neither the requirements' estimate of about
   31,000 cells nor the specification's planned size of 53,301 cells. The block passes it with
   53,301 cells.
+
+Compact derivative
+------------------
+
+* The derivative's routed layout was clean on sign-off's first extraction, so its routed repair
+  added nothing, and its repair path has run only in a trial with a raised hold floor
+  (``runs/2026-12-25-compact-layout.rst``).
+* Its global route leaves up to 7 gcell edges of Metal2 and Metal4 over the reduced capacity in
+  the spine above the lower bank row, each with free real tracks. Detailed routing is clean, and
+  the spine was not widened, so the effect of a wider spine was not measured.
+* The 2.8 um TopMetal1 straps were chosen from the plan's estimate of 1.03 with 2.2 um straps.
+  The derivative was not routed with 2.2 um straps, and the measured stack currents put that
+  case near 0.82.
+* The setup repair to 0.6 ns before routing holds for every path. In this layout only the bank
+  read paths lie below it.
+* Its routed stage-slack spread is 0.531 ns against 0.376 ns in ``xdn``, and its fast-corner hold
+  slack 0.055 ns against 0.116 ns.
+* CI (``make test``) builds and checks the placement of ``xdn`` only. The derivative is built and
+  checked by ``make signoff-compact``.
