@@ -376,14 +376,14 @@ bank on Metal2 or Metal4. Vertical wires cross a bank row only in the spine and 
 ``make vertical-tracks`` counts, from the LEF and the placed DEF, the tracks free over the full
 height of each bank row and the signal nets whose pins lie both above and below it:
 
-===========================  ==============  ==============
-bank row                     lower           upper
-===========================  ==============  ==============
-free tracks, Metal2 + Metal4 2 x 1,127       2 x 1,127
-of them in the spine         2 x 195         2 x 195
-crossing nets                191             112
-ratio                        0.085           0.050
-===========================  ==============  ==============
+=============================  ==============  ==============
+bank row                       lower           upper
+=============================  ==============  ==============
+free tracks, Metal2 + Metal4   2 x 1,127       2 x 1,127
+of them in the spine           2 x 195         2 x 195
+crossing nets                  191             112
+ratio                          0.085           0.050
+=============================  ==============  ==============
 
 The supply via stacks under the TopMetal1 straps take about 95 tracks a layer out of the 587 um.
 Crossing nets are few, so the spine keeps the 100 um of ``xdn``. The bank mux's longest wire,

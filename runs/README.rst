@@ -58,6 +58,15 @@ weighted fit, memory buffer 8x      53,307  sign-off    +0.651  0         +0.086
 make signoff, 1.1 RTL, 1.0 flow     53,301  sign-off    +0.599  0         +0.057            0    2,098,405
 release 1.1, clean checkout         53,301  sign-off    +0.578  0         +0.116            0    2,109,582
 release 1.1 rebuilt, compared       53,307  routed      +0.614  0         +0.117  0         0    2,109,582
+compact, first run                  53,307  placement   +0.158  0         -0.667  1               2,038,307
+compact, first run                  53,307  routed      +0.474  0         +0.079  9         0    2,093,258
+compact, first run                  53,301  sign-off    +0.483  0         +0.054                    2,093,258
+compact, compare buffers            53,307  placement   +0.328  0         -0.643  9               2,037,186
+compact, compare buffers            53,307  clock tree  +0.273  0         +0.050                    2,089,604
+compact, compare buffers            53,307  routed      +0.400  0         +0.060  10        0    2,100,846
+compact, setup repaired to 0.6 ns   53,307  clock tree  +0.308  0         +0.050                    2,093,318
+compact, setup repaired to 0.6 ns   53,307  routed      +0.519  0         +0.063  7         0    2,113,304
+compact, setup repaired to 0.6 ns   53,301  sign-off    +0.530  0         +0.055            0    2,113,304
 ==================================  ======  ==========  ======  ========  ======  ========  ===  =========
 
 The cell counts differ between runs because the RTL changed between them. The two rebuilds of release
@@ -68,7 +77,9 @@ The first and third sign-off runs were stopped early (see the sign-off record). 
 trial's global route was over capacity on 13.8% of the die, which its record gives instead of tracks.
 The six wire calibration rows give the synthesis count of the 1.1 netlist and the figures of
 sign-off's slack check alone, with the area of the flow's final layout. The comparison row of release
-1.1 gives the synthesis count of its netlist and the figures of the flow's final layout.
+1.1 gives the synthesis count of its netlist and the figures of the flow's final layout. The compact
+rows are the three runs of ``2026-12-25-compact-layout.rst``. Their routed rows give the flow's own
+extraction, and the first run's sign-off row its slack check alone.
 
 Records
 -------
@@ -95,4 +106,6 @@ record                                 decision
 ``2026-12-25-wire-calibration.rst``    fitted wire values, memory clock buffers beside the tree nets
 ``2026-12-25-release-1.1.rst``         release 1.1 from a clean checkout, routed loads repaired with a margin
 ``2026-12-25-release-compare.rst``     release 1.1 rebuilt, final DEF equal byte for byte, GDS XOR clean
+``2026-12-25-compact-layout.rst``      derivative's spine kept, 2.8 um straps, compare buffers, repair on
+                                       sign-off's extraction
 =====================================  ==================================================================
