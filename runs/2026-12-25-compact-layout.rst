@@ -53,9 +53,16 @@ The overflow lies against the capacity left by the layer adjustments (0.65 on Me
 has free real tracks, and detailed routing ends clean. It comes from the nets that end beside the
 lower banks and crowd the spine's mouth, not from a shortage of crossing tracks. The spine
 therefore stays 100 um, and the bank mux's longest wire stays near 779 um against 820 um in
-``xdn``. The congestion map of the placement is ``2026-12-25-compact-congestion.png``.
+``xdn``. The derivative's first global-route congestion map, of the first run's placement, shows
+the spine between the lower banks as the hottest place. It was drawn again from commit ``d28982d``,
+whose placement repeats exactly (``make CONFIG=xdn_compact place pictures``):
 
-.. image:: 2026-12-25-compact-congestion.png
+.. image:: 2026-12-25-compact-congestion-first.png
+
+The third run's map has the row of compare buffers along the banks' pin edges and the same hot
+spine mouth:
+
+.. image:: 2026-12-25-compact-congestion-third.png
 
 Supply current density
 ======================
