@@ -306,6 +306,6 @@ D1 to D5 below, which are numbered apart from the D rows of the build changes ab
        time stamps.
      - byte-for-byte comparison of the final DEF of ``xdn`` with a build of commit
        ``fb709fe``, and a layout XOR of the two GDS files, ``make release-compare``. Passed
-       on commit ``c75f3f6`` (``runs/2026-12-25-release-compare.rst``). The merge without time
+       on commit ``c75f3f6`` (``runs/2026-12-25-release-compare.rst``) and in the release 1.2 run (``runs/2026-12-25-release-1.2.rst``). The merge without time
        stamps gave the same bytes twice, shown on the final DEF of ``xdn``, and the derivative's
        GDS is written that way by ``make CONFIG=xdn_compact gds``.

@@ -13,7 +13,9 @@ back, and the central 64 x 64 pixels leave the block with a status trailer.
 The block runs on one clock, ``clk``, at 115 MHz (8.695 ns). It is hardened in IHP SG13G2
 inside a frozen outline of 2,316.48 x 1,546.02 um (3.581 mm2), which gives a starting
 utilization of 56% at 1.5:1 with 32 curve entries (``floorplan.rst``). Its planned size is
-53,301 cells and six SRAM macros (section Size). The ports, packets and
+53,301 cells and six SRAM macros (section Size). The compact derivative ``xdn_compact`` is the
+same block in a frozen outline of 2,175.36 x 1,447.74 um (3.149 mm2, at most 3.150 mm2), with a
+starting utilization of 64.1%, and meets every other target of this text unchanged. The ports, packets and
 registers are given in the interface document (``interface.rst``), and the units and their
 pipelines in the microarchitecture document (``microarchitecture.rst``). The Python model in
 ``model/xdn_model.py`` implements this text bit for bit and is the reference for every test.

@@ -67,6 +67,8 @@ compact, compare buffers            53,307  routed      +0.400  0         +0.060
 compact, setup repaired to 0.6 ns   53,307  clock tree  +0.308  0         +0.050                    2,093,318
 compact, setup repaired to 0.6 ns   53,307  routed      +0.519  0         +0.063  7         0    2,113,304
 compact, setup repaired to 0.6 ns   53,301  sign-off    +0.530  0         +0.055            0    2,113,304
+release 1.2, clean checkout, xdn    53,301  sign-off    +0.578  0         +0.116            0    2,109,582
+release 1.2, clean, xdn_compact     53,301  sign-off    +0.530  0         +0.055            0    2,113,304
 ==================================  ======  ==========  ======  ========  ======  ========  ===  =========
 
 The cell counts differ between runs because the RTL changed between them. The two rebuilds of release
@@ -108,4 +110,5 @@ record                                 decision
 ``2026-12-25-release-compare.rst``     release 1.1 rebuilt, final DEF equal byte for byte, GDS XOR clean
 ``2026-12-25-compact-layout.rst``      derivative's spine kept, 2.8 um straps, compare buffers, repair on
                                        sign-off's extraction
+``2026-12-25-release-1.2.rst``         release 1.2 from a clean checkout, both configurations signed off
 =====================================  ==================================================================
