@@ -487,6 +487,11 @@ Timing
   replaces them with a repair that works on sign-off's own extraction of each round's layout and
   ends on a round that a fresh extraction finds clean. Its final layout holds 556 hold cells
   against 1,999 in release 1.1.
+* The router's own extraction, which gives ``xdn.spef`` and the flow's stage reports, prices
+  each via near 2 ohm, where the technology LEF and sign-off give 20 ohm on Via1 to Via4. Its
+  net resistances therefore read 2.7 to 5.9 times lower than sign-off's (tenth to ninetieth
+  percentile, on the derivative's layout). Time the chip with ``xdn_slow.spef`` and
+  ``xdn_fast.spef``. Only the derivative's routed repair extracts with the LEF's cut resistance.
 * Capture at 115 MHz is timed by the project's own run with the router's timer, not by
   sign-off, and the change of ``scan_en`` between shift and capture is not timed.
 * The register arrivals spread over 0.189 ns routed at the slow corner (own clock report). The
