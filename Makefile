@@ -558,15 +558,18 @@ equivalence-frozen:
 
 # Comparison with release 1.1
 # The release's commit is built from its own sources into an empty folder, and its final DEF must
-# equal that of the current build byte for byte. Give RELEASE_THREADS the thread count that the
-# current build ran with. The GDS writer puts the build time into the headers, so the two GDS files
-# are compared by a layout XOR instead of a hash.
+# equal that of the current build byte for byte. The current build is brought up to date from the
+# committed files first, so the comparison never reads a layout left from older sources. Give
+# RELEASE_THREADS the thread count that the current build ran with. The GDS writer puts the build
+# time into the headers, so the two GDS files are compared by a layout XOR instead of a hash.
 RELEASE_COMMIT := fb709fe
 RELEASE_DIR := $(BUILD)/release
 RELEASE_THREADS ?= 8
 RELEASE_COMPARE = $(KLAYOUT_PYTHON) scripts/release_compare.py
 
-release-compare:
+RELEASE_CURRENT := $(if $(filter xdn,$(CONFIG)),$(FLOW_DIR)/final.gds)
+
+release-compare: $(RELEASE_CURRENT)
 	if [ "$(CONFIG)" != xdn ]; then echo "release-compare: $(CONFIG) has no release to compare with"; exit 1; fi
 	$(RELEASE_COMPARE) build --commit $(RELEASE_COMMIT) --work $(RELEASE_DIR) --threads $(RELEASE_THREADS)
 	$(RELEASE_COMPARE) compare --release-name "release 1.1 ($(RELEASE_COMMIT))" --current-name "the current xdn" \

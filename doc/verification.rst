@@ -719,7 +719,9 @@ Release comparison
 The released block must build exactly as release 1.1 did. ``make release-compare`` extracts
 commit ``fb709fe`` into ``build/release/source``, builds it there with ``make gds`` into the
 empty folder ``build/release/build`` on ``RELEASE_THREADS`` threads (8 unless given), and then
-runs ``scripts/release_compare.py`` against the current ``build/flow/``. It passes when:
+runs ``scripts/release_compare.py`` against the current ``build/flow/``. The target depends on the
+current GDS, so the current build is first brought up to date from the committed files, and a
+layout left from older sources is never compared. It passes when:
 
 * the two final DEFs are equal byte for byte, and
 * the XOR of the two GDS files, flattened from the top cell in KLayout's deep mode, holds no
