@@ -256,7 +256,9 @@ D1 to D5 below, which are numbered apart from the D rows of the build changes ab
        the spine's track budget.
      - ``make CONFIG=xdn_compact check-current-density`` at the workload's currents and
        ``make CONFIG=xdn_compact memory-test-power`` at the memory test's. Passed, worst ratio
-       0.587 on the workload, 7 cuts a stack (``runs/2026-12-25-compact-layout.rst``).
+       0.587 on the workload, 7 cuts a stack (``runs/2026-12-25-compact-layout.rst``). A trial
+       build with 2.2 um straps measured 0.823, 5 cuts a stack
+       (``runs/2026-12-26-compact-2p2-straps.rst``).
    * - D2
      - The 512x64 macro obstructs Metal1 and Metal3 in full but leaves about 540 Metal4 tracks
        over each bank. Sizing the spine from every bus on its own tracks gives about 180 um,

@@ -414,7 +414,9 @@ in each rail's Via1 to Via4 stack under a TopMetal1 strap, to an estimated 1.03 
 with 2.2 um straps. A 0.44 um rail holds one column of cuts, so the stack can only grow along the
 strap. At 2.8 um it holds 7 cuts instead of 5, at the cost of one or two more Metal2 and Metal4
 tracks per strap. The feed points of the assumed chip grid are written for the derivative's
-straps into ``signoff/xdn_compact.toml``.
+straps into ``signoff/xdn_compact.toml``. A later trial build with 2.2 um straps measured a worst
+ratio of 0.823 on the workload, so the estimate of 1.03 was pessimistic and the wider straps keep
+margin only (``runs/2026-12-26-compact-2p2-straps.rst``).
 
 Routed repair
 -------------

@@ -560,8 +560,10 @@ Compact derivative
   the spine above the lower bank row, each with free real tracks. Detailed routing is clean, and
   the spine was not widened, so the effect of a wider spine was not measured.
 * The 2.8 um TopMetal1 straps were chosen from the plan's estimate of 1.03 with 2.2 um straps.
-  The derivative was not routed with 2.2 um straps, and the measured stack currents put that
-  case near 0.82.
+  A trial build of the derivative with 2.2 um straps measured 0.823 on the workload and 0.747 in
+  the memory test, so the wider straps were not needed for the limit and keep margin only
+  (``runs/2026-12-26-compact-2p2-straps.rst``). Only the power and IR items of sign-off ran on
+  that trial layout.
 * The setup repair to 0.6 ns before routing holds for every path. In this layout only the bank
   read paths lie below it.
 * Its routed stage-slack spread is 0.531 ns against 0.376 ns in ``xdn``, and its fast-corner hold
