@@ -47,7 +47,7 @@ include tools/tools.mk
 .PHONY: check-final check-final-floorplan check-topmetal2 check-final-fanout check-scan check-stage-slack check-final-clock
 .PHONY: check-current-density memory-test-power workload-power memory-test-power-bad wire-fit vertical-tracks
 .PHONY: ci ci-flow ci-equivalence ci-early check-fanout model cases units bench proofs four-state memory-faults checks-bad test
-.PHONY: equivalence-frozen read-paths views-compact signoff-compact release-compare
+.PHONY: equivalence-frozen read-paths views-compact signoff-compact release-compare hold-cells
 all: place pictures check-floorplan
 
 # Content stamps
@@ -410,6 +410,11 @@ compare-point-cones: $(FLOW_DIR)/final.odb
 	python3 scripts/compare_point_cones.py --netlist $(FLOW_DIR)/final.v --points $(SIGNOFF_DIR)/rtl/points.txt \
 	    | tee $(REPORT_DIR)/compare_point_cones.rpt
 
+# Hold cells of the final layout, at the top and inside every module
+hold-cells: $(FLOW_DIR)/final.odb
+	mkdir -p $(REPORT_DIR)
+	python3 scripts/hold_cells.py $(FLOW_DIR)/final.def | tee $(REPORT_DIR)/hold_cells.rpt
+
 # Count and worst figure of each violation class of the whole sign-off run
 signoff-classes:
 	mkdir -p $(REPORT_DIR)
@@ -426,7 +431,7 @@ signoff: gds check-supply-feed
 	status=0; signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) memory-test-power || status=1; \
 	$(MAKE) check-final STAGE_SPEF=$(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef || status=1; \
-	$(MAKE) equivalence-final compare-point-cones path-groups read-paths signoff-classes || status=1; \
+	$(MAKE) equivalence-final compare-point-cones path-groups read-paths signoff-classes hold-cells || status=1; \
 	$(MAKE) four-state memory-faults equivalence-frozen || status=1; \
 	$(MAKE) units || status=1; exit $$status
 
@@ -709,6 +714,8 @@ checks-bad: check-floorplan-bad memory-test-power-bad
 	grep -q 'read paths: found 0 bank read pins, not 256' $(BUILD)/checks/read_paths_bad.log
 	! python3 scripts/signoff_classes.py tests/cases/signoff_classes_bad/report.json > $(BUILD)/checks/signoff_classes_bad.log
 	grep -q 'FAIL no antenna section' $(BUILD)/checks/signoff_classes_bad.log
+	! python3 scripts/hold_cells.py tests/cases/hold_cells_bad/layout.def > $(BUILD)/checks/hold_cells_bad.log
+	grep -q 'FAIL .*COMPONENTS declares 3 but lists 2' $(BUILD)/checks/hold_cells_bad.log
 	python3 tests/unit/run_control.py coef_mem --bad-only --build-dir $(BUILD)/checks/control > $(BUILD)/checks/coef_mem_bad.log
 	grep -q 'bad stimulus queue4 tripped its assertion' $(BUILD)/checks/coef_mem_bad.log
 	for proof in $(PROOFS); do \

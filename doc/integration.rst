@@ -485,8 +485,8 @@ Timing
   output ``u_dwt_fwd/u_line_buffer/u_macro/A_DOUT[22]`` read 58.0 fF in the flow and 64.67 fF in
   sign-off, against a limit of 64 fF. ``xdn`` keeps both margins as released. ``xdn_compact``
   replaces them with a repair that works on sign-off's own extraction of each round's layout and
-  ends on a round that a fresh extraction finds clean. Its final layout holds 556 hold cells
-  against 1,999 in release 1.1.
+  ends on a round that a fresh extraction finds clean. Its final layout holds 953 hold cells
+  against 2,328 in release 1.1 (``make hold-cells``).
 * The router's own extraction, which gives ``xdn.spef`` and the flow's stage reports, prices
   each via near 2 ohm, where the technology LEF and sign-off give 20 ohm on Via1 to Via4. Its
   net resistances therefore read 2.7 to 5.9 times lower than sign-off's (tenth to ninetieth

@@ -785,6 +785,19 @@ pin nearest its limit. The script fails on a missing section, item or figure and
 cannot read, so a class is never shown as clean by default. ``tests/cases/signoff_classes_bad``
 is a report without its antenna section, and ``make checks-bad`` sees the script fail on it.
 
+Hold cells
+==========
+
+``make hold-cells`` counts the components of the final DEF named ``hold<N>``, which the timing
+repair gives every cell that it inserts for hold, by cell type and by the module that holds them,
+and writes ``hold_cells.rpt`` to the report folder. The repair puts each such cell in the module of
+the net that it repairs, so the memory wrappers hold some of them under a hierarchy prefix
+(``u_coef_mem/u_bank0/hold3``), and every prefix is counted. The count equals the sum of the
+repairs' own insertion counts in the stage logs on both release layouts. The script fails on a DEF
+without a COMPONENTS section, or whose section does not end or lists another number of
+components than it declares. ``tests/cases/hold_cells_bad`` declares three and lists two, and
+``make checks-bad`` sees the script fail on it. ``make signoff`` runs it after the path groups.
+
 Compact derivative
 ==================
 

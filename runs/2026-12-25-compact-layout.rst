@@ -88,10 +88,10 @@ sign-off's extraction:
 ===================================  ==============  ===============  ==========================
 run                                  functional      memory test      hold cells in final layout
 ===================================  ==============  ===============  ==========================
-``xdn`` release 1.1                  +0.578 ns       +0.609 ns        1,999
-first, no compare buffers            +0.665 ns       +0.483 ns        192
-second, compare buffers              +0.476 ns       +0.367 ns        487
-third, setup repaired to 0.6 ns      +0.669 ns       +0.523 ns        556
+``xdn`` release 1.1                  +0.578 ns       +0.609 ns        2,328 (1,999 at the top)
+first, no compare buffers            +0.665 ns       +0.483 ns        192 at the top
+second, compare buffers              +0.476 ns       +0.367 ns        487 at the top
+third, setup repaired to 0.6 ns      +0.669 ns       +0.523 ns        953 (556 at the top)
 ===================================  ==============  ===============  ==========================
 
 In the second run the repair stopped at its 0.05 ns margin and left the read data on a chain of 1x
@@ -134,9 +134,13 @@ the technology LEF give 20 ohm, and its resistance ratio read 4.65. The repair n
 LEF's cut resistance, and the ratio reads 1.005.
 
 The hold margin before routing is 0.05 ns, and the routed repair aims for 0.02 ns on sign-off's
-figures. The final layout holds 556 hold cells against 1,999 in release 1.1, whose routed repair
-added 1,731 on the flow's extraction to reach its 0.1 ns margin. Both counts are of the instances
-named ``hold`` in the final DEF. The 367 hold buffers of ``2026-12-25-routed-clock-skew.rst`` belong
+figures. The final layout holds 953 hold cells against 2,328 in release 1.1, whose routed repair
+added 1,731 on the flow's extraction to reach its 0.1 ns margin. The counts are of the components
+named ``hold<N>`` in the final DEF, at the top and inside every module (``make hold-cells``), and
+each equals the sum of the repairs' insertion counts in the stage logs. This record first gave
+556 and 1,999, which counted only the cells at the top and left out those that the repair put
+inside the memory wrappers. The first and second runs' layouts were not kept, so their counts
+stay those of the top alone. The 367 hold buffers of ``2026-12-25-routed-clock-skew.rst`` belong
 to a layout of the release 1.0 RTL and were not counted again.
 
 Not run

@@ -81,7 +81,7 @@ IR drop, memory test, VDD and VSS          0.073%, 0.085%            0.100%, 0.0
 current density, workload and memory test  0.859, 0.701              0.587, 0.536
 power, workload and memory test, typical   62.2 mW, 75.9 mW          62.3 mW, 76.1 mW
 cells, synthesized and hand-off netlist    53,301 and 67,337         53,301 and 66,836
-hold cells in the final layout             1,999                     556
+hold cells in the final layout             2,328                     953
 wire length                                4,079,820 um              3,892,670 um
 =========================================  ========================  ========================
 
@@ -89,7 +89,8 @@ The derivative's die is 12.06% smaller, and its core is 7.81 points fuller at th
 points fuller routed. Setup is 0.048 ns lower. Its worst setup path is a memory test compare
 path, while its worst functional bank read path has +0.669 ns against +0.578 ns in ``xdn``. Hold
 is lower because the derivative's routed repair works on sign-off's own extraction with no margin,
-and ends with 556 hold cells against 1,999. The current density is lower because each rail stack
+and ends with 953 hold cells against 2,328. This record first gave 556 and 1,999, which counted
+only the cells at the top of the hierarchy (``make hold-cells`` counts every module). The current density is lower because each rail stack
 under its 2.8 um TopMetal1 straps has 7 cuts instead of 5. The spread is that of the own stage-slack
 check on sign-off's slow parasitics. The run record ``2026-12-25-compact-layout.rst`` gives the
 derivative's binding places in detail.

@@ -127,7 +127,10 @@ utilization                           60%        60%        60%        60%      
 Sign-off's own skew figure (``clock_skew_ns``) agrees with the routed slow spread: 0.291 ns
 before, 0.168 ns for C, 0.217 ns for D and 0.204 ns for E. Hold and setup are those of mode
 ``func``. Hold cells are those that the repairs at placement, the clock tree, routing and the ECO
-inserted, and those of them left in the final layout. Every slack item of sign-off passed in every
+inserted, and those of them left in the final layout. This record does not say whether the counts in
+the final layout include the cells that the repair put inside modules, which a count of the names at
+the top leaves out (``make hold-cells``, added later). These layouts were not kept, so they were not
+counted again. Every slack item of sign-off passed in every
 run, and its clock check passed where it was run (before, B, C, D, E).
 
 The fitted estimate asks for more hold repair, because the fast corner now has its own, lower
