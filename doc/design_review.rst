@@ -274,7 +274,9 @@ D1 to D5 below, which are numbered apart from the D rows of the build changes ab
        Metal4, since the banks' supply pins fill the Metal4 gaps. The spine and slivers hold
        1,127 free tracks a layer for 191 crossing nets at most. A few edges at the spine's mouth
        stay over the reduced capacity with free real tracks, detailed routing is clean, and the
-       spine stays 100 um (``runs/2026-12-25-compact-layout.rst``).
+       spine stays 100 um (``runs/2026-12-25-compact-layout.rst``). A later trial with a 140 um
+       spine cleared those edges and gave the bank reads 0.063 to 0.078 ns more
+       (``runs/2026-12-26-compact-spine-140.rst``).
    * - D3
      - The floorplan check fails beyond half a point from 56% and on any die but the frozen
        one, and a die area of at most 3,150,000 um2 is no outline.

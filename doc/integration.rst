@@ -554,11 +554,15 @@ Compact derivative
 ------------------
 
 * The derivative's routed layout was clean on sign-off's first extraction, so its routed repair
-  added nothing, and its repair path has run only in a trial with a raised hold floor
-  (``runs/2026-12-25-compact-layout.rst``).
+  added nothing. Its repair path has run in two trial layouts, not in the released one: with a
+  raised hold floor (``runs/2026-12-25-compact-layout.rst``), and at its standard targets on a
+  layout with a 140 um spine, where round 1 repaired a memory output's load and a fresh extraction
+  agreed with its prediction within 14 ps (``runs/2026-12-26-compact-spine-140.rst``).
 * Its global route leaves up to 7 gcell edges of Metal2 and Metal4 over the reduced capacity in
-  the spine above the lower bank row, each with free real tracks. Detailed routing is clean, and
-  the spine was not widened, so the effect of a wider spine was not measured.
+  the spine above the lower bank row, each with free real tracks, and detailed routing is clean.
+  A trial with a 140 um spine cut that to 4 edges and gave the bank reads 0.063 to 0.078 ns more,
+  at the cost of 451 more hold cells and 0.54 ns less reset recovery margin in ``shift``; only its
+  extraction ran, not sign-off (``runs/2026-12-26-compact-spine-140.rst``). The spine stays 100 um.
 * The 2.8 um TopMetal1 straps were chosen from the plan's estimate of 1.03 with 2.2 um straps.
   A trial build of the derivative with 2.2 um straps measured 0.823 on the workload and 0.747 in
   the memory test, so the wider straps were not needed for the limit and keep margin only

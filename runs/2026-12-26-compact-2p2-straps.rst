@@ -39,6 +39,7 @@ flow's stage lines, beside those of the release 1.2 build of the derivative:
 figure                                        2.8 um (1.2)    2.2 um (trial)
 ============================================  ==============  ==============
 global route overflow, tracks                 29              32
+after the repair on the global routes         7               12
 detailed route violations                     0               0
 routed repair, round 1, setup on sign-off's   +0.523 ns       +0.573 ns
 routed repair, round 1, hold on sign-off's    +0.055 ns       +0.058 ns

@@ -69,7 +69,10 @@ compact, setup repaired to 0.6 ns   53,307  routed      +0.519  0         +0.063
 compact, setup repaired to 0.6 ns   53,301  sign-off    +0.530  0         +0.055            0    2,113,304
 release 1.2, clean checkout, xdn    53,301  sign-off    +0.578  0         +0.116            0    2,109,582
 release 1.2, clean, xdn_compact     53,301  sign-off    +0.530  0         +0.055            0    2,113,304
-compact, 2.2 um straps, trial       53,307  routed      +0.568  0         +0.062  32        0    2,116,381
+compact, 2.2 um straps, trial       53,307  routed      +0.568  0         +0.062  12        0    2,116,381
+compact, 140 um spine, trial        53,307  placement   +0.349  0         -0.664  4               2,040,974
+compact, 140 um spine, trial        53,307  clock tree  +0.118  0         +0.056                    -
+compact, 140 um spine, trial        53,307  routed      +0.597  0         +0.078  4         0    2,120,269
 ==================================  ======  ==========  ======  ========  ======  ========  ===  =========
 
 The cell counts differ between runs because the RTL changed between them. The two rebuilds of release
@@ -81,8 +84,9 @@ trial's global route was over capacity on 13.8% of the die, which its record giv
 The six wire calibration rows give the synthesis count of the 1.1 netlist and the figures of
 sign-off's slack check alone, with the area of the flow's final layout. The comparison row of release
 1.1 gives the synthesis count of its netlist and the figures of the flow's final layout. The compact
-rows are the three runs of ``2026-12-25-compact-layout.rst`` and the strap trial of
-``2026-12-26-compact-2p2-straps.rst``. Their routed rows give the flow's own extraction, and the
+rows are the three runs of ``2026-12-25-compact-layout.rst``, the strap trial of
+``2026-12-26-compact-2p2-straps.rst`` and the spine trial of ``2026-12-26-compact-spine-140.rst``.
+The spine trial's clock tree area was not read. Their routed rows give the flow's own extraction, and the
 first run's sign-off row its slack check alone.
 
 Records
@@ -114,4 +118,5 @@ record                                 decision
                                        sign-off's extraction
 ``2026-12-25-release-1.2.rst``         release 1.2 from a clean checkout, both configurations signed off
 ``2026-12-26-compact-2p2-straps.rst``  2.2 um straps on the derivative measure 0.823, 2.8 um kept
+``2026-12-26-compact-spine-140.rst``   140 um spine clears the spine's overflow, 100 um kept
 =====================================  ==================================================================
