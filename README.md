@@ -15,7 +15,10 @@ Release 1.2 is commit `50847d6`. It adds `xdn_compact` and leaves `xdn` as relea
 (commit `fb709fe`): `make release-compare` builds the final DEF of release 1.1 byte for byte and
 XORs its GDS clean. From a clean checkout of `50847d6`, the sign-off of each configuration ended
 in SIGNOFF PASS, and every project check passed (`runs/2026-12-25-release-1.2.rst`). Later commits
-change only documents. The repository keeps no tags. To mark the releases:
+change no design, flow or layout file: they make `make release-compare` rebuild the current
+`xdn` first, add a hold-cell count that corrects the release record's counts, record two trial
+layouts of the derivative (2.2 um straps, 140 um spine; `runs/README.rst`), and change documents.
+The repository keeps no tags. To mark the releases:
 
     git tag -a v1.0 b0e6715 -m "xdn release 1.0"
     git tag -a v1.1 fb709fe -m "xdn release 1.1"
