@@ -175,9 +175,29 @@ file                  bytes        SHA-256
 
 Sign-off's two SPEF copies carry the run's date, so their sums change with every run.
 
+After the release
+=================
+
+The commits after the release, up to ``9687608``, add the hold-cell count (``make hold-cells``) to ``make signoff`` and make
+``make release-compare`` rebuild the current ``xdn`` first. ``make signoff`` for ``xdn`` ran again
+on that commit, in the working build folder rather than a clean checkout, and ended in SIGNOFF PASS
+with 30 checks passed, in 60.3 minutes:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS xdn: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   figures: ... power_mw=62.209 period_ns=8.695 setup_slack_ns=0.57816 hold_slack_ns=0.11572 ...
+   hold cells: 2328 of 198925 components in build/flow/final.def
+
+Every own check of ``make signoff`` passed. ``make signoff-compact`` was not run again. The hold
+cells of the derivative's release layout were counted by the same script on the release run's build
+of ``50847d6``: 953.
+
 Not run
 =======
 
 CI (``make test``) builds and checks the placement of ``xdn`` only, so the derivative is checked
 only by ``make signoff-compact``. The derivative's routed repair found its layout clean in its first
-round, so its repair path ran only in the trial of ``2026-12-25-compact-layout.rst``.
+round, so its repair path ran only in the trial layouts of ``2026-12-25-compact-layout.rst`` and
+``2026-12-26-compact-spine-140.rst``.
