@@ -190,9 +190,16 @@ with 30 checks passed, in 60.3 minutes:
    figures: ... power_mw=62.209 period_ns=8.695 setup_slack_ns=0.57816 hold_slack_ns=0.11572 ...
    hold cells: 2328 of 198925 components in build/flow/final.def
 
-Every own check of ``make signoff`` passed. ``make signoff-compact`` was not run again. The hold
-cells of the derivative's release layout were counted by the same script on the release run's build
-of ``50847d6``: 953.
+Every own check of ``make signoff`` passed. ``make signoff-compact`` then ran on the same commit and
+build folder, which rebuilt the derivative from synthesis, and ended in SIGNOFF PASS with 30 checks
+passed and every own check passing, in 57.8 minutes. Its figures equal the release run's:
+
+.. code-block:: text
+
+   SIGNOFF PASS xdn_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   figures: ... die_area_um2=3.1494e+06 ... power_mw=62.29 period_ns=8.695 setup_slack_ns=0.52979 hold_slack_ns=0.055186 ...
+   read paths: functional worst setup +0.669 ns at u_coef_mem/inv_rdata[26]$_DFF_PP0_/D
+   hold cells: 953 of 162094 components in build/xdn_compact/flow/final.def
 
 Not run
 =======

@@ -70,6 +70,7 @@ compact, setup repaired to 0.6 ns   53,301  sign-off    +0.530  0         +0.055
 release 1.2, clean checkout, xdn    53,301  sign-off    +0.578  0         +0.116            0    2,109,582
 release 1.2, clean, xdn_compact     53,301  sign-off    +0.530  0         +0.055            0    2,113,304
 make signoff, commit 9687608        53,301  sign-off    +0.578  0         +0.116            0    2,109,582
+make signoff-compact, 9687608       53,301  sign-off    +0.530  0         +0.055            0    2,113,304
 compact, 2.2 um straps, trial       53,307  routed      +0.568  0         +0.062  12        0    2,116,381
 compact, 140 um spine, trial        53,307  placement   +0.349  0         -0.664  4               2,040,974
 compact, 140 um spine, trial        53,307  clock tree  +0.118  0         +0.056                    -

@@ -18,6 +18,7 @@ in SIGNOFF PASS, and every project check passed (`runs/2026-12-25-release-1.2.rs
 change no design, flow or layout file: they make `make release-compare` rebuild the current
 `xdn` first, add a hold-cell count that corrects the release record's counts, record two trial
 layouts of the derivative (2.2 um straps, 140 um spine; `runs/README.rst`), and change documents.
+Both sign-offs ran again on commit `9687608` and ended in SIGNOFF PASS with the same figures.
 The repository keeps no tags. To mark the releases:
 
     git tag -a v1.0 b0e6715 -m "xdn release 1.0"
