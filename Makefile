@@ -13,20 +13,29 @@ THREADS := 4
 # folder of its own, with the layout settings of flow/xdn_compact.tcl read after flow/settings.tcl.
 # A derivative's GDS is written without time stamps, so that a rebuild can be checked by its hash.
 # The merge of xdn stays as released.
+# CONFIG=xdn_eco1 is the saturation flag ECO: eco/saturated.patch applied to a copy of the sources in
+# build/xdn_eco1, synthesized there, and laid out as an ECO on the routed database of xdn.
 CONFIG ?= xdn
+SOURCE_PREFIX :=
 ifeq ($(CONFIG),xdn)
 BUILD ?= build
 FLOW_SETTINGS := flow/settings.tcl
 GDS_MERGE_OPTIONS :=
+else ifeq ($(CONFIG),xdn_eco1)
+BUILD ?= build/$(CONFIG)
+SOURCE_PREFIX := $(BUILD)/
+FLOW_SETTINGS := flow/settings.tcl
+GDS_MERGE_OPTIONS := --no-timestamps
 else
 BUILD ?= build/$(CONFIG)
 FLOW_SETTINGS := flow/settings.tcl flow/$(CONFIG).tcl
 GDS_MERGE_OPTIONS := --no-timestamps
 endif
-export FLOW_CONFIG := $(CONFIG)
+# The ECO keeps the layout settings of xdn, whose database it changes
+export FLOW_CONFIG := $(if $(filter xdn_eco1,$(CONFIG)),xdn,$(CONFIG))
 SIGNOFF_CONFIG := signoff/$(CONFIG).toml
 # The package comes first, since the simulator and the linters read the files in order
-RTL_FILES ?= rtl/mem_test_pkg.sv $(filter-out rtl/mem_test_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_FILES ?= $(SOURCE_PREFIX)rtl/mem_test_pkg.sv $(filter-out %rtl/mem_test_pkg.sv,$(sort $(wildcard $(SOURCE_PREFIX)rtl/*.sv)))
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 LIMITS := signoff/$(CONFIG).limits.toml
@@ -59,10 +68,31 @@ define content_hash
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(1): inputs changed"; fi
 endef
 
+# Patched copy of the sources for the ECO
+ECO_PATCH := eco/saturated.patch
+ECO_COPIED := $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.py constraints/*.sdc)) flow/settings.tcl \
+    doc/specification.rst design.json
+
+ECO_DIR := build/xdn_eco1
+
+.PHONY: eco-copy
+eco-copy: $(ECO_DIR)/design.json
+
+$(ECO_DIR)/stamps/copy.hash: FORCE
+	@mkdir -p $(ECO_DIR)/stamps
+	@$(call content_hash,ECO copy,$(ECO_PATCH) scripts/eco_copy.py $(ECO_COPIED) $$(find tests/cases -type f | sort),)
+
+$(ECO_DIR)/design.json: $(ECO_DIR)/stamps/copy.hash
+	python3 scripts/eco_copy.py --patch $(ECO_PATCH) --out $(ECO_DIR)
+
+ifeq ($(CONFIG),xdn_eco1)
+SYNTH_SOURCE := $(ECO_DIR)/design.json
+endif
+
 # Synthesis
 synth: $(NETLIST)
 
-$(STAMP_DIR)/synth.hash: FORCE
+$(STAMP_DIR)/synth.hash: FORCE | $(SYNTH_SOURCE)
 	@$(call content_hash,synthesis,$(RTL_FILES) tools/synth.tcl $(FLOW_SETTINGS) flow/views.tcl $(FUNC_SDC),$(SYNTH_VERSION) $(PDK_ROOT))
 
 $(NETLIST): $(STAMP_DIR)/synth.hash

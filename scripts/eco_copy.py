@@ -1,0 +1,114 @@
+#!/usr/bin/env python3
+# Patched copy of the design for an ECO
+
+import argparse
+import json
+import os
+import pathlib
+import shutil
+import subprocess
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parents[1]
+
+# Everything that the design description, the bench and the model name
+COPIED = ["rtl", "tb", "model", "tests/cases", "constraints", "flow/settings.tcl", "doc/specification.rst",
+          "design.json"]
+
+
+def fail(message):
+    sys.exit(f"eco copy: FAIL {message}")
+
+
+def copy_sources(out):
+    for name in COPIED:
+        source = ROOT / name
+        target = out / name
+        if not source.exists():
+            fail(f"{name} is missing")
+        if target.is_dir():
+            shutil.rmtree(target)
+        elif target.exists():
+            target.unlink()
+        target.parent.mkdir(parents=True, exist_ok=True)
+        if source.is_dir():
+            shutil.copytree(source, target)
+        else:
+            shutil.copy2(source, target)
+    print(f"eco copy: copied {', '.join(COPIED)} into {out}", flush=True)
+
+
+# Apply the patch without fuzz, so that a patch made against other sources stops here
+def apply_patch(out, patch):
+    for dry_run in (True, False):
+        command = ["patch", "-p1", "--fuzz=0", "--no-backup-if-mismatch", "-d", str(out), "-i", str(patch.resolve())]
+        if dry_run:
+            command.append("--dry-run")
+        result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        if result.returncode != 0:
+            fail(f"{patch} does not apply:\n{result.stdout}")
+    print(f"eco copy: applied {patch}", flush=True)
+    for line in result.stdout.splitlines():
+        print(f"eco copy:   {line}")
+
+
+# Point every path of the design description into the copy
+def relocate(value, prefix):
+    if isinstance(value, str):
+        if (ROOT / value).exists():
+            moved = f"{prefix}/{value}"
+            if not (ROOT / moved).exists():
+                fail(f"design.json names {value}, which the copy lacks")
+            return moved
+        return value
+    if isinstance(value, list):
+        return [relocate(item, prefix) for item in value]
+    if isinstance(value, dict):
+        return {key: relocate(item, prefix) for key, item in value.items()}
+    return value
+
+
+def write_description(out):
+    # The build folder may be a link, so the path is taken as written
+    prefix = pathlib.Path(os.path.relpath(os.path.abspath(out), ROOT)).as_posix()
+    description = json.loads((out / "design.json").read_text())
+    relocated = relocate(description, prefix)
+    (out / "design.json").write_text(json.dumps(relocated, indent=2) + "\n")
+
+    # Check that nothing still names the frozen sources
+    def paths(value):
+        if isinstance(value, str):
+            if "/" in value or value.endswith((".sv", ".v", ".py", ".rst", ".tcl", ".sdc")):
+                yield value
+        elif isinstance(value, list):
+            for item in value:
+                yield from paths(item)
+        elif isinstance(value, dict):
+            for item in value.values():
+                yield from paths(item)
+
+    outside = [path for path in paths(relocated) if not path.startswith(prefix + "/")]
+    if outside:
+        fail(f"the copy's design.json still names {', '.join(outside)}")
+    print(f"eco copy: wrote {out / 'design.json'} with every path under {prefix}/", flush=True)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Copy the design, apply an ECO patch and relocate design.json")
+    parser.add_argument("--patch", required=True, type=pathlib.Path)
+    parser.add_argument("--out", required=True, type=pathlib.Path)
+    args = parser.parse_args()
+
+    if not args.patch.is_file():
+        fail(f"no patch {args.patch}")
+    out = args.out
+    if not pathlib.Path(os.path.abspath(out)).is_relative_to(ROOT):
+        fail(f"{out} is not inside the project")
+    out.mkdir(parents=True, exist_ok=True)
+    copy_sources(out)
+    apply_patch(out, args.patch)
+    write_description(out)
+
+
+if __name__ == "__main__":
+    main()
