@@ -102,3 +102,14 @@ define signoff_eco
 	done; \
 	echo "ECO: sign-off's extraction still finds violations after $(1) rounds"; exit 1
 endef
+
+# Prove the ECO netlist, with the input pins of its new cells that the plan lists tied low, equal to
+# the released netlist from reset; the first argument is the ECO netlist, the second the plan, the third
+# the job folder and the fourth further options. The router's antenna cells count as boxes.
+define eco_equivalence
+	python3 tools/eco_equivalence.py --top $(TOP) --golden $(RELEASED_NETLIST) --eco $(1) --plan $(2) --work $(3) \
+	    $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --clock clk --reset rst_n=0 --reset-cycles $(RESET_CYCLES) \
+	    --constant scan_en=0 --constant test_mode=0 --remove-port scan_out \
+	    --box-pins $$(( $(MEMORY_INPUT_PINS) + $$(grep -c '^ *sg13g2_antennanp ' $(RELEASED_NETLIST)) )) \
+	    --budget $(FROZEN_BUDGET) --threads $(THREADS) $(4)
+endef
