@@ -15,10 +15,14 @@ inside a frozen outline of 2,316.48 x 1,546.02 um (3.581 mm2), which gives a sta
 utilization of 56% at 1.5:1 with 32 curve entries (``floorplan.rst``). Its planned size is
 53,301 cells and six SRAM macros (section Size). The compact derivative ``xdn_compact`` is the
 same block in a frozen outline of 2,175.36 x 1,447.74 um (3.149 mm2, at most 3.150 mm2), with a
-starting utilization of 64.1%, and meets every other target of this text unchanged. The ports, packets and
-registers are given in the interface document (``interface.rst``), and the units and their
-pipelines in the microarchitecture document (``microarchitecture.rst``). The Python model in
-``model/xdn_model.py`` implements this text bit for bit and is the reference for every test.
+starting utilization of 64.1%, and meets every other target of this text unchanged. From
+release 1.3 the block ships as ``xdn_eco1``, which is ``xdn`` changed by an ECO on its routed
+layout so that the trailer reports a saturated stabilizer (section Saturation flag). The
+ports, packets and registers are given in the interface document (``interface.rst``), and the
+units and their pipelines in the microarchitecture document (``microarchitecture.rst``). The
+Python model in ``model/xdn_model.py`` implements this text bit for bit and is the reference
+for every test. The ECO's patch (``eco/saturated.patch``) adds the saturation flag to the copy
+that ``xdn_eco1`` is built and tested from.
 
 Notation
 ========
@@ -49,9 +53,43 @@ Step 2 clamps a negative argument at 0, so a count at or below -OFFSET/GAIN retu
 dark level rather than wrapping. Step 4 rounds to nearest. Truncating there would make the
 recursive loop drift dark by up to one LSB a frame whenever 2/a is not a simple fraction.
 
-A GAIN below 1.0 (0x1000) makes z exceed 13 bits at full scale and saturate. The block still
-processes such tiles but sets GAIN_LOW in the trailer of every tile whose header is taken
-while GAIN is below 0x1000.
+Saturation
+----------
+
+Step 4 saturates z at 8,191 exactly when r * SCALE >= 2^27 - 2^13. For SCALE above 0 that is
+a bound on t = clamp(x * GAIN + OFFSET, 0, 2^32 - 1) from step 2:
+
+.. code-block:: text
+
+   t >= 16 * R^2        R = ceil((2^27 - 2^13) / SCALE)
+
+With the register values that the integration notes give for a gain a and offset c, this is
+about a x + c >= 65,536 a^2. A gain below 1.0 therefore saturates the top of the range at any
+offset of 0 or more. The block still processes such tiles but sets GAIN_LOW in the trailer of every tile
+whose header is taken while GAIN is below 0x1000.
+
+A gain of 1.0 saturates too, and GAIN_LOW does not show it. At GAIN 0x1000 and SCALE 0x8000, R
+is 4,096, so z saturates when 4096 x + OFFSET >= 2^28. A count of 65,535 then saturates at any
+OFFSET of one count (0x1000) or more, since it gives t = 2^28, r = 4,096 and z = 8,192. With
+10 counts of read noise (c = 100.375, OFFSET 411,136) every count from 65,436 up saturates.
+The count of 65,535 would give z = 8,198, and in a static scene it leaves the block as 65,436,
+99 counts low. The reset OFFSET of 0.375 count keeps every count below the limit.
+
+Saturation flag
+---------------
+
+In ``xdn_eco1`` the trailer's status bit 8, SATURATED, is set for a tile when step 4 saturated
+z for at least one pixel of the tile's reference or current window. Every pixel that the
+stabilizer takes counts, including the apron that the crop discards, the padding of a short
+window and the reference window of a NO_REF tile, so the flag can be set by a pixel that does
+not leave the block. SATURATED does not depend on GAIN_LOW, and a tile taken at a gain below
+1.0 carries both when one of its pixels saturates. ``xdn`` as released in 1.1 and
+``xdn_compact`` (release 1.2) do not have the flag and keep status bits 15 to 8 at 0.
+
+The two other limits of the data path are not sources of SATURATED. The forward transform's
+saturation cannot act on 13-bit input (section Forward transform), so a flag on it could never
+be set. The inverse stabilizer's final clamp also acts where nothing was lost (section Inverse
+stabilizer), so it would mark tiles whose output is right.
 
 Forward transform
 =================
@@ -71,8 +109,12 @@ values d, with whole-sample symmetric extension at both ends:
    s[k] = sat16(x[2k] + ((d[k-1] + d[k] + 2) >> 2))       k = 0 .. N-1, d[-1] = d[0]
 
 This is the JPEG 2000 reversible 5/3 lifting. Every lifting result is saturated to 16 bits
-before any later step uses it. Level 1 cannot saturate on 13-bit input, so the RTL leaves its
-saturation out. Levels 2 and 3 saturate as written.
+before any later step uses it. No level can saturate on 13-bit input. Every result is a linear
+filter of the window plus a few LSB of rounding, and the largest is HH3. Along one axis the
+positive taps of level 3's high-pass filter add up to 1.375, and so do its negative taps. HH3
+is therefore at most 8,191 x (1.375^2 + 1.375^2) = 30,972 and its rounding, for a window at
+8,191 wherever the filter is positive and at 0 elsewhere. The RTL leaves level 1's saturation
+out and keeps that of levels 2 and 3, which never acts.
 
 Two-dimensional level
 ---------------------
@@ -213,6 +255,12 @@ range up by one at an exact tie (at a = 1.854, z = 4418 returned as 4419). z = 0
 exception: it stands for every count at or below the dark level, and its inverse returns the
 centre of that range, a few counts above the dark level. Step 7 rounds to nearest.
 
+The clamp of step 7 acts on the rounding of the round trip and on noise near the dark level,
+where no range was lost. At GAIN 0x2052 (a = 2.02), SCALE 16,222 and OFFSET 6,267, every count
+from 65,524 to 65,535 gives z = 5,763, which returns as 65,536 before the clamp, so a static
+patch at 65,535 comes back unchanged through it. At a gain of 1 with c = 25.375, a count of 0
+gives z = 160, and a blended z' of 158 returns as -1 before the clamp.
+
 INV_SCALE has 28 fraction bits because a/2 with 12 fraction bits (Q4.12) moved the root by up
 to one LSB for z up to 8,191, and the drift test then failed at gain 2.02 by up to 69 counts.
 
@@ -325,12 +373,17 @@ The stage plans are in the microarchitecture document.
 Size
 ====
 
-The planned size of ``xdn`` is 52,692 standard cells (12,558 of them registers, 995,073 um2)
+The planned size of ``xdn`` is 53,301 standard cells (12,626 of them registers, 1,005,063 um2)
 and six SRAM macros (792,943 um2), at 32 curve entries, the smallest curve that the
-requirements allow. These are the figures of the synthesis of the frozen RTL in ``make signoff``
-on commit ``63de96f`` (``runs/2026-12-25-rtl-freeze.rst``). They replace the estimate of about
-31,000 cells and 530,000 um2 that was made before the RTL. The design holds no cell that its
-function does not use, and nothing was left out of it to meet the estimate.
+requirements allow. These are the figures of the synthesis of release 1.1 in ``make signoff``
+(``runs/2026-12-25-release-1.1.rst``). The sign-off limit of 62,000 cells is not a planned
+size. It is a ceiling at twice the requirements' estimate of about 31,000 cells.
+
+The size was set at the RTL freeze of release 1.0, whose synthesis in ``make signoff`` on
+commit ``63de96f`` gave 52,692 cells (12,558 registers, 995,073 um2,
+``runs/2026-12-25-rtl-freeze.rst``). It replaced the estimate of about 31,000 cells and
+530,000 um2 that was made before the RTL. The design holds no cell that its function does not
+use, and nothing was left out of it to meet the estimate.
 
 The estimate differs from the built block for two reasons:
 
@@ -365,10 +418,14 @@ top level             223                     193     2          1,689
 total                 52,796                  52,692  12,558     995,073        6
 ====================  ======================  ======  =========  =============  ======
 
-Release 1.1 adds the memory test (section Memory test): the sequencer ``mem_test``, the six
-memory interfaces and the synchronizers take 671 cells (66 registers) and 10,632 um2, and the
-functional units are unchanged. Its synthesis in ``make signoff`` gives 53,301 cells (12,626
-registers) and 1,005,063 um2, which is the planned size of release 1.1.
+Release 1.1 adds the memory test (section Memory test). In its synthesis the sequencer
+``mem_test``, the six memory interfaces and the synchronizer of ``mbist_run`` take 671 cells
+(66 registers) and 10,632 um2, and the test's reset synchronizer 2 cells. The functional RTL is
+unchanged and keeps its 12,558 registers, and the synthesis of the whole block gives its units
+52,628 cells, 64 fewer than the table (``make synth`` on commit ``497091e``, whose RTL is that of
+release 1.1). That makes the planned size of 53,301 cells. ``xdn_eco1`` adds nine registers and
+the gates that drive them to the layout of ``xdn`` (microarchitecture document, section
+Saturation flag).
 
 The top level holds the reset synchronizer and the glue between the units. ``make synth``
 writes this table for each run to ``build/synth/units.rpt``, with the level-2/3 column-state
