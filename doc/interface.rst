@@ -258,8 +258,14 @@ bit     name       set when
 6       NO_REF     the header set NO_REF
 7       STRAY      beats were dropped outside any window or tile packet between
                    the previous header and this tile's header
-15..8   reserved   0
+8       SATURATED  the stabilizer saturated z for a pixel of either window, in
+                   ``xdn_eco1`` only (specification, section Saturation flag)
+15..9   reserved   0
 ======  =========  ==========================================================
+
+``xdn`` as released in 1.1 and ``xdn_compact`` (release 1.2) keep bit 8 reserved at 0. In
+``xdn_eco1``, which ships from release 1.3, nothing else at the ports changes. The trailer
+beats leave in the same cycles and every other bit keeps its meaning.
 
 Shared resources
 ================
@@ -395,6 +401,43 @@ Tiles and configuration
    * - a curve write and the blend's curve reads
      - Never meet, because the curve is written only by configuration packets.
      - ``config_idle``
+
+Tile status
+-----------
+
+``tile_ctrl`` keeps the index, status and noise mean of each tile in one of two sets, chosen
+by the tile's parity. The header and the framing write the set of the tile being framed, the
+estimator writes the mean into the set of the tile whose current window started last, and the
+output reads the set of the tile whose trailer it sends. A tile's set opens at its header and
+is read at its trailer. With at most two tiles in flight, a set is never opened again while its
+tile's trailer is pending.
+
+In ``xdn_eco1`` the stabilizer's output is one more writer. A pixel whose z saturated sets
+SATURATED in the set of its own tile, which travels with the pixel through the stabilizer,
+because the next tile can open while a window's last pixel is still inside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - requests
+     - outcome
+     - checked by
+   * - a saturated pixel and the opening of its tile's set
+     - Never meet. The set opens again only for the tile after next, once this tile's trailer
+       has been sent, and every pixel of a tile has left the stabilizer before its first output
+       pixel.
+     - ``tile_ctrl`` assertion "stabilizer pixel of a set that is opening", the ECO's bench
+       runs with two tiles in flight under long sink stalls
+   * - a saturated pixel and a flag or mean write to the same set in one cycle
+     - Both go ahead, because SATURATED is a bit of its own.
+     - output comparison of the ECO's bench runs
+   * - saturated pixels of two tiles, one in each set
+     - Each sets the bit of its own tile, so a clean tile next to a saturated one stays clean.
+     - the ECO's bench runs with a saturating tile between clean tiles
+   * - a reset, or the memory test's hold, while a tile has saturated
+     - Both sets are cleared. The tile is abandoned and its trailer is never sent.
+     - the ECO's bench run with a reset in a saturating tile
 
 Noise levels
 ------------
