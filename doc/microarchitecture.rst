@@ -237,13 +237,54 @@ per-tile fields, selected by the tile's parity: index, flags and mean. ``axis_in
 index and header flags at the header and ORs framing flags into the set of the tile it is
 framing. A stray beat sets a pending bit that goes into the set of the next tile opened.
 ``noise_est`` writes the mean into the set of the tile whose current pass started last.
-``axis_out`` reads the set of the tile it is sending.
+``axis_out`` reads the set of the tile it is sending. In ``xdn_eco1`` each set also holds the
+tile's SATURATED bit (section Saturation flag).
 
 ``config_regs`` holds the registers of the interface document and writes the curve entries
 into ``gain_curve``. ``axis_in`` gives ``cfg_we``, ``cfg_addr`` (12), ``cfg_wdata`` (16) and a
 ``cfg_done`` pulse one cycle after a configuration packet's last register write, so the
 registers already hold the new values when it rises. ``cfg_done`` starts the divider in
 ``noise_est``, which also runs once after reset.
+
+Saturation flag
+===============
+
+``xdn_eco1`` adds the trailer's SATURATED bit to ``xdn``. The stabilizer reports each pixel
+whose z it saturated, and ``tile_ctrl`` keeps the result for the tile's trailer.
+
+The pixel's tile set cannot be looked up when the pixel leaves the stabilizer. ``frame_set``
+flips when the next tile opens, which can be a few cycles after a window's last pixel enters
+stage 0, while that pixel is still in the 6-cycle stabilizer. ``tile_ctrl`` therefore
+gives the set of the tile being framed on ``pixel_set``, and the stabilizer carries it with the
+pixel in ``stab_s1_set`` to ``stab_s6_set``.
+
+Stage 6 registers the saturation decision in ``stab_s6_saturated`` beside ``stab_s6_z``. The
+decision is the compare of the rounded sum's top three bits that already selects 8,191, so the
+arithmetic path gains one load and no logic.
+
+``tile_ctrl`` holds one ``tile_saturated`` bit in each set. Opening a set clears its bit, and a
+valid stabilizer output with ``z_saturated`` high sets the bit of ``z_set``. The assertion
+"stabilizer pixel of a set that is opening" checks that the two never meet. ``out_flags``
+carries the bit of ``output_set`` as bit 8.
+
+==================  =====  ==========================================================
+signal              width  meaning
+==================  =====  ==========================================================
+``pixel_set``       1      ``tile_ctrl`` to the stabilizer's ``in_set``, the set of the
+                           tile being framed
+``z_set``           1      the stabilizer's ``out_set``, the set of the pixel on ``z_*``
+``z_saturated``     1      the stabilizer's ``out_saturated``, z of this pixel was
+                           saturated, qualified by ``z_valid``
+==================  =====  ==========================================================
+
+The ECO adds nine flops, seven in the stabilizer and two in ``tile_ctrl``. The synthesis of its
+RTL gives 12,635 registers against 12,626 for ``xdn`` (``make synth`` and ``make CONFIG=xdn_eco1
+synth`` on commit ``497091e``). Neither unit is clock gated, so every new flop
+must hang on an ungated leaf of the clock tree. On a gated leaf it would load only while that
+gate is enabled, and its next state would no longer match the RTL. The new flops go into the
+shortest scan chains first, one to a chain, so the eight chains still differ by one flop at
+most. The stabilizer's new registers are named by unit and stage, so the stage-slack and
+fanout checks read them with the rest of its pipeline.
 
 Clock gating
 ============
@@ -253,8 +294,8 @@ Clock gates are ``clock_gate`` instances (``sg13g2_slgcp_1``) with their test en
 the configuration registers, the gain curve, the noise estimator's sums, result registers and
 active levels, the divider's working registers, the forward engine's row registers of every
 level, level-2/3 column-state arrays, gather lanes and level-3 word, and the inverse engine's
-column-state registers, LL FIFO entries and detail-word slots. The stabilizer, blend, coefficient memory
-and the stream units are not gated.
+column-state registers, LL FIFO entries and detail-word slots. The stabilizer, blend, coefficient memory,
+``tile_ctrl`` and the stream units are not gated.
 
 Memory test
 ===========
