@@ -7,7 +7,9 @@ cases through it and recomputing its budgets. A second review added cases C1 to 
 changes that the build made to the plan (level-2/3 column state in registers, 32 curve
 entries, the 32-bit INV_SCALE, the registered input ready, the channel sized from its units,
 the four-lane blend without a ring) were reviewed the same way, which gave D1 to D8. The memory
-test of release 1.1 was reviewed the same way before its RTL was written, which gave M1 to M5. Each row
+test of release 1.1 was reviewed the same way before its RTL was written, which gave M1 to M5.
+The compact derivative, release 1.2 itself and the saturation flag ECO have their own sections
+below. Each row
 gives the failing case, its severity, the change to the design (or why none was made), and the
 test or run that covers it. Test names are the bench runs of ``design.json`` and the model
 tests in ``model/test_model.py``.
@@ -313,3 +315,129 @@ D1 to D5 below, which are numbered apart from the D rows of the build changes ab
        on commit ``c75f3f6`` (``runs/2026-12-25-release-compare.rst``) and in the release 1.2 run (``runs/2026-12-25-release-1.2.rst``). The merge without time
        stamps gave the same bytes twice, shown on the final DEF of ``xdn``, and the derivative's
        GDS is written that way by ``make CONFIG=xdn_compact gds``.
+
+Release 1.2
+===========
+
+Release 1.2 as built (its documents, ``make signoff`` and CI) was reviewed against the
+requirements, which gave H1 to H3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - The integration notes called the locked limit of 62,000 cells a planned size that
+       matches neither the requirements' estimate of about 31,000 cells nor the
+       specification's 53,301 cells.
+     - minor
+     - The documents call 62,000 cells a ceiling at twice the estimate. The planned size is
+       53,301 cells at 32 curve entries, the smallest curve accepted, and the specification
+       gives its reason once (section Size).
+     - sign-off's ``size`` item in ``make signoff``
+   * - H2
+     - ``make signoff`` signed off ``xdn`` alone, while the requirements ask it to rebuild every
+       level from a clean checkout to GDS, ECOs included.
+     - serious
+     - ``make signoff`` rebuilds ``xdn``, applies the ECO to its routed layout and signs off
+       both ``xdn`` and ``xdn_eco1``.
+     - the release 1.3 run of ``make signoff`` from a clean checkout
+   * - H3
+     - CI took 20.8 and 21.1 minutes against the aim of 20 minutes, timed while other jobs
+       shared the machine.
+     - minor
+     - CI is timed on an idle machine with the ECO's additions in it.
+     - ``.ci/run`` in a fresh clone on an idle machine
+
+       CI-IDLE-MINUTES minutes
+
+Saturation flag ECO (release 1.3)
+=================================
+
+The plan of the ECO that adds SATURATED to ``xdn`` was reviewed the same way against the
+requirements and the released specification, RTL, flow and sign-off configuration. The review
+rebuilt integer lifting from the specification's formulas to bound the forward results, and
+gave E1 to E7. Bench runs of the ECO are those that ``make CONFIG=xdn_eco1 signoff`` runs from
+the patched bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The plan also flagged saturation at forward levels 2 and 3. Every level-2/3 result is a
+       linear filter of the 13-bit window plus a few LSB of rounding, and the largest, HH3, is
+       at most 8,191 x (1.375^2 + 1.375^2) = 30,972. The flag could never be set, no bench run
+       could set it, and a mutant that tied it low would survive.
+     - serious
+     - The source is dropped. The specification gives the bound.
+     - none needed, specification section Forward transform
+   * - E2
+     - The plan also flagged the inverse stabilizer's final clamp. At GAIN 0x2052, SCALE 16,222
+       and OFFSET 6,267 every count from 65,524 to 65,535 gives z = 5,763, which returns as
+       65,536 and is clamped, so a static saturated patch would set the flag every frame with
+       its output equal to its input. At a gain of 1 with c = 25.375 a blended z' of 158
+       against a dark level of 160 gives -1 before the clamp.
+     - serious
+     - The source is dropped. The specification says why.
+     - none needed
+   * - E3
+     - The specification said that only a gain below 1.0 saturates z. At GAIN 0x1000 with an
+       OFFSET of one count or more, a count of 65,535 gives t = 2^28, r = 4,096 and z = 8,192,
+       saturated to 8,191. With c = 100.375 the unsaturated z is 8,198, and the pixel leaves as
+       65,436, 99 counts low, with no flag.
+     - serious
+     - z stays 13 bits wide, since widening it is no ECO-sized change. SATURATED (status bit 8)
+       reports the loss in ``xdn_eco1``, and the tile's set travels with each pixel through the
+       stabilizer because the set select flips before a window's last pixel leaves it. The
+       specification gives the exact condition.
+     - the ECO's bench runs: a saturating pixel in the reference window alone and in the
+       current window alone, as the first and as the last pixel of a window, one saturating
+       tile between clean tiles, two tiles in flight under long sink stalls, a NO_REF tile,
+       GAIN and OFFSET just below and at the limit, a reset in a saturating tile. The
+       ``tile_ctrl`` assertion "stabilizer pixel of a set that is opening".
+   * - E4
+     - Release 1.1 has 12,622 scan flops in eight chains of 1,577 or 1,578, and the floorplan
+       check holds the chains to one flop apart. The new set bits sit side by side in
+       ``tile_ctrl``, so adding each new flop to its nearest chain takes one chain to 1,579 or
+       1,580 against 1,577.
+     - serious
+     - New flops go to the shortest chains first, one to a chain. The chain count and scan
+       ports stay, and the scan description is written again.
+     - the floorplan check and the scan shift on the ECO's layout, in ``make CONFIG=xdn_eco1
+       signoff``
+   * - E5
+     - The nearest clock leaf with room can be a gated one. A flop hung there loads only while
+       that gate is enabled, so its next state no longer matches the RTL.
+     - minor
+     - Each new flop takes a leaf with the gating that the RTL gives it, within the Liberty
+       fanout limit of 8. The stabilizer and ``tile_ctrl`` are not gated, so every new flop
+       takes an ungated leaf.
+     - sign-off's equivalence check of ``xdn_eco1`` and the own clock report on its layout
+   * - E6
+     - If the ECO reuses a net of the released netlist as its source, tying that net low also
+       changes the released logic. A comparison that pairs registers sees the new flops as free
+       state that differs at ``m_axis_tdata[8]``.
+     - minor
+     - The proof against the release ties low the inputs of the ECO's own new gates and runs
+       from reset, as the proof against release 1.0 does.
+     - the proof of the ECO's netlist against the released netlist
+       (``tools/eco_equivalence.py``) in ``make signoff``
+   * - E7
+     - The design description lists ``rtl/`` and ``tb/`` from the project root, so a copy read
+       from the ECO's folder still names the frozen RTL and the locked bench. The bench, RTL
+       and mutant checks would then judge the release instead of the change.
+     - minor
+     - ``make eco-copy`` writes the ECO's design description with every path inside its copy in
+       ``build/xdn_eco1``.
+     - sign-off's bench and mutant checks of ``xdn_eco1``, which must see bit 8
