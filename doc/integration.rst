@@ -282,7 +282,9 @@ it:
 #. Compute GAIN = round(4096 a) and SCALE = round(32768 / a), each limited to 0xFFFF, and
    OFFSET = round(4096 c) as a 32-bit two's-complement value, for the detector gain a and c =
    3/8 a^2 + s^2 - a g (dark offset g, read noise s). A gain below 1.0 sets GAIN_LOW in every
-   trailer.
+   trailer. At a gain of 1.0 the top counts saturate in the stabilizer as well once c is one
+   count or more (the specification gives the exact condition), and only ``xdn_eco1`` marks
+   such tiles, with SATURATED.
 #. Compute INV_SCALE = floor(2^42 / SCALE) (32 bits) and INV_GAIN = round(2^27 / GAIN),
    limited to 0xFFFF, from the SCALE and GAIN that you write. The block does not derive them, and the drift
    bound of the specification holds only for these values.
@@ -455,6 +457,21 @@ workload and 76.1 mW in the memory test (typical corner), with static drops of 0
 on the workload and 0.100% and 0.087% in the memory test (VDD and VSS). The worst current-density
 ratio is 0.587 on the workload and 0.536 in the memory test.
 
+Saturation flag ECO (release 1.3)
+=================================
+
+From release 1.3 the block that ships is ``xdn_eco1``. It is ``xdn`` with the trailer's status
+bit 8, SATURATED, added by an ECO on the routed layout of release 1.1. The bit marks a tile in
+which the stabilizer saturated z for a pixel of either window (specification, section
+Saturation flag). ``xdn`` as released in 1.1 and ``xdn_compact`` keep bit 8 at 0.
+
+The ECO keeps the ports, pins, pin order and outline of ``xdn``, and every cell of ``xdn`` keeps
+its place. The trailer leaves in the same cycles, every other status bit keeps its meaning and
+the configuration is unchanged, so a chip built for ``xdn`` takes ``xdn_eco1`` as it is. If
+your software treats status bits 15 to 8 as reserved, let it read bit 8 from release 1.3 on.
+The hand-off views of release 1.3 are written from the ECO's layout in ``build/xdn_eco1``. The
+clock, timing and supply figures of these notes are those of ``xdn``.
+
 Known limitations and open items
 ================================
 
@@ -546,9 +563,9 @@ Proofs and test coverage
 Size
 ----
 
-* The locked size limit plans 62,000 cells, which is neither the requirements' estimate of about
-  31,000 cells nor the specification's planned size of 53,301 cells. The block passes it with
-  53,301 cells.
+* The block has 53,301 cells against the requirements' estimate of about 31,000 cells, and the
+  specification gives the reason (section Size). The locked limit of 62,000 cells is a ceiling
+  at twice that estimate, not a planned size, and the block passes it.
 
 Compact derivative
 ------------------
