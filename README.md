@@ -5,7 +5,9 @@ processor, hardened as one flat IHP SG13G2 block, `xdn`, at 115 MHz. It denoises
 of a 1024 x 1024 detector at 30 frames/s, received as 80 x 80 windows over AXI4-Stream, by
 blending each wavelet coefficient toward the motion-compensated previous frame. A built-in
 March C- test checks its six SRAM macros at speed. `xdn_compact` is a derivative with the same
-RTL, macros, ports, modes and clock in a die 12% smaller.
+RTL, macros, ports, modes and clock in a die 12% smaller. `xdn_eco1`, the block that ships from
+release 1.3, is `xdn` with a status bit (SATURATED) added by an ECO on its routed layout
+(`eco/`, `doc/specification.rst`).
 
 ![Routed layout of xdn, release 1.1](runs/2026-12-25-routed-1.1.png)
 
@@ -53,7 +55,7 @@ limits except the die area and the starting utilization.
 | memory clock pins | within 10 ps | within 0.1 ps | within 0.1 ps | `clock_report.py` |
 | DRC, LVS | clean | 0, pass | 0, pass | sign-off `drc`, `lvs` |
 | scan shift, 8 chains | every bit | 2,058 bits | 2,058 bits | `scan_shift.py` |
-| size | 53,301 cells planned, 62,000 locked | 53,301 | 53,301 | sign-off `size` |
+| size | at most 62,000 cells, twice the estimate of 31,000 | 53,301 (planned size) | 53,301 | sign-off `size` |
 
 IR drop and current density are the worst of the workload and the memory test. Both
 configurations end in SIGNOFF PASS, and every project check passes on each layout.
@@ -87,8 +89,8 @@ The test command, which CI runs, is
 | target | result |
 |---|---|
 | `make synth`, `make place`, `make gds` | netlist, placement, routed GDS in `build/` |
-| `make signoff` | the whole sign-off and the project's checks on the layout |
-| `make signoff-compact` | the same for `xdn_compact`, in `build/xdn_compact/` |
+| `make signoff` | `xdn` rebuilt, the ECO applied, and the whole sign-off and the project's checks on both layouts |
+| `make signoff-compact` | the whole sign-off and the project's checks of `xdn_compact`, in `build/xdn_compact/` |
 | `make views` | hand-off views of both configurations in `build/handoff/` and `build/xdn_compact/handoff/`, and their checks |
 | `make memory-test-power`, `make memory-faults` | the memory test's power and IR drop, and its fault runs |
 | `make checks-bad` | every project check against its bad input |
