@@ -294,8 +294,8 @@ Clock gates are ``clock_gate`` instances (``sg13g2_slgcp_1``) with their test en
 the configuration registers, the gain curve, the noise estimator's sums, result registers and
 active levels, the divider's working registers, the forward engine's row registers of every
 level, level-2/3 column-state arrays, gather lanes and level-3 word, and the inverse engine's
-column-state registers, LL FIFO entries and detail-word slots. The stabilizer, blend, coefficient memory,
-``tile_ctrl`` and the stream units are not gated.
+column-state registers, LL FIFO entries and detail-word slots. The stabilizer, blend,
+coefficient memory, ``tile_ctrl`` and the stream units are not gated.
 
 Memory test
 ===========

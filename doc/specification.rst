@@ -65,8 +65,8 @@ a bound on t = clamp(x * GAIN + OFFSET, 0, 2^32 - 1) from step 2:
 
 With the register values that the integration notes give for a gain a and offset c, this is
 about a x + c >= 65,536 a^2. A gain below 1.0 therefore saturates the top of the range at any
-offset of 0 or more. The block still processes such tiles but sets GAIN_LOW in the trailer of every tile
-whose header is taken while GAIN is below 0x1000.
+offset of 0 or more. The block still processes such tiles but sets GAIN_LOW in the trailer of
+every tile whose header is taken while GAIN is below 0x1000.
 
 A gain of 1.0 saturates too, and GAIN_LOW does not show it. At GAIN 0x1000 and SCALE 0x8000, R
 is 4,096, so z saturates when 4096 x + OFFSET >= 2^28. A count of 65,535 then saturates at any
