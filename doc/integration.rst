@@ -465,8 +465,8 @@ bit 8, SATURATED, added by an ECO on the routed layout of release 1.1. The bit m
 which the stabilizer saturated z for a pixel of either window (specification, section
 Saturation flag). ``xdn`` as released in 1.1 and ``xdn_compact`` keep bit 8 at 0.
 
-The ECO keeps the ports, pins, pin order and outline of ``xdn``, and every cell of ``xdn`` keeps
-its place. The trailer leaves in the same cycles, every other status bit keeps its meaning and
+The ECO keeps the ports, pins, pin order, outline and clock tree of ``xdn``. Every cell of
+``xdn`` keeps its place, except the filler cells that the new cells replace. The trailer leaves in the same cycles, every other status bit keeps its meaning and
 the configuration is unchanged, so a chip built for ``xdn`` takes ``xdn_eco1`` as it is. If
 your software treats status bits 15 to 8 as reserved, let it read bit 8 from release 1.3 on.
 The hand-off views of release 1.3 are written from the ECO's layout in ``build/xdn_eco1``. The
