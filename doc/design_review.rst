@@ -9,9 +9,8 @@ entries, the 32-bit INV_SCALE, the registered input ready, the channel sized fro
 the four-lane blend without a ring) were reviewed the same way, which gave D1 to D8. The memory
 test of release 1.1 was reviewed the same way before its RTL was written, which gave M1 to M5.
 The compact derivative, release 1.2 itself and the saturation flag ECO have their own sections
-below. Each row
-gives the failing case, its severity, the change to the design (or why none was made), and the
-test or run that covers it. Test names are the bench runs of ``design.json`` and the model
+below. Each row gives the failing case, its severity, the change to the design (or why none was
+made), and the test or run that covers it. Test names are the bench runs of ``design.json`` and the model
 tests in ``model/test_model.py``.
 
 .. list-table::
@@ -319,8 +318,7 @@ D1 to D5 below, which are numbered apart from the D rows of the build changes ab
 Release 1.2
 ===========
 
-Release 1.2 as built (its documents, ``make signoff`` and CI) was reviewed against the
-requirements, which gave H1 to H3.
+Release 1.2 as built was reviewed against the requirements, which gave H1 to H3.
 
 .. list-table::
    :header-rows: 1
