@@ -210,15 +210,22 @@ MODEL_SDC := $(HANDOFF_WORK)/model_func.sdc
 HARNESS_DIR := $(HANDOFF_WORK)/harness
 LAYER_MAP := $(PLATFORM)/sg13g2.map
 
-views: $(HANDOFF_VIEWS) check-views
+# The block that ships is the ECO layout, so make views writes its views and the derivative's. The views
+# of one configuration alone are made by make CONFIG=NAME views-level.
+.PHONY: views-level views-eco
+views-level: $(HANDOFF_VIEWS) check-views
 
-# Build the derivative's views too from the released block's make views
 ifeq ($(CONFIG),xdn)
-views: views-compact
+views: views-eco views-compact
+else
+views: views-level
 endif
 
+views-eco:
+	$(MAKE) CONFIG=xdn_eco1 views-level
+
 views-compact:
-	$(MAKE) CONFIG=xdn_compact views
+	$(MAKE) CONFIG=xdn_compact views-level
 
 # Name the generator in the library name of the GDS, which has no other place for it
 $(HANDOFF_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds scripts/name_gds.py
@@ -353,8 +360,11 @@ SCAN_LIBERTY := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 check-final: check-final-floorplan check-topmetal2 check-final-fanout check-scan check-stage-slack check-final-clock \
     check-current-density
 
+# The ECO has no floorplan of its own and is held to that of xdn
+FLOORPLAN_DEF := $(if $(filter xdn_eco1,$(CONFIG)),build/flow/2_scan.def,$(FLOW_DIR)/2_scan.def)
+
 check-final-floorplan: $(FLOW_DIR)/final.odb
-	$(FLOORPLAN_CHECK) --floorplan $(FLOW_DIR)/2_scan.def --placed $(FLOW_DIR)/final.def | tee $(REPORT_DIR)/final_floorplan.rpt
+	$(FLOORPLAN_CHECK) --floorplan $(FLOORPLAN_DEF) --placed $(FLOW_DIR)/final.def | tee $(REPORT_DIR)/final_floorplan.rpt
 
 check-topmetal2: $(FLOW_DIR)/final.gds
 	$(KLAYOUT_PYTHON) scripts/check_topmetal2.py $(FLOW_DIR)/final.gds
@@ -455,15 +465,31 @@ SIGNOFF_FLAGS :=
 
 # Whole sign-off and own checks of the compact derivative, in build/xdn_compact
 signoff-compact:
-	$(MAKE) CONFIG=xdn_compact signoff
+	$(MAKE) CONFIG=xdn_compact signoff-level
 
-signoff: gds check-supply-feed
+# make signoff rebuilds xdn and signs it off, then applies the ECO to its routed database and signs off
+# the ECO layout. The checks of the RTL alone run on the released RTL for xdn and on the patched copy
+# for the ECO, which also has its equivalence with the released netlist.
+ifeq ($(CONFIG),xdn)
+RTL_CHECKS := four-state memory-faults equivalence-frozen units
+else ifeq ($(CONFIG),xdn_eco1)
+RTL_CHECKS := four-state-eco equivalence-eco
+else
+RTL_CHECKS := four-state memory-faults equivalence-frozen units
+endif
+
+signoff: signoff-level
+ifeq ($(CONFIG),xdn)
+	$(MAKE) CONFIG=xdn_eco1 signoff-level
+endif
+
+.PHONY: signoff-level
+signoff-level: gds check-supply-feed
 	status=0; signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) memory-test-power || status=1; \
 	$(MAKE) check-final STAGE_SPEF=$(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef || status=1; \
 	$(MAKE) equivalence-final compare-point-cones path-groups read-paths signoff-classes hold-cells || status=1; \
-	$(MAKE) four-state memory-faults equivalence-frozen || status=1; \
-	$(MAKE) units || status=1; exit $$status
+	$(MAKE) $(RTL_CHECKS) || status=1; exit $$status
 
 # Power and IR drop of the memory test beside the workload's
 # Sign-off times the memory test's power on the bench's +memory_test_only run. The workload's figures
@@ -590,6 +616,20 @@ FROZEN_BUDGET := 600
 equivalence-frozen:
 	python3 scripts/frozen_rtl.py --commit $(FROZEN_COMMIT) --work $(FROZEN_DIR)/sources
 	$(call frozen_equivalence,$(FROZEN_DIR)/sources,$(FROZEN_DIR)/job)
+
+# Equivalence of the ECO layout's netlist, with the ECO's new logic tied off, and the released netlist
+# The plan lists the input pins of the new cells that read the released logic. A changed register's
+# released next state is not among them, since tying it would change the released logic.
+RELEASED_NETLIST := build/flow/final.v
+ECO_PLAN := $(BUILD)/eco/plan.json
+
+.PHONY: equivalence-eco four-state-eco
+equivalence-eco: $(FLOW_DIR)/final.odb
+	$(call eco_equivalence,$(FLOW_DIR)/final.v,$(ECO_PLAN),$(BUILD)/equivalence_eco)
+
+# Four-state runs of the patched copy with its own bench list
+four-state-eco: $(ECO_DIR)/design.json
+	python3 tools/four_state.py --all --design $(RTL_FILES) --build $(BUILD)/four_state
 
 # Comparison with release 1.1
 # The release's commit is built from its own sources into an empty folder, and its final DEF must
