@@ -47,7 +47,7 @@ include tools/tools.mk
 .PHONY: check-final check-final-floorplan check-topmetal2 check-final-fanout check-scan check-stage-slack check-final-clock
 .PHONY: check-current-density memory-test-power workload-power memory-test-power-bad wire-fit vertical-tracks
 .PHONY: ci ci-flow ci-equivalence ci-early check-fanout model cases units bench proofs four-state memory-faults checks-bad test
-.PHONY: equivalence-frozen read-paths views-compact signoff-compact release-compare hold-cells
+.PHONY: equivalence-frozen read-paths views-compact signoff-compact release-compare hold-cells eco-plan eco-plan-proof
 all: place pictures check-floorplan
 
 # Content stamps
@@ -637,6 +637,28 @@ FUNCTION_DIR := $(BUILD)/so_function
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(FUNCTION_DIR) -j $(THREADS)
+
+# Plan the saturation flag ECO on the released layout: new and changed registers, their cones and
+# the pins tied for the proof against the release, then prove the ECO netlist equal to the changed RTL
+ECO_DIR ?= $(BUILD)/xdn_eco1
+ECO_RELEASED ?= $(FLOW_DIR)/final
+ECO_PLAN_DIR := $(BUILD)/eco_plan
+ECO_REGISTERS := u_stabilizer/stab_s1_set u_stabilizer/stab_s2_set u_stabilizer/stab_s3_set \
+    u_stabilizer/stab_s4_set u_stabilizer/stab_s5_set u_stabilizer/stab_s6_set u_stabilizer/stab_s6_saturated \
+    u_tile_ctrl/tile_saturated[0] u_tile_ctrl/tile_saturated[1] u_axis_out/m_axis_tdata[8]
+
+eco-plan:
+	mkdir -p $(ECO_PLAN_DIR)
+	python3 scripts/eco_plan.py --released $(ECO_RELEASED).v --released-def $(ECO_RELEASED).def \
+	    --revised $(ECO_DIR)/synth/xdn.v $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
+	    $(foreach register,$(ECO_REGISTERS),--expect '$(register)') --work $(ECO_PLAN_DIR)/work \
+	    --plan $(BUILD)/eco_plan.json --report $(ECO_PLAN_DIR)/report.txt --netlist $(ECO_PLAN_DIR)/eco.v \
+	    | tee $(ECO_PLAN_DIR)/plan.log; exit $${PIPESTATUS[0]}
+
+eco-plan-proof: SYNTH_DIR = $(ECO_DIR)/synth
+eco-plan-proof: RTL_FILES = $(ECO_DIR)/rtl/mem_test_pkg.sv $(filter-out %/mem_test_pkg.sv,$(sort $(wildcard $(ECO_DIR)/rtl/*.sv)))
+eco-plan-proof:
+	$(call equivalence,$(ECO_PLAN_DIR)/eco.v,$(ECO_PLAN_DIR)/proof)
 
 four-state:
 	python3 tools/four_state.py --all --build $(BUILD)/four_state

@@ -2,6 +2,7 @@
 """ECO logic planner"""
 
 import argparse
+import copy
 import hashlib
 import json
 import math
@@ -540,12 +541,14 @@ class Planner:
             progress(f"  changed  {name}")
         if self.args.expect:
             expected = set(self.args.expect)
-            for name in sorted(set(self.added) - expected):
-                self.findings.append(f"new register {name} is not expected")
-            for name in sorted(set(self.changed) - expected):
-                self.findings.append(f"register {name} changed its next state and is not expected")
-            for name in sorted(expected - set(self.added) - set(self.changed)):
-                self.findings.append(f"expected register {name} is neither new nor changed")
+            found = set(self.added) | set(self.changed)
+            for name in sorted(found):
+                if name not in expected and name.split("$")[0] not in expected:
+                    state = "is new" if name in self.added else "changed its next state"
+                    self.findings.append(f"register {name} {state} and is not expected")
+            for name in sorted(expected):
+                if not any(name in (other, other.split("$")[0]) for other in found):
+                    self.findings.append(f"expected register {name} is neither new nor changed")
 
     def distance(self, bit, anchor):
         driver = self.released.drivers.get(bit)
@@ -675,6 +678,7 @@ class Planner:
     def plan(self):
         released, revised = self.released, self.revised
         self.memo, self.reuse, self.inverse, self.choices, self.alias = {}, {}, {}, {}, {}
+        self.used = {}
         self.new_flop_outputs = {}
         for name in self.added:
             state_pin = next(pin for pin, inverted in revised.library[revised.cells[name]["type"]]["state"].items()
@@ -824,7 +828,9 @@ class Planner:
         if isinstance(bit, str):
             return self.constant(bit)
         if bit in self.reuse:
-            return self.released.names[self.reuse[bit]]
+            name = self.released.names[self.reuse[bit]]
+            self.used[name] = (self.revised.names.get(bit, str(bit)), self.choices.get(bit, 1))
+            return name
         name = self.revised.names.get(bit)
         if name is None:
             raise PlanError(f"revised net {bit} has no name")
@@ -851,6 +857,7 @@ class Planner:
             pins = {"D": self.net_name(revised.pin(name, "D")),
                     "RESET_B": released.names[released.pin(neighbour, "RESET_B")],
                     "Q": self.prefix + revised.names[revised.pin(name, "Q")]}
+            self.used.setdefault(pins["RESET_B"], ("reset of " + name, 1))
             new_nets.append(pins["Q"])
             flops.append({"name": name, "master": cell["type"], "pins": pins, "gated_by": context["gate"]})
 
@@ -867,8 +874,10 @@ class Planner:
             gates.append({"name": self.prefix + name, "master": cell["type"], "pins": pins})
         for bit in self.inverted:
             output = self.prefix + revised.names[bit]
+            source = released.names[self.inverse[bit]]
+            self.used[source] = ("complement of " + revised.names[bit], 1)
             gates.append({"name": output.replace("/", "_") + "_inv", "master": "sg13g2_inv_1",
-                          "pins": {"A": released.names[self.inverse[bit]], "Y": output}})
+                          "pins": {"A": source, "Y": output}})
             new_nets.append(output)
         gates.extend(self.ties.values())
         new_nets.extend(self.ties)
@@ -887,11 +896,13 @@ class Planner:
                 select = base + "_select"
                 new_nets.append(select)
             released_data = released.names[patch["released"]]
+            self.used[released_data] = ("released next state of " + name, 1)
             if patch["qualifier"] is None:
                 gates.append({"name": base + "_patch", "master": "sg13g2_or2_1",
                               "pins": {"A": select, "B": released_data, "X": base + "_next"}})
             else:
                 qualifier = released.names[patch["qualifier"][0]]
+                self.used[qualifier] = ("qualifier of " + name, 1)
                 if patch["qualifier"][1]:
                     gates.append({"name": base + "_qualifier_inv", "master": "sg13g2_inv_1",
                                   "pins": {"A": qualifier, "Y": base + "_qualifier"}})
@@ -942,27 +953,128 @@ def apply_plan(plan, released_path, output_path, released, clock_nets):
         handle.write(text)
 
 
-def check_applied(eco, eco_signatures, revised, new, names):
-    """Compare every register's next state and every output of the ECO netlist with the revised one."""
+def compare(eco, eco_signatures, reference, reference_signatures, skip_ports=()):
+    """List the registers, outputs and macro pins of a reference that the ECO netlist does not match."""
     misses = []
-    if eco.registers != revised.registers:
-        misses.append(f"register sets differ: {sorted(eco.registers ^ revised.registers)[:5]}")
-    for name in sorted(eco.registers & revised.registers):
-        if eco_signatures.next_state(name) != new.next_state(name):
+    for name in sorted(reference.registers):
+        if name not in eco.registers:
+            misses.append(f"register {name} is missing")
+        elif eco_signatures.next_state(name) != reference_signatures.next_state(name):
             misses.append(f"next state of {name}")
-    for port, bit in revised.outputs.items():
-        if port.startswith("scan_out"):
+    for port, bit in reference.outputs.items():
+        if port.split("[")[0] in skip_ports:
             continue
-        if eco_signatures.key(eco.outputs[port]) != new.key(bit):
+        if eco_signatures.key(eco.outputs[port]) != reference_signatures.key(bit):
             misses.append(f"output {port}")
-    for name in sorted(revised.boxes):
-        for pin, bits in revised.cells[name]["pins"].items():
-            if revised.cells[name]["directions"][pin] != "input":
+    for name in sorted(reference.boxes):
+        for pin, bits in reference.cells[name]["pins"].items():
+            if reference.cells[name]["directions"][pin] != "input":
                 continue
             for index, bit in enumerate(bits):
-                if eco_signatures.key(eco.cells[name]["pins"][pin][index]) != new.key(bit):
+                if eco_signatures.key(eco.cells[name]["pins"][pin][index]) != reference_signatures.key(bit):
                     misses.append(f"macro pin {name}/{pin}[{index}]")
     return misses
+
+
+def tie(netlist, pins):
+    """Return a copy of a netlist with the given (instance, pin) inputs tied low."""
+    tied = copy.copy(netlist)
+    tied.cells = dict(netlist.cells)
+    for instance, pin in pins:
+        cell = dict(tied.cells[instance])
+        cell["pins"] = dict(cell["pins"], **{pin: ["0"]})
+        tied.cells[instance] = cell
+    return tied
+
+
+def check_ties(eco, pins, new_registers, released, old, args):
+    """Check that the ECO netlist with these pins tied low and its new flops cleared equals the release."""
+    tied = tie(eco, pins)
+    signatures = Signatures(tied, args.seed, args.width, forced=set(new_registers))
+    misses = []
+    for name in new_registers:
+        if (name, "RESET_B") in pins:
+            continue
+        if signatures.next_state(name) != (0, 0):
+            misses.append(f"new register {name} can leave 0")
+    return misses + compare(tied, signatures, released, old)
+
+
+def choose_ties(plan, eco, released, old, args):
+    """Tie every released net that a new cell reads, except where that changes the released logic."""
+    new_nets = set(plan["new_nets"])
+    candidates = []
+    for cell in plan["flops"]:
+        for pin in ("D", "RESET_B"):
+            if cell["pins"][pin] not in new_nets:
+                candidates.append((cell["name"], pin))
+    for cell in plan["gates"]:
+        outputs = {pin for pin, net in cell["pins"].items() if net in new_nets}
+        for pin, net in sorted(cell["pins"].items()):
+            if pin not in outputs:
+                candidates.append((cell["name"], pin))
+    new_registers = [cell["name"] for cell in plan["flops"]]
+    progress(f"checking {len(candidates)} released-net inputs of new cells tied low against the released netlist")
+    if not check_ties(eco, candidates, new_registers, released, old, args):
+        return candidates, []
+    kept = [pin for pin in candidates if pin[0] in {cell["name"] for cell in plan["flops"]}]
+    if check_ties(eco, kept, new_registers, released, old, args):
+        raise PlanError("the released logic changes even with only the new flops' inputs tied low")
+    left_out = []
+    for pin in candidates:
+        if pin in kept:
+            continue
+        if check_ties(eco, kept + [pin], new_registers, released, old, args):
+            left_out.append(pin)
+        else:
+            kept.append(pin)
+    return kept, left_out
+
+
+def write_report(path, args, planner, plan, ties, left_out, seconds):
+    new_nets = set(plan["new_nets"])
+    lines = [f"ECO plan of {args.revised}", f"on {args.released}", "",
+             f"Random simulation: {args.width} patterns in {len(BIASES)} blocks of biased sources, seed {args.seed}, "
+             "scan_en and test_mode 0, and a second run with test_mode free.", ""]
+    lines.append("Registers")
+    for flop in plan["flops"]:
+        context = planner.flop_context[flop["name"]]
+        lines.append(f"  new      {flop['name']}: D {flop['pins']['D']}, RESET_B {flop['pins']['RESET_B']} "
+                     f"(as {context['neighbour']}), gated_by {flop['gated_by']}")
+    for change in plan["rewire"]:
+        lines.append(f"  changed  {change['inst']}: {change['pin']} to {change['net']}")
+    lines.append("")
+    copied = [gate for gate in plan["gates"] if gate["name"][len(args.prefix):] in planner.revised.cells]
+    lines.append(f"Gates: {len(plan['gates'])} new, {len(copied)} of them copied from the revised netlist")
+    for gate in plan["gates"]:
+        lines.append(f"  {gate['master']:18} {gate['name']}")
+    for name, patch in planner.patches.items():
+        qualifier = planner.released.names[patch["qualifier"][0]] if patch["qualifier"] else "none"
+        lines.append(f"  The next state of {name} is its released next state ORed with a selected net "
+                     f"(qualifier {qualifier}), {patch['cost']} gates in place of the revised cone.")
+    lines.append("")
+    lines.append(f"Reused released nets: {len(planner.used)}")
+    for name, (origin, count) in sorted(planner.used.items()):
+        lines.append(f"  {name:40} for {origin}" + (f" ({count} released nets carry it)" if count > 1 else ""))
+    lines.append("")
+    lines.append(f"Tied low for the proof against the release: {len(ties)} pins")
+    for instance, pin in ties:
+        lines.append(f"  {instance}/{pin}")
+    lines.append("The D and RESET_B pins of the new flops that read released nets, and every input of a new gate "
+                 "that reads a released net, are tied, so the new flops stay cleared.")
+    for instance, pin in left_out:
+        lines.append(f"  not tied {instance}/{pin}: it carries the released next state, and tying it changes "
+                     "the released logic")
+    lines.append("")
+    lines.append("Checks by simulation on the same patterns")
+    lines.append("  ECO netlist against the revised netlist: every register's next state, every output but "
+                 "scan_out, every macro input: equal")
+    lines.append("  ECO netlist with the pins above tied low and the new flops cleared, against the released "
+                 "netlist: equal, and no new flop leaves 0")
+    lines.append("")
+    lines.append(f"Run time {seconds:.0f} s")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
 
 
 def main():
@@ -971,7 +1083,8 @@ def main():
     parser.add_argument("--released-def", help="DEF of the layout, for the placement of reused nets")
     parser.add_argument("--revised", required=True, help="synthesized netlist of the changed RTL")
     parser.add_argument("--lib", action="append", required=True, help="Liberty, standard cells first")
-    parser.add_argument("--expect", action="append", default=[], help="register expected to be new or changed")
+    parser.add_argument("--expect", action="append", default=[],
+                        help="register expected to be new or changed, by name with or without its $ suffix")
     parser.add_argument("--work", required=True)
     parser.add_argument("--plan", required=True)
     parser.add_argument("--report", required=True)
@@ -994,6 +1107,8 @@ def run(args):
 
     # Read the cell functions
     library = read_liberty(args.lib[0])
+    if not any(entry.get("functions") for entry in library.values()):
+        raise PlanError(f"{args.lib[0]} gives no cell function; list the standard cells first")
     progress(f"{len(library)} cells read from {os.path.basename(args.lib[0])}")
 
     # Flatten both netlists
@@ -1025,7 +1140,7 @@ def run(args):
     flatten(args.netlist, args.lib, os.path.join(args.work, "eco.json"), os.path.join(args.work, "eco.log"))
     eco = Netlist("eco", os.path.join(args.work, "eco.json"), library)
     eco_signatures = Signatures(eco, args.seed, args.width)
-    misses = check_applied(eco, eco_signatures, revised, planner.new, planner)
+    misses = compare(eco, eco_signatures, revised, planner.new, skip_ports=("scan_out",))
     if misses:
         for miss in misses[:20]:
             print(f"FAIL ECO netlist differs from the revised netlist: {miss}")
@@ -1033,9 +1148,17 @@ def run(args):
     progress(f"ECO netlist matches the revised netlist in every register, output and macro pin "
              f"on {args.width} patterns")
 
+    # Pick the pins that hold the new logic off
+    ties, left_out = choose_ties(plan, eco, released, planner.old, args)
+    plan["tie_low"] = [{"inst": instance, "pin": pin} for instance, pin in ties]
+    progress(f"{len(ties)} pins tied low give the released netlist, {len(left_out)} left out")
+    for instance, pin in left_out:
+        progress(f"  left out {instance}/{pin}: tying it changes the released logic")
+
     with open(args.plan, "w") as handle:
         json.dump(plan, handle, indent=1)
-    progress(f"wrote {args.plan}")
+    write_report(args.report, args, planner, plan, ties, left_out, time.time() - START)
+    progress(f"wrote {args.plan} and {args.report}")
     return 0
 
 
