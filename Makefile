@@ -678,6 +678,12 @@ checks-bad: check-floorplan-bad memory-test-power-bad
 	mkdir -p $(BUILD)/checks
 	! python3 scripts/stage_slack.py tests/cases/stage_slack_bad/stages.tsv > $(BUILD)/checks/stage_slack_bad.log
 	! python3 scripts/pipeline_fanout.py tests/cases/fanout_bad/netlist.v > $(BUILD)/checks/fanout_bad.log
+	! python3 scripts/eco_plan.py --released tests/cases/eco_plan_bad/released.v --revised tests/cases/eco_plan_bad/revised.v \
+	    --lib $(word 1,$(SLOW_LIBS)) --expect u_core/held_c --expect u_core/out_y --work $(BUILD)/checks/eco_plan_bad \
+	    --plan $(BUILD)/checks/eco_plan_bad/plan.json --report $(BUILD)/checks/eco_plan_bad/report.txt \
+	    --netlist $(BUILD)/checks/eco_plan_bad/eco.v > $(BUILD)/checks/eco_plan_bad.log
+	grep -qF 'FAIL register u_core/held_a$$_DFF_PP0_ changed its next state and is not expected' \
+	    $(BUILD)/checks/eco_plan_bad.log
 	! $(CLOCK_REPORT) --pins tests/cases/clock_pins_bad/pins.tsv > $(BUILD)/checks/clock_pins_bad.log
 	grep -q 'FAIL func_slow: u_bank0/u_macro/A_BIST_CLK is 15.0 ps from u_bank0/u_macro/A_CLK' $(BUILD)/checks/clock_pins_bad.log
 	grep -q 'FAIL func_slow: u_line/u_macro/B_BIST_CLK is not on the clock network' $(BUILD)/checks/clock_pins_bad.log

@@ -717,6 +717,7 @@ class Planner:
             if name in self.changed:
                 patch = self.find_patch(name, data, anchor)
                 if patch and patch["cost"] < len(more_cells) + len(more_inverted):
+                    patch["cone"] = len(more_cells) + len(more_inverted)
                     more_cells, more_inverted = self.solve(patch["select"], anchor)
                     self.patches[name] = patch
                     progress(f"patch of {name}: released next state {patch['gate']} a selected net of "
@@ -888,7 +889,8 @@ class Planner:
             if patch is None:
                 rewire.append({"inst": name, "pin": "D", "net": self.net_name(revised.pin(name, "D"))})
                 continue
-            base = self.prefix + name.split("$")[0]
+            # Keep brackets out of these names, since a bracket inside an escaped name reads as a bus bit.
+            base = self.prefix + re.sub(r"[\[\]]", "_", name.split("$")[0]).rstrip("_")
             select = self.net_name(patch["select"])
             if patch["invert"]:
                 gates.append({"name": base + "_select_inv", "master": "sg13g2_inv_1",
@@ -939,7 +941,14 @@ def apply_plan(plan, released_path, output_path, released, clock_nets):
         if count != 1:
             raise PlanError(f"pin {change['pin']} of {change['inst']} not found once in {released_path}")
         text = text[:match.start()] + rewired + text[match.end():]
-    lines = [f" wire {escape(name)};" for name in plan["new_nets"]]
+    # Declare the new nets ahead of every instance, since a net used first is declared implicitly
+    declarations = re.search(r"\A.*^ wire [^\n]*;\n", text[:text.index("endmodule")], re.M | re.S)
+    if not declarations:
+        raise PlanError(f"no wire declarations found in {released_path}")
+    wires = "".join(f" wire {escape(name)};\n" for name in plan["new_nets"])
+    text = text[:declarations.end()] + wires + text[declarations.end():]
+
+    lines = []
     for flop in plan["flops"]:
         pins = dict(flop["pins"], CLK=clock_nets[flop["name"]])
         connections = ",\n    ".join(f".{pin}({escape(net)})" for pin, net in sorted(pins.items()))
@@ -1040,7 +1049,7 @@ def write_report(path, args, planner, plan, ties, left_out, seconds):
     for flop in plan["flops"]:
         context = planner.flop_context[flop["name"]]
         lines.append(f"  new      {flop['name']}: D {flop['pins']['D']}, RESET_B {flop['pins']['RESET_B']} "
-                     f"(as {context['neighbour']}), gated_by {flop['gated_by']}")
+                     f"(as {context['neighbour']}), gated_by {json.dumps(flop['gated_by'])}")
     for change in plan["rewire"]:
         lines.append(f"  changed  {change['inst']}: {change['pin']} to {change['net']}")
     lines.append("")
@@ -1051,7 +1060,8 @@ def write_report(path, args, planner, plan, ties, left_out, seconds):
     for name, patch in planner.patches.items():
         qualifier = planner.released.names[patch["qualifier"][0]] if patch["qualifier"] else "none"
         lines.append(f"  The next state of {name} is its released next state ORed with a selected net "
-                     f"(qualifier {qualifier}), {patch['cost']} gates in place of the revised cone.")
+                     f"(qualifier {qualifier}), {patch['cost']} gates in place of the {patch['cone']} that a copy "
+                     "of the revised cone takes.")
     lines.append("")
     lines.append(f"Reused released nets: {len(planner.used)}")
     for name, (origin, count) in sorted(planner.used.items()):
