@@ -676,7 +676,7 @@ class Planner:
         return False
 
     def plan(self):
-        released, revised = self.released, self.revised
+        revised = self.revised
         self.memo, self.reuse, self.inverse, self.choices, self.alias = {}, {}, {}, {}, {}
         self.used = {}
         self.new_flop_outputs = {}
@@ -720,7 +720,7 @@ class Planner:
                     patch["cone"] = len(more_cells) + len(more_inverted)
                     more_cells, more_inverted = self.solve(patch["select"], anchor)
                     self.patches[name] = patch
-                    progress(f"patch of {name}: released next state {patch['gate']} a selected net of "
+                    progress(f"patch of {name}: released next state ORed with a select of "
                              f"{len(more_cells)} copied gates, {patch['cost']} gates in all")
             copied |= more_cells
             inverted |= more_inverted
@@ -794,7 +794,6 @@ class Planner:
                     best = option
         if best:
             best["released"] = released_data
-            best["gate"] = "ORed with" if best["qualifier"] is None else "ORed with a qualified"
         return best
 
     def match_on(self, wanted, care, anchor):
@@ -812,7 +811,6 @@ class Planner:
 
     def released_next_with(self, name, data):
         """Next state of a released register whose D pin reads a revised net, in revised terms."""
-        released = self.released
         _, enable, _ = self.old.clock(name)
         value = self.new.key(data)
         state = self.new.key(self.revised.pin(name, "Q"))
@@ -877,7 +875,7 @@ class Planner:
             output = self.prefix + revised.names[bit]
             source = released.names[self.inverse[bit]]
             self.used[source] = ("complement of " + revised.names[bit], 1)
-            gates.append({"name": output.replace("/", "_") + "_inv", "master": "sg13g2_inv_1",
+            gates.append({"name": output + "_inv", "master": "sg13g2_inv_1",
                           "pins": {"A": source, "Y": output}})
             new_nets.append(output)
         gates.extend(self.ties.values())
@@ -926,7 +924,7 @@ def escape(name):
     return "\\" + name + " "
 
 
-def apply_plan(plan, released_path, output_path, released, clock_nets):
+def apply_plan(plan, released_path, output_path, clock_nets):
     """Write the released netlist with the plan applied; new flops take their neighbour's clock net."""
     with open(released_path) as handle:
         text = handle.read()
@@ -1146,7 +1144,7 @@ def run(args):
     # Apply it to the released netlist and check it by simulation
     clock_nets = {name: released.names[released.pin(context["neighbour"], "CLK")]
                   for name, context in planner.flop_context.items()}
-    apply_plan(plan, args.released, args.netlist, released, clock_nets)
+    apply_plan(plan, args.released, args.netlist, clock_nets)
     flatten(args.netlist, args.lib, os.path.join(args.work, "eco.json"), os.path.join(args.work, "eco.log"))
     eco = Netlist("eco", os.path.join(args.work, "eco.json"), library)
     eco_signatures = Signatures(eco, args.seed, args.width)
