@@ -56,7 +56,7 @@ include tools/tools.mk
 .PHONY: check-final check-final-floorplan check-topmetal2 check-final-fanout check-scan check-stage-slack check-final-clock
 .PHONY: check-current-density memory-test-power workload-power memory-test-power-bad wire-fit vertical-tracks
 .PHONY: ci ci-flow ci-equivalence ci-early check-fanout model cases units bench proofs four-state memory-faults checks-bad test
-.PHONY: equivalence-frozen read-paths views-compact signoff-compact release-compare hold-cells
+.PHONY: equivalence-frozen read-paths views-compact signoff-compact release-compare hold-cells eco-plan eco-plan-proof
 all: place pictures check-floorplan
 
 # Content stamps
@@ -708,6 +708,28 @@ FUNCTION_DIR := $(BUILD)/so_function
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(FUNCTION_DIR) -j $(THREADS)
 
+# Plan the saturation flag ECO on the released layout: new and changed registers, their cones and
+# the pins tied for the proof against the release, then prove the ECO netlist equal to the changed RTL
+ECO_DIR ?= $(BUILD)/xdn_eco1
+ECO_RELEASED ?= $(FLOW_DIR)/final
+ECO_PLAN_DIR := $(BUILD)/eco_plan
+ECO_REGISTERS := u_stabilizer/stab_s1_set u_stabilizer/stab_s2_set u_stabilizer/stab_s3_set \
+    u_stabilizer/stab_s4_set u_stabilizer/stab_s5_set u_stabilizer/stab_s6_set u_stabilizer/stab_s6_saturated \
+    u_tile_ctrl/tile_saturated[0] u_tile_ctrl/tile_saturated[1] u_axis_out/m_axis_tdata[8]
+
+eco-plan:
+	mkdir -p $(ECO_PLAN_DIR)
+	python3 scripts/eco_plan.py --released $(ECO_RELEASED).v --released-def $(ECO_RELEASED).def \
+	    --revised $(ECO_DIR)/synth/xdn.v $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
+	    $(foreach register,$(ECO_REGISTERS),--expect '$(register)') --work $(ECO_PLAN_DIR)/work \
+	    --plan $(BUILD)/eco_plan.json --report $(ECO_PLAN_DIR)/report.txt --netlist $(ECO_PLAN_DIR)/eco.v \
+	    | tee $(ECO_PLAN_DIR)/plan.log; exit $${PIPESTATUS[0]}
+
+eco-plan-proof: SYNTH_DIR = $(ECO_DIR)/synth
+eco-plan-proof: RTL_FILES = $(ECO_DIR)/rtl/mem_test_pkg.sv $(filter-out %/mem_test_pkg.sv,$(sort $(wildcard $(ECO_DIR)/rtl/*.sv)))
+eco-plan-proof:
+	$(call equivalence,$(ECO_PLAN_DIR)/eco.v,$(ECO_PLAN_DIR)/proof)
+
 four-state:
 	python3 tools/four_state.py --all --build $(BUILD)/four_state
 
@@ -726,6 +748,12 @@ checks-bad: check-floorplan-bad memory-test-power-bad
 	mkdir -p $(BUILD)/checks
 	! python3 scripts/stage_slack.py tests/cases/stage_slack_bad/stages.tsv > $(BUILD)/checks/stage_slack_bad.log
 	! python3 scripts/pipeline_fanout.py tests/cases/fanout_bad/netlist.v > $(BUILD)/checks/fanout_bad.log
+	! python3 scripts/eco_plan.py --released tests/cases/eco_plan_bad/released.v --revised tests/cases/eco_plan_bad/revised.v \
+	    --lib $(word 1,$(SLOW_LIBS)) --expect u_core/held_c --expect u_core/out_y --work $(BUILD)/checks/eco_plan_bad \
+	    --plan $(BUILD)/checks/eco_plan_bad/plan.json --report $(BUILD)/checks/eco_plan_bad/report.txt \
+	    --netlist $(BUILD)/checks/eco_plan_bad/eco.v > $(BUILD)/checks/eco_plan_bad.log
+	grep -qF 'FAIL register u_core/held_a$$_DFF_PP0_ changed its next state and is not expected' \
+	    $(BUILD)/checks/eco_plan_bad.log
 	! $(CLOCK_REPORT) --pins tests/cases/clock_pins_bad/pins.tsv > $(BUILD)/checks/clock_pins_bad.log
 	grep -q 'FAIL func_slow: u_bank0/u_macro/A_BIST_CLK is 15.0 ps from u_bank0/u_macro/A_CLK' $(BUILD)/checks/clock_pins_bad.log
 	grep -q 'FAIL func_slow: u_line/u_macro/B_BIST_CLK is not on the clock network' $(BUILD)/checks/clock_pins_bad.log
