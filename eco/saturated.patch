@@ -22,7 +22,7 @@ index 851651f..1ae7c73 100644
        "+case=memory_test +mbist=idle,stall,abort +sink=random +seed=9"
      ]
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index f3d03e3..bfeb0e0 100644
+index f3d03e3..1eb3f79 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -1,5 +1,6 @@
@@ -32,7 +32,7 @@ index f3d03e3..bfeb0e0 100644
  import math
  import os
  import random
-@@ -300,6 +301,119 @@ def case_memory_test():
+@@ -300,6 +301,132 @@ def case_memory_test():
      return beats
  
  
@@ -101,20 +101,33 @@ index f3d03e3..bfeb0e0 100644
 +        beats += config_beats(0x000, [values[address] for address in range(7)])
 +        beats += tile_beats(0x0914 + number, ref, cur)
 +
++    # Step OFFSET across saturation where an unsaturated z of 8,191 is reached
++    # At SCALE 0x7FFC a root of 4,096 gives z = 8,191 and a root of 4,097 gives 8,193.
++    boundary = 16 * 4097 ** 2 - FULL_SCALE * 0x1000
++    for number, offset in enumerate((boundary - 1, boundary)):
++        beats += config_beats(0x000, [0x1000, offset & 0xFFFF, offset >> 16, 0x7FFC])
++        beats += tile_beats(0x0916 + number, ref, cur)
++
++    # Clamp t at 2^32 - 1 for full scale at the largest GAIN, with the rest of the scene dim
++    dim_ref, dim_cur = scene_windows(rng, 4, 0, 0, level=1000)
++    beats += config_beats(0x000, [0xFFFF, 0x0000, 0x0010])
++    beats += tile_beats(0x0918, with_pixels(dim_ref, patch_positions(20, 40, 6)),
++                        with_pixels(dim_cur, patch_positions(21, 41, 6)))
++
 +    # Cut a current window whose last pixel saturates, so its padding saturates too
 +    beats += setup_beats()
 +    clean_ref, clean_cur = scene_windows(rng, 3, 700, 700)
-+    beats += header_beats(0x0916) + window_beats(clean_ref)
++    beats += header_beats(0x0919) + window_beats(clean_ref)
 +    beats += window_beats(with_pixels(clean_cur, [2999]), 3000, last=False)
-+    beats += tile_beats(0x0917, clean_ref, clean_cur)
++    beats += tile_beats(0x091A, clean_ref, clean_cur)
 +
 +    # Pad two empty windows with 0 at an OFFSET of 65,536 counts, where z of 0 saturates
 +    beats += config_beats(0x001, [0x0000, 0x1000])
-+    beats += header_beats(0x0918)
++    beats += header_beats(0x091B)
 +    beats += setup_beats()
 +
 +    # Drop a full-scale beat after the 6,400th, which never reaches the stabilizer
-+    beats += header_beats(0x0919) + window_beats(clean_ref + [FULL_SCALE]) + window_beats(clean_cur)
++    beats += header_beats(0x091C) + window_beats(clean_ref + [FULL_SCALE]) + window_beats(clean_cur)
 +    return beats
 +
 +
@@ -152,7 +165,7 @@ index f3d03e3..bfeb0e0 100644
  CASES = {
      'workload': case_workload,
      'backpressure': case_backpressure,
-@@ -312,6 +426,10 @@ CASES = {
+@@ -312,6 +439,10 @@ CASES = {
      'noise': case_noise,
      'curve_step': case_curve_step,
      'memory_test': case_memory_test,
@@ -163,7 +176,7 @@ index f3d03e3..bfeb0e0 100644
  }
  
  
-@@ -334,8 +452,8 @@ def beat_line(beat):
+@@ -334,8 +465,8 @@ def beat_line(beat):
      return '%05x' % ((tuser << 17) | (tlast << 16) | (data & 0xFFFF))
  
  
@@ -174,7 +187,7 @@ index f3d03e3..bfeb0e0 100644
      os.makedirs(folder, exist_ok=True)
      stimulus = [RESET_LINE if beat == RESET else beat_line(beat) for beat in beats]
      segments = expected_output(beats)
-@@ -355,12 +473,20 @@ def write_case(name, beats):
+@@ -355,12 +486,20 @@ def write_case(name, beats):
  
  
  def main():
@@ -200,10 +213,10 @@ index f3d03e3..bfeb0e0 100644
  
  
 diff --git a/model/test_model.py b/model/test_model.py
-index 3550876..b6e9708 100644
+index 3550876..b6d228f 100644
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -356,6 +356,76 @@ def test_reset_case():
+@@ -356,6 +356,88 @@ def test_reset_case():
      assert [len(segment) for segment in segments] == [0, 0, 2 * 4099]
  
  
@@ -223,10 +236,13 @@ index 3550876..b6e9708 100644
 +    ('noise_saturated', 0x0913, model.FLAG_SATURATED),
 +    ('noise_saturated', 0x0914, 0),
 +    ('noise_saturated', 0x0915, model.FLAG_SATURATED),
-+    ('noise_saturated', 0x0916, model.FLAG_SATURATED | model.FLAG_CUR_SHORT),
-+    ('noise_saturated', 0x0917, 0),
-+    ('noise_saturated', 0x0918, model.FLAG_SATURATED | model.FLAG_REF_SHORT | model.FLAG_CUR_SHORT),
-+    ('noise_saturated', 0x0919, model.FLAG_REF_LONG),
++    ('noise_saturated', 0x0916, 0),
++    ('noise_saturated', 0x0917, model.FLAG_SATURATED),
++    ('noise_saturated', 0x0918, model.FLAG_SATURATED),
++    ('noise_saturated', 0x0919, model.FLAG_SATURATED | model.FLAG_CUR_SHORT),
++    ('noise_saturated', 0x091A, 0),
++    ('noise_saturated', 0x091B, model.FLAG_SATURATED | model.FLAG_REF_SHORT | model.FLAG_CUR_SHORT),
++    ('noise_saturated', 0x091C, model.FLAG_REF_LONG),
 +    ('backpressure_saturated', 0x0A11, 0),
 +    ('backpressure_saturated', 0x0A12, model.FLAG_SATURATED),
 +    ('backpressure_saturated', 0x0A13, 0),
@@ -253,6 +269,15 @@ index 3550876..b6e9708 100644
 +        regs.update(GAIN=gain, OFFSET=offset, SCALE=0x8000)
 +        assert model.stabilize_unclamped(65535, regs) == z, (gain, offset)
 +        assert model.stabilize(65535, regs) == min(z, 8191)
++
++    say('SCALE 0x7FFC: z of 8,191 is kept, and t clamped at 2^32 - 1 saturates')
++    regs.update(GAIN=0x1000, OFFSET=135183, SCALE=0x7FFC)
++    assert model.stabilize_unclamped(65535, regs) == 8191
++    regs.update(OFFSET=135184)
++    assert model.stabilize_unclamped(65535, regs) == 8193
++    regs.update(GAIN=0xFFFF, OFFSET=0x100000)
++    assert model.stabilize_unclamped(65535, regs) == (16383 * 0x7FFC + 8192) >> 14
++    assert model.stabilize_unclamped(1700, regs) < 8192
 +
 +    say('the largest count decides, as a search over every pixel does')
 +    rng = random.Random(25)
