@@ -680,6 +680,20 @@ cases:
 	python3 model/gen_cases.py
 	git diff --exit-code --stat -- tests/cases
 
+# Cases of the ECO's bench, written again by the patched generator
+# The ECO's bench takes the base cases unchanged and four cases that end in saturating tiles.
+ECO_CASES = $(shell sed -n 's/.*"+case=\([a-z0-9_]*\).*/\1/p' $(ECO_DIR)/design.json | sort -u)
+ECO_CASES_ROOT ?= tests/cases
+
+.PHONY: eco-cases
+eco-cases: eco-copy
+	python3 $(ECO_DIR)/model/test_model.py
+	rm -rf $(ECO_DIR)/cases_generated
+	python3 $(ECO_DIR)/model/gen_cases.py --out $(ECO_DIR)/cases_generated $(ECO_CASES)
+	for case in $(ECO_CASES); do \
+	    diff -r -q $(ECO_CASES_ROOT)/$$case $(ECO_DIR)/cases_generated/$$case || { echo "eco-cases: $$case differs"; exit 1; }; \
+	done
+
 # Unit benches and the two pipeline latencies
 units:
 	python3 tests/unit/run_unit.py --build-dir $(BUILD)/units
@@ -865,6 +879,11 @@ checks-bad: check-floorplan-bad memory-test-power-bad
 	    --gds tests/cases/release_compare_bad/release.txt tests/cases/release_compare_bad/release.txt \
 	    > $(BUILD)/checks/release_compare_missing.log
 	grep -q 'FAIL missing .*no_such.def' $(BUILD)/checks/release_compare_missing.log
+	rm -rf $(BUILD)/checks/eco_cases_bad && mkdir -p $(BUILD)/checks/eco_cases_bad
+	cp -r tests/cases/. $(BUILD)/checks/eco_cases_bad/
+	sed -i '4098s/^20100$$/20000/' $(BUILD)/checks/eco_cases_bad/noise_saturated/expected.hex
+	! $(MAKE) --no-print-directory eco-cases ECO_CASES_ROOT=$(BUILD)/checks/eco_cases_bad > $(BUILD)/checks/eco_cases_bad.log 2>&1
+	grep -q 'eco-cases: noise_saturated differs' $(BUILD)/checks/eco_cases_bad.log
 	echo "checks-bad: every own check rejected its bad input"
 
 # Everything that CI runs

@@ -574,7 +574,7 @@ index 731513c..527eda5 100644
  
  endmodule
 diff --git a/rtl/xdn.sv b/rtl/xdn.sv
-index 88f6866..14293be 100644
+index 88f6866..6eb690c 100644
 --- a/rtl/xdn.sv
 +++ b/rtl/xdn.sv
 @@ -177,6 +177,10 @@ module xdn (
@@ -588,7 +588,7 @@ index 88f6866..14293be 100644
  
    tile_ctrl u_tile_ctrl (
      .clk            (clk),
-@@ -196,37 +200,43 @@ module xdn (
+@@ -196,39 +200,50 @@ module xdn (
      .mean_valid     (mean_valid),
      .mean_value     (mean_value),
      .trailer_sent   (trailer_sent),
@@ -647,7 +647,14 @@ index 88f6866..14293be 100644
 +    .out_saturated (z_saturated)
    );
  
++  // Check that no tile opens with a pixel
++  // The set that enters the stabilizer one cycle behind a pixel is then still the pixel's own set.
++  assert property (@(posedge clk) disable iff (!core_rst_n) !(pix_valid && tile_open))
++    else $error("tile opened with a stabilizer pixel");
++
    // Forward transform
+   logic        word_valid;
+   logic [10:0] word_addr;
 diff --git a/tb/bench_runs.txt b/tb/bench_runs.txt
 index da62532..8a2af31 100644
 --- a/tb/bench_runs.txt
