@@ -20,17 +20,18 @@ def main():
     parser.add_argument("--design", nargs="*", help="design files in place of design.json's")
     parser.add_argument("--build", default="build/four_state")
     parser.add_argument("--all", action="store_true", help="run every run of tb/bench_runs.txt")
+    parser.add_argument("--root", default=".", help="folder of design.json and tb/, such as a patched copy")
     arguments = parser.parse_args()
 
     # List the bench, the design and the cell models
-    design = json.load(open("design.json"))
+    design = json.load(open(os.path.join(arguments.root, "design.json")))
     sources = design["bench"]["files"] + (arguments.design or design["files"])
 
     # Bind the interface checks into the RTL, which a replacement top lacks
     if not arguments.design:
-        sources += CHECK_FILES
-    sources.append("tb/models/sg13g2_slgcp_1.sv")
-    sources += MEMORY_MODELS
+        sources += [os.path.join(arguments.root, name) for name in CHECK_FILES]
+    sources.append(os.path.join(arguments.root, "tb/models/sg13g2_slgcp_1.sv"))
+    sources += [os.path.join(arguments.root, name) for name in MEMORY_MODELS]
     os.makedirs(arguments.build, exist_ok=True)
     file_list = os.path.join(arguments.build, "files.f")
     with open(file_list, "w") as listing:
@@ -39,7 +40,7 @@ def main():
     # Run each case in four states, with the design's assertions on
     runs = RUNS
     if arguments.all:
-        runs = [line.strip() for line in open("tb/bench_runs.txt") if line.strip()]
+        runs = [line.strip() for line in open(os.path.join(arguments.root, "tb/bench_runs.txt")) if line.strip()]
     failed = 0
     for number, run in enumerate(runs):
         log = os.path.join(arguments.build, f"run{number}.log")
