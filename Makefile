@@ -629,7 +629,7 @@ equivalence-eco: $(FLOW_DIR)/final.odb
 
 # Four-state runs of the patched copy with its own bench list
 four-state-eco: $(ECO_DIR)/design.json
-	python3 tools/four_state.py --all --design $(RTL_FILES) --build $(BUILD)/four_state
+	python3 tools/four_state.py --all --root $(ECO_DIR) --build $(ECO_DIR)/four_state
 
 # Comparison with release 1.1
 # The release's commit is built from its own sources into an empty folder, and its final DEF must
@@ -886,8 +886,16 @@ checks-bad: check-floorplan-bad memory-test-power-bad
 	grep -q 'eco-cases: noise_saturated differs' $(BUILD)/checks/eco_cases_bad.log
 	echo "checks-bad: every own check rejected its bad input"
 
+# The ECO's bench on its patched copy: the patch applies, and every run passes
+ECO_BENCH_DIR := $(ECO_DIR)/so_bench
+
+.PHONY: eco-bench
+eco-bench: eco-copy
+	signoff run signoff/xdn_eco1.toml --only lock,design,bench --out $(ECO_BENCH_DIR) -j $(THREADS)
+
 # Everything that CI runs
-test: model cases units proofs equivalence-frozen four-state memory-faults checks-bad bench ci
+test: model cases units proofs equivalence-frozen four-state memory-faults checks-bad bench ci eco-cases eco-bench \
+    four-state-eco
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(PICTURE_DIR) $(STAMP_DIR) $(BUILD)/checks $(BUILD)/equivalence $(EARLY_DIR) \
