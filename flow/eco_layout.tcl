@@ -1,0 +1,379 @@
+# Functional ECO on the routed layout
+
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/views.tcl
+source [file dirname [info script]]/eco_cells.tcl
+set out $::env(FLOW_DIR)
+set reports $::env(REPORT_DIR)
+file mkdir $out $reports
+
+source [file dirname [info script]]/libraries.tcl
+read_db $::env(ECO_START)
+set ::clock_tree_built 1
+source [file dirname [info script]]/modes.tcl
+set_routing_layers -signal $signal_layers
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+set step_start [clock milliseconds]
+proc step_done {name} {
+    set now [clock milliseconds]
+    puts "ECO: $name took [format %.1f [expr {($now - $::step_start) / 1000.0}]] s"
+    set ::step_start $now
+}
+
+# Read the plan
+set plan [exec python3 [file dirname [info script]]/../scripts/eco_plan.py --plan $::env(ECO_PLAN)]
+set flops [dict get $plan flops]
+set gates [dict get $plan gates]
+
+# Record every start cell's place and status, and lock it
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+    dict set start_cells [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+}
+puts "ECO: [dict size $start_cells] start cells locked"
+
+# Let the router follow the edits
+dict for {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+set touched [dict create]
+proc touch {net} {
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set ::touched [$net getName] $net }
+}
+
+# Create the new nets and cells
+# Flops take their scan twin, as the scan swap did for the others, so that they can join a chain.
+foreach name [dict get $plan new_nets] {
+    if {[$block findNet $name] ne "NULL"} { error "new net $name is already in the layout" }
+    odb::dbNet_create $block $name
+}
+set new_cells {}
+set new_flops {}
+foreach entry [concat $flops $gates] {
+    lassign $entry name master_name pins
+    if {[$block findInst $name] ne "NULL"} { error "new cell $name is already in the layout" }
+    if {[dict exists $scan_cells $master_name]} {
+        set master_name [dict get $scan_cells $master_name]
+        lappend new_flops $name
+    }
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} { error "no master $master_name for $name" }
+    set inst [odb::dbInst_create $block $master $name]
+    dict for {pin net_name} $pins {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL"} { error "$master_name has no pin $pin" }
+        $iterm connect [find_net $net_name]
+    }
+    lappend new_cells $name
+}
+if {[llength $new_flops] != [llength $flops]} {
+    error "[expr {[llength $flops] - [llength $new_flops]}] new flops have no scan twin"
+}
+
+# Rewire the pins of existing cells
+foreach entry [dict get $plan rewire] {
+    lassign $entry name pin net_name
+    set iterm [[find_inst $name] findITerm $pin]
+    touch [$iterm getNet]
+    $iterm disconnect
+    $iterm connect [find_net $net_name]
+    puts "ECO: $name/$pin moved to $net_name"
+}
+puts "ECO: [llength $new_cells] cells added, [llength $new_flops] of them flops, [llength [dict get $plan new_nets]] nets added,\
+    [llength [dict get $plan rewire]] pins rewired"
+step_done "creating cells"
+
+# Find a place for each new cell near its fan-in and fan-out
+# Existing nets pull a cell toward their driver, or toward their loads where it drives them. New
+# nets pull it toward the other new cells on them, whose places are refined in turn.
+set anchors [dict create]
+set all_places {}
+foreach name $new_cells {
+    set inst [$block findInst $name]
+    set places {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [[$iterm getMTerm] getName] in {CLK RESET_B SCE SCD}} continue
+        if {[lsearch -exact [dict get $plan new_nets] [$net getName]] >= 0} continue
+        if {[$iterm isOutputSignal]} {
+            foreach other [$net getITerms] {
+                if {$other ne $iterm} { lappend places [center [$other getInst]] }
+            }
+        } else {
+            set source [driver $net]
+            if {$source ne ""} { lappend places [center [$source getInst]] }
+        }
+    }
+    dict set anchors $name $places
+    lappend all_places {*}$places
+}
+proc mean {places} {
+    set sx 0
+    set sy 0
+    foreach place $places {
+        incr sx [lindex $place 0]
+        incr sy [lindex $place 1]
+    }
+    return [list [expr {$sx / [llength $places]}] [expr {$sy / [llength $places]}]]
+}
+set targets [dict create]
+foreach name $new_cells {
+    set places [dict get $anchors $name]
+    dict set targets $name [mean [expr {[llength $places] ? $places : $all_places}]]
+}
+set neighbours [dict create]
+foreach name $new_cells {
+    set others {}
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [lsearch -exact [dict get $plan new_nets] [$net getName]] < 0} continue
+        foreach other [$net getITerms] {
+            set other_name [[$other getInst] getName]
+            if {$other_name eq $name} continue
+            if {[lsearch -exact $new_cells $other_name] >= 0} {
+                lappend others $other_name
+            } else {
+                dict lappend anchors $name [center [$other getInst]]
+            }
+        }
+    }
+    dict set neighbours $name $others
+}
+for {set pass 0} {$pass < 50} {incr pass} {
+    foreach name $new_cells {
+        set places [dict get $anchors $name]
+        foreach other [dict get $neighbours $name] {
+            lappend places [dict get $targets $other]
+        }
+        dict set targets $name [mean $places]
+    }
+}
+
+# Put each cell into the nearest run of fillers of its width, flops first
+index_fillers
+set refilled {}
+set order [lsort -decreasing -command {apply {{a b} {
+    expr {[[[$::block findInst $a] getMaster] getWidth] - [[[$::block findInst $b] getMaster] getWidth]}}}} $new_cells]
+foreach name $order {
+    set inst [$block findInst $name]
+    set places [dict get $anchors $name]
+    foreach other [dict get $neighbours $name] {
+        set other_inst [$block findInst $other]
+        lappend places [expr {[$other_inst isPlaced] ? [center $other_inst] : [dict get $targets $other]}]
+    }
+    set target [mean $places]
+    lassign [place_in_fillers $inst $target] removed refill
+    lappend refilled {*}$refill
+    puts "ECO: [[$inst getMaster] getName] $name at ([microns [lindex [$inst getLocation] 0]], [microns [lindex [$inst getLocation] 1]]),\
+        [microns [distance [center $inst] $target]] um from its target, [llength $removed] fillers removed\
+        [expr {[llength $refill] ? "and [llength $refill] refilled" : ""}]"
+}
+puts "ECO: [llength $fillers_removed] fillers removed, [llength $refilled] fillers added to refill gaps"
+
+# Legalize the new cells alone
+detailed_placement
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_cells $name]} continue
+    if {[lrange [dict get $start_cells $name] 0 2] ne [list {*}[$inst getLocation] [$inst getOrient]]} { incr moved }
+}
+check_placement -verbose
+puts "ECO: $moved start cells moved"
+if {$moved} { error "$moved start cells moved in legalization" }
+step_done "placing cells"
+
+# Clock each new flop from a nearby leaf of the same gating with room under the fanout limit
+proc clock_gate_of {net} {
+    while {1} {
+        set source [driver $net]
+        if {$source eq ""} { return "" }
+        set inst [$source getInst]
+        set master [[$inst getMaster] getName]
+        if {$master eq "sg13g2_slgcp_1"} { return [$inst getName] }
+        if {![regexp $::repeater_pattern $master]} { return "" }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+set leaves {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [driver $net] eq ""} continue
+    set flop_sinks 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ([[$iterm getMTerm] getName] ne "CLK" || [[$iterm getInst] findITerm SCD] eq "NULL")} {
+            set flop_sinks 0
+        }
+    }
+    if {$flop_sinks && [load_count $net] > 0} { lappend leaves [list $net [clock_gate_of $net]] }
+}
+puts "ECO: [llength $leaves] clock leaves drive flops alone"
+set gated_by [dict create]
+foreach entry $flops {
+    dict set gated_by [lindex $entry 0] [lindex $entry 3]
+}
+foreach name $new_flops {
+    set inst [$block findInst $name]
+    set best ""
+    set best_gap ""
+    foreach entry $leaves {
+        lassign $entry net gate
+        if {$gate ne [dict get $gated_by $name] || [load_count $net] >= $fanout_limit} continue
+        set gap [nearest_pin $net [center $inst]]
+        if {$best_gap eq "" || $gap < $best_gap} {
+            set best $net
+            set best_gap $gap
+        }
+    }
+    if {$best eq ""} { error "no clock leaf with room for $name" }
+    [$inst findITerm CLK] connect $best
+    touch $best
+    set gate [dict get $gated_by $name]
+    puts "ECO: $name clocked from [$best getName], [expr {$gate eq "" ? "ungated" : "behind $gate"}],\
+        [microns $best_gap] um from its nearest pin, now [load_count $best] sinks"
+}
+
+# Move each reset pin to the net of its reset tree nearest the flop with room
+foreach name $new_flops {
+    set inst [$block findInst $name]
+    set iterm [$inst findITerm RESET_B]
+    set given [$iterm getNet]
+    $iterm disconnect
+    set net [tree_leaf $given [center $inst]]
+    $iterm connect $net
+    touch $net
+    if {$net ne $given} {
+        puts "ECO: $name reset from [$net getName] in place of [$given getName], now [load_count $net] loads"
+    }
+}
+step_done "clock and reset"
+
+# Trace the scan chains from their outputs back to their inputs
+set chains {}
+for {set index 0} {$index < $scan_chains} {incr index} {
+    set start_net [[$block findBTerm "scan_in\[$index\]"] getNet]
+    set net [[$block findBTerm "scan_out\[$index\]"] getNet]
+    set members {}
+    while {$net ne $start_net} {
+        set source [driver $net]
+        if {$source eq ""} { error "chain $index breaks at net [$net getName]" }
+        set inst [$source getInst]
+        if {[$inst findITerm SCD] ne "NULL"} {
+            set members [linsert $members 0 $inst]
+            set net [[$inst findITerm SCD] getNet]
+        } elseif {[regexp $repeater_pattern [[$inst getMaster] getName]]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            error "chain $index passes [[$inst getMaster] getName] [$inst getName]"
+        }
+        if {[llength $members] > 100000} { error "chain $index loops" }
+    }
+    lappend chains $members
+}
+set lengths {}
+foreach members $chains {
+    lappend lengths [llength $members]
+}
+puts "ECO: scan chains before of [join $lengths {, }] flops"
+
+# Splice each new flop into a shortest chain, between the neighbouring pair whose link it lengthens least
+# A pair's link keeps its repeaters ahead of the new flop.
+proc splice_cost {members place} {
+    set best ""
+    for {set k 1} {$k < [llength $members]} {incr k} {
+        set a [center [lindex $members [expr {$k - 1}]]]
+        set b [center [lindex $members $k]]
+        set cost [expr {[distance $a $place] + [distance $place $b] - [distance $a $b]}]
+        if {$best eq "" || $cost < [lindex $best 1]} { set best [list $k $cost] }
+    }
+    return $best
+}
+set unstitched $new_flops
+while {[llength $unstitched]} {
+    set shortest [tcl::mathfunc::min {*}$lengths]
+    set best ""
+    foreach name $unstitched {
+        set place [center [$block findInst $name]]
+        for {set index 0} {$index < $scan_chains} {incr index} {
+            if {[lindex $lengths $index] != $shortest} continue
+            lassign [splice_cost [lindex $chains $index] $place] k cost
+            if {$best eq "" || $cost < [lindex $best 3]} { set best [list $name $index $k $cost] }
+        }
+    }
+    lassign $best name index k cost
+    set inst [$block findInst $name]
+    set members [lindex $chains $index]
+    set next [lindex $members $k]
+    set next_input [$next findITerm SCD]
+    set link [$next_input getNet]
+    touch $link
+    [$inst findITerm SCD] connect $link
+    $next_input disconnect
+    $next_input connect [[$inst findITerm Q] getNet]
+    touch [[$inst findITerm Q] getNet]
+
+    # Take the scan enable from the tree net nearest the flop with room, starting from the next flop's
+    set enable [tree_leaf [[$next findITerm SCE] getNet] [center $inst]]
+    [$inst findITerm SCE] connect $enable
+    touch $enable
+
+    lset chains $index [linsert $members $k $inst]
+    lset lengths $index [expr {[lindex $lengths $index] + 1}]
+    set unstitched [lsearch -all -inline -not -exact $unstitched $name]
+    puts "ECO: $name joins chain $index between [[lindex $members [expr {$k - 1}]] getName] and [$next getName],\
+        [microns $cost] um more scan wire, enable from [$enable getName]"
+}
+puts "ECO: scan chains after of [join $lengths {, }] flops"
+if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+    error "scan chains differ by more than one flop"
+}
+step_done "scan stitching"
+
+# Connect supplies, give the start cells back their status and save the edited layout
+global_connect
+foreach name $new_cells {
+    foreach iterm [[$block findInst $name] getITerms] {
+        touch [$iterm getNet]
+    }
+}
+dict for {name state} $start_cells {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} { $inst setPlacementStatus [lindex $state 3] }
+}
+write_db $out/eco_edit.odb
+write_def $out/eco_edit.def
+
+# List what the frozen layout check must except
+set handle [open $out/frozen_except.txt w]
+foreach name $new_flops {
+    puts $handle "$name\tflop added by the ECO"
+}
+foreach name $fillers_removed {
+    puts $handle "$name\tfiller removed under a cell added by the ECO"
+}
+close $handle
+
+# Route the touched nets again
+foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "ECO: [dict size $touched] nets routed again"
+global_route -end_incremental
+step_done "global route"
+detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
+with_output_to_variable text { detailed_route -check_only }
+regexp {Number of violations = (\d+)} $text -> violations
+set antennas [check_antennas -report_file $reports/eco_route_antennas.rpt]
+puts "ECO: detailed route with $violations violations, $antennas antenna violations"
+step_done "detailed route"
+write_db $out/eco_route.odb
+write_def $out/eco_route.def
+set handle [open $out/eco_nets.txt w]
+puts $handle [join [lsort [dict keys $touched]] "\n"]
+close $handle
+set handle [open $out/eco_cells.txt w]
+puts $handle [join $new_cells "\n"]
+close $handle
