@@ -102,3 +102,43 @@ define signoff_eco
 	done; \
 	echo "ECO: sign-off's extraction still finds violations after $(1) rounds"; exit 1
 endef
+
+# Apply the functional ECO of a plan to a routed layout; the first argument is the start database,
+# the second the plan
+define eco_layout
+	mkdir -p $(FLOW_DIR) $(REPORT_DIR)
+	FLOW_DIR=$(FLOW_DIR) REPORT_DIR=$(REPORT_DIR) ECO_START=$(1) ECO_PLAN=$(2) \
+	    $(LAYPNR) -exit -no_splash -threads $(THREADS) flow/eco_layout.tcl 2>&1 | tee $(FLOW_DIR)/eco_layout.log | sed -nE '$(PROGRESS)'
+	if grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(FLOW_DIR)/eco_layout.log; then \
+	    echo "flow/eco_layout.tcl: a constraint names nothing"; exit 1; fi
+endef
+
+# Repair an ECO layout in rounds on sign-off's extraction of each round, with every cell held in place
+# A round that finds the layout clean ends the repair, and its layout becomes 7_eco.odb. The cells
+# that the frozen layout check must except are gathered from the ECO and from each round before it.
+# The first argument is the number of rounds.
+define eco_repair_rounds
+	mkdir -p $(FLOW_DIR) $(REPORT_DIR) $(BUILD)/eco
+	input=$(FLOW_DIR)/eco_route; \
+	cp $(FLOW_DIR)/eco_edit_except.txt $(FLOW_DIR)/frozen_except.txt; \
+	cp $(FLOW_DIR)/eco_nets.txt $(FLOW_DIR)/rerouted_nets.txt; \
+	for round in $$(seq 1 $(1)); do \
+	    work=$(BUILD)/eco/round$$round; rm -rf $$work; \
+	    signoff run $(SIGNOFF_CONFIG) --only parasitics -D layout_def=$$input.def --out $$work/extraction \
+	        -j $(THREADS) > $(BUILD)/eco/extraction$$round.log 2>&1 || { tail -5 $(BUILD)/eco/extraction$$round.log; exit 1; }; \
+	    FLOW_DIR=$(FLOW_DIR) REPORT_DIR=$(REPORT_DIR) ECO_ROUND=$$round ECO_INPUT=$$input.odb ECO_WORK=$$work \
+	        ECO_SPEF_SLOW=$$work/extraction/parasitics/slow_1p08V_125C.spef \
+	        ECO_SPEF_FAST=$$work/extraction/parasitics/fast_1p32V_m40C.spef \
+	        $(LAYPNR) -exit -no_splash -threads $(ROUTE_THREADS) flow/eco_repair.tcl > $(FLOW_DIR)/eco_round$$round.log 2>&1 \
+	        || { tail -5 $(FLOW_DIR)/eco_round$$round.log; exit 1; }; \
+	    sed -nE '$(PROGRESS)' $(FLOW_DIR)/eco_round$$round.log; \
+	    if grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(FLOW_DIR)/eco_round$$round.log; then \
+	        echo "flow/eco_repair.tcl: a constraint names nothing"; exit 1; fi; \
+	    if [ "$$(cat $$work/status)" = clean ]; then \
+	        cp $$input.odb $(FLOW_DIR)/7_eco.odb; cp $$input.def $(FLOW_DIR)/7_eco.def; exit 0; fi; \
+	    cat $$work/frozen_except.txt >> $(FLOW_DIR)/frozen_except.txt; \
+	    sort -u -o $(FLOW_DIR)/rerouted_nets.txt $(FLOW_DIR)/rerouted_nets.txt $$work/rerouted_nets.txt; \
+	    input=$(FLOW_DIR)/eco_round$$round; \
+	done; \
+	echo "ECO: sign-off's extraction still finds violations after $(1) rounds"; exit 1
+endef
