@@ -2,6 +2,9 @@
 
 set repeater_pattern {^sg13g2_(buf|inv|dlygate)}
 set filler_pattern {^sg13g2_(fill|decap)_}
+# A run that leaves a gap to refill is taken only where it lies this much nearer, in um, since each
+# refill adds a cell that the frozen layout check counts
+set refill_penalty 100
 # Liberty's default_max_fanout of the kit, which holds on clock, reset and scan enable nets too
 set fanout_limit 8
 
@@ -15,6 +18,11 @@ proc find_inst {name} {
     set inst [$::block findInst $name]
     if {$inst eq "NULL"} { error "cell $name is not in the layout" }
     return $inst
+}
+
+# A cell name as the frozen layout check prints it, with dots for hierarchy and no escapes
+proc checked_name {name} {
+    return [string map {/ . \\ {}} $name]
 }
 
 proc center {inst} {
@@ -87,8 +95,8 @@ proc index_fillers {} {
 
 # Find the run of abutting fillers nearest a place whose widths sum to a width
 # Returns the row, the first and last index in the row's list, and the extra width that a refill
-# must cover. A run of exactly the width wins unless it lies more than slack farther away.
-proc find_filler_run {width height place slack} {
+# must cover.
+proc find_filler_run {width height place penalty} {
     lassign $place px py
     set best ""
     set best_cost ""
@@ -116,7 +124,7 @@ proc find_filler_run {width height place slack} {
             if {$sum < $width} continue
             set start [lindex $fillers $first 0]
             set cost [expr {abs($start + $width / 2 - $px) + $dy}]
-            if {$sum > $width} { incr cost $slack }
+            if {$sum > $width} { incr cost $penalty }
             if {$best_cost eq "" || $cost < $best_cost} {
                 set best_cost $cost
                 set best [list $y $first $last [expr {$sum - $width}]]
@@ -130,7 +138,8 @@ proc find_filler_run {width height place slack} {
 # Put a cell into the filler run nearest a place, and fill what it leaves of the run
 proc place_in_fillers {inst place} {
     set master [$inst getMaster]
-    lassign [find_filler_run [$master getWidth] [$master getHeight] $place 20000] y first last extra
+    lassign [find_filler_run [$master getWidth] [$master getHeight] $place \
+        [expr {$::refill_penalty * [$::block getDbUnitsPerMicron]}]] y first last extra
     set fillers [dict get $::filler_rows $y]
     set x [lindex $fillers $first 0]
     set removed {}

@@ -346,13 +346,13 @@ dict for {name state} $start_cells {
 write_db $out/eco_edit.odb
 write_def $out/eco_edit.def
 
-# List what the frozen layout check must except
-set handle [open $out/frozen_except.txt w]
+# List what the frozen layout check must except, named as the check prints them
+set handle [open $out/eco_edit_except.txt w]
 foreach name $new_flops {
-    puts $handle "$name\tflop added by the ECO"
+    puts $handle "[checked_name $name]\tflop added by the ECO"
 }
 foreach name $fillers_removed {
-    puts $handle "$name\tfiller removed under a cell added by the ECO"
+    puts $handle "[checked_name $name]\tfiller removed under a cell added by the ECO"
 }
 close $handle
 

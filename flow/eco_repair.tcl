@@ -114,6 +114,9 @@ foreach net [dict values $touched] {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 puts "ECO: round $round routes [dict size $touched] nets again"
+set handle [open $work/rerouted_nets.txt w]
+puts $handle [join [lsort [dict keys $touched]] "\n"]
+close $handle
 global_connect
 global_route -end_incremental
 detailed_route -output_drc $reports/eco_round${round}_drc.rpt -verbose 1
@@ -126,7 +129,7 @@ write_def $out/eco_round$round.def
 # Name what the round added for the frozen layout check
 set handle [open $work/frozen_except.txt w]
 foreach name $fillers_removed {
-    puts $handle "$name\tfiller removed under a buffer added by the routed repair"
+    puts $handle "[checked_name $name]\tfiller removed under a buffer added by the routed repair"
 }
 close $handle
 puts $status repaired
