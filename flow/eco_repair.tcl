@@ -114,6 +114,9 @@ foreach net [dict values $touched] {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 puts "ECO: round $round routes [dict size $touched] nets again"
+set handle [open $work/added_cells.txt w]
+puts $handle [join $added "\n"]
+close $handle
 set handle [open $work/rerouted_nets.txt w]
 puts $handle [join [lsort [dict keys $touched]] "\n"]
 close $handle
