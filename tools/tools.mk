@@ -122,6 +122,7 @@ define eco_repair_rounds
 	input=$(FLOW_DIR)/eco_route; \
 	cp $(FLOW_DIR)/eco_edit_except.txt $(FLOW_DIR)/frozen_except.txt; \
 	cp $(FLOW_DIR)/eco_nets.txt $(FLOW_DIR)/rerouted_nets.txt; \
+	cp $(FLOW_DIR)/eco_cells.txt $(FLOW_DIR)/added_cells.txt; \
 	for round in $$(seq 1 $(1)); do \
 	    work=$(BUILD)/eco/round$$round; rm -rf $$work; \
 	    signoff run $(SIGNOFF_CONFIG) --only parasitics -D layout_def=$$input.def --out $$work/extraction \
@@ -138,7 +139,16 @@ define eco_repair_rounds
 	        cp $$input.odb $(FLOW_DIR)/7_eco.odb; cp $$input.def $(FLOW_DIR)/7_eco.def; exit 0; fi; \
 	    cat $$work/frozen_except.txt >> $(FLOW_DIR)/frozen_except.txt; \
 	    sort -u -o $(FLOW_DIR)/rerouted_nets.txt $(FLOW_DIR)/rerouted_nets.txt $$work/rerouted_nets.txt; \
+	    cat $$work/added_cells.txt >> $(FLOW_DIR)/added_cells.txt; \
 	    input=$(FLOW_DIR)/eco_round$$round; \
 	done; \
 	echo "ECO: sign-off's extraction still finds violations after $(1) rounds"; exit 1
+endef
+
+# Draw an ECO layout with its new cells and re-routed nets marked; the arguments are the DEF, the
+# picture, the list of nets and the list of cells
+define eco_picture
+	mkdir -p $(dir $(2))
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_NETS=$(3) PICTURE_CELLS=$(4) \
+	    $(PICTURER) -no_init -no_splash -exit flow/eco_picture.tcl > $(basename $(2)).log 2>&1
 endef
