@@ -28,7 +28,7 @@ foreach net [$block getNets] {
     if {[$net isSpecial] || [dict exists $kept [$net getName]]} continue
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-set margin [expr {4 * [$block getDbUnitsPerMicron]}]
+set margin [expr {6 * [$block getDbUnitsPerMicron]}]
 set marks [odb::dbNet_create $block eco_marks]
 $marks setSpecial
 set mark_wire [odb::dbSWire_create $marks ROUTED]
