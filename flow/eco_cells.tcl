@@ -241,3 +241,34 @@ proc tree_leaf {reference place} {
     if {$best eq ""} { error "no net of the tree of [$reference getName] has room for another load" }
     return $best
 }
+
+# Route in detail, and route again the nets of pins that the router finds no access to
+# On a routed layout the router can stop with DRT-1231 on nets that the edit did not touch. Their
+# wires are taken out and routed anew, up to three times.
+proc route_in_detail {report} {
+    for {set attempt 1} {$attempt <= 3} {incr attempt} {
+        with_output_to_variable log {
+            set failed [catch {detailed_route -output_drc $report -verbose 1} message]
+        }
+        puts $log
+        if {!$failed} { return }
+        if {![string match *DRT-1231* "$message $log"]} { error $message }
+        set nets [dict create]
+        foreach {match pin} [regexp -all -inline {No access point for (\S+?)\.?(?:\s|$)} $log] {
+            set split [string last / $pin]
+            set inst [$::block findInst [string range $pin 0 [expr {$split - 1}]]]
+            if {$inst eq "NULL"} continue
+            set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { dict set nets [[$iterm getNet] getName] [$iterm getNet] }
+        }
+        if {![dict size $nets]} { error "detailed route stopped with DRT-1231 on pins that could not be read from its log" }
+        puts "ECO: detailed route found pins without access, routing [join [dict keys $nets] {, }] again"
+        global_route -start_incremental
+        foreach net [dict values $nets] {
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+            dict set ::touched [$net getName] $net
+        }
+        global_route -end_incremental
+    }
+    error "detailed route still finds pins without access after three attempts"
+}

@@ -346,14 +346,15 @@ dict for {name state} $start_cells {
 write_db $out/eco_edit.odb
 write_def $out/eco_edit.def
 
-# List what the frozen layout check must except, named as the check prints them
-set handle [open $out/eco_edit_except.txt w]
+# List the flops that the frozen layout check must except from the clock tree, named as the check
+# prints them, and the removed fillers, which the check does not count
+set handle [open $out/frozen_except.txt w]
 foreach name $new_flops {
     puts $handle "[checked_name $name]\tflop added by the ECO"
 }
-foreach name $fillers_removed {
-    puts $handle "[checked_name $name]\tfiller removed under a cell added by the ECO"
-}
+close $handle
+set handle [open $out/eco_fillers_removed.txt w]
+puts $handle [join $fillers_removed "\n"]
 close $handle
 
 # Route the touched nets again
@@ -363,7 +364,7 @@ foreach net [dict values $touched] {
 puts "ECO: [dict size $touched] nets routed again"
 global_route -end_incremental
 step_done "global route"
-detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
+route_in_detail $reports/eco_route_drc.rpt
 with_output_to_variable text { detailed_route -check_only }
 regexp {Number of violations = (\d+)} $text -> violations
 set antennas [check_antennas -report_file $reports/eco_route_antennas.rpt]
@@ -371,6 +372,7 @@ puts "ECO: detailed route with $violations violations, $antennas antenna violati
 step_done "detailed route"
 write_db $out/eco_route.odb
 write_def $out/eco_route.def
+if {$violations > 0} { error "detailed route leaves $violations violations" }
 set handle [open $out/eco_nets.txt w]
 puts $handle [join [lsort [dict keys $touched]] "\n"]
 close $handle

@@ -56,7 +56,7 @@ if {$setup >= 0 && $hold >= 0 && $limits == 0 && $antennas == 0} {
 }
 
 # Hold every cell of the layout in place and size
-# Repairs may only add buffers, which go into filler runs as the ECO's own cells did.
+# Repairs may only add buffers and diodes, which go into filler runs as the ECO's own cells did.
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName] [$inst getPlacementStatus]]
@@ -72,8 +72,9 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_target
+repair_antennas $antenna_cell -ratio_margin $antenna_margin
 
-# Put each new buffer into the filler run nearest the place that the repair gave it
+# Put each new buffer or diode into the filler run nearest the place that the repair gave it
 index_fillers
 set added {}
 foreach inst [$block getInsts] {
@@ -84,7 +85,7 @@ foreach inst [$block getInsts] {
         [microns [lindex [$inst getLocation] 1]]), [llength $removed] fillers removed\
         [expr {[llength $refill] ? "and [llength $refill] refilled" : ""}]"
 }
-puts "ECO: round $round adds [llength $added] buffers, [llength $fillers_removed] fillers removed,\
+puts "ECO: round $round adds [llength $added] cells, [llength $fillers_removed] fillers removed,\
     $fillers_added fillers added to refill gaps"
 detailed_placement
 
@@ -114,26 +115,26 @@ foreach net [dict values $touched] {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 puts "ECO: round $round routes [dict size $touched] nets again"
+global_connect
+global_route -end_incremental
+route_in_detail $reports/eco_round${round}_drc.rpt
+with_output_to_variable text { detailed_route -check_only }
+regexp {Number of violations = (\d+)} $text -> violations
+puts "ECO: round $round detailed route with $violations violations, [check_antennas] antenna violations"
+write_db $out/eco_round$round.odb
+write_def $out/eco_round$round.def
+if {$violations > 0} { error "detailed route leaves $violations violations in round $round" }
+
+# List the round's cells, re-routed nets and removed fillers
 set handle [open $work/added_cells.txt w]
 puts $handle [join $added "\n"]
 close $handle
 set handle [open $work/rerouted_nets.txt w]
 puts $handle [join [lsort [dict keys $touched]] "\n"]
 close $handle
-global_connect
-global_route -end_incremental
-detailed_route -output_drc $reports/eco_round${round}_drc.rpt -verbose 1
-with_output_to_variable text { detailed_route -check_only }
-regexp {Number of violations = (\d+)} $text -> violations
-puts "ECO: round $round detailed route with $violations violations, [check_antennas] antenna violations"
-write_db $out/eco_round$round.odb
-write_def $out/eco_round$round.def
 
-# Name what the round added for the frozen layout check
-set handle [open $work/frozen_except.txt w]
-foreach name $fillers_removed {
-    puts $handle "[checked_name $name]\tfiller removed under a buffer added by the routed repair"
-}
+set handle [open $work/fillers_removed.txt w]
+puts $handle [join $fillers_removed "\n"]
 close $handle
 puts $status repaired
 close $status
