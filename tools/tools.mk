@@ -114,13 +114,13 @@ define eco_layout
 endef
 
 # Repair an ECO layout in rounds on sign-off's extraction of each round, with every cell held in place
-# A round that finds the layout clean ends the repair, and its layout becomes 7_eco.odb. The cells
-# that the frozen layout check must except are gathered from the ECO and from each round before it.
+# A round that finds the layout clean ends the repair, and its layout becomes 7_eco.odb. The added
+# cells, re-routed nets and removed fillers are gathered from the ECO and from each round before it.
 # The first argument is the number of rounds.
 define eco_repair_rounds
 	mkdir -p $(FLOW_DIR) $(REPORT_DIR) $(BUILD)/eco
 	input=$(FLOW_DIR)/eco_route; \
-	cp $(FLOW_DIR)/eco_edit_except.txt $(FLOW_DIR)/frozen_except.txt; \
+	cp $(FLOW_DIR)/eco_fillers_removed.txt $(FLOW_DIR)/fillers_removed.txt; \
 	cp $(FLOW_DIR)/eco_nets.txt $(FLOW_DIR)/rerouted_nets.txt; \
 	cp $(FLOW_DIR)/eco_cells.txt $(FLOW_DIR)/added_cells.txt; \
 	for round in $$(seq 1 $(1)); do \
@@ -137,7 +137,7 @@ define eco_repair_rounds
 	        echo "flow/eco_repair.tcl: a constraint names nothing"; exit 1; fi; \
 	    if [ "$$(cat $$work/status)" = clean ]; then \
 	        cp $$input.odb $(FLOW_DIR)/7_eco.odb; cp $$input.def $(FLOW_DIR)/7_eco.def; exit 0; fi; \
-	    cat $$work/frozen_except.txt >> $(FLOW_DIR)/frozen_except.txt; \
+	    cat $$work/fillers_removed.txt >> $(FLOW_DIR)/fillers_removed.txt; \
 	    sort -u -o $(FLOW_DIR)/rerouted_nets.txt $(FLOW_DIR)/rerouted_nets.txt $$work/rerouted_nets.txt; \
 	    cat $$work/added_cells.txt >> $(FLOW_DIR)/added_cells.txt; \
 	    input=$(FLOW_DIR)/eco_round$$round; \
