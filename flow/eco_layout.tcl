@@ -279,53 +279,166 @@ foreach members $chains {
 }
 puts "ECO: scan chains before of [join $lengths {, }] flops"
 
-# Splice each new flop into a shortest chain, between the neighbouring pair whose link it lengthens least
-# A pair's link keeps its repeaters ahead of the new flop.
+# Places of chain members, kept since the searches below ask for them often
+set places [dict create]
+proc place_of {inst} {
+    if {![dict exists $::places $inst]} { dict set ::places $inst [center $inst] }
+    return [dict get $::places $inst]
+}
+
+# The link of a chain that a flop lengthens least, as the index of its later member and the added length
 proc splice_cost {members place} {
     set best ""
     for {set k 1} {$k < [llength $members]} {incr k} {
-        set a [center [lindex $members [expr {$k - 1}]]]
-        set b [center [lindex $members $k]]
+        set a [place_of [lindex $members [expr {$k - 1}]]]
+        set b [place_of [lindex $members $k]]
         set cost [expr {[distance $a $place] + [distance $place $b] - [distance $a $b]}]
         if {$best eq "" || $cost < [lindex $best 1]} { set best [list $k $cost] }
     }
     return $best
 }
-set unstitched $new_flops
-while {[llength $unstitched]} {
-    set shortest [tcl::mathfunc::min {*}$lengths]
-    set best ""
-    foreach name $unstitched {
-        set place [center [$block findInst $name]]
-        for {set index 0} {$index < $scan_chains} {incr index} {
-            if {[lindex $lengths $index] != $shortest} continue
-            lassign [splice_cost [lindex $chains $index] $place] k cost
-            if {$best eq "" || $cost < [lindex $best 3]} { set best [list $name $index $k $cost] }
-        }
-    }
-    lassign $best name index k cost
-    set inst [$block findInst $name]
-    set members [lindex $chains $index]
-    set next [lindex $members $k]
-    set next_input [$next findITerm SCD]
+
+# Splice a flop into a chain ahead of its k-th member
+# The link keeps its repeaters ahead of the spliced flop.
+proc splice {index k inst} {
+    set members [lindex $::chains $index]
+    set next_input [[lindex $members $k] findITerm SCD]
     set link [$next_input getNet]
     touch $link
     [$inst findITerm SCD] connect $link
     $next_input disconnect
     $next_input connect [[$inst findITerm Q] getNet]
     touch [[$inst findITerm Q] getNet]
+    lset ::chains $index [linsert $members $k $inst]
+    lset ::lengths $index [expr {[lindex $::lengths $index] + 1}]
+}
 
-    # Take the scan enable from the tree net nearest the flop with room, starting from the next flop's
+# Take the k-th member out of a chain and join its neighbours
+proc unsplice {index k} {
+    set members [lindex $::chains $index]
+    set input [[lindex $members $k] findITerm SCD]
+    set next_input [[lindex $members [expr {$k + 1}]] findITerm SCD]
+    set link [$input getNet]
+    touch $link
+    touch [$next_input getNet]
+    $input disconnect
+    $next_input disconnect
+    $next_input connect $link
+    lset ::chains $index [lreplace $members $k $k]
+    lset ::lengths $index [expr {[lindex $::lengths $index] - 1}]
+}
+
+# Move the member of one chain that costs least in scan wire into a neighbouring chain
+# Only members that feed the next member directly are taken, so that no repeater is left without a load.
+# The search looks at the members nearest the other chain's strip.
+proc move_member {from to} {
+    set members [lindex $::chains $from]
+    set others [lindex $::chains $to]
+    set sum 0
+    foreach inst $others {
+        incr sum [lindex [place_of $inst] 0]
+    }
+    set strip_x [expr {$sum / [llength $others]}]
+    set candidates {}
+    for {set k 1} {$k < [llength $members] - 1} {incr k} {
+        set inst [lindex $members $k]
+        set next_input [[lindex $members [expr {$k + 1}]] findITerm SCD]
+        if {[$next_input getNet] ne [[$inst findITerm Q] getNet]} continue
+        lappend candidates [list [expr {abs([lindex [place_of $inst] 0] - $strip_x)}] $k]
+    }
+    set best ""
+    foreach entry [lrange [lsort -integer -index 0 $candidates] 0 199] {
+        set k [lindex $entry 1]
+        set previous [place_of [lindex $members [expr {$k - 1}]]]
+        set place [place_of [lindex $members $k]]
+        set next [place_of [lindex $members [expr {$k + 1}]]]
+        set gain [expr {[distance $previous $place] + [distance $place $next] - [distance $previous $next]}]
+        lassign [splice_cost $others $place] position cost
+        if {$best eq "" || $cost - $gain < [lindex $best 2]} { set best [list $k $position [expr {$cost - $gain}]] }
+    }
+    lassign $best k position cost
+    set inst [lindex $members $k]
+    unsplice $from $k
+    splice $to $position $inst
+    return [list $inst $cost]
+}
+
+# Take each new flop's scan enable from the tree net nearest it with room, starting from its next member's
+proc connect_enable {inst} {
+    foreach members $::chains {
+        set k [lsearch -exact $members $inst]
+        if {$k >= 0} {
+            set next [lindex $members [expr {$k + 1}]]
+            break
+        }
+    }
     set enable [tree_leaf [[$next findITerm SCE] getNet] [center $inst]]
     [$inst findITerm SCE] connect $enable
     touch $enable
-
-    lset chains $index [linsert $members $k $inst]
-    lset lengths $index [expr {[lindex $lengths $index] + 1}]
-    set unstitched [lsearch -all -inline -not -exact $unstitched $name]
-    puts "ECO: $name joins chain $index between [[lindex $members [expr {$k - 1}]] getName] and [$next getName],\
-        [microns $cost] um more scan wire, enable from [$enable getName]"
+    return $enable
 }
+
+# Stitch the new flops
+# By default each goes into a shortest chain, at the link of that chain that it lengthens least. With
+# ECO_SCAN_BALANCE=shift each goes into the chain whose link it lengthens least, and the chains are then
+# evened out by moving members between neighbouring chains, from a longest to the nearest shortest.
+set scan_balance [expr {[info exists ::env(ECO_SCAN_BALANCE)] ? $::env(ECO_SCAN_BALANCE) : "shortest"}]
+set added_scan_wire 0
+set unstitched $new_flops
+while {[llength $unstitched]} {
+    set shortest [tcl::mathfunc::min {*}$lengths]
+    set best ""
+    foreach name $unstitched {
+        set place [place_of [$block findInst $name]]
+        for {set index 0} {$index < $scan_chains} {incr index} {
+            if {$scan_balance ne "shift" && [lindex $lengths $index] != $shortest} continue
+            lassign [splice_cost [lindex $chains $index] $place] k cost
+            if {$best eq "" || $cost < [lindex $best 3]} { set best [list $name $index $k $cost] }
+        }
+    }
+    lassign $best name index k cost
+    set members [lindex $chains $index]
+    splice $index $k [$block findInst $name]
+    incr added_scan_wire $cost
+    set unstitched [lsearch -all -inline -not -exact $unstitched $name]
+    puts "ECO: $name joins chain $index between [[lindex $members [expr {$k - 1}]] getName] and\
+        [[lindex $members $k] getName], [microns $cost] um more scan wire"
+}
+if {$scan_balance eq "shift"} {
+    set order {}
+    for {set index 0} {$index < $scan_chains} {incr index} {
+        set box [[lindex [[$block findBTerm "scan_in\[$index\]"] getBPins] 0] getBBox]
+        lappend order [list [$box xMin] $index]
+    }
+    set order [lmap entry [lsort -integer -index 0 $order] {lindex $entry 1}]
+    while {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+        set longest [tcl::mathfunc::max {*}$lengths]
+        set shortest [tcl::mathfunc::min {*}$lengths]
+        set best ""
+        foreach from [lsearch -all -exact $lengths $longest] {
+            foreach to [lsearch -all -exact $lengths $shortest] {
+                set steps [expr {[lsearch -exact $order $to] - [lsearch -exact $order $from]}]
+                if {$best eq "" || abs($steps) < abs([lindex $best 2])} { set best [list $from $to $steps] }
+            }
+        }
+        lassign $best from to steps
+        set step [expr {$steps > 0 ? 1 : -1}]
+        set position [lsearch -exact $order $from]
+        while {[lindex $order $position] != $to} {
+            set source [lindex $order $position]
+            incr position $step
+            lassign [move_member $source [lindex $order $position]] inst cost
+            incr added_scan_wire $cost
+            puts "ECO: [$inst getName] moves from chain $source to chain [lindex $order $position],\
+                [microns $cost] um more scan wire"
+        }
+    }
+}
+foreach name $new_flops {
+    set enable [connect_enable [$block findInst $name]]
+    puts "ECO: $name takes its scan enable from [$enable getName]"
+}
+puts "ECO: [microns $added_scan_wire] um more scan wire in all"
 puts "ECO: scan chains after of [join $lengths {, }] flops"
 if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
     error "scan chains differ by more than one flop"
