@@ -252,26 +252,29 @@ foreach name $new_flops {
 step_done "clock and reset"
 
 # Trace the scan chains from their outputs back to their inputs
-set chains {}
-for {set index 0} {$index < $scan_chains} {incr index} {
-    set start_net [[$block findBTerm "scan_in\[$index\]"] getNet]
-    set net [[$block findBTerm "scan_out\[$index\]"] getNet]
+proc trace_chain {index} {
+    set start_net [[$::block findBTerm "scan_in\[$index\]"] getNet]
+    set net [[$::block findBTerm "scan_out\[$index\]"] getNet]
     set members {}
     while {$net ne $start_net} {
         set source [driver $net]
         if {$source eq ""} { error "chain $index breaks at net [$net getName]" }
         set inst [$source getInst]
         if {[$inst findITerm SCD] ne "NULL"} {
-            set members [linsert $members 0 $inst]
+            lappend members $inst
             set net [[$inst findITerm SCD] getNet]
-        } elseif {[regexp $repeater_pattern [[$inst getMaster] getName]]} {
+        } elseif {[regexp $::repeater_pattern [[$inst getMaster] getName]]} {
             set net [[$inst findITerm A] getNet]
         } else {
             error "chain $index passes [[$inst getMaster] getName] [$inst getName]"
         }
         if {[llength $members] > 100000} { error "chain $index loops" }
     }
-    lappend chains $members
+    return [lreverse $members]
+}
+set chains {}
+for {set index 0} {$index < $scan_chains} {incr index} {
+    lappend chains [trace_chain $index]
 }
 set lengths {}
 foreach members $chains {
@@ -438,11 +441,24 @@ foreach name $new_flops {
     set enable [connect_enable [$block findInst $name]]
     puts "ECO: $name takes its scan enable from [$enable getName]"
 }
-puts "ECO: [microns $added_scan_wire] um more scan wire in all"
+puts "ECO: scan wire changes by [microns $added_scan_wire] um in all, by the distances between cell centres"
 puts "ECO: scan chains after of [join $lengths {, }] flops"
 if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
     error "scan chains differ by more than one flop"
 }
+
+# Trace the chains again from the ports and check them against the stitching
+set chained 0
+for {set index 0} {$index < $scan_chains} {incr index} {
+    if {[trace_chain $index] ne [lindex $chains $index]} { error "chain $index traces differently from its stitching" }
+    incr chained [llength [lindex $chains $index]]
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] ne "NULL"} { incr scan_flops }
+}
+if {$chained != $scan_flops} { error "$scan_flops scan flops, but $chained in the chains" }
+puts "ECO: the chains trace from scan_in to scan_out, and hold all $scan_flops scan flops"
 step_done "scan stitching"
 
 # Connect supplies, give the start cells back their status and save the edited layout
