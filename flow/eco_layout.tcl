@@ -236,7 +236,9 @@ foreach name $new_flops {
         [microns $best_gap] um from its nearest pin, now [load_count $best] sinks"
 }
 
-# Move each reset pin to the net of its reset tree nearest the flop with room
+# Take each reset from the net of the plan's reset tree nearest the flop with room
+# Every net of the tree at the plan net's polarity carries the same reset, and the plan's own net
+# may already have its 8 loads.
 foreach name $new_flops {
     set inst [$block findInst $name]
     set iterm [$inst findITerm RESET_B]
