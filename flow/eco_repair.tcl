@@ -58,10 +58,14 @@ if {$setup >= 0 && $hold >= 0 && $limits == 0 && $antennas == 0} {
 # Hold every cell of the layout in place and size
 # Repairs may only add buffers and diodes, which go into filler runs as the ECO's own cells did.
 set before [dict create]
+set held [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName] [$inst getPlacementStatus]]
     if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
-    if {![regexp $filler_pattern [[$inst getMaster] getName]]} { set_dont_touch $inst }
+    if {![regexp $filler_pattern [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+        set_dont_touch $inst
+        dict set held [$inst getName] 1
+    }
 }
 
 # Repair on sign-off's parasitics
@@ -89,7 +93,8 @@ puts "ECO: round $round adds [llength $added] cells, [llength $fillers_removed] 
     $fillers_added fillers added to refill gaps"
 detailed_placement
 
-# Check that no earlier cell moved, changed size or went away
+# Check that no earlier cell moved, changed size or went away, and release it
+# The database keeps dont_touch, so it is taken off the cells that had none before.
 set changed 0
 dict for {name state} $before {
     set inst [$block findInst $name]
@@ -99,6 +104,7 @@ dict for {name state} $before {
     }
     if {[lrange $state 0 3] ne [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} { incr changed }
     $inst setPlacementStatus [lindex $state 4]
+    if {[dict exists $held $name]} { unset_dont_touch $inst }
 }
 check_placement -verbose
 if {$changed} { error "$changed cells moved, resized or removed in round $round" }
