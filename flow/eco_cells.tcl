@@ -5,6 +5,8 @@ set filler_pattern {^sg13g2_(fill|decap)_}
 # A run that leaves a gap to refill is taken only where it lies this much nearer, in um, since each
 # refill adds a cell that the frozen layout check counts
 set refill_penalty 100
+# A new flop is placed at most this far, in um, from the nearest pin of the clock leaf it takes
+set clock_reach 40
 # Liberty's default_max_fanout of the kit, which holds on clock, reset and scan enable nets too
 set fanout_limit 8
 
@@ -65,10 +67,15 @@ proc pin_places {net} {
 }
 
 proc nearest_pin {net place} {
+    return [lindex [nearest_pin_place $net $place] 0]
+}
+
+# The distance to a net's cell pin nearest a place, and that pin's place
+proc nearest_pin_place {net place} {
     set best ""
     foreach pin [pin_places $net] {
         set gap [distance $pin $place]
-        if {$best eq "" || $gap < $best} { set best $gap }
+        if {$best eq "" || $gap < [lindex $best 0]} { set best [list $gap $pin] }
     }
     return $best
 }

@@ -153,41 +153,7 @@ for {set pass 0} {$pass < 50} {incr pass} {
     }
 }
 
-# Put each cell into the nearest run of fillers of its width, flops first
-index_fillers
-set refilled {}
-set order [lsort -decreasing -command {apply {{a b} {
-    expr {[[[$::block findInst $a] getMaster] getWidth] - [[[$::block findInst $b] getMaster] getWidth]}}}} $new_cells]
-foreach name $order {
-    set inst [$block findInst $name]
-    set places [dict get $anchors $name]
-    foreach other [dict get $neighbours $name] {
-        set other_inst [$block findInst $other]
-        lappend places [expr {[$other_inst isPlaced] ? [center $other_inst] : [dict get $targets $other]}]
-    }
-    set target [mean $places]
-    lassign [place_in_fillers $inst $target] removed refill
-    lappend refilled {*}$refill
-    puts "ECO: [[$inst getMaster] getName] $name at ([microns [lindex [$inst getLocation] 0]], [microns [lindex [$inst getLocation] 1]]),\
-        [microns [distance [center $inst] $target]] um from its target, [llength $removed] fillers removed\
-        [expr {[llength $refill] ? "and [llength $refill] refilled" : ""}]"
-}
-puts "ECO: [llength $fillers_removed] fillers removed, [llength $refilled] fillers added to refill gaps"
-
-# Legalize the new cells alone
-detailed_placement
-set moved 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $start_cells $name]} continue
-    if {[lrange [dict get $start_cells $name] 0 2] ne [list {*}[$inst getLocation] [$inst getOrient]]} { incr moved }
-}
-check_placement -verbose
-puts "ECO: $moved start cells moved"
-if {$moved} { error "$moved start cells moved in legalization" }
-step_done "placing cells"
-
-# Clock each new flop from a nearby leaf of the same gating with room under the fanout limit
+# Find the clock leaves that drive flops alone, with the clock gate above each
 proc clock_gate_of {net} {
     while {1} {
         set source [driver $net]
@@ -215,26 +181,74 @@ set gated_by [dict create]
 foreach entry $flops {
     dict set gated_by [lindex $entry 0] [lindex $entry 3]
 }
-foreach name $new_flops {
-    set inst [$block findInst $name]
+
+# The leaf of a flop's gating with room under the fanout limit whose nearest pin lies nearest a place
+proc nearest_leaf {name place} {
     set best ""
-    set best_gap ""
-    foreach entry $leaves {
+    foreach entry $::leaves {
         lassign $entry net gate
-        if {$gate ne [dict get $gated_by $name] || [load_count $net] >= $fanout_limit} continue
-        set gap [nearest_pin $net [center $inst]]
-        if {$best_gap eq "" || $gap < $best_gap} {
-            set best $net
-            set best_gap $gap
-        }
+        if {$gate ne [dict get $::gated_by $name] || [load_count $net] >= $::fanout_limit} continue
+        lassign [nearest_pin_place $net $place] gap pin
+        if {$best eq "" || $gap < [lindex $best 1]} { set best [list $net $gap $pin] }
     }
     if {$best eq ""} { error "no clock leaf with room for $name" }
-    [$inst findITerm CLK] connect $best
-    touch $best
-    set gate [dict get $gated_by $name]
-    puts "ECO: $name clocked from [$best getName], [expr {$gate eq "" ? "ungated" : "behind $gate"}],\
-        [microns $best_gap] um from its nearest pin, now [load_count $best] sinks"
+    return $best
 }
+
+# Put each cell into the nearest run of fillers of its width, flops first
+# A flop takes the leaf nearest its place and is drawn to within clock_reach of the leaf's nearest
+# pin, because the ungated leaves with room can lie hundreds of um away, and a long leaf wire slows
+# the clock edge of every sink on it.
+index_fillers
+set refilled {}
+set order [lsort -decreasing -command {apply {{a b} {
+    expr {[[[$::block findInst $a] getMaster] getWidth] - [[[$::block findInst $b] getMaster] getWidth]}}}} $new_cells]
+foreach name $order {
+    set inst [$block findInst $name]
+    set places [dict get $anchors $name]
+    foreach other [dict get $neighbours $name] {
+        set other_inst [$block findInst $other]
+        lappend places [expr {[$other_inst isPlaced] ? [center $other_inst] : [dict get $targets $other]}]
+    }
+    set target [mean $places]
+    if {[lsearch -exact $new_flops $name] >= 0} {
+        lassign [nearest_leaf $name $target] leaf gap pin
+        if {$gap > $clock_reach * [$block getDbUnitsPerMicron]} {
+            set scale [expr {$clock_reach * [$block getDbUnitsPerMicron] / double($gap)}]
+            set target [list [expr {round([lindex $pin 0] + ([lindex $target 0] - [lindex $pin 0]) * $scale)}] \
+                [expr {round([lindex $pin 1] + ([lindex $target 1] - [lindex $pin 1]) * $scale)}]]
+        }
+    }
+    lassign [place_in_fillers $inst $target] removed refill
+    lappend refilled {*}$refill
+    puts "ECO: [[$inst getMaster] getName] $name at ([microns [lindex [$inst getLocation] 0]], [microns [lindex [$inst getLocation] 1]]),\
+        [microns [distance [center $inst] $target]] um from its target, [llength $removed] fillers removed\
+        [expr {[llength $refill] ? "and [llength $refill] refilled" : ""}]"
+
+    # Clock a flop from the leaf nearest its place
+    if {[lsearch -exact $new_flops $name] >= 0} {
+        lassign [nearest_leaf $name [center $inst]] leaf gap
+        [$inst findITerm CLK] connect $leaf
+        touch $leaf
+        set gate [dict get $gated_by $name]
+        puts "ECO: $name clocked from [$leaf getName], [expr {$gate eq "" ? "ungated" : "behind $gate"}],\
+            [microns $gap] um from its nearest pin, now [load_count $leaf] sinks"
+    }
+}
+puts "ECO: [llength $fillers_removed] fillers removed, [llength $refilled] fillers added to refill gaps"
+
+# Legalize the new cells alone
+detailed_placement
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_cells $name]} continue
+    if {[lrange [dict get $start_cells $name] 0 2] ne [list {*}[$inst getLocation] [$inst getOrient]]} { incr moved }
+}
+check_placement -verbose
+puts "ECO: $moved start cells moved"
+if {$moved} { error "$moved start cells moved in legalization" }
+step_done "placing and clocking cells"
 
 # Take each reset from the net of the plan's reset tree nearest the flop with room
 # Every net of the tree at the plan net's polarity carries the same reset, and the plan's own net
@@ -251,7 +265,7 @@ foreach name $new_flops {
         puts "ECO: $name reset from [$net getName] in place of [$given getName], now [load_count $net] loads"
     }
 }
-step_done "clock and reset"
+step_done "reset"
 
 # Trace the scan chains from their outputs back to their inputs
 proc trace_chain {index} {
@@ -368,16 +382,20 @@ proc move_member {from to} {
     return [list $inst $cost]
 }
 
-# Take each new flop's scan enable from the tree net nearest it with room, starting from its next member's
+# Take each new flop's scan enable from the tree net nearest it with room
+# The search starts from the enable of the next member of the chain that has one.
 proc connect_enable {inst} {
     foreach members $::chains {
         set k [lsearch -exact $members $inst]
-        if {$k >= 0} {
-            set next [lindex $members [expr {$k + 1}]]
-            break
-        }
+        if {$k >= 0} break
     }
-    set enable [tree_leaf [[$next findITerm SCE] getNet] [center $inst]]
+    set reference NULL
+    foreach member [lrange $members [expr {$k + 1}] end] {
+        set reference [[$member findITerm SCE] getNet]
+        if {$reference ne "NULL"} break
+    }
+    if {$reference eq "NULL"} { error "no scan enable after [$inst getName] in its chain" }
+    set enable [tree_leaf $reference [center $inst]]
     [$inst findITerm SCE] connect $enable
     touch $enable
     return $enable
