@@ -34,6 +34,15 @@ endif
 # The ECO keeps the layout settings of xdn, whose database it changes
 export FLOW_CONFIG := $(if $(filter xdn_eco1,$(CONFIG)),xdn,$(CONFIG))
 SIGNOFF_CONFIG := signoff/$(CONFIG).toml
+
+# The ECO's patched copy and plan
+# The plan names the registers that the patch adds or changes, and the planner fails on any other.
+ECO_DIR := build/xdn_eco1
+ECO_PLAN := $(ECO_DIR)/eco_plan.json
+ECO_PLAN_DIR := $(ECO_DIR)/eco_plan
+ECO_REGISTERS := u_stabilizer/stab_s1_set u_stabilizer/stab_s2_set u_stabilizer/stab_s3_set \
+    u_stabilizer/stab_s4_set u_stabilizer/stab_s5_set u_stabilizer/stab_s6_set u_stabilizer/stab_s6_saturated \
+    u_tile_ctrl/tile_saturated[0] u_tile_ctrl/tile_saturated[1] u_axis_out/m_axis_tdata[8]
 # The package comes first, since the simulator and the linters read the files in order
 RTL_FILES ?= $(SOURCE_PREFIX)rtl/mem_test_pkg.sv $(filter-out %rtl/mem_test_pkg.sv,$(sort $(wildcard $(SOURCE_PREFIX)rtl/*.sv)))
 FUNC_SDC := constraints/func.sdc
@@ -51,7 +60,7 @@ EQUIVALENCE_BUDGET := 3600
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan scan pdn place cts route eco final gds pictures picture-routed check-floorplan check-floorplan-bad
+.PHONY: all synth floorplan scan pdn place cts route eco final gds pictures picture-routed picture-eco check-floorplan check-floorplan-bad
 .PHONY: equivalence early clean FORCE clock-report signoff views check-supply-feed supply-feed path-groups signoff-classes compare-point-cones equivalence-final
 .PHONY: check-final check-final-floorplan check-topmetal2 check-final-fanout check-scan check-stage-slack check-final-clock
 .PHONY: check-current-density memory-test-power workload-power memory-test-power-bad wire-fit vertical-tracks
@@ -73,9 +82,7 @@ ECO_PATCH := eco/saturated.patch
 ECO_COPIED := $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.py constraints/*.sdc)) flow/settings.tcl \
     doc/specification.rst design.json
 
-ECO_DIR := build/xdn_eco1
-
-.PHONY: eco-copy
+.PHONY: eco-copy eco-plan eco-plan-proof
 eco-copy: $(ECO_DIR)/design.json
 
 $(ECO_DIR)/stamps/copy.hash: FORCE
@@ -162,20 +169,60 @@ $(FLOW_DIR)/6_route.odb: $(STAMP_DIR)/route.hash
 # ECO on the routed layout
 eco: $(FLOW_DIR)/7_eco.odb
 
+ifeq ($(CONFIG),xdn_eco1)
+# The saturation flag ECO starts from the routed database of xdn, which make brings up to date from the
+# committed files first. The plan names the new cells and the nets of xdn that they reuse, the layout
+# stage places, clocks, stitches and routes them with every start cell locked, and the repair rounds
+# work on sign-off's own extraction until a fresh one finds the layout clean.
+ECO_RELEASED := build/flow/final
+ECO_LAYOUT_SCRIPTS := flow/eco_layout.tcl flow/eco_cells.tcl scripts/eco_plan_check.py flow/libraries.tcl flow/modes.tcl \
+    $(FLOW_SETTINGS) flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC)
+
+.PHONY: released
+released:
+	$(MAKE) CONFIG=xdn gds
+
+$(STAMP_DIR)/eco_plan.hash: FORCE | released $(NETLIST)
+	@$(call content_hash,ECO plan,scripts/eco_plan.py $(NETLIST) $(ECO_RELEASED).v $(ECO_RELEASED).def,$(SYNTH_VERSION))
+
+$(ECO_PLAN): $(STAMP_DIR)/eco_plan.hash
+	mkdir -p $(ECO_PLAN_DIR)
+	python3 scripts/eco_plan.py --released $(ECO_RELEASED).v --released-def $(ECO_RELEASED).def \
+	    --revised $(NETLIST) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
+	    $(foreach register,$(ECO_REGISTERS),--expect '$(register)') --work $(ECO_PLAN_DIR)/work \
+	    --plan $@ --report $(ECO_PLAN_DIR)/report.txt --netlist $(ECO_PLAN_DIR)/eco.v \
+	    | tee $(ECO_PLAN_DIR)/plan.log; exit $${PIPESTATUS[0]}
+
+eco-plan: $(ECO_PLAN)
+
+$(STAMP_DIR)/eco_layout.hash: FORCE | $(ECO_PLAN)
+	@$(call content_hash,ECO layout,$(ECO_LAYOUT_SCRIPTS) $(ECO_PLAN) $(ECO_RELEASED).def,$(LAYOUT_VERSION) $(PDK_ROOT))
+
+$(FLOW_DIR)/eco_route.odb: $(STAMP_DIR)/eco_layout.hash
+	$(call eco_layout,$(ECO_RELEASED).odb,$(ECO_PLAN))
+
+$(STAMP_DIR)/eco.hash: FORCE | $(FLOW_DIR)/eco_route.odb
+	@$(call content_hash,ECO repair,flow/eco_repair.tcl flow/eco_cells.tcl scripts/spef_nets.py $(SIGNOFF_CONFIG) \
+	    $(ECO_LAYOUT_SCRIPTS) $(FLOW_DIR)/eco_route.def,$(LAYOUT_VERSION) $(PDK_ROOT))
+
+$(FLOW_DIR)/7_eco.odb: $(STAMP_DIR)/eco.hash
+	$(call eco_repair_rounds,$(ECO_ROUNDS))
+else
 $(STAMP_DIR)/eco.hash: FORCE | $(FLOW_DIR)/6_route.odb
 	@$(call content_hash,routed repair,flow/eco.tcl flow/eco_signoff.tcl scripts/spef_nets.py $(SIGNOFF_CONFIG) flow/libraries.tcl flow/modes.tcl $(FLOW_SETTINGS) flow/views.tcl \
 	    $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_DIR)/6_route.odb,$(LAYOUT_VERSION) $(PDK_ROOT))
 
 # xdn repairs on the router's extraction with margins. The derivative repairs in rounds on sign-off's
 # own extraction until a fresh one finds nothing.
-ECO_ROUNDS := 4
-
 $(FLOW_DIR)/7_eco.odb: $(STAMP_DIR)/eco.hash
 ifeq ($(CONFIG),xdn)
 	$(call layout_step,flow/eco.tcl,$(FLOW_DIR)/7_eco.log,$(ROUTE_THREADS))
 else
 	$(call signoff_eco,$(ECO_ROUNDS))
 endif
+endif
+
+ECO_ROUNDS := 4
 
 # Final database, DEF, netlist, constraints and parasitics
 final: $(FLOW_DIR)/final.odb
@@ -555,6 +602,13 @@ $(PICTURE_DIR)/routed.png: $(FLOW_DIR)/final.odb flow/pictures.tcl scripts/png_p
 	$(call picture,$(FLOW_DIR)/final.def,$@,cells)
 	python3 scripts/png_palette.py $@
 
+# Picture of the ECO layout with its new cells and re-routed nets marked
+picture-eco: $(PICTURE_DIR)/eco.png
+
+$(PICTURE_DIR)/eco.png: $(FLOW_DIR)/final.odb flow/eco_picture.tcl scripts/png_palette.py
+	$(call eco_picture,$(FLOW_DIR)/final.def,$@,$(FLOW_DIR)/rerouted_nets.txt,$(FLOW_DIR)/added_cells.txt)
+	python3 scripts/png_palette.py $@
+
 # Floorplan and scan check
 FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --settings $(FLOW_SETTINGS) --limits $(LIMITS) --lef $(LAYOUT_LEFS)
 
@@ -621,7 +675,6 @@ equivalence-frozen:
 # The plan lists the input pins of the new cells that read the released logic. A changed register's
 # released next state is not among them, since tying it would change the released logic.
 RELEASED_NETLIST := build/flow/final.v
-ECO_PLAN := $(BUILD)/eco/plan.json
 
 .PHONY: equivalence-eco four-state-eco
 equivalence-eco: $(FLOW_DIR)/final.odb
@@ -722,26 +775,9 @@ FUNCTION_DIR := $(BUILD)/so_function
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(FUNCTION_DIR) -j $(THREADS)
 
-# Plan the saturation flag ECO on the released layout: new and changed registers, their cones and
-# the pins tied for the proof against the release, then prove the ECO netlist equal to the changed RTL
-ECO_DIR ?= $(BUILD)/xdn_eco1
-ECO_RELEASED ?= $(FLOW_DIR)/final
-ECO_PLAN_DIR := $(BUILD)/eco_plan
-ECO_REGISTERS := u_stabilizer/stab_s1_set u_stabilizer/stab_s2_set u_stabilizer/stab_s3_set \
-    u_stabilizer/stab_s4_set u_stabilizer/stab_s5_set u_stabilizer/stab_s6_set u_stabilizer/stab_s6_saturated \
-    u_tile_ctrl/tile_saturated[0] u_tile_ctrl/tile_saturated[1] u_axis_out/m_axis_tdata[8]
-
-eco-plan:
-	mkdir -p $(ECO_PLAN_DIR)
-	python3 scripts/eco_plan.py --released $(ECO_RELEASED).v --released-def $(ECO_RELEASED).def \
-	    --revised $(ECO_DIR)/synth/xdn.v $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
-	    $(foreach register,$(ECO_REGISTERS),--expect '$(register)') --work $(ECO_PLAN_DIR)/work \
-	    --plan $(BUILD)/eco_plan.json --report $(ECO_PLAN_DIR)/report.txt --netlist $(ECO_PLAN_DIR)/eco.v \
-	    | tee $(ECO_PLAN_DIR)/plan.log; exit $${PIPESTATUS[0]}
-
-eco-plan-proof: SYNTH_DIR = $(ECO_DIR)/synth
-eco-plan-proof: RTL_FILES = $(ECO_DIR)/rtl/mem_test_pkg.sv $(filter-out %/mem_test_pkg.sv,$(sort $(wildcard $(ECO_DIR)/rtl/*.sv)))
-eco-plan-proof:
+# Proof that the plan's netlist, which is the released netlist with the plan applied, equals the
+# patched RTL, before any layout work
+eco-plan-proof: $(ECO_PLAN)
 	$(call equivalence,$(ECO_PLAN_DIR)/eco.v,$(ECO_PLAN_DIR)/proof)
 
 four-state:
@@ -884,6 +920,8 @@ checks-bad: check-floorplan-bad memory-test-power-bad
 	sed -i '4098s/^20100$$/20000/' $(BUILD)/checks/eco_cases_bad/noise_saturated/expected.hex
 	! $(MAKE) --no-print-directory eco-cases ECO_CASES_ROOT=$(BUILD)/checks/eco_cases_bad > $(BUILD)/checks/eco_cases_bad.log 2>&1
 	grep -q 'eco-cases: noise_saturated differs' $(BUILD)/checks/eco_cases_bad.log
+	! python3 scripts/eco_plan_check.py --plan tests/cases/eco_plan_bad/eco_plan.json > $(BUILD)/checks/eco_plan_check_bad.log 2>&1
+	grep -q 'new net eco1_hit has no driver' $(BUILD)/checks/eco_plan_check_bad.log
 	echo "checks-bad: every own check rejected its bad input"
 
 # The ECO's bench on its patched copy: the patch applies, and every run passes

@@ -71,11 +71,50 @@ modes = ["shift"]
 reason = "test_mode bypasses the synchronizer so that the tester drives every reset pin directly"
 
 # Frozen layout
-# The ECO starts from the routed xdn database that make gds builds. The listed exceptions are
-# written by the ECO stage into build/xdn_eco1/flow/frozen_except.txt and copied here.
+# The ECO starts from the routed xdn database that make gds builds. The check counts no filler cell,
+# so the fillers that the new cells replace (build/xdn_eco1/flow/fillers_removed.txt) need no entry.
+# The nine flops that the patch adds are the only new sinks of the clock tree, and the ECO stage
+# writes their names into build/xdn_eco1/flow/frozen_except.txt.
 [frozen]
 start = "build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+  "u_stabilizer.stab_s1_set$_DFF_PP0_",
+  "u_stabilizer.stab_s2_set$_DFF_PP0_",
+  "u_stabilizer.stab_s3_set$_DFF_PP0_",
+  "u_stabilizer.stab_s4_set$_DFF_PP0_",
+  "u_stabilizer.stab_s5_set$_DFF_PP0_",
+  "u_stabilizer.stab_s6_set$_DFF_PP0_",
+  "u_stabilizer.stab_s6_saturated$_DFF_PP0_",
+  "u_tile_ctrl.tile_saturated[0]$_DFFE_PP0P_",
+  "u_tile_ctrl.tile_saturated[1]$_DFFE_PP0P_",
+]
+reason = "the set pipeline, the saturation register and the two SATURATED bits that the patch adds are new sinks of the clock tree, each on an ungated leaf"
+
+# Goals of the ECO, set from the plan before the ECO was laid out
+# The plan adds 9 flops and 10 gates. The repair rounds may add a few buffers. No start cell may move,
+# be removed or change size. The nets to route again are those on the new cells' pins (about 35), the
+# six clock leaves, the reset nets and the nine scan splices, with room for the router's neighbours.
+[[goal]]
+figure = "cells_added"
+min = 19
+max = 24
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 100
 
 # Run whose activity gives power and IR drop
 # The default is the sustained workload. make memory-test-power names the memory test's run instead.
