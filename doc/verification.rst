@@ -171,6 +171,64 @@ Sign-off runs them with its bench check, whose build leaves the RTL's assertions
 four-state check below therefore runs every one of these runs again with assertions on, so the
 ordering rules are checked in every run.
 
+Bench of the saturation flag ECO
+--------------------------------
+
+The ECO design ``xdn_eco1`` is tested from its patched copy in ``build/xdn_eco1``, which
+``make eco-copy`` writes from ``eco/saturated.patch``. The patch gives the model the SATURATED
+bit and the bench four new cases, and leaves the locked bench files of ``tb/`` as they are in
+the repository. Sign-off takes at most 12 runs, so each new case plays the beats of a base case
+unchanged and then its own tiles, and takes that base case's place in the ECO's list with the
+same options. The base cases ``extremes`` and ``noise`` hold full-scale pixels at a gain of 1.0,
+so their expected status words change in the ECO and the replacement is needed for them anyway.
+The other eight runs are the base runs, and the patched generator writes their cases again
+unchanged (``make eco-cases``).
+
+==================================================  ================================================  =========
+ECO run                                             tiles after the base case                         flagged
+==================================================  ================================================  =========
+``extremes_saturated``, random sink                 a saturating first and last pixel of the          6 of 6
+                                                    reference and of the current window (four
+                                                    tiles, so also reference alone and current
+                                                    alone), a clean tile, a NO_REF tile that
+                                                    saturates only in its reference
+``noise_saturated``                                 GAIN and OFFSET pairs just below and at the       8 of 12
+                                                    saturating value, a cut current window whose
+                                                    padding saturates, an empty tile padded at
+                                                    OFFSET 2^28, a dropped full-scale beat 6,401
+``backpressure_saturated``, long sink stalls        a clean tile, a tile saturating at its first      1 of 3
+                                                    reference and last current pixel, a clean tile
+``reset_saturated``, random source                  a reset 500 beats into a saturating current       0 of 3
+                                                    window, then a tile at the first cycle allowed
+==================================================  ================================================  =========
+
+In three of these runs a saturated pixel leaves the stabilizer 1 to 5 cycles after the next tile
+has opened, and that tile is clean, so the set carried with the pixel is what decides the bit.
+
+The boundary pairs of ``noise_saturated`` follow from the stabilizer's integer steps, under which
+z saturates exactly when r x SCALE >= 2^27 - 2^13:
+
+======  ======  ===========  ============  =======
+GAIN    SCALE   OFFSET       z at 65,535   flagged
+======  ======  ===========  ============  =======
+0x1000  0x8000  0x0FFF       8,190         no
+0x1000  0x8000  0x1000       8,192         yes
+0x1001  0x8000  0x0FFF       8,192         yes
+0x1555  0x6000  119,273,700  8,190         no
+0x1555  0x6000  119,273,701  8,192         yes
+0x1000  0x7FFC  135,183      8,191         no
+0x1000  0x7FFC  135,184      8,193         yes
+0xFFFF  0x7FFC  0x100000     clamped t     yes
+======  ======  ===========  ============  =======
+
+Sign-off draws its mutants over the whole design and put none into the new logic, so 15
+mutants of the new lines were run by hand in the simulator. 14 were caught by the beat
+comparison. The one that survives takes ``stab_s6_set`` from ``stab_s4_set``, one stage early.
+It changes no output as long as no tile opens in the cycle in which a pixel enters the
+stabilizer, because the cycle behind a window's last pixel then still carries the pixel's set.
+That premise is an assertion in the patched ``xdn.sv``, which held in all 12 four-state runs of
+the ECO (``make four-state-eco``). The step from the premise to the outputs is argued, not proved.
+
 Memory test
 ===========
 
