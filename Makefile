@@ -922,6 +922,15 @@ checks-bad: check-floorplan-bad memory-test-power-bad
 	grep -q 'eco-cases: noise_saturated differs' $(BUILD)/checks/eco_cases_bad.log
 	! python3 scripts/eco_plan_check.py --plan tests/cases/eco_plan_bad/eco_plan.json > $(BUILD)/checks/eco_plan_check_bad.log 2>&1
 	grep -q 'new net eco1_hit has no driver' $(BUILD)/checks/eco_plan_check_bad.log
+	python3 tools/eco_equivalence.py --top xdn --golden tests/cases/eco_equivalence_bad/released.v \
+	    --eco tests/cases/eco_equivalence_bad/eco.v --plan tests/cases/eco_equivalence_bad/plan.json \
+	    --work $(BUILD)/checks/eco_equivalence_tied --lib $(word 1,$(SLOW_LIBS)) --clock clk --reset rst_n=0 \
+	    --reset-cycles 3 --box-pins 0 > $(BUILD)/checks/eco_equivalence_tied.log
+	! python3 tools/eco_equivalence.py --top xdn --golden tests/cases/eco_equivalence_bad/released.v \
+	    --eco tests/cases/eco_equivalence_bad/eco.v --plan tests/cases/eco_equivalence_bad/plan.json --no-ties \
+	    --work $(BUILD)/checks/eco_equivalence_bad --lib $(word 1,$(SLOW_LIBS)) --clock clk --reset rst_n=0 \
+	    --reset-cycles 3 --box-pins 0 > $(BUILD)/checks/eco_equivalence_bad.log
+	grep -q 'difference at y, trace' $(BUILD)/checks/eco_equivalence_bad.log
 	echo "checks-bad: every own check rejected its bad input"
 
 # The ECO's bench on its patched copy: the patch applies, and every run passes
