@@ -47,7 +47,7 @@ ECO_REGISTERS := u_stabilizer/stab_s1_set u_stabilizer/stab_s2_set u_stabilizer/
 RTL_FILES ?= $(SOURCE_PREFIX)rtl/mem_test_pkg.sv $(filter-out %rtl/mem_test_pkg.sv,$(sort $(wildcard $(SOURCE_PREFIX)rtl/*.sv)))
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
-LIMITS := signoff/$(CONFIG).limits.toml
+LIMITS := signoff/$(FLOW_CONFIG).limits.toml
 
 SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR := $(BUILD)/flow
