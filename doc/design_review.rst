@@ -427,8 +427,11 @@ the patched bench.
        changes the released logic. A comparison that pairs registers sees the new flops as free
        state that differs at ``m_axis_tdata[8]``.
      - minor
-     - The proof against the release ties low the inputs of the ECO's own new gates and runs
-       from reset, as the proof against release 1.0 does.
+     - The proof against the release ties low the inputs of the ECO's own new cells that read
+       the released netlist, 17 pins, and runs from reset, as the proof against release 1.0
+       does. The one input left free carries the released next state of ``m_axis_tdata[8]``
+       into the gate that ORs the flag into it, since tying it would change the released
+       logic. A small case with the new register left on shows the proof failing.
      - the proof of the ECO's netlist against the released netlist
        (``tools/eco_equivalence.py``) in ``make signoff``
    * - E7
