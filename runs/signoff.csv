@@ -29,3 +29,18 @@ xdn_compact,setup_slack_ns,0.529787
 xdn_compact,synth_cells,53301
 xdn_compact,timed_endpoints,78276
 xdn_compact,wire_length_um,3.89267e+06
+xdn_eco1,bench_memory_test_cycles,10245
+xdn_eco1,bench_tile_cycles,12803
+xdn_eco1,cell_area_um2,1.3173e+06
+xdn_eco1,core_area_um2,3.51691e+06
+xdn_eco1,die_area_um2,3.58132e+06
+xdn_eco1,excepted_endpoints,25282
+xdn_eco1,exceptions,8
+xdn_eco1,hold_slack_ns,0.115716
+xdn_eco1,max_delays_ns,8.695
+xdn_eco1,period_ns,8.695
+xdn_eco1,power_mw,62.2678
+xdn_eco1,setup_slack_ns,0.575358
+xdn_eco1,synth_cells,53481
+xdn_eco1,timed_endpoints,78330
+xdn_eco1,wire_length_um,4.09561e+06
