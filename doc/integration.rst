@@ -10,15 +10,18 @@ what you need to place it in the chip, feed it and configure it.
 Views
 =====
 
-``make views`` writes the hand-off views into ``build/handoff/`` from the routed layout in
-``build/flow/``, and then checks them. Every file names its generator in its head, and for the
-GDS that is its library name.
+``make views`` writes the hand-off views of the block that ships, ``xdn_eco1``, into
+``build/xdn_eco1/handoff/`` from its ECO layout in ``build/xdn_eco1/flow/``, and those of
+``xdn_compact`` into ``build/xdn_compact/handoff/``, and then checks them. The files are named
+``xdn.*`` in both, after the top module. Every file names its generator in its head, and for the
+GDS that is its library name. ``make CONFIG=xdn views-level`` writes the views of ``xdn`` as
+released in 1.1 into ``build/handoff/``.
 
 The GDS of ``xdn`` carries the time of its build in its library and cell headers, as release
 1.1's does, so two builds of the same layout differ in their hash. Compare them with ``make
 release-compare``, which holds the final DEF to release 1.1's byte for byte and the GDS to it by
-a layout XOR. The GDS of ``xdn_compact`` is written with zero dates, so a rebuild of the same
-layout gives the same bytes.
+a layout XOR. The GDS of ``xdn_eco1`` and of ``xdn_compact`` is written with zero dates, so a
+rebuild of the same layout gives the same bytes.
 
 ====================  ==================  ============================  ==================================
 view                  file                corner or mode                generator
@@ -566,6 +569,38 @@ Size
 * The block has 53,301 cells against the requirements' estimate of about 31,000 cells, and the
   specification gives the reason (section Size). The locked limit of 62,000 cells is a ceiling
   at twice that estimate, not a planned size, and the block passes it.
+
+Saturation flag ECO
+-------------------
+
+``xdn_eco1`` keeps every item above that holds for ``xdn``, since it keeps the layout of ``xdn``
+but for its new cells. Its own items are these.
+
+* The new flops go into the shortest scan chains first, one to a chain. The chains run as
+  vertical strips, so three new flops (``stab_s5_set``, ``stab_s6_set`` and
+  ``tile_saturated[1]``) join chains far from them, and their splices add about 3.1, 2.2 and
+  1.3 mm of scan wire by the stitching's estimate. That wire hangs on flop outputs that also feed
+  the functional logic. Sign-off's timing and load limits pass with it.
+  Placing each flop in its nearest chain and moving 15 flops between neighbouring chains would
+  save about 9 mm of wire, but would put four new flops into one chain.
+* Every ungated clock leaf near ``tile_ctrl`` already drives 8 sinks, so each new flop is placed
+  within about 100 um of a leaf with room. The two SATURATED bits sit about 400 um from the rest
+  of ``tile_ctrl``, and their data paths have ample slack.
+* Sign-off's mutant draw put no mutant into the new logic. Of 15 mutants of the new lines run
+  by hand, the one that takes ``stab_s6_set`` one stage early survives. It changes no output
+  while no tile opens in the cycle in which a pixel enters the stabilizer. That premise is an
+  assertion checked in the ECO's four-state runs, and the step from it to the outputs is argued,
+  not proved.
+* The ECO's bench has the locked limit of 12 runs, so four base runs are replaced by runs that
+  play the base case and then saturating tiles. The base cases ``extremes`` and ``noise`` are
+  not run alone on the ECO, since their expected status words differ there.
+* The planner finds the changed registers and the nets to reuse by random simulation of both
+  netlists (6,144 patterns). The proofs back it: sign-off's equivalence of the ECO netlist with
+  the patched RTL's synthesis, and the project's proof of the ECO netlist with its new logic tied
+  off against the released netlist. That proof leaves free the one input of the new OR gate
+  that carries the released next state of ``m_axis_tdata[8]``.
+* CI applies the patch, writes the ECO's cases again and runs its bench and four-state runs. The
+  ECO layout and its sign-off are made by ``make signoff`` alone.
 
 Compact derivative
 ------------------
