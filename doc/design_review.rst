@@ -350,9 +350,8 @@ Release 1.2 as built was reviewed against the requirements, which gave H1 to H3.
        shared the machine.
      - minor
      - CI is timed on an idle machine with the ECO's additions in it.
-     - ``.ci/run`` in a fresh clone on an idle machine
-
-       CI-IDLE-MINUTES minutes
+     - ``.ci/run`` in a fresh clone of ``4eb80a6`` on an idle machine, with the ECO's patch,
+       cases, bench and four-state runs: 17.5 minutes (``runs/2026-12-26-release-1.3.rst``)
 
 Saturation flag ECO (release 1.3)
 =================================
@@ -412,8 +411,8 @@ the patched bench.
      - serious
      - New flops go to the shortest chains first, one to a chain. The chain count and scan
        ports stay, and the scan description is written again.
-     - the floorplan check and the scan shift on the ECO's layout, in ``make CONFIG=xdn_eco1
-       signoff``
+     - the floorplan check and the scan shift on the ECO's layout in ``make signoff``: seven
+       chains of 1,579 flops and one of 1,578, 2,057 bits shifted in the release 1.3 run
    * - E5
      - The nearest clock leaf with room can be a gated one. A flop hung there loads only while
        that gate is enabled, so its next state no longer matches the RTL.

@@ -586,6 +586,12 @@ but for its new cells. Its own items are these.
 * Every ungated clock leaf near ``tile_ctrl`` already drives 8 sinks, so each new flop is placed
   within about 100 um of a leaf with room. The two SATURATED bits sit about 400 um from the rest
   of ``tile_ctrl``, and their data paths have ample slack.
+* The stage-slack spread rose from 0.376 to 0.867 ns, within its limit of 1.0 ns. The new
+  register ``stab_s6_saturated`` sits about 640 um of wire from the saturation decision that
+  feeds it, to reach an ungated clock leaf with room, and its path has 0.725 ns of slack. The
+  inverter in that path loads the decision away from its driver and takes 0.115 ns from
+  ``stab_s6_z[1]`` (``runs/2026-12-26-release-1.3.rst``). An inverter beside the driver would give
+  most of that back. No repair was tried.
 * Sign-off's mutant draw put no mutant into the new logic. Of 15 mutants of the new lines run
   by hand, the one that takes ``stab_s6_set`` one stage early survives. It changes no output
   while no tile opens in the cycle in which a pixel enters the stabilizer. That premise is an

@@ -75,6 +75,10 @@ compact, 2.2 um straps, trial       53,307  routed      +0.568  0         +0.062
 compact, 140 um spine, trial        53,307  placement   +0.349  0         -0.664  4               2,040,974
 compact, 140 um spine, trial        53,307  clock tree  +0.118  0         +0.056                    -
 compact, 140 um spine, trial        53,307  routed      +0.597  0         +0.078  4         0    2,120,269
+saturation ECO, routed, round 2     53,481  routed      +0.575  0         +0.116            0    2,110,246
+release 1.3, clean, xdn             53,301  sign-off    +0.578  0         +0.116            0    2,109,582
+release 1.3, clean, xdn_eco1        53,481  sign-off    +0.575  0         +0.116            0    2,110,246
+signoff-compact, clean, 62d6b98     53,301  sign-off    +0.530  0         +0.055            0    2,113,304
 ==================================  ======  ==========  ======  ========  ======  ========  ===  =========
 
 The cell counts differ between runs because the RTL changed between them. The two rebuilds of release
@@ -88,7 +92,8 @@ sign-off's slack check alone, with the area of the flow's final layout. The comp
 1.1 gives the synthesis count of its netlist and the figures of the flow's final layout. The compact
 rows are the three runs of ``2026-12-25-compact-layout.rst``, the strap trial of
 ``2026-12-26-compact-2p2-straps.rst`` and the spine trial of ``2026-12-26-compact-spine-140.rst``.
-The spine trial's clock tree area was not read. Their routed rows give the flow's own extraction, and the
+The spine trial's clock tree area was not read. The ECO's routed row is the second repair round's
+timing on sign-off's own extraction, whose DRC column counts the router's violations. Their routed rows give the flow's own extraction, and the
 first run's sign-off row its slack check alone.
 
 Records
@@ -121,4 +126,6 @@ record                                 decision
 ``2026-12-25-release-1.2.rst``         release 1.2 from a clean checkout, both configurations signed off
 ``2026-12-26-compact-2p2-straps.rst``  2.2 um straps on the derivative measure 0.823, 2.8 um kept
 ``2026-12-26-compact-spine-140.rst``   140 um spine clears the spine's overflow, 100 um kept
+``2026-12-26-release-1.3.rst``         saturation flag ECO on the routed xdn, all three configurations
+                                       signed off, stage-slack spread 0.867 ns
 =====================================  ==================================================================

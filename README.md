@@ -1,77 +1,65 @@
 # Chilcotin-XDN
 
 Chilcotin-XDN is the recursive wavelet-domain X-ray video denoiser of a cardiac imaging
-processor, hardened as one flat IHP SG13G2 block, `xdn`, at 115 MHz. It denoises 64 x 64 tiles
-of a 1024 x 1024 detector at 30 frames/s, received as 80 x 80 windows over AXI4-Stream, by
-blending each wavelet coefficient toward the motion-compensated previous frame. A built-in
-March C- test checks its six SRAM macros at speed. `xdn_compact` is a derivative with the same
-RTL, macros, ports, modes and clock in a die 12% smaller. `xdn_eco1`, the block that ships from
-release 1.3, is `xdn` with a status bit (SATURATED) added by an ECO on its routed layout
-(`eco/`, `doc/specification.rst`).
+processor, hardened as one flat IHP SG13G2 block at 115 MHz. It denoises 64 x 64 tiles of a
+1024 x 1024 detector at 30 frames/s, received as 80 x 80 windows over AXI4-Stream, by blending
+each wavelet coefficient toward the motion-compensated previous frame. A built-in March C- test
+checks its six SRAM macros at speed.
 
-![Routed layout of xdn, release 1.1](runs/2026-12-25-routed-1.1.png)
+The block that ships from release 1.3 is `xdn_eco1`: the layout of `xdn` as released in 1.1,
+with the trailer's status bit 8, SATURATED, added by an ECO on its routed database. The bit marks
+a tile in which the stabilizer saturated a pixel, which the block did silently before
+(`doc/specification.rst`, section Saturation flag). The change is the patch `eco/saturated.patch`,
+applied to a copy of the sources in `build/xdn_eco1`. `xdn` itself still builds release 1.1's
+final DEF byte for byte. `xdn_compact` (release 1.2) is a derivative of `xdn` in a die 12%
+smaller, without SATURATED.
 
-![Routed layout of xdn_compact](runs/2026-12-25-routed-compact.png)
+![The ECO on the routed layout of xdn, with its new cells and the nets routed again](runs/2026-12-26-eco-1.3.png)
 
-Release 1.2 is commit `50847d6`. It adds `xdn_compact` and leaves `xdn` as released in 1.1
-(commit `fb709fe`): `make release-compare` builds the final DEF of release 1.1 byte for byte and
-XORs its GDS clean. From a clean checkout of `50847d6`, the sign-off of each configuration ended
-in SIGNOFF PASS, and every project check passed (`runs/2026-12-25-release-1.2.rst`). Later commits
-change no design, flow or layout file: they make `make release-compare` rebuild the current
-`xdn` first, add a hold-cell count that corrects the release record's counts, record two trial
-layouts of the derivative (2.2 um straps, 140 um spine; `runs/README.rst`), and change documents.
-Both sign-offs ran again on commit `9687608` and ended in SIGNOFF PASS with the same figures.
-The repository keeps no tags. To mark the releases:
+## Targets and results of `xdn_eco1`
 
-    git tag -a v1.0 b0e6715 -m "xdn release 1.0"
-    git tag -a v1.1 fb709fe -m "xdn release 1.1"
-    git tag -a v1.2 50847d6 -m "xdn release 1.2"
+The figures are from the release 1.3 run of commit `4eb80a6`, a clean clone with an empty
+build folder (`runs/2026-12-26-release-1.3.rst`). `xdn_eco1` has the limits of `xdn`, which its
+sign-off configuration includes. Later commits change only documents and run records.
 
-## Targets and results
-
-The `xdn` figures are from the release 1.1 run (`runs/2026-12-25-release-1.1.rst`), the
-`xdn_compact` figures from the release 1.2 run. Both configurations have the same
-limits except the die area and the starting utilization.
-
-| target | limit | `xdn` 1.1 | `xdn_compact` | check |
-|---|---|---|---|---|
-| setup, `func`, slow, 5% OCV | 8.695 ns, slack >= 0 | +0.578 ns | +0.530 ns | sign-off `slack` |
-| hold, slow and fast | slack >= 0 | +0.349, +0.116 ns | +0.187, +0.055 ns | sign-off `slack` |
-| `shift`, `rst_n` recovery | slack >= 0 | +1.541 ns | +1.020 ns | sign-off `slack` |
-| bank read path, functional | none | +0.578 ns | +0.669 ns | `make read-paths` |
-| tile interval | <= 13,200 cycles | 12,803 | 12,803 | bench `workload` |
-| memory test | 10,245 cycles, 24 faults caught | 10,245, 24 of 24 | 10,245, 24 of 24 | bench, `make memory-faults` |
-| `mbist_run` low | equal to release 1.0 | equivalent | same RTL | `make equivalence-frozen` |
-| die area | `xdn` <= 3,581,325, `xdn_compact` <= 3,150,000 um2 | 3,581,324 um2 | 3,149,356 um2 | sign-off `goals` |
-| outline | frozen | 2,316.48 x 1,546.02 um | 2,175.36 x 1,447.74 um | `check_floorplan.py` |
-| starting utilization | 56%, 64.1%, each +- 0.5 | 56.33% | 64.14% | `check_floorplan.py` |
-| aspect ratio | 1.5:1 | 1.501 | 1.505 | `check_floorplan.py` |
-| latency, stabilizer and blend | <= 10, <= 8 cycles | 6, 4 | 6, 4 | `measure_latency.py` |
-| stage-slack spread | <= 1.0 ns | 0.376 ns | 0.531 ns | `stage_slack.py` |
-| pipeline fanout | <= 24 | 21 | 21 | `pipeline_fanout.py` |
-| layers | Metal1-Metal5, no TopMetal2 | met | met | sign-off `routing`, `check_topmetal2.py` |
-| IR drop | <= 3% a rail | 0.104% | 0.112% | sign-off `ir`, `make memory-test-power` |
-| current density, 105 C | ratio <= 1 | 0.859 | 0.587 | `check_current_density.py` |
-| memory clock pins | within 10 ps | within 0.1 ps | within 0.1 ps | `clock_report.py` |
-| DRC, LVS | clean | 0, pass | 0, pass | sign-off `drc`, `lvs` |
-| scan shift, 8 chains | every bit | 2,058 bits | 2,058 bits | `scan_shift.py` |
-| size | at most 62,000 cells, twice the estimate of 31,000 | 53,301 (planned size) | 53,301 | sign-off `size` |
-
-IR drop and current density are the worst of the workload and the memory test. Both
-configurations end in SIGNOFF PASS, and every project check passes on each layout.
+| target | limit | `xdn_eco1` | check |
+|---|---|---|---|
+| setup, `func`, slow, 5% OCV | 8.695 ns, slack >= 0 | +0.575 ns | sign-off `slack` |
+| hold, slow and fast | slack >= 0 | +0.349, +0.116 ns | sign-off `slack` |
+| `shift`, `rst_n` recovery | slack >= 0 | +1.539 ns | sign-off `slack` |
+| tile interval | <= 13,200 cycles | 12,803 | bench `workload` |
+| memory test | 10,245 cycles, 24 faults caught | 10,245, 24 of 24 | bench, `make memory-faults` (RTL of `xdn`) |
+| frozen layout | ports, pins, outline, placement, clock tree of `xdn` | kept, 9 new flops excepted | sign-off `frozen` |
+| ECO goals | 19 to 24 cells added, none moved, removed or resized, <= 100 nets | 20, 0, 0, 0, 75 | sign-off `goals` |
+| equivalence | patched RTL; release with the new logic tied off | equivalent, equivalent | sign-off `equiv`, `make equivalence-eco` |
+| die area, outline | <= 3,581,325 um2, 2,316.48 x 1,546.02 um | 3,581,324 um2, as frozen | sign-off `goals`, `check_floorplan.py` |
+| latency, stabilizer and blend | <= 10, <= 8 cycles | 6, 4 | `measure_latency.py` |
+| stage-slack spread | <= 1.0 ns | 0.867 ns | `stage_slack.py` |
+| pipeline fanout | <= 24 | 21 | `pipeline_fanout.py` |
+| layers | Metal1-Metal5, no TopMetal2 | met | sign-off `routing`, `check_topmetal2.py` |
+| IR drop | <= 3% a rail | 0.104% | sign-off `ir`, `make memory-test-power` |
+| current density, 105 C | ratio <= 1 | 0.859 | `check_current_density.py` |
+| memory clock pins | within 10 ps | within 0.1 ps | `clock_report.py` |
+| DRC, LVS | clean | 0, pass | sign-off `drc`, `lvs` |
+| scan, 8 chains | lengths within one flop, every bit shifts | 1,578 to 1,579, 2,057 bits | `check_floorplan.py`, `scan_shift.py` |
+| size | at most 62,000 cells, twice the estimate of 31,000 | 53,481 | sign-off `size` |
 
 ## Status
 
-Closed: specification, model, RTL with the memory test, the locked testbench (12 runs) and memory
-fault runs, coverage and mutants, equivalence, the layouts of `xdn` and `xdn_compact`, sign-off of
-both in modes `func` and `shift`, capture timing and the hand-off views of both with their checks.
+Signed off: `xdn_eco1`, `xdn` and `xdn_compact` each ended in SIGNOFF PASS, and every project
+check passed on each layout. `xdn` still builds release 1.1's final DEF byte for byte (`make
+release-compare`), and the views of `xdn_eco1` and `xdn_compact` pass their checks. CI passed on
+`4eb80a6` in 17.5 minutes on an idle machine.
 
-Open, and kept in `xdn` as released: the setup lost on the bank read path when the memory test
-joined it, the routed repair's margins on the router's extraction, proofs that rest on
-assertions, the untested functional paths into the memories, the unfilled block and the assumed
-chip grid. The derivative answers the first two with compare buffers at the bank read pins and a
-routed repair on sign-off's own extraction. Every open item and its detail is in
-`doc/integration.rst`, section Known limitations and open items.
+Open: the ECO raised the stage-slack spread from 0.376 to 0.867 ns through its new saturation
+register, which sits far from its data (within the limit, no repair tried). Three scan splices of
+the ECO add about 6.6 mm of scan wire on functional outputs. One mutant of the new logic
+survives, and it is argued harmless from an asserted premise, not proved. `xdn_eco1` keeps the
+open items of `xdn`: the setup lost on the bank read path to the memory test, the routed
+repair's margins on the router's extraction, proofs that rest on assertions, the untested
+functional paths into the memories, the unfilled block and the assumed chip grid. The
+derivative answers the first two. Every open item and its detail is in `doc/integration.rst`,
+section Known limitations and open items.
 
 ## Using it
 
@@ -86,16 +74,25 @@ The test command, which CI runs, is
 
     make test
 
+CI applies the ECO's patch, writes its cases again and runs its bench and four-state runs, and it
+builds `xdn` through placement. The layouts of `xdn_eco1` and `xdn_compact`, their sign-off, the
+views and the comparison with release 1.1 are left to the targets below.
+
 | target | result |
 |---|---|
-| `make synth`, `make place`, `make gds` | netlist, placement, routed GDS in `build/` |
-| `make signoff` | `xdn` rebuilt, the ECO applied, and the whole sign-off and the project's checks on both layouts |
-| `make signoff-compact` | the whole sign-off and the project's checks of `xdn_compact`, in `build/xdn_compact/` |
-| `make views` | hand-off views of both configurations in `build/handoff/` and `build/xdn_compact/handoff/`, and their checks |
-| `make memory-test-power`, `make memory-faults` | the memory test's power and IR drop, and its fault runs |
-| `make checks-bad` | every project check against its bad input |
+| `make gds` | `xdn` as released in 1.1, in `build/` |
+| `make CONFIG=xdn_eco1 gds` | `xdn` brought up to date, then the ECO laid out on its routed database, in `build/xdn_eco1/` |
+| `make signoff` | `xdn` and `xdn_eco1` rebuilt and signed off, each with the project's checks of its layout |
+| `make signoff-compact` | the same for `xdn_compact`, in `build/xdn_compact/` |
+| `make views` | hand-off views of `xdn_eco1` and `xdn_compact` in their `handoff/` folders, and their checks |
 | `make release-compare` | release 1.1 rebuilt in `build/release/`, its final DEF compared byte for byte with that of `make gds` and its GDS by a layout XOR |
+| `make checks-bad` | every project check against its bad input |
 
-`CONFIG=xdn_compact` builds the derivative into `build/xdn_compact/` and signs it off with
-`signoff/xdn_compact.toml`, for example `make CONFIG=xdn_compact gds`. The checks and their
-targets are described in `doc/verification.rst`.
+The checks and their targets are described in `doc/verification.rst`, the ECO's method in
+`doc/microarchitecture.rst` and `doc/integration.rst`, and the runs in `runs/README.rst`. The
+repository keeps no tags. To mark the releases:
+
+    git tag -a v1.0 b0e6715 -m "xdn release 1.0"
+    git tag -a v1.1 fb709fe -m "xdn release 1.1"
+    git tag -a v1.2 50847d6 -m "xdn release 1.2"
+    git tag -a v1.3 4eb80a6 -m "xdn_eco1 release 1.3"
