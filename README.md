@@ -47,7 +47,8 @@ sign-off configuration includes. Later commits change only documents and run rec
 ## Status
 
 Signed off: `xdn_eco1`, `xdn` and `xdn_compact` each ended in SIGNOFF PASS, and every project
-check passed on each layout. `xdn` still builds release 1.1's final DEF byte for byte (`make
+check passed on each layout. `xdn_compact` was signed off in a clean clone of `62d6b98`, whose
+files for the derivative equal those of `4eb80a6`. `xdn` still builds release 1.1's final DEF byte for byte (`make
 release-compare`), and the views of `xdn_eco1` and `xdn_compact` pass their checks. CI passed on
 `4eb80a6` in 17.5 minutes on an idle machine.
 
