@@ -43,8 +43,9 @@ ECO_PLAN_DIR := $(ECO_DIR)/eco_plan
 ECO_REGISTERS := u_stabilizer/stab_s1_set u_stabilizer/stab_s2_set u_stabilizer/stab_s3_set \
     u_stabilizer/stab_s4_set u_stabilizer/stab_s5_set u_stabilizer/stab_s6_set u_stabilizer/stab_s6_saturated \
     u_tile_ctrl/tile_saturated[0] u_tile_ctrl/tile_saturated[1] u_axis_out/m_axis_tdata[8]
-# The package comes first, since the simulator and the linters read the files in order
-RTL_FILES ?= $(SOURCE_PREFIX)rtl/mem_test_pkg.sv $(filter-out %rtl/mem_test_pkg.sv,$(sort $(wildcard $(SOURCE_PREFIX)rtl/*.sv)))
+# The packages come first, since the simulator and the linters read the files in order
+RTL_FILES ?= $(SOURCE_PREFIX)rtl/xdn_grade_pkg.sv $(SOURCE_PREFIX)rtl/mem_test_pkg.sv \
+    $(filter-out %_pkg.sv,$(sort $(wildcard $(SOURCE_PREFIX)rtl/*.sv)))
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 LIMITS := signoff/$(FLOW_CONFIG).limits.toml

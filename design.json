@@ -1,6 +1,7 @@
 {
   "top": "xdn",
   "files": [
+    "rtl/xdn_grade_pkg.sv",
     "rtl/mem_test_pkg.sv",
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
