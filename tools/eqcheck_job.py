@@ -44,6 +44,7 @@ def main():
     parser.add_argument("--no-control-rule", action="store_true", help="leave pulses on clocks and resets unchecked")
     parser.add_argument("--budget", type=int, default=3600, help="wall-clock budget in seconds")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--define", action="append", default=[], help="macro defined for the RTL")
     parser.add_argument("sources", nargs="+")
     args = parser.parse_args()
 
@@ -61,6 +62,8 @@ def main():
         command += ["--lib", lib]
     for port in args.remove_port:
         command += ["--remove-port", port]
+    for name in args.define:
+        command += ["-D", name]
     command += args.sources
     print("eqcheck job: " + " ".join(command))
     subprocess.run(command, check=True)

@@ -37,7 +37,13 @@ set_design_rules -same_polarity
 set_keep_hierarchy -all -across
 
 # Read the design and the functional constraints
-read_rtl -top $::env(SYNTH_TOP) {*}$::env(SYNTH_SOURCES)
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+    foreach name $::env(SYNTH_DEFINES) {
+        lappend defines -define $name=1
+    }
+}
+read_rtl -top $::env(SYNTH_TOP) {*}$defines {*}$::env(SYNTH_SOURCES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # Build for the slow corner

@@ -23,7 +23,7 @@ PROGRESS := /^(Floorplan|Scan: [0-9]|Scan: chain|Power|Placement|Clock tree|Rout
 define synthesize
 	rm -rf $(SYNTH_DIR)/stages
 	mkdir -p $(SYNTH_DIR)
-	SYNTH_DIR=$(SYNTH_DIR) SYNTH_TOP=$(TOP) SYNTH_SOURCES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) THREADS=$(THREADS) \
+	SYNTH_DIR=$(SYNTH_DIR) SYNTH_TOP=$(TOP) SYNTH_SOURCES="$(RTL_FILES)" SYNTH_DEFINES="$(RTL_DEFINES)" SYNTH_SDC=$(FUNC_SDC) THREADS=$(THREADS) \
 	    $(GATESYN) tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log | sed -nE '/FLOW-040|ERROR|^Error/p'
 endef
 
@@ -65,7 +65,8 @@ endef
 define equivalence
 	python3 tools/eqcheck_job.py --top $(TOP) --netlist $(1) --stages $(SYNTH_DIR)/stages --work $(2) \
 	    $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --clock clk --remove-port scan_out --constant scan_en=0 \
-	    --no-control-rule --budget $(EQUIVALENCE_BUDGET) --threads $(THREADS) $(RTL_FILES)
+	    --no-control-rule --budget $(EQUIVALENCE_BUDGET) --threads $(THREADS) \
+	    $(foreach name,$(RTL_DEFINES),--define $(name)) $(RTL_FILES)
 	cd $$(realpath $(2)); status=0; $(EQCHECK) --config job.yaml > run.log 2>&1 || status=$$?; tail -2 run.log; exit $$status
 endef
 
