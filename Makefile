@@ -31,6 +31,13 @@ BUILD ?= build/$(CONFIG)
 FLOW_SETTINGS := flow/settings.tcl flow/$(CONFIG).tcl
 GDS_MERGE_OPTIONS := --no-timestamps
 endif
+# CONFIG=xdn_fast is the 130 MHz speed grade: the same RTL with the grade's define, timed at 7.692 ns and
+# laid out in the outline of xdn with the settings of flow/xdn_fast.tcl.
+RTL_DEFINES :=
+ifeq ($(CONFIG),xdn_fast)
+RTL_DEFINES := XDN_GRADE_FAST
+export XDN_PERIOD_NS := 7.692
+endif
 # The ECO keeps the layout settings of xdn, whose database it changes
 export FLOW_CONFIG := $(if $(filter xdn_eco1,$(CONFIG)),xdn,$(CONFIG))
 SIGNOFF_CONFIG := signoff/$(CONFIG).toml

@@ -1,5 +1,12 @@
 # Scan shift mode
 
+# Functional period
+# The 130 MHz grade sets XDN_PERIOD_NS to 7.692 through its configuration.
+set period 8.695
+if {[info exists ::env(XDN_PERIOD_NS)]} {
+    set period $::env(XDN_PERIOD_NS)
+}
+
 # Core clock
 create_clock -name clk -period 40.0 [get_ports clk]
 set_clock_uncertainty -setup 0.26 [get_clocks clk]
@@ -57,6 +64,6 @@ set_output_delay {*}$outside -min 0.0 $test_outputs
 set_input_delay {*}$outside 0.0 [get_ports rst_n]
 # test_mode bypasses the synchronizer, so rst_n drives every reset pin directly. The tester changes it only
 # while the clock is stopped, so its path is bounded to one functional period instead of being timed as recovery.
-set_max_delay 8.695 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $period -ignore_clock_latency -from [get_ports rst_n]
 # No hold check applies to a reset that changes only while the clock is stopped.
 set_false_path -hold -from [get_ports rst_n]

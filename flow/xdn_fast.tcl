@@ -1,0 +1,12 @@
+# Layout settings of the 130 MHz grade, xdn_fast
+# Read after flow/settings.tcl when FLOW_CONFIG is xdn_fast. Only what differs from xdn is set here.
+
+# Frozen outline
+# The die, pins and strap centre lines are those of xdn, so the grade's added registers raise the
+# starting utilization inside the same core.
+set core_utilization 0.56
+
+# Power grid
+# The current grows with the frequency and the added cells, so the TopMetal1 straps are widened to
+# 2.8 um on the centre lines of xdn, as in xdn_compact.
+set top_strap_width 2.8
