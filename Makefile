@@ -500,6 +500,16 @@ read-paths: $(FLOW_DIR)/final.odb
 	    READ_SPEF=$(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef READ_REPORT=$(REPORT_DIR)/read_path.rpt,$(REPORT_DIR)/read_paths.log)
 	grep -E '^(read paths|FIGURE)' $(REPORT_DIR)/read_paths.log | tee $(REPORT_DIR)/read_paths.rpt
 
+# Setup endpoints of the placement below FAILING_SLACK at the slow corner, grouped by unit and class
+FAILING_SLACK ?= 0.0
+
+.PHONY: failing-paths
+failing-paths: $(FLOW_DIR)/4_place.odb
+	mkdir -p $(REPORT_DIR)
+	$(call layout_script,scripts/failing_paths.tcl,FAILING_DB=$< FAILING_SLACK=$(FAILING_SLACK) \
+	    FAILING_TSV=$(REPORT_DIR)/failing_paths.tsv,$(REPORT_DIR)/failing_paths.log)
+	python3 scripts/failing_paths.py $(REPORT_DIR)/failing_paths.tsv | tee $(REPORT_DIR)/failing_paths.rpt
+
 # Output or memory input behind each register that sign-off's RTL comparison leaves to random cycles
 compare-point-cones: $(FLOW_DIR)/final.odb
 	python3 scripts/compare_point_cones.py --netlist $(FLOW_DIR)/final.v --points $(SIGNOFF_DIR)/rtl/points.txt \
@@ -939,6 +949,8 @@ checks-bad: check-floorplan-bad memory-test-power-bad
 	    --work $(BUILD)/checks/eco_equivalence_bad --lib $(word 1,$(SLOW_LIBS)) --clock clk --reset rst_n=0 \
 	    --reset-cycles 3 --box-pins 0 > $(BUILD)/checks/eco_equivalence_bad.log
 	grep -q 'difference at y, trace' $(BUILD)/checks/eco_equivalence_bad.log
+	! python3 scripts/failing_paths.py tests/cases/failing_paths_bad/failing.tsv > $(BUILD)/checks/failing_paths_bad.log
+	grep -q 'FAIL .*line 3: cannot read' $(BUILD)/checks/failing_paths_bad.log
 	echo "checks-bad: every own check rejected its bad input"
 
 # The ECO's bench on its patched copy: the patch applies, and every run passes
