@@ -21,10 +21,13 @@ def main():
     parser.add_argument("--build", default="build/four_state")
     parser.add_argument("--all", action="store_true", help="run every run of tb/bench_runs.txt")
     parser.add_argument("--root", default=".", help="folder of design.json and tb/, such as a patched copy")
+    parser.add_argument("--design-file", default="design.json", help="design file under the root, such as a grade's")
     arguments = parser.parse_args()
 
     # List the bench, the design and the cell models
-    design = json.load(open(os.path.join(arguments.root, "design.json")))
+    design = json.load(open(os.path.join(arguments.root, arguments.design_file)))
+    defines = [f"-D{name}" for name in design.get("defines") or []]
+    period = design["clocks"][0]["period_ns"]
     sources = design["bench"]["files"] + (arguments.design or design["files"])
 
     # Bind the interface checks into the RTL, which a replacement top lacks
@@ -44,9 +47,9 @@ def main():
     failed = 0
     for number, run in enumerate(runs):
         log = os.path.join(arguments.build, f"run{number}.log")
-        command = ["poppy", "sim", "-DFUNCTIONAL", "-f", file_list, "--top", design["bench"]["top"],
+        command = ["poppy", "sim", "-DFUNCTIONAL", *defines, "-f", file_list, "--top", design["bench"]["top"],
                    "--threads", "4", "--cache", os.path.join(arguments.build, "cache"),
-                   *run.split(), "+period_ns=8.695"]
+                   *run.split(), f"+period_ns={period}"]
         print(f"four-state: {run}", flush=True)
         try:
             result = subprocess.run(command, capture_output=True, text=True, timeout=900)
