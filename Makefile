@@ -34,8 +34,10 @@ endif
 # CONFIG=xdn_fast is the 130 MHz speed grade: the same RTL with the grade's define, timed at 7.692 ns and
 # laid out in the outline of xdn with the settings of flow/xdn_fast.tcl.
 RTL_DEFINES :=
+DESIGN_FILE := design.json
 ifeq ($(CONFIG),xdn_fast)
 RTL_DEFINES := XDN_GRADE_FAST
+DESIGN_FILE := designs/xdn_fast.json
 export XDN_PERIOD_NS := 7.692
 endif
 # The ECO keeps the layout settings of xdn, whose database it changes
@@ -146,7 +148,7 @@ $(FLOW_DIR)/3_pdn.odb: $(STAMP_DIR)/pdn.hash
 place: $(FLOW_DIR)/4_place.odb
 
 $(STAMP_DIR)/place.hash: FORCE | $(FLOW_DIR)/3_pdn.odb
-	@$(call content_hash,placement,flow/place.tcl flow/read_split.tcl flow/scan_stitch.tcl flow/libraries.tcl flow/modes.tcl \
+	@$(call content_hash,placement,flow/place.tcl flow/read_split.tcl flow/capture_rows.tcl flow/scan_stitch.tcl flow/libraries.tcl flow/modes.tcl \
 	    $(FLOW_SETTINGS) flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_DIR)/3_pdn.odb,$(LAYOUT_VERSION) $(PDK_ROOT))
 
 $(FLOW_DIR)/4_place.odb: $(STAMP_DIR)/place.hash
@@ -265,13 +267,13 @@ MODEL_SDC := $(HANDOFF_WORK)/model_func.sdc
 HARNESS_DIR := $(HANDOFF_WORK)/harness
 LAYER_MAP := $(PLATFORM)/sg13g2.map
 
-# The block that ships is the ECO layout, so make views writes its views and the derivative's. The views
-# of one configuration alone are made by make CONFIG=NAME views-level.
-.PHONY: views-level views-eco
+# The blocks that ship are the ECO layout at 115 MHz and the 130 MHz grade, so make views writes their
+# views and the derivative's. The views of one configuration alone are made by make CONFIG=NAME views-level.
+.PHONY: views-level views-eco views-compact views-fast
 views-level: $(HANDOFF_VIEWS) check-views
 
 ifeq ($(CONFIG),xdn)
-views: views-eco views-compact
+views: views-eco views-compact views-fast
 else
 views: views-level
 endif
@@ -281,6 +283,9 @@ views-eco:
 
 views-compact:
 	$(MAKE) CONFIG=xdn_compact views-level
+
+views-fast:
+	$(MAKE) CONFIG=xdn_fast views-level
 
 # Name the generator in the library name of the GDS, which has no other place for it
 $(HANDOFF_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds scripts/name_gds.py
@@ -532,6 +537,11 @@ SIGNOFF_FLAGS :=
 signoff-compact:
 	$(MAKE) CONFIG=xdn_compact signoff-level
 
+# Whole sign-off and own checks of the 130 MHz grade, in build/xdn_fast
+.PHONY: signoff-fast
+signoff-fast:
+	$(MAKE) CONFIG=xdn_fast signoff-level
+
 # make signoff rebuilds xdn and signs it off, then applies the ECO to its routed database and signs off
 # the ECO layout. The checks of the RTL alone run on the released RTL for xdn and on the patched copy
 # for the ECO, which also has its equivalence with the released netlist.
@@ -539,6 +549,8 @@ ifeq ($(CONFIG),xdn)
 RTL_CHECKS := four-state memory-faults equivalence-frozen units
 else ifeq ($(CONFIG),xdn_eco1)
 RTL_CHECKS := four-state-eco equivalence-eco
+else ifeq ($(CONFIG),xdn_fast)
+RTL_CHECKS := four-state memory-faults units
 else
 RTL_CHECKS := four-state memory-faults equivalence-frozen units
 endif
@@ -799,7 +811,7 @@ eco-plan-proof: $(ECO_PLAN)
 	$(call equivalence,$(ECO_PLAN_DIR)/eco.v,$(ECO_PLAN_DIR)/proof)
 
 four-state:
-	python3 tools/four_state.py --all --build $(BUILD)/four_state
+	python3 tools/four_state.py --all --design-file $(DESIGN_FILE) --build $(BUILD)/four_state
 
 # Memory test on memories with one injected fault, every fault kind in every memory
 # Each fault runs once against its own fail bit, which must pass, and once against a clean result,

@@ -16,6 +16,11 @@ if {[info exists read_split_cell]} {
     source [file dirname [info script]]/read_split.tcl
 }
 
+# Put the capture registers of the bank read data beside the pins where the configuration asks for it
+if {[info exists capture_row_count]} {
+    source [file dirname [info script]]/capture_rows.tcl
+}
+
 # Place once for wire length, to give the chains their order
 global_placement -density $place_density
 source [file dirname [info script]]/scan_stitch.tcl

@@ -10,3 +10,8 @@ set core_utilization 0.56
 # The current grows with the frequency and the added cells, so the TopMetal1 straps are widened to
 # 2.8 um on the centre lines of xdn, as in xdn_compact.
 set top_strap_width 2.8
+
+# Placement
+# The bank read data's capture registers, scan flops of about 18 um each, fill two rows under a
+# bank's 64 read pins (flow/capture_rows.tcl).
+set capture_row_count 2
