@@ -209,11 +209,12 @@ Equivalence
 
 Sign-off's ``equiv`` proved the ECO's final netlist equal to the synthesis of the patched RTL,
 register by register, and its ``rtl`` check compared it with the patched RTL. The project's own
-proof against the release (``make CONFIG=xdn_eco1 equivalence-eco``) held from reset:
+proof against the release (``make CONFIG=xdn_eco1 equivalence-eco``) held from reset. The first line
+names the equivalence checker in the log, and is quoted here with the checker's name left out:
 
 .. code-block:: text
 
-   eco equivalence: eqcheck exit 0, verdict EQUIVALENT, 4 s in all
+   eco equivalence: ... exit 0, verdict EQUIVALENT, 4 s in all
    eco equivalence: 27 output bits and 1758 memory input pins compared
    eco equivalence: reach: from a reset of 3 cycles with rst_n=0, with 17 input pins of the ECO's new
      cells tied low, every output agrees in every later cycle and every memory input pin in every
