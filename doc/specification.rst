@@ -22,7 +22,8 @@ ports, packets and registers are given in the interface document (``interface.rs
 units and their pipelines in the microarchitecture document (``microarchitecture.rst``). The
 Python model in ``model/xdn_model.py`` implements this text bit for bit and is the reference
 for every test. The ECO's patch (``eco/saturated.patch``) adds the saturation flag to the copy
-that ``xdn_eco1`` is built and tested from.
+that ``xdn_eco1`` is built and tested from. From release 1.4 a faster grade, ``xdn_fast``, runs
+at 130 MHz (section Speed grade). It has the function of ``xdn``, without the saturation flag.
 
 Notation
 ========
@@ -294,6 +295,22 @@ At most two tiles are in flight. A tile is in flight from the acceptance of its 
 beat until its trailer's last beat has been sent. A header waits while two tiles are in
 flight, and a configuration packet waits while any tile is in flight. Configuration is
 expected to change once a frame or less often, so the drain costs under 0.1% of a frame.
+
+Speed grade
+-----------
+
+The grade ``xdn_fast`` is the same RTL built with the define ``XDN_GRADE_FAST``, clocked at
+130 MHz (7.692 ns). At 30 frames/s the tile work takes 256 x 30 x 13,200 = 101.4 M cycles a
+second. That leaves 11.9% of the cycles for DRAM stalls at 115 MHz and 22.0% at 130 MHz, so the
+faster grade serves a processor whose tile DMA shares its DRAM more heavily. A frame of 256 tiles
+then takes 26.0 ms.
+
+The grade is a drop-in for ``xdn``. Its ports, pins, outline, supply strap centre lines, modes,
+function and the memory test's cycle count are those of ``xdn``, and every target of this text
+holds for it at its own period. The port delays of 3.5 and 4.3 ns stay absolute. Its pipelines
+take the extra registers that the shorter period needs (sections Pipelines and latencies, and
+Memory test), and its stream ports are registered beside the pins (interface document, section
+Speed grade).
 
 Window framing
 --------------
