@@ -405,6 +405,44 @@ views-bad: $(HARNESS_DIR)/harness.v $(HANDOFF_MODELS)
 	grep 'model harness: FAIL' $(BUILD)/checks/model_swap.log
 	echo "views-bad: the model check rejected the swapped model and the block without parasitics"
 
+# Drop-in check of a configuration's abstract against that of xdn
+# The reference is made by a make of xdn with the grade's period taken out of the environment, because
+# the constraints read XDN_PERIOD_NS and would otherwise lay out xdn at 7.692 ns.
+DROPIN_REFERENCE := build/handoff/$(TOP).lef
+DROPIN_CASES := tests/cases/dropin_bad
+
+.PHONY: check-dropin check-dropin-bad
+ifeq ($(CONFIG),xdn)
+check-dropin:
+	echo "check-dropin: give the configuration to compare with xdn, for example CONFIG=xdn_fast"; exit 1
+else
+check-dropin: $(HANDOFF_DIR)/$(TOP).lef
+	env -u XDN_PERIOD_NS $(MAKE) --no-print-directory CONFIG=xdn $(DROPIN_REFERENCE)
+	python3 scripts/check_dropin.py --candidate $< --reference $(DROPIN_REFERENCE) | tee $(HANDOFF_WORK)/dropin.rpt
+endif
+
+# Show the drop-in check failing on each fault and on inputs that it cannot read, and passing on wider straps
+checks-bad: check-dropin-bad
+
+check-dropin-bad:
+	mkdir -p $(BUILD)/checks
+	python3 scripts/check_dropin.py --candidate $(DROPIN_CASES)/wide_straps.lef --reference $(DROPIN_CASES)/reference.lef \
+	    > $(BUILD)/checks/dropin_wide_straps.log
+	grep -q 'VDD TopMetal1 vertical straps: 3 centre lines equal, width 2.2 -> 2.8 um' $(BUILD)/checks/dropin_wide_straps.log
+	for fault in moved_pin size shifted_strap missing_pin no_macro unparsed_pin no_such_file; do \
+	    ! python3 scripts/check_dropin.py --candidate $(DROPIN_CASES)/$$fault.lef --reference $(DROPIN_CASES)/reference.lef \
+	        > $(BUILD)/checks/dropin_$$fault.log || { echo "check-dropin-bad: $$fault passed"; exit 1; }; \
+	done
+	grep -q 'FAIL pin s_axis_tvalid shapes differ: Metal3 RECT 0 200.48 0.72 200.68 against' $(BUILD)/checks/dropin_moved_pin.log
+	grep -q 'FAIL outline: SIZE 2316.48 BY 1500 is not 2316.48 BY 1546.02' $(BUILD)/checks/dropin_size.log
+	grep -q 'FAIL VDD TopMetal1 vertical straps: centre lines 61.3 only in the candidate, 61 only in the reference' \
+	    $(BUILD)/checks/dropin_shifted_strap.log
+	grep -q 'FAIL pin mbist_done is missing from the candidate' $(BUILD)/checks/dropin_missing_pin.log
+	grep -q 'FAIL cannot read the candidate .*no MACRO xdn (found xdn_fast)' $(BUILD)/checks/dropin_no_macro.log
+	grep -q 'FAIL cannot read the candidate .*unparsed PIN block, END s_axis_tvald' $(BUILD)/checks/dropin_unparsed_pin.log
+	grep -q 'FAIL cannot read the candidate .*No such file' $(BUILD)/checks/dropin_no_such_file.log
+	echo "check-dropin-bad: the drop-in check rejected every bad abstract and passed the wider straps"
+
 # Clock skew, insertion delay and slew of the tree at both corners
 CLOCK_REPORT = python3 scripts/clock_report.py --sdc $(FUNC_SDC) $(SHIFT_SDC)
 
