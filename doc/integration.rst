@@ -475,6 +475,20 @@ your software treats status bits 15 to 8 as reserved, let it read bit 8 from rel
 The hand-off views of release 1.3 are written from the ECO's layout in ``build/xdn_eco1``. The
 clock, timing and supply figures of these notes are those of ``xdn``.
 
+Speed grade (release 1.4)
+=========================
+
+``xdn_fast`` is the 130 MHz grade of the block and a drop-in for ``xdn``, which means that a chip
+built for ``xdn`` takes it without a change to its floorplan, its routing to the block or its supply
+grid. Its LEF abstract has the outline of ``xdn`` (2,316.48 x 1,546.02 um), every signal pin with
+the same name, direction, layer and shape, and the VDD and VSS straps on the same TopMetal1 centre
+lines, where your TopMetal2 straps cross them as before. Only the strap width differs, 2.8 um
+instead of 2.2 um. ``make CONFIG=xdn_fast check-dropin`` compares the grade's abstract with that of
+``xdn`` (``scripts/check_dropin.py``). It fails on any difference in size, origin, signal pin or
+strap centre line, reports the strap widths and only counts the obstructions, which follow each
+layout. ``make checks-bad`` shows it failing on a moved pin, another size, a shifted strap, a
+missing pin and abstracts that it cannot read (``tests/cases/dropin_bad``).
+
 Known limitations and open items
 ================================
 
