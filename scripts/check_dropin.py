@@ -315,9 +315,9 @@ def compare_supplies(candidate, reference):
             extra = sorted(set(have_lines.get(key, {})) - set(want_lines.get(key, {})))
             lost = sorted(set(want_lines.get(key, {})) - set(have_lines.get(key, {})))
             if extra or lost:
-                faults.append(f"{label}: centre lines {text(extra[:SHOWN]) or 'none'} only in the candidate, "
-                              f"{text(lost[:SHOWN]) or 'none'} only in the reference "
-                              f"({len(extra)} and {len(lost)} in all)")
+                sides = [f"{text(lines[:SHOWN])}{' and more' if len(lines) > SHOWN else ''} only in the {role}"
+                         for lines, role in ((extra, "candidate"), (lost, "reference")) if lines]
+                faults.append(f"{label}: centre lines {', '.join(sides)}")
                 continue
             have_widths = sorted({width for widths in have_lines[key].values() for width in widths})
             want_widths = sorted({width for widths in want_lines[key].values() for width in widths})
