@@ -39,6 +39,9 @@ ifeq ($(CONFIG),xdn_fast)
 RTL_DEFINES := XDN_GRADE_FAST
 DESIGN_FILE := designs/xdn_fast.json
 export XDN_PERIOD_NS := 7.692
+else
+# A make of another configuration from the grade's make must not take the grade's period
+unexport XDN_PERIOD_NS
 endif
 # The ECO keeps the layout settings of xdn, whose database it changes
 export FLOW_CONFIG := $(if $(filter xdn_eco1,$(CONFIG)),xdn,$(CONFIG))
@@ -406,8 +409,6 @@ views-bad: $(HARNESS_DIR)/harness.v $(HANDOFF_MODELS)
 	echo "views-bad: the model check rejected the swapped model and the block without parasitics"
 
 # Drop-in check of a configuration's abstract against that of xdn
-# The reference is made by a make of xdn with the grade's period taken out of the environment, because
-# the constraints read XDN_PERIOD_NS and would otherwise lay out xdn at 7.692 ns.
 DROPIN_REFERENCE := build/handoff/$(TOP).lef
 DROPIN_CASES := tests/cases/dropin_bad
 
@@ -417,7 +418,7 @@ check-dropin:
 	echo "check-dropin: give the configuration to compare with xdn, for example CONFIG=xdn_fast"; exit 1
 else
 check-dropin: $(HANDOFF_DIR)/$(TOP).lef
-	env -u XDN_PERIOD_NS $(MAKE) --no-print-directory CONFIG=xdn $(DROPIN_REFERENCE)
+	$(MAKE) --no-print-directory CONFIG=xdn $(DROPIN_REFERENCE)
 	python3 scripts/check_dropin.py --candidate $< --reference $(DROPIN_REFERENCE) | tee $(HANDOFF_WORK)/dropin.rpt
 endif
 
@@ -588,7 +589,7 @@ RTL_CHECKS := four-state memory-faults equivalence-frozen units
 else ifeq ($(CONFIG),xdn_eco1)
 RTL_CHECKS := four-state-eco equivalence-eco
 else ifeq ($(CONFIG),xdn_fast)
-RTL_CHECKS := four-state memory-faults units
+RTL_CHECKS := four-state memory-faults units check-dropin
 else
 RTL_CHECKS := four-state memory-faults equivalence-frozen units
 endif
