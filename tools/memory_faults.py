@@ -18,7 +18,12 @@ KIT_CORES = [
 ]
 COMPARE_BENCH = "tests/unit/memory_models_tb.sv"
 FAULT_BENCH = "tb/xdn_memory_test_tb.sv"
-FAULTS = ["stuck", "transition", "coupling", "address"]
+FAULTS = ["stuck", "transition", "coupling", "address", "last_read"]
+
+# The last read's fault is not a kind of the models but a bench module bound into them, which corrupts
+# the word of each memory's final read just before it, so it is caught only if that compare reaches
+# mbist_fail by the edge on which mbist_done rises.
+LAST_READ_FAULT = "tests/unit/last_read_fault.sv"
 
 # Each memory in the order of its fail bit
 MEMORIES = [
@@ -34,7 +39,8 @@ TIME_LIMIT = 300
 
 def simulate(file_list, top, plusargs, arguments, log):
     """Run one bench; return its output and whether it ended in BENCH PASS."""
-    command = ["poppy", "sim", "-DFUNCTIONAL", "-f", file_list, "--top", top, "--threads", str(arguments.threads),
+    defines = [f"-D{name}" for name in arguments.define]
+    command = ["poppy", "sim", "-DFUNCTIONAL", *defines, "-f", file_list, "--top", top, "--threads", str(arguments.threads),
                "--cache", os.path.join(arguments.build, "cache"), *plusargs, "+period_ns=8.695"]
     try:
         result = subprocess.run(command, capture_output=True, text=True, timeout=TIME_LIMIT)
@@ -66,9 +72,15 @@ def main():
     parser = argparse.ArgumentParser(description="Run the memory test on memories with one injected fault each")
     parser.add_argument("--build", default="build/memory_faults")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--faults", nargs="+", choices=FAULTS, default=FAULTS, help="fault kinds to run")
+    parser.add_argument("--replace", action="append", default=[], metavar="FILE=COPY",
+                        help="simulate COPY in place of the design file FILE")
+    parser.add_argument("--define", action="append", default=[], help="RTL define, such as the speed grade's")
     arguments = parser.parse_args()
     os.makedirs(arguments.build, exist_ok=True)
     started = time.time()
+    if arguments.define:
+        print(f"memory faults: RTL defines {' '.join(arguments.define)}", flush=True)
     misses = []
 
     # List the sources of both benches
@@ -76,8 +88,19 @@ def main():
     kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2/libs.ref/sg13g2_sram/verilog")
     compare_list = os.path.join(arguments.build, "compare.f")
     write_list(compare_list, [COMPARE_BENCH, *MEMORY_MODELS, *[os.path.join(kit, name) for name in KIT_CORES]])
+    design_files = list(design["files"])
+    for replacement in arguments.replace:
+        original, copy = replacement.split("=", 1)
+        if original not in design_files or not os.path.isfile(copy):
+            print(f"memory faults: cannot put {copy} in place of {original}")
+            return 1
+        design_files[design_files.index(original)] = copy
+        print(f"memory faults: {copy} in place of {original}", flush=True)
     fault_list = os.path.join(arguments.build, "faults.f")
-    write_list(fault_list, [FAULT_BENCH, *design["files"], "tb/models/sg13g2_slgcp_1.sv", *MEMORY_MODELS])
+    write_list(fault_list, [FAULT_BENCH, *design_files, "tb/models/sg13g2_slgcp_1.sv", *MEMORY_MODELS])
+    last_read_list = os.path.join(arguments.build, "last_read.f")
+    write_list(last_read_list, [FAULT_BENCH, *design_files, "tb/models/sg13g2_slgcp_1.sv", *MEMORY_MODELS,
+                                LAST_READ_FAULT])
 
     # Compare the fault-free models with the kit's, and see the comparison catch a fault
     print("memory faults: models against the kit's behavioural models", flush=True)
@@ -103,16 +126,19 @@ def main():
 
     # Run each fault in each memory, against the right fail bit and against a clean result
     results = {}
-    for fault in FAULTS:
+    for fault in arguments.faults:
         for bit, (short, memory) in enumerate(MEMORIES):
             expected = format(1 << bit, "06b")
             name = f"{fault}_{short}"
-            place = [f"+fault={fault}", f"+fault_at={memory}"]
-            output, passed = simulate(fault_list, "xdn_memory_test_tb", [*place, f"+expect_fail={expected}"], arguments,
+            if fault == "last_read":
+                sources, place = last_read_list, [f"+last_read_fault={memory}"]
+            else:
+                sources, place = fault_list, [f"+fault={fault}", f"+fault_at={memory}"]
+            output, passed = simulate(sources, "xdn_memory_test_tb", [*place, f"+expect_fail={expected}"], arguments,
                                       os.path.join(arguments.build, f"{name}.log"))
             armed = len(fault_lines(output)) == 1
             right = passed and armed
-            output_good, passed_good = simulate(fault_list, "xdn_memory_test_tb", [*place, "+expect_fail=000000"],
+            output_good, passed_good = simulate(sources, "xdn_memory_test_tb", [*place, "+expect_fail=000000"],
                                                 arguments, os.path.join(arguments.build, f"{name}_good.log"))
             rejected = not passed_good and "BENCH FAIL: mbist_fail=" in output_good and len(fault_lines(output_good)) == 1
             results[(fault, short)] = (right, rejected)
@@ -128,7 +154,7 @@ def main():
     # Summarize
     print()
     print(f"{'fault':12s}" + "".join(f"{short:>10s}" for short, _ in MEMORIES))
-    for fault in FAULTS:
+    for fault in arguments.faults:
         cells = []
         for short, _ in MEMORIES:
             right, rejected = results[(fault, short)]
