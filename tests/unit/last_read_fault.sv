@@ -28,6 +28,10 @@ module last_read_fault #(
   localparam int READS_PER_WORD = 10;
   localparam longint LAST_READ = longint'(READS_PER_WORD) * WORDS;
 
+  // The names are declared outside the initial block, since a block with declarations of its own
+  // adds a level to %m in some simulators.
+  string  own_path;
+  string  instance_name;
   string  macro_path;
   string  place;
   bit     armed;
@@ -48,16 +52,12 @@ module last_read_fault #(
 
   // Arm the fault in the macro that the plusarg names
   initial begin
-    string own_path;
-
     own_path = $sformatf("%m");
-    macro_path = own_path;
-    for (int index = own_path.len() - 1; index > 0; index--) begin
-      if (own_path[index] == ".") begin
-        macro_path = own_path.substr(0, index - 1);
-        break;
-      end
+    instance_name = "u_last_read_fault";
+    if (!names_macro(own_path, instance_name)) begin
+      $fatal(1, "last read fault: %s is not named %s", own_path, instance_name);
     end
+    macro_path = own_path.substr(0, own_path.len() - instance_name.len() - 2);
     place = "";
     flip_bit = WIDTH - 1;
     reads = 0;
