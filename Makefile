@@ -823,6 +823,35 @@ units:
 	sh tests/unit/run_dwt_fwd.sh
 	python3 tests/unit/run_dwt_inv.py
 	python3 scripts/measure_latency.py --build-dir $(BUILD)/units
+	$(MAKE) --no-print-directory handshake
+
+# Stream handshakes at the pins, at the released parameters and with the speed grade's define
+# A broken copy of each stream unit must fail the bench, and so must a bank compare one edge late
+# in the memory fault run whose fault is in the last read.
+HANDSHAKE_DIR := $(BUILD)/handshake
+HANDSHAKE_BAD := tests/cases/stream_handshake_bad
+
+.PHONY: handshake handshake-bad memory-faults-bad
+handshake:
+	python3 tests/unit/run_stream_handshake.py --build-dir $(HANDSHAKE_DIR)/released --jobs $(THREADS)
+	python3 tests/unit/run_stream_handshake.py --build-dir $(HANDSHAKE_DIR)/fast --define XDN_GRADE_FAST --jobs $(THREADS)
+
+handshake-bad:
+	mkdir -p $(HANDSHAKE_DIR)
+	! python3 tests/unit/run_stream_handshake.py --build-dir $(HANDSHAKE_DIR)/bad_out --runs queued --jobs $(THREADS) \
+	    --replace rtl/axis_out.sv=$(HANDSHAKE_BAD)/axis_out.sv > $(HANDSHAKE_DIR)/bad_out.log
+	grep -q 'queued: FAIL BENCH FAIL: output beat 1 repeats beat 0' $(HANDSHAKE_DIR)/bad_out.log
+	! python3 tests/unit/run_stream_handshake.py --build-dir $(HANDSHAKE_DIR)/bad_in --runs queued --jobs $(THREADS) \
+	    --replace rtl/axis_in.sv=$(HANDSHAKE_BAD)/axis_in.sv > $(HANDSHAKE_DIR)/bad_in.log
+	grep -q 'queued: FAIL BENCH FAIL: queued pattern at beat 0: the block offers' $(HANDSHAKE_DIR)/bad_in.log
+	echo "handshake-bad: both broken stream units failed the bench"
+
+memory-faults-bad:
+	mkdir -p $(BUILD)/checks
+	! python3 tools/memory_faults.py --faults last_read --build $(BUILD)/checks/last_read_fault_bad --threads $(THREADS) \
+	    --replace rtl/mem_test_sp.sv=tests/cases/last_read_fault_bad/mem_test_sp.sv > $(BUILD)/checks/last_read_fault_bad.log
+	grep -Eq '^last_read +MISS +MISS +MISS +MISS +caught +caught$$' $(BUILD)/checks/last_read_fault_bad.log
+	echo "memory-faults-bad: the late bank compare missed the last read's fault in every bank"
 
 # Proofs that surviving mutants change no output
 # Each proof runs on one thread, so they run side by side on the job's threads, longest first.
@@ -856,14 +885,14 @@ four-state:
 # Each fault runs once against its own fail bit, which must pass, and once against a clean result,
 # which must fail.
 memory-faults:
-	python3 tools/memory_faults.py --build $(BUILD)/memory_faults --threads $(THREADS)
+	python3 tools/memory_faults.py --build $(BUILD)/memory_faults --threads $(THREADS) $(foreach name,$(RTL_DEFINES),--define $(name))
 
 # Own checks against their deliberately bad inputs
 INTERFACE_CHECKS := lb_write_back_first lb_write_gap bank_reference_first bank_write_before_inverse bank_read_written \
     blend_pass_closed blend_pass_open noise_swap_settled config_idle in_held_ready_low in_padding_ready_low \
     in_reference_row_ready
 
-checks-bad: check-floorplan-bad memory-test-power-bad
+checks-bad: check-floorplan-bad memory-test-power-bad handshake-bad memory-faults-bad
 	mkdir -p $(BUILD)/checks
 	! python3 scripts/stage_slack.py tests/cases/stage_slack_bad/stages.tsv > $(BUILD)/checks/stage_slack_bad.log
 	! python3 scripts/pipeline_fanout.py tests/cases/fanout_bad/netlist.v > $(BUILD)/checks/fanout_bad.log

@@ -95,6 +95,43 @@ for the blend and 8 for the inverse stabilizer, and each fails if the latency is
 With ``--logs tests/cases/latency_bad`` the script reads a stabilizer log of 11 cycles and a
 blend log whose latency changes, and must fail on both.
 
+Stream handshakes
+-----------------
+
+``make handshake`` (``tests/unit/run_stream_handshake.py``) runs the bench
+``tests/unit/stream_handshake_tb.sv`` on the whole block, once at the released parameters and once
+with the speed grade's define ``XDN_GRADE_FAST``, because the grade adds registers beside the
+stream pins. The runner writes a four-tile case from the model into the build folder. It holds
+stray beats and a dropped packet while a tile is in flight, a configuration packet that waits for
+the tiles to drain, and a current window cut short by the next header, so ``s_axis_tready`` falls
+and rises at each place where the interface lets it.
+
+On the east stream the sink holds ``m_axis_tready`` low before three chosen beats A, B and C until
+A is offered and the block has had time to queue B and C. It then drives 0, 1, 1, 0, 0, 1 in
+cycles 1 to 6, and A, B and C must leave once each, in cycles 2, 3 and 6. This is done at the
+first pixel and in the middle of every tile, and at the end of every tile, where the beats cross
+from the pixels into the trailer and from the trailer into the next tile. On the west stream the
+block is the sink, so the source offers every beat until it is taken, at once or in the valid
+pattern 0, 1, 1, 0, 0, 1. Every output beat is compared with the model's output in order, so a
+beat that is repeated, skipped or lost on either stream fails the run. The three runs are:
+
+=================  ======================================================================
+run                source and sink
+=================  ======================================================================
+``queued``         source always valid, sink always ready between the queued patterns
+``sink_pattern``   source always valid, sink in the pattern between the queued patterns
+``both_patterns``  both in the pattern
+=================  ======================================================================
+
+Each run takes 70,000 to 112,000 cycles and under a second, and the build about 20 s. The
+input waited with a beat offered in 6,600 to 23,600 cycles of each run, and ``s_axis_tready``
+fell while a beat was offered 2 to 39 times. ``make handshake-bad`` builds the bench with two
+broken copies from ``tests/cases/stream_handshake_bad/``, and each must fail. In ``axis_out.sv``
+the output register is enabled by the ready of the cycle before, and the first queued pattern
+fails with "output beat 1 repeats beat 0". In ``axis_in.sv`` the ready pin lags the register that
+takes the beats by one cycle, and the windows slip, so the first output pixel differs from the
+model's.
+
 Top-level testbench
 ===================
 
@@ -318,6 +355,20 @@ bench on good memories, then each of the four fault kinds in each of the six mem
 against its own fail bit, which must pass with exactly one model reporting the fault, and
 against a clean result, which must fail on ``mbist_fail``. On commit ``bd77821`` all 24 faults
 were caught with exactly their own fail bit, in 10 s on 4 threads.
+
+The fifth kind, ``last_read``, is not a fault of the models. ``tests/unit/last_read_fault.sv``
+is bound into both models, and with ``+last_read_fault=PATH`` it inverts the top bit of a word
+just before the memory's last read of the test, which it finds by counting the test port's reads
+(ten for every word in March C-). The word is the last one of the final r0 element, so the fault
+is found only if the compare of the very last read reaches ``mbist_fail`` by the edge at which
+``mbist_done`` rises. In a bank that read is the last operation of the whole test, and in a line
+buffer it comes 256 cycles before the end. ``make memory-faults`` runs it in all six memories,
+and with ``CONFIG=xdn_fast`` it passes the grade's define to every run. It took 18 s for the
+30 faults, all caught with exactly their own fail bit. ``make memory-faults-bad`` replaces
+``rtl/mem_test_sp.sv`` with ``tests/cases/last_read_fault_bad/mem_test_sp.sv``, whose compare
+reaches the fail bit one edge later, and the last-read fault must then be missed in all four
+banks. The four model faults are all still caught with that copy, because each is first seen
+long before the end of the test.
 
 Mutants of the memory test
 --------------------------
