@@ -1,6 +1,8 @@
 // Input parser and window framing
 
-module axis_in (
+module axis_in #(
+  parameter bit INPUT_PIN_REGISTER = xdn_grade_pkg::INPUT_PIN_REGISTER
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic [15:0] s_axis_tdata,
@@ -91,6 +93,19 @@ module axis_in (
   logic         open_allowed;
   logic         peek_allowed;
   logic [3:0]   peek_type;
+  logic         taken_valid;
+  logic [15:0]  taken_data;
+  logic         taken_user;
+  logic         taken_last;
+  logic         held_next;
+  logic         pin_valid;
+  logic [15:0]  pin_data;
+  logic         pin_user;
+  logic         pin_last;
+  logic         queued_valid;
+  logic [15:0]  queued_data;
+  logic         queued_user;
+  logic         queued_last;
 
   // Admit a reference row once the inverse has read the level-1 rows it overwrites
   function automatic logic row_allowed(input logic [6:0] row, input logic drained, input logic [5:0] rows_read);
@@ -218,6 +233,9 @@ module axis_in (
             result.window_short = 1'b1;
             result.next.padding = 1'b1;
             consume = 1'b0;
+          end else if (INPUT_PIN_REGISTER && !now.pass && !row_allowed(now.row, drained, rows_read)) begin
+            // Wait for the inverse here, because a registered input can take a beat before the ready falls
+            consume = 1'b0;
           end else begin
             result.emit_pixel = 1'b1;
             result.next.last_pixel = beat_data;
@@ -301,18 +319,65 @@ module axis_in (
     endcase
   endfunction
 
-  // Take the held beat ahead of the port
   assign transfer = s_axis_tvalid && tready_q;
 
+  // Register the port beside the pins in the fast grade
+  // A beat taken in cycle t is parsed in cycle t+1. The ready for t+1 is decided before that
+  // parse, so a beat can still be taken in a cycle in which the parser holds the one before it,
+  // and the queue entry keeps it.
+  if (INPUT_PIN_REGISTER) begin : g_pin_register
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pin_valid <= 1'b0;
+        pin_data <= 16'd0;
+        pin_user <= 1'b0;
+        pin_last <= 1'b0;
+        queued_valid <= 1'b0;
+        queued_data <= 16'd0;
+        queued_user <= 1'b0;
+        queued_last <= 1'b0;
+      end else begin
+        pin_valid <= transfer;
+        pin_data <= s_axis_tdata;
+        pin_user <= s_axis_tuser;
+        pin_last <= s_axis_tlast;
+        queued_valid <= held_valid && outcome.hold && (queued_valid || pin_valid);
+        if (!queued_valid) begin
+          queued_data <= pin_data;
+          queued_user <= pin_user;
+          queued_last <= pin_last;
+        end
+      end
+    end
+  end else begin : g_port_beat
+    assign pin_valid = 1'b0;
+    assign pin_data = 16'd0;
+    assign pin_user = 1'b0;
+    assign pin_last = 1'b0;
+    assign queued_valid = 1'b0;
+    assign queued_data = 16'd0;
+    assign queued_user = 1'b0;
+    assign queued_last = 1'b0;
+  end
+
+  assign taken_valid = INPUT_PIN_REGISTER ? pin_valid : transfer;
+  assign taken_data = INPUT_PIN_REGISTER ? pin_data : s_axis_tdata;
+  assign taken_user = INPUT_PIN_REGISTER ? pin_user : s_axis_tuser;
+  assign taken_last = INPUT_PIN_REGISTER ? pin_last : s_axis_tlast;
+
+  // Take the held beat ahead of the new one
   always_comb begin
     if (held_valid) begin
       outcome = parse(parser, 1'b1, held_user, held_last, held_data, hdr_allow, cfg_allow, inv_drained,
                       inv_l1_rows);
     end else begin
-      outcome = parse(parser, transfer, s_axis_tuser, s_axis_tlast, s_axis_tdata, hdr_allow, cfg_allow,
+      outcome = parse(parser, taken_valid, taken_user, taken_last, taken_data, hdr_allow, cfg_allow,
                       inv_drained, inv_l1_rows);
     end
   end
+
+  // Keep a beat held after this cycle: the one that waits, or the next in line after a parsed one
+  assign held_next = outcome.hold || (INPUT_PIN_REGISTER && held_valid && (queued_valid || pin_valid));
 
   // Look at a waiting beat that would start a packet
   // The ready is registered, so a beat that may open a header or a configuration packet
@@ -331,16 +396,28 @@ module axis_in (
     /* verilator lint_off UNUSEDSIGNAL */
     outcome_t waiting;
     outcome_t after_beat;
+    outcome_t taken_outcome;
     /* verilator lint_on UNUSEDSIGNAL */
     logic [15:0] kind_data;
+    parser_t     ahead;
 
-    waiting = parse(parser, held_valid, held_user, held_last, held_data, hdr_allow, cfg_allow, inv_drained,
-                    inv_l1_rows);
+    // Look past this cycle's parse in the fast grade, where the port beat is parsed a cycle later
+    // A port beat is only taken with no beat held, so the state that it meets follows the pin register.
+    if (INPUT_PIN_REGISTER) begin
+      waiting = outcome;
+      taken_outcome = parse(parser, pin_valid, pin_user, pin_last, pin_data, hdr_allow, cfg_allow, inv_drained,
+                            inv_l1_rows);
+      ahead = taken_outcome.next;
+    end else begin
+      waiting = parse(parser, held_valid, held_user, held_last, held_data, hdr_allow, cfg_allow, inv_drained,
+                      inv_l1_rows);
+      ahead = parser;
+    end
     ready_waiting = ready_after(waiting.hold, waiting.next.state, waiting.next.pass, waiting.next.padding,
                                 waiting.next.row, open_allowed, inv_drained, inv_l1_rows);
     for (int kind = 0; kind < 8; kind++) begin
       kind_data = kind[2:1] == 2'd1 ? {TYPE_CONFIG, 12'd0} : kind[2:1] == 2'd2 ? {TYPE_HEADER, 12'd0} : 16'd0;
-      after_beat = parse(parser, 1'b1, kind[2:1] != 2'd0, kind[0], kind_data, hdr_allow, cfg_allow, inv_drained,
+      after_beat = parse(ahead, 1'b1, kind[2:1] != 2'd0, kind[0], kind_data, hdr_allow, cfg_allow, inv_drained,
                          inv_l1_rows);
       ready_after_beat[kind] = ready_after(after_beat.hold, after_beat.next.state, after_beat.next.pass,
                                            after_beat.next.padding, after_beat.next.row, hdr_allow && cfg_allow,
@@ -357,6 +434,9 @@ module axis_in (
     end else begin
       tready_next = ready_after_beat[{2'd3, s_axis_tlast}];
     end
+    if (INPUT_PIN_REGISTER && held_next) begin
+      tready_next = 1'b0;
+    end
   end
 
   // Update the parser
@@ -370,11 +450,11 @@ module axis_in (
       tready_q <= 1'b0;
     end else begin
       parser <= outcome.next;
-      held_valid <= outcome.hold;
-      if (!held_valid) begin
-        held_data <= s_axis_tdata;
-        held_user <= s_axis_tuser;
-        held_last <= s_axis_tlast;
+      held_valid <= held_next;
+      if (!held_valid || (INPUT_PIN_REGISTER && !outcome.hold)) begin
+        held_data <= queued_valid ? queued_data : taken_data;
+        held_user <= queued_valid ? queued_user : taken_user;
+        held_last <= queued_valid ? queued_last : taken_last;
       end
       tready_q <= tready_next;
     end
@@ -461,5 +541,7 @@ module axis_in (
     else $error("reference pixel emitted before the inverse read its rows");
   assert property (@(posedge clk) disable iff (!rst_n) !(held_valid && s_axis_tvalid && tready_q))
     else $error("beat accepted while another beat is held");
+  assert property (@(posedge clk) disable iff (!rst_n) !(queued_valid && pin_valid))
+    else $error("beat taken while two beats are held");
 
 endmodule
