@@ -1,7 +1,8 @@
 // Output stream and tile trailer
 
 module axis_out #(
-  parameter int ISTAB_LATENCY = 8
+  parameter int ISTAB_LATENCY = 8,
+  parameter bit OUTPUT_REGISTER = xdn_grade_pkg::OUTPUT_REGISTER
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -36,10 +37,22 @@ module axis_out #(
   logic        trailer_active;
   logic [1:0]  trailer_beat;
   logic [15:0] trailer_word;
+  logic        advance;
+  logic        offer_valid;
+  logic [15:0] offer_data;
+  logic        offer_user;
+  logic        offer_last;
+  logic        spare_valid;
+  logic [15:0] spare_data;
+  logic        spare_user;
+  logic        spare_last;
 
   // Take the next beat when the output register is free
+  // In the fast grade m_axis_tready only loads the output register, which refills from a spare
+  // entry beside it. The FIFO and the trailer see the spare entry's full flag instead.
   assign output_load = !m_axis_tvalid || m_axis_tready;
-  assign pop = output_load && !trailer_active && fill != 6'd0;
+  assign advance = OUTPUT_REGISTER ? !spare_valid : output_load;
+  assign pop = advance && !trailer_active && fill != 6'd0;
   assign fill_next = fill + 6'(pix_valid) - 6'(pop);
 
   // Store pixels
@@ -81,6 +94,38 @@ module axis_out #(
     endcase
   end
 
+  // Offer a trailer word or the oldest pixel
+  always_comb begin
+    offer_valid = trailer_active || fill != 6'd0;
+    if (trailer_active) begin
+      offer_data = trailer_word;
+      offer_user = 1'b1;
+      offer_last = trailer_beat == 2'd2;
+    end else begin
+      offer_data = fifo_data[read_pointer];
+      offer_user = 1'b0;
+      offer_last = 1'b0;
+    end
+  end
+
+  // Step the trailer
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      trailer_active <= 1'b0;
+      trailer_beat <= 2'd0;
+    end else if (advance) begin
+      if (trailer_active) begin
+        trailer_beat <= trailer_beat + 2'd1;
+        if (trailer_beat == 2'd2) begin
+          trailer_active <= 1'b0;
+          trailer_beat <= 2'd0;
+        end
+      end else if (pop) begin
+        trailer_active <= fifo_last[read_pointer];
+      end
+    end
+  end
+
   // Drive the output register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -88,29 +133,45 @@ module axis_out #(
       m_axis_tdata <= 16'd0;
       m_axis_tuser <= 1'b0;
       m_axis_tlast <= 1'b0;
-      trailer_active <= 1'b0;
-      trailer_beat <= 2'd0;
     end else if (output_load) begin
-      if (trailer_active) begin
+      if (spare_valid) begin
         m_axis_tvalid <= 1'b1;
-        m_axis_tdata <= trailer_word;
-        m_axis_tuser <= 1'b1;
-        m_axis_tlast <= trailer_beat == 2'd2;
-        trailer_beat <= trailer_beat + 2'd1;
-        if (trailer_beat == 2'd2) begin
-          trailer_active <= 1'b0;
-          trailer_beat <= 2'd0;
-        end
-      end else if (pop) begin
+        m_axis_tdata <= spare_data;
+        m_axis_tuser <= spare_user;
+        m_axis_tlast <= spare_last;
+      end else if (offer_valid) begin
         m_axis_tvalid <= 1'b1;
-        m_axis_tdata <= fifo_data[read_pointer];
-        m_axis_tuser <= 1'b0;
-        m_axis_tlast <= 1'b0;
-        trailer_active <= fifo_last[read_pointer];
+        m_axis_tdata <= offer_data;
+        m_axis_tuser <= offer_user;
+        m_axis_tlast <= offer_last;
       end else begin
         m_axis_tvalid <= 1'b0;
       end
     end
+  end
+
+  // Park a beat in the spare entry while the sink stalls
+  if (OUTPUT_REGISTER) begin : g_spare_entry
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        spare_valid <= 1'b0;
+        spare_data <= 16'd0;
+        spare_user <= 1'b0;
+        spare_last <= 1'b0;
+      end else begin
+        spare_valid <= !output_load && (spare_valid || offer_valid);
+        if (!spare_valid) begin
+          spare_data <= offer_data;
+          spare_user <= offer_user;
+          spare_last <= offer_last;
+        end
+      end
+    end
+  end else begin : g_no_spare
+    assign spare_valid = 1'b0;
+    assign spare_data = 16'd0;
+    assign spare_user = 1'b0;
+    assign spare_last = 1'b0;
   end
 
   // Report the last trailer beat taken
