@@ -2,7 +2,9 @@
 
 `timescale 1ns / 1ps
 
-module axis_in_tb;
+module axis_in_tb #(
+  parameter bit INPUT_PIN_REGISTER = xdn_grade_pkg::INPUT_PIN_REGISTER
+);
 
   import unit_bench_pkg::*;
 
@@ -70,9 +72,25 @@ module axis_in_tb;
   logic [6:0]  curve_index;
   logic [11:0] curve_data;
 
-  axis_in u_axis_in (.*);
+  axis_in #(
+    .INPUT_PIN_REGISTER (INPUT_PIN_REGISTER)
+  ) u_axis_in (.*);
 
-  tile_ctrl u_tile_ctrl (.*);
+  logic        ctrl_hdr_allow;
+  logic        ctrl_cfg_allow;
+  logic        allow_drop;
+
+  tile_ctrl u_tile_ctrl (
+    .hdr_allow (ctrl_hdr_allow),
+    .cfg_allow (ctrl_cfg_allow),
+    .*
+  );
+
+  // Drop both allowances now and then on even seeds
+  // A registered input parses a beat a cycle after the ready was decided, so a drop makes it hold a
+  // header or configuration beat that the ready let in, and the next beat waits behind it.
+  assign hdr_allow = ctrl_hdr_allow && !allow_drop;
+  assign cfg_allow = ctrl_cfg_allow && !allow_drop;
 
   config_regs u_config_regs (
     .scan_en (1'b0),
@@ -103,6 +121,9 @@ module axis_in_tb;
   longint last_progress;
 
   // Source state
+  int  seed;
+  bit  drop_allowances;
+  int  drop_left;
   bit  source_holding;
   int  source_idle;
   int  reset_left;
@@ -133,6 +154,8 @@ module axis_in_tb;
   int  abandoned_pixels;
   int  trailers_checked;
   int  pixels_checked;
+  int  held_after_take;
+  int  queued_beats;
 
   // Move every expected stream past the end of a segment
   task automatic skip_segment();
@@ -172,14 +195,23 @@ module axis_in_tb;
   endtask
 
   initial begin
-    $readmemh("build/control/axis_in/stimulus.hex", stimulus);
-    $readmemh("build/control/axis_in/pixels.hex", pixels);
-    $readmemh("build/control/axis_in/trailers.hex", trailers);
-    $readmemh("build/control/axis_in/config.hex", config_writes);
-    $readmemh("build/control/axis_in/curve.hex", curve_writes);
-    $readmemh("build/control/axis_in/done.hex", done_counts);
-    $readmemh("build/control/axis_in/registers.hex", registers);
+    string folder;
+
+    folder = "build/control/axis_in";
+    void'($value$plusargs("vector_dir=%s", folder));
+    $readmemh({folder, "/stimulus.hex"}, stimulus);
+    $readmemh({folder, "/pixels.hex"}, pixels);
+    $readmemh({folder, "/trailers.hex"}, trailers);
+    $readmemh({folder, "/config.hex"}, config_writes);
+    $readmemh({folder, "/curve.hex"}, curve_writes);
+    $readmemh({folder, "/done.hex"}, done_counts);
+    $readmemh({folder, "/registers.hex"}, registers);
     void'(seed_random(32'h1234_5677));
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    drop_allowances = seed % 2 == 0;
+    allow_drop = 1'b0;
+    drop_left = 0;
 
     rst_n = 1'b0;
     s_axis_tvalid = 1'b0;
@@ -208,10 +240,13 @@ module axis_in_tb;
     abandoned_pixels = 0;
     trailers_checked = 0;
     pixels_checked = 0;
+    held_after_take = 0;
+    queued_beats = 0;
     reset_stand_in();
     prior_drained = 1'b1;
     prior_rows = 6'd0;
-    $display("axis_in_tb: running");
+    $display("axis_in_tb: running with INPUT_PIN_REGISTER=%0d%s", INPUT_PIN_REGISTER,
+             drop_allowances ? ", allowances dropped at random" : "");
 
     forever begin
       @(negedge clk);
@@ -264,6 +299,17 @@ module axis_in_tb;
     s_axis_tdata = source_holding ? stimulus[stimulus_index][15:0] : 16'(next_random());
     s_axis_tuser = source_holding ? stimulus[stimulus_index][17] : 1'(next_random());
     s_axis_tlast = source_holding ? stimulus[stimulus_index][16] : 1'(next_random());
+
+    // Drop the allowances for 1 to 4 cycles, about one cycle in thirteen
+    if (drop_allowances) begin
+      draw = next_random();
+      if (drop_left > 0) begin
+        drop_left--;
+      end else if (draw[4:0] == 5'd0) begin
+        drop_left = int'(draw[6:5]) + 1;
+      end
+    end
+    allow_drop = drop_left > 0;
 
     // Advance the inverse stand-in
     prior_drained = inv_drained;
@@ -340,6 +386,14 @@ module axis_in_tb;
       if (!cfg_allow && stimulus[stimulus_index][17] && stimulus[stimulus_index][15:12] == 4'h1) begin
         config_waits++;
       end
+    end
+
+    // Count the beats that the grade's pin register takes past a held beat
+    if (u_axis_in.held_valid && u_axis_in.taken_valid) begin
+      held_after_take++;
+    end
+    if (u_axis_in.queued_valid) begin
+      queued_beats++;
     end
 
     // Take an accepted beat
@@ -510,6 +564,8 @@ module axis_in_tb;
              cycle, stimulus_index, pixels_checked, trailers_checked, abandoned_pixels);
     $display("axis_in_tb: stalls %0d cycles (rule 3 pending %0d, header wait %0d, configuration wait %0d)",
              stall_cycles, rule3_stalls, header_waits, config_waits);
+    $display("axis_in_tb: %0d beats arrived behind a held beat, %0d cycles with a beat queued", held_after_take,
+             queued_beats);
     report_verdict("axis_in_tb");
   endtask
 

@@ -2,7 +2,9 @@
 
 `timescale 1ns / 1ps
 
-module axis_out_tb;
+module axis_out_tb #(
+  parameter bit OUTPUT_REGISTER = xdn_grade_pkg::OUTPUT_REGISTER
+);
 
   import unit_bench_pkg::*;
 
@@ -28,7 +30,8 @@ module axis_out_tb;
   logic        trailer_sent;
 
   axis_out #(
-    .ISTAB_LATENCY (ISTAB_LATENCY)
+    .ISTAB_LATENCY   (ISTAB_LATENCY),
+    .OUTPUT_REGISTER (OUTPUT_REGISTER)
   ) dut (.*);
 
   always #5 clk = ~clk;
@@ -54,6 +57,7 @@ module axis_out_tb;
   logic [17:0] held_beat;
   int          most_filled;
   int          stalled_cycles;
+  int          spare_cycles;
 
   function automatic logic [15:0] pixel_value(int tile, int pixel);
     return 16'(tile * 7919 + pixel * 31 + (pixel >> 5));
@@ -63,7 +67,8 @@ module axis_out_tb;
     tiles = 6;
     void'(seed_random(32'h7F4A_7C15));
     void'($value$plusargs("tiles=%d", tiles));
-    $display("axis_out_tb: %0d tiles, inverse stabilizer latency %0d", tiles, ISTAB_LATENCY);
+    $display("axis_out_tb: %0d tiles, inverse stabilizer latency %0d, OUTPUT_REGISTER=%0d", tiles, ISTAB_LATENCY,
+             OUTPUT_REGISTER);
 
     rst_n = 1'b0;
     pix_valid = 1'b0;
@@ -90,6 +95,7 @@ module axis_out_tb;
     held_beat = '0;
     most_filled = 0;
     stalled_cycles = 0;
+    spare_cycles = 0;
     set_trailer_fields();
 
     repeat (3) begin
@@ -178,6 +184,9 @@ module axis_out_tb;
     if (int'(dut.fill) > most_filled) begin
       most_filled = int'(dut.fill);
     end
+    if (dut.spare_valid) begin
+      spare_cycles++;
+    end
 
     // Check the trailer strobe
     if (trailer_sent != expect_sent) begin
@@ -224,6 +233,7 @@ module axis_out_tb;
     if (sink_tile == tiles && !expect_sent) begin
       $display("axis_out_tb: %0d cycles, %0d tiles, %0d stalled output cycles, FIFO filled to %0d of 32",
                cycle, sink_tile, stalled_cycles, most_filled);
+      $display("axis_out_tb: spare output entry full in %0d cycles", spare_cycles);
       report_verdict("axis_out_tb");
     end
     if (cycle - last_progress > STALL_LIMIT) begin

@@ -7,6 +7,7 @@ ROOT = pathlib.Path(__file__).resolve().parents[2]
 SINGLE_PORT_MODEL = "tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"
 TWO_PORT_MODEL = "tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"
 PACKAGE = "tests/unit/unit_bench_pkg.sv"
+GRADE_PACKAGE = "rtl/xdn_grade_pkg.sv"
 
 
 def run(command, log=None):
@@ -22,7 +23,7 @@ def build_bench(name, top, build, sources, jobs, options=()):
     print(f"{name}: building", flush=True)
     command = ["verilator", "--binary", "--timing", "--assert", *options, "-Wno-fatal", "-Wno-lint",
                "-Wno-style", "--x-assign", "unique", "--x-initial", "unique", "-j", str(jobs),
-               "--top-module", top, "-Mdir", build / "obj", "-o", top, PACKAGE, *sources]
+               "--top-module", top, "-Mdir", build / "obj", "-o", top, PACKAGE, GRADE_PACKAGE, *sources]
     result = run(command, build / "build.log")
     if result.returncode != 0:
         print(result.stdout[-4000:])

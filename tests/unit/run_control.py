@@ -22,6 +22,9 @@ PACKAGES = {"coef_mem": ["rtl/mem_test_pkg.sv"]}
 # Units whose vectors come from the model
 VECTORS = {"axis_in"}
 
+# Speed grade parameter of a unit, whose bench runs at both values
+GRADE_PARAMETERS = {"axis_in": "INPUT_PIN_REGISTER", "axis_out": "OUTPUT_REGISTER"}
+
 # Deliberately bad stimuli and the assertion each must trip
 # The overflow comes in the same cycle as the fourth queued word, so rule4 lets two errors report.
 BAD_RUNS = {
@@ -36,39 +39,48 @@ BAD_RUNS = {
 }
 
 
-def run_unit(unit, build_root, seeds, jobs, defines, bad_only):
+def run_unit(unit, build_root, seeds, jobs, defines, bad_only, grade=None):
     build = build_root / unit
-    build.mkdir(parents=True, exist_ok=True)
     top = f"{unit}_tb"
+    options = ["-DFUNCTIONAL", "--timescale", "1ns/1ps"] + defines
+    label = unit
+    if grade is not None:
+        # Build each value of the grade parameter in its own folder
+        parameter = GRADE_PARAMETERS[unit]
+        build = build_root / unit / f"{parameter.lower()}_{grade}"
+        options.append(f"-G{parameter}={grade}")
+        label = f"{unit} {parameter}={grade}"
+    build.mkdir(parents=True, exist_ok=True)
     # Give the common package, which comes first, the time unit that these benches set
     sources = PACKAGES.get(unit, []) + [f"tests/unit/{top}.sv"] + UNITS[unit]
-    options = ["-DFUNCTIONAL", "--timescale", "1ns/1ps"] + defines
-    if not build_bench(unit, top, build, sources, jobs, options):
+    if not build_bench(label, top, build, sources, jobs, options):
         return 1
 
     failures = 0
     for seed in [] if bad_only else seeds:
         # Write the vectors from the model
+        vector_options = []
         if unit in VECTORS:
-            print(f"{unit}: writing vectors for seed {seed}", flush=True)
+            print(f"{label}: writing vectors for seed {seed}", flush=True)
             result = run([sys.executable, f"tests/unit/{unit}_vectors.py", "--out", build, "--seed", str(seed)])
             print(result.stdout, end="")
             if result.returncode != 0:
-                print(f"{unit}: vector generation failed")
+                print(f"{label}: vector generation failed")
                 failures += 1
                 continue
+            vector_options = [f"+vector_dir={build}"]
 
         # Run the bench
-        print(f"{unit}: running seed {seed}", flush=True)
+        print(f"{label}: running seed {seed}", flush=True)
         log = build / f"{unit}_seed{seed}.log"
         result = run([build / "obj" / f"{unit}_tb", f"+seed={seed}", "+verilator+rand+reset+2",
-                      f"+verilator+seed+{seed}"], log)
+                      f"+verilator+seed+{seed}"] + vector_options, log)
         print(result.stdout[-2500:], end="")
         if result.returncode != 0 or "PASS" not in result.stdout or "ERROR" in result.stdout:
-            print(f"{unit}: seed {seed} FAIL (log {log})")
+            print(f"{label}: seed {seed} FAIL (log {log})")
             failures += 1
         else:
-            print(f"{unit}: seed {seed} PASS")
+            print(f"{label}: seed {seed} PASS")
 
     # Check that each bad stimulus trips its assertion
     for options, message in BAD_RUNS.get(unit, []):
@@ -107,8 +119,10 @@ def main():
         if unit not in UNITS:
             print(f"unknown unit {unit}")
             return 2
-        failures += run_unit(unit, build_root, args.seeds, args.jobs, defines, args.bad_only)
-        runs += (0 if args.bad_only else len(args.seeds)) + len(BAD_RUNS.get(unit, []))
+        grades = (0, 1) if unit in GRADE_PARAMETERS else (None,)
+        for grade in grades:
+            failures += run_unit(unit, build_root, args.seeds, args.jobs, defines, args.bad_only, grade)
+            runs += (0 if args.bad_only else len(args.seeds)) + len(BAD_RUNS.get(unit, []))
     print(f"{runs - failures} passed, {failures} failed")
     return 1 if failures else 0
 
