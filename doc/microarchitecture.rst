@@ -52,6 +52,33 @@ value is worked out from the parser registers for every kind of beat, and the po
 pick one, so the path from the input pins stays short. A beat that cannot be parsed at once is
 kept in a one-beat hold register.
 
+In the 130 MHz grade (parameter ``INPUT_PIN_REGISTER``, set by ``XDN_GRADE_FAST``) the four
+stream inputs are registered beside the west pins, and the parser takes each beat one cycle
+after it crossed the port. Pixels therefore leave ``axis_in`` one cycle later, and the tile
+interval is unchanged. The ready still keeps the acceptance rules of the interface cycle for
+cycle, so its next value looks one beat further ahead. The state that the pin register's beat
+leaves is worked out first, and the port's TVALID, TUSER, TLAST and type bits (15 to 12) then
+pick the answer for a beat taken in the same cycle. These seven inputs reach a few gates in
+front of the ``s_axis_tready`` register, and every other use of the port goes through the pin
+register. The parser sees an allowance or the inverse's row count one cycle after the ready
+used it, so it can hold a beat after the ready has already let the next one in. The queue entry
+keeps that next beat, and the ready stays low while a beat is held. For the same reason
+the parser itself holds a reference pixel whose rows the inverse has not read yet. With the
+parameter at 0 the unit is that of release 1.1.
+
+==================  =====  ==========================================================
+register            width  holds
+==================  =====  ==========================================================
+``pin_valid``       1      a beat was taken in the last cycle
+``pin_data``        16     TDATA of the last cycle
+``pin_user``        1      TUSER of the last cycle
+``pin_last``        1      TLAST of the last cycle
+``queued_valid``    1      a second beat waits behind the held beat
+``queued_data``     16     its TDATA
+``queued_user``     1      its TUSER
+``queued_last``     1      its TLAST
+==================  =====  ==========================================================
+
 ``stabilizer`` takes 6 cycles from stage 0 to its output, which ``dwt_fwd`` takes, and replaces
 ``pix_data`` by ``z`` (13 bits):
 
@@ -228,6 +255,24 @@ stage  work
 
 ``axis_out`` holds a 32-entry FIFO, raises ``pix_allow`` while more than 16 entries (8 plus
 the inverse stabilizer's 8) are free, and sends the trailer after a tile's last pixel.
+
+In the 130 MHz grade (parameter ``OUTPUT_REGISTER``) ``m_axis_tready`` cannot be registered,
+because a beat leaves in the cycle in which TVALID and TREADY are both high. It only loads the
+output register and empties a spare entry beside the east pins. While the sink stalls, the next
+pixel or trailer word moves into the spare entry, and the FIFO and the trailer advance only
+while that entry is empty, so the inner logic sees its full flag instead of ``m_axis_tready``.
+When the sink takes the stalled beat, the output register reloads from the spare entry. With
+the sink always ready one beat leaves every cycle, as in release 1.1. The spare entry lies
+after the FIFO and holds only popped beats, so the allowance above is unchanged.
+
+==================  =====  ==========================================================
+register            width  holds
+==================  =====  ==========================================================
+``spare_valid``     1      a beat waits behind the one on the port
+``spare_data``      16     its TDATA
+``spare_user``      1      its TUSER
+``spare_last``      1      its TLAST
+==================  =====  ==========================================================
 
 Control
 =======
