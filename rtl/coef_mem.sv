@@ -1,6 +1,8 @@
 // Coefficient memory
 
-module coef_mem (
+module coef_mem #(
+  parameter bit READ_REGISTER = xdn_grade_pkg::BANK_READ_REGISTER
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        word_valid,
@@ -42,7 +44,10 @@ module coef_mem (
   localparam logic [10:0] LEVEL3_BASE = 11'd1500;
   localparam logic [10:0] LAST_LEVEL1 = 11'd1199;
   localparam logic [4:0]  LAST_ROW_WORD = 5'd29;
-  localparam int QUEUE_DEPTH = 4;
+  // A reference read a cycle earlier puts the write-backs BLEND_LATENCY + 4 cycles behind the reads
+  // of the same stream, against 7 in the released schedule, which meets the head's bank more often.
+  // The queue takes a fifth entry there, so that the last one still stays empty.
+  localparam int QUEUE_DEPTH = READ_REGISTER ? 5 : 4;
   localparam int WRITE_WAIT_LIMIT = 8;
   localparam int INVERSE_WAIT_LIMIT = 16;
 
@@ -80,6 +85,8 @@ module coef_mem (
   logic [1:0]  head_bank_next;
 
   // Banks
+  logic [3:0]  word_reference_bank;
+  logic [8:0]  reference_row;
   logic [3:0]  bank_reference;
   logic [3:0]  bank_busy;
   logic [3:0]  bank_write;
@@ -99,6 +106,12 @@ module coef_mem (
   logic        inv_s1_valid;
   logic [1:0]  inv_s1_tag;
   logic [3:0]  inv_s1_select [4];
+  logic        inv_s2_valid;
+  logic [1:0]  inv_s2_tag;
+  logic [3:0]  inv_s2_select [4];
+  logic        inverse_return_valid;
+  logic [1:0]  inverse_return_tag;
+  logic [3:0]  inverse_return_select [4];
   logic [63:0] inverse_data;
 
   // Progress counters
@@ -123,7 +136,7 @@ module coef_mem (
       cm_s0_reference_bank <= 4'd0;
     end else begin
       cm_s0_valid <= word_valid;
-      cm_s0_reference_bank <= word_valid && word_pass && !word_bypass ? 4'b0001 << word_addr[1:0] : 4'd0;
+      cm_s0_reference_bank <= word_reference_bank;
       if (word_valid) begin
         cm_s0_addr <= word_addr;
         cm_s0_data <= word_data;
@@ -135,6 +148,7 @@ module coef_mem (
     end
   end
 
+  assign word_reference_bank = word_valid && word_pass && !word_bypass ? 4'b0001 << word_addr[1:0] : 4'd0;
   assign cm_s0_reference = |cm_s0_reference_bank;
 
   // Carry the word while its bank reads
@@ -207,8 +221,12 @@ module coef_mem (
   // Arbitrate each bank
   // A reference read always wins, the queue head writes next, and an inverse read takes what is left.
   // Both bank claims come from one-hot registers, so the write decision is two gates deep.
+  // With the read data captured at the pins, the reference read is issued from the arriving word, one
+  // cycle ahead of stage 0, so that the word still reaches the blend three cycles after it arrives.
+  // Its claim is then decoded from the forward engine's word flops, two gates more.
   assign inverse_bank = inv_addr[1:0];
-  assign bank_reference = cm_s0_reference_bank;
+  assign bank_reference = READ_REGISTER ? word_reference_bank : cm_s0_reference_bank;
+  assign reference_row = READ_REGISTER ? word_addr[10:2] : cm_s0_addr[10:2];
   assign bank_busy = bank_reference | head_target;
   assign bank_write = head_target & ~bank_reference;
   assign head_write = |bank_write;
@@ -227,7 +245,7 @@ module coef_mem (
       bank_inverse[bank] = inv_gnt && inverse_bank == 2'(bank);
       bank_enable[bank] = bank_reference[bank] || bank_write[bank] || bank_inverse[bank];
       if (bank_reference[bank]) begin
-        bank_row[bank] = cm_s0_addr[10:2];
+        bank_row[bank] = reference_row;
       end else if (head_target[bank]) begin
         bank_row[bank] = queue_addr[0][10:2];
       end else begin
@@ -237,7 +255,9 @@ module coef_mem (
   end
 
   // Instantiate the banks
-  sram_sp_512x64 u_bank0 (
+  sram_sp_512x64 #(
+    .READ_REGISTER (READ_REGISTER)
+  ) u_bank0 (
     .clk        (clk),
     .enable     (bank_enable[0]),
     .write      (bank_write[0]),
@@ -250,7 +270,9 @@ module coef_mem (
     .test_fail  (test_fail[0])
   );
 
-  sram_sp_512x64 u_bank1 (
+  sram_sp_512x64 #(
+    .READ_REGISTER (READ_REGISTER)
+  ) u_bank1 (
     .clk        (clk),
     .enable     (bank_enable[1]),
     .write      (bank_write[1]),
@@ -263,7 +285,9 @@ module coef_mem (
     .test_fail  (test_fail[1])
   );
 
-  sram_sp_512x64 u_bank2 (
+  sram_sp_512x64 #(
+    .READ_REGISTER (READ_REGISTER)
+  ) u_bank2 (
     .clk        (clk),
     .enable     (bank_enable[2]),
     .write      (bank_write[2]),
@@ -276,7 +300,9 @@ module coef_mem (
     .test_fail  (test_fail[2])
   );
 
-  sram_sp_512x64 u_bank3 (
+  sram_sp_512x64 #(
+    .READ_REGISTER (READ_REGISTER)
+  ) u_bank3 (
     .clk        (clk),
     .enable     (bank_enable[3]),
     .write      (bank_write[3]),
@@ -337,13 +363,13 @@ module coef_mem (
     end
   end
 
-  // Check that entry 3 is never filled
-  // No bench run reaches the shift out of entry 3, so a run that fills it must stop here rather
+  // Check that the last entry is never filled
+  // No bench run reaches the shift out of the last entry, so a run that fills it must stop here rather
   // than pass on an untested path.
   assert property (@(posedge clk) disable iff (!rst_n) queue_count < 3'(QUEUE_DEPTH))
-    else $error("write-back queue holds four words");
+    else $error("write-back queue holds %0d words", QUEUE_DEPTH);
 
-  // Return inverse reads two cycles after the grant
+  // Return inverse reads two cycles after the grant, or three with the read data captured at the pins
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       inv_s1_valid <= 1'b0;
@@ -362,12 +388,34 @@ module coef_mem (
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      inv_s2_valid <= 1'b0;
+      inv_s2_tag <= 2'd0;
+      for (int lane = 0; lane < 4; lane++) begin
+        inv_s2_select[lane] <= 4'd1;
+      end
+    end else begin
+      inv_s2_valid <= inv_s1_valid;
+      if (inv_s1_valid) begin
+        inv_s2_tag <= inv_s1_tag;
+        for (int lane = 0; lane < 4; lane++) begin
+          inv_s2_select[lane] <= inv_s1_select[lane];
+        end
+      end
+    end
+  end
+
+  assign inverse_return_valid = READ_REGISTER ? inv_s2_valid : inv_s1_valid;
+  assign inverse_return_tag = READ_REGISTER ? inv_s2_tag : inv_s1_tag;
+  assign inverse_return_select = READ_REGISTER ? inv_s2_select : inv_s1_select;
+
   always_comb begin
     inverse_data = 64'd0;
     for (int lane = 0; lane < 4; lane++) begin
       for (int bank = 0; bank < 4; bank++) begin
         inverse_data[16*lane +: 16] = inverse_data[16*lane +: 16] |
-                                      (bank_rdata[bank][16*lane +: 16] & {16{inv_s1_select[lane][bank]}});
+                                      (bank_rdata[bank][16*lane +: 16] & {16{inverse_return_select[lane][bank]}});
       end
     end
   end
@@ -378,8 +426,8 @@ module coef_mem (
       inv_rtag <= 2'd0;
       inv_rdata <= 64'd0;
     end else begin
-      inv_rvalid <= inv_s1_valid;
-      inv_rtag <= inv_s1_tag;
+      inv_rvalid <= inverse_return_valid;
+      inv_rtag <= inverse_return_tag;
       inv_rdata <= inverse_data;
     end
   end
@@ -484,6 +532,15 @@ module coef_mem (
 
   assign inverse_waiting = inv_req && inverse_allowed && !inv_gnt;
 
+  // Take the reference read in the cycle that it reaches the bank
+  logic        reference_read;
+  logic [10:0] reference_addr;
+  logic [1:0]  reference_level;
+
+  assign reference_read = READ_REGISTER ? |word_reference_bank : cm_s0_reference;
+  assign reference_addr = READ_REGISTER ? word_addr : cm_s0_addr;
+  assign reference_level = READ_REGISTER ? word_level : cm_s0_level;
+
   // Find reads of words that still wait in the queue
   logic reference_queued;
   logic inverse_queued;
@@ -492,7 +549,7 @@ module coef_mem (
     reference_queued = 1'b0;
     inverse_queued = 1'b0;
     for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
-      if (3'(entry) < queue_count && queue_addr[entry] == cm_s0_addr) begin
+      if (3'(entry) < queue_count && queue_addr[entry] == reference_addr) begin
         reference_queued = 1'b1;
       end
       if (3'(entry) < queue_count && queue_addr[entry] == inv_addr) begin
@@ -521,18 +578,18 @@ module coef_mem (
   logic rule3_holds;
 
   always_comb begin
-    case (cm_s0_level)
+    case (reference_level)
       2'd1: begin
-        reference_written = cm_s0_addr < reference_limit[1];
-        reference_not_blended = cm_s0_addr >= written_limit[1];
+        reference_written = reference_addr < reference_limit[1];
+        reference_not_blended = reference_addr >= written_limit[1];
       end
       2'd2: begin
-        reference_written = cm_s0_addr < reference_limit[2];
-        reference_not_blended = cm_s0_addr >= written_limit[2];
+        reference_written = reference_addr < reference_limit[2];
+        reference_not_blended = reference_addr >= written_limit[2];
       end
       2'd3: begin
-        reference_written = cm_s0_addr < reference_limit[3];
-        reference_not_blended = cm_s0_addr >= written_limit[3];
+        reference_written = reference_addr < reference_limit[3];
+        reference_not_blended = reference_addr >= written_limit[3];
       end
       default: begin
         reference_written = 1'b0;
@@ -555,8 +612,8 @@ module coef_mem (
   end
 
   // Rule 1: a reference read finds the word of the latest reference pass, not yet blended
-  assert property (@(posedge clk) disable iff (!rst_n) !cm_s0_reference || rule1_holds)
-    else $error("rule 1: reference read of word %0d before its reference write", cm_s0_addr);
+  assert property (@(posedge clk) disable iff (!rst_n) !reference_read || rule1_holds)
+    else $error("rule 1: reference read of word %0d before its reference write", reference_addr);
 
   // Rule 2: an inverse read finds a word blended in its own tile
   assert property (@(posedge clk) disable iff (!rst_n) !inv_gnt || rule2_holds)

@@ -1,6 +1,8 @@
 // Memory test interface of a single-port bank
 
-module mem_test_sp (
+module mem_test_sp #(
+  parameter bit STICKY_COMPARE = xdn_grade_pkg::STICKY_COMPARE
+) (
   input  logic                    clk,
   input  logic                    rst_n,
   input  mem_test_pkg::test_bus_t test_bus,
@@ -12,14 +14,19 @@ module mem_test_sp (
   output logic [8:0]              bist_address,
   output logic [63:0]             bist_data,
   output logic [63:0]             bist_mask,
-  output logic                    fail
+  output logic                    test_fail
 );
 
   localparam int GROUPS = 4;
+  localparam int PIN_GROUP_BITS = 4;
+  localparam int PIN_GROUPS = 64 / PIN_GROUP_BITS;
 
-  logic [63:0]       difference;
-  logic [GROUPS-1:0] group_mismatch;
-  logic [GROUPS-1:0] mismatch_q;
+  logic [63:0]           difference;
+  logic [GROUPS-1:0]     group_mismatch;
+  logic [GROUPS-1:0]     mismatch_q;
+  logic                  fail;
+  logic [PIN_GROUPS-1:0] pin_mismatch;
+  logic [PIN_GROUPS-1:0] sticky_q;
 
   // Drive the memory's test port
   assign bist_enable = test_bus.enable;
@@ -61,5 +68,27 @@ module mem_test_sp (
       fail <= 1'b1;
     end
   end
+
+  // Hold a mismatch of each pin group beside the read pins
+  // A wide reduction straight from the macro outputs does not fit the shorter period, so each group of
+  // four read bits sets its own flop, and the flops are reduced to the fail output without a further
+  // register. A mismatch in the last read then shows in the cycle before the sequencer's done.
+  always_comb begin
+    for (int group = 0; group < PIN_GROUPS; group++) begin
+      pin_mismatch[group] = |difference[PIN_GROUP_BITS * group +: PIN_GROUP_BITS];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sticky_q <= '0;
+    end else if (test_bus.clear) begin
+      sticky_q <= '0;
+    end else if (test_bus.check) begin
+      sticky_q <= sticky_q | pin_mismatch;
+    end
+  end
+
+  assign test_fail = STICKY_COMPARE ? |sticky_q : fail;
 
 endmodule

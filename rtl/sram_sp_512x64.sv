@@ -1,6 +1,8 @@
 // Coefficient bank wrapper
 
-module sram_sp_512x64 (
+module sram_sp_512x64 #(
+  parameter bit READ_REGISTER = xdn_grade_pkg::BANK_READ_REGISTER
+) (
   input  logic                    clk,
   input  logic                    enable,
   input  logic                    write,
@@ -20,12 +22,14 @@ module sram_sp_512x64 (
   logic [8:0]  bist_address;
   logic [63:0] bist_data;
   logic [63:0] bist_mask;
+  logic [63:0] macro_rdata;
+  logic [63:0] read_capture;
 
   mem_test_sp u_test_port (
     .clk                (clk),
     .rst_n              (test_rst_n),
     .test_bus           (test_bus),
-    .rdata              (rdata),
+    .rdata              (macro_rdata),
     .bist_enable        (bist_enable),
     .bist_memory_enable (bist_memory_enable),
     .bist_write         (bist_write),
@@ -33,7 +37,7 @@ module sram_sp_512x64 (
     .bist_address       (bist_address),
     .bist_data          (bist_data),
     .bist_mask          (bist_mask),
-    .fail               (test_fail)
+    .test_fail          (test_fail)
   );
 
   // Clock the test port from the functional clock net and select the slow read delay
@@ -46,7 +50,7 @@ module sram_sp_512x64 (
     .A_ADDR      (addr),
     .A_DIN       (wdata),
     .A_DLY       (1'b1),
-    .A_DOUT      (rdata),
+    .A_DOUT      (macro_rdata),
     .A_BM        (wmask),
     .A_BIST_CLK  (clk),
     .A_BIST_EN   (bist_enable),
@@ -57,5 +61,15 @@ module sram_sp_512x64 (
     .A_BIST_DIN  (bist_data),
     .A_BIST_BM   (bist_mask)
   );
+
+  // Capture the read data beside the pins
+  // These flops take no reset, because the memory test holds the functional reset while it runs and
+  // compares on the macro outputs ahead of them. They load every cycle, so the word read at one edge
+  // is held through the cycle after the next, whatever the bank does at that edge.
+  always_ff @(posedge clk) begin
+    read_capture <= macro_rdata;
+  end
+
+  assign rdata = READ_REGISTER ? read_capture : macro_rdata;
 
 endmodule

@@ -31,7 +31,7 @@ module sram_tp_256x32 (
     .bist_address (bist_address),
     .bist_data    (bist_data),
     .bist_mask    (bist_mask),
-    .fail         (test_fail)
+    .test_fail    (test_fail)
   );
 
   // Use port A for reads and port B for writes, in test as in function
