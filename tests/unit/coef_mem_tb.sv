@@ -2,7 +2,9 @@
 
 `timescale 1ns / 1ps
 
-module coef_mem_tb;
+module coef_mem_tb #(
+  parameter bit READ_REGISTER = xdn_grade_pkg::BANK_READ_REGISTER
+);
 
   import unit_bench_pkg::*;
 
@@ -10,9 +12,13 @@ module coef_mem_tb;
   localparam int WORDS = 1600;
   localparam int FORWARD_LATENCY = 20;
   localparam longint STALL_LIMIT = 100000;
+  localparam int READ_LATENCY = READ_REGISTER ? 3 : 2;
+  localparam int WORD_LATENCY = 3;
 
-  // Hold bank 0 long enough that four write-backs wait, one cycle short of an overflow
-  localparam int QUEUE_HOG = 14;
+  // Hold bank 0 long enough that the write-back queue fills, one cycle short of an overflow
+  // With the read register the queue has a fifth entry and the reference read takes the bank a cycle
+  // earlier, so the hold is two cycles longer there.
+  localparam int QUEUE_HOG = READ_REGISTER ? 16 : 14;
 
   logic        clk = 1'b0;
   logic        rst_n;
@@ -51,7 +57,9 @@ module coef_mem_tb;
 
   mem_test_pkg::test_bus_t test_bus;
 
-  coef_mem dut (.*);
+  coef_mem #(
+    .READ_REGISTER (READ_REGISTER)
+  ) dut (.*);
 
   assign test_rst_n = rst_n;
 
@@ -111,6 +119,8 @@ module coef_mem_tb;
   int  next_address [1:3];
   int  tags_due [$];
   longint due_cycle [$];
+  longint word_cycle [$];
+  int  word_address [$];
   int  due_addr [$];
   int  due_tile [$];
   int  inverse_tiles_done;
@@ -212,8 +222,8 @@ module coef_mem_tb;
     for (int tile = 0; tile < 64; tile++) begin
       no_ref[tile] = tile == 0 || next_random() % 4 == 0;
     end
-    $display("coef_mem_tb: %0d tiles, blend latency %0d, inverse share %0d/8%s", tiles, blend_latency,
-             inverse_share, bad == "" ? "" : {", bad stimulus ", bad});
+    $display("coef_mem_tb: %0d tiles, blend latency %0d, inverse share %0d/8, read register %0d%s", tiles,
+             blend_latency, inverse_share, READ_REGISTER, bad == "" ? "" : {", bad stimulus ", bad});
     build_schedule();
 
     rst_n = 1'b0;
@@ -393,6 +403,26 @@ module coef_mem_tb;
   // Check the outputs before the rising edge
   task automatic check_cycle();
 
+    // Check that each word reaches the blend a fixed count after it arrives
+    if (word_valid) begin
+      word_cycle.push_back(cycle + WORD_LATENCY);
+      word_address.push_back(int'(word_addr));
+    end
+    if (blend_in_valid) begin
+      if (word_cycle.size() == 0 || word_cycle[0] != cycle || word_address[0] != int'(blend_in_addr)) begin
+        error($sformatf("word %0d reached the blend other than %0d cycles after it arrived", blend_in_addr,
+                        WORD_LATENCY));
+      end
+      if (word_cycle.size() > 0) begin
+        void'(word_cycle.pop_front());
+        void'(word_address.pop_front());
+      end
+    end else if (word_cycle.size() > 0 && word_cycle[0] <= cycle) begin
+      error($sformatf("word %0d did not reach the blend %0d cycles after it arrived", word_address[0], WORD_LATENCY));
+      void'(word_cycle.pop_front());
+      void'(word_address.pop_front());
+    end
+
     // Track the inverse's tile
     if (cur_start) begin
       if (inverse_active) begin
@@ -441,10 +471,10 @@ module coef_mem_tb;
       rule2_waits++;
     end
 
-    // Take a grant and expect its data two cycles later
+    // Take a grant and expect its data after the read latency
     if (inv_req && inv_gnt) begin
       inverse_grants++;
-      due_cycle.push_back(cycle + 2);
+      due_cycle.push_back(cycle + READ_LATENCY);
       due_addr.push_back(int'(inv_addr));
       due_tile.push_back(inverse_tile);
       tags_due.push_back(int'(inv_tag));
@@ -465,7 +495,7 @@ module coef_mem_tb;
     // Check the returned data
     if (due_cycle.size() > 0 && due_cycle[0] == cycle) begin
       if (!inv_rvalid) begin
-        error($sformatf("no read data two cycles after the grant of word %0d", due_addr[0]));
+        error($sformatf("no read data %0d cycles after the grant of word %0d", READ_LATENCY, due_addr[0]));
       end else if (inv_rtag != 2'(tags_due[0]) ||
                    inv_rdata != blended_words[due_tile[0] % 2][due_addr[0]]) begin
         error($sformatf("read of word %0d: got tag %0d data %016h, expected tag %0d data %016h", due_addr[0],
@@ -476,7 +506,7 @@ module coef_mem_tb;
       void'(due_tile.pop_front());
       void'(tags_due.pop_front());
     end else if (inv_rvalid) begin
-      error("read data without a grant two cycles before");
+      error($sformatf("read data without a grant %0d cycles before", READ_LATENCY));
     end
 
     // Finish after the last tile's inverse
@@ -486,6 +516,8 @@ module coef_mem_tb;
                reference_reads, reference_writes, queued_writes, inverse_grants);
       $display("coef_mem_tb: %0d input cycles held by rule 3, %0d request cycles held by rule 2", rule3_stalls,
                rule2_waits);
+      $display("coef_mem_tb: words reach the blend %0d cycles after they arrive, inverse reads return %0d cycles after the grant",
+               WORD_LATENCY, READ_LATENCY);
       report_verdict("coef_mem_tb");
     end
     if (cycle - last_progress > STALL_LIMIT) begin

@@ -16,44 +16,39 @@ UNITS = {
     "axis_out": ["rtl/axis_out.sv"],
 }
 
-# Packages that a bench reads before its own testbench
+# Packages that a bench reads before its own testbench, after the grade package
 PACKAGES = {"coef_mem": ["rtl/mem_test_pkg.sv"]}
+
+# Speed grades that each bench runs at, with their defines
+GRADES = {"released": [], "fast": ["+define+XDN_GRADE_FAST"]}
+GRADED_UNITS = {"coef_mem", "axis_in", "axis_out"}
 
 # Units whose vectors come from the model
 VECTORS = {"axis_in"}
 
-# Speed grade parameter of a unit, whose bench runs at both values
-GRADE_PARAMETERS = {"axis_in": "INPUT_PIN_REGISTER", "axis_out": "OUTPUT_REGISTER"}
-
 # Deliberately bad stimuli and the assertion each must trip
 # The overflow comes in the same cycle as the fourth queued word, so rule4 lets two errors report.
+# The long wait of rule4wait comes with a read of a word that the dropped write-backs left behind, in
+# the same cycle where the reference read is issued from the arriving word, so it also lets two report.
 BAD_RUNS = {
     "coef_mem": [
         (["+bad=rule1"], "rule 1: reference read"),
         (["+bad=rule3", "+inverse_share=1", "+tiles=3"], "rule 3: reference write"),
         (["+bad=rule4", "+tiles=3", "+verilator+error+limit+2"], "rule 4: write-back queue overflow"),
-        (["+bad=rule4wait", "+tiles=3"], "rule 4: write-back waited"),
-        (["+bad=queue4", "+tiles=3"], "write-back queue holds four words"),
+        (["+bad=rule4wait", "+tiles=3", "+verilator+error+limit+2"], "rule 4: write-back waited"),
+        (["+bad=queue4", "+tiles=3"], "write-back queue holds"),
         (["+bad=test_compare"], "memory test fail bits"),
     ],
 }
 
 
-def run_unit(unit, build_root, seeds, jobs, defines, bad_only, grade=None):
-    build = build_root / unit
-    top = f"{unit}_tb"
-    options = ["-DFUNCTIONAL", "--timescale", "1ns/1ps"] + defines
-    label = unit
-    if grade is not None:
-        # Build each value of the grade parameter in its own folder
-        parameter = GRADE_PARAMETERS[unit]
-        build = build_root / unit / f"{parameter.lower()}_{grade}"
-        options.append(f"-G{parameter}={grade}")
-        label = f"{unit} {parameter}={grade}"
+def run_unit(unit, build, seeds, jobs, defines, bad_only):
     build.mkdir(parents=True, exist_ok=True)
+    top = f"{unit}_tb"
     # Give the common package, which comes first, the time unit that these benches set
     sources = PACKAGES.get(unit, []) + [f"tests/unit/{top}.sv"] + UNITS[unit]
-    if not build_bench(label, top, build, sources, jobs, options):
+    options = ["-DFUNCTIONAL", "--timescale", "1ns/1ps"] + defines
+    if not build_bench(unit, top, build, sources, jobs, options):
         return 1
 
     failures = 0
@@ -61,26 +56,26 @@ def run_unit(unit, build_root, seeds, jobs, defines, bad_only, grade=None):
         # Write the vectors from the model
         vector_options = []
         if unit in VECTORS:
-            print(f"{label}: writing vectors for seed {seed}", flush=True)
+            print(f"{unit}: writing vectors for seed {seed}", flush=True)
             result = run([sys.executable, f"tests/unit/{unit}_vectors.py", "--out", build, "--seed", str(seed)])
             print(result.stdout, end="")
             if result.returncode != 0:
-                print(f"{label}: vector generation failed")
+                print(f"{unit}: vector generation failed")
                 failures += 1
                 continue
             vector_options = [f"+vector_dir={build}"]
 
         # Run the bench
-        print(f"{label}: running seed {seed}", flush=True)
+        print(f"{unit}: running seed {seed}", flush=True)
         log = build / f"{unit}_seed{seed}.log"
         result = run([build / "obj" / f"{unit}_tb", f"+seed={seed}", "+verilator+rand+reset+2",
                       f"+verilator+seed+{seed}"] + vector_options, log)
         print(result.stdout[-2500:], end="")
         if result.returncode != 0 or "PASS" not in result.stdout or "ERROR" in result.stdout:
-            print(f"{label}: seed {seed} FAIL (log {log})")
+            print(f"{unit}: seed {seed} FAIL (log {log})")
             failures += 1
         else:
-            print(f"{label}: seed {seed} PASS")
+            print(f"{unit}: seed {seed} PASS")
 
     # Check that each bad stimulus trips its assertion
     for options, message in BAD_RUNS.get(unit, []):
@@ -106,6 +101,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--define", action="append", default=[], help="extra +define+ for the bench")
     parser.add_argument("--bad-only", action="store_true", help="run only the bad stimuli")
+    parser.add_argument("--grade", choices=["both", *GRADES], default="both",
+                        help="speed grade of the benches that take one")
     args = parser.parse_args()
 
     build_root = pathlib.Path(args.build_dir)
@@ -119,9 +116,15 @@ def main():
         if unit not in UNITS:
             print(f"unknown unit {unit}")
             return 2
-        grades = (0, 1) if unit in GRADE_PARAMETERS else (None,)
+
+        # Run a graded bench once at each grade, in a folder of its own
+        grades = ["released"]
+        if unit in GRADED_UNITS:
+            grades = list(GRADES) if args.grade == "both" else [args.grade]
         for grade in grades:
-            failures += run_unit(unit, build_root, args.seeds, args.jobs, defines, args.bad_only, grade)
+            build = build_root / (unit if grade == "released" else f"{unit}_{grade}")
+            print(f"{unit}: {grade} grade", flush=True)
+            failures += run_unit(unit, build, args.seeds, args.jobs, defines + GRADES[grade], args.bad_only)
             runs += (0 if args.bad_only else len(args.seeds)) + len(BAD_RUNS.get(unit, []))
     print(f"{runs - failures} passed, {failures} failed")
     return 1 if failures else 0
