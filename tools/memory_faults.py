@@ -39,9 +39,9 @@ TIME_LIMIT = 300
 
 def simulate(file_list, top, plusargs, arguments, log):
     """Run one bench; return its output and whether it ended in BENCH PASS."""
-    defines = [f"-D{name}" for name in arguments.define]
+    defines = [f"-D{name}" for name in arguments.defines]
     command = ["poppy", "sim", "-DFUNCTIONAL", *defines, "-f", file_list, "--top", top, "--threads", str(arguments.threads),
-               "--cache", os.path.join(arguments.build, "cache"), *plusargs, "+period_ns=8.695"]
+               "--cache", os.path.join(arguments.build, "cache"), *plusargs, f"+period_ns={arguments.period_ns}"]
     try:
         result = subprocess.run(command, capture_output=True, text=True, timeout=TIME_LIMIT)
         output, code = result.stdout + result.stderr, result.returncode
@@ -75,16 +75,19 @@ def main():
     parser.add_argument("--faults", nargs="+", choices=FAULTS, default=FAULTS, help="fault kinds to run")
     parser.add_argument("--replace", action="append", default=[], metavar="FILE=COPY",
                         help="simulate COPY in place of the design file FILE")
-    parser.add_argument("--define", action="append", default=[], help="RTL define, such as the speed grade's")
+    parser.add_argument("--design", default="design.json",
+                        help="design file whose sources, defines and clock period the memory test runs with")
     arguments = parser.parse_args()
     os.makedirs(arguments.build, exist_ok=True)
     started = time.time()
-    if arguments.define:
-        print(f"memory faults: RTL defines {' '.join(arguments.define)}", flush=True)
     misses = []
 
     # List the sources of both benches
-    design = json.load(open("design.json"))
+    design = json.load(open(arguments.design))
+    arguments.defines = design.get("defines") or []
+    arguments.period_ns = design["clocks"][0]["period_ns"]
+    print(f"memory faults: {arguments.design}, defines {' '.join(arguments.defines) or 'none'}, "
+          f"period {arguments.period_ns} ns", flush=True)
     kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2/libs.ref/sg13g2_sram/verilog")
     compare_list = os.path.join(arguments.build, "compare.f")
     write_list(compare_list, [COMPARE_BENCH, *MEMORY_MODELS, *[os.path.join(kit, name) for name in KIT_CORES]])
