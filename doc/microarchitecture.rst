@@ -160,6 +160,54 @@ Coefficient memory and blend
   floor(r/2) for r < 79 and 40 for r = 79. Both counts reset to 0, so the block is drained out
   of reset.
 
+In the 130 MHz grade ``xdn_fast`` (``READ_REGISTER`` = 1) a bank's read data arrive too late to
+cross the bank mux in the cycle of the read, so each bank wrapper registers its macro's
+``A_DOUT`` in 64 flops (``read_capture``) beside the pins, and the bank mux works from those
+flops in the next cycle. The capture flops have no reset and load every cycle. The memory test
+holds the functional reset while it runs, and it compares on the macro outputs ahead of these
+flops, so it neither clears them nor depends on them.
+
+To keep the word path to the blend at three cycles, the reference read is presented to its bank
+from the arriving word (``word_valid``, ``word_addr``, ``word_pass`` and ``word_bypass``, which
+are flops of ``dwt_fwd``), one cycle before the word enters ``cm_s0``. The data then reach the
+capture flops at the edge where the released design registers the bank mux, and the word still
+leaves for the blend from ``blend_in_*`` three cycles after ``word_valid``. The bank claim of the
+reference read is decoded from those word flops, so the write and inverse decisions are two gates
+deeper than in the released design. The inverse port cannot gain the cycle back, because its
+request is the read itself: a stage ``inv_s2`` carries the tag and select, and data return three
+cycles after the grant. ``inv_fetch`` counts a level's words as outstanding from the grant until
+their release, so the longer return needs no change there.
+
+A write-back now reaches its bank ``BLEND_LATENCY`` + 4 cycles after the reference read of the
+same word, where the released design has 4 + 3 = 7. At 8 to 12 cycles the head of the queue
+meets a reference read of its bank more often, and the top-level testbench filled four entries
+at some of those distances, though never five. The grade's queue therefore has five entries,
+and the assertion that the last entry is never filled still holds. This was seen with the
+write-back path delayed to match blend latencies of 4 to 8 cycles. The queue makes no other
+assumption about the blend: words of a level must return in order, at most one a cycle.
+
+=====================================  ==========  ==========
+count                                  ``xdn``     ``xdn_fast``
+=====================================  ==========  ==========
+``word_valid`` to ``blend_in_valid``   3 cycles    3 cycles
+blend, ``in_valid`` to ``out_valid``   4 cycles    5 cycles
+reference read to its write-back       7 cycles    9 cycles
+inverse grant to ``inv_rvalid``        2 cycles    3 cycles
+write-back queue entries               4           5
+=====================================  ==========  ==========
+
+The blend's own count in the grade is ``xdn_grade_pkg::BLEND_LATENCY``. The grade adds these
+registers, and drops ``cm_s0_reference_bank``, which only the released reference read uses:
+
+===============================================  ======  =====  ===============================
+register                                         bits    reset  use
+===============================================  ======  =====  ===============================
+``read_capture`` in ``u_bank0`` to ``u_bank3``   4 x 64  none   bank read data at the pins
+``inv_s2_valid``, ``inv_s2_tag``                 3       core   inverse read, return stage
+``inv_s2_select``                                16      core   bank select of the return stage
+entry 4 of the ``queue_*`` arrays                78      core   fifth write-back entry
+===============================================  ======  =====  ===============================
+
 ``blend`` has four lanes and processes one word a cycle. Its signals are
 
 ==================  =====  ==========================================================
@@ -381,3 +429,20 @@ straight from the macro's outputs, registers one mismatch bit for each 16-bit gr
 those into its sticky fail bit in the next cycle. A two-port interface writes on port B and
 reads on port A, and ignores every operation at address 256 and above. Each memory's test clock
 pin is tied to its functional clock net.
+
+At 7.692 ns the 16-bit reduction after the macro's read delay no longer fits. In the grade
+(``STICKY_COMPARE`` = 1) each interface compares every group of four read bits straight from
+``A_DOUT`` and sets a sticky flop of its own (``sticky_q``) when ``check`` is high and the group
+differs. ``clear`` and the test reset clear them. The interface's fail output is the OR of its
+sticky flops with no register behind it, so the last read's mismatch shows one edge earlier than
+in the released design, and one edge before ``mbist_done`` rises. That OR and the wire to the
+``mbist_fail`` pin must fit the output budget of 7.692 - 4.3 - 0.26 = 3.13 ns after the sticky
+flop's clock. The released ``mismatch_q`` and ``fail`` flops remain in the RTL and are unread in
+the grade.
+
+=================================  ======  ==========  ===================================
+register                           bits    reset       use
+=================================  ======  ==========  ===================================
+``sticky_q`` of ``mem_test_sp``    4 x 16  test reset  four read bits of a bank each
+``sticky_q`` of ``mem_test_tp``    2 x 8   test reset  four read bits of a line buffer each
+=================================  ======  ==========  ===================================

@@ -467,8 +467,8 @@ Memory test
 
 The block tests its six SRAM arrays at speed with a built-in March C- test. You start it by
 raising ``mbist_run`` and holding it high, and read the result on ``mbist_done`` and
-``mbist_fail`` once ``mbist_done`` is high. The test runs on ``clk`` at 115 MHz with
-``test_mode`` and ``scan_en`` low.
+``mbist_fail`` once ``mbist_done`` is high. The test runs on ``clk`` at 115 MHz (130 MHz in the
+``xdn_fast`` grade) with ``test_mode`` and ``scan_en`` low.
 
 ``mbist_run`` passes through a two-flop synchronizer, so it may change at any time. While its
 synchronized value is high, or a memory is still on its test port, the functional logic is
@@ -513,9 +513,31 @@ Length and result
 -----------------
 
 The two backgrounds take 2 x 10 x 512 = 10,240 operations. ``mbist_done`` rises on the
-10,245th rising edge of ``clk`` after the edge that first samples ``mbist_run`` high: two edges
-for the synchronizer, one to start, 10,240 operations, and two edges for the last read's
-comparison to reach its fail bit. That is 89.1 us at 115 MHz.
+10,245th rising edge of ``clk`` after the edge that first samples ``mbist_run`` high, in both
+grades. Counted from that edge, the test proceeds as follows:
+
+=================  ==========================================  ==========================================
+edges              ``xdn``                                     ``xdn_fast``
+=================  ==========================================  ==========================================
+1                  second synchronizer flop                    the same
+2                  the sequencer starts, and the fail bits     the same
+                   are cleared on the next edge
+3                  the first operation is sent to the          the same
+                   memories
+4 to 10,243        the memories perform the 10,240             the same
+                   operations, one an edge
+10,244             the last read is compared, one flop for     the last read is compared, one sticky
+                   each 16 read bits                           flop for each 4 read bits, and a
+                                                               mismatch shows on ``mbist_fail``
+10,245             a mismatch of the last read shows on        ``mbist_done`` rises
+                   ``mbist_fail``, and ``mbist_done`` rises
+=================  ==========================================  ==========================================
+
+That is 3 edges of start, 10,240 operations and 2 edges of finish, 89.1 us at 115 MHz and
+78.8 us at 130 MHz. A mismatch shows on ``mbist_fail`` one edge after its read is compared in
+``xdn``, and at the edge that compares it in ``xdn_fast``. A mismatch in the last read therefore
+shows together with ``mbist_done`` in ``xdn`` and one edge before it in ``xdn_fast``, and in both
+grades the fail bits are final while ``mbist_done`` is high.
 
 =================  ==============================================================
 output             meaning
