@@ -56,12 +56,28 @@ module coef_mem_tb #(
   logic [3:0]  test_fail;
 
   mem_test_pkg::test_bus_t test_bus;
+  mem_test_pkg::test_bus_t bench_test_bus;
+  mem_test_pkg::test_bus_t sequencer_bus;
+  logic        mbist_run;
+  logic        mbist_done;
 
   coef_mem #(
     .READ_REGISTER (READ_REGISTER)
   ) dut (.*);
 
   assign test_rst_n = rst_n;
+
+  // Memory test sequencer, which drives the banks' test ports in a memory test run
+  mem_test u_sequencer (
+    .clk       (clk),
+    .rst_n     (test_rst_n),
+    .mbist_run (mbist_run),
+    .hold      (),
+    .done      (mbist_done),
+    .test_bus  (sequencer_bus)
+  );
+
+  assign test_bus = memory_test ? sequencer_bus : bench_test_bus;
 
   always #5 clk = ~clk;
 
@@ -89,7 +105,16 @@ module coef_mem_tb #(
     bit          pass;
   } blend_stage_t;
 
+  // Memory test timing
+  // The sequencer samples mbist_run on the first edge and raises done 10,245 edges later. Each bank
+  // is read 5,120 times, and the fault goes into the bank's read data at the last of them.
+  localparam int TEST_EDGES = 10245;
+  localparam int TEST_READS = 5120;
+  localparam int FAULT_BIT = 37;
+
   // Run options
+  bit     memory_test;
+  int     fault_bank;
   int     tiles;
   int     blend_latency;
   int     inverse_share;
@@ -216,6 +241,9 @@ module coef_mem_tb #(
     void'($value$plusargs("blend_latency=%d", blend_latency));
     void'($value$plusargs("inverse_share=%d", inverse_share));
     void'($value$plusargs("bad=%s", bad));
+    memory_test = $test$plusargs("memory_test");
+    fault_bank = -1;
+    void'($value$plusargs("fault_bank=%d", fault_bank));
     if (seed_random(32'h2545_F491)) begin
       blend_latency = 3 + int'(random_state[7:4]) % 6;
     end
@@ -243,7 +271,8 @@ module coef_mem_tb #(
     inv_req = 1'b0;
     inv_addr = '0;
     inv_tag = '0;
-    test_bus = '0;
+    bench_test_bus = '0;
+    mbist_run = 1'b0;
     for (int stage = 0; stage < 8; stage++) begin
       blend_pipe[stage].valid = 1'b0;
     end
@@ -270,6 +299,11 @@ module coef_mem_tb #(
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
 
+    if (memory_test) begin
+      run_memory_test();
+      report_verdict("coef_mem_tb");
+    end
+
     forever begin
       @(negedge clk);
       drive_cycle();
@@ -279,6 +313,87 @@ module coef_mem_tb #(
     end
   end
 
+  // Flip one read bit of a bank for one cycle
+  logic flipped_bit;
+
+  task automatic flip_read_bit(int bank, bit enable);
+    case (bank)
+      0: begin
+        flipped_bit = ~dut.u_bank0.macro_rdata[FAULT_BIT];
+        if (enable) force dut.u_bank0.macro_rdata[FAULT_BIT] = flipped_bit;
+        else release dut.u_bank0.macro_rdata[FAULT_BIT];
+      end
+      1: begin
+        flipped_bit = ~dut.u_bank1.macro_rdata[FAULT_BIT];
+        if (enable) force dut.u_bank1.macro_rdata[FAULT_BIT] = flipped_bit;
+        else release dut.u_bank1.macro_rdata[FAULT_BIT];
+      end
+      2: begin
+        flipped_bit = ~dut.u_bank2.macro_rdata[FAULT_BIT];
+        if (enable) force dut.u_bank2.macro_rdata[FAULT_BIT] = flipped_bit;
+        else release dut.u_bank2.macro_rdata[FAULT_BIT];
+      end
+      3: begin
+        flipped_bit = ~dut.u_bank3.macro_rdata[FAULT_BIT];
+        if (enable) force dut.u_bank3.macro_rdata[FAULT_BIT] = flipped_bit;
+        else release dut.u_bank3.macro_rdata[FAULT_BIT];
+      end
+      default: begin
+      end
+    endcase
+  endtask
+
+  // Run the memory test on the banks, with a fault in the last read of one bank if asked
+  task automatic run_memory_test();
+    int     edges;
+    int     reads;
+    int     fail_edge;
+    int     done_edge;
+    logic [3:0] expected;
+
+    // The bad stimulus memory_clean expects no fail bit despite the fault
+    expected = fault_bank >= 0 && bad != "memory_clean" ? 4'b0001 << fault_bank : 4'd0;
+    $display("coef_mem_tb: memory test, read register %0d, fault in the last read of bank %0d", READ_REGISTER,
+             fault_bank);
+    mbist_run = 1'b1;
+    reads = 0;
+    fail_edge = -1;
+    done_edge = -1;
+    for (edges = 0; edges <= TEST_EDGES + 4; edges++) begin
+      @(negedge clk);
+      cycle++;
+      flip_read_bit(fault_bank, 1'b0);
+      if (sequencer_bus.check) begin
+        reads++;
+        if (reads == TEST_READS) begin
+          flip_read_bit(fault_bank, 1'b1);
+        end
+      end
+      if (fail_edge < 0 && test_fail != 4'd0) begin
+        fail_edge = edges;
+      end
+      if (done_edge < 0 && mbist_done) begin
+        done_edge = edges;
+        assert (test_fail == expected)
+          else $error("memory test result %04b when done rose, expected %04b", test_fail, expected);
+      end
+    end
+
+    if (reads != TEST_READS) begin
+      error($sformatf("%0d reads checked, expected %0d", reads, TEST_READS));
+    end
+    assert (done_edge == TEST_EDGES)
+      else $error("memory test done %0d edges after mbist_run was sampled, expected %0d", done_edge, TEST_EDGES);
+    assert (test_fail == expected)
+      else $error("memory test result %04b after the test, expected %04b", test_fail, expected);
+    if (fault_bank >= 0) begin
+      $display("coef_mem_tb: done %0d edges after mbist_run was sampled, fail bit from edge %0d, %0d before done",
+               done_edge, fail_edge, done_edge - fail_edge);
+    end else begin
+      $display("coef_mem_tb: done %0d edges after mbist_run was sampled, no fail bit", done_edge);
+    end
+  endtask
+
   // Drive the word stream, the blend and the inverse requests
   task automatic drive_cycle();
     int best;
@@ -287,7 +402,7 @@ module coef_mem_tb #(
 
     // Leave the memory test idle
     // The bad stimulus test_compare strobes the compare alone, which must raise a fail bit.
-    test_bus.check = bad == "test_compare";
+    bench_test_bus.check = bad == "test_compare";
 
     // Advance the input position, held per row in reference windows
     if (window < 2 * tiles) begin

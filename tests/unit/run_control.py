@@ -12,7 +12,8 @@ from bench_build import ROOT, SINGLE_PORT_MODEL, build_bench, run
 UNITS = {
     "axis_in": ["rtl/axis_in.sv", "rtl/tile_ctrl.sv", "rtl/config_regs.sv", "rtl/clock_gate.sv",
                 "tb/models/sg13g2_slgcp_1.sv"],
-    "coef_mem": ["rtl/coef_mem.sv", "rtl/sram_sp_512x64.sv", "rtl/mem_test_sp.sv", SINGLE_PORT_MODEL],
+    "coef_mem": ["rtl/coef_mem.sv", "rtl/sram_sp_512x64.sv", "rtl/mem_test_sp.sv", "rtl/mem_test.sv", "rtl/bit_sync.sv",
+                 SINGLE_PORT_MODEL],
     "axis_out": ["rtl/axis_out.sv"],
 }
 
@@ -22,6 +23,12 @@ PACKAGES = {"coef_mem": ["rtl/mem_test_pkg.sv"]}
 # Speed grades that each bench runs at, with their defines
 GRADES = {"released": [], "fast": ["+define+XDN_GRADE_FAST"]}
 GRADED_UNITS = {"coef_mem", "axis_in", "axis_out"}
+
+# Runs besides the seeds, each of which must pass
+# The memory test runs flip a bit of the last read of one bank, which must show when done rises.
+EXTRA_RUNS = {
+    "coef_mem": [["+memory_test"], ["+memory_test", "+fault_bank=0"], ["+memory_test", "+fault_bank=3"]],
+}
 
 # Units whose vectors come from the model
 VECTORS = {"axis_in"}
@@ -38,6 +45,7 @@ BAD_RUNS = {
         (["+bad=rule4wait", "+tiles=3", "+verilator+error+limit+2"], "rule 4: write-back waited"),
         (["+bad=queue4", "+tiles=3"], "write-back queue holds"),
         (["+bad=test_compare"], "memory test fail bits"),
+        (["+bad=memory_clean", "+memory_test", "+fault_bank=1"], "memory test result"),
     ],
 }
 
@@ -76,6 +84,20 @@ def run_unit(unit, build, seeds, jobs, defines, bad_only):
             failures += 1
         else:
             print(f"{unit}: seed {seed} PASS")
+
+    # Run the extra runs
+    for options in [] if bad_only else EXTRA_RUNS.get(unit, []):
+        name = "_".join(option.strip("+").replace("=", "") for option in options)
+        print(f"{unit}: running {name}", flush=True)
+        log = build / f"{unit}_{name}.log"
+        result = run([build / "obj" / f"{unit}_tb", "+seed=1"] + options, log)
+        print(result.stdout[-1000:], end="")
+        if result.returncode != 0 or "PASS" not in result.stdout or "ERROR" in result.stdout \
+                or "Assertion failed" in result.stdout:
+            print(f"{unit}: {name} FAIL (log {log})")
+            failures += 1
+        else:
+            print(f"{unit}: {name} PASS")
 
     # Check that each bad stimulus trips its assertion
     for options, message in BAD_RUNS.get(unit, []):
@@ -125,7 +147,8 @@ def main():
             build = build_root / (unit if grade == "released" else f"{unit}_{grade}")
             print(f"{unit}: {grade} grade", flush=True)
             failures += run_unit(unit, build, args.seeds, args.jobs, defines + GRADES[grade], args.bad_only)
-            runs += (0 if args.bad_only else len(args.seeds)) + len(BAD_RUNS.get(unit, []))
+            runs += 0 if args.bad_only else len(args.seeds) + len(EXTRA_RUNS.get(unit, []))
+            runs += len(BAD_RUNS.get(unit, []))
     print(f"{runs - failures} passed, {failures} failed")
     return 1 if failures else 0
 

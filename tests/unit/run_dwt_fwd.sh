@@ -15,7 +15,7 @@ python3 "$root/tests/unit/dwt_fwd_vectors.py" --out "$out" --seed "$seed"
 echo "run_dwt_fwd: building"
 verilator --binary --timing --assert -DFUNCTIONAL -j 4 -Wno-fatal -Wno-lint -Wno-style \
   --top-module dwt_fwd_tb --Mdir "$out/obj" -o dwt_fwd_tb \
-  "$root/tests/unit/unit_bench_pkg.sv" "$root/rtl/mem_test_pkg.sv" "$root/tests/unit/dwt_fwd_tb.sv" \
+  "$root/tests/unit/unit_bench_pkg.sv" "$root/rtl/xdn_grade_pkg.sv" "$root/rtl/mem_test_pkg.sv" "$root/tests/unit/dwt_fwd_tb.sv" \
   "$root/rtl/dwt_fwd.sv" "$root/rtl/fwd_level.sv" "$root/rtl/fwd_predict.sv" "$root/rtl/fwd_update.sv" \
   "$root/rtl/fwd_column_state.sv" "$root/rtl/clock_gate.sv" "$root/rtl/sram_tp_256x32.sv" \
   "$root/rtl/mem_test_tp.sv" "$root/tb/models/sg13g2_slgcp_1.sv" \

@@ -7,6 +7,7 @@ import sys
 from bench_build import ROOT, TWO_PORT_MODEL, build_bench, run
 
 SOURCES = [
+    "rtl/xdn_grade_pkg.sv",
     "rtl/mem_test_pkg.sv",
     "tests/unit/dwt_inv_tb.sv",
     "rtl/dwt_inv.sv",
