@@ -71,13 +71,20 @@ module mem_test_tp #(
     end
   end
 
-  // Hold a mismatch of each pin group beside the read pins
-  // A wide reduction straight from the macro outputs does not fit the shorter period, so each group of
-  // four read bits sets its own flop, and the flops are reduced to the fail output without a further
-  // register. A mismatch in the last read then shows in the cycle before the sequencer's done.
+  // Hold a mismatch of each group of four read bits beside the read pins
+  // A 16-bit reduction after the macro's read delay does not fit 7.692 ns, so each group sets a flop
+  // of its own, and an OR of these flops drives the fail output with no further register. The
+  // expected values act as selects, so the macro outputs pass few gates before the flop.
   always_comb begin
     for (int group = 0; group < PIN_GROUPS; group++) begin
-      pin_mismatch[group] = |difference[PIN_GROUP_BITS * group +: PIN_GROUP_BITS];
+      logic [PIN_GROUP_BITS/2-1:0] even_bits;
+      logic [PIN_GROUP_BITS/2-1:0] odd_bits;
+      for (int pair = 0; pair < PIN_GROUP_BITS / 2; pair++) begin
+        even_bits[pair] = rdata[PIN_GROUP_BITS * group + 2 * pair];
+        odd_bits[pair] = rdata[PIN_GROUP_BITS * group + 2 * pair + 1];
+      end
+      pin_mismatch[group] = (test_bus.expect_even ? !(&even_bits) : |even_bits) ||
+                            (test_bus.expect_odd ? !(&odd_bits) : |odd_bits);
     end
   end
 
