@@ -303,6 +303,10 @@ module coef_mem_tb #(
       run_memory_test();
       report_verdict("coef_mem_tb");
     end
+    if ($test$plusargs("compare_sweep")) begin
+      run_compare_sweep();
+      report_verdict("coef_mem_tb");
+    end
 
     forever begin
       @(negedge clk);
@@ -392,6 +396,50 @@ module coef_mem_tb #(
     end else begin
       $display("coef_mem_tb: done %0d edges after mbist_run was sampled, no fail bit", done_edge);
     end
+  endtask
+
+  // Compare every value of every group of four read bits against both backgrounds and their complements
+  // Each bank's read data are forced to the expected word but one group, and the fail bits must show
+  // whether that group differs two edges after the check.
+  task automatic run_compare_sweep();
+    logic [63:0] expected_word;
+    logic [63:0] read_word;
+    int          cases;
+
+    cases = 0;
+    for (int background = 0; background < 4; background++) begin
+      expected_word = {32{background[1], background[0]}};
+      for (int group = 0; group < 16; group++) begin
+        for (int value = 0; value < 16; value++) begin
+          read_word = expected_word;
+          read_word[4 * group +: 4] = 4'(value);
+          @(negedge clk);
+          bench_test_bus = '0;
+          bench_test_bus.clear = 1'b1;
+          @(negedge clk);
+          force dut.u_bank0.macro_rdata = read_word;
+          force dut.u_bank1.macro_rdata = read_word;
+          force dut.u_bank2.macro_rdata = read_word;
+          force dut.u_bank3.macro_rdata = read_word;
+          bench_test_bus = '0;
+          bench_test_bus.check = 1'b1;
+          bench_test_bus.expect_even = background[0];
+          bench_test_bus.expect_odd = background[1];
+          @(negedge clk);
+          bench_test_bus = '0;
+          @(negedge clk);
+          assert (test_fail == {4{read_word != expected_word}})
+            else $error("compare of group %0d value %h against background %0d gave fail bits %04b", group,
+                        value, background, test_fail);
+          release dut.u_bank0.macro_rdata;
+          release dut.u_bank1.macro_rdata;
+          release dut.u_bank2.macro_rdata;
+          release dut.u_bank3.macro_rdata;
+          cases++;
+        end
+      end
+    end
+    $display("coef_mem_tb: %0d compares of one group of four read bits", cases);
   endtask
 
   // Drive the word stream, the blend and the inverse requests

@@ -25,9 +25,11 @@ GRADES = {"released": [], "fast": ["+define+XDN_GRADE_FAST"]}
 GRADED_UNITS = {"coef_mem", "axis_in", "axis_out"}
 
 # Runs besides the seeds, each of which must pass
-# The memory test runs flip a bit of the last read of one bank, which must show when done rises.
+# The memory test runs flip a bit of the last read of one bank, which must show when done rises. The
+# compare sweep tries every value of every group of four read bits against each background.
 EXTRA_RUNS = {
-    "coef_mem": [["+memory_test"], ["+memory_test", "+fault_bank=0"], ["+memory_test", "+fault_bank=3"]],
+    "coef_mem": [["+memory_test"], ["+memory_test", "+fault_bank=0"], ["+memory_test", "+fault_bank=3"],
+                 ["+compare_sweep"]],
 }
 
 # Units whose vectors come from the model
