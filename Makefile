@@ -885,7 +885,7 @@ four-state:
 # Each fault runs once against its own fail bit, which must pass, and once against a clean result,
 # which must fail.
 memory-faults:
-	python3 tools/memory_faults.py --build $(BUILD)/memory_faults --threads $(THREADS) $(foreach name,$(RTL_DEFINES),--define $(name))
+	python3 tools/memory_faults.py --build $(BUILD)/memory_faults --threads $(THREADS) --design $(DESIGN_FILE)
 
 # Own checks against their deliberately bad inputs
 INTERFACE_CHECKS := lb_write_back_first lb_write_gap bank_reference_first bank_write_before_inverse bank_read_written \
