@@ -3,7 +3,9 @@
 // The group compare passes through one more register before the fail bit, as a compare behind the
 // banks' capture registers would. Every fault but one in the last read still reaches mbist_fail in time.
 
-module mem_test_sp (
+module mem_test_sp #(
+  parameter bit STICKY_COMPARE = xdn_grade_pkg::STICKY_COMPARE
+) (
   input  logic                    clk,
   input  logic                    rst_n,
   input  mem_test_pkg::test_bus_t test_bus,
@@ -15,15 +17,20 @@ module mem_test_sp (
   output logic [8:0]              bist_address,
   output logic [63:0]             bist_data,
   output logic [63:0]             bist_mask,
-  output logic                    fail
+  output logic                    test_fail
 );
 
   localparam int GROUPS = 4;
+  localparam int PIN_GROUP_BITS = 4;
+  localparam int PIN_GROUPS = 64 / PIN_GROUP_BITS;
 
-  logic [63:0]       difference;
-  logic [GROUPS-1:0] group_mismatch;
-  logic [GROUPS-1:0] mismatch_q;
-  logic [GROUPS-1:0] late_q;
+  logic [63:0]           difference;
+  logic [GROUPS-1:0]     group_mismatch;
+  logic [GROUPS-1:0]     mismatch_q;
+  logic [GROUPS-1:0]     late_q;
+  logic                  fail;
+  logic [PIN_GROUPS-1:0] pin_mismatch;
+  logic [PIN_GROUPS-1:0] sticky_q;
 
   // Drive the memory's test port
   assign bist_enable = test_bus.enable;
@@ -74,5 +81,34 @@ module mem_test_sp (
       fail <= 1'b1;
     end
   end
+
+  // Hold a mismatch of each group of four read bits beside the read pins
+  // A 16-bit reduction after the macro's read delay does not fit 7.692 ns, so each group sets a flop
+  // of its own, and an OR of these flops drives the fail output with no further register. The
+  // expected values act as selects, so the macro outputs pass few gates before the flop.
+  always_comb begin
+    for (int group = 0; group < PIN_GROUPS; group++) begin
+      logic [PIN_GROUP_BITS/2-1:0] even_bits;
+      logic [PIN_GROUP_BITS/2-1:0] odd_bits;
+      for (int pair = 0; pair < PIN_GROUP_BITS / 2; pair++) begin
+        even_bits[pair] = rdata[PIN_GROUP_BITS * group + 2 * pair];
+        odd_bits[pair] = rdata[PIN_GROUP_BITS * group + 2 * pair + 1];
+      end
+      pin_mismatch[group] = (test_bus.expect_even ? !(&even_bits) : |even_bits) ||
+                            (test_bus.expect_odd ? !(&odd_bits) : |odd_bits);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sticky_q <= '0;
+    end else if (test_bus.clear) begin
+      sticky_q <= '0;
+    end else if (test_bus.check) begin
+      sticky_q <= sticky_q | pin_mismatch;
+    end
+  end
+
+  assign test_fail = STICKY_COMPARE ? |sticky_q : fail;
 
 endmodule
