@@ -8,6 +8,25 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set halo [expr {round($macro_halo * $dbu)}]
 set capture_count 0
+
+proc capture_registers {net levels} {
+    set registers {}
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set cell [$load getInst]
+        set master [$cell getMaster]
+        if {[$master findMTerm CLK] ne "NULL" && [[$load getMTerm] getName] eq "D"} {
+            lappend registers $cell
+        } elseif {$levels > 1 && [string match {sg13g2_[ib][nu][vf]_*} [$master getName]]} {
+            foreach output [$cell getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend registers {*}[capture_registers [$output getNet] [expr {$levels - 1}]]
+                }
+            }
+        }
+    }
+    return $registers
+}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $coef_master} continue
     set bank [$inst getName]
@@ -32,16 +51,12 @@ foreach inst [$block getInsts] {
     }
 
     # Collect the register that each read bit feeds
+    # Synthesis may drive the capture register and the compare through a pair of inverters, so the
+    # search follows inverters and buffers for three levels.
     set bits {}
     foreach iterm [$inst getITerms] {
         if {![string match A_DOUT* [[$iterm getMTerm] getName]]} continue
-        set registers {}
-        foreach load [[$iterm getNet] getITerms] {
-            set master [[$load getInst] getMaster]
-            if {[$master isSequential] && [[$load getMTerm] getName] eq "D"} {
-                lappend registers [$load getInst]
-            }
-        }
+        set registers [capture_registers [$iterm getNet] 3]
         if {[llength $registers] != 1} {
             error "read pin $bank/[[$iterm getMTerm] getName] feeds [llength $registers] registers, not one"
         }
