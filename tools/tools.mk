@@ -79,6 +79,15 @@ define frozen_equivalence
 	    --budget $(FROZEN_BUDGET) --threads $(THREADS)
 endef
 
+# Prove the current RTL at the released parameter values equal to release 1.1 from reset, with the
+# memory test free; the first argument is the folder with frozen/rtl and current/rtl, the second the
+# job folder
+define release_equivalence
+	python3 tools/frozen_equivalence.py --top $(TOP) --frozen $(1)/frozen/rtl --current $(1)/current/rtl --work $(2) \
+	    $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --clock clk --reset rst_n=0 --reset-cycles $(RESET_CYCLES) \
+	    --box-pins $(MEMORY_INPUT_PINS) --budget $(FROZEN_BUDGET) --threads $(THREADS)
+endef
+
 # Repair the routed layout in rounds on sign-off's extraction of each round's layout
 # A round that finds the layout clean ends the repair, and its layout becomes 7_eco.odb. The first
 # argument is the number of rounds.
