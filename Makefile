@@ -47,6 +47,20 @@ endif
 export FLOW_CONFIG := $(if $(filter xdn_eco1,$(CONFIG)),xdn,$(CONFIG))
 SIGNOFF_CONFIG := signoff/$(CONFIG).toml
 
+# Released sources
+# xdn and the compact derivative read rtl/ and constraints/ of release 1.1, which make extracts into
+# their build folder, and the ECO's copy takes every file that it copies from release 1.3. Later changes
+# to the shared sources then leave the released layouts as they were. Synthesis and the flow scripts are
+# those of the working tree, and make release-compare shows that each released DEF still builds byte for
+# byte with them.
+ECO_SOURCE_COMMIT := 4eb80a6
+ifneq ($(filter xdn xdn_compact,$(CONFIG)),)
+SOURCE_COMMIT := fb709fe
+SOURCE_PREFIX := $(BUILD)/release_sources/
+SYNTH_SOURCE := $(SOURCE_PREFIX)commit
+endif
+export FLOW_CONSTRAINTS := $(SOURCE_PREFIX)constraints
+
 # The ECO's patched copy and plan
 # The plan names the registers that the patch adds or changes, and the planner fails on any other.
 ECO_DIR := build/xdn_eco1
@@ -55,11 +69,12 @@ ECO_PLAN_DIR := $(ECO_DIR)/eco_plan
 ECO_REGISTERS := u_stabilizer/stab_s1_set u_stabilizer/stab_s2_set u_stabilizer/stab_s3_set \
     u_stabilizer/stab_s4_set u_stabilizer/stab_s5_set u_stabilizer/stab_s6_set u_stabilizer/stab_s6_saturated \
     u_tile_ctrl/tile_saturated[0] u_tile_ctrl/tile_saturated[1] u_axis_out/m_axis_tdata[8]
-# The packages come first, since the simulator and the linters read the files in order
-RTL_FILES ?= $(SOURCE_PREFIX)rtl/xdn_grade_pkg.sv $(SOURCE_PREFIX)rtl/mem_test_pkg.sv \
+# The packages come first, since the simulator and the linters read the files in order. The released
+# sources have no grade package.
+RTL_FILES ?= $(wildcard $(SOURCE_PREFIX)rtl/xdn_grade_pkg.sv) $(SOURCE_PREFIX)rtl/mem_test_pkg.sv \
     $(filter-out %_pkg.sv,$(sort $(wildcard $(SOURCE_PREFIX)rtl/*.sv)))
-FUNC_SDC := constraints/func.sdc
-SHIFT_SDC := constraints/shift.sdc
+FUNC_SDC := $(SOURCE_PREFIX)constraints/func.sdc
+SHIFT_SDC := $(SOURCE_PREFIX)constraints/shift.sdc
 LIMITS := signoff/$(FLOW_CONFIG).limits.toml
 
 SYNTH_DIR := $(BUILD)/synth
@@ -90,20 +105,26 @@ define content_hash
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(1): inputs changed"; fi
 endef
 
-# Patched copy of the sources for the ECO
+# Sources of a released configuration, extracted afresh on every run so that no edit of the copy survives
+$(BUILD)/release_sources/commit: FORCE
+	git cat-file -e $(SOURCE_COMMIT)^{commit} || { echo "released sources: $(SOURCE_COMMIT) is not in this checkout"; exit 1; }
+	rm -rf $(@D) && mkdir -p $(@D)
+	git archive $(SOURCE_COMMIT) rtl constraints | tar -x -C $(@D)
+	echo $(SOURCE_COMMIT) > $@
+	echo "released sources: rtl/ and constraints/ of $(SOURCE_COMMIT) in $(@D)"
+
+# Patched copy of the release 1.3 sources for the ECO
 ECO_PATCH := eco/saturated.patch
-ECO_COPIED := $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.py constraints/*.sdc)) flow/settings.tcl \
-    doc/specification.rst design.json
 
 .PHONY: eco-copy eco-plan eco-plan-proof
 eco-copy: $(ECO_DIR)/design.json
 
 $(ECO_DIR)/stamps/copy.hash: FORCE
 	@mkdir -p $(ECO_DIR)/stamps
-	@$(call content_hash,ECO copy,$(ECO_PATCH) scripts/eco_copy.py $(ECO_COPIED) $$(find tests/cases -type f | sort),)
+	@$(call content_hash,ECO copy,$(ECO_PATCH) scripts/eco_copy.py,$(ECO_SOURCE_COMMIT))
 
 $(ECO_DIR)/design.json: $(ECO_DIR)/stamps/copy.hash
-	python3 scripts/eco_copy.py --patch $(ECO_PATCH) --out $(ECO_DIR)
+	python3 scripts/eco_copy.py --commit $(ECO_SOURCE_COMMIT) --patch $(ECO_PATCH) --out $(ECO_DIR)
 
 ifeq ($(CONFIG),xdn_eco1)
 SYNTH_SOURCE := $(ECO_DIR)/design.json
@@ -445,7 +466,7 @@ check-dropin-bad:
 	echo "check-dropin-bad: the drop-in check rejected every bad abstract and passed the wider straps"
 
 # Clock skew, insertion delay and slew of the tree at both corners
-CLOCK_REPORT = python3 scripts/clock_report.py --sdc $(FUNC_SDC) $(SHIFT_SDC)
+CLOCK_REPORT = python3 scripts/clock_report.py --sdc constraints/func.sdc constraints/shift.sdc
 
 clock-report: $(FLOW_DIR)/5_cts.odb
 	$(call layout_script,scripts/clock_pins.tcl,CLOCK_DB=$(FLOW_DIR)/5_cts.odb CLOCK_TSV=$(REPORT_DIR)/cts_clock_pins.tsv,$(REPORT_DIR)/cts_clock_pins.log)

@@ -1,6 +1,10 @@
 # Timing modes and corners
 
+# A released configuration reads the constraints of its release, which make extracts into its build folder
 set constraints [file normalize [file dirname [info script]]/../constraints]
+if {[info exists ::env(FLOW_CONSTRAINTS)] && $::env(FLOW_CONSTRAINTS) ne ""} {
+    set constraints [file normalize $::env(FLOW_CONSTRAINTS)]
+}
 set_mode func
 set_mode shift
 foreach mode {func shift} {

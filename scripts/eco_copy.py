@@ -20,22 +20,23 @@ def fail(message):
     sys.exit(f"eco copy: FAIL {message}")
 
 
-def copy_sources(out):
+# Extract the copied files of the release commit, which the patch was made against
+def extract_sources(commit, out):
     for name in COPIED:
-        source = ROOT / name
         target = out / name
-        if not source.exists():
-            fail(f"{name} is missing")
         if target.is_dir():
             shutil.rmtree(target)
         elif target.exists():
             target.unlink()
-        target.parent.mkdir(parents=True, exist_ok=True)
-        if source.is_dir():
-            shutil.copytree(source, target)
-        else:
-            shutil.copy2(source, target)
-    print(f"eco copy: copied {', '.join(COPIED)} into {out}", flush=True)
+    archive = subprocess.run(["git", "-C", str(ROOT), "archive", commit, *COPIED], stdout=subprocess.PIPE,
+                             stderr=subprocess.PIPE, text=False)
+    if archive.returncode != 0:
+        fail(f"cannot extract {', '.join(COPIED)} of {commit}: {archive.stderr.decode().strip()}")
+    subprocess.run(["tar", "-x", "-C", str(out)], input=archive.stdout, check=True)
+    missing = [name for name in COPIED if not (out / name).exists()]
+    if missing:
+        fail(f"{commit} lacks {', '.join(missing)}")
+    print(f"eco copy: extracted {', '.join(COPIED)} of {commit} into {out}", flush=True)
 
 
 # Apply the patch without fuzz, so that a patch made against other sources stops here
@@ -55,11 +56,8 @@ def apply_patch(out, patch):
 # Point every path of the design description into the copy
 def relocate(value, prefix):
     if isinstance(value, str):
-        if (ROOT / value).exists():
-            moved = f"{prefix}/{value}"
-            if not (ROOT / moved).exists():
-                fail(f"design.json names {value}, which the copy lacks")
-            return moved
+        if (ROOT / prefix / value).exists():
+            return f"{prefix}/{value}"
         return value
     if isinstance(value, list):
         return [relocate(item, prefix) for item in value]
@@ -94,7 +92,8 @@ def write_description(out):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Copy the design, apply an ECO patch and relocate design.json")
+    parser = argparse.ArgumentParser(description="Extract a release's design, apply an ECO patch and relocate design.json")
+    parser.add_argument("--commit", required=True, help="release commit that the patch applies to")
     parser.add_argument("--patch", required=True, type=pathlib.Path)
     parser.add_argument("--out", required=True, type=pathlib.Path)
     args = parser.parse_args()
@@ -105,7 +104,7 @@ def main():
     if not pathlib.Path(os.path.abspath(out)).is_relative_to(ROOT):
         fail(f"{out} is not inside the project")
     out.mkdir(parents=True, exist_ok=True)
-    copy_sources(out)
+    extract_sources(args.commit, out)
     apply_patch(out, args.patch)
     write_description(out)
 
