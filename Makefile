@@ -774,25 +774,42 @@ equivalence-eco: $(FLOW_DIR)/final.odb
 four-state-eco: $(ECO_DIR)/design.json
 	python3 tools/four_state.py --all --root $(ECO_DIR) --build $(ECO_DIR)/four_state
 
-# Comparison with release 1.1
-# The release's commit is built from its own sources into an empty folder, and its final DEF must
-# equal that of the current build byte for byte. The current build is brought up to date from the
-# committed files first, so the comparison never reads a layout left from older sources. Give
-# RELEASE_THREADS the thread count that the current build ran with. The GDS writer puts the build
-# time into the headers, so the two GDS files are compared by a layout XOR instead of a hash.
-RELEASE_COMMIT := fb709fe
-RELEASE_DIR := $(BUILD)/release
-RELEASE_THREADS ?= 8
+# Comparison with the releases
+# Each release's commit is built from its own sources into an empty folder, and its final DEF must
+# equal that of the current build of its configuration byte for byte: xdn against release 1.1, the
+# compact derivative against release 1.2 and the ECO against release 1.3. The current builds are
+# brought up to date from the committed files first, so the comparison never reads a layout left from
+# older sources. The release builds take the current builds' thread counts. The release 1.1 build is
+# also held to the DEF sum of its run record. The GDS writer of xdn puts the build time into the
+# headers, so the GDS files are compared by a layout XOR instead of a hash. The three release builds
+# are independent, so make -j4 release-compare runs them beside the current builds.
+RELEASES := xdn:fb709fe:1.1 xdn_compact:50847d6:1.2 xdn_eco1:4eb80a6:1.3
+RELEASE_RECORDED_xdn := 2e40be0e9f33472fad5a14357a8ae13a4f4a5c01f564a7c7a31c4604066ebb21
+RELEASE_DIR := build/release
+RELEASE_THREADS ?= $(THREADS)
 RELEASE_COMPARE = $(KLAYOUT_PYTHON) scripts/release_compare.py
+RELEASE_CONFIGS := $(foreach release,$(RELEASES),$(word 1,$(subst :, ,$(release))))
+release_field = $(word $(2),$(subst :, ,$(filter $(1):%,$(RELEASES))))
+released_layout = build/$(if $(filter xdn,$(1)),,$(1)/)flow/final
 
-RELEASE_CURRENT := $(if $(filter xdn,$(CONFIG)),$(FLOW_DIR)/final.gds)
+.PHONY: release-current $(RELEASE_CONFIGS:%=release-build-%)
+release-current:
+	for config in $(RELEASE_CONFIGS); do $(MAKE) --no-print-directory CONFIG=$$config gds; done
 
-release-compare: $(RELEASE_CURRENT)
-	if [ "$(CONFIG)" != xdn ]; then echo "release-compare: $(CONFIG) has no release to compare with"; exit 1; fi
-	$(RELEASE_COMPARE) build --commit $(RELEASE_COMMIT) --work $(RELEASE_DIR) --threads $(RELEASE_THREADS)
-	$(RELEASE_COMPARE) compare --release-name "release 1.1 ($(RELEASE_COMMIT))" --current-name "the current xdn" \
-	    --def $(RELEASE_DIR)/build/flow/final.def $(FLOW_DIR)/final.def \
-	    --gds $(RELEASE_DIR)/build/flow/final.gds $(FLOW_DIR)/final.gds --report $(RELEASE_DIR)/compare.rpt
+$(RELEASE_CONFIGS:%=release-build-%): release-build-%:
+	$(RELEASE_COMPARE) build --commit $(call release_field,$*,2) --config $* --work $(RELEASE_DIR)/$* \
+	    --threads $(RELEASE_THREADS)
+
+release-compare: release-current $(RELEASE_CONFIGS:%=release-build-%)
+	status=0; \
+	$(foreach config,$(RELEASE_CONFIGS),$(RELEASE_COMPARE) compare \
+	    --release-name "release $(call release_field,$(config),3) ($(call release_field,$(config),2))" \
+	    --current-name "the current $(config)" $(addprefix --recorded-def ,$(RELEASE_RECORDED_$(config))) \
+	    --def $(RELEASE_DIR)/$(config)/$(call released_layout,$(config)).def $(call released_layout,$(config)).def \
+	    --gds $(RELEASE_DIR)/$(config)/$(call released_layout,$(config)).gds $(call released_layout,$(config)).gds \
+	    --report $(RELEASE_DIR)/$(config)/compare.rpt || status=1;) \
+	for config in $(RELEASE_CONFIGS); do tail -n 1 $(RELEASE_DIR)/$$config/compare.rpt | sed "s/^/$$config: /"; done; \
+	exit $$status
 
 # Early sign-off of the placed layout
 EARLY_DIR := $(BUILD)/so_early

@@ -17,7 +17,7 @@ ROOT = pathlib.Path(__file__).resolve().parents[1]
 
 # Variables that the calling make passes down, which would otherwise reach the release's own make
 MAKE_VARIABLES = ("MAKEFLAGS", "MFLAGS", "MAKELEVEL", "MAKEOVERRIDES", "MAKE_TERMOUT", "MAKE_TERMERR",
-                  "BUILD", "CONFIG", "FLOW_CONFIG", "THREADS", "RTL_FILES")
+                  "BUILD", "CONFIG", "FLOW_CONFIG", "FLOW_CONSTRAINTS", "THREADS", "RTL_FILES", "XDN_PERIOD_NS")
 # Stage and progress lines of the release's make, such as "routing: inputs changed"
 PROGRESS = re.compile(r"[A-Za-z][A-Za-z ]*: ")
 
@@ -42,8 +42,11 @@ def build(arguments):
     subprocess.run(["tar", "-x", "-C", str(source)], input=archive.stdout, check=True)
 
     # Build its final DEF and GDS in its own folder
+    # The release's make finds its build folder at build/, where a derivative and the ECO keep their
+    # own folders and the ECO reads the routed xdn.
+    (source / "build").symlink_to(build_dir)
     environment = {name: value for name, value in os.environ.items() if name not in MAKE_VARIABLES}
-    command = ["make", "-C", str(source), "gds", f"BUILD={build_dir}", f"THREADS={arguments.threads}"]
+    command = ["make", "-C", str(source), "gds", f"CONFIG={arguments.config}", f"THREADS={arguments.threads}"]
     print(f"release build: {' '.join(command)}, log {log}", flush=True)
     start = time.monotonic()
     with open(log, "w") as output:
@@ -58,7 +61,9 @@ def build(arguments):
     if status != 0:
         print(f"release build: FAIL make gds exited {status} after {minutes:.1f} min, see {log}")
         return 1
-    print(f"release build: final DEF and GDS of {arguments.commit} in {minutes:.1f} min")
+    layout = build_dir if arguments.config == "xdn" else build_dir / arguments.config
+    print(f"release build: final DEF and GDS of {arguments.config} at {arguments.commit} in {minutes:.1f} min, "
+          f"{layout / 'flow' / 'final.def'}")
     return 0
 
 
@@ -90,12 +95,20 @@ def shown(line):
     return text if len(text) <= 120 else text[:117] + "..."
 
 
-def compare_def(release, current, report):
+def compare_def(release, current, recorded, report):
     report.append("DEF")
     failures = []
     for role, path in (("release", release), ("current", current)):
         size, digest = file_facts(path)
         report.append(f"  {role:8} {size:>12,} bytes  sha256 {digest}  {path}")
+        # Hold the release build to the sum recorded at the release, so that a tool change that moves
+        # both builds alike is caught
+        if role == "release" and recorded:
+            if digest == recorded:
+                report.append("  release build has the recorded sum")
+            else:
+                report.append(f"  release build differs from the recorded sum {recorded}")
+                failures.append("the release build's DEF differs from the recorded release")
     difference = first_difference(release, current)
     if difference is None:
         report.append("  byte for byte identical")
@@ -203,7 +216,7 @@ def compare(arguments):
         failures.append(f"missing {path}")
 
     if not missing:
-        failures += compare_def(*arguments.def_files, report)
+        failures += compare_def(*arguments.def_files, arguments.recorded_def, report)
         failures += compare_gds(*arguments.gds_files, report)
 
     report.append("")
@@ -227,12 +240,14 @@ def main():
 
     build_parser = commands.add_parser("build", help="build a commit's final DEF and GDS in a scratch folder")
     build_parser.add_argument("--commit", required=True)
+    build_parser.add_argument("--config", default="xdn", help="configuration that the release's make builds")
     build_parser.add_argument("--work", required=True, help="scratch folder; it is emptied first")
     build_parser.add_argument("--threads", type=int, default=8)
 
     compare_parser = commands.add_parser("compare", help="compare two DEFs byte for byte and two GDS by XOR")
     compare_parser.add_argument("--def", dest="def_files", nargs=2, required=True, metavar=("RELEASE", "CURRENT"))
     compare_parser.add_argument("--gds", dest="gds_files", nargs=2, required=True, metavar=("RELEASE", "CURRENT"))
+    compare_parser.add_argument("--recorded-def", help="SHA-256 of the release's final DEF in its run record")
     compare_parser.add_argument("--release-name", default="the release")
     compare_parser.add_argument("--current-name", default="the current build")
     compare_parser.add_argument("--report")
