@@ -606,13 +606,13 @@ signoff-fast:
 # the ECO layout. The checks of the RTL alone run on the released RTL for xdn and on the patched copy
 # for the ECO, which also has its equivalence with the released netlist.
 ifeq ($(CONFIG),xdn)
-RTL_CHECKS := four-state memory-faults equivalence-frozen units
+RTL_CHECKS := four-state memory-faults equivalence-frozen equivalence-release units
 else ifeq ($(CONFIG),xdn_eco1)
 RTL_CHECKS := four-state-eco equivalence-eco
 else ifeq ($(CONFIG),xdn_fast)
 RTL_CHECKS := four-state memory-faults units check-dropin
 else
-RTL_CHECKS := four-state memory-faults equivalence-frozen units
+RTL_CHECKS := four-state memory-faults equivalence-frozen equivalence-release units
 endif
 
 signoff: signoff-level
@@ -756,10 +756,22 @@ FROZEN_DIR := $(BUILD)/frozen
 RESET_CYCLES := 3
 MEMORY_INPUT_PINS := 1752
 FROZEN_BUDGET := 600
+FROZEN_BIST_CLOCK_TIES := 3
 
 equivalence-frozen:
-	python3 scripts/frozen_rtl.py --commit $(FROZEN_COMMIT) --work $(FROZEN_DIR)/sources
+	python3 scripts/frozen_rtl.py --commit $(FROZEN_COMMIT) --work $(FROZEN_DIR)/sources --bist-clock-ties $(FROZEN_BIST_CLOCK_TIES)
 	$(call frozen_equivalence,$(FROZEN_DIR)/sources,$(FROZEN_DIR)/job)
+
+# Equivalence of the current RTL at the released parameter values and release 1.1, memory test included
+# No define is given, so every unit takes the grade package's released values. Nothing is tied, and
+# every output and memory input pin is compared from reset.
+RELEASE_RTL_COMMIT := fb709fe
+RELEASE_RTL_DIR := $(BUILD)/release_equivalence
+
+.PHONY: equivalence-release
+equivalence-release:
+	python3 scripts/frozen_rtl.py --commit $(RELEASE_RTL_COMMIT) --work $(RELEASE_RTL_DIR)/sources
+	$(call release_equivalence,$(RELEASE_RTL_DIR)/sources,$(RELEASE_RTL_DIR)/job)
 
 # Equivalence of the ECO layout's netlist, with the ECO's new logic tied off, and the released netlist
 # The plan lists the input pins of the new cells that read the released logic. A changed register's
@@ -1030,12 +1042,18 @@ checks-bad: check-floorplan-bad memory-test-power-bad handshake-bad memory-fault
 	grep -q 'FAIL xdn.v names no generator' $(BUILD)/checks/headers_bad.log
 	for change in bist_enable hold_polarity; do \
 	    python3 scripts/frozen_rtl.py --commit $(FROZEN_COMMIT) --work $(BUILD)/checks/frozen_$$change/sources \
-	        --change tests/cases/frozen_bad/$$change.patch > $(BUILD)/checks/frozen_$$change.log || exit 1; \
+	        --bist-clock-ties $(FROZEN_BIST_CLOCK_TIES) --change tests/cases/frozen_bad/$$change.patch \
+	        > $(BUILD)/checks/frozen_$$change.log || exit 1; \
 	    if ($(call frozen_equivalence,$(BUILD)/checks/frozen_$$change/sources,$(BUILD)/checks/frozen_$$change/job)) \
 	        >> $(BUILD)/checks/frozen_$$change.log; then echo "checks-bad: $$change passed the frozen equivalence"; exit 1; fi; \
 	done
 	grep -q 'difference at u_dwt_.*B_BIST_EN, trace' $(BUILD)/checks/frozen_bist_enable.log
 	grep -q 'difference at s_axis_tready, trace' $(BUILD)/checks/frozen_hold_polarity.log
+	python3 scripts/frozen_rtl.py --commit $(RELEASE_RTL_COMMIT) --work $(BUILD)/checks/release_background/sources \
+	    --change tests/cases/release_equivalence_bad/background.patch > $(BUILD)/checks/release_background.log
+	if ($(call release_equivalence,$(BUILD)/checks/release_background/sources,$(BUILD)/checks/release_background/job)) \
+	    >> $(BUILD)/checks/release_background.log; then echo "checks-bad: background passed the release equivalence"; exit 1; fi
+	grep -q 'difference at u_.*_BIST_DIN\[[0-9]*\], trace' $(BUILD)/checks/release_background.log
 	! $(RELEASE_COMPARE) compare --def tests/cases/release_compare_bad/release.def tests/cases/release_compare_bad/current.def \
 	    --gds tests/cases/release_compare_bad/release.txt tests/cases/release_compare_bad/current.txt \
 	    > $(BUILD)/checks/release_compare_bad.log
@@ -1079,7 +1097,7 @@ eco-bench: eco-copy
 	signoff run signoff/xdn_eco1.toml --only lock,design,bench --out $(ECO_BENCH_DIR) -j $(THREADS)
 
 # Everything that CI runs
-test: model cases units proofs equivalence-frozen four-state memory-faults checks-bad bench ci eco-cases eco-bench \
+test: model cases units proofs equivalence-frozen equivalence-release four-state memory-faults checks-bad bench ci eco-cases eco-bench \
     four-state-eco
 
 clean:

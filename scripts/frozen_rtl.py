@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Frozen and current RTL for the memory test equivalence
+# Released and current RTL for the equivalence proofs
 
 import argparse
 import difflib
@@ -12,11 +12,10 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 
 # Release 1.0 ties every BIST clock pin to 0 and release 1.1 ties it to clk. The macro takes its
-# clock from that pin only while its BIST enable is high, so the frozen copy gets clk there too and
-# the proof then shows that every BIST enable stays low.
+# clock from that pin only while its BIST enable is high, so the copy of release 1.0 gets clk there
+# too and the proof then shows that every BIST enable stays low. Release 1.0 has one tie in the bank
+# wrapper and one for each port in the line buffer wrapper.
 BIST_CLOCK_TIE = re.compile(r"(\.[AB]_BIST_CLK\s*\()1'b0(\))")
-# One tie in the bank wrapper and one for each port in the line buffer wrapper
-BIST_CLOCK_TIES = 3
 
 
 def extract_frozen(commit, target):
@@ -27,7 +26,7 @@ def extract_frozen(commit, target):
     subprocess.run(["tar", "-x", "-C", str(target)], input=archive.stdout, check=True)
 
 
-def patch_bist_clocks(rtl):
+def patch_bist_clocks(rtl, expected):
     changed = 0
     for path in sorted(rtl.glob("sram_*.sv")):
         before = path.read_text()
@@ -39,8 +38,8 @@ def patch_bist_clocks(rtl):
         name = f"rtl/{path.name}"
         sys.stdout.writelines(difflib.unified_diff(before.splitlines(True), after.splitlines(True),
                                                    f"a/{name}", f"b/{name}"))
-    if changed != BIST_CLOCK_TIES:
-        sys.exit(f"frozen rtl: FAIL {changed} BIST clock ties patched, {BIST_CLOCK_TIES} expected")
+    if changed != expected:
+        sys.exit(f"frozen rtl: FAIL {changed} BIST clock ties patched, {expected} expected")
     print(f"frozen rtl: {changed} BIST clock ties of the wrappers changed to clk in the frozen copy", flush=True)
 
 
@@ -61,6 +60,8 @@ def main():
     parser = argparse.ArgumentParser(description="Write the frozen RTL and a copy of the current RTL")
     parser.add_argument("--commit", required=True, help="commit of the frozen release")
     parser.add_argument("--work", required=True, help="folder for frozen/rtl and current/rtl; it is emptied first")
+    parser.add_argument("--bist-clock-ties", type=int, default=0,
+                        help="BIST clock pins that the release ties to 0, changed to clk in its copy")
     parser.add_argument("--change", help="patch applied to the current copy, for a bad case")
     args = parser.parse_args()
 
@@ -69,7 +70,10 @@ def main():
     (work / "frozen").mkdir(parents=True)
 
     extract_frozen(args.commit, work / "frozen")
-    patch_bist_clocks(work / "frozen" / "rtl")
+    if args.bist_clock_ties:
+        patch_bist_clocks(work / "frozen" / "rtl", args.bist_clock_ties)
+    else:
+        print(f"frozen rtl: {args.commit} is taken unchanged", flush=True)
     copy_current(work / "current", args.change)
 
 
