@@ -1069,6 +1069,11 @@ checks-bad: check-floorplan-bad memory-test-power-bad handshake-bad memory-fault
 	    --gds tests/cases/release_compare_bad/release.txt tests/cases/release_compare_bad/release.txt \
 	    > $(BUILD)/checks/release_compare_missing.log
 	grep -q 'FAIL missing .*no_such.def' $(BUILD)/checks/release_compare_missing.log
+	! $(RELEASE_COMPARE) compare --def tests/cases/release_compare_bad/release.def tests/cases/release_compare_bad/release.def \
+	    --gds tests/cases/release_compare_bad/release.txt tests/cases/release_compare_bad/release.txt \
+	    --recorded-def $$(sha256sum tests/cases/release_compare_bad/current.def | cut -d ' ' -f 1) \
+	    > $(BUILD)/checks/release_compare_recorded.log
+	grep -q "FAIL the release build's DEF differs from the recorded release" $(BUILD)/checks/release_compare_recorded.log
 	rm -rf $(BUILD)/checks/eco_cases_bad && mkdir -p $(BUILD)/checks/eco_cases_bad
 	cp -r tests/cases/. $(BUILD)/checks/eco_cases_bad/
 	sed -i '4098s/^20100$$/20000/' $(BUILD)/checks/eco_cases_bad/noise_saturated/expected.hex
