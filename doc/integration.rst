@@ -19,9 +19,22 @@ released in 1.1 into ``build/handoff/``.
 
 The GDS of ``xdn`` carries the time of its build in its library and cell headers, as release
 1.1's does, so two builds of the same layout differ in their hash. Compare them with ``make
-release-compare``, which holds the final DEF to release 1.1's byte for byte and the GDS to it by
-a layout XOR. The GDS of ``xdn_eco1`` and of ``xdn_compact`` is written with zero dates, so a
-rebuild of the same layout gives the same bytes.
+release-compare``, which builds releases 1.1, 1.2 and 1.3 from their commits and holds the final
+DEF of ``xdn``, ``xdn_compact`` and ``xdn_eco1`` to theirs byte for byte and each GDS by a layout
+XOR. Add ``-j4`` to run the three release builds beside the current ones. The GDS of ``xdn_eco1``
+and of ``xdn_compact`` is written with zero dates, so a rebuild of the same layout gives the same
+bytes.
+
+The released layouts are rebuilt from their releases' sources, whatever ``rtl/`` and
+``constraints/`` hold in your checkout. ``make gds`` and ``make CONFIG=xdn_compact gds`` extract
+``rtl/`` and ``constraints/`` of release 1.1 (commit ``fb709fe``) into ``release_sources/`` of
+their build folder, and synthesis and layout read them there. The ECO's copy in
+``build/xdn_eco1/`` takes its RTL, bench, model, cases, constraints and settings from release 1.3
+(commit ``4eb80a6``) before its patch is applied. The synthesis and layout scripts are those of
+your checkout, which ``make release-compare`` shows still give the released DEFs. The sources
+come from the commits, so your clone must hold the whole history. Sign-off of ``xdn`` reads the
+current RTL, which ``make equivalence-release`` proves equal to release 1.1's from reset, memory
+test included, when no grade define is given.
 
 ====================  ==================  ============================  ==================================
 view                  file                corner or mode                generator
