@@ -783,6 +783,23 @@ commit ``d5f1866`` that moved the inverse engine's last level-1 address in ``coe
 1199 to 1198 ended without an answer after the 600 s budget, and the target failed, as it
 must. That case is not kept in ``make checks-bad`` because of its run time.
 
+Equivalence with release 1.1
+----------------------------
+
+``xdn`` is built from release 1.1's RTL, while the bench and sign-off read the current ``rtl/``,
+whose units take the speed grade's parameters. ``make equivalence-release``, which ``make test``
+and the RTL checks of ``make signoff`` run, proves the current RTL without a define, so at the
+released parameter values, equal to the RTL of commit ``fb709fe``. The job is that of release
+1.0 with nothing tied and nothing left out: ``mbist_run`` is free, and all 35 output bits and the
+1,752 memory input pins are compared from a reset of 3 cycles, so the memory test is covered.
+The release's RTL is taken unchanged. The target passed in 24 s on 4 threads. ``make
+checks-bad`` applies ``tests/cases/release_equivalence_bad/background.patch``, which inverts the
+data that the memory test writes into the even words, and the proof names the forward line
+buffer's ``B_BIST_DIN[30]`` in a trace of 14 cycles. The same change passes the proof against
+release 1.0, which holds the memory test off. A change of ``mbist_done``'s cycle alone, which
+shows only after the 10,240 march operations, gave no answer within the 600 s budget, and that
+failed the target as it must.
+
 Layout checks
 =============
 
@@ -825,22 +842,27 @@ and the latency script.
 Release comparison
 ==================
 
-The released block must build exactly as release 1.1 did. ``make release-compare`` extracts
-commit ``fb709fe`` into ``build/release/source``, builds it there with ``make gds`` into the
-empty folder ``build/release/build`` on ``RELEASE_THREADS`` threads (8 unless given), and then
-runs ``scripts/release_compare.py`` against the current ``build/flow/``. The target depends on the
-current GDS, so the current build is first brought up to date from the committed files, and a
-layout left from older sources is never compared. It passes when:
+Each released layout must build exactly as its release did: ``xdn`` as release 1.1 (commit
+``fb709fe``), ``xdn_compact`` as release 1.2 (``50847d6``) and ``xdn_eco1`` as release 1.3
+(``4eb80a6``). ``make release-compare`` first brings the three current builds up to date from the
+committed files, so a layout left from older sources is never compared. It then extracts each
+release commit into ``build/release/CONFIG/source``, builds that configuration there with the
+release's own ``make gds`` into the empty folder ``build/release/CONFIG/build`` on
+``RELEASE_THREADS`` threads (``THREADS`` unless given), and runs ``scripts/release_compare.py``
+against the current build. With ``-j4`` the three release builds run beside the current ones. Each
+comparison passes when:
 
-* the two final DEFs are equal byte for byte, and
+* the two final DEFs are equal byte for byte,
 * the XOR of the two GDS files, flattened from the top cell in KLayout's deep mode, holds no
-  shape on any layer, and every cell holds the same labels.
+  shape on any layer, and every cell holds the same labels, and
+* for ``xdn``, the release build's DEF has the SHA-256 of the run record of release 1.2, so that a
+  tool change that moves both builds alike is caught.
 
-The report ``build/release/compare.rpt`` gives the size and SHA-256 of each DEF, the first line
-that differs, and the shape and label counts of each layer. A missing file or a GDS that KLayout
-cannot read fails it. The bad case ``release_compare_bad`` moves one cell in a small DEF and
-layout and renames a pin label, and ``make checks-bad`` also gives the script an unreadable GDS
-and a missing DEF. The comparison reads only ``xdn``, since ``xdn_compact`` has no release.
+The report ``build/release/CONFIG/compare.rpt`` gives the size and SHA-256 of each DEF, the first
+line that differs, and the shape and label counts of each layer. A missing file or a GDS that
+KLayout cannot read fails it. The bad case ``release_compare_bad`` moves one cell in a small DEF
+and layout and renames a pin label, and ``make checks-bad`` also gives the script an unreadable
+GDS, a missing DEF and a recorded sum that the release build does not have.
 
 On commit ``c75f3f6`` the DEFs were equal and the XOR was clean on all 34 layers
 (``runs/2026-12-25-release-compare.rst``).

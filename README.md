@@ -86,7 +86,7 @@ views and the comparison with release 1.1 are left to the targets below.
 | `make signoff` | `xdn` and `xdn_eco1` rebuilt and signed off, each with the project's checks of its layout |
 | `make signoff-compact` | the same for `xdn_compact`, in `build/xdn_compact/` |
 | `make views` | hand-off views of `xdn_eco1` and `xdn_compact` in their `handoff/` folders, and their checks |
-| `make release-compare` | release 1.1 rebuilt in `build/release/`, its final DEF compared byte for byte with that of `make gds` and its GDS by a layout XOR |
+| `make release-compare` | releases 1.1, 1.2 and 1.3 rebuilt in `build/release/`, the final DEFs of `xdn`, `xdn_compact` and `xdn_eco1` compared byte for byte with theirs and the GDS files by a layout XOR |
 | `make checks-bad` | every project check against its bad input |
 
 The checks and their targets are described in `doc/verification.rst`, the ECO's method in
