@@ -15,3 +15,10 @@ set top_strap_width 2.8
 # The bank read data's capture registers, scan flops of about 18 um each, fill two rows under a
 # bank's 64 read pins (flow/capture_rows.tcl).
 set capture_row_count 2
+
+# Timing repair
+# The routed layout is repaired on sign-off's own parasitics (flow/eco_signoff.tcl), as in
+# xdn_compact, so the hold margin before routing is halved and the routed repair aims for this much
+# hold on sign-off's figures.
+set hold_margin 0.05
+set eco_hold_target 0.02
