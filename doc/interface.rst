@@ -14,7 +14,7 @@ Ports
 =================  ====  =====  ======  ===============================================
 port               dir   width  side    meaning
 =================  ====  =====  ======  ===============================================
-``clk``            in    1      south   core clock, 115 MHz
+``clk``            in    1      south   core clock, 115 MHz, 130 MHz in ``xdn_fast``
 ``rst_n``          in    1      south   asynchronous reset, active low
 ``scan_en``        in    1      south   scan shift enable, 0 in functional mode
 ``test_mode``      in    1      south   bypasses the reset synchronizer, 0 in functional mode
@@ -266,6 +266,19 @@ bit     name       set when
 ``xdn`` as released in 1.1 and ``xdn_compact`` (release 1.2) keep bit 8 reserved at 0. In
 ``xdn_eco1``, which ships from release 1.3, nothing else at the ports changes. The trailer
 beats leave in the same cycles and every other bit keeps its meaning.
+
+Speed grade
+===========
+
+The 130 MHz grade ``xdn_fast`` has the ports, packets, registers, trailer and acceptance rules of
+``xdn`` as released in 1.1, so bit 8 of the status stays reserved at 0. A testbench or DMA model of
+``xdn`` serves it unchanged. ``s_axis_tready`` is still a register, and the rules of section
+Acceptance hold cycle for cycle. Every east output, ``m_axis_tvalid`` included, comes straight
+from a register beside its pin, and ``m_axis_tready`` only loads that register. A beat still
+leaves in the cycle in which ``m_axis_tvalid`` and ``m_axis_tready`` are both high, and the block
+holds it until then. Inside the block the grade adds registers at the input pins, the memories
+and in the arithmetic pipelines, so a pixel takes a few cycles longer from input to output,
+while the tile interval stays at 12,803 cycles.
 
 Shared resources
 ================
