@@ -1,6 +1,8 @@
 // Anscombe stabilizer
 
-module stabilizer (
+module stabilizer #(
+  parameter int LATENCY = xdn_grade_pkg::STABILIZER_LATENCY
+) (
   input  logic        clk,
   input  logic        rst_n,
 
@@ -22,16 +24,22 @@ module stabilizer (
 );
 
   // Root bits resolved by the end of each root stage
-  // Stage 5 scales the upper root bits, and stage 6 resolves the last bit and scales the lower ones.
-  localparam int S2_LAST = 7;
-  localparam int S3_LAST = 10;
-  localparam int S4_LAST = 13;
+  // In 6 cycles stage 5 scales the upper root bits, and stage 6 resolves the last bit and scales
+  // the lower ones. In 7 cycles stage 1 only multiplies, stage 2 adds the offset and clamps before
+  // the first root bits, stage 5 forms the two upper partial products beside two root bits, stage
+  // 6 adds them beside the last two bits, and stage 7 scales the four lower bits.
+  localparam bit SPLIT   = LATENCY == 7;
+  localparam int S2_LAST = SPLIT ? 3 : 7;
+  localparam int S3_LAST = SPLIT ? 8 : 10;
+  localparam int S4_LAST = SPLIT ? 10 : 13;
+  localparam int S5_LAST = SPLIT ? 12 : 13;
 
   // Local copies of the configuration, one for each part of a multiplier
   logic [15:0] stab_s0_gain [2];
   logic [31:0] stab_s0_offset;
   logic [15:0] stab_s4_scale [2];
   logic [15:0] stab_s5_scale;
+  logic [15:0] stab_s6_scale;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -47,17 +55,43 @@ module stabilizer (
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stab_s6_scale <= '0;
+    end else if (SPLIT) begin
+      stab_s6_scale <= scale;
+    end
+  end
+
   // Stage 1: product, offset and clamp
   logic [23:0]        product_low;
   logic [23:0]        product_high;
+  logic [23:0]        stab_s1_product_low;
+  logic [23:0]        stab_s1_product_high;
+  logic [23:0]        summed_low;
+  logic [23:0]        summed_high;
   logic signed [29:0] biased;
   logic [27:0]        clamped;
 
   assign product_low  = in_data[7:0] * stab_s0_gain[0];
   assign product_high = in_data[15:8] * stab_s0_gain[1];
-  assign biased       = 30'(($signed({2'b00, product_high, 8'h00})
-                             + $signed({10'h000, product_low})
-                             + $signed({{2{stab_s0_offset[31]}}, stab_s0_offset})) >>> 4);
+
+  // Register the products when the offset and clamp take a stage of their own
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stab_s1_product_low  <= '0;
+      stab_s1_product_high <= '0;
+    end else if (SPLIT) begin
+      stab_s1_product_low  <= product_low;
+      stab_s1_product_high <= product_high;
+    end
+  end
+
+  assign summed_low  = SPLIT ? stab_s1_product_low : product_low;
+  assign summed_high = SPLIT ? stab_s1_product_high : product_high;
+  assign biased      = 30'(($signed({2'b00, summed_high, 8'h00})
+                            + $signed({10'h000, summed_low})
+                            + $signed({{2{stab_s0_offset[31]}}, stab_s0_offset})) >>> 4);
 
   always_comb begin
     if (biased[29]) begin
@@ -91,6 +125,11 @@ module stabilizer (
     end
   end
 
+  // Start the root from the clamp of stage 2, or from its register
+  logic [27:0] radicand;
+
+  assign radicand = SPLIT ? clamped : stab_s1_radicand;
+
   // Root stage registers
   logic                stab_s2_valid;
   logic                stab_s2_start;
@@ -120,10 +159,12 @@ module stabilizer (
   logic                stab_s5_start;
   logic                stab_s5_pass;
   logic                stab_s5_bypass;
-  logic [S4_LAST:0]    stab_s5_remainder;
-  logic [S4_LAST-1:0]  stab_s5_root;
-  logic [1:0]          stab_s5_radicand;
+  logic [S5_LAST:0]    stab_s5_remainder;
+  logic [S5_LAST-1:0]  stab_s5_root;
+  logic [27-2*S5_LAST:0] stab_s5_radicand;
   logic [25:0]         stab_s5_partial;
+  logic [20:0]         stab_s5_partial_high;
+  logic [20:0]         stab_s5_partial_low;
 
   // Resolve one root bit an iteration
   // Iteration k takes radicand bits 29-2k and 28-2k. Its remainder comes in with k bits and
@@ -141,7 +182,7 @@ module stabilizer (
 
     // Select the iteration inputs
     if (k == 1) begin : g_first
-      assign pair    = stab_s1_radicand[27:26];
+      assign pair    = radicand[27:26];
       assign shifted = {1'b0, pair};
       assign trial   = 2'b01;
     end else begin : g_next
@@ -156,22 +197,34 @@ module stabilizer (
         assign remainder_in = stab_s3_remainder[k-1:0];
         assign root_in      = stab_s3_root;
         assign pair         = stab_s3_radicand[29-2*k:28-2*k];
-      end else if (k == S4_LAST + 1) begin : g_from_s5
+      end else if (k == S5_LAST + 1) begin : g_from_s5
         assign remainder_in = stab_s5_remainder[k-1:0];
         assign root_in      = stab_s5_root;
-        assign pair         = stab_s5_radicand;
+        assign pair         = stab_s5_radicand[29-2*k:28-2*k];
+      end else if (k == S4_LAST + 1) begin : g_from_s4
+        assign remainder_in = stab_s4_remainder[k-1:0];
+        assign root_in      = stab_s4_root;
+        assign pair         = stab_s4_radicand[29-2*k:28-2*k];
       end else if (k <= S2_LAST) begin : g_in_s2
         assign remainder_in = g_step[k-1].g_remainder.remainder;
         assign root_in      = g_step[k-1].root;
-        assign pair         = stab_s1_radicand[29-2*k:28-2*k];
+        assign pair         = radicand[29-2*k:28-2*k];
       end else if (k <= S3_LAST) begin : g_in_s3
         assign remainder_in = g_step[k-1].g_remainder.remainder;
         assign root_in      = g_step[k-1].root;
         assign pair         = stab_s2_radicand[29-2*k:28-2*k];
-      end else begin : g_in_s4
+      end else if (k <= S4_LAST) begin : g_in_s4
         assign remainder_in = g_step[k-1].g_remainder.remainder;
         assign root_in      = g_step[k-1].root;
         assign pair         = stab_s3_radicand[29-2*k:28-2*k];
+      end else if (k <= S5_LAST) begin : g_in_s5
+        assign remainder_in = g_step[k-1].g_remainder.remainder;
+        assign root_in      = g_step[k-1].root;
+        assign pair         = stab_s4_radicand[29-2*k:28-2*k];
+      end else begin : g_in_s6
+        assign remainder_in = g_step[k-1].g_remainder.remainder;
+        assign root_in      = g_step[k-1].root;
+        assign pair         = stab_s5_radicand[29-2*k:28-2*k];
       end
 
       assign shifted = {remainder_in, pair};
@@ -202,8 +255,8 @@ module stabilizer (
   logic [20:0] partial_low;
   logic [25:0] partial;
 
-  assign partial_high = stab_s4_root[12:8] * stab_s4_scale[1];
-  assign partial_low  = stab_s4_root[7:3] * stab_s4_scale[0];
+  assign partial_high = stab_s4_root[S4_LAST-1 -: 5] * stab_s4_scale[1];
+  assign partial_low  = stab_s4_root[S4_LAST-6 -: 5] * stab_s4_scale[0];
   assign partial      = {partial_high, 5'h00} + {5'h00, partial_low};
 
   // Stages 2 to 5: square root and its scaling
@@ -245,7 +298,7 @@ module stabilizer (
       stab_s2_bypass    <= stab_s1_bypass;
       stab_s2_remainder <= g_step[S2_LAST].g_remainder.remainder;
       stab_s2_root      <= g_step[S2_LAST].root;
-      stab_s2_radicand  <= stab_s1_radicand[27-2*S2_LAST:0];
+      stab_s2_radicand  <= radicand[27-2*S2_LAST:0];
       stab_s3_valid     <= stab_s2_valid;
       stab_s3_start     <= stab_s2_start;
       stab_s3_pass      <= stab_s2_pass;
@@ -264,21 +317,48 @@ module stabilizer (
       stab_s5_start     <= stab_s4_start;
       stab_s5_pass      <= stab_s4_pass;
       stab_s5_bypass    <= stab_s4_bypass;
-      stab_s5_remainder <= stab_s4_remainder;
-      stab_s5_root      <= stab_s4_root;
-      stab_s5_radicand  <= stab_s4_radicand;
+      stab_s5_remainder <= S5_LAST == S4_LAST ? (S5_LAST+1)'(stab_s4_remainder)
+                                              : g_step[S5_LAST].g_remainder.remainder;
+      stab_s5_root      <= S5_LAST == S4_LAST ? S5_LAST'(stab_s4_root) : g_step[S5_LAST].root;
+      stab_s5_radicand  <= stab_s4_radicand[27-2*S5_LAST:0];
       stab_s5_partial   <= partial;
     end
   end
 
-  // Stage 6: last root bit, scaling of the four lower bits, round and saturate
+  // Stages 5 and 6 of 7 cycles: the upper products beside root bits 11 and 12, their sum beside
+  // bits 13 and 14
+  logic [3:0]  stab_s6_root;
+  logic [25:0] stab_s6_partial;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stab_s5_partial_high <= '0;
+      stab_s5_partial_low  <= '0;
+      stab_s6_root         <= '0;
+      stab_s6_partial      <= '0;
+    end else if (SPLIT) begin
+      stab_s5_partial_high <= partial_high;
+      stab_s5_partial_low  <= partial_low;
+      stab_s6_root         <= g_step[14].root[3:0];
+      stab_s6_partial      <= {stab_s5_partial_high, 5'h00} + {5'h00, stab_s5_partial_low};
+    end
+  end
+
+  // Last stage: scaling of the four lower root bits, round and saturate
+  // In 6 cycles this stage also resolves the last root bit.
+  logic [3:0]  root_low;
+  logic [25:0] upper_product;
+  logic [15:0] lower_scale;
   logic [19:0] scaled_low;
   logic [29:0] scaled;
   logic [15:0] rounded;
 
-  assign scaled_low = {stab_s5_root[2:0], g_step[S4_LAST+1].keep} * stab_s5_scale;
-  assign scaled     = {stab_s5_partial, 4'h0} + {10'h000, scaled_low} + 30'd8192;
-  assign rounded    = 16'(scaled >> 14);
+  assign root_low      = SPLIT ? stab_s6_root[3:0] : {stab_s5_root[2:0], g_step[14].keep};
+  assign upper_product = SPLIT ? stab_s6_partial : stab_s5_partial;
+  assign lower_scale   = SPLIT ? stab_s6_scale : stab_s5_scale;
+  assign scaled_low    = root_low * lower_scale;
+  assign scaled        = {upper_product, 4'h0} + {10'h000, scaled_low} + 30'd8192;
+  assign rounded       = 16'(scaled >> 14);
 
   logic        stab_s6_valid;
   logic        stab_s6_start;
@@ -302,10 +382,33 @@ module stabilizer (
     end
   end
 
-  assign out_valid  = stab_s6_valid;
-  assign out_z      = stab_s6_z;
-  assign out_start  = stab_s6_start;
-  assign out_pass   = stab_s6_pass;
-  assign out_bypass = stab_s6_bypass;
+  // Stage 7 of 7 cycles
+  logic        stab_s7_valid;
+  logic        stab_s7_start;
+  logic        stab_s7_pass;
+  logic        stab_s7_bypass;
+  logic [12:0] stab_s7_z;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stab_s7_valid  <= 1'b0;
+      stab_s7_start  <= 1'b0;
+      stab_s7_pass   <= 1'b0;
+      stab_s7_bypass <= 1'b0;
+      stab_s7_z      <= '0;
+    end else if (SPLIT) begin
+      stab_s7_valid  <= stab_s6_valid;
+      stab_s7_start  <= stab_s6_start;
+      stab_s7_pass   <= stab_s6_pass;
+      stab_s7_bypass <= stab_s6_bypass;
+      stab_s7_z      <= (rounded[15:13] != 3'b000) ? 13'h1FFF : rounded[12:0];
+    end
+  end
+
+  assign out_valid  = SPLIT ? stab_s7_valid : stab_s6_valid;
+  assign out_z      = SPLIT ? stab_s7_z : stab_s6_z;
+  assign out_start  = SPLIT ? stab_s7_start : stab_s6_start;
+  assign out_pass   = SPLIT ? stab_s7_pass : stab_s6_pass;
+  assign out_bypass = SPLIT ? stab_s7_bypass : stab_s6_bypass;
 
 endmodule
