@@ -1,7 +1,8 @@
 // Blend gain curve
 
 module gain_curve #(
-  parameter int CURVE_ENTRIES = 32
+  parameter int CURVE_ENTRIES = 32,
+  parameter int BLEND_LATENCY = xdn_grade_pkg::BLEND_LATENCY
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -70,6 +71,7 @@ module gain_curve #(
   end
 
   // Register the entries as blend stage 3
+  // A blend of 5 cycles reads the entries in its stage 4 without this register.
   logic [3:0][11:0] blend_s3_entry;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -82,6 +84,10 @@ module gain_curve #(
     end
   end
 
-  assign read_entry = blend_s3_entry;
+  always_comb begin
+    for (int port = 0; port < 4; port++) begin
+      read_entry[port] = (BLEND_LATENCY == 5) ? selected[port] : blend_s3_entry[port];
+    end
+  end
 
 endmodule
