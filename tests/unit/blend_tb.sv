@@ -1,7 +1,8 @@
 // Blend unit testbench
 
 module blend_tb #(
-  parameter int CURVE_ENTRIES = 64
+  parameter int CURVE_ENTRIES = 64,
+  parameter int LATENCY       = xdn_grade_pkg::BLEND_LATENCY
 );
 
   import unit_bench_pkg::*;
@@ -33,11 +34,13 @@ module blend_tb #(
   logic             out_pass;
 
   blend #(
-    .CURVE_ENTRIES (CURVE_ENTRIES)
+    .CURVE_ENTRIES (CURVE_ENTRIES),
+    .LATENCY       (LATENCY)
   ) dut (.*);
 
   gain_curve #(
-    .CURVE_ENTRIES (CURVE_ENTRIES)
+    .CURVE_ENTRIES (CURVE_ENTRIES),
+    .BLEND_LATENCY (LATENCY)
   ) u_curve (
     .write_enable (curve_write),
     .write_index  (curve_write_index),
@@ -106,7 +109,7 @@ module blend_tb #(
     int          index;
 
     file = open_vectors();
-    $display("blend: %0d curve entries", CURVE_ENTRIES);
+    $display("blend: %0d curve entries, built for %0d cycles", CURVE_ENTRIES, LATENCY);
 
     // Reset for four cycles, from a falling edge of rst_n so that gated registers clear too
     #1 rst_n = 1'b0;
@@ -176,6 +179,9 @@ module blend_tb #(
     check_drained(expected.size(), "words");
     $display("blend: %0d curve writes, %0d level sets", writes, noise_sets);
     report_latency("blend");
+    if (latency != LATENCY) begin
+      mismatch($sformatf("latency %0d cycles, built for %0d", latency, LATENCY));
+    end
     finish_bench("blend");
   end
 

@@ -13,10 +13,12 @@ import xdn_model  # noqa: E402
 
 # Sources of each bench besides its own testbench
 UNITS = {
-    "stabilizer": ["rtl/stabilizer.sv"],
+    "stabilizer": ["rtl/xdn_grade_pkg.sv", "rtl/stabilizer.sv"],
     "inv_stabilizer": ["rtl/inv_stabilizer.sv"],
-    "gain_curve": ["rtl/gain_curve.sv", "rtl/clock_gate.sv", "tb/models/sg13g2_slgcp_1.sv"],
+    "gain_curve": ["rtl/xdn_grade_pkg.sv", "rtl/gain_curve.sv", "rtl/clock_gate.sv",
+                   "tb/models/sg13g2_slgcp_1.sv"],
     "blend": [
+        "rtl/xdn_grade_pkg.sv",
         "rtl/blend.sv",
         "rtl/gain_curve.sv",
         "rtl/clock_gate.sv",
@@ -31,7 +33,7 @@ UNITS = {
 }
 
 
-def run_unit(unit, build_root, seed, jobs, parameters):
+def run_unit(unit, build_root, seed, jobs, parameters, grade="released"):
     build = build_root / unit
     build.mkdir(parents=True, exist_ok=True)
     vectors = build / "vectors.txt"
@@ -46,13 +48,15 @@ def run_unit(unit, build_root, seed, jobs, parameters):
         print(f"{unit}: vector generation failed")
         return 1
 
-    # Build the bench
+    # Build the bench, for the speed grade with its define
     top = f"{unit}_tb"
-    defines = []
+    defines = ["+define+XDN_GRADE_FAST"] if grade == "fast" else []
     for parameter in parameters:
         if parameter.startswith("--curve-entries="):
             defines.append(f"-G{'CURVE_ENTRIES'}={parameter.split('=', 1)[1]}")
-    if not build_bench(unit, top, build, [f"tests/unit/{top}.sv"] + UNITS[unit], jobs, defines):
+    packages = [source for source in UNITS[unit] if source.endswith("_pkg.sv")]
+    others = [source for source in UNITS[unit] if not source.endswith("_pkg.sv")]
+    if not build_bench(unit, top, build, packages + [f"tests/unit/{top}.sv"] + others, jobs, defines):
         return 1
 
     # Run it
@@ -75,6 +79,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--curve-entries", type=int, default=xdn_model.CURVE_ENTRIES,
                         help="blend and gain_curve: curve size (default: the model's)")
+    parser.add_argument("--grade", choices=["released", "fast"], default="released",
+                        help="build the units as the released block or as the 130 MHz grade")
     args = parser.parse_args()
 
     build_root = pathlib.Path(args.build_dir)
@@ -88,7 +94,7 @@ def main():
             print(f"unknown unit {unit}")
             return 2
         unit_parameters = parameters if unit in ("blend", "gain_curve") else []
-        failures += run_unit(unit, build_root, args.seed, args.jobs, unit_parameters)
+        failures += run_unit(unit, build_root, args.seed, args.jobs, unit_parameters, args.grade)
     print(f"{len(args.units) - failures} passed, {failures} failed")
     return 1 if failures else 0
 

@@ -1,6 +1,8 @@
 // Stabilizer unit testbench
 
-module stabilizer_tb;
+module stabilizer_tb #(
+  parameter int LATENCY = xdn_grade_pkg::STABILIZER_LATENCY
+);
 
   import unit_bench_pkg::*;
 
@@ -22,7 +24,9 @@ module stabilizer_tb;
   logic        out_pass;
   logic        out_bypass;
 
-  stabilizer dut (.*);
+  stabilizer #(
+    .LATENCY (LATENCY)
+  ) dut (.*);
 
   always #5 clk = ~clk;
 
@@ -77,6 +81,7 @@ module stabilizer_tb;
     int    value_scale;
 
     file = open_vectors();
+    $display("stabilizer: built for %0d cycles", LATENCY);
 
     // Reset for four cycles, from a falling edge of rst_n so that gated registers clear too
     #1 rst_n = 1'b0;
@@ -126,6 +131,9 @@ module stabilizer_tb;
     check_drained(expected.size(), "pixels");
     $display("stabilizer: %0d register settings", settings);
     report_latency("stabilizer");
+    if (latency != LATENCY) begin
+      mismatch($sformatf("latency %0d cycles, built for %0d", latency, LATENCY));
+    end
     finish_bench("stabilizer");
   end
 
