@@ -15,6 +15,12 @@ LIMITS = {
     "blend": 8,
 }
 
+# Latency of each grade, and the suffix of its figures
+GRADES = {
+    "released": ({"stabilizer": 6, "blend": 4}, ""),
+    "fast": ({"stabilizer": 7, "blend": 5}, "_fast"),
+}
+
 LATENCY = re.compile(r"^latency (\w+) (\d+) cycles$", re.M)
 CLOSING = re.compile(r"^(\d+) passed, (\d+) failed$", re.M)
 
@@ -33,9 +39,10 @@ def read_latency(unit, text):
     return found[0][1], None
 
 
-def run_bench(unit, build_dir):
-    print(f"{unit}: running the unit bench", flush=True)
-    command = [sys.executable, str(ROOT / "tests/unit/run_unit.py"), unit, "--build-dir", build_dir]
+def run_bench(unit, grade, build_dir):
+    print(f"{unit}: running the unit bench of the {grade} grade", flush=True)
+    command = [sys.executable, str(ROOT / "tests/unit/run_unit.py"), unit, "--grade", grade,
+               "--build-dir", build_dir]
     result = subprocess.run(command, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
                             text=True)
     log = pathlib.Path(build_dir)
@@ -51,36 +58,49 @@ def run_bench(unit, build_dir):
 def main():
     parser = argparse.ArgumentParser(description="Measure the stabilizer and blend latencies")
     parser.add_argument("--build-dir", default="build/unit", help="folder for the unit benches")
+    parser.add_argument("--grade", choices=list(GRADES), action="append",
+                        help="grade to measure (default: both; one only with --logs)")
     parser.add_argument("--logs", help="read the bench logs NAME.log in this folder instead of running")
     args = parser.parse_args()
+    grades = args.grade or (["released"] if args.logs else list(GRADES))
+    if args.logs and len(grades) != 1:
+        print("FAIL --logs reads the logs of one grade")
+        return 2
 
     misses = 0
-    for unit, limit in LIMITS.items():
-        if args.logs:
-            path = pathlib.Path(args.logs) / f"{unit}.log"
-            print(f"{unit}: reading {path}", flush=True)
-            text = path.read_text() if path.exists() else None
-        else:
-            text = run_bench(unit, args.build_dir)
-        if text is None:
-            print(f"{unit}: FAIL, no bench log")
-            misses += 1
-            continue
+    checks = 0
+    for grade in grades:
+        expected, suffix = GRADES[grade]
+        for unit, limit in LIMITS.items():
+            checks += 1
+            if args.logs:
+                path = pathlib.Path(args.logs) / f"{unit}.log"
+                print(f"{unit}: reading {path}", flush=True)
+                text = path.read_text() if path.exists() else None
+            else:
+                text = run_bench(unit, grade, str(pathlib.Path(args.build_dir) / grade))
+            if text is None:
+                print(f"{unit}: FAIL, no bench log of the {grade} grade")
+                misses += 1
+                continue
 
-        cycles, error = read_latency(unit, text)
-        if error:
-            print(f"{unit}: FAIL, {error}")
-            misses += 1
-            continue
+            cycles, error = read_latency(unit, text)
+            if error:
+                print(f"{unit}: FAIL in the {grade} grade, {error}")
+                misses += 1
+                continue
 
-        print(f"FIGURE {unit}_latency_cycles {cycles}")
-        if cycles > limit:
-            print(f"{unit}: FAIL, {cycles} cycles against a limit of {limit}")
-            misses += 1
-        else:
-            print(f"{unit}: {cycles} cycles, limit {limit}")
+            print(f"FIGURE {unit}_latency_cycles{suffix} {cycles}")
+            if cycles > limit:
+                print(f"{unit}: FAIL, {cycles} cycles against a limit of {limit} ({grade} grade)")
+                misses += 1
+            elif cycles != expected[unit]:
+                print(f"{unit}: FAIL, {cycles} cycles where the {grade} grade takes {expected[unit]}")
+                misses += 1
+            else:
+                print(f"{unit}: {cycles} cycles in the {grade} grade, limit {limit}")
 
-    print(f"{len(LIMITS) - misses} passed, {misses} failed")
+    print(f"{checks - misses} passed, {misses} failed")
     return 1 if misses else 0
 
 
