@@ -869,6 +869,7 @@ eco-cases: eco-copy
 # Unit benches and the two pipeline latencies
 units:
 	python3 tests/unit/run_unit.py --build-dir $(BUILD)/units
+	python3 tests/unit/run_unit.py gain_curve --grade fast --build-dir $(BUILD)/units_fast
 	python3 tests/unit/run_control.py --seeds 1 2
 	sh tests/unit/run_dwt_fwd.sh
 	python3 tests/unit/run_dwt_inv.py
@@ -960,6 +961,8 @@ checks-bad: check-floorplan-bad memory-test-power-bad handshake-bad memory-fault
 	    --extracted $(BUILD)/checks/wire_rc_fit_bad/extracted > $(BUILD)/checks/wire_rc_fit_bad.log
 	grep -q 'FAIL slow: 1 estimated nets are not in the extraction, first clknet_1_0_clk' $(BUILD)/checks/wire_rc_fit_bad.log
 	! python3 scripts/measure_latency.py --logs tests/cases/latency_bad > $(BUILD)/checks/latency_bad.log
+	! python3 scripts/measure_latency.py --logs tests/cases/latency_grade_bad --grade fast > $(BUILD)/checks/latency_grade_bad.log
+	grep -q 'stabilizer: FAIL, 6 cycles where the fast grade takes 7' $(BUILD)/checks/latency_grade_bad.log
 	! python3 tools/four_state.py --design tests/cases/four_state_bad/xdn.sv --build $(BUILD)/checks/four_state_bad \
 	    > $(BUILD)/checks/four_state_bad.log
 	! $(FLOORPLAN_CHECK) --floorplan tests/cases/aspect_bad/placed.def --placed tests/cases/aspect_bad/placed.def \
