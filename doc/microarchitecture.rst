@@ -79,20 +79,47 @@ register            width  holds
 ``queued_last``     1      its TLAST
 ==================  =====  ==========================================================
 
-``stabilizer`` takes 6 cycles from stage 0 to its output, which ``dwt_fwd`` takes, and replaces
-``pix_data`` by ``z`` (13 bits):
+``stabilizer`` replaces ``pix_data`` by ``z`` (13 bits), which ``dwt_fwd`` takes. Its parameter
+``LATENCY`` comes from ``xdn_grade_pkg``: it takes 6 cycles from stage 0 to its output in
+``xdn``, and 7 cycles in the 130 MHz grade ``xdn_fast``, whose arithmetic stages must each be
+about a seventh shorter. The square root resolves one bit an iteration, and its iterations
+grow with the remainder, so the grade moves the stage boundaries along the root rather than
+cutting one stage in two. Bits are counted from the most significant, bit 14 being the last:
 
-=====  ==============================================================
-stage  work
-=====  ==============================================================
-0      input register in ``axis_in``
-1      x * GAIN + OFFSET, clamp at 0, shift by 4
-2      root bits 1 to 7
-3      root bits 8 to 10
-4      root bits 11 to 13
-5      root bits 13 to 4 times SCALE, in two halves
-6      last root bit, the low root bits times SCALE, sum, round and saturate to 13 bits
-=====  ==============================================================
+=====  ===================================================  ===================================================
+stage  ``xdn``, 6 cycles                                    ``xdn_fast``, 7 cycles
+=====  ===================================================  ===================================================
+0      input register in ``axis_in``                        input register in ``axis_in``
+1      x * GAIN + OFFSET, clamp at 0, shift by 4            x * GAIN, as two 8 x 16 products
+2      root bits 1 to 7                                     sum with OFFSET, clamp at 0, shift by 4, root bits
+                                                            1 to 3
+3      root bits 8 to 10                                    root bits 4 to 8
+4      root bits 11 to 13                                   root bits 9 and 10
+5      root bits 1 to 10 times SCALE, in two halves         root bits 11 and 12, and the two halves of root
+                                                            bits 1 to 10 times SCALE, registered apart
+6      root bit 14, root bits 11 to 14 times SCALE, sum,    root bits 13 and 14, and the sum of the two halves
+       round and saturate to 13 bits
+7                                                           root bits 11 to 14 times SCALE, sum, round and
+                                                            saturate to 13 bits
+=====  ===================================================  ===================================================
+
+The grade's registers are added beside those of ``xdn``, which keep their names, and each
+stage register still holds the remainder, root and radicand bits that the later stages need.
+At ``LATENCY`` 6 the added registers have no loads and synthesis removes them, and at 7
+``stab_s1_radicand``, ``stab_s5_partial``, ``stab_s5_scale`` and ``stab_s6_z`` have none:
+
+==========================  =====  ==========================================================
+register in ``xdn_fast``    bits   contents
+==========================  =====  ==========================================================
+``stab_s1_product_low``     24     x[7:0] * GAIN
+``stab_s1_product_high``    24     x[15:8] * GAIN
+``stab_s5_partial_high``    21     root bits 1 to 5 times SCALE
+``stab_s5_partial_low``     21     root bits 6 to 10 times SCALE
+``stab_s6_root``            4      root bits 11 to 14
+``stab_s6_partial``         26     root bits 1 to 10 times SCALE
+``stab_s6_scale``           16     copy of SCALE for stage 7
+``stab_s7_*``               17     ``valid``, ``start``, ``pass``, ``bypass`` and ``z``
+==========================  =====  ==========================================================
 
 Word stream: dwt_fwd to coef_mem
 ================================
@@ -139,7 +166,7 @@ Coefficient memory and blend
   capture register take the data at the end of cycle t+1, with one select copy a lane. The
   word and its reference leave for the blend from registers at cycle t+2 (``blend_in_*``). A
   bypassed word reads no bank and carries a reference of 0.
-* ``blend`` returns the word 4 cycles later (``blend_out_*``). ``coef_mem`` puts it in a
+* ``blend`` returns the word 4 cycles later in ``xdn`` and 5 in ``xdn_fast`` (``blend_out_*``). ``coef_mem`` puts it in a
   four-entry shift-register queue that drains into its bank in any cycle the bank has no
   reference read. Words leave the queue in order. A write-back waits at most 8 cycles, and an
   assertion checks the age of every entry.
@@ -228,21 +255,58 @@ signal              width  meaning
 ``out_pass``        1
 ==================  =====  ==========================================================
 
-=====  ==============================================================
-stage  work
-=====  ==============================================================
-0      ``blend_in_*`` registers in ``coef_mem``
-1      difference d and 3d, inverse noise level of the band and 3 * level
-2      magnitude, magnitude times level in base-4 rows, curve index saturated at the last
-       entry
-3      curve entry, registered in ``gain_curve`` as ``blend_s3_entry``
-4      g * d in base-4 rows, plus ref * 4096 + 2048, shifted by 12
-=====  ==============================================================
+The blend's parameter ``LATENCY`` comes from ``xdn_grade_pkg``: 4 cycles in ``xdn`` and 5 in
+``xdn_fast``. ``gain_curve`` takes the same value as ``BLEND_LATENCY``. The grade forms the
+magnitude in stage 1 from two subtractions side by side, so the index rows start without a
+negation. The curve lookup, which had a stage of its own, shares stage 4 with the first gain
+rows:
 
-A bypassed word enters stage 2 with its own value as the reference and a difference of 0, so
-any gain returns ``cur``. Stage 1 keeps a bypass copy for each lane to hold the fanout. The result always lies between ``ref`` and ``cur``, so no saturation is built, and an
-assertion checks the range. ``blend`` reads ``INV_NOISE[0..9]`` from ``noise_est`` and the
-curve through four read ports of ``gain_curve`` (index in one cycle, entry out the next).
+=====  ===================================================  ===================================================
+stage  ``xdn``, 4 cycles                                    ``xdn_fast``, 5 cycles
+=====  ===================================================  ===================================================
+0      ``blend_in_*`` registers in ``coef_mem``             ``blend_in_*`` registers in ``coef_mem``
+1      difference d and 3d, inverse noise level of the      d, and cur - ref and ref - cur with the sign of d
+       band and 3 * level                                   picking the magnitude, inverse noise level of
+                                                            the band
+2      magnitude, magnitude times level in base-4 rows,     3 * level, the two low base-4 rows of magnitude
+       curve index saturated at the last entry              times level
+3      curve entry, registered in ``gain_curve`` as         the seven high rows, curve index saturated at the
+       ``blend_s3_entry``                                   last entry, and 3d
+4      g * d in base-4 rows, plus ref * 4096 + 2048,        curve entry straight from ``gain_curve``, its two
+       shifted by 12                                        low base-4 rows of g * d plus ref * 4096 + 2048
+5                                                           the four high rows of g * d, sum, shifted by 12
+=====  ===================================================  ===================================================
+
+A bypassed word enters stage 2 (stage 3 in the grade, for 3d) with its own value as the
+reference and a difference of 0, so any gain returns ``cur``. Stage 1 keeps a bypass copy for
+each lane to hold the fanout. The result always lies between ``ref`` and ``cur``, so no
+saturation is built, and an assertion checks the range. ``blend`` reads ``INV_NOISE[0..9]`` in
+stage 1 in both grades, so the swap at the start of a current pass meets no word in flight. It
+reads the curve through four read ports of ``gain_curve``. In ``xdn`` the entry comes out the
+cycle after the index, and in ``xdn_fast`` in the same cycle.
+
+The grade's registers are added beside those of ``xdn``. At ``LATENCY`` 4 they have no loads,
+and at 5 ``blend_s1_triple``, ``blend_s1_triple_level``, ``blend_s2_triple``,
+``blend_s2_index``, ``blend_s4_data`` and ``gain_curve``'s ``blend_s3_entry`` have none. Each
+register below is one per lane:
+
+=============================  =====  ==================================================
+register in ``xdn_fast``       bits   contents
+=============================  =====  ==================================================
+``blend_s1_magnitude``         17     abs(d)
+``blend_s2_scaled``            22     sum of the two low index rows (at 64 entries)
+``blend_s2_saturated``         1      those rows reach the last entry
+``blend_s2_magnitude``         18     abs(d) for the high rows
+``blend_s2_level``             16     level copy for the high rows
+``blend_s2_triple_level``      18     3 * level
+``blend_s3_index``             6      curve index (at 64 entries), read by ``gain_curve``
+``blend_s4_weighted``          31     ref * 4096 + 2048 plus the two low gain rows
+``blend_s4_difference``        17     d for the high gain rows
+``blend_s4_triple``            19     3d for the high gain rows
+``blend_s4_gain``              12     curve entry, of which the high eight bits are read
+=============================  =====  ==================================================
+
+``blend_s5_valid``, ``blend_s5_tag`` and ``blend_s5_data`` take the output in the grade.
 
 Inverse engine
 ==============

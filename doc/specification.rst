@@ -375,17 +375,19 @@ the inverse engine (section Size).
 Pipelines and latencies
 =======================
 
-====================================  =========  =========
-measure                               limit      as built
-====================================  =========  =========
-stabilizer, input register to         10 cycles  6 cycles
+====================================  =========  =========  ==============
+measure                               limit      ``xdn``    ``xdn_fast``
+====================================  =========  =========  ==============
+stabilizer, input register to         10 cycles  6 cycles   7 cycles
 transform
-blend, coefficient in to              8 cycles   4 cycles
+blend, coefficient in to              8 cycles   4 cycles   5 cycles
 coefficient out
-inverse stabilizer                    none       8 cycles
-====================================  =========  =========
+inverse stabilizer                    none       8 cycles   8 cycles
+====================================  =========  =========  ==============
 
-The stage plans are in the microarchitecture document.
+The 130 MHz grade ``xdn_fast`` adds one stage to each of the first two pipelines, so that each
+of their arithmetic stages fits the shorter period. The stage plans are in the
+microarchitecture document.
 
 Size
 ====
