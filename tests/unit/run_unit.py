@@ -13,12 +13,10 @@ import xdn_model  # noqa: E402
 
 # Sources of each bench besides its own testbench
 UNITS = {
-    "stabilizer": ["rtl/xdn_grade_pkg.sv", "rtl/stabilizer.sv"],
+    "stabilizer": ["rtl/stabilizer.sv"],
     "inv_stabilizer": ["rtl/inv_stabilizer.sv"],
-    "gain_curve": ["rtl/xdn_grade_pkg.sv", "rtl/gain_curve.sv", "rtl/clock_gate.sv",
-                   "tb/models/sg13g2_slgcp_1.sv"],
+    "gain_curve": ["rtl/gain_curve.sv", "rtl/clock_gate.sv", "tb/models/sg13g2_slgcp_1.sv"],
     "blend": [
-        "rtl/xdn_grade_pkg.sv",
         "rtl/blend.sv",
         "rtl/gain_curve.sv",
         "rtl/clock_gate.sv",
@@ -54,9 +52,7 @@ def run_unit(unit, build_root, seed, jobs, parameters, grade="released"):
     for parameter in parameters:
         if parameter.startswith("--curve-entries="):
             defines.append(f"-G{'CURVE_ENTRIES'}={parameter.split('=', 1)[1]}")
-    packages = [source for source in UNITS[unit] if source.endswith("_pkg.sv")]
-    others = [source for source in UNITS[unit] if not source.endswith("_pkg.sv")]
-    if not build_bench(unit, top, build, packages + [f"tests/unit/{top}.sv"] + others, jobs, defines):
+    if not build_bench(unit, top, build, [f"tests/unit/{top}.sv"] + UNITS[unit], jobs, defines):
         return 1
 
     # Run it
