@@ -11,6 +11,12 @@ set core_utilization 0.56
 # 2.8 um on the centre lines of xdn, as in xdn_compact.
 set top_strap_width 2.8
 
+# Clock tree
+# The memory test's compare from a bank's read pins into its sticky flops missed by 0.024 ns on
+# sign-off's parasitics with the memories 0.5 ns early. Paths into the memories keep about 4 ns of
+# setup at 7.692 ns, so the memories are clocked 0.8 ns ahead of the mean register arrival.
+set memory_clock_lead 0.8
+
 # Placement
 # The bank read data's capture registers, scan flops of about 18 um each, fill two rows under a
 # bank's 64 read pins (flow/capture_rows.tcl).
