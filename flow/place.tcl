@@ -9,6 +9,15 @@ source [file dirname [info script]]/libraries.tcl
 read_db $out/3_pdn.odb
 source [file dirname [info script]]/modes.tcl
 set_routing_layers -signal $signal_layers
+
+# Time rst_n's bound in shift as it stands once the tree is built
+# The bound counts from rst_n's input delay, which is the mean clock arrival once the tree is built
+# and zero before it. The configuration gives that arrival, so that placement and its repairs buffer
+# the reset nets within what is left.
+if {[info exists reset_bound_lead]} {
+    set_mode shift
+    set_max_delay [expr {$::env(XDN_PERIOD_NS) - $reset_bound_lead}] -ignore_clock_latency -from [get_ports rst_n]
+}
 set_dont_use $dont_use_cells
 
 # Put the compare loads of the bank read data behind buffers where the configuration asks for it

@@ -16,6 +16,10 @@ set top_strap_width 2.8
 # sign-off's parasitics with the memories 0.5 ns early. Paths into the memories keep about 4 ns of
 # setup at 7.692 ns, so the memories are clocked 0.8 ns ahead of the mean register arrival.
 set memory_clock_lead 0.8
+# Once the tree is built, rst_n's bound of one period in shift missed by 0.434 ns through the reset
+# nets' chains of buffers, which placement had built against the bound from a zero input delay. The
+# placement times the bound from the tree's mean register arrival of about 2.2 ns instead.
+set reset_bound_lead 2.4
 
 # Placement
 # The bank read data's capture registers, scan flops of about 18 um each, fill two rows under a
