@@ -250,13 +250,29 @@ module stabilizer #(
     end
   end
 
+  // Copy the upper root bits for the products of 7 cycles
+  // Each bit there drives a row of a product beside the next root bits, which took it past the
+  // pipeline fanout limit of 24 loads, so the products read a copy of their own.
+  logic [S4_LAST-1:0] stab_s4_product_root;
+  logic [S4_LAST-1:0] product_root;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stab_s4_product_root <= '0;
+    end else begin
+      stab_s4_product_root <= g_step[S4_LAST].root;
+    end
+  end
+
+  assign product_root = SPLIT ? stab_s4_product_root : stab_s4_root;
+
   // Stage 5: scale the ten upper root bits, in two halves
   logic [20:0] partial_high;
   logic [20:0] partial_low;
   logic [25:0] partial;
 
-  assign partial_high = stab_s4_root[S4_LAST-1 -: 5] * stab_s4_scale[1];
-  assign partial_low  = stab_s4_root[S4_LAST-6 -: 5] * stab_s4_scale[0];
+  assign partial_high = product_root[S4_LAST-1 -: 5] * stab_s4_scale[1];
+  assign partial_low  = product_root[S4_LAST-6 -: 5] * stab_s4_scale[0];
   assign partial      = {partial_high, 5'h00} + {5'h00, partial_low};
 
   // Stages 2 to 5: square root and its scaling
