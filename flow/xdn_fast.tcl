@@ -3,8 +3,10 @@
 
 # Frozen outline
 # The die, pins and strap centre lines are those of xdn, so the grade's added registers raise the
-# starting utilization inside the same core.
-set core_utilization 0.56
+# starting utilization inside the same core. The grade's first synthesis of its full RTL placed
+# 1,254,872 um2 of cells at scan-flop area beside the macros' 792,943 um2 in the 3,516,906 um2 core,
+# 58.2%, which the floorplan check holds to half a point.
+set core_utilization 0.582
 
 # Power grid
 # The current grows with the frequency and the added cells, so the TopMetal1 straps are widened to
