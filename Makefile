@@ -847,6 +847,7 @@ ci: ci-flow ci-equivalence ci-early
 model:
 	python3 model/test_model.py
 	python3 model/schedule.py
+	python3 model/schedule.py --grade fast
 
 cases:
 	python3 model/gen_cases.py

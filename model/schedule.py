@@ -1,22 +1,33 @@
 # Chilcotin-XDN tile schedule model
 
+import argparse
 from collections import deque
 
 # Latencies and sizes in cycles and entries
-STAB_LATENCY = 6
 FWD_LATENCY = 3
 GATHER_LATENCY = 1
-BLEND_LATENCY = 4
-READ_LATENCY = 2
 INV_LATENCY = 3
 INV_STAB_LATENCY = 8
 OUTPUT_FIFO = 32
 LL_FIFO = 16
-WRITE_QUEUE = 4
 DIVIDER_CYCLES = 10 * 18
 WINDOW = 80
 TILE_LIMIT = 13200
 LOAD_WINDOW = 160
+
+# Cycle counts that differ between the grades
+# input_register: cycles from the west pins to the parser
+# reference_to_blend: cycles from a word's reference read to the blend's input register
+# read_latency: cycles from an inverse read's grant to its data
+# queue_entries: entries of the write-back queue
+# The 130 MHz grade captures the bank read data beside the pins, so its reference read is issued a
+# cycle earlier against the word and its inverse reads return a cycle later.
+GRADES = {
+    'released': {'stab_latency': 6, 'blend_latency': 4, 'input_register': 0,
+                 'reference_to_blend': 2, 'read_latency': 2, 'queue_entries': 4},
+    'fast': {'stab_latency': 7, 'blend_latency': 5, 'input_register': 1,
+             'reference_to_blend': 3, 'read_latency': 3, 'queue_entries': 5},
+}
 
 # Band geometry per level
 SIZE = {1: 40, 2: 20, 3: 10}
@@ -131,12 +142,18 @@ class InverseLevel:
 #   waits until the positions it needs have their words and their LL sample
 # - the divider takes a fixed number of cycles after the last HH1 word of a current window
 # - configuration packets and framing faults are left out
+# - s_axis_tready is low for one cycle after the last pixel of a current window while a tile is in
+#   flight, in which the block looks at the next beat; a header that must then wait for a tile to
+#   finish is taken as soon as it may start, without a second look cycle
 
 
 class Schedule:
-    def __init__(self, tiles=5, bypass=False):
+    def __init__(self, tiles=5, bypass=False, grade='released'):
         self.tiles = tiles
         self.bypass = bypass
+        self.grade = grade
+        for name, value in GRADES[grade].items():
+            setattr(self, name, value)
         self.events = {}
         self.beats = self.source()
         self.position = 0
@@ -170,7 +187,8 @@ class Schedule:
         self.first_output = {}
         self.trailer_left = 0
         self.output_depth = 0
-        self.stalls = {'header': 0, 'rule3': 0}
+        self.look = False
+        self.stalls = {'header': 0, 'rule3': 0, 'look': 0}
         self.counters = {name: Counter() for name in (
             'bank0', 'bank1', 'bank2', 'bank3', 'reference', 'inverse', 'writeback',
             'fwd_read', 'fwd_write', 'inv_read', 'inv_write')}
@@ -200,6 +218,11 @@ class Schedule:
         if self.position >= len(self.beats):
             return
         kind, tile, window, row, column = self.beats[self.position]
+        if self.look and self.in_flight:
+            self.look = False
+            self.stalls['look'] += 1
+            return
+        self.look = False
         if kind == 'header':
             if window == 0:
                 if self.in_flight >= 2:
@@ -216,10 +239,11 @@ class Schedule:
         if row == 0 and column == 0:
             self.window_start[(tile, window)] = cycle
             if window == 1:
-                self.schedule(cycle + 1, ('current_start', tile))
+                self.schedule(cycle + 1 + self.input_register, ('current_start', tile))
         if row == WINDOW - 1 and column == WINDOW - 1:
             self.last_pixel[(tile, window)] = cycle
-        self.schedule(cycle + 1 + STAB_LATENCY, ('pixel', tile, window, row, column))
+            self.look = window == 1
+        self.schedule(cycle + 1 + self.input_register + self.stab_latency, ('pixel', tile, window, row, column))
 
     def drained(self):
         return self.cur_count == self.inv_count
@@ -284,7 +308,7 @@ class Schedule:
                 self.violations.append('rule 1 at %d address %d' % (cycle, address))
             self.use_bank(cycle, address, 'reference')
             reference_bank = address & 3
-        self.schedule(cycle + 2 + BLEND_LATENCY, ('blended', level, tile, window, address))
+        self.schedule(cycle + self.reference_to_blend + self.blend_latency, ('blended', level, tile, window, address))
         if window == 1 and address == BASE[1] + 1199:
             self.schedule(cycle + 1 + DIVIDER_CYCLES, ('divider', tile))
         return reference_bank
@@ -319,7 +343,7 @@ class Schedule:
             self.write_queue.append((cycle + 1, level, tile, window, address))
         self.arrivals = []
         self.queue_depth = max(self.queue_depth, len(self.write_queue))
-        if len(self.write_queue) > WRITE_QUEUE:
+        if len(self.write_queue) > self.queue_entries:
             self.violations.append('write queue overflow at %d' % cycle)
 
     # Inverse reads
@@ -353,7 +377,7 @@ class Schedule:
             self.last_inverse_read[tile] = cycle
             engine.group_words[group] = engine.group_words.get(group, 0) + 1
             if engine.group_words[group] == engine.words_in_group(group):
-                engine.group_ready[group] = cycle + READ_LATENCY
+                engine.group_ready[group] = cycle + self.read_latency
             if level == 1 and index % 30 == 29:
                 self.inv_l1_rows += 1
             if level == 1 and index == WORDS[1] - 1:
@@ -529,6 +553,7 @@ class Schedule:
             'stalls': dict(self.stalls),
             'violations': list(self.violations),
             'reuse_margin': self.reuse_margin,
+            'queue_entries': self.queue_entries,
         }
         for name, counter in self.counters.items():
             result['loads'][name] = counter.total(start, end) / span
@@ -547,7 +572,11 @@ class Schedule:
         return result
 
 
-def print_report(result):
+def print_report(grade, result):
+    timing = GRADES[grade]
+    print('%s grade: stabilizer %d, blend %d, inverse read %d cycles, write queue %d entries'
+          % (grade, timing['stab_latency'], timing['blend_latency'], timing['read_latency'],
+             timing['queue_entries']))
     print('tile interval, steady state   %6d cycles (limit %d)' % (result['interval'], TILE_LIMIT))
     print('header intervals              %s' % ' '.join(str(v) for v in result['intervals']))
     print('header to trailer             %6d cycles' % result['latency'])
@@ -560,8 +589,8 @@ def print_report(result):
     print('home word read before reuse   by %d cycles at least' % result['reuse_margin'])
     if 'divider_slack' in result:
         print('divider done before next swap %6d cycles' % result['divider_slack'])
-    print('input stalls                  header %d, rule 3 %d'
-          % (result['stalls']['header'], result['stalls']['rule3']))
+    print('input stalls                  header %d, rule 3 %d, look %d'
+          % (result['stalls']['header'], result['stalls']['rule3'], result['stalls']['look']))
     print()
     print('%-12s %10s %14s %12s' % ('resource', 'tile load', 'busiest 160', 'peak/cycle'))
     for name in ('reference', 'inverse', 'writeback', 'bank0', 'bank1', 'bank2', 'bank3',
@@ -573,7 +602,7 @@ def print_report(result):
     print('largest wait: reference read 0, write-back %d, inverse read %d cycles'
           % (result['write_wait'], result['read_wait']))
     print('write queue depth %d of %d, merge queue depth %s, merge wait %d'
-          % (result['queue_depth'], WRITE_QUEUE, result['merge_depth'], result['merge_wait']))
+          % (result['queue_depth'], result['queue_entries'], result['merge_depth'], result['merge_wait']))
     print('output FIFO depth %d of %d' % (result['output_depth'], OUTPUT_FIFO))
     print('line buffer read-to-write gap: forward %d, inverse %d cycles'
           % (result['fwd_gap'], result['inv_gap']))
@@ -581,8 +610,11 @@ def print_report(result):
 
 
 def main():
-    schedule = Schedule(tiles=5).run()
-    print_report(schedule.report(tile=2))
+    parser = argparse.ArgumentParser(description='Tile schedule of five back-to-back tiles')
+    parser.add_argument('--grade', choices=sorted(GRADES), default='released')
+    arguments = parser.parse_args()
+    schedule = Schedule(tiles=5, grade=arguments.grade).run()
+    print_report(arguments.grade, schedule.report(tile=2))
 
 
 if __name__ == '__main__':

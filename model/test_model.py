@@ -357,22 +357,26 @@ def test_reset_case():
 
 
 # Schedule
+# The workload run of the testbench measures this interval at both grades
+MEASURED_INTERVAL = 12803
 
 def test_schedule():
-    say('schedule of five back-to-back tiles')
-    result = schedule.Schedule(tiles=5).run().report(tile=2)
-    say('interval %d cycles, latency %d cycles' % (result['interval'], result['latency']))
-    assert result['interval'] <= schedule.TILE_LIMIT
-    for name in ('reference', 'inverse', 'writeback', 'bank0', 'bank1', 'bank2', 'bank3'):
-        say('%s load %.1f%%, busiest 160 cycles %.1f%%'
-            % (name, 100 * result['loads'][name], 100 * result['peaks'][name]))
-        assert result['loads'][name] < 0.9 and result['peaks'][name] < 0.9
-    for name in ('fwd_read', 'fwd_write', 'inv_read', 'inv_write'):
-        assert result['port_peak'][name] <= 1
-    say('waits: write-back %d, inverse read %d' % (result['write_wait'], result['read_wait']))
-    assert result['write_wait'] <= 4 and result['read_wait'] <= 16
-    assert result['queue_depth'] <= schedule.WRITE_QUEUE
-    assert not result['violations'], result['violations']
+    for grade in sorted(schedule.GRADES):
+        say('schedule of five back-to-back tiles, %s grade' % grade)
+        result = schedule.Schedule(tiles=5, grade=grade).run().report(tile=2)
+        say('interval %d cycles, latency %d cycles' % (result['interval'], result['latency']))
+        assert result['interval'] <= schedule.TILE_LIMIT
+        assert result['interval'] == MEASURED_INTERVAL, result['interval']
+        for name in ('reference', 'inverse', 'writeback', 'bank0', 'bank1', 'bank2', 'bank3'):
+            say('%s load %.1f%%, busiest 160 cycles %.1f%%'
+                % (name, 100 * result['loads'][name], 100 * result['peaks'][name]))
+            assert result['loads'][name] < 0.9 and result['peaks'][name] < 0.9
+        for name in ('fwd_read', 'fwd_write', 'inv_read', 'inv_write'):
+            assert result['port_peak'][name] <= 1
+        say('waits: write-back %d, inverse read %d' % (result['write_wait'], result['read_wait']))
+        assert result['write_wait'] <= 4 and result['read_wait'] <= 16
+        assert result['queue_depth'] < result['queue_entries']
+        assert not result['violations'], result['violations']
 
 
 TESTS = [value for name, value in sorted(globals().items())
