@@ -43,4 +43,6 @@ foreach pin [get_pins -hierarchical */D] {
     }
 }
 close $out
-puts "stage slack: $count pipeline register pins written to $::env(STAGE_TSV), clocks [expr {$routed ? {propagated} : {ideal}}]"
+set period [get_property [get_clocks clk] period]
+puts "stage slack: $count pipeline register pins written to $::env(STAGE_TSV), clk period $period ns,\
+    clocks [expr {$routed ? {propagated} : {ideal}}]"
