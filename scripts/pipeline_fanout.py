@@ -12,6 +12,17 @@ BUFFER_INPUTS = {"A"}
 BUFFER_OUTPUTS = {"X", "Y"}
 INSTANCE = re.compile(r"^\s*(\S+)\s+(\\\S+|\S+)\s*\((.*)\)\s*;\s*$", re.S)
 PIN = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
+STAGE = re.compile(r"(?:^|/)(stab|blend)_s(\d+)_")
+PIPELINES = r"(^|/)(stab|blend)_s\d+_|u_axis_in/pix_|u_coef_mem/blend_in_"
+
+# Stages of each grade, and the registers that the grade adds ahead of the pipelines' input registers
+# The 130 MHz grade registers the west stream at its pins before the parser that loads pix_*, and the
+# bank read data beside the banks before the reference multiplexer that loads blend_in_ref.
+GRADES = {
+    "released": {"stages": {"stab": (0, 6), "blend": (1, 4)}, "added": None},
+    "fast": {"stages": {"stab": (0, 7), "blend": (1, 5)},
+             "added": r"u_axis_in/pin_|u_coef_mem/u_bank\d/read_capture"},
+}
 
 
 def read_netlist(path):
@@ -57,7 +68,8 @@ def count_leaves(net, loads, driven_by_buffer, seen, ports):
 def main():
     parser = argparse.ArgumentParser(description="Leaf loads of pipeline registers through buffers and inverters")
     parser.add_argument("netlist")
-    parser.add_argument("--pattern", default=r"(^|/)(stab|blend)_s\d+_|u_axis_in/pix_|u_coef_mem/blend_in_")
+    parser.add_argument("--grade", choices=sorted(GRADES), default="released")
+    parser.add_argument("--pattern", help="registers to judge (default: the grade's pipeline registers)")
     parser.add_argument("--limit", type=int, default=24)
     parser.add_argument("--top", type=int, default=10)
     arguments = parser.parse_args()
@@ -74,7 +86,29 @@ def main():
             for pin in BUFFER_OUTPUTS & pins.keys():
                 driven_by_buffer[name] = pins[pin]
 
+    # Find every stage of the grade, and no later one
+    grade = GRADES[arguments.grade]
+    found = set()
+    for master, name, pins in cells:
+        match = STAGE.search(name)
+        if match and REGISTER_OUTPUTS & pins.keys():
+            found.add((match.group(1), int(match.group(2))))
+    expected = {(unit, stage) for unit, (first, last) in grade["stages"].items()
+                for stage in range(first, last + 1)}
+    stage_faults = 0
+    missing = sorted(f"{unit}_s{stage}" for unit, stage in expected - found)
+    if missing:
+        print(f"FAIL no register of {', '.join(missing)} in the {arguments.grade} grade's netlist")
+        stage_faults += 1
+    extra = sorted(f"{unit}_s{stage}" for unit, stage in found
+                   if stage > grade["stages"][unit][1])
+    if extra:
+        print(f"FAIL the {arguments.grade} grade has no stage {', '.join(extra)}, which the netlist holds")
+        stage_faults += 1
+
     # Count the leaf loads of every pipeline register output
+    if arguments.pattern is None:
+        arguments.pattern = PIPELINES + (f"|{grade['added']}" if grade["added"] else "")
     pattern = re.compile(arguments.pattern)
     results = []
     for master, name, pins in cells:
@@ -89,13 +123,16 @@ def main():
 
     # Report the largest and judge them
     results.sort(reverse=True)
-    print(f"pipeline registers: {len(results)} outputs, limit {arguments.limit} leaf loads")
+    print(f"pipeline registers of the {arguments.grade} grade: {len(results)} outputs, "
+          f"limit {arguments.limit} leaf loads")
     for count, name, pin in results[:arguments.top]:
         print(f"  {count:5d}  {name}/{pin}")
     over = [row for row in results if row[0] > arguments.limit]
     print(f"FIGURE pipeline_fanout_max {results[0][0]}")
     if over:
         print(f"FAIL {len(over)} register outputs exceed {arguments.limit} leaf loads")
+        return 1
+    if stage_faults:
         return 1
     print("PASS pipeline fanout")
     return 0
