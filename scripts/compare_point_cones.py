@@ -12,6 +12,13 @@ SIDE_PINS = {"SCD", "SCE", "CLK", "RESET_B"}
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\(\s*(\{[^}]*\}|\\\S+\s|[^()\s]+)\s*\)")
 
+# Blend register that drives the curve index in each grade
+# The released blend registers the index in stage 2, and the 130 MHz grade in stage 3.
+INDEX_REGISTER = {
+    "released": "u_blend/blend_s2_index",
+    "fast": "u_blend/blend_s3_index",
+}
+
 
 def read_netlist(path):
     text = open(path).read()
@@ -61,12 +68,12 @@ def first_compare_point(start, instances, loads, ports):
     return None
 
 
-def register_name(point):
+def register_name(point, grade):
     # The top-level name of the blend's curve index is the blend's own stage register
     match = re.match(r"blend_curve_index\[(\d+)\]$", point)
     if match:
         bit = int(match.group(1))
-        return f"u_blend/blend_s2_index[{bit // 7}][{bit % 7}]"
+        return f"{INDEX_REGISTER[grade]}[{bit // 7}][{bit % 7}]"
     return point.replace(".", "/")
 
 
@@ -74,11 +81,12 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--points", required=True, help="sign-off's rtl/points.txt")
+    parser.add_argument("--grade", choices=sorted(INDEX_REGISTER), default="released")
     args = parser.parse_args()
 
     instances, loads, ports = read_netlist(args.netlist)
     ports.discard("scan_out")
-    print(f"cones: {len(instances)} instances, outputs {', '.join(sorted(ports))}")
+    print(f"cones: {len(instances)} instances, outputs {', '.join(sorted(ports))}, {args.grade} grade")
     by_register = {}
     for index, (master, name, outputs) in enumerate(instances):
         by_register[name.split("$")[0]] = index
@@ -94,7 +102,7 @@ def main():
     table = collections.Counter()
     failures = 0
     for point in points:
-        index = by_register.get(register_name(point))
+        index = by_register.get(register_name(point, args.grade))
         if index is None:
             print(f"FAIL register {point} is not in the netlist")
             failures += 1
