@@ -43,6 +43,9 @@ else
 # A make of another configuration from the grade's make must not take the grade's period
 unexport XDN_PERIOD_NS
 endif
+# Grade of the own checks that name pipeline registers, which differ between the grades
+GRADE_OPTION := $(if $(filter xdn_fast,$(CONFIG)),--grade fast,--grade released)
+
 # The ECO keeps the layout settings of xdn, whose database it changes
 export FLOW_CONFIG := $(if $(filter xdn_eco1,$(CONFIG)),xdn,$(CONFIG))
 SIGNOFF_CONFIG := signoff/$(CONFIG).toml
@@ -490,7 +493,7 @@ check-topmetal2: $(FLOW_DIR)/final.gds
 	$(KLAYOUT_PYTHON) scripts/check_topmetal2.py $(FLOW_DIR)/final.gds
 
 check-final-fanout: $(FLOW_DIR)/final.odb
-	python3 scripts/pipeline_fanout.py $(FLOW_DIR)/final.v | tee $(REPORT_DIR)/final_fanout.rpt
+	python3 scripts/pipeline_fanout.py $(GRADE_OPTION) $(FLOW_DIR)/final.v | tee $(REPORT_DIR)/final_fanout.rpt
 
 check-scan: $(FLOW_DIR)/final.odb
 	$(scan_shift) --netlist $(FLOW_DIR)/final.v --liberty $(SCAN_LIBERTY) --build $(BUILD)/scan_shift
@@ -498,7 +501,7 @@ check-scan: $(FLOW_DIR)/final.odb
 check-stage-slack: $(FLOW_DIR)/final.odb
 	$(call layout_script,scripts/stage_slack.tcl,STAGE_DEF=$(FLOW_DIR)/final.def STAGE_SPEF=$(STAGE_SPEF) \
 	    STAGE_TSV=$(REPORT_DIR)/final_stages.tsv,$(REPORT_DIR)/final_stages.log)
-	python3 scripts/stage_slack.py $(REPORT_DIR)/final_stages.tsv | tee $(REPORT_DIR)/final_stage_slack.rpt
+	python3 scripts/stage_slack.py $(GRADE_OPTION) $(REPORT_DIR)/final_stages.tsv | tee $(REPORT_DIR)/final_stage_slack.rpt
 
 check-final-clock: $(FLOW_DIR)/final.odb
 	$(call layout_script,scripts/clock_pins.tcl,CLOCK_DB=$(FLOW_DIR)/final.odb CLOCK_SPEF=$(FLOW_DIR)/final.spef \
@@ -577,7 +580,7 @@ failing-paths: $(FLOW_DIR)/4_place.odb
 
 # Output or memory input behind each register that sign-off's RTL comparison leaves to random cycles
 compare-point-cones: $(FLOW_DIR)/final.odb
-	python3 scripts/compare_point_cones.py --netlist $(FLOW_DIR)/final.v --points $(SIGNOFF_DIR)/rtl/points.txt \
+	python3 scripts/compare_point_cones.py $(GRADE_OPTION) --netlist $(FLOW_DIR)/final.v --points $(SIGNOFF_DIR)/rtl/points.txt \
 	    | tee $(REPORT_DIR)/compare_point_cones.rpt
 
 # Hold cells of the final layout, at the top and inside every module
@@ -715,7 +718,7 @@ vertical-tracks: $(FLOW_DIR)/4_place.odb
 
 # Pipeline register fanout of the placed netlist
 check-fanout: $(FLOW_DIR)/4_place.odb
-	python3 scripts/pipeline_fanout.py $(FLOW_DIR)/4_place.v
+	python3 scripts/pipeline_fanout.py $(GRADE_OPTION) $(FLOW_DIR)/4_place.v
 
 # Show that the check catches a die off the frozen outline, a bank turned away from the channel and a
 # pin on the wrong side
@@ -947,7 +950,18 @@ INTERFACE_CHECKS := lb_write_back_first lb_write_gap bank_reference_first bank_w
 checks-bad: check-floorplan-bad memory-test-power-bad handshake-bad memory-faults-bad
 	mkdir -p $(BUILD)/checks
 	! python3 scripts/stage_slack.py tests/cases/stage_slack_bad/stages.tsv > $(BUILD)/checks/stage_slack_bad.log
+	! python3 scripts/stage_slack.py --grade fast tests/cases/stage_slack_grade_bad/stages.tsv \
+	    > $(BUILD)/checks/stage_slack_grade_bad.log
+	grep -q "FAIL the arithmetic stages' worst slacks spread over 1.600 ns" $(BUILD)/checks/stage_slack_grade_bad.log
+	! python3 scripts/stage_slack.py --grade released tests/cases/stage_slack_grade_bad/stages.tsv \
+	    > $(BUILD)/checks/stage_slack_grade_released.log
+	grep -q 'FAIL the released grade has no stage blend_s5, stab_s7' $(BUILD)/checks/stage_slack_grade_released.log
 	! python3 scripts/pipeline_fanout.py tests/cases/fanout_bad/netlist.v > $(BUILD)/checks/fanout_bad.log
+	grep -q 'FAIL 1 register outputs exceed 24 leaf loads' $(BUILD)/checks/fanout_bad.log
+	! python3 scripts/pipeline_fanout.py --grade fast tests/cases/fanout_grade_bad/netlist.v > $(BUILD)/checks/fanout_grade_bad.log
+	grep -q 'FAIL no register of blend_s5 in the fast grade' $(BUILD)/checks/fanout_grade_bad.log
+	grep -q '30  u_axis_in/pin_valid' $(BUILD)/checks/fanout_grade_bad.log
+	grep -q 'FAIL 1 register outputs exceed 24 leaf loads' $(BUILD)/checks/fanout_grade_bad.log
 	! python3 scripts/eco_plan.py --released tests/cases/eco_plan_bad/released.v --revised tests/cases/eco_plan_bad/revised.v \
 	    --lib $(word 1,$(SLOW_LIBS)) --expect u_core/held_c --expect u_core/out_y --work $(BUILD)/checks/eco_plan_bad \
 	    --plan $(BUILD)/checks/eco_plan_bad/plan.json --report $(BUILD)/checks/eco_plan_bad/report.txt \
@@ -977,6 +991,11 @@ checks-bad: check-floorplan-bad memory-test-power-bad handshake-bad memory-fault
 	! python3 scripts/compare_point_cones.py --netlist tests/cases/cones_bad/netlist.v \
 	    --points tests/cases/cones_bad/points.txt > $(BUILD)/checks/cones_bad.log
 	grep -q 'FAIL register u_blend.dead reaches no output or memory input' $(BUILD)/checks/cones_bad.log
+	python3 scripts/compare_point_cones.py --grade released --netlist tests/cases/cones_grade_bad/netlist.v \
+	    --points tests/cases/cones_grade_bad/points.txt > $(BUILD)/checks/cones_grade_released.log
+	! python3 scripts/compare_point_cones.py --grade fast --netlist tests/cases/cones_grade_bad/netlist.v \
+	    --points tests/cases/cones_grade_bad/points.txt > $(BUILD)/checks/cones_grade_bad.log
+	grep -qF 'FAIL register blend_curve_index[0] reaches no output or memory input' $(BUILD)/checks/cones_grade_bad.log
 	! python3 scripts/supply_feed.py --def tests/cases/supply_feed_bad/layout.def \
 	    --config tests/cases/supply_feed_bad/config.toml > $(BUILD)/checks/supply_feed_bad.log
 	grep -q 'FAIL the feed points in .* differ' $(BUILD)/checks/supply_feed_bad.log
