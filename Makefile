@@ -1125,8 +1125,16 @@ eco-bench: eco-copy
 	signoff run signoff/xdn_eco1.toml --only lock,design,bench --out $(ECO_BENCH_DIR) -j $(THREADS)
 
 # Everything that CI runs
-test: model cases units proofs equivalence-frozen equivalence-release four-state memory-faults checks-bad bench ci eco-cases eco-bench \
-    four-state-eco
+# CI places and proves the 130 MHz grade, whose RTL is the one that changes. xdn and the compact
+# derivative build from release 1.1's sources, and their layouts are left to make signoff,
+# make signoff-compact and make release-compare.
+test: model cases units proofs equivalence-frozen equivalence-release four-state memory-faults checks-bad bench eco-cases \
+    eco-bench four-state-eco test-fast
+
+# The grade's bench, mutants and coverage, four-state runs, memory faults, placement and proof
+.PHONY: test-fast
+test-fast:
+	$(MAKE) CONFIG=xdn_fast bench four-state memory-faults ci
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(PICTURE_DIR) $(STAMP_DIR) $(BUILD)/checks $(BUILD)/equivalence $(EARLY_DIR) \

@@ -441,3 +441,80 @@ the patched bench.
      - ``make eco-copy`` writes the ECO's design description with every path inside its copy in
        ``build/xdn_eco1``.
      - sign-off's bench and mutant checks of ``xdn_eco1``, which must see bit 8
+
+Speed grade plan (release 1.4)
+==============================
+
+The plan of the 130 MHz grade ``xdn_fast`` was reviewed against its budgets, limits and mode
+changes, with the kit's memory Liberty at hand, which gave F1 to F7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - About 600 added flops at the scan flop's 68.95 um2 add 1.2 points of the 3.517 mm2 core,
+       so the starting utilization leaves the floorplan check of ``xdn``, which holds 56% +- 0.5.
+     - serious
+     - The grade's floorplan check takes its own figure from the first synthesis of its full
+       RTL, 58.2%, with the frozen outline as the reason (``flow/xdn_fast.tcl``). The outline,
+       pins and macro arrangement stay those of ``xdn``.
+     - the floorplan check of the grade on its placement in CI and on its final layout in
+       ``make signoff-fast``, and its bad case in ``make checks-bad``
+   * - F2
+     - A registered ``m_axis_tready`` acts a cycle late. With beats A, B and C queued and TREADY
+       at 0, 1, 1, 0, 0, 1, A is sent twice, B is stepped past and C leaves in cycle 6.
+     - serious
+     - Only the west stream's inputs are registered at the pins, which is legal because
+       ``s_axis_tready`` is a flop, and a queue entry holds the beat that the pin register
+       brings. ``m_axis_tready`` only loads a two-entry output register beside the east pins,
+       and the inner logic sees its spare entry's full flag.
+     - the locked bench's back-pressure runs on the grade, and ``make handshake``: the pattern
+       on the east stream and every stall of the west stream at both grades, with a
+       registered-ready copy of each stream unit that must fail
+   * - F3
+     - A compare one edge behind the capture registers makes the memory test 10,246 cycles, or
+       leaves the last read's compare after ``mbist_done``. Capture registers held in reset by
+       the memory test would fail the first read of a good memory.
+     - serious
+     - The compare stays on ``A_DOUT``, in sticky flops of four read bits each beside the
+       pins, and their OR drives the fail bit. ``mbist_done`` still rises 10,245 cycles after
+       ``mbist_run`` is sampled, counted stage by stage in the specification. The capture
+       registers have no reset.
+     - the locked bench's memory test run and ``make memory-faults`` on the grade, with a fault
+       in the last read of the last element of every memory, and a late-compare copy that must
+       miss it
+   * - F4
+     - The release 1.3 patch edits the stabilizer stage by stage, so a stage added in the same
+       file breaks it, and new generate scopes rename registers that the released DEF holds.
+     - serious
+     - ``xdn`` and ``xdn_compact`` are built from the RTL and constraints of release 1.1, and
+       ``xdn_eco1`` from the files of release 1.3, which make extracts into each build folder.
+       ``rtl/`` at the released parameters is proved equal to release 1.1's RTL.
+     - ``make release-compare`` for all three released layouts and ``make equivalence-release``
+   * - F5
+     - The output budget shrinks by 1.003 ns with the absolute 4.3 ns delay. The plan's
+       0.39 ns was already the figure at 7.692 ns.
+     - no change
+     - The wording gives both figures. Every stream output comes from a flop beside its pin.
+     - sign-off's port budgets in ``func``
+   * - F6
+     - The TopMetal1 straps are the block's supply pins, so 2.8 um straps change the abstract,
+       while a check of size and pin positions would still pass.
+     - minor
+     - The straps keep the centre lines of ``xdn``. The integration notes give the width, and
+       a drop-in check compares size, signal pin shapes and supply strap centre lines.
+     - ``make CONFIG=xdn_fast check-dropin`` in ``make signoff-fast``, and its bad cases in
+       ``make checks-bad``
+   * - F7
+     - The plan gave the stall allowance as margins over the work (13% and 28%), where a DMA
+       that stalls 25% of the cycles at 130 MHz would take 34.7 ms a frame.
+     - minor
+     - The specification gives the shares of the cycles: 11.9% at 115 MHz and 22.0% at
+       130 MHz.
+     - none needed beyond the workload's tile interval
