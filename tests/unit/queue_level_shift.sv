@@ -3,7 +3,9 @@
 // Leave each bank's read data to the proof script, which makes it free
 // The proof ties the mutant's read data to the real copy's and checks that both copies drive
 // their banks alike, so a free value stands for any bank content.
-module sram_sp_512x64 (
+module sram_sp_512x64 #(
+  parameter bit READ_REGISTER = 1'b0
+) (
   input  logic        clk,
   input  logic        enable,
   input  logic        write,
