@@ -40,10 +40,28 @@ schedule                   five back-to-back tiles in the schedule model        
 ``model/schedule.py`` models the tile schedule cycle by cycle with the built pipeline latencies
 (stabilizer 6, blend 4, inverse stabilizer 8). It reports the tile interval, the load of each
 bank and read path over a tile and over its busiest 160 cycles, the waits of each stream, and
-any broken ordering rule. It gives 12,802 cycles a tile, one fewer than the RTL, because it does
-not model the registered ``s_axis_tready``. Every bank and read path of the coefficient memory
-stays below 90% even in its busiest 160 cycles, a write-back waits at most 2 cycles and an
-inverse read at most 4.
+any broken ordering rule. It includes the cycle before each header in which the registered
+``s_axis_tready`` is low while the block looks at the beat, so it gives the bench's 12,803 cycles
+a tile, and ``test_schedule`` requires that figure. Every bank and read path of the coefficient
+memory stays below 90% even in its busiest 160 cycles, a write-back waits at most 2 cycles and
+an inverse read at most 4.
+
+``--grade fast`` takes the cycle counts of the 130 MHz grade, and ``make model`` runs both:
+
+======================================  ========  =====
+cycle count                             released  fast
+======================================  ========  =====
+west pins to the parser                 0         1
+stabilizer                              6         7
+reference read to the blend's input     2         3
+blend                                   4         5
+inverse read, grant to data             2         3
+write-back queue entries                4         5
+======================================  ========  =====
+
+The grade also gives 12,803 cycles a tile, with a write-back wait of at most 3 cycles, an
+inverse read wait of at most 6, at most 3 words in the write-back queue and 13 more cycles from
+a header to its trailer (13,829).
 
 ``model/gen_cases.py`` writes the stimulus and expected output of each top-level case into
 ``tests/cases/NAME/``.
@@ -91,7 +109,9 @@ test, so a fail bit must rise and trip the bench's assertion.
 
 ``scripts/measure_latency.py`` runs the stabilizer and blend benches and holds the latency that
 each reports to its limit (10 and 8 cycles). The benches measure 6 cycles for the stabilizer, 4
-for the blend and 8 for the inverse stabilizer, and each fails if the latency is not fixed.
+for the blend and 8 for the inverse stabilizer, and each fails if the latency is not fixed. Built
+for the 130 MHz grade, the stabilizer and blend benches measure 7 and 5 cycles, which the script
+prints with the suffix ``_fast`` and requires.
 With ``--logs tests/cases/latency_bad`` the script reads a stabilizer log of 11 cycles and a
 blend log whose latency changes, and must fail on both.
 
@@ -622,6 +642,73 @@ check sees the bank reads of every run.
 The argument holds for functional operation only. In scan mode the rules and the check do not
 apply, and a read can find a word that the flipped row stored elsewhere.
 
+Mutants of the 130 MHz grade
+----------------------------
+
+``signoff run signoff/xdn_fast.toml --only lock,design,bench,coverage,mutants`` runs the checks on
+the RTL with the grade's define. Its configuration adds the bench ``tests/block/xdn_ready_tb.sv``
+(below) to the memory test bench. The table gives the runs of both configurations on the RTL of
+commit ``0621564``, each with its own draw:
+
+==============  ========================  ======================  ======================  =======================
+configuration   lines covered             branches covered        mutants, all modules    mutants, control logic
+==============  ========================  ======================  ======================  =======================
+``xdn``         99.6% (1,953 of 1,961)    98.9% (713 of 721)      28 of 30                18 of 20
+``xdn_fast``    99.5% (2,042 of 2,052)    98.2% (725 of 738)      28 of 30                17 of 20
+==============  ========================  ======================  ======================  =======================
+
+The bars are 90% of lines and branches, 26 of 30 and 14 of 20. The survivors of ``xdn`` are the
+four of release 1.1 that the proofs above cover (``inv_word_buffer.sv:72``, ``axis_in.sv:503``,
+the write-back queue's at ``coef_mem.sv:355`` and ``inv_level.sv:175``). Those of the grade are:
+
+=============================================  =========================================================
+mutant                                         result
+=============================================  =========================================================
+parser state compared with PARSE_IDLE          caught by ``xdn_ready_tb``. With a configuration packet
+instead of PARSE_INDEX in one field of the     just ahead of a header whose second beat is a pixel,
+ready's look-ahead (``axis_in.sv:198``)        the beat after that pixel found the ready high, where
+                                               the grade holds it low for two cycles. The locked bench
+                                               and the handshake bench let it pass.
+level-2 word buffer slot without reset         cannot change an output, as released.
+(``inv_word_buffer.sv:72``)                    ``word_buffer_fill`` covers it. Sign-off's own proof
+                                               replaced it in one draw and not in another.
+inverse line buffer's sticky compare, the      not caught, and no test at the ports can catch it with
+even bits of one group of four read bits       the memory models. It misses only an even bit that
+reads as all ones (``mem_test_tp.sv:86``)      reads 0 where the test expects 1, with the other bits
+                                               of the word right. The models' faults in the two-port
+                                               memories read 1 where 0 is expected (stuck at 1, a bit
+                                               that cannot fall, a coupling that sets its victim) or
+                                               flip every bit of a word (the address fault), so every
+                                               one is still caught. A stuck-at-0 cell in those bits
+                                               of the inverse line buffer would be missed.
+write-back queue entry 3 keeps its level       cannot change an output while the queue holds at most
+when entry 4 moves down (``coef_mem.sv:355``)  four words, which ``coef_mem`` asserts.
+                                               ``queue_level_shift_fast`` proves it.
+the input queue entry behind a held beat       not caught, and not seen to change an output. The entry
+never loads its data (``axis_in.sv:345``)      fills only when a beat taken at the pins meets a held
+                                               beat whose hold the ready's look-ahead did not foresee.
+                                               No run of any bench filled it: coverage shows the
+                                               branches of ``axis_in.sv:345`` and 455 to 457 unreached,
+                                               and a side-by-side run of the mutant and the RTL under
+                                               random legal input (12 runs of 1.5 million cycles)
+                                               found no difference. It is not proved unreachable.
+level-1 first-step flag stuck off              cannot change an output, as released.
+(``inv_level.sv:175``)                         ``level1_first_step`` covers it, since ``inv_level``
+                                               takes no grade parameter.
+=============================================  =========================================================
+
+``xdn_ready_tb`` sends tiles of flat windows with the source always valid, each either alone,
+after the tile before it has left, or behind a tile still in flight. It counts the cycles with
+``s_axis_tready`` low before every beat and holds each of a tile's first beats to the count that
+the interface gives, and a tile sent alone to its total. The second header beat comes in every
+packet type, with and without TLAST, and as a pixel, and the tiles include a packet right after
+a header and a configuration packet just ahead of one. Every output beat is checked against the
+model's value and trailer. At the released parameters the bench passes with the interface's one
+cycle of low ready after a held beat (``+hold_cycles=1``). The grade holds the ready low for two
+cycles there, so it fails that run, and its sign-off run gives ``+hold_cycles=2``. This is a miss
+against the interface document, which states that the grade keeps the acceptance rules cycle for
+cycle. A held beat follows only a framing or packet fault, so the tile interval is unchanged.
+
 Mutant proofs
 -------------
 
@@ -653,36 +740,39 @@ macro below them is a full 512 x 64 array with the fault-free behaviour of the p
 (the test multiplexer, the bit mask, write-through and the read register), written into the
 proof because the prover cannot read that model's fault selection.
 
-=====================  ====================================================  =============================  ==========
-proof                  what it shows                                         bad setup, which must fail     time
-=====================  ====================================================  =============================  ==========
-``ref_short_reset``    the next value of ``flag_ref_short`` is 0 while       the same check with reset      1 s
-                       reset is asserted                                     released
-``word_buffer_fill``   a ready level-2 group holds only words written        the assumptions removed        under 1 s
-                       since reset
-``queue_level_shift``  ``coef_mem`` and its mutant agree while the queue     four words allowed             3 s
-                       holds at most three words
-``bank_row_mask``      a bank with its row XORed by a constant mask on       the mask applied to writes     1 s
-                       every access returns the same read data after every   only
-                       read of a row that both copies hold alike
-``level3_flush``       level 3 and its mutant differ only in column 19,      the flush stuck at 1, which    30 s
-                       and level 3 reserves and emits pixels in column       changes every odd column
-                       order
-``fifo_order``         both LL FIFOs pop values in push order, with their    pushes without a reservation   15 s
-                       clock gates run as latches on a toggling clock
-``level2_columns``     LL that differs at position 19 changes level 2's      LL that differs at every       117 s
-                       output only in columns 37 to 39, and level 2 pops     position
-                       LL in position order and emits in column order
-``level1_columns``     LL that differs from position 37 on changes no        LL that differs at every       308 s
-                       emitted pixel of level 1, and level 1 pops LL in      position
-                       position order
-``level1_first_step``  level 1 and its mutant emit the same pixels with      the mutant's step-0            347 s
-                       the same handshakes                                   differences left unmarked
-=====================  ====================================================  =============================  ==========
+==========================  ====================================================  =============================  ==========
+proof                       what it shows                                         bad setup, which must fail     time
+==========================  ====================================================  =============================  ==========
+``ref_short_reset``         the next value of ``flag_ref_short`` is 0 while       the same check with reset      1 s
+                            reset is asserted                                     released
+``word_buffer_fill``        a ready level-2 group holds only words written        the assumptions removed        under 1 s
+                            since reset
+``queue_level_shift``       ``coef_mem`` and its mutant agree while the queue     four words allowed             3 s
+                            holds at most three words
+``queue_level_shift_fast``  the same for the 130 MHz grade, whose mutant keeps    five words allowed             4 s
+                            entry 3 while the queue holds at most four words
+``bank_row_mask``           a bank with its row XORed by a constant mask on       the mask applied to writes     1 s
+                            every access returns the same read data after every   only
+                            read of a row that both copies hold alike
+``level3_flush``            level 3 and its mutant differ only in column 19,      the flush stuck at 1, which    30 s
+                            and level 3 reserves and emits pixels in column       changes every odd column
+                            order
+``fifo_order``              both LL FIFOs pop values in push order, with their    pushes without a reservation   15 s
+                            clock gates run as latches on a toggling clock
+``level2_columns``          LL that differs at position 19 changes level 2's      LL that differs at every       117 s
+                            output only in columns 37 to 39, and level 2 pops     position
+                            LL in position order and emits in column order
+``level1_columns``          LL that differs from position 37 on changes no        LL that differs at every       308 s
+                            emitted pixel of level 1, and level 1 pops LL in      position
+                            position order
+``level1_first_step``       level 1 and its mutant emit the same pixels with      the mutant's step-0            347 s
+                            the same handshakes                                   differences left unmarked
+==========================  ====================================================  =============================  ==========
 
 The proofs and their bad setups are in ``tests/unit/`` and ``tests/cases/proof_bad/``.
 ``make proofs`` runs the proofs four at a time, each on one thread, and ``make test`` includes
-it. The times above are from one such run on commit ``8ae16ae``, which took 348 s in all (an
+it. The time of ``queue_level_shift_fast`` is from a run of its own. The others are from one
+such run on commit ``8ae16ae``, which took 348 s in all (an
 earlier run without ``bank_row_mask`` took 258 s). ``make checks-bad`` runs every bad setup. On
 the same commit each of them, run as that target runs it, ended in a failed assertion within 15 s.
 
@@ -819,9 +909,27 @@ check                               what it holds                               
 ==================================  ==================================================  ====================================
 
 ``scripts/stage_slack.tcl`` writes the endpoint slacks for ``stage_slack.py`` from a DEF, with
-extracted parasitics when it is given a SPEF and with placement estimates otherwise. The
-stabilizer's input register (stage 0) and blend stage 3, which only waits for the curve entry,
-are not counted.
+extracted parasitics when it is given a SPEF and with placement estimates otherwise, and logs the
+clock period that it timed. The stabilizer's input register (stage 0) and blend stage 3, which
+only waits for the curve entry, are not counted.
+
+The stage-slack, pipeline fanout and compare point scripts take ``--grade released`` or ``--grade
+fast``, which the Makefile passes from ``CONFIG`` (``GRADE_OPTION``). For the 130 MHz grade the
+stage-slack script counts stabilizer stages 1 to 7 and all five blend stages, because the grade
+reads the curve in stage 4 beside the gain rows. Both scripts fail on a stage beyond the grade's
+last, and the fanout script also on a missing stage. The grade's fanout check takes the west pin
+register and the bank capture registers with the pipeline registers, and the compare point
+script finds the curve index in ``blend_s3_index`` instead of ``blend_s2_index``. Each grade
+branch has a bad case in ``make checks-bad``: ``stage_slack_grade_bad`` spreads blend stage 3 by
+1.6 ns and also fails as a released layout, ``fanout_grade_bad`` lacks blend stage 5 and gives
+the pin register 30 loads, and ``cones_grade_bad`` passes at the released grade and fails at the
+grade, whose stage-3 index register drives nothing.
+
+On the grade's placed netlist of commit ``f6fad24`` the fanout check fails: ``stab_s4_root[1]``
+drives 25 leaf loads, one over the limit. The stage slacks of that placement, with estimated
+parasitics and ideal clocks at 7.692 ns, spread over 1.130 ns (stabilizer stage 3 at -0.060 ns,
+stabilizer stage 6 at 1.070 ns). Neither has been run on a routed layout of the grade, and the
+compare point script has not been run on sign-off's compare points of the grade.
 
 On the first placement (``runs/2026-12-25-first-placement.rst``) the floorplan and scan check
 passed, the fanout check found at most 21 leaf loads, and the placed netlist was proved equal
