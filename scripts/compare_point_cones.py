@@ -91,13 +91,21 @@ def main():
     for index, (master, name, outputs) in enumerate(instances):
         by_register[name.split("$")[0]] = index
 
+    # Read the undecided registers, and those that synthesis removed
+    # A register only in the RTL has no cone in the netlist, so it is listed and not followed.
     points = []
+    removed = collections.Counter()
     for line in open(args.points):
         if not line.strip():
+            continue
+        if line.startswith("only in the RTL: "):
+            removed[re.sub(r"\[\d+\]", "", line.split()[-1])] += 1
             continue
         if not line.startswith("undecided registers "):
             sys.exit(f"FAIL unparsed line in {args.points}: {line.rstrip()}")
         points.append(line.split()[-1])
+    for group, count in sorted(removed.items()):
+        print(f"{count:4d}  {group:45s}  only in the RTL, not followed")
 
     table = collections.Counter()
     failures = 0
