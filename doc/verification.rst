@@ -925,11 +925,25 @@ branch has a bad case in ``make checks-bad``: ``stage_slack_grade_bad`` spreads 
 the pin register 30 loads, and ``cones_grade_bad`` passes at the released grade and fails at the
 grade, whose stage-3 index register drives nothing.
 
-On the grade's placed netlist of commit ``f6fad24`` the fanout check fails: ``stab_s4_root[1]``
-drives 25 leaf loads, one over the limit. The stage slacks of that placement, with estimated
-parasitics and ideal clocks at 7.692 ns, spread over 1.130 ns (stabilizer stage 3 at -0.060 ns,
-stabilizer stage 6 at 1.070 ns). Neither has been run on a routed layout of the grade, and the
-compare point script has not been run on sign-off's compare points of the grade.
+On the grade's placed netlist of commit ``f6fad24`` the fanout check failed, with
+``stab_s4_root[1]`` at 25 leaf loads, and the stage slacks, with estimated parasitics and ideal
+clocks at 7.692 ns, spread over 1.130 ns. Commit ``ad684ce`` gave the stage-5 products their own
+copy of the root bits. On the grade's routed layout of that RTL the checks pass:
+
+===================================  =======================================================
+check                                result
+===================================  =======================================================
+stage-slack spread, flow's           0.883 ns (blend stage 4 at 0.593 ns, stabilizer stage 4
+extracted parasitics                 at 1.476 ns)
+pipeline fanout                      at most 20 leaf loads, 2,217 register outputs
+compare point cones                  225 undecided registers, each reaching an output or a
+                                     memory input, and 16 bits of ``blend_s2_scaled`` that
+                                     synthesis removed
+===================================  =======================================================
+
+Sign-off's compare points of the grade list registers that synthesis removed as "only in the
+RTL". The compare point script lists them and does not follow them, and it still fails on any
+other line that it cannot read.
 
 On the first placement (``runs/2026-12-25-first-placement.rst``) the floorplan and scan check
 passed, the fanout check found at most 21 leaf loads, and the placed netlist was proved equal
