@@ -1125,11 +1125,17 @@ eco-bench: eco-copy
 	signoff run signoff/xdn_eco1.toml --only lock,design,bench --out $(ECO_BENCH_DIR) -j $(THREADS)
 
 # Everything that CI runs
-# CI places and proves the 130 MHz grade, whose RTL is the one that changes. xdn and the compact
-# derivative build from release 1.1's sources, and their layouts are left to make signoff,
-# make signoff-compact and make release-compare.
-test: model cases units proofs equivalence-frozen equivalence-release four-state memory-faults checks-bad bench eco-cases \
-    eco-bench four-state-eco test-fast
+# CI places and proves the 130 MHz grade, whose RTL is the one that changes, and runs its mutants
+# and four-state runs. xdn and the compact derivative build from release 1.1's sources and the ECO
+# from release 1.3's, so their layouts, the mutants and four-state runs of xdn, and the ECO's bench
+# and four-state runs are left to make signoff, make signoff-compact and make release-compare.
+test: model cases units proofs equivalence-frozen equivalence-release memory-faults checks-bad bench-only eco-cases \
+    test-fast
+
+# The released configuration's bench and coverage, without its mutants
+.PHONY: bench-only
+bench-only:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out $(FUNCTION_DIR) -j $(THREADS)
 
 # The grade's bench, mutants and coverage, four-state runs, memory faults, placement and proof
 .PHONY: test-fast

@@ -518,3 +518,56 @@ changes, with the kit's memory Liberty at hand, which gave F1 to F7.
      - The specification gives the shares of the cycles: 11.9% at 115 MHz and 22.0% at
        130 MHz.
      - none needed beyond the workload's tile interval
+
+Release 1.3 as built
+====================
+
+Release 1.3 was read at commit ``da6b8d4``, not run again, which gave J1 to J5. All three
+configurations had signed off, the ECO's frozen check and goals passed, and ``xdn`` rebuilt byte
+for byte.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - J1
+     - The derivative was signed off on ``62d6b98``, not on the release commit.
+     - minor
+     - Every configuration is signed off from one clean clone of the release commit, with an
+       empty build folder: ``make signoff``, ``make signoff-compact``, ``make signoff-fast``,
+       ``make views`` and ``make release-compare``.
+     - the release 1.4 run
+   * - J2
+     - The release 1.3 record quoted the equivalence checker's log line with the checker's
+       name, outside ``tools/``.
+     - minor
+     - The record quotes the line without the name. Log excerpts that name a tool belong in
+       ``tools/``.
+     - a search of the files outside ``tools/`` for the four tools' names
+   * - J3
+     - The merge commit ``d796306`` joined ``tools/`` and other files.
+     - minor
+     - Work from other branches is taken onto ``main`` commit by commit, with no merge
+       commits, so a change to ``tools/`` stays in a commit of its own.
+     - ``git log --merges`` after ``da6b8d4`` is empty
+   * - J4
+     - The README's picture showed the ECO's cells and wires on an empty die.
+     - minor
+     - The README opens with a small picture of a whole layout that ships, with its standard
+       cells. The ECO's picture stays in its run record.
+     - the README
+   * - J5
+     - The ECO raised the stage-slack spread of the block that ships from 0.376 to 0.867 ns.
+       The new register ``stab_s6_saturated`` stands about 640 um from its data, at a clock
+       leaf that had room, and the inverter that forms its input loads ``stab_s6_z[1]`` and takes
+       0.115 ns from the stage that drives it.
+     - minor
+     - It stays as released, within the limit of 1.0 ns. A later ECO would put a copy of the
+       inverter beside the driver of ``stab_s6_z[1]``, so that the far register no longer
+       loads that stage's net, and would take a clock leaf nearer the data for the register.
+     - the stage-slack check of ``xdn_eco1`` in ``make signoff``
