@@ -148,7 +148,7 @@ $(NETLIST): $(STAMP_DIR)/synth.hash
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 
 $(STAMP_DIR)/floorplan.hash: FORCE | $(NETLIST)
-	@$(call content_hash,floorplan,flow/floorplan.tcl $(FLOW_SETTINGS) flow/views.tcl $(NETLIST),$(LAYOUT_VERSION) $(PDK_ROOT))
+	@$(call content_hash,floorplan,flow/floorplan.tcl flow/xdn_pins.tcl $(FLOW_SETTINGS) flow/views.tcl $(NETLIST),$(LAYOUT_VERSION) $(PDK_ROOT))
 
 $(FLOW_DIR)/1_floorplan.odb: $(STAMP_DIR)/floorplan.hash
 	$(call layout_step,flow/floorplan.tcl,$(FLOW_DIR)/1_floorplan.log)
@@ -431,6 +431,17 @@ views-bad: $(HARNESS_DIR)/harness.v $(HANDOFF_MODELS)
 	    --model $(BUILD)/checks/model_swap_model.tsv > $(BUILD)/checks/model_swap.log
 	grep 'model harness: FAIL' $(BUILD)/checks/model_swap.log
 	echo "views-bad: the model check rejected the swapped model and the block without parasitics"
+
+# Pins of xdn that the 130 MHz grade keeps
+# flow/xdn_pins.tcl is written from the final DEF of xdn, which equals release 1.1's. This writes it
+# again from the current build of xdn and fails if it differs from the committed file.
+.PHONY: pin-placement
+pin-placement:
+	$(MAKE) --no-print-directory CONFIG=xdn build/flow/final.odb
+	mkdir -p $(BUILD)/checks
+	python3 scripts/pin_placement.py --def build/flow/final.def --name "xdn as released in 1.1" \
+	    --out $(BUILD)/checks/xdn_pins.tcl
+	diff flow/xdn_pins.tcl $(BUILD)/checks/xdn_pins.tcl
 
 # Drop-in check of a configuration's abstract against that of xdn
 DROPIN_REFERENCE := build/handoff/$(TOP).lef
@@ -1115,6 +1126,9 @@ checks-bad: check-floorplan-bad memory-test-power-bad handshake-bad memory-fault
 	grep -q 'difference at y, trace' $(BUILD)/checks/eco_equivalence_bad.log
 	! python3 scripts/failing_paths.py tests/cases/failing_paths_bad/failing.tsv > $(BUILD)/checks/failing_paths_bad.log
 	grep -q 'FAIL .*line 3: cannot read' $(BUILD)/checks/failing_paths_bad.log
+	! python3 scripts/pin_placement.py --def tests/cases/pin_placement_bad/layout.def --name "a bad layout" \
+	    --out $(BUILD)/checks/pin_placement_bad.tcl > $(BUILD)/checks/pin_placement_bad.log
+	grep -q 'FAIL cannot read the pin entry' $(BUILD)/checks/pin_placement_bad.log
 	echo "checks-bad: every own check rejected its bad input"
 
 # The ECO's bench on its patched copy: the patch applies, and every run passes

@@ -195,6 +195,13 @@ set_io_pin_constraint -pin_names $east_pins -region [format "right:%.2f-%.2f" $t
 set_io_pin_constraint -pin_names $south_pins -region [format "bottom:%.2f-%.2f" [expr {$middle - $spine_width / 2}] [expr {$right_x + $coef_width}]]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
+# Put every pin where another layout has it, where the configuration names that layout's pins
+# A drop-in grade keeps the pins of xdn, which its chip has already routed to.
+if {[info exists pin_placement]} {
+    source [file join [file dirname [info script]] $pin_placement]
+    puts "Floorplan: pins placed as in [file tail $pin_placement]"
+}
+
 # Save the floorplan
 write_db $out/1_floorplan.odb
 write_def $out/1_floorplan.def

@@ -8,6 +8,10 @@
 # 58.2%, which the floorplan check holds to half a point.
 set core_utilization 0.582
 
+# Pins
+# The pins keep the places of xdn as released in 1.1, so the grade's abstract is a drop-in.
+set pin_placement xdn_pins.tcl
+
 # Power grid
 # The current grows with the frequency and the added cells, so the TopMetal1 straps are widened to
 # 2.8 um on the centre lines of xdn, as in xdn_compact.
