@@ -94,9 +94,9 @@ stage  ``xdn``, 6 cycles                                    ``xdn_fast``, 7 cycl
 2      root bits 1 to 7                                     sum with OFFSET, clamp at 0, shift by 4, root bits
                                                             1 to 3
 3      root bits 8 to 10                                    root bits 4 to 8
-4      root bits 11 to 13                                   root bits 9 and 10
-5      root bits 1 to 10 times SCALE, in two halves         root bits 11 and 12, and the two halves of root
-                                                            bits 1 to 10 times SCALE, registered apart
+4      root bits 11 to 13                                   root bits 9 to 11
+5      root bits 1 to 10 times SCALE, in two halves         root bit 12, and the two halves of root bits 1
+                                                            to 10 times SCALE, registered apart
 6      root bit 14, root bits 11 to 14 times SCALE, sum,    root bits 13 and 14, and the sum of the two halves
        round and saturate to 13 bits
 7                                                           root bits 11 to 14 times SCALE, sum, round and
@@ -113,6 +113,8 @@ register in ``xdn_fast``    bits   contents
 ==========================  =====  ==========================================================
 ``stab_s1_product_low``     24     x[7:0] * GAIN
 ``stab_s1_product_high``    24     x[15:8] * GAIN
+``stab_s4_product_root``    11     copy of root bits 1 to 11 for the products of stage 5, which
+                                   keeps each root bit within the fanout limit of 24
 ``stab_s5_partial_high``    21     root bits 1 to 5 times SCALE
 ``stab_s5_partial_low``     21     root bits 6 to 10 times SCALE
 ``stab_s6_root``            4      root bits 11 to 14

@@ -26,12 +26,12 @@ module stabilizer #(
   // Root bits resolved by the end of each root stage
   // In 6 cycles stage 5 scales the upper root bits, and stage 6 resolves the last bit and scales
   // the lower ones. In 7 cycles stage 1 only multiplies, stage 2 adds the offset and clamps before
-  // the first root bits, stage 5 forms the two upper partial products beside two root bits, stage
+  // the first root bits, stage 5 forms the two upper partial products beside one root bit, stage
   // 6 adds them beside the last two bits, and stage 7 scales the four lower bits.
   localparam bit SPLIT   = LATENCY == 7;
   localparam int S2_LAST = SPLIT ? 3 : 7;
   localparam int S3_LAST = SPLIT ? 8 : 10;
-  localparam int S4_LAST = SPLIT ? 10 : 13;
+  localparam int S4_LAST = SPLIT ? 11 : 13;
   localparam int S5_LAST = SPLIT ? 12 : 13;
 
   // Local copies of the configuration, one for each part of a multiplier
