@@ -106,6 +106,11 @@ module axis_in #(
   logic [15:0]  queued_data;
   logic         queued_user;
   logic         queued_last;
+  logic         retry_valid;
+  logic         retry_next;
+  /* verilator lint_off UNUSEDSIGNAL */
+  outcome_t     second;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // Admit a reference row once the inverse has read the level-1 rows it overwrites
   function automatic logic row_allowed(input logic [6:0] row, input logic drained, input logic [5:0] rows_read);
@@ -336,12 +341,14 @@ module axis_in #(
         queued_data <= 16'd0;
         queued_user <= 1'b0;
         queued_last <= 1'b0;
+        retry_valid <= 1'b0;
       end else begin
         pin_valid <= transfer;
         pin_data <= s_axis_tdata;
         pin_user <= s_axis_tuser;
         pin_last <= s_axis_tlast;
         queued_valid <= held_valid && outcome.hold && (queued_valid || pin_valid);
+        retry_valid <= retry_next;
         if (!queued_valid) begin
           queued_data <= pin_data;
           queued_user <= pin_user;
@@ -358,6 +365,7 @@ module axis_in #(
     assign queued_data = 16'd0;
     assign queued_user = 1'b0;
     assign queued_last = 1'b0;
+    assign retry_valid = 1'b0;
   end
 
   assign taken_valid = INPUT_PIN_REGISTER ? pin_valid : transfer;
@@ -367,7 +375,7 @@ module axis_in #(
 
   // Take the held beat ahead of the new one
   always_comb begin
-    if (held_valid) begin
+    if (held_valid || retry_valid) begin
       outcome = parse(parser, 1'b1, held_user, held_last, held_data, hdr_allow, cfg_allow, inv_drained,
                       inv_l1_rows);
     end else begin
@@ -376,8 +384,26 @@ module axis_in #(
     end
   end
 
+  // Parse the beat that stays once more, as the next cycle will in the fast grade
+  always_comb begin
+    if (held_valid || retry_valid) begin
+      second = parse(outcome.next, outcome.hold, held_user, held_last, held_data, hdr_allow, cfg_allow,
+                     inv_drained, inv_l1_rows);
+    end else begin
+      second = parse(outcome.next, outcome.hold, pin_user, pin_last, pin_data, hdr_allow, cfg_allow,
+                     inv_drained, inv_l1_rows);
+    end
+  end
+
+  assign retry_next = INPUT_PIN_REGISTER && outcome.hold && !second.hold && !transfer &&
+                      !(held_valid && (queued_valid || pin_valid));
+
   // Keep a beat held after this cycle: the one that waits, or the next in line after a parsed one
-  assign held_next = outcome.hold || (INPUT_PIN_REGISTER && held_valid && (queued_valid || pin_valid));
+  // In the fast grade a beat that is to be parsed again only once, with no beat behind it, is marked
+  // as a retry instead. Its second parse then falls in the cycle in which the ready already admits
+  // the beat after it, as in xdn, where that beat meets the parser a cycle earlier.
+  assign held_next = (outcome.hold && !retry_next) ||
+                     (INPUT_PIN_REGISTER && held_valid && (queued_valid || pin_valid));
 
   // Look at a waiting beat that would start a packet
   // The ready is registered, so a beat that may open a header or a configuration packet
@@ -404,9 +430,9 @@ module axis_in #(
     // Look past this cycle's parse in the fast grade, where the port beat is parsed a cycle later
     // A port beat is only taken with no beat held, so the state that it meets follows the pin register.
     if (INPUT_PIN_REGISTER) begin
-      waiting = outcome;
-      taken_outcome = parse(parser, pin_valid, pin_user, pin_last, pin_data, hdr_allow, cfg_allow, inv_drained,
-                            inv_l1_rows);
+      // The ready still falls in the last padding cycle of a window, since the parser pads in that cycle
+      taken_outcome = outcome;
+      waiting = outcome.hold ? second : outcome;
       ahead = taken_outcome.next;
     end else begin
       waiting = parse(parser, held_valid, held_user, held_last, held_data, hdr_allow, cfg_allow, inv_drained,
@@ -451,7 +477,7 @@ module axis_in #(
     end else begin
       parser <= outcome.next;
       held_valid <= held_next;
-      if (!held_valid || (INPUT_PIN_REGISTER && !outcome.hold)) begin
+      if ((!held_valid && !retry_valid) || (INPUT_PIN_REGISTER && !outcome.hold)) begin
         held_data <= queued_valid ? queued_data : taken_data;
         held_user <= queued_valid ? queued_user : taken_user;
         held_last <= queued_valid ? queued_last : taken_last;

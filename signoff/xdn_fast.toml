@@ -55,14 +55,16 @@ plusargs = [
 
 # Input ready, beat by beat, of tiles sent alone and behind a tile in flight
 # Every header kind is sent both ways, and the ready must fall only where the interface says. The
-# grade holds the ready low for two cycles after a beat that the parser holds, where the interface
-# and xdn give one, so this run states that figure. The run with +hold_cycles=1 fails at this grade,
-# which is listed as a miss.
+# grade holds the ready low for one cycle after a beat that the parser holds, as the interface
+# and xdn do. After the padding of a window cut short by TLAST with no beat held it keeps the ready
+# low one cycle longer than xdn, because the parser pads in that cycle and the ready must stay low
+# while it pads, so this run states that figure. The run without +pad_end_cycles=1 fails at this
+# grade, which is listed as a miss.
 [[extra_bench]]
 top = "xdn_ready_tb"
 files = ["tests/block/xdn_ready_tb.sv"]
 plusargs = [
-  "+hold_cycles=2",
+  "+hold_cycles=1 +pad_end_cycles=1",
 ]
 
 [[inserted]]

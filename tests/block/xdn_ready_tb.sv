@@ -11,8 +11,9 @@
 // packet type, with and without TLAST, and as a pixel, after an idle block, a tile in flight and a
 // configuration packet, so that a wrong look-ahead of the ready shows in the beat where it acts.
 //
-// +hold_cycles=N gives the cycles of low ready that follow a held beat (1 by the interface), and
-// +tiles=N,N,... runs only the named tiles of the plan. The windows are flat at 3,000 counts, which
+// +hold_cycles=N gives the cycles of low ready that follow a held beat (1 by the interface),
+// +pad_end_cycles=N the cycles added after the padding of a window cut short by TLAST with no beat held
+// (0 by the interface), and +tiles=N,N,... runs only the named tiles of the plan. The windows are flat at 3,000 counts, which
 // the model returns as 3,001 at the reset settings with a noise mean of 0, and every output beat is
 // checked against that, or 0 for windows padded with 0, and the trailer words of the interface.
 
@@ -102,6 +103,7 @@ module xdn_ready_tb;
 
   tile_t       tiles [$];
   int          hold_cycles;
+  int          pad_end_cycles;
   string       chosen;
   real         period_ns;
   longint      cycle;
@@ -190,6 +192,14 @@ module xdn_ready_tb;
     tile = '{name: "pixel with TLAST in place of the second header beat", header: '{beat(1, 0, 16'h2000)},
              one_pixel_reference: 1, no_windows: 0, lows: '{0, 0, WINDOW_BEATS - 1}, held_at: 1, pixel: FLAT_OUT,
              index: 16'h0000, flags: HDR_LEN | REF_SHORT, behind: 0};
+    tiles.push_back(tile);
+
+    // End a reference window after its first pixel with no beat held
+    // The window is padded with that pixel, one a cycle, and the current window's first beat must wait
+    // exactly for the 6,399 padding pixels.
+    tile = '{name: "pixel with TLAST after a full header", header: '{beat(1, 0, 16'h2000), beat(1, 1, 16'h0ABC)},
+             one_pixel_reference: 1, no_windows: 0, lows: '{0, 0, 0, WINDOW_BEATS - 1}, held_at: -1,
+             pixel: FLAT_OUT, index: 16'h0ABC, flags: REF_SHORT, behind: 0};
     tiles.push_back(tile);
   endtask
 
@@ -362,6 +372,9 @@ module xdn_ready_tb;
         if (tiles[number].held_at >= 0 && index == tiles[number].held_at + 1) begin
           expected += hold_cycles;
         end
+        if (tiles[number].one_pixel_reference && index == header_beats + 1) begin
+          expected += pad_end_cycles;
+        end
         expected_total += expected;
         if (ready_low[index] != expected) begin
           fail($sformatf("tile '%s': s_axis_tready was low in %0d cycles before beat %0d, expected %0d",
@@ -388,8 +401,10 @@ module xdn_ready_tb;
 
     period_ns = 8.695;
     hold_cycles = 1;
+    pad_end_cycles = 0;
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("hold_cycles=%d", hold_cycles));
+    void'($value$plusargs("pad_end_cycles=%d", pad_end_cycles));
     cycle = 0;
     failures = 0;
     checking = 1'b0;
@@ -407,8 +422,8 @@ module xdn_ready_tb;
     s_axis_tlast = 1'b0;
     s_axis_tvalid = 1'b0;
     m_axis_tready = 1'b1;
-    $display("ready bench: %0d tiles, period %0.3f ns, %0d cycles of low ready for each held beat", tiles.size(),
-             period_ns, hold_cycles);
+    $display("ready bench: %0d tiles, period %0.3f ns, %0d cycles of low ready for each held beat, %0d added after padding",
+             tiles.size(), period_ns, hold_cycles, pad_end_cycles);
 
     // Reset and wait for the ready
     // The reset falls after power-up, so that the synchronized reset has a falling edge and clears the
