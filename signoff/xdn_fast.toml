@@ -53,6 +53,17 @@ plusargs = [
   "+raise_at_release +expect_fail=000000",
 ]
 
+# Stuck-at-0 cell in an even bit of each line buffer, bound into the memory models by the bench's second file
+# The models' faults never make an even bit of a two-port memory read 0 where 1 is expected, which is the
+# one case that the sticky compare's even half alone sees.
+[[extra_bench]]
+top = "xdn_memory_test_tb"
+files = ["tb/xdn_memory_test_tb.sv", "tests/unit/stuck_zero_fault.sv"]
+plusargs = [
+  "+stuck_zero_fault=u_dwt_fwd.u_line_buffer.u_macro +expect_fail=010000",
+  "+stuck_zero_fault=u_dwt_inv.u_line_buffer.u_macro +expect_fail=100000",
+]
+
 # Input ready, beat by beat, of tiles sent alone and behind a tile in flight
 # Every header kind is sent both ways, and the ready must fall only where the interface says. The
 # grade holds the ready low for one cycle after a beat that the parser holds, as the interface
