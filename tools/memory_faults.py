@@ -18,12 +18,16 @@ KIT_CORES = [
 ]
 COMPARE_BENCH = "tests/unit/memory_models_tb.sv"
 FAULT_BENCH = "tb/xdn_memory_test_tb.sv"
-FAULTS = ["stuck", "transition", "coupling", "address", "last_read"]
+FAULTS = ["stuck", "transition", "coupling", "address", "last_read", "stuck_zero"]
 
 # The last read's fault is not a kind of the models but a bench module bound into them, which corrupts
 # the word of each memory's final read just before it, so it is caught only if that compare reaches
 # mbist_fail by the edge on which mbist_done rises.
 LAST_READ_FAULT = "tests/unit/last_read_fault.sv"
+
+# The stuck-at-0 cell is bound in the same way. It reads 0 in bit 0 of word 0, an even bit that the
+# models' own faults never take from 1 to 0.
+STUCK_ZERO_FAULT = "tests/unit/stuck_zero_fault.sv"
 
 # Each memory in the order of its fail bit
 MEMORIES = [
@@ -104,6 +108,9 @@ def main():
     last_read_list = os.path.join(arguments.build, "last_read.f")
     write_list(last_read_list, [FAULT_BENCH, *design_files, "tb/models/sg13g2_slgcp_1.sv", *MEMORY_MODELS,
                                 LAST_READ_FAULT])
+    stuck_zero_list = os.path.join(arguments.build, "stuck_zero.f")
+    write_list(stuck_zero_list, [FAULT_BENCH, *design_files, "tb/models/sg13g2_slgcp_1.sv", *MEMORY_MODELS,
+                                 STUCK_ZERO_FAULT])
 
     # Compare the fault-free models with the kit's, and see the comparison catch a fault
     print("memory faults: models against the kit's behavioural models", flush=True)
@@ -135,6 +142,8 @@ def main():
             name = f"{fault}_{short}"
             if fault == "last_read":
                 sources, place = last_read_list, [f"+last_read_fault={memory}"]
+            elif fault == "stuck_zero":
+                sources, place = stuck_zero_list, [f"+stuck_zero_fault={memory}"]
             else:
                 sources, place = fault_list, [f"+fault={fault}", f"+fault_at={memory}"]
             output, passed = simulate(sources, "xdn_memory_test_tb", [*place, f"+expect_fail={expected}"], arguments,
