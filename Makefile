@@ -922,7 +922,7 @@ memory-faults-bad:
 # Proofs that surviving mutants change no output
 # Each proof runs on one thread, so they run side by side on the job's threads, longest first.
 PROOFS := level1_first_step level1_columns level2_columns level3_flush fifo_order queue_level_shift queue_level_shift_fast bank_row_mask \
-    ref_short_reset word_buffer_fill
+    ref_short_reset word_buffer_fill input_queue_empty
 
 proofs:
 	mkdir -p $(BUILD)/proofs
