@@ -11,7 +11,8 @@ module stuck_zero_fault #(
   parameter int WORDS = 512,
   parameter int WIDTH = 64
 ) (
-  input logic clock
+  input logic             clock,
+  ref   logic [WIDTH-1:0] memory [WORDS]
 );
 
   // The names are declared outside the initial block, since a block with declarations of its own
@@ -60,9 +61,10 @@ module stuck_zero_fault #(
   end
 
   // Clear the cell between edges, so that every read finds it at 0
+  // The array is passed by reference, since the macro's instance name is escaped in a flattened netlist.
   always @(negedge clock) begin
     if (armed) begin
-      u_macro.memory[stuck_word][stuck_bit] = 1'b0;
+      memory[stuck_word][stuck_bit] = 1'b0;
     end
   end
 
@@ -75,12 +77,14 @@ bind RM_IHPSG13_1P_512x64_c2_bm_bist stuck_zero_fault #(
   .WORDS (512),
   .WIDTH (64)
 ) u_stuck_zero_fault (
-  .clock (clock)
+  .clock  (clock),
+  .memory (memory)
 );
 
 bind RM_IHPSG13_2P_256x32_c2_bm_bist stuck_zero_fault #(
   .WORDS (256),
   .WIDTH (32)
 ) u_stuck_zero_fault (
-  .clock (clock_a)
+  .clock  (clock_a),
+  .memory (memory)
 );
