@@ -53,15 +53,30 @@ plusargs = [
   "+raise_at_release +expect_fail=000000",
 ]
 
-# Stuck-at-0 cell in an even bit of each line buffer, bound into the memory models by the bench's second file
+# Stuck-at-0 cell in an even bit of each group of four read bits of both line buffers
 # The models' faults never make an even bit of a two-port memory read 0 where 1 is expected, which is the
-# one case that the sticky compare's even half alone sees.
+# one case that the even half of a group's compare alone sees. The cell is bound into the memory models by
+# the bench's second file, and the runs alternate between the two even bits of a group.
 [[extra_bench]]
 top = "xdn_memory_test_tb"
 files = ["tb/xdn_memory_test_tb.sv", "tests/unit/stuck_zero_fault.sv"]
 plusargs = [
-  "+stuck_zero_fault=u_dwt_fwd.u_line_buffer.u_macro +expect_fail=010000",
-  "+stuck_zero_fault=u_dwt_inv.u_line_buffer.u_macro +expect_fail=100000",
+  "+stuck_zero_fault=u_dwt_fwd.u_line_buffer.u_macro +stuck_zero_bit=0 +expect_fail=010000",
+  "+stuck_zero_fault=u_dwt_fwd.u_line_buffer.u_macro +stuck_zero_bit=6 +expect_fail=010000",
+  "+stuck_zero_fault=u_dwt_fwd.u_line_buffer.u_macro +stuck_zero_bit=8 +expect_fail=010000",
+  "+stuck_zero_fault=u_dwt_fwd.u_line_buffer.u_macro +stuck_zero_bit=14 +expect_fail=010000",
+  "+stuck_zero_fault=u_dwt_fwd.u_line_buffer.u_macro +stuck_zero_bit=16 +expect_fail=010000",
+  "+stuck_zero_fault=u_dwt_fwd.u_line_buffer.u_macro +stuck_zero_bit=22 +expect_fail=010000",
+  "+stuck_zero_fault=u_dwt_fwd.u_line_buffer.u_macro +stuck_zero_bit=24 +expect_fail=010000",
+  "+stuck_zero_fault=u_dwt_fwd.u_line_buffer.u_macro +stuck_zero_bit=30 +expect_fail=010000",
+  "+stuck_zero_fault=u_dwt_inv.u_line_buffer.u_macro +stuck_zero_bit=0 +expect_fail=100000",
+  "+stuck_zero_fault=u_dwt_inv.u_line_buffer.u_macro +stuck_zero_bit=6 +expect_fail=100000",
+  "+stuck_zero_fault=u_dwt_inv.u_line_buffer.u_macro +stuck_zero_bit=8 +expect_fail=100000",
+  "+stuck_zero_fault=u_dwt_inv.u_line_buffer.u_macro +stuck_zero_bit=14 +expect_fail=100000",
+  "+stuck_zero_fault=u_dwt_inv.u_line_buffer.u_macro +stuck_zero_bit=16 +expect_fail=100000",
+  "+stuck_zero_fault=u_dwt_inv.u_line_buffer.u_macro +stuck_zero_bit=22 +expect_fail=100000",
+  "+stuck_zero_fault=u_dwt_inv.u_line_buffer.u_macro +stuck_zero_bit=24 +expect_fail=100000",
+  "+stuck_zero_fault=u_dwt_inv.u_line_buffer.u_macro +stuck_zero_bit=30 +expect_fail=100000",
 ]
 
 # Input ready, beat by beat, of tiles sent alone and behind a tile in flight
