@@ -422,18 +422,17 @@ module axis_in #(
     /* verilator lint_off UNUSEDSIGNAL */
     outcome_t waiting;
     outcome_t after_beat;
-    outcome_t taken_outcome;
     /* verilator lint_on UNUSEDSIGNAL */
     logic [15:0] kind_data;
     parser_t     ahead;
 
     // Look past this cycle's parse in the fast grade, where the port beat is parsed a cycle later
-    // A port beat is only taken with no beat held, so the state that it meets follows the pin register.
+    // A port beat is taken only with no beat held after this cycle, so it meets the state that this
+    // cycle's parse leaves. The ready still falls in the last padding cycle of a window, since the
+    // parser pads in that cycle.
     if (INPUT_PIN_REGISTER) begin
-      // The ready still falls in the last padding cycle of a window, since the parser pads in that cycle
-      taken_outcome = outcome;
       waiting = outcome.hold ? second : outcome;
-      ahead = taken_outcome.next;
+      ahead = outcome.next;
     end else begin
       waiting = parse(parser, held_valid, held_user, held_last, held_data, hdr_allow, cfg_allow, inv_drained,
                       inv_l1_rows);
