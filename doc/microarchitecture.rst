@@ -55,16 +55,31 @@ kept in a one-beat hold register.
 In the 130 MHz grade (parameter ``INPUT_PIN_REGISTER``, set by ``XDN_GRADE_FAST``) the four
 stream inputs are registered beside the west pins, and the parser takes each beat one cycle
 after it crossed the port. Pixels therefore leave ``axis_in`` one cycle later, and the tile
-interval is unchanged. The ready still keeps the acceptance rules of the interface cycle for
-cycle, so its next value looks one beat further ahead. The state that the pin register's beat
-leaves is worked out first, and the port's TVALID, TUSER, TLAST and type bits (15 to 12) then
-pick the answer for a beat taken in the same cycle. These seven inputs reach a few gates in
-front of the ``s_axis_tready`` register, and every other use of the port goes through the pin
-register. The parser sees an allowance or the inverse's row count one cycle after the ready
-used it, so it can hold a beat after the ready has already let the next one in. The queue entry
-keeps that next beat, and the ready stays low while a beat is held. For the same reason
-the parser itself holds a reference pixel whose rows the inverse has not read yet. With the
-parameter at 0 the unit is that of release 1.1.
+interval is unchanged. The ready keeps the acceptance rules of the interface, so its next value
+looks one beat further ahead. The state that this cycle's parse leaves is worked out first, and
+the port's TVALID, TUSER, TLAST and type bits (15 to 12) then pick the answer for a beat taken in
+the same cycle. These seven inputs reach a few gates in front of the ``s_axis_tready`` register,
+and every other use of the port goes through the pin register.
+
+A beat that the parser must parse again is parsed a second time in the next cycle, as in
+``xdn``. When that second parse is seen in advance to take the beat, and no other beat waits, the
+beat is marked by ``retry_valid`` instead of ``held_valid``, and the ready already rises for the
+cycle of the second parse. The beat taken then reaches the parser one cycle later, after the
+held beat is gone, so the ready is low for exactly one cycle after such a beat. A beat that must
+wait longer (a packet that is not yet allowed, or the padding of the windows that it cuts short)
+sets ``held_valid``, and the ready stays low while it is set.
+
+The parser sees an allowance or the inverse's row count one cycle after the ready used it. The
+queue entry would keep a beat taken at the pins while the held beat ahead of it is kept again,
+but the proof ``input_queue_empty`` shows that this never happens while the source holds each
+beat until it is taken, since the allowances fall only two cycles after the parser opens a tile
+and the inverse's progress never falls inside a reference window. For the same reason the
+parser itself holds a reference pixel whose rows the inverse has not read yet.
+
+After the padding of a window cut short by TLAST with no beat held, the ready stays low one
+cycle longer than in ``xdn``. The parser pads the last pixel in the cycle in which the ready of
+``xdn`` would already be high, and the ready is kept low in every cycle in which the parser pads
+(check ``in_padding_ready_low``). With the parameter at 0 the unit is that of release 1.1.
 
 ==================  =====  ==========================================================
 register            width  holds
@@ -73,6 +88,7 @@ register            width  holds
 ``pin_data``        16     TDATA of the last cycle
 ``pin_user``        1      TUSER of the last cycle
 ``pin_last``        1      TLAST of the last cycle
+``retry_valid``     1      the beat in the hold register is parsed a second time
 ``queued_valid``    1      a second beat waits behind the held beat
 ``queued_data``     16     its TDATA
 ``queued_user``     1      its TUSER

@@ -390,6 +390,18 @@ reaches the fail bit one edge later, and the last-read fault must then be missed
 banks. The four model faults are all still caught with that copy, because each is first seen
 long before the end of the test.
 
+The sixth kind, ``stuck_zero``, is bound in the same way from ``tests/unit/stuck_zero_fault.sv``.
+With ``+stuck_zero_fault=PATH`` bit 0 of word 0 of that memory reads 0 whatever was written
+(``+stuck_zero_bit`` and ``+stuck_zero_word`` move the cell). The models' own faults never make an
+even bit read 0 where the test expects 1, and only such a fault reaches the even half of the
+two-port memories' group compare alone. ``make memory-faults`` runs it in all six memories, and
+the grade's sign-off configuration runs it in both line buffers as an ``[[extra_bench]]`` of the
+memory test bench with the fault file as its second file, once in an even bit of each group of
+four read bits (bits 0, 6, 8, 14, 16, 22, 24 and 30). The array is passed to the bound module
+by reference, because the mutant runs simulate a flattened netlist whose macro instance names are
+escaped. On commit ``8cb2149`` ``make memory-faults`` caught all 36 faults of the six kinds with
+exactly their own fail bit, in 25 s at the released parameters and 24 s with ``CONFIG=xdn_fast``.
+
 Mutants of the memory test
 --------------------------
 
@@ -647,14 +659,15 @@ Mutants of the 130 MHz grade
 
 ``signoff run signoff/xdn_fast.toml --only lock,design,bench,coverage,mutants`` runs the checks on
 the RTL with the grade's define. Its configuration adds the bench ``tests/block/xdn_ready_tb.sv``
-(below) to the memory test bench. The table gives the runs of both configurations on the RTL of
-commit ``0621564``, each with its own draw:
+(below) and the memory test with a stuck-at-0 cell (section Memory test) to the memory test bench.
+The table gives the run of ``xdn`` on the RTL of commit ``0621564`` and that of the grade on
+commit ``1daa64b``, each with its own draw:
 
 ==============  ========================  ======================  ======================  =======================
 configuration   lines covered             branches covered        mutants, all modules    mutants, control logic
 ==============  ========================  ======================  ======================  =======================
 ``xdn``         99.6% (1,953 of 1,961)    98.9% (713 of 721)      28 of 30                18 of 20
-``xdn_fast``    99.5% (2,042 of 2,052)    98.2% (725 of 738)      28 of 30                17 of 20
+``xdn_fast``    99.5% (2,050 of 2,060)    98.2% (729 of 742)      29 of 30                17 of 20
 ==============  ========================  ======================  ======================  =======================
 
 The bars are 90% of lines and branches, 26 of 30 and 14 of 20. The survivors of ``xdn`` are the
@@ -666,32 +679,33 @@ mutant                                         result
 =============================================  =========================================================
 parser state compared with PARSE_IDLE          caught by ``xdn_ready_tb``. With a configuration packet
 instead of PARSE_INDEX in one field of the     just ahead of a header whose second beat is a pixel,
-ready's look-ahead (``axis_in.sv:198``)        the beat after that pixel found the ready high, where
-                                               the grade holds it low for two cycles. The locked bench
+ready's look-ahead (``axis_in.sv:203``)        the beat after that pixel found the ready high, where
+                                               the grade holds it low for one cycle. The locked bench
                                                and the handshake bench let it pass.
 level-2 word buffer slot without reset         cannot change an output, as released.
 (``inv_word_buffer.sv:72``)                    ``word_buffer_fill`` covers it. Sign-off's own proof
                                                replaced it in one draw and not in another.
-inverse line buffer's sticky compare, the      not caught, and no test at the ports can catch it with
-even bits of one group of four read bits       the memory models. It misses only an even bit that
-reads as all ones (``mem_test_tp.sv:86``)      reads 0 where the test expects 1, with the other bits
-                                               of the word right. The models' faults in the two-port
-                                               memories read 1 where 0 is expected (stuck at 1, a bit
-                                               that cannot fall, a coupling that sets its victim) or
-                                               flip every bit of a word (the address fault), so every
-                                               one is still caught. A stuck-at-0 cell in those bits
-                                               of the inverse line buffer would be missed.
+inverse line buffer's sticky compare, the      caught by the memory test with a stuck-at-0 cell at
+even bits of group 3 (read bits 12 and 14)     bit 14 of the inverse line buffer. The mutant misses
+read as all ones (``mem_test_tp.sv:86``)       only an even bit that reads 0 where the test expects 1,
+                                               with the other bits of the word right. The models'
+                                               faults in the two-port memories read 1 where 0 is
+                                               expected (stuck at 1, a bit that cannot fall, a
+                                               coupling that sets its victim) or flip every bit of a
+                                               word (the address fault), so none of them shows it.
+                                               A run with the cell at bit 0 alone let it survive, so
+                                               sign-off puts the cell in an even bit of every group
+                                               of both line buffers.
 write-back queue entry 3 keeps its level       cannot change an output while the queue holds at most
 when entry 4 moves down (``coef_mem.sv:355``)  four words, which ``coef_mem`` asserts.
                                                ``queue_level_shift_fast`` proves it.
-the input queue entry behind a held beat       not caught, and not seen to change an output. The entry
-never loads its data (``axis_in.sv:345``)      fills only when a beat taken at the pins meets a held
-                                               beat whose hold the ready's look-ahead did not foresee.
-                                               No run of any bench filled it: coverage shows the
-                                               branches of ``axis_in.sv:345`` and 455 to 457 unreached,
-                                               and a side-by-side run of the mutant and the RTL under
-                                               random legal input (12 runs of 1.5 million cycles)
-                                               found no difference. It is not proved unreachable.
+the input queue entry behind a held beat       cannot change an output. ``input_queue_empty`` proves
+never loads its data (``axis_in.sv:352``)      that the entry never fills while the source holds each
+                                               beat until it is taken. It would fill only when a beat
+                                               taken at the pins met a held beat whose hold the
+                                               ready's look-ahead did not foresee. Coverage shows the
+                                               branches of ``axis_in.sv:352`` and 481 to 483
+                                               unreached.
 level-1 first-step flag stuck off              cannot change an output, as released.
 (``inv_level.sv:175``)                         ``level1_first_step`` covers it, since ``inv_level``
                                                takes no grade parameter.
@@ -703,18 +717,26 @@ after the tile before it has left, or behind a tile still in flight. It counts t
 the interface gives, and a tile sent alone to its total. The second header beat comes in every
 packet type, with and without TLAST, and as a pixel, and the tiles include a packet right after
 a header and a configuration packet just ahead of one. Every output beat is checked against the
-model's value and trailer. At the released parameters the bench passes with the interface's one
-cycle of low ready after a held beat (``+hold_cycles=1``). The grade holds the ready low for two
-cycles there, so it fails that run, and its sign-off run gives ``+hold_cycles=2``. This is a miss
-against the interface document, which states that the grade keeps the acceptance rules cycle for
-cycle. A held beat follows only a framing or packet fault, so the tile interval is unchanged.
+model's value and trailer. A last tile ends its reference window with TLAST on the first pixel
+and no beat held. At the released parameters the bench passes with the interface's figures: one
+cycle of low ready after a held beat (``+hold_cycles=1``) and none added after padding
+(``+pad_end_cycles=0``). The grade also holds the ready low for one cycle after a held beat. After
+the padding of a window cut short by TLAST with no beat held it keeps the ready low one cycle
+longer than ``xdn`` (6,400 cycles against 6,399 for a one-pixel reference window), so it fails the
+run without ``+pad_end_cycles=1``, and its sign-off run gives ``+hold_cycles=1 +pad_end_cycles=1``.
+This is a miss against the interface document, which states that the grade keeps the acceptance
+rules cycle for cycle. The grade's parser pads the last pixel in the cycle in which the ready of
+``xdn`` is already high, and the check ``in_padding_ready_low`` requires the ready to be low in
+every padding cycle. A trial copy of ``axis_in`` that raised the ready there broke that check in
+the tile "pixel with TLAST in place of the second header beat". A short window follows only a
+framing fault, so the tile interval is unchanged.
 
 Mutant proofs
 -------------
 
 Each proof runs SymbiYosys with the SMT solver Z3 on one unit and proves its assertions by
-k-induction. ``ref_short_reset``, ``word_buffer_fill`` and ``fifo_order`` check a property of the real
-unit.
+k-induction. ``ref_short_reset``, ``word_buffer_fill``, ``input_queue_empty`` and ``fifo_order`` check a
+property of the real unit.
 ``bank_row_mask`` runs two copies of the bank wrapper, one with its row flipped, and compares
 their read data. The other five run two copies of a unit side by side and check that every
 output agrees.
@@ -747,6 +769,8 @@ proof                       what it shows                                       
                             reset is asserted                                     released
 ``word_buffer_fill``        a ready level-2 group holds only words written        the assumptions removed        under 1 s
                             since reset
+``input_queue_empty``       the 130 MHz grade's input queue entry never fills     allowances that may fall at    2 s
+                            (see below)                                           any time
 ``queue_level_shift``       ``coef_mem`` and its mutant agree while the queue     four words allowed             3 s
                             holds at most three words
 ``queue_level_shift_fast``  the same for the 130 MHz grade, whose mutant keeps    five words allowed             4 s
@@ -768,6 +792,18 @@ proof                       what it shows                                       
 ``level1_first_step``       level 1 and its mutant emit the same pixels with      the mutant's step-0            347 s
                             the same handshakes                                   differences left unmarked
 ==========================  ====================================================  =============================  ==========
+
+``input_queue_empty`` runs ``axis_in`` of the grade with a source that holds each beat until it
+is taken, a count of tiles in flight that rises one cycle after ``tile_open`` as in ``tile_ctrl``
+and falls at any time while a tile is in flight, and an inverse whose progress never falls
+back while the parser is in a reference window (``inv_drained`` does not fall and the row count
+does not drop while it is low). These are the facts of the block: the inverse finishes the tile
+ahead during a reference window, which sets ``inv_drained`` as it clears the row count, and a
+current pass that clears ``inv_drained`` starts only inside a current window. The proof shows
+that ``queued_valid`` stays low, with three helper facts: the ready is low while a beat is held,
+at most two tiles are in flight, and ``tile_open`` is high only with the parser in the index beat
+or at the start of a reference window. A trial variant that also asserted ``retry_valid`` low failed at
+step 5, so the environment does reach a held beat that is parsed again.
 
 The proofs and their bad setups are in ``tests/unit/`` and ``tests/cases/proof_bad/``.
 ``make proofs`` runs the proofs four at a time, each on one thread, and ``make test`` includes
