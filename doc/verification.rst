@@ -704,7 +704,7 @@ never loads its data (``axis_in.sv:352``)      that the entry never fills while 
                                                beat until it is taken. It would fill only when a beat
                                                taken at the pins met a held beat whose hold the
                                                ready's look-ahead did not foresee. Coverage shows the
-                                               branches of ``axis_in.sv:352`` and 481 to 483
+                                               branches of ``axis_in.sv:352`` and 480 to 482
                                                unreached.
 level-1 first-step flag stuck off              cannot change an output, as released.
 (``inv_level.sv:175``)                         ``level1_first_step`` covers it, since ``inv_level``
