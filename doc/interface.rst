@@ -273,7 +273,10 @@ Speed grade
 The 130 MHz grade ``xdn_fast`` has the ports, packets, registers, trailer and acceptance rules of
 ``xdn`` as released in 1.1, so bit 8 of the status stays reserved at 0. A testbench or DMA model of
 ``xdn`` serves it unchanged. ``s_axis_tready`` is still a register, and the rules of section
-Acceptance hold cycle for cycle. Every east output, ``m_axis_tvalid`` included, comes straight
+Acceptance hold, with one difference. After a window that TLAST cut short, the grade pads the
+window's last pixel one cycle later than ``xdn``, so ``s_axis_tready`` stays low for one more
+cycle there (6,400 cycles instead of 6,399 after a one-pixel window). The tile interval of a
+well-formed stream does not change. Every east output, ``m_axis_tvalid`` included, comes straight
 from a register beside its pin, and ``m_axis_tready`` only loads that register. A beat still
 leaves in the cycle in which ``m_axis_tvalid`` and ``m_axis_tready`` are both high, and the block
 holds it until then. Inside the block the grade adds registers at the input pins, the memories
