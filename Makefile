@@ -91,7 +91,7 @@ EQUIVALENCE_BUDGET := 3600
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan scan pdn place cts route eco final gds pictures picture-routed picture-eco check-floorplan check-floorplan-bad
+.PHONY: all synth floorplan scan pdn place cts route eco final gds pictures picture-routed picture-cells picture-eco check-floorplan check-floorplan-bad
 .PHONY: equivalence early clean FORCE clock-report signoff views check-supply-feed supply-feed path-groups signoff-classes compare-point-cones equivalence-final
 .PHONY: check-final check-final-floorplan check-topmetal2 check-final-fanout check-scan check-stage-slack check-final-clock
 .PHONY: check-current-density memory-test-power workload-power memory-test-power-bad wire-fit vertical-tracks
@@ -704,6 +704,13 @@ picture-routed: $(PICTURE_DIR)/routed.png
 
 $(PICTURE_DIR)/routed.png: $(FLOW_DIR)/final.odb flow/pictures.tcl scripts/png_palette.py
 	$(call picture,$(FLOW_DIR)/final.def,$@,cells)
+	python3 scripts/png_palette.py $@
+
+# Picture of the routed layout's cells and macros, without wires, for the README
+picture-cells: $(PICTURE_DIR)/routed_cells.png
+
+$(PICTURE_DIR)/routed_cells.png: $(FLOW_DIR)/final.odb flow/pictures.tcl scripts/png_palette.py
+	$(call picture,$(FLOW_DIR)/final.def,$@,instances)
 	python3 scripts/png_palette.py $@
 
 # Picture of the ECO layout with its new cells and re-routed nets marked

@@ -19,6 +19,9 @@ switch $view {
         set options {}
     }
     cells {}
+    instances {
+        lappend options -display_option {Nets/Signal false} -display_option {Nets/Clock false}
+    }
     density {
         lappend options -display_option [list "Heat Maps/Placement Density" true]
         gui::set_heatmap Placement ShowLegend 1
