@@ -1146,8 +1146,8 @@ eco-bench: eco-copy
 	signoff run signoff/xdn_eco1.toml --only lock,design,bench --out $(ECO_BENCH_DIR) -j $(THREADS)
 
 # Everything that CI runs
-# CI places and proves the 130 MHz grade, whose RTL is the one that changes, and runs its mutants
-# and four-state runs. xdn and the compact derivative build from release 1.1's sources and the ECO
+# CI places and proves the 130 MHz grade, whose RTL is the one that changes, and runs its bench,
+# four-state runs and memory faults; its mutants run in make signoff-fast. xdn and the compact derivative build from release 1.1's sources and the ECO
 # from release 1.3's, so their layouts, the mutants and four-state runs of xdn, and the ECO's bench
 # and four-state runs are left to make signoff, make signoff-compact and make release-compare.
 test: model cases units proofs equivalence-frozen equivalence-release memory-faults checks-bad bench-only eco-cases \
@@ -1158,10 +1158,11 @@ test: model cases units proofs equivalence-frozen equivalence-release memory-fau
 bench-only:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out $(FUNCTION_DIR) -j $(THREADS)
 
-# The grade's bench, mutants and coverage, four-state runs, memory faults, placement and proof
+# The grade's bench and coverage, four-state runs, memory faults, placement and proof. The grade's
+# mutants are left to make signoff-fast, which keeps CI near 20 minutes.
 .PHONY: test-fast
 test-fast:
-	$(MAKE) CONFIG=xdn_fast bench four-state memory-faults ci
+	$(MAKE) CONFIG=xdn_fast bench-only four-state memory-faults ci
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(PICTURE_DIR) $(STAMP_DIR) $(BUILD)/checks $(BUILD)/equivalence $(EARLY_DIR) \

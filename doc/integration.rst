@@ -632,8 +632,8 @@ but for its new cells. Its own items are these.
   the patched RTL's synthesis, and the project's proof of the ECO netlist with its new logic tied
   off against the released netlist. That proof leaves free the one input of the new OR gate
   that carries the released next state of ``m_axis_tdata[8]``.
-* CI applies the patch, writes the ECO's cases again and runs its bench and four-state runs. The
-  ECO layout and its sign-off are made by ``make signoff`` alone.
+* CI applies the patch and writes the ECO's cases again. The ECO's bench, four-state runs,
+  layout and sign-off are made by ``make signoff`` alone.
 
 Compact derivative
 ------------------
@@ -657,5 +657,5 @@ Compact derivative
   read paths lie below it.
 * Its routed stage-slack spread is 0.531 ns against 0.376 ns in ``xdn``, and its fast-corner hold
   slack 0.055 ns against 0.116 ns.
-* CI (``make test``) builds and checks the placement of ``xdn`` only. The derivative is built and
-  checked by ``make signoff-compact``.
+* CI (``make test``) builds and checks the placement of the 130 MHz grade only. The derivative is
+  built and checked by ``make signoff-compact``.

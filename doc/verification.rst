@@ -505,8 +505,9 @@ assertion with a bad stimulus, and ``make checks-bad`` requires each of them to 
 Coverage and mutants
 ====================
 
-``make bench`` runs sign-off's coverage and mutant checks on the bench, and CI runs it on every
-change. In the whole sign-off of release 1.1 (commit ``fb709fe``) the runs covered 99.6% of the
+``make bench`` runs sign-off's coverage and mutant checks on the bench. CI runs the bench and
+coverage of ``xdn`` and of the 130 MHz grade without mutants (``make bench-only``) on every
+change, and leaves the mutants to ``make signoff`` and ``make signoff-fast``. In the whole sign-off of release 1.1 (commit ``fb709fe``) the runs covered 99.6% of the
 RTL's lines (1,792 of 1,800) and 98.8% of its branches (637 of 645), and the design's own bench
 alone 99.3% and 98.0%. In the whole sign-off on commit ``63de96f`` they covered 99.4% of the
 lines (1,687 of 1,697) and 98.0% of the branches (592 of 604). The mutant check caught 27 of 30
