@@ -44,3 +44,18 @@ xdn_eco1,setup_slack_ns,0.575358
 xdn_eco1,synth_cells,53481
 xdn_eco1,timed_endpoints,78330
 xdn_eco1,wire_length_um,4.09561e+06
+xdn_fast,bench_memory_test_cycles,10245
+xdn_fast,bench_tile_cycles,12803
+xdn_fast,cell_area_um2,1.37547e+06
+xdn_fast,core_area_um2,3.51691e+06
+xdn_fast,die_area_um2,3.58132e+06
+xdn_fast,excepted_endpoints,26520
+xdn_fast,exceptions,8
+xdn_fast,hold_slack_ns,0.042563
+xdn_fast,max_delays_ns,7.692
+xdn_fast,period_ns,7.692
+xdn_fast,power_mw,77.0914
+xdn_fast,setup_slack_ns,0.281177
+xdn_fast,synth_cells,55516
+xdn_fast,timed_endpoints,83028
+xdn_fast,wire_length_um,4.22776e+06
