@@ -79,6 +79,11 @@ saturation ECO, routed, round 2     53,481  routed      +0.575  0         +0.116
 release 1.3, clean, xdn             53,301  sign-off    +0.578  0         +0.116            0    2,109,582
 release 1.3, clean, xdn_eco1        53,481  sign-off    +0.575  0         +0.116            0    2,110,246
 signoff-compact, clean, 62d6b98     53,301  sign-off    +0.530  0         +0.055            0    2,113,304
+130 MHz, released RTL, trial        54,185  placement   -0.589  -56.614   -0.691                    2,054,546
+130 MHz grade, 9dc8983              55,522  placement   -0.178  -6.347    -0.616                    2,108,434
+130 MHz grade, 9dc8983              55,522  clock tree  +0.029  0         +0.051
+130 MHz grade, 9dc8983              55,522  routed      +0.277  0         +0.055  16        0    2,168,410
+130 MHz grade, 9dc8983              55,516  sign-off    +0.281  0         +0.043            0    2,168,410
 ==================================  ======  ==========  ======  ========  ======  ========  ===  =========
 
 The cell counts differ between runs because the RTL changed between them. The two rebuilds of release
@@ -92,7 +97,9 @@ sign-off's slack check alone, with the area of the flow's final layout. The comp
 1.1 gives the synthesis count of its netlist and the figures of the flow's final layout. The compact
 rows are the three runs of ``2026-12-25-compact-layout.rst``, the strap trial of
 ``2026-12-26-compact-2p2-straps.rst`` and the spine trial of ``2026-12-26-compact-spine-140.rst``.
-The spine trial's clock tree area was not read. The ECO's routed row is the second repair round's
+The spine trial's clock tree area was not read. The 130 MHz rows give the flow's synthesis count, its routed row the repair round on sign-off's
+own extraction, and its overflow that of the real global route; its clock tree area was not read.
+The ECO's routed row is the second repair round's
 timing on sign-off's own extraction, whose DRC column counts the router's violations. Their routed rows give the flow's own extraction, and the
 first run's sign-off row its slack check alone.
 
@@ -128,4 +135,8 @@ record                                 decision
 ``2026-12-26-compact-spine-140.rst``   140 um spine clears the spine's overflow, 100 um kept
 ``2026-12-26-release-1.3.rst``         saturation flag ECO on the routed xdn, all three configurations
                                        signed off, stage-slack spread 0.867 ns
+``2026-12-26-fast-trial.rst``          released RTL placed at 7.692 ns: 144 failing endpoints, all bank
+                                       reads, worst -0.589 ns
+``2026-12-26-fast-layout.rst``         the 130 MHz grade's layouts, memories 0.8 ns early, reset bound
+                                       in placement, pins of xdn, SIGNOFF PASS
 =====================================  ==================================================================
