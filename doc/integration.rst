@@ -502,6 +502,36 @@ strap centre line, reports the strap widths and only counts the obstructions, wh
 layout. ``make checks-bad`` shows it failing on a moved pin, another size, a shifted strap, a
 missing pin and abstracts that it cannot read (``tests/cases/dropin_bad``).
 
+The grade keeps every port budget, mode and cycle count of ``xdn`` at its own period: the input
+and output delays of 3.5 and 4.3 ns stay absolute, so the output budget at 7.692 ns is 1.003 ns
+smaller than at 8.695 ns, and every stream output comes from a flop beside its pin. The memory
+test still takes 10,245 cycles (78.8 us at 130 MHz). The interface document gives the one cycle
+by which ``s_axis_tready`` differs after a window that TLAST cut short.
+
+The grade's figures, from its sign-off run on commit ``9dc8983``
+(``runs/2026-12-26-fast-layout.rst``), at 130 MHz:
+
+==============================================  ==========================================
+figure                                          ``xdn_fast``
+==============================================  ==========================================
+TopMetal1 straps                                2.8 um wide, on the centre lines of ``xdn``
+power, typical corner, workload / memory test   77.1 / 92.9 mW
+static drop, VDD / VSS, workload                0.075% / 0.076%
+static drop, VDD / VSS, memory test             0.067% / 0.077%
+current density at 105 C, worst ratio           0.553 workload, 0.550 memory test (Via4)
+mean register clock arrival, slow / fast        1.853 / 0.801 ns (own clock report)
+spread of the register arrivals, slow / fast    0.206 / 0.091 ns
+memory clock pins ahead of the mean, slow       0.59 to 0.71 ns
+worst setup, ``func``, slow, 5% OCV             +0.281 ns (bank read into the memory test's
+                                                sticky compare)
+worst hold, slow / fast                         +0.082 / +0.043 ns
+==============================================  ==========================================
+
+The drops and the current density hold for the chip grid of section Supply, at 130 MHz. The
+current density rises with the frequency. With 2.8 um straps its worst ratio lies on Via4 under
+the straps, 0.553 of the limit, against the plan's estimate of about 1.0 with the straps of
+``xdn``. The grade was not built with 2.2 um straps, so that case has no figure.
+
 Known limitations and open items
 ================================
 
@@ -634,6 +664,47 @@ but for its new cells. Its own items are these.
   that carries the released next state of ``m_axis_tdata[8]``.
 * CI applies the patch and writes the ECO's cases again. The ECO's bench, four-state runs,
   layout and sign-off are made by ``make signoff`` alone.
+
+Speed grade
+-----------
+
+These items hold for ``xdn_fast`` (release 1.4). Its RTL and layout are those of ``xdn`` with
+the grade's additions, so the items above on proofs, memory paths, fill, the chip grid and
+current density at 105 C hold for it too.
+
+* After the padding of a window that TLAST cut short, ``s_axis_tready`` stays low one cycle
+  longer than in ``xdn``. This is a miss against the interface document's own aim of the same
+  acceptance rules cycle for cycle. A trial that raised the ready one cycle earlier broke the
+  locked check that the ready is low while the block pads, so the cycle stays. A short window
+  follows only a framing fault, and the tile interval does not change
+  (``doc/verification.rst``, section Mutants of the 130 MHz grade).
+* A beat that the grade parses again in the next cycle is marked by ``retry_valid``, not by
+  ``held_valid``, and the ready is low for one cycle after it, as in ``xdn``. The locked check
+  ``in_held_ready_low`` reads ``held_valid`` alone, so it does not judge that cycle. The
+  project's bench ``xdn_ready_tb`` counts the low cycles before every beat of the tiles that it
+  plays. That every retried beat gives exactly one such cycle beyond those tiles is argued from
+  the RTL (``doc/microarchitecture.rst``), not proved.
+* The proof that the grade's input queue entry never fills (``input_queue_empty``) assumes a
+  source that holds each beat until it is taken, tiles in flight counted as ``tile_ctrl`` counts
+  them, and an inverse that never falls back inside a reference window. The step from those
+  assumptions to the block is argued. Coverage shows the entry's load branches unreached.
+* A memory test mismatch shows on ``mbist_fail`` one edge earlier than in ``xdn``, still while
+  the test runs. Both grades hold the fail bits final while ``mbist_done`` is high.
+* The grade's placement bounds ``rst_n`` in ``shift`` 2.4 ns short of the period, because before
+  the clock tree the input delay counts from zero instead of the tree's mean arrival
+  (``reset_bound_lead`` in ``flow/xdn_fast.tcl``). Sign-off times the bound from the committed
+  constraints, unchanged.
+* The memories are clocked 0.8 ns ahead of the mean register arrival, against 0.5 ns in ``xdn``,
+  because the memory test's compare from a bank's read pins missed by 0.024 ns with 0.5 ns on
+  sign-off's parasitics. Paths into the memories keep about 4 ns of setup at the slow corner.
+* Global routing ends with 16 tracks of overflow over the reduced layer capacity, with no gcell
+  edge short of real tracks, and detailed routing is clean. Where the 16 tracks lie was not
+  read for this layout.
+* The grade's routed repair found its layout clean in its first round on sign-off's
+  extraction (hold +0.055 ns against its floor of 0.05 ns, no load limit missed), so it added
+  nothing, and its repair path ran on the grade only in earlier layouts of the record.
+* CI places the grade and proves its placed netlist, and runs its bench, four-state runs and
+  memory faults. Its mutants and layout are made by ``make signoff-fast``.
 
 Compact derivative
 ------------------
