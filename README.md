@@ -1,97 +1,105 @@
 # Chilcotin-XDN
 
 Chilcotin-XDN is the recursive wavelet-domain X-ray video denoiser of a cardiac imaging
-processor, hardened as one flat IHP SG13G2 block at 115 MHz. It denoises 64 x 64 tiles of a
-1024 x 1024 detector at 30 frames/s, received as 80 x 80 windows over AXI4-Stream, by blending
-each wavelet coefficient toward the motion-compensated previous frame. A built-in March C- test
-checks its six SRAM macros at speed.
+processor, hardened as one flat IHP SG13G2 block. It denoises 64 x 64 tiles of a 1024 x 1024
+detector at 30 frames/s, received as 80 x 80 windows over AXI4-Stream, by blending each wavelet
+coefficient toward the motion-compensated previous frame. A built-in March C- test checks its six
+SRAM macros at speed.
 
-The block that ships from release 1.3 is `xdn_eco1`: the layout of `xdn` as released in 1.1,
-with the trailer's status bit 8, SATURATED, added by an ECO on its routed database. The bit marks
-a tile in which the stabilizer saturated a pixel, which the block did silently before
-(`doc/specification.rst`, section Saturation flag). The change is the patch `eco/saturated.patch`,
-applied to a copy of the sources in `build/xdn_eco1`. `xdn` itself still builds release 1.1's
-final DEF byte for byte. `xdn_compact` (release 1.2) is a derivative of `xdn` in a die 12%
-smaller, without SATURATED.
+Two layouts ship, with the same ports, pins, outline and supply strap centre lines:
 
-![The ECO on the routed layout of xdn, with its new cells and the nets routed again](runs/2026-12-26-eco-1.3.png)
+- `xdn_eco1` (release 1.3), 115 MHz: `xdn` as released in 1.1 with the trailer's status bit 8,
+  SATURATED, added by an ECO on its routed database (`eco/saturated.patch`).
+- `xdn_fast` (release 1.4), 130 MHz: the same RTL built with the define `XDN_GRADE_FAST`, which
+  adds registers at the pins, the memories and in the stabilizer and blend. It has the function of
+  release 1.1, without SATURATED, and is a drop-in for `xdn` (`doc/specification.rst`, section
+  Speed grade; `doc/integration.rst`, section Speed grade).
 
-## Targets and results of `xdn_eco1`
+`xdn` (release 1.1) and `xdn_compact` (release 1.2, a die 12% smaller) still build as released.
 
-The figures are from the release 1.3 run of commit `4eb80a6`, a clean clone with an empty
-build folder (`runs/2026-12-26-release-1.3.rst`). `xdn_eco1` has the limits of `xdn`, which its
-sign-off configuration includes. Later commits change only documents and run records.
+<img src="runs/2026-12-26-fast-cells.png" width="480" alt="Routed layout of xdn_fast: six SRAM macros and the standard cells between them">
 
-| target | limit | `xdn_eco1` | check |
-|---|---|---|---|
-| setup, `func`, slow, 5% OCV | 8.695 ns, slack >= 0 | +0.575 ns | sign-off `slack` |
-| hold, slow and fast | slack >= 0 | +0.349, +0.116 ns | sign-off `slack` |
-| `shift`, `rst_n` recovery | slack >= 0 | +1.539 ns | sign-off `slack` |
-| tile interval | <= 13,200 cycles | 12,803 | bench `workload` |
-| memory test | 10,245 cycles, 24 faults caught | 10,245, 24 of 24 | bench, `make memory-faults` (RTL of `xdn`) |
-| frozen layout | ports, pins, outline, placement, clock tree of `xdn` | kept, 9 new flops excepted | sign-off `frozen` |
-| ECO goals | 19 to 24 cells added, none moved, removed or resized, <= 100 nets | 20, 0, 0, 0, 75 | sign-off `goals` |
-| equivalence | patched RTL; release with the new logic tied off | equivalent, equivalent | sign-off `equiv`, `make equivalence-eco` |
-| die area, outline | <= 3,581,325 um2, 2,316.48 x 1,546.02 um | 3,581,324 um2, as frozen | sign-off `goals`, `check_floorplan.py` |
-| latency, stabilizer and blend | <= 10, <= 8 cycles | 6, 4 | `measure_latency.py` |
-| stage-slack spread | <= 1.0 ns | 0.867 ns | `stage_slack.py` |
-| pipeline fanout | <= 24 | 21 | `pipeline_fanout.py` |
-| layers | Metal1-Metal5, no TopMetal2 | met | sign-off `routing`, `check_topmetal2.py` |
-| IR drop | <= 3% a rail | 0.104% | sign-off `ir`, `make memory-test-power` |
-| current density, 105 C | ratio <= 1 | 0.859 | `check_current_density.py` |
-| memory clock pins | within 10 ps | within 0.1 ps | `clock_report.py` |
-| DRC, LVS | clean | 0, pass | sign-off `drc`, `lvs` |
-| scan, 8 chains | lengths within one flop, every bit shifts | 1,578 to 1,579, 2,057 bits | `check_floorplan.py`, `scan_shift.py` |
-| size | at most 62,000 cells, twice the estimate of 31,000 | 53,481 | sign-off `size` |
+The routed layout of `xdn_fast`, standard cells and macros without wires (`make CONFIG=xdn_fast picture-cells`).
+
+## Targets and results
+
+Figures of `xdn_eco1` are from the release 1.3 run of commit `4eb80a6`
+(`runs/2026-12-26-release-1.3.rst`). Figures of `xdn_fast` are from its sign-off run on commit `9dc8983` in a working build, emptied
+first (`runs/2026-12-26-fast-layout.rst`); the release run of section Status repeats them.
+Both have the limits of `xdn` at their own period.
+
+| target | limit | `xdn_eco1`, 8.695 ns | `xdn_fast`, 7.692 ns | check |
+|---|---|---|---|---|
+| setup, `func`, slow, 5% OCV, 0.26 ns | slack >= 0 | +0.575 ns | +0.281 ns | sign-off `slack` |
+| hold, slow / fast | slack >= 0 | +0.349 / +0.116 ns | +0.082 / +0.043 ns | sign-off `slack` |
+| `shift`, setup and `rst_n` bound | slack >= 0 | +1.539 ns | +1.586 ns | sign-off `slack` |
+| tile interval | <= 13,200 cycles | 12,803 | 12,803 | bench `workload` |
+| memory test | 10,245 cycles | 10,245 | 10,245 | bench `memory_test` |
+| memory faults | each fault sets its fail bit | 24 of 24 (RTL of `xdn`) | 36 of 36, with the last read's fault and stuck-at-0 cells | `make memory-faults` |
+| latency, stabilizer / blend | <= 10 / <= 8 cycles | 6 / 4 | 7 / 5 | `measure_latency.py` |
+| stage-slack spread | <= 1.0 ns | 0.867 ns | 0.782 ns | `stage_slack.py` |
+| pipeline fanout | <= 24 loads | 21 | 22 | `pipeline_fanout.py` |
+| layers | Metal1-Metal5, no TopMetal2 | met | met | sign-off `routing`, `check_topmetal2.py` |
+| IR drop, workload / memory test | <= 3% a rail | 0.104% / 0.085% | 0.076% / 0.077% | sign-off `ir`, `make memory-test-power` |
+| current density, 105 C | ratio <= 1 | 0.859 | 0.553 | `check_current_density.py` |
+| power, typical, workload | none | 62.3 mW | 77.1 mW | sign-off `power` |
+| DRC, LVS | clean | 0, pass | 0, pass | sign-off `drc`, `lvs` |
+| scan, 8 chains at 25 MHz | every bit shifts | 2,057 bits | 2,062 bits | `scan_shift.py` |
+| drop-in | outline, pins, strap lines of `xdn` | as frozen | outline, 68 pins, 61 strap lines equal | `check_dropin.py` |
+| mutants, all / control | >= 26 of 30 / >= 14 of 20 | 27 / 18 | 29 / 17 | sign-off `mutants` |
+| size | <= 62,000 cells | 53,481 | 55,516 | sign-off `size` |
 
 ## Status
 
-Signed off: `xdn_eco1`, `xdn` and `xdn_compact` each ended in SIGNOFF PASS, and every project
-check passed on each layout. `xdn_compact` was signed off in a clean clone of `62d6b98`, whose
-files for the derivative equal those of `4eb80a6`. `xdn` still builds release 1.1's final DEF byte for byte (`make
-release-compare`), and the views of `xdn_eco1` and `xdn_compact` pass their checks. CI passed on
-`4eb80a6` in 17.5 minutes on an idle machine.
+Closed: `xdn_fast` ended in SIGNOFF PASS on commit `9dc8983`, with every project check of its
+layout and the drop-in check against `xdn` passing, and its views pass their checks. Its memory
+test takes 10,245 cycles, as in `xdn`. `xdn_eco1`, `xdn` and `xdn_compact` signed off in release
+1.3. `rtl/` without the grade's define is proved equivalent to release 1.1's RTL (`make
+equivalence-release`), and `make release-compare` rebuilds the final DEFs of releases 1.1, 1.2
+and 1.3 byte for byte from their commits.
 
-Open: the ECO raised the stage-slack spread from 0.376 to 0.867 ns through its new saturation
-register, which sits far from its data (within the limit, no repair tried). Three scan splices of
-the ECO add about 6.6 mm of scan wire on functional outputs. One mutant of the new logic
-survives, and it is argued harmless from an asserted premise, not proved. `xdn_eco1` keeps the
-open items of `xdn`: the setup lost on the bank read path to the memory test, the routed
-repair's margins on the router's extraction, proofs that rest on assertions, the untested
-functional paths into the memories, the unfilled block and the assumed chip grid. The
-derivative answers the first two. Every open item and its detail is in `doc/integration.rst`,
-section Known limitations and open items.
+Release run: the run of every configuration from one clean clone of the release commit (design review J1) is not yet recorded.
+
+Open, each with its detail in `doc/integration.rst`, section Known limitations and open items:
+the grade keeps `s_axis_tready` low one cycle longer than `xdn` after a window that TLAST cut
+short, a miss against the interface document's aim of the same acceptance rules cycle for cycle;
+the grade's retried beat and input queue rest on argued steps and an assumed source; the ECO's
+stage-slack spread of 0.867 ns stays as released (design review J5). The items of `xdn` on
+proofs, memory paths, fill, the chip grid and current density at 105 C hold for every
+configuration.
 
 ## Using it
 
 You need the IHP SG13G2 kit (`$PDK_ROOT`), OpenROAD-flow-scripts' platform views
 (`$FLOW_HOME`), Python 3.11, Verilator 5, Yosys with `read_slang`, OpenROAD, KLayout,
 SymbiYosys, the synthesis, layout, simulation and equivalence tools in `tools/README.rst`, and
-the `signoff` command, which is the project's sign-off. Clone the whole history, because the
-proof against release 1.0 reads its RTL from commit `b0e6715` and `make release-compare` builds
-release 1.1 from commit `fb709fe`.
+the `signoff` command, which is the project's sign-off. Clone the whole history: the proofs and
+`make release-compare` read releases 1.0, 1.1, 1.2 and 1.3 from their commits.
 
 The test command, which CI runs, is
 
     make test
 
-CI applies the ECO's patch, writes its cases again and runs its bench and four-state runs, and it
-builds `xdn` through placement. The layouts of `xdn_eco1` and `xdn_compact`, their sign-off, the
-views and the comparison with release 1.1 are left to the targets below.
+CI runs the model, the unit benches and proofs, the equivalence of `rtl/` with releases 1.0 and
+1.1, the memory faults, every check against its bad input, the bench of `xdn` and the ECO's cases,
+and for `xdn_fast` its bench, four-state runs, memory faults, placement and the proof of the
+placed netlist. It leaves to the targets below every routed layout, every whole sign-off, the
+mutants, the views and the byte comparison with the releases.
 
 | target | result |
 |---|---|
-| `make gds` | `xdn` as released in 1.1, in `build/` |
-| `make CONFIG=xdn_eco1 gds` | `xdn` brought up to date, then the ECO laid out on its routed database, in `build/xdn_eco1/` |
-| `make signoff` | `xdn` and `xdn_eco1` rebuilt and signed off, each with the project's checks of its layout |
-| `make signoff-compact` | the same for `xdn_compact`, in `build/xdn_compact/` |
-| `make views` | hand-off views of `xdn_eco1` and `xdn_compact` in their `handoff/` folders, and their checks |
-| `make release-compare` | releases 1.1, 1.2 and 1.3 rebuilt in `build/release/`, the final DEFs of `xdn`, `xdn_compact` and `xdn_eco1` compared byte for byte with theirs and the GDS files by a layout XOR |
+| `make signoff` | `xdn` and `xdn_eco1` built and signed off, each with the project's checks of its layout |
+| `make signoff-compact` | the same for `xdn_compact` |
+| `make signoff-fast` | the same for `xdn_fast`, with the drop-in check against `xdn` |
+| `make views` | hand-off views of `xdn_eco1`, `xdn_compact` and `xdn_fast`, and their checks |
+| `make release-compare` | releases 1.1, 1.2 and 1.3 rebuilt from their commits, final DEFs compared byte for byte and GDS by layout XOR |
+| `make CONFIG=xdn_fast failing-paths` | the failing and near endpoints grouped by unit and class |
+| `make pin-placement` | the grade's pin places written again from the final DEF of `xdn` and compared |
 | `make checks-bad` | every project check against its bad input |
 
-The checks and their targets are described in `doc/verification.rst`, the ECO's method in
-`doc/microarchitecture.rst` and `doc/integration.rst`, and the runs in `runs/README.rst`. The
-repository keeps no tags. To mark the releases:
+`doc/` holds the specification, interface, microarchitecture, floorplan, verification guide,
+integration notes (with every open item) and design review; `runs/README.rst` lists the runs.
+The repository keeps no tags. To mark the releases:
 
     git tag -a v1.0 b0e6715 -m "xdn release 1.0"
     git tag -a v1.1 fb709fe -m "xdn release 1.1"
