@@ -10,10 +10,12 @@ what you need to place it in the chip, feed it and configure it.
 Views
 =====
 
-``make views`` writes the hand-off views of the block that ships, ``xdn_eco1``, into
-``build/xdn_eco1/handoff/`` from its ECO layout in ``build/xdn_eco1/flow/``, and those of
-``xdn_compact`` into ``build/xdn_compact/handoff/``, and then checks them. The files are named
-``xdn.*`` in both, after the top module. Every file names its generator in its head, and for the
+``make views`` writes the hand-off views of the blocks that ship, ``xdn_eco1`` into
+``build/xdn_eco1/handoff/`` from its ECO layout in ``build/xdn_eco1/flow/`` and the 130 MHz grade
+``xdn_fast`` into ``build/xdn_fast/handoff/``, and those of ``xdn_compact`` into
+``build/xdn_compact/handoff/``, and then checks them. The files are named ``xdn.*`` in each, after
+the top module, and the grade's Liberty files ``xdn_slow.lib`` and ``xdn_fast.lib`` are its slow
+and fast corners like those of the others. Every file names its generator in its head, and for the
 GDS that is its library name. ``make CONFIG=xdn views-level`` writes the views of ``xdn`` as
 released in 1.1 into ``build/handoff/``.
 
