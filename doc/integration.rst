@@ -699,9 +699,10 @@ current density at 105 C hold for it too.
 * The memories are clocked 0.8 ns ahead of the mean register arrival, against 0.5 ns in ``xdn``,
   because the memory test's compare from a bank's read pins missed by 0.024 ns with 0.5 ns on
   sign-off's parasitics. Paths into the memories keep about 4 ns of setup at the slow corner.
-* Global routing ends with 16 tracks of overflow over the reduced layer capacity, with no gcell
-  edge short of real tracks, and detailed routing is clean. Where the 16 tracks lie was not
-  read for this layout.
+* Global routing ends with 16 tracks of overflow over the reduced layer capacity on 15 gcell
+  edges (12 tracks on Metal2, 1 on Metal3, 3 on Metal4), each edge with free real tracks, and
+  detailed routing is clean. The tightest area, at (1540.8, 892.8) to (1569.6, 921.6) um in the
+  channel between the bank rows, asks for 101% of what detailed routing can fill.
 * The grade's routed repair found its layout clean in its first round on sign-off's
   extraction (hold +0.055 ns against its floor of 0.05 ns, no load limit missed), so it added
   nothing, and its repair path ran on the grade only in earlier layouts of the record.
