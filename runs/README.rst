@@ -84,6 +84,10 @@ signoff-compact, clean, 62d6b98     53,301  sign-off    +0.530  0         +0.055
 130 MHz grade, 9dc8983              55,522  clock tree  +0.029  0         +0.051
 130 MHz grade, 9dc8983              55,522  routed      +0.277  0         +0.055  16        0    2,168,410
 130 MHz grade, 9dc8983              55,516  sign-off    +0.281  0         +0.043            0    2,168,410
+release 1.4, clean, xdn             53,301  sign-off    +0.578  0         +0.116            0    2,109,582
+release 1.4, clean, xdn_eco1        53,481  sign-off    +0.575  0         +0.116            0    2,110,246
+release 1.4, clean, xdn_compact     53,301  sign-off    +0.530  0         +0.055            0    2,113,304
+release 1.4, clean, xdn_fast        55,516  sign-off    +0.281  0         +0.043            0    2,168,410
 ==================================  ======  ==========  ======  ========  ======  ========  ===  =========
 
 The cell counts differ between runs because the RTL changed between them. The two rebuilds of release
@@ -139,4 +143,6 @@ record                                 decision
                                        reads, worst -0.589 ns
 ``2026-12-26-fast-layout.rst``         the 130 MHz grade's layouts, memories 0.8 ns early, reset bound
                                        in placement, pins of xdn, SIGNOFF PASS
+``2026-12-26-release-1.4.rst``         release 1.4 from one clean clone, all four configurations signed
+                                       off, releases 1.1 to 1.3 rebuilt byte for byte
 =====================================  ==================================================================
