@@ -541,7 +541,7 @@ for byte.
      - Every configuration is signed off from one clean clone of the release commit, with an
        empty build folder: ``make signoff``, ``make signoff-compact``, ``make signoff-fast``,
        ``make views`` and ``make release-compare``.
-     - the release 1.4 run
+     - the release 1.4 run (``runs/2026-12-26-release-1.4.rst``)
    * - J2
      - The release 1.3 record quoted the equivalence checker's log line with the checker's
        name, outside ``tools/``.

@@ -23,9 +23,9 @@ The routed layout of `xdn_fast`, standard cells and macros without wires (`make 
 
 ## Targets and results
 
-Figures of `xdn_eco1` are from the release 1.3 run of commit `4eb80a6`
-(`runs/2026-12-26-release-1.3.rst`). Figures of `xdn_fast` are from its sign-off run on commit `9dc8983` in a working build, emptied
-first (`runs/2026-12-26-fast-layout.rst`); the release run of section Status repeats them.
+All figures are from the release 1.4 run of commit `51e625b`, one clean clone with an empty build
+folder (`runs/2026-12-26-release-1.4.rst`). Those of `xdn_eco1` equal its release 1.3 run, and
+those of `xdn_fast` its first sign-off run on `9dc8983` (`runs/2026-12-26-fast-layout.rst`).
 Both have the limits of `xdn` at their own period.
 
 | target | limit | `xdn_eco1`, 8.695 ns | `xdn_fast`, 7.692 ns | check |
@@ -35,7 +35,7 @@ Both have the limits of `xdn` at their own period.
 | `shift`, setup and `rst_n` bound | slack >= 0 | +1.539 ns | +1.586 ns | sign-off `slack` |
 | tile interval | <= 13,200 cycles | 12,803 | 12,803 | bench `workload` |
 | memory test | 10,245 cycles | 10,245 | 10,245 | bench `memory_test` |
-| memory faults | each fault sets its fail bit | 24 of 24 (RTL of `xdn`) | 36 of 36, with the last read's fault and stuck-at-0 cells | `make memory-faults` |
+| memory faults | each fault sets its fail bit | 36 of 36 (RTL of `xdn`) | 36 of 36 | `make memory-faults` |
 | latency, stabilizer / blend | <= 10 / <= 8 cycles | 6 / 4 | 7 / 5 | `measure_latency.py` |
 | stage-slack spread | <= 1.0 ns | 0.867 ns | 0.782 ns | `stage_slack.py` |
 | pipeline fanout | <= 24 loads | 21 | 22 | `pipeline_fanout.py` |
@@ -51,20 +51,21 @@ Both have the limits of `xdn` at their own period.
 
 ## Status
 
-Closed: `xdn_fast` ended in SIGNOFF PASS on commit `9dc8983`, with every project check of its
-layout and the drop-in check against `xdn` passing, and its views pass their checks. Its memory
-test takes 10,245 cycles, as in `xdn`. `xdn_eco1`, `xdn` and `xdn_compact` signed off in release
-1.3. `rtl/` without the grade's define is proved equivalent to release 1.1's RTL (`make
-equivalence-release`), and `make release-compare` rebuilds the final DEFs of releases 1.1, 1.2
-and 1.3 byte for byte from their commits.
-
-Release run: the run of every configuration from one clean clone of the release commit (design review J1) is not yet recorded.
+Closed: in the release 1.4 run, from one clean clone of `51e625b` with an empty build folder,
+`xdn_fast`, `xdn`, `xdn_eco1` and `xdn_compact` each ended in SIGNOFF PASS, and every project
+check of each layout passed, the grade's drop-in check against `xdn` among them. The grade's
+memory test takes 10,245 cycles, as in `xdn`. `make release-compare` rebuilt releases 1.1, 1.2 and
+1.3 from their commits, and each final DEF equals the current build byte for byte. `rtl/` without
+the grade's define is proved equivalent to release 1.1's RTL (`make equivalence-release`). `make views` wrote the
+hand-off views of `xdn_eco1`, `xdn_compact` and `xdn_fast`, and all their checks passed.
 
 Open, each with its detail in `doc/integration.rst`, section Known limitations and open items:
 the grade keeps `s_axis_tready` low one cycle longer than `xdn` after a window that TLAST cut
 short, a miss against the interface document's aim of the same acceptance rules cycle for cycle;
 the grade's retried beat and input queue rest on argued steps and an assumed source; the ECO's
-stage-slack spread of 0.867 ns stays as released (design review J5). The items of `xdn` on
+stage-slack spread of 0.867 ns stays as released (design review J5). CI took 31.5 minutes beside
+a sign-off run with the grade's mutants in it; the mutants now run in `make signoff-fast`, and
+CI's time on an idle machine has not been measured since. The items of `xdn` on
 proofs, memory paths, fill, the chip grid and current density at 105 C hold for every
 configuration.
 
@@ -105,3 +106,4 @@ The repository keeps no tags. To mark the releases:
     git tag -a v1.1 fb709fe -m "xdn release 1.1"
     git tag -a v1.2 50847d6 -m "xdn release 1.2"
     git tag -a v1.3 4eb80a6 -m "xdn_eco1 release 1.3"
+    git tag -a v1.4 51e625b -m "xdn_fast release 1.4"
