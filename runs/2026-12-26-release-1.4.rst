@@ -202,8 +202,9 @@ CI
 ``.ci/run`` passed in a fresh clone of ``9dc8983`` with an empty HOME in 1,890 s (31.5 minutes),
 beside the grade's sign-off run in the working build, with the grade's mutants in ``make test``.
 Commit ``f0d0b19`` then left the grade's mutants to ``make signoff-fast``; in that run they took
-10.5 of the 31.5 minutes together with the grade's bench. CI was not timed on an idle machine
-for this release.
+10.5 of the 31.5 minutes together with the grade's bench. After the release run, ``.ci/run``
+passed in a fresh clone of ``9f33efc`` with an empty HOME in 1,313 s (21.9 minutes) on an idle
+machine, against the aim of about 20 minutes.
 
 Not run or not met
 ==================
@@ -213,7 +214,7 @@ Not run or not met
   figure stated, and fails without it. It is listed in ``doc/integration.rst`` (Known
   limitations, Speed grade) as a miss against the interface document's aim of the same
   acceptance rules cycle for cycle.
-* CI's time on an idle machine after ``f0d0b19`` was not measured.
+* CI takes 21.9 minutes on an idle machine, a little over the aim of about 20.
 * The stricter antenna deck ran only on the grade's GDS, not on those of ``xdn``, ``xdn_eco1``
   or ``xdn_compact``.
 * ``make release-compare`` ran beside the derivative's sign-off run rather than after it, to fit

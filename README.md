@@ -63,9 +63,9 @@ Open, each with its detail in `doc/integration.rst`, section Known limitations a
 the grade keeps `s_axis_tready` low one cycle longer than `xdn` after a window that TLAST cut
 short, a miss against the interface document's aim of the same acceptance rules cycle for cycle;
 the grade's retried beat and input queue rest on argued steps and an assumed source; the ECO's
-stage-slack spread of 0.867 ns stays as released (design review J5). CI took 31.5 minutes beside
-a sign-off run with the grade's mutants in it; the mutants now run in `make signoff-fast`, and
-CI's time on an idle machine has not been measured since. The items of `xdn` on
+stage-slack spread of 0.867 ns stays as released (design review J5). CI (`.ci/run`, a fresh clone
+of `9f33efc`, empty HOME) passed in 21.9 minutes on an idle machine, against the aim of about 20;
+the grade's mutants run in `make signoff-fast`. The items of `xdn` on
 proofs, memory paths, fill, the chip grid and current density at 105 C hold for every
 configuration.
 
