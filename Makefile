@@ -26,16 +26,23 @@ BUILD ?= build/$(CONFIG)
 SOURCE_PREFIX := $(BUILD)/
 FLOW_SETTINGS := flow/settings.tcl
 GDS_MERGE_OPTIONS := --no-timestamps
+else ifneq ($(filter xdn_fast_spares xdn_fast_eco1,$(CONFIG)),)
+BUILD ?= build/$(CONFIG)
+FLOW_SETTINGS := flow/settings.tcl flow/xdn_fast.tcl flow/xdn_fast_spares.tcl
+GDS_MERGE_OPTIONS := --no-timestamps
 else
 BUILD ?= build/$(CONFIG)
 FLOW_SETTINGS := flow/settings.tcl flow/$(CONFIG).tcl
 GDS_MERGE_OPTIONS := --no-timestamps
 endif
 # CONFIG=xdn_fast is the 130 MHz speed grade: the same RTL with the grade's define, timed at 7.692 ns and
-# laid out in the outline of xdn with the settings of flow/xdn_fast.tcl.
+# laid out in the outline of xdn with the settings of flow/xdn_fast.tcl. CONFIG=xdn_fast_spares lays the
+# grade out again with spare cells (flow/xdn_fast_spares.tcl), and CONFIG=xdn_fast_eco1 is the saturation
+# flag as a metal-only ECO on the spares of that layout.
+FAST_CONFIGS := xdn_fast xdn_fast_spares xdn_fast_eco1
 RTL_DEFINES :=
 DESIGN_FILE := design.json
-ifeq ($(CONFIG),xdn_fast)
+ifneq ($(filter $(FAST_CONFIGS),$(CONFIG)),)
 RTL_DEFINES := XDN_GRADE_FAST
 DESIGN_FILE := designs/xdn_fast.json
 export XDN_PERIOD_NS := 7.692
@@ -44,10 +51,10 @@ else
 unexport XDN_PERIOD_NS
 endif
 # Grade of the own checks that name pipeline registers, which differ between the grades
-GRADE_OPTION := $(if $(filter xdn_fast,$(CONFIG)),--grade fast,--grade released)
+GRADE_OPTION := $(if $(filter $(FAST_CONFIGS),$(CONFIG)),--grade fast,--grade released)
 
-# The ECO keeps the layout settings of xdn, whose database it changes
-export FLOW_CONFIG := $(if $(filter xdn_eco1,$(CONFIG)),xdn,$(CONFIG))
+# Each ECO keeps the layout settings of the layout whose database it changes
+export FLOW_CONFIG := $(or $(if $(filter xdn_eco1,$(CONFIG)),xdn),$(if $(filter xdn_fast_eco1,$(CONFIG)),xdn_fast_spares),$(CONFIG))
 SIGNOFF_CONFIG := signoff/$(CONFIG).toml
 
 # Released sources
@@ -78,7 +85,7 @@ RTL_FILES ?= $(wildcard $(SOURCE_PREFIX)rtl/xdn_grade_pkg.sv) $(SOURCE_PREFIX)rt
     $(filter-out %_pkg.sv,$(sort $(wildcard $(SOURCE_PREFIX)rtl/*.sv)))
 FUNC_SDC := $(SOURCE_PREFIX)constraints/func.sdc
 SHIFT_SDC := $(SOURCE_PREFIX)constraints/shift.sdc
-LIMITS := signoff/$(FLOW_CONFIG).limits.toml
+LIMITS := signoff/$(if $(filter $(FAST_CONFIGS),$(CONFIG)),xdn_fast,$(FLOW_CONFIG)).limits.toml
 
 SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR := $(BUILD)/flow
@@ -172,10 +179,13 @@ $(FLOW_DIR)/3_pdn.odb: $(STAMP_DIR)/pdn.hash
 	$(call layout_step,flow/pdn.tcl,$(FLOW_DIR)/3_pdn.log)
 
 # Placement with scan stitching
+# The spare cell configurations add their islands in placement.
+SPARE_SCRIPTS := $(if $(filter xdn_fast_spares xdn_fast_eco1,$(CONFIG)),flow/spares.tcl)
+
 place: $(FLOW_DIR)/4_place.odb
 
 $(STAMP_DIR)/place.hash: FORCE | $(FLOW_DIR)/3_pdn.odb
-	@$(call content_hash,placement,flow/place.tcl flow/read_split.tcl flow/capture_rows.tcl flow/scan_stitch.tcl flow/libraries.tcl flow/modes.tcl \
+	@$(call content_hash,placement,flow/place.tcl flow/read_split.tcl flow/capture_rows.tcl flow/scan_stitch.tcl $(SPARE_SCRIPTS) flow/libraries.tcl flow/modes.tcl \
 	    $(FLOW_SETTINGS) flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_DIR)/3_pdn.odb,$(LAYOUT_VERSION) $(PDK_ROOT))
 
 $(FLOW_DIR)/4_place.odb: $(STAMP_DIR)/place.hash

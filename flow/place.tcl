@@ -32,6 +32,11 @@ if {[info exists capture_row_count]} {
 
 # Place once for wire length, to give the chains their order
 global_placement -density $place_density
+
+# Put in the spare cell islands where the configuration asks for them, ahead of the chains
+if {[info exists spare_island_cells]} {
+    source [file dirname [info script]]/spares.tcl
+}
 source [file dirname [info script]]/scan_stitch.tcl
 
 # Give every tied input its own tie cell
