@@ -152,7 +152,7 @@ proc make_island {name mix window anchor_x anchor_y} {
     for {set start 0} {$start < [llength $tied]} {incr start $::spare_tie_loads} {
         set index [llength $ties]
         set tie [odb::dbInst_create $block $tie_master "spare_${name}_tie$index"]
-        set net [odb::dbNet_create $block "spare_${name}_tie$index"]
+        set net [odb::dbNet_create $block "spare_${name}_low$index"]
         foreach iterm [$tie getITerms] {
             if {[$iterm isOutputSignal]} { $iterm connect $net }
         }

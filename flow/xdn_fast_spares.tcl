@@ -35,3 +35,5 @@ set spare_flop_islands {
 set spare_tie_cell sg13g2_tielo
 set spare_tie_loads 8
 set spare_island_rows 3
+# A standard cell should lie within this many um of a grid island, which the floorplan check reports
+set spare_reach 250

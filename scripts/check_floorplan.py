@@ -484,6 +484,96 @@ def check_scan(report, settings, lef, placed):
                  f"{len(scanned & enabled)} of {len(scanned)} scan flops, {len(inverted)} inverted")
 
 
+# Check the spare cell islands
+
+SPARE = re.compile(r"^spare_([a-z0-9]+)_")
+
+
+def tcl_list(text):
+    """Split a Tcl list whose elements may be braced."""
+    items, depth, word = [], 0, ""
+    for char in text + " ":
+        if char == "{":
+            depth += 1
+            if depth == 1:
+                continue
+        elif char == "}":
+            depth -= 1
+            if depth == 0:
+                items.append(word)
+                word = ""
+                continue
+        if char.isspace() and depth == 0:
+            if word:
+                items.append(word)
+            word = ""
+        else:
+            word += char
+    return items
+
+
+def island_mix(settings, name):
+    """Count of each master that an island of the settings holds, ties aside."""
+    items = settings[name]
+    return {items[index]: int(items[index + 1]) for index in range(0, len(items), 2)}
+
+
+def check_spares(report, settings, lef, placed, core_area):
+    grid_mix = island_mix(settings, "spare_island_cells")
+    flop_islands = tcl_list(" ".join(settings["spare_flop_islands"]))[0::2]
+    flop_mix = island_mix(settings, "spare_flop_island_cells")
+    tie = settings["spare_tie_cell"]
+    islands = defaultdict(list)
+    for name, (master, status, place, orient) in placed.components.items():
+        match = SPARE.match(name)
+        if match:
+            islands[match.group(1)].append((master, box_of(place, lef.size[master], orient)))
+    spare_count = sum(len(cells) for cells in islands.values())
+    spare_area = sum(lef.area(master) for cells in islands.values() for master, _ in cells)
+    cell_area = sum(lef.area(c[0]) for c in placed.components.values()
+                    if not c[0].startswith("RM_IHPSG13") and not FILLER.match(c[0]))
+    print(f"Spare cells: {spare_count} in {len(islands)} islands, {spare_area:.0f} um2, "
+          f"{100 * spare_area / core_area:.2f}% of the core and {100 * spare_area / cell_area:.2f}% of the cell area")
+    print(f"FIGURE spare_cells {spare_count}")
+    print(f"FIGURE spare_area_um2 {spare_area:.0f}")
+    print(f"FIGURE spare_core_pct {100 * spare_area / core_area:.2f}")
+
+    # Each island holds its mix
+    wrong = []
+    for island, cells in sorted(islands.items()):
+        mix = flop_mix if island in flop_islands else grid_mix
+        found = defaultdict(int)
+        for master, _ in cells:
+            found[master] += 1
+        ties = found.pop(tie, 0)
+        if dict(found) != mix or ties == 0:
+            wrong.append(island)
+    grid_islands = [island for island in islands if island not in flop_islands]
+    missing = [island for island in flop_islands if island not in islands]
+    report.check("spare islands", not wrong and not missing and grid_islands,
+                 f"{len(grid_islands)} grid islands and {len(islands) - len(grid_islands)} flop islands"
+                 + (f", {', '.join(wrong)} not of their mix" if wrong else "")
+                 + (f", {', '.join(missing)} missing" if missing else ""))
+
+    # Every standard cell lies within reach of a grid island, which holds every spare type
+    boxes = [(min(b[0] for _, b in islands[i]), min(b[1] for _, b in islands[i]),
+              max(b[2] for _, b in islands[i]), max(b[3] for _, b in islands[i])) for i in grid_islands]
+    reach = number(settings, "spare_reach")
+    worst, worst_cell = 0.0, None
+    for name, (master, status, place, orient) in placed.components.items():
+        if SPARE.match(name) or master.startswith("RM_IHPSG13") or FILLER.match(master) or place is None:
+            continue
+        width, height = lef.size[master]
+        x, y = place[0] + width / 2, place[1] + height / 2
+        nearest = min((max(b[0] - x, 0, x - b[2]) ** 2 + max(b[1] - y, 0, y - b[3]) ** 2) ** 0.5 for b in boxes) \
+            if boxes else float("inf")
+        if nearest > worst:
+            worst, worst_cell = nearest, name
+    report.check("spare reach", worst <= reach,
+                 f"largest distance from a standard cell to a grid island {worst:.1f} um ({worst_cell}), aim {reach:.0f} um")
+    print(f"FIGURE spare_reach_um {worst:.1f}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--settings", nargs="+", required=True, help="layout settings, a configuration's own file last")
@@ -508,6 +598,9 @@ def main():
     check_floorplan(report, settings, lef, floorplan, placed, row_height)
     check_pins(report, settings, placed, limits)
     check_scan(report, settings, lef, placed)
+    if "spare_island_cells" in settings:
+        core = floorplan.core()
+        check_spares(report, settings, lef, placed, (core[2] - core[0]) * (core[3] + row_height - core[1]))
     if report.failures:
         print(f"Floorplan check failed: {report.failures} failures")
         return 1
