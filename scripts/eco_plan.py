@@ -3,6 +3,7 @@
 
 import argparse
 import copy
+import fnmatch
 import hashlib
 import json
 import math
@@ -206,7 +207,7 @@ def flatten(verilog, libraries, json_path, log_path):
 
 
 class Netlist:
-    def __init__(self, label, json_path, library):
+    def __init__(self, label, json_path, library, ignore=()):
         self.label = label
         with open(json_path) as handle:
             design = json.load(handle)
@@ -252,7 +253,11 @@ class Netlist:
                 self.names[bit] = port_name
 
         unknown = set()
+        ignored = 0
         for name, cell in module["cells"].items():
+            if any(fnmatch.fnmatchcase(name, pattern) for pattern in ignore):
+                ignored += 1
+                continue
             kind = cell["type"]
             directions = cell.get("port_directions")
             if directions is None:
@@ -282,7 +287,8 @@ class Netlist:
         self.boxes = {name for name, cell in self.cells.items() if cell["role"] == "box"}
         self.order = self.sort()
         progress(f"{label}: {len(self.cells)} cells, {len(self.registers)} registers, "
-                 f"{len(self.gates)} clock gates, {len(self.boxes)} macros")
+                 f"{len(self.gates)} clock gates, {len(self.boxes)} macros"
+                 + (f", {ignored} spare cells left out" if ignored else ""))
 
     def pin(self, cell, pin):
         bits = self.cells[cell]["pins"].get(pin)
@@ -1097,6 +1103,8 @@ def main():
     parser.add_argument("--plan", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--netlist", required=True, help="ECO netlist to write")
+    parser.add_argument("--ignore", action="append", default=[],
+                        help="cells of the layout to leave out, such as unused spares (a pattern with *)")
     parser.add_argument("--prefix", default="eco1_")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--width", type=int, default=6144, help="patterns, a multiple of 48")
@@ -1122,7 +1130,7 @@ def run(args):
     # Flatten both netlists
     flatten(args.released, args.lib, os.path.join(args.work, "released.json"), os.path.join(args.work, "released.log"))
     flatten(args.revised, args.lib, os.path.join(args.work, "revised.json"), os.path.join(args.work, "revised.log"))
-    released = Netlist("released", os.path.join(args.work, "released.json"), library)
+    released = Netlist("released", os.path.join(args.work, "released.json"), library, args.ignore)
     revised = Netlist("revised", os.path.join(args.work, "revised.json"), library)
     places = read_placement(args.released_def) if args.released_def else {}
     if places:
@@ -1146,7 +1154,7 @@ def run(args):
                   for name, context in planner.flop_context.items()}
     apply_plan(plan, args.released, args.netlist, clock_nets)
     flatten(args.netlist, args.lib, os.path.join(args.work, "eco.json"), os.path.join(args.work, "eco.log"))
-    eco = Netlist("eco", os.path.join(args.work, "eco.json"), library)
+    eco = Netlist("eco", os.path.join(args.work, "eco.json"), library, args.ignore)
     eco_signatures = Signatures(eco, args.seed, args.width)
     misses = compare(eco, eco_signatures, revised, planner.new, skip_ports=("scan_out",))
     if misses:
