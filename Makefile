@@ -254,6 +254,85 @@ $(STAMP_DIR)/eco.hash: FORCE | $(FLOW_DIR)/eco_route.odb
 
 $(FLOW_DIR)/7_eco.odb: $(STAMP_DIR)/eco.hash
 	$(call eco_repair_rounds,$(ECO_ROUNDS))
+else ifeq ($(CONFIG),xdn_fast_eco1)
+# The grade's saturation flag ECO is metal-only: it starts from the routed database of xdn_fast_spares,
+# which make brings up to date first, and maps the plan onto that layout's spare cells. No cell is
+# added, moved or resized. Only the changed nets are routed, on Metal2 and Metal3, with every other
+# wire held, and sign-off's own extraction of the result must find it clean.
+SPARES_LAYOUT := build/xdn_fast_spares/flow/final
+SPARES_DIR := $(BUILD)/eco_spares
+SPARE_MAP := $(FLOW_DIR)/spare_map.json
+FAST_ECO_PLAN := $(BUILD)/eco_plan.json
+FAST_ECO_PLAN_DIR := $(BUILD)/eco_plan
+FAST_ECO_REGISTERS ?=
+ECO_ROUTE_THREADS := 8
+
+.PHONY: spares-base
+spares-base:
+	$(MAKE) CONFIG=xdn_fast_spares gds
+
+$(STAMP_DIR)/eco_plan.hash: FORCE | spares-base $(NETLIST)
+	@$(call content_hash,ECO plan,scripts/eco_plan.py $(NETLIST) $(SPARES_LAYOUT).v $(SPARES_LAYOUT).def,$(SYNTH_VERSION))
+
+$(FAST_ECO_PLAN): $(STAMP_DIR)/eco_plan.hash
+	mkdir -p $(FAST_ECO_PLAN_DIR)
+	python3 scripts/eco_plan.py --released $(SPARES_LAYOUT).v --released-def $(SPARES_LAYOUT).def \
+	    --revised $(NETLIST) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --ignore 'spare_*' \
+	    $(foreach register,$(FAST_ECO_REGISTERS),--expect '$(register)') --work $(FAST_ECO_PLAN_DIR)/work \
+	    --plan $@ --report $(FAST_ECO_PLAN_DIR)/report.txt --netlist $(FAST_ECO_PLAN_DIR)/eco.v \
+	    | tee $(FAST_ECO_PLAN_DIR)/plan.log; exit $${PIPESTATUS[0]}
+
+eco-plan: $(FAST_ECO_PLAN)
+
+# Map the plan onto free spares near its nets
+$(STAMP_DIR)/eco_spares.hash: FORCE | $(FAST_ECO_PLAN)
+	@$(call content_hash,ECO spares,scripts/eco_spares.py $(FAST_ECO_PLAN) $(SPARES_LAYOUT).def,)
+
+$(SPARES_DIR)/edits.tcl: $(STAMP_DIR)/eco_spares.hash
+	mkdir -p $(SPARES_DIR) $(FLOW_DIR)
+	python3 scripts/eco_spares.py --plan $(FAST_ECO_PLAN) --layout $(SPARES_LAYOUT).def --edits $(SPARES_DIR)/edits.json \
+	    --edits-tcl $@ --map $(SPARE_MAP) --report $(SPARES_DIR)/report.txt
+
+# Connect the spares on the base database, route the changed nets with the rest held, and read it back
+$(STAMP_DIR)/eco_layout.hash: FORCE | $(SPARES_DIR)/edits.tcl
+	@$(call content_hash,ECO layout,flow/spare_eco.tcl flow/eco_metal_route.tcl flow/spare_eco_import.tcl scripts/held_routes.py \
+	    $(FLOW_SETTINGS) flow/views.tcl $(SPARES_DIR)/edits.tcl $(SPARES_LAYOUT).def,$(LAYOUT_VERSION) $(PDK_ROOT))
+
+$(FLOW_DIR)/eco_route.odb: $(STAMP_DIR)/eco_layout.hash
+	mkdir -p $(FLOW_DIR) $(REPORT_DIR)
+	$(call layout_script,flow/spare_eco.tcl,FLOW_DIR=$(FLOW_DIR) ECO_START=$(SPARES_LAYOUT).odb \
+	    ECO_EDITS=$(SPARES_DIR)/edits.tcl,$(FLOW_DIR)/eco_patch.log)
+	sed -nE '$(PROGRESS)' $(FLOW_DIR)/eco_patch.log
+	python3 scripts/held_routes.py special --def $(FLOW_DIR)/eco_patched.def --nets $(FLOW_DIR)/eco_nets.txt \
+	    --out $(SPARES_DIR)/scratch.def | tee $(SPARES_DIR)/special.log
+	$(call layout_script,flow/eco_metal_route.tcl,ECO_SCRATCH=$(SPARES_DIR)/scratch.def ECO_NETS=$(FLOW_DIR)/eco_nets.txt \
+	    ECO_ROUTED=$(SPARES_DIR)/routed.def ECO_REPORTS=$(SPARES_DIR) THREADS=$(ECO_ROUTE_THREADS),$(FLOW_DIR)/eco_route.log)
+	sed -nE '$(PROGRESS)' $(FLOW_DIR)/eco_route.log
+	python3 scripts/held_routes.py splice --base $(FLOW_DIR)/eco_patched.def --routed $(SPARES_DIR)/routed.def \
+	    --nets $(FLOW_DIR)/eco_nets.txt --out $(FLOW_DIR)/eco_route.def | tee $(SPARES_DIR)/splice.log
+	$(call layout_script,flow/spare_eco_import.tcl,FLOW_DIR=$(FLOW_DIR) ECO_ROUTED=$(FLOW_DIR)/eco_route.def \
+	    ECO_OUTPUT=$@,$(FLOW_DIR)/eco_import.log)
+
+# Judge the routed ECO on sign-off's own extraction
+$(STAMP_DIR)/eco.hash: FORCE | $(FLOW_DIR)/eco_route.odb
+	@$(call content_hash,ECO check,flow/spare_eco_check.tcl $(SIGNOFF_CONFIG) $(FLOW_SETTINGS) flow/views.tcl \
+	    $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_DIR)/eco_route.def,$(LAYOUT_VERSION) $(PDK_ROOT))
+
+$(FLOW_DIR)/7_eco.odb: $(STAMP_DIR)/eco.hash
+	rm -rf $(BUILD)/eco/round1 && mkdir -p $(BUILD)/eco/round1 $(REPORT_DIR)
+	signoff run $(SIGNOFF_CONFIG) --only parasitics -D layout_def=$(FLOW_DIR)/eco_route.def \
+	    --out $(BUILD)/eco/round1/extraction -j $(THREADS) > $(BUILD)/eco/extraction1.log 2>&1 \
+	    || { tail -5 $(BUILD)/eco/extraction1.log; exit 1; }
+	$(call layout_script,flow/spare_eco_check.tcl,FLOW_DIR=$(FLOW_DIR) REPORT_DIR=$(REPORT_DIR) ECO_ROUND=1 \
+	    ECO_INPUT=$(FLOW_DIR)/eco_route.odb ECO_WORK=$(BUILD)/eco/round1 ECO_NETS=$(FLOW_DIR)/eco_nets.txt \
+	    ECO_SPEF_SLOW=$(BUILD)/eco/round1/extraction/parasitics/slow_1p08V_125C.spef \
+	    ECO_SPEF_FAST=$(BUILD)/eco/round1/extraction/parasitics/fast_1p32V_m40C.spef,$(FLOW_DIR)/7_eco_round1.log)
+	sed -nE '$(PROGRESS)' $(FLOW_DIR)/7_eco_round1.log
+	if grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(FLOW_DIR)/7_eco_round1.log; then \
+	    echo "flow/spare_eco_check.tcl: a constraint names nothing"; exit 1; fi
+	[ "$$(cat $(BUILD)/eco/round1/status)" = clean ] || { echo "ECO: the routed ECO is not clean on sign-off's extraction"; exit 1; }
+	cp $(FLOW_DIR)/eco_route.odb $@
+	cp $(FLOW_DIR)/eco_route.def $(FLOW_DIR)/7_eco.def
 else
 $(STAMP_DIR)/eco.hash: FORCE | $(FLOW_DIR)/6_route.odb
 	@$(call content_hash,routed repair,flow/eco.tcl flow/eco_signoff.tcl scripts/spef_nets.py $(SIGNOFF_CONFIG) flow/libraries.tcl flow/modes.tcl $(FLOW_SETTINGS) flow/views.tcl \
@@ -505,7 +584,7 @@ check-final: check-final-floorplan check-topmetal2 check-final-fanout check-scan
     check-current-density
 
 # The ECO has no floorplan of its own and is held to that of xdn
-FLOORPLAN_DEF := $(if $(filter xdn_eco1,$(CONFIG)),build/flow/2_scan.def,$(FLOW_DIR)/2_scan.def)
+FLOORPLAN_DEF := $(or $(if $(filter xdn_eco1,$(CONFIG)),build/flow/2_scan.def),$(if $(filter xdn_fast_eco1,$(CONFIG)),build/xdn_fast_spares/flow/2_scan.def),$(FLOW_DIR)/2_scan.def)
 
 check-final-floorplan: $(FLOW_DIR)/final.odb
 	$(FLOORPLAN_CHECK) --floorplan $(FLOORPLAN_DEF) --placed $(FLOW_DIR)/final.def | tee $(REPORT_DIR)/final_floorplan.rpt
@@ -621,10 +700,13 @@ SIGNOFF_FLAGS :=
 signoff-compact:
 	$(MAKE) CONFIG=xdn_compact signoff-level
 
-# Whole sign-off and own checks of the 130 MHz grade, in build/xdn_fast
+# Whole sign-off and own checks of the 130 MHz grade with spare cells, in build/xdn_fast_spares, then of
+# its metal-only ECO, in build/xdn_fast_eco1. The grade of release 1.4 is rebuilt and compared byte for
+# byte by make release-compare.
 .PHONY: signoff-fast
 signoff-fast:
-	$(MAKE) CONFIG=xdn_fast signoff-level
+	$(MAKE) CONFIG=xdn_fast_spares signoff-level
+	$(MAKE) CONFIG=xdn_fast_eco1 signoff-level
 
 # make signoff rebuilds xdn and signs it off, then applies the ECO to its routed database and signs off
 # the ECO layout. The checks of the RTL alone run on the released RTL for xdn and on the patched copy
@@ -633,8 +715,10 @@ ifeq ($(CONFIG),xdn)
 RTL_CHECKS := four-state memory-faults equivalence-frozen equivalence-release units
 else ifeq ($(CONFIG),xdn_eco1)
 RTL_CHECKS := four-state-eco equivalence-eco
-else ifeq ($(CONFIG),xdn_fast)
+else ifneq ($(filter xdn_fast xdn_fast_spares,$(CONFIG)),)
 RTL_CHECKS := four-state memory-faults units check-dropin
+else ifeq ($(CONFIG),xdn_fast_eco1)
+RTL_CHECKS := eco-bench four-state-eco equivalence-eco check-dropin
 else
 RTL_CHECKS := four-state memory-faults equivalence-frozen equivalence-release units
 endif
@@ -807,11 +891,11 @@ equivalence-release:
 # Equivalence of the ECO layout's netlist, with the ECO's new logic tied off, and the released netlist
 # The plan lists the input pins of the new cells that read the released logic. A changed register's
 # released next state is not among them, since tying it would change the released logic.
-RELEASED_NETLIST := build/flow/final.v
+RELEASED_NETLIST := $(if $(filter xdn_fast_eco1,$(CONFIG)),build/xdn_fast_spares/flow/final.v,build/flow/final.v)
 
 .PHONY: equivalence-eco four-state-eco
 equivalence-eco: $(FLOW_DIR)/final.odb
-	$(call eco_equivalence,$(FLOW_DIR)/final.v,$(ECO_PLAN),$(BUILD)/equivalence_eco)
+	$(call eco_equivalence,$(FLOW_DIR)/final.v,$(if $(filter xdn_fast_eco1,$(CONFIG)),$(SPARES_DIR)/edits.json,$(ECO_PLAN)),$(BUILD)/equivalence_eco)
 
 # Four-state runs of the patched copy with its own bench list
 four-state-eco: $(ECO_DIR)/design.json
