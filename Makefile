@@ -1059,6 +1059,9 @@ INTERFACE_CHECKS := lb_write_back_first lb_write_gap bank_reference_first bank_w
     blend_pass_closed blend_pass_open noise_swap_settled config_idle in_held_ready_low in_padding_ready_low \
     in_reference_row_ready
 
+# A map of used spares: right, cut short, naming a flop that is missing or one that is no spare
+SPARE_CASE := tests/cases/spare_map_bad
+
 checks-bad: check-floorplan-bad memory-test-power-bad handshake-bad memory-faults-bad
 	mkdir -p $(BUILD)/checks
 	! python3 scripts/stage_slack.py tests/cases/stage_slack_bad/stages.tsv > $(BUILD)/checks/stage_slack_bad.log
@@ -1074,6 +1077,32 @@ checks-bad: check-floorplan-bad memory-test-power-bad handshake-bad memory-fault
 	grep -q 'FAIL no register of blend_s5 in the fast grade' $(BUILD)/checks/fanout_grade_bad.log
 	grep -q '30  u_axis_in/pin_valid' $(BUILD)/checks/fanout_grade_bad.log
 	grep -q 'FAIL 1 register outputs exceed 24 leaf loads' $(BUILD)/checks/fanout_grade_bad.log
+	python3 scripts/stage_slack.py --grade fast --spare-map $(SPARE_CASE)/map.json $(SPARE_CASE)/stages.tsv \
+	    > $(BUILD)/checks/stage_slack_spares.log
+	grep -q 'u_stabilizer/stab_s7_saturated  *spare_stab_flop5  *stab_s7  *0.100' $(BUILD)/checks/stage_slack_spares.log
+	grep -q 'FIGURE stage_slack_spread_ns 0.400' $(BUILD)/checks/stage_slack_spares.log
+	! python3 scripts/stage_slack.py --grade fast $(SPARE_CASE)/stages.tsv > $(BUILD)/checks/stage_slack_spares_unmapped.log
+	grep -q 'FAIL spare flop spare_stab_flop5 drives the pipeline register net u_stabilizer/stab_s7_saturated, and no spare map' \
+	    $(BUILD)/checks/stage_slack_spares_unmapped.log
+	! python3 scripts/stage_slack.py --grade fast --spare-map $(SPARE_CASE)/map_unknown.json $(SPARE_CASE)/stages.tsv \
+	    > $(BUILD)/checks/stage_slack_spares_unknown.log
+	grep -q 'FAIL the spare map names spare_stab_flop9, which is not a spare flop of the layout' \
+	    $(BUILD)/checks/stage_slack_spares_unknown.log
+	! python3 scripts/stage_slack.py --grade fast --spare-map $(SPARE_CASE)/map_cut.json $(SPARE_CASE)/stages.tsv \
+	    > $(BUILD)/checks/stage_slack_spares_cut.log
+	grep -q 'FAIL cannot read the spare map .*map_cut.json' $(BUILD)/checks/stage_slack_spares_cut.log
+	python3 scripts/pipeline_fanout.py --grade fast --spare-map $(SPARE_CASE)/map.json $(SPARE_CASE)/netlist.v \
+	    > $(BUILD)/checks/fanout_spares.log
+	grep -q '3  u_stabilizer/stab_s7_saturated on spare_stab_flop5/Q$$' $(BUILD)/checks/fanout_spares.log
+	! python3 scripts/pipeline_fanout.py --grade fast $(SPARE_CASE)/netlist.v > $(BUILD)/checks/fanout_spares_unmapped.log
+	grep -q 'FAIL spare flop spare_stab_flop5 drives the pipeline register net u_stabilizer/stab_s7_saturated, and no spare map' \
+	    $(BUILD)/checks/fanout_spares_unmapped.log
+	! python3 scripts/pipeline_fanout.py --grade fast --spare-map $(SPARE_CASE)/map_not_spare.json $(SPARE_CASE)/netlist.v \
+	    > $(BUILD)/checks/fanout_spares_not_spare.log
+	grep -qF 'names u_tile_ctrl/tile_saturated[0]$$_DFF_PP0_, which is not a spare' $(BUILD)/checks/fanout_spares_not_spare.log
+	! python3 scripts/pipeline_fanout.py --grade fast --spare-map $(SPARE_CASE)/map_unknown.json $(SPARE_CASE)/netlist.v \
+	    > $(BUILD)/checks/fanout_spares_unknown.log
+	grep -q 'FAIL the spare map names spare_stab_flop9, which the netlist does not hold' $(BUILD)/checks/fanout_spares_unknown.log
 	! python3 scripts/eco_plan.py --released tests/cases/eco_plan_bad/released.v --revised tests/cases/eco_plan_bad/revised.v \
 	    --lib $(word 1,$(SLOW_LIBS)) --expect u_core/held_c --expect u_core/out_y --work $(BUILD)/checks/eco_plan_bad \
 	    --plan $(BUILD)/checks/eco_plan_bad/plan.json --report $(BUILD)/checks/eco_plan_bad/report.txt \

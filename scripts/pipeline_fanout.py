@@ -6,6 +6,8 @@ import re
 import sys
 from collections import defaultdict
 
+from spare_map import SPARE, read_spare_map, registers, unescape
+
 BUFFER_CELL = re.compile(r"^sg13g2_(buf|inv|dlygate|clkbuf|clkinv)")
 REGISTER_OUTPUTS = {"Q", "Q_N"}
 BUFFER_INPUTS = {"A"}
@@ -72,7 +74,16 @@ def main():
     parser.add_argument("--pattern", help="registers to judge (default: the grade's pipeline registers)")
     parser.add_argument("--limit", type=int, default=24)
     parser.add_argument("--top", type=int, default=10)
+    parser.add_argument("--spare-map", help="map of the spares that an ECO used, whose registers then count")
     arguments = parser.parse_args()
+    entries = {}
+    if arguments.spare_map:
+        try:
+            entries = read_spare_map(arguments.spare_map)
+        except ValueError as error:
+            print(f"FAIL {error}")
+            return 1
+    mapped = registers(entries)
 
     # Read the netlist and index the buffer outputs
     cells, ports = read_netlist(arguments.netlist)
@@ -85,12 +96,51 @@ def main():
         if BUFFER_CELL.match(master):
             for pin in BUFFER_OUTPUTS & pins.keys():
                 driven_by_buffer[name] = pins[pin]
+    grade = GRADES[arguments.grade]
+    if arguments.pattern is None:
+        arguments.pattern = PIPELINES + (f"|{grade['added']}" if grade["added"] else "")
+    pattern = re.compile(arguments.pattern)
+
+    # Check the map against the spares of the netlist
+    # A used spare keeps its instance name and only its output net takes the register's name, so a
+    # spare flop that drives a pipeline register's net without a register entry would be left out.
+    by_name = {name: (master, pins) for master, name, pins in cells}
+    faults = 0
+    for instance, entry in sorted(entries.items()):
+        if instance not in by_name:
+            print(f"FAIL the spare map names {instance}, which the netlist does not hold")
+            faults += 1
+            continue
+        master, pins = by_name[instance]
+        nets = {unescape(net) for pin, net in pins.items() if pin in REGISTER_OUTPUTS | BUFFER_OUTPUTS}
+        if master != entry["master"]:
+            print(f"FAIL the spare map gives {instance} the cell {entry['master']}, but it is {master}")
+            faults += 1
+        elif entry["kind"] == "register" and not REGISTER_OUTPUTS & pins.keys():
+            print(f"FAIL the spare map gives {instance} as a register, but {master} is no flop")
+            faults += 1
+        elif entry["net"] not in nets:
+            print(f"FAIL the spare map gives {instance} the net {entry['net']}, but it drives "
+                  f"{' '.join(sorted(nets)) or 'no net'}")
+            faults += 1
+    for master, name, pins in cells:
+        if not SPARE.match(name) or name in mapped:
+            continue
+        for pin in sorted(REGISTER_OUTPUTS & pins.keys()):
+            net = unescape(pins[pin])
+            if pattern.search(net):
+                reason = "the spare map does not give it as a register" if name in entries else \
+                    "no spare map names it"
+                print(f"FAIL spare flop {name} drives the pipeline register net {net}, and {reason}")
+                faults += 1
+    if faults:
+        return 1
 
     # Find every stage of the grade, and no later one
-    grade = GRADES[arguments.grade]
+    # A mapped spare counts in the stage of the register that it carries.
     found = set()
     for master, name, pins in cells:
-        match = STAGE.search(name)
+        match = STAGE.search(mapped[name]["rtl"] if name in mapped else name)
         if match and REGISTER_OUTPUTS & pins.keys():
             found.add((match.group(1), int(match.group(2))))
     expected = {(unit, stage) for unit, (first, last) in grade["stages"].items()
@@ -107,16 +157,21 @@ def main():
         stage_faults += 1
 
     # Count the leaf loads of every pipeline register output
-    if arguments.pattern is None:
-        arguments.pattern = PIPELINES + (f"|{grade['added']}" if grade["added"] else "")
-    pattern = re.compile(arguments.pattern)
+    # Each result is (loads, register, pin, spare), where spare is the instance that carries a mapped register.
     results = []
+    spare_results = []
     for master, name, pins in cells:
-        if not pattern.search(name):
+        register, spare = (mapped[name]["rtl"], name) if name in mapped else (name, "")
+        judged = pattern.search(register)
+        if not judged and not spare:
             continue
         for pin in REGISTER_OUTPUTS & pins.keys():
             net = pins[pin]
-            results.append((count_leaves(net, loads, driven_by_buffer, {net}, ports), name, pin))
+            row = (count_leaves(net, loads, driven_by_buffer, {net}, ports), register, pin, spare)
+            if judged:
+                results.append(row)
+            if spare:
+                spare_results.append(row + (bool(judged),))
     if not results:
         print(f"FAIL no register matches {arguments.pattern}")
         return 1
@@ -125,8 +180,12 @@ def main():
     results.sort(reverse=True)
     print(f"pipeline registers of the {arguments.grade} grade: {len(results)} outputs, "
           f"limit {arguments.limit} leaf loads")
-    for count, name, pin in results[:arguments.top]:
-        print(f"  {count:5d}  {name}/{pin}")
+    for count, name, pin, spare in results[:arguments.top]:
+        print(f"  {count:5d}  {name} on {spare}/{pin}" if spare else f"  {count:5d}  {name}/{pin}")
+    if arguments.spare_map:
+        print(f"registers on spares, from {arguments.spare_map}")
+        for count, name, pin, spare, judged in sorted(spare_results, key=lambda row: (row[1], row[2])):
+            print(f"  {count:5d}  {name} on {spare}/{pin}{'' if judged else '  (not a pipeline register)'}")
     over = [row for row in results if row[0] > arguments.limit]
     print(f"FIGURE pipeline_fanout_max {results[0][0]}")
     if over:

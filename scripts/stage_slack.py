@@ -5,6 +5,8 @@ import argparse
 import re
 import sys
 
+from spare_map import SPARE, read_spare_map, registers
+
 # Stages of each grade, and those that hold arithmetic
 # Stage 0 is an input register and is not counted. In the released blend stage 3 is the curve lookup,
 # a table read with no arithmetic, so it is not counted either. The 130 MHz grade reads the curve
@@ -21,6 +23,7 @@ GRADES = {
     },
 }
 STAGE = re.compile(r"(?:^|/)(stab|blend)_s(\d+)_")
+HEADERS = (["pin", "slack_ns"], ["pin", "slack_ns", "nets"])
 
 
 def main():
@@ -28,32 +31,86 @@ def main():
     parser.add_argument("tsv")
     parser.add_argument("--spread", type=float, default=1.0)
     parser.add_argument("--grade", choices=sorted(GRADES), default="released")
+    parser.add_argument("--spare-map", help="map of the spares that an ECO used, whose registers then count")
     arguments = parser.parse_args()
     last_stage = GRADES[arguments.grade]["stages"]
     arithmetic = GRADES[arguments.grade]["arithmetic"]
     print(f"stage slack of the {arguments.grade} grade: stabilizer stages 1 to {last_stage['stab']}, "
           f"blend stages 1 to {last_stage['blend']}")
+    entries = {}
+    if arguments.spare_map:
+        try:
+            entries = read_spare_map(arguments.spare_map)
+        except ValueError as error:
+            print(f"FAIL {error}")
+            return 1
+    mapped = registers(entries)
 
-    # Read the endpoint slacks
+    # Read the endpoint slacks, and the spare flops with the nets that they drive
     worst = {}
+    spares = {}
     with open(arguments.tsv) as table:
         header = table.readline().split()
-        if header != ["pin", "slack_ns"]:
+        if header not in HEADERS:
             print(f"FAIL {arguments.tsv} has no pin/slack header")
             return 1
         for number, line in enumerate(table, start=2):
-            fields = line.split("\t")
-            match = STAGE.search(fields[0])
+            fields = line.rstrip("\n").split("\t")
             try:
                 slack = float(fields[1])
             except (IndexError, ValueError):
                 print(f"FAIL line {number} of {arguments.tsv} cannot be read: {line.strip()}")
                 return 1
+            instance = fields[0].rpartition("/")[0]
+            if SPARE.match(instance):
+                if len(fields) != 3:
+                    print(f"FAIL line {number} of {arguments.tsv} gives no nets of spare {instance}")
+                    return 1
+                spares[instance] = (slack, fields[2].split())
+                continue
+            match = STAGE.search(fields[0])
             if not match:
                 print(f"FAIL line {number} names no pipeline stage: {fields[0]}")
                 return 1
             key = (match.group(1), int(match.group(2)))
             worst[key] = min(slack, worst.get(key, slack))
+
+    # Check the map against the spare flops
+    # A spare flop that drives a pipeline register's net without a register entry would be left out.
+    faults = 0
+    for instance, entry in sorted(mapped.items()):
+        if instance not in spares:
+            print(f"FAIL the spare map names {instance}, which is not a spare flop of the layout")
+            faults += 1
+        elif entry["net"] not in spares[instance][1]:
+            print(f"FAIL the spare map gives {instance} the net {entry['net']}, but it drives "
+                  f"{' '.join(spares[instance][1]) or 'no net'}")
+            faults += 1
+        elif spares[instance][0] == float("inf"):
+            print(f"FAIL {entry['rtl']} on spare {instance} has no timed path to its data pin")
+            faults += 1
+    for instance, (slack, nets) in sorted(spares.items()):
+        for net in nets:
+            if instance in mapped or not STAGE.search(net):
+                continue
+            reason = "the spare map does not give it as a register" if instance in entries else \
+                "no spare map names it"
+            print(f"FAIL spare flop {instance} drives the pipeline register net {net}, and {reason}")
+            faults += 1
+    if faults:
+        return 1
+
+    # Count each mapped register in its stage
+    listed = []
+    for instance, entry in sorted(mapped.items(), key=lambda item: item[1]["rtl"]):
+        slack = spares[instance][0]
+        stage = "none"
+        match = STAGE.search(entry["rtl"])
+        if match:
+            key = (match.group(1), int(match.group(2)))
+            worst[key] = min(slack, worst.get(key, slack))
+            stage = f"{key[0]}_s{key[1]}"
+        listed.append((entry["rtl"], instance, stage, slack))
 
     # Hold the stages to the grade's
     # A stage beyond the grade's last one means that the layout is of another grade.
@@ -72,6 +129,11 @@ def main():
     for (unit, stage), slack in sorted(worst.items()):
         counted = "" if stage in arithmetic[unit] else "  (not counted)"
         print(f"{unit}_s{stage:<6d} {slack:8.3f}{counted}")
+    if arguments.spare_map:
+        print(f"registers on spares, from {arguments.spare_map}")
+        print(f"  {'register':40s} {'instance':20s} {'stage':8s} slack (ns)")
+        for register, instance, stage, slack in listed:
+            print(f"  {register:40s} {instance:20s} {stage:8s} {slack:8.3f}")
     counted = [worst[(unit, stage)] for unit, stages in arithmetic.items() for stage in stages]
     spread = max(counted) - min(counted)
     print(f"FIGURE stage_slack_spread_ns {spread:.3f}")
