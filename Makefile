@@ -577,7 +577,11 @@ clock-report: $(FLOW_DIR)/5_cts.odb
 
 # Own checks of the final layout
 # The stage slack takes sign-off's extracted parasitics when STAGE_SPEF names them, else the flow's own.
+# SPARE_MAP names the map of the spares that a metal-only ECO used, so that the stage slack and fanout
+# checks count the registers that those spares carry.
 STAGE_SPEF ?= $(FLOW_DIR)/final.spef
+SPARE_MAP ?=
+SPARE_MAP_OPTION := $(if $(SPARE_MAP),--spare-map $(SPARE_MAP))
 SCAN_LIBERTY := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
 check-final: check-final-floorplan check-topmetal2 check-final-fanout check-scan check-stage-slack check-final-clock \
@@ -593,7 +597,7 @@ check-topmetal2: $(FLOW_DIR)/final.gds
 	$(KLAYOUT_PYTHON) scripts/check_topmetal2.py $(FLOW_DIR)/final.gds
 
 check-final-fanout: $(FLOW_DIR)/final.odb
-	python3 scripts/pipeline_fanout.py $(GRADE_OPTION) $(FLOW_DIR)/final.v | tee $(REPORT_DIR)/final_fanout.rpt
+	python3 scripts/pipeline_fanout.py $(GRADE_OPTION) $(SPARE_MAP_OPTION) $(FLOW_DIR)/final.v | tee $(REPORT_DIR)/final_fanout.rpt
 
 check-scan: $(FLOW_DIR)/final.odb
 	$(scan_shift) --netlist $(FLOW_DIR)/final.v --liberty $(SCAN_LIBERTY) --build $(BUILD)/scan_shift
@@ -601,7 +605,8 @@ check-scan: $(FLOW_DIR)/final.odb
 check-stage-slack: $(FLOW_DIR)/final.odb
 	$(call layout_script,scripts/stage_slack.tcl,STAGE_DEF=$(FLOW_DIR)/final.def STAGE_SPEF=$(STAGE_SPEF) \
 	    STAGE_TSV=$(REPORT_DIR)/final_stages.tsv,$(REPORT_DIR)/final_stages.log)
-	python3 scripts/stage_slack.py $(GRADE_OPTION) $(REPORT_DIR)/final_stages.tsv | tee $(REPORT_DIR)/final_stage_slack.rpt
+	python3 scripts/stage_slack.py $(GRADE_OPTION) $(SPARE_MAP_OPTION) $(REPORT_DIR)/final_stages.tsv \
+	    | tee $(REPORT_DIR)/final_stage_slack.rpt
 
 check-final-clock: $(FLOW_DIR)/final.odb
 	$(call layout_script,scripts/clock_pins.tcl,CLOCK_DB=$(FLOW_DIR)/final.odb CLOCK_SPEF=$(FLOW_DIR)/final.spef \
