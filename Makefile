@@ -577,8 +577,8 @@ clock-report: $(FLOW_DIR)/5_cts.odb
 
 # Own checks of the final layout
 # The stage slack takes sign-off's extracted parasitics when STAGE_SPEF names them, else the flow's own.
-# SPARE_MAP names the map of the spares that a metal-only ECO used, so that the stage slack and fanout
-# checks count the registers that those spares carry.
+# SPARE_MAP names the map of the spares that a metal-only ECO used, so that the stage slack, fanout and
+# compare point checks take the registers that those spares carry.
 STAGE_SPEF ?= $(FLOW_DIR)/final.spef
 SPARE_MAP ?=
 SPARE_MAP_OPTION := $(if $(SPARE_MAP),--spare-map $(SPARE_MAP))
@@ -685,8 +685,8 @@ failing-paths: $(FLOW_DIR)/4_place.odb
 
 # Output or memory input behind each register that sign-off's RTL comparison leaves to random cycles
 compare-point-cones: $(FLOW_DIR)/final.odb
-	python3 scripts/compare_point_cones.py $(GRADE_OPTION) --netlist $(FLOW_DIR)/final.v --points $(SIGNOFF_DIR)/rtl/points.txt \
-	    | tee $(REPORT_DIR)/compare_point_cones.rpt
+	python3 scripts/compare_point_cones.py $(GRADE_OPTION) $(SPARE_MAP_OPTION) --netlist $(FLOW_DIR)/final.v \
+	    --points $(SIGNOFF_DIR)/rtl/points.txt | tee $(REPORT_DIR)/compare_point_cones.rpt
 
 # Hold cells of the final layout, at the top and inside every module
 hold-cells: $(FLOW_DIR)/final.odb
@@ -1142,6 +1142,15 @@ checks-bad: check-floorplan-bad memory-test-power-bad handshake-bad memory-fault
 	! python3 scripts/compare_point_cones.py --grade fast --netlist tests/cases/cones_grade_bad/netlist.v \
 	    --points tests/cases/cones_grade_bad/points.txt > $(BUILD)/checks/cones_grade_bad.log
 	grep -qF 'FAIL register blend_curve_index[0] reaches no output or memory input' $(BUILD)/checks/cones_grade_bad.log
+	python3 scripts/compare_point_cones.py --grade fast --spare-map $(SPARE_CASE)/map.json --netlist $(SPARE_CASE)/netlist.v \
+	    --points $(SPARE_CASE)/points.txt > $(BUILD)/checks/cones_spares.log
+	grep -q 'u_stabilizer.stab_s7_saturated  *output q' $(BUILD)/checks/cones_spares.log
+	! python3 scripts/compare_point_cones.py --grade fast --netlist $(SPARE_CASE)/netlist.v \
+	    --points $(SPARE_CASE)/points.txt > $(BUILD)/checks/cones_spares_unmapped.log 2>&1
+	grep -q 'FAIL register u_stabilizer.stab_s7_saturated is not in the netlist' $(BUILD)/checks/cones_spares_unmapped.log
+	! python3 scripts/compare_point_cones.py --grade fast --spare-map $(SPARE_CASE)/map_unknown.json --netlist $(SPARE_CASE)/netlist.v \
+	    --points $(SPARE_CASE)/points.txt > $(BUILD)/checks/cones_spares_unknown.log 2>&1
+	grep -q 'FAIL the spare map names spare_stab_flop9, which the netlist does not hold' $(BUILD)/checks/cones_spares_unknown.log
 	! python3 scripts/supply_feed.py --def tests/cases/supply_feed_bad/layout.def \
 	    --config tests/cases/supply_feed_bad/config.toml > $(BUILD)/checks/supply_feed_bad.log
 	grep -q 'FAIL the feed points in .* differ' $(BUILD)/checks/supply_feed_bad.log

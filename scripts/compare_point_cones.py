@@ -6,6 +6,8 @@ import collections
 import re
 import sys
 
+from spare_map import read_spare_map, registers
+
 OUTPUT_PIN = re.compile(r"^(Q|Q_N|X|Y|GCLK|[AB]_DOUT)$")
 MEMORY = re.compile(r"^RM_IHPSG13_")
 SIDE_PINS = {"SCD", "SCE", "CLK", "RESET_B"}
@@ -82,6 +84,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--points", required=True, help="sign-off's rtl/points.txt")
     parser.add_argument("--grade", choices=sorted(INDEX_REGISTER), default="released")
+    parser.add_argument("--spare-map", help="map of the spares that an ECO used, for the registers that they carry")
     args = parser.parse_args()
 
     instances, loads, ports = read_netlist(args.netlist)
@@ -90,6 +93,18 @@ def main():
     by_register = {}
     for index, (master, name, outputs) in enumerate(instances):
         by_register[name.split("$")[0]] = index
+
+    # Take each register on a used spare by its RTL name
+    if args.spare_map:
+        try:
+            mapped = registers(read_spare_map(args.spare_map))
+        except ValueError as error:
+            sys.exit(f"FAIL {error}")
+        for instance, entry in sorted(mapped.items()):
+            if instance not in by_register:
+                sys.exit(f"FAIL the spare map names {instance}, which the netlist does not hold")
+            by_register[entry["rtl"]] = by_register[instance]
+            print(f"cones: {entry['rtl']} is carried by spare {instance}")
 
     # Read the undecided registers, and those that synthesis removed
     # A register only in the RTL has no cone in the netlist, so it is listed and not followed.
