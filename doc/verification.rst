@@ -962,6 +962,26 @@ branch has a bad case in ``make checks-bad``: ``stage_slack_grade_bad`` spreads 
 the pin register 30 loads, and ``cones_grade_bad`` passes at the released grade and fails at the
 grade, whose stage-3 index register drives nothing.
 
+A metal-only ECO on the spare base keeps the instance name of every spare that it uses (for
+example ``spare_stab_flop5``) and gives the spare's output net the RTL name of the register or
+signal that it now carries. Because the stage-slack, fanout and compare point scripts find
+registers by instance name, each takes the ECO's map of used spares with ``--spare-map``, which
+the Makefile passes from ``SPARE_MAP``. The map is a JSON file of format ``xdn spare map 1``
+whose list ``used`` gives each used spare's ``instance``, ``master``, ``kind`` (``register`` or
+``gate``), ``rtl`` and ``net``, and ``scripts/spare_map.py`` reads it for all three. A register on a spare then counts in the stage of its RTL
+name, with the slack at the spare's data pin and the leaf loads of its output net, and the stage
+and fanout reports list these registers by RTL name and instance. ``stage_slack.tcl`` writes every
+spare flop after the pipeline registers, with the nets that it drives in a third column, ``nets``,
+which the table has only where the layout holds spare flops. Without a map, a spare flop that
+drives a net named as a pipeline register fails both checks, and so does a map that cannot be
+read or that names a cell that is missing or is not a spare. An unused spare drives only the next
+scan input and is ignored. The bad case ``spare_map_bad`` shows each failure in ``make
+checks-bad``, and with its right map the stage slack counts ``stab_s7_saturated`` on
+``spare_stab_flop5`` in stabilizer stage 7. On the routed layouts of ``xdn``, ``xdn_compact``,
+``xdn_eco1`` and ``xdn_fast``, which hold no spares, the stage-slack and fanout scripts wrote the
+same tables and reports as before, byte for byte, and so did the compare point script on the last
+three.
+
 On the grade's placed netlist of commit ``f6fad24`` the fanout check failed, with
 ``stab_s4_root[1]`` at 25 leaf loads, and the stage slacks, with estimated parasitics and ideal
 clocks at 7.692 ns, spread over 1.130 ns. Commit ``ad684ce`` gave the stage-5 products their own
