@@ -12,7 +12,7 @@ OUTPUT_PIN = re.compile(r"^(Q|Q_N|X|Y|GCLK|[AB]_DOUT)$")
 MEMORY = re.compile(r"^RM_IHPSG13_")
 SIDE_PINS = {"SCD", "SCE", "CLK", "RESET_B"}
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.S | re.M)
-PIN = re.compile(r"\.(\w+)\(\s*(\{[^}]*\}|\\\S+\s|[^()\s]+)\s*\)")
+PIN = re.compile(r"\.(\w+)\(\s*(\{[^}]*\}|\\\S+\s+\[\d+\]|\\\S+\s|[^()\s]+)\s*\)")
 
 # Blend register that drives the curve index in each grade
 # The released blend registers the index in stage 2, and the 130 MHz grade in stage 3.

@@ -9,8 +9,13 @@ KINDS = ("register", "gate")
 SPARE = re.compile(r"^spare_[a-z0-9]+_[a-z0-9_]+$")
 
 
+# Give a net or instance name as the map does
+# The netlist escapes a name with a slash (\u_tile_ctrl/tile_saturated[0] ), or writes a bit of an
+# escaped bus apart from its index (\u_tile_ctrl/tile_saturated [0]), and the layout's own form
+# escapes the brackets (u_tile_ctrl/tile_saturated\[0\]).
 def unescape(name):
-    return name.strip().lstrip("\\")
+    name = name.strip().lstrip("\\").replace("\\[", "[").replace("\\]", "]")
+    return re.sub(r"\s+\[", "[", name)
 
 
 def read_spare_map(path):

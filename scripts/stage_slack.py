@@ -5,7 +5,7 @@ import argparse
 import re
 import sys
 
-from spare_map import SPARE, read_spare_map, registers
+from spare_map import SPARE, read_spare_map, registers, unescape
 
 # Stages of each grade, and those that hold arithmetic
 # Stage 0 is an input register and is not counted. In the released blend stage 3 is the curve lookup,
@@ -66,7 +66,7 @@ def main():
                 if len(fields) != 3:
                     print(f"FAIL line {number} of {arguments.tsv} gives no nets of spare {instance}")
                     return 1
-                spares[instance] = (slack, fields[2].split())
+                spares[instance] = (slack, [unescape(net) for net in fields[2].split()])
                 continue
             match = STAGE.search(fields[0])
             if not match:

@@ -1,6 +1,7 @@
 // Pipeline registers of the 130 MHz grade with three spare flops and a spare gate. spare_stab_flop5
 // carries stab_s7_saturated with three loads and spare_tile_flop0 a register of the tile controller,
-// while spare_stab_flop4 is unused and drives only the next scan input.
+// written as a bit of an escaped bus, while spare_stab_flop4 is unused and drives only the next scan
+// input.
 module spares (clk, d, scan_en, q);
   input clk;
   input d;
@@ -22,7 +23,7 @@ module spares (clk, d, scan_en, q);
   wire tie;
   wire spare_stab_flop4_scan;
   wire \u_stabilizer/stab_s7_saturated ;
-  wire \u_tile_ctrl/tile_saturated[0] ;
+  wire [0:0] \u_tile_ctrl/tile_saturated ;
   wire \u_tile_ctrl/_166_ ;
   sg13g2_dfrbpq_1 \u_stabilizer/stab_s0_valid$_DFF_PP0_  (.CLK(clk), .D(d), .RESET_B(1'b1), .Q(s0));
   sg13g2_dfrbpq_1 \u_stabilizer/stab_s1_valid$_DFF_PP0_  (.CLK(clk), .D(s0), .RESET_B(1'b1), .Q(s1));
@@ -43,10 +44,10 @@ module spares (clk, d, scan_en, q);
   sg13g2_sdfrbp_1 spare_stab_flop5 (.CLK(clk), .D(s6), .RESET_B(1'b1), .SCD(spare_stab_flop4_scan), .SCE(scan_en),
     .Q(\u_stabilizer/stab_s7_saturated ));
   sg13g2_sdfrbp_1 spare_tile_flop0 (.CLK(clk), .D(s12), .RESET_B(1'b1), .SCD(\u_stabilizer/stab_s7_saturated ),
-    .SCE(scan_en), .Q(\u_tile_ctrl/tile_saturated[0] ));
+    .SCE(scan_en), .Q(\u_tile_ctrl/tile_saturated [0]));
   sg13g2_and2_1 spare_r3c2_and20 (.A(\u_stabilizer/stab_s7_saturated ), .B(s12), .X(\u_tile_ctrl/_166_ ));
   sg13g2_nand2_1 leaf0 (.A(\u_stabilizer/stab_s7_saturated ), .B(d), .Y(q[0]));
   sg13g2_nand2_1 leaf1 (.A(\u_tile_ctrl/_166_ ), .B(d), .Y(q[1]));
-  sg13g2_nand2_1 leaf2 (.A(\u_tile_ctrl/tile_saturated[0] ), .B(d), .Y(q[2]));
+  sg13g2_nand2_1 leaf2 (.A(\u_tile_ctrl/tile_saturated [0]), .B(d), .Y(q[2]));
   sg13g2_nand2_1 leaf3 (.A(spare_stab_flop4_scan), .B(d), .Y(q[3]));
 endmodule
