@@ -1145,6 +1145,7 @@ checks-bad: check-floorplan-bad memory-test-power-bad handshake-bad memory-fault
 	python3 scripts/compare_point_cones.py --grade fast --spare-map $(SPARE_CASE)/map.json --netlist $(SPARE_CASE)/netlist.v \
 	    --points $(SPARE_CASE)/points.txt > $(BUILD)/checks/cones_spares.log
 	grep -q 'u_stabilizer.stab_s7_saturated  *output q' $(BUILD)/checks/cones_spares.log
+	grep -q 'u_tile_ctrl.tile_saturated  *output q' $(BUILD)/checks/cones_spares.log
 	! python3 scripts/compare_point_cones.py --grade fast --netlist $(SPARE_CASE)/netlist.v \
 	    --points $(SPARE_CASE)/points.txt > $(BUILD)/checks/cones_spares_unmapped.log 2>&1
 	grep -q 'FAIL register u_stabilizer.stab_s7_saturated is not in the netlist' $(BUILD)/checks/cones_spares_unmapped.log
