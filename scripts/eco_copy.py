@@ -12,8 +12,7 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 
 # Everything that the design description, the bench and the model name
-COPIED = ["rtl", "tb", "model", "tests/cases", "constraints", "flow/settings.tcl", "doc/specification.rst",
-          "design.json"]
+SOURCES = ["rtl", "tb", "model", "tests/cases", "constraints", "flow/settings.tcl", "doc/specification.rst"]
 
 
 def fail(message):
@@ -21,22 +20,22 @@ def fail(message):
 
 
 # Extract the copied files of the release commit, which the patch was made against
-def extract_sources(commit, out):
-    for name in COPIED:
+def extract_sources(commit, out, copied):
+    for name in copied:
         target = out / name
         if target.is_dir():
             shutil.rmtree(target)
         elif target.exists():
             target.unlink()
-    archive = subprocess.run(["git", "-C", str(ROOT), "archive", commit, *COPIED], stdout=subprocess.PIPE,
+    archive = subprocess.run(["git", "-C", str(ROOT), "archive", commit, *copied], stdout=subprocess.PIPE,
                              stderr=subprocess.PIPE, text=False)
     if archive.returncode != 0:
-        fail(f"cannot extract {', '.join(COPIED)} of {commit}: {archive.stderr.decode().strip()}")
+        fail(f"cannot extract {', '.join(copied)} of {commit}: {archive.stderr.decode().strip()}")
     subprocess.run(["tar", "-x", "-C", str(out)], input=archive.stdout, check=True)
-    missing = [name for name in COPIED if not (out / name).exists()]
+    missing = [name for name in copied if not (out / name).exists()]
     if missing:
         fail(f"{commit} lacks {', '.join(missing)}")
-    print(f"eco copy: extracted {', '.join(COPIED)} of {commit} into {out}", flush=True)
+    print(f"eco copy: extracted {', '.join(copied)} of {commit} into {out}", flush=True)
 
 
 # Apply the patch without fuzz, so that a patch made against other sources stops here
@@ -66,12 +65,12 @@ def relocate(value, prefix):
     return value
 
 
-def write_description(out):
+def write_description(out, name):
     # The build folder may be a link, so the path is taken as written
     prefix = pathlib.Path(os.path.relpath(os.path.abspath(out), ROOT)).as_posix()
-    description = json.loads((out / "design.json").read_text())
+    description = json.loads((out / name).read_text())
     relocated = relocate(description, prefix)
-    (out / "design.json").write_text(json.dumps(relocated, indent=2) + "\n")
+    (out / name).write_text(json.dumps(relocated, indent=2) + "\n")
 
     # Check that nothing still names the frozen sources
     def paths(value):
@@ -87,8 +86,8 @@ def write_description(out):
 
     outside = [path for path in paths(relocated) if not path.startswith(prefix + "/")]
     if outside:
-        fail(f"the copy's design.json still names {', '.join(outside)}")
-    print(f"eco copy: wrote {out / 'design.json'} with every path under {prefix}/", flush=True)
+        fail(f"the copy's {name} still names {', '.join(outside)}")
+    print(f"eco copy: wrote {out / name} with every path under {prefix}/", flush=True)
 
 
 def main():
@@ -96,6 +95,10 @@ def main():
     parser.add_argument("--commit", required=True, help="release commit that the patch applies to")
     parser.add_argument("--patch", required=True, type=pathlib.Path)
     parser.add_argument("--out", required=True, type=pathlib.Path)
+    parser.add_argument("--description", default="design.json",
+                        help="design description that the copy takes, such as a grade's")
+    parser.add_argument("--extra", action="append", default=[],
+                        help="further file that the description or the sign-off configuration names")
     args = parser.parse_args()
 
     if not args.patch.is_file():
@@ -104,9 +107,9 @@ def main():
     if not pathlib.Path(os.path.abspath(out)).is_relative_to(ROOT):
         fail(f"{out} is not inside the project")
     out.mkdir(parents=True, exist_ok=True)
-    extract_sources(args.commit, out)
+    extract_sources(args.commit, out, SOURCES + [args.description] + args.extra)
     apply_patch(out, args.patch)
-    write_description(out)
+    write_description(out, args.description)
 
 
 if __name__ == "__main__":
