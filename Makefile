@@ -28,6 +28,7 @@ FLOW_SETTINGS := flow/settings.tcl
 GDS_MERGE_OPTIONS := --no-timestamps
 else ifneq ($(filter xdn_fast_spares xdn_fast_eco1,$(CONFIG)),)
 BUILD ?= build/$(CONFIG)
+SOURCE_PREFIX := $(if $(filter xdn_fast_eco1,$(CONFIG)),$(BUILD)/)
 FLOW_SETTINGS := flow/settings.tcl flow/xdn_fast.tcl flow/xdn_fast_spares.tcl
 GDS_MERGE_OPTIONS := --no-timestamps
 else
@@ -38,7 +39,8 @@ endif
 # CONFIG=xdn_fast is the 130 MHz speed grade: the same RTL with the grade's define, timed at 7.692 ns and
 # laid out in the outline of xdn with the settings of flow/xdn_fast.tcl. CONFIG=xdn_fast_spares lays the
 # grade out again with spare cells (flow/xdn_fast_spares.tcl), and CONFIG=xdn_fast_eco1 is the saturation
-# flag as a metal-only ECO on the spares of that layout.
+# flag as a metal-only ECO on the spares of that layout. Its sources are eco/saturated_fast.patch applied
+# to a copy of the grade's sources in build/xdn_fast_eco1.
 FAST_CONFIGS := xdn_fast xdn_fast_spares xdn_fast_eco1
 RTL_DEFINES :=
 DESIGN_FILE := design.json
@@ -62,8 +64,12 @@ SIGNOFF_CONFIG := signoff/$(CONFIG).toml
 # their build folder, and the ECO's copy takes every file that it copies from release 1.3. Later changes
 # to the shared sources then leave the released layouts as they were. Synthesis and the flow scripts are
 # those of the working tree, and make release-compare shows that each released DEF still builds byte for
-# byte with them.
+# byte with them. The grade's ECO copies the files of release 1.4.
+ifeq ($(CONFIG),xdn_fast_eco1)
+ECO_SOURCE_COMMIT := 51e625b
+else
 ECO_SOURCE_COMMIT := 4eb80a6
+endif
 ifneq ($(filter xdn xdn_compact,$(CONFIG)),)
 SOURCE_COMMIT := fb709fe
 SOURCE_PREFIX := $(BUILD)/release_sources/
@@ -72,8 +78,21 @@ endif
 export FLOW_CONSTRAINTS := $(SOURCE_PREFIX)constraints
 
 # The ECO's patched copy and plan
-# The plan names the registers that the patch adds or changes, and the planner fails on any other.
+# The plan names the registers that the patch adds or changes, and the planner fails on any other. The
+# grade's copy takes the grade's design description and the extra benches that its configuration names.
+ifeq ($(CONFIG),xdn_fast_eco1)
+ECO_DIR := build/xdn_fast_eco1
+ECO_PATCH := eco/saturated_fast.patch
+ECO_DESCRIPTION := designs/xdn_fast.json
+ECO_COPY_OPTIONS := --description $(ECO_DESCRIPTION) --extra tests/unit/stuck_zero_fault.sv --extra tests/block/xdn_ready_tb.sv
+DESIGN_FILE := $(ECO_DIR)/$(ECO_DESCRIPTION)
+else
 ECO_DIR := build/xdn_eco1
+ECO_PATCH := eco/saturated.patch
+ECO_DESCRIPTION := design.json
+ECO_COPY_OPTIONS :=
+endif
+ECO_SIGNOFF := signoff/$(notdir $(ECO_DIR)).toml
 ECO_PLAN := $(ECO_DIR)/eco_plan.json
 ECO_PLAN_DIR := $(ECO_DIR)/eco_plan
 ECO_REGISTERS := u_stabilizer/stab_s1_set u_stabilizer/stab_s2_set u_stabilizer/stab_s3_set \
@@ -123,21 +142,19 @@ $(BUILD)/release_sources/commit: FORCE
 	echo $(SOURCE_COMMIT) > $@
 	echo "released sources: rtl/ and constraints/ of $(SOURCE_COMMIT) in $(@D)"
 
-# Patched copy of the release 1.3 sources for the ECO
-ECO_PATCH := eco/saturated.patch
-
+# Patched copy of the release 1.3 sources for the ECO, or of release 1.4's for the grade's ECO
 .PHONY: eco-copy eco-plan eco-plan-proof
-eco-copy: $(ECO_DIR)/design.json
+eco-copy: $(ECO_DIR)/$(ECO_DESCRIPTION)
 
 $(ECO_DIR)/stamps/copy.hash: FORCE
 	@mkdir -p $(ECO_DIR)/stamps
-	@$(call content_hash,ECO copy,$(ECO_PATCH) scripts/eco_copy.py,$(ECO_SOURCE_COMMIT))
+	@$(call content_hash,ECO copy,$(ECO_PATCH) scripts/eco_copy.py,$(strip $(ECO_SOURCE_COMMIT) $(ECO_COPY_OPTIONS)))
 
-$(ECO_DIR)/design.json: $(ECO_DIR)/stamps/copy.hash
-	python3 scripts/eco_copy.py --commit $(ECO_SOURCE_COMMIT) --patch $(ECO_PATCH) --out $(ECO_DIR)
+$(ECO_DIR)/$(ECO_DESCRIPTION): $(ECO_DIR)/stamps/copy.hash
+	python3 scripts/eco_copy.py --commit $(ECO_SOURCE_COMMIT) --patch $(ECO_PATCH) --out $(ECO_DIR) $(ECO_COPY_OPTIONS)
 
-ifeq ($(CONFIG),xdn_eco1)
-SYNTH_SOURCE := $(ECO_DIR)/design.json
+ifneq ($(filter xdn_eco1 xdn_fast_eco1,$(CONFIG)),)
+SYNTH_SOURCE := $(ECO_DIR)/$(ECO_DESCRIPTION)
 endif
 
 # Synthesis
@@ -903,8 +920,8 @@ equivalence-eco: $(FLOW_DIR)/final.odb
 	$(call eco_equivalence,$(FLOW_DIR)/final.v,$(if $(filter xdn_fast_eco1,$(CONFIG)),$(SPARES_DIR)/edits.json,$(ECO_PLAN)),$(BUILD)/equivalence_eco)
 
 # Four-state runs of the patched copy with its own bench list
-four-state-eco: $(ECO_DIR)/design.json
-	python3 tools/four_state.py --all --root $(ECO_DIR) --build $(ECO_DIR)/four_state
+four-state-eco: $(ECO_DIR)/$(ECO_DESCRIPTION)
+	python3 tools/four_state.py --all --root $(ECO_DIR) --design-file $(ECO_DESCRIPTION) --build $(ECO_DIR)/four_state
 
 # Comparison with the releases
 # Each release's commit is built from its own sources into an empty folder, and its final DEF must
@@ -975,7 +992,7 @@ cases:
 
 # Cases of the ECO's bench, written again by the patched generator
 # The ECO's bench takes the base cases unchanged and four cases that end in saturating tiles.
-ECO_CASES = $(shell sed -n 's/.*"+case=\([a-z0-9_]*\).*/\1/p' $(ECO_DIR)/design.json | sort -u)
+ECO_CASES = $(shell sed -n 's/.*"+case=\([a-z0-9_]*\).*/\1/p' $(ECO_DIR)/$(ECO_DESCRIPTION) | sort -u)
 ECO_CASES_ROOT ?= tests/cases
 
 .PHONY: eco-cases
@@ -1281,7 +1298,7 @@ ECO_BENCH_DIR := $(ECO_DIR)/so_bench
 
 .PHONY: eco-bench
 eco-bench: eco-copy
-	signoff run signoff/xdn_eco1.toml --only lock,design,bench --out $(ECO_BENCH_DIR) -j $(THREADS)
+	signoff run $(ECO_SIGNOFF) --only lock,design,bench --out $(ECO_BENCH_DIR) -j $(THREADS)
 
 # Everything that CI runs
 # CI places and proves the 130 MHz grade, whose RTL is the one that changes, and runs its bench,
