@@ -44,7 +44,9 @@ def apply_patch(out, patch):
         command = ["patch", "-p1", "--fuzz=0", "--no-backup-if-mismatch", "-d", str(out), "-i", str(patch.resolve())]
         if dry_run:
             command.append("--dry-run")
-        result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        # Give patch no terminal, which it would ask for a file name it cannot find
+        result = subprocess.run(command, stdin=subprocess.DEVNULL, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
+                                text=True)
         if result.returncode != 0:
             fail(f"{patch} does not apply:\n{result.stdout}")
     print(f"eco copy: applied {patch}", flush=True)
