@@ -65,8 +65,9 @@ SIGNOFF_CONFIG := signoff/$(CONFIG).toml
 # to the shared sources then leave the released layouts as they were. Synthesis and the flow scripts are
 # those of the working tree, and make release-compare shows that each released DEF still builds byte for
 # byte with them. The grade's ECO copies the files of release 1.4.
+FAST_SOURCE_COMMIT := 51e625b
 ifeq ($(CONFIG),xdn_fast_eco1)
-ECO_SOURCE_COMMIT := 51e625b
+ECO_SOURCE_COMMIT := $(FAST_SOURCE_COMMIT)
 else
 ECO_SOURCE_COMMIT := 4eb80a6
 endif
@@ -156,6 +157,26 @@ $(ECO_DIR)/$(ECO_DESCRIPTION): $(ECO_DIR)/stamps/copy.hash
 ifneq ($(filter xdn_eco1 xdn_fast_eco1,$(CONFIG)),)
 SYNTH_SOURCE := $(ECO_DIR)/$(ECO_DESCRIPTION)
 endif
+
+# Show the copy stopping on the release 1.3 patch at the grade's sources, on a description that names a
+# file outside the copy, and on a further file that the source commit lacks
+ECO_COPY_BAD := tests/cases/eco_copy_bad
+
+.PHONY: eco-copy-bad
+eco-copy-bad:
+	mkdir -p $(BUILD)/checks
+	! python3 scripts/eco_copy.py --commit $(FAST_SOURCE_COMMIT) --patch eco/saturated.patch --description designs/xdn_fast.json \
+	    --out $(BUILD)/checks/eco_copy_bad/release_patch > $(BUILD)/checks/eco_copy_release_patch.log 2>&1
+	grep -q 'eco copy: FAIL eco/saturated.patch does not apply' $(BUILD)/checks/eco_copy_release_patch.log
+	! python3 scripts/eco_copy.py --commit $(FAST_SOURCE_COMMIT) --patch $(ECO_COPY_BAD)/outside_bench.patch \
+	    --description designs/xdn_fast.json --out $(BUILD)/checks/eco_copy_bad/outside_bench \
+	    > $(BUILD)/checks/eco_copy_outside_bench.log 2>&1
+	grep -q "FAIL the copy's designs/xdn_fast.json still names tests/unit/unit_bench_pkg.sv" \
+	    $(BUILD)/checks/eco_copy_outside_bench.log
+	! python3 scripts/eco_copy.py --commit 4eb80a6 --patch eco/saturated.patch --extra tests/block/xdn_ready_tb.sv \
+	    --out $(BUILD)/checks/eco_copy_bad/missing_extra > $(BUILD)/checks/eco_copy_missing_extra.log 2>&1
+	grep -q 'FAIL cannot extract .*tests/block/xdn_ready_tb.sv of 4eb80a6' $(BUILD)/checks/eco_copy_missing_extra.log
+	echo "eco-copy-bad: the copy stopped on every bad input"
 
 # Synthesis
 synth: $(NETLIST)
@@ -564,7 +585,7 @@ check-dropin: $(HANDOFF_DIR)/$(TOP).lef
 endif
 
 # Show the drop-in check failing on each fault and on inputs that it cannot read, and passing on wider straps
-checks-bad: check-dropin-bad
+checks-bad: check-dropin-bad eco-copy-bad
 
 check-dropin-bad:
 	mkdir -p $(BUILD)/checks
