@@ -1,0 +1,1017 @@
+#!/usr/bin/env python3
+# Held routes of a metal-only ECO
+
+import argparse
+import collections
+import os
+import re
+import sys
+import time
+
+ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
+NET_ATTRIBUTES = {"USE", "NONDEFAULTRULE", "SOURCE", "WEIGHT", "PROPERTY"}
+WIRING = {"ROUTED", "FIXED", "COVER"}
+
+
+class DefError(Exception):
+    pass
+
+
+def unescaped(name):
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+def default_lefs():
+    platform = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "ihp-sg13g2")
+    return [os.path.join(platform, "lef", "sg13g2_tech.lef")]
+
+
+# Technology LEF
+
+class Technology:
+    def __init__(self):
+        self.layers = {}
+        self.order = []
+        self.vias = {}
+        self.unreadable_vias = {}
+
+    def layer_type(self, name):
+        if name not in self.layers:
+            raise DefError(f"layer {name} is in no LEF given")
+        return self.layers[name]["type"]
+
+
+def lef_statements(path):
+    """Yield the statements of a LEF file as token lists, comments removed.
+
+    A statement ends with a semicolon, except block heads (LAYER Metal1) and block ends (END Metal1),
+    which end with their line.
+    """
+    heads = {"LAYER", "VIA", "VIARULE", "MACRO", "SITE", "NONDEFAULTRULE", "PIN"}
+    alone = {"UNITS", "PROPERTYDEFINITIONS", "SPACING", "OBS", "PORT", "END"}
+    tokens = []
+    with open(path, encoding="utf-8", errors="replace") as handle:
+        for number, line in enumerate(handle, 1):
+            for token in line.split("#", 1)[0].split():
+                tokens.append(token)
+                if token == ";":
+                    yield number, tokens
+                    tokens = []
+            if not tokens:
+                continue
+            head = tokens[0].upper()
+            if (head in heads and 2 <= len(tokens) <= 3) or (head in alone and len(tokens) <= 2 and head != "SPACING") \
+                    or (head == "SPACING" and len(tokens) == 1):
+                yield number, tokens
+                tokens = []
+    if tokens:
+        raise DefError(f"{path}: statement without end at the end of the file: {' '.join(tokens[:6])}")
+
+
+def read_lefs(paths, dbu):
+    technology = Technology()
+    for path in paths:
+        if not os.path.isfile(path):
+            raise DefError(f"no LEF {path}")
+        block = None
+        skip_until = None
+        for number, statement in lef_statements(path):
+            head = statement[0].upper()
+            if skip_until is not None:
+                if head == "END" and len(statement) == 2 and statement[1] == skip_until:
+                    skip_until = None
+                continue
+            if block is None:
+                if head == "LAYER" and len(statement) == 2:
+                    block = ("layer", statement[1])
+                    technology.layers[statement[1]] = {"type": None, "width": None, "extension": None}
+                    technology.order.append(statement[1])
+                elif head == "VIA" and len(statement) in (2, 3):
+                    block = ("via", statement[1])
+                    technology.vias[statement[1]] = []
+                    via_layer = None
+                elif head in ("VIARULE", "MACRO", "SITE", "NONDEFAULTRULE"):
+                    skip_until = statement[1]
+                elif head in ("UNITS", "PROPERTYDEFINITIONS", "SPACING"):
+                    skip_until = head
+                continue
+            kind, name = block
+            if head == "END" and len(statement) == 2 and statement[1] == name:
+                block = None
+                continue
+            if kind == "layer":
+                layer = technology.layers[name]
+                if head == "TYPE":
+                    layer["type"] = statement[1].upper()
+                elif head == "WIDTH" and len(statement) == 3:
+                    layer["width"] = round(float(statement[1]) * dbu)
+                elif head == "WIREEXTENSION":
+                    layer["extension"] = round(float(statement[1]) * dbu)
+            else:
+                if head == "LAYER":
+                    via_layer = statement[1]
+                elif head == "RECT":
+                    values = statement[1:-1]
+                    if values and values[0].upper() == "MASK":
+                        values = values[2:]
+                    if via_layer is None or len(values) != 4:
+                        raise DefError(f"{path} line {number}: cannot read via {name}: {' '.join(statement)}")
+                    x1, y1, x2, y2 = (round(float(value) * dbu) for value in values)
+                    technology.vias[name].append((via_layer, min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)))
+                elif head in ("RESISTANCE", "PROPERTY", "DEFAULT", "TOPOFSTACKONLY"):
+                    pass
+                else:
+                    technology.unreadable_vias[name] = f"{path} line {number}: {' '.join(statement[:6])}"
+        if block is not None or skip_until is not None:
+            raise DefError(f"{path}: block {block[1] if block else skip_until} does not end")
+    return technology
+
+
+# DEF sections
+
+class Section:
+    def __init__(self, name, header, start, end):
+        self.name = name
+        self.header = header
+        self.start = start
+        self.end = end
+
+
+def find_sections(lines, path):
+    """Return the line ranges of the DEF's sections by name, header and END lines excluded."""
+    sections = {}
+    open_section = None
+    for index, line in enumerate(lines):
+        if open_section is None:
+            match = re.match(r"^(VIAS|NONDEFAULTRULES|COMPONENTS|PINS|SPECIALNETS|NETS|BLOCKAGES|REGIONS|GROUPS|"
+                             r"FILLS|SLOTS|STYLES|PINPROPERTIES|SCANCHAINS|PROPERTYDEFINITIONS)\b", line)
+            if match:
+                name = match.group(1)
+                if name in sections:
+                    raise DefError(f"{path} line {index + 1}: second {name} section")
+                open_section = Section(name, index, index + 1, None)
+        elif re.match(rf"^END {open_section.name}\s*$", line):
+            open_section.end = index
+            sections[open_section.name] = open_section
+            open_section = None
+    if open_section is not None:
+        raise DefError(f"{path}: section {open_section.name} does not end")
+    return sections
+
+
+def declared_count(line, name, path):
+    match = re.match(rf"^{name}\s+(\d+)\s*;\s*$", line)
+    if not match:
+        raise DefError(f"{path}: cannot read the {name} header: {line.strip()}")
+    return int(match.group(1))
+
+
+def entries(lines, section, path):
+    """Split a section into entries of (first line, last line, tokens); every line must belong to one."""
+    result = []
+    tokens = None
+    first = None
+    for index in range(section.start, section.end):
+        words = lines[index].split()
+        if tokens is None:
+            if not words:
+                continue
+            if words[0] != "-":
+                raise DefError(f"{path} line {index + 1}: text outside an entry of {section.name}: "
+                               f"{lines[index].strip()[:80]}")
+            tokens = []
+            first = index
+        tokens.extend(words)
+        if words and words[-1] == ";":
+            if ";" in words[:-1]:
+                raise DefError(f"{path} line {index + 1}: two entries on one line")
+            result.append((first, index, tokens))
+            tokens = None
+        elif ";" in words:
+            raise DefError(f"{path} line {index + 1}: text after the end of an entry")
+    if tokens is not None:
+        raise DefError(f"{path} line {first + 1}: entry of {section.name} does not end")
+    declared = declared_count(lines[section.header], section.name, path)
+    if declared != len(result):
+        raise DefError(f"{path}: {section.name} declares {declared} entries but lists {len(result)}")
+    return result
+
+
+def def_units(lines, path):
+    for line in lines[:200]:
+        match = re.match(r"^UNITS DISTANCE MICRONS (\d+)\s*;", line)
+        if match:
+            return int(match.group(1))
+    raise DefError(f"{path}: no UNITS DISTANCE MICRONS line")
+
+
+def read_def_vias(lines, sections, path):
+    """Return the rectangles of each via of the DEF's VIAS section by layer."""
+    vias = {}
+    if "VIAS" not in sections:
+        return vias
+    for first, last, tokens in entries(lines, sections["VIAS"], path):
+        name = tokens[1]
+        fields = {}
+        rects = []
+        position = 2
+        while tokens[position] != ";":
+            if tokens[position] != "+":
+                raise DefError(f"{path} line {first + 1}: cannot read via {name} at {tokens[position]}")
+            keyword = tokens[position + 1]
+            position += 2
+            if keyword == "RECT":
+                layer = tokens[position]
+                position += 1
+                if tokens[position] == "+" and tokens[position + 1] == "MASK":
+                    position += 3
+                if tokens[position] != "(" or tokens[position + 3] != ")" or tokens[position + 4] != "(" \
+                        or tokens[position + 7] != ")":
+                    raise DefError(f"{path} line {first + 1}: cannot read a RECT of via {name}")
+                x1, y1 = int(tokens[position + 1]), int(tokens[position + 2])
+                x2, y2 = int(tokens[position + 5]), int(tokens[position + 6])
+                rects.append((layer, min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)))
+                position += 8
+                continue
+            values = []
+            while tokens[position] not in ("+", ";"):
+                values.append(tokens[position])
+                position += 1
+            fields[keyword] = values
+        if rects and fields:
+            raise DefError(f"{path} line {first + 1}: via {name} mixes RECT with {sorted(fields)}")
+        if not rects:
+            rects = generated_via(name, fields, path, first)
+        vias[name] = rects
+    return vias
+
+
+def generated_via(name, fields, path, first):
+    known = {"VIARULE", "CUTSIZE", "LAYERS", "CUTSPACING", "ENCLOSURE", "ROWCOL", "ORIGIN", "OFFSET"}
+    unknown = set(fields) - known
+    if unknown:
+        raise DefError(f"{path} line {first + 1}: via {name} has {sorted(unknown)}, which this script cannot draw")
+    for needed in ("CUTSIZE", "LAYERS", "CUTSPACING", "ENCLOSURE"):
+        if needed not in fields:
+            raise DefError(f"{path} line {first + 1}: via {name} has no {needed}")
+    cut_x, cut_y = (int(value) for value in fields["CUTSIZE"])
+    bottom, cut, top = fields["LAYERS"]
+    space_x, space_y = (int(value) for value in fields["CUTSPACING"])
+    bottom_x, bottom_y, top_x, top_y = (int(value) for value in fields["ENCLOSURE"])
+    rows, columns = (int(value) for value in fields.get("ROWCOL", ["1", "1"]))
+    origin_x, origin_y = (int(value) for value in fields.get("ORIGIN", ["0", "0"]))
+    offsets = [int(value) for value in fields.get("OFFSET", ["0", "0", "0", "0"])]
+    width = columns * cut_x + (columns - 1) * space_x
+    height = rows * cut_y + (rows - 1) * space_y
+    if width % 2 or height % 2:
+        raise DefError(f"{path} line {first + 1}: via {name} has an odd cut array size")
+    left, low = origin_x - width // 2, origin_y - height // 2
+    rects = [(bottom, left - bottom_x + offsets[0], low - bottom_y + offsets[1],
+              left + width + bottom_x + offsets[0], low + height + bottom_y + offsets[1]),
+             (top, left - top_x + offsets[2], low - top_y + offsets[3],
+              left + width + top_x + offsets[2], low + height + top_y + offsets[3])]
+    for row in range(rows):
+        for column in range(columns):
+            x = left + column * (cut_x + space_x)
+            y = low + row * (cut_y + space_y)
+            rects.append((cut, x, y, x + cut_x, y + cut_y))
+    return rects
+
+
+def read_rules(lines, sections, path):
+    """Return {rule: {layer: (width, extension or None)}} of the DEF's NONDEFAULTRULES."""
+    rules = {}
+    if "NONDEFAULTRULES" not in sections:
+        return rules
+    for first, last, tokens in entries(lines, sections["NONDEFAULTRULES"], path):
+        name = tokens[1]
+        layers = {}
+        position = 2
+        while tokens[position] != ";":
+            if tokens[position] != "+":
+                raise DefError(f"{path} line {first + 1}: cannot read rule {name} at {tokens[position]}")
+            keyword = tokens[position + 1]
+            position += 2
+            values = []
+            while tokens[position] not in ("+", ";"):
+                values.append(tokens[position])
+                position += 1
+            if keyword == "LAYER":
+                layer = values[0]
+                pairs = dict(zip(values[1::2], values[2::2]))
+                if len(values) % 2 != 1 or "WIDTH" not in pairs or set(pairs) - {"WIDTH", "DIAGWIDTH", "SPACING", "WIREEXT"}:
+                    raise DefError(f"{path} line {first + 1}: cannot read layer {layer} of rule {name}")
+                extension = int(pairs["WIREEXT"]) if "WIREEXT" in pairs else None
+                layers[layer] = (int(pairs["WIDTH"]), extension)
+            elif keyword not in ("HARDSPACING", "VIA", "VIARULE", "MINCUTS", "PROPERTY"):
+                raise DefError(f"{path} line {first + 1}: rule {name} has {keyword}, which this script cannot read")
+        rules[name] = layers
+    return rules
+
+
+# Net entries
+
+class Net:
+    def __init__(self, name, first, last):
+        self.name = name
+        self.first = first
+        self.last = last
+        self.connections = []
+        self.connection_tokens = []
+        self.attributes = []
+        self.rule = None
+        self.use = None
+        self.items = []
+
+
+def read_net(tokens, first, last, path, wiring_reader):
+    """Read a net entry into connections, attributes and wiring items."""
+    net = Net(tokens[1], first, last)
+    position = 2
+    length = len(tokens)
+    while tokens[position] == "(":
+        end = tokens.index(")", position)
+        group = tokens[position:end + 1]
+        if len(group) not in (4, 6) or (len(group) == 6 and group[3:5] != ["+", "SYNTHESIZED"]):
+            raise DefError(f"{path} line {first + 1}: cannot read connection {' '.join(group)} of {net.name}")
+        net.connections.append(tuple(group[1:3]))
+        net.connection_tokens.append(" ".join(group))
+        position = end + 1
+    while tokens[position] != ";":
+        if tokens[position] != "+":
+            raise DefError(f"{path} line {first + 1}: cannot read net {net.name} at {tokens[position]}")
+        keyword = tokens[position + 1]
+        if keyword in WIRING:
+            position = wiring_reader(net, tokens, position + 2, keyword, path, first)
+            continue
+        if keyword not in NET_ATTRIBUTES:
+            raise DefError(f"{path} line {first + 1}: net {net.name} has + {keyword}, which this script cannot read")
+        end = position + 2
+        while tokens[end] not in ("+", ";"):
+            end += 1
+        values = tokens[position + 2:end]
+        if keyword == "USE":
+            net.use = values[0]
+        elif keyword == "NONDEFAULTRULE":
+            net.rule = values[0]
+        if keyword == "PROPERTY" and any(value.startswith('"') != value.endswith('"') for value in values):
+            raise DefError(f"{path} line {first + 1}: net {net.name} has a PROPERTY string with spaces")
+        net.attributes.append((keyword, values))
+        position = end
+    if position != length - 1:
+        raise DefError(f"{path} line {first + 1}: text after the end of net {net.name}")
+    return net
+
+
+def point_at(tokens, position, previous, path, first):
+    """Read ( x y [ext] ) with * for a repeated coordinate; return (x, y, ext or None) and the next position."""
+    if tokens[position] != "(":
+        raise DefError(f"{path} line {first + 1}: point expected at {tokens[position]}")
+    values = []
+    position += 1
+    while tokens[position] != ")":
+        values.append(tokens[position])
+        position += 1
+        if len(values) > 3:
+            raise DefError(f"{path} line {first + 1}: point with more than three values")
+    if len(values) < 2:
+        raise DefError(f"{path} line {first + 1}: point with fewer than two values")
+    coordinates = []
+    for axis in (0, 1):
+        if values[axis] == "*":
+            if previous is None:
+                raise DefError(f"{path} line {first + 1}: * in the first point of a path")
+            coordinates.append(previous[axis])
+        else:
+            coordinates.append(int(values[axis]))
+    extension = int(values[2]) if len(values) == 3 else None
+    return (coordinates[0], coordinates[1], extension), position + 1
+
+
+class RegularWiring:
+    """Reads regular wiring into segments, vias and patches with the widths of the LEF and rules."""
+
+    def __init__(self, technology, rules, vias):
+        self.technology = technology
+        self.rules = rules
+        self.vias = vias
+
+    def width(self, net, layer, taper_rule, path, first):
+        if self.technology.layer_type(layer) != "ROUTING":
+            raise DefError(f"{path} line {first + 1}: wire of {net.name} on {layer}, which is not a routing layer")
+        rule = taper_rule if taper_rule is not None else net.rule
+        if rule == "":
+            rule = None
+        if rule is not None:
+            if rule not in self.rules:
+                raise DefError(f"{path} line {first + 1}: net {net.name} names the unknown rule {rule}")
+            if layer in self.rules[rule]:
+                width, extension = self.rules[rule][layer]
+                if extension is not None:
+                    raise DefError(f"{path} line {first + 1}: rule {rule} sets WIREEXT, which this script does not model")
+                return width
+        width = self.technology.layers[layer]["width"]
+        if width is None:
+            raise DefError(f"{path} line {first + 1}: layer {layer} has no WIDTH in the LEF")
+        # Wire ends are drawn half a width long, as the router's database draws them
+        extension = self.technology.layers[layer]["extension"]
+        if extension is not None and extension * 2 != width:
+            raise DefError(f"layer {layer} has a WIREEXTENSION other than half its width, which this script does not model")
+        return width
+
+    def via_layers(self, name, path, first):
+        rects = self.via_rects(name, path, first)
+        layers = {rect[0] for rect in rects}
+        routing = [layer for layer in self.technology.order if layer in layers
+                   and self.technology.layer_type(layer) in ("ROUTING", "MASTERSLICE")]
+        if len(routing) != 2:
+            raise DefError(f"{path} line {first + 1}: via {name} joins {len(routing)} routing layers")
+        return routing
+
+    def via_rects(self, name, path, first):
+        if name in self.vias:
+            return self.vias[name]
+        if name in self.technology.unreadable_vias:
+            raise DefError(f"cannot draw via {name}: {self.technology.unreadable_vias[name]}")
+        if name in self.technology.vias:
+            return self.technology.vias[name]
+        raise DefError(f"{path} line {first + 1}: via {name} is neither in the DEF nor in the LEF")
+
+    def __call__(self, net, tokens, position, keyword, path, first):
+        if keyword == "COVER" or keyword == "FIXED":
+            net.wiring_kind = keyword
+        new_path = True
+        while True:
+            if new_path:
+                layer = tokens[position]
+                position += 1
+                taper_rule = None
+                if tokens[position] == "TAPER":
+                    taper_rule = ""
+                    position += 1
+                elif tokens[position] == "TAPERRULE":
+                    taper_rule = tokens[position + 1]
+                    position += 2
+                if tokens[position] == "STYLE":
+                    raise DefError(f"{path} line {first + 1}: net {net.name} has a STYLE, which this script cannot draw")
+                width = self.width(net, layer, taper_rule, path, first)
+                current, position = point_at(tokens, position, None, path, first)
+                new_path = False
+                mask = None
+            token = tokens[position]
+            if token == "(":
+                point, position = point_at(tokens, position, current, path, first)
+                if point[0] != current[0] and point[1] != current[1]:
+                    raise DefError(f"{path} line {first + 1}: diagonal wire of {net.name}")
+                net.items.append(("wire", layer, width, current, point, mask))
+                current = point
+                mask = None
+            elif token == "MASK":
+                mask = tokens[position + 1]
+                position += 2
+            elif token == "RECT":
+                if tokens[position + 1] != "(" or tokens[position + 6] != ")":
+                    raise DefError(f"{path} line {first + 1}: cannot read a RECT of {net.name}")
+                dx1, dy1, dx2, dy2 = (int(value) for value in tokens[position + 2:position + 6])
+                x, y = current[0], current[1]
+                net.items.append(("rect", layer, x + min(dx1, dx2), y + min(dy1, dy2), x + max(dx1, dx2),
+                                  y + max(dy1, dy2), mask))
+                position += 7
+                mask = None
+            elif token == "VIRTUAL":
+                current, position = point_at(tokens, position + 1, current, path, first)
+                mask = None
+            elif token == "NEW":
+                position += 1
+                new_path = True
+            elif token in ("+", ";"):
+                return position
+            else:
+                name = token
+                position += 1
+                if tokens[position] in ORIENTS:
+                    raise DefError(f"{path} line {first + 1}: via {name} of {net.name} has an orientation, which "
+                                   f"this script cannot draw")
+                lower, upper = self.via_layers(name, path, first)
+                if layer not in (lower, upper):
+                    raise DefError(f"{path} line {first + 1}: via {name} of {net.name} does not touch {layer}")
+                net.items.append(("via", name, current[0], current[1], mask))
+                layer = upper if layer == lower else lower
+                width = self.width(net, layer, taper_rule, path, first)
+                mask = None
+
+
+def item_rects(item, wiring, path):
+    """Rectangles by layer of one wiring item, with regular wire ends."""
+    kind = item[0]
+    if kind == "via":
+        name, x, y = item[1], item[2], item[3]
+        return [(layer, x + x1, y + y1, x + x2, y + y2) for layer, x1, y1, x2, y2 in wiring.via_rects(name, path, 0)]
+    if kind == "rect":
+        return [item[1:6]]
+    return [wire_box(item)]
+
+
+def wire_box(item):
+    _, layer, width, start, end, _ = item
+    half = width // 2
+    start_extension = half if start[2] is None else start[2]
+    end_extension = half if end[2] is None else end[2]
+    if start[1] == end[1] and start[0] != end[0]:
+        (low_x, low_extension), (high_x, high_extension) = sorted(((start[0], start_extension), (end[0], end_extension)))
+        return (layer, low_x - low_extension, start[1] - half, high_x + high_extension, start[1] + half)
+    if start[0] == end[0] and start[1] != end[1]:
+        (low_y, low_extension), (high_y, high_extension) = sorted(((start[1], start_extension), (end[1], end_extension)))
+        return (layer, start[0] - half, low_y - low_extension, start[0] + half, high_y + high_extension)
+    # A wire of one point is a square of its width
+    if start[2] is not None or end[2] is not None:
+        raise DefError(f"wire of one point at ({start[0]} {start[1]}) on {layer} with an extension, which this "
+                       f"script cannot draw")
+    return (layer, start[0] - half, start[1] - half, start[0] + half, start[1] + half)
+
+
+# Special wiring
+
+def special_text(net, wiring, path):
+    """Return the SPECIALNETS entry of a held net: its shapes as special wiring."""
+    lines = [f"    - {net.name}"]
+    line = "     "
+    for connection in net.connection_tokens:
+        if len(line) > 120:
+            lines.append(line)
+            line = "     "
+        line += " " + connection
+    lines.append(line)
+    routes = []
+    rects = []
+    for item in net.items:
+        mask = item[-1]
+        if item[0] == "wire":
+            box = wire_box(item)
+            layer, start, end, width = item[1], item[3], item[4], item[2]
+            if width % 2:
+                raise DefError(f"{path}: wire of {net.name} has the odd width {width}")
+            if (start[0], start[1]) == (end[0], end[1]):
+                rects.append((box, mask))
+                continue
+            extensions = [width // 2 if point[2] is None else point[2] for point in (start, end)]
+            mask_text = f"MASK {mask} " if mask else ""
+            routes.append(f"{layer} {width} ( {start[0]} {start[1]} {extensions[0]} ) "
+                          f"{mask_text}( {end[0]} {end[1]} {extensions[1]} )")
+        elif item[0] == "via":
+            name, x, y = item[1], item[2], item[3]
+            lower = wiring.via_layers(name, path, 0)[0]
+            mask_text = f"MASK {mask} " if mask else ""
+            routes.append(f"{lower} 0 ( {x} {y} ) {mask_text}{name}")
+        else:
+            rects.append((item[1:6], mask))
+    for index, route in enumerate(routes):
+        lines.append(("      + ROUTED " if index == 0 else "      NEW ") + route)
+    for (layer, x1, y1, x2, y2), mask in [(part, mask) for box, mask in rects for part in special_rects(box, net.name)]:
+        mask_text = f" + MASK {mask}" if mask else ""
+        lines.append(f"      + RECT {layer}{mask_text} ( {x1} {y1} ) ( {x2} {y2} )")
+    attributes = [f"+ {keyword} {' '.join(values)}" for keyword, values in net.attributes if keyword != "NONDEFAULTRULE"]
+    lines.append("      " + " ".join(attributes) + " ;")
+    return [line + "\n" for line in lines]
+
+
+def special_wiring(tokens, position, path, first):
+    """Read special wiring from after + ROUTED, + FIXED or + COVER; return its shapes and the next position."""
+    found = []
+    new_path = True
+    while True:
+        if new_path:
+            layer, width = tokens[position], int(tokens[position + 1])
+            position += 2
+            while tokens[position] == "+":
+                if tokens[position + 1] not in ("SHAPE", "MASK"):
+                    raise DefError(f"{path} line {first + 1}: special wiring with + {tokens[position + 1]}, which this "
+                                   f"script cannot read")
+                position += 3
+            start, position = point_at(tokens, position, None, path, first)
+            new_path = False
+            mask = None
+        token = tokens[position]
+        if token == "(":
+            end, position = point_at(tokens, position, start, path, first)
+            half = width // 2
+            low, high = (start, end) if (start[0], start[1]) <= (end[0], end[1]) else (end, start)
+            low_extension, high_extension = low[2] or 0, high[2] or 0
+            if start[1] == end[1] and start[0] != end[0]:
+                box = (layer, low[0] - low_extension, low[1] - half, high[0] + high_extension, low[1] + half)
+            elif start[0] == end[0] and start[1] != end[1]:
+                box = (layer, low[0] - half, low[1] - low_extension, low[0] + half, high[1] + high_extension)
+            else:
+                raise DefError(f"{path} line {first + 1}: special wire of one point or on a diagonal")
+            found.append(("wire", box, mask))
+            start = end
+            mask = None
+        elif token == "MASK":
+            mask = tokens[position + 1]
+            position += 2
+        elif token == "NEW":
+            position += 1
+            new_path = True
+        elif token in ("+", ";"):
+            return found, position
+        else:
+            if tokens[position + 1] in ORIENTS or tokens[position + 1] == "DO":
+                raise DefError(f"{path} line {first + 1}: special via {token} with {tokens[position + 1]}, which this "
+                               f"script cannot read")
+            found.append(("via", (token, start[0], start[1]), mask))
+            position += 1
+            mask = None
+
+
+def special_shapes(tokens, path, first):
+    """Return the shapes of a special net entry."""
+    found = []
+    position = 2
+    while tokens[position] == "(":
+        position = tokens.index(")", position) + 1
+    while tokens[position] != ";":
+        if tokens[position] != "+":
+            raise DefError(f"{path} line {first + 1}: cannot read special net {tokens[1]} at {tokens[position]}")
+        keyword = tokens[position + 1]
+        position += 2
+        if keyword in WIRING:
+            shapes, position = special_wiring(tokens, position, path, first)
+            found.extend(shapes)
+        elif keyword == "RECT":
+            layer = tokens[position]
+            position += 1
+            mask = None
+            if tokens[position] == "+" and tokens[position + 1] == "MASK":
+                mask = tokens[position + 2]
+                position += 3
+            low, position = point_at(tokens, position, None, path, first)
+            high, position = point_at(tokens, position, None, path, first)
+            found.append(("rect", (layer, min(low[0], high[0]), min(low[1], high[1]), max(low[0], high[0]),
+                                   max(low[1], high[1])), mask))
+        elif keyword in NET_ATTRIBUTES:
+            while tokens[position] not in ("+", ";"):
+                position += 1
+        else:
+            raise DefError(f"{path} line {first + 1}: special net {tokens[1]} has + {keyword}, which this script "
+                           f"cannot read")
+    return found
+
+
+def read_special_shapes(lines, section, names, path):
+    """Return the shapes of the named special nets as read back from special wiring."""
+    return {tokens[1]: special_shapes(tokens, path, first)
+            for first, last, tokens in entries(lines, section, path) if tokens[1] in names}
+
+
+def special_rects(box, name):
+    """A rectangle as special wiring takes it: one whose sides are both odd becomes two overlapping halves.
+
+    The router's DEF reader refuses a special RECT whose width and height are both odd, which the
+    router's own small patches can be, so such a patch is held as two rectangles one unit narrower.
+    """
+    layer, x1, y1, x2, y2 = box
+    width, height = x2 - x1, y2 - y1
+    if width <= 0 or height <= 0 or (width == 1 and height == 1):
+        raise DefError(f"net {name} has the rectangle {box}, which special wiring cannot hold")
+    if width % 2 == 0 or height % 2 == 0:
+        return [box]
+    if width > 1:
+        return [(layer, x1, y1, x2 - 1, y2), (layer, x1 + 1, y1, x2, y2)]
+    return [(layer, x1, y1, x2, y2 - 1), (layer, x1, y1 + 1, x2, y2)]
+
+
+def regular_shapes(net):
+    """The shapes of a held net as the regular wiring gives them, each rectangle as special wiring holds it."""
+    found = []
+    for item in net.items:
+        if item[0] == "wire":
+            if (item[3][0], item[3][1]) != (item[4][0], item[4][1]):
+                found.append(("wire", wire_box(item), item[-1]))
+            else:
+                found.extend(("rect", part, item[-1]) for part in special_rects(wire_box(item), net.name))
+        elif item[0] == "via":
+            found.append(("via", (item[1], item[2], item[3]), item[-1]))
+        else:
+            found.extend(("rect", part, item[-1]) for part in special_rects(item[1:6], net.name))
+    return found
+
+
+def split_rects(nets):
+    """Extra rectangles and their overlap area by layer, of the rectangles held as two halves."""
+    extra = collections.defaultdict(lambda: [0, 0])
+    for net in nets:
+        for item in net.items:
+            if item[0] == "rect":
+                box = item[1:6]
+            elif item[0] == "wire" and (item[3][0], item[3][1]) == (item[4][0], item[4][1]):
+                box = wire_box(item)
+            else:
+                continue
+            parts = special_rects(box, net.name)
+            if len(parts) == 2:
+                first, second = parts
+                entry = extra[box[0]]
+                entry[0] += 1
+                entry[1] += (min(first[3], second[3]) - max(first[1], second[1])) * \
+                    (min(first[4], second[4]) - max(first[2], second[2]))
+    return extra
+
+
+def original_shapes(net):
+    """The shapes of a held net as the regular wiring gives them."""
+    found = []
+    for item in net.items:
+        if item[0] == "wire":
+            found.append(("wire", wire_box(item), item[-1]))
+        elif item[0] == "via":
+            found.append(("via", (item[1], item[2], item[3]), item[-1]))
+        else:
+            found.append(("rect", item[1:6], item[-1]))
+    return found
+
+
+def layer_totals(shape_lists, wiring, path):
+    """Count and area of shapes by layer, vias drawn on each of their layers."""
+    totals = collections.defaultdict(lambda: [0, 0])
+    for shapes in shape_lists:
+        for kind, shape, _ in shapes:
+            if kind == "via":
+                name, x, y = shape
+                rects = [(layer, x + x1, y + y1, x + x2, y + y2) for layer, x1, y1, x2, y2 in wiring.via_rects(name, path, 0)]
+            else:
+                rects = [shape]
+            for layer, x1, y1, x2, y2 in rects:
+                entry = totals[layer]
+                entry[0] += 1
+                entry[1] += (x2 - x1) * (y2 - y1)
+    return totals
+
+
+def read_changed(path):
+    if not os.path.isfile(path):
+        raise DefError(f"no list of changed nets {path}")
+    names = []
+    with open(path, encoding="utf-8") as handle:
+        for number, line in enumerate(handle, 1):
+            text = line.strip()
+            if not text or text.startswith("#"):
+                continue
+            if len(text.split()) != 1:
+                raise DefError(f"{path} line {number}: more than one name: {text}")
+            names.append(text)
+    if not names:
+        raise DefError(f"{path} names no net")
+    return names
+
+
+def match_changed(changed, nets, path):
+    """Map each listed name, escaped or not, to the DEF's net name."""
+    by_plain = {}
+    for name in nets:
+        by_plain.setdefault(unescaped(name), []).append(name)
+    found = {}
+    for name in changed:
+        if name in nets:
+            found[name] = name
+            continue
+        candidates = by_plain.get(unescaped(name), [])
+        if len(candidates) != 1:
+            raise DefError(f"changed net {name} is {'not' if not candidates else 'ambiguously'} in the NETS of {path}")
+        found[name] = candidates[0]
+    if len(set(found.values())) != len(found):
+        raise DefError("the list of changed nets names a net twice")
+    return found
+
+
+def read_lines(path):
+    if not os.path.isfile(path):
+        raise DefError(f"no DEF {path}")
+    with open(path, encoding="utf-8", errors="surrogateescape", newline="") as handle:
+        return handle.readlines()
+
+
+def special(arguments):
+    start_time = time.monotonic()
+    lines = read_lines(arguments.def_file)
+    sections = find_sections(lines, arguments.def_file)
+    for name in ("SPECIALNETS", "NETS"):
+        if name not in sections:
+            raise DefError(f"{arguments.def_file} has no {name} section")
+    dbu = def_units(lines, arguments.def_file)
+    technology = read_lefs(arguments.lef, dbu)
+    wiring = RegularWiring(technology, read_rules(lines, sections, arguments.def_file),
+                           read_def_vias(lines, sections, arguments.def_file))
+    print(f"held routes: read {arguments.def_file}, {len(lines):,} lines", flush=True)
+
+    # Read every net and its wiring
+    nets = []
+    for first, last, tokens in entries(lines, sections["NETS"], arguments.def_file):
+        nets.append(read_net(tokens, first, last, arguments.def_file, wiring))
+    names = {net.name: net for net in nets}
+    special_names = {tokens[1] for _, _, tokens in entries(lines, sections["SPECIALNETS"], arguments.def_file)}
+    changed = match_changed(read_changed(arguments.nets), names, arguments.def_file)
+    changed_names = set(changed.values())
+    for name in changed_names:
+        if name in special_names:
+            raise DefError(f"changed net {name} is also a special net")
+        if len(names[name].connections) < 2:
+            print(f"held routes: changed net {name} has {len(names[name].connections)} connection, nothing to route")
+    held = [net for net in nets if net.name not in changed_names]
+    clash = special_names & {net.name for net in held}
+    if clash:
+        raise DefError(f"{len(clash)} nets are both special and regular, first {sorted(clash)[0]}")
+    print(f"held routes: {len(nets):,} nets, {len(changed_names)} changed, {len(held):,} held, "
+          f"{sum(1 for net in held if not net.items):,} of them without wiring", flush=True)
+
+    # Write the scratch DEF
+    special_section = sections["SPECIALNETS"]
+    nets_section = sections["NETS"]
+    output = []
+    output.extend(lines[:special_section.header])
+    declared = declared_count(lines[special_section.header], "SPECIALNETS", arguments.def_file)
+    output.append(f"SPECIALNETS {declared + len(held)} ;\n")
+    output.extend(lines[special_section.start:special_section.end])
+    special_first = len(output)
+    for net in held:
+        output.extend(special_text(net, wiring, arguments.def_file))
+    output.append(lines[special_section.end])
+    output.extend(lines[special_section.end + 1:nets_section.header])
+    output.append(f"NETS {len(changed_names)} ;\n")
+    removed = collections.Counter()
+    for net in nets:
+        if net.name not in changed_names:
+            continue
+        for item in net.items:
+            for layer, *_ in item_rects(item, wiring, arguments.def_file):
+                removed[layer] += 1
+        attributes = [f"+ {keyword} {' '.join(values)}" for keyword, values in net.attributes]
+        output.append(f"    - {net.name} {' '.join(net.connection_tokens)}\n")
+        output.append(f"      {' '.join(attributes)} ;\n")
+    output.extend(lines[nets_section.end:])
+    with open(arguments.out, "w", encoding="utf-8", errors="surrogateescape", newline="") as handle:
+        handle.writelines(output)
+
+    # Read the held shapes back from the special wiring and compare them with the regular wiring
+    out_sections = find_sections(output, arguments.out)
+    held_names = {net.name for net in held}
+    read_back = read_special_shapes(output, out_sections["SPECIALNETS"], held_names, arguments.out)
+    expected = [regular_shapes(net) for net in held]
+    after = [read_back.get(net.name, []) for net in held]
+    differing = [net.name for net, shapes, back in zip(held, expected, after)
+                 if collections.Counter(shapes) != collections.Counter(back)]
+    totals_before = layer_totals([original_shapes(net) for net in held], wiring, arguments.def_file)
+    totals_after = layer_totals(after, wiring, arguments.out)
+    split = split_rects(held)
+    print(f"held routes: held wiring by layer, before and as read back; a rectangle with two odd sides is held as two "
+          f"overlapping halves (split), and the changed nets' shapes are removed")
+    print(f"  {'layer':<10} {'shapes':>10} {'':>10} {'area um2':>14} {'':>14} {'split':>6} {'removed':>8}")
+    lost = []
+    for layer in [name for name in technology.order if name in totals_before or name in totals_after or name in removed]:
+        count_before, area_before = totals_before.get(layer, (0, 0))
+        count_after, area_after = totals_after.get(layer, (0, 0))
+        split_count, overlap = split.get(layer, (0, 0))
+        print(f"  {layer:<10} {count_before:>10,} {count_after:>10,} {area_before / dbu / dbu:>14.3f} "
+              f"{area_after / dbu / dbu:>14.3f} {split_count:>6,} {removed.get(layer, 0):>8,}")
+        if (count_before, area_before) != (count_after - split_count, area_after - overlap):
+            lost.append(layer)
+    if arguments.summary:
+        with open(arguments.summary, "w", encoding="utf-8") as handle:
+            handle.write("layer\tshapes\tarea\n")
+            for layer in sorted(totals_after):
+                handle.write(f"{layer}\t{totals_after[layer][0]}\t{totals_after[layer][1]}\n")
+    if differing or lost:
+        print(f"held routes: FAIL {len(differing)} held nets read back other shapes, first {differing[:3]}; "
+              f"layers that differ: {', '.join(lost) or 'none'}")
+        return 1
+    print(f"held routes: wrote {arguments.out}, {len(held):,} held nets as special nets with every shape, "
+          f"{len(changed_names)} changed nets without wiring, in {time.monotonic() - start_time:.1f} s")
+    return 0
+
+
+def splice(arguments):
+    start_time = time.monotonic()
+    base = read_lines(arguments.base)
+    routed = read_lines(arguments.routed)
+    base_sections = find_sections(base, arguments.base)
+    routed_sections = find_sections(routed, arguments.routed)
+    for path, sections in ((arguments.base, base_sections), (arguments.routed, routed_sections)):
+        if "NETS" not in sections:
+            raise DefError(f"{path} has no NETS section")
+
+    # Find the changed nets' entries in both
+    def net_entries(lines, section, path):
+        found = {}
+        for first, last, tokens in entries(lines, section, path):
+            found[tokens[1]] = (first, last, tokens)
+        return found
+    base_nets = net_entries(base, base_sections["NETS"], arguments.base)
+    routed_nets = net_entries(routed, routed_sections["NETS"], arguments.routed)
+    changed = read_changed(arguments.nets)
+    base_changed = match_changed(changed, base_nets, arguments.base)
+    routed_changed = match_changed(changed, routed_nets, arguments.routed)
+
+    # Check connections, rules and vias of each routed entry
+    base_vias = {tokens[1]: tokens for _, _, tokens in entries(base, base_sections["VIAS"], arguments.base)} \
+        if "VIAS" in base_sections else {}
+    routed_vias = {tokens[1]: tokens for _, _, tokens in entries(routed, routed_sections["VIAS"], arguments.routed)} \
+        if "VIAS" in routed_sections else {}
+    base_rules = {tokens[1] for _, _, tokens in entries(base, base_sections["NONDEFAULTRULES"], arguments.base)} \
+        if "NONDEFAULTRULES" in base_sections else set()
+    replacements = {}
+    layers = collections.Counter()
+    problems = []
+    for name in changed:
+        first, last, tokens = routed_nets[routed_changed[name]]
+        base_first, base_last, base_tokens = base_nets[base_changed[name]]
+
+        def connections(words):
+            found = []
+            position = 2
+            while words[position] == "(":
+                end = words.index(")", position)
+                found.append(tuple(words[position + 1:position + 3]))
+                position = end + 1
+            return collections.Counter(found)
+        if connections(tokens) != connections(base_tokens):
+            problems.append(f"net {name} connects other pins in {arguments.routed} than in {arguments.base}")
+        for index, token in enumerate(tokens):
+            if token == "NONDEFAULTRULE" and tokens[index - 1] == "+" and tokens[index + 1] not in base_rules:
+                problems.append(f"net {name} takes rule {tokens[index + 1]}, which {arguments.base} lacks")
+            if (token in WIRING and tokens[index - 1] == "+") or token == "NEW":
+                layers[tokens[index + 1]] += 1
+            # A via name follows the point where it stands
+            if tokens[index - 1] == ")" and token not in ("(", "NEW", "RECT", "MASK", "VIRTUAL", "+", ";") \
+                    and token in routed_vias and base_vias.get(token) != routed_vias[token]:
+                problems.append(f"net {name} uses via {token}, which {arguments.base} does not define alike")
+        if "ROUTED" not in tokens and len(connections(tokens)) > 1:
+            problems.append(f"net {name} has no wiring in {arguments.routed}")
+        replacements[base_first] = (base_last, routed[first:last + 1])
+    if problems:
+        for problem in problems:
+            print(f"splice: FAIL {problem}")
+        return 1
+
+    # Put the routed entries in place of the base's
+    output = []
+    index = 0
+    while index < len(base):
+        if index in replacements:
+            last, text = replacements[index]
+            output.extend(text)
+            index = last + 1
+        else:
+            output.append(base[index])
+            index += 1
+    with open(arguments.out, "w", encoding="utf-8", errors="surrogateescape", newline="") as handle:
+        handle.writelines(output)
+
+    # Check that every other line is the base's, byte for byte
+    replaced = {index for first, (last, _) in replacements.items() for index in range(first, last + 1)}
+    kept = [line for index, line in enumerate(base) if index not in replaced]
+    out_sections = find_sections(output, arguments.out)
+    out_nets = net_entries(output, out_sections["NETS"], arguments.out)
+    out_changed = match_changed(changed, out_nets, arguments.out)
+    spliced = {index for name in changed
+               for index in range(out_nets[out_changed[name]][0], out_nets[out_changed[name]][1] + 1)}
+    others = [line for index, line in enumerate(output) if index not in spliced]
+    if others != kept:
+        print(f"splice: FAIL lines outside the changed nets differ from {arguments.base}")
+        return 1
+    print(f"splice: {len(changed)} changed nets taken from {arguments.routed}, wiring paths by layer: "
+          + ", ".join(f"{layer} {count}" for layer, count in sorted(layers.items())))
+    print(f"splice: wrote {arguments.out}, {len(output):,} lines, {len(kept):,} lines as in {arguments.base}, "
+          f"in {time.monotonic() - start_time:.1f} s")
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Hold every route but the changed nets' for an ECO route, and splice "
+                                                 "the routed nets back")
+    commands = parser.add_subparsers(dest="command", required=True)
+    special_parser = commands.add_parser("special", help="write a DEF whose unchanged nets are special nets with "
+                                                         "their shapes, and whose changed nets have no wiring")
+    special_parser.add_argument("--def", dest="def_file", required=True)
+    special_parser.add_argument("--nets", required=True, help="changed nets, one name a line")
+    special_parser.add_argument("--lef", nargs="+", default=default_lefs(), help="technology LEF with layers and vias")
+    special_parser.add_argument("--summary", help="table of the held shapes by layer, for the routing session")
+    special_parser.add_argument("--out", required=True)
+    splice_parser = commands.add_parser("splice", help="take the changed nets' entries from the routed DEF into the base")
+    splice_parser.add_argument("--base", required=True)
+    splice_parser.add_argument("--routed", required=True)
+    splice_parser.add_argument("--nets", required=True)
+    splice_parser.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+    try:
+        if arguments.command == "special":
+            return special(arguments)
+        return splice(arguments)
+    except (DefError, OSError) as error:
+        print(f"{'held routes' if arguments.command == 'special' else 'splice'}: FAIL {error}")
+        return 1
+    except (IndexError, ValueError) as error:
+        print(f"{'held routes' if arguments.command == 'special' else 'splice'}: FAIL cannot read the DEF: {error!r}")
+        return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
