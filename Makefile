@@ -302,7 +302,8 @@ SPARES_DIR := $(BUILD)/eco_spares
 SPARE_MAP := $(FLOW_DIR)/spare_map.json
 FAST_ECO_PLAN := $(BUILD)/eco_plan.json
 FAST_ECO_PLAN_DIR := $(BUILD)/eco_plan
-FAST_ECO_REGISTERS ?=
+FAST_ECO_REGISTERS := $(foreach stage,1 2 3 4 5 6 7,u_stabilizer/stab_s$(stage)_set) u_stabilizer/stab_s7_saturated \
+    u_tile_ctrl/tile_saturated[0] u_tile_ctrl/tile_saturated[1] u_axis_out/m_axis_tdata[8] u_axis_out/spare_data[8]
 ECO_ROUTE_THREADS := 8
 
 .PHONY: spares-base
@@ -315,7 +316,7 @@ $(STAMP_DIR)/eco_plan.hash: FORCE | spares-base $(NETLIST)
 $(FAST_ECO_PLAN): $(STAMP_DIR)/eco_plan.hash
 	mkdir -p $(FAST_ECO_PLAN_DIR)
 	python3 scripts/eco_plan.py --released $(SPARES_LAYOUT).v --released-def $(SPARES_LAYOUT).def \
-	    --revised $(NETLIST) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --ignore 'spare_*' \
+	    --revised $(NETLIST) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --ignore 'spare_*' --qualifier-pairs --width 24576 \
 	    $(foreach register,$(FAST_ECO_REGISTERS),--expect '$(register)') --work $(FAST_ECO_PLAN_DIR)/work \
 	    --plan $@ --report $(FAST_ECO_PLAN_DIR)/report.txt --netlist $(FAST_ECO_PLAN_DIR)/eco.v \
 	    | tee $(FAST_ECO_PLAN_DIR)/plan.log; exit $${PIPESTATUS[0]}
@@ -342,10 +343,12 @@ $(FLOW_DIR)/eco_route.odb: $(STAMP_DIR)/eco_layout.hash
 	    ECO_EDITS=$(SPARES_DIR)/edits.tcl,$(FLOW_DIR)/eco_patch.log)
 	sed -nE '$(PROGRESS)' $(FLOW_DIR)/eco_patch.log
 	python3 scripts/held_routes.py special --def $(FLOW_DIR)/eco_patched.def --nets $(FLOW_DIR)/eco_nets.txt \
-	    --out $(SPARES_DIR)/scratch.def | tee $(SPARES_DIR)/special.log
-	$(call layout_script,flow/eco_metal_route.tcl,ECO_SCRATCH=$(SPARES_DIR)/scratch.def ECO_NETS=$(FLOW_DIR)/eco_nets.txt \
-	    ECO_ROUTED=$(SPARES_DIR)/routed.def ECO_REPORTS=$(SPARES_DIR) THREADS=$(ECO_ROUTE_THREADS),$(FLOW_DIR)/eco_route.log)
-	sed -nE '$(PROGRESS)' $(FLOW_DIR)/eco_route.log
+	    --lef $(PLATFORM)/lef/sg13g2_tech.lef --summary $(SPARES_DIR)/held.tsv --out $(SPARES_DIR)/scratch.def \
+	    | tee $(SPARES_DIR)/special.log
+	$(call layout_script,flow/eco_metal_route.tcl,FLOW_DIR=$(FLOW_DIR) ECO_ROUTE_DEF=$(SPARES_DIR)/scratch.def \
+	    ECO_ROUTE_NETS=$(FLOW_DIR)/eco_nets.txt ECO_ROUTE_HELD=$(SPARES_DIR)/held.tsv ECO_ROUTE_OUT=$(SPARES_DIR)/routed.def \
+	    ECO_ROUTE_REPORTS=$(SPARES_DIR),$(FLOW_DIR)/eco_route.log)
+	grep -E '^ECO route: ' $(FLOW_DIR)/eco_route.log
 	python3 scripts/held_routes.py splice --base $(FLOW_DIR)/eco_patched.def --routed $(SPARES_DIR)/routed.def \
 	    --nets $(FLOW_DIR)/eco_nets.txt --out $(FLOW_DIR)/eco_route.def | tee $(SPARES_DIR)/splice.log
 	$(call layout_script,flow/spare_eco_import.tcl,FLOW_DIR=$(FLOW_DIR) ECO_ROUTED=$(FLOW_DIR)/eco_route.def \
@@ -421,8 +424,8 @@ MODEL_SDC := $(HANDOFF_WORK)/model_func.sdc
 HARNESS_DIR := $(HANDOFF_WORK)/harness
 LAYER_MAP := $(PLATFORM)/sg13g2.map
 
-# The blocks that ship are the ECO layout at 115 MHz and the 130 MHz grade, so make views writes their
-# views and the derivative's. The views of one configuration alone are made by make CONFIG=NAME views-level.
+# The blocks that ship are the ECO layouts at 115 MHz and at 130 MHz, so make views writes their views
+# and the derivative's. The views of one configuration alone are made by make CONFIG=NAME views-level.
 .PHONY: views-level views-eco views-compact views-fast
 views-level: $(HANDOFF_VIEWS) check-views
 
@@ -439,7 +442,7 @@ views-compact:
 	$(MAKE) CONFIG=xdn_compact views-level
 
 views-fast:
-	$(MAKE) CONFIG=xdn_fast views-level
+	$(MAKE) CONFIG=xdn_fast_eco1 views-level
 
 # Name the generator in the library name of the GDS, which has no other place for it
 $(HANDOFF_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds scripts/name_gds.py
@@ -646,6 +649,16 @@ check-stage-slack: $(FLOW_DIR)/final.odb
 	python3 scripts/stage_slack.py $(GRADE_OPTION) $(SPARE_MAP_OPTION) $(REPORT_DIR)/final_stages.tsv \
 	    | tee $(REPORT_DIR)/final_stage_slack.rpt
 
+# Show on the ECO layout that the stage slack and fanout checks fail without the map of used spares
+.PHONY: spare-map-bad
+spare-map-bad: check-stage-slack check-final-fanout
+	mkdir -p $(BUILD)/checks
+	! python3 scripts/stage_slack.py $(GRADE_OPTION) $(REPORT_DIR)/final_stages.tsv > $(BUILD)/checks/stage_slack_no_map.log
+	grep -q 'FAIL .*spare' $(BUILD)/checks/stage_slack_no_map.log
+	! python3 scripts/pipeline_fanout.py $(GRADE_OPTION) $(FLOW_DIR)/final.v > $(BUILD)/checks/fanout_no_map.log
+	grep -q 'FAIL .*spare' $(BUILD)/checks/fanout_no_map.log
+	echo "spare-map-bad: both checks failed on the ECO layout without the map of used spares"
+
 check-final-clock: $(FLOW_DIR)/final.odb
 	$(call layout_script,scripts/clock_pins.tcl,CLOCK_DB=$(FLOW_DIR)/final.odb CLOCK_SPEF=$(FLOW_DIR)/final.spef \
 	    CLOCK_TSV=$(REPORT_DIR)/final_clock_pins.tsv,$(REPORT_DIR)/final_clock_pins.log)
@@ -761,7 +774,7 @@ RTL_CHECKS := four-state-eco equivalence-eco
 else ifneq ($(filter xdn_fast xdn_fast_spares,$(CONFIG)),)
 RTL_CHECKS := four-state memory-faults units check-dropin
 else ifeq ($(CONFIG),xdn_fast_eco1)
-RTL_CHECKS := eco-bench four-state-eco equivalence-eco check-dropin
+RTL_CHECKS := eco-bench four-state-eco equivalence-eco equivalence-eco-bad spare-map-bad check-dropin
 else
 RTL_CHECKS := four-state memory-faults equivalence-frozen equivalence-release units
 endif
@@ -940,6 +953,18 @@ RELEASED_NETLIST := $(if $(filter xdn_fast_eco1,$(CONFIG)),build/xdn_fast_spares
 equivalence-eco: $(FLOW_DIR)/final.odb
 	$(call eco_equivalence,$(FLOW_DIR)/final.v,$(if $(filter xdn_fast_eco1,$(CONFIG)),$(SPARES_DIR)/edits.json,$(ECO_PLAN)),$(BUILD)/equivalence_eco)
 
+# Show the proof against the base failing when the released next state of a changed register is tied
+# as well, which the plan leaves free because tying it changes the base logic
+.PHONY: equivalence-eco-bad
+equivalence-eco-bad: $(FLOW_DIR)/final.odb
+	mkdir -p $(BUILD)/checks
+	python3 scripts/eco_spares.py wrong-tie --edits $(SPARES_DIR)/edits.json --out $(BUILD)/checks/edits_wrong_tie.json \
+	    | tee $(BUILD)/checks/equivalence_wrong_tie.log
+	! ($(call eco_equivalence,$(FLOW_DIR)/final.v,$(BUILD)/checks/edits_wrong_tie.json,$(BUILD)/equivalence_eco_bad)) \
+	    >> $(BUILD)/checks/equivalence_wrong_tie.log 2>&1
+	grep -q 'difference at ' $(BUILD)/checks/equivalence_wrong_tie.log
+	echo "equivalence-eco-bad: the proof against the base failed on a wrong tie"
+
 # Four-state runs of the patched copy with its own bench list
 four-state-eco: $(ECO_DIR)/$(ECO_DESCRIPTION)
 	python3 tools/four_state.py --all --root $(ECO_DIR) --design-file $(ECO_DESCRIPTION) --build $(ECO_DIR)/four_state
@@ -947,13 +972,14 @@ four-state-eco: $(ECO_DIR)/$(ECO_DESCRIPTION)
 # Comparison with the releases
 # Each release's commit is built from its own sources into an empty folder, and its final DEF must
 # equal that of the current build of its configuration byte for byte: xdn against release 1.1, the
-# compact derivative against release 1.2 and the ECO against release 1.3. The current builds are
+# compact derivative against release 1.2, the ECO against release 1.3 and the 130 MHz grade without
+# spares against release 1.4. The current builds are
 # brought up to date from the committed files first, so the comparison never reads a layout left from
 # older sources. The release builds take the current builds' thread counts. The release 1.1 build is
 # also held to the DEF sum of its run record. The GDS writer of xdn puts the build time into the
-# headers, so the GDS files are compared by a layout XOR instead of a hash. The three release builds
-# are independent, so make -j4 release-compare runs them beside the current builds.
-RELEASES := xdn:fb709fe:1.1 xdn_compact:50847d6:1.2 xdn_eco1:4eb80a6:1.3
+# headers, so the GDS files are compared by a layout XOR instead of a hash. The four release builds
+# are independent, so make -j5 release-compare runs them beside the current builds.
+RELEASES := xdn:fb709fe:1.1 xdn_compact:50847d6:1.2 xdn_eco1:4eb80a6:1.3 xdn_fast:51e625b:1.4
 RELEASE_RECORDED_xdn := 2e40be0e9f33472fad5a14357a8ae13a4f4a5c01f564a7c7a31c4604066ebb21
 RELEASE_DIR := build/release
 RELEASE_THREADS ?= $(THREADS)

@@ -15,6 +15,10 @@ import time
 
 BIASES = [(1, 2), (1, 2), (1, 4), (3, 4), (1, 16), (15, 16)]
 WEAK_SHARE = 64
+# Fewest patterns on which a qualifier must match, when pairs of released nets may form it. A rare
+# select, such as a trailer word's bit, sets too few patterns for the share above; the plan is still
+# checked on every pattern and proved afterwards.
+PAIR_CARE = 64
 START = time.time()
 
 
@@ -788,12 +792,19 @@ class Planner:
                 cost = len(copied) + len(inverted) + 1 + (1 if polarity else 0)
                 if all(after[index] & care[index] == care[index] for index in range(2)):
                     option = {"select": select, "invert": polarity, "qualifier": None, "cost": cost}
-                elif all(bin(word).count("1") >= share for word in care):
+                elif all(bin(word).count("1") >= (PAIR_CARE if self.args.qualifier_pairs else share) for word in care):
                     qualifier = self.match_on(after, care, anchor)
-                    if qualifier is None:
+                    if qualifier is not None:
+                        option = {"select": select, "invert": polarity, "qualifier": qualifier,
+                                  "cost": cost + (1 if qualifier[1] else 0)}
+                    elif self.args.qualifier_pairs and cost + 3 < (best["cost"] if best else len(copied) + 1000):
+                        pair = self.match_pair(after, care, anchor)
+                        if pair is None:
+                            continue
+                        option = {"select": select, "invert": polarity, "qualifier": None, "pair": pair,
+                                  "cost": cost + 1 + sum(1 for _, inverted in pair if inverted)}
+                    else:
                         continue
-                    option = {"select": select, "invert": polarity, "qualifier": qualifier,
-                              "cost": cost + (1 if qualifier[1] else 0)}
                 else:
                     continue
                 if best is None or option["cost"] < best["cost"]:
@@ -813,6 +824,32 @@ class Planner:
                     candidates.extend(bits)
             if candidates:
                 return self.pick(candidates, anchor), inverted
+        return None
+
+    def match_pair(self, wanted, care, anchor):
+        """Return two (released net, inverted) whose AND equals wanted wherever care is set.
+
+        Each must be set wherever wanted is set on care, and their excess set bits must not meet.
+        Nets with the fewest excess bits are tried first.
+        """
+        mask = self.new.mask
+        need = tuple(wanted[index] & care[index] for index in range(2))
+        covers = []
+        for key, bits in self.index.items():
+            if self.old.weak(key):
+                continue
+            for inverted in (False, True):
+                value = self.new.complement(key) if inverted else key
+                if any(need[index] & ~value[index] & mask for index in range(2)):
+                    continue
+                excess = tuple(value[index] & care[index] & ~wanted[index] & mask for index in range(2))
+                covers.append((sum(bin(word).count("1") for word in excess), excess, bits, inverted))
+        covers.sort(key=lambda entry: entry[0])
+        progress(f"  qualifier pairs: {len(covers)} released nets cover the wanted qualifier")
+        for first in covers[:400]:
+            for second in covers:
+                if all(first[1][index] & second[1][index] == 0 for index in range(2)):
+                    return ((self.pick(first[2], anchor), first[3]), (self.pick(second[2], anchor), second[3]))
         return None
 
     def released_next_with(self, name, data):
@@ -903,7 +940,24 @@ class Planner:
                 new_nets.append(select)
             released_data = released.names[patch["released"]]
             self.used[released_data] = ("released next state of " + name, 1)
-            if patch["qualifier"] is None:
+            if patch.get("pair"):
+                inputs = []
+                for index, (net, inverted) in enumerate(patch["pair"]):
+                    source = released.names[net]
+                    self.used[source] = (f"qualifier term {index + 1} of " + name, 1)
+                    if inverted:
+                        gates.append({"name": f"{base}_term{index + 1}_inv", "master": "sg13g2_inv_1",
+                                      "pins": {"A": source, "Y": f"{base}_term{index + 1}"}})
+                        source = f"{base}_term{index + 1}"
+                        new_nets.append(source)
+                    inputs.append(source)
+                gates.append({"name": base + "_qualifier_and", "master": "sg13g2_and2_1",
+                              "pins": {"A": inputs[0], "B": inputs[1], "X": base + "_qualifier"}})
+                new_nets.append(base + "_qualifier")
+                gates.append({"name": base + "_patch", "master": "sg13g2_a21o_1",
+                              "pins": {"A1": select, "A2": base + "_qualifier", "B1": released_data,
+                                       "X": base + "_next"}})
+            elif patch["qualifier"] is None:
                 gates.append({"name": base + "_patch", "master": "sg13g2_or2_1",
                               "pins": {"A": select, "B": released_data, "X": base + "_next"}})
             else:
@@ -1105,6 +1159,8 @@ def main():
     parser.add_argument("--netlist", required=True, help="ECO netlist to write")
     parser.add_argument("--ignore", action="append", default=[],
                         help="cells of the layout to leave out, such as unused spares (a pattern with *)")
+    parser.add_argument("--qualifier-pairs", action="store_true",
+                        help="also build a patch's qualifier as the AND of two released nets")
     parser.add_argument("--prefix", default="eco1_")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--width", type=int, default=6144, help="patterns, a multiple of 48")

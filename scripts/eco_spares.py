@@ -45,6 +45,12 @@ DECOMPOSITIONS = {
     "a22oi": [("nand2", {"A": "A1", "B": "A2"}), ("nand2", {"A": "B1", "B": "B2"}),
               ("and2", {"A": "@0", "B": "@1"})],
     "a21o": [("and2", {"A": "A1", "B": "A2"}), ("or2", {"A": "@0", "B": "B1"})],
+    "a22o": [("nand2", {"A": "A1", "B": "A2"}), ("nand2", {"A": "B1", "B": "B2"}),
+             ("nand2", {"A": "@0", "B": "@1"})],
+    "a221oi": [("nand2", {"A": "A1", "B": "A2"}), ("nand2", {"A": "B1", "B": "B2"}),
+               ("nand2", {"A": "@0", "B": "@1"}), ("nor2", {"A": "@2", "B": "C1"})],
+    "o22ai": [("or2", {"A": "A1", "B": "A2"}), ("or2", {"A": "B1", "B": "B2"}),
+              ("nand2", {"A": "@0", "B": "@1"})],
     "o21a": [("or2", {"A": "A1", "B": "A2"}), ("and2", {"A": "@0", "B": "B1"})],
     "and3": [("and2", {"A": "A", "B": "B"}), ("and2", {"A": "@0", "B": "C"})],
     "or3": [("or2", {"A": "A", "B": "B"}), ("or2", {"A": "@0", "B": "C"})],
@@ -161,16 +167,8 @@ class Mapper:
         self.pin_map = {}
 
     def net_name(self, plan_net):
-        """Give a new net the RTL name it carries, or keep the plan's name where that is taken."""
-        if plan_net in self.rename:
-            return self.rename[plan_net]
-        name = plan_net
-        if plan_net.startswith(self.prefix):
-            stripped = plan_net[len(self.prefix):]
-            if stripped not in self.base_nets:
-                name = stripped
-        self.rename[plan_net] = name
-        return name
+        """Give a new register's output the RTL name that it carries, and keep the plan's name for others."""
+        return self.rename.get(plan_net, plan_net)
 
     def build(self):
         """Turn the plan's flops and gates into spare cells with their connections."""
@@ -182,6 +180,9 @@ class Mapper:
             if "D" not in pins or "Q" not in pins:
                 raise MapError(f"flop {flop['name']} of type {flop['master']} has no D or Q")
             rtl = flop["name"].split("$")[0]
+            if pins["Q"] != self.prefix + rtl or rtl in self.base_nets:
+                raise MapError(f"flop {flop['name']} drives {pins['Q']}, not a new net named as its register")
+            self.rename[pins["Q"]] = rtl
             self.cells.append({"kind": "flop", "plan": flop["name"], "rtl": rtl,
                                "inputs": {"D": pins["D"]}, "output": pins["Q"], "output_pin": "Q"})
             self.pin_map[(flop["name"], "D")] = (len(self.cells) - 1, "D")
@@ -387,7 +388,39 @@ def write_report(path, args, spares, mapper, cells, rewire, ties, changed):
         handle.write("\n".join(lines) + "\n")
 
 
+def wrong_tie(arguments):
+    """Add to the proof's ties the base net that each rewired pin's spare passes on, which must fail the proof."""
+    with open(arguments.edits) as handle:
+        edits = json.load(handle)
+    outputs = {cell["output_net"] for cell in edits["cells"]}
+    added = []
+    for change in edits["rewire"]:
+        drivers = [cell for cell in edits["cells"] if cell["output_net"] == change["net"]]
+        if len(drivers) != 1:
+            print(f"eco spares: FAIL rewired pin {change['inst']}/{change['pin']} has {len(drivers)} spare drivers")
+            return 1
+        cell = drivers[0]
+        base = [pin for pin, net in sorted(cell["connect"].items()) if net not in outputs]
+        if not base:
+            print(f"eco spares: FAIL spare {cell['instance']} passes on no base net")
+            return 1
+        added.append({"inst": cell["instance"], "pin": base[0], "value": 0,
+                      "plan": f"wrong tie of the base net {cell['connect'][base[0]]}"})
+        progress(f"wrong tie: {cell['instance']}/{base[0]}, which carries {cell['connect'][base[0]]} "
+                 f"to {change['inst']}/{change['pin']}")
+    edits["tie_low"] = edits["tie_low"] + added
+    with open(arguments.out, "w") as handle:
+        json.dump(edits, handle, indent=1)
+    return 0
+
+
 def main():
+    if len(sys.argv) > 1 and sys.argv[1] == "wrong-tie":
+        parser = argparse.ArgumentParser(description="Tie a base net that the ECO passes on, for a proof that must fail")
+        parser.add_argument("command")
+        parser.add_argument("--edits", required=True)
+        parser.add_argument("--out", required=True)
+        return wrong_tie(parser.parse_args())
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--plan", required=True, help="ECO plan of scripts/eco_plan.py")
     parser.add_argument("--layout", required=True, help="routed DEF with the spare cells")
@@ -431,7 +464,7 @@ def main():
             changed.add(old)
         changed.add(change["net"])
     renamed = {cell["rename_from"]: cell["output_net"] for cell in cells if "rename_from" in cell}
-    changed = sorted(renamed.get(net, net) for net in changed)
+    changed = sorted({renamed.get(net, net) for net in changed})
 
     with open(args.edits, "w") as handle:
         json.dump({"cells": cells, "rewire": rewire, "new_nets": sorted(mapper.net_name(net) for net in mapper.new_nets),

@@ -113,6 +113,39 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the synchronizer so that the tester drives every reset pin directly"
 
+# Frozen layout
+# The ECO starts from the routed database of xdn_fast_spares that make gds builds. It uses spare cells
+# only, so no cell is added, removed, moved or resized, the clock tree keeps its cells and sinks, and
+# the base layers and every mask from Metal4 up stay as they were.
+[frozen]
+start = "build/xdn_fast_spares/flow/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"]
+reason = "a metal-only ECO on the spare cells of the base, routed on Metal1 to Metal3 with Via1 to Via3"
+
+# Goals of the ECO, set from its plan before the first layout run
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# The plan routes 54 nets again: the nets on the 29 used spares' pins and the two rewired base pins.
+# The ten renamed output nets count once under each name.
+[[goal]]
+figure = "nets_rerouted"
+max = 70
+
 # Run whose activity gives power and IR drop
 # The default is the sustained workload. make memory-test-power names the memory test's run instead.
 [vars]
