@@ -114,6 +114,13 @@ dict for {layer adjustment} $layer_adjustments {
 global_route -congestion_report_file $reports/eco_route_congestion.rpt -verbose
 step_done "global route"
 
+# Mend antenna faults of the global routes with jumpers alone
+# A diode would add a cell, which a metal-only ECO must not. A net that lies wholly in Metal1 to
+# Metal3 is joined to its driver once Metal3 is made, so only Metal2 on gates alone, or a net
+# without a driver, can break the rules.
+repair_antennas $antenna_cell -jumper_only
+step_done "antenna jumpers"
+
 # Route in detail, with Metal1 for pin access alone
 detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1 \
     -bottom_routing_layer [lindex $eco_layers 0] -top_routing_layer [lindex $eco_layers end]
@@ -127,16 +134,32 @@ puts "ECO route: detailed route with $violations violations"
 set antenna_nets {}
 foreach net $changed {
     set name [$net getName]
-    set count [check_antennas -net $name -report_file $reports/eco_route_antenna_[regsub -all {[^A-Za-z0-9_]} $name _].rpt]
-    if {$count} { lappend antenna_nets $name }
+    set report $reports/eco_route_antenna_[regsub -all {[^A-Za-z0-9_]} $name _].rpt
+    if {[check_antennas -net $name -verbose -report_file $report]} {
+        lappend antenna_nets $name
+        set handle [open $report]
+        set pin ""
+        set layer ""
+        foreach line [split [read $handle] \n] {
+            regexp {Pin:\s+(\S+)} $line -> pin
+            regexp {Layer:\s+(\S+)} $line -> layer
+            if {[string match *VIOLATED* $line]} {
+                puts "ECO route: antenna fault on $name at $pin, report entry $layer: [string trim $line]"
+            }
+        }
+        close $handle
+    }
 }
 puts "ECO route: [llength $antenna_nets] changed nets break antenna rules[expr {[llength $antenna_nets] ? ": [join $antenna_nets {, }]" : ""}]"
 
 # Check that no cell was added
-if {[llength [$block getInsts]] != $cell_count} {
-    error "routing added [expr {[llength [$block getInsts]] - $cell_count}] cells"
-}
+set added [expr {[llength [$block getInsts]] - $cell_count}]
+puts "ECO route: $added cells added"
 
+# Write the routed layout, or keep it apart when a check failed
+if {$violations || [llength $antenna_nets] || $added} {
+    write_def $reports/eco_route_failed.def
+    error "the ECO route left $violations violations, [llength $antenna_nets] nets with antenna faults and $added added cells;\
+        the routed layout is $reports/eco_route_failed.def"
+}
 write_def $::env(ECO_ROUTE_OUT)
-if {$violations} { error "detailed route left $violations violations" }
-if {[llength $antenna_nets]} { error "[llength $antenna_nets] changed nets break antenna rules" }
