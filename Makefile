@@ -609,6 +609,49 @@ check-dropin-bad:
 	grep -q 'FAIL cannot read the candidate .*No such file' $(BUILD)/checks/dropin_no_such_file.log
 	echo "check-dropin-bad: the drop-in check rejected every bad abstract and passed the wider straps"
 
+# Show the metal-only ECO route's scripts failing on their bad inputs
+# The held routes of the small layout are written first, since the route and its checks start from them.
+METAL_ROUTE_CASES := tests/cases/metal_route_bad
+METAL_ROUTE_WORK := $(BUILD)/checks/metal_route
+HELD_MASKS := Metal4 Via4 Metal5 TopVia1 TopMetal1
+
+.PHONY: metal-route-bad
+checks-bad: metal-route-bad
+
+metal-route-bad:
+	rm -rf $(METAL_ROUTE_WORK) && mkdir -p $(METAL_ROUTE_WORK)
+	! python3 scripts/held_routes.py special --def $(METAL_ROUTE_CASES)/unreadable.def --nets $(METAL_ROUTE_CASES)/changed.txt \
+	    --out $(METAL_ROUTE_WORK)/unreadable.def > $(METAL_ROUTE_WORK)/special_unreadable.log
+	grep -qF 'has a STYLE, which this script cannot draw' $(METAL_ROUTE_WORK)/special_unreadable.log
+	! python3 scripts/held_routes.py special --def $(METAL_ROUTE_CASES)/layout.def --nets $(METAL_ROUTE_CASES)/missing.txt \
+	    --out $(METAL_ROUTE_WORK)/missing.def > $(METAL_ROUTE_WORK)/special_missing.log
+	grep -q 'FAIL changed net no_such_net is not in the NETS' $(METAL_ROUTE_WORK)/special_missing.log
+	python3 scripts/held_routes.py special --def $(METAL_ROUTE_CASES)/layout.def --nets $(METAL_ROUTE_CASES)/changed.txt \
+	    --out $(METAL_ROUTE_WORK)/scratch.def --summary $(METAL_ROUTE_WORK)/held.tsv > $(METAL_ROUTE_WORK)/special.log
+	if ($(call layout_script,flow/eco_metal_route.tcl,ECO_ROUTE_DEF=$(METAL_ROUTE_WORK)/scratch.def \
+	    ECO_ROUTE_NETS=$(METAL_ROUTE_CASES)/changed.txt ECO_ROUTE_HELD=$(METAL_ROUTE_WORK)/held.tsv \
+	    ECO_ROUTE_OUT=$(METAL_ROUTE_WORK)/routed.def ECO_ROUTE_REPORTS=$(METAL_ROUTE_WORK)/route,$(METAL_ROUTE_WORK)/route.log)); then \
+	    echo "metal-route-bad: a held wire that breaks Min Width passed the ECO route"; exit 1; fi
+	grep -qE 'ECO route: detailed route with [1-9][0-9]* violations' $(METAL_ROUTE_WORK)/route.log
+	test ! -e $(METAL_ROUTE_WORK)/routed.def
+	! python3 scripts/held_routes.py splice --base $(METAL_ROUTE_CASES)/layout.def --routed $(METAL_ROUTE_CASES)/routed.def \
+	    --nets $(METAL_ROUTE_CASES)/changed.txt --out $(METAL_ROUTE_WORK)/spliced.def > $(METAL_ROUTE_WORK)/splice.log
+	grep -q 'FAIL net float connects other pins' $(METAL_ROUTE_WORK)/splice.log
+	! python3 scripts/mask_diff.py def --reference $(METAL_ROUTE_CASES)/layout.def \
+	    --candidate $(METAL_ROUTE_CASES)/moved_metal4.def --nets $(METAL_ROUTE_CASES)/changed.txt --held $(HELD_MASKS) \
+	    > $(METAL_ROUTE_WORK)/mask_def.log
+	grep -q 'FAIL wiring on held layer Metal4 differs in 1 nets' $(METAL_ROUTE_WORK)/mask_def.log
+	! $(KLAYOUT_PYTHON) scripts/mask_diff.py gds --reference $(METAL_ROUTE_CASES)/reference.txt \
+	    --candidate $(METAL_ROUTE_CASES)/candidate.txt --layer-map $(LAYER_MAP) --held $(HELD_MASKS) \
+	    > $(METAL_ROUTE_WORK)/mask_gds.log
+	grep -q 'FAIL Metal4 50/0: 2 shapes' $(METAL_ROUTE_WORK)/mask_gds.log
+	grep -q 'differs Metal2 10/0: 1 shapes' $(METAL_ROUTE_WORK)/mask_gds.log
+	if ($(call layout_script,flow/eco_route_check.tcl,ECO_CHECK_DEF=$(METAL_ROUTE_CASES)/short.def \
+	    ECO_CHECK_NETS=$(METAL_ROUTE_CASES)/changed.txt ECO_CHECK_REPORTS=$(METAL_ROUTE_WORK)/check,$(METAL_ROUTE_WORK)/check.log)); then \
+	    echo "metal-route-bad: a changed net over a held wire passed the ECO route check"; exit 1; fi
+	grep -q 'violation type: Short' $(METAL_ROUTE_WORK)/check/eco_check_1.rpt
+	echo "metal-route-bad: the held routes, ECO route, splice, mask comparison and route check rejected every bad input"
+
 # Clock skew, insertion delay and slew of the tree at both corners
 CLOCK_REPORT = python3 scripts/clock_report.py --sdc constraints/func.sdc constraints/shift.sdc
 

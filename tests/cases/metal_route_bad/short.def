@@ -1,0 +1,52 @@
+# The layout spliced with a changed net that runs over the held net's Metal3
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN xdn ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 1020000 15120 ) ;
+ROW ROW_1 CoreSite 0 3780 N DO 2125 BY 1 STEP 480 0 ;
+ROW ROW_2 CoreSite 0 7560 FS DO 2125 BY 1 STEP 480 0 ;
+TRACKS X 480 DO 2124 STEP 480 LAYER Metal1 ;
+TRACKS Y 420 DO 35 STEP 420 LAYER Metal1 ;
+TRACKS X 480 DO 2124 STEP 480 LAYER Metal2 ;
+TRACKS Y 420 DO 35 STEP 420 LAYER Metal2 ;
+TRACKS X 480 DO 2124 STEP 480 LAYER Metal3 ;
+TRACKS Y 420 DO 35 STEP 420 LAYER Metal3 ;
+TRACKS X 480 DO 2124 STEP 480 LAYER Metal4 ;
+TRACKS Y 420 DO 35 STEP 420 LAYER Metal4 ;
+TRACKS X 480 DO 2124 STEP 480 LAYER Metal5 ;
+TRACKS Y 420 DO 35 STEP 420 LAYER Metal5 ;
+COMPONENTS 4 ;
+    - u_near sg13g2_inv_1 + FIXED ( 9600 3780 ) N ;
+    - u_drive sg13g2_inv_1 + FIXED ( 19200 3780 ) N ;
+    - u_load sg13g2_inv_1 + FIXED ( 28800 3780 ) N ;
+    - u_far sg13g2_inv_1 + FIXED ( 1009920 3780 ) N ;
+END COMPONENTS
+SPECIALNETS 2 ;
+    - VDD ( * VDD ) + USE POWER ;
+    - VSS ( * VSS ) + USE GROUND ;
+END SPECIALNETS
+NETS 3 ;
+    - float ( u_near A ) ( u_far A ) + USE SIGNAL
+      + ROUTED Metal3 ( 10080 7140 ) ( 1010400 * )
+      NEW Metal2 ( 10080 5460 ) ( * 7140 )
+      NEW Metal2 ( 1010400 5460 ) ( * 7140 )
+      NEW Metal2 ( 10080 7140 ) Via2_YX
+      NEW Metal2 ( 1010400 7140 ) Via2_YX
+      NEW Metal1 ( 10080 5460 ) Via1_XY
+      NEW Metal1 ( 1010400 5460 ) Via1_XY ;
+    - held\[0\] ( u_drive Y ) ( u_load A ) + USE SIGNAL
+      + ROUTED Metal3 ( 20160 7140 ) ( 29280 * )
+      NEW Metal2 ( 20160 5460 ) ( * 7140 )
+      NEW Metal2 ( 29280 5460 ) ( * 7140 )
+      NEW Metal4 ( 24000 7140 ) ( * 10920 )
+      NEW Metal2 ( 20160 7140 ) Via2_YX
+      NEW Metal2 ( 29280 7140 ) Via2_YX
+      NEW Metal3 ( 24000 7140 ) Via3_XY
+      NEW Metal1 ( 20160 5460 ) Via1_YY
+      NEW Metal1 ( 29280 5460 ) Via1_XY
+      NEW Metal2 ( 29280 5460 ) RECT ( -125 -125 -100 -80 ) ;
+    - near_out ( u_near Y ) + USE SIGNAL ;
+END NETS
+END DESIGN
