@@ -102,9 +102,23 @@ if {[info exists ::env(ECO_ROUTE_HELD)] && $::env(ECO_ROUTE_HELD) ne ""} {
     step_done "checking the held shapes"
 }
 
-# Route globally on Metal2 and Metal3, with the flow's cuts on those layers
+# Check that the layout keeps the flow's tracks on Metal1 to Metal3
 set eco_signal_layers Metal2-Metal3
 set eco_layers {Metal2 Metal3}
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+foreach name [list Metal1 {*}$eco_layers] {
+    set grid [$block findTrackGrid [$tech findLayer $name]]
+    if {$grid eq "NULL" || [$grid getNumGridPatternsX] != 1 || [$grid getNumGridPatternsY] != 1} {
+        error "$name has no single track pattern in each direction"
+    }
+    set steps [list [lindex [$grid getGridPatternX 0] 2] [lindex [$grid getGridPatternY 0] 2]]
+    if {$steps ne [list [expr {round($track_pitch_x * $dbu)}] [expr {round($track_pitch_y * $dbu)}]]} {
+        error "$name tracks step [join $steps { by }], not the flow's $track_pitch_x by $track_pitch_y um"
+    }
+}
+
+# Route globally on Metal2 and Metal3, with the flow's cuts on those layers
 set_routing_layers -signal $eco_signal_layers
 dict for {layer adjustment} $layer_adjustments {
     if {$layer in $eco_layers} {
@@ -140,12 +154,14 @@ foreach net $changed {
         set handle [open $report]
         set pin ""
         set layer ""
+        set found ""
         foreach line [split [read $handle] \n] {
             regexp {Pin:\s+(\S+)} $line -> pin
             regexp {Layer:\s+(\S+)} $line -> layer
             if {[string match *VIOLATED* $line]} {
-                puts "ECO route: antenna fault on $name at $pin, report entry $layer: [string trim $line]"
+                puts "ECO route: antenna fault on $name at $pin, $layer: [string trim $found], [string trim $line]"
             }
+            set found $line
         }
         close $handle
     }
