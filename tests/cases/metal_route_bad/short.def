@@ -17,17 +17,30 @@ TRACKS X 480 DO 2124 STEP 480 LAYER Metal4 ;
 TRACKS Y 420 DO 35 STEP 420 LAYER Metal4 ;
 TRACKS X 480 DO 2124 STEP 480 LAYER Metal5 ;
 TRACKS Y 420 DO 35 STEP 420 LAYER Metal5 ;
-COMPONENTS 4 ;
+NONDEFAULTRULES 1 ;
+    - WIDE
+      + LAYER Metal1 WIDTH 160 SPACING 520
+      + LAYER Metal2 WIDTH 400 SPACING 400
+      + LAYER Metal3 WIDTH 400 SPACING 400
+      + LAYER Metal4 WIDTH 200 SPACING 560
+      + LAYER Metal5 WIDTH 200 SPACING 440
+      + LAYER TopMetal1 WIDTH 1640 SPACING 1640
+      + LAYER TopMetal2 WIDTH 2000 SPACING 4000
+    ;
+END NONDEFAULTRULES
+COMPONENTS 6 ;
     - u_near sg13g2_inv_1 + FIXED ( 9600 3780 ) N ;
     - u_drive sg13g2_inv_1 + FIXED ( 19200 3780 ) N ;
     - u_load sg13g2_inv_1 + FIXED ( 28800 3780 ) N ;
     - u_far sg13g2_inv_1 + FIXED ( 1009920 3780 ) N ;
+    - u_clock sg13g2_inv_1 + FIXED ( 48000 3780 ) N ;
+    - u_clocked sg13g2_inv_1 + FIXED ( 67200 3780 ) N ;
 END COMPONENTS
 SPECIALNETS 2 ;
     - VDD ( * VDD ) + USE POWER ;
     - VSS ( * VSS ) + USE GROUND ;
 END SPECIALNETS
-NETS 3 ;
+NETS 4 ;
     - float ( u_near A ) ( u_far A ) + USE SIGNAL
       + ROUTED Metal3 ( 10080 7140 ) ( 1010400 * )
       NEW Metal2 ( 10080 5460 ) ( * 7140 )
@@ -48,5 +61,15 @@ NETS 3 ;
       NEW Metal1 ( 29280 5460 ) Via1_XY
       NEW Metal2 ( 29280 5460 ) RECT ( -125 -125 -100 -80 ) ;
     - near_out ( u_near Y ) + USE SIGNAL ;
+    - wide_clock ( u_clock Y ) ( u_clocked A ) + USE CLOCK + NONDEFAULTRULE WIDE
+      + ROUTED Metal3 ( 48960 10500 ) ( 67680 * 300 )
+      NEW Metal2 TAPER ( 48960 5460 ) ( * 6300 )
+      NEW Metal2 ( 48960 6300 ) ( * 10500 )
+      NEW Metal2 ( 67680 5460 ) ( * 10500 )
+      NEW Metal2 ( 67680 11340 ) ( 68160 * )
+      NEW Metal2 ( 48960 10500 ) Via2_YX
+      NEW Metal2 ( 67680 10500 ) Via2_YX
+      NEW Metal1 TAPER ( 48960 5460 ) Via1_YY
+      NEW Metal1 ( 67680 5460 ) Via1_XY ;
 END NETS
 END DESIGN
