@@ -609,7 +609,7 @@ check-dropin-bad:
 	grep -q 'FAIL cannot read the candidate .*No such file' $(BUILD)/checks/dropin_no_such_file.log
 	echo "check-dropin-bad: the drop-in check rejected every bad abstract and passed the wider straps"
 
-# Show the metal-only ECO route's scripts failing on their bad inputs
+# Show the metal-only ECO route's scripts and its test change failing on their bad inputs
 # The held routes of the small layout are written first, since the route and its checks start from them.
 METAL_ROUTE_CASES := tests/cases/metal_route_bad
 METAL_ROUTE_WORK := $(BUILD)/checks/metal_route
@@ -650,7 +650,10 @@ metal-route-bad:
 	    ECO_CHECK_NETS=$(METAL_ROUTE_CASES)/changed.txt ECO_CHECK_REPORTS=$(METAL_ROUTE_WORK)/check,$(METAL_ROUTE_WORK)/check.log)); then \
 	    echo "metal-route-bad: a changed net over a held wire passed the ECO route check"; exit 1; fi
 	grep -q 'violation type: Short' $(METAL_ROUTE_WORK)/check/eco_check_1.rpt
-	echo "metal-route-bad: the held routes, ECO route, splice, mask comparison and route check rejected every bad input"
+	! python3 tests/cases/metal_route/make_change.py --def $(METAL_ROUTE_CASES)/layout.def --out $(METAL_ROUTE_WORK)/changed.def \
+	    --nets-out $(METAL_ROUTE_WORK)/changed.txt > $(METAL_ROUTE_WORK)/change.log
+	grep -q 'FAIL no spare_r2c3_nand20 or spare_r2c3_nor20' $(METAL_ROUTE_WORK)/change.log
+	echo "metal-route-bad: the held routes, ECO route, splice, mask comparison, route check and test change rejected every bad input"
 
 # Clock skew, insertion delay and slew of the tree at both corners
 CLOCK_REPORT = python3 scripts/clock_report.py --sdc constraints/func.sdc constraints/shift.sdc

@@ -256,7 +256,24 @@ def compare_def(arguments, report):
     shape_counts = collections.defaultdict(lambda: [0, 0])
     only = []
     rewired = []
+
+    # Pair the nets that an ECO renamed, which keep their pins and wiring
+    def signature(entry):
+        connections, layers = entry
+        return (tuple(sorted(connections.items())),
+                tuple(sorted((layer, tuple(sorted(rects.items()))) for layer, rects in layers.items() if rects)))
+    lost = {signature(reference[key]): key for key in reference if key not in candidate and key[0] == "net"}
+    renamed = {}
+    for key in candidate:
+        if key not in reference and key[0] == "net":
+            match = lost.pop(signature(candidate[key]), None)
+            if match is not None:
+                renamed[key] = match
+    paired = set(renamed) | set(renamed.values())
+
     for key in sorted(set(reference) | set(candidate)):
+        if key in paired:
+            continue
         if key not in reference or key not in candidate:
             only.append((key, "candidate" if key in candidate else "reference"))
         old_connections, old_layers = reference.get(key, (None, {}))
@@ -273,6 +290,8 @@ def compare_def(arguments, report):
 
     report.append(f"  reference {arguments.reference}, {len(reference):,} nets")
     report.append(f"  candidate {arguments.candidate}, {len(candidate):,} nets")
+    for new_key, old_key in sorted(renamed.items()):
+        report.append(f"  net {old_key[1]} renamed {new_key[1]}, with the same pins and wiring")
     report.append(f"  {'layer':<10} {'nets':>6} {'shapes out':>10} {'shapes in':>10}  nets whose wiring differs")
     failures = []
     for layer in [name for name in technology.order if name in by_layer] + sorted(set(by_layer) - set(technology.order)):
