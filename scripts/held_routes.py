@@ -320,7 +320,6 @@ class Net:
         self.connection_tokens = []
         self.attributes = []
         self.rule = None
-        self.use = None
         self.items = []
 
 
@@ -342,7 +341,7 @@ def read_net(tokens, first, last, path, wiring_reader):
             raise DefError(f"{path} line {first + 1}: cannot read net {net.name} at {tokens[position]}")
         keyword = tokens[position + 1]
         if keyword in WIRING:
-            position = wiring_reader(net, tokens, position + 2, keyword, path, first)
+            position = wiring_reader(net, tokens, position + 2, path, first)
             continue
         if keyword not in NET_ATTRIBUTES:
             raise DefError(f"{path} line {first + 1}: net {net.name} has + {keyword}, which this script cannot read")
@@ -350,9 +349,7 @@ def read_net(tokens, first, last, path, wiring_reader):
         while tokens[end] not in ("+", ";"):
             end += 1
         values = tokens[position + 2:end]
-        if keyword == "USE":
-            net.use = values[0]
-        elif keyword == "NONDEFAULTRULE":
+        if keyword == "NONDEFAULTRULE":
             net.rule = values[0]
         if keyword == "PROPERTY" and any(value.startswith('"') != value.endswith('"') for value in values):
             raise DefError(f"{path} line {first + 1}: net {net.name} has a PROPERTY string with spaces")
@@ -437,9 +434,7 @@ class RegularWiring:
             return self.technology.vias[name]
         raise DefError(f"{path} line {first + 1}: via {name} is neither in the DEF nor in the LEF")
 
-    def __call__(self, net, tokens, position, keyword, path, first):
-        if keyword == "COVER" or keyword == "FIXED":
-            net.wiring_kind = keyword
+    def __call__(self, net, tokens, position, path, first):
         new_path = True
         while True:
             if new_path:
