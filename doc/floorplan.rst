@@ -431,3 +431,129 @@ the flow's extraction, so the round times them on it scaled to sign-off's, by ra
 measures on the same layout: the ninetieth percentile of the per-net capacitance ratio at the slow
 corner, the tenth at the fast corner, and the median resistance ratio. The next round extracts
 afresh. The hold margin before routing is halved to 0.05 ns.
+
+Spare cells
+===========
+
+``xdn_fast_spares`` is the 130 MHz grade laid out again with spare cells, so that a later change of
+its function can be made in the metal masks alone. Its RTL, constraints, outline, pins, macros and
+power grid are those of ``xdn_fast``. ``flow/spares.tcl`` adds the spares after the first global
+placement, before the scan chains are stitched, and ``flow/xdn_fast_spares.tcl`` holds their
+settings. ``xdn_fast`` itself keeps the layout of release 1.4 without spares.
+
+Grid
+----
+
+The islands lie on a regular grid over the core. The script divides the core by the pitch aim of
+300 by 250 um (``spare_pitch``) in whole numbers, which rounds down, and spreads the islands evenly:
+
+.. code-block:: text
+
+   columns = floor(2,297.28 um / 300 um) = 7,   cell width  = 2,297.28 um / 7 = 328.2 um
+   rows    = floor(1,530.90 um / 250 um) = 6,   cell height = 1,530.90 um / 6 = 255.2 um
+
+Each of the 42 grid islands is named after its row and column from the lower left corner
+(``r0c0`` to ``r5c6``). Its cells are split into three groups of about equal width, and each group
+is placed at legal sites of the free row nearest the centre of the grid cell, inside that cell. An
+island whose centre falls on a macro or its halo therefore moves to the free rows beside it, such
+as the strips beside the line buffers. The spares are placed FIRM, so the later placement steps
+work around them.
+
+Island contents
+---------------
+
+The mix covers what the release 1.3 ECO needed (9 flops, 10 gates and one buffer) in cell types
+onto which ``scripts/eco_spares.py`` can decompose the synthesized cones:
+
+==========================  ===============  =================================================
+cell                        per grid island  use
+==========================  ===============  =================================================
+``sg13g2_sdfrbp_1``         4                new register, a scan flop with reset like every
+                                             other register of the block
+``sg13g2_nand2_1``          2                any function, and the AND-OR cells
+                                             (``a22o``, ``a221oi``) as NAND trees
+``sg13g2_nor2_1``           2                OR-AND cells and the final stage of ``a221oi``
+``sg13g2_inv_1``            2                polarity, and ``nand2b`` or ``nor2b``
+``sg13g2_and2_1``           1                ``a21o`` as AND2 and OR2, wide ANDs
+``sg13g2_or2_1``            1                the OR of a patch into a released next state
+``sg13g2_mux2_1``           1                hold loop of a register that needs an enable,
+                                             because the clock tree is frozen
+``sg13g2_xor2_1``,          1 each           compares and parity
+``sg13g2_xnor2_1``
+``sg13g2_a21oi_1``,         1 each           small AND-OR and OR-AND cones in one cell
+``sg13g2_o21ai_1``
+``sg13g2_buf_2``            1                drive of a long new net
+``sg13g2_dlygate4sd3_1``    1                hold repair of a new path
+``sg13g2_tielo``            5                ties, see below
+==========================  ===============  =================================================
+
+A flop island holds 8 ``sg13g2_sdfrbp_1``, 2 ``sg13g2_buf_2`` and 2 ``sg13g2_tielo``.
+
+Ties
+----
+
+Every spare input is tied low, the flops at their D pin. A grid island has 33 such inputs. The
+library's fanout limit of 8 holds on tie cells too, and sign-off's electrical check reads it, so
+each tie cell drives at most 8 inputs (``spare_tie_loads``). A grid island therefore takes 5 tie
+cells and a flop island, with its 10 inputs, 2. Each tie net is named ``spare_<island>_low<n>``.
+The gates and tie cells are marked dont_touch, so no repair step resizes, buffers or removes them.
+The flops are not, because the clock tree builder stops on a flop that it may not touch.
+
+Flop islands
+------------
+
+Two islands of flops sit where late changes of the data path are likeliest. Each is anchored at the
+mean place of its unit's cells after the first global placement and placed inside a box of one
+grid cell around that point:
+
+========  ================================================  ==============================
+island    beside                                            anchor in the development run
+========  ================================================  ==============================
+``stab``  the 17 registers ``u_stabilizer/stab_s7_*``       (519.3, 703.7) um
+``tile``  the 348 cells of ``u_tile_ctrl/*`` and            (890.0, 1052.8) um
+          ``u_axis_out/m_axis_t*``
+========  ================================================  ==============================
+
+Connection
+----------
+
+Every spare flop is connected before the clock and reset trees are built, so that both trees are
+built and balanced with them and an ECO edits neither:
+
+=============  ============================================================================
+pin            net
+=============  ============================================================================
+``CLK``        ``clk``, the ungated clock
+``RESET_B``    ``core_rst_n``, the root of the stabilizer's reset
+``SCE``        ``scan_en``
+``D``          a tie net of its island
+``SCD``, ``Q``  the scan chain, stitched with the other flops
+=============  ============================================================================
+
+The script finds the reset root by walking back from a register of the stabilizer's first stage
+through the buffers that synthesis put on it. It stops unless the root comes from ``u_reset_sync``,
+directly or through the test bypass multiplexer, because the memory test's reset would also reach
+some islands. The spare flops are then swapped, placed and stitched like the other flops, so the
+eight chains still differ by at most one flop and a used spare keeps its place in its chain.
+
+Size and reach
+--------------
+
+``scripts/check_floorplan.py`` checks every island's mix, and reports the spares' count and area
+beside the starting utilization and the largest distance from a standard cell to a grid island,
+which must not exceed 250 um (``spare_reach``). From the development run of ``xdn_fast_spares``:
+
+=============================================  ===============================================
+figure                                         value
+=============================================  ===============================================
+islands                                        44, of which 42 on the grid and 2 of flops
+spare cells                                    1,032 (42 x 24 + 2 x 12), 184 of them flops
+spare area                                     20,524 um2, 0.58% of the core, 1.46% of the
+                                               final cell area
+largest distance from a cell to a grid island  191.5 um
+scan flops                                     13,690 in 8 chains of 1,711 to 1,712
+=============================================  ===============================================
+
+The area is added after the floorplan, so the starting utilization of ``xdn_fast`` and its check
+hold unchanged. The spare flops spread over the die lengthen the clock tree, which
+``doc/integration.rst`` gives in section Spare cells and the 130 MHz ECO (release 1.5).
