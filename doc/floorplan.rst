@@ -520,21 +520,22 @@ Connection
 Every spare flop is connected before the clock and reset trees are built, so that both trees are
 built and balanced with them and an ECO edits neither:
 
-=============  ============================================================================
-pin            net
-=============  ============================================================================
-``CLK``        ``clk``, the ungated clock
-``RESET_B``    ``core_rst_n``, the root of the stabilizer's reset
-``SCE``        ``scan_en``
-``D``          a tie net of its island
-``SCD``, ``Q``  the scan chain, stitched with the other flops
-=============  ============================================================================
+================  =========================================================================
+pin               net
+================  =========================================================================
+``CLK``           ``clk``, the ungated clock
+``RESET_B``       ``core_rst_n``, the root of the stabilizer's reset
+``SCE``           ``scan_en``
+``D``             a tie net of its island
+``SCD``, ``Q``    the scan chain, stitched with the other flops
+================  =========================================================================
 
 The script finds the reset root by walking back from a register of the stabilizer's first stage
-through the buffers that synthesis put on it. It stops unless the root comes from ``u_reset_sync``,
-directly or through the test bypass multiplexer, because the memory test's reset would also reach
-some islands. The spare flops are then swapped, placed and stitched like the other flops, so the
-eight chains still differ by at most one flop and a used spare keeps its place in its chain.
+through the buffers that synthesis put on it. The block has a second synchronized reset, that of
+the memory test, so the script stops unless the root comes from ``u_reset_sync``, directly or
+through the test bypass multiplexer. The spare flops are then placed and stitched like the other
+flops, so the eight chains still differ by at most one flop and a used spare keeps its place in its
+chain.
 
 Size and reach
 --------------
