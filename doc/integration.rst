@@ -11,8 +11,9 @@ Views
 =====
 
 ``make views`` writes the hand-off views of the blocks that ship, ``xdn_eco1`` into
-``build/xdn_eco1/handoff/`` from its ECO layout in ``build/xdn_eco1/flow/`` and the 130 MHz grade
-``xdn_fast`` into ``build/xdn_fast/handoff/``, and those of ``xdn_compact`` into
+``build/xdn_eco1/handoff/`` from its ECO layout in ``build/xdn_eco1/flow/`` and the 130 MHz block
+``xdn_fast_eco1`` into ``build/xdn_fast_eco1/handoff/`` from its ECO layout in
+``build/xdn_fast_eco1/flow/``, and those of ``xdn_compact`` into
 ``build/xdn_compact/handoff/``, and then checks them. The files are named ``xdn.*`` in each, after
 the top module, and the grade's Liberty files ``xdn_slow.lib`` and ``xdn_fast.lib`` are its slow
 and fast corners like those of the others. Every file names its generator in its head, and for the
@@ -21,10 +22,10 @@ released in 1.1 into ``build/handoff/``.
 
 The GDS of ``xdn`` carries the time of its build in its library and cell headers, as release
 1.1's does, so two builds of the same layout differ in their hash. Compare them with ``make
-release-compare``, which builds releases 1.1, 1.2 and 1.3 from their commits and holds the final
-DEF of ``xdn``, ``xdn_compact`` and ``xdn_eco1`` to theirs byte for byte and each GDS by a layout
-XOR. Add ``-j4`` to run the three release builds beside the current ones. The GDS of ``xdn_eco1``
-and of ``xdn_compact`` is written with zero dates, so a rebuild of the same layout gives the same
+release-compare``, which builds releases 1.1 to 1.4 from their commits and holds the final DEF of
+``xdn``, ``xdn_compact``, ``xdn_eco1`` and ``xdn_fast`` to theirs byte for byte and each GDS by a
+layout XOR. Add ``-j5`` to run the four release builds beside the current ones. The GDS of every
+configuration but ``xdn`` is written with zero dates, so a rebuild of the same layout gives the same
 bytes.
 
 The released layouts are rebuilt from their releases' sources, whatever ``rtl/`` and
@@ -534,6 +535,85 @@ current density rises with the frequency. With 2.8 um straps its worst ratio lie
 the straps, 0.553 of the limit, against the plan's estimate of about 1.0 with the straps of
 ``xdn``. The grade was not built with 2.2 um straps, so that case has no figure.
 
+Spare cells and the 130 MHz ECO (release 1.5)
+=============================================
+
+From release 1.5 the 130 MHz block that ships is ``xdn_fast_eco1``. It is the grade laid out again
+with spare cells, ``xdn_fast_spares`` (``doc/floorplan.rst``, section Spare cells), with the
+trailer's status bit 8, SATURATED, wired into those spares in the metal layers. Bit 8 means what it
+means in ``xdn_eco1`` (specification, section Saturation flag), so both blocks that ship now set it,
+and every other status bit, cycle count and configuration packet is that of ``xdn_fast``. Its
+ports, pins, pin order, outline and supply straps are those of ``xdn_fast``, and ``make
+CONFIG=xdn_fast_eco1 check-dropin`` holds its abstract to that of ``xdn`` as for the grade. ``make
+views`` writes its views, under the same file names, into ``build/xdn_fast_eco1/handoff/``.
+``xdn_fast`` stays as released in 1.4 and keeps bit 8 at 0.
+
+The spare flops are clocked from the ungated clock, so the tree reaches 184 more sinks spread over
+the die and its insertion delay grows. Balance your clock tree against the Liberty models of
+``xdn_fast_eco1``, not against those of ``xdn_fast``. The figures below are from the development
+runs of ``xdn_fast_spares`` and ``xdn_fast_eco1``, timed on sign-off's extraction:
+
+=============================================  ======================  ======================
+figure                                         ``xdn_fast_spares``     ``xdn_fast_eco1``
+=============================================  ======================  ======================
+mean register clock arrival after the tree,    2.349 ns (2.054 ns in   same tree
+slow                                           ``xdn_fast``)
+worst setup / hold                             +0.378 / +0.051 ns      +0.378 / +0.051 ns
+worst setup / hold through a changed net                               +1.034 / +0.117 ns
+=============================================  ======================  ======================
+
+.. pending: release figures
+
+Spares left
+-----------
+
+The ECO's report, ``build/xdn_fast_eco1/eco_spares/report.txt``, lists each used spare with the RTL signal that it now carries and the spares left in every island. By type, in
+the development run of ``xdn_fast_eco1``:
+
+===========================  ===========  ====  ====
+spare type                   in the base  used  left
+===========================  ===========  ====  ====
+``sg13g2_sdfrbp_1``          184          10    174
+``sg13g2_nand2_1``           84           3     81
+``sg13g2_nor2_1``            84           4     80
+``sg13g2_inv_1``             84           6     78
+``sg13g2_and2_1``            42           2     40
+``sg13g2_or2_1``             42           2     40
+``sg13g2_a21oi_1``           42           2     40
+``sg13g2_mux2_1``            42           0     42
+``sg13g2_xor2_1``            42           0     42
+``sg13g2_xnor2_1``           42           0     42
+``sg13g2_o21ai_1``           42           0     42
+``sg13g2_buf_2``             46           0     46
+``sg13g2_dlygate4sd3_1``     42           0     42
+===========================  ===========  ====  ====
+
+The new stabilizer set pipeline and one ``tile_saturated`` bit take all 8 flops of the ``tile``
+island, because their only base connections are ``frame_set`` and the tile controller. The
+``stab`` island is unused. The other spares used lie in the grid islands ``r1c1``, ``r1c2``,
+``r3c2``, ``r4c2``, ``r4c3`` and ``r5c3``. A spare flop whose output drives a ``scan_out`` port is
+never used, because it ends its chain.
+
+A later metal-only fix
+----------------------
+
+A later change of ``xdn_fast_eco1`` follows the steps of ``make CONFIG=xdn_fast_eco1 gds``:
+
+1. Write the change as a patch in ``eco/`` of the block's sources, as ``eco/saturated_fast.patch``
+   is. Every new register must be reset by the block's synchronized reset and clocked by the
+   ungated clock, since the spare flops are. An enable is fine as a hold loop in the register's
+   cone, but a register behind a clock gate cannot be mapped.
+2. ``scripts/eco_plan.py`` compares the synthesized patched copy with the base netlist, with the
+   unused spares left out (``--ignore``), finds the new and changed registers and their smallest
+   cones, and reuses base nets that already carry a needed function.
+3. ``scripts/eco_spares.py`` decomposes every plan cell into the island types (an ``a221oi``
+   becomes three NAND2 and a NOR2, for example) and puts each onto the free spare of its type that
+   keeps its nets shortest. It stops on a cell type without a decomposition, on a plan that needs
+   a constant, and on a type with too few free spares.
+4. The layout step connects the spares, gives each used flop's output net the RTL name of its
+   register, and routes only the changed nets on Metal2 and Metal3 with every other wire held.
+   Sign-off's extraction of the result must be clean.
+
 Known limitations and open items
 ================================
 
@@ -708,6 +788,36 @@ current density at 105 C hold for it too.
   nothing, and its repair path ran on the grade only in earlier layouts of the record.
 * CI places the grade and proves its placed netlist, and runs its bench, four-state runs and
   memory faults. Its mutants and layout are made by ``make signoff-fast``.
+
+Spare cells and the 130 MHz ECO
+-------------------------------
+
+These items hold for ``xdn_fast_spares`` and ``xdn_fast_eco1``. Every item of the speed grade holds
+for them too.
+
+* The ECO must leave the masks from Metal4 up as they are in the base. Its first route changed
+  Metal4, Via4 and Metal5 on a few base nets that gained a load and were routed anew
+  (``doc/verification.rst``, section Metal-only ECO of the 130 MHz grade).
+
+  .. pending: metal-only result
+
+* The spare flops deepen the clock tree (section Spare cells and the 130 MHz ECO), so the block's
+  clock insertion delay differs from that of ``xdn_fast``, although its abstract is a drop-in.
+* The DRC of the base had not ended when these notes were written.
+
+  .. pending: DRC of xdn_fast_spares
+
+* The spare cells' power and the clock tree's share of it at the workload
+  (``scripts/spare_power.py``) have no figure yet.
+
+  .. pending: release figures
+
+* The planner and the mapping take every cell named ``spare_*`` as unused. An ECO on top of
+  ``xdn_fast_eco1`` must first take the spares that ``spare_map.json`` lists as used out of both,
+  or it would count them free and read the netlist without them.
+* The ECO's bench, four-state runs, proof against the base and its failing case run in ``make
+  signoff-fast`` alone, because the ECO works on a routed database. CI applies neither the grade's
+  patch nor its cases.
 
 Compact derivative
 ------------------
