@@ -1022,13 +1022,14 @@ Release comparison
 ==================
 
 Each released layout must build exactly as its release did: ``xdn`` as release 1.1 (commit
-``fb709fe``), ``xdn_compact`` as release 1.2 (``50847d6``) and ``xdn_eco1`` as release 1.3
-(``4eb80a6``). ``make release-compare`` first brings the three current builds up to date from the
+``fb709fe``), ``xdn_compact`` as release 1.2 (``50847d6``), ``xdn_eco1`` as release 1.3
+(``4eb80a6``) and ``xdn_fast`` as release 1.4 (``51e625b``). ``make release-compare`` first brings
+the four current builds up to date from the
 committed files, so a layout left from older sources is never compared. It then extracts each
 release commit into ``build/release/CONFIG/source``, builds that configuration there with the
 release's own ``make gds`` into the empty folder ``build/release/CONFIG/build`` on
 ``RELEASE_THREADS`` threads (``THREADS`` unless given), and runs ``scripts/release_compare.py``
-against the current build. With ``-j4`` the three release builds run beside the current ones. Each
+against the current build. With ``-j5`` the four release builds run beside the current ones. Each
 comparison passes when:
 
 * the two final DEFs are equal byte for byte,
@@ -1141,3 +1142,143 @@ on sign-off's extraction from the banks' read data to a functional register and 
 compare register. ``scripts/spef_nets.py correlate`` gives the per-net ratios of sign-off's
 capacitance and resistance to the flow's on one layout, which the derivative's routed repair uses to
 scale the nets that it routes again.
+
+Metal-only ECO of the 130 MHz grade
+===================================
+
+``make signoff-fast`` runs the whole sign-off of ``xdn_fast_spares`` and then of ``xdn_fast_eco1``,
+each with every own check of the grade. For the ECO it also runs the ECO's bench and four-state
+runs, the proof against the base with its failing case, and the spare map's failing case on the
+ECO's layout.
+
+Plan and mapping
+----------------
+
+The planner compares the synthesized patched copy with the base netlist, with the unused spares
+left out. Each changed register's next state becomes its released next state ORed with a select
+of 3 copied gates. Two options of ``scripts/eco_plan.py`` bring each such patch down to 5 gates.
+``--qualifier-pairs`` lets the planner qualify a select with the AND of two released nets where no
+single net matches. With it, a qualifier must match on at least 64 patterns (``PAIR_CARE``) instead
+of 1/64 of them, because a rare select, such as a bit of the trailer word, is set on too few
+patterns for that share. The planner then runs 24,576 patterns instead of 6,144, so that rare
+selects are still seen often. The plan is checked on every pattern and proved afterwards.
+``scripts/eco_spares.py`` then decomposes the plan's cells into the island types (``a221oi`` into
+three NAND2 and a NOR2, ``nor2b`` into an inverter and a NOR2, ``a21o`` into an AND2 and an OR2).
+In the development run of ``xdn_fast_eco1``:
+
+=================================  ===========================================================
+figure                             value
+=================================  ===========================================================
+new registers                      10: ``stab_s1_set`` to ``stab_s7_set``,
+                                   ``stab_s7_saturated``, ``tile_saturated[0]`` and ``[1]``
+changed registers                  2: ``u_axis_out/m_axis_tdata[8]``,
+                                   ``u_axis_out/spare_data[8]``
+plan gates                         14
+patch of a changed register        5 gates, against 72 and 70 for a copy of the revised cones
+spares used                        29
+base pins rewired                  2, the D pins of the changed registers
+nets routed again                  54, with 5,460 um of bounding-box wire
+pins tied in the proof             20
+=================================  ===========================================================
+
+Proofs
+------
+
+Sign-off's equivalence check proves the ECO's final netlist equal to the synthesized netlist of the
+patched copy, with ``scan_en`` and ``test_mode`` at 0.
+
+``make CONFIG=xdn_fast_eco1 equivalence-eco`` proves the ECO's final netlist equal to the base
+netlist of ``xdn_fast_spares`` from a reset of 3 cycles, with the new function held off. The planner
+ties low every input of a new cell that reads a base net, the reset pins of the new registers
+among them, and checks by simulation that the tied netlist gives the base. It leaves free every
+input whose tie changes the base logic. These are the inputs that bring the released next state of
+each changed register into its patch, since tying one would clear bit 8 of a pixel that sets it in
+the base. ``scripts/eco_spares.py`` maps each tied pin of the plan onto the spare pin that carries
+it after the decomposition, and the proof reads that list from ``edits.json``.
+
+``make CONFIG=xdn_fast_eco1 equivalence-eco-bad`` shows the proof failing on a wrong tie.
+``scripts/eco_spares.py wrong-tie`` also ties, for each rewired pin, the free input of the spare
+that drives it, and the proof must report a difference.
+
+.. pending: release figures
+
+Spare map on the ECO's layout
+-----------------------------
+
+``make CONFIG=xdn_fast_eco1 spare-map-bad`` runs the stage-slack and fanout checks of the ECO's
+final layout again without the map of used spares (section Layout checks), and each must fail on a
+spare flop that carries a pipeline register. The floorplan check's spare items, the islands' mix
+and the reach, have no bad case in ``make checks-bad``.
+
+Route and frozen layout
+-----------------------
+
+``scripts/held_routes.py special`` turns every unchanged net of the patched DEF into a special net
+that holds its exact shapes, so the router keeps them and its spacing to them.
+``flow/eco_metal_route.tcl`` checks that it read every held shape as written, routes the changed
+nets on Metal2 and Metal3, mends antenna faults with jumpers alone, and fails on any violation,
+antenna fault or added cell. ``held_routes.py splice`` takes only the changed nets' wiring into the
+patched DEF, and ``flow/spare_eco_check.tcl`` judges the result on sign-off's own extraction at
+both corners, where it must find no setup, hold, limit or antenna violation.
+
+``signoff/xdn_fast_eco1.toml`` starts its ``[frozen]`` table from the base's final DEF and keeps
+ports, pins, pin order, outline, placement, base layers, clock tree and the masks Metal4, Via4,
+Metal5, TopVia1 and TopMetal1. Its goals allow no cell added, removed, moved or resized, and at most
+70 nets rerouted, because sign-off counts each of the 10 renamed flop outputs under both names. The
+first route of the development run of ``xdn_fast_eco1``, with sign-off run as ``--only
+frozen,goals,structure,equiv``:
+
+=================================  ===========================================================
+check                              result
+=================================  ===========================================================
+ECO route                          54 nets, 0 violations, 0 antenna faults, 8 s
+ECO check on sign-off's            clean, 0 limit and antenna violations
+extraction
+equivalence, structure             pass, pass
+cells added, removed, moved,       0, 0, 0, 0
+resized
+nets rerouted                      64
+frozen masks                       fail: Metal4 on 7 nets, Via4 on 3, Metal5 on 3
+=================================  ===========================================================
+
+The masks changed because base nets that gain a load, such as a reused net or a released next
+state, were routed anew as a whole. Such a net must keep its wiring, with only its new branch
+routed.
+
+.. pending: metal-only result
+
+``make metal-route-bad``, part of ``make checks-bad``, shows these scripts failing on a small
+layout in ``tests/cases/metal_route_bad`` in about 2 s:
+
+==============================  ==================================================  ==========================
+script                          bad input                                           failure
+==============================  ==================================================  ==========================
+``held_routes.py special``      a net with a STYLE, and a changed net that the      cannot draw the net, net
+                                DEF lacks                                           missing
+``eco_metal_route.tcl``         a held wire that breaks Min Width                   router violations, no
+                                                                                    routed DEF
+``held_routes.py splice``       a routed net that joins other pins                  ``net float connects
+                                                                                    other pins``
+``mask_diff.py def``            a moved Metal4 wire                                 held layer Metal4 differs
+``mask_diff.py gds``            shapes changed on Metal4 and Metal2                 Metal4 fails, Metal2 is
+                                                                                    listed
+``eco_route_check.tcl``         a changed net over a held wire                      a short
+``make_change.py``              a layout without the spare gates that the test      spare missing
+                                change rewires
+==============================  ==================================================  ==========================
+
+The mask comparison and the route check run on that layout only. On the ECO's layout, sign-off's
+frozen check compares the masks.
+
+Bench of the ECO
+----------------
+
+``make CONFIG=xdn_fast_eco1 eco-bench`` runs sign-off's lock, design and bench checks on the
+patched copy in ``build/xdn_fast_eco1``. Its design description is the grade's, with the runs
+``backpressure``, ``extremes``, ``reset`` and ``noise`` replaced by the saturating runs of release
+1.3 (section Bench of the saturation flag ECO). The ECO's sign-off configuration keeps the grade's
+extra benches of the memory test and the input ready, read from the copy. ``make CONFIG=xdn_fast_eco1 four-state-eco`` runs the copy's 12
+runs in the four-state simulator with the RTL's assertions on. The whole sign-off of
+``xdn_fast_eco1`` also runs the bench on its netlists.
+
+.. pending: release figures
