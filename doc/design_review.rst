@@ -571,3 +571,112 @@ for byte.
        inverter beside the driver of ``stab_s6_z[1]``, so that the far register no longer
        loads that stage's net, and would take a clock leaf nearer the data for the register.
      - the stage-slack check of ``xdn_eco1`` in ``make signoff``
+
+Spare cells and metal-only ECO plan (release 1.5)
+=================================================
+
+The plan of the grade's spare-cell base ``xdn_fast_spares`` and its metal-only ECO
+``xdn_fast_eco1`` was reviewed against the frozen checks, the project's own layout checks, scan,
+reset and the budgets, with the release 1.3 ECO's scripts and records at hand, which gave S1 to
+S9. K1 is the time of CI, which release 1.4 left above its aim.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The ECO ORs the released next state of the trailer's bit-8 register with the qualified
+       flag, so both inputs of that gate are new. With every new input tied back, the gate gives
+       a constant, a pixel of 256 leaves with bit 8 at 0 where the base gives 1, and the proof
+       against the base fails on the first such beat.
+     - serious
+     - The proof ties only the inputs that carry the new function, low, where that passes the
+       base logic, and leaves free every input that brings a base net to a rewired pin. The plan
+       lists the tied pins, and ``scripts/eco_spares.py`` maps them onto the spare pins.
+     - ``make CONFIG=xdn_fast_eco1 equivalence-eco`` and ``equivalence-eco-bad`` in ``make
+       signoff-fast``
+   * - S2
+     - ``make release-compare`` compares each release's rebuild with the current build of its
+       configuration. A spare base built as ``xdn_fast`` holds every spare cell as a component
+       that release 1.4's DEF lacks, so that comparison fails on every run.
+     - serious
+     - The spare base is a configuration of its own, ``xdn_fast_spares``, whose sign-off includes
+       the locked grade limits. The ECO starts from it, and ``xdn_fast`` keeps building release
+       1.4.
+     - ``make release-compare`` with release 1.4 (``51e625b``) added
+   * - S3
+     - The stage-slack and pipeline fanout scripts find registers by instance name, such as
+       ``stab_s<N>_``, so a stabilizer register on a spare named after its island is not seen. In
+       release 1.3 such a register was its stage's worst path, and renaming the spare fails the
+       frozen placement check.
+     - serious
+     - A used spare keeps its instance name, its output net takes the RTL name, and the ECO writes
+       a map of used spares to RTL names, which both scripts and the compare point script read.
+     - both checks on the ECO's layout in ``make signoff-fast``, ``make CONFIG=xdn_fast_eco1
+       spare-map-bad``, and ``spare_map_bad`` in ``make checks-bad``
+   * - S4
+     - The forward line buffer is 703 um wide with about 36 um of free rows beside it. A plain
+       300 um grid drops island columns there and leaves cells 450 to 650 um from any island.
+     - minor
+     - An island whose grid point falls on a macro or its halo moves to the nearest free rows of
+       its own grid cell. The floorplan check reports the largest distance from a standard cell
+       to a grid island against an aim of 250 um.
+     - the floorplan check on the base's placement (``doc/floorplan.rst``, section Spare cells)
+   * - S5
+     - Sign-off's structure check takes entries only under the kinds that it reports, and spare
+       flop outputs drive the next scan input, so they are not unloaded.
+     - minor
+     - The spares get no entry unless a run flags them, and then one for what it flagged, under
+       its kind, with the reason.
+     - the base's sign-off, whose structure check passed 6 of 6 with no entry for the spares in
+       the development run
+   * - S6
+     - The block has two synchronized resets, and the memory test's tree runs along the bank pins
+       in the channel, so a ``tile_saturated`` spare there could take the wrong one. Reset nets
+       are buffered to a fanout of 8, and an island of 8 flops has no buffer for them.
+     - minor
+     - Every spare flop takes ``clk`` and the root of the stabilizer's reset before the trees are
+       built, so both trees are built and buffered with them and the ECO edits neither. The
+       placement stops unless that root comes from ``u_reset_sync``. Every new register of the
+       patch takes that reset.
+     - sign-off's equivalence of ``xdn_fast_eco1`` with the patched RTL, resets included, and the
+       clock tree item of its frozen check
+   * - S7
+     - CI took 21.9 minutes on an idle machine at release 1.4, and release 1.3 put its ECO's
+       patch, bench and four-state runs in CI. Doing the same for the grade's ECO gives about 23
+       minutes.
+     - minor
+     - The grade ECO's bench and four-state runs run in ``make signoff-fast``, since the ECO needs
+       a routed database.
+     - the target lists of ``make test`` and ``make signoff-fast``, and K1
+   * - S8
+     - Release 1.4's run took 4 h 26 min with one sign-off at a time. The spare base and the ECO
+       add about 75 and 70 minutes with their checks, close to a session's length with any
+       repeat.
+     - minor
+     - The release run runs independent sign-offs side by side, since each DRC item takes one
+       thread, and ``xdn_fast`` is compared byte for byte instead of being signed off again.
+     - the release record's run times
+
+       .. pending: release run time
+   * - S9
+     - 36 islands of about 440 um2, two islands of 8 flops and their ties come to about
+       18,000 um2, 0.51% of the core, not the 16,000 um2 and 0.45% that the plan gave.
+     - minor
+     - The area is taken from the built base. The grid of 42 islands and ties of at most 8 loads
+       raise it further (``doc/floorplan.rst``, section Spare cells).
+     - the floorplan check's spare area on the base
+   * - K1
+     - CI took 21.9 minutes on an idle machine at release 1.4, against an aim of about 20
+       minutes.
+     - minor
+     - The grade ECO's bench and four-state runs stay out of CI, and CI runs independent parts
+       side by side.
+     - the README's CI time on an idle machine
+
+       .. pending: CI time
