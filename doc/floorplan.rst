@@ -468,11 +468,12 @@ onto which ``scripts/eco_spares.py`` can decompose the synthesized cones:
 ==========================  ===============  =================================================
 cell                        per grid island  use
 ==========================  ===============  =================================================
-``sg13g2_sdfrbp_1``         4                new register, a scan flop with reset like every
-                                             other register of the block
+``sg13g2_sdfrbp_1``         4                new register, a scan flop with reset like the
+                                             block's other scanned registers
 ``sg13g2_nand2_1``          2                any function, and the AND-OR cells
                                              (``a22o``, ``a221oi``) as NAND trees
-``sg13g2_nor2_1``           2                OR-AND cells and the final stage of ``a221oi``
+``sg13g2_nor2_1``           2                any function, ``nor2b``, ``nor3`` and the last
+                                             stage of ``a221oi``
 ``sg13g2_inv_1``            2                polarity, and ``nand2b`` or ``nor2b``
 ``sg13g2_and2_1``           1                ``a21o`` as AND2 and OR2, wide ANDs
 ``sg13g2_or2_1``            1                the OR of a patch into a released next state
