@@ -192,9 +192,10 @@ proc make_island {name mix window anchor_x anchor_y} {
 }
 
 # Lay the grid islands
+# The core is divided into whole grid cells no smaller than the pitch.
 lassign $spare_pitch pitch_x pitch_y
-set columns [expr {max(1, round([$core dx] / ($pitch_x * $dbu)))}]
-set rows [expr {max(1, round([$core dy] / ($pitch_y * $dbu)))}]
+set columns [expr {max(1, [$core dx] / ($pitch_x * $dbu))}]
+set rows [expr {max(1, [$core dy] / ($pitch_y * $dbu))}]
 set cell_x [expr {[$core dx] / $columns}]
 set cell_y [expr {[$core dy] / $rows}]
 set spare_count 0
