@@ -259,12 +259,14 @@ bit     name       set when
 7       STRAY      beats were dropped outside any window or tile packet between
                    the previous header and this tile's header
 8       SATURATED  the stabilizer saturated z for a pixel of either window, in
-                   ``xdn_eco1`` only (specification, section Saturation flag)
+                   ``xdn_eco1`` and ``xdn_fast_eco1`` only (specification,
+                   section Saturation flag)
 15..9   reserved   0
 ======  =========  ==========================================================
 
-``xdn`` as released in 1.1 and ``xdn_compact`` (release 1.2) keep bit 8 reserved at 0. In
-``xdn_eco1``, which ships from release 1.3, nothing else at the ports changes. The trailer
+``xdn`` as released in 1.1, ``xdn_compact`` (release 1.2) and ``xdn_fast`` (release 1.4) keep
+bit 8 reserved at 0. In ``xdn_eco1``, which ships from release 1.3, and in ``xdn_fast_eco1``,
+which ships from release 1.5, nothing else at the ports changes. The trailer
 beats leave in the same cycles and every other bit keeps its meaning.
 
 Speed grade
@@ -428,7 +430,7 @@ output reads the set of the tile whose trailer it sends. A tile's set opens at i
 is read at its trailer. With at most two tiles in flight, a set is never opened again while its
 tile's trailer is pending.
 
-In ``xdn_eco1`` the stabilizer's output is one more writer. A pixel whose z saturated sets
+In ``xdn_eco1`` and ``xdn_fast_eco1`` the stabilizer's output is one more writer. A pixel whose z saturated sets
 SATURATED in the set of its own tile, which travels with the pixel through the stabilizer,
 because the next tile can open while a window's last pixel is still inside it.
 

@@ -24,6 +24,9 @@ Python model in ``model/xdn_model.py`` implements this text bit for bit and is t
 for every test. The ECO's patch (``eco/saturated.patch``) adds the saturation flag to the copy
 that ``xdn_eco1`` is built and tested from. From release 1.4 a faster grade, ``xdn_fast``, runs
 at 130 MHz (section Speed grade). It has the function of ``xdn``, without the saturation flag.
+From release 1.5 the 130 MHz block ships as ``xdn_fast_eco1``, the grade laid out with spare cells
+(``xdn_fast_spares``) and given the saturation flag by a metal-only ECO
+(``eco/saturated_fast.patch``), so it has the function of ``xdn_eco1``.
 
 Notation
 ========
@@ -79,7 +82,7 @@ The count of 65,535 would give z = 8,198, and in a static scene it leaves the bl
 Saturation flag
 ---------------
 
-In ``xdn_eco1`` the trailer's status bit 8, SATURATED, is set for a tile when step 4 saturated
+In ``xdn_eco1`` and ``xdn_fast_eco1`` the trailer's status bit 8, SATURATED, is set for a tile when step 4 saturated
 z for at least one pixel of the tile's reference or current window. Every pixel that the
 stabilizer takes counts, including the apron that the crop discards, the padding of a short
 window and the reference window of a NO_REF tile, so the flag can be set by a pixel that does
