@@ -343,13 +343,15 @@ $(FLOW_DIR)/eco_route.odb: $(STAMP_DIR)/eco_layout.hash
 	    ECO_EDITS=$(SPARES_DIR)/edits.tcl,$(FLOW_DIR)/eco_patch.log)
 	sed -nE '$(PROGRESS)' $(FLOW_DIR)/eco_patch.log
 	python3 scripts/held_routes.py special --def $(FLOW_DIR)/eco_patched.def --nets $(FLOW_DIR)/eco_nets.txt \
-	    --lef $(PLATFORM)/lef/sg13g2_tech.lef --summary $(SPARES_DIR)/held.tsv --out $(SPARES_DIR)/scratch.def \
+	    --lef $(PLATFORM)/lef/sg13g2_tech.lef --base $(SPARES_LAYOUT).def --cell-lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+	    --held $(HELD_MASKS) --summary $(SPARES_DIR)/held.tsv --out $(SPARES_DIR)/scratch.def \
 	    | tee $(SPARES_DIR)/special.log
 	$(call layout_script,flow/eco_metal_route.tcl,FLOW_DIR=$(FLOW_DIR) ECO_ROUTE_DEF=$(SPARES_DIR)/scratch.def \
 	    ECO_ROUTE_NETS=$(FLOW_DIR)/eco_nets.txt ECO_ROUTE_HELD=$(SPARES_DIR)/held.tsv ECO_ROUTE_OUT=$(SPARES_DIR)/routed.def \
 	    ECO_ROUTE_REPORTS=$(SPARES_DIR),$(FLOW_DIR)/eco_route.log)
 	grep -E '^ECO route: ' $(FLOW_DIR)/eco_route.log
 	python3 scripts/held_routes.py splice --base $(FLOW_DIR)/eco_patched.def --routed $(SPARES_DIR)/routed.def \
+	    --scratch $(SPARES_DIR)/scratch.def --lef $(PLATFORM)/lef/sg13g2_tech.lef --held $(HELD_MASKS) \
 	    --nets $(FLOW_DIR)/eco_nets.txt --out $(FLOW_DIR)/eco_route.def | tee $(SPARES_DIR)/splice.log
 	$(call layout_script,flow/spare_eco_import.tcl,FLOW_DIR=$(FLOW_DIR) ECO_ROUTED=$(FLOW_DIR)/eco_route.def \
 	    ECO_OUTPUT=$@,$(FLOW_DIR)/eco_import.log)

@@ -785,6 +785,288 @@ def read_lines(path):
         return handle.readlines()
 
 
+# Kept wiring of changed nets
+
+def read_cell_pins(paths, dbu):
+    """Return {macro: (width, height, {pin: [(layer, x1, y1, x2, y2)]})} of the LEFs' MACRO blocks."""
+    cells = {}
+    for path in paths:
+        if not os.path.isfile(path):
+            raise DefError(f"no LEF {path}")
+        macro = pin = layer = None
+        in_port = in_obs = False
+        for number, statement in lef_statements(path):
+            head = statement[0].upper()
+            if macro is None:
+                if head == "MACRO" and len(statement) == 2:
+                    macro = statement[1]
+                    cells[macro] = [None, None, {}]
+                continue
+            if head == "END" and len(statement) == 2 and statement[1] == macro:
+                macro = None
+            elif head == "SIZE" and pin is None and not in_obs:
+                cells[macro][0] = round(float(statement[1]) * dbu)
+                cells[macro][1] = round(float(statement[3]) * dbu)
+            elif head == "ORIGIN" and (float(statement[1]), float(statement[2])) != (0, 0):
+                raise DefError(f"{path} line {number}: macro {macro} has an origin other than 0 0")
+            elif head == "PIN" and len(statement) == 2:
+                pin = statement[1]
+                cells[macro][2][pin] = []
+            elif head == "OBS":
+                in_obs = True
+            elif head == "PORT":
+                in_port = True
+                layer = None
+            elif head == "END" and len(statement) == 1:
+                in_port = in_obs = False
+            elif head == "END" and pin is not None and statement[1] == pin:
+                pin = None
+            elif in_port and head == "LAYER":
+                layer = statement[1]
+            elif in_port and head == "RECT":
+                values = statement[1:-1]
+                if values and values[0].upper() == "MASK":
+                    values = values[2:]
+                if layer is None or len(values) != 4:
+                    raise DefError(f"{path} line {number}: cannot read a port of {macro} {pin}")
+                x1, y1, x2, y2 = (round(float(value) * dbu) for value in values)
+                cells[macro][2][pin].append((layer, min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)))
+            elif in_port and head in ("POLYGON", "VIA"):
+                raise DefError(f"{path} line {number}: port of {macro} {pin} has a {head}, which this script cannot read")
+    return cells
+
+
+def read_placements(lines, section, names, path):
+    """Return {instance: (master, x, y, orientation)} of the named components."""
+    found = {}
+    for first, last, tokens in entries(lines, section, path):
+        if tokens[1] not in names:
+            continue
+        for index, token in enumerate(tokens):
+            if token in ("PLACED", "FIXED") and tokens[index - 1] == "+":
+                found[tokens[1]] = (tokens[2], int(tokens[index + 2]), int(tokens[index + 3]), tokens[index + 5])
+                break
+        else:
+            raise DefError(f"{path} line {first + 1}: component {tokens[1]} is not placed")
+    return found
+
+
+def pin_rects(instance, pin, placements, cells):
+    if instance not in placements:
+        raise DefError(f"no placed component {instance}")
+    master, x, y, orientation = placements[instance]
+    if master not in cells or pin not in cells[master][2]:
+        raise DefError(f"no pin {pin} of {master} in the cell LEFs")
+    width, height, pins = cells[master]
+    transforms = {"N": lambda px, py: (x + px, y + py), "S": lambda px, py: (x + width - px, y + height - py),
+                  "FN": lambda px, py: (x + width - px, y + py), "FS": lambda px, py: (x + px, y + height - py)}
+    if orientation not in transforms:
+        raise DefError(f"component {instance} has the orientation {orientation}, which this script cannot draw")
+    rects = []
+    for layer, x1, y1, x2, y2 in pins[pin]:
+        (ax, ay), (bx, by) = transforms[orientation](x1, y1), transforms[orientation](x2, y2)
+        rects.append((layer, min(ax, bx), min(ay, by), max(ax, bx), max(ay, by)))
+    return rects
+
+
+def touching(first, second):
+    return first[0] == second[0] and first[1] <= second[3] and second[1] <= first[3] \
+        and first[2] <= second[4] and second[2] <= first[4]
+
+
+class KeptNet:
+    """A changed net's entry split into header lines and wiring lines of one path each."""
+
+    def __init__(self, net, lines, wiring, path, header_only=False):
+        self.net = net
+        text = lines[net.first:net.last + 1]
+        starts = [index for index, line in enumerate(text)
+                  if re.match(r"^\s*(\+ (ROUTED|FIXED|COVER)|NEW)\s", line)]
+        if not starts and header_only:
+            self.header = [line if index < len(text) - 1 else line.rstrip("\n").rstrip().rstrip(";").rstrip() + "\n"
+                           for index, line in enumerate(text)]
+            return
+        if not starts:
+            raise DefError(f"{path} line {net.first + 1}: net {net.name} has no wiring line")
+        self.header = text[:starts[0]]
+        if header_only:
+            return
+        if starts != list(range(starts[0], len(text))):
+            raise DefError(f"{path} line {net.first + 1}: net {net.name} has text between its wiring lines")
+        self.paths = []
+        for index in starts:
+            body = re.sub(r"^\s*(\+ (ROUTED|FIXED|COVER)|NEW)\s+", "", text[index]).rstrip()
+            if body.endswith(";"):
+                body = body[:-1].rstrip()
+            probe = Net(net.name, net.first + index, net.first + index)
+            probe.rule = net.rule
+            tokens = body.split() + [";"]
+            if wiring(probe, tokens, 0, path, net.first + index) != len(tokens) - 1:
+                raise DefError(f"{path} line {net.first + index + 1}: cannot read the path of {net.name}")
+            self.paths.append((body, probe.items))
+        if collections.Counter(item for _, items in self.paths for item in items) != collections.Counter(net.items):
+            raise DefError(f"{path} line {net.first + 1}: net {net.name} reads otherwise line by line")
+
+    def text(self, kept):
+        return entry_text(self.header, [body for index, (body, _) in enumerate(self.paths) if index in kept])
+
+
+def entry_text(header, bodies):
+    """A net entry of header lines and one wiring path a line."""
+    lines = list(header)
+    if not bodies:
+        lines[-1] = lines[-1].rstrip("\n").rstrip() + " ;\n"
+        return lines
+    for index, body in enumerate(bodies):
+        lines.append(("      + ROUTED " if index == 0 else "      NEW ") + body
+                     + (" ;\n" if index == len(bodies) - 1 else "\n"))
+    return lines
+
+
+def trim_paths(kept_net, kept_pins, lost_pins, wiring, path, held_layers):
+    """Return the paths that serve only the lost pins: from each lost pin back to where the net still needs it.
+
+    Patches (RECT) go with the last wire or via that they touch, and never carry a connection. A path
+    with a shape on a held layer stays, so that the held masks keep it as a stub of the net.
+    """
+    shapes = [[rect for item in items for rect in item_rects(item, wiring, path)] for _, items in kept_net.paths]
+    patch = [all(item[0] == "rect" for item in items) for _, items in kept_net.paths]
+    count = len(shapes)
+    neighbours = [set() for _ in range(count)]
+    for first in range(count):
+        for second in range(first + 1, count):
+            if any(touching(a, b) for a in shapes[first] for b in shapes[second]):
+                neighbours[first].add(second)
+                neighbours[second].add(first)
+    on_kept = {index for index in range(count) if any(touching(a, b) for a in shapes[index] for b in kept_pins)}
+    stubs = {index for index in range(count) if any(rect[0] in held_layers for rect in shapes[index])}
+    on_lost = {index for index in range(count) if any(touching(a, b) for a in shapes[index] for b in lost_pins)}
+    removed = set()
+    queue = sorted(on_lost - on_kept)
+    while queue:
+        index = queue.pop()
+        if index in removed or index in on_kept or index in stubs:
+            continue
+        alive = [other for other in neighbours[index] if other not in removed and not patch[other]]
+        if patch[index]:
+            if alive:
+                continue
+        elif len(alive) > 1:
+            # Drop a path whose neighbours stay joined without it, such as a via on a junction
+            reached = {alive[0]}
+            frontier = [alive[0]]
+            while frontier:
+                for other in neighbours[frontier.pop()]:
+                    if other not in reached and other not in removed and other != index:
+                        reached.add(other)
+                        frontier.append(other)
+            if not set(alive) <= reached:
+                continue
+        removed.add(index)
+        queue.extend(neighbours[index] - removed)
+    return removed, on_lost, stubs & {other for index in removed for other in neighbours[index]}
+
+
+def net_signature(lines, net):
+    return "\n".join(line.strip() for line in lines[net.first:net.last + 1] if re.match(r"^\s*(\+ (ROUTED|FIXED|COVER)|NEW)\s", line))
+
+
+def kept_wiring(arguments, lines, sections, names, changed_names, wiring, dbu):
+    """Return {net: (KeptNet, indices of the kept paths)} of the changed nets that keep base wiring.
+
+    A changed net's base entry is the base net of the same name, or, for a renamed net, the base net
+    whose wiring lines are the same text. A net that lost pins drops the paths that served only them.
+    """
+    base_lines = read_lines(arguments.base)
+    base_sections = find_sections(base_lines, arguments.base)
+    wired = {name: net_signature(lines, names[name]) for name in changed_names if names[name].items}
+    by_signature = {}
+    for signature_name, signature in wired.items():
+        if signature in by_signature:
+            raise DefError(f"changed nets {by_signature[signature]} and {signature_name} have the same wiring")
+        by_signature[signature] = signature_name
+    base_entries = {}
+    for first, last, tokens in entries(base_lines, base_sections["NETS"], arguments.base):
+        probe = Net(tokens[1], first, last)
+        signature = net_signature(base_lines, probe)
+        name = by_signature.get(signature)
+        if name is None and tokens[1] in wired:
+            name = tokens[1]
+        if name is None:
+            continue
+        if name in base_entries:
+            raise DefError(f"changed net {name} matches base nets {base_entries[name][0]} and {tokens[1]}")
+        connections = read_net(tokens, first, last, arguments.base, lambda net, words, position, *rest:
+                               skip_wiring(words, position)).connections
+        base_entries[name] = (tokens[1], signature == wired[name], collections.Counter(connections))
+    cells = read_cell_pins(arguments.cell_lef, dbu)
+
+    kept = {}
+    counts = collections.Counter()
+    lost_pins = {}
+    for name in sorted(changed_names):
+        net = names[name]
+        if not net.items:
+            counts["rerouted"] += 1
+            print(f"held routes: {name} is new or had no wiring, routed anew")
+            continue
+        if name not in base_entries:
+            raise DefError(f"changed net {name} has wiring that no base net has")
+        base_name, same, base_connections = base_entries[name]
+        if not same:
+            raise DefError(f"changed net {name} has other wiring than base net {base_name}")
+        connections = collections.Counter(net.connections)
+        lost = sorted((base_connections - connections).elements())
+        gained = sorted((connections - base_connections).elements())
+        kept[name] = KeptNet(net, lines, wiring, arguments.def_file)
+        lost_pins[name] = (lost, gained, base_name)
+    placements = read_placements(lines, sections["COMPONENTS"],
+                                 {instance for name in lost_pins for instance, _ in names[name].connections}
+                                 | {instance for lost, _, _ in lost_pins.values() for instance, _ in lost}, arguments.def_file)
+    held_layers = set(arguments.held or [])
+    for name in sorted(kept):
+        lost, gained, base_name = lost_pins[name]
+        kept_net = kept[name]
+        removed = set()
+        if lost:
+            kept_rects = [rect for instance, pin in names[name].connections if instance != "PIN"
+                          for rect in pin_rects(instance, pin, placements, cells)]
+            lost_rects = [rect for instance, pin in lost if instance != "PIN"
+                          for rect in pin_rects(instance, pin, placements, cells)]
+            removed, on_lost, stubs = trim_paths(kept_net, kept_rects, lost_rects, wiring, arguments.def_file,
+                                                 held_layers)
+            if stubs:
+                print(f"held routes: {name} keeps {len(stubs)} paths on held layers beyond its trim, as a stub: "
+                      + "; ".join(kept_net.paths[index][0] for index in sorted(stubs)))
+            if not on_lost:
+                raise DefError(f"changed net {name} lost {' '.join('/'.join(pin) for pin in lost)}, but no wiring of "
+                               f"it reaches there")
+            counts["trimmed"] += 1
+        if gained:
+            counts["extended"] += 1
+        if not lost and not gained:
+            counts["unchanged pins"] += 1
+        layers = collections.Counter(rect[0] for index in removed for item in kept_net.paths[index][1]
+                                     for rect in item_rects(item, wiring, arguments.def_file))
+        rename = f" (base {base_name})" if base_name != name else ""
+        print(f"held routes: {name}{rename} keeps {len(kept_net.paths) - len(removed)} of {len(kept_net.paths)} paths, "
+              f"lost pins {' '.join('/'.join(pin) for pin in lost) or 'none'}, gained "
+              f"{' '.join('/'.join(pin) for pin in gained) or 'none'}"
+              + (f"; trimmed shapes " + ", ".join(f"{layer} {count}" for layer, count in sorted(layers.items()))
+                 if layers else ""))
+        for layer in sorted(set(layers) & held_layers):
+            raise DefError(f"the trim of {name} removes {layers[layer]} shapes on the held layer {layer}")
+        kept[name] = (kept_net, set(range(len(kept_net.paths))) - removed)
+    print("held routes: changed nets " + ", ".join(f"{kind} {count}" for kind, count in sorted(counts.items())), flush=True)
+    return kept
+
+
+def skip_wiring(tokens, position):
+    while tokens[position] != ";" and not (tokens[position] == "+" and tokens[position + 1] in NET_ATTRIBUTES):
+        position += 1
+    return position
+
+
 def special(arguments):
     start_time = time.monotonic()
     lines = read_lines(arguments.def_file)
@@ -818,6 +1100,11 @@ def special(arguments):
     print(f"held routes: {len(nets):,} nets, {len(changed_names)} changed, {len(held):,} held, "
           f"{sum(1 for net in held if not net.items):,} of them without wiring", flush=True)
 
+    # Keep the base wiring of changed nets that were in the base, less the branches to lost pins
+    kept = {}
+    if arguments.base:
+        kept = kept_wiring(arguments, lines, sections, names, changed_names, wiring, dbu)
+
     # Write the scratch DEF
     special_section = sections["SPECIALNETS"]
     nets_section = sections["NETS"]
@@ -836,9 +1123,16 @@ def special(arguments):
     for net in nets:
         if net.name not in changed_names:
             continue
-        for item in net.items:
-            for layer, *_ in item_rects(item, wiring, arguments.def_file):
-                removed[layer] += 1
+        keep = kept.get(net.name)
+        for index, (_, items) in enumerate(keep[0].paths if keep else [(None, net.items)]):
+            if keep and index in keep[1]:
+                continue
+            for item in items:
+                for layer, *_ in item_rects(item, wiring, arguments.def_file):
+                    removed[layer] += 1
+        if keep:
+            output.extend(keep[0].text(keep[1]))
+            continue
         attributes = [f"+ {keyword} {' '.join(values)}" for keyword, values in net.attributes]
         output.append(f"    - {net.name} {' '.join(net.connection_tokens)}\n")
         output.append(f"      {' '.join(attributes)} ;\n")
@@ -879,8 +1173,121 @@ def special(arguments):
               f"layers that differ: {', '.join(lost) or 'none'}")
         return 1
     print(f"held routes: wrote {arguments.out}, {len(held):,} held nets as special nets with every shape, "
-          f"{len(changed_names)} changed nets without wiring, in {time.monotonic() - start_time:.1f} s")
+          f"{len(kept)} changed nets with their kept base wiring, {len(changed_names) - len(kept)} without wiring, "
+          f"in {time.monotonic() - start_time:.1f} s")
     return 0
+
+
+def item_text(item, wiring, net, path):
+    """One wiring item as a regular path of its own, as the DEF writer gives it."""
+    if item[-1]:
+        raise DefError(f"{path}: net {net.name} has a masked shape, which this script does not write")
+    if item[0] == "via":
+        return f"{wiring.via_layers(item[1], path, 0)[0]} ( {item[2]} {item[3]} ) {item[1]}"
+    if item[0] == "rect":
+        _, layer, x1, y1, x2, y2, _ = item
+        return f"{layer} ( {x1} {y1} ) RECT ( 0 0 {x2 - x1} {y2 - y1} )"
+    _, layer, width, start, end, _ = item
+    if width != wiring.width(net, layer, None, path, net.first):
+        raise DefError(f"{path}: net {net.name} has a tapered wire on {layer}, which this script does not write")
+    return f"{layer} " + " ".join(f"( {point[0]} {point[1]}{'' if point[2] is None else f' {point[2]}'} )"
+                                  for point in (start, end))
+
+
+def extend_kept(arguments, base, base_sections, base_nets, base_changed, routed, routed_sections, routed_nets,
+                routed_changed, changed, problems):
+    """Return the entries of the changed nets that kept base wiring: that wiring as the scratch layout held it,
+    byte for byte, and the router's new paths after it."""
+    scratch = read_lines(arguments.scratch)
+    scratch_sections = find_sections(scratch, arguments.scratch)
+    dbu = def_units(base, arguments.base)
+    technology = read_lefs(arguments.lef, dbu)
+    scratch_wiring = RegularWiring(technology, read_rules(scratch, scratch_sections, arguments.scratch),
+                                   read_def_vias(scratch, scratch_sections, arguments.scratch))
+    routed_wiring = RegularWiring(technology, read_rules(routed, routed_sections, arguments.routed),
+                                  read_def_vias(routed, routed_sections, arguments.routed))
+    scratch_nets = {}
+    for first, last, tokens in entries(scratch, scratch_sections["NETS"], arguments.scratch):
+        scratch_nets[tokens[1]] = read_net(tokens, first, last, arguments.scratch, scratch_wiring)
+    scratch_changed = match_changed(changed, scratch_nets, arguments.scratch)
+    result = {}
+    rerouted = []
+    new_layers = collections.Counter()
+    above = {}
+    for name in changed:
+        held = scratch_nets[scratch_changed[name]]
+        if not held.items:
+            continue
+        first, last, tokens = routed_nets[routed_changed[name]]
+        net = read_net(tokens, first, last, arguments.routed, routed_wiring)
+        kept = KeptNet(held, scratch, scratch_wiring, arguments.scratch)
+        # Take a net whose kept wiring the router moved as it was routed, and name it
+        missing = collections.Counter(held.items) - collections.Counter(net.items)
+        routed_rects = [rect for item in net.items for rect in item_rects(item, routed_wiring, arguments.routed)]
+        moved = [item for item in missing.elements()
+                 if not all(covered(rect, routed_rects) for rect in item_rects(item, scratch_wiring, arguments.scratch))]
+        if moved:
+            layers = collections.Counter(rect[0] for item in moved
+                                         for rect in item_rects(item, scratch_wiring, arguments.scratch))
+            print(f"splice: {name} was routed anew, {len(moved)} kept paths are gone ("
+                  + ", ".join(f"{layer} {count}" for layer, count in sorted(layers.items())) + ")")
+            rerouted.append(name)
+            continue
+        added = list((collections.Counter(net.items) - collections.Counter(held.items)).elements())
+        base_first, base_last, _ = base_nets[base_changed[name]]
+        base_entry = KeptNet(read_net(base_nets[base_changed[name]][2], base_first, base_last, arguments.base,
+                                      lambda net, words, position, *rest: skip_wiring(words, position)),
+                             base, None, arguments.base, header_only=True)
+        bodies = [body for body, _ in kept.paths] + [item_text(item, routed_wiring, net, arguments.routed)
+                                                     for item in added]
+        text = entry_text(base_entry.header, bodies)
+        for item in added:
+            for rect in item_rects(item, routed_wiring, arguments.routed):
+                new_layers[rect[0]] += 1
+                if rect[0] in (arguments.held or []):
+                    above.setdefault(name, set()).add(rect[0])
+
+        # Read the entry back: the kept wiring and the new paths, nothing else
+        tokens_back = " ".join(text).split()
+        back = read_net(tokens_back, 0, 0, "the spliced entry of " + name, routed_wiring)
+        if collections.Counter(back.items) != collections.Counter(held.items) + collections.Counter(added):
+            problems.append(f"net {name} reads back otherwise than its kept wiring and new paths")
+            continue
+        result[name] = text
+        print(f"splice: {name} keeps {len(held.items)} shapes of the base and gains {len(added)}")
+    print(f"splice: {len(result)} nets keep base wiring and gain shapes on "
+          + (", ".join(f"{layer} {count}" for layer, count in sorted(new_layers.items())) or "no layer")
+          + f"; {len(rerouted)} were routed anew: {', '.join(rerouted) or 'none'}")
+    for name, layers in sorted(above.items()):
+        problems.append(f"net {name} gains shapes on the held layers {', '.join(sorted(layers))}")
+    return result
+
+
+def covered(rect, rects):
+    """Whether the union of rects covers rect, on its layer."""
+    pieces = [rect[1:]]
+    for other in rects:
+        if other[0] != rect[0]:
+            continue
+        ox1, oy1, ox2, oy2 = other[1:]
+        remaining = []
+        for x1, y1, x2, y2 in pieces:
+            if ox1 >= x2 or ox2 <= x1 or oy1 >= y2 or oy2 <= y1:
+                remaining.append((x1, y1, x2, y2))
+                continue
+            if y1 < oy1:
+                remaining.append((x1, y1, x2, oy1))
+            if oy2 < y2:
+                remaining.append((x1, oy2, x2, y2))
+            low, high = max(y1, oy1), min(y2, oy2)
+            if x1 < ox1:
+                remaining.append((x1, low, ox1, high))
+            if ox2 < x2:
+                remaining.append((ox2, low, x2, high))
+        pieces = remaining
+        if not pieces:
+            return True
+    return not pieces
 
 
 def splice(arguments):
@@ -941,6 +1348,12 @@ def splice(arguments):
         if "ROUTED" not in tokens and len(connections(tokens)) > 1:
             problems.append(f"net {name} has no wiring in {arguments.routed}")
         replacements[base_first] = (base_last, routed[first:last + 1])
+    if arguments.scratch and not problems:
+        extended = extend_kept(arguments, base, base_sections, base_nets, base_changed, routed, routed_sections,
+                               routed_nets, routed_changed, changed, problems)
+        for name, text in extended.items():
+            base_first, base_last, _ = base_nets[base_changed[name]]
+            replacements[base_first] = (base_last, text)
     if problems:
         for problem in problems:
             print(f"splice: FAIL {problem}")
@@ -989,11 +1402,19 @@ def main():
     special_parser.add_argument("--nets", required=True, help="changed nets, one name a line")
     special_parser.add_argument("--lef", nargs="+", default=default_lefs(), help="technology LEF with layers and vias")
     special_parser.add_argument("--summary", help="table of the held shapes by layer, for the routing session")
+    special_parser.add_argument("--base", help="base layout; changed nets that it has keep their wiring there, less "
+                                               "the branches to pins that they lost")
+    special_parser.add_argument("--cell-lef", nargs="+", default=[], help="cell LEFs with the pins, for --base")
+    special_parser.add_argument("--held", nargs="+", help="layers whose trimmed shapes are named")
     special_parser.add_argument("--out", required=True)
     splice_parser = commands.add_parser("splice", help="take the changed nets' entries from the routed DEF into the base")
     splice_parser.add_argument("--base", required=True)
     splice_parser.add_argument("--routed", required=True)
     splice_parser.add_argument("--nets", required=True)
+    splice_parser.add_argument("--scratch", help="the routed layout's start; its changed nets with wiring keep it "
+                                                 "byte for byte, and gain the router's new paths")
+    splice_parser.add_argument("--lef", nargs="+", default=default_lefs(), help="technology LEF, for --scratch")
+    splice_parser.add_argument("--held", nargs="+", help="layers on which no changed net may gain a shape")
     splice_parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
     try:
