@@ -1100,14 +1100,29 @@ eco-cases: eco-copy
 	done
 
 # Unit benches and the two pipeline latencies
-units:
+# Each bench builds into a folder of its own, so make -j runs them side by side.
+UNIT_PARTS := units-datapath units-gain-fast units-control units-dwt-fwd units-dwt-inv latency handshake
+
+.PHONY: units $(UNIT_PARTS)
+units: $(UNIT_PARTS)
+
+units-datapath:
 	python3 tests/unit/run_unit.py --build-dir $(BUILD)/units
+
+units-gain-fast:
 	python3 tests/unit/run_unit.py gain_curve --grade fast --build-dir $(BUILD)/units_fast
+
+units-control:
 	python3 tests/unit/run_control.py --seeds 1 2
+
+units-dwt-fwd:
 	sh tests/unit/run_dwt_fwd.sh
+
+units-dwt-inv:
 	python3 tests/unit/run_dwt_inv.py
+
+latency:
 	python3 scripts/measure_latency.py --build-dir $(BUILD)/units
-	$(MAKE) --no-print-directory handshake
 
 # Stream handshakes at the pins, at the released parameters and with the speed grade's define
 # A broken copy of each stream unit must fail the bench, and so must a bank compare one edge late
