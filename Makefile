@@ -1085,18 +1085,22 @@ cases:
 	python3 model/gen_cases.py
 	git diff --exit-code --stat -- tests/cases
 
+# Tests of the ECO's patched model
+eco-model: eco-copy
+	python3 $(ECO_DIR)/model/test_model.py
+
 # Cases of the ECO's bench, written again by the patched generator
 # The ECO's bench takes the base cases unchanged and four cases that end in saturating tiles.
 ECO_CASES = $(shell sed -n 's/.*"+case=\([a-z0-9_]*\).*/\1/p' $(ECO_DIR)/$(ECO_DESCRIPTION) | sort -u)
 ECO_CASES_ROOT ?= tests/cases
+ECO_CASES_OUT ?= $(ECO_DIR)/cases_generated
 
-.PHONY: eco-cases
+.PHONY: eco-model eco-cases
 eco-cases: eco-copy
-	python3 $(ECO_DIR)/model/test_model.py
-	rm -rf $(ECO_DIR)/cases_generated
-	python3 $(ECO_DIR)/model/gen_cases.py --out $(ECO_DIR)/cases_generated $(ECO_CASES)
+	rm -rf $(ECO_CASES_OUT)
+	python3 $(ECO_DIR)/model/gen_cases.py --out $(ECO_CASES_OUT) $(ECO_CASES)
 	for case in $(ECO_CASES); do \
-	    diff -r -q $(ECO_CASES_ROOT)/$$case $(ECO_DIR)/cases_generated/$$case || { echo "eco-cases: $$case differs"; exit 1; }; \
+	    diff -r -q $(ECO_CASES_ROOT)/$$case $(ECO_CASES_OUT)/$$case || { echo "eco-cases: $$case differs"; exit 1; }; \
 	done
 
 # Unit benches and the two pipeline latencies
@@ -1194,7 +1198,56 @@ INTERFACE_CHECKS := lb_write_back_first lb_write_gap bank_reference_first bank_w
 # A map of used spares: right, cut short, naming a flop that is missing or one that is no spare
 SPARE_CASE := tests/cases/spare_map_bad
 
-checks-bad: check-floorplan-bad memory-test-power-bad handshake-bad memory-faults-bad
+
+# Longer checks against bad inputs, in targets of their own so that make -j runs them side by side
+.PHONY: control-bad proofs-bad equivalence-frozen-bad equivalence-release-bad eco-cases-bad
+control-bad:
+	mkdir -p $(BUILD)/checks
+	python3 tests/unit/run_control.py coef_mem --bad-only --build-dir $(BUILD)/checks/control > $(BUILD)/checks/coef_mem_bad.log
+	grep -q 'bad stimulus queue4 tripped its assertion' $(BUILD)/checks/coef_mem_bad.log
+
+proofs-bad:
+	mkdir -p $(BUILD)/checks
+	for proof in $(PROOFS); do \
+	    ! sby -f -d $(BUILD)/checks/proof_bad_$$proof tests/cases/proof_bad/$$proof.sby > $(BUILD)/checks/proof_bad_$$proof.log 2>&1 || exit 1; \
+	    grep -q 'DONE (FAIL, rc=2)' $(BUILD)/checks/proof_bad_$$proof.log || exit 1; \
+	done
+
+equivalence-frozen-bad:
+	mkdir -p $(BUILD)/checks
+	for change in bist_enable hold_polarity; do \
+	    python3 scripts/frozen_rtl.py --commit $(FROZEN_COMMIT) --work $(BUILD)/checks/frozen_$$change/sources \
+	        --bist-clock-ties $(FROZEN_BIST_CLOCK_TIES) --change tests/cases/frozen_bad/$$change.patch \
+	        > $(BUILD)/checks/frozen_$$change.log || exit 1; \
+	    if ($(call frozen_equivalence,$(BUILD)/checks/frozen_$$change/sources,$(BUILD)/checks/frozen_$$change/job)) \
+	        >> $(BUILD)/checks/frozen_$$change.log; then echo "checks-bad: $$change passed the frozen equivalence"; exit 1; fi; \
+	done
+	grep -q 'difference at u_dwt_.*B_BIST_EN, trace' $(BUILD)/checks/frozen_bist_enable.log
+	grep -q 'difference at s_axis_tready, trace' $(BUILD)/checks/frozen_hold_polarity.log
+
+equivalence-release-bad:
+	mkdir -p $(BUILD)/checks
+	python3 scripts/frozen_rtl.py --commit $(RELEASE_RTL_COMMIT) --work $(BUILD)/checks/release_background/sources \
+	    --change tests/cases/release_equivalence_bad/background.patch > $(BUILD)/checks/release_background.log
+	if ($(call release_equivalence,$(BUILD)/checks/release_background/sources,$(BUILD)/checks/release_background/job)) \
+	    >> $(BUILD)/checks/release_background.log; then echo "checks-bad: background passed the release equivalence"; exit 1; fi
+	grep -q 'difference at u_.*_BIST_DIN\[[0-9]*\], trace' $(BUILD)/checks/release_background.log
+
+eco-cases-bad: eco-copy
+	rm -rf $(BUILD)/checks/eco_cases_bad && mkdir -p $(BUILD)/checks/eco_cases_bad
+	cp -r tests/cases/. $(BUILD)/checks/eco_cases_bad/
+	sed -i '4098s/^20100$$/20000/' $(BUILD)/checks/eco_cases_bad/noise_saturated/expected.hex
+	! $(MAKE) --no-print-directory eco-cases ECO_CASES_ROOT=$(BUILD)/checks/eco_cases_bad \
+	    ECO_CASES_OUT=$(BUILD)/checks/eco_cases_bad_generated > $(BUILD)/checks/eco_cases_bad.log 2>&1
+	grep -q 'eco-cases: noise_saturated differs' $(BUILD)/checks/eco_cases_bad.log
+
+checks-bad: check-floorplan-bad memory-test-power-bad handshake-bad memory-faults-bad control-bad proofs-bad \
+    equivalence-frozen-bad equivalence-release-bad eco-cases-bad scripts-bad
+	echo "checks-bad: every own check rejected its bad input"
+
+# Project scripts, the interface checks and the equivalence jobs of the ECO against their bad inputs
+.PHONY: scripts-bad
+scripts-bad:
 	mkdir -p $(BUILD)/checks
 	! python3 scripts/stage_slack.py tests/cases/stage_slack_bad/stages.tsv > $(BUILD)/checks/stage_slack_bad.log
 	! python3 scripts/stage_slack.py --grade fast tests/cases/stage_slack_grade_bad/stages.tsv \
@@ -1318,12 +1371,6 @@ checks-bad: check-floorplan-bad memory-test-power-bad handshake-bad memory-fault
 	grep -q 'FAIL no antenna section' $(BUILD)/checks/signoff_classes_bad.log
 	! python3 scripts/hold_cells.py tests/cases/hold_cells_bad/layout.def > $(BUILD)/checks/hold_cells_bad.log
 	grep -q 'FAIL .*COMPONENTS declares 3 but lists 2' $(BUILD)/checks/hold_cells_bad.log
-	python3 tests/unit/run_control.py coef_mem --bad-only --build-dir $(BUILD)/checks/control > $(BUILD)/checks/coef_mem_bad.log
-	grep -q 'bad stimulus queue4 tripped its assertion' $(BUILD)/checks/coef_mem_bad.log
-	for proof in $(PROOFS); do \
-	    ! sby -f -d $(BUILD)/checks/proof_bad_$$proof tests/cases/proof_bad/$$proof.sby > $(BUILD)/checks/proof_bad_$$proof.log 2>&1 || exit 1; \
-	    grep -q 'DONE (FAIL, rc=2)' $(BUILD)/checks/proof_bad_$$proof.log || exit 1; \
-	done
 	! $(KLAYOUT_PYTHON) scripts/check_abstract.py --lef tests/cases/abstract_bad/abstract.lef \
 	    --def tests/cases/abstract_bad/placed.def --settings flow/settings.tcl --gds tests/cases/abstract_bad/layout.txt \
 	    --layer-map $(LAYER_MAP) > $(BUILD)/checks/abstract_bad.log
@@ -1346,20 +1393,6 @@ checks-bad: check-floorplan-bad memory-test-power-bad handshake-bad memory-fault
 	grep -q 'FAIL 1 scan flops are in no chain' $(BUILD)/checks/scan_chains_bad.log
 	! python3 scripts/check_headers.py tests/cases/headers_bad > $(BUILD)/checks/headers_bad.log
 	grep -q 'FAIL xdn.v names no generator' $(BUILD)/checks/headers_bad.log
-	for change in bist_enable hold_polarity; do \
-	    python3 scripts/frozen_rtl.py --commit $(FROZEN_COMMIT) --work $(BUILD)/checks/frozen_$$change/sources \
-	        --bist-clock-ties $(FROZEN_BIST_CLOCK_TIES) --change tests/cases/frozen_bad/$$change.patch \
-	        > $(BUILD)/checks/frozen_$$change.log || exit 1; \
-	    if ($(call frozen_equivalence,$(BUILD)/checks/frozen_$$change/sources,$(BUILD)/checks/frozen_$$change/job)) \
-	        >> $(BUILD)/checks/frozen_$$change.log; then echo "checks-bad: $$change passed the frozen equivalence"; exit 1; fi; \
-	done
-	grep -q 'difference at u_dwt_.*B_BIST_EN, trace' $(BUILD)/checks/frozen_bist_enable.log
-	grep -q 'difference at s_axis_tready, trace' $(BUILD)/checks/frozen_hold_polarity.log
-	python3 scripts/frozen_rtl.py --commit $(RELEASE_RTL_COMMIT) --work $(BUILD)/checks/release_background/sources \
-	    --change tests/cases/release_equivalence_bad/background.patch > $(BUILD)/checks/release_background.log
-	if ($(call release_equivalence,$(BUILD)/checks/release_background/sources,$(BUILD)/checks/release_background/job)) \
-	    >> $(BUILD)/checks/release_background.log; then echo "checks-bad: background passed the release equivalence"; exit 1; fi
-	grep -q 'difference at u_.*_BIST_DIN\[[0-9]*\], trace' $(BUILD)/checks/release_background.log
 	! $(RELEASE_COMPARE) compare --def tests/cases/release_compare_bad/release.def tests/cases/release_compare_bad/current.def \
 	    --gds tests/cases/release_compare_bad/release.txt tests/cases/release_compare_bad/current.txt \
 	    > $(BUILD)/checks/release_compare_bad.log
@@ -1380,11 +1413,6 @@ checks-bad: check-floorplan-bad memory-test-power-bad handshake-bad memory-fault
 	    --recorded-def $$(sha256sum tests/cases/release_compare_bad/current.def | cut -d ' ' -f 1) \
 	    > $(BUILD)/checks/release_compare_recorded.log
 	grep -q "FAIL the release build's DEF differs from the recorded release" $(BUILD)/checks/release_compare_recorded.log
-	rm -rf $(BUILD)/checks/eco_cases_bad && mkdir -p $(BUILD)/checks/eco_cases_bad
-	cp -r tests/cases/. $(BUILD)/checks/eco_cases_bad/
-	sed -i '4098s/^20100$$/20000/' $(BUILD)/checks/eco_cases_bad/noise_saturated/expected.hex
-	! $(MAKE) --no-print-directory eco-cases ECO_CASES_ROOT=$(BUILD)/checks/eco_cases_bad > $(BUILD)/checks/eco_cases_bad.log 2>&1
-	grep -q 'eco-cases: noise_saturated differs' $(BUILD)/checks/eco_cases_bad.log
 	! python3 scripts/eco_plan_check.py --plan tests/cases/eco_plan_bad/eco_plan.json > $(BUILD)/checks/eco_plan_check_bad.log 2>&1
 	grep -q 'new net eco1_hit has no driver' $(BUILD)/checks/eco_plan_check_bad.log
 	python3 tools/eco_equivalence.py --top xdn --golden tests/cases/eco_equivalence_bad/released.v \
@@ -1401,7 +1429,7 @@ checks-bad: check-floorplan-bad memory-test-power-bad handshake-bad memory-fault
 	! python3 scripts/pin_placement.py --def tests/cases/pin_placement_bad/layout.def --name "a bad layout" \
 	    --out $(BUILD)/checks/pin_placement_bad.tcl > $(BUILD)/checks/pin_placement_bad.log
 	grep -q 'FAIL cannot read the pin entry' $(BUILD)/checks/pin_placement_bad.log
-	echo "checks-bad: every own check rejected its bad input"
+	echo "scripts-bad: every script rejected its bad input"
 
 # The ECO's bench on its patched copy: the patch applies, and every run passes
 ECO_BENCH_DIR := $(ECO_DIR)/so_bench
@@ -1415,8 +1443,8 @@ eco-bench: eco-copy
 # four-state runs and memory faults; its mutants run in make signoff-fast. xdn and the compact derivative build from release 1.1's sources and the ECO
 # from release 1.3's, so their layouts, the mutants and four-state runs of xdn, and the ECO's bench
 # and four-state runs are left to make signoff, make signoff-compact and make release-compare.
-test: model cases units proofs equivalence-frozen equivalence-release memory-faults checks-bad bench-only eco-cases \
-    test-fast
+test: model cases units proofs equivalence-frozen equivalence-release memory-faults checks-bad bench-only eco-model \
+    eco-cases test-fast
 
 # The released configuration's bench and coverage, without its mutants
 .PHONY: bench-only
