@@ -1443,8 +1443,20 @@ eco-bench: eco-copy
 # four-state runs and memory faults; its mutants run in make signoff-fast. xdn and the compact derivative build from release 1.1's sources and the ECO
 # from release 1.3's, so their layouts, the mutants and four-state runs of xdn, and the ECO's bench
 # and four-state runs are left to make signoff, make signoff-compact and make release-compare.
-test: model cases units proofs equivalence-frozen equivalence-release memory-faults checks-bad bench-only eco-model \
-    eco-cases test-fast
+# The cases are written first, because the benches read them. The other parts then run side by side,
+# TEST_JOBS at a time and longest first, each in folders of its own and the grade's in build/xdn_fast.
+# Every part runs even after one has failed, and make names each failed part at the end.
+TEST_JOBS ?= 8
+TEST_PARTS := proofs test-fast checks-bad units bench-only equivalence-frozen equivalence-release memory-faults \
+    eco-model eco-cases model
+
+.PHONY: test
+test:
+	status=0; \
+	$(MAKE) --no-print-directory cases || status=1; \
+	$(MAKE) --no-print-directory -j $(TEST_JOBS) --keep-going --output-sync=target $(TEST_PARTS) || status=1; \
+	if [ $$status = 0 ]; then echo "test: every part passed"; else echo "test: FAIL, see the parts named above"; fi; \
+	exit $$status
 
 # The released configuration's bench and coverage, without its mutants
 .PHONY: bench-only
@@ -1452,7 +1464,7 @@ bench-only:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out $(FUNCTION_DIR) -j $(THREADS)
 
 # The grade's bench and coverage, four-state runs, memory faults, placement and proof. The grade's
-# mutants are left to make signoff-fast, which keeps CI near 20 minutes.
+# mutants are left to make signoff-fast.
 .PHONY: test-fast
 test-fast:
 	$(MAKE) CONFIG=xdn_fast bench-only four-state memory-faults ci
