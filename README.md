@@ -82,10 +82,19 @@ The test command, which CI runs, is
     make test
 
 CI runs the model, the unit benches and proofs, the equivalence of `rtl/` with releases 1.0 and
-1.1, the memory faults, every check against its bad input, the bench of `xdn` and the ECO's cases,
-and for `xdn_fast` its bench, four-state runs, memory faults, placement and the proof of the
-placed netlist. It leaves to the targets below every routed layout, every whole sign-off, the
-mutants, the views and the byte comparison with the releases.
+1.1, the memory faults, each check against its bad input, the bench and coverage of `xdn` and the
+ECO's model and cases. For `xdn_fast` it runs the bench and coverage, the four-state runs, the
+memory faults, the placement with its floorplan and fanout checks, the proof of the placed netlist
+and the early sign-off. `make test` writes the cases first, because the benches read them, and then
+runs the other parts side by side in build folders of their own, `TEST_JOBS` at a time (8 by
+default). A failing part fails the run, and make names it at the end of the log. CI leaves the
+routed layouts, whole sign-off runs and mutants of `xdn` and `xdn_eco1`, with the four-state runs
+of `xdn` and the ECO's bench and four-state runs, to `make signoff`, and those of `xdn_compact` to
+`make signoff-compact`. It leaves the grade's routed layout and mutants, the layout with spare
+cells `xdn_fast_spares` and the grade's ECO on it, with that ECO's bench and four-state runs, to
+`make signoff-fast`, the views to `make views` and the byte comparison with the releases to
+`make release-compare`. The time of CI for a fresh clone of the release commit with an empty HOME,
+on an idle machine, is to be measured.
 
 | target | result |
 |---|---|
