@@ -1233,11 +1233,12 @@ equivalence-release-bad:
 	    >> $(BUILD)/checks/release_background.log; then echo "checks-bad: background passed the release equivalence"; exit 1; fi
 	grep -q 'difference at u_.*_BIST_DIN\[[0-9]*\], trace' $(BUILD)/checks/release_background.log
 
+# The make inside takes the ECO's copy as it stands, so that it writes no stamp beside this make.
 eco-cases-bad: eco-copy
 	rm -rf $(BUILD)/checks/eco_cases_bad && mkdir -p $(BUILD)/checks/eco_cases_bad
 	cp -r tests/cases/. $(BUILD)/checks/eco_cases_bad/
 	sed -i '4098s/^20100$$/20000/' $(BUILD)/checks/eco_cases_bad/noise_saturated/expected.hex
-	! $(MAKE) --no-print-directory eco-cases ECO_CASES_ROOT=$(BUILD)/checks/eco_cases_bad \
+	! $(MAKE) --no-print-directory --assume-old=$(ECO_DIR)/design.json eco-cases ECO_CASES_ROOT=$(BUILD)/checks/eco_cases_bad \
 	    ECO_CASES_OUT=$(BUILD)/checks/eco_cases_bad_generated > $(BUILD)/checks/eco_cases_bad.log 2>&1
 	grep -q 'eco-cases: noise_saturated differs' $(BUILD)/checks/eco_cases_bad.log
 
