@@ -1234,6 +1234,20 @@ def extend_kept(arguments, base, base_sections, base_nets, base_changed, routed,
             rerouted.append(name)
             continue
         added = list((collections.Counter(net.items) - collections.Counter(held.items)).elements())
+        for item in added:
+            for rect in item_rects(item, routed_wiring, arguments.routed):
+                new_layers[rect[0]] += 1
+                if rect[0] in (arguments.held or []):
+                    above.setdefault(name, set()).add(rect[0])
+
+        # Take the router's entry where it split kept wiring
+        # A new path that joins a kept wire inside a segment is a node of the router's entry only, and the
+        # extraction finds the net open if the kept segment is written whole beside it. The router's paths
+        # cover every kept shape, so the masks stay the same.
+        if missing:
+            print(f"splice: {name} keeps {len(held.items)} shapes of the base, {sum(missing.values())} of them "
+                  f"split by the router's {len(added)} new paths, whose entry is taken")
+            continue
         base_first, base_last, _ = base_nets[base_changed[name]]
         base_entry = KeptNet(read_net(base_nets[base_changed[name]][2], base_first, base_last, arguments.base,
                                       lambda net, words, position, *rest: skip_wiring(words, position)),
@@ -1241,11 +1255,6 @@ def extend_kept(arguments, base, base_sections, base_nets, base_changed, routed,
         bodies = [body for body, _ in kept.paths] + [item_text(item, routed_wiring, net, arguments.routed)
                                                      for item in added]
         text = entry_text(base_entry.header, bodies)
-        for item in added:
-            for rect in item_rects(item, routed_wiring, arguments.routed):
-                new_layers[rect[0]] += 1
-                if rect[0] in (arguments.held or []):
-                    above.setdefault(name, set()).add(rect[0])
 
         # Read the entry back: the kept wiring and the new paths, nothing else
         tokens_back = " ".join(text).split()
