@@ -697,6 +697,17 @@ check-stage-slack: $(FLOW_DIR)/final.odb
 	python3 scripts/stage_slack.py $(GRADE_OPTION) $(SPARE_MAP_OPTION) $(REPORT_DIR)/final_stages.tsv \
 	    | tee $(REPORT_DIR)/final_stage_slack.rpt
 
+# Power of the spare cells and the clock tree at sign-off's workload
+# SPARE_POWER_BASE may name the power table of a sign-off run of the layout without spares, to give the
+# clock tree's growth as well.
+SPARE_POWER_BASE ?=
+
+.PHONY: spare-power
+spare-power:
+	mkdir -p $(REPORT_DIR)
+	python3 scripts/spare_power.py $(SIGNOFF_DIR)/power/instances.tsv $(addprefix --base ,$(SPARE_POWER_BASE)) \
+	    | tee $(REPORT_DIR)/spare_power.rpt
+
 # Show on the ECO layout that the stage slack and fanout checks fail without the map of used spares
 .PHONY: spare-map-bad
 spare-map-bad: check-stage-slack check-final-fanout
@@ -819,8 +830,10 @@ ifeq ($(CONFIG),xdn)
 RTL_CHECKS := four-state memory-faults equivalence-frozen equivalence-release units
 else ifeq ($(CONFIG),xdn_eco1)
 RTL_CHECKS := four-state-eco equivalence-eco
-else ifneq ($(filter xdn_fast xdn_fast_spares,$(CONFIG)),)
+else ifeq ($(CONFIG),xdn_fast)
 RTL_CHECKS := four-state memory-faults units check-dropin
+else ifeq ($(CONFIG),xdn_fast_spares)
+RTL_CHECKS := four-state memory-faults units check-dropin spare-power
 else ifeq ($(CONFIG),xdn_fast_eco1)
 RTL_CHECKS := eco-bench four-state-eco equivalence-eco equivalence-eco-bad spare-map-bad check-dropin
 else
