@@ -45,6 +45,36 @@ proc report_round {label} {
     return [expr {$setup < 0 || $hold < $::hold_floor || $limits > 0 || $antennas > 0}]
 }
 
+# Find the pipeline stages' endpoints that lag the best stage by more than the spread target
+# Each arithmetic stage's worst setup slack is taken at its registers' data pins, stage 0 aside. An
+# endpoint lags when its slack lies more than the target below the best stage's worst slack, and the
+# list gives each with the slack that it lacks.
+proc lagging_stage_endpoints {} {
+    if {![info exists ::stage_spread_target]} { return {} }
+    set worst [dict create]
+    set slacks {}
+    foreach pin [get_pins -hierarchical */D] {
+        set name [get_full_name $pin]
+        if {![regexp {(^|/)(stab|blend)_s([0-9]+)_} $name -> _ unit stage] || $stage == 0} continue
+        set slack [get_property $pin slack_max]
+        lappend slacks [list $pin $slack]
+        set key ${unit}_s$stage
+        dict set worst $key [expr {[dict exists $worst $key] ? min([dict get $worst $key], $slack) : $slack}]
+    }
+    set high [tcl::mathfunc::max {*}[dict values $worst]]
+    set low [tcl::mathfunc::min {*}[dict values $worst]]
+    set lagging {}
+    foreach entry $slacks {
+        lassign $entry pin slack
+        if {$slack < $high - $::stage_spread_target} {
+            lappend lagging [list $pin [expr {$high - $::stage_spread_target - $slack}]]
+        }
+    }
+    puts "ECO: round $::round, stage-slack spread [format %.3f [expr {$high - $low}]] ns,\
+        [llength $lagging] endpoints more than $::stage_spread_target ns below the best stage"
+    return $lagging
+}
+
 # Read one extraction for each corner of both modes
 proc read_corners {slow fast} {
     foreach mode {func shift} {
@@ -110,7 +140,8 @@ foreach corner {slow fast} {
 read_corners $::env(ECO_SPEF_SLOW) $::env(ECO_SPEF_FAST)
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_round${round}_limits.rpt
 report_checks -path_delay min -group_path_count 20 -digits 3 > $reports/eco_round${round}_hold.rpt
-if {![report_round "sign-off's parasitics"]} {
+set lagging [lagging_stage_endpoints]
+if {![report_round "sign-off's parasitics"] && ![llength $lagging]} {
     puts "ECO: round $round is clean on a fresh sign-off extraction"
     set handle [open $work/status w]
     puts $handle clean
@@ -125,9 +156,17 @@ foreach inst [$block getInsts] {
 }
 
 # Repair on sign-off's parasitics
+# A lagging stage endpoint takes the slack that it lacks as extra setup uncertainty at its register's
+# clock pin, for this repair alone, so that the setup repair brings it up to the spread target.
 remove_fillers
 global_route -start_incremental
 repair_design
+set_mode func
+foreach entry $lagging {
+    lassign $entry pin lack
+    set clock_pin [get_pins [get_full_name [get_cells -of_objects $pin]]/CLK]
+    set_clock_uncertainty -setup [expr {$clock_setup_uncertainty + $lack}] $clock_pin
+}
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin [expr {max($eco_hold_target, $hold_floor)}]
 repair_antennas $antenna_cell -ratio_margin $antenna_margin

@@ -37,3 +37,11 @@ set spare_tie_loads 8
 set spare_island_rows 3
 # A standard cell should lie within this many um of a grid island, which the floorplan check reports
 set spare_reach 250
+
+# Routed repair
+# The spares moved the placement enough that one stabilizer stage's worst path gained 0.45 ns and the
+# arithmetic stages' worst slacks spread over 1.031 ns on sign-off's parasitics, against the limit of
+# 1.0 ns. The routed repair brings every stage endpoint to within this much of the best stage, with the
+# clock's setup uncertainty of constraints/func.sdc as the base of the extra uncertainty it uses.
+set stage_spread_target 0.9
+set clock_setup_uncertainty 0.26
