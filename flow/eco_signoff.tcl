@@ -161,11 +161,13 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design
-set_mode func
-foreach entry $lagging {
-    lassign $entry pin lack
-    set clock_pin [get_pins [get_full_name [get_cells -of_objects $pin]]/CLK]
-    set_clock_uncertainty -setup [expr {$clock_setup_uncertainty + $lack}] $clock_pin
+if {[llength $lagging]} {
+    set_mode func
+    foreach entry $lagging {
+        lassign $entry pin lack
+        set clock_pin [get_pins [get_full_name [get_cells -of_objects $pin]]/CLK]
+        set_clock_uncertainty -setup [expr {$clock_setup_uncertainty + $lack}] $clock_pin
+    }
 }
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin [expr {max($eco_hold_target, $hold_floor)}]
