@@ -84,7 +84,7 @@ def read_lefs(paths, dbu):
             if block is None:
                 if head == "LAYER" and len(statement) == 2:
                     block = ("layer", statement[1])
-                    technology.layers[statement[1]] = {"type": None, "width": None, "extension": None}
+                    technology.layers[statement[1]] = {"type": None, "width": None, "extension": None, "pitch": None}
                     technology.order.append(statement[1])
                 elif head == "VIA" and len(statement) in (2, 3):
                     block = ("via", statement[1])
@@ -107,6 +107,8 @@ def read_lefs(paths, dbu):
                     layer["width"] = round(float(statement[1]) * dbu)
                 elif head == "WIREEXTENSION":
                     layer["extension"] = round(float(statement[1]) * dbu)
+                elif head == "PITCH" and len(statement) in (3, 4):
+                    layer["pitch"] = round(float(statement[1]) * dbu)
             else:
                 if head == "LAYER":
                     via_layer = statement[1]
@@ -1056,7 +1058,7 @@ def kept_wiring(arguments, lines, sections, names, changed_names, wiring, dbu):
                  if layers else ""))
         for layer in sorted(set(layers) & held_layers):
             raise DefError(f"the trim of {name} removes {layers[layer]} shapes on the held layer {layer}")
-        kept[name] = (kept_net, set(range(len(kept_net.paths))) - removed)
+        kept[name] = (kept_net, set(range(len(kept_net.paths))) - removed, gained)
     print("held routes: changed nets " + ", ".join(f"{kind} {count}" for kind, count in sorted(counts.items())), flush=True)
     return kept
 
@@ -1105,11 +1107,41 @@ def special(arguments):
     if arguments.base:
         kept = kept_wiring(arguments, lines, sections, names, changed_names, wiring, dbu)
 
+    # Hold the changed nets that keep wiring above the top layer, and tap their new pins
+    taps = {}
+    if arguments.top_layer:
+        if not arguments.route_nets:
+            raise DefError("--top-layer needs --route-nets")
+        taps = tap_nets(arguments, lines, sections, names, kept, technology, wiring, dbu)
+    route_names = []
+    for name in changed.values():
+        if name not in taps:
+            route_names.append(name)
+        elif taps[name].anchor:
+            route_names.append(taps[name].tap_name)
+    if arguments.route_nets:
+        with open(arguments.route_nets, "w", encoding="utf-8") as handle:
+            handle.writelines(f"{name}\n" for name in route_names)
+
     # Write the scratch DEF
     special_section = sections["SPECIALNETS"]
     nets_section = sections["NETS"]
     output = []
-    output.extend(lines[:special_section.header])
+    anchors = [tap for tap in taps.values() if tap.anchor]
+    if anchors:
+        if "PINS" not in sections or sections["PINS"].end > special_section.header:
+            raise DefError(f"{arguments.def_file} has no PINS section ahead of its SPECIALNETS")
+        pins_section = sections["PINS"]
+        output.extend(lines[:pins_section.header])
+        declared = declared_count(lines[pins_section.header], "PINS", arguments.def_file)
+        output.append(f"PINS {declared + len(anchors)} ;\n")
+        output.extend(lines[pins_section.start:pins_section.end])
+        for tap in anchors:
+            output.extend(tap.pin_text())
+        output.extend(lines[pins_section.end:special_section.header])
+    else:
+        output.extend(lines[:special_section.header])
+    held.extend(tap.net for tap in taps.values())
     declared = declared_count(lines[special_section.header], "SPECIALNETS", arguments.def_file)
     output.append(f"SPECIALNETS {declared + len(held)} ;\n")
     output.extend(lines[special_section.start:special_section.end])
@@ -1118,7 +1150,7 @@ def special(arguments):
         output.extend(special_text(net, wiring, arguments.def_file))
     output.append(lines[special_section.end])
     output.extend(lines[special_section.end + 1:nets_section.header])
-    output.append(f"NETS {len(changed_names)} ;\n")
+    output.append(f"NETS {len(route_names)} ;\n")
     removed = collections.Counter()
     for net in nets:
         if net.name not in changed_names:
@@ -1130,6 +1162,10 @@ def special(arguments):
             for item in items:
                 for layer, *_ in item_rects(item, wiring, arguments.def_file):
                     removed[layer] += 1
+        if net.name in taps:
+            if taps[net.name].anchor:
+                output.extend(taps[net.name].net_text())
+            continue
         if keep:
             output.extend(keep[0].text(keep[1]))
             continue
@@ -1172,10 +1208,118 @@ def special(arguments):
         print(f"held routes: FAIL {len(differing)} held nets read back other shapes, first {differing[:3]}; "
               f"layers that differ: {', '.join(lost) or 'none'}")
         return 1
-    print(f"held routes: wrote {arguments.out}, {len(held):,} held nets as special nets with every shape, "
-          f"{len(kept)} changed nets with their kept base wiring, {len(changed_names) - len(kept)} without wiring, "
-          f"in {time.monotonic() - start_time:.1f} s")
+    print(f"held routes: wrote {arguments.out}, {len(held) - len(taps):,} held nets as special nets with every shape, "
+          f"{len(kept)} changed nets with their kept base wiring ({len(taps)} of them held, {len(anchors)} tapped), "
+          f"{len(changed_names) - len(kept)} without wiring, in {time.monotonic() - start_time:.1f} s")
     return 0
+
+
+# Tapped nets
+
+def wire_length(item):
+    return abs(item[3][0] - item[4][0]) + abs(item[3][1] - item[4][1])
+
+
+class Tap:
+    """A changed net held whole as a special net, and the regular net that joins its new pins to one of its wires."""
+
+    def __init__(self, net, gained, anchor, tap_name, anchor_name):
+        self.net = net
+        self.gained = gained
+        self.anchor = anchor
+        self.tap_name = tap_name
+        self.anchor_name = anchor_name
+
+    def pin_text(self):
+        layer, x1, y1, x2, y2 = self.anchor
+        return [f"    - {self.anchor_name} + NET {self.tap_name} + DIRECTION INOUT + USE SIGNAL\n",
+                f"      + LAYER {layer} ( 0 0 ) ( {x2 - x1} {y2 - y1} ) + FIXED ( {x1} {y1} ) N ;\n"]
+
+    def net_text(self):
+        attributes = [f"+ {keyword} {' '.join(values)}" for keyword, values in self.net.attributes]
+        return [f"    - {self.tap_name} ( PIN {self.anchor_name} ) {' '.join(token for _, token in self.gained)}\n",
+                f"      {' '.join(attributes)} ;\n"]
+
+
+def tap_nets(arguments, lines, sections, names, kept, technology, wiring, dbu):
+    """Return {net: Tap} of the changed nets whose kept wiring rises above the top layer.
+
+    Such a net is held whole, as the unchanged nets are, so that the router leaves its upper wiring
+    alone. Its new pins go to a regular net of their own whose one block pin lies on the net's Metal2 or
+    Metal3 wire nearest to them, and the router joins them there. The pin and the held wire are the
+    same rectangle, which the router reports as a short between the two nets; the route waives exactly
+    that short, since both are one net again after the splice.
+    """
+    routing = [layer for layer in technology.order if technology.layer_type(layer) == "ROUTING"]
+    if arguments.top_layer not in routing:
+        raise DefError(f"top layer {arguments.top_layer} is no routing layer of the LEF")
+    top = technology.order.index(arguments.top_layer)
+    above = set(technology.order[top + 1:])
+    anchor_layers = routing[1:routing.index(arguments.top_layer) + 1]
+    pitches = [technology.layers[layer]["pitch"] for layer in anchor_layers]
+    if None in pitches:
+        raise DefError(f"no PITCH in the LEF for {', '.join(anchor_layers)}")
+    shortest, longest = min(pitches), max(pitches)
+    held = {}
+    for name in sorted(kept):
+        kept_net, indices, gained = kept[name]
+        items = [item for index in sorted(indices) for item in kept_net.paths[index][1]]
+        layers = {rect[0] for item in items for rect in item_rects(item, wiring, arguments.def_file)}
+        if layers & above:
+            held[name] = (items, gained, sorted(layers & above))
+    if not held:
+        return {}
+    cells = read_cell_pins(arguments.cell_lef, dbu)
+    placements = read_placements(lines, sections["COMPONENTS"],
+                                 {instance for _, gained, _ in held.values() for instance, _ in gained}, arguments.def_file)
+    taps = {}
+    for count, (name, (items, gained, layers)) in enumerate(sorted(held.items())):
+        net = names[name]
+        tap_name = f"{name}__tap"
+        if tap_name in names:
+            raise DefError(f"the tap net {tap_name} of {name} is already a net")
+        remaining = collections.Counter(gained)
+        gained_tokens = []
+        kept_connections = []
+        for connection, token in zip(net.connections, net.connection_tokens):
+            if remaining[connection]:
+                remaining[connection] -= 1
+                gained_tokens.append((connection, token))
+            else:
+                kept_connections.append((connection, token))
+        anchor = None
+        if gained:
+            points = []
+            for instance, pin in gained:
+                if instance == "PIN":
+                    raise DefError(f"changed net {name} gains the block pin {pin}, which a tap cannot take")
+                rects = pin_rects(instance, pin, placements, cells)
+                points.append((sum(rect[1] + rect[3] for rect in rects) / (2 * len(rects)),
+                               sum(rect[2] + rect[4] for rect in rects) / (2 * len(rects))))
+
+            # Take the wire nearest to the new pins, on a layer that the router reaches
+            def distance(box):
+                return sum(max(box[1] - x, 0, x - box[3]) + max(box[2] - y, 0, y - box[4]) for x, y in points)
+            # A wire of three pitches leaves a track clear of the vias at its ends, so it is taken before a
+            # shorter one, which must still cross one track
+            wires = [item for item in items if item[0] == "wire" and item[1] in anchor_layers]
+            candidates = [item for item in wires if wire_length(item) >= 3 * longest] \
+                or [item for item in wires if wire_length(item) >= shortest]
+            if not candidates:
+                raise DefError(f"changed net {name} has no wire on {' or '.join(anchor_layers)} of at least "
+                               f"{shortest} long to take its tap")
+            anchor_item = min(candidates, key=lambda item: (distance(wire_box(item)), -wire_length(item)))
+            anchor = wire_box(anchor_item)
+        special_net = Net(name, net.first, net.last)
+        special_net.connections = [connection for connection, _ in kept_connections]
+        special_net.connection_tokens = [token for _, token in kept_connections]
+        special_net.attributes = net.attributes
+        special_net.items = items
+        taps[name] = Tap(special_net, gained_tokens, anchor, tap_name, f"eco_tap_anchor_{count}")
+        where = (f"tapped on {anchor[0]} ( {anchor[1]} {anchor[2]} ) ( {anchor[3]} {anchor[4]} ) for "
+                 + " ".join("/".join(connection) for connection, _ in gained_tokens)) if anchor else "no new pins"
+        print(f"held routes: {name} has kept wiring on {', '.join(layers)} and is held whole, {where}")
+    return taps
 
 
 def item_text(item, wiring, net, path):
@@ -1195,13 +1339,9 @@ def item_text(item, wiring, net, path):
 
 
 def extend_kept(arguments, base, base_sections, base_nets, base_changed, routed, routed_sections, routed_nets,
-                routed_changed, changed, problems):
+                routed_changed, changed, problems, scratch, scratch_sections, technology):
     """Return the entries of the changed nets that kept base wiring: that wiring as the scratch layout held it,
     byte for byte, and the router's new paths after it."""
-    scratch = read_lines(arguments.scratch)
-    scratch_sections = find_sections(scratch, arguments.scratch)
-    dbu = def_units(base, arguments.base)
-    technology = read_lefs(arguments.lef, dbu)
     scratch_wiring = RegularWiring(technology, read_rules(scratch, scratch_sections, arguments.scratch),
                                    read_def_vias(scratch, scratch_sections, arguments.scratch))
     routed_wiring = RegularWiring(technology, read_rules(routed, routed_sections, arguments.routed),
@@ -1272,6 +1412,166 @@ def extend_kept(arguments, base, base_sections, base_nets, base_changed, routed,
     return result
 
 
+def entry_connections(words):
+    found = []
+    position = 2
+    while words[position] == "(":
+        end = words.index(")", position)
+        found.append(tuple(words[position + 1:position + 3]))
+        position = end + 1
+    return collections.Counter(found)
+
+
+def scratch_tap(arguments, scratch, scratch_sections, routed_nets, name, special_tokens):
+    """Find the tap net and block pin of a changed net that the scratch layout held whole."""
+    tap_name = f"{name}__tap"
+    anchor = None
+    if "PINS" in scratch_sections:
+        for first, last, tokens in entries(scratch, scratch_sections["PINS"], arguments.scratch):
+            if "NET" in tokens and tokens[tokens.index("NET") + 1] == tap_name:
+                if anchor is not None:
+                    raise DefError(f"{arguments.scratch}: tap net {tap_name} has two block pins")
+                anchor = (tokens[1], pin_box(tokens, arguments.scratch, first))
+    scratch_nets = {tokens[1]: tokens for _, _, tokens in entries(scratch, scratch_sections["NETS"], arguments.scratch)}
+    if (anchor is None) != (tap_name not in scratch_nets):
+        raise DefError(f"{arguments.scratch}: net {name} is held with {'a block pin' if anchor else 'a tap net'} "
+                       f"but no {'tap net' if anchor else 'block pin'}")
+    gained = None
+    if anchor is not None:
+        gained = entry_connections(scratch_nets[tap_name]) - collections.Counter([("PIN", anchor[0])])
+    return {"name": tap_name, "anchor": anchor, "gained": gained, "routed": routed_nets.get(tap_name),
+            "kept_connections": entry_connections(special_tokens)}
+
+
+def pin_box(tokens, path, first):
+    """The one rectangle of a block pin with one LAYER and a FIXED or PLACED point in orientation N."""
+    if tokens.count("LAYER") != 1 or "PORT" in tokens:
+        raise DefError(f"{path} line {first + 1}: block pin {tokens[1]} has other than one shape")
+    position = tokens.index("LAYER")
+    layer = tokens[position + 1]
+    values = tokens[position + 2:position + 10]
+    if values[0] != "(" or values[3:5] != [")", "("] or values[7] != ")":
+        raise DefError(f"{path} line {first + 1}: cannot read the shape of block pin {tokens[1]}")
+    x1, y1, x2, y2 = (int(value) for value in values[1:3] + values[5:7])
+    for index, token in enumerate(tokens):
+        if token in ("FIXED", "PLACED") and tokens[index - 1] == "+":
+            x, y, orientation = int(tokens[index + 2]), int(tokens[index + 3]), tokens[index + 5]
+            break
+    else:
+        raise DefError(f"{path} line {first + 1}: block pin {tokens[1]} is not placed")
+    if orientation != "N":
+        raise DefError(f"{path} line {first + 1}: block pin {tokens[1]} has the orientation {orientation}")
+    return (layer, x + min(x1, x2), y + min(y1, y2), x + max(x1, x2), y + max(y1, y2))
+
+
+def splice_tap(arguments, name, tap, base, base_sections, base_entry, special_entry, scratch, scratch_sections, routed,
+               routed_sections, technology, problems):
+    """Return the entry of a changed net that was held whole: its kept base wiring byte for byte, and its tap
+    net's routed paths after it.
+
+    The kept paths are the base entry's paths whose shapes the scratch layout held, so every held shape
+    must be found in them. The tap's paths may lie on no layer above the top layer, and must reach the
+    block pin, which lies on a kept wire.
+    """
+    base_wiring = RegularWiring(technology, read_rules(base, base_sections, arguments.base),
+                                read_def_vias(base, base_sections, arguments.base))
+    routed_wiring = RegularWiring(technology, read_rules(routed, routed_sections, arguments.routed),
+                                  read_def_vias(routed, routed_sections, arguments.routed))
+    first, last, tokens = base_entry
+    base_net = read_net(tokens, first, last, arguments.base, base_wiring)
+    entry = KeptNet(base_net, base, base_wiring, arguments.base)
+    held = collections.Counter(special_shapes(special_entry[2], arguments.scratch, special_entry[0]))
+    bodies = []
+    kept_items = []
+    for body, items in entry.paths:
+        probe = Net(name, first, last)
+        probe.items = items
+        shapes = collections.Counter(regular_shapes(probe))
+        if not shapes - held:
+            held -= shapes
+            bodies.append(body)
+            kept_items.extend(items)
+    if held:
+        problems.append(f"net {name} lost {sum(held.values())} held shapes, which no path of its base entry gives, "
+                        f"first {next(iter(held))}")
+        return None
+    connections = entry_connections(tokens)
+    gained = connections - tap["kept_connections"]
+    added = []
+    if tap["anchor"] is None:
+        if gained:
+            problems.append(f"net {name} gains pins but has no tap net in {arguments.scratch}")
+            return None
+    else:
+        if tap["routed"] is None:
+            problems.append(f"tap net {tap['name']} of {name} is not in {arguments.routed}")
+            return None
+        anchor_name, anchor = tap["anchor"]
+        if tap["gained"] != gained:
+            problems.append(f"tap net {tap['name']} joins other pins than the ones that {name} gained")
+            return None
+        routed_first, routed_last, routed_tokens = tap["routed"]
+        if entry_connections(routed_tokens) != gained + collections.Counter([("PIN", anchor_name)]):
+            problems.append(f"tap net {tap['name']} connects other pins in {arguments.routed} than in {arguments.scratch}")
+            return None
+        tap_net = read_net(routed_tokens, routed_first, routed_last, arguments.routed, routed_wiring)
+        added = tap_net.items
+        top = technology.order.index(arguments.top_layer) if arguments.top_layer else None
+        above = sorted({rect[0] for item in added for rect in item_rects(item, routed_wiring, arguments.routed)
+                        if rect[0] in (arguments.held or []) or (top is not None and technology.order.index(rect[0]) > top)})
+        if above:
+            problems.append(f"net {name} gains shapes on {', '.join(above)} through its tap")
+        if not any(touching(rect, anchor) for item in added for rect in item_rects(item, routed_wiring, arguments.routed)):
+            problems.append(f"tap net {tap['name']} of {name} does not reach its block pin {anchor_name} "
+                            f"{anchor[0]} ( {anchor[1]} {anchor[2]} ) ( {anchor[3]} {anchor[4]} )")
+            return None
+        apart = unjoined(added, anchor, routed_wiring, arguments.routed)
+        if apart:
+            problems.append(f"net {name} gains {apart} tap paths that do not join its block pin")
+        if not any(item[0] == "wire" and wire_box(item) == anchor for item in kept_items):
+            problems.append(f"the block pin {anchor_name} of {name} is no kept wire of it")
+        bodies.extend(item_text(item, routed_wiring, tap_net, arguments.routed) for item in added)
+    text = entry_text(KeptNet(base_net, base, None, arguments.base, header_only=True).header, bodies)
+
+    # Read the entry back: the kept wiring and the tap's paths, nothing else
+    back = read_net(" ".join(text).split(), 0, 0, "the spliced entry of " + name, routed_wiring)
+    if collections.Counter(back.items) != collections.Counter(kept_items) + collections.Counter(added) \
+            or collections.Counter(back.connections) != connections:
+        problems.append(f"net {name} reads back otherwise than its kept wiring and tap paths")
+        return None
+    layers = collections.Counter(rect[0] for item in added for rect in item_rects(item, routed_wiring, arguments.routed))
+    print(f"splice: {name} was held whole, keeps {len(bodies) - len(added)} of {len(entry.paths)} paths of the base and "
+          f"gains {len(added)} through {tap['name']}"
+          + (" (" + ", ".join(f"{layer} {count}" for layer, count in sorted(layers.items())) + ")" if layers else ""))
+    return text
+
+
+def unjoined(items, anchor, wiring, path):
+    """Count the items whose shapes do not reach the anchor through the shapes of the others."""
+    shapes = [item_rects(item, wiring, path) for item in items]
+    reached = [anchor]
+    left = set(range(len(items)))
+    grown = True
+    while grown:
+        grown = False
+        for index in sorted(left):
+            if any(touching(rect, other) for rect in shapes[index] for other in reached):
+                reached.extend(shapes[index])
+                left.discard(index)
+                grown = True
+    return len(left)
+
+
+def tap_names_in(lines, taps):
+    """The tap nets and block pins that a DEF still names."""
+    names = {tap["name"] for tap in taps.values()} | {tap["anchor"][0] for tap in taps.values() if tap["anchor"]}
+    found = set()
+    for line in lines:
+        if "__tap" in line or "eco_tap_anchor" in line:
+            found.update(word for word in line.split() if word in names)
+    return found
+
+
 def covered(rect, rects):
     """Whether the union of rects covers rect, on its layer."""
     pieces = [rect[1:]]
@@ -1319,7 +1619,19 @@ def splice(arguments):
     routed_nets = net_entries(routed, routed_sections["NETS"], arguments.routed)
     changed = read_changed(arguments.nets)
     base_changed = match_changed(changed, base_nets, arguments.base)
-    routed_changed = match_changed(changed, routed_nets, arguments.routed)
+
+    # Set apart the changed nets that the scratch layout held whole, with their taps
+    held_changed = {}
+    technology = None
+    if arguments.scratch:
+        scratch = read_lines(arguments.scratch)
+        scratch_sections = find_sections(scratch, arguments.scratch)
+        technology = read_lefs(arguments.lef, def_units(base, arguments.base))
+        scratch_special = {tokens[1]: (first, last, tokens)
+                           for first, last, tokens in entries(scratch, scratch_sections["SPECIALNETS"], arguments.scratch)}
+        held_changed = {name: scratch_special[base_changed[name]] for name in changed
+                        if base_changed[name] in scratch_special}
+    routed_changed = match_changed([name for name in changed if name not in held_changed], routed_nets, arguments.routed)
 
     # Check connections, rules and vias of each routed entry
     base_vias = {tokens[1]: tokens for _, _, tokens in entries(base, base_sections["VIAS"], arguments.base)} \
@@ -1331,20 +1643,8 @@ def splice(arguments):
     replacements = {}
     layers = collections.Counter()
     problems = []
-    for name in changed:
-        first, last, tokens = routed_nets[routed_changed[name]]
-        base_first, base_last, base_tokens = base_nets[base_changed[name]]
 
-        def connections(words):
-            found = []
-            position = 2
-            while words[position] == "(":
-                end = words.index(")", position)
-                found.append(tuple(words[position + 1:position + 3]))
-                position = end + 1
-            return collections.Counter(found)
-        if connections(tokens) != connections(base_tokens):
-            problems.append(f"net {name} connects other pins in {arguments.routed} than in {arguments.base}")
+    def check_entry(name, tokens):
         for index, token in enumerate(tokens):
             if token == "NONDEFAULTRULE" and tokens[index - 1] == "+" and tokens[index + 1] not in base_rules:
                 problems.append(f"net {name} takes rule {tokens[index + 1]}, which {arguments.base} lacks")
@@ -1354,15 +1654,46 @@ def splice(arguments):
             if tokens[index - 1] == ")" and token not in ("(", "NEW", "RECT", "MASK", "VIRTUAL", "+", ";") \
                     and token in routed_vias and base_vias.get(token) != routed_vias[token]:
                 problems.append(f"net {name} uses via {token}, which {arguments.base} does not define alike")
-        if "ROUTED" not in tokens and len(connections(tokens)) > 1:
+        if "ROUTED" not in tokens and len(entry_connections(tokens)) > 1:
             problems.append(f"net {name} has no wiring in {arguments.routed}")
+
+    for name in routed_changed:
+        first, last, tokens = routed_nets[routed_changed[name]]
+        base_first, base_last, base_tokens = base_nets[base_changed[name]]
+        if entry_connections(tokens) != entry_connections(base_tokens):
+            problems.append(f"net {name} connects other pins in {arguments.routed} than in {arguments.base}")
+        check_entry(name, tokens)
         replacements[base_first] = (base_last, routed[first:last + 1])
+    taps = {}
+    if held_changed:
+        held_names = {base_changed[name] for name in held_changed}
+        # The router writes a held rectangle back as a wire of the same box
+        def boxes(shapes):
+            return collections.Counter((kind if kind == "via" else "box", shape, mask) for kind, shape, mask in shapes)
+        routed_special = {tokens[1]: boxes(special_shapes(tokens, arguments.routed, first))
+                          for first, last, tokens in entries(routed, routed_sections["SPECIALNETS"], arguments.routed)
+                          if tokens[1] in held_names}
+        for name, (first, last, tokens) in held_changed.items():
+            if routed_special.get(base_changed[name]) != boxes(special_shapes(tokens, arguments.scratch, first)):
+                problems.append(f"held net {name} has other shapes in {arguments.routed} than in {arguments.scratch}")
+    for name, (first, last, tokens) in held_changed.items():
+        tap = scratch_tap(arguments, scratch, scratch_sections, routed_nets, base_changed[name], tokens)
+        taps[name] = tap
+        if tap["routed"] is not None:
+            check_entry(f"{name} (tap {tap['name']})", tap["routed"][2])
     if arguments.scratch and not problems:
         extended = extend_kept(arguments, base, base_sections, base_nets, base_changed, routed, routed_sections,
-                               routed_nets, routed_changed, changed, problems)
+                               routed_nets, routed_changed, list(routed_changed), problems, scratch, scratch_sections,
+                               technology)
         for name, text in extended.items():
             base_first, base_last, _ = base_nets[base_changed[name]]
             replacements[base_first] = (base_last, text)
+        for name, tap in taps.items():
+            text = splice_tap(arguments, name, tap, base, base_sections, base_nets[base_changed[name]], held_changed[name],
+                              scratch, scratch_sections, routed, routed_sections, technology, problems)
+            if text is not None:
+                base_first, base_last, _ = base_nets[base_changed[name]]
+                replacements[base_first] = (base_last, text)
     if problems:
         for problem in problems:
             print(f"splice: FAIL {problem}")
@@ -1394,6 +1725,10 @@ def splice(arguments):
     if others != kept:
         print(f"splice: FAIL lines outside the changed nets differ from {arguments.base}")
         return 1
+    left = tap_names_in(output, taps)
+    if left:
+        print(f"splice: FAIL {arguments.out} still names {', '.join(sorted(left))}")
+        return 1
     print(f"splice: {len(changed)} changed nets taken from {arguments.routed}, wiring paths by layer: "
           + ", ".join(f"{layer} {count}" for layer, count in sorted(layers.items())))
     print(f"splice: wrote {arguments.out}, {len(output):,} lines, {len(kept):,} lines as in {arguments.base}, "
@@ -1415,6 +1750,10 @@ def main():
                                                "the branches to pins that they lost")
     special_parser.add_argument("--cell-lef", nargs="+", default=[], help="cell LEFs with the pins, for --base")
     special_parser.add_argument("--held", nargs="+", help="layers whose trimmed shapes are named")
+    special_parser.add_argument("--top-layer", help="top routing layer; a changed net with kept wiring above it is "
+                                                    "held whole and gains its new pins through a tap net")
+    special_parser.add_argument("--route-nets", help="nets for the router: the changed nets less the held ones, "
+                                                     "and the tap nets")
     special_parser.add_argument("--out", required=True)
     splice_parser = commands.add_parser("splice", help="take the changed nets' entries from the routed DEF into the base")
     splice_parser.add_argument("--base", required=True)
@@ -1424,6 +1763,7 @@ def main():
                                                  "byte for byte, and gain the router's new paths")
     splice_parser.add_argument("--lef", nargs="+", default=default_lefs(), help="technology LEF, for --scratch")
     splice_parser.add_argument("--held", nargs="+", help="layers on which no changed net may gain a shape")
+    splice_parser.add_argument("--top-layer", help="top routing layer, above which no tap net may add a shape")
     splice_parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
     try:
