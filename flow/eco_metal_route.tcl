@@ -139,10 +139,29 @@ step_done "antenna jumpers"
 detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1 \
     -bottom_routing_layer [lindex $eco_layers 0] -top_routing_layer [lindex $eco_layers end]
 step_done "detailed route"
+
+# Count the violations, less the shorts of each tap net to its held net
+# A tap net joins new pins to a block pin that lies on a wire of a held changed net. The two are one
+# net after the splice, so a short between exactly those two nets is no fault here. The splice and the
+# rule check of the spliced layout judge the joined wiring.
 set handle [open $reports/eco_route_drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+set violations 0
+set tap_shorts 0
+foreach block_text [regexp -all -inline -line {^\s*violation type:.*(?:\n[ \t].*)*} [read $handle]] {
+    set sources {}
+    regexp {srcs:([^\n]*)} $block_text -> sources
+    set nets [lsort [split [regsub -all {\s+} [regsub -all {net:} [string trim $sources] {}] " "] " "]]
+    set held [lindex $nets 0]
+    if {[string match {*violation type: Short*} $block_text] && [llength $nets] == 2
+        && [lindex $nets 1] eq "${held}__tap" && [set held_net [$block findNet $held]] ne "NULL"
+        && [$held_net isSpecial]} {
+        incr tap_shorts
+    } else {
+        incr violations
+    }
+}
 close $handle
-puts "ECO route: detailed route with $violations violations"
+puts "ECO route: detailed route with $violations violations and $tap_shorts shorts of tap nets to their held nets"
 
 # Check antennas on the changed nets
 set antenna_nets {}
