@@ -305,6 +305,7 @@ FAST_ECO_PLAN_DIR := $(BUILD)/eco_plan
 FAST_ECO_REGISTERS := $(foreach stage,1 2 3 4 5 6 7,u_stabilizer/stab_s$(stage)_set) u_stabilizer/stab_s7_saturated \
     u_tile_ctrl/tile_saturated[0] u_tile_ctrl/tile_saturated[1] u_axis_out/m_axis_tdata[8] u_axis_out/spare_data[8]
 ECO_ROUTE_THREADS := 8
+ECO_TOP_LAYER := Metal3
 
 .PHONY: spares-base
 spares-base:
@@ -335,6 +336,7 @@ $(SPARES_DIR)/edits.tcl: $(STAMP_DIR)/eco_spares.hash
 # Connect the spares on the base database, route the changed nets with the rest held, and read it back
 $(STAMP_DIR)/eco_layout.hash: FORCE | $(SPARES_DIR)/edits.tcl
 	@$(call content_hash,ECO layout,flow/spare_eco.tcl flow/eco_metal_route.tcl flow/spare_eco_import.tcl scripts/held_routes.py \
+	    flow/eco_route_check.tcl scripts/mask_diff.py \
 	    $(FLOW_SETTINGS) flow/views.tcl $(SPARES_DIR)/edits.tcl $(SPARES_LAYOUT).def,$(LAYOUT_VERSION) $(PDK_ROOT))
 
 $(FLOW_DIR)/eco_route.odb: $(STAMP_DIR)/eco_layout.hash
@@ -344,15 +346,23 @@ $(FLOW_DIR)/eco_route.odb: $(STAMP_DIR)/eco_layout.hash
 	sed -nE '$(PROGRESS)' $(FLOW_DIR)/eco_patch.log
 	python3 scripts/held_routes.py special --def $(FLOW_DIR)/eco_patched.def --nets $(FLOW_DIR)/eco_nets.txt \
 	    --lef $(PLATFORM)/lef/sg13g2_tech.lef --base $(SPARES_LAYOUT).def --cell-lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
-	    --held $(HELD_MASKS) --summary $(SPARES_DIR)/held.tsv --out $(SPARES_DIR)/scratch.def \
-	    | tee $(SPARES_DIR)/special.log
+	    --held $(HELD_MASKS) --top-layer $(ECO_TOP_LAYER) --route-nets $(SPARES_DIR)/route_nets.txt \
+	    --summary $(SPARES_DIR)/held.tsv --out $(SPARES_DIR)/scratch.def | tee $(SPARES_DIR)/special.log
 	$(call layout_script,flow/eco_metal_route.tcl,FLOW_DIR=$(FLOW_DIR) ECO_ROUTE_DEF=$(SPARES_DIR)/scratch.def \
-	    ECO_ROUTE_NETS=$(FLOW_DIR)/eco_nets.txt ECO_ROUTE_HELD=$(SPARES_DIR)/held.tsv ECO_ROUTE_OUT=$(SPARES_DIR)/routed.def \
+	    ECO_ROUTE_NETS=$(SPARES_DIR)/route_nets.txt ECO_ROUTE_HELD=$(SPARES_DIR)/held.tsv ECO_ROUTE_OUT=$(SPARES_DIR)/routed.def \
 	    ECO_ROUTE_REPORTS=$(SPARES_DIR),$(FLOW_DIR)/eco_route.log)
 	grep -E '^ECO route: ' $(FLOW_DIR)/eco_route.log
 	python3 scripts/held_routes.py splice --base $(FLOW_DIR)/eco_patched.def --routed $(SPARES_DIR)/routed.def \
 	    --scratch $(SPARES_DIR)/scratch.def --lef $(PLATFORM)/lef/sg13g2_tech.lef --held $(HELD_MASKS) \
-	    --nets $(FLOW_DIR)/eco_nets.txt --out $(FLOW_DIR)/eco_route.def | tee $(SPARES_DIR)/splice.log
+	    --top-layer $(ECO_TOP_LAYER) --nets $(FLOW_DIR)/eco_nets.txt --out $(FLOW_DIR)/eco_route.def \
+	    | tee $(SPARES_DIR)/splice.log
+	python3 scripts/mask_diff.py def --reference $(FLOW_DIR)/eco_patched.def --candidate $(FLOW_DIR)/eco_route.def \
+	    --lef $(PLATFORM)/lef/sg13g2_tech.lef --nets $(FLOW_DIR)/eco_nets.txt --held $(HELD_MASKS) \
+	    > $(SPARES_DIR)/mask_def.log || { tail -5 $(SPARES_DIR)/mask_def.log; exit 1; }
+	tail -1 $(SPARES_DIR)/mask_def.log
+	$(call layout_script,flow/eco_route_check.tcl,FLOW_DIR=$(FLOW_DIR) ECO_CHECK_DEF=$(FLOW_DIR)/eco_route.def \
+	    ECO_CHECK_NETS=$(FLOW_DIR)/eco_nets.txt ECO_CHECK_REPORTS=$(SPARES_DIR)/check,$(FLOW_DIR)/eco_check.log)
+	grep -E '^ECO check: no violation' $(FLOW_DIR)/eco_check.log
 	$(call layout_script,flow/spare_eco_import.tcl,FLOW_DIR=$(FLOW_DIR) ECO_ROUTED=$(FLOW_DIR)/eco_route.def \
 	    ECO_OUTPUT=$@,$(FLOW_DIR)/eco_import.log)
 
