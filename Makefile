@@ -667,6 +667,52 @@ metal-route-bad:
 	grep -q 'FAIL no spare_r2c3_nand20 or spare_r2c3_nor20' $(METAL_ROUTE_WORK)/change.log
 	echo "metal-route-bad: the held routes, ECO route, splice, mask comparison, route check and test change rejected every bad input"
 
+# Show the tap of a held changed net working on a small layout, and its checks failing on bad inputs
+TAP_NET_CASES := tests/cases/tap_net_bad
+TAP_NET_WORK := $(BUILD)/checks/tap_net
+TAP_NET_SPLICE = python3 scripts/held_routes.py splice --scratch $(TAP_NET_WORK)/scratch.def --lef $(PLATFORM)/lef/sg13g2_tech.lef \
+    --held $(HELD_MASKS) --top-layer Metal3 --nets $(TAP_NET_CASES)/changed.txt
+TAP_NET_SPECIAL = python3 scripts/held_routes.py special --def $(TAP_NET_CASES)/patched.def --base $(TAP_NET_CASES)/base.def \
+    --lef $(PLATFORM)/lef/sg13g2_tech.lef --cell-lef $(PLATFORM)/lef/sg13g2_stdcell.lef --held $(HELD_MASKS) --top-layer Metal3
+
+.PHONY: tap-net-bad
+checks-bad: tap-net-bad
+
+tap-net-bad:
+	rm -rf $(TAP_NET_WORK) && mkdir -p $(TAP_NET_WORK)
+	$(TAP_NET_SPECIAL) --nets $(TAP_NET_CASES)/changed.txt --route-nets $(TAP_NET_WORK)/route_nets.txt \
+	    --summary $(TAP_NET_WORK)/held.tsv --out $(TAP_NET_WORK)/scratch.def > $(TAP_NET_WORK)/special.log
+	grep -q 'upper has kept wiring on Metal4, Via3 and is held whole, tapped on Metal2' $(TAP_NET_WORK)/special.log
+	$(call layout_script,flow/eco_metal_route.tcl,ECO_ROUTE_DEF=$(TAP_NET_WORK)/scratch.def \
+	    ECO_ROUTE_NETS=$(TAP_NET_WORK)/route_nets.txt ECO_ROUTE_HELD=$(TAP_NET_WORK)/held.tsv \
+	    ECO_ROUTE_OUT=$(TAP_NET_WORK)/routed.def ECO_ROUTE_REPORTS=$(TAP_NET_WORK)/route,$(TAP_NET_WORK)/route.log)
+	grep -q 'ECO route: detailed route with 0 violations and 1 shorts of tap nets to their held nets' $(TAP_NET_WORK)/route.log
+	$(TAP_NET_SPLICE) --base $(TAP_NET_CASES)/patched.def --routed $(TAP_NET_WORK)/routed.def \
+	    --out $(TAP_NET_WORK)/spliced.def > $(TAP_NET_WORK)/splice.log
+	grep -q 'upper was held whole, keeps 9 of 9 paths of the base and gains' $(TAP_NET_WORK)/splice.log
+	python3 scripts/mask_diff.py def --reference $(TAP_NET_CASES)/patched.def --candidate $(TAP_NET_WORK)/spliced.def \
+	    --lef $(PLATFORM)/lef/sg13g2_tech.lef --nets $(TAP_NET_CASES)/changed.txt --held $(HELD_MASKS) > $(TAP_NET_WORK)/mask_def.log
+	! $(TAP_NET_SPLICE) --base $(TAP_NET_CASES)/patched.def --routed $(TAP_NET_CASES)/routed_apart.def \
+	    --out $(TAP_NET_WORK)/apart.def > $(TAP_NET_WORK)/apart.log
+	grep -q 'FAIL tap net upper__tap of upper does not reach its block pin eco_tap_anchor_0' $(TAP_NET_WORK)/apart.log
+	! $(TAP_NET_SPLICE) --base $(TAP_NET_CASES)/patched_tap.def --routed $(TAP_NET_WORK)/routed.def \
+	    --out $(TAP_NET_WORK)/left.def > $(TAP_NET_WORK)/left.log
+	grep -q 'FAIL .*left.def still names eco_tap_anchor_0, upper__tap' $(TAP_NET_WORK)/left.log
+	! $(TAP_NET_SPLICE) --base $(TAP_NET_CASES)/patched.def --routed $(TAP_NET_CASES)/routed_lost.def \
+	    --out $(TAP_NET_WORK)/lost.def > $(TAP_NET_WORK)/lost.log
+	grep -q 'FAIL held net upper has other shapes in .*routed_lost.def than in' $(TAP_NET_WORK)/lost.log
+	! $(TAP_NET_SPLICE) --base $(TAP_NET_CASES)/patched.def --routed $(TAP_NET_CASES)/routed_metal4.def \
+	    --out $(TAP_NET_WORK)/metal4.def > $(TAP_NET_WORK)/metal4.log
+	grep -q 'FAIL net lower gains shapes on the held layers Metal4' $(TAP_NET_WORK)/metal4.log
+	grep -q 'FAIL net upper gains shapes on Metal4, Via3 through its tap' $(TAP_NET_WORK)/metal4.log
+	! $(TAP_NET_SPECIAL) --nets $(TAP_NET_CASES)/moved.txt --route-nets $(TAP_NET_WORK)/moved_nets.txt \
+	    --out $(TAP_NET_WORK)/moved.def > $(TAP_NET_WORK)/moved.log
+	grep -q 'FAIL changed net moved has other wiring than base net moved' $(TAP_NET_WORK)/moved.log
+	! $(TAP_NET_SPECIAL) --nets $(TAP_NET_CASES)/stray.txt --route-nets $(TAP_NET_WORK)/stray_nets.txt \
+	    --out $(TAP_NET_WORK)/stray.def > $(TAP_NET_WORK)/stray.log
+	grep -q 'FAIL changed net stray has wiring that no base net has' $(TAP_NET_WORK)/stray.log
+	echo "tap-net-bad: the tap of a held net was routed and spliced, and every bad input was rejected"
+
 # Clock skew, insertion delay and slew of the tree at both corners
 CLOCK_REPORT = python3 scripts/clock_report.py --sdc constraints/func.sdc constraints/shift.sdc
 
