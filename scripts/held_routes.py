@@ -1354,6 +1354,7 @@ def extend_kept(arguments, base, base_sections, base_nets, base_changed, routed,
     rerouted = []
     new_layers = collections.Counter()
     above = {}
+    split_pieces = {}
     for name in changed:
         held = scratch_nets[scratch_changed[name]]
         if not held.items:
@@ -1374,20 +1375,19 @@ def extend_kept(arguments, base, base_sections, base_nets, base_changed, routed,
             rerouted.append(name)
             continue
         added = list((collections.Counter(net.items) - collections.Counter(held.items)).elements())
+        # Drop the pieces of a kept wire that the router split where a new branch joins it, because the
+        # kept wire and its pieces would overlap in the net, which the extraction takes for an open
+        held_rects = [rect for item in held.items for rect in item_rects(item, scratch_wiring, arguments.scratch)]
+        split = [item for item in added if item[0] != "via"
+                 and covered(item_rects(item, routed_wiring, arguments.routed)[0], held_rects)]
+        if split:
+            added = list((collections.Counter(added) - collections.Counter(split)).elements())
+            split_pieces[name] = len(split)
         for item in added:
             for rect in item_rects(item, routed_wiring, arguments.routed):
                 new_layers[rect[0]] += 1
                 if rect[0] in (arguments.held or []):
                     above.setdefault(name, set()).add(rect[0])
-
-        # Take the router's entry where it split kept wiring
-        # A new path that joins a kept wire inside a segment is a node of the router's entry only, and the
-        # extraction finds the net open if the kept segment is written whole beside it. The router's paths
-        # cover every kept shape, so the masks stay the same.
-        if missing:
-            print(f"splice: {name} keeps {len(held.items)} shapes of the base, {sum(missing.values())} of them "
-                  f"split by the router's {len(added)} new paths, whose entry is taken")
-            continue
         base_first, base_last, _ = base_nets[base_changed[name]]
         base_entry = KeptNet(read_net(base_nets[base_changed[name]][2], base_first, base_last, arguments.base,
                                       lambda net, words, position, *rest: skip_wiring(words, position)),
@@ -1403,7 +1403,8 @@ def extend_kept(arguments, base, base_sections, base_nets, base_changed, routed,
             problems.append(f"net {name} reads back otherwise than its kept wiring and new paths")
             continue
         result[name] = text
-        print(f"splice: {name} keeps {len(held.items)} shapes of the base and gains {len(added)}")
+        print(f"splice: {name} keeps {len(held.items)} shapes of the base and gains {len(added)}"
+              + (f", less {split_pieces[name]} pieces of kept wires" if name in split_pieces else ""))
     print(f"splice: {len(result)} nets keep base wiring and gain shapes on "
           + (", ".join(f"{layer} {count}" for layer, count in sorted(new_layers.items())) or "no layer")
           + f"; {len(rerouted)} were routed anew: {', '.join(rerouted) or 'none'}")
