@@ -795,22 +795,22 @@ Spare cells and the 130 MHz ECO
 These items hold for ``xdn_fast_spares`` and ``xdn_fast_eco1``. Every item of the speed grade holds
 for them too.
 
-* The ECO must leave the masks from Metal4 up as they are in the base. Its first route changed
-  Metal4, Via4 and Metal5 on a few base nets that gained a load and were routed anew
-  (``doc/verification.rst``, section Metal-only ECO of the 130 MHz grade).
-
-  .. pending: metal-only result
+* The ECO leaves the masks from Metal4 up as they are in the base, which took three attempts
+  (``doc/verification.rst``, section Metal-only ECO of the 130 MHz grade). Seven base nets that
+  reach Metal4 or Metal5 and gain a load are joined through taps on Metal2 and Metal3 wires, some
+  of them long (about 175 um for ``u_axis_out/_0069_``). The ECO's own route check waives the
+  router's shorts between a tap and its own net, 8 in the development run, and sign-off's DRC
+  judges the merged layout.
 
 * The spare flops deepen the clock tree (section Spare cells and the 130 MHz ECO), so the block's
   clock insertion delay differs from that of ``xdn_fast``, although its abstract is a drop-in.
-* The DRC of the base had not ended when these notes were written.
-
-  .. pending: DRC of xdn_fast_spares
-
-* The spare cells' power and the clock tree's share of it at the workload
-  (``scripts/spare_power.py``) have no figure yet.
-
-  .. pending: release figures
+* The spare cells draw 1.045 mW at the workload, all in the 184 spare flops' clock pins, and the
+  deeper clock tree 0.924 mW more than that of ``xdn_fast``: 1.8 mW of the base's 78.9 mW
+  (``make CONFIG=xdn_fast_spares spare-power`` on the development run).
+* The spares moved the placement enough that the base's stage-slack spread came to 1.031 ns on
+  sign-off's parasitics in the development run, over the limit of 1.0 ns, through one stabilizer
+  endpoint 0.45 ns faster than in ``xdn_fast``. The routed repair now brings every stage endpoint to
+  within 0.9 ns of the best stage (``flow/xdn_fast_spares.tcl``).
 
 * The planner and the mapping take every cell named ``spare_*`` as unused. An ECO on top of
   ``xdn_fast_eco1`` must first take the spares that ``spare_map.json`` lists as used out of both,

@@ -1196,9 +1196,15 @@ each changed register into its patch, since tying one would clear bit 8 of a pix
 the base. ``scripts/eco_spares.py`` maps each tied pin of the plan onto the spare pin that carries
 it after the decomposition, and the proof reads that list from ``edits.json``.
 
-``make CONFIG=xdn_fast_eco1 equivalence-eco-bad`` shows the proof failing on a wrong tie.
-``scripts/eco_spares.py wrong-tie`` also ties, for each rewired pin, the free input of the spare
-that drives it, and the proof must report a difference.
+``make equivalence-eco-bad``, part of ``make checks-bad``, shows the proof failing on a wrong tie
+in a small layout (``tests/cases/eco_equivalence_spares_bad``), whose spare flop and OR gate carry
+a new register into a base register's next state. The plan's ties pass there, and
+``scripts/eco_spares.py wrong-tie`` also ties the OR gate's input that brings the released next
+state, on which the proof must report a difference. On the grade's whole netlist the same wrong
+tie ended without an answer after 531 s in the development run, because the first difference at
+``m_axis_tdata[8]`` lies thousands of cycles after reset. ``make CONFIG=xdn_fast_eco1
+equivalence-final-bad`` shows the proof of the final netlist against the patched RTL failing on
+the base's netlist.
 
 .. pending: release figures
 
@@ -1224,28 +1230,38 @@ both corners, where it must find no setup, hold, limit or antenna violation.
 ``signoff/xdn_fast_eco1.toml`` starts its ``[frozen]`` table from the base's final DEF and keeps
 ports, pins, pin order, outline, placement, base layers, clock tree and the masks Metal4, Via4,
 Metal5, TopVia1 and TopMetal1. Its goals allow no cell added, removed, moved or resized, and at most
-70 nets rerouted, because sign-off counts each of the 10 renamed flop outputs under both names. The
-first route of the development run of ``xdn_fast_eco1``, with sign-off run as ``--only
-frozen,goals,structure,equiv``:
+70 nets rerouted, because sign-off counts each of the 10 renamed flop outputs under both names.
 
-=================================  ===========================================================
-check                              result
-=================================  ===========================================================
-ECO route                          54 nets, 0 violations, 0 antenna faults, 8 s
-ECO check on sign-off's            clean, 0 limit and antenna violations
-extraction
-equivalence, structure             pass, pass
-cells added, removed, moved,       0, 0, 0, 0
-resized
-nets rerouted                      64
-frozen masks                       fail: Metal4 on 7 nets, Via4 on 3, Metal5 on 3
-=================================  ===========================================================
+Holding those masks took three attempts on the development runs of ``xdn_fast_eco1``:
 
-The masks changed because base nets that gain a load, such as a reused net or a released next
-state, were routed anew as a whole. Such a net must keep its wiring, with only its new branch
-routed.
+=========  ==========================================================  ============================
+attempt    route                                                       frozen masks
+=========  ==========================================================  ============================
+1          every changed net routed anew on Metal2 and Metal3          Metal4 changed on 7 nets,
+                                                                       Via4 and Metal5 on 3
+2          a changed net that the base had keeps its wiring, trimmed   the same 7 nets routed anew,
+           of the branches to pins that it lost, and gains only new    since the router routes a
+           paths                                                       net with wire above its top
+                                                                       layer again
+3          as 2, and each net with wire above Metal3 is held whole,    equal, frozen 12 of 12
+           its new pins joined by a tap net to a block pin on a copy
+           of its nearest Metal2 or Metal3 wire
+=========  ==========================================================  ============================
 
-.. pending: metal-only result
+In attempt 3 seven nets were tapped: ``_1617_``, ``u_axis_out/_0069_``, ``_0112_``, ``_0115_``,
+``_0458_``, ``u_stabilizer/stab_s1_set`` and ``u_tile_ctrl/frame_set``. The router reports each tap's
+overlap with its own held net as a short, 8 in all, and ``flow/eco_metal_route.tcl`` leaves those
+out of its count, because the tap and the net are one net after the splice. Every other violation
+counts. ``held_routes.py splice`` then writes each tapped net's base wiring byte for byte with the
+tap's paths after it, and fails if a held shape changed, a tap misses its block pin or a tap name
+is left in the output. ``scripts/mask_diff.py def`` compares the patched and spliced DEFs with the
+held masks equal, and ``flow/eco_route_check.tcl`` checks the rules within 2 um of every changed net
+and the antenna rules of the spliced layout. ``make tap-net-bad`` shows the tap's failures on a
+small layout in ``tests/cases/tap_net_bad``.
+
+A kept net that the router splits where a new branch joins it keeps its kept wire, and the router's
+pieces of it are dropped. With both in the net, the extraction found ``u_stabilizer/stab_s2_set``
+and ``u_tile_ctrl/_006_`` open.
 
 ``make metal-route-bad``, part of ``make checks-bad``, shows these scripts failing on a small
 layout in ``tests/cases/metal_route_bad`` in about 2 s:
