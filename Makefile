@@ -1094,15 +1094,17 @@ equivalence-eco-bad:
 	grep -q 'difference at y, trace' $(BUILD)/checks/eco_spares_wrong_tie.log
 	echo "equivalence-eco-bad: the proof against the base passed the plan's ties and failed on a wrong tie"
 
-# Show the proof of the final netlist against the patched RTL failing on the base's netlist, which lacks
-# the ECO
+# Show the proof of the final netlist against the patched RTL failing on the final netlist with the new
+# input of each rewired pin's spare tied low
 .PHONY: equivalence-final-bad
-equivalence-final-bad:
+equivalence-final-bad: $(FLOW_DIR)/final.odb
 	mkdir -p $(BUILD)/checks
-	! $(MAKE) --no-print-directory -o spares-base equivalence-final EQUIVALENCE_FINAL_NETLIST=$(RELEASED_NETLIST) \
-	    EQUIVALENCE_FINAL_DIR=$(BUILD)/equivalence_final_bad > $(BUILD)/checks/equivalence_final_bad.log 2>&1
-	grep -Eq 'NOT-EQUIVALENT|not equivalent' $(BUILD)/checks/equivalence_final_bad.log
-	echo "equivalence-final-bad: the base's netlist failed the proof against the patched RTL"
+	python3 scripts/eco_spares.py cut-new --edits $(SPARES_DIR)/edits.json --netlist $(FLOW_DIR)/final.v \
+	    --out $(BUILD)/checks/final_cut.v > $(BUILD)/checks/equivalence_final_bad.log
+	! $(MAKE) --no-print-directory -o spares-base equivalence-final EQUIVALENCE_FINAL_NETLIST=$(BUILD)/checks/final_cut.v \
+	    EQUIVALENCE_FINAL_DIR=$(BUILD)/equivalence_final_bad >> $(BUILD)/checks/equivalence_final_bad.log 2>&1
+	grep -q 'NOT-EQUIVALENT' $(BUILD)/checks/equivalence_final_bad.log
+	echo "equivalence-final-bad: the final netlist with the ECO cut at its rewired pins failed the proof"
 
 # Four-state runs of the patched copy with its own bench list
 four-state-eco: $(ECO_DIR)/$(ECO_DESCRIPTION)

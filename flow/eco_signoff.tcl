@@ -48,7 +48,7 @@ proc report_round {label} {
 # Find the pipeline stages' endpoints that lag the best stage by more than the spread target
 # Each arithmetic stage's worst setup slack is taken at its registers' data pins, stage 0 aside. An
 # endpoint lags when its slack lies more than the target below the best stage's worst slack, and the
-# list gives each with the slack that it lacks.
+# list gives each with the slack that it needs.
 proc lagging_stage_endpoints {} {
     if {![info exists ::stage_spread_target]} { return {} }
     set worst [dict create]
@@ -67,7 +67,7 @@ proc lagging_stage_endpoints {} {
     foreach entry $slacks {
         lassign $entry pin slack
         if {$slack < $high - $::stage_spread_target} {
-            lappend lagging [list $pin [expr {$high - $::stage_spread_target - $slack}]]
+            lappend lagging [list $pin [expr {$high - $::stage_spread_target}]]
         }
     }
     puts "ECO: round $::round, stage-slack spread [format %.3f [expr {$high - $low}]] ns,\
@@ -156,7 +156,7 @@ foreach inst [$block getInsts] {
 }
 
 # Repair on sign-off's parasitics
-# A lagging stage endpoint takes the slack that it lacks as extra setup uncertainty at its register's
+# A lagging stage endpoint takes the slack that it needs as extra setup uncertainty at its register's
 # clock pin, for this repair alone, so that the setup repair brings it up to the spread target.
 remove_fillers
 global_route -start_incremental
@@ -164,9 +164,9 @@ repair_design
 if {[llength $lagging]} {
     set_mode func
     foreach entry $lagging {
-        lassign $entry pin lack
+        lassign $entry pin need
         set clock_pin [get_pins [get_full_name [get_cells -of_objects $pin]]/CLK]
-        set_clock_uncertainty -setup [expr {$clock_setup_uncertainty + $lack}] $clock_pin
+        set_clock_uncertainty -setup [expr {$clock_setup_uncertainty + $need}] $clock_pin
     }
 }
 repair_timing -setup -setup_margin $setup_margin

@@ -414,7 +414,44 @@ def wrong_tie(arguments):
     return 0
 
 
+def cut_new(arguments):
+    """Write the ECO's netlist with the new input of each rewired pin's spare tied low, a netlist that
+    must fail the proof against the patched RTL."""
+    with open(arguments.edits) as handle:
+        edits = json.load(handle)
+    with open(arguments.netlist) as handle:
+        text = handle.read()
+    outputs = {cell["output_net"] for cell in edits["cells"]}
+    for change in edits["rewire"]:
+        drivers = [cell for cell in edits["cells"] if cell["output_net"] == change["net"]]
+        new = [pin for pin, net in sorted(drivers[0]["connect"].items()) if net in outputs] if len(drivers) == 1 else []
+        if not new:
+            print(f"eco spares: FAIL rewired pin {change['inst']}/{change['pin']} has no spare with a new input")
+            return 1
+        instance = drivers[0]["instance"]
+        match = re.search(r"^\s*\S+\s+" + re.escape(instance) + r"\s*\((.*?)\);", text, re.M | re.S)
+        if not match:
+            print(f"eco spares: FAIL spare {instance} is not in {arguments.netlist}")
+            return 1
+        block, count = re.subn(r"\.%s\(([^()]*)\)" % new[0], f".{new[0]}(1'b0)", match.group(0))
+        if count != 1:
+            print(f"eco spares: FAIL pin {new[0]} of {instance} not found once")
+            return 1
+        text = text[:match.start()] + block + text[match.end():]
+        progress(f"cut: {instance}/{new[0]} tied low in place of {drivers[0]['connect'][new[0]]}")
+    with open(arguments.out, "w") as handle:
+        handle.write(text)
+    return 0
+
+
 def main():
+    if len(sys.argv) > 1 and sys.argv[1] == "cut-new":
+        parser = argparse.ArgumentParser(description="Tie the ECO's new input at each rewired pin, for a proof that must fail")
+        parser.add_argument("command")
+        parser.add_argument("--edits", required=True)
+        parser.add_argument("--netlist", required=True)
+        parser.add_argument("--out", required=True)
+        return cut_new(parser.parse_args())
     if len(sys.argv) > 1 and sys.argv[1] == "wrong-tie":
         parser = argparse.ArgumentParser(description="Tie a base net that the ECO passes on, for a proof that must fail")
         parser.add_argument("command")
