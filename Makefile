@@ -595,7 +595,7 @@ check-dropin:
 	echo "check-dropin: give the configuration to compare with xdn, for example CONFIG=xdn_fast"; exit 1
 else
 check-dropin: $(HANDOFF_DIR)/$(TOP).lef
-	$(MAKE) --no-print-directory CONFIG=xdn $(DROPIN_REFERENCE)
+	test -f $(DROPIN_REFERENCE) || $(MAKE) --no-print-directory CONFIG=xdn $(DROPIN_REFERENCE)
 	python3 scripts/check_dropin.py --candidate $< --reference $(DROPIN_REFERENCE) | tee $(HANDOFF_WORK)/dropin.rpt
 endif
 
