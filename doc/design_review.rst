@@ -598,8 +598,8 @@ S9. K1 is the time of CI, which release 1.4 left above its aim.
      - The proof ties only the inputs that carry the new function, low, where that passes the
        base logic, and leaves free every input that brings a base net to a rewired pin. The plan
        lists the tied pins, and ``scripts/eco_spares.py`` maps them onto the spare pins.
-     - ``make CONFIG=xdn_fast_eco1 equivalence-eco`` and ``equivalence-eco-bad`` in ``make
-       signoff-fast``
+     - ``make CONFIG=xdn_fast_eco1 equivalence-eco`` in ``make signoff-fast``, and
+       ``make equivalence-eco-bad`` on a small spare layout in ``make checks-bad``
    * - S2
      - ``make release-compare`` compares each release's rebuild with the current build of its
        configuration. A spare base built as ``xdn_fast`` holds every spare cell as a component

@@ -6,22 +6,29 @@ detector at 30 frames/s, received as 80 x 80 windows over AXI4-Stream, by blendi
 coefficient toward the motion-compensated previous frame. A built-in March C- test checks its six
 SRAM macros at speed.
 
-Two layouts ship, with the same ports, pins, outline and supply strap centre lines:
+Two layouts ship, with the same ports, pins, outline and supply strap centre lines, and the same
+function, trailer bit 8, SATURATED, included:
 
-- `xdn_eco1` (release 1.3), 115 MHz: `xdn` as released in 1.1 with the trailer's status bit 8,
-  SATURATED, added by an ECO on its routed database (`eco/saturated.patch`).
-- `xdn_fast` (release 1.4), 130 MHz: the same RTL built with the define `XDN_GRADE_FAST`, which
-  adds registers at the pins, the memories and in the stabilizer and blend. It has the function of
-  release 1.1, without SATURATED, and is a drop-in for `xdn` (`doc/specification.rst`, section
-  Speed grade; `doc/integration.rst`, section Speed grade).
+- `xdn_eco1` (release 1.3), 115 MHz: `xdn` as released in 1.1 with SATURATED added by an ECO on its
+  routed database (`eco/saturated.patch`).
+- `xdn_fast_eco1` (release 1.5), 130 MHz: the grade `xdn_fast` of release 1.4 (the same RTL built
+  with the define `XDN_GRADE_FAST`) laid out again with 1,032 spare cells as `xdn_fast_spares`, and
+  given SATURATED by a metal-only ECO on those spares (`eco/saturated_fast.patch`). No cell is
+  added, moved or resized, and the base layers and every mask from Metal4 up are those of the
+  spare base (`doc/integration.rst`, section Spare cells and the 130 MHz ECO).
 
-`xdn` (release 1.1) and `xdn_compact` (release 1.2, a die 12% smaller) still build as released.
+`xdn` (release 1.1), `xdn_compact` (release 1.2, a die 12% smaller) and `xdn_fast` (release 1.4,
+without SATURATED) still build as released.
 
-<img src="runs/2026-12-26-fast-cells.png" width="480" alt="Routed layout of xdn_fast: six SRAM macros and the standard cells between them">
+<img src="runs/2026-12-26-fast-eco-cells.png" width="480" alt="Routed layout of xdn_fast_eco1: six SRAM macros and the standard cells between them">
 
-The routed layout of `xdn_fast`, standard cells and macros without wires (`make CONFIG=xdn_fast picture-cells`).
+The routed layout of `xdn_fast_eco1`, standard cells and macros without wires
+(`make CONFIG=xdn_fast_eco1 picture-cells`).
 
 ## Targets and results
+
+The figures below are still those of release 1.4, whose 130 MHz block was `xdn_fast`. The release
+1.5 run gives those of `xdn_fast_spares` and `xdn_fast_eco1`.
 
 All figures are from the release 1.4 run of commit `51e625b`, one clean clone with an empty build
 folder (`runs/2026-12-26-release-1.4.rst`). Those of `xdn_eco1` equal its release 1.3 run, and
@@ -75,7 +82,7 @@ You need the IHP SG13G2 kit (`$PDK_ROOT`), OpenROAD-flow-scripts' platform views
 (`$FLOW_HOME`), Python 3.11, Verilator 5, Yosys with `read_slang`, OpenROAD, KLayout,
 SymbiYosys, the synthesis, layout, simulation and equivalence tools in `tools/README.rst`, and
 the `signoff` command, which is the project's sign-off. Clone the whole history: the proofs and
-`make release-compare` read releases 1.0, 1.1, 1.2 and 1.3 from their commits.
+`make release-compare` read releases 1.0 to 1.4 from their commits.
 
 The test command, which CI runs, is
 
@@ -100,9 +107,9 @@ on an idle machine, is to be measured.
 |---|---|
 | `make signoff` | `xdn` and `xdn_eco1` built and signed off, each with the project's checks of its layout |
 | `make signoff-compact` | the same for `xdn_compact` |
-| `make signoff-fast` | the same for `xdn_fast`, with the drop-in check against `xdn` |
-| `make views` | hand-off views of `xdn_eco1`, `xdn_compact` and `xdn_fast`, and their checks |
-| `make release-compare` | releases 1.1, 1.2 and 1.3 rebuilt from their commits, final DEFs compared byte for byte and GDS by layout XOR |
+| `make signoff-fast` | the same for `xdn_fast_spares` and then `xdn_fast_eco1`, each with the drop-in check against `xdn`, and the ECO's bench, four-state runs and proofs |
+| `make views` | hand-off views of `xdn_eco1`, `xdn_compact` and `xdn_fast_eco1`, and their checks |
+| `make release-compare` | releases 1.1 to 1.4 rebuilt from their commits, final DEFs compared byte for byte and GDS by layout XOR |
 | `make CONFIG=xdn_fast failing-paths` | the failing and near endpoints grouped by unit and class |
 | `make pin-placement` | the grade's pin places written again from the final DEF of `xdn` and compared |
 | `make checks-bad` | every project check against its bad input |
