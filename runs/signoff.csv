@@ -59,3 +59,33 @@ xdn_fast,setup_slack_ns,0.281177
 xdn_fast,synth_cells,55516
 xdn_fast,timed_endpoints,83028
 xdn_fast,wire_length_um,4.22776e+06
+xdn_fast_eco1,bench_memory_test_cycles,10245
+xdn_fast_eco1,bench_tile_cycles,12803
+xdn_fast_eco1,cell_area_um2,1.41096e+06
+xdn_fast_eco1,core_area_um2,3.51691e+06
+xdn_fast_eco1,die_area_um2,3.58132e+06
+xdn_fast_eco1,excepted_endpoints,26888
+xdn_fast_eco1,exceptions,8
+xdn_fast_eco1,hold_slack_ns,0.06266
+xdn_fast_eco1,max_delays_ns,7.692
+xdn_fast_eco1,period_ns,7.692
+xdn_fast_eco1,power_mw,78.9233
+xdn_fast_eco1,setup_slack_ns,0.381132
+xdn_fast_eco1,synth_cells,55151
+xdn_fast_eco1,timed_endpoints,83784
+xdn_fast_eco1,wire_length_um,4.27536e+06
+xdn_fast_spares,bench_memory_test_cycles,10245
+xdn_fast_spares,bench_tile_cycles,12803
+xdn_fast_spares,cell_area_um2,1.41096e+06
+xdn_fast_spares,core_area_um2,3.51691e+06
+xdn_fast_spares,die_area_um2,3.58132e+06
+xdn_fast_spares,excepted_endpoints,26888
+xdn_fast_spares,exceptions,8
+xdn_fast_spares,hold_slack_ns,0.06266
+xdn_fast_spares,max_delays_ns,7.692
+xdn_fast_spares,period_ns,7.692
+xdn_fast_spares,power_mw,78.9315
+xdn_fast_spares,setup_slack_ns,0.381172
+xdn_fast_spares,synth_cells,55516
+xdn_fast_spares,timed_endpoints,83764
+xdn_fast_spares,wire_length_um,4.27036e+06
