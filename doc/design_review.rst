@@ -677,6 +677,5 @@ S9. K1 is the time of CI, which release 1.4 left above its aim.
      - minor
      - The grade ECO's bench and four-state runs stay out of CI, and CI runs independent parts
        side by side.
-     - the README's CI time on an idle machine
-
-       .. pending: CI time
+     - the README's CI time on an idle machine: 6.6 minutes (395 s) for a fresh clone of the
+       release commit ``562734b`` with an empty HOME
