@@ -550,19 +550,19 @@ views`` writes its views, under the same file names, into ``build/xdn_fast_eco1/
 
 The spare flops are clocked from the ungated clock, so the tree reaches 184 more sinks spread over
 the die and its insertion delay grows. Balance your clock tree against the Liberty models of
-``xdn_fast_eco1``, not against those of ``xdn_fast``. The figures below are from the development
-runs of ``xdn_fast_spares`` and ``xdn_fast_eco1``, timed on sign-off's extraction:
+``xdn_fast_eco1``, not against those of ``xdn_fast``. The figures below are from the release 1.5
+run (``runs/2026-12-26-release-1.5.rst``), timed by sign-off on its own extraction:
 
 =============================================  ======================  ======================
-figure                                         ``xdn_fast_spares``     ``xdn_fast_eco1``
+figure                                         ``xdn_fast``            ``xdn_fast_eco1``
 =============================================  ======================  ======================
-mean register clock arrival after the tree,    2.349 ns (2.054 ns in   same tree
-slow                                           ``xdn_fast``)
-worst setup / hold                             +0.378 / +0.051 ns      +0.378 / +0.051 ns
-worst setup / hold through a changed net                               +1.034 / +0.117 ns
+clock latency (sign-off), register skew        1.968 ns, 0.203 ns      2.190 ns, 0.152 ns
+worst setup, ``func``, slow                    +0.281 ns               +0.384 ns
+worst hold, slow / fast                        +0.082 / +0.043 ns      +0.147 / +0.063 ns
+``rst_n`` bound in ``shift``                   +1.586 ns               +0.381 ns
+power, workload / memory test                  77.1 / 92.9 mW          78.9 / 94.9 mW
 =============================================  ======================  ======================
 
-.. pending: release figures
 
 Spares left
 -----------

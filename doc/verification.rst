@@ -1203,10 +1203,14 @@ a new register into a base register's next state. The plan's ties pass there, an
 state, on which the proof must report a difference. On the grade's whole netlist the same wrong
 tie ended without an answer after 531 s in the development run, because the first difference at
 ``m_axis_tdata[8]`` lies thousands of cycles after reset. ``make CONFIG=xdn_fast_eco1
-equivalence-final-bad`` shows the proof of the final netlist against the patched RTL failing on
-the base's netlist.
+equivalence-final-bad`` cuts the final netlist at its rewired pins, by tying the new input of each
+patch's last spare low, and the project's proof of the final netlist against the patched RTL must
+not pass on it. The checker finds no relation between the registers there and gives no answer,
+which the target takes as the failure; it finds no trace either.
 
-.. pending: release figures
+In the release 1.5 run the proof against the base passed with the plan's 20 ties, comparing 27
+output bits and 1,752 memory input pins from a reset of 3 cycles, and both failing cases failed
+(``runs/2026-12-26-release-1.5.rst``).
 
 Spare map on the ECO's layout
 -----------------------------
@@ -1295,6 +1299,6 @@ patched copy in ``build/xdn_fast_eco1``. Its design description is the grade's, 
 1.3 (section Bench of the saturation flag ECO). The ECO's sign-off configuration keeps the grade's
 extra benches of the memory test and the input ready, read from the copy. ``make CONFIG=xdn_fast_eco1 four-state-eco`` runs the copy's 12
 runs in the four-state simulator with the RTL's assertions on. The whole sign-off of
-``xdn_fast_eco1`` also runs the bench on its netlists.
-
-.. pending: release figures
+``xdn_fast_eco1`` also runs the bench on its netlists. In the release 1.5 run the bench passed 15
+of 15 items, with a tile interval of 12,803 cycles and a memory test of 10,245 cycles, and the 12
+four-state runs passed.

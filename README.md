@@ -27,54 +27,59 @@ The routed layout of `xdn_fast_eco1`, standard cells and macros without wires
 
 ## Targets and results
 
-The figures below are still those of release 1.4, whose 130 MHz block was `xdn_fast`. The release
-1.5 run gives those of `xdn_fast_spares` and `xdn_fast_eco1`.
+All figures are from the release 1.5 run of commit `562734b`, one clean clone with an empty build
+folder (`runs/2026-12-26-release-1.5.rst`). Those of `xdn_eco1` equal its release 1.3 and 1.4 runs.
+Both blocks have the limits of `xdn` at their own period.
 
-All figures are from the release 1.4 run of commit `51e625b`, one clean clone with an empty build
-folder (`runs/2026-12-26-release-1.4.rst`). Those of `xdn_eco1` equal its release 1.3 run, and
-those of `xdn_fast` its first sign-off run on `9dc8983` (`runs/2026-12-26-fast-layout.rst`).
-Both have the limits of `xdn` at their own period.
-
-| target | limit | `xdn_eco1`, 8.695 ns | `xdn_fast`, 7.692 ns | check |
+| target | limit | `xdn_eco1`, 8.695 ns | `xdn_fast_eco1`, 7.692 ns | check |
 |---|---|---|---|---|
-| setup, `func`, slow, 5% OCV, 0.26 ns | slack >= 0 | +0.575 ns | +0.281 ns | sign-off `slack` |
-| hold, slow / fast | slack >= 0 | +0.349 / +0.116 ns | +0.082 / +0.043 ns | sign-off `slack` |
-| `shift`, setup and `rst_n` bound | slack >= 0 | +1.539 ns | +1.586 ns | sign-off `slack` |
+| setup, `func`, slow, 5% OCV, 0.26 ns | slack >= 0 | +0.575 ns | +0.384 ns | sign-off `slack` |
+| hold, slow / fast | slack >= 0 | +0.349 / +0.116 ns | +0.147 / +0.063 ns | sign-off `slack` |
+| `shift`, setup and `rst_n` bound | slack >= 0 | +1.539 ns | +0.381 ns | sign-off `slack` |
 | tile interval | <= 13,200 cycles | 12,803 | 12,803 | bench `workload` |
 | memory test | 10,245 cycles | 10,245 | 10,245 | bench `memory_test` |
-| memory faults | each fault sets its fail bit | 36 of 36 (RTL of `xdn`) | 36 of 36 | `make memory-faults` |
+| SATURATED | set for a saturating tile | ECO bench, 15 runs | ECO bench, 15 runs | sign-off `bench` |
 | latency, stabilizer / blend | <= 10 / <= 8 cycles | 6 / 4 | 7 / 5 | `measure_latency.py` |
-| stage-slack spread | <= 1.0 ns | 0.867 ns | 0.782 ns | `stage_slack.py` |
+| stage-slack spread | <= 1.0 ns | 0.867 ns | 0.873 ns, new registers included | `stage_slack.py` |
 | pipeline fanout | <= 24 loads | 21 | 22 | `pipeline_fanout.py` |
 | layers | Metal1-Metal5, no TopMetal2 | met | met | sign-off `routing`, `check_topmetal2.py` |
-| IR drop, workload / memory test | <= 3% a rail | 0.104% / 0.085% | 0.076% / 0.077% | sign-off `ir`, `make memory-test-power` |
-| current density, 105 C | ratio <= 1 | 0.859 | 0.553 | `check_current_density.py` |
-| power, typical, workload | none | 62.3 mW | 77.1 mW | sign-off `power` |
+| IR drop, workload / memory test | <= 3% a rail | 0.104% / 0.085% | 0.078% / 0.079% | sign-off `ir`, `make memory-test-power` |
+| current density, 105 C | ratio <= 1 | 0.859 | 0.559 | `check_current_density.py` |
+| power, typical, workload | none | 62.3 mW | 78.9 mW | sign-off `power` |
 | DRC, LVS | clean | 0, pass | 0, pass | sign-off `drc`, `lvs` |
 | scan, 8 chains at 25 MHz | every bit shifts | 2,057 bits | 2,062 bits | `scan_shift.py` |
 | drop-in | outline, pins, strap lines of `xdn` | as frozen | outline, 68 pins, 61 strap lines equal | `check_dropin.py` |
+| ECO: cells added, removed, moved, resized | 0 at 130 MHz | 20, 0, 0, 0 | 0, 0, 0, 0 | sign-off `frozen`, `goals` |
+| ECO: masks from Metal4 up | unchanged at 130 MHz | not held | unchanged: Metal4, Via4, Metal5, TopVia1, TopMetal1 | sign-off `frozen` |
+| ECO: nets routed again | <= 100 / <= 70 | 75 | 64 | sign-off `goals` |
 | mutants, all / control | >= 26 of 30 / >= 14 of 20 | 27 / 18 | 29 / 17 | sign-off `mutants` |
-| size | <= 62,000 cells | 53,481 | 55,516 | sign-off `size` |
+| size | <= 62,000 cells | 53,481 | 55,151 | sign-off `size` |
 
 ## Status
 
-Closed: in the release 1.4 run, from one clean clone of `51e625b` with an empty build folder,
-`xdn_fast`, `xdn`, `xdn_eco1` and `xdn_compact` each ended in SIGNOFF PASS, and every project
-check of each layout passed, the grade's drop-in check against `xdn` among them. The grade's
-memory test takes 10,245 cycles, as in `xdn`. `make release-compare` rebuilt releases 1.1, 1.2 and
-1.3 from their commits, and each final DEF equals the current build byte for byte. `rtl/` without
-the grade's define is proved equivalent to release 1.1's RTL (`make equivalence-release`). `make views` wrote the
-hand-off views of `xdn_eco1`, `xdn_compact` and `xdn_fast`, and all their checks passed.
+Closed: in the release 1.5 run, from one clean clone of `562734b` with an empty build folder,
+`xdn_fast_spares`, `xdn_fast_eco1`, `xdn`, `xdn_compact` and `xdn_eco1` each ended in SIGNOFF
+PASS, and every project check of each layout passed, with the drop-in check against `xdn` for the
+two 130 MHz layouts. The ECO at 130 MHz uses 29 of the 1,032 spare cells, adds, removes, moves or
+resizes no cell, and changes only Metal1 to Metal3 and Via1 to Via2: sign-off's frozen check kept
+placement, base layers, clock tree and the masks from Metal4 up. Its netlist is proved equal to the
+synthesized patched RTL (sign-off) and, with the plan's ties, to the base from reset (`make
+CONFIG=xdn_fast_eco1 equivalence-eco`), and the ECO bench of release 1.3 passes on it. `make
+release-compare` rebuilt releases 1.1 to 1.4 from their commits, and each final DEF equals the
+current build byte for byte. `make views` wrote the hand-off views of `xdn_eco1`, `xdn_compact`
+and `xdn_fast_eco1`, and all their checks passed. CI passed in 6.6 minutes on an idle machine.
 
 Open, each with its detail in `doc/integration.rst`, section Known limitations and open items:
 the grade keeps `s_axis_tready` low one cycle longer than `xdn` after a window that TLAST cut
 short, a miss against the interface document's aim of the same acceptance rules cycle for cycle;
-the grade's retried beat and input queue rest on argued steps and an assumed source; the ECO's
-stage-slack spread of 0.867 ns stays as released (design review J5). CI (`.ci/run`, a fresh clone
-of `9f33efc`, empty HOME) passed in 21.9 minutes on an idle machine, against the aim of about 20;
-the grade's mutants run in `make signoff-fast`. The items of `xdn` on
-proofs, memory paths, fill, the chip grid and current density at 105 C hold for every
-configuration.
+the grade's retried beat and input queue rest on argued steps and an assumed source; the stage-slack
+spread of `xdn_eco1`, 0.867 ns, stays as released (design review J5). For the ECO at 130 MHz: no
+bench run tests the depth of the set pipeline, which rests on the proofs; the proof of the final
+netlist gives no answer, rather than a difference, on its failing case; the floorplan check's spare
+items have no bad case; the ECO's route check waives the shorts of a tap to its own net, which
+sign-off's DRC then judges clean; and `rst_n`'s bound in `shift` keeps +0.381 ns, against +1.586 ns
+without spares, because the reset tree reaches the spare flops. The items of `xdn` on proofs,
+memory paths, fill, the chip grid and current density at 105 C hold for every configuration.
 
 ## Using it
 
@@ -123,3 +128,4 @@ The repository keeps no tags. To mark the releases:
     git tag -a v1.2 50847d6 -m "xdn release 1.2"
     git tag -a v1.3 4eb80a6 -m "xdn_eco1 release 1.3"
     git tag -a v1.4 51e625b -m "xdn_fast release 1.4"
+    git tag -a v1.5 562734b -m "xdn_fast_eco1 release 1.5"
