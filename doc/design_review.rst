@@ -661,9 +661,9 @@ S9. K1 is the time of CI, which release 1.4 left above its aim.
      - minor
      - The release run runs independent sign-offs side by side, since each DRC item takes one
        thread, and ``xdn_fast`` is compared byte for byte instead of being signed off again.
-     - the release record's run times
-
-       .. pending: release run time
+     - the release record's run times (``runs/2026-12-26-release-1.5.rst``): with up to four
+       sign-offs side by side the run took from 22:37 to 02:30 (3 h 53 min) for five configurations, against 4 h 26 min one at a time
+       for four configurations in release 1.4
    * - S9
      - 36 islands of about 440 um2, two islands of 8 flops and their ties come to about
        18,000 um2, 0.51% of the core, not the 16,000 um2 and 0.45% that the plan gave.

@@ -88,6 +88,14 @@ release 1.4, clean, xdn             53,301  sign-off    +0.578  0         +0.116
 release 1.4, clean, xdn_eco1        53,481  sign-off    +0.575  0         +0.116            0    2,110,246
 release 1.4, clean, xdn_compact     53,301  sign-off    +0.530  0         +0.055            0    2,113,304
 release 1.4, clean, xdn_fast        55,516  sign-off    +0.281  0         +0.043            0    2,168,410
+spare base, first placement         55,516  placement   -0.180  -6.586    -0.659  18              2,133,273
+spare base, first placement         55,516  clock tree  +0.180  0         +0.053
+spare base, spread repaired         55,516  routed      +0.378  0         +0.063  18        0    2,203,898
+release 1.5, clean, spare base      55,516  sign-off    +0.381  0         +0.063            0    2,203,898
+release 1.5, clean, 130 MHz ECO     55,151  sign-off    +0.381  0         +0.063            0    2,203,898
+release 1.5, clean, xdn             53,301  sign-off    +0.578  0         +0.116            0    2,109,582
+release 1.5, clean, xdn_eco1        53,481  sign-off    +0.575  0         +0.116            0    2,110,246
+release 1.5, clean, xdn_compact     53,301  sign-off    +0.530  0         +0.055            0    2,113,304
 ==================================  ======  ==========  ======  ========  ======  ========  ===  =========
 
 The cell counts differ between runs because the RTL changed between them. The two rebuilds of release
@@ -145,4 +153,8 @@ record                                 decision
                                        in placement, pins of xdn, SIGNOFF PASS
 ``2026-12-26-release-1.4.rst``         release 1.4 from one clean clone, all four configurations signed
                                        off, releases 1.1 to 1.3 rebuilt byte for byte
+``2026-12-26-spares-eco.rst``          spare base and its metal-only ECO: spread repair, plan from 83 to
+                                       14 gates, three routes to hold the masks from Metal4 up
+``2026-12-26-release-1.5.rst``         release 1.5 from one clean clone, all five configurations signed
+                                       off, releases 1.1 to 1.4 rebuilt byte for byte
 =====================================  ==================================================================
