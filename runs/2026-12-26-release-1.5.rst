@@ -25,7 +25,8 @@ step                                                        clock        minutes
 ``xdn``, ``xdn_compact``, ``xdn_eco1`` and ``xdn_fast``
 and the four release builds
 ``make signoff-fast``, its ``xdn_fast_spares`` part: the    22:37-00:29  112.1
-base from synthesis to GDS, its sign-off run and own checks
+base from synthesis to GDS, its sign-off run and own
+checks
 ``make signoff``, its ``xdn`` part: sign-off run and own    23:15-00:52  97.4
 checks
 ``make signoff-compact``                                    23:15-00:46  91.4
@@ -169,24 +170,24 @@ tie cells among them.
 
 The project's checks of the ECO's layout, after its sign-off run:
 
-===========================================  ==============================================
-check                                        result
-===========================================  ==============================================
-stage-slack spread, new registers included   0.873 ns; ``stab_s7_saturated`` on
-                                             ``spare_r1c2_flop2`` +1.076 ns, the set
-                                             pipeline +6.4 to +6.7 ns
-pipeline fanout                              22, the new registers 2 or 3 loads each
-``make spare-map-bad``                       both checks fail without the map
-proof against the base (``equivalence-eco``)  pass, 20 ties, 27 output bits and 1,752
-                                             memory input pins
-``make equivalence-eco-bad``                  difference at ``y`` on the wrong tie
-proof of the final netlist against the       equivalent; on the netlist cut at its rewired
-patched RTL (``equivalence-final``)          pins, no answer (the failing case)
-ECO bench, four-state runs                   15 of 15, 12 of 12
-drop-in against ``xdn``                      pass: outline, 68 signal pins, 61 strap lines
-scan shift                                   2,062 bits, 0 mismatches
-current density, workload / memory test      0.559 / 0.474 (Via4)
-===========================================  ==============================================
+=============================================  ==============================================
+check                                          result
+=============================================  ==============================================
+stage-slack spread, new registers included     0.873 ns; ``stab_s7_saturated`` on
+                                               ``spare_r1c2_flop2`` +1.076 ns, the set
+                                               pipeline +6.4 to +6.7 ns
+pipeline fanout                                22, the new registers 2 or 3 loads each
+``make spare-map-bad``                         both checks fail without the map
+proof against the base (``equivalence-eco``)   pass, 20 ties, 27 output bits and 1,752
+                                               memory input pins
+``make equivalence-eco-bad``                   difference at ``y`` on the wrong tie
+proof of the final netlist against the         equivalent; on the netlist cut at its rewired
+patched RTL (``equivalence-final``)            pins, no answer (the failing case)
+ECO bench, four-state runs                     15 of 15, 12 of 12
+drop-in against ``xdn``                        pass: outline, 68 signal pins, 61 strap lines
+scan shift                                     2,062 bits, 0 mismatches
+current density, workload / memory test        0.559 / 0.474 (Via4)
+=============================================  ==============================================
 
 Release comparison
 ==================
