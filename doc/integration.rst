@@ -392,8 +392,9 @@ meaning of each fail bit. The tester or the chip's test controller runs it from 
    names a failing array: bits 0 to 3 are the coefficient banks, bit 4 the forward engine's line
    buffer and bit 5 the inverse engine's.
 #. Lower ``mbist_run`` and hold it low for at least 3 cycles before the next test. The
-   functional logic leaves reset four edges after the edge that samples it low, with every
-   register at its reset value, so configure the block again before the next tile.
+   functional logic leaves reset three edges after the edge that samples it low once
+   ``mbist_done`` has risen, four after a test stopped early, with every register at its reset
+   value, so configure the block again before the next tile.
 
 The memories hold the test's last pattern afterwards. The block processes the next tile as it
 does after any reset, which the bench run ``memory_test`` checks bit for bit. Lowering ``mbist_run`` before ``mbist_done`` stops the test, and a new test

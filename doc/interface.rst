@@ -132,7 +132,9 @@ which one of these holds:
      - ``config_idle``, ``axis_in`` unit bench, bench ``backpressure``
    * - the beat is a reference-window pixel of row r and the inverse engine has not yet read
        level-1 rows 0 to floor(r/2) - 1 of the previous tile, or all 40 rows for r = 79
-       (ordering rule 3)
+       (ordering rule 3). The inverse engine reads its last level-1 rows, below the crop, after
+       the tile's last output pixel, so reference rows from 76 on can still wait after the
+       previous tile's trailer.
      - ``in_reference_row_ready``, ``axis_in`` assertion "reference pixel emitted before the
        inverse read its rows", ``axis_in`` unit bench
    * - the block is padding a short window, one internal pixel a cycle
@@ -143,20 +145,21 @@ which one of these holds:
 The block holds a beat that ends something early and then parses it again: a TUSER beat inside
 a window, a TUSER-low beat inside a configuration packet, a dropped packet or a header, and a
 TUSER beat that ends the dropped tail of a long window. ``s_axis_tready`` is low in the cycle
-after such a beat and stays low until the beat has been parsed, which takes one cycle, or as
-long as the padding of the windows that it cuts short, or as long as the packet that it starts
+after such a beat. It stays low through the padding of the windows that the beat cuts short
+and at most two cycles more while it is parsed, and then as long as the packet that it starts
 must wait.
 
 Where a beat may start a packet while a tile is in flight, ``s_axis_tready`` is low for one
 cycle before each beat. This is the cycle after the last beat of a current window, a stray
 beat, the last beat of a dropped packet or a dropped beat of a long current window. The block
 looks at the waiting beat in that cycle and raises ``s_axis_tready`` in the next cycle if the
-beat's packet is allowed, or keeps it low until it is. With no tile in flight the ready stays
-high there. With the source always valid and the sink always ready this happens once a tile,
-before the next header, so a tile takes 12,803 input cycles against the limit of 13,200. The
-top-level testbench checks both sides of this rule in every run: the ready is high throughout a
-current window that follows a full reference window, and low in the cycle after a beat that
-leaves the input between packets while a tile is in flight.
+beat's packet is allowed, or keeps it low until it is. When the last trailer beat that allows
+it is taken, the waiting beat transfers at the third edge after that one. With no tile in
+flight the ready stays high there. With the source always valid and the sink always ready this
+happens once a tile, before the next header, so a tile takes 12,803 input cycles against the
+limit of 13,200. The top-level testbench checks both sides of this rule in every run: the ready
+is high throughout a current window that follows a full reference window, and low in the cycle
+after a beat that leaves the input between packets while a tile is in flight.
 
 Reset in mid-traffic
 --------------------
@@ -443,8 +446,8 @@ because the next tile can open while a window's last pixel is still inside it.
      - checked by
    * - a saturated pixel and the opening of its tile's set
      - Never meet. The set opens again only for the tile after next, once this tile's trailer
-       has been sent, and every pixel of a tile has left the stabilizer before its first output
-       pixel.
+       has been sent, and every pixel of a tile has left the stabilizer before its trailer,
+       which carries the noise mean of its whole current window.
      - ``tile_ctrl`` assertion "stabilizer pixel of a set that is opening", the ECO's bench
        runs with two tiles in flight under long sink stalls
    * - a saturated pixel and a flag or mean write to the same set in one cycle

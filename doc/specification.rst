@@ -240,8 +240,8 @@ step   operation                                                              wi
 =====  =====================================================================  ===========
 1      zc = clamp(z', 0, 16383)                                               14 bits
 2      p = zc * INV_SCALE, h = INV_SCALE >> 1                                 46 bits
-3      lo = max(0, ceil((p - h) / 2^28)), hi = ceil((p + h) / 2^28)           15 bits each
-4      rf = (lo + hi) * 8, the root in 1/256 units                            19 bits
+3      lo = max(0, ceil((p - h) / 2^28)), hi = ceil((p + h) / 2^28)           18 bits each
+4      rf = (lo + hi) * 8, the root in 1/256 units                            22 bits
 5      tq = min(2^24 - 1, (rf * rf) >> 12), t in 1/16 count units             24 bits
 6      y  = tq - (OFFSET >> 8)                                                26 bits
 7      x  = clamp((y * INV_GAIN + 2^18) >> 19, 0, 65535)                      16 bits
@@ -483,9 +483,11 @@ progress is abandoned, and a beat that ``m_axis_tready`` had not taken is lost. 
 the edge that first samples ``mbist_run`` high, the functional logic is in reset after the third
 rising edge of ``clk``. A beat that the input takes before then is lost with the rest of its
 packet. Counted from the edge that first samples ``mbist_run`` low, the functional logic leaves
-reset after the fourth edge, and ``s_axis_tready`` first rises after the fifth, so a beat that
-waits there transfers at the sixth edge. The test itself is reset by ``rst_n`` alone, so a test
-result survives the functional reset that the test applies.
+reset after the fourth edge if the test stopped before ``mbist_done`` rose, and after the third
+edge once ``mbist_done`` has risen or when ``mbist_run`` was sampled high at one edge only.
+``s_axis_tready`` first rises one edge later, so a beat that waits there transfers at the sixth
+or the fifth edge. The test itself is reset by ``rst_n`` alone, so a test result survives the
+functional reset that the test applies.
 
 Algorithm
 ---------
